@@ -1,0 +1,32 @@
+{
+  "top": "dpoa_stream",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/stream_regs.sv",
+    "rtl/stream_ingress.sv",
+    "rtl/stream_sdp_store.sv",
+    "rtl/stream_ebuf.sv",
+    "rtl/stream_dpll.sv",
+    "rtl/stream_egress.sv",
+    "rtl/dpoa_stream.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "dpoa_stream_tb",
+    "files": ["sim/fakeregfile_128x64.sv", "tb/dpoa_stream_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/stream_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dpoa_stream/config.mk", "sdc": ["constraints/dpoa_stream.func.sdc"]},
+  "goal": {"figure": "bench_in_words_per_cycle", "claimed": 1.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,677 @@
+Ports, registers and behaviour
+==============================
+
+This document says what is seen at the ports and registers of both levels,
+cycle by cycle, so that a bench or a model can be written from it alone.
+Everything runs on the rising edge of ``clk``. "Cycle n" is the clock period
+in which a value is on a pin or in a register; a register that is loaded at
+the end of cycle n holds the new value in cycle n+1. All counters wrap at
+their width unless saturation is stated.
+
+Byte ``i`` of a 64-bit word is bits ``8i+7`` to ``8i``. Lane ``n`` of a PHY
+word is bits ``16n+15`` to ``16n``.
+
+Tunnel packets
+--------------
+
+The router sends packets of one to 32 words, framed by ``sop`` on the first
+valid word and ``eop`` on the last (both on a one-word packet). Valid words
+may have gaps between them. The header is bytes 0 to 3 of the first word.
+
+.. list-table:: Tunnel header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``length``
+     - payload bytes, 0 to 252
+   * - 18:8
+     - ``hopid``
+     - path identifier; 0 is the configuration path
+   * - 22:19
+     - ``pdf``
+     - payload type: 0 video, 1 MSA, 2 SDP, 3 timestamp, others are discarded
+   * - 23
+     - ``align``
+     - the first payload byte starts a new stream word (video only)
+   * - 31:24
+     - ``hec``
+     - CRC-8 of bits 23:0
+
+The payload is bytes 4 to 7 of the first word, then bytes 0 to 7 of each
+later word, of which the first ``length`` bytes count. Bytes after them are
+fill. The HEC uses the polynomial x^8 + x^2 + x + 1 with an initial value of
+zero: for each header bit from bit 23 down to bit 0, ``fb = crc[7] ^ bit``,
+``crc = (crc << 1) & 0xff``, and ``crc ^= 0x07`` when ``fb`` is 1. The header
+is good when ``crc`` equals bits 31:24.
+
+A timestamp packet carries ``M``, the source's count of stream words over the
+last 32,768 link cycles, in payload bytes 0 and 1 (bits 47:32 of its first
+word, little-endian).
+
+A configuration packet (``hopid`` 0) carries one entry in each word after its
+first word, up to and including ``eop``. The first word's payload bytes and
+``length`` are not used.
+
+.. list-table:: Configuration entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - data
+   * - 47:32
+     - address
+   * - 63:48
+     - reserved, ignored
+
+.. list-table:: Configuration address map
+   :header-rows: 1
+
+   * - Address
+     - Target
+   * - ``0x0N00`` to ``0x0N3F``
+     - register 0 to 63 of partition N (N = 0 to 7, bits 10:8)
+   * - ``0x1L00`` to ``0x1LFF``
+     - register 0 to 255 of link assembler L (L = 0 or 1, bit 8)
+   * - ``0x2000`` to ``0x200F``
+     - demux register 0 to 15
+
+Other addresses, and unlisted registers within a target, are ignored.
+Registers are write-only; state is seen through ``irq`` and the data ports.
+
+Stream partition ``dpoa_stream``
+--------------------------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_valid``, ``in_sop``, ``in_eop``
+     - in
+     - 1 each
+     - tunnel word strobe and framing
+   * - ``in_data``
+     - in
+     - 64
+     - tunnel word
+   * - ``cfg_valid``
+     - in
+     - 1
+     - register write strobe
+   * - ``cfg_addr``
+     - in
+     - 6
+     - register index
+   * - ``cfg_data``
+     - in
+     - 32
+     - register value
+   * - ``alarm``
+     - out
+     - 1
+     - OR of the alarm flags
+   * - ``out_req``
+     - in
+     - 1
+     - slot request
+   * - ``out_valid``
+     - out
+     - 1
+     - a word is present (low: stuffing)
+   * - ``out_sec``
+     - out
+     - 1
+     - the word belongs to a secondary packet, its markers included
+   * - ``out_ctrl``
+     - out
+     - 1
+     - the word is a control word (secondary start or end marker)
+   * - ``out_last``
+     - out
+     - 1
+     - the word is the secondary end marker
+   * - ``out_data``
+     - out
+     - 64
+     - stream word; zero whenever ``out_valid`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains (``scan_out`` is driven only once chains are stitched)
+
+Reset
+~~~~~
+
+``rst_n`` is sampled on every edge. The three input strobes are registered
+with ``rst_n`` itself, so ``in_``, ``cfg_`` and ``out_req`` transfers are
+accepted in every cycle in which ``rst_n`` is high, the first one after reset
+included, and in no cycle in which it is low. The rest of the partition is
+reset by ``rst_n`` registered once (``rst_q``), so it leaves reset one cycle
+after the pin, which is exactly when the first accepted word reaches it.
+While ``rst_q`` is asserted every output is low and ``out_data`` is zero.
+Reset returns every register below to its reset value. The minimum length is
+one cycle at this level; the top holds it for at least 16 (see the top's
+reset).
+
+Registers
+~~~~~~~~~
+
+A write on the ``cfg_`` pins in cycle n changes the register at the end of
+cycle n+1, so the new value is used from cycle n+2. A value in use by the
+loop simply changes in that cycle; the loop applies the new gain or target
+from its next computation and nothing is restarted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - ``CTRL``
+     - 0
+     - 0
+     - stream enable
+   * - 1
+     - ``FILL_TARGET``
+     - 8:0
+     - 256
+     - elastic buffer fill target in words
+   * - 2
+     - ``KP``
+     - 31:0
+     - 0
+     - proportional gain
+   * - 3
+     - ``KI``
+     - 31:0
+     - 0
+     - integral gain
+   * - 4
+     - ``ALARM``
+     - 3:0
+     - 0
+     - sticky alarm flags, write 1 to clear
+
+.. list-table:: Alarm flags
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set by
+   * - 0
+     - overflow
+     - a video word written to a full buffer (the word is dropped)
+   * - 1
+     - underflow
+     - a request that finds a credit and an empty buffer
+   * - 2
+     - credit drop
+     - an NCO carry that finds the credit counter at 63
+   * - 3
+     - secondary drop
+     - a secondary packet that finds no room in the store, or is longer than the store
+
+An event sets its flag at the end of the cycle in which it is detected (given
+below for each). If a clear and an event meet in one cycle, the flag stays
+set. ``alarm`` is the OR of the four flag registers, with no further delay.
+
+Stream enable
+~~~~~~~~~~~~~
+
+The stream reset is ``srst = rst_q | !CTRL.enable``, taken in each cycle. In a
+cycle with ``srst`` asserted every register behind the input register, except
+the registers above and their alarm flags, is loaded with its reset value at
+the end of the cycle: the packet parser, the residual bytes, the elastic
+buffer's counts, the secondary store, the loop and the egress. A disabled
+stream therefore discards its input, answers every request with stuffing, and
+starts in acquisition with an empty buffer when it is enabled again. A word
+that is still in the input register when ``srst`` is asserted is lost.
+
+Ingress
+~~~~~~~
+
+A packet starts with a valid word that has ``in_sop`` and ends with a valid
+word that has ``in_eop``. Valid words outside a packet are discarded. A word
+with ``in_sop`` inside a packet ends the old packet at once: a secondary
+packet that was not complete is discarded, and video bytes already taken are
+kept.
+
+Each video packet's payload bytes are appended, in order, to the stream.
+Bytes left over from earlier packets (the residual, zero to seven bytes) come
+first, at the low byte lanes, and every eight bytes make one stream word. A
+video packet with ``align`` set discards the residual before its own bytes.
+
+Each MSA or SDP packet is stored whole in the secondary store. Its payload is
+packed into ``k = ceil(length/8)`` words of its own (payload byte ``8j+i`` in
+byte ``i`` of word ``j``, unused bytes of the last word zero). A packet with
+``length`` 0 is ignored.
+
+A timestamp packet sets ``M`` from its first word. Packets of other types are
+discarded.
+
+With a tunnel word on the pins in cycle n, its effects are taken at the end of
+cycle n+4 ("stage 4"):
+
+* a video stream word that it completes is written to the elastic buffer if
+  ``W - Rd_w < 512``, where ``W`` is the write count in cycle n+4 and ``Rd_w``
+  is the read count ``Rd`` as it was in cycle n+2. Otherwise it is dropped
+  and the overflow flag is set. ``W`` counts written words only.
+* a secondary packet's first word reserves ``k`` words: the packet is taken
+  if ``k <= SDP_WORDS - used_w`` and ``pkts_w < 4``, where ``used_w`` is the
+  number of store words held by stored packets and by a packet being written,
+  and ``pkts_w`` the number of stored packets, each as seen with frees taken
+  from cycle n+2. Otherwise it is dropped and the secondary drop flag is set.
+  The packet's tag is ``W`` in cycle n+4.
+* a secondary packet whose last payload byte arrives is stored, and becomes
+  the youngest stored packet. One whose ``eop`` or a new ``sop`` arrives
+  first is discarded and frees its words.
+* a timestamp sets ``M``.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Video words are kept in write order in four 128-word SRAMs, 512 words in all.
+``W`` and ``Rd`` are 16-bit counts of words written and read; the fill is
+``W - Rd``. A word written at the end of cycle t can be read from cycle t+3,
+because the read side sees ``W`` only through two registers: the east copy
+is ``W_e(t) = W(t-2)``, and the buffer is empty for the read side when
+``W_e = Rd``. The same holds for stored secondary packets: a packet stored at
+the end of cycle t is seen by the egress from cycle t+3.
+
+The store's bookkeeping, which decides when a packet is dropped, uses four
+counts: ``WA``, words reserved by packets taken (less those of packets
+discarded), ``WF``, words freed by end markers, ``PS``, packets stored, and
+``PF``, packets freed. At the first word's stage 4 in cycle t,
+``used_w = WA(t) - WF(t-2)`` and ``pkts_w = PS(t) - PF(t-2)``, after a packet
+that this word discards has returned its words. A packet's ``k`` words are
+freed, and ``PF`` advances, at the end of the cycle in which its end marker
+is chosen.
+
+Rate recovery
+~~~~~~~~~~~~~
+
+The loop is a chain of registers, each loaded at the end of every cycle
+from the values of that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+   * - ``e`` (16 bits, signed)
+     - ``W_e - R - FILL_TARGET``, taken modulo 2^16 for ``W_e - R`` and then saturated to -32768 and 32767
+   * - ``base`` (32 bits)
+     - ``min(M_e << 17, 2^32 - 1)``, with ``M_e(t) = M(t-2)``
+   * - ``P``, ``Q`` (48 bits, signed)
+     - ``KP * e`` and ``KI * e``, two cycles after ``e`` and the gains that they use
+   * - ``S`` (52 bits, signed)
+     - ``base + P + I``
+   * - ``inc`` (32 bits)
+     - ``S`` saturated to 0 and 2^32 - 1
+   * - ``I`` (50 bits, signed)
+     - ``I + Q``, held when the loop is in acquisition, or when ``S > 2^32 - 1`` and ``Q > 0``, or when ``S < 0`` and ``Q < 0``
+   * - ``acc`` (32 bits)
+     - ``acc + inc`` modulo 2^32; 2^31 in acquisition
+
+The NCO carry is ``carry = (acc + inc >= 2^32)`` and is zero in acquisition.
+Gains are unsigned. ``I`` cannot leave its range, because it moves only
+towards bringing ``S`` back within range once ``S`` is out of it.
+
+``R`` is the 16-bit count of credits made: a carry is kept, counted in ``R``
+and added to the credit counter ``C`` (6 bits) when ``C`` is below 63, and is
+otherwise dropped with the credit drop flag.
+
+Acquisition starts at reset, at enable and after an underflow. On entry the
+loop sets ``C`` to 0, ``R`` to ``Rd`` and ``acc`` to 2^31, and holds them,
+with ``I``. It ends at the end of a cycle in which ``e >= 0`` (the register),
+so the loop runs from the next cycle. ``P``, ``Q``, ``S``, ``base`` and
+``inc`` keep running during acquisition.
+
+Egress
+~~~~~~
+
+``out_req`` on the pins in cycle t-1 is a request in cycle t. Each request
+gets exactly one answer, on the ``out_`` pins in cycle t+5. The answer is
+chosen in cycle t, in this order:
+
+1. A secondary packet is being sent: its next word, or its end marker after
+   its last word.
+2. The oldest stored packet, if its tag equals ``Rd``: its start marker, and
+   the packet is being sent from the next request on.
+3. ``C > 0`` or a carry in this cycle: a video word if the buffer is not
+   empty (``Rd`` advances and ``C`` loses the credit); otherwise an underflow:
+   stuffing, the underflow flag is set and acquisition starts in the next
+   cycle.
+4. Stuffing.
+
+A packet of ``k`` words thus takes ``k + 2`` consecutive requests of the
+stream, and video credits wait in ``C``. It is freed when its end marker is
+chosen, and the ingress sees the freed words from the second cycle after.
+The tag rule keeps every secondary packet after the video words that came
+before it at the input; video bytes still in the residual when it arrived
+follow it.
+
+.. list-table:: Answers on the ``out_`` pins
+   :header-rows: 1
+
+   * - Answer
+     - ``out_valid``
+     - ``out_sec``
+     - ``out_ctrl``
+     - ``out_last``
+     - ``out_data``
+   * - video word
+     - 1
+     - 0
+     - 0
+     - 0
+     - the word
+   * - start marker
+     - 1
+     - 1
+     - 1
+     - 0
+     - ``0x005C`` in each lane
+   * - secondary word
+     - 1
+     - 1
+     - 0
+     - 0
+     - the word
+   * - end marker
+     - 1
+     - 1
+     - 1
+     - 1
+     - ``0x00FD`` in each lane
+   * - stuffing, or no request
+     - 0
+     - 0
+     - 0
+     - 0
+     - zero
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* An SRAM read and write of one address never fall in one cycle, because the
+  read side sees ``W`` two cycles late and the write side sees ``Rd`` two
+  cycles late.
+* A register write while the loop uses the value: the loop uses the new value
+  from cycle n+2, as above.
+* A secondary packet that finds the store full, or too few descriptors
+  because a packet is being sent, is dropped at its first word with the
+  secondary drop flag. A packet being sent keeps its words until its end
+  marker is chosen.
+* A credit that meets an empty buffer is an underflow (egress rule 3).
+* A carry that finds ``C`` at 63 is dropped, even if a video word is read in
+  the same cycle, and is not counted in ``R``.
+* A clear of an alarm flag and its event in one cycle leave the flag set.
+
+Latency trace
+~~~~~~~~~~~~~
+
+Take ``FILL_TARGET`` 1, ``KP`` 2^31, ``KI`` 0, no timestamp, and the stream
+enabled. A video packet of at least 12 payload bytes starts on the pins in
+cycle -1, so its second word (cycle 0) completes stream word 0 and its third
+word (cycle 1) completes stream word 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - second tunnel word on ``in_`` (completes stream word 0)
+   * - 4
+     - stream word 0 written, ``W`` = 1 from cycle 5
+   * - 7
+     - ``W_e`` = 1
+   * - 8
+     - ``e`` = 0, acquisition ends; the loop runs from cycle 9 with ``acc`` = 2^31
+   * - 9
+     - ``e`` = 1 from stream word 1 (tunnel word on the pins in cycle 1)
+   * - 11
+     - ``P`` = 2^31
+   * - 12
+     - ``S`` = 2^31, and ``out_req`` on the pins
+   * - 13
+     - ``inc`` = 2^31: the first carry, 12 cycles after the tunnel word of
+       cycle 1. The request meets the carry, so stream word 0 is read (read
+       enable)
+   * - 18
+     - stream word 0 on ``out_data`` with ``out_valid``, five cycles after the read enable
+
+Until cycle 13 ``inc`` is zero, because ``e`` is -1 or 0, so ``acc`` stays at
+2^31 and no carry comes earlier.
+
+Top ``dpoa_top``
+----------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous to ``clk``
+   * - ``rtr_valid``, ``rtr_sop``, ``rtr_eop``
+     - in
+     - 1 each
+     - router word strobe and framing
+   * - ``rtr_data``
+     - in
+     - 64
+     - router word
+   * - ``rtr_ready``
+     - out
+     - 1
+     - the router port accepts a word in this cycle
+   * - ``phy0_data``, ``phy0_ctrl``
+     - out
+     - 64, 4
+     - link 0 word and per-lane control flags
+   * - ``phy1_data``, ``phy1_ctrl``
+     - out
+     - 64, 4
+     - link 1
+   * - ``irq``
+     - out
+     - 10
+     - bits 0 to 7: alarm of partition 0 to 7; bits 8, 9: link 0 and 1 alarm
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36 each
+     - chains 0 to 31 pass through the partitions (4N to 4N+3 in partition N), 32 to 35 are the top's own
+
+A word is transferred in a cycle in which ``rtr_valid`` and ``rtr_ready`` are
+both high. The router port has no other flow control.
+
+Reset
+~~~~~
+
+``rst_n`` may change at any time. It passes through a two-stage synchronizer
+(``rs1``, ``rs2``), whose output resets the demux in every cycle in which
+``rs2`` is low. ``rtr_ready`` is ``rs2``. The reset then follows the data:
+the partitions' ``rst_n`` pins and the link assemblers' reset are two
+registers behind ``rs2``, so the router's first accepted word reaches a
+partition after it is out of reset. While any part is in reset, ``irq`` is
+low and the PHY ports send zeros with ``ctrl`` low.
+
+The minimum reset is 16 cycles of ``rst_n`` low. Two edges are needed to
+pass the synchronizer, one more can be lost to metastability, and each stage
+of the reset pipeline (two in the top, one in each partition) must see the
+reset while the stage before it is still held. This gives six; the rest is
+margin so that a glitch on the pin is not taken as a reset request.
+
+Transport demux
+~~~~~~~~~~~~~~~
+
+The demux registers an accepted router word in R1 (cycle 1), checks the
+header and decodes configuration in R2 (cycle 2), copies the word for each
+half of the column in R3 (cycle 3), and for each pair of partitions in R4,
+whose outputs are the partitions' ``in_`` and ``cfg_`` pins (cycle 4).
+
+At a word with ``sop``, R2 takes the header: a bad HEC drops the packet; a
+``hopid`` of 0 makes it a configuration packet; otherwise the HopID table
+names the stream (the lowest valid entry that matches), and a packet with no
+match is dropped. Words of a kept packet, from ``sop`` to ``eop``, go to
+their partition with ``in_valid`` high only there. ``in_sop``, ``in_eop``
+and ``in_data`` are broadcast. Valid words outside a packet are dropped, and
+a ``sop`` inside a packet starts a new one.
+
+A configuration entry decoded in R2 in cycle 2 reaches a partition's ``cfg_``
+pins in cycle 4, on the same pipeline as data, so configuration and data
+packets back to back keep their order. A demux register write takes effect
+at the end of cycle 2, so the header of the next packet is looked up in the
+new table. A link assembler register write takes effect at the end of cycle 4.
+
+.. list-table:: Demux registers
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0 to 7
+     - ``HOPID0`` to ``HOPID7``
+     - 31: valid, 10:0: HopID
+     - 0
+     - HopID of stream 0 to 7
+
+``irq`` bit N is the alarm of partition N registered once; bits 8 and 9 are
+the link alarm flags registered once.
+
+Link assemblers
+~~~~~~~~~~~~~~~
+
+Link L carries streams 4L to 4L+3, numbered 0 to 3 locally. It sends a
+64-slot MTP, one 64-bit word per cycle, slot 0 being the MTP header.
+
+.. list-table:: Link assembler registers
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0 to 63
+     - ``SLOT0`` to ``SLOT63``
+     - 2: owned, 1:0: local stream
+     - 0
+     - shadow slot table (entry 0 is not used)
+   * - 64
+     - ``TRIGGER``
+     - any
+     -
+     - allocation change trigger
+   * - 65
+     - ``ALARM``
+     - 0
+     - 0
+     - link alarm flag, write 1 to clear
+
+The request stage counts slots ``q`` from 0 to 63, from 0 in its first cycle
+out of reset, and MTPs ``m`` (9 bits), which advances after slot 63. In the
+cycle of slot q it reads the active table; for an owned slot it raises that
+stream's ``out_req`` in the next cycle. At slot 0, a pending trigger copies
+the whole shadow table into the active table at the end of that cycle (slot
+1 uses the new table), clears the trigger, and marks the MTP's header with
+``act``. A table write while a trigger is pending is dropped and sets the
+link alarm. A trigger while one is pending changes nothing.
+
+The slot that the request stage handles in cycle t is on the PHY port in
+cycle t+12: the request reaches the partition in t+1, its answer is on the
+partition's pins in t+7, and from there the pair register, the slot
+multiplexer, framing, the scrambler and the output register take five
+cycles. The stream number travels with the slot, so each answer is taken
+from the stream that was asked.
+
+.. list-table:: Link words
+   :header-rows: 1
+
+   * - Slot content
+     - ``ctrl``
+     - Lane value (each lane)
+   * - MTP header
+     - 1111
+     - ``0x00BC | sr << 8 | act << 9``, ``sr`` = (``m`` = 0)
+   * - slot not owned, or stuffing answered
+     - 1111
+     - ``0x00F7``
+   * - control word answered (start or end marker)
+     - 1111
+     - the partition's word, unscrambled
+   * - video or secondary word
+     - 0000
+     - the word XOR the lane's scrambler
+   * - first 12 cycles after reset
+     - 0000
+     - 0
+
+Each lane has a 16-bit scrambler with the polynomial x^16 + x^5 + x^4 + x^3
++ 1. In every cycle it makes 16 bits, bit k from k = 0 to 15:
+``out[k] = s[15]``, then ``s = {s[14:0], s[15]^s[4]^s[3]^s[2]}``. It
+advances in every cycle, whatever the word. In the cycle in which a header
+with ``sr`` set is in the scrambler stage, the state is loaded with the seed
+instead, so slot 1 of that MTP is scrambled from the seed. Lane n's seed is
+``0xFFFF - 0x1111 * n``, which is also the state out of reset. A sink locks
+to the first header with ``sr`` (one in every 512 MTPs) and learns of an
+allocation change from ``act``, in the MTP that first uses the new table.
+
+Latency at the top
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Stages
+   * - ``rtr_`` to partition ``in_`` and ``cfg_``
+     - 4
+     - R1, R2, R3, R4
+   * - partition ``out_`` to PHY port
+     - 5
+     - pair register, slot multiplexer, framing, scrambler, output
