@@ -323,7 +323,7 @@ from the values of that cycle:
    * - Register
      - Next value
    * - ``e`` (16 bits, signed)
-     - ``W_e - R - FILL_TARGET``, taken modulo 2^16 for ``W_e - R`` and then saturated to -32768 and 32767
+     - ``W_e - R - FILL_TARGET``, where ``W_e - R`` is taken modulo 2^16 as a signed 16-bit value (it lies between -63 and 512), and the result is saturated to -32768 and 32767
    * - ``base`` (32 bits)
      - ``min(M_e << 17, 2^32 - 1)``, with ``M_e(t) = M(t-2)``
    * - ``P``, ``Q`` (48 bits, signed)
@@ -436,7 +436,7 @@ Latency trace
 ~~~~~~~~~~~~~
 
 Take ``FILL_TARGET`` 1, ``KP`` 2^31, ``KI`` 0, no timestamp, and the stream
-enabled. A video packet of at least 12 payload bytes starts on the pins in
+enabled. A video packet of at least 16 payload bytes starts on the pins in
 cycle -1, so its second word (cycle 0) completes stream word 0 and its third
 word (cycle 1) completes stream word 1.
 
@@ -652,7 +652,7 @@ from the stream that was asked.
 
 Each lane has a 16-bit scrambler with the polynomial x^16 + x^5 + x^4 + x^3
 + 1. In every cycle it makes 16 bits, bit k from k = 0 to 15:
-``out[k] = s[15]``, then ``s = {s[14:0], s[15]^s[4]^s[3]^s[2]}``. It
+``out[k] = s[15]``, then ``s = {s[14:0], s[15]^s[12]^s[11]^s[10]}``. It
 advances in every cycle, whatever the word. In the cycle in which a header
 with ``sr`` set is in the scrambler stage, the state is loaded with the seed
 instead, so slot 1 of that MTP is scrambled from the seed. Lane n's seed is

@@ -1,0 +1,718 @@
+Design plan
+===========
+
+The adapter takes DisplayPort traffic that a USB4 router has tunneled to it
+and regenerates up to eight display streams on two DP OUT links, four MST
+streams on each. It is built in ASAP7 and runs on one clock, ``clk``, at
+1.25 GHz (800 ps), which is the UHBR20 lane rate at 16 bits per lane per
+cycle. There are no other clocks. The router and PHY crossings live in those
+blocks.
+
+The design has two levels. The stream partition, ``dpoa_stream``, regenerates
+one stream. It is hardened once and placed eight times, ``u_stream0`` to
+``u_stream7``, in a single column from south to north. The top,
+``dpoa_top``, holds the transport demux on the west side of the column and
+the two link assemblers on the east side. Streams 0 to 3 go to link 0 and sit
+in the south half of the column, and streams 4 to 7 go to link 1 in the north
+half. We estimate 22,000 cells for a partition and 14,000 for the top's own
+logic, about 190,000 cells and 32 SRAMs in all.
+
+Data crosses the die from west to east. A tunnel word enters at the router
+port in the middle of the west edge. The demux checks the tunnel header, maps
+its HopID to a stream and sends the word down the column, with a valid for
+that stream only. Configuration packets are decoded in the demux into
+register writes for the partitions, the link assemblers and the demux itself.
+In the partition, the ingress strips the header and the fill bytes, packs the
+video payload into 64-bit stream words and writes them into the elastic
+buffer. MSA and SDP packets are kept whole in the secondary store. Rate
+recovery compares the words written with the words owed to the link and
+steers an NCO, so that reads follow the source's stream rate. The link
+assembler asks each partition for a word in each MTP slot that its stream
+owns, and the egress answers with a video word, a secondary word, a marker or
+stuffing. The assembler frames the MTP, scrambles each lane and drives a PHY
+port of four 16-bit lanes on the east edge.
+
+Each partition accepts one 64-bit word per cycle and can send one word per
+cycle (80 Gbps each way). Its input has no back-pressure. What is seen at the
+ports and registers of both levels, cycle by cycle, is specified in *Ports,
+registers and behaviour*, and this plan does not repeat it.
+
+Units
+-----
+
+.. list-table:: Stream partition
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Module
+     - Job
+     - Place
+   * - ``stream_ingress``
+     - parses tunnel packets, sorts them by type (video, MSA, SDP,
+       timestamp), compacts video payload into stream words and keeps the
+       residual bytes between packets
+     - west region
+   * - ``stream_ebuf``
+     - four ``sram_2p_128x64`` (512 words, interleaved over the banks by the
+       two low pointer bits), the write count ``W`` and the read count ``Rd``
+     - SRAM row on the south edge
+   * - ``stream_sdp_store``
+     - ``SDP_WORDS`` words of flip-flops holding MSA and SDP packets until the
+       egress sends them
+     - band north of the SRAM row
+   * - ``stream_dpll``
+     - phase detector, PI filter with two multipliers, 32-bit NCO and the
+       credit counter
+     - east region
+   * - ``stream_egress``
+     - answers each slot request with a video word, a secondary word, a
+       marker or stuffing
+     - east region
+   * - ``stream_regs``
+     - enable, fill target, loop gains and alarm flags
+     - left to placement
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Module
+     - Job
+     - Place
+   * - ``xport_demux``
+     - registers the router port, checks the HEC, maps HopIDs to streams,
+       decodes configuration and sends data and register writes down the
+       column
+     - west strip
+   * - ``reset_sync``
+     - two-stage synchronizer of ``rst_n``, inside the demux
+     - west strip, middle
+   * - ``link_assembler`` (``u_link0``, ``u_link1``)
+     - slot table, slot requests, slot multiplexer, MTP framing and the four
+       lane scramblers of one link
+     - east strip, one in each half
+
+SRAMs, clock gates and the reset synchronizer sit behind the wrappers
+``sram_2p_128x64``, ``clock_gate`` and ``reset_sync``. The SRAM is the kit's
+``fakeregfile_128x64`` with both ports on ``clk``.
+
+Pipelines
+---------
+
+In the tables below, cycle 0 is the cycle in which a word is on the input
+pins of the path (on the read side, the cycle of the read enable), and cycle
+n is the cycle in which the named result is held in its register.
+
+Stream partition
+~~~~~~~~~~~~~~~~
+
+The write side and the loop run from the west edge to the east edge.
+
+.. list-table:: Partition write side and loop
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Held in the register
+     - Place
+   * - 1
+     - tunnel word (input register)
+     - west edge
+   * - 2
+     - header and packet type decoded
+     - west region
+   * - 3
+     - payload bytes compacted
+     - west region
+   * - 4
+     - bytes merged with the residual, a whole stream word with its write
+       address
+     - west region, at the SRAM row
+   * - 5
+     - word held in the SRAM, ``W`` advanced
+     - SRAM pin channels
+   * - 6, 7
+     - ``W`` carried east (the east copy ``W_e``)
+     - band north of the SRAM row
+   * - 8
+     - ``e``, formed and saturated to 16 bits
+     - east region
+   * - 9, 10
+     - ``KP * e`` and ``KI * e``, each split over two stages
+     - east region
+   * - 11
+     - ``I`` and the three-term sum ``S``
+     - east region
+   * - 12
+     - NCO increment ``inc``
+     - east region
+
+The read side starts from the read enable, which is decided in the east
+region in the same cycle as the NCO carry.
+
+.. list-table:: Partition read side
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Held in the register
+     - Place
+   * - 0
+     - read enable (a request meets a credit)
+     - east region
+   * - 1
+     - SRAM read address
+     - SRAM pin channels
+   * - 2
+     - none, the SRAM access (218 ps in its typical-only view)
+     - SRAM
+   * - 3
+     - read data
+     - SRAM pin channels
+   * - 4
+     - egress choice merged (video, secondary, marker or stuffing)
+     - east region
+   * - 5
+     - output register, on the ``out_`` pins
+     - east edge
+
+The secondary store is read with the same latency, so every answer lands in
+its slot. The read side sees ``W`` only through the two registers of cycles 6
+and 7, and the write side sees ``Rd`` two cycles late, so a read and a write
+of one SRAM address never fall in the same cycle.
+
+Transport demux
+~~~~~~~~~~~~~~~
+
+.. list-table:: Demux stages
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Held in the register
+     - Place
+   * - 1
+     - R1, the router word
+     - west edge, middle
+   * - 2
+     - R2, HEC checked, HopID looked up, configuration decoded
+     - west strip, middle
+   * - 3
+     - R3, one copy for each half of the column
+     - west strip, middle of each half
+   * - 4
+     - R4, one copy for each pair of partitions, driving their ``in_`` and
+       ``cfg_`` pins
+     - west strip, at the channel between the pair
+
+Link assemblers
+~~~~~~~~~~~~~~~
+
+The request stage reads the active slot table and raises the slot owner's
+``out_req``. It runs ahead of the output by the partition's fixed response
+time, and the 2-bit stream number travels with the slot to the multiplexer.
+The answer then passes five stages.
+
+.. list-table:: Assembler stages
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Held in the register
+     - Place
+   * - 1
+     - pair register, the words of both partitions of a pair
+     - east strip, at the channel between the pair
+   * - 2
+     - slot multiplexer, the word of the stream that was asked
+     - east strip, middle of the half
+   * - 3
+     - framing (MTP header, stuffing, control words)
+     - east strip, middle of the half
+   * - 4
+     - scrambler
+     - east strip, middle of the half
+   * - 5
+     - output register, on the PHY port
+     - east edge, middle of the half
+
+Fixed latencies
+---------------
+
+The four paths below are upper bounds without contention. The NCO
+accumulates in one cycle on top of the second path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Path
+     - Cycles
+     - Shown by
+   * - router port to partition input
+     - 4
+     - the latency bench of ``xport_demux``
+   * - partition input to the NCO increment it affects
+     - 12
+     - partition testbench, ``test=latency``
+   * - read enable to word at the east edge
+     - 5
+     - partition testbench, ``test=latency``
+   * - partition output to PHY port
+     - 5
+     - the latency bench of ``link_assembler``
+
+The partition's internal points are not visible at its pins, so the latency
+run shows the middle two paths through their effect on ``out_``. It sets the
+fill target to 1, ``KP`` to 2^31, ``KI`` to 0 and sends no timestamp. The
+first stream word ends acquisition with ``e`` at 0 and the accumulator at
+its reset value of 2^31. The next stream word makes ``e`` = 1, so the first
+increment is 2^31 and carries at once, exactly 12 cycles after that tunnel
+word was on the pins. A single slot request placed to meet that carry is the
+read enable, and the word must be on ``out_data`` five cycles later. An extra
+stage anywhere on either path moves the word and fails the run. The expected
+trace is written out in *Ports, registers and behaviour*, section "Latency
+trace".
+
+The two top paths are shown at the boundaries of their own units, by the
+unit latency benches of the demux and the assembler.
+
+Rate recovery
+-------------
+
+Rate recovery is a digital PLL. The NCO adds its 32-bit increment every
+cycle, and every carry out is one credit, a word owed to the link. The
+increment is a feed-forward term from the source's timestamp plus the output
+of a PI filter on the buffer's phase error. The registers and their exact
+update rules are in *Ports, registers and behaviour*, section "Rate
+recovery".
+
+Feed-forward
+~~~~~~~~~~~~
+
+A timestamp packet carries ``M``, the source's count of stream words over
+the last 2^15 link cycles (as Mvid does for Nvid = 32768). A rate of r words
+per cycle needs an increment of r x 2^32, and r = M / 2^15, so the
+feed-forward term is M x 2^17, that is ``M << 17``. For example, a 4K stream
+at 60 Hz with 24 bits per pixel (594 MHz pixel clock) makes 222.75 million
+words per second. That is 0.178 words per link cycle, so M is about 5,839 and
+``base`` about 7.65 x 10^8. A stream at full rate has M = 2^15, whose term of
+2^32 is one more than the register holds, and ``base`` saturates at
+2^32 - 1. Because M is a whole number, the feed-forward term can be off by up
+to 2^-15 words per cycle, and the PI loop removes that.
+
+PI loop
+~~~~~~~
+
+The phase error is ``e = W_e - R - FILL_TARGET``. ``W_e`` counts the words
+written at the west side, two cycles late. ``R`` counts the credits made at
+the east side, whether they have been served or still wait in the credit
+counter. Slot timing on the link therefore does not disturb the loop, and the
+fill settles at the target. The increment is ``base + KP*e + I``, and ``I``
+accumulates ``KI*e``. The gains are unsigned 32-bit register values.
+
+One word of fill error changes the rate by KP / 2^32 words per cycle. For
+example, ``KP`` = 2^20 gives 2^-12 words per cycle for each word of error,
+so a loop with the proportional term alone pulls the fill back with a time
+constant of 2^32 / KP = 4,096 cycles (3.3 us). That is far longer than the
+12-cycle delay through the pipeline, which therefore costs the loop little
+phase.
+
+Saturation and the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sum ``S`` saturates to 0 and 2^32 - 1 before it becomes ``inc``.
+Without that, a negative sum at start-up would read as almost full rate, and
+a sum above 2^32 near full rate would wrap to a tiny increment.
+
+``I`` keeps accumulating unless the loop is in acquisition, or ``KI*e``
+would push ``S`` further past the limit that it has already reached (``S``
+above 2^32 - 1 with a positive ``KI*e``, or ``S`` below 0 with a negative
+one). A plain hold whenever ``S`` is saturated is not enough. If the sum
+saturates high while the fill is falling, ``KI*e`` is negative but ``I`` is
+held, so it never comes down and the loop can stay at full speed for good.
+The directional rule lets ``I`` move back towards range in every case.
+
+The rule also bounds ``I``, which sets its width. ``KP*e`` and ``KI*e`` are
+each below 2^47 in size, because a 32-bit unsigned gain is multiplied by a
+16-bit signed error. ``I`` can rise only in a cycle in which the registered
+``S`` is at most 2^32 - 1. That needs ``I`` below 2^32 + 2^47 one cycle
+earlier, because ``S`` is formed from ``I`` one cycle late. After ``I`` first
+passes 2^32 + 2^47 it can therefore take at most one more step up, and it
+stays below 2^32 + 3 x 2^47, which is less than 2^49. The negative side is
+the same. A 50-bit signed ``I`` therefore never overflows, and the sum ``S``
+fits in 52 bits.
+
+Acquisition
+~~~~~~~~~~~
+
+The loop starts in acquisition at reset, when the stream is enabled, and
+after an underflow. In acquisition the accumulator sits at 2^31, ``R`` and
+``I`` are held, and no credits are made. The buffer fills from the input with
+no video reads until ``e`` first reaches zero, that is, until the fill
+seen at the east side reaches the fill target, and the loop runs from the
+next cycle. For the 4K stream above and the reset fill target of 256, that
+takes about 1,440 cycles (1.2 us). A timestamp that has arrived by then has
+already set ``base``. One that arrives later steps ``base``, and the
+directional rule keeps ``I`` from locking the sum at a limit.
+
+Credits
+~~~~~~~
+
+Every carry is counted in ``R`` and added to the credit counter ``C``. A
+slot request reads a video word when there is a credit, the carry of the
+same cycle included, and the buffer is not empty. The 32-bit carry must
+therefore reach the read enable within the period, through a fast adder.
+
+``C`` has 6 bits, so it holds up to 63 credits. DP MST gives a stream one
+contiguous run of n slots in the 64-slot MTP. At a rate near n/64 words per
+cycle, the stream earns up to n(64 - n)/64 credits in the gap between its
+runs, which is largest at n = 32, with 16 credits. While a secondary packet
+of k words is sent, its words and its two markers take k + 2 of the stream's
+requests, and video credits wait. One packet thus adds up to
+``SDP_WORDS`` + 2, and the store holds at most four packets, which can leave
+back to back and add up to ``SDP_WORDS`` + 8. At the largest accepted
+``SDP_WORDS`` of 24 the worst case is 16 + 24 + 8 = 48 credits (42 with a
+single packet), below 63 across the whole accepted range.
+
+Waiting credits drain only in slots that the stream's video does not need,
+so the allocation must give a stream slightly more than its video rate. A
+stream at 0.49 words per cycle on 32 slots, for example, has 0.64 spare slots
+in each MTP.
+
+A carry that finds ``C`` at 63 is dropped, is not counted in ``R`` and sets
+its own alarm. Counting it in ``R`` would hide the missing read from the
+loop while the fill grows. A credit that meets an empty buffer is an
+underflow, which sets its alarm and returns the loop to acquisition. A video
+word that finds the buffer full is dropped with the overflow alarm.
+
+Secondary data
+~~~~~~~~~~~~~~
+
+The ingress writes each MSA or SDP packet whole into the store and tags it
+with the video write count ``W`` at its first word. The egress starts the
+oldest stored packet when the reads reach its tag, so a packet never
+overtakes the video that came before it. Once started, the packet takes the
+stream's next requests, framed by start and end markers that are flagged on
+``out_ctrl``, because a DP sink takes every MSA and SDP whole. The assembler
+passes the markers on ``phyN_ctrl`` unscrambled.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's size is planned from the cell estimate. The first synthesis
+will give the real figure.
+
+.. list-table:: Partition area plan
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Item
+     - Basis
+     - um2
+   * - logic
+     - 22,000 cells x 0.12 um2
+     - 2,640
+   * - growth
+     - 25% of the logic
+     - 660
+   * - SRAMs
+     - 4 x 8.36 x 33.6 um
+     - 1,124
+   * - tap and end cells
+     - about 1,400 cells of 0.029 um2
+     - 40
+   * - placed area
+     -
+     - 4,464
+   * - core at 54% utilization
+     - 4,464 / 0.54
+     - 8,267
+
+The growth allowance covers the scan swap and the clock tree, repair and
+hold buffers. The swap adds 0.073 um2 to every flip-flop (SDFHx1 against
+DFFHQNx1), which for about 2,700 flip-flops is 7.5% of the logic. The rest of
+the 25% leaves about 16% for the buffers, which is the middle of the 8 to
+24% that designs in this kit grow from the scan netlist to routing. At the top
+of that range the cells would take 3,519 um2 and the outline below would be
+at 57%, and ``SDP_WORDS`` is then the first thing we reduce.
+
+At the 2:1 aspect that the specification asks for, 8,267 um2 gives 128.6 x
+64.3 um, and we plan the partition at 128 x 64 um (8,192 um2, 54.5%). The
+long side runs east to west.
+
+The four SRAMs stand in one row, centred and flush with the south edge. The
+kit's SRAM has all its signal pins on its west side on M4, so we place them
+as two facing pairs. The west SRAM of each pair is mirrored, and the pins of
+both face an 8 um channel between them. The two pairs abut back to back,
+where the SRAMs have no pins. The row is 2 x (8.36 + 8 + 8.36) = 49.4 um
+wide and spans x = 39.3 to 88.7 um. That leaves 39.3 um on each side, about
+37 um after a 2 um keep-out. The ingress fills the west region, and the
+loop and the egress fill the east region. The band north of
+the SRAM row is 64 - 33.6 = 30.4 um tall. It carries ``W`` and the
+timestamp east and holds the secondary store.
+
+The ``in_`` and ``cfg_`` pins sit at the middle of the west edge, and the
+``out_`` pins at the middle of the east edge, all on M4 and M6. The partition
+routes on M1 to M6.
+
+Top
+~~~
+
+The eight partitions stack north to south in one column with 10 um
+channels, none flipped, with ``u_stream0`` at the south. The column is
+8 x 64 + 7 x 10 = 582 um tall. The demux takes a west strip of 12 um and the
+assemblers an east strip of 14 um, so the partitions and strips are
+12 + 128 + 14 = 154 um wide. With a margin of about 5 um on the west and east
+edges, which carry the pins, and 4 um on the north and south edges, the die
+is about 165 x 590 um.
+
+The router port and ``clk`` enter at the middle of the west edge, and each
+PHY port leaves at the middle of its half on the east edge. The distances
+along the column follow from the sizes above. R2 sits at the middle of the
+column, 148 um from each R3 at the middle of a half. Each R3 is 74 um from
+the two R4s of its half. Each R4 sits at the channel between its pair, 37 um
+(half a partition and half a channel) from the pins of both partitions, so
+every partition sees the same wire from the demux and one input budget fits
+all eight places. The pair registers of the assemblers sit in the same way
+on the east side. The top routes on M1 to M7, and its signals may cross the
+partitions on M7.
+
+The strips are sized by the buses they carry, not by cell area. The top's
+own logic, with the same 25% growth, takes about 2,100 um2, and the two
+strips offer 15,100 um2.
+
+Pins
+~~~~
+
+Pins are placed on every second track of M4 (0.096 um) and M6 (0.128 um),
+half on each layer, on the west and east edges.
+
+.. list-table:: Pins against edge lengths
+   :header-rows: 1
+   :widths: 30 14 36 20
+
+   * - Edge
+     - Length
+     - Pins
+     - Span used
+   * - partition west
+     - 64 um
+     - 118 (``in_`` 67, ``cfg_`` 39, ``scan_`` 9, ``clk``, ``rst_n``,
+       ``alarm``)
+     - 7.6 um
+   * - partition east
+     - 64 um
+     - 69 (``out_data`` and its four flags 68, ``out_req``)
+     - 4.4 um
+   * - top west, router group
+     - 590 um
+     - 69 (``rtr_`` 68, ``clk``)
+     - 4.4 um
+   * - top west, other pins
+     - 590 um
+     - 84 (``scan_`` 73, ``irq`` 10, ``rst_n``)
+     - 5.4 um
+   * - top east, each PHY port
+     - 295 um (a half)
+     - 68
+     - 4.4 um
+
+Every group uses a small part of its edge, so the pins can stay at the
+middle of their edges as the floorplan needs.
+
+Clocking
+--------
+
+Inside the partition the clock pin is at the middle of the west edge, and the
+tree is rooted near the middle of the partition. It is balanced to about
+30 ps at every corner, so that the port registers stay within the skew that
+sign-off allows them.
+
+The SRAM clock pins are taken from an earlier branch, ahead of the registers
+that drive the SRAM inputs. The SRAM's hold time is 50 ps, and 55 ps with the
+10% derate that its typical-only view needs. Without the advance, each of the
+576 SRAM inputs of a partition would need about five hold buffers. The
+advance shrinks at FF while the SRAM's hold does not, so we specify it at
+FF, at least 45 ps there (about 80 ps at SS). The remaining 10 ps of hold,
+plus the 8 ps hold uncertainty, must come from the launching register and
+its wire. The registers that drive SRAM pins are therefore kept off SLVT,
+whose clock-to-output is the shortest.
+
+At the top, ``clk`` enters beside the router port. A trunk runs north and
+south in the west strip, and reaches the east strip through the middle
+channel. Each partition's ``clk`` pin is fed ahead of the top's registers by
+the partition's own insertion delay, taken from its timing model, so that
+the registers on both sides of every boundary see the same clock arrival.
+
+Power
+-----
+
+The partition grid has rails on M1 and M2, straps on M5 that also cross the
+SRAMs' M4 supply pins, and straps on M6 that are the partition's supply
+pins. The top has an M8 and M9 mesh over the whole die, with via stacks
+through M7 to the partitions' M6 pins and to the M5 and M6 straps over the
+top's own rows.
+
+The grid is fed from bumps about 50 um apart on each rail, about 36 on each
+rail over the die. We model each bump as points on the M9 straps under its
+pad. Each SRAM is taken as 1.5 mW, so a partition's SRAMs draw 6 mW. Static
+IR drop is limited to 3% per rail. Because the drops of the two levels add,
+the limit is shared out as 1% inside the partition and 2% at the top, which
+carries the current of all eight partitions.
+
+Scan
+----
+
+Flip-flops are swapped for scan flops after the floorplan and stitched by
+location after a first placement, at each level. The partition has four
+chains on ``scan_in`` and ``scan_out``, about 680 flip-flops each at the
+estimate above. The top passes the 32 partition chains to its ``scan_in``
+and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N) and has four
+chains of its own on bits 32 to 35. Shift runs at 100 MHz in the ``shift``
+mode.
+
+Clock gates are the kit's ICG behind ``clock_gate``, with the test enable on
+``scan_en``, so every gated clock runs during shift. Resets are synchronous,
+because no scan flop of the kit has an asynchronous reset. At the top, only
+the reset synchronizer takes the asynchronous ``rst_n``.
+
+Port budgets
+------------
+
+The top's port budgets are locked by the specification. Router inputs arrive
+440 ps into the cycle, because the router core sits across the die. That
+leaves 800 - 440 - 25 = 335 ps from the pin to R1 after the setup
+uncertainty. PHY outputs must leave 320 ps for the PHYs that abut the east
+edge, and the output register has the other 455 ps. The other top ports have 400 ps
+outside in the ``func`` mode and 4 ns in the ``shift`` mode.
+
+The partition's budgets are ours, and one constraint set must hold in all
+eight placed contexts. We start with 40% of the period outside on every
+partition port, 320 ps, which leaves 455 ps inside after the 25 ps setup
+uncertainty. The 5% derate then applies to the inside path itself. That is
+far more than the partition needs, because every port meets a register at
+the pin, or passes a single gate on the way (the ``alarm`` OR of the flags,
+and the reset gating of the input strobes).
+
+After the first flat timing with extracted parasitics of both levels, the
+budgets are set once more from the worst slack of each port over the eight
+instances. The budget table lists each port's budget and its worst flat
+slack before and after, with the reason for each change.
+
+Reset
+-----
+
+At the top, ``rst_n`` may change at any time. It passes a two-stage
+synchronizer, whose output resets the demux and is also ``rtr_ready``, so no
+router word is accepted while the demux is in reset. The reset then follows
+the data through the R3 and R4 copies to the partitions' ``rst_n`` pins and
+to the assemblers, two registers behind the synchronizer. The router's first
+accepted word therefore reaches a partition after the partition is out of
+reset.
+
+In the partition, ``rst_n`` gates the input strobes directly, so a transfer
+is accepted in every cycle in which the pin is high and in none in which it
+is low. The rest of the partition is reset from ``rst_n`` registered once,
+and leaves reset one cycle after the pin, which is when the first accepted
+word reaches it. Disabling a stream (``CTRL``) resets everything behind the
+input register except the configuration registers and the alarm flags, so
+the stream starts again empty and in acquisition.
+
+The minimum reset is 16 cycles of ``rst_n`` low. Six are needed: two edges
+to pass the synchronizer, one that metastability may lose, and one for each
+stage of the reset pipeline (two in the top and one in the partition), each
+of which must see the reset while the stage before it is still held. The
+rest is margin, so that a glitch on the pin is not taken as a reset. The
+exact behaviour is in *Ports, registers and behaviour*, the sections "Reset"
+of both levels and "Stream enable".
+
+Sizing parameter
+----------------
+
+``SDP_WORDS``, the number of 64-bit words in the secondary store, moves the
+partition's size more than any other choice. We plan 16, and 8 to 24 are
+accepted. Each word is 64 flip-flops with its share of the read
+multiplexer, so the range spans 512 to 1,536 flip-flops. At 16 the store
+holds three 5-word packets (such as HDR metadata) at once. A packet that is
+longer than the store, or finds no room, is dropped with its alarm.
+
+The area plan above assumes 16. The first synthesis sets the value. If the
+partition comes out larger than the outline holds at 54%, the store is
+reduced towards 8, and if it comes out smaller, the store may grow towards
+24. The credit counter depth holds across the whole range, as shown under
+Credits.
+
+Verification
+------------
+
+A reference model of each level comes before the RTL. The partition
+testbench drives the partition's ports directly, and the top testbench
+drives the router port and checks both PHY ports against the model. The
+demux and the assembler also have unit benches that show their own latency.
+Each run below is selected with ``+test=NAME``.
+
+.. list-table:: Partition testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it exercises
+   * - ``workload``
+     - ``in_valid`` high in every cycle and, with credits stored up, a
+       request in every cycle. It prints ``in_words_per_cycle`` and
+       ``out_words_per_cycle``, each of which must be at least 1.0, and gives
+       the activity for power.
+   * - ``latency``
+     - the latency trace
+   * - ``reset``
+     - reset alone, in mid-traffic and at its minimum length, with an access
+       in the first cycle after it ends
+   * - ``enable``
+     - a stream disabled and enabled again in mid-traffic
+   * - ``halfrate``
+     - one stream at about half rate on one run of 32 slots for at least 100
+       MTPs, with the fill held near the target and no alarm
+   * - ``secondary``
+     - MSA and SDP packets under a tight allocation, their order against
+       video and their markers
+   * - ``startup``
+     - fill targets of 1 and 256, a stream stopped and restarted, a fill
+       target write in mid-traffic, a late first timestamp and a rate near
+       full speed
+   * - ``align``
+     - a lost tunnel packet followed by one with ``align`` set
+   * - ``alarms``
+     - every alarm flag, and a clear that meets its event
+   * - ``random``
+     - random traffic and register writes against the model
+
+.. list-table:: Top testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it exercises
+   * - ``workload``
+     - a router word in every cycle. It prints ``rtr_words_per_cycle``, which
+       must be at least 1.0.
+   * - ``latency``
+     - the partition's latency trace driven from the router port
+   * - ``reset``
+     - ``rst_n`` at any time and at its minimum length, ``rtr_ready``, and
+       a router word in the first cycle after reset
+   * - ``realloc``
+     - live streams moved between slot ranges and a stream added, a table
+       write between a trigger and its copy, and ``act`` in the header
+   * - ``scrambler``
+     - lane seeds, reseeding by ``sr`` every 512 MTPs and the scrambler
+       advancing in every cycle
+   * - ``config``
+     - configuration packets to every target, the HopID table and the order
+       of configuration and data
+   * - ``random``
+     - random traffic against the model, including every control word on
+       the PHY ports
