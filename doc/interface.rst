@@ -236,7 +236,7 @@ from its next computation and nothing is restarted.
      - a secondary packet that finds no room in the store, or is longer than the store
 
 An event sets its flag at the end of the cycle in which it is detected (given
-below for each). If a clear and an event meet in one cycle, the flag stays
+below for each), also in a cycle with ``srst`` asserted. If a clear and an event meet in one cycle, the flag stays
 set. ``alarm`` is the OR of the four flag registers, with no further delay.
 
 Stream enable
@@ -270,8 +270,10 @@ packed into ``k = ceil(length/8)`` words of its own (payload byte ``8j+i`` in
 byte ``i`` of word ``j``, unused bytes of the last word zero). A packet with
 ``length`` 0 is ignored.
 
-A timestamp packet sets ``M`` from its first word. Packets of other types are
-discarded.
+A timestamp packet sets ``M`` from bits 47:32 of its first word, whatever its
+``length``. Packets of other types are discarded. The partition does not
+check the HEC or the HopID, which the demux has done, and ``align`` discards
+the residual even in a packet of ``length`` 0.
 
 With a tunnel word on the pins in cycle n, its effects are taken at the end of
 cycle n+4 ("stage 4"):
@@ -338,16 +340,19 @@ from the values of that cycle:
      - ``acc + inc`` modulo 2^32; 2^31 in acquisition
 
 The NCO carry is ``carry = (acc + inc >= 2^32)`` and is zero in acquisition.
-Gains are unsigned. ``I`` cannot leave its range, because it moves only
+Gains are unsigned. The stream reset loads ``e`` with -32768, so that
+acquisition cannot end in the first cycle after it, and ``base``, ``P``,
+``Q``, ``S``, ``inc`` and ``I`` with zero. ``I`` cannot leave its range, because it moves only
 towards bringing ``S`` back within range once ``S`` is out of it.
 
 ``R`` is the 16-bit count of credits made: a carry is kept, counted in ``R``
 and added to the credit counter ``C`` (6 bits) when ``C`` is below 63, and is
 otherwise dropped with the credit drop flag.
 
-Acquisition starts at reset, at enable and after an underflow. On entry the
-loop sets ``C`` to 0, ``R`` to ``Rd`` and ``acc`` to 2^31, and holds them,
-with ``I``. It ends at the end of a cycle in which ``e >= 0`` (the register),
+Acquisition starts at reset, at enable and after an underflow. At the end
+of the underflow cycle (or of a cycle with ``srst``) the loop sets ``C`` to 0
+and ``R`` to ``Rd``. In acquisition it holds ``C``, ``R`` and ``I``, keeps
+``acc`` at 2^31 and makes no carry. It ends at the end of a cycle in which ``e >= 0`` (the register),
 so the loop runs from the next cycle. ``P``, ``Q``, ``S``, ``base`` and
 ``inc`` keep running during acquisition.
 
@@ -370,7 +375,7 @@ chosen in cycle t, in this order:
 
 A packet of ``k`` words thus takes ``k + 2`` consecutive requests of the
 stream, and video credits wait in ``C``. It is freed when its end marker is
-chosen, and the ingress sees the freed words from the second cycle after.
+chosen, and the ingress sees the freed words from the third cycle after that one.
 The tag rule keeps every secondary packet after the video words that came
 before it at the input; video bytes still in the residual when it arrived
 follow it.
