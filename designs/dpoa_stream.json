@@ -7,6 +7,7 @@
     "rtl/stream_ingress.sv",
     "rtl/stream_sdp_store.sv",
     "rtl/stream_ebuf.sv",
+    "rtl/stream_mult.sv",
     "rtl/stream_dpll.sv",
     "rtl/stream_egress.sv",
     "rtl/dpoa_stream.sv"
@@ -20,7 +21,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=enable", "+test=halfrate",
+                 "+test=secondary", "+test=startup", "+test=align", "+test=alarms", "+test=fullfill",
+                 "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/stream_model.py",

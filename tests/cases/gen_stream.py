@@ -1,0 +1,1224 @@
+#!/usr/bin/env python3
+"""Writes the stimulus and expected outputs of the dpoa_stream bench runs."""
+
+import argparse
+import copy
+import os
+import random
+import sys
+
+CASES = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(CASES))
+sys.path.insert(0, ROOT)
+
+from model.stream_model import StreamModel  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+MASK64 = (1 << 64) - 1
+MAGIC = 0x44504F41
+LOG_BYTES = 1 << 18
+HOPID = 0x123
+
+# Both files hold one 128-bit entry a line. Stimulus: kind (4 bits), aux
+# (28), cycle (32), payload (64). Expected: kind, cycle count (28), alarm
+# (1), valid, sec, ctrl and last (4), a jump entry's mask (27), value (64).
+
+# stimulus entry kinds
+STIM_END, RST, CFG, REQ, PKT, WORD, MARK = 0, 1, 2, 3, 4, 5, 6
+HEADER = 15
+HOLD_REQUEST = 15
+
+# expected entry kinds
+EXP_END, SKIP, QUIET, VIDEO, EXPLICIT, SETOFF, JUMP = 0, 1, 2, 3, 4, 5, 6
+
+# marks
+WINDOW_START, WINDOW_END = 1, 2
+ALARM_LOW_START, ALARM_LOW_END, ALARM_HIGH = 3, 4, 5
+LATENCY_SOP = 6
+BAND_START, BAND_END = 7, 8
+ORDER_CHECK, ALIGN_CHECK = 9, 10
+
+# registers
+CTRL, FILL_TARGET, KP, KI, ALARM = 0, 1, 2, 3, 4
+
+# packet types
+VIDEO_PDF, MSA_PDF, SDP_PDF, TIMESTAMP_PDF = 0, 1, 2, 3
+
+
+def splitmix64(x):
+    z = (x + 0x9E3779B97F4A7C15) & MASK64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+    return z ^ (z >> 31)
+
+
+def hec(bits):
+    crc = 0
+    for position in range(23, -1, -1):
+        feedback = ((crc >> 7) ^ (bits >> position)) & 1
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    return crc
+
+
+def tunnel_header(length, kind, align=0):
+    bits = (length & 0xFF) | (HOPID << 8) | ((kind & 0xF) << 19) | ((align & 1) << 23)
+    return bits | (hec(bits) << 24)
+
+
+def counting_bytes(base, first, count):
+    return sum(((base + first + i) & 0xFF) << (8 * i) for i in range(count))
+
+
+class Packet:
+    def __init__(self, cycle, aux, payload):
+        self.cycle = cycle
+        self.words = aux & 0x3F
+        self.gap = (aux >> 6) & 0xFF
+        self.explicit_hi = (aux >> 14) & 1
+        self.no_sop = (aux >> 15) & 1
+        self.no_eop = (aux >> 16) & 1
+        self.counting = (aux >> 17) & 1
+        self.repeat = ((payload >> 32) & 0xFFFF) if (aux >> 18) & 1 else 0
+        self.period = payload >> 48
+        self.header = payload & MASK32
+        self.high = payload >> 32
+        self.index = 0
+
+    def done(self):
+        # a repeated packet starts again period cycles after its last start
+        if self.index < self.words:
+            return False
+        if self.repeat == 0:
+            return True
+        self.repeat -= 1
+        self.cycle += self.period
+        self.index = 0
+        return False
+
+    def next_cycle(self):
+        return self.cycle + self.index * (self.gap + 1)
+
+    def word(self):
+        j = self.index
+        seed = ((self.cycle & MASK32) << 8) | j
+        if j == 0:
+            if self.explicit_hi:
+                high = self.high
+            elif self.counting:
+                high = counting_bytes(self.high, 0, 4)
+            else:
+                high = splitmix64(seed) >> 32
+            data = (high << 32) | self.header
+        elif self.counting:
+            data = counting_bytes(self.high, 4 + 8 * (j - 1), 8)
+        else:
+            data = splitmix64(seed)
+        sop = int(j == 0 and not self.no_sop)
+        eop = int(j == self.words - 1 and not self.no_eop)
+        self.index += 1
+        return sop, eop, data
+
+
+class Player:
+    """Turns stimulus entries into pin values, exactly as the bench does."""
+
+    def __init__(self):
+        self.entries = []
+        self.position = 0
+        self.rst_n = 0
+        self.request_mode = (0, 0, 64, 0)
+        self.packet = None
+
+    def pins(self, cycle):
+        word = None
+        cfg = None
+        hold = False
+        while self.position < len(self.entries) and self.entries[self.position][0] == cycle:
+            _, kind, aux, payload = self.entries[self.position]
+            self.position += 1
+            if kind == RST:
+                self.rst_n = payload & 1
+            elif kind == CFG:
+                assert cfg is None, "two writes in cycle %d" % cycle
+                cfg = (aux & 0x3F, payload & MASK32)
+            elif kind == REQ and aux & 0xF == HOLD_REQUEST:
+                hold = True
+            elif kind == REQ:
+                period = (aux >> 4) & 0x7F
+                self.request_mode = (aux & 0xF, cycle, period if period else 64, payload)
+            elif kind == PKT:
+                assert self.packet is None, "packets overlap at cycle %d" % cycle
+                self.packet = Packet(cycle, aux, payload)
+            elif kind == WORD:
+                word = (aux & 1, (aux >> 1) & 1, (aux >> 2) & 1, payload)
+        assert self.position >= len(self.entries) or self.entries[self.position][0] > cycle
+
+        if self.packet is not None and self.packet.next_cycle() == cycle:
+            assert word is None, "word and packet meet at cycle %d" % cycle
+            sop, eop, data = self.packet.word()
+            word = (1, sop, eop, data)
+            if self.packet.done():
+                self.packet = None
+        if word is None:
+            idle = splitmix64(cycle | (1 << 60))
+            word = (0, idle & 1, (idle >> 1) & 1, idle)
+        if cfg is None:
+            idle = splitmix64(cycle | (2 << 60))
+            cfg_pins = (0, idle & 0x3F, idle >> 32)
+        else:
+            cfg_pins = (1,) + cfg
+
+        mode, start, period, payload = self.request_mode
+        if mode == 0:
+            request = payload & 1
+        elif mode == 1:
+            request = (payload >> ((cycle - start) % period)) & 1
+        else:
+            seed = (payload >> 32) & MASK32
+            request = int((splitmix64((seed << 32) | (cycle & MASK32)) & 0xFFFF) < (payload & 0x1FFFF))
+        if hold:
+            request = 0
+
+        return {"rst_n": self.rst_n, "in_valid": word[0], "in_sop": word[1], "in_eop": word[2],
+                "in_data": word[3], "cfg_valid": cfg_pins[0], "cfg_addr": cfg_pins[1],
+                "cfg_data": cfg_pins[2], "out_req": request}
+
+
+class Run:
+    """One bench run: stimulus entries, the model beside them, and its outputs."""
+
+    def __init__(self, name, sdp_words=24):
+        self.name = name
+        self.model = StreamModel(sdp_words)
+        self.player = Player()
+        self.cycle = 0
+        self.symbols = []
+        self.pins = []
+        self.outputs = []
+        self.words_in = 0
+        self.video_out = 0
+        self.residual = 0
+        self.tracker_open = False
+        self.tracker_video = False
+        self.tracker_length = 0
+        self.tracker_count = 0
+        self.fill_estimate = []
+        self.fill_offset = 0
+        self.shadow_rst_q = 0
+        self.shadow_enable = 0
+        self.shadow_cfg = None
+        self.events = []
+        self.fill = []
+
+    # stimulus
+
+    def add(self, cycle, kind, aux=0, payload=0):
+        assert cycle >= self.cycle, "%s: entry at %d, model already at %d" % (self.name, cycle, self.cycle)
+        entries = self.player.entries
+        index = len(entries)
+        while index > self.player.position and entries[index - 1][0] > cycle:
+            index -= 1
+        entries.insert(index, (cycle, kind, aux & 0xFFFFFFF, payload & MASK64))
+
+    def reset(self, cycle, level):
+        self.add(cycle, RST, 0, level)
+
+    def write(self, cycle, address, data):
+        self.add(cycle, CFG, address, data)
+
+    def requests(self, cycle, level=None, mask=None, period=64, probability=None, seed=1, hold=False):
+        if hold:
+            self.add(cycle, REQ, HOLD_REQUEST)
+        elif level is not None:
+            self.add(cycle, REQ, 0, level)
+        elif mask is not None:
+            self.add(cycle, REQ, 1 | ((period & 0x7F) << 4), mask)
+        else:
+            threshold = int(round(probability * 65536))
+            self.add(cycle, REQ, 2, (seed << 32) | threshold)
+
+    def packet(self, cycle, kind, length, words=None, gap=0, align=0, high=None,
+               counting=None, no_sop=0, no_eop=0, repeat=0, period=0):
+        if words is None:
+            words = max(1, 1 + -(-(length - 4) // 8)) if length > 4 else 1
+        assert 1 <= words <= 63
+        aux = words | (gap << 6) | (no_sop << 15) | (no_eop << 16)
+        upper = 0
+        if repeat:
+            assert high is None and counting is None and 0 < repeat < 0x10000
+            assert (words - 1) * (gap + 1) < period < 0x10000
+            aux |= 1 << 18
+            upper = repeat | (period << 16)
+            self.add(cycle, PKT, aux, (upper << 32) | tunnel_header(length, kind, align))
+            return cycle + repeat * period + (words - 1) * (gap + 1) + 1
+        if high is not None:
+            aux |= 1 << 14
+            upper = high
+        elif counting is not None:
+            aux |= 1 << 17
+            upper = counting
+        self.add(cycle, PKT, aux, (upper << 32) | tunnel_header(length, kind, align))
+        return cycle + (words - 1) * (gap + 1) + 1
+
+    def timestamp(self, cycle, m):
+        return self.packet(cycle, TIMESTAMP_PDF, 4, words=1, high=m & 0xFFFF)
+
+    def word(self, cycle, valid, sop, eop, data):
+        self.add(cycle, WORD, valid | (sop << 1) | (eop << 2), data)
+
+    def mark(self, cycle, ident, param=0):
+        self.add(cycle, MARK, ident, param)
+
+    # model
+
+    def run_to(self, cycle):
+        while self.cycle < cycle:
+            pins = self.player.pins(self.cycle)
+            outputs = self.model.step(pins)
+            self._record(outputs)
+            self._track(pins)
+            self.fill_estimate.append(self.words_in - self.video_out - self.fill_offset)
+            self._shadow(pins)
+            self.pins.append(pins)
+            self.outputs.append(outputs)
+            self.cycle += 1
+        return self.model
+
+    def _shadow(self, pins):
+        # reset and enable timing, as the bench follows it from its own writes
+        if self.shadow_rst_q or not self.shadow_enable:
+            self.fill_offset = self.words_in - self.video_out
+        if self.shadow_rst_q:
+            self.shadow_enable = 0
+        elif self.shadow_cfg and self.shadow_cfg[0] == CTRL:
+            self.shadow_enable = self.shadow_cfg[1] & 1
+        self.shadow_rst_q = 1 - pins["rst_n"]
+        self.shadow_cfg = (pins["cfg_addr"], pins["cfg_data"]) if pins["rst_n"] and pins["cfg_valid"] else None
+
+    def _track(self, pins):
+        # stream words completed on the pins, as the bench counts them
+        if not pins["in_valid"]:
+            return
+        data = pins["in_data"]
+        if pins["in_sop"]:
+            self.tracker_open = True
+            self.tracker_video = ((data >> 19) & 0xF) == 0
+            self.tracker_length = data & 0xFF
+            self.tracker_count = 0
+            if self.tracker_video and (data >> 23) & 1:
+                self.residual = 0
+            first = 4
+        elif self.tracker_open:
+            first = 0
+        else:
+            return
+        for _ in range(first, 8):
+            if self.tracker_count >= self.tracker_length:
+                break
+            if self.tracker_video:
+                self.residual += 1
+                if self.residual == 8:
+                    self.residual = 0
+                    self.words_in += 1
+            self.tracker_count += 1
+        if pins["in_eop"]:
+            self.tracker_open = False
+
+    def _record(self, outputs):
+        model = self.model
+        if outputs["out_valid"] is None:
+            symbol = ("skip",)
+        elif not outputs["out_valid"]:
+            assert not any(outputs[k] for k in ("out_sec", "out_ctrl", "out_last", "out_data"))
+            symbol = ("quiet", outputs["alarm"])
+        elif (not outputs["out_sec"] and model.out_offset is not None
+              and model.log.position - model.out_offset < LOG_BYTES - 4096):
+            symbol = ("video", outputs["alarm"], model.out_offset)
+        else:
+            flags = (outputs["out_valid"] << 3) | (outputs["out_sec"] << 2) \
+                | (outputs["out_ctrl"] << 1) | outputs["out_last"]
+            symbol = ("word", outputs["alarm"], flags, outputs["out_data"])
+        if outputs["out_valid"] and not outputs["out_sec"]:
+            self.video_out += 1
+        self.symbols.append(symbol)
+        self.events.append(dict(model.events))
+        self.fill.append(model.fill if model.defined else None)
+
+    # queries used while building a scenario
+
+    def alarm(self, cycle):
+        return self.outputs[cycle]["alarm"]
+
+    def last_event(self, name, first=0):
+        cycles = [c for c in range(first, len(self.events)) if self.events[c][name]]
+        return cycles[-1] if cycles else None
+
+    def lookahead(self, cycles, test):
+        """First future cycle at which test(cycle, outputs, model) holds, on a copy of the run."""
+        model = copy.deepcopy(self.model)
+        player = copy.deepcopy(self.player)
+        for cycle in range(self.cycle, self.cycle + cycles):
+            outputs = model.step(player.pins(cycle))
+            if test(cycle, outputs, model):
+                return cycle
+        raise AssertionError("%s: nothing found in %d cycles from %d" % (self.name, cycles, self.cycle))
+
+    def probe_to(self, cycle):
+        """The model as it will be at cycle, run on a copy with the entries so far."""
+        model = copy.deepcopy(self.model)
+        player = copy.deepcopy(self.player)
+        for step in range(self.cycle, cycle):
+            model.step(player.pins(step))
+        return model
+
+    def out_words(self, first, last):
+        return sum(1 for o in self.outputs[first:last] if o["out_valid"])
+
+    # files
+
+    def finish(self, cycle):
+        late = [entry for entry in self.player.entries if entry[0] >= cycle]
+        assert not late, "%s: entries after the end: %s" % (self.name, late[:3])
+        self.run_to(cycle)
+        self.add(cycle, STIM_END)
+        self._check_marks()
+        if self.model.notes:
+            for when, text in self.model.notes:
+                print("%s: cycle %d: %s" % (self.name, when, text), file=sys.stderr)
+            raise SystemExit("%s: the vectors depend on an open reading of the specification" % self.name)
+
+    def _check_marks(self):
+        # the bench's alarm checks must hold on the model's own outputs
+        quiet_from = None
+        for cycle, kind, aux, _ in self.player.entries:
+            if kind != MARK:
+                continue
+            if aux == ALARM_LOW_START:
+                quiet_from = cycle
+            elif aux == ALARM_LOW_END and quiet_from is not None:
+                raised = [c for c in range(quiet_from, cycle) if self.outputs[c]["alarm"]]
+                if raised:
+                    events = [(c, name) for c in range(quiet_from - 8, raised[0])
+                              for name, on in self.events[c].items() if on]
+                    raise AssertionError("%s: alarm at %d in the quiet window from %d, after %s"
+                                         % (self.name, raised[0], quiet_from, events[-3:]))
+                quiet_from = None
+            elif aux == ALARM_HIGH:
+                assert self.outputs[cycle]["alarm"] == 1, "%s: alarm low at %d" % (self.name, cycle)
+        assert quiet_from is None or not any(o["alarm"] for o in self.outputs[quiet_from:]), \
+            "%s: alarm in the last quiet window" % self.name
+
+    def stimulus_lines(self):
+        lines = ["%x%07x%08x%016x" % (HEADER, 1, self.cycle, MAGIC << 32 | len(self.player.entries))]
+        for cycle, kind, aux, payload in self.player.entries:
+            lines.append("%x%07x%08x%016x" % (kind, aux, cycle, payload))
+        return lines
+
+    def expected_lines(self):
+        symbols = self.symbols
+        entries = []
+        next_offset = 0
+        i = 0
+        while i < len(symbols):
+            symbol = symbols[i]
+            kind = symbol[0]
+            if kind == "skip":
+                if entries and entries[-1][0] == SKIP:
+                    entries[-1] = (SKIP, entries[-1][1] + 1, 0, 0, 0)
+                else:
+                    entries.append((SKIP, 1, 0, 0, 0))
+                i += 1
+                continue
+            if kind == "word":
+                entries.append((EXPLICIT, 1, symbol[1], symbol[2], symbol[3]))
+                i += 1
+                continue
+
+            # quiet and video cycles: a run of consecutive words, or up to 16
+            # cycles with words skipping over dropped ones
+            alarm = symbol[1]
+            jump = kind == "video" and symbol[2] != next_offset
+            start_offset = symbol[2] if jump else next_offset
+            run_mask, run_length, run_offset = self._video_run(i, alarm, start_offset, 64)
+            skip_mask, skip_length, skip_deltas, skip_offset = self._skip_run(i, alarm, next_offset)
+            if skip_length and (skip_length > run_length / (2 if jump else 1)):
+                entries.append((JUMP, skip_length, alarm, 0, skip_deltas | (skip_mask << 64)))
+                next_offset = skip_offset
+                i += skip_length
+                continue
+            if jump:
+                entries.append((SETOFF, 0, 0, 0, start_offset))
+            entries.append((VIDEO, run_length, alarm, 0, run_mask) if run_mask
+                           else (QUIET, run_length, alarm, 0, 0))
+            next_offset = run_offset
+            i += run_length
+
+        merged = []
+        for entry in entries:
+            if merged and entry[0] == QUIET and merged[-1][0] == QUIET and merged[-1][2] == entry[2] \
+                    and merged[-1][1] + entry[1] < 1 << 28:
+                last = merged[-1]
+                merged[-1] = (QUIET, last[1] + entry[1], last[2], 0, 0)
+                continue
+            merged.append(entry)
+
+        lines = ["%x%07x%08x%016x" % (HEADER, 1, self.cycle, MAGIC << 32 | len(merged))]
+        for kind, count, alarm, flags, value in merged:
+            lines.append("%x%07x%08x%016x" % (kind, count, (alarm << 31) | (flags << 27) | (value >> 64),
+                                             value & MASK64))
+        lines.append("%x%07x%08x%016x" % (EXP_END, 0, 0, 0))
+        return lines
+
+    def _video_run(self, first, alarm, offset, limit):
+        mask = 0
+        length = 0
+        while first + length < len(self.symbols) and length < limit:
+            symbol = self.symbols[first + length]
+            if symbol[0] not in ("quiet", "video") or symbol[1] != alarm:
+                break
+            if symbol[0] == "video":
+                if symbol[2] != offset:
+                    break
+                mask |= 1 << length
+                offset += 8
+            length += 1
+        return mask, length, offset
+
+    def _skip_run(self, first, alarm, offset):
+        mask = 0
+        deltas = 0
+        length = 0
+        while first + length < len(self.symbols) and length < 16:
+            symbol = self.symbols[first + length]
+            if symbol[0] not in ("quiet", "video") or symbol[1] != alarm:
+                break
+            if symbol[0] == "video":
+                delta = symbol[2] - offset
+                if delta < 0 or delta % 8 or delta // 8 > 15:
+                    break
+                mask |= 1 << length
+                deltas |= (delta // 8) << (4 * length)
+                offset = symbol[2] + 8
+            length += 1
+        return mask, length, deltas, offset
+
+    def save(self, folder):
+        note = "// Generated by tests/cases/gen_stream.py (run %s); edit the generator, not this file" \
+            % self.name
+        for suffix, lines in (("stim", self.stimulus_lines()), ("expect", self.expected_lines())):
+            with open(os.path.join(folder, "stream_%s.%s.hex" % (self.name, suffix)), "w") as f:
+                f.write(note + "\n" + "\n".join(lines) + "\n")
+
+
+# scenarios
+
+SCENARIOS = {}
+
+
+def scenario(function):
+    SCENARIOS[function.__name__] = function
+    return function
+
+
+def start(run, cycle=0, length=4, settings=()):
+    """Reset from the pins, then write the registers; returns the first free cycle."""
+    run.reset(cycle, 0)
+    run.reset(cycle + length, 1)
+    cycle += length
+    for address, data in settings:
+        run.write(cycle, address, data)
+        cycle += 1
+    return cycle
+
+
+class Lane:
+    """Places packets one after another on the in_ pins."""
+
+    def __init__(self, run, cycle):
+        self.run = run
+        self.free = cycle
+
+    def packet(self, kind, length, at=None, **options):
+        cycle = self.free if at is None else at
+        assert cycle >= self.free, "%s: packet at %d, lane busy until %d" % (self.run.name, cycle, self.free)
+        self.free = self.run.packet(cycle, kind, length, **options)
+        return cycle
+
+    def timestamp(self, m, at=None):
+        return self.packet(TIMESTAMP_PDF, 4, at=at, words=1, high=m & 0xFFFF)
+
+    def video(self, until, period, length=252, secondary_every=0, secondary_length=36,
+              m=None, timestamp_every=8):
+        """Video packets every period cycles, with an MSA or SDP after every few of
+        them and, given m, a timestamp after every few more."""
+        count = 0
+        while self.free < until:
+            start = self.free
+            self.packet(VIDEO_PDF, length)
+            count += 1
+            if secondary_every and count % secondary_every == 0:
+                self.packet(MSA_PDF if count % (2 * secondary_every) else SDP_PDF, secondary_length)
+            if m is not None and count % timestamp_every == 0:
+                self.timestamp(m)
+            self.free = max(self.free, start + period)
+
+
+def feed(run, cycle, until, period, length=252, words=None, gap=0, kind=VIDEO_PDF):
+    """Video packets of one size, one every period cycles; returns the next start."""
+    count = -(-(until - cycle) // period)
+    if count > 0:
+        run.packet(cycle, kind, length, words=words, gap=gap, repeat=count - 1, period=period)
+    return cycle + max(count, 0) * period
+
+
+@scenario
+def latency():
+    run = Run("latency")
+    cycle = start(run, settings=[(FILL_TARGET, 1), (KP, 1 << 31), (KI, 0), (CTRL, 1)])
+
+    # trace of the specification, cycle 0 being the second tunnel word
+    sop = cycle + 24
+    run.mark(sop, LATENCY_SOP)
+    run.packet(sop, VIDEO_PDF, 20, words=3)
+    run.requests(sop + 13, level=1)
+    run.requests(sop + 14, level=0)
+
+    # With KP = 0x2AAAAABA the accumulator, starting from 2^31, first
+    # carries on the third add, 46 above 2^32; without bit 4 of the
+    # increment it would carry one cycle later.
+    cycle = start(run, sop + 60, length=2, settings=[(FILL_TARGET, 1), (KP, 0x2AAAAABA), (KI, 0), (CTRL, 1)])
+    sop = cycle + 24
+    run.packet(sop, VIDEO_PDF, 20, words=3)
+    run.requests(sop + 12, level=1)
+    run.requests(sop + 40, level=0)
+    run.finish(sop + 60)
+    return run
+
+
+@scenario
+def workload():
+    run = Run("workload")
+    cycle = start(run, settings=[(FILL_TARGET, 256), (KP, 1 << 26), (KI, 1 << 10), (CTRL, 1)])
+
+    # a word on the pins in every cycle from here on
+    cycle = run.timestamp(cycle, 32256)
+    first = cycle
+    requests = first + 700
+    window = requests + 64
+    end = window + 2048
+    feed(run, cycle, end + 64, 32)
+    run.requests(requests, level=1)
+    run.mark(window, WINDOW_START)
+    run.mark(end, WINDOW_END)
+    run.finish(end + 64)
+    return run
+
+
+# Gains near 2^24 and 2^14 with low bits set, so that every bit of the
+# products and the increment moves.
+LOOP = [(KP, 0x00F3A5C7), (KI, 0x3E5B)]
+
+
+def band(target, below=32, above=48):
+    return max(target - below, 0) | ((target + above) << 16)
+
+
+def check_band(run, first, last, param):
+    low, high = param & 0xFFFF, param >> 16
+    values = run.fill_estimate[first:last]
+    assert low <= min(values) and max(values) <= high, \
+        "%s: fill estimate %d to %d outside %d to %d" % (run.name, min(values), max(values), low, high)
+
+
+def quiet_window(run, first, last):
+    run.mark(first, ALARM_LOW_START)
+    run.mark(last, ALARM_LOW_END)
+
+
+def skip_after_underflow(run, until):
+    """Runs the model to until, leaving out the request that would meet the
+    first cycle of acquisition after each underflow, where the specification
+    leaves open whether C and R are already cleared. Requests stay at level 1."""
+    while run.cycle < until:
+        try:
+            cycle = run.lookahead(until - run.cycle, lambda c, o, m: m.events["underflow"])
+        except AssertionError:
+            break
+        run.requests(cycle, level=0)
+        run.requests(cycle + 1, level=1)
+        run.run_to(cycle + 1)
+    run.run_to(until)
+
+
+@scenario
+def halfrate():
+    run = Run("halfrate")
+    cycle = start(run, settings=[(FILL_TARGET, 256)] + LOOP + [(CTRL, 1)])
+    quiet_window(run, cycle, cycle + 1)
+    run.mark(cycle + 1, ALARM_LOW_START)
+
+    # one run of 32 slots in each 64-slot MTP, timestamp 1% below the feed
+    lane = Lane(run, cycle)
+    lane.timestamp(16000)
+    run.requests(cycle + 9, mask=((1 << 32) - 1) << 1)
+    settled = cycle + 1600
+    end = settled + 64 * 104
+    lane.video(end, 64)
+    run.mark(settled, BAND_START, band(256))
+    run.mark(end, BAND_END)
+    run.mark(end, ALARM_LOW_END)
+    run.finish(end + 8)
+    check_band(run, settled, end, band(256))
+    assert run.model.flags == 0
+    return run
+
+
+@scenario
+def startup():
+    run = Run("startup")
+    cycle = 0
+
+    # targets 1 and 256 from reset, on a smooth feed of half rate
+    for target in (1, 256):
+        cycle = start(run, cycle, settings=[(FILL_TARGET, target)] + LOOP + [(CTRL, 1)])
+        lane = Lane(run, cycle)
+        lane.timestamp(16384)
+        run.requests(cycle, level=1)
+        settled = cycle + 1200
+        end = settled + 1500
+        feed(run, lane.free, end, 3, length=12, words=2)
+        quiet_window(run, cycle, end)
+        run.mark(settled, BAND_START, band(target))
+        run.mark(end, BAND_END)
+        run.run_to(end)
+        check_band(run, settled, end, band(target))
+        cycle = end + 4
+
+    # the source stops for 1,500 cycles and starts again
+    cycle = start(run, cycle, settings=[(FILL_TARGET, 256)] + LOOP + [(CTRL, 1)])
+    lane = Lane(run, cycle)
+    lane.timestamp(16384)
+    run.requests(cycle, level=1)
+    stop = feed(run, lane.free, cycle + 2500, 3, length=12, words=2)
+    again = stop + 1500
+    settled = again + 3000
+    end = settled + 1000
+    feed(run, again, end, 3, length=12, words=2)
+    quiet_window(run, cycle, end)
+    run.mark(settled, BAND_START, band(256))
+    run.mark(end, BAND_END)
+    run.run_to(end)
+    check_band(run, settled, end, band(256))
+    cycle = end + 4
+
+    # near full rate: a word on the pins in every cycle
+    cycle = start(run, cycle, settings=[(FILL_TARGET, 256)] + LOOP + [(CTRL, 1)])
+    lane = Lane(run, cycle)
+    lane.timestamp(32256)
+    run.requests(cycle, level=1)
+    settled = cycle + 1000
+    end = settled + 1500
+    feed(run, lane.free, end, 32)
+    quiet_window(run, cycle, end)
+    run.mark(settled, BAND_START, band(256))
+    run.mark(end, BAND_END)
+    run.run_to(end)
+    check_band(run, settled, end, band(256))
+    cycle = end + 40
+
+    # Integrator case: no timestamp for 32,000 cycles winds I up against a
+    # full buffer; after the timestamp the loop must leave the cycle of
+    # underflow and acquisition by itself.
+    cycle = start(run, cycle, settings=[(FILL_TARGET, 256), (KP, 1 << 20), (KI, 256), (CTRL, 1)])
+    run.requests(cycle, level=1)
+    stamp = feed(run, cycle, cycle + 32000, 45)
+    run.timestamp(stamp, 22938)
+    recovered = stamp + 72000
+    end = recovered + 6000
+    feed(run, stamp + 45, end, 45)
+    skip_after_underflow(run, recovered)
+    last = run.last_event("underflow", stamp)
+    assert last is not None and last < recovered - 200, "%s: underflow at %s" % (run.name, last)
+    run.write(recovered, ALARM, 0xF)
+    quiet_window(run, recovered + 2, end)
+    run.finish(end + 8)
+    return run
+
+
+def secondary_word_out(after):
+    return lambda cycle, outputs, model: cycle >= after and outputs["out_sec"] == 1 \
+        and outputs["out_ctrl"] == 0
+
+
+def traffic(run, lane, cycle, until, secondary_every=6):
+    """Half-rate video with an MSA or SDP after every few packets, requests on 48 of 64 slots."""
+    lane.timestamp(16128)
+    run.requests(cycle, mask=((1 << 48) - 1) << 8)
+    lane.video(until, 64, secondary_every=secondary_every, m=16128)
+
+
+@scenario
+def reset():
+    run = Run("reset")
+    settings = [(FILL_TARGET, 128)] + LOOP + [(CTRL, 1)]
+    cycle = start(run, settings=settings)
+    lane = Lane(run, cycle)
+    traffic(run, lane, cycle, cycle + 1800)
+
+    # a packet longer than the store raises an alarm that reset must clear
+    drop = lane.packet(SDP_PDF, 200)
+    run.mark(drop + 8, ALARM_HIGH)
+    run.run_to(drop + 10)
+
+    for length, again, target in ((1, True, 128), (16, False, 256), (1, False, 128)):
+        # The reset falls while a secondary packet is being sent, a tunnel
+        # packet is halfway in and a register write is on the pins.
+        lane.packet(MSA_PDF, 36)
+        lane.video(lane.free + 150, 64)
+        low = run.lookahead(1500, secondary_word_out(lane.free)) - 4
+        lane.packet(VIDEO_PDF, 252, at=low - 10, words=11, no_eop=1)
+        run.reset(low, 0)
+        run.write(low, FILL_TARGET, 7)
+        high = low + length
+        run.reset(high, 1)
+        run.run_to(low + 1)
+        assert run.model.sending
+
+        # accesses in the first cycle out of reset
+        lane.free = high
+        lane.packet(VIDEO_PDF, 252)
+        run.write(high, CTRL, 1)
+        run.requests(high, level=1)
+        run.requests(high + 1, mask=((1 << 48) - 1) << 8)
+        if again:
+            # a second reset two cycles after the first one ends
+            run.reset(high + 2, 0)
+            run.reset(high + 3, 1)
+            high += 3
+            run.write(high, CTRL, 1)
+        # after the 16-cycle reset the fill target keeps its reset value, 256
+        rewrite = [entry for entry in settings[:-1] if target == 128 or entry[0] != FILL_TARGET]
+        for offset, (address, data) in enumerate(rewrite):
+            run.write(high + 1 + offset, address, data)
+
+        lane.timestamp(16128)
+        settled = lane.free + 1500
+        lane.video(settled + 600, 64, secondary_every=6, m=16128)
+        quiet_window(run, high + 2, settled + 600)
+        run.mark(settled, BAND_START, band(target))
+        run.mark(settled + 600, BAND_END)
+        run.run_to(settled + 600)
+        check_band(run, settled, settled + 600, band(target))
+
+    run.finish(run.cycle + 40)
+    return run
+
+
+@scenario
+def enable():
+    run = Run("enable")
+    settings = [(FILL_TARGET, 256)] + LOOP + [(CTRL, 1)]
+    cycle = start(run, settings=settings)
+    lane = Lane(run, cycle)
+    traffic(run, lane, cycle, cycle + 2000)
+    run.run_to(lane.free - 200)
+
+    # disable while a secondary packet is being sent and a tunnel packet is halfway in
+    sending = run.lookahead(3000, secondary_word_out(run.cycle))
+    off = sending - 7
+    lane.video(off + 300, 64, secondary_every=6, m=16128)
+    run.write(off, CTRL, 0)
+
+    # enable again in the middle of a packet, so its tail is discarded
+    run.run_to(off + 200)
+    middle = lane.free + 10
+    lane.video(middle + 5000, 64, secondary_every=6, m=16128)
+    run.write(middle, CTRL, 1)
+    run.run_to(middle)
+
+    # a one-cycle disable
+    pulse = middle + 2000
+    run.write(pulse, CTRL, 0)
+    run.write(pulse + 1, CTRL, 1)
+    settled = pulse + 2400
+    run.mark(settled, BAND_START, band(256))
+    run.mark(middle + 5000, BAND_END)
+    quiet_window(run, middle + 2, middle + 5000)
+    run.run_to(middle + 5000)
+    check_band(run, settled, middle + 5000, band(256))
+
+    # fill target written in the middle of traffic, down and then up
+    for target in (128, 400):
+        write = lane.free + 13
+        lane.video(write + 4000, 64, secondary_every=6, m=16128)
+        run.write(write, FILL_TARGET, target)
+        settled = write + 3400
+        run.mark(settled, BAND_START, band(target))
+        run.mark(write + 4000, BAND_END)
+        quiet_window(run, write, write + 4000)
+        run.run_to(write + 4000)
+        check_band(run, settled, write + 4000, band(target))
+
+    run.finish(run.cycle + 40)
+    return run
+
+
+def event_at(name, after=0):
+    return lambda cycle, outputs, model: cycle >= after and model.events[name]
+
+
+@scenario
+def secondary():
+    run = Run("secondary")
+    cycle = start(run, settings=[(FILL_TARGET, 64)] + LOOP + [(CTRL, 1)])
+    run.mark(cycle, ORDER_CHECK)
+    lane = Lane(run, cycle)
+
+    # 16 contiguous slots of 64 for about 0.22 video words a cycle
+    run.requests(cycle, mask=((1 << 16) - 1) << 10)
+    m = 7200
+    lane.timestamp(m)
+    lengths = (244, 252, 100, 36, 188)
+    secondary = ((MSA_PDF, 36), (SDP_PDF, 30), (SDP_PDF, 12), (SDP_PDF, 4), (MSA_PDF, 40))
+    for count in range(24):
+        length = lengths[count % len(lengths)]
+        start_cycle = lane.packet(VIDEO_PDF, length)
+        if count % 2:
+            kind, size = secondary[(count // 2) % len(secondary)]
+            lane.packet(kind, size)
+        if count % 8 == 7:
+            lane.timestamp(m)
+        lane.free = max(lane.free, start_cycle + (length * 64) // (8 * 14))
+
+    # packets that are dropped with the flag, or discarded without it
+    lane.free += 100
+    drop = lane.packet(SDP_PDF, 200)
+    run.mark(drop + 5, ALARM_HIGH)
+    lane.packet(VIDEO_PDF, 60)
+    lane.packet(SDP_PDF, 36, words=3)
+    lane.packet(SDP_PDF, 36, no_eop=1)
+    lane.packet(SDP_PDF, 0)
+    lane.packet(5, 20)
+    lane.packet(VIDEO_PDF, 92)
+    run.run_to(lane.free)
+    run.write(lane.free + 20, ALARM, 0x8)
+    quiet_window(run, lane.free + 22, lane.free + 700)
+    for count in range(5):
+        start_cycle = lane.packet(VIDEO_PDF, 244)
+        lane.free = max(lane.free, start_cycle + 140)
+
+    # a burst of five SDPs of four words behind a video packet: the store holds four
+    lane.packet(VIDEO_PDF, 252)
+    burst = lane.free
+    for count in range(5):
+        lane.packet(SDP_PDF, 30)
+    lane.packet(VIDEO_PDF, 20)
+    fifth = run.lookahead(3000, event_at("secondary_drop", burst))
+    run.mark(fifth + 1, ALARM_HIGH)
+    run.run_to(fifth + 2)
+    run.write(fifth + 4, ALARM, 0x8)
+    lane.free += 40
+    for count in range(16):
+        length = lengths[count % len(lengths)]
+        start_cycle = lane.packet(VIDEO_PDF, length)
+        if count % 3 == 1 and count > 3:
+            lane.packet(MSA_PDF, 36)
+        if count % 8 == 7:
+            lane.timestamp(m)
+        lane.free = max(lane.free, start_cycle + (length * 64) // (8 * 14))
+    quiet_window(run, fifth + 6, lane.free)
+    run.finish(lane.free + 1500)
+    return run
+
+
+@scenario
+def align():
+    run = Run("align")
+    cycle = start(run, settings=[(FILL_TARGET, 32)] + LOOP + [(CTRL, 1)])
+    run.mark(cycle, ALIGN_CHECK)
+    lane = Lane(run, cycle)
+    run.requests(cycle, level=1)
+    lane.timestamp(16384)
+
+    # Payload bytes count the source's stream position, so the bench can see
+    # the alignment of every word. Packet 14 goes missing; packets that begin
+    # on a stream word carry align.
+    position = 0
+    lengths = (40, 36, 32, 36, 48, 24, 36, 40, 36, 16, 32, 36, 44, 56, 36, 40, 32, 48, 40, 36, 28)
+    for count in range(48):
+        length = lengths[count % len(lengths)]
+        align = int(position % 8 == 0)
+        if count != 14:
+            start_cycle = lane.packet(VIDEO_PDF, length, align=align, counting=position & 0xFF)
+            lane.free = max(lane.free, start_cycle + length // 4)
+        else:
+            assert length % 8 == 4 and align
+            lane.free += length // 4
+        position += length
+    quiet_window(run, cycle + 1, lane.free)
+    run.finish(lane.free + 200)
+    return run
+
+
+@scenario
+def alarms():
+    run = Run("alarms")
+    cycle = start(run, settings=[(FILL_TARGET, 64), (KP, 0), (KI, 0), (CTRL, 1)])
+    quiet_window(run, cycle, cycle + 400)
+
+    # overflow: no credits while the buffer fills
+    stop = feed(run, cycle, cycle + 900, 32)
+    first = run.lookahead(1000, event_at("overflow"))
+    run.mark(first + 1, ALARM_HIGH)
+    run.run_to(first + 100)
+
+    # a clear in the cycle of an event leaves the flag set
+    again = run.lookahead(200, event_at("overflow", run.cycle + 4))
+    run.write(again - 1, ALARM, 0x1)
+    run.mark(again + 1, ALARM_HIGH)
+    last = stop + 40
+    run.run_to(last)
+    assert run.last_event("overflow", stop + 5) is None
+
+    # writes of other bits leave it, its own bit clears it
+    run.write(last + 10, ALARM, 0xE)
+    run.mark(last + 14, ALARM_HIGH)
+    run.write(last + 20, ALARM, 0x1)
+    quiet_window(run, last + 22, last + 200)
+
+    # credit drop: the loop runs on a full buffer with no requests, on a
+    # timestamp above 32,767 whose base saturates
+    credit = last + 200
+    run.write(credit, KP, 1 << 24)
+    run.timestamp(credit + 2, 40000)
+    drop = run.lookahead(2000, event_at("credit_drop"))
+    run.mark(drop + 1, ALARM_HIGH)
+    run.run_to(drop + 50)
+    again = run.lookahead(100, event_at("credit_drop", run.cycle + 4))
+    run.write(again - 1, ALARM, 0x4)
+    run.mark(again + 1, ALARM_HIGH)
+
+    # requests drain the credits, then the flag clears
+    run.requests(again + 20, level=1)
+    run.run_to(again + 200)
+    assert run.last_event("credit_drop", again + 100) is None
+    run.write(again + 200, ALARM, 0x4)
+    quiet_window(run, again + 202, again + 300)
+
+    # underflow: the buffer runs dry while credits go on
+    run.run_to(again + 300)
+    underflow = run.lookahead(3000, event_at("underflow"))
+    run.write(underflow - 1, ALARM, 0x2)
+    run.mark(underflow + 1, ALARM_HIGH)
+    run.run_to(underflow + 20)
+    run.write(underflow + 20, ALARM, 0x2)
+    quiet_window(run, underflow + 22, underflow + 200)
+
+    # secondary drop, cleared in the cycle of the drop and then after it
+    sdp = underflow + 200
+    run.packet(sdp, SDP_PDF, 200)
+    run.write(sdp + 3, ALARM, 0xF)
+    run.mark(sdp + 5, ALARM_HIGH)
+    run.write(sdp + 40, ALARM, 0xF)
+    quiet_window(run, sdp + 42, sdp + 100)
+
+    # two flags at once, cleared by one write
+    both = sdp + 100
+    run.write(both, CTRL, 0)
+    run.write(both + 1, CTRL, 1)
+    run.write(both + 2, KP, 0)
+    late = feed(run, both + 4, both + 800, 32)
+    run.packet(late, SDP_PDF, 200)
+    full = run.lookahead(3000, event_at("secondary_drop", late))
+    run.run_to(full + 2)
+    assert run.model.flags == 0x9
+    run.write(full + 10, ALARM, 0x0)
+    run.mark(full + 14, ALARM_HIGH)
+    run.write(full + 20, ALARM, 0xF)
+    quiet_window(run, full + 22, full + 100)
+    run.finish(full + 108)
+    return run
+
+
+@scenario
+def fullfill():
+    run = Run("fullfill")
+    cycle = start(run, settings=[(FILL_TARGET, 256), (KP, 1 << 26), (KI, 0), (CTRL, 1)])
+
+    # The buffer stays at 512 words with a read and a write in most cycles, so
+    # each write lands next to the addresses being read.
+    cycle = run.timestamp(cycle, 32256)
+    end = cycle + 4200
+    feed(run, cycle, end, 32)
+    run.requests(cycle + 700, mask=(1 << 62) - 1)
+    run.requests(cycle + 2000, level=1)
+    run.requests(cycle + 2300, mask=(1 << 63) - 1)
+    run.requests(cycle + 3300, mask=((1 << 64) - 1) ^ (1 << 40) ^ (1 << 41) ^ (1 << 7))
+    run.run_to(cycle + 2000)
+    assert max(run.fill[cycle + 800:cycle + 2000]) >= 510 and run.last_event("overflow", cycle + 1900)
+    run.finish(end + 40)
+    return run
+
+
+def run_with_holds(run, until):
+    """skip_after_underflow for any request pattern: the request that would
+    meet the first cycle of acquisition is held low for that one cycle."""
+    while run.cycle < until:
+        try:
+            cycle = run.lookahead(until - run.cycle, lambda c, o, m: m.events["underflow"])
+        except AssertionError:
+            break
+        run.requests(cycle, hold=True)
+        run.run_to(cycle + 1)
+    run.run_to(until)
+
+
+def quiet_write(run, earliest, busy, address, data):
+    """Writes a register at the first free cycle from earliest whose effect
+    leaves the model with no open question (an alarm event in the cycle that
+    a disable takes effect); returns None where none is found."""
+    for cycle in range(max(earliest, run.cycle), max(earliest, run.cycle) + 64):
+        if cycle in busy:
+            continue
+        entry = (cycle, CFG, address, data)
+        run.add(*entry)
+        notes = len(run.model.notes)
+        if len(run.probe_to(cycle + 4).notes) == notes:
+            busy.add(cycle)
+            return cycle
+        run.player.entries.remove(entry)
+    return None
+
+
+def random_run(seed, cycles=24000):
+    rng = random.Random(seed)
+    run = Run("random_seed%d" % seed)
+
+    def settings():
+        return [(FILL_TARGET, rng.choice((8, 32, 64, 128, 256, 384))), (KP, rng.randrange(1 << 21, 1 << 26)),
+                (KI, rng.randrange(1 << 10, 1 << 16)), (CTRL, 1)]
+
+    cycle = start(run, settings=settings())
+    busy = set()
+    lane = Lane(run, cycle)
+    segment = cycle
+    rate = 0.5
+    while segment < cycles - 200:
+        until = min(segment + 1000, cycles - 200)
+
+        # requests
+        if rng.random() < 0.6:
+            when = rng.randrange(segment, until)
+            choice = rng.random()
+            if choice < 0.3:
+                run.requests(when, level=1)
+            elif choice < 0.7:
+                slots = rng.randint(8, 64)
+                first = rng.randint(0, 64 - slots)
+                run.requests(when, mask=(((1 << slots) - 1) << first))
+            else:
+                run.requests(when, probability=rng.uniform(0.3, 1.0), seed=rng.randrange(1 << 32))
+
+        # register writes
+        for _ in range(rng.randint(0, 4)):
+            when = rng.randrange(segment, until)
+            if when in busy:
+                continue
+            busy.add(when)
+            choice = rng.random()
+            if choice < 0.2:
+                run.write(when, FILL_TARGET, rng.randint(8, 480) | (rng.randrange(1 << 23) << 9))
+            elif choice < 0.4:
+                run.write(when, KP, rng.randrange(1 << 20, 1 << 27) if rng.random() < 0.9 else rng.randrange(1 << 32))
+            elif choice < 0.6:
+                run.write(when, KI, rng.randrange(1 << 8, 1 << 17) if rng.random() < 0.9 else rng.randrange(1 << 20))
+            elif choice < 0.8:
+                run.write(when, ALARM, rng.randrange(1 << 32))
+            else:
+                run.write(when, rng.randint(5, 63), rng.randrange(1 << 32))
+
+        # tunnel traffic at a rate that changes now and then
+        if rng.random() < 0.3:
+            rate = rng.uniform(0.15, 0.95)
+        while lane.free < until:
+            choice = rng.random()
+            begin = lane.free
+            if choice < 0.68:
+                length = 252 if rng.random() < 0.6 else rng.randint(1, 252)
+                natural = 1 if length <= 4 else 1 + -(-(length - 4) // 8)
+                words = natural
+                shape = rng.random()
+                if shape < 0.05:
+                    words = rng.randint(1, natural)
+                elif shape < 0.1:
+                    words = min(32, natural + rng.randint(1, 3))
+                gap = 0 if rng.random() < 0.8 else rng.randint(1, 3)
+                lane.packet(VIDEO_PDF, length, words=words, gap=gap, align=int(rng.random() < 0.1),
+                            no_eop=int(rng.random() < 0.03))
+                lane.free = max(lane.free, begin + int(length / 8 / rate))
+            elif choice < 0.80:
+                length = rng.choice((0, 4, 12, 30, 36, 60, 128, 140, rng.randint(1, 140)))
+                natural = 1 if length <= 4 else 1 + -(-(length - 4) // 8)
+                shape = rng.random()
+                words = natural if shape < 0.85 else rng.randint(1, natural) if shape < 0.93 \
+                    else min(32, natural + rng.randint(1, 2))
+                lane.packet(rng.choice((MSA_PDF, SDP_PDF)), length, words=words,
+                            no_eop=int(rng.random() < 0.05))
+            elif choice < 0.865:
+                lane.timestamp(int(rate * 32768 * rng.uniform(0.97, 1.03)))
+            elif choice < 0.87:
+                lane.timestamp(rng.randint(32768, 65535))
+            elif choice < 0.91:
+                lane.packet(rng.randint(4, 15), rng.randint(0, 252), words=rng.randint(1, 8))
+            elif choice < 0.95:
+                run.word(begin, 1, 0, int(rng.random() < 0.3), rng.randrange(1 << 64))
+                lane.free = begin + 1
+            else:
+                lane.free = begin + rng.randint(1, 100)
+
+        # now and then a stream disable or a reset
+        event = rng.random()
+        if event < 0.15:
+            when = rng.randrange(segment + 50, until - 400)
+            run_with_holds(run, when)
+            off = quiet_write(run, when, busy, CTRL, 0)
+            if off is not None:
+                on = quiet_write(run, off + rng.randint(1, 300), busy, CTRL, 1)
+                assert on is not None
+        elif event < 0.25:
+            when = rng.randrange(segment + 50, until - 400)
+            length = rng.randint(1, 20)
+            run.reset(when, 0)
+            run.reset(when + length, 1)
+            for offset, (address, data) in enumerate(settings()):
+                busy.add(when + length + offset)
+                run.write(when + length + offset, address, data)
+        run_with_holds(run, until)
+        segment = until
+
+    run_with_holds(run, cycles)
+    run.finish(cycles)
+    return run
+
+
+@scenario
+def random_seed1():
+    return random_run(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=CASES)
+    args = parser.parse_args()
+    names = args.runs or list(SCENARIOS)
+    for name in names:
+        run = SCENARIOS[name]()
+        run.save(args.out)
+        print("%-16s %7d cycles" % (run.name, run.cycle))
+
+
+if __name__ == "__main__":
+    main()
