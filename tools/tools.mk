@@ -1,0 +1,23 @@
+# Tool commands of the flow. Everything that names a tool or its options stands here.
+
+THREADS ?= 4
+
+SYNTH  = gatesyn
+PNR    = laypnr
+EQUIV  = eqcheck
+SIM    = poppy
+
+# synthesis
+SYNTH_SCRIPT = tools/synth.tcl
+
+# layout: one script a stage, run to the end or to the first error
+PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_init
+
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Every log is read for warnings that the flow treats as errors
+LOG_CHECK = tools/check_log.sh
+
+# equivalence of the last netlist with the RTL
+EQUIV_RUN = tools/equiv.sh
+EQUIV_BUDGET ?= 1800
