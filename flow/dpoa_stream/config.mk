@@ -1,0 +1,29 @@
+# Stream partition settings, by stage of the flow
+
+# synthesis
+RESET_PORT = rst_n
+BLACKBOXES =
+
+# floorplan
+# The core is sized from the synthesized cells and their scan swap. We allow 17.5% more for the
+# clock tree, repair and hold buffers (the plan's 25% less its 7.5% for scan), add the register
+# files, and aim at 54% utilization at about 2:1.
+CORE_UTILIZATION = 0.54
+CELL_GROWTH      = 1.175
+CORE_ASPECT      = 0.5
+CORE_MARGIN      = 2.16
+SRAM_CHANNEL     = 8.0
+MACRO_HALO       = 1.0
+PIN_LAYERS       = M4 M6
+PIN_SPAN         = 0.33
+TAP_DISTANCE     = 25
+
+# scan
+SCAN_CHAINS      = 4
+SCAN_FIRST_CHAIN = 0
+SCAN_EXCLUDE     =
+
+# placement
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+PLACE_DENSITY     = 0.62

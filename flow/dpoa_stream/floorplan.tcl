@@ -1,0 +1,103 @@
+source flow/checks.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+source flow/load.tcl
+read_verilog $::env(RESULTS)/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+check_constrained
+
+# core size from the synthesized cells
+# Every flop grows by the difference between its SDFH and its DFFHQN in the scan swap.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc master_area {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^DFFHQN(x[0-9]_ASAP7_75t_.+)$} [$master getName] -> suffix]} {
+        set scan_area [expr {$scan_area + [master_area [$db findMaster SDFH$suffix]] - [master_area $master]}]
+    }
+}
+set core_area [expr {(($cell_area + $scan_area) * $::env(CELL_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
+puts [format "cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
+
+# Rows are 0.27 um and the register file's M4 pins sit on a 0.048 um track grid, so the core's
+# height and its corner go on multiples of 2.16 um, which keeps the SRAM pins on track. The width
+# goes on whole groups of eight sites.
+set row_step 2.16
+set site_step 0.432
+set height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $row_step) * $row_step}]
+set width [expr {ceil($core_area / $height / $site_step) * $site_step}]
+set margin $::env(CORE_MARGIN)
+puts [format "core %.3f x %.3f um" $width $height]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# register files
+# One row on the south core edge, centred, as two facing pairs. The west one of each pair is
+# mirrored so that both face the pair's pin channel, and the pairs stand back to back.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [$inst getName]
+    }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 4} {
+    error "expected four register files, found [llength $srams]"
+}
+set master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+set channel $::env(SRAM_CHANNEL)
+set pair_width [expr {2 * $sram_width + $channel}]
+set row_x [expr {$margin + round(($width - 2 * $pair_width) / 2 / 0.054) * 0.054}]
+set row_y $margin
+foreach {west east} $srams pair {0 1} {
+    set x [expr {$row_x + $pair * $pair_width}]
+    place_macro -macro_name $west -location [list $x $row_y] -orientation MY -exact
+    place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $row_y] -orientation R0 -exact
+}
+foreach name $srams {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+check_macros
+
+# rows and taps
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# pins
+# Tunnel data and configuration enter at the middle of the west edge and the stream leaves at
+# the middle of the east edge, so that every instance in the column sees the same wires.
+set middle [expr {$margin + $height / 2}]
+set reach [expr {$height * $::env(PIN_SPAN) / 2}]
+set span [format "%.3f-%.3f" [expr {$middle - $reach}] [expr {$middle + $reach}]]
+set west_pins [get_ports {rst_n in_* cfg_* alarm scan_*}]
+set east_pins [get_ports {out_*}]
+set_io_pin_constraint -pin_names $west_pins -region left:$span
+set_io_pin_constraint -pin_names $east_pins -region right:$span
+# clk sits on the M4 track nearest the middle, wholly inside the die
+set clock_y [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024}
+place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5
+
+write_db $::env(RESULTS)/2_1_floorplan.odb

@@ -1,0 +1,32 @@
+source flow/checks.tcl
+source flow/load.tcl
+read_db $::env(RESULTS)/2_1_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M6 straps are the partition's supply pins. The M5 pitch of 5.4 um puts at least one VDD and
+# VSS pair across every 8.36 um register file, over its M4 supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# register files
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(RESULTS)/2_2_pdn.odb

@@ -1,0 +1,101 @@
+source flow/checks.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+source flow/load.tcl
+read_verilog $::env(RESULTS)/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+check_constrained
+
+# partitions, u_stream0 first
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions [$inst getName]
+    }
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 8} {
+    error "expected eight partitions, found [llength $partitions]"
+}
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+
+# die from the column and the two strips
+# A partition's pins lie on the M4 and M6 tracks of its own origin, so each partition goes on a
+# multiple of 0.192 um, where both track grids repeat. Rows repeat every 0.27 um and the core's
+# corner goes on 2.16 um.
+set track_step 0.192
+set margin $::env(CORE_MARGIN)
+set pitch [expr {ceil(($partition_height + $::env(PARTITION_CHANNEL)) / $track_step) * $track_step}]
+set column_y [expr {ceil($margin / $track_step) * $track_step}]
+set column_height [expr {$column_y - $margin + 7 * $pitch + $partition_height}]
+set core_height [expr {ceil($column_height / 2.16) * 2.16}]
+set core_width [expr {ceil(($::env(WEST_STRIP) + $partition_width + $::env(EAST_STRIP)) / 0.432) * 0.432}]
+puts [format "core %.3f x %.3f um, partitions %.3f x %.3f um at a pitch of %.3f um" \
+    $core_width $core_height $partition_width $partition_height $pitch]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# column
+# None is flipped east-west, so that tunnel data enters each on its west edge and the stream
+# leaves on its east edge.
+set column_x [expr {round(($margin + $::env(WEST_STRIP)) / $track_step) * $track_step}]
+foreach name $partitions index {0 1 2 3 4 5 6 7} {
+    place_macro -macro_name $name -location [list $column_x [expr {$column_y + $index * $pitch}]] \
+        -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+check_macros
+
+# rows and taps
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# pins
+# The router port and clk enter at the middle of the west edge, and each PHY port leaves at the
+# middle of its half of the east edge, beside its link assembler.
+set middle [expr {$margin + $core_height / 2}]
+set south_middle [expr {$column_y + 1.5 * $pitch + $partition_height / 2}]
+set north_middle [expr {$column_y + 5.5 * $pitch + $partition_height / 2}]
+proc span {centre reach} {
+    format "%.3f-%.3f" [expr {$centre - $reach / 2.0}] [expr {$centre + $reach / 2.0}]
+}
+set_io_pin_constraint -pin_names [get_ports {rst_n rtr_*}] -region left:[span $middle $::env(ROUTER_PIN_SPAN)]
+
+# Scan bits 4N to 4N+3 and alarm N meet partition N's west pins, so they enter beside its middle.
+# The top's own chains run through quarters of the die from the south, each with its pins at the
+# middle of its quarter.
+foreach name $partitions index {0 1 2 3 4 5 6 7} {
+    set centre [expr {$column_y + $index * $pitch + $partition_height / 2}]
+    set bits [lmap k {0 1 2 3} { expr {4 * $index + $k} }]
+    set ports [concat [lmap bit $bits { get_ports "scan_in\[$bit\]" }] \
+                      [lmap bit $bits { get_ports "scan_out\[$bit\]" }] [get_ports "irq\[$index\]"]]
+    set_io_pin_constraint -pin_names $ports -region left:[span $centre 10]
+}
+foreach k {0 1 2 3} {
+    set bit [expr {$::env(SCAN_FIRST_CHAIN) + $k}]
+    set centre [expr {$margin + ($k + 0.5) * $core_height / 4}]
+    set_io_pin_constraint -pin_names [list [get_ports "scan_in\[$bit\]"] [get_ports "scan_out\[$bit\]"]] \
+        -region left:[span $centre 10]
+}
+set_io_pin_constraint -pin_names [get_ports {scan_en irq[8] irq[9]}] -region left:[span $middle $::env(ROUTER_PIN_SPAN)]
+set_io_pin_constraint -pin_names [get_ports phy0_*] -region right:[span $south_middle $::env(PHY_PIN_SPAN)]
+set_io_pin_constraint -pin_names [get_ports phy1_*] -region right:[span $north_middle $::env(PHY_PIN_SPAN)]
+# clk sits on the M4 track nearest the middle, wholly inside the die
+set clock_y [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024}
+place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5
+
+write_db $::env(RESULTS)/2_1_floorplan.odb

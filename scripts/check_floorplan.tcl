@@ -1,0 +1,225 @@
+# Floorplan and scan targets of a placed level, read from its DEF
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc fault {text} {
+    lappend ::faults $text
+}
+
+proc layer_number {name} {
+    [$::tech findLayer $name] getRoutingLevel
+}
+
+# Follows a net through buffers and inverters to the pins that it reaches. Each pin comes with 1
+# where an odd number of inverters stands between.
+proc sinks {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master -> kind]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[sinks [$out getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                }
+            }
+        } else {
+            lappend found [list $iterm $inverted]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list $bterm $inverted]
+        }
+    }
+    return $found
+}
+
+proc port_side {name} {
+    set bterm [$::block findBTerm $name]
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    if {[$box xMin] <= [$::die xMin]} {
+        return west
+    } elseif {[$box xMax] >= [$::die xMax]} {
+        return east
+    } elseif {[$box yMin] <= [$::die yMin]} {
+        return south
+    }
+    return north
+}
+
+proc port_y {name} {
+    set box [[lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+    um [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Ports matching pattern lie on this side, within reach of centre (um), on the pin layers
+proc check_ports {pattern side centre reach} {
+    set count 0
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
+        incr count
+        if {[port_side $name] ne $side} {
+            fault "port $name is on the [port_side $name] edge, not the $side"
+        }
+        if {abs([port_y $name] - $centre) > $reach} {
+            fault [format "port %s at y %.2f is over %.1f um from %.2f" $name [port_y $name] $reach $centre]
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $::env(PIN_LAYERS)} {
+                    fault "port $name is on $layer, not on $::env(PIN_LAYERS)"
+                }
+            }
+        }
+    }
+    if {!$count} {
+        fault "no port matches $pattern"
+    }
+}
+
+# utilization and outline
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set utilization [expr {$used / $core_area}]
+puts [format "core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}]]
+if {[info exists ::env(CORE_UTILIZATION)] && $utilization > $::env(CORE_UTILIZATION)} {
+    fault [format "utilization %.1f%% is over the planned %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+}
+
+# routing layers, against the specification's top layer in the locked limits
+set limits [open signoff/$::env(DESIGN).limits.toml]
+if {![regexp {\ntop_layer *= *"([A-Za-z0-9]+)"} [read $limits] -> layer_limit]} {
+    error "no top_layer in signoff/$::env(DESIGN).limits.toml"
+}
+close $limits
+set top_level [layer_number $::env(MAX_ROUTING_LAYER)]
+if {$top_level > [layer_number $layer_limit]} {
+    fault "the flow routes up to $::env(MAX_ROUTING_LAYER), over the limit $layer_limit"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+
+# macros and keep-outs
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            fault "[$inst getName] stands inside the keep-out of [$macro getName]"
+        }
+    }
+}
+
+source $::env(CHECK_LEVEL)
+
+# scan chains
+# Each chain runs from its scan_in bit through scan flops alone to its scan_out bit, and every
+# scan flop stands in one chain with its enable on scan_en.
+set scan_enable [$block findNet scan_en]
+set enabled {}
+foreach sink [sinks $scan_enable] {
+    lassign $sink iterm inverted
+    if {[$iterm getTypeName] eq "dbITerm" && !$inverted} {
+        lappend enabled [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set chained {}
+for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
+    set chain [expr {$::env(SCAN_FIRST_CHAIN) + $k}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+        set next {}
+        foreach sink [sinks $net] {
+            set pin [lindex $sink 0]
+            if {[$pin getTypeName] eq "dbBTerm"} {
+                if {[string match scan_out* [$pin getName]]} {
+                    lappend next [list port [$pin getName]]
+                }
+            } elseif {[[$pin getMTerm] getName] eq "SI"} {
+                lappend next [list SI $pin]
+            }
+        }
+        if {[llength $next] != 1} {
+            fault "chain $chain forks or stops after $length flops, at net [$net getName]"
+            break
+        }
+        lassign [lindex $next 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$chain\]"} {
+                fault "chain $chain ends on port $target"
+            }
+            break
+        }
+        set inst [$target getInst]
+        if {[dict exists $chained [$inst getName]]} {
+            fault "chain $chain meets [$inst getName] a second time"
+            break
+        }
+        dict set chained [$inst getName] $chain
+        if {"[$inst getName]/SE" ni $enabled} {
+            fault "[$inst getName] has its scan enable off scan_en"
+        }
+        set net [[$inst findITerm QN] getNet]
+        incr length
+    }
+    puts "chain $chain: $length flops"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+        fault "scan flop [$inst getName] is in no chain"
+    }
+}
+
+if {[llength $faults]} {
+    foreach text [lrange $faults 0 49] {
+        puts "FAIL: $text"
+    }
+    puts "[llength $faults] faults"
+    exit 1
+}
+puts "floorplan and scan targets met"
+exit 0
