@@ -14,8 +14,10 @@ one stream. It is hardened once and placed eight times, ``u_stream0`` to
 ``dpoa_top``, holds the transport demux on the west side of the column and
 the two link assemblers on the east side. Streams 0 to 3 go to link 0 and sit
 in the south half of the column, and streams 4 to 7 go to link 1 in the north
-half. We estimate 22,000 cells for a partition and 14,000 for the top's own
-logic, about 190,000 cells and 32 SRAMs in all.
+half. The estimate was 22,000 cells for a partition and 14,000 for the top's
+own logic, about 190,000 cells and 32 SRAMs in all. The first synthesis gave
+about 10,600 and 7,300, so the design as built is about 92,000 cells with the
+same 32 SRAMs (see Floorplan).
 
 Data crosses the die from west to east. A tunnel word enters at the router
 port in the middle of the west edge. The demux checks the tunnel header, maps
@@ -441,18 +443,51 @@ of that range the cells would take 3,519 um2 and the outline below would be
 at 57%, and ``SDP_WORDS`` is then the first thing we reduce.
 
 At the 2:1 aspect that the specification asks for, 8,267 um2 gives 128.6 x
-64.3 um, and we plan the partition at 128 x 64 um (8,192 um2, 54.5%). The
-long side runs east to west.
+64.3 um, which was the planned outline.
+
+The first synthesis changed this. With ``SDP_WORDS`` at 16 the partition came
+to 9,847 cells, and at 24, the top of the accepted range, to 10,830, so we set
+``SDP_WORDS`` to 24, which comes nearest the estimate. The estimate of 22,000
+was about twice the real logic, because the datapath is mostly wide registers
+and multiplexers rather than random logic, so the planned partition size is
+now about 11,000 cells. We did not add logic to reach the old figure. The
+floorplan stage sizes the core from the synthesized netlist, as the table
+shows for the build of the trial netlist.
+
+.. list-table:: Partition area from the first synthesis
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Item
+     - Basis
+     - um2
+   * - standard cells
+     - 10,619 cells as synthesized
+     - 1,779
+   * - scan swap
+     - 3,385 flip-flops
+     - 247
+   * - growth
+     - 17.5% (the 25% above less the scan swap)
+     - 355
+   * - SRAMs
+     - 4 x 8.36 x 33.6 um (placed with their halo)
+     - 1,101
+   * - core at 54% utilization
+     - 3,482 / 0.54
+     - 6,447
+
+Rounded to whole rows and to the SRAM pin grid, the core is 111.5 x 58.3 um,
+with a 2.16 um margin to the die edge. The long side runs east to west.
 
 The four SRAMs stand in one row, centred and flush with the south edge. The
 kit's SRAM has all its signal pins on its west side on M4, so we place them
 as two facing pairs. The west SRAM of each pair is mirrored, and the pins of
 both face an 8 um channel between them. The two pairs abut back to back,
 where the SRAMs have no pins. The row is 2 x (8.36 + 8 + 8.36) = 49.4 um
-wide and spans x = 39.3 to 88.7 um. That leaves 39.3 um on each side, about
-37 um after a 2 um keep-out. The ingress fills the west region, and the
+wide. In the 111.5 um core that leaves about 31 um on each side. The ingress fills the west region, and the
 loop and the egress fill the east region. The band north of
-the SRAM row is 64 - 33.6 = 30.4 um tall. It carries ``W`` and the
+the SRAM row is 58.3 - 33.6 = 24.7 um tall. It carries ``W`` and the
 timestamp east and holds the secondary store.
 
 The ``in_`` and ``cfg_`` pins sit at the middle of the west edge, and the
@@ -463,18 +498,18 @@ Top
 ~~~
 
 The eight partitions stack north to south in one column with 10 um
-channels, none flipped, with ``u_stream0`` at the south. The column is
-8 x 64 + 7 x 10 = 582 um tall. The demux takes a west strip of 12 um and the
-assemblers an east strip of 14 um, so the partitions and strips are
-12 + 128 + 14 = 154 um wide. With a margin of about 5 um on the west and east
-edges, which carry the pins, and 4 um on the north and south edges, the die
-is about 165 x 590 um.
+channels, none flipped, with ``u_stream0`` at the south. With the planned
+128 x 64 um partition the column would be 8 x 64 + 7 x 10 = 582 um tall and
+the die about 165 x 590 um. With the partition as built (62.6 um die height)
+the partitions stand at a pitch of 72.6 um, and the floorplan stage gives a
+die of 141.7 x 572.4 um. The demux takes a west strip of about 12 um and the
+assemblers an east strip of about 14 um.
 
 The router port and ``clk`` enter at the middle of the west edge, and each
 PHY port leaves at the middle of its half on the east edge. The distances
 along the column follow from the sizes above. R2 sits at the middle of the
-column, 148 um from each R3 at the middle of a half. Each R3 is 74 um from
-the two R4s of its half. Each R4 sits at the channel between its pair, 37 um
+column, about 145 um from each R3 at the middle of a half. Each R3 is about 73 um from
+the two R4s of its half. Each R4 sits at the channel between its pair, about 36 um
 (half a partition and half a channel) from the pins of both partitions, so
 every partition sees the same wire from the demux and one input budget fits
 all eight places. The pair registers of the assemblers sit in the same way
@@ -482,8 +517,9 @@ on the east side. The top routes on M1 to M7, and its signals may cross the
 partitions on M7.
 
 The strips are sized by the buses they carry, not by cell area. The top's
-own logic, with the same 25% growth, takes about 2,100 um2, and the two
-strips offer 15,100 um2.
+own logic as synthesized (7,300 cells, 1,172 um2 of standard cells) takes
+about 1,550 um2 once placed with its scan swap, and the two strips of the
+built die offer about 15,000 um2.
 
 Pins
 ~~~~
