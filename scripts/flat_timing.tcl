@@ -1,0 +1,215 @@
+# Flat timing of the top with the partition netlist in all eight places, at one corner
+
+foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_STREAM_NETLIST FLAT_TOP_SPEF FLAT_STREAM_SPEF FLAT_SDC} {
+    foreach path $::env($name) {
+        if {![file exists $path]} {
+            puts "FAIL: $name names $path, which does not exist"
+            exit 1
+        }
+    }
+}
+set corner $::env(FLAT_CORNER)
+set report [open $::env(FLAT_REPORT) w]
+
+proc out {text} {
+    puts $text
+    puts $::report $text
+}
+
+proc ps {seconds} {
+    format %.1f [expr {$seconds * 1e12}]
+}
+
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+}
+
+proc worst_path {args} {
+    set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return ""
+    }
+    return [lindex $ends 0]
+}
+
+proc slack_text {path_end} {
+    if {$path_end eq ""} {
+        return "none"
+    }
+    ps [$path_end slack]
+}
+
+# design
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_STREAM_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier dpoa_top
+
+set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dpoa_stream" *] { get_full_name $cell }]]
+if {[llength $instances] != 8} {
+    puts "FAIL: [llength $instances] partition instances in $::env(FLAT_TOP_NETLIST), not eight"
+    exit 1
+}
+
+# constraints
+# Before a clock tree the clocks stay ideal, and the port budgets count from the clock edge.
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
+    source $::env(FLAT_EDIT)
+}
+
+# parasitics, the partition's once for each place
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+    read_spef -path $instance $::env(FLAT_STREAM_SPEF)
+}
+# Drivers without loads, and tie cells, which hold constants, need no parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL: cannot read the parasitic annotation report:\n$annotation"
+    exit 1
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins $name]
+    if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} continue
+    set loads [get_pins -quiet -filter "direction == input" -of_objects [get_nets -of_objects $pin]]
+    if {[llength $loads]} {
+        lappend unannotated $name
+    }
+}
+
+out "Flat timing at the $corner corner, clocks $::env(FLAT_CLOCKS)"
+out "  top       $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
+out "  partition $::env(FLAT_STREAM_NETLIST), $::env(FLAT_STREAM_SPEF), in [join $instances {, }]"
+out "  constraints $::env(FLAT_SDC)"
+out "  drivers without parasitics: $listed, partly without: $partial, of which [llength $unannotated] drive loads"
+if {[llength $unannotated]} {
+    fault "[llength $unannotated] drivers of loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
+# whole design
+set setup_checked [expr {$corner eq "slow"}]
+out ""
+set checks {hold min}
+if {$setup_checked} {
+    set checks {setup max hold min}
+}
+foreach {check delay} $checks {
+    set path_end [worst_path -path_delay $delay]
+    set text "worst $check slack [slack_text $path_end] ps, ending at [get_full_name [$path_end pin]]"
+    out $text
+    if {[$path_end slack] < 0} {
+        fault "$text, at $corner"
+    }
+}
+
+# each instance
+# Paths that end inside an instance include those that enter it from the top, and the paths out
+# of it are those through its outputs.
+out ""
+out [format "%-10s %-6s %12s %12s" instance check "into or in" "out of"]
+foreach instance $instances {
+    set inside [get_cells $instance/*]
+    set outputs [get_pins -filter "direction == output" $instance/*]
+    foreach {check delay} $checks {
+        set into [worst_path -to $inside -path_delay $delay]
+        set out_of [worst_path -through $outputs -path_delay $delay]
+        out [format "%-10s %-6s %12s %12s" $instance $check [slack_text $into] [slack_text $out_of]]
+        foreach path_end [list $into $out_of] {
+            if {$path_end ne "" && [$path_end slack] < 0} {
+                fault "$instance $check [slack_text $path_end] ps at $corner, ending at [get_full_name [$path_end pin]]"
+            }
+        }
+    }
+}
+
+# every partition port, worst over the instances
+out ""
+out [format "%-16s %-4s %-8s %10s %-10s" port dir check slack instance]
+set port_table [open $::env(FLAT_PORTS) w]
+puts $port_table "port\tdirection\tcheck\tcorner\tslack_ps\tinstance"
+foreach port [lsort -dictionary [lmap pin [get_pins [lindex $instances 0]/*] { get_name $pin }]] {
+    if {$port eq "clk"} continue
+    set pin [get_pins [lindex $instances 0]/$port]
+    set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    foreach {check delay} $checks {
+        set worst ""
+        set worst_instance ""
+        foreach instance $instances {
+            set slack [get_property [get_pins $instance/$port] slack_$delay]
+            if {$slack eq "" || abs($slack) > 1e6} continue
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_instance $instance
+            }
+        }
+        set text [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+        out [format "%-16s %-4s %-8s %10s %-10s" $port $direction $check $text $worst_instance]
+        puts $port_table "$port\t$direction\t$check\t$corner\t$text\t$worst_instance"
+    }
+}
+close $port_table
+
+# clock arrival across each boundary
+# For the worst path from a top register into the instance and from the instance to a top
+# register, the clock insertion at launch and capture and their skew (capture less launch)
+out ""
+if {!$propagated} {
+    out "clocks are ideal, so there is no insertion or skew to report across the boundaries"
+} else {
+    out [format "%-10s %-6s %-5s %10s %10s %10s" instance path check launch capture skew]
+    set top_registers {}
+    set inside_registers {}
+    foreach cell [all_registers -cells] {
+        if {[regexp {^([^/]+)/} [get_full_name $cell] -> owner]} {
+            dict lappend inside_registers $owner $cell
+        } else {
+            lappend top_registers $cell
+        }
+    }
+}
+foreach instance [expr {$propagated ? $instances : {}}] {
+    set inputs [get_pins -filter "direction == input" $instance/*]
+    set outputs [get_pins -filter "direction == output" $instance/*]
+    set inside [dict get $inside_registers $instance]
+    foreach {check delay} $checks {
+        foreach way {in out} \
+                from [list $top_registers $inside] \
+                through [list $inputs $outputs] \
+                to [list $inside $top_registers] {
+            set path_end [worst_path -from $from -through $through -to $to -path_delay $delay]
+            if {$path_end eq ""} {
+                out [format "%-10s %-6s %-5s %10s" $instance $way $check none]
+                continue
+            }
+            set launch_clock [get_pins -of_objects [[$path_end startpoint] instance] -filter "is_register_clock == 1"]
+            set launch [sta::time_ui_sta [get_property $launch_clock arrival_${delay}_rise]]
+            set capture [$path_end target_clk_delay]
+            out [format "%-10s %-6s %-5s %10s %10s %10s" $instance $way $check [ps $launch] [ps $capture] \
+                     [ps [expr {$capture - $launch}]]]
+        }
+    }
+}
+
+close $report
+if {[llength $faults]} {
+    foreach text $faults {
+        puts "FAIL: $text"
+    }
+    exit 1
+}
+puts "flat timing met at the $corner corner in all eight instances"
+exit 0
