@@ -7,11 +7,14 @@
     "rtl/stream_ingress.sv",
     "rtl/stream_sdp_store.sv",
     "rtl/stream_ebuf.sv",
+    "rtl/stream_mult.sv",
     "rtl/stream_dpll.sv",
     "rtl/stream_egress.sv",
     "rtl/dpoa_stream.sv",
     "rtl/reset_sync.sv",
+    "rtl/hec_check.sv",
     "rtl/xport_demux.sv",
+    "rtl/lane_scrambler.sv",
     "rtl/link_assembler.sv",
     "rtl/dpoa_top.sv"
   ],
@@ -40,13 +43,22 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=realloc",
+      "+test=scrambler",
+      "+test=config",
+      "+test=secondary",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/top_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dpoa_stream"
   ],
   "platform": "asap7",
   "flow": {

@@ -539,8 +539,11 @@ Reset
 ``rs2`` is low. ``rtr_ready`` is ``rs2``. The reset then follows the data:
 the partitions' ``rst_n`` pins and the link assemblers' reset are two
 registers behind ``rs2``, so the router's first accepted word reaches a
-partition after it is out of reset. While any part is in reset, ``irq`` is
-low and the PHY ports send zeros with ``ctrl`` low.
+partition after it is out of reset. With ``rtr_ready`` falling in cycle t,
+``irq`` is low from cycle t+1, and the PHY ports send zeros with ``ctrl``
+low from cycle t+3, when the link assemblers' reset has reached their output
+registers. Both stay so until the reset ends. Out of reset the HopID table
+and both slot tables, shadow and active, have every entry invalid.
 
 The minimum reset is 16 cycles of ``rst_n`` low. Two edges are needed to
 pass the synchronizer, one more can be lost to metastability, and each stage
@@ -624,7 +627,9 @@ stream's ``out_req`` in the next cycle. At slot 0, a pending trigger copies
 the whole shadow table into the active table at the end of that cycle (slot
 1 uses the new table), clears the trigger, and marks the MTP's header with
 ``act``. A table write while a trigger is pending is dropped and sets the
-link alarm. A trigger while one is pending changes nothing.
+link alarm, and this holds for every entry, ``SLOT0`` included. A trigger
+while one is pending changes nothing, also in the very cycle of the copy, in
+which the copy clears the pending trigger and the new one is lost.
 
 The slot that the request stage handles in cycle t is on the PHY port in
 cycle t+12: the request reaches the partition in t+1, its answer is on the
