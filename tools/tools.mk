@@ -21,3 +21,9 @@ LOG_CHECK = tools/check_log.sh
 # equivalence of the last netlist with the RTL
 EQUIV_RUN = tools/equiv.sh
 EQUIV_BUDGET ?= 1800
+
+# four-state simulation: $(call SIM_RUN,BENCH,SOURCES,CELL_MODELS,PLUSARGS)
+# Cell models are read as libraries, with their timing blocks off.
+SIM_SEED ?= 1
+SIM_RUN = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED) --top $(1) $(2) \
+    $(if $(3),-nospecify $(addprefix -v ,$(3))) $(4)
