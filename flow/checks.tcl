@@ -52,3 +52,13 @@ proc check_macros {} {
         lappend boxes $name $x0 $y0 $x1 $y1
     }
 }
+
+# Markers that the router's check leaves in its report
+proc router_markers {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "router markers: $count"
+    return $count
+}

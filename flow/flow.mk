@@ -13,13 +13,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 MACRO_LEFS ?= $(SRAM_LEF)
 MACRO_LIBS ?= $(SRAM_LIB)
+MACRO_FAST_LIBS ?= $(MACRO_LIBS)
 
 # The stage scripts take their settings from the environment
 .EXPORT_ALL_VARIABLES:
 
 # Each stage reads the checkpoint of the stage before it and writes its own
 define stage
-$(RESULTS)/$(1).odb: $(2) $(3) flow/checks.tcl flow/load.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
+$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/checks.tcl flow/load.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
 	$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 	$(LOG_CHECK) $(LOGS)/$(1).log
 endef
@@ -40,6 +41,19 @@ $(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_scan_swap.odb,flow/global_pl
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_global_place.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,3_3_place,$(RESULTS)/3_2_scan_stitch.odb,flow/detailed_place.tcl))
 
+# From the clock tree on, both corners are loaded
+CORNER_STAGE = flow/load_corners.tcl flow/reports.tcl $(MACRO_FAST_LIBS)
+
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CORNER_STAGE)))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,flow/detailed_route.tcl,$(CORNER_STAGE)))
+$(eval $(call stage,5_3_fill,$(RESULTS)/5_2_route.odb,flow/fill.tcl,$(CORNER_STAGE)))
+$(eval $(call stage,6_1_eco,$(RESULTS)/5_3_fill.odb,flow/eco.tcl,$(CORNER_STAGE)))
+$(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
+
+# The final stage writes the DEF, netlist, parasitics and constraints beside its database
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
@@ -47,12 +61,62 @@ scan_swap: $(RESULTS)/2_3_scan_swap.odb
 global_place: $(RESULTS)/3_1_global_place.odb
 scan_stitch: $(RESULTS)/3_2_scan_stitch.odb
 place: $(RESULTS)/3_3_place.odb
+cts: $(RESULTS)/4_1_cts.odb
+global_route: $(RESULTS)/5_1_global_route.odb
+route: $(RESULTS)/5_2_route.odb
+fill: $(RESULTS)/5_3_fill.odb
+eco: $(RESULTS)/6_1_eco.odb
+final: $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill eco final
 
 # pictures, drawn from the DEF by the open tools
+PICTURE_WIDTH ?= 1600
+
 $(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+
+# the routed level's picture for the documents
+doc/images/$(DESIGN).png: $(RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+
+picture: doc/images/$(DESIGN).png
+
+.PHONY: picture
+
+# GDS, merged in KLayout from the final DEF and the layouts of the cells and blocks. Cells named
+# by GDS_BLACK_BOXES have no layout and stay empty. KLayout reads a relative LEF path from the
+# DEF's folder, so every path is made absolute.
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_merge.py $(MACRO_GDS)
+	klayout -zz -rd def_file=$< -rd top=$(DESIGN) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" -rd gds="$(abspath $(CELL_GDS) $(MACRO_GDS))" \
+	    -rd empty='$(GDS_BLACK_BOXES)' -rd out=$@ -r flow/gds_merge.py > $(LOGS)/6_gds.log 2>&1 \
+	    || (tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1)
+
+gds: $(RESULTS)/6_final.gds
+
+.PHONY: gds
+
+# hand-off views of the routed level: LEF and one Liberty file a corner, each written in a session
+# with that corner alone, beside the netlist, parasitics, constraints and GDS of the final stage
+VIEWS = $(RESULTS)/views
+
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
+	    ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_OUT=$(VIEWS) \
+	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+	$(LOG_CHECK) $(LOGS)/6_views_$*.log
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef \
+       $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.gds
+
+.PHONY: views
 
 # abstract of a placed partition
 # The views are written from a copy of the constraints without the port driver, which would
@@ -66,6 +130,7 @@ CORNER_KIT_fast    = FF
 
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/3_3_place.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
 	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
+	    ABSTRACT_DB=$(RESULTS)/3_3_place.odb ABSTRACT_SPEF= ABSTRACT_OUT=$(RESULTS) \
 	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/4_abstract_$*.log 2>&1 || (tail -20 $(LOGS)/4_abstract_$*.log; exit 1)
 	$(LOG_CHECK) $(LOGS)/4_abstract_$*.log
 
@@ -108,3 +173,170 @@ equiv: $(RESULTS)/3_3_place.odb
 	tail -5 $(LOGS)/5_equiv.log
 
 .PHONY: equiv
+
+# ---------------------------------------------------------------------------------------------
+# Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
+# They read the netlists and layouts that are there, and build none.
+
+CHECKS = build/checks/$(DESIGN)
+STREAM_RESULTS = build/dpoa_stream
+
+# stage whose netlist and layout the scan and target checks read
+CHECK_STAGE ?= 6_final
+
+need = @for file in $(1); do [ -f "$$file" ] || { echo "FAIL: $$file does not exist"; exit 1; }; done
+
+$(CHECKS):
+	mkdir -p $@
+
+# simulation models
+# The kit has Verilog models of its RVT cells only, and the other flavours have the same logic, so
+# each netlist is simulated from a copy that names the RVT cells.
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SIM_MODELS  = sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv
+
+rvt_copy = sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(1) > $(2)
+scan_flops = $$(grep -cE '^ *SDFHx[0-9]_' $(1))
+
+# scan shift through every chain
+SCAN_NETLIST        ?= $(RESULTS)/$(CHECK_STAGE).v
+SCAN_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(CHECK_STAGE).v
+
+ifeq ($(DESIGN),dpoa_top)
+SCAN_BENCH    = scan_top_tb
+SCAN_INPUTS   = $(SCAN_NETLIST) $(SCAN_STREAM_NETLIST)
+SCAN_SOURCES  = $(CHECKS)/scan_netlist.v $(CHECKS)/scan_stream_netlist.v
+SCAN_PLUSARGS = +top_scan_flops=$(call scan_flops,$(SCAN_NETLIST)) \
+                +stream_scan_flops=$(call scan_flops,$(SCAN_STREAM_NETLIST))
+else
+SCAN_BENCH    = scan_stream_tb
+SCAN_INPUTS   = $(SCAN_NETLIST)
+SCAN_SOURCES  = $(CHECKS)/scan_netlist.v
+SCAN_PLUSARGS = +scan_flops=$(call scan_flops,$(SCAN_NETLIST))
+endif
+
+check-scan: | $(CHECKS)
+	$(call need,$(SCAN_INPUTS))
+	$(call rvt_copy,$(SCAN_NETLIST),$(CHECKS)/scan_netlist.v)
+	$(if $(filter dpoa_top,$(DESIGN)),$(call rvt_copy,$(SCAN_STREAM_NETLIST),$(CHECKS)/scan_stream_netlist.v))
+	$(call SIM_RUN,$(SCAN_BENCH),tests/scan_flush.sv tests/$(SCAN_BENCH).sv $(SCAN_SOURCES) $(SIM_MODELS),$(CELL_MODELS),$(SCAN_PLUSARGS)) \
+	    > $(CHECKS)/scan.log 2>&1 || (tail -40 $(CHECKS)/scan.log; exit 1)
+	grep -E '^(chain|scan shift)' $(CHECKS)/scan.log
+	grep -q '^scan shift: all .* chains pass' $(CHECKS)/scan.log
+
+# The bad input cuts one chain in the middle of the partition netlist
+check-scan-fails: | $(CHECKS)
+	$(call need,$(SCAN_STREAM_NETLIST))
+	$(call rvt_copy,$(SCAN_STREAM_NETLIST),$(CHECKS)/scan_stream_netlist.v)
+	python3 tests/cases/scan_cut_chain.py $(CHECKS)/scan_stream_netlist.v $(CHECKS)/scan_cut.v
+	! $(call SIM_RUN,scan_stream_tb,tests/scan_flush.sv tests/scan_stream_tb.sv $(CHECKS)/scan_cut.v $(SIM_MODELS),$(CELL_MODELS),+scan_flops=$(call scan_flops,$(SCAN_STREAM_NETLIST))) \
+	    > $(CHECKS)/scan_fails.log 2>&1
+	grep -E 'FAIL' $(CHECKS)/scan_fails.log
+	@echo "the scan shift check fails on a cut chain"
+
+# four-state reset on the RTL and the synthesized netlist
+XSTATE_BENCH = $(if $(filter dpoa_top,$(DESIGN)),xstate_top_tb,xstate_stream_tb)
+XSTATE_NETLISTS = $(RESULTS)/1_synth.v $(if $(filter dpoa_top,$(DESIGN)),$(STREAM_RESULTS)/1_synth.v)
+
+check-xstate: | $(CHECKS)
+	$(call need,$(XSTATE_NETLISTS))
+	$(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(RTL_FILES) $(SIM_MODELS)) \
+	    > $(CHECKS)/xstate_rtl.log 2>&1 || (tail -30 $(CHECKS)/xstate_rtl.log; exit 1)
+	grep -q '^no unknown output' $(CHECKS)/xstate_rtl.log
+	$(call rvt_copy,$(RESULTS)/1_synth.v,$(CHECKS)/xstate_netlist.v)
+	$(if $(filter dpoa_top,$(DESIGN)),$(call rvt_copy,$(STREAM_RESULTS)/1_synth.v,$(CHECKS)/xstate_stream_netlist.v))
+	$(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(CHECKS)/xstate_netlist.v \
+	    $(if $(filter dpoa_top,$(DESIGN)),$(CHECKS)/xstate_stream_netlist.v) $(SIM_MODELS),$(CELL_MODELS)) \
+	    > $(CHECKS)/xstate_netlist.log 2>&1 || (tail -30 $(CHECKS)/xstate_netlist.log; exit 1)
+	grep -q '^no unknown output' $(CHECKS)/xstate_netlist.log
+	@for run in rtl netlist; do sed -n -E "s/^(no unknown|[0-9]+ )/$$run: &/p" $(CHECKS)/xstate_$$run.log; done
+
+# The bad input takes the reset off the partition's out_last register
+check-xstate-fails: | $(CHECKS)
+	sed -f tests/cases/xstate_out_last_unreset.sed rtl/stream_egress.sv > $(CHECKS)/stream_egress_unreset.sv
+	! $(call SIM_RUN,xstate_stream_tb,tests/xstate_stream_tb.sv \
+	    $(patsubst rtl/stream_egress.sv,$(CHECKS)/stream_egress_unreset.sv,$(RTL_FILES)) $(SIM_MODELS)) \
+	    > $(CHECKS)/xstate_fails.log 2>&1
+	grep -q 'out_last is' $(CHECKS)/xstate_fails.log
+	grep -E '^ERROR' $(CHECKS)/xstate_fails.log
+	@echo "the four-state check fails on an output register without reset"
+
+# outline, channel and Vt targets of the layout, each miss as a pending row
+TARGETS_DEF = $(RESULTS)/$(CHECK_STAGE).def
+
+check-targets: | $(CHECKS)
+	$(call need,$(TARGETS_DEF))
+	@status=0; \
+	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_targets.tcl > $(CHECKS)/targets.log 2>&1 || status=1; \
+	grep -E '^(FAIL|utilization|outline|channel)' $(CHECKS)/targets.log || { tail -20 $(CHECKS)/targets.log; status=1; }; \
+	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; vt=$$?; \
+	share=$$(grep '^SLVT' $(CHECKS)/vt_mix.log); \
+	if [ -z "$$share" ]; then tail -20 $(CHECKS)/vt_mix.log; status=1; \
+	elif [ $$vt -ne 0 ]; then echo "FAIL: $(DESIGN)-slvt  $$share, over the specification's 35%"; status=1; \
+	else echo "$$share"; fi; \
+	exit $$status
+
+# The bad inputs widen a channel of the top and turn the partition's cells to SLVT
+check-targets-fails: | $(CHECKS)
+	$(call need,$(TARGETS_DEF))
+ifeq ($(DESIGN),dpoa_top)
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets CHECK_EDIT=tests/cases/targets_wide_channel.tcl \
+	    > $(CHECKS)/targets_fails.log 2>&1
+	grep -E '^FAIL: dpoa_top-channels ' $(CHECKS)/targets_fails.log
+else
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl \
+	    > $(CHECKS)/targets_fails.log 2>&1
+	grep -E '^FAIL: dpoa_stream-slvt ' $(CHECKS)/targets_fails.log
+endif
+	@echo "the target check fails on its bad input"
+
+.PHONY: check-scan check-scan-fails check-xstate check-xstate-fails check-targets check-targets-fails
+
+# flat timing of both levels, from the top: setup at the slow corner, hold at both
+FLAT_STAGE          ?= 6_final
+FLAT_TOP_NETLIST    ?= build/dpoa_top/$(FLAT_STAGE).v
+FLAT_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF       ?= build/dpoa_top/$(FLAT_STAGE).spef
+FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/$(FLAT_STAGE).spef
+FLAT_CLOCKS         ?= propagated
+FLAT_NAME           ?= flat
+
+flat_corner = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(CORNER_KIT_$(1))) $(SRAM_LIB)" \
+    FLAT_SDC=constraints/dpoa_top.func.sdc FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
+    FLAT_PORTS=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv \
+    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(FLAT_NAME)_$(1).log 2>&1
+
+check-flat: | $(CHECKS)
+	$(if $(filter dpoa_top,$(DESIGN)),,$(error flat timing runs from the top: make -f flow/flow.mk DESIGN=dpoa_top check-flat))
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF))
+	@status=0; \
+	$(call flat_corner,slow) || status=1; \
+	$(call flat_corner,fast) || status=1; \
+	for corner in slow fast; do \
+	    log=$(CHECKS)/$(FLAT_NAME)_$$corner.log; \
+	    $(LOG_CHECK) $$log || status=1; \
+	    grep -E '^(FAIL|flat timing met)' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# A first try on the placed levels, with parasitics estimated from placement and ideal clocks
+$(CHECKS)/%_placed.spef: build/%/3_3_place.odb scripts/estimate_spef.tcl | $(CHECKS)
+	PLACED_DB=$< PLACED_SPEF=$@ $(PNR_RUN) scripts/estimate_spef.tcl > $(CHECKS)/$*_placed_spef.log 2>&1 \
+	    || (tail -20 $(CHECKS)/$*_placed_spef.log; exit 1)
+
+FLAT_PLACED = FLAT_CLOCKS=ideal FLAT_NAME=flat_placed \
+    FLAT_TOP_NETLIST=build/dpoa_top/3_3_place.v FLAT_STREAM_NETLIST=$(STREAM_RESULTS)/3_3_place.v \
+    FLAT_TOP_SPEF=$(CHECKS)/dpoa_top_placed.spef FLAT_STREAM_SPEF=$(CHECKS)/dpoa_stream_placed.spef
+
+check-flat-placed: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
+	$(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED)
+
+# The bad input makes the cells of one instance three times slower, on the placed levels
+check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED) FLAT_NAME=flat_fails \
+	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails.log 2>&1
+	grep -E '^FAIL: u_stream5 setup' $(CHECKS)/flat_fails.log
+	! grep -E '^FAIL: u_stream[0-46-7] setup' $(CHECKS)/flat_fails.log
+	@echo "flat timing fails on the slow instance alone"
+
+.PHONY: check-flat check-flat-placed check-flat-fails

@@ -31,3 +31,10 @@ TAP_CELL = TAPCELL_ASAP7_75t_R
 # out as the kit's own flow does. DFFHQx4 has no scan twin, and every scan flop comes from the swap.
 # Flops stay off SLVT, since those that drive the register files' pins need the slower launch for hold.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DHL* DLL* DFFASRHQN* DFFHQN*_SL
+
+# Hold buffers, which the list above bars as weak sizes, are taken back for hold repair
+HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# Fill for the rows, decap first, in every flavour, since a gap takes the implant of its neighbours
+FILL_CELLS = $(foreach tag,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,\
+  $(cell)_ASAP7_75t_$(tag)))

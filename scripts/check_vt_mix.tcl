@@ -1,4 +1,4 @@
-# SLVT share of a placed level, read from its DEF
+# SLVT share of a placed or routed level, read from its DEF
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -14,7 +14,8 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    # Fill and decap cells of the routed level hold no logic
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt

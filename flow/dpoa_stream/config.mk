@@ -27,3 +27,27 @@ SCAN_EXCLUDE     =
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 PLACE_DENSITY     = 0.62
+
+# clock tree
+# The register files hang on the trunk ahead of the tree, and must lead their launching registers
+# by this much at the fast corner (ps).
+CTS_MAX_SKEW       = 20
+SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
+SRAM_CLOCK_ADVANCE = 45
+
+# timing repair (ps)
+SETUP_MARGIN = 10
+HOLD_MARGIN  = 5
+
+# routing
+# Layer and share pairs by which global routing cuts its capacity
+ROUTING_ADJUSTMENTS =
+# Detailed routing starts only if setup misses by no more than this on global routes (ps)
+ROUTE_SETUP_LIMIT   = 16
+
+# GDS
+# The register files have no layout in the kit and stay black boxes
+GDS_BLACK_BOXES = fakeregfile_128x64
+
+# picture of the routed level, in pixels across
+PICTURE_WIDTH = 600

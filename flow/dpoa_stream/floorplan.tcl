@@ -68,10 +68,14 @@ set master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set channel $::env(SRAM_CHANNEL)
 set pair_width [expr {2 * $sram_width + $channel}]
-set row_x [expr {$margin + round(($width - 2 * $pair_width) / 2 / 0.054) * 0.054}]
+# The second pair stands a multiple of 0.144 um east of the first, where the M3 and M5 tracks
+# repeat, so that its pins meet the vertical tracks as the first pair's do. Abutted at 24.72 um,
+# the router could not reach two pins of the last register file without a spacing fault.
+set pair_step [expr {ceil($pair_width / 0.144) * 0.144}]
+set row_x [expr {$margin + round(($width - $pair_step - $pair_width) / 2 / 0.054) * 0.054}]
 set row_y $margin
 foreach {west east} $srams pair {0 1} {
-    set x [expr {$row_x + $pair * $pair_width}]
+    set x [expr {$row_x + $pair * $pair_step}]
     place_macro -macro_name $west -location [list $x $row_y] -orientation MY -exact
     place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $row_y] -orientation R0 -exact
 }

@@ -21,8 +21,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
+# Each register file draws its current through its M4 supply pins, so M5 straps cross it five
+# times as densely as the core's, each joined to the M4 pins below and the M6 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -1,12 +1,14 @@
 # Top settings, by stage of the flow
 
 # synthesis
-# The partitions are boxes here, timed by the views of the placed partition
+# The partitions are boxes here, timed by the views of the routed partition
 RESET_PORT = rst_n
 BLACKBOXES = dpoa_stream
-PARTITION  = build/dpoa_stream/dpoa_stream
+PARTITION  = build/dpoa_stream/views/dpoa_stream
 MACRO_LEFS = $(PARTITION).lef
 MACRO_LIBS = $(PARTITION)_slow.lib $(SRAM_LIB)
+MACRO_FAST_LIBS = $(PARTITION)_fast.lib $(SRAM_LIB)
+MACRO_GDS  = build/dpoa_stream/6_final.gds
 
 # floorplan
 # Eight partitions in one column with 10 um channels, the demux in a west strip and the link
@@ -33,3 +35,23 @@ SCAN_EXCLUDE     = u_demux.u_reset_sync.*
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.60
+
+# clock tree
+CTS_MAX_SKEW = 20
+
+# timing repair (ps)
+SETUP_MARGIN = 10
+HOLD_MARGIN  = 5
+
+# routing
+# Layer and share pairs by which global routing cuts its capacity
+ROUTING_ADJUSTMENTS =
+# Detailed routing starts only if setup misses by no more than this on global routes (ps)
+ROUTE_SETUP_LIMIT   = 16
+
+# GDS
+# The register files inside the partitions have no layout in the kit and stay black boxes
+GDS_BLACK_BOXES = fakeregfile_128x64
+
+# picture of the routed level, in pixels across
+PICTURE_WIDTH = 260

@@ -1,0 +1,44 @@
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/load_corners.tcl
+read_db $::env(RESULTS)/3_3_place.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on M5, which has 19.
+set_wire_rc -clock -layer M5
+
+# tree
+# The partitions' timing views carry their own insertion delay, and the tree builder feeds their
+# clk pins that much ahead of the top's registers, so that registers on both sides of every
+# boundary see the same arrival.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
+report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_cts_latency_inside.txt
+
+# timing repair
+# Hold is repaired with the scan enable free, so that the shift paths between scan flops get
+# their padding too, and setup with it held, since at this period the scan enable's paths would be
+# timed as if shift ran at speed. The hold buffers that the platform bars are the right cells for
+# hold.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# reports
+estimate_parasitics -placement
+report_stage 4_1_cts
+report_register_latency $::env(REPORTS)/4_1_cts_latency.txt
+
+write_db $::env(RESULTS)/4_1_cts.odb

@@ -1,0 +1,38 @@
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/load_corners.tcl
+read_db $::env(RESULTS)/5_3_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The database is written ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS)/6_1_eco.odb
+
+extract_parasitics -for_timing
+report_stage 6_1_eco_before
+
+# last repairs on extracted wires
+# The fill comes out for the repair and goes back in after it. This round times the functional
+# mode alone, so the shift paths keep the hold padding of the earlier stages.
+remove_fillers
+unset_dont_use $::env(HOLD_CELLS)
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+router_markers $::env(REPORTS)/6_1_eco_drc.rpt
+set faults [check_wiring]
+puts "wiring faults: $faults"
+
+# The database is written ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS)/6_1_eco.odb
+
+extract_parasitics -for_timing
+report_stage 6_1_eco
+report_register_latency $::env(REPORTS)/6_1_eco_latency.txt

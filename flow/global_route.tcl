@@ -1,0 +1,45 @@
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/load_corners.tcl
+read_db $::env(RESULTS)/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# routing resources
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_unrepaired
+
+# repair on the routes
+# Hold is repaired with the scan enable free, and setup with it held, as at the clock tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+report_register_latency $::env(REPORTS)/5_1_global_route_latency.txt
+
+# Detailed routing starts only from routes without overflow, which global_route has refused
+# already, and from timing that is nearly met
+set setup_slack [worst_slack max slow]
+if {$setup_slack < -$::env(ROUTE_SETUP_LIMIT)} {
+    error "setup misses by [expr {-$setup_slack}] ps at the slow corner on global routes"
+}
+
+write_db $::env(RESULTS)/5_1_global_route.odb

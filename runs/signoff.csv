@@ -1,0 +1,32 @@
+name,figure,value
+dpoa_stream,bench_cycles,2885
+dpoa_stream,bench_in_words_per_cycle,1
+dpoa_stream,bench_out_words_per_cycle,1
+dpoa_stream,cell_area_um2,2220.75
+dpoa_stream,core_area_um2,6500.11
+dpoa_stream,die_area_um2,7252.21
+dpoa_stream,excepted_endpoints,0
+dpoa_stream,exceptions,2
+dpoa_stream,hold_slack_ns,0.010387
+dpoa_stream,period_ns,0.8
+dpoa_stream,power_mw,40.4319
+dpoa_stream,setup_slack_ns,0.028626
+dpoa_stream,synth_cells,10619
+dpoa_stream,timed_endpoints,14426
+dpoa_stream,wire_length_um,68072.1
+dpoa_top,bench_cycles,6191
+dpoa_top,bench_phy_data_words_per_cycle,0.4975
+dpoa_top,bench_rtr_to_phy_cycles,26
+dpoa_top,bench_rtr_words_per_cycle,1
+dpoa_top,cell_area_um2,1773.98
+dpoa_top,core_area_um2,81354.1
+dpoa_top,die_area_um2,84459.5
+dpoa_top,excepted_endpoints,0
+dpoa_top,exceptions,2
+dpoa_top,hold_slack_ns,0.004437
+dpoa_top,period_ns,0.8
+dpoa_top,power_mw,332.118
+dpoa_top,setup_slack_ns,0.041995
+dpoa_top,synth_cells,7272
+dpoa_top,timed_endpoints,12182
+dpoa_top,wire_length_um,117485

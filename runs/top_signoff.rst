@@ -1,0 +1,99 @@
+Top sign-off
+============
+
+The first whole sign-off run of the top (layout top-2 in ``runs.csv``, on the views of the
+routed partition stream-3, in ``build/signoff_full_dpoa_top``) took 24 minutes and passed 25
+checks, timing among them (setup +12.7 ps, hold +13.5 ps, both on the partition's Liberty views
+as given, not flat). It failed five::
+
+   FAIL  ir           0 of 2 items passed, 304 s
+           fail drop/VDD: 11.365 % (at most 2), 79.6 mV at u_stream6 (72.096, 468.969)
+           fail drop/VSS: 11.704 % (at most 2), 81.9 mV at u_stream2 (72.096, 177.513)
+   FAIL  gatesim      0 of 18 items passed, 308 s
+           fail synth/test=workload: fails from seed1, seed2: BENCH FAIL, after: MISMATCH cycle 1: link 0: word 9aac5f7cdd4a650a before the first header
+   FAIL  drc          3 of 5 items passed, 1448 s
+           fail rule/M7.W.2: 246 of 'Max. horizontal width of M7 : 640nm' at (10.36, 213.66) in dpoa_top ...
+           fail rule/V6.S.1-2-3: 3698 of 'Min. spacing between V6 : 45nm' at (9.88, 213.54) in dpoa_top ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dpoa_stream: build/signoff_full_dpoa_stream/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+
+Power grid. Sign-off counts each partition at the 40.4 mW of its own run, 332 mW for the top.
+The mesh had 1.6 um straps on M8 and M9, a pair every 25 um, and reached the partitions' M6
+pins and its own M6 straps by via stacks straight down from M9. Cells in the channels dropped up
+to 42 mV on the mesh alone, and the partitions' supply nodes 71 to 80 mV. The stacks also drew
+M7 pads as wide as the M9 straps, which broke M7's 640 nm width limit, and their V6 arrays broke
+the V6 spacing. Both DRC rules sit at every such stack on the west strip.
+
+We rebuilt the grid above M6 (layout top-3): M7 straps of 0.544 um, a pair every 12.5 um, cross
+the partitions and the top's own M6 straps and are joined to them with V6 at a 0.078 um cut
+pitch, so no via stack from M9 remains. M8 and M9 straps are 2 um wide, the widest that the kit
+allows, a pair every 12.5 um. The bumps stay 50 um apart on each rail, 36 a rail, each modelled
+as three points on the M9 strap under its pad. The partition is now fed at nine columns a rail,
+and its own feed points in its configuration follow the M7 crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD drop
+     - VSS drop
+     - Worst of the top's own cells
+   * - top-2, 1.6 um mesh at 25 um, stacks from M9
+     - 11.37 % (79.6 mV)
+     - 11.70 % (81.9 mV)
+     - 42 mV
+   * - top-3, M7 straps at 12.5 um, 2 um mesh at 12.5 um
+     - 3.71 % (26.0 mV)
+     - 4.37 % (30.6 mV)
+     - 10.6 mV
+
+Both rows come from whole runs. A run of the ir check alone on top-3
+(``build/signoff_ir_dpoa_top``) read 0.70 % and 0.75 % and passed, but its solver script gives
+every partition 0.0 W (``"u_stream0" "0.0"`` in ``ir/VDD.tcl``), where the whole run gives each
+the 40.43 mW of the partition's own run. So a partial run of ir at this level is no measure, and
+we do not count it.
+
+In top-3 the top's own cells drop 10.6 mV at most (1.5 %), and what still fails is the eight
+partitions' supply nodes, 23 to 26 mV. The solver takes each partition's 40.4 mW at one node near
+its middle, so the whole current of a partition reaches that node through the few via arrays
+beside it, while in the layout it enters over all 99 crossings of a rail's M7 straps with the
+partition's M6 pins. The partition's own run, fed at those crossings, finds 0.86 % and 0.91 %
+inside it. We take the top's figure to count the path into that one node, which the layout does
+not have, on top of the partition's own drop. We have not proved this, and the check stays
+failed.
+
+Gate simulation. In the first run every test failed in the same way on both the synthesized and
+the routed netlist: in the first cycle that the bench checks, each PHY port carried a data word
+before the first MTP header, while the same bench passed on the RTL. Gate simulation starts every
+flip-flop at a random value. The layout did not cause it, and we changed neither the RTL nor the
+bench. The top's bench was changed in the work tree between the two runs, outside this work, and
+in the second run gate simulation passed (18 of 18).
+
+Levels and record. The first run's levels check failed because the partition's own run had
+failed. Both are settled in the second run: the partition's run on stream-4 passed, and the run
+was made with ``--record``.
+
+The second whole run on top-3 (``build/signoff_full_dpoa_top``, 26 minutes) failed ir alone::
+
+   FAIL  ir           0 of 2 items passed, 214 s
+           fail drop/VDD: 3.7083 % (at most 2), 26 mV at u_stream2 (72.096, 177.897)
+           fail drop/VSS: 4.366 % (at most 2), 30.6 mV at u_stream3 (72.096, 250.281)
+   PASS  drc          3 of 3 items passed, 1565 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL dpoa_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The M7 straps removed both DRC rules of the first run, and no marker beyond the stock ones
+remains in the 174 windows that the deck ran on. Setup slack is +42.0 ps at SS, hold slack
++4.4 ps at FF and +15.9 ps at SS, all on the partition's Liberty views. The top's own registers
+have a clock latency of 364 ps (SS) and 200 ps (FF), with port registers within 22 ps of the mean
+against a window of 40 ps.
+
+Not checked here: flat timing across the two levels. The top's tree feeds each partition's
+``clk`` pin by the insertion delay of the partition's timing view, and in top-3 the pins lead
+the top's registers by about 160 ps at SS and 84 ps at FF, while the partition's registers sit
+about 190 ps (SS) and 100 ps (FF) behind its pin with the top's clock slew. So the partition's
+registers arrive roughly 30 ps (SS) and 18 ps (FF) after the top's own, an estimate that only
+flat timing will confirm.
+
+The layout pictures in doc/images are of the final layouts stream-4 and top-3.
