@@ -24,16 +24,33 @@ early-dpoa_top: top-place
 early-%:
 	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/signoff_early_$*
 
-# sign-off's lock, design and bench checks at each level
-signoff-bench: stream-synth top-synth
-	signoff run signoff/dpoa_stream.toml --only lock,design,bench --out build/signoff_bench_dpoa_stream
-	signoff run signoff/dpoa_top.toml --only lock,design,bench --out build/signoff_bench_dpoa_top
+# sign-off's function checks at each level: the bench, its coverage and its mutants
+signoff-function: stream-synth
+	signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_stream
+	signoff run signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_top
 
-# landing checks
-ci: all stream-check-floorplan top-check-floorplan stream-check-vt top-check-vt stream-check-fails \
-    stream-equiv early signoff-bench
+# unit benches of the demux and the link assembler
+unit:
+	tests/run_unit.sh
 
-.PHONY: all early ci signoff-bench
+# own checks that need no routed top: scan flush on the placed netlists, four-state reset
+ci-checks: stream-place top-place
+	$(LEVEL) DESIGN=dpoa_stream CHECK_STAGE=3_3_place check-scan check-xstate
+	$(LEVEL) DESIGN=dpoa_top CHECK_STAGE=3_3_place check-scan check-xstate
+
+# landing checks: the partition through its views, the top placed on them, the flow's own checks,
+# the equivalence of the placed partition, early sign-off of both levels, the benches
+ci: stream-place top-place stream-check-floorplan top-check-floorplan stream-check-vt top-check-vt \
+    stream-check-fails stream-equiv ci-checks early unit signoff-function
+
+# Both levels rebuilt to GDS, each signed off whole, then the own checks on the final layouts.
+# A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
+signoff: all
+	signoff run signoff/dpoa_stream.toml --out build/signoff_full_dpoa_stream
+	signoff run signoff/dpoa_top.toml --out build/signoff_full_dpoa_top
+	$(MAKE) checks
+
+.PHONY: all early ci ci-checks unit signoff signoff-function
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:
