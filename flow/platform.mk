@@ -1,5 +1,6 @@
 # ASAP7 views, read in place from the installed kit
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
