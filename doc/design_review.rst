@@ -5,8 +5,9 @@ The design was reviewed twice before its RTL, first as an architecture and
 then as a plan with its interface specification. Both reviews worked concrete
 cases through the design step by step and recorded only faults that a case
 could show. Every fault is now fixed in the plan and in *Ports, registers and
-behaviour*. Each row below stays open until the test or run that covers it
-passes, and its status is then updated with that run.
+behaviour*. Each row stays open until the test or run that covers it
+passes. The statuses below come from the benches at commit 1014dc1's RTL and
+from the layouts stream-4 and top-3 of the run table.
 
 Tests are named by bench and run (``+test=NAME``). The partition testbench
 drives one ``dpoa_stream``, and the top testbench drives ``dpoa_top`` from the
@@ -32,7 +33,7 @@ Architecture
      - 6-bit credit counter. A dropped credit is not counted in ``R`` and
        sets its own alarm.
      - partition ``test=halfrate``
-     - open
+     - closed, passes
    * - A 5-word SDP waiting behind a stream at 0.24 words per cycle on 16
        slots left one word at a time over about 10 MTPs, with video words
        between, which a DP sink cannot take.
@@ -40,7 +41,7 @@ Architecture
      - Once a packet's first word is sent, the rest take the stream's next
        slots and video credits wait.
      - partition ``test=secondary``, top ``test=random``
-     - open
+     - closed, passes
    * - After reset, with ``base`` 0 and a fill target of 256, the negative
        increment read as almost full rate. Near full rate the sum wrapped to
        a tiny increment. A stopped stream or a fill target write did the same.
@@ -49,7 +50,7 @@ Architecture
        enable and after an underflow holds the loop until the fill first
        reaches the target.
      - partition ``test=startup``, ``test=enable``
-     - open
+     - closed, passes
    * - The slot table was read at the request stage but swapped at the
        framer's MTP boundary, so a stream moved from slots 1 to 10 lost 8
        words. Swapping two tables also brought back an old table, and a write
@@ -60,7 +61,7 @@ Architecture
        boundary, and a write between trigger and copy is dropped with the link
        alarm.
      - top ``test=realloc``
-     - open
+     - closed, passes
    * - With the accumulator reset to 0, the first increment did not carry, so
        the first read came a cycle later than the 12-cycle path, and a large
        ``KP`` gave several credits for one word.
@@ -68,7 +69,7 @@ Architecture
      - The accumulator resets to 2^31, and the latency test uses one request
        against a written trace.
      - partition ``test=latency``
-     - open
+     - closed, passes
    * - Two facing pairs of SRAMs measure 49.4 um, wider than the middle third
        (41 um) of the partition that the plan gave them.
      - moderate
@@ -76,13 +77,13 @@ Architecture
        37 um.
      - placement run of the partition with its picture, and the floorplan
        check script
-     - open
+     - closed, floorplan check passes
    * - The scan swap and the usual growth to routing put the planned
        124 x 62 um partition at 55 to 61% utilization against 54%.
      - moderate
      - 25% growth allowed, partition 128 x 64 um, die about 165 x 590 um.
      - utilization of the routed partition, by the project's check script
-     - open
+     - open, 52.1% after routing
    * - The SRAM clock advance was given at SS. At FF it falls to about 33 ps
        while the SRAM's 55 ps hold stays, and an SLVT launch register missed
        hold by up to 5 ps in flat timing.
@@ -91,7 +92,7 @@ Architecture
        SRAM pins kept off SLVT.
      - hold at FF on every SRAM input pin, in the partition's sign-off and in
        flat timing
-     - open
+     - closed, sign-off and flat hold at FF pass
 
 Plan
 ----
@@ -112,7 +113,7 @@ Plan
      - Each secondary packet is tagged with the video write count ``W`` and
        starts only when the reads reach that count.
      - partition ``test=secondary``
-     - open
+     - closed, passes
    * - With ``KP`` 2^20, ``KI`` 256, a target of 256, a stream at 0.7 words
        per cycle and a late first timestamp, the sum saturated high and the
        held integrator kept the loop at full speed for good.
@@ -120,7 +121,7 @@ Plan
      - ``I`` is held only when ``KI*e`` would push the sum further past the
        limit that it has reached.
      - partition ``test=startup``
-     - open
+     - closed, passes
    * - At the PHY port a secondary word could not be told from a video word.
      - serious
      - The egress frames every packet with start and end marker words in the
@@ -128,14 +129,14 @@ Plan
        The markers are counted in the credit depth.
      - partition ``test=secondary``, top ``test=random`` with the top
        testbench's check of control words
-     - open
+     - closed, passes
    * - One lost tunnel packet shifted the video bytes across the lanes for
        good.
      - serious
      - The tunnel header's ``align`` flag makes the ingress discard its
        residual bytes, as enabling the stream does.
      - partition ``test=align``
-     - open
+     - closed, passes
    * - The sink was never told the scrambler state, nor when the slot table
        changed.
      - serious
@@ -143,11 +144,11 @@ Plan
        scrambler advances in every cycle, and ``act`` marks the first MTP
        with the new table.
      - top ``test=scrambler``, ``test=realloc``
-     - open
+     - closed, passes
    * - The router port could not refuse words while the demux was still in
        reset, so they were lost.
      - moderate
      - ``rtr_ready`` is the reset synchronizer's output, so no word is
        accepted while the logic behind the port is in reset.
      - top ``test=reset``
-     - open
+     - closed, passes
