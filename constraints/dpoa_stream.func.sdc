@@ -23,31 +23,42 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
+# Each group's budget is the outside delay that flat timing of both levels found at its ports,
+# worst over the eight instances: the latest at SS plus 40 ps, and the earliest at FF less 10 ps
+# but never above 0 (Partition port budgets). One set holds for every place in the column.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# We start with 40% of the period outside every port, until flat timing of both levels sets the budgets.
-set budget 320
 
-# tunnel data and configuration, west edge
-set_input_delay {*}$outside -max $budget [get_ports {in_* cfg_*}]
-set_input_delay {*}$outside -min 0 [get_ports {in_* cfg_*}]
+# tunnel data, west edge
+set_input_delay {*}$outside -max 520 [get_ports {in_valid in_sop in_eop in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_sop in_eop in_data*}]
+
+# configuration, west edge
+set_input_delay {*}$outside -max 510 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
 
 # reset, west edge
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -max 360 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # alarm, west edge
-set_output_delay {*}$outside -max $budget [get_ports alarm]
-set_output_delay {*}$outside -min 0 [get_ports alarm]
+set_output_delay {*}$outside -max 190 [get_ports alarm]
+set_output_delay {*}$outside -min -5 [get_ports alarm]
 
-# slot request and stream output, east edge
-set_input_delay {*}$outside -max $budget [get_ports out_req]
+# slot request, east edge
+set_input_delay {*}$outside -max 320 [get_ports out_req]
 set_input_delay {*}$outside -min 0 [get_ports out_req]
-set_output_delay {*}$outside -max $budget [get_ports {out_valid out_sec out_ctrl out_last out_data*}]
+
+# stream output, east edge
+set_output_delay {*}$outside -max 410 [get_ports {out_valid out_sec out_ctrl out_last out_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_sec out_ctrl out_last out_data*}]
 
 # scan, west edge
-set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
+# The top gives its own scan pins 400 ps outside in this mode, so the chains reach the partition
+# late in the cycle although they only shift at 100 MHz. Their earliest arrival stays at 0, since
+# the top pads this feedthrough for hold to our own view, and -10 ps left the first flop of each
+# chain no window between hold at FF and setup at SS.
+set_input_delay {*}$outside -max 570 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 550 [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

@@ -477,18 +477,22 @@ shows for the build of the trial netlist.
      - 3,482 / 0.54
      - 6,447
 
-Rounded to whole rows and to the SRAM pin grid, the core is 111.5 x 58.3 um,
-with a 2.16 um margin to the die edge. The long side runs east to west.
+The routed layouts grew less than that. Their cells and taps came to 1.11 to
+1.14 times the synthesized and swapped area, so the floorplan stage now grows
+the cells by 12.2%, the mean of those layouts, and the routed partition sits at
+about 54%. Rounded to whole rows and to the SRAM pin grid, the core is
+112.3 x 56.2 um, with a 2.16 um margin to the die edge. The long side runs east
+to west.
 
 The four SRAMs stand in one row, centred and flush with the south edge. The
 kit's SRAM has all its signal pins on its west side on M4, so we place them
 as two facing pairs. The west SRAM of each pair is mirrored, and the pins of
 both face an 8 um channel between them. The two pairs abut back to back,
 where the SRAMs have no pins. The row is 2 x (8.36 + 8 + 8.36) = 49.4 um
-wide. In the 111.5 um core that leaves about 31 um on each side. The ingress fills the west region, and the
-loop and the egress fill the east region. The band north of
-the SRAM row is 58.3 - 33.6 = 24.7 um tall. It carries ``W`` and the
-timestamp east and holds the secondary store.
+wide. In the 112.3 um core that leaves about 31 um on each side. The ingress
+fills the west region, and the loop and the egress fill the east region. The
+band north of the SRAM row is 56.2 - 33.6 = 22.6 um tall. It carries ``W`` and
+the timestamp east and holds the secondary store.
 
 The ``in_`` and ``cfg_`` pins sit at the middle of the west edge, and the
 ``out_`` pins at the middle of the east edge, all on M4 and M6. The partition
@@ -500,9 +504,9 @@ Top
 The eight partitions stack north to south in one column with 10 um
 channels, none flipped, with ``u_stream0`` at the south. With the planned
 128 x 64 um partition the column would be 8 x 64 + 7 x 10 = 582 um tall and
-the die about 165 x 590 um. With the partition as built (62.6 um die height)
-the partitions stand at a pitch of 72.6 um, and the floorplan stage gives a
-die of 141.7 x 572.4 um. The demux takes a west strip of about 12 um and the
+the die about 165 x 590 um. With the partition as built (116.6 x 60.5 um die)
+the partitions stand at a pitch of 70.7 um, and the floorplan stage gives a
+core of 143.0 x 557.3 um. The demux takes a west strip of about 12 um and the
 assemblers an east strip of about 14 um.
 
 The router port and ``clk`` enter at the middle of the west edge, and each
@@ -634,10 +638,14 @@ far more than the partition needs, because every port meets a register at
 the pin, or passes a single gate on the way (the ``alarm`` OR of the flags,
 and the reset gating of the input strobes).
 
-After the first flat timing with extracted parasitics of both levels, the
-budgets are set once more from the worst slack of each port over the eight
-instances. The budget table lists each port's budget and its worst flat
-slack before and after, with the reason for each change.
+After the first flat timing with extracted parasitics of both levels, we set
+the budgets once more from the outside delay that each group of ports actually
+sees, worst over the eight instances, with 40 ps added to the latest arrival
+and 10 ps taken from the earliest. Most inputs from the top arrive far later
+than 320 ps, because the top's registers clock after the partition's at SS,
+and the partition meets them since its port paths are short. *Partition port
+budgets* lists each group's budget and its worst flat slack before and after,
+with the reason for each change.
 
 Reset
 -----

@@ -292,6 +292,18 @@ endif
 
 .PHONY: check-scan check-scan-fails check-xstate check-xstate-fails check-targets check-targets-fails
 
+# supply points of the partition's IR check, where the top's M7 straps cross its M6 supply pins,
+# for the partition's sign-off configuration
+supply-points: | $(CHECKS)
+	$(if $(filter dpoa_top,$(DESIGN)),,$(error the points come from the top's grid: make -f flow/flow.mk DESIGN=dpoa_top supply-points))
+	$(call need,$(RESULTS)/2_2_pdn.odb)
+	SUPPLY_DB=$(RESULTS)/2_2_pdn.odb SUPPLY_POINTS=$(CHECKS)/partition_supply_points.toml \
+	    $(PNR_RUN) scripts/partition_supply_points.tcl > $(CHECKS)/partition_supply_points.log 2>&1 \
+	    || (tail -20 $(CHECKS)/partition_supply_points.log; exit 1)
+	grep -E '^(VDD|VSS|wrote)' $(CHECKS)/partition_supply_points.log
+
+.PHONY: supply-points
+
 # flat timing of both levels, from the top: setup at the slow corner, hold at both
 FLAT_STAGE          ?= 6_final
 FLAT_TOP_NETLIST    ?= build/dpoa_top/$(FLAT_STAGE).v
@@ -340,3 +352,38 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 	@echo "flat timing fails on the slow instance alone"
 
 .PHONY: check-flat check-flat-placed check-flat-fails
+
+# ---------------------------------------------------------------------------------------------
+# Static IR drop of the top, with each partition's current drawn at the points where the top
+# feeds it. Sign-off's solver puts all of a partition's current on one node, so its figure at this
+# level counts a path that the layout does not have. The check reads the power of both levels'
+# whole sign-off runs and the partition's feed currents from its own.
+
+IR_DEF        ?= $(RESULTS)/6_final.def
+IR_TOP_RUN    ?= build/signoff_full_dpoa_top
+IR_STREAM_RUN ?= build/signoff_full_dpoa_stream
+IR_NAME       ?= ir
+
+ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=signoff/dpoa_top.toml IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
+    IR_STREAM_CONFIG=signoff/dpoa_stream.toml IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
+    IR_STREAM_REPORT=$(IR_STREAM_RUN)/report.json IR_STREAM_IR=$(IR_STREAM_RUN)/ir IR_OUT=$(CHECKS)/$(IR_NAME) \
+    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_top.tcl > $(CHECKS)/$(IR_NAME).log 2>&1
+
+check-ir: | $(CHECKS)
+	$(if $(filter dpoa_top,$(DESIGN)),,$(error the IR check runs at the top: make -f flow/flow.mk DESIGN=dpoa_top check-ir))
+	$(call need,$(IR_DEF))
+	@status=0; \
+	$(ir_top) || status=1; \
+	$(LOG_CHECK) $(CHECKS)/$(IR_NAME).log || status=1; \
+	grep -E '^(FAIL|signoff|spec)' $(CHECKS)/$(IR_NAME).log || { tail -20 $(CHECKS)/$(IR_NAME).log; status=1; }; \
+	exit $$status
+
+# The bad input feeds each rail from one bump, and the drop at the specification's power, which
+# is within the share on the real bumps, must then fail
+check-ir-fails: | $(CHECKS)
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails CHECK_EDIT=tests/cases/ir_one_bump.tcl \
+	    > $(CHECKS)/ir_fails.out 2>&1
+	grep -E '^FAIL: dpoa_top-ir-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
+	@echo "the IR check fails on one bump a rail"
+
+.PHONY: check-ir check-ir-fails

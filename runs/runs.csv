@@ -6,3 +6,16 @@ top-1,dpoa_top,first route on the views of stream-2,GDS,+11.1,0,+13.8,+46.8,0,0,
 top-2,dpoa_top,rebuilt on the views of stream-3,GDS,+11.9 (sign-off +12.7),0,+14.0 (sign-off +13.5),+44.6,0,0,3944 (M7.W.2 246; V6.S.1-2-3 3698),60018,74,"FAIL: gatesim 18 items; ir 11.37 % VDD and 11.70 % VSS; drc; levels; record",top_signoff.rst
 stream-4,dpoa_stream,register file clock buffers north of the row; fed from the top's M7 straps every 12.5 um,GDS and views,+22.5 (sign-off +28.6),0,+10.2 (sign-off +10.4),+35.3 (sign-off +33.1),0,0,0 (14230 stock),3388,52.1,PASS (ir 0.86 % VDD and 0.91 % VSS; record written),stream_signoff.rst
 top-3,dpoa_top,M7 straps every 12.5 um and a 2 um M8 and M9 mesh at 12.5 um; on the views of stream-4,GDS,+28.1 (sign-off +42.0),0,+11.2 (sign-off +4.4),+31.7 (sign-off +15.9),0,0,0 (94875 stock),60043,73.8,"FAIL: ir 3.71 % VDD and 4.37 % VSS (record written)",top_signoff.rst
+stream-5,dpoa_stream,port budgets from flat timing (earliest at either corner less 20 ps); cell growth 1.118,global route (stopped),-34.5,-121.2,+1.8,+34.3,0,not run,not run,3382,54,not run,rebudget.rst
+stream-6,dpoa_stream,earliest budgets at FF less 10 ps,detailed route (extraction refused),-1.1,-1.1,+8.3,+34.0,0,1385,not run,3416,54,not run,rebudget.rst
+stream-7,dpoa_stream,register file row kept on the 0.144 um track phase,GDS and views,+10.8,0,+5.1,+35.3,0,0,not run,3429,54.6,not run,rebudget.rst
+top-4,dpoa_top,rebuilt on the views of stream-7,GDS,+38.1,0,+11.2,+46.7,0,0,not run,58282,73,not run,rebudget.rst
+stream-8,dpoa_stream,no earliest budget above 0; cell growth 1.138,GDS and views,-5.5,-9.7,+1.9,+34.1,0,0,not run,3371,53.1,not run,rebudget.rst
+top-5,dpoa_top,rebuilt on the views of stream-8,GDS,+23.0,0,+13.4,+40.4,0,0,not run,58774,74,not run,rebudget.rst
+stream-9,dpoa_stream,cell growth 1.122,global route (stopped),-30.0,-30.0,+5.7,+35.9,0,not run,not run,3374,53,not run,rebudget.rst
+stream-10,dpoa_stream,scan inputs' earliest budget kept at 0,GDS and views,+12.2 (sign-off +11.5),0,+13.3 (sign-off +12.8),+37.1 (sign-off +36.9),0,0,0 (13503 stock),3383,53.6,FAIL: ir 1.026 % VDD (record written),rebudget.rst
+top-6,dpoa_top,rebuilt on the views of stream-10,GDS,+5.2,0,+13.3,+42.5,0,0,not run,58484,73,not run,rebudget.rst
+stream-11,dpoa_stream,register file grid halo 0.5 um,GDS and views,+11.1 (sign-off +11.3),0,+13.3 (sign-off +13.1),+37.4,0,0,0 (13421 stock),3387,53.7,FAIL: ir 1.029 % VDD (record written),rebudget.rst
+top-7,dpoa_top,rebuilt on the views of stream-11 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+9.9,0,+14.8,+45.7,0,0,not run,58495,73,not run,rebudget.rst
+stream-12,dpoa_stream,core M5 straps every 2.7 um (halo back to 1 um),GDS and views,+10.6 (sign-off +15.0),0,+13.2 (sign-off +12.3),+37.9 (sign-off +37.5),0,0,0 (19396 stock),3386,53.7,PASS (ir 0.86 % VDD and 0.79 % VSS; record written),rebudget.rst
+top-8,dpoa_top,rebuilt on the views of stream-12 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+55.3,0,+10.3,+42.1,0,0,not run,58462,73,not run,rebudget.rst

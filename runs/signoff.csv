@@ -2,18 +2,18 @@ name,figure,value
 dpoa_stream,bench_cycles,2885
 dpoa_stream,bench_in_words_per_cycle,1
 dpoa_stream,bench_out_words_per_cycle,1
-dpoa_stream,cell_area_um2,2220.75
-dpoa_stream,core_area_um2,6500.11
-dpoa_stream,die_area_um2,7252.21
+dpoa_stream,cell_area_um2,2219.18
+dpoa_stream,core_area_um2,6307.89
+dpoa_stream,die_area_um2,7054.39
 dpoa_stream,excepted_endpoints,0
 dpoa_stream,exceptions,2
-dpoa_stream,hold_slack_ns,0.010387
+dpoa_stream,hold_slack_ns,0.012255
 dpoa_stream,period_ns,0.8
-dpoa_stream,power_mw,40.4319
-dpoa_stream,setup_slack_ns,0.028626
-dpoa_stream,synth_cells,10619
+dpoa_stream,power_mw,40.4493
+dpoa_stream,setup_slack_ns,0.015044
+dpoa_stream,synth_cells,10628
 dpoa_stream,timed_endpoints,14426
-dpoa_stream,wire_length_um,68072.1
+dpoa_stream,wire_length_um,67742.5
 dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26

@@ -101,15 +101,25 @@ if {[llength $unannotated]} {
 }
 
 # whole design
+# A path of the top alone is left to the top's own sign-off. Here the mean clock arrival that the
+# top's port budgets count from takes in the partitions' registers as well, so its router and PHY
+# paths are timed against a different edge than the one their budgets were set for.
 set setup_checked [expr {$corner eq "slow"}]
 out ""
 set checks {hold min}
 if {$setup_checked} {
     set checks {setup max hold min}
 }
+proc in_instance {pin} {
+    expr {[lindex [split [get_full_name $pin] /] 0] in $::instances}
+}
 foreach {check delay} $checks {
     set path_end [worst_path -path_delay $delay]
     set text "worst $check slack [slack_text $path_end] ps, ending at [get_full_name [$path_end pin]]"
+    if {[$path_end slack] < 0 && ![in_instance [$path_end pin]] && ![in_instance [$path_end startpoint]]} {
+        out "$text, a path of the top alone"
+        continue
+    }
     out $text
     if {[$path_end slack] < 0} {
         fault "$text, at $corner"
@@ -136,11 +146,87 @@ foreach instance $instances {
     }
 }
 
-# every partition port, worst over the instances
+# mean clock arrival at the registers of each instance
+# The partition's budgets count from this mean, midway between the early and late arrival at each
+# register's clock pin, with clock gates and register files left out.
+set arrival_sum {}
+set arrival_count {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^([^/]+)/} [get_full_name $cell] -> owner] || $owner ni $instances} continue
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
+    dict set arrival_sum $owner [expr {[dict exists $arrival_sum $owner] ? [dict get $arrival_sum $owner] : 0.0}]
+    dict set arrival_sum $owner [expr {[dict get $arrival_sum $owner] + ($early + $late) / 2}]
+    dict incr arrival_count $owner
+}
 out ""
-out [format "%-16s %-4s %-8s %10s %-10s" port dir check slack instance]
+out [format "%-10s %10s %10s" instance registers "mean clock"]
+foreach instance $instances {
+    if {![dict exists $arrival_count $instance]} {
+        puts "FAIL: no clocked register found in $instance"
+        exit 1
+    }
+    set mean_arrival($instance) [expr {[dict get $arrival_sum $instance] / [dict get $arrival_count $instance]}]
+    out [format "%-10s %10d %10.1f" $instance [dict get $arrival_count $instance] $mean_arrival($instance)]
+}
+
+# The uncertainty is not a property that the timer reports, so it is read back from the
+# constraints as written out.
+set period [get_property [get_clocks clk] period]
+set sdc_copy [file rootname $::env(FLAT_REPORT)].sdc
+write_sdc $sdc_copy
+set file [open $sdc_copy]
+set written [read $file]
+close $file
+foreach side {setup hold} {
+    if {![regexp "set_clock_uncertainty\\s+-$side\\s+(\\S+)" $written -> uncertainty($side)]} {
+        puts "FAIL: no $side uncertainty on clk in $sdc_copy"
+        exit 1
+    }
+}
+
+# The outside delay that the top gives a port in one instance, counted as the partition's budget
+# counts it. An input's is its arrival at the pin after the mean clock arrival at the instance's
+# registers. An output's is what the top's capturing registers leave of the cycle after the pin's
+# required time, less the uncertainty, against the same mean.
+proc outside_delay {pin direction check} {
+    global mean_arrival period uncertainty
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    set mean $mean_arrival($instance)
+    if {$direction eq "in"} {
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        set times [lmap edge {rise fall} { get_property $pin arrival_${side}_$edge }]
+    } else {
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        set times [lmap edge {rise fall} { get_property $pin required_${side}_$edge }]
+    }
+    set times [lmap time $times { if {abs($time) > 1e6} continue; set time }]
+    if {![llength $times]} {
+        return ""
+    }
+    if {$direction eq "in"} {
+        if {$check eq "setup"} {
+            return [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+        }
+        return [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+    }
+    if {$check eq "setup"} {
+        return [expr {$period + $mean - $uncertainty(setup) - [tcl::mathfunc::min {*}$times]}]
+    }
+    return [expr {$mean + $uncertainty(hold) - [tcl::mathfunc::max {*}$times]}]
+}
+
+# every partition port, worst over the instances
+# The worst outside delay is the latest for setup and the earliest for hold.
+out ""
+out [format "%-16s %-4s %-8s %10s %-10s %10s %-10s" port dir check slack instance outside instance]
 set port_table [open $::env(FLAT_PORTS) w]
-puts $port_table "port\tdirection\tcheck\tcorner\tslack_ps\tinstance"
+puts $port_table "port\tdirection\tcheck\tcorner\tslack_ps\tinstance\toutside_ps\toutside_instance"
+set port_results {}
 foreach port [lsort -dictionary [lmap pin [get_pins [lindex $instances 0]/*] { get_name $pin }]] {
     if {$port eq "clk"} continue
     set pin [get_pins [lindex $instances 0]/$port]
@@ -148,20 +234,71 @@ foreach port [lsort -dictionary [lmap pin [get_pins [lindex $instances 0]/*] { g
     foreach {check delay} $checks {
         set worst ""
         set worst_instance ""
+        set seen ""
+        set seen_instance ""
         foreach instance $instances {
-            set slack [get_property [get_pins $instance/$port] slack_$delay]
+            set pin [get_pins $instance/$port]
+            set slack [get_property $pin slack_$delay]
             if {$slack eq "" || abs($slack) > 1e6} continue
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
                 set worst_instance $instance
             }
+            set outside [outside_delay $pin $direction $check]
+            if {$outside eq ""} continue
+            if {$seen eq "" || ($check eq "setup" ? $outside > $seen : $outside < $seen)} {
+                set seen $outside
+                set seen_instance $instance
+            }
         }
-        set text [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-        out [format "%-16s %-4s %-8s %10s %-10s" $port $direction $check $text $worst_instance]
-        puts $port_table "$port\t$direction\t$check\t$corner\t$text\t$worst_instance"
+        set slack_text [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+        set seen_text [expr {$seen eq "" ? "none" : [format %.1f $seen]}]
+        out [format "%-16s %-4s %-8s %10s %-10s %10s %-10s" $port $direction $check $slack_text $worst_instance \
+                 $seen_text $seen_instance]
+        puts $port_table "$port\t$direction\t$check\t$corner\t$slack_text\t$worst_instance\t$seen_text\t$seen_instance"
+        dict set port_results $port $check [list $worst $worst_instance $seen $seen_instance]
     }
 }
 close $port_table
+
+# the same, worst over each group of ports that shares a budget
+set port_groups {
+    "in_valid in_sop in_eop in_data" {in_valid in_sop in_eop in_data*}
+    cfg_* {cfg_*}
+    rst_n {rst_n}
+    out_req {out_req}
+    "out_valid out_sec out_ctrl out_last out_data" {out_valid out_sec out_ctrl out_last out_data*}
+    alarm {alarm}
+    "scan_en scan_in" {scan_en scan_in*}
+    scan_out {scan_out*}
+}
+out ""
+out [format "%-44s %-6s %10s %-10s %10s %-10s" group check slack instance outside instance]
+foreach {group patterns} $port_groups {
+    foreach {check delay} $checks {
+        set worst ""
+        set seen ""
+        dict for {port results} $port_results {
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern $port]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} continue
+            lassign [dict get $results $check] slack slack_instance outside outside_instance
+            if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+                set worst [list $slack $slack_instance]
+            }
+            if {$outside ne "" && ($seen eq "" || ($check eq "setup" ? $outside > [lindex $seen 0] : $outside < [lindex $seen 0]))} {
+                set seen [list $outside $outside_instance]
+            }
+        }
+        lassign [expr {$worst eq "" ? {none ""} : [list [format %.1f [lindex $worst 0]] [lindex $worst 1]]}] slack_text slack_instance
+        lassign [expr {$seen eq "" ? {none ""} : [list [format %.1f [lindex $seen 0]] [lindex $seen 1]]}] seen_text seen_instance
+        out [format "%-44s %-6s %10s %-10s %10s %-10s" $group $check $slack_text $slack_instance $seen_text $seen_instance]
+    }
+}
 
 # clock arrival across each boundary
 # For the worst path from a top register into the instance and from the instance to a top

@@ -24,12 +24,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Port budgets: 40% of the period outside every port, until flat timing of both levels sets them
+# Port budgets, as the functional constraints set them from flat timing of both levels
+[[timing.port]]
+name = ["in_valid", "in_sop", "in_eop", "in_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["alarm"]
+modes = ["func"]
+output_ns = [-0.005, 0.19]
+
+[[timing.port]]
+name = ["out_req"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["out_valid", "out_sec", "out_ctrl", "out_last", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.02, 0.55]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -41,9 +79,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The top feeds the partition's M6 supply pins from its M7 straps where they cross them, every
-# 12.5 um from x = 6.596 um (VDD) and 5.452 um (VSS) in the partition's frame, so the drop here is
-# taken from those crossings.
+# The top feeds the partition's M6 supply pins from its M7 straps where they cross them, so the
+# drop here is taken from those crossings, in the partition's frame. The two lists are generated:
+# make top-supply-points writes them from the top's grid with scripts/partition_supply_points.tcl,
+# and they are pasted here whenever the partition's outline or either grid changes.
 [power]
 sources.VDD = [
     ["M6", 6.596, 3.057], ["M6", 19.096, 3.057], ["M6", 31.596, 3.057], ["M6", 44.096, 3.057], ["M6", 56.596, 3.057], ["M6", 69.096, 3.057], ["M6", 81.596, 3.057], ["M6", 94.096, 3.057], ["M6", 106.596, 3.057],

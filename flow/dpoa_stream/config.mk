@@ -5,11 +5,13 @@ RESET_PORT = rst_n
 BLACKBOXES =
 
 # floorplan
-# The core is sized from the synthesized cells and their scan swap. We allow 17.5% more for the
-# clock tree, repair and hold buffers (the plan's 25% less its 7.5% for scan), add the register
-# files, and aim at 54% utilization at about 2:1.
+# The core is sized from the synthesized cells and their scan swap, grown for the clock tree,
+# repair and hold buffers and the taps, plus the register files, at 54% utilization and about 2:1.
+# The growth is measured, not planned. Three routed layouts held 1.118, 1.138 and 1.110 times the
+# synthesized and swapped cell area in cells and taps (stream-4, stream-7 and stream-8), and we take
+# their mean. The plan's 1.175 had left stream-4 at 52.1%.
 CORE_UTILIZATION = 0.54
-CELL_GROWTH      = 1.175
+CELL_GROWTH      = 1.122
 CORE_ASPECT      = 0.5
 CORE_MARGIN      = 2.16
 SRAM_CHANNEL     = 8.0

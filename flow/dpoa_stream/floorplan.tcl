@@ -72,7 +72,12 @@ set pair_width [expr {2 * $sram_width + $channel}]
 # repeat, so that its pins meet the vertical tracks as the first pair's do. Abutted at 24.72 um,
 # the router could not reach two pins of the last register file without a spacing fault.
 set pair_step [expr {ceil($pair_width / 0.144) * 0.144}]
-set row_x [expr {$margin + round(($width - $pair_step - $pair_width) / 2 / 0.054) * 0.054}]
+# The first pair keeps one phase to those tracks too: its west edge sits 0.036 um past a multiple
+# of 0.144 um, as in every layout that routed clean, which on the 0.054 um sites puts it on a
+# 0.432 um grid from 0.324 um. A core 0.432 um wider once centred the row half a track period
+# away, and the router left 1,385 spacing faults at the register file pins.
+set centred [expr {$margin + ($width - $pair_step - $pair_width) / 2}]
+set row_x [expr {0.324 + round(($centred - 0.324) / 0.432) * 0.432}]
 set row_y $margin
 foreach {west east} $srams pair {0 1} {
     set x [expr {$row_x + $pair * $pair_step}]

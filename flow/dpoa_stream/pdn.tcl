@@ -9,12 +9,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M6 straps are the partition's supply pins. The M5 pitch of 5.4 um puts at least one VDD and
-# VSS pair across every 8.36 um register file, over its M4 supply pins.
+# M6 straps are the partition's supply pins. M5 straps every 2.7 um put at least two pairs into
+# each of the register files' pin channels, whose rows are 6 um long between the halos. At 5.4 um
+# one channel kept a single pair at its east end, and inverters at its west end dropped 1.03% on
+# VDD.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
