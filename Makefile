@@ -59,12 +59,12 @@ signoff: all
 checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-flat || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-flat check-ir || status=1; \
 	exit $$status
 
 checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails
-	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-flat-fails
+	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-flat-fails check-ir-fails
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks
 flat-placed:

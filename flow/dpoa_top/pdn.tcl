@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 and M6 straps feed the top's own rows in the strips and channels, under an M8 and
 # M9 mesh over the whole die. M7 straps every 12.5 um join the M6 straps, and the partitions' M6
 # pins, to the mesh, since a direct stack from M9 leaves M7 pads wider than M7 may be (M7.W.2).
-# M8 and M9 carry no signals, so the mesh takes a third of each: straps of 2 um, the widest that
-# the kit allows, a VSS and VDD pair every 12.5 um. At 1.6 um every 25 um the mesh alone dropped
-# about 6% under eight partitions of 40 mW.
+# M8 and M9 carry no signals, so the mesh takes two thirds of each: straps of 2 um, the widest
+# that the kit allows, a VSS and VDD pair every 6.25 um. At 12.5 um the top alone dropped about
+# 3.2% under eight partitions of 40 mW, each fed at its M7 crossings, and at 6.25 um about 1.8%.
 # The vias take the cut pitches that the kit's spacing rules need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +22,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 12.5 -offset 5
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
