@@ -40,8 +40,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset request is asynchronous to clk and passes the two-stage reset synchronizer"
 
-# Bumps 50 um apart on each rail, 36 a rail, each modelled as three points along the M9 strap
-# under its 16 um pad: VDD on the straps at x = 22.66, 72.66 and 122.66 um, VSS on those at
+# Bumps 50 um apart on each rail, 33 a rail in eleven rows on the 561.6 um die, each modelled
+# as three points along the M9 strap under its 16 um pad: VDD on the straps at x = 22.66, 72.66 and 122.66 um, VSS on those at
 # x = 32.16, 82.16 and 132.16 um, in rows from y = 13.5 um.
 [power]
 sources.VDD = [
@@ -78,9 +78,6 @@ sources.VDD = [
     ["M9", 22.66, 507.5], ["M9", 22.66, 513.5], ["M9", 22.66, 519.5],
     ["M9", 72.66, 507.5], ["M9", 72.66, 513.5], ["M9", 72.66, 519.5],
     ["M9", 122.66, 507.5], ["M9", 122.66, 513.5], ["M9", 122.66, 519.5],
-    ["M9", 22.66, 557.5], ["M9", 22.66, 563.5], ["M9", 22.66, 569.5],
-    ["M9", 72.66, 557.5], ["M9", 72.66, 563.5], ["M9", 72.66, 569.5],
-    ["M9", 122.66, 557.5], ["M9", 122.66, 563.5], ["M9", 122.66, 569.5],
 ]
 sources.VSS = [
     ["M9", 32.16, 7.5], ["M9", 32.16, 13.5], ["M9", 32.16, 19.5],
@@ -116,7 +113,4 @@ sources.VSS = [
     ["M9", 32.16, 507.5], ["M9", 32.16, 513.5], ["M9", 32.16, 519.5],
     ["M9", 82.16, 507.5], ["M9", 82.16, 513.5], ["M9", 82.16, 519.5],
     ["M9", 132.16, 507.5], ["M9", 132.16, 513.5], ["M9", 132.16, 519.5],
-    ["M9", 32.16, 557.5], ["M9", 32.16, 563.5], ["M9", 32.16, 569.5],
-    ["M9", 82.16, 557.5], ["M9", 82.16, 563.5], ["M9", 82.16, 569.5],
-    ["M9", 132.16, 557.5], ["M9", 132.16, 563.5], ["M9", 132.16, 569.5],
 ]
