@@ -18,4 +18,4 @@ top-6,dpoa_top,rebuilt on the views of stream-10,GDS,+5.2,0,+13.3,+42.5,0,0,not 
 stream-11,dpoa_stream,register file grid halo 0.5 um,GDS and views,+11.1 (sign-off +11.3),0,+13.3 (sign-off +13.1),+37.4,0,0,0 (13421 stock),3387,53.7,FAIL: ir 1.029 % VDD (record written),rebudget.rst
 top-7,dpoa_top,rebuilt on the views of stream-11 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+9.9,0,+14.8,+45.7,0,0,not run,58495,73,not run,rebudget.rst
 stream-12,dpoa_stream,core M5 straps every 2.7 um (halo back to 1 um),GDS and views,+10.6 (sign-off +15.0),0,+13.2 (sign-off +12.3),+37.9 (sign-off +37.5),0,0,0 (19396 stock),3386,53.7,PASS (ir 0.86 % VDD and 0.79 % VSS; record written),rebudget.rst
-top-8,dpoa_top,rebuilt on the views of stream-12 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+55.3,0,+10.3,+42.1,0,0,not run,58462,73,not run,rebudget.rst
+top-8,dpoa_top,rebuilt on the views of stream-12 with the M8 and M9 mesh at 6.25 um,GDS,+55.3 (sign-off +67.2),0,+10.3 (sign-off +4.5),+42.1,0,0,0 (stock markers not judged),58462,73.4,"FAIL: ir 3.19 % VDD and 3.88 % VSS (own check-ir 1.86 % and 1.56 %; record written)",top_signoff.rst

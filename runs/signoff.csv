@@ -18,15 +18,15 @@ dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26
 dpoa_top,bench_rtr_words_per_cycle,1
-dpoa_top,cell_area_um2,1773.98
-dpoa_top,core_area_um2,81354.1
-dpoa_top,die_area_um2,84459.5
+dpoa_top,cell_area_um2,1782.61
+dpoa_top,core_area_um2,79686.6
+dpoa_top,die_area_um2,82730.4
 dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
-dpoa_top,hold_slack_ns,0.004437
+dpoa_top,hold_slack_ns,0.004539
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,332.118
-dpoa_top,setup_slack_ns,0.041995
-dpoa_top,synth_cells,7272
+dpoa_top,power_mw,332.436
+dpoa_top,setup_slack_ns,0.06718
+dpoa_top,synth_cells,7269
 dpoa_top,timed_endpoints,12182
-dpoa_top,wire_length_um,117485
+dpoa_top,wire_length_um,115836
