@@ -144,6 +144,12 @@ partition draws its current over its whole grid, which its own run judges
 'tool:', and check-ir stands in. Adding the two levels' own figures gives
 2.72% VDD and 2.35% VSS against the 3% of the specification.
 
-The pending row was written after this run had started, so this run's
-verdict is FAIL rather than OPEN; the next whole run reads it. Setup at SS
-was +67.2 ps and hold at FF +4.5 ps.
+The pending row was written after this run had started, so its verdict is
+FAIL. A second whole run on the same layout, with the row in place, ended::
+
+   OPEN  ir           0 of 2 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 823 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dpoa_top (not signed off): 29 passed; open: ir
+
+Setup at SS was +67.2 ps and hold at FF +4.5 ps in both runs.
