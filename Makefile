@@ -45,9 +45,11 @@ ci: stream-place top-place stream-check-floorplan top-check-floorplan stream-che
 
 # Both levels rebuilt to GDS, each signed off whole, then the own checks on the final layouts.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
+SIGNOFF_CORES ?= 8
+
 signoff: all
-	signoff run signoff/dpoa_stream.toml --out build/signoff_full_dpoa_stream
-	signoff run signoff/dpoa_top.toml --out build/signoff_full_dpoa_top
+	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
+	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
 
 .PHONY: all early ci ci-checks unit signoff signoff-function
