@@ -361,10 +361,15 @@ Clock across the boundary
 -------------------------
 
 The top's tree feeds each partition's ``clk`` pin ahead of its own registers
-by the partition's insertion delay. Flat timing shows how well that lines up.
-The table gives the mean clock arrival at each instance's registers, and the
-skew (capture less launch) of the worst path into and out of each instance,
-after the rebudget. Times are in ps.
+by the partition's insertion delay, so that the registers on both sides of a
+boundary see the same clock. Flat timing measures how well that lines up. Each
+register's arrival is taken midway between its early and late arrival, so that
+the 5% OCV derate, which moves launch and capture apart on every path, is not
+counted as skew. Over the 50 worst paths into and out of each instance, the
+largest skew (capture less launch) must stay within 5% of the period, 40 ps,
+the window that sign-off allows the port registers of one level. The table
+gives the mean clock arrival at each instance's registers and that skew, from
+``make checks`` on top-8 with stream-12. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -373,71 +378,75 @@ after the rebudget. Times are in ps.
    * - Instance
      - Mean clock, SS
      - Mean clock, FF
-     - Into, setup SS
-     - Out of, setup SS
-     - Into, hold FF
-     - Out of, hold FF
+     - Into, SS
+     - Out of, SS
+     - Into, FF
+     - Out of, FF
    * - ``u_stream0``
      - 383.3
      - 218.1
-     - -58.5
-     - -77.3
-     - 39.0
-     - 11.3
+     - -4.1
+     - -20.5
+     - 12.5
+     - -18.5
    * - ``u_stream1``
      - 387.4
      - 216.5
-     - -51.5
-     - -81.4
-     - 37.0
-     - 23.2
+     - 6.2
+     - -24.6
+     - 10.7
+     - -8.7
    * - ``u_stream2``
      - 382.6
      - 217.2
-     - -57.8
-     - -76.8
-     - 42.1
-     - 25.1
+     - 18.4
+     - -21.9
+     - 14.2
+     - -10.4
    * - ``u_stream3``
      - 387.2
      - 211.9
-     - -33.8
-     - -80.2
-     - 40.4
-     - 27.5
+     - 22.9
+     - -24.5
+     - 9.8
+     - -10.3
    * - ``u_stream4``
      - 383.2
      - 213.9
-     - -35.0
-     - -78.4
-     - 40.7
-     - 14.2
+     - 21.3
+     - -23.4
+     - 9.6
+     - -16.9
    * - ``u_stream5``
      - 377.0
      - 212.7
-     - -61.1
-     - -70.0
-     - 44.1
-     - 16.5
+     - -7.0
+     - -17.2
+     - 16.7
+     - -15.8
    * - ``u_stream6``
      - 380.7
      - 214.6
-     - -58.4
-     - -67.8
-     - 43.5
-     - 16.0
+     - 7.4
+     - -22.2
+     - 18.2
+     - -15.3
    * - ``u_stream7``
      - 381.4
      - 215.4
-     - -59.6
-     - -78.5
-     - 44.8
-     - 14.5
+     - 8.1
+     - -22.9
+     - 18.3
+     - -16.0
 
-The partition's registers clock 34 to 61 ps before the demux registers that
-feed them at SS, and 37 to 45 ps after them at FF. The assemblers' registers
-that capture the partition's outputs clock 68 to 81 ps before the partition's
-at SS. The top's registers therefore do not line up with the partitions' at
-either corner, and the offset moved by 10 to 20 ps between the builds of the
-top. The budgets above absorb it as measured. Balancing the top's tree against
-the partitions at both corners would give every port back most of that time.
+Every boundary is within the window at both corners. The assemblers' pair
+registers clock 17 to 25 ps before the partitions' output registers at SS,
+which costs the outputs that much of their setup budget, and the demux
+registers are within 23 ps of the partitions' input registers.
+
+An earlier version of this table took the launch at its late arrival and the
+capture at its early one, the pair that the setup check uses. That mixes the
+OCV derate into the skew, and read 34 to 81 ps, which looked like a tree that
+missed the partitions by that much. The check now judges the skew and was
+seen to fail on a partition instance made three times slower (``make
+checks-fail``).

@@ -343,13 +343,18 @@ FLAT_PLACED = FLAT_CLOCKS=ideal FLAT_NAME=flat_placed \
 check-flat-placed: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
 	$(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED)
 
-# The bad input makes the cells of one instance three times slower, on the placed levels
+# The bad input makes the cells of one instance three times slower: on the placed levels its
+# setup must fail, and on the final levels, with the clocks propagated, its boundary skew too
 check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED) FLAT_NAME=flat_fails \
 	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails.log 2>&1
 	grep -E '^FAIL: u_stream5 setup' $(CHECKS)/flat_fails.log
 	! grep -E '^FAIL: u_stream[0-46-7] setup' $(CHECKS)/flat_fails.log
-	@echo "flat timing fails on the slow instance alone"
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat FLAT_NAME=flat_fails_final \
+	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails_final.log 2>&1
+	grep -E '^FAIL: u_stream5 clock skew' $(CHECKS)/flat_fails_final.log
+	! grep -E '^FAIL: u_stream[0-46-7] clock skew' $(CHECKS)/flat_fails_final.log
+	@echo "flat timing and the boundary skew fail on the slow instance alone"
 
 .PHONY: check-flat check-flat-placed check-flat-fails
 

@@ -301,13 +301,24 @@ foreach {group patterns} $port_groups {
 }
 
 # clock arrival across each boundary
-# For the worst path from a top register into the instance and from the instance to a top
-# register, the clock insertion at launch and capture and their skew (capture less launch)
+# The registers on both sides of a boundary should see the same clock. Each register's arrival is
+# taken midway between its early and late arrival, so that the OCV derate, which moves launch and
+# capture apart on every path, does not count as skew. Over the worst paths from top registers
+# into the instance and from the instance to top registers, the largest skew (capture less launch)
+# must stay within the port skew window, 5% of the period.
+proc mean_clock {pin} {
+    sta::time_ui_sta [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+proc clock_pin {instance} {
+    get_pins -of_objects $instance -filter "is_register_clock == 1"
+}
+set skew_window [sta::time_ui_sta [expr {0.05 * [get_property [get_clocks clk] period]}]]
 out ""
 if {!$propagated} {
     out "clocks are ideal, so there is no insertion or skew to report across the boundaries"
 } else {
-    out [format "%-10s %-6s %-5s %10s %10s %10s" instance path check launch capture skew]
+    out "clock arrival across each boundary, mean of early and late, window [ps $skew_window] ps"
+    out [format "%-10s %-6s %6s %10s %10s %10s" instance path paths launch capture skew]
     set top_registers {}
     set inside_registers {}
     foreach cell [all_registers -cells] {
@@ -322,21 +333,32 @@ foreach instance [expr {$propagated ? $instances : {}}] {
     set inputs [get_pins -filter "direction == input" $instance/*]
     set outputs [get_pins -filter "direction == output" $instance/*]
     set inside [dict get $inside_registers $instance]
-    foreach {check delay} $checks {
-        foreach way {in out} \
-                from [list $top_registers $inside] \
-                through [list $inputs $outputs] \
-                to [list $inside $top_registers] {
-            set path_end [worst_path -from $from -through $through -to $to -path_delay $delay]
-            if {$path_end eq ""} {
-                out [format "%-10s %-6s %-5s %10s" $instance $way $check none]
-                continue
+    set delay [expr {$setup_checked ? "max" : "min"}]
+    foreach way {in out} \
+            from [list $top_registers $inside] \
+            through [list $inputs $outputs] \
+            to [list $inside $top_registers] {
+        set path_ends [find_timing_paths -from $from -through $through -to $to -path_delay $delay \
+                           -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $path_ends]} {
+            out [format "%-10s %-6s %6s" $instance $way none]
+            fault "$instance: no register path $way of the instance at $corner"
+            continue
+        }
+        set worst ""
+        foreach path_end $path_ends {
+            set launch [mean_clock [clock_pin [[$path_end startpoint] instance]]]
+            set capture [mean_clock [clock_pin [[$path_end pin] instance]]]
+            set skew [expr {$capture - $launch}]
+            if {$worst eq "" || abs($skew) > abs([lindex $worst 2])} {
+                set worst [list $launch $capture $skew]
             }
-            set launch_clock [get_pins -of_objects [[$path_end startpoint] instance] -filter "is_register_clock == 1"]
-            set launch [sta::time_ui_sta [get_property $launch_clock arrival_${delay}_rise]]
-            set capture [$path_end target_clk_delay]
-            out [format "%-10s %-6s %-5s %10s %10s %10s" $instance $way $check [ps $launch] [ps $capture] \
-                     [ps [expr {$capture - $launch}]]]
+        }
+        lassign $worst launch capture skew
+        out [format "%-10s %-6s %6d %10s %10s %10s" $instance $way [llength $path_ends] [ps $launch] [ps $capture] \
+                 [ps $skew]]
+        if {abs($skew) > $skew_window} {
+            fault "$instance clock skew $way of the instance [ps $skew] ps at $corner, over the window of [ps $skew_window] ps"
         }
     }
 }
