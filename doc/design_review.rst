@@ -7,7 +7,7 @@ cases through the design step by step and recorded only faults that a case
 could show. Every fault is now fixed in the plan and in *Ports, registers and
 behaviour*. Each row stays open until the test or run that covers it
 passes. The statuses below come from the benches at commit 1014dc1's RTL and
-from the layouts stream-4 and top-3 of the run table.
+from the layouts stream-12 and top-8 of the run table.
 
 Tests are named by bench and run (``+test=NAME``). The partition testbench
 drives one ``dpoa_stream``, and the top testbench drives ``dpoa_top`` from the
@@ -83,7 +83,7 @@ Architecture
      - moderate
      - 25% growth allowed, partition 128 x 64 um, die about 165 x 590 um.
      - utilization of the routed partition, by the project's check script
-     - open, 52.1% after routing
+     - closed, 53.7% after routing
    * - The SRAM clock advance was given at SS. At FF it falls to about 33 ps
        while the SRAM's 55 ps hold stays, and an SLVT launch register missed
        hold by up to 5 ps in flat timing.

@@ -31,7 +31,18 @@ each survivor was read against the RTL.
        this mutant.
    * - ``u_stream0`` bank 1 read enable inverted
      - top
-     - not yet explained. The partition bench kills the same mutant in its
-       own runs; the top bench sends too little video through stream 0's
-       bank 1 to see it. This is a weakness of the top bench and is listed
-       as open.
+     - bank 1 then reads in every cycle but the one it is asked to. The
+       cycle before a requested read of word 4k+1 has the read row at k
+       already, from the read count of word 4k or 4k+1, so the macro has
+       latched row k of bank 1 one edge early and holds it. The write side
+       cannot reach that row before the real read, so the word is the same.
+       No test can show it.
+
+The reading of the bank 1 read enable was first listed as a weakness of the
+top bench, on the belief that the partition bench kills it. It does not. The
+mutant was applied by hand to ``rtl/stream_ebuf.sv`` (``.rd_en
+(~rd_en_q[1])`` on ``u_bank1``), and every run of both benches passed on it
+in the simulator: the partition's 11 runs and the top's 9. The same check on
+``in_eop_q`` stuck at 0 failed the partition's random run at cycle 13,601
+(``MISMATCH ... out_valid/sec/ctrl/last 1000, model 0000``), as the table
+says.
