@@ -223,7 +223,10 @@ What failed or was not checked
   the directions that cost setup into and out of the partitions, and the
   offset moved by 10 to 20 ps from one build of the top to the next. The
   latest-side margin of 40 ps covered it in top-8, with the scan inputs
-  5.6 ps inside their budget.
+  5.6 ps inside their budget. (Later reading: that figure took the launch at
+  its late and the capture at its early arrival, so it counted the OCV
+  derate as skew. At the mean of both the boundaries of top-8 are within
+  25 ps, see ``doc/budgets.rst``.)
 * The top's whole sign-off was not run on top-8. Its layouts are built and its
   partition views are current.
 * Flat timing uses the flow's own extraction of both levels, not sign-off's,
