@@ -1,9 +1,9 @@
-# Both levels to GDS, with the partition's hand-off views: make
+# Both levels to GDS, with each level's hand-off views: make
 # One stage of one level: make stream-floorplan, make top-global_route, and so on
 
 LEVEL = $(MAKE) --no-print-directory -f flow/flow.mk
 
-all: stream-views top-gds
+all: stream-views top-views
 
 # stages: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill
 # eco final gds views, the placed partition's abstract, and the checks: check-floorplan check-vt
