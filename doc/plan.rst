@@ -591,26 +591,31 @@ the registers on both sides of every boundary see the same clock arrival.
 Power
 -----
 
-The partition grid has rails on M1 and M2, straps on M5 that also cross the
-SRAMs' M4 supply pins, and straps on M6 that are the partition's supply
-pins. The top has an M8 and M9 mesh over the whole die, with via stacks
-through M7 to the partitions' M6 pins and to the M5 and M6 straps over the
-top's own rows.
+The partition grid has rails on M1 and M2, M5 straps 0.12 um wide every
+2.7 um (every 1.08 um over the SRAMs, whose M4 supply pins they cross), and
+M6 straps 0.288 um wide every 5.4 um, eleven a rail, which are the
+partition's supply pins. The top has the same rails and M5 and M6 straps over
+its own rows. Over the whole die, M7 straps 0.544 um wide, a pair every
+12.5 um, cross the partitions' M6 pins and the top's M6 straps and join them
+with V6 arrays at a 0.078 um cut pitch. So each partition is fed at 99
+crossings a rail. Above them, M8 and M9 straps 2 um wide, a pair every
+6.25 um, form the mesh, and the M9 straps are the top's supply pins.
 
-The grid is fed from bumps about 50 um apart on each rail, about 36 on each
-rail over the die. We model each bump as points on the M9 straps under its
-pad. Each SRAM is taken as 1.5 mW, so a partition's SRAMs draw 6 mW. Static
-IR drop is limited to 3% per rail. Because the drops of the two levels add,
-the limit is shared out as 1% inside the partition and 2% at the top, which
-carries the current of all eight partitions.
+The grid is fed from bumps 50 um apart on each rail, 33 on each rail in
+eleven rows over the 561.6 um die. We model each bump as three points along
+the M9 strap under its 16 um pad. Each SRAM is taken as 1.5 mW, so a
+partition's SRAMs draw 6 mW. Static IR drop is limited to 3% per rail.
+Because the drops of the two levels add, the limit is shared out as 1% inside
+the partition and 2% at the top, which carries the current of all eight
+partitions.
 
 Scan
 ----
 
 Flip-flops are swapped for scan flops after the floorplan and stitched by
 location after a first placement, at each level. The partition has four
-chains on ``scan_in`` and ``scan_out``, about 680 flip-flops each at the
-estimate above. The top passes the 32 partition chains to its ``scan_in``
+chains on ``scan_in`` and ``scan_out``, of 846 or 847 flip-flops in the
+routed partition. The top passes the 32 partition chains to its ``scan_in``
 and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N) and has four
 chains of its own on bits 32 to 35. Shift runs at 100 MHz in the ``shift``
 mode.
