@@ -70,20 +70,7 @@ final: $(RESULTS)/6_final.odb
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill eco final
 
-# pictures, drawn from the DEF by the open tools
-PICTURE_WIDTH ?= 1600
-
-$(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
-
-# the routed level's picture for the documents
-doc/images/$(DESIGN).png: $(RESULTS)/6_final.def flow/picture.tcl
-	mkdir -p doc/images
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
-
-picture: doc/images/$(DESIGN).png
-
-.PHONY: picture
+include flow/pictures.mk
 
 # GDS, merged in KLayout from the final DEF and the layouts of the cells and blocks. Cells named
 # by GDS_BLACK_BOXES have no layout and stay empty. KLayout reads a relative LEF path from the
@@ -100,23 +87,7 @@ gds: $(RESULTS)/6_final.gds
 
 .PHONY: gds
 
-# hand-off views of the routed level: LEF and one Liberty file a corner, each written in a session
-# with that corner alone, beside the netlist, parasitics, constraints and GDS of the final stage
-VIEWS = $(RESULTS)/views
-
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
-	mkdir -p $(VIEWS)
-	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
-	    ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_OUT=$(VIEWS) \
-	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
-	$(LOG_CHECK) $(LOGS)/6_views_$*.log
-
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
-
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef \
-       $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.gds
-
-.PHONY: views
+include flow/views.mk
 
 # abstract of a placed partition
 # The views are written from a copy of the constraints without the port driver, which would
