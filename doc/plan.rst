@@ -478,11 +478,51 @@ shows for the build of the trial netlist.
      - 6,447
 
 The routed layouts grew less than that. Their cells and taps came to 1.11 to
-1.14 times the synthesized and swapped area, so the floorplan stage now grows
-the cells by 12.2%, the mean of those layouts, and the routed partition sits at
-about 54%. Rounded to whole rows and to the SRAM pin grid, the core is
-112.3 x 56.2 um, with a 2.16 um margin to the die edge. The long side runs east
-to west.
+1.14 times the synthesized and swapped area, with a mean of 1.122, and we
+fixed the outline at RTL freeze from the frozen netlist and that growth. The
+top, its channels, its supply crossings and the integration notes are built
+around this outline, so the floorplan stage takes the core as fixed
+dimensions and no longer derives it from the netlist.
+
+.. list-table:: Partition outline at RTL freeze
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Item
+     - Basis
+     - um2
+   * - standard cells
+     - 10,628 cells as synthesized
+     - 1,778
+   * - scan swap
+     - 3,385 flip-flops, SDFHx1 against DFFHQNx1
+     - 247
+   * - growth
+     - 12.2% of cells and swap, measured
+     - 247
+   * - SRAMs
+     - 4 x 8.36 x 33.6 um
+     - 1,124
+   * - placed area after routing
+     -
+     - 3,396
+   * - core at 54% utilization
+     - 3,396 / 0.54
+     - 6,289
+
+At 2:1 the core would be 112.1 x 56.1 um. The height is rounded up to 26 rows
+of 2.16 um, which keeps the SRAM pins on their track grid, and the width to
+260 groups of eight sites, so the core is 112.32 x 56.16 um (6,308 um2). With
+a 2.16 um margin on every side the die is 116.64 x 60.48 um, 7,054 um2, and
+its long side runs east to west.
+
+The band that the floorplan check holds a placed partition to follows from
+the same figures. The routed core must stay within a point of 54%, and in
+stream-12 the cells grew from 51.8% after placement to 53.7% after routing,
+by a factor of 1.037. A placed partition between 51% and 53% therefore lands
+between 53% and 55% after routing. A netlist that leaves the band, for
+example after ``SDP_WORDS`` is raised, needs a new outline and a new top. The
+check on the routed layout holds the core to 53% to 55% directly.
 
 The four SRAMs stand in one row, centred and flush with the south edge. The
 kit's SRAM has all its signal pins on its west side on M4, so we place them

@@ -128,9 +128,14 @@ check-fails:
 	! CHECK_EDIT=tests/cases/floorplan_unmirrored_sram.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_floorplan.log 2>&1
 	grep -q 'FAIL: .* is R0, not MY' $(LOGS)/check_fails_floorplan.log
+ifeq ($(DESIGN),dpoa_stream)
+	! CHECK_EDIT=tests/cases/floorplan_grown_netlist.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_utilization.log 2>&1
+	grep 'FAIL: utilization .* outside the planned band' $(LOGS)/check_fails_utilization.log
+endif
 	! CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl $(PNR_RUN) scripts/check_vt_mix.tcl > $(LOGS)/check_fails_vt.log 2>&1
 	grep -q 'FAIL: the SLVT share is over' $(LOGS)/check_fails_vt.log
-	@echo "both checks fail on their bad inputs"
+	@echo "the floorplan and Vt checks fail on their bad inputs"
 
 .PHONY: check-fails
 

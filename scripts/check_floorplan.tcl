@@ -107,8 +107,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 puts [format "core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}]]
-if {[info exists ::env(CORE_UTILIZATION)] && $utilization > $::env(CORE_UTILIZATION)} {
-    fault [format "utilization %.1f%% is over the planned %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+if {[info exists ::env(UTILIZATION_BAND)]} {
+    lassign $::env(UTILIZATION_BAND) least most
+    if {$utilization < $least || $utilization > $most} {
+        fault [format "utilization %.1f%% is outside the planned band of %.0f%% to %.0f%%" \
+            [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $most}]]
+    }
 }
 
 # routing layers, against the specification's top layer in the locked limits

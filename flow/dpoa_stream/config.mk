@@ -5,14 +5,14 @@ RESET_PORT = rst_n
 BLACKBOXES =
 
 # floorplan
-# The core is sized from the synthesized cells and their scan swap, grown for the clock tree,
-# repair and hold buffers and the taps, plus the register files, at 54% utilization and about 2:1.
-# The growth is measured, not planned. Three routed layouts held 1.118, 1.138 and 1.110 times the
-# synthesized and swapped cell area in cells and taps (stream-4, stream-7 and stream-8), and we take
-# their mean. The plan's 1.175 had left stream-4 at 52.1%.
-CORE_UTILIZATION = 0.54
+# The core is fixed at RTL freeze, derived in the plan from the synthesized cells, their scan swap
+# and measured growth and the register files at 54%. The height is 26 rows of 2.16 um, which keeps
+# the register file pins on track, and the width 260 groups of eight sites.
+CORE_WIDTH       = 112.32
+CORE_HEIGHT      = 56.16
 CELL_GROWTH      = 1.122
-CORE_ASPECT      = 0.5
+# placed utilization band, which puts the routed core within a point of 54%
+UTILIZATION_BAND = 0.51 0.53
 CORE_MARGIN      = 2.16
 SRAM_CHANNEL     = 8.0
 MACRO_HALO       = 1.0

@@ -11,8 +11,10 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 check_constrained
 
-# core size from the synthesized cells
-# Every flop grows by the difference between its SDFH and its DFFHQN in the scan swap.
+# synthesized area against the fixed core
+# The outline was fixed at RTL freeze, and the top, its channels and supply crossings are built
+# around it. We only report here how full the netlist would make it, since the floorplan check
+# judges the placed utilization against the plan's band.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,18 +35,12 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [master_area [$db findMaster SDFH$suffix]] - [master_area $master]}]
     }
 }
-set core_area [expr {(($cell_area + $scan_area) * $::env(CELL_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
-puts [format "cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-
-# Rows are 0.27 um and the register file's M4 pins sit on a 0.048 um track grid, so the core's
-# height and its corner go on multiples of 2.16 um, which keeps the SRAM pins on track. The width
-# goes on whole groups of eight sites.
-set row_step 2.16
-set site_step 0.432
-set height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $row_step) * $row_step}]
-set width [expr {ceil($core_area / $height / $site_step) * $site_step}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-puts [format "core %.3f x %.3f um" $width $height]
+set expected [expr {(($cell_area + $scan_area) * $::env(CELL_GROWTH) + $macro_area) / ($width * $height)}]
+puts [format "cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
+puts [format "core %.3f x %.3f um, expected utilization after routing %.1f%%" $width $height [expr {100 * $expected}]]
 
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
