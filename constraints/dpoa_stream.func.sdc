@@ -54,11 +54,14 @@ set_output_delay {*}$outside -max 410 [get_ports {out_valid out_sec out_ctrl out
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_sec out_ctrl out_last out_data*}]
 
 # scan, west edge
-# The top gives its own scan pins 400 ps outside in this mode, so the chains reach the partition
-# late in the cycle although they only shift at 100 MHz. Their earliest arrival stays at 0, since
-# the top pads this feedthrough for hold to our own view, and -10 ps left the first flop of each
-# chain no window between hold at FF and setup at SS.
+# The kit's scan flop keeps a setup and a hold arc from SI that no condition on SE removes, so the
+# case analysis above leaves the scan inputs timed into the chain heads. In this mode scan_en stays
+# low, which both benches assert in every functional run, so SI is never selected and we take no
+# setup check from the scan inputs. Their hold check stays, against an earliest arrival that
+# covers what the top gives in all eight places.
 set_input_delay {*}$outside -max 570 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min -15 [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 550 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]

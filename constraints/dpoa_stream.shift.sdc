@@ -47,7 +47,9 @@ set_output_delay {*}$outside -max $budget [get_ports {out_valid out_sec out_ctrl
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_sec out_ctrl out_last out_data*}]
 
 # scan, west edge
+# The scan inputs keep the functional mode's earliest arrival, since the top drives them over the same wires.
 set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min -15 [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

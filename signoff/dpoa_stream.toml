@@ -56,9 +56,15 @@ modes = ["func"]
 output_ns = [0.0, 0.41]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.57]
+
+# no setup check from the scan inputs in this mode, where scan_en is low
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.015, 0.57]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -70,6 +76,11 @@ name = ["*"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = ["*"]
