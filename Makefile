@@ -41,7 +41,7 @@ ci-checks: stream-place top-place
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
 ci: stream-place top-place stream-check-floorplan top-check-floorplan stream-check-vt top-check-vt \
-    stream-check-fails stream-equiv ci-checks early unit signoff-function
+    stream-check-fails stream-equiv ci-checks early unit check-latency signoff-function
 
 # Both levels rebuilt to GDS, each signed off whole, then the own checks on the final layouts.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
@@ -62,14 +62,19 @@ checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-flat check-ir || status=1; \
+	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
 checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-flat-fails check-ir-fails
+	$(MAKE) --no-print-directory check-latency-fails
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks
 flat-placed:
 	$(LEVEL) DESIGN=dpoa_top check-flat-placed
 
 .PHONY: checks checks-fail flat-placed
+
+# fixed latencies of the integrated top, at both ends of the column
+include tests/latency.mk
