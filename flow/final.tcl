@@ -1,5 +1,10 @@
 source flow/checks.tcl
 source flow/reports.tcl
+# A level that was repaired against stand-in views of its blocks reports on their own views
+if {[info exists ::env(REPORT_MACRO_LIBS)]} {
+    set ::env(MACRO_LIBS) $::env(REPORT_MACRO_LIBS)
+    set ::env(MACRO_FAST_LIBS) $::env(REPORT_MACRO_FAST_LIBS)
+}
 source flow/load_corners.tcl
 read_db $::env(RESULTS)/6_1_eco.odb
 set ::clock_tree_built 1

@@ -111,6 +111,25 @@ abstract: $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_typical.lib $(RESUL
 
 .PHONY: abstract
 
+# Budget views of the routed partition, by which the top's flow times it up to its ECO, so that the
+# top's repair holds every port budget of the partition. Each is the partition's own view with
+# every port arc set from the budgets in its functional constraints, counted from the mean clock
+# arrival at its registers.
+PARTITION_RESULTS = build/dpoa_stream
+BUDGET_DIR = $(PARTITION_RESULTS)/budget
+
+$(BUDGET_DIR)/budgets.tsv: constraints/dpoa_stream.func.sdc scripts/sdc_budgets.tcl
+	mkdir -p $(BUDGET_DIR)
+	tclsh scripts/sdc_budgets.tcl $< $@
+
+$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(PARTITION_RESULTS)/views/dpoa_stream_slow.lib $(BUDGET_DIR)/budgets.tsv \
+        $(PARTITION_RESULTS)/reports/6_final_latency.txt scripts/budget_view.py
+	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(PARTITION_RESULTS)/reports/6_final_latency.txt setup $@
+
+$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(PARTITION_RESULTS)/views/dpoa_stream_fast.lib $(BUDGET_DIR)/budgets.tsv \
+        $(PARTITION_RESULTS)/reports/6_final_latency.txt scripts/budget_view.py
+	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(PARTITION_RESULTS)/reports/6_final_latency.txt hold $@
+
 # checks of the placed level against its targets
 CHECK_DEF ?= $(RESULTS)/3_3_place.def
 CHECK_EDIT ?=
@@ -288,13 +307,14 @@ FLAT_TOP_SPEF       ?= build/dpoa_top/$(FLAT_STAGE).spef
 FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/$(FLAT_STAGE).spef
 FLAT_CLOCKS         ?= propagated
 FLAT_NAME           ?= flat
+FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets.tsv
 
 flat_corner = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(CORNER_KIT_$(1))) $(SRAM_LIB)" \
     FLAT_SDC=constraints/dpoa_top.func.sdc FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
-    FLAT_PORTS=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv \
+    FLAT_PORTS=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv FLAT_BUDGETS=$(FLAT_BUDGETS) \
     $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(FLAT_NAME)_$(1).log 2>&1
 
-check-flat: | $(CHECKS)
+check-flat: $(FLAT_BUDGETS) | $(CHECKS)
 	$(if $(filter dpoa_top,$(DESIGN)),,$(error flat timing runs from the top: make -f flow/flow.mk DESIGN=dpoa_top check-flat))
 	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF))
 	@status=0; \
@@ -320,8 +340,9 @@ check-flat-placed: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.s
 	$(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED)
 
 # The bad input makes the cells of one instance three times slower: on the placed levels its
-# setup must fail, and on the final levels, with the clocks propagated, its boundary skew too
-check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
+# setup must fail, and on the final levels, with the clocks propagated, its boundary skew too. A
+# second bad input lowers the slot request's latest budget below what the top gives it.
+check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef $(FLAT_BUDGETS)
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED) FLAT_NAME=flat_fails \
 	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails.log 2>&1
 	grep -E '^FAIL: u_stream5 setup' $(CHECKS)/flat_fails.log
@@ -330,7 +351,13 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails_final.log 2>&1
 	grep -E '^FAIL: u_stream5 clock skew' $(CHECKS)/flat_fails_final.log
 	! grep -E '^FAIL: u_stream[0-46-7] clock skew' $(CHECKS)/flat_fails_final.log
-	@echo "flat timing and the boundary skew fail on the slow instance alone"
+	sed -f tests/cases/flat_tight_budget.sed $(FLAT_BUDGETS) > $(CHECKS)/flat_tight_budgets.tsv
+	! cmp -s $(FLAT_BUDGETS) $(CHECKS)/flat_tight_budgets.tsv
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat FLAT_NAME=flat_fails_budget \
+	    FLAT_BUDGETS=$(CHECKS)/flat_tight_budgets.tsv > $(CHECKS)/flat_fails_budget.log 2>&1
+	grep -E '^FAIL: u_stream[0-7] out_req outside delay .* past its latest budget of 200 ps' $(CHECKS)/flat_fails_budget.log
+	! grep -E '^FAIL: .*(clock skew| setup | hold |past its earliest)' $(CHECKS)/flat_fails_budget.log
+	@echo "flat timing, the boundary skew and the port budgets fail on their bad inputs alone"
 
 .PHONY: check-flat check-flat-placed check-flat-fails
 

@@ -300,6 +300,65 @@ foreach {group patterns} $port_groups {
     }
 }
 
+# port budgets
+# Every port's outside delay must lie within the budget that the partition was built to: the
+# latest seen no later than its latest delay, and the earliest seen no earlier than its earliest.
+# The budgets are read from the partition's constraints, and judged on the routed levels, whose
+# clocks are propagated.
+set budgets {}
+set file [open $::env(FLAT_BUDGETS)]
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] pattern direction latest earliest
+    lappend budgets [list $pattern $direction $latest $earliest]
+}
+close $file
+if {![llength $budgets]} {
+    puts "FAIL: no port budgets in $::env(FLAT_BUDGETS)"
+    exit 1
+}
+foreach port [dict keys $port_results] {
+    set found 0
+    foreach budget $budgets {
+        if {[string match [lindex $budget 0] $port]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        fault "port $port has no budget in $::env(FLAT_BUDGETS)"
+    }
+}
+out ""
+out "port budgets at $corner, the worst port of each budget over the eight instances (ps)"
+out [format "%-12s %-4s %-6s %8s %8s %-14s %-10s %8s" budget dir check budget seen port instance margin]
+foreach budget $budgets {
+    lassign $budget pattern direction latest earliest
+    foreach {check delay} $checks {
+        set worst ""
+        dict for {port results} $port_results {
+            if {![string match $pattern $port]} continue
+            lassign [dict get $results $check] slack slack_instance seen seen_instance
+            if {$seen eq ""} continue
+            set margin [expr {$check eq "setup" ? $latest - $seen : $seen - $earliest}]
+            if {$worst eq "" || $margin < [lindex $worst 0]} {
+                set worst [list $margin $port [format %.1f $seen] $seen_instance]
+            }
+        }
+        set limit [expr {$check eq "setup" ? $latest : $earliest}]
+        if {$worst eq ""} {
+            out [format "%-12s %-4s %-6s %8s %8s %-14s %-10s %8s" $pattern $direction $check $limit none "" "" ""]
+            continue
+        }
+        lassign $worst margin port seen instance
+        out [format "%-12s %-4s %-6s %8s %8s %-14s %-10s %8.1f" $pattern $direction $check $limit $seen $port $instance $margin]
+        if {$propagated && $margin < 0} {
+            set side [expr {$check eq "setup" ? "latest" : "earliest"}]
+            fault "$instance $port outside delay $seen ps at $corner, past its $side budget of $limit ps"
+        }
+    }
+}
+
 # clock arrival across each boundary
 # The registers on both sides of a boundary should see the same clock. Each register's arrival is
 # taken midway between its early and late arrival, so that the OCV derate, which moves launch and

@@ -1,13 +1,18 @@
 # Top settings, by stage of the flow
 
 # synthesis
-# The partitions are boxes here, timed by the views of the routed partition
+# The partitions are boxes here. Up to the ECO they are timed by their budget views, so that
+# synthesis, placement and repair hold every port budget of the partition; the final reports
+# time them by the views of the routed partition, as sign-off does.
 RESET_PORT = rst_n
 BLACKBOXES = dpoa_stream
 PARTITION  = build/dpoa_stream/views/dpoa_stream
+BUDGET_VIEW = build/dpoa_stream/budget/dpoa_stream_budget
 MACRO_LEFS = $(PARTITION).lef
-MACRO_LIBS = $(PARTITION)_slow.lib $(SRAM_LIB)
-MACRO_FAST_LIBS = $(PARTITION)_fast.lib $(SRAM_LIB)
+MACRO_LIBS = $(BUDGET_VIEW)_slow.lib $(SRAM_LIB)
+MACRO_FAST_LIBS = $(BUDGET_VIEW)_fast.lib $(SRAM_LIB)
+REPORT_MACRO_LIBS = $(PARTITION)_slow.lib $(SRAM_LIB)
+REPORT_MACRO_FAST_LIBS = $(PARTITION)_fast.lib $(SRAM_LIB)
 MACRO_GDS  = build/dpoa_stream/6_final.gds
 
 # floorplan
