@@ -1,16 +1,56 @@
-# Pictures of the layouts for the documents
+# Pictures of the layouts for the documents, drawn by OpenROAD's GUI offscreen from DEF
 
-# pictures, drawn from the DEF by the open tools
-PICTURE_WIDTH ?= 1600
+PICTURES = build/pictures/$(DESIGN)
 
-$(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+# pixels across: the partition at README size, the tall top in portrait
+PICTURE_PIXELS_dpoa_stream = 1400
+PICTURE_PIXELS_dpoa_top    = 700
 
-# the routed level's picture for the documents
-doc/images/$(DESIGN).png: $(RESULTS)/6_final.def flow/picture.tcl
-	mkdir -p doc/images
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+# $(call picture_run,DEF,VIEW,PNG)
+picture_run = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_VIEW=$(2) PICTURE=$(3) \
+    PICTURE_WIDTH=$(PICTURE_PIXELS_$(DESIGN)) \
+    openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl
+
+LEVEL_VIEW = flow/picture_$(DESIGN).tcl
+
+$(PICTURES) doc/images:
+	mkdir -p $@
+
+# a stage's picture beside its DEF
+$(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl $(LEVEL_VIEW)
+	$(call picture_run,$<,$(LEVEL_VIEW),$@) > $(LOGS)/$*_picture.log 2>&1
+
+# Each picture is drawn in the scratch folder first and copied over the documents' own only when
+# the drawing has passed, so a failed run leaves the committed picture in place.
+picture_check = ($(LOG_CHECK) $(1) && test -s $(2)) || (tail -20 $(1); exit 1)
+
+# the routed level
+doc/images/$(DESIGN).png: $(RESULTS)/6_final.def flow/picture.tcl $(LEVEL_VIEW) | $(PICTURES) doc/images
+	rm -f $(PICTURES)/6_final.png
+	$(call picture_run,$<,$(LEVEL_VIEW),$(PICTURES)/6_final.png) > $(PICTURES)/6_final_picture.log 2>&1 \
+	    || (tail -20 $(PICTURES)/6_final_picture.log; exit 1)
+	$(call picture_check,$(PICTURES)/6_final_picture.log,$(PICTURES)/6_final.png)
+	cp $(PICTURES)/6_final.png $@
+
+# Routing congestion of global routes from the clock tree stage, where the flow's global route
+# stage starts. OpenROAD cannot read the router's database, so that stage is written out as DEF
+# and routed again by OpenROAD's own global router.
+$(PICTURES)/4_1_cts.def: $(RESULTS)/4_1_cts.odb flow/picture_def.tcl | $(PICTURES)
+	PICTURE_DB=$< PICTURE_DEF=$@ $(PNR_RUN) flow/picture_def.tcl > $(PICTURES)/4_1_cts_def.log 2>&1 \
+	    || (tail -20 $(PICTURES)/4_1_cts_def.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(PICTURES)/4_1_cts_def.log
+
+doc/images/$(DESIGN)_congestion.png: $(PICTURES)/4_1_cts.def flow/picture.tcl flow/picture_congestion.tcl \
+        flow/$(DESIGN)/config.mk | doc/images
+	rm -f $(PICTURES)/congestion.png
+	PICTURE_REPORT=$(PICTURES)/congestion.rpt PICTURE_HEATMAP=$(PICTURES)/congestion.csv \
+	    $(call picture_run,$<,flow/picture_congestion.tcl,$(PICTURES)/congestion.png) > $(PICTURES)/congestion.log 2>&1 \
+	    || (tail -20 $(PICTURES)/congestion.log; exit 1)
+	$(call picture_check,$(PICTURES)/congestion.log,$(PICTURES)/congestion.png)
+	cp $(PICTURES)/congestion.png $@
+	sed -n '/Final congestion report/,/^Total/p' $(PICTURES)/congestion.log
 
 picture: doc/images/$(DESIGN).png
+picture-congestion: doc/images/$(DESIGN)_congestion.png
 
-.PHONY: picture
+.PHONY: picture picture-congestion

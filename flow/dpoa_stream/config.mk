@@ -51,5 +51,3 @@ ROUTE_SETUP_LIMIT   = 16
 # The register files have no layout in the kit and stay black boxes
 GDS_BLACK_BOXES = fakeregfile_128x64
 
-# picture of the routed level, in pixels across
-PICTURE_WIDTH = 600
