@@ -44,9 +44,6 @@ set_output_delay {*}$outside -max 400 [get_ports irq*]
 set_output_delay {*}$outside -min 0 [get_ports irq*]
 
 # scan, west edge
-# As in the partition, the scan flops' SI arcs survive the case analysis on scan_en. The benches
-# hold scan_en low in every functional run, so no setup check is taken from the scan inputs.
-set_false_path -setup -from [get_ports scan_in*]
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]

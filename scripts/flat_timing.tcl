@@ -63,6 +63,10 @@ read_sdc $::env(FLAT_SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
+# The partition's own functional constraints take no setup check from its scan inputs, since
+# scan_en is low in this mode and SI is never selected. The top's constraints do not reach inside
+# the partition, so the same exception is set here at each instance's pins.
+set_false_path -setup -through [get_pins -of_objects [get_cells $instances] -filter "name =~ scan_in*"]
 if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
     source $::env(FLAT_EDIT)
 }
