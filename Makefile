@@ -60,14 +60,14 @@ signoff: all
 
 checks:
 	@status=0; \
-	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-flat check-ir || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
 checks-fail:
-	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails
-	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-flat-fails check-ir-fails
+	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
+	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks

@@ -8,53 +8,236 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Deliverables
-------------
+Views
+-----
 
-``make`` builds both levels and writes every view into ``build/``. Nothing
-built is committed. Times are in ps in the constraints and in the Liberty
-files.
+``make`` writes the hand-off views of each level into one folder,
+``build/dpoa_stream/views/`` and ``build/dpoa_top/views/``, all from the
+final stage of that level. The final DEF stays beside that stage's database
+as ``6_final.def``. Nothing built is committed. Times are in ps and loads in
+fF, in the constraints and in the Liberty files. In the table, ``NAME`` is
+``dpoa_stream`` or ``dpoa_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 30 14 56
+
+   * - File
+     - Corner or mode
+     - Made by
+   * - ``NAME.gds``
+     - all
+     - KLayout, which merges ``6_final.def`` with the kit's cell layouts and,
+       at the top, with the partition's GDS
+   * - ``NAME.lef``
+     - all
+     - the router, from ``6_final.odb`` in the session of the slow model, with
+       each layer that the block occupies obstructed
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - SS, TT, FF
+     - the router's ``write_timing_model``, one session a corner on
+       ``6_final.odb`` and ``6_final.spef``, from the functional constraints
+       less ``set_driving_cell``
+   * - ``NAME.v``
+     - all
+     - the final stage, which leaves out tap and fill cells
+   * - ``NAME.spef``
+     - all
+     - the final stage's extraction. The kit has one set of RC rules, so one
+       file serves every corner.
+   * - ``NAME_func_slow.sdc``, ``NAME_func_typical.sdc``,
+       ``NAME_func_fast.sdc``, and the same three for ``shift``
+     - one mode at one corner
+     - OpenROAD (``flow/views_sdc.tcl``), which reads ``NAME.v`` and
+       ``NAME.spef`` with that corner's Liberty, then the mode's committed
+       constraints, and writes them back with ``write_sdc``
+
+Each timing model is written in a session with its own corner alone, because
+with several corners loaded the timer gives the fast model the slow
+clock-to-output. The constraints behind it leave out ``set_driving_cell``,
+which the timer would otherwise count into every arc. The top's netlist names
+the partitions as ``dpoa_stream`` cells, so a flat netlist needs both files,
+and a flat timing run reads the partition's SPEF once for each instance
+(``read_spef -path``), as ``make checks`` does.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints source sign-off's helper and give each port budget
+against the register nearest the mean clock arrival (``at_mean_arrival``),
+which only a timer that sees the built tree can find. The written files hold
+the budgets as numbers, each with that register's clock pin as
+``-reference_pin``, and source nothing, so any timer reads them with the
+views alone. The head of each file names its register.
+
+The register differs by corner. On the layouts of commit 978e932 the
+partition's functional budgets count from
+``u_sdp_store.g_word[3].hi_half[25]`` at SS, ``u_ingress.in_data_q[9]`` at TT
+and ``u_sdp_store.g_word[6].hi_half[11]`` at FF. Sign-off times one corner a
+session and takes that corner's own register, so each file does the same, and
+a corner must be timed with its own file. We tried one register for all three
+corners: a probe of the same layouts with all three corners in one session
+took ``u_sdp_store.g_word[17].hi_half[22]``, within 0.1 ps of the mean at
+each corner, and yet it moved the partition's worst setup slack at SS from
+26.2 to 27.2 ps. A budget counts from the register's late or early arrival,
+not from the mean of the two, and their spread differs from register to
+register.
+
+Checks
+~~~~~~
+
+These checks ran on the layouts of commit 978e932. Other checks read the
+same files under their stage names (``6_final.gds``, ``6_final.v``,
+``6_final.spef``), of which the views are copies, and did not run here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
 
    * - View
-     - Top
-     - Partition
-   * - layout
-     - ``build/dpoa_top/6_final.gds``
-     - ``build/dpoa_stream/6_final.gds``
-   * - abstract
-     - ``build/dpoa_top/views/dpoa_top.lef``
-     - ``build/dpoa_stream/views/dpoa_stream.lef``
-   * - timing model, one file a corner
-     - ``build/dpoa_top/views/dpoa_top_{slow,typical,fast}.lib``
-     - ``build/dpoa_stream/views/dpoa_stream_{slow,typical,fast}.lib``
-   * - netlist
-     - ``build/dpoa_top/6_final.v``
-     - ``build/dpoa_stream/6_final.v``
-   * - parasitics
-     - ``build/dpoa_top/6_final.spef``
-     - ``build/dpoa_stream/6_final.spef``
+     - Check
+     - Result
    * - constraints
-     - ``constraints/dpoa_top.func.sdc``, ``constraints/dpoa_top.shift.sdc``
-     - ``constraints/dpoa_stream.func.sdc``, ``constraints/dpoa_stream.shift.sdc``
-   * - placed DEF
-     - ``build/dpoa_top/6_final.def``
-     - ``build/dpoa_stream/6_final.def``
+     - ``make -f flow/flow.mk DESIGN=NAME check-views`` reads each file back
+       alone in a fresh OpenROAD session with ``NAME.v``, ``NAME.spef``, the
+       LEFs and the corner's Liberty. It fails on a command that is not SDC
+       (``source`` among them), a Tcl variable or substitution, a port delay
+       without a reference pin, a read error, a ``check_setup`` report other
+       than the committed constraints' own, or a worst setup or hold slack
+       more than 0.05 ps from the one that the committed constraints gave
+       when the file was written. ``check-views-fails`` sees it fail on the
+       committed constraints and on a written file without its reference
+       pins.
+     - all 12 files pass. ``check_setup`` is clean, but for the partition in
+       scan shift, where it reports 1,600 unconstrained endpoints with the
+       committed constraints as well. A clock gate whose test enable is held
+       high passes no edge in OpenSTA, so the scan inputs that the flops
+       behind it feed are left untimed. Sign-off times those paths.
+   * - partition models, SS and FF
+     - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
+     - at most 4.3 ps from flat timing on every data port group
+   * - partition model, TT, and the top's models
+     - read by nothing in this project
+     - not checked
+   * - netlists and SPEF
+     - ``check-views`` reads them. ``check-flat`` reads the same files and
+       fails on a driver of a loaded net without parasitics.
+     - flat timing met at SS and FF in all eight instances
+   * - partition LEF and GDS
+     - the LEF is read by every stage of the top's flow, and the GDS by the
+       top's GDS merge. The top's sign-off reads both, and its DRC and LVS
+       judge the merged GDS.
+     - sign-off not run here
+   * - top LEF and GDS
+     - the top's LEF is read by nothing in this project. Sign-off's DRC and
+       LVS judge the GDS.
+     - sign-off not run here
 
-Each timing model is written in a session with its own corner alone, from a
-copy of the constraints without ``set_driving_cell``, so that the port driver
-is not counted into every arc. The top's netlist names the partitions as
-``dpoa_stream`` cells, so a flat netlist needs both files, and a flat timing
-run reads the partition's SPEF once for each instance (``read_spef -path``),
-as ``make checks`` does.
+The timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-model`` times the top on the partition's slow and fast models, as the
+top's final reports and its sign-off do, on the top's ``6_final.odb`` and
+SPEF. It compares the worst slack at each partition port over the eight
+instances with what ``check-flat`` found there with both netlists and their
+parasitics, setup at SS and hold at FF, and fails where the model passes a
+port that flat timing fails. Its tables are
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. On the layouts of
+commit 978e932 it gave, worst over the group's ports, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Port group
+     - SS setup, flat
+     - model
+     - difference
+     - FF hold, flat
+     - model
+     - difference
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
+     - 100.0
+     - 103.2
+     - +3.2
+     - 69.3
+     - 66.5
+     - -2.8
+   * - ``cfg_*``
+     - 120.8
+     - 124.1
+     - +3.3
+     - 68.7
+     - 66.0
+     - -2.7
+   * - ``rst_n``
+     - 180.7
+     - 184.0
+     - +3.3
+     - 85.7
+     - 83.0
+     - -2.7
+   * - ``out_req``
+     - 356.4
+     - 359.4
+     - +3.0
+     - 83.8
+     - 81.0
+     - -2.8
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
+     - 260.0
+     - 255.8
+     - -4.2
+     - 77.2
+     - 79.3
+     - +2.1
+   * - ``alarm``
+     - 385.4
+     - 381.1
+     - -4.3
+     - 94.9
+     - 97.2
+     - +2.3
+   * - ``scan_en``, ``scan_in``
+     - untimed
+     - untimed
+     -
+     - 88.1
+     - 69.0
+     - -19.1
+   * - ``scan_out``
+     - 103.9
+     - 97.6
+     - -6.3
+     - 41.1
+     - 65.9
+     - +24.8
+
+A positive difference is optimism of the model. On the data ports the model
+is 3.0 to 3.3 ps optimistic on the inputs at SS and 2.1 to 2.3 ps on the
+outputs at FF, and pessimistic by 4.2 to 4.3 ps on the outputs at SS and 2.7
+to 2.8 ps on the inputs at FF. That is far inside the least slack of any
+group. The scan rows measure the top's own budgets more than
+the model. The partitions' scan pins reach the top's scan ports, whose budgets
+count from the register nearest the mean clock arrival. Flat timing counts
+the partitions' registers into that mean and the model cannot, so the two runs
+take different registers, which in a probe of the same layouts arrived 10 to
+18 ps apart at FF. Scan inputs take no setup check in the functional mode.
+
+Estimates
+~~~~~~~~~
 
 The 32 register files (``fakeregfile_128x64``) have no layout in the kit.
 They are empty cells in both GDS files, and the chip must put the real
-macro's layout in their place before DRC and LVS of the chip. Their timing is the kit's typical-only view,
-derated by 10% at every corner.
+macro's layout in their place before DRC and LVS of the chip. Their timing is
+the kit's typical view, derated by 10% at every corner, so each figure that
+rests on it is an estimate: the slack of every path that starts or ends at a
+register file, inside the partition, at every corner, and the load of their
+clock pins on the partition's clock trunk, which the insertion delay at SS
+and FF takes from the typical view too. ``check-views`` found no port path of
+the partition that reaches a register file, so the port arcs of the
+partition's models, the top's timing on them and the comparison above do not
+rest on that view.
 
 Outline and pins
 ----------------

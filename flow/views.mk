@@ -1,9 +1,27 @@
 # Hand-off views of each level
 
-# hand-off views of the routed level: LEF and one Liberty file a corner, each written in a session
-# with that corner alone, beside the netlist, parasitics, constraints and GDS of the final stage
-VIEWS = $(RESULTS)/views
+# Every view of the routed level goes into one folder: the GDS, netlist and SPEF of the final stage,
+# its LEF, one Liberty model a corner, and the constraints of each mode as the timer resolved them
+VIEWS        = $(RESULTS)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
+VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+               $(addprefix $(VIEWS)/$(DESIGN).,lef gds v spef) $(VIEW_SDCS)
 
+# timer on the final netlist, for the constraints and their checks
+VIEW_STA = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# Kit cells and macros at one corner. A level whose flow times its blocks by stand-in views names
+# their own views in REPORT_MACRO_LIBS. Each block is named by its slow model, and the other
+# corners' models lie beside it.
+VIEW_MACRO_LIBS = $(or $(REPORT_MACRO_LIBS),$(MACRO_LIBS))
+view_macro_libs = $(subst _slow.lib,_$(1).lib,$(VIEW_MACRO_LIBS))
+view_libs = $(call corner_libs,$(CORNER_KIT_$(1))) $(call view_macro_libs,$(1))
+
+view_session = VIEWS_CORNER=$(1) VIEWS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" VIEWS_LIBS="$(call view_libs,$(1))"
+
+# Liberty and LEF, each corner in a session with that corner alone
 $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
 	mkdir -p $(VIEWS)
 	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
@@ -13,7 +31,124 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/abstract.sdc flow/ab
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef \
-       $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.gds
+# layout, netlist and parasitics of the final stage
+$(addprefix $(VIEWS)/$(DESIGN).,gds v spef): $(VIEWS)/$(DESIGN).%: $(RESULTS)/6_final.%
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# constraints of each mode at each corner
+# The port budgets count from the register nearest the mean clock arrival, which is another one at
+# each corner, so each corner gets its own file. The three corners of a mode run side by side.
+VIEW_SDC_INPUTS = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef flow/views_sdc.tcl $(MACRO_LEFS) \
+    $(foreach corner,$(VIEW_CORNERS),$(call view_macro_libs,$(corner)))
+
+view_sdc_log = $(LOGS)/6_views_$(1)_$(2)_sdc.log
+write_view_sdc = ($(call view_session,$(2)) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$< \
+    VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_SDC=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc \
+    VIEWS_TIMING=$(REPORTS)/views_$(1)_$(2)_timing.tsv VIEWS_CHECK_SETUP=$(REPORTS)/views_$(1)_$(2)_check_setup.txt \
+    $(VIEW_STA) flow/views_sdc.tcl > $(call view_sdc_log,$(1),$(2)) 2>&1 \
+    && $(LOG_CHECK) $(call view_sdc_log,$(1),$(2)) \
+    || { tail -20 $(call view_sdc_log,$(1),$(2)); rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc; exit 1; }) &
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_%_$(corner).sdc): constraints/$(DESIGN).%.sdc $(VIEW_SDC_INPUTS) \
+        | $(LOGS) $(REPORTS)
+	mkdir -p $(VIEWS)
+	status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view_sdc,$*,$(corner)) jobs="$$jobs $$!"; \
+	) \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	exit $$status
+
+views: $(VIEW_FILES)
 
 .PHONY: views
+
+# ---------------------------------------------------------------------------------------------
+# Checks of the views. They read the views that are there, and build none.
+
+# Each written SDC, read back alone at its corner on the views' netlist, LEF, Liberty and SPEF.
+# The check also tells whether a port path reaches a macro that has a typical view alone.
+TYPICAL_ONLY_MACROS = fakeregfile_128x64
+
+VIEW_TIMINGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(REPORTS)/views_$(mode)_$(corner)_timing.tsv $(REPORTS)/views_$(mode)_$(corner)_check_setup.txt))
+
+view_check = $(call view_session,$(3)) VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef \
+    VIEWS_CHECK_SDC=$(1) VIEWS_TIMING=$(REPORTS)/views_$(2)_$(3)_timing.tsv \
+    VIEWS_CHECK_SETUP=$(REPORTS)/views_$(2)_$(3)_check_setup.txt VIEWS_TYPICAL_ONLY="$(TYPICAL_ONLY_MACROS)" \
+    $(VIEW_STA) flow/views_check.tcl > $(4) 2>&1
+
+check_view = $(call view_check,$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc,$(1),$(2),$(CHECKS)/views_$(1)_$(2).log) || status=1; \
+    $(LOG_CHECK) $(CHECKS)/views_$(1)_$(2).log || status=1; \
+    grep -E '^(FAIL|check_setup|typical-only|views)' $(CHECKS)/views_$(1)_$(2).log || { tail -20 $(CHECKS)/views_$(1)_$(2).log; status=1; };
+
+check-views:
+	$(call need,$(VIEW_FILES) $(VIEW_TIMINGS))
+	@mkdir -p $(CHECKS); \
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call check_view,$(mode),$(corner)))) \
+	exit $$status
+
+# The bad inputs are the committed functional constraints, which source the helper and keep
+# their budgets in a variable, and a written file without its reference pins
+check-views-fails:
+	$(call need,$(VIEWS)/$(DESIGN)_func_slow.sdc $(REPORTS)/views_func_slow_timing.tsv $(REPORTS)/views_func_slow_check_setup.txt)
+	@mkdir -p $(CHECKS)
+	@! $(call view_check,constraints/$(DESIGN).func.sdc,func,slow,$(CHECKS)/views_fails_committed.log)
+	grep -E '^FAIL: .*: source is not an SDC command' $(CHECKS)/views_fails_committed.log
+	grep -m1 -E '^FAIL: .*: reads a Tcl variable' $(CHECKS)/views_fails_committed.log
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(VIEWS)/$(DESIGN)_func_slow.sdc > $(CHECKS)/views_unreferenced.sdc
+	@! $(call view_check,$(CHECKS)/views_unreferenced.sdc,func,slow,$(CHECKS)/views_fails_unreferenced.log)
+	grep -E '^FAIL: [0-9]+ of [0-9]+ port delays .* have no reference pin' $(CHECKS)/views_fails_unreferenced.log
+	grep -E '^FAIL: (setup|hold) slack at slow' $(CHECKS)/views_fails_unreferenced.log
+	@echo "the views check fails on constraints that are not resolved"
+
+.PHONY: check-views check-views-fails
+
+# The top timed on the partition's Liberty models, as its own flow and sign-off time it, against
+# flat timing of the same layouts: the worst slack at each partition port over the eight places,
+# setup at the slow corner and hold at the fast one. The flat figures come from check-flat, which
+# must have run on the same final netlists and parasitics.
+MODEL_FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF)
+MODEL_NAME ?= model
+
+model_corner = MODEL_CORNER=$(1) MODEL_LIBS="$(call view_libs,$(1))" MODEL_DB=$(RESULTS)/6_final.odb \
+    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.func.sdc \
+    MODEL_FLAT=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv MODEL_PORTS=$(CHECKS)/$(MODEL_NAME)_ports_$(1).tsv \
+    MODEL_TABLE=$(CHECKS)/$(MODEL_NAME)_vs_flat_$(1).tsv \
+    $(PNR_RUN) scripts/check_model.tcl > $(CHECKS)/$(MODEL_NAME)_$(1).log 2>&1
+
+check-model:
+	$(if $(filter dpoa_top,$(DESIGN)),,$(error the model runs at the top: make -f flow/flow.mk DESIGN=dpoa_top check-model))
+	$(call need,$(RESULTS)/6_final.odb $(MODEL_FLAT_INPUTS) $(foreach corner,slow fast,$(call view_macro_libs,$(corner))))
+	$(call need,$(foreach corner,slow fast,$(CHECKS)/$(FLAT_NAME)_ports_$(corner).tsv))
+	@for corner in slow fast; do \
+	    for input in $(MODEL_FLAT_INPUTS); do \
+	        [ $(CHECKS)/$(FLAT_NAME)_ports_$$corner.tsv -nt $$input ] \
+	            || { echo "FAIL: $(FLAT_NAME)_ports_$$corner.tsv is older than $$input: run check-flat first"; exit 1; }; \
+	    done; \
+	done
+	@status=0; \
+	$(call model_corner,slow) || status=1; \
+	$(call model_corner,fast) || status=1; \
+	for corner in slow fast; do \
+	    log=$(CHECKS)/$(MODEL_NAME)_$$corner.log; \
+	    $(LOG_CHECK) $$log || status=1; \
+	    if grep -q '^group' $$log; then sed -n '/^group/,$$p' $$log; else tail -20 $$log; fi; \
+	    grep -q '^model' $$log || status=1; \
+	done; \
+	exit $$status
+
+# The bad input is a flat table in which the partition's tunnel data misses setup by 50 ps, which
+# the model passes
+check-model-fails:
+	$(call need,$(CHECKS)/$(FLAT_NAME)_ports_slow.tsv $(CHECKS)/$(FLAT_NAME)_ports_fast.tsv)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "in_data[5]" && $$3 == "setup" { $$5 = "-50.0" } { print }' \
+	    $(CHECKS)/$(FLAT_NAME)_ports_slow.tsv > $(CHECKS)/model_fails_ports_slow.tsv
+	cp $(CHECKS)/$(FLAT_NAME)_ports_fast.tsv $(CHECKS)/model_fails_ports_fast.tsv
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-model FLAT_NAME=model_fails MODEL_NAME=model_fails_run \
+	    > $(CHECKS)/model_fails.log 2>&1
+	grep -E '^FAIL: .*in_data.* setup at slow' $(CHECKS)/model_fails.log
+	@echo "the model check fails where the model passes a port that flat timing fails"
+
+.PHONY: check-model check-model-fails
