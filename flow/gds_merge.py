@@ -40,6 +40,10 @@ for cell in merged.each_cell():
         print(f"ERROR: cell {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(out)
+# Without time stamps the same layout always gives the same file, so a sign-off run of the
+# partition still matches its GDS after an unchanged rebuild.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"wrote {out}: {sum(1 for _ in merged.each_cell())} cells")
 sys.exit(1 if errors else 0)
