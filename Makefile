@@ -70,11 +70,16 @@ checks-fail:
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 
+# pictures of both levels for the documents, drawn from the built layouts
+pictures:
+	$(LEVEL) DESIGN=dpoa_stream picture picture-congestion
+	$(LEVEL) DESIGN=dpoa_top picture picture-congestion
+
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks
 flat-placed:
 	$(LEVEL) DESIGN=dpoa_top check-flat-placed
 
-.PHONY: checks checks-fail flat-placed
+.PHONY: checks checks-fail pictures flat-placed
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk

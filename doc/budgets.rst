@@ -23,9 +23,12 @@ seen there, counted the way the budget counts it:
   a negative value means the top needs the old value held past the mean edge.
 
 A budget covers the top when its latest delay is at least the latest seen and
-its earliest delay is at most the earliest seen. The flat figures use the
-flow's own extraction of both levels. The shift mode is not part of flat
-timing, and its budgets (4 ns of the 10 ns period) are unchanged.
+its earliest delay is at most the earliest seen. Flat timing checks this for
+every port at both corners and fails on any port outside its budget. The flat
+figures use the flow's own extraction of both levels. The shift mode is not
+part of flat timing. Its budgets are 4 ns latest and 0 ns earliest on every
+port (40% of the 10 ns period), except the scan inputs, whose earliest delay
+follows the functional one.
 
 Before the rebudget
 -------------------
@@ -161,14 +164,20 @@ SS lies above the new earliest budget, so FF binds.
        361 ps after the pin.
    * - ``scan_en scan_in``
      - 320, 0
-     - 570, 0
+     - 570, 0, then -15 on ``scan_in``
      - In the functional mode the top's sign-off limits give its own scan pins
        at least 400 ps outside, and the feedthrough to the partition adds about
-       125 ps. We kept the earliest at 0 rather than the rule's -10 ps. The top
-       pads that feedthrough for hold to the partition's own timing view, so
-       its earliest arrival follows the partition's hold needs, not the top's
-       wires, and -10 ps left the chain heads no window between hold at FF and
-       setup at SS.
+       125 ps. We first kept the earliest at 0, because with a setup check at
+       570 ps the chain heads had no window for hold padding at -10 ps. That
+       setup check was not needed. The kit's scan flop keeps its SI setup and
+       hold arcs whatever SE is, so the case analysis on ``scan_en`` left them
+       timed, although SI is never selected in this mode. The functional
+       constraints of both levels now take no setup check from ``scan_in``,
+       and both benches assert ``scan_en`` low in every functional run. With
+       only hold left, the earliest budget follows the top as the rule above
+       sets it: -3.3 ps seen at FF less 10 ps, rounded down to -15 ps. The
+       shift mode takes the same earliest delay, since the top drives these
+       pins over the same wires.
    * - ``scan_out``
      - 320, 0
      - 550, -20
@@ -187,16 +196,18 @@ configuration, whose sdc check compares the two.
 After the rebudget
 ------------------
 
-Figures from flat timing of the layouts stream-12 and top-8, both rebuilt
-from synthesis under the new constraints, with the partition at 53.7%
-utilization.
+Figures from flat timing of the layouts stream-13 and top-11 of the run table,
+both rebuilt from synthesis under the budgets below, with the partition at
+53.6% utilization. The latest and earliest delay of each budget are given for
+the functional mode, then for the shift mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 12 14 14 14
+   :widths: 22 10 10 10 10 10 10 10
 
    * - Ports
-     - Budget, latest and earliest
+     - Budget, func
+     - Budget, shift
      - Setup slack, SS
      - Hold slack, FF
      - Latest seen, SS
@@ -204,70 +215,124 @@ utilization.
      - Earliest seen, SS
    * - ``in_valid in_sop in_eop in_data``
      - 520, 0
-     - 108.8 (0)
-     - 59.2 (4)
-     - 494.7 (0)
-     - 23.7 (5)
-     - 61.4 (2)
+     - 4000, 0
+     - 100.0 (7)
+     - 69.3 (4)
+     - 478.7 (7)
+     - 29.2 (2)
+     - 69.6 (4)
    * - ``cfg_*``
      - 510, 0
-     - 103.2 (0)
-     - 58.9 (4)
-     - 492.8 (0)
-     - 22.3 (4)
-     - 56.7 (2)
+     - 4000, 0
+     - 120.8 (7)
+     - 68.7 (4)
+     - 478.3 (7)
+     - 29.5 (2)
+     - 70.0 (4)
    * - ``rst_n``
      - 360, 0
-     - 156.1 (7)
-     - 68.1 (5)
-     - 321.9 (7)
-     - 23.4 (5)
-     - 71.8 (5)
+     - 4000, 0
+     - 180.7 (7)
+     - 85.7 (5)
+     - 294.9 (7)
+     - 37.2 (5)
+     - 93.5 (5)
    * - ``out_req``
      - 320, 0
-     - 261.9 (0)
-     - 69.9 (5)
-     - 290.5 (0)
-     - 15.4 (5)
-     - 48.0 (2)
+     - 4000, 0
+     - 356.4 (0)
+     - 83.8 (5)
+     - 213.9 (0)
+     - 40.4 (5)
+     - 107.6 (5)
    * - ``out_valid out_sec out_ctrl out_last out_data``
      - 410, 0
-     - 245.3 (0)
-     - 52.5 (1)
-     - 324.6 (7)
-     - 19.2 (2)
-     - 33.0 (5)
+     - 4000, 0
+     - 260.0 (4)
+     - 77.2 (2)
+     - 329.9 (4)
+     - 45.6 (2)
+     - 71.0 (2)
    * - ``alarm``
      - 190, -5
-     - 398.2 (6)
-     - 94.2 (4)
-     - 90.5 (6)
-     - 11.0 (4)
-     - 13.1 (4)
-   * - ``scan_en scan_in``
+     - 4000, 0
+     - 385.4 (7)
+     - 94.9 (4)
+     - 106.9 (7)
+     - 20.0 (4)
+     - 33.9 (1)
+   * - ``scan_en``
      - 570, 0
-     - 41.6 (0)
-     - 16.0 (4)
-     - 564.4 (0)
-     - -5.2 (7)
-     - -4.3 (3)
+     - 4000, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_in``
+     - 570, -15
+     - 4000, -15
+     - no check
+     - 88.1 (3)
+     - no check
+     - 43.2 (4)
+     - 92.7 (4)
    * - ``scan_out``
      - 550, -20
-     - 87.0 (3)
-     - 44.4 (1)
-     - 502.7 (3)
-     - 8.5 (1)
-     - 4.8 (5)
+     - 4000, 0
+     - 103.9 (3)
+     - 41.1 (4)
+     - 488.5 (3)
+     - 3.0 (5)
+     - 3.7 (5)
 
-Every port meets in every instance at both corners. Every budget covers what
-the top gives except the earliest delay of the scan inputs, where ``scan_in``
-arrives up to 5.2 ps before the mean clock at FF (``u_stream7``). The top pads
-that feedthrough for hold to the partition's own timing view, and the view
-tolerates earlier data than the budget wherever the partition's own hold
-padding came out longer than needed, so flat hold there still has 16.0 ps.
-The scan inputs' latest arrival came within 5.6 ps of its budget. The other
-inputs from the top arrive 12 to 25 ps later than before, since the demux's
-registers now clock about 10 ps later against the partitions at SS.
+Every port meets in every instance at both corners, and every budget covers
+what the top gives, the least margin being 23.0 ps (``scan_out``, earliest at
+FF).
+``scan_en`` has no path in the functional mode, where it is held low, and the
+scan inputs have no setup check there. ``out_sec`` and ``out_last`` are not
+read by the link assemblers, so no path of the top ends at them.
+
+How the top holds the budgets
+-----------------------------
+
+The top is laid out after the partition, and its flow times the partition by a
+Liberty view. The partition's own view shows its real port paths, which are
+short, so the top's placement and repair saw slack at every partition port
+and had no reason to stay within the budgets. In top-9, built on the
+partition's own views after the scan input change, three groups moved outside
+them, although every flat slack was positive. The top's flow therefore times
+the partition by budget views up to its ECO. A budget view is the routed
+partition's own view with every port arc set from the budgets in the
+partition's functional constraints, counted from the mean clock arrival at its
+registers (226.8 ps behind ``clk`` at SS, 122.4 ps at FF), so that the top sees
+a partition that uses all of its budgets. The final reports, sign-off and flat
+timing use the partition's own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure, worst over the eight places (ps)
+     - Budget
+     - top-9, own views
+     - top-11, budget views
+     - Run
+   * - ``out_req`` latest seen, SS
+     - 320
+     - 365.2
+     - 213.9
+     - flat timing
+   * - ``scan_out`` latest seen, SS
+     - 550
+     - 571.7
+     - 488.5
+     - flat timing
+   * - ``alarm`` earliest seen, FF
+     - -5
+     - -8.4
+     - 20.0
+     - flat timing
 
 Flat timing by instance
 -----------------------
@@ -288,64 +353,65 @@ The paths inside are the same in all eight places.
      - Hold FF, in
      - Hold FF, out
    * - ``u_stream0``
-     - 32.4
-     - 147.3
-     - 37.9
-     - 122.0
-     - 13.2
-     - 45.8
+     - 30.5
+     - 149.9
+     - 36.9
+     - 139.0
+     - 10.4
+     - 65.3
    * - ``u_stream1``
-     - 32.4
-     - 98.0
-     - 37.9
-     - 111.5
-     - 13.2
-     - 44.4
+     - 30.5
+     - 128.3
+     - 36.9
+     - 114.3
+     - 10.4
+     - 51.5
    * - ``u_stream2``
-     - 32.4
-     - 101.1
-     - 37.9
-     - 108.7
-     - 13.2
-     - 45.7
+     - 30.5
+     - 125.6
+     - 36.9
+     - 103.9
+     - 10.4
+     - 48.8
    * - ``u_stream3``
-     - 32.4
-     - 87.0
-     - 37.9
-     - 132.3
-     - 13.2
-     - 53.5
+     - 30.5
+     - 103.9
+     - 36.9
+     - 108.9
+     - 10.4
+     - 48.8
    * - ``u_stream4``
-     - 32.4
-     - 91.4
-     - 37.9
-     - 126.7
-     - 13.2
-     - 54.8
+     - 30.5
+     - 111.4
+     - 36.9
+     - 100.3
+     - 10.4
+     - 41.1
    * - ``u_stream5``
-     - 32.4
-     - 88.7
-     - 37.9
-     - 88.7
-     - 13.2
-     - 57.1
+     - 30.5
+     - 119.2
+     - 36.9
+     - 105.0
+     - 10.4
+     - 45.0
    * - ``u_stream6``
-     - 32.4
-     - 88.1
-     - 37.9
-     - 91.7
-     - 13.2
-     - 47.7
+     - 30.5
+     - 113.0
+     - 36.9
+     - 98.7
+     - 10.4
+     - 46.6
    * - ``u_stream7``
-     - 32.4
-     - 87.7
-     - 37.9
-     - 92.2
-     - 13.2
-     - 48.3
+     - 30.5
+     - 112.0
+     - 36.9
+     - 97.5
+     - 10.4
+     - 45.9
 
 Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
-setup, and 10.2 and 42.4 to 64.3 ps for hold at FF.
+setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Hold inside an instance,
+10.4 ps at FF, is the partition's own figure (its sign-off reads +10.4 ps).
 
 Flat timing also reports the worst path of the whole design, but leaves the
 paths of the top alone to the top's sign-off. Their input and output delays
@@ -354,8 +420,8 @@ mean takes in the 27,080 registers of the partitions too. In top-7 this put
 the router port's reference 13.4 ps later than in the top's own analysis
 (396.8 ps against 383.4 ps), and ``rtr_data[44]`` to ``u_demux.r1_data[44]``
 read -3.5 ps flat against +9.9 ps in the top. No partition port is on such a
-path. In top-8 the worst path of the whole design lies inside a partition, at
-+32.4 ps.
+path. In top-11 the worst path of the whole design is such a path,
+``u_demux.r1_data[61]`` at +11.9 ps, which the top's own sign-off times.
 
 Clock across the boundary
 -------------------------
@@ -369,7 +435,7 @@ counted as skew. Over the 50 worst paths into and out of each instance, the
 largest skew (capture less launch) must stay within 5% of the period, 40 ps,
 the window that sign-off allows the port registers of one level. The table
 gives the mean clock arrival at each instance's registers and that skew, from
-``make checks`` on top-8 with stream-12. Times are in ps.
+the same run. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -383,66 +449,67 @@ gives the mean clock arrival at each instance's registers and that skew, from
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 383.3
-     - 218.1
-     - -4.1
-     - -20.5
-     - 12.5
-     - -18.5
+     - 397.8
+     - 223.2
+     - 17.6
+     - -19.1
+     - 16.9
+     - -13.6
    * - ``u_stream1``
-     - 387.4
-     - 216.5
-     - 6.2
-     - -24.6
-     - 10.7
-     - -8.7
+     - 395.2
+     - 220.3
+     - 13.2
+     - -17.4
+     - 14.0
+     - -11.1
    * - ``u_stream2``
-     - 382.6
-     - 217.2
-     - 18.4
-     - -21.9
-     - 14.2
-     - -10.4
-   * - ``u_stream3``
-     - 387.2
-     - 211.9
-     - 22.9
-     - -24.5
-     - 9.8
-     - -10.3
-   * - ``u_stream4``
-     - 383.2
-     - 213.9
-     - 21.3
-     - -23.4
-     - 9.6
-     - -16.9
-   * - ``u_stream5``
-     - 377.0
-     - 212.7
-     - -7.0
-     - -17.2
-     - 16.7
-     - -15.8
-   * - ``u_stream6``
-     - 380.7
-     - 214.6
-     - 7.4
-     - -22.2
-     - 18.2
-     - -15.3
-   * - ``u_stream7``
-     - 381.4
-     - 215.4
+     - 387.1
+     - 220.6
      - 8.1
-     - -22.9
-     - 18.3
-     - -16.0
+     - -10.4
+     - 13.3
+     - -11.8
+   * - ``u_stream3``
+     - 401.2
+     - 225.8
+     - 22.2
+     - -24.8
+     - 17.3
+     - -17.0
+   * - ``u_stream4``
+     - 394.0
+     - 218.3
+     - 9.8
+     - -24.8
+     - 7.8
+     - -16.2
+   * - ``u_stream5``
+     - 398.9
+     - 223.2
+     - 14.7
+     - -29.6
+     - 23.5
+     - -21.4
+   * - ``u_stream6``
+     - 393.7
+     - 224.2
+     - 9.7
+     - -23.8
+     - 20.3
+     - -17.8
+   * - ``u_stream7``
+     - 390.6
+     - 226.2
+     - 6.9
+     - -20.6
+     - 22.3
+     - -21.6
 
 Every boundary is within the window at both corners. The assemblers' pair
-registers clock 17 to 25 ps before the partitions' output registers at SS,
-which costs the outputs that much of their setup budget, and the demux
-registers are within 23 ps of the partitions' input registers.
+registers clock up to 30 ps before the partitions' output registers at SS
+(``u_stream5``), which costs the outputs that much of their setup budget, and
+the demux registers clock up to 24 ps before the partitions' input registers
+(``u_stream5`` at FF), which gives the inputs as much more.
 
 An earlier version of this table took the launch at its late arrival and the
 capture at its early one, the pair that the setup check uses. That mixes the

@@ -70,7 +70,7 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner. On the layouts of commit 978e932 the
+The register differs by corner. On the layouts stream-13 and top-11 the
 partition's functional budgets count from
 ``u_sdp_store.g_word[3].hi_half[25]`` at SS, ``u_ingress.in_data_q[9]`` at TT
 and ``u_sdp_store.g_word[6].hi_half[11]`` at FF. Sign-off times one corner a
@@ -86,7 +86,7 @@ register.
 Checks
 ~~~~~~
 
-These checks ran on the layouts of commit 978e932. Other checks read the
+These checks ran on the layouts stream-13 and top-11 of the run table. Other checks read the
 same files under their stage names (``6_final.gds``, ``6_final.v``,
 ``6_final.spef``), of which the views are copies, and did not run here.
 
@@ -143,7 +143,7 @@ instances with what ``check-flat`` found there with both netlists and their
 parasitics, setup at SS and hold at FF, and fails where the model passes a
 port that flat timing fails. Its tables are
 ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. On the layouts of
-commit 978e932 it gave, worst over the group's ports, in ps:
+the layouts stream-13 and top-11 it gave, worst over the group's ports, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -293,29 +293,98 @@ apart from y = 13.5 um, with VDD on the straps at x = 22.66, 72.66 and
 three points along the strap under its 16 um pad. A chip that feeds the
 block more sparsely must run its own drop analysis.
 
-The whole sign-off run counts 332 mW for the block at TT. Each partition
-counts 40.4 mW, the power of its own bench's sustained workload, and the
-top's own cells the power of the top bench's workload. Of that, 268 mW is the
-register files, at 8.37 mW each, because the locked limits add 1.5 mW to the
-macro's own 6.87 mW. At the specification's 1.5 mW per register file the
-block takes 112.6 mW. The static drop is shared as 1% inside each partition
-and 2% at the top. The top's share is open in sign-off's own model of
-partitions; see the README and ``signoff/pending``.
+Inside the block, each partition's supply pins are M6 straps, which the top's
+M7 straps cross at 99 points a rail. Those crossings are the partition's feed
+points, and its own sign-off run takes its supply there
+(``[power] sources`` in ``signoff/dpoa_stream.toml``, generated from the top's
+grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
+
+Power is counted at TT with the activity of each level's own sustained bench
+run. Each partition takes 34.4 mW, of which 27.5 mW is its four register
+files at the 6.87 mW that their Liberty view gives, and the block about
+284 mW in all. The specification assumes 1.5 mW per register file, which
+brings a partition to 12.9 mW and the block to 112 mW. The static
+drop is shared as 1% inside each partition and 2% at the top, and the two
+add. The figures below come from the release run, and each says which power
+it assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - Power assumed
+     - Drop, VDD and VSS
+   * - partition, its own sign-off
+     - Liberty, 34.4 mW
+     - 0.70%, 0.65%
+   * - top, sign-off's own model
+     - Liberty, about 284 mW
+     - 2.72%, 3.30% (open, see below)
+   * - top, ``make checks`` (``check-ir``)
+     - Liberty
+     - 1.55%, 1.36%
+   * - top, ``check-ir``
+     - 1.5 mW per register file
+     - 1.27%, 1.26%
+   * - sum of both levels, ``check-ir``
+     - Liberty
+     - 2.26%, 2.01%
+   * - sum of both levels, ``check-ir``
+     - 1.5 mW per register file
+     - 1.54%, 1.50%
+
+The partition's drop at 1.5 mW per register file is its sign-off figure
+scaled with its power, an estimate.
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. The block's tree gives its own registers an insertion delay of
-379 ps at SS, 271 ps at TT and 210 ps at FF, from the whole sign-off run of
-top-8, and feeds each partition ahead of them by the partition's own
-insertion, so that both sides of each partition boundary see the same
-arrival. The timing models carry these delays. The chip's tree should feed
-``clk`` so that the block's registers line up with the router's and the
-PHYs'. The port budgets below count from the mean clock arrival at the
-block's registers, not from the ``clk`` pin.
+scan shift. The block's tree gives its own registers a mean insertion delay
+of 387 ps at SS and 212 ps at FF (the whole sign-off run of top-11), and feeds each partition's ``clk`` pin
+ahead of them by the partition's own insertion, so that both sides of each
+partition boundary see the same arrival. The timing models carry these
+delays. The chip's tree should feed ``clk`` so that the block's registers
+line up with the router's and the PHYs'. The port budgets below count from
+the mean clock arrival at the block's registers, not from the ``clk`` pin.
 
-.. list-table::
+.. list-table:: Clock at the partition pins, from the final report of top-11 (ps)
+   :header-rows: 1
+
+   * - Instance
+     - ``clk`` pin, SS
+     - ``clk`` pin, FF
+   * - ``u_stream0``
+     - 204.3
+     - 113.8
+   * - ``u_stream1``
+     - 201.6
+     - 111.0
+   * - ``u_stream2``
+     - 195.0
+     - 111.4
+   * - ``u_stream3``
+     - 207.2
+     - 116.2
+   * - ``u_stream4``
+     - 200.2
+     - 108.8
+   * - ``u_stream5``
+     - 204.9
+     - 113.7
+   * - ``u_stream6``
+     - 200.0
+     - 114.8
+   * - ``u_stream7``
+     - 198.2
+     - 116.9
+
+Inside the partition the registers' mean clock arrives 226.8 ps after its
+``clk`` pin at SS and 122.4 ps at FF, and its register files 94 ps and 56 ps
+earlier than that, on an earlier branch of its tree.
+
+.. list-table:: Port budgets of the block
    :header-rows: 1
 
    * - Ports
@@ -331,6 +400,11 @@ block's registers, not from the ``clk`` pin.
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
 
+The partition's own port budgets, one set for all eight places, are in the
+*Partition port budgets* table with the worst flat slack of each port group.
+The top's flow holds them, and flat timing checks every port against them at
+SS and FF.
+
 Reset
 -----
 
@@ -344,10 +418,15 @@ in which ``rtr_valid`` and ``rtr_ready`` are both high.
 Scan
 ----
 
-The block has 36 scan chains, shifted with ``scan_en`` high at 100 MHz.
-Chains 4n to 4n+3 pass through ``u_stream<n>``, from ``scan_in`` to
-``scan_out`` of the same index, and chains 32 to 35 hold the top's own
-flip-flops. The kit's scan flip-flop has only an inverted output, so a chain
+The block has 36 scan chains, shifted with ``scan_en`` high at 100 MHz, and
+``scan_en`` must be low in functional operation. Chains 4n to 4n+3 pass
+through ``u_stream<n>``, from ``scan_in`` to ``scan_out`` of the same index,
+and chains 32 to 35 hold the top's own flip-flops. Within each level the
+flip-flops are stitched by place after a first placement. Chain k of a
+level takes the k-th quarter of its flip-flops counted from the south, runs
+east through the lower half of that band and back west through the upper
+half, in columns 3 um wide, up one column and down the next, so that it
+starts and ends beside the west scan pins. The kit's scan flip-flop has only an inverted output, so a chain
 with an odd number of flip-flops shifts out the complement of what was
 shifted in.
 
@@ -371,16 +450,17 @@ shifted in.
      - inverted
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of stream-12 and top-8. Clock gates take their
+through the final netlists of stream-13 and top-11. Clock gates take their
 test enable from ``scan_en``. The reset synchronizer's two stages are in no
 chain.
 
 Open items for the integrator
 -----------------------------
 
-The block is not signed off. The partition passes sign-off, and the top fails
-only the static IR drop in sign-off's own model, which takes each partition's
-whole current at one node. The project's own check, which feeds each
-partition where the top's straps cross its supply pins, reads 1.86% on VDD
-and 1.56% on VSS against the top's 2% share. ``signoff/pending`` lists this
-and the other open items with their figures.
+The block is not signed off. The partition passes sign-off, and the top
+passes every check of sign-off but the static IR drop in sign-off's own
+model, which takes each partition's whole current at one node. The project's
+own check, which feeds each partition where the top's straps cross its supply
+pins, stands in, and its figures are in the table above. ``signoff/pending``
+holds this one row. The register files are black boxes in the GDS and rest on
+a typical-only timing view, as described under *Estimates*.

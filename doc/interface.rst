@@ -522,7 +522,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable
+     - scan shift enable; 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36 each
@@ -685,3 +685,11 @@ Latency at the top
    * - partition ``out_`` to PHY port
      - 5
      - pair register, slot multiplexer, framing, scrambler, output
+
+These are upper bounds without contention, together with the partition's own
+12 cycles from ``in_`` to the NCO increment and 5 from read enable to
+``out_``. A directed bench of the integrated top (``make check-latency``)
+measures all four at ``u_stream0`` on link 0 and ``u_stream7`` on link 1. It
+looks at the partition pins and the increment register inside the design,
+which a sign-off bench may not do, so it runs as one of the project's own
+checks, and it fails when any of the eight figures is over its bound.

@@ -692,6 +692,20 @@ and the partition meets them since its port paths are short. *Partition port
 budgets* lists each group's budget and its worst flat slack before and after,
 with the reason for each change.
 
+The top is laid out after the partition, so it must be built to the
+partition's budgets rather than to its real port paths, which are short and
+would let the top spend more than the budget. Up to its ECO the top's flow
+times each partition by a budget view, the partition's own Liberty view with
+every port arc set from these budgets. Flat timing then checks every port of
+every instance against its budget at both corners.
+
+The scan inputs are the one exception to a full timing check. The kit's scan
+flop keeps setup and hold arcs on SI that do not depend on SE, so holding
+``scan_en`` low by case analysis does not remove them. In the functional mode
+SI is never selected, and the partition takes no setup check from
+``scan_in``. Its hold check stays, and the shift mode times the whole path.
+Both benches assert that ``scan_en`` stays low in every functional run.
+
 Reset
 -----
 

@@ -383,15 +383,16 @@ check-ir: | $(CHECKS)
 	@status=0; \
 	$(ir_top) || status=1; \
 	$(LOG_CHECK) $(CHECKS)/$(IR_NAME).log || status=1; \
-	grep -E '^(FAIL|signoff|spec)' $(CHECKS)/$(IR_NAME).log || { tail -20 $(CHECKS)/$(IR_NAME).log; status=1; }; \
+	grep -E '^(FAIL|signoff|spec|partition)' $(CHECKS)/$(IR_NAME).log || { tail -20 $(CHECKS)/$(IR_NAME).log; status=1; }; \
 	exit $$status
 
 # The bad input feeds each rail from one bump, and the drop at the specification's power, which
-# is within the share on the real bumps, must then fail
+# is within the share on the real bumps, must then fail, alone and summed with the partition's
 check-ir-fails: | $(CHECKS)
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails CHECK_EDIT=tests/cases/ir_one_bump.tcl \
 	    > $(CHECKS)/ir_fails.out 2>&1
 	grep -E '^FAIL: dpoa_top-ir-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
+	grep -E '^FAIL: dpoa_top-ir-sum-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
 	@echo "the IR check fails on one bump a rail"
 
 .PHONY: check-ir check-ir-fails

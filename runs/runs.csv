@@ -19,3 +19,7 @@ stream-11,dpoa_stream,register file grid halo 0.5 um,GDS and views,+11.1 (sign-o
 top-7,dpoa_top,rebuilt on the views of stream-11 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+9.9,0,+14.8,+45.7,0,0,not run,58495,73,not run,rebudget.rst
 stream-12,dpoa_stream,core M5 straps every 2.7 um (halo back to 1 um),GDS and views,+10.6 (sign-off +15.0),0,+13.2 (sign-off +12.3),+37.9 (sign-off +37.5),0,0,0 (19396 stock),3386,53.7,PASS (ir 0.86 % VDD and 0.79 % VSS; record written),rebudget.rst
 top-8,dpoa_top,rebuilt on the views of stream-12 with the M8 and M9 mesh at 6.25 um,GDS,+55.3 (sign-off +67.2),0,+10.3 (sign-off +4.5),+42.1,0,0,0 (stock markers not judged),58462,73.4,"FAIL: ir 3.19 % VDD and 3.88 % VSS (own check-ir 1.86 % and 1.56 %; record written)",top_signoff.rst
+stream-13,dpoa_stream,core fixed at 112.32 x 56.16 um; no functional setup check from scan_in; scan inputs' earliest budget -15 ps,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19451 stock),3383,53.6,PASS (ir 0.70 % VDD and 0.65 % VSS under the new limits; record written),closure.rst
+top-9,dpoa_top,rebuilt on the views of stream-13 with the scan setup exception at the top too,GDS,not recorded,not recorded,not recorded,not recorded,0,0,not run,not recorded,not recorded,"not run; flat timing met but out_req 365.2 ps over its 320 ps budget, scan_out 571.7 over 550, alarm hold -8.4 under -5",closure.rst
+top-10,dpoa_top,timed by the partition's budget views up to the ECO,GDS,+30.0 (sign-off +34.6),0,+14.0 (sign-off +13.6),+44.4 (sign-off +43.8),0,0,0 (143828 stock),not recorded,73.4,"FAIL: crossings (32 scan inputs taken as asynchronous); ir 2.72 % VDD and 3.30 % VSS open",closure.rst
+top-11,dpoa_top,scan setup exception kept inside the partition; GDS without time stamps,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (own check-ir 1.55 % and 1.36 %, 2.26 % and 2.01 % with the partition; record written)",closure.rst

@@ -2,31 +2,31 @@ name,figure,value
 dpoa_stream,bench_cycles,2885
 dpoa_stream,bench_in_words_per_cycle,1
 dpoa_stream,bench_out_words_per_cycle,1
-dpoa_stream,cell_area_um2,2219.18
+dpoa_stream,cell_area_um2,2215.9
 dpoa_stream,core_area_um2,6307.89
 dpoa_stream,die_area_um2,7054.39
-dpoa_stream,excepted_endpoints,0
-dpoa_stream,exceptions,2
-dpoa_stream,hold_slack_ns,0.012255
+dpoa_stream,excepted_endpoints,4
+dpoa_stream,exceptions,3
+dpoa_stream,hold_slack_ns,0.010387
 dpoa_stream,period_ns,0.8
-dpoa_stream,power_mw,40.4493
-dpoa_stream,setup_slack_ns,0.015044
+dpoa_stream,power_mw,34.3994
+dpoa_stream,setup_slack_ns,0.022526
 dpoa_stream,synth_cells,10628
-dpoa_stream,timed_endpoints,14426
-dpoa_stream,wire_length_um,67742.5
+dpoa_stream,timed_endpoints,14422
+dpoa_stream,wire_length_um,66918.9
 dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26
 dpoa_top,bench_rtr_words_per_cycle,1
-dpoa_top,cell_area_um2,1782.61
+dpoa_top,cell_area_um2,1792.58
 dpoa_top,core_area_um2,79686.6
 dpoa_top,die_area_um2,82730.4
 dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
-dpoa_top,hold_slack_ns,0.004539
+dpoa_top,hold_slack_ns,0.013397
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,332.436
-dpoa_top,setup_slack_ns,0.06718
-dpoa_top,synth_cells,7269
-dpoa_top,timed_endpoints,12182
-dpoa_top,wire_length_um,115836
+dpoa_top,power_mw,283.867
+dpoa_top,setup_slack_ns,0.031644
+dpoa_top,synth_cells,7291
+dpoa_top,timed_endpoints,12118
+dpoa_top,wire_length_um,116681

@@ -154,6 +154,21 @@ set stream_mw(spec) [expr {$figure(power_mw) - $figure(macro_power_mw) + $srams 
 puts [format "partition: %.2f mW in its sign-off run, %.2f mW with %d SRAMs at %.1f mW" \
     $stream_mw(signoff) $stream_mw(spec) $srams $sram_mw]
 
+# partition's own drop
+# The two levels' drops add, so each rail's sum is held to the specification's 3%. The partition's
+# own drop is its sign-off run's. At the specification's power it is that drop scaled with the
+# partition's power, an estimate, since the register files' share of the current falls most.
+set total_limit_pct 3.0
+foreach net {VDD VSS} {
+    set pattern [format {"name": "drop/%s",\s*"status": "[a-z]+",\s*"text": "([0-9.]+) %%} $net]
+    if {![regexp $pattern $report -> own_pct(signoff,$net)]} {
+        fail "no drop/$net among the ir items of $::env(IR_STREAM_REPORT)"
+    }
+    set own_pct(spec,$net) [expr {$own_pct(signoff,$net) * $stream_mw(spec) / $stream_mw(signoff)}]
+    puts [format "partition %s: %.2f%% in its sign-off run, about %.2f%% at the specification's power" \
+        $net $own_pct(signoff,$net) $own_pct(spec,$net)]
+}
+
 # partition's feed currents
 # The partition's own run feeds its grid at the crossings of the top's M7 straps with its M6 pins.
 # The current of each feed point is the sum over the M6 segments that leave a small window around
@@ -367,6 +382,14 @@ foreach case {signoff spec} {
             set total_fail 1
         } else {
             puts "$case $net: $result, within this level's $limit_pct% share"
+        }
+        set sum [expr {$pct + $own_pct($case,$net)}]
+        set result [format "top %.2f%% and partition %.2f%%, %.2f%% in all" $pct $own_pct($case,$net) $sum]
+        if {$sum > $total_limit_pct} {
+            puts "FAIL: dpoa_top-ir-sum-$case-$net  $result, over the specification's $total_limit_pct%"
+            set total_fail 1
+        } else {
+            puts "$case $net sum: $result, within the specification's $total_limit_pct%"
         }
     }
 }
