@@ -86,9 +86,9 @@ register.
 Checks
 ~~~~~~
 
-These checks ran on the layouts stream-13 and top-11 of the run table. Other checks read the
-same files under their stage names (``6_final.gds``, ``6_final.v``,
-``6_final.spef``), of which the views are copies, and did not run here.
+These checks ran on the layouts stream-13 and top-11 of the run table. Other
+checks read the same files under their stage names (``6_final.gds``,
+``6_final.v``, ``6_final.spef``), of which the views are copies.
 
 .. list-table::
    :header-rows: 1
@@ -125,13 +125,14 @@ same files under their stage names (``6_final.gds``, ``6_final.v``,
      - flat timing met at SS and FF in all eight instances
    * - partition LEF and GDS
      - the LEF is read by every stage of the top's flow, and the GDS by the
-       top's GDS merge. The top's sign-off reads both, and its DRC and LVS
-       judge the merged GDS.
-     - sign-off not run here
+       top's GDS merge. The partition's own sign-off judges its GDS, and the
+       top's sign-off reads both and judges the merged GDS.
+     - DRC and LVS pass in both whole sign-off runs of stream-13 and top-11
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
-     - sign-off not run here
+     - DRC and LVS pass in the top's whole sign-off run; the LEF is not
+       checked
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
