@@ -196,9 +196,9 @@ configuration, whose sdc check compares the two.
 After the rebudget
 ------------------
 
-Figures from flat timing of the layouts stream-13 and top-11 of the run table,
-both rebuilt from synthesis under the budgets below, with the partition at
-53.6% utilization. The latest and earliest delay of each budget are given for
+Figures from flat timing in the release run, which rebuilt the layouts
+stream-13 and top-11 of the run table byte for byte, both from synthesis
+under the budgets below, with the partition at 53.6% utilization. The latest and earliest delay of each budget are given for
 the functional mode, then for the shift mode.
 
 .. list-table::

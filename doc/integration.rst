@@ -86,7 +86,8 @@ register.
 Checks
 ~~~~~~
 
-These checks ran on the layouts stream-13 and top-11 of the run table. Other
+These checks ran on the layouts stream-13 and top-11 of the run table, which
+the release run rebuilt byte for byte and checked again. Other
 checks read the same files under their stage names (``6_final.gds``,
 ``6_final.v``, ``6_final.spef``), of which the views are copies.
 
@@ -127,7 +128,8 @@ checks read the same files under their stage names (``6_final.gds``,
      - the LEF is read by every stage of the top's flow, and the GDS by the
        top's GDS merge. The partition's own sign-off judges its GDS, and the
        top's sign-off reads both and judges the merged GDS.
-     - DRC and LVS pass in both whole sign-off runs of stream-13 and top-11
+     - DRC and LVS pass in both levels' whole sign-off runs, the release
+       run's among them
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
@@ -306,8 +308,8 @@ files at the 6.87 mW that their Liberty view gives, and the block about
 284 mW in all. The specification assumes 1.5 mW per register file, which
 brings a partition to 12.9 mW and the block to 112 mW. The static
 drop is shared as 1% inside each partition and 2% at the top, and the two
-add. The figures below come from the release run, and each says which power
-it assumes.
+add. The figures below come from the release run (*Release 1.0 run*), and each
+says which power it assumes.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +345,10 @@ Clock
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
 scan shift. The block's tree gives its own registers a mean insertion delay
-of 387 ps at SS and 212 ps at FF (the whole sign-off run of top-11), and feeds each partition's ``clk`` pin
-ahead of them by the partition's own insertion, so that both sides of each
-partition boundary see the same arrival. The timing models carry these
+of 387 ps at SS and 212 ps at FF (the release run's sign-off of the top),
+and feeds each partition's ``clk`` pin ahead of them by the partition's own
+insertion, so that both sides of each partition boundary see the same
+arrival. The timing models carry these
 delays. The chip's tree should feed ``clk`` so that the block's registers
 line up with the router's and the PHYs'. The port budgets below count from
 the mean clock arrival at the block's registers, not from the ``clk`` pin.

@@ -23,3 +23,5 @@ stream-13,dpoa_stream,core fixed at 112.32 x 56.16 um; no functional setup check
 top-9,dpoa_top,rebuilt on the views of stream-13 with the scan setup exception at the top too,GDS,not recorded,not recorded,not recorded,not recorded,0,0,not run,not recorded,not recorded,"not run; flat timing met but out_req 365.2 ps over its 320 ps budget, scan_out 571.7 over 550, alarm hold -8.4 under -5",closure.rst
 top-10,dpoa_top,timed by the partition's budget views up to the ECO,GDS,+30.0 (sign-off +34.6),0,+14.0 (sign-off +13.6),+44.4 (sign-off +43.8),0,0,0 (143828 stock),not recorded,73.4,"FAIL: crossings (32 scan inputs taken as asynchronous); ir 2.72 % VDD and 3.30 % VSS open",closure.rst
 top-11,dpoa_top,scan setup exception kept inside the partition; GDS without time stamps,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (own check-ir 1.55 % and 1.36 %, 2.26 % and 2.01 % with the partition; record written)",closure.rst
+release-1.0 stream,dpoa_stream,make signoff from a clean checkout of dce1b83; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19451 stock),3383,53.6,PASS (29 passed; record compared),release_1_0.rst
+release-1.0 top,dpoa_top,make signoff from a clean checkout of dce1b83; same layout as top-11,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass, check-ir 2.26 % and 2.01 % for both levels",release_1_0.rst
