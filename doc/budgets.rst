@@ -34,30 +34,34 @@ Before the rebudget
 -------------------
 
 Figures from flat timing of the layouts stream-4 and top-3 of the run table.
-The number in brackets is the instance that sets the figure, ``u_streamN``.
+Each budget gives the latest and the earliest delay outside, in the
+functional mode and then in the shift mode. The number in brackets is the instance that sets the figure, ``u_streamN``.
 Hold slack is given at FF, and it is larger at SS in every group. Times are
 in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 12 14 14 14
+   :widths: 22 10 10 10 10 12 12 12
 
    * - Ports
-     - Budget, latest and earliest
+     - Budget, func
+     - Budget, shift
      - Setup slack, SS
      - Hold slack, FF
      - Latest seen, SS
      - Earliest seen, FF
      - Earliest seen, SS
-   * - ``in_valid in_sop in_eop in_data``
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
      - 320, 0
+     - 4000, 0
      - 107.8 (7)
      - 55.9 (4)
      - 470.2 (7)
      - 18.0 (4)
      - 52.5 (2)
-   * - ``cfg_*``
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 320, 0
+     - 4000, 0
      - 111.4 (7)
      - 56.9 (4)
      - 469.9 (7)
@@ -65,6 +69,7 @@ in ps.
      - 59.5 (4)
    * - ``rst_n``
      - 320, 0
+     - 4000, 0
      - 181.9 (3)
      - 45.9 (5)
      - 310.1 (3)
@@ -72,13 +77,16 @@ in ps.
      - 60.6 (5)
    * - ``out_req``
      - 320, 0
+     - 4000, 0
      - 323.8 (7)
      - 50.4 (1)
      - 275.5 (7)
      - 16.9 (1)
      - 49.1 (1)
-   * - ``out_valid out_sec out_ctrl out_last out_data``
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
      - 320, 0
+     - 4000, 0
      - 205.8 (7)
      - 65.8 (1)
      - 361.4 (7)
@@ -86,20 +94,23 @@ in ps.
      - 45.8 (5)
    * - ``alarm``
      - 320, 0
+     - 4000, 0
      - 391.1 (7)
      - 74.9 (5)
      - 149.0 (7)
      - 5.8 (5)
      - -1.1 (5)
-   * - ``scan_en scan_in``
+   * - ``scan_en``, ``scan_in[3:0]``
      - 320, 0
+     - 4000, 0
      - 43.9 (0)
      - 27.3 (4)
      - 525.2 (0)
      - 1.3 (4)
      - -7.1 (4)
-   * - ``scan_out``
+   * - ``scan_out[3:0]``
      - 320, 0
+     - 4000, 0
      - 70.4 (4)
      - 42.4 (6)
      - 509.9 (4)
@@ -129,14 +140,14 @@ SS lies above the new earliest budget, so FF binds.
      - Before
      - After
      - Reason
-   * - ``in_valid in_sop in_eop in_data``
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
      - 320, 0
      - 520, 0
      - The demux's pair registers clock about 45 ps after the partition's
        registers at SS, and their wires to the far partition of each pair
        take the rest of the 470 ps. The earliest arrival, 18 ps at FF, lies
        above the old 0, which we kept.
-   * - ``cfg_*``
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 320, 0
      - 510, 0
      - The configuration leaves the same pair registers as the tunnel data and
@@ -156,13 +167,14 @@ SS lies above the new earliest budget, so FF binds.
      - 320, 0
      - The request stage of the link assembler gave 276 ps at most, which 320
        already covers with its 40 ps.
-   * - ``out_valid out_sec out_ctrl out_last out_data``
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
      - 320, 0
      - 410, 0
      - The assembler's pair registers clock about 85 ps before the partition's
        registers at SS and stand across the east strip, so the top needs
        361 ps after the pin.
-   * - ``scan_en scan_in``
+   * - ``scan_en``, ``scan_in[3:0]``
      - 320, 0
      - 570, 0, then -15 on ``scan_in``
      - In the functional mode the top's sign-off limits give its own scan pins
@@ -176,9 +188,12 @@ SS lies above the new earliest budget, so FF binds.
        and both benches assert ``scan_en`` low in every functional run. With
        only hold left, the earliest budget follows the top as the rule above
        sets it: -3.3 ps seen at FF less 10 ps, rounded down to -15 ps. The
-       shift mode takes the same earliest delay, since the top drives these
-       pins over the same wires.
-   * - ``scan_out``
+       budget follows the top, rather than the top's hold repair following
+       the budget, because the partition pads its four chain heads at no cost
+       once no setup check applies, where the top would pad 32 feedthroughs.
+       The shift mode takes the same earliest delay, since the top drives
+       these pins over the same wires.
+   * - ``scan_out[3:0]``
      - 320, 0
      - 550, -20
      - The top's own 400 ps on its scan outputs and the feedthrough add up to
@@ -213,7 +228,7 @@ the functional mode, then for the shift mode.
      - Latest seen, SS
      - Earliest seen, FF
      - Earliest seen, SS
-   * - ``in_valid in_sop in_eop in_data``
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
      - 520, 0
      - 4000, 0
      - 100.0 (7)
@@ -221,7 +236,7 @@ the functional mode, then for the shift mode.
      - 478.7 (7)
      - 29.2 (2)
      - 69.6 (4)
-   * - ``cfg_*``
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 4000, 0
      - 120.8 (7)
@@ -245,7 +260,8 @@ the functional mode, then for the shift mode.
      - 213.9 (0)
      - 40.4 (5)
      - 107.6 (5)
-   * - ``out_valid out_sec out_ctrl out_last out_data``
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
      - 410, 0
      - 4000, 0
      - 260.0 (4)
@@ -269,7 +285,7 @@ the functional mode, then for the shift mode.
      - no path
      - no path
      - no path
-   * - ``scan_in``
+   * - ``scan_in[3:0]``
      - 570, -15
      - 4000, -15
      - no check
@@ -277,7 +293,7 @@ the functional mode, then for the shift mode.
      - no check
      - 43.2 (4)
      - 92.7 (4)
-   * - ``scan_out``
+   * - ``scan_out[3:0]``
      - 550, -20
      - 4000, 0
      - 103.9 (3)
