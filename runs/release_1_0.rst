@@ -64,6 +64,9 @@ windows.
    * - die
      - 116.64 x 60.48 um, 7,054 um2
      - 147.31 x 561.6 um, 82,730 um2
+   * - cell area with macros, from the final report
+     - 3,383 um2
+     - 58,472 um2, partitions included
    * - utilization after routing
      - 53.6%
      - 73.4%, partitions included
