@@ -29,6 +29,15 @@ set boxes {}
 foreach module $::env(BLACKBOXES) {
     lappend boxes -blackbox $module
 }
+# Kept modules are still written as one flat module, but their cells carry the instance path
+# (u_demux._123_), by which the floorplan finds each unit.
+set kept {}
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+    set kept $::env(SYNTH_KEEP_MODULES)
+}
+if {[llength $kept]} {
+    set_keep_hierarchy {*}$kept
+}
 read_rtl -top $::env(DESIGN) {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
@@ -37,4 +46,8 @@ synthesize -stages $::env(STAGES)
 report_results > $::env(REPORTS)/synth_results.txt
 report_cell_usage > $::env(REPORTS)/synth_cells.txt
 report_checks -path_count 20 > $::env(REPORTS)/synth_paths.txt
-write_netlist $::env(NETLIST)
+if {[llength $kept]} {
+    write_netlist -flat -paths $::env(NETLIST)
+} else {
+    write_netlist $::env(NETLIST)
+}

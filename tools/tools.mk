@@ -13,6 +13,12 @@ SYNTH_SCRIPT = tools/synth.tcl
 # layout: one script a stage, run to the end or to the first error
 PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_init
 
+# Hold repair ahead of extraction. By default the router also pads ends that already meet the hold
+# margin, for the coupling and variation that it foresees on wires not yet extracted, and that
+# padding adds up from stage to stage. With HOLD_EXTRA_PADDING = 0 only ends that miss the margin
+# are padded there, and the round on extracted wires keeps its own padding.
+HOLD_REPAIR_ARGS = $(if $(filter 0,$(HOLD_EXTRA_PADDING)),-hold_missed_only)
+
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Every log is read for warnings that the flow treats as errors
