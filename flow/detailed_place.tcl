@@ -1,5 +1,6 @@
 source flow/checks.tcl
 source flow/load.tcl
+source flow/regions.tcl
 read_db $::env(RESULTS)/3_2_scan_stitch.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -11,6 +12,7 @@ buffer_ports
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+join_unit_regions
 
 # setup repair under ideal clocks
 # The paths ahead of it show the logic as synthesized, with its wires buffered.
@@ -18,6 +20,7 @@ detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $::env(REPORTS)/3_3_place_unrepaired.txt
 repair_timing -setup
+join_unit_regions
 
 detailed_placement
 optimize_mirroring

@@ -19,6 +19,7 @@ report_stage 6_1_eco_before
 remove_fillers
 unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -hold_args $::env(HOLD_REPAIR_ARGS) \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 
 filler_placement $::env(FILL_CELLS)

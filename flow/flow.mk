@@ -20,7 +20,7 @@ MACRO_FAST_LIBS ?= $(MACRO_LIBS)
 
 # Each stage reads the checkpoint of the stage before it and writes its own
 define stage
-$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/checks.tcl flow/load.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
+$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
 	$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 	$(LOG_CHECK) $(LOGS)/$(1).log
 endef
@@ -144,10 +144,15 @@ check-vt: $(CHECK_DEF)
 
 # Each check must fail on its bad input, with the reason that the input was made for
 check-fails:
+ifeq ($(DESIGN),dpoa_top)
+	! CHECK_EDIT=tests/cases/floorplan_unit_in_channel.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_unit_strip.log 2>&1
+	grep -q 'FAIL: 1 cells of u_link0 stand outside its strip' $(LOGS)/check_fails_unit_strip.log
+endif
+ifeq ($(DESIGN),dpoa_stream)
 	! CHECK_EDIT=tests/cases/floorplan_unmirrored_sram.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_floorplan.log 2>&1
 	grep -q 'FAIL: .* is R0, not MY' $(LOGS)/check_fails_floorplan.log
-ifeq ($(DESIGN),dpoa_stream)
 	! CHECK_EDIT=tests/cases/floorplan_grown_netlist.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_utilization.log 2>&1
 	grep 'FAIL: utilization .* outside the planned band' $(LOGS)/check_fails_utilization.log

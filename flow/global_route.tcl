@@ -1,6 +1,7 @@
 source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
+source flow/regions.tcl
 read_db $::env(RESULTS)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,8 +25,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_case_analysis 0 [get_ports scan_en]
+join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt
 check_placement -verbose

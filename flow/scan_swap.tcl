@@ -4,8 +4,8 @@ read_db $::env(RESULTS)/2_2_pdn.odb
 
 # scan flops
 # Each DFFHQN becomes the SDFH of its size and threshold under the same name. The two differ in
-# pins, so the instance is made anew and its nets, supplies included, are joined again. SE and SI
-# stay open until the chains are stitched.
+# pins, so the instance is made anew and its nets, supplies included, and its unit's region are
+# joined again. SE and SI stay open until the chains are stitched.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
@@ -20,8 +20,12 @@ foreach inst [$block getInsts] {
             lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
     }

@@ -5,6 +5,8 @@
 # synthesis, placement and repair hold every port budget of the partition; the final reports
 # time them by the views of the routed partition, as sign-off does.
 RESET_PORT = rst_n
+# The units keep their modules, so that the floorplan can hold each to its strip
+SYNTH_KEEP_MODULES = xport_demux link_assembler
 BLACKBOXES = dpoa_stream
 PARTITION  = build/dpoa_stream/views/dpoa_stream
 BUDGET_VIEW = build/dpoa_stream/budget/dpoa_stream_budget
@@ -27,6 +29,10 @@ PIN_LAYERS        = M4 M6
 ROUTER_PIN_SPAN   = 40
 PHY_PIN_SPAN      = 40
 TAP_DISTANCE      = 25
+# Each unit of the top and the strip that holds it
+UNIT_STRIPS       = u_demux west u_link0 east-south u_link1 east-north
+# Free lane along each long side of a unit's region, for cells of nets that leave the unit (um)
+UNIT_LANE         = 1.5
 
 # scan
 # Chains 0 to 31 pass through the partitions, and the top's own flops make chains 32 to 35.
@@ -47,6 +53,9 @@ CTS_MAX_SKEW = 20
 # timing repair (ps)
 SETUP_MARGIN = 10
 HOLD_MARGIN  = 5
+# Ahead of extraction only ends under the margin are padded, since padding beyond it at each stage
+# added up to some 35 ps more than hold needs on the router inputs
+HOLD_EXTRA_PADDING = 0
 
 # routing
 # Layer and share pairs by which global routing cuts its capacity

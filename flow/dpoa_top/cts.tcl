@@ -1,6 +1,7 @@
 source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
+source flow/regions.tcl
 read_db $::env(RESULTS)/3_3_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -11,7 +12,13 @@ set_wire_rc -clock -layer M5
 # The partitions' timing views carry their own insertion delay, and the tree builder feeds their
 # clk pins that much ahead of the top's registers, so that registers on both sides of every
 # boundary see the same arrival.
+# The tree builder places its buffers poorly around the units' regions (a skew of 152 ps against
+# 7 ps without them), so the regions are lifted while it runs. The buffers that serve one unit
+# alone then join its region.
+set regions [lift_unit_regions]
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+restore_unit_regions $regions
+join_unit_regions
 detailed_placement
 
 # port budgets against the built tree
@@ -30,8 +37,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_case_analysis 0 [get_ports scan_en]
+join_unit_regions
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -58,6 +58,46 @@ foreach name $partitions index {0 1 2 3 4 5 6 7} {
 }
 check_macros
 
+# unit regions
+# The demux is held to the west strip and each link assembler to its half of the east strip, so
+# that the slot tables stay beside the partitions' out_req pins and only the configuration write
+# crosses the column. Synthesis keeps the units' modules, so a unit's cells are found by its
+# instance path. The placer keeps every other cell out of a region, so each strip keeps a lane
+# free along both long sides for the cells of nets that leave a unit: port buffers, the clock
+# trunk, and buffers towards the partitions' pins.
+set row_height 0.27
+set site_width 0.054
+set lane $::env(UNIT_LANE)
+set core_east [expr {$margin + $core_width}]
+set core_north [expr {$margin + $core_height}]
+set west_from [expr {ceil(($margin + $lane) / $site_width) * $site_width}]
+set west_to [expr {floor(($column_x - $::env(MACRO_HALO) - $lane) / $site_width) * $site_width}]
+set east_from [expr {ceil(($column_x + $partition_width + $::env(MACRO_HALO) + $lane) / $site_width) * $site_width}]
+set east_to [expr {floor(($core_east - $lane) / $site_width) * $site_width}]
+set split [expr {$column_y + 4 * $pitch - ($pitch - $partition_height) / 2}]
+set split [expr {$margin + round(($split - $margin) / $row_height) * $row_height}]
+set strips [dict create \
+    west       [list $west_from $margin $west_to $core_north] \
+    east-south [list $east_from $margin $east_to $split] \
+    east-north [list $east_from $split $east_to $core_north]]
+foreach {unit strip} $::env(UNIT_STRIPS) {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [dict get $strips $strip] { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {!$members} {
+        error "no cell belongs to $unit"
+    }
+    puts [format "%s: %d cells in the %s strip, %s um" $unit $members $strip [dict get $strips $strip]]
+}
+
 # rows and taps
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
