@@ -41,7 +41,7 @@ ci-checks: stream-place top-place
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
 ci: stream-place top-place stream-check-floorplan top-check-floorplan stream-check-vt top-check-vt \
-    stream-check-fails stream-equiv ci-checks early unit check-latency signoff-function
+    stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency signoff-function
 
 # Both levels rebuilt to GDS, each signed off whole, then the own checks on the final layouts.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
@@ -66,6 +66,7 @@ checks:
 	exit $$status
 
 checks-fail:
+	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails

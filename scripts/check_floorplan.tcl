@@ -27,7 +27,7 @@ proc layer_number {name} {
     [$::tech findLayer $name] getRoutingLevel
 }
 
-# Follows a net through buffers and inverters to the pins that it reaches. Each pin comes with 1
+# Follows a net through buffers, hold buffers and inverters to the pins that it reaches. Each pin comes with 1
 # where an odd number of inverters stands between.
 proc sinks {net {inverted 0}} {
     set found {}
@@ -35,7 +35,7 @@ proc sinks {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|INV|HB)} $master -> kind]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[sinks [$out getNet] [expr {$inverted ^ ($kind eq "INV")}]]
@@ -129,9 +129,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                           $odb::dbWireDecoder_VWIRE]} continue
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+            fault "net [$net getName] is routed on [[$decoder getLayer] getName]"
             break
         }
     }

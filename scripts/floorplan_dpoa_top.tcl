@@ -47,3 +47,65 @@ check_ports irq* west $middle [um [$die dy]]
 check_ports scan_* west $middle [um [$die dy]]
 check_ports phy0_* east $south_middle [expr {$::env(PHY_PIN_SPAN) / 2.0 + 0.5}]
 check_ports phy1_* east $north_middle [expr {$::env(PHY_PIN_SPAN) / 2.0 + 0.5}]
+
+# units in their strips
+# Synthesis keeps the units' modules, so every cell of a unit carries its instance path. The link
+# assemblers split the east strip at the row boundary nearest the middle of the channel between
+# the two halves of the column.
+set split [expr {([[[lindex $partitions 3 1] getBBox] yMax] + [[[lindex $partitions 4 1] getBBox] yMin]) / 2}]
+set row [[lindex [$block getRows] 0] getSite]
+set row_height [$row getHeight]
+set split [expr {[$core yMin] + round(double($split - [$core yMin]) / $row_height) * $row_height}]
+set strips [dict create \
+    west       [list [$core xMin] [$core yMin] [$column xMin] [$core yMax]] \
+    east-south [list [$column xMax] [$core yMin] [$core xMax] $split] \
+    east-north [list [$column xMax] $split [$core xMax] [$core yMax]]]
+set units [dict create]
+foreach {unit strip} $::env(UNIT_STRIPS) {
+    dict set units $unit [dict get $strips $strip]
+}
+set outside [dict create]
+set counted [dict create]
+set channel_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set unit [lindex [split $name .] 0]
+    if {[dict exists $units $unit]} {
+        dict incr counted $unit
+        lassign [dict get $units $unit] x0 y0 x1 y1
+        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+            dict lappend outside $unit $name
+        }
+    }
+    # cells between the column's edges stand in a channel
+    if {[$box xMax] > [$column xMin] && [$box xMin] < [$column xMax]} {
+        set master [[$inst getMaster] getName]
+        if {[string match TAPCELL* $master] || [string match FILLER* $master] ||
+            [string match DECAP* $master]} continue
+        if {[dict exists $units $unit]} {
+            set kind $unit
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set kind buffer
+        } else {
+            set kind other
+        }
+        dict incr channel_cells $kind
+    }
+}
+dict for {unit box} $units {
+    if {![dict exists $counted $unit]} {
+        fault "no cell of $unit is placed"
+        continue
+    }
+    set stray [expr {[dict exists $outside $unit] ? [llength [dict get $outside $unit]] : 0}]
+    puts "$unit: [dict get $counted $unit] cells, $stray outside its strip"
+    if {$stray} {
+        fault "$stray cells of $unit stand outside its strip, such as [lrange [dict get $outside $unit] 0 2]"
+    }
+}
+puts "channels: [expr {[dict size $channel_cells] ? $channel_cells : {empty}}]"
+if {[dict exists $channel_cells other]} {
+    fault "[dict get $channel_cells other] cells in the channels are neither buffers nor inverters"
+}
