@@ -17,6 +17,21 @@ report_stage 6_1_eco_before
 # The fill comes out for the repair and goes back in after it. This round times the functional
 # mode alone, so the shift paths keep the hold padding of the earlier stages.
 remove_fillers
+
+# scan enable tree
+# Held at 0 in the functional constraints, the scan enable's nets carry no slew in the timer, so
+# no repair sees them. Sign-off measures them in both modes, and at the top one buffer drove 40
+# scan enable pins at 331 ps at SS against the 320 ps limit (top-12). They are repaired here with
+# the enable free, and the new buffers are placed and routed with the round below.
+if {$::env(SCAN_ENABLE_REPAIR)} {
+    unset_case_analysis [get_ports scan_en]
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -hold_args $::env(HOLD_REPAIR_ARGS) \

@@ -15,12 +15,15 @@ MACRO_LEFS ?= $(SRAM_LEF)
 MACRO_LIBS ?= $(SRAM_LIB)
 MACRO_FAST_LIBS ?= $(MACRO_LIBS)
 
+# 1 repairs the scan enable's tree on extracted wires, with the enable free
+SCAN_ENABLE_REPAIR ?= 0
+
 # The stage scripts take their settings from the environment
 .EXPORT_ALL_VARIABLES:
 
 # Each stage reads the checkpoint of the stage before it and writes its own
 define stage
-$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
+$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/$(DESIGN)/config.mk flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
 	$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 	$(LOG_CHECK) $(LOGS)/$(1).log
 endef

@@ -52,10 +52,12 @@ CTS_MAX_SKEW = 20
 
 # timing repair (ps)
 SETUP_MARGIN = 10
-HOLD_MARGIN  = 5
+HOLD_MARGIN  = 8
 # Ahead of extraction only ends under the margin are padded, since padding beyond it at each stage
 # added up to some 35 ps more than hold needs on the router inputs
 HOLD_EXTRA_PADDING = 0
+# The scan enable's tree gets a slew repair on extracted wires
+SCAN_ENABLE_REPAIR = 1
 
 # routing
 # Layer and share pairs by which global routing cuts its capacity
