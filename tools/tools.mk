@@ -12,6 +12,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # layout: one script a stage, run to the end or to the first error
 PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_init
+# Procs of the stage scripts that take the router's own commands
+PNR_HOOKS = tools/hooks.tcl
 
 # Hold repair ahead of extraction. By default the router also pads ends that already meet the hold
 # margin, for the coupling and variation that it foresees on wires not yet extracted, and that
