@@ -1,5 +1,7 @@
 # Checks that stop a stage
 
+source $::env(PNR_HOOKS)
+
 proc check_constrained {} {
     with_output_to_variable report { check_setup -verbose }
     # Messages of the first timing update land here too, and the log has them already
@@ -51,14 +53,4 @@ proc check_macros {} {
         }
         lappend boxes $name $x0 $y0 $x1 $y1
     }
-}
-
-# Markers that the router's check leaves in its report
-proc router_markers {report} {
-    detailed_route -check_only -output_drc $report
-    set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    puts "router markers: $count"
-    return $count
 }

@@ -27,12 +27,12 @@ if {$antennas > 0} {
 }
 
 router_markers $::env(REPORTS)/5_2_route_drc.rpt
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 # The database is written ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS)/5_2_route.odb
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 5_2_route
 report_register_latency $::env(REPORTS)/5_2_route_latency.txt

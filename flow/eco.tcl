@@ -10,7 +10,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The database is written ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS)/6_1_eco.odb
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 6_1_eco_before
 
 # last repairs on extracted wires
@@ -33,9 +33,7 @@ if {$::env(SCAN_ENABLE_REPAIR)} {
 }
 
 unset_dont_use $::env(HOLD_CELLS)
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -hold_args $::env(HOLD_REPAIR_ARGS) \
-    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+repair_extracted_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -43,12 +41,12 @@ check_placement -verbose
 check_supplies
 
 router_markers $::env(REPORTS)/6_1_eco_drc.rpt
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 # The database is written ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS)/6_1_eco.odb
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 6_1_eco
 report_register_latency $::env(REPORTS)/6_1_eco_latency.txt

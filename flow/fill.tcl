@@ -18,5 +18,5 @@ router_markers $::env(REPORTS)/5_3_fill_drc.rpt
 # The database is written ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS)/5_3_fill.odb
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 5_3_fill

@@ -26,7 +26,7 @@ write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(
 # parasitics and final timing
 extract_parasitics
 write_spef $::env(RESULTS)/6_final.spef
-extract_parasitics -for_timing
+extract_for_timing
 report_stage 6_final
 report_register_latency $::env(REPORTS)/6_final_latency.txt
 report_cell_usage > $::env(REPORTS)/6_final_cells.txt

@@ -23,7 +23,7 @@ SCAN_ENABLE_REPAIR ?= 0
 
 # Each stage reads the checkpoint of the stage before it and writes its own
 define stage
-$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/$(DESIGN)/config.mk flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
+$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/$(DESIGN)/config.mk $(PNR_HOOKS) flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
 	$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 	$(LOG_CHECK) $(LOGS)/$(1).log
 endef
