@@ -211,8 +211,8 @@ configuration, whose sdc check compares the two.
 After the rebudget
 ------------------
 
-Figures from flat timing in the release run, which rebuilt the layouts
-stream-13 and top-11 of the run table byte for byte, both from synthesis
+Figures from flat timing in the release 1.1 run, which rebuilt the layouts
+stream-13 and top-12 of the run table byte for byte, both from synthesis
 under the budgets below, with the partition at 53.6% utilization. The latest and earliest delay of each budget are given for
 the functional mode, then for the shift mode.
 
@@ -231,52 +231,52 @@ the functional mode, then for the shift mode.
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
      - 520, 0
      - 4000, 0
-     - 100.0 (7)
-     - 69.3 (4)
-     - 478.7 (7)
-     - 29.2 (2)
-     - 69.6 (4)
+     - 151.8 (0)
+     - 66.9 (2)
+     - 435.8 (7)
+     - 22.2 (3)
+     - 62.1 (3)
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 4000, 0
-     - 120.8 (7)
-     - 68.7 (4)
-     - 478.3 (7)
-     - 29.5 (2)
-     - 70.0 (4)
+     - 180.6 (0)
+     - 64.4 (3)
+     - 419.6 (0)
+     - 21.0 (3)
+     - 58.6 (3)
    * - ``rst_n``
      - 360, 0
      - 4000, 0
-     - 180.7 (7)
-     - 85.7 (5)
-     - 294.9 (7)
-     - 37.2 (5)
-     - 93.5 (5)
+     - 193.8 (4)
+     - 74.1 (5)
+     - 274.0 (4)
+     - 22.6 (5)
+     - 71.5 (1)
    * - ``out_req``
      - 320, 0
      - 4000, 0
-     - 356.4 (0)
-     - 83.8 (5)
-     - 213.9 (0)
-     - 40.4 (5)
-     - 107.6 (5)
+     - 314.7 (4)
+     - 67.9 (5)
+     - 259.1 (4)
+     - 22.5 (2)
+     - 69.0 (2)
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
      - 4000, 0
-     - 260.0 (4)
-     - 77.2 (2)
-     - 329.9 (4)
-     - 45.6 (2)
-     - 71.0 (2)
+     - 313.5 (7)
+     - 58.3 (5)
+     - 276.4 (7)
+     - 29.3 (5)
+     - 38.6 (5)
    * - ``alarm``
      - 190, -5
      - 4000, 0
-     - 385.4 (7)
-     - 94.9 (4)
-     - 106.9 (7)
-     - 20.0 (4)
-     - 33.9 (1)
+     - 396.5 (3)
+     - 83.1 (4)
+     - 96.1 (3)
+     - 11.4 (4)
+     - 3.5 (7)
    * - ``scan_en``
      - 570, 0
      - 4000, 0
@@ -289,22 +289,25 @@ the functional mode, then for the shift mode.
      - 570, -15
      - 4000, -15
      - no check
-     - 88.1 (3)
+     - 71.1 (0)
      - no check
-     - 43.2 (4)
-     - 92.7 (4)
+     - 28.3 (0)
+     - 63.6 (0)
    * - ``scan_out[3:0]``
      - 550, -20
      - 4000, 0
-     - 103.9 (3)
-     - 41.1 (4)
-     - 488.5 (3)
-     - 3.0 (5)
-     - 3.7 (5)
+     - 108.9 (2)
+     - 29.9 (1)
+     - 482.2 (2)
+     - -4.5 (2)
+     - -8.0 (4)
 
 Every port meets in every instance at both corners, and every budget covers
-what the top gives, the least margin being 23.0 ps (``scan_out``, earliest at
-FF).
+what the top gives, the least margin being 8.5 ps (``alarm``, earliest at SS,
+where its budget is -5 ps). In release 1.0 (top-11) the least margin was
+23.0 ps, on ``scan_out`` at FF. The top's hold repair now pads only up to
+its margin, so the path from ``alarm`` to the demux's alarm register keeps
+less hold in hand than it did, still within the budget.
 ``scan_en`` has no path in the functional mode, where it is held low, and the
 scan inputs have no setup check there. ``out_sec`` and ``out_last`` are not
 read by the link assemblers, so no path of the top ends at them.

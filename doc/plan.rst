@@ -565,6 +565,31 @@ own logic as synthesized (7,300 cells, 1,172 um2 of standard cells) takes
 about 1,550 um2 once placed with its scan swap, and the two strips of the
 built die offer about 15,000 um2.
 
+Each unit is held to its strip by a placement region: the demux to the
+west strip, ``u_link0`` to the south half of the east strip and ``u_link1``
+to the north half, split at the row nearest the middle of the channel
+between ``u_stream3`` and ``u_stream4``. Synthesis keeps the demux and
+assembler modules apart so that every cell carries its instance path
+(``u_link0._1234_``), and the floorplan finds a unit's cells by that path.
+The placer keeps other cells out of a region, so each region leaves a
+1.5 um lane free along both long sides of its strip. The lanes take the
+port buffers, the clock trunk and buffers on nets towards the partitions'
+pins. A buffer that the flow adds inside a region, or one that connects
+only the cells of one unit, joins that unit's region. The channels then
+carry only buffers on nets that cross the column, such as the clock and the
+scan enable towards the east strip.
+
+Without the regions the placer drew the slot tables towards the demux,
+because a table's write side (64 entries, each with its own enable, and the
+broadcast data) has more nets than its read side. In release 1.0, 842 of the
+assemblers' 1,818 registers stood west of the column or in the channels at
+``u_stream2``/``u_stream3`` and ``u_stream4``/``u_stream5``, and the request
+stage's table read crossed the column and came back in every cycle. With the
+regions the configuration write from the demux is the only assembler path
+that crosses the column. It leaves R3 and is registered in the assembler's
+configuration registers in the next cycle, with 300 ps of setup slack
+at SS in layout top-12, so a write still takes effect at the end of cycle 4.
+
 Pins
 ~~~~
 

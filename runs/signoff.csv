@@ -18,15 +18,15 @@ dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26
 dpoa_top,bench_rtr_words_per_cycle,1
-dpoa_top,cell_area_um2,1792.58
+dpoa_top,cell_area_um2,1725.73
 dpoa_top,core_area_um2,79686.6
 dpoa_top,die_area_um2,82730.4
 dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
-dpoa_top,hold_slack_ns,0.013397
+dpoa_top,hold_slack_ns,0.008258
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,283.867
-dpoa_top,setup_slack_ns,0.031644
-dpoa_top,synth_cells,7291
+dpoa_top,power_mw,283.993
+dpoa_top,setup_slack_ns,0.022824
+dpoa_top,synth_cells,7250
 dpoa_top,timed_endpoints,12118
-dpoa_top,wire_length_um,116681
+dpoa_top,wire_length_um,117929
