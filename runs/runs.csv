@@ -25,3 +25,6 @@ top-10,dpoa_top,timed by the partition's budget views up to the ECO,GDS,+30.0 (s
 top-11,dpoa_top,scan setup exception kept inside the partition; GDS without time stamps,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (own check-ir 1.55 % and 1.36 %, 2.26 % and 2.01 % with the partition; record written)",closure.rst
 release-1.0 stream,dpoa_stream,make signoff from a clean checkout of dce1b83; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19451 stock),3383,53.6,PASS (29 passed; record compared),release_1_0.rst
 release-1.0 top,dpoa_top,make signoff from a clean checkout of dce1b83; same layout as top-11,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass, check-ir 2.26 % and 2.01 % for both levels",release_1_0.rst
+top-12,dpoa_top,units held to their strips by regions; hold padded only under the margin (8 ps); scan enable tree repaired on extracted wires,GDS and views,+27.3 at 5 ps margin; +18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); check-ir 2.26 % and 1.95 % for both levels",unit_strips.rst
+release-1.1 stream,dpoa_stream,make signoff from a clean checkout of 2fd3c72; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_1.rst
+release-1.1 top,dpoa_top,make signoff from a clean checkout of 2fd3c72; same layout as top-12,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass",release_1_1.rst
