@@ -215,6 +215,11 @@ from its next computation and nothing is restarted.
      - 3:0
      - 0
      - sticky alarm flags, write 1 to clear
+   * - 5
+     - ``ALARM_MASK``
+     - 3:0
+     - 0
+     - flags kept out of ``alarm``, in the bit order of ``ALARM`` (from release 1.2)
 
 .. list-table:: Alarm flags
    :header-rows: 1
@@ -237,7 +242,41 @@ from its next computation and nothing is restarted.
 
 An event sets its flag at the end of the cycle in which it is detected (given
 below for each), also in a cycle with ``srst`` asserted. If a clear and an event meet in one cycle, the flag stays
-set. ``alarm`` is the OR of the four flag registers, with no further delay.
+set. ``alarm`` is the OR of the four flag registers, each taken only while
+its ``ALARM_MASK`` bit is 0, with no further delay:
+``alarm = |(flags & ~ALARM_MASK)``.
+
+A masked flag is still set by its event, stays set, and is cleared by a write
+of 1 to ``ALARM``. Only its part in ``alarm`` is removed, so clearing its
+mask bit while it is set raises ``alarm`` again. ``ALARM_MASK`` is loaded like
+every other register, so a mask write and an ``ALARM`` clear written in the
+same position of the configuration stream take effect together: with the
+write on the pins in cycle n, both registers change at the end of cycle n+1
+and ``alarm`` shows the result in cycle n+2. Since the ``cfg_`` pins carry
+one write a cycle, a mask write and a clear never meet in one cycle. An event
+in the cycle in which a mask write or a clear is loaded is taken as follows,
+all at the end of that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loaded in the cycle
+     - Flag after the edge
+     - Mask after the edge
+   * - clear of bit i, event i
+     - set
+     - unchanged
+   * - mask write, event i
+     - set
+     - the written value
+   * - clear of bit i, event j (j not i)
+     - flag i cleared, flag j set
+     - unchanged
+
+``alarm`` in the next cycle then follows the flags and mask after the edge.
+The mask is cleared by the partition's reset (``rst_q``) with the other
+registers, and not by ``srst``. In the partition of release 1.1, which has no
+``ALARM_MASK``, a write to index 5 is ignored.
 
 Stream enable
 ~~~~~~~~~~~~~
