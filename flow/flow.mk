@@ -4,12 +4,15 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(DESIGN)/config.mk
 
-RESULTS = build/$(DESIGN)
+# A functional ECO of a frozen level builds in a folder of its own: ECO=eco1
+ECO ?=
+RESULTS = build/$(DESIGN)$(if $(ECO),_$(ECO))
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
 SDC     = constraints/$(DESIGN).func.sdc
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+DESIGN_FILE = designs/$(DESIGN)$(if $(ECO),_$(ECO)).json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 MACRO_LEFS ?= $(SRAM_LEF)
 MACRO_LIBS ?= $(SRAM_LIB)
@@ -51,7 +54,25 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CO
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,flow/detailed_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_3_fill,$(RESULTS)/5_2_route.odb,flow/fill.tcl,$(CORNER_STAGE)))
+ifeq ($(ECO),)
 $(eval $(call stage,6_1_eco,$(RESULTS)/5_3_fill.odb,flow/eco.tcl,$(CORNER_STAGE)))
+else
+# The functional ECO starts from the frozen level's routed database, and takes from the patched
+# RTL's netlist the cones of the new registers and of the endpoints that the change names
+include flow/$(DESIGN)/$(ECO).mk
+FROZEN = build/$(DESIGN)
+ECO_START_DB = $(FROZEN)/6_final.odb
+ECO_CONES = $(RESULTS)/eco_cones.tcl
+ECO_PREFIX = $(ECO)_
+
+$(ECO_CONES): $(RESULTS)/1_synth.v $(FROZEN)/6_final.v scripts/eco_cones.py flow/$(DESIGN)/$(ECO).mk
+	python3 scripts/eco_cones.py --frozen $(FROZEN)/6_final.v --patched $< --lef $(SC_LEFS) $(MACRO_LEFS) \
+	    --endpoint $(ECO_ENDPOINTS) --prefix $(ECO_PREFIX) --out $@ > $(LOGS)/6_0_eco_cones.log 2>&1 \
+	    || (cat $(LOGS)/6_0_eco_cones.log; exit 1)
+	cat $(LOGS)/6_0_eco_cones.log
+
+$(eval $(call stage,6_1_eco,$(ECO_START_DB) $(ECO_CONES),flow/functional_eco.tcl,$(CORNER_STAGE) flow/$(DESIGN)/$(ECO).mk))
+endif
 $(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
 
 # The final stage writes the DEF, netlist, parasitics and constraints beside its database
@@ -118,20 +139,20 @@ abstract: $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_typical.lib $(RESUL
 # top's repair holds every port budget of the partition. Each is the partition's own view with
 # every port arc set from the budgets in its functional constraints, counted from the mean clock
 # arrival at its registers.
-PARTITION_RESULTS = build/dpoa_stream
-BUDGET_DIR = $(PARTITION_RESULTS)/budget
+BUDGET_PARTITION ?= build/dpoa_stream
+BUDGET_DIR = $(BUDGET_PARTITION)/budget
 
 $(BUDGET_DIR)/budgets.tsv: constraints/dpoa_stream.func.sdc scripts/sdc_budgets.tcl
 	mkdir -p $(BUDGET_DIR)
 	tclsh scripts/sdc_budgets.tcl $< $@
 
-$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(PARTITION_RESULTS)/views/dpoa_stream_slow.lib $(BUDGET_DIR)/budgets.tsv \
-        $(PARTITION_RESULTS)/reports/6_final_latency.txt scripts/budget_view.py
-	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(PARTITION_RESULTS)/reports/6_final_latency.txt setup $@
+$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/views/dpoa_stream_slow.lib $(BUDGET_DIR)/budgets.tsv \
+        $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
+	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(BUDGET_PARTITION)/reports/6_final_latency.txt setup $@
 
-$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(PARTITION_RESULTS)/views/dpoa_stream_fast.lib $(BUDGET_DIR)/budgets.tsv \
-        $(PARTITION_RESULTS)/reports/6_final_latency.txt scripts/budget_view.py
-	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(PARTITION_RESULTS)/reports/6_final_latency.txt hold $@
+$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/views/dpoa_stream_fast.lib $(BUDGET_DIR)/budgets.tsv \
+        $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
+	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(BUDGET_PARTITION)/reports/6_final_latency.txt hold $@
 
 # checks of the placed level against its targets
 CHECK_DEF ?= $(RESULTS)/3_3_place.def
@@ -181,8 +202,8 @@ equiv: $(RESULTS)/3_3_place.odb
 # Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
 # They read the netlists and layouts that are there, and build none.
 
-CHECKS = build/checks/$(DESIGN)
-STREAM_RESULTS = build/dpoa_stream
+CHECKS = build/checks/$(DESIGN)$(if $(ECO),_$(ECO))
+STREAM_RESULTS ?= build/dpoa_stream
 
 # stage whose netlist and layout the scan and target checks read
 CHECK_STAGE ?= 6_final
@@ -378,10 +399,11 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 IR_DEF        ?= $(RESULTS)/6_final.def
 IR_TOP_RUN    ?= build/signoff_full_dpoa_top
 IR_STREAM_RUN ?= build/signoff_full_dpoa_stream
+IR_STREAM_CONFIG ?= signoff/dpoa_stream.toml
 IR_NAME       ?= ir
 
 ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=signoff/dpoa_top.toml IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
-    IR_STREAM_CONFIG=signoff/dpoa_stream.toml IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
+    IR_STREAM_CONFIG=$(IR_STREAM_CONFIG) IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
     IR_STREAM_REPORT=$(IR_STREAM_RUN)/report.json IR_STREAM_IR=$(IR_STREAM_RUN)/ir IR_OUT=$(CHECKS)/$(IR_NAME) \
     openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_top.tcl > $(CHECKS)/$(IR_NAME).log 2>&1
 
