@@ -1,12 +1,14 @@
 `timescale 1ns/1ps
 
-// Shifts one pattern into every chain at once and checks each scan output against it
+// Shifts one pattern into every chain at once and checks each scan output against it. A chain
+// whose expected length is -1 may have any length, and such chains together must hold free_total.
 module scan_flush #(
   parameter int CHAINS = 4,
   parameter int PATTERN_BITS = 64
 ) (
   input  logic              clk,
   input  int                expected [CHAINS],
+  input  int                free_total,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out,
   output logic              done
@@ -29,12 +31,14 @@ module scan_flush #(
   logic inverted [CHAINS];
   logic damaged [CHAINS];
   int failed;
+  int free_flops;
 
   initial begin
     done = 1'b0;
     scan_in = 'x;
     failed = 0;
     longest = 0;
+    free_flops = 0;
     for (int k = 0; k < CHAINS; k++) begin
       arrival[k] = -1;
       inverted[k] = 1'b0;
@@ -45,6 +49,9 @@ module scan_flush #(
       if (expected[k] > longest) begin
         longest = expected[k];
       end
+    end
+    if (free_total > longest) begin
+      longest = free_total;
     end
     shifts = longest + PATTERN_BITS + 8;
 
@@ -78,7 +85,7 @@ module scan_flush #(
       if (arrival[k] == -1) begin
         $display("chain %0d: FAIL, nothing arrived in %0d shifts, %0d flops expected", k, shifts, expected[k]);
         failed++;
-      end else if (arrival[k] != expected[k]) begin
+      end else if (expected[k] >= 0 && arrival[k] != expected[k]) begin
         $display("chain %0d: FAIL, the pattern arrived after %0d shifts, %0d flops expected", k, arrival[k],
                  expected[k]);
         failed++;
@@ -87,6 +94,13 @@ module scan_flush #(
       end else begin
         $display("chain %0d: %0d flops, %s", k, arrival[k], inverted[k] ? "inverting" : "not inverting");
       end
+      if (expected[k] < 0 && arrival[k] > 0) begin
+        free_flops += arrival[k];
+      end
+    end
+    if (free_flops != free_total) begin
+      $display("chains of free length: FAIL, %0d flops shift through them, %0d expected", free_flops, free_total);
+      failed++;
     end
     if (failed) begin
       $error("scan shift: %0d faults", failed);

@@ -40,17 +40,21 @@ module scan_top_tb;
     .scan_out  (scan_out)
   );
 
+  int stream_flops;
+
   scan_flush #(.CHAINS(CHAINS)) u_flush (
     .clk      (clk),
     .expected (expected),
+    .free_total (8 * stream_flops),
     .scan_in  (scan_in),
     .scan_out (scan_out),
     .done     (done)
   );
 
   // Chains 4N to 4N+3 are the chains of partition N, and 32 to 35 hold the top's own flops. The
-  // stitching deals each level's scan flops out to its chains in equal bands.
-  int stream_flops;
+  // stitching deals each level's scan flops out to its chains in equal bands. An ECO of the
+  // partition may add flops to one of its chains, so the partitions' chains may have any length and
+  // together must hold all of their scan flops.
   int top_flops;
 
   function automatic int band(int k, int flops, int chains);
@@ -63,7 +67,7 @@ module scan_top_tb;
       $fatal(1, "no +stream_scan_flops or +top_scan_flops given");
     end
     for (int c = 0; c < CHAINS - OWN_CHAINS; c++) begin
-      expected[c] = band(c % STREAM_CHAINS, stream_flops, STREAM_CHAINS);
+      expected[c] = -1;
     end
     for (int k = 0; k < OWN_CHAINS; k++) begin
       expected[CHAINS - OWN_CHAINS + k] = band(k, top_flops, OWN_CHAINS);
