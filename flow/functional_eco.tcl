@@ -53,8 +53,15 @@ set touched_nets {}
 set new_nets {}
 set isolated {}
 
+# Names as the netlist reader keeps them, with the brackets of a register's name escaped, so that
+# DEF and parasitics do not read them as bus bits
+proc db_name {name} {
+    set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]
+}
+
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "no instance $name in the frozen database"
     }
@@ -142,7 +149,7 @@ foreach register [dict get $cones new_registers] {
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} $master -> size flavour]} {
         error "no scan twin for $master"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] [dict get $register name]]
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] [db_name [dict get $register name]]]
     lappend new_insts $inst
 }
 

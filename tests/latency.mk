@@ -21,20 +21,20 @@ check-latency:
 	! grep -E '^ERROR|BENCH FAIL' $(LATENCY_OUT)/rtl.log
 	grep -qx 'BENCH PASS' $(LATENCY_OUT)/rtl.log
 
-# Each bad input adds one register stage on one path. Its own figure must exceed the bound at both
+# Each bad input adds one register stage on one path, in the file of the design list that holds it. Its own figure must exceed the bound at both
 # ends, and the paths listed as unaffected must still be measured within theirs. An extra stage on
 # the read path moves the answer past the cycle in which the link assembler takes it, so that
 # variant leaves no word at the PHY port and its out_to_phy figure is not judged.
-LATENCY_CASE_demux_stage     = rtl/xport_demux.sv
+LATENCY_CASE_demux_stage     = $(filter %/xport_demux.sv,$(LATENCY_RTL))
 LATENCY_FAILS_demux_stage    = rtr_to_in rtr_to_cfg
 LATENCY_PASSES_demux_stage   = in_to_increment read_to_east out_to_phy
-LATENCY_CASE_increment_stage = rtl/stream_dpll.sv
+LATENCY_CASE_increment_stage = $(filter %/stream_dpll.sv,$(LATENCY_RTL))
 LATENCY_FAILS_increment_stage  = in_to_increment
 LATENCY_PASSES_increment_stage = rtr_to_in rtr_to_cfg read_to_east out_to_phy
-LATENCY_CASE_read_stage      = rtl/stream_egress.sv
+LATENCY_CASE_read_stage      = $(filter %/stream_egress.sv,$(LATENCY_RTL))
 LATENCY_FAILS_read_stage     = read_to_east
 LATENCY_PASSES_read_stage    = rtr_to_in rtr_to_cfg in_to_increment
-LATENCY_CASE_phy_stage       = rtl/link_assembler.sv
+LATENCY_CASE_phy_stage       = $(filter %/link_assembler.sv,$(LATENCY_RTL))
 LATENCY_FAILS_phy_stage      = out_to_phy
 LATENCY_PASSES_phy_stage     = rtr_to_in rtr_to_cfg in_to_increment read_to_east
 

@@ -8,14 +8,20 @@ RESET_PORT = rst_n
 # The units keep their modules, so that the floorplan can hold each to its strip
 SYNTH_KEEP_MODULES = xport_demux link_assembler
 BLACKBOXES = dpoa_stream
-PARTITION  = build/dpoa_stream/views/dpoa_stream
-BUDGET_VIEW = build/dpoa_stream/budget/dpoa_stream_budget
+# The partition is the one of its first ECO (the alarm mask), made on the routed partition of
+# release 1.1. The ECO keeps every port, pin and budget, so the budget views stay those of the
+# frozen partition, and the top's layout with them. The ECO moved input pin loads by 0.007 fF at
+# most, and the final reports and sign-off time the partition by its own views after the ECO.
+PARTITION_RESULTS = build/dpoa_stream_eco1
+BUDGET_PARTITION = build/dpoa_stream
+PARTITION  = $(PARTITION_RESULTS)/views/dpoa_stream
+BUDGET_VIEW = $(BUDGET_PARTITION)/budget/dpoa_stream_budget
 MACRO_LEFS = $(PARTITION).lef
 MACRO_LIBS = $(BUDGET_VIEW)_slow.lib $(SRAM_LIB)
 MACRO_FAST_LIBS = $(BUDGET_VIEW)_fast.lib $(SRAM_LIB)
 REPORT_MACRO_LIBS = $(PARTITION)_slow.lib $(SRAM_LIB)
 REPORT_MACRO_FAST_LIBS = $(PARTITION)_fast.lib $(SRAM_LIB)
-MACRO_GDS  = build/dpoa_stream/6_final.gds
+MACRO_GDS  = $(PARTITION_RESULTS)/6_final.gds
 
 # floorplan
 # Eight partitions in one column with 10 um channels, the demux in a west strip and the link
@@ -69,3 +75,9 @@ ROUTE_SETUP_LIMIT   = 16
 # The register files inside the partitions have no layout in the kit and stay black boxes
 GDS_BLACK_BOXES = fakeregfile_128x64
 
+
+# own checks
+# Scan, four-state and flat timing read the partition's netlists, and the IR check its sign-off run
+STREAM_RESULTS   = $(PARTITION_RESULTS)
+IR_STREAM_RUN    = build/signoff_full_dpoa_stream_eco1
+IR_STREAM_CONFIG = signoff/dpoa_stream_eco1.toml
