@@ -1,17 +1,19 @@
 # Pictures of the layouts for the documents, drawn by OpenROAD's GUI offscreen from DEF
 
-PICTURES = build/pictures/$(DESIGN)
+PICTURE_NAME = $(DESIGN)$(if $(ECO),_$(ECO))
+PICTURES = build/pictures/$(PICTURE_NAME)
 
 # pixels across: the partition at README size, the tall top in portrait
 PICTURE_PIXELS_dpoa_stream = 1400
+PICTURE_PIXELS_dpoa_stream_eco1 = 1000
 PICTURE_PIXELS_dpoa_top    = 700
 
 # $(call picture_run,DEF,VIEW,PNG)
 picture_run = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_VIEW=$(2) PICTURE=$(3) \
-    PICTURE_WIDTH=$(PICTURE_PIXELS_$(DESIGN)) \
+    PICTURE_WIDTH=$(PICTURE_PIXELS_$(PICTURE_NAME)) \
     openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl
 
-LEVEL_VIEW = flow/picture_$(DESIGN).tcl
+LEVEL_VIEW = flow/picture_$(PICTURE_NAME).tcl
 
 $(PICTURES) doc/images:
 	mkdir -p $@
@@ -25,7 +27,7 @@ $(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl $(LEVEL_VIEW)
 picture_check = ($(LOG_CHECK) $(1) && test -s $(2)) || (tail -20 $(1); exit 1)
 
 # the routed level
-doc/images/$(DESIGN).png: $(RESULTS)/6_final.def flow/picture.tcl $(LEVEL_VIEW) | $(PICTURES) doc/images
+doc/images/$(PICTURE_NAME).png: $(RESULTS)/6_final.def flow/picture.tcl $(LEVEL_VIEW) | $(PICTURES) doc/images
 	rm -f $(PICTURES)/6_final.png
 	$(call picture_run,$<,$(LEVEL_VIEW),$(PICTURES)/6_final.png) > $(PICTURES)/6_final_picture.log 2>&1 \
 	    || (tail -20 $(PICTURES)/6_final_picture.log; exit 1)
@@ -50,7 +52,7 @@ doc/images/$(DESIGN)_congestion.png: $(PICTURES)/4_1_cts.def flow/picture.tcl fl
 	cp $(PICTURES)/congestion.png $@
 	sed -n '/Final congestion report/,/^Total/p' $(PICTURES)/congestion.log
 
-picture: doc/images/$(DESIGN).png
+picture: doc/images/$(PICTURE_NAME).png
 picture-congestion: doc/images/$(DESIGN)_congestion.png
 
 .PHONY: picture picture-congestion
