@@ -54,7 +54,8 @@ ci: eco1-patch-check eco1-patch-check-fails stream-place top-place stream-check-
     stream-check-vt top-check-vt stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency \
     signoff-function signoff-function-eco1
 
-# Both levels rebuilt to GDS, each signed off whole, then the own checks on the final layouts.
+# Both levels rebuilt to GDS, the partition's ECO included, each signed off whole, then the own
+# checks on the final layouts and each check on its bad input.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
 SIGNOFF_CORES ?= 8
 
@@ -63,6 +64,7 @@ signoff: all
 	signoff run signoff/dpoa_stream_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream_eco1
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
+	$(MAKE) checks-fail
 
 .PHONY: all early ci ci-checks unit signoff signoff-function signoff-function-eco1
 
@@ -79,6 +81,7 @@ checks: eco1-sources
 	exit $$status
 
 checks-fail: eco1-sources
+	$(MAKE) --no-print-directory eco1-patch-check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
@@ -87,6 +90,7 @@ checks-fail: eco1-sources
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:
 	$(LEVEL) DESIGN=dpoa_stream picture picture-congestion
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco1 picture
 	$(LEVEL) DESIGN=dpoa_top picture picture-congestion
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks

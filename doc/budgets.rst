@@ -211,10 +211,17 @@ configuration, whose sdc check compares the two.
 After the rebudget
 ------------------
 
-Figures from flat timing in the release 1.1 run, which rebuilt the layouts
-stream-13 and top-12 of the run table byte for byte, both from synthesis
-under the budgets below, with the partition at 53.6% utilization. The latest and earliest delay of each budget are given for
-the functional mode, then for the shift mode.
+Figures from flat timing in the release 1.2 run, with the partition of ECO 1
+(stream-eco1, the alarm mask on the routed partition of release 1.1) in all
+eight places of the top-12 layout. Both layouts were rebuilt byte for byte
+under the budgets below, with the partition at 53.6% utilization. The
+latest and earliest delay of each budget are given for the functional mode,
+then for the shift mode. Against release 1.1 the ECO moved two rows by more
+than a picosecond. ``alarm`` setup slack fell from 396.5 to 304.3 ps and its
+hold slack at FF from 83.1 to 79.4 ps, with the new mask gates on the path
+(see the run record *ECO 1*). ``scan_out`` moved by up to 7 ps, since its
+figures count from the mean clock arrival of the whole design, which now takes
+in four more registers in each partition.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +246,17 @@ the functional mode, then for the shift mode.
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 4000, 0
-     - 180.6 (0)
-     - 64.4 (3)
+     - 180.7 (0)
+     - 64.2 (3)
      - 419.6 (0)
      - 21.0 (3)
      - 58.6 (3)
    * - ``rst_n``
      - 360, 0
      - 4000, 0
-     - 193.8 (4)
-     - 74.1 (5)
-     - 274.0 (4)
+     - 193.5 (4)
+     - 74.2 (5)
+     - 273.9 (4)
      - 22.6 (5)
      - 71.5 (1)
    * - ``out_req``
@@ -259,24 +266,24 @@ the functional mode, then for the shift mode.
      - 67.9 (5)
      - 259.1 (4)
      - 22.5 (2)
-     - 69.0 (2)
+     - 68.9 (2)
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
      - 4000, 0
-     - 313.5 (7)
+     - 313.4 (7)
      - 58.3 (5)
      - 276.4 (7)
      - 29.3 (5)
-     - 38.6 (5)
+     - 38.7 (5)
    * - ``alarm``
      - 190, -5
      - 4000, 0
-     - 396.5 (3)
-     - 83.1 (4)
-     - 96.1 (3)
+     - 304.3 (3)
+     - 79.4 (4)
+     - 96.0 (3)
      - 11.4 (4)
-     - 3.5 (7)
+     - 3.4 (7)
    * - ``scan_en``
      - 570, 0
      - 4000, 0
@@ -296,16 +303,16 @@ the functional mode, then for the shift mode.
    * - ``scan_out[3:0]``
      - 550, -20
      - 4000, 0
-     - 108.9 (2)
+     - 104.8 (6)
      - 29.9 (1)
-     - 482.2 (2)
+     - 475.6 (6)
      - -4.5 (2)
-     - -8.0 (4)
+     - -8.9 (5)
 
 Every port meets in every instance at both corners, and every budget covers
-what the top gives, the least margin being 8.5 ps (``alarm``, earliest at SS,
-where its budget is -5 ps). In release 1.0 (top-11) the least margin was
-23.0 ps, on ``scan_out`` at FF. The top's hold repair now pads only up to
+what the top gives, the least margin being 8.4 ps (``alarm``, earliest at SS,
+where its budget is -5 ps; 8.5 ps in release 1.1). In release 1.0 (top-11)
+the least margin was 23.0 ps, on ``scan_out`` at FF. The top's hold repair now pads only up to
 its margin, so the path from ``alarm`` to the demux's alarm register keeps
 less hold in hand than it did, still within the budget.
 ``scan_en`` has no path in the functional mode, where it is held low, and the
@@ -358,7 +365,12 @@ Flat timing by instance
 
 Worst slack in ps of the paths that end inside each instance (from the top
 or within it) and of the paths out through its outputs, from the same run.
-The paths inside are the same in all eight places.
+The paths inside are the same in all eight places. The worst paths out are
+those from the partition's scan outputs to the top's ``scan_out`` ports, whose
+output delays count from the mean clock arrival of the whole design, so they
+move with it. Against release 1.1 the ECO's four registers in each partition
+moved them by up to 42 ps at SS, and left the paths inside and all figures at
+FF as they were.
 
 .. list-table::
    :header-rows: 1
@@ -373,60 +385,60 @@ The paths inside are the same in all eight places.
      - Hold FF, out
    * - ``u_stream0``
      - 30.5
-     - 149.9
+     - 141.0
      - 36.9
-     - 139.0
+     - 119.4
      - 10.4
-     - 65.3
+     - 31.2
    * - ``u_stream1``
-     - 30.5
-     - 128.3
-     - 36.9
-     - 114.3
-     - 10.4
-     - 51.5
-   * - ``u_stream2``
      - 30.5
      - 125.6
      - 36.9
-     - 103.9
+     - 104.4
      - 10.4
-     - 48.8
+     - 29.9
+   * - ``u_stream2``
+     - 30.5
+     - 115.6
+     - 36.9
+     - 96.2
+     - 10.4
+     - 30.4
    * - ``u_stream3``
      - 30.5
-     - 103.9
+     - 121.1
      - 36.9
-     - 108.9
+     - 96.2
      - 10.4
-     - 48.8
+     - 32.0
    * - ``u_stream4``
      - 30.5
-     - 111.4
+     - 119.8
      - 36.9
-     - 100.3
+     - 95.8
      - 10.4
-     - 41.1
+     - 33.2
    * - ``u_stream5``
      - 30.5
-     - 119.2
+     - 107.5
      - 36.9
-     - 105.0
+     - 83.2
      - 10.4
-     - 45.0
+     - 46.2
    * - ``u_stream6``
      - 30.5
-     - 113.0
+     - 104.8
      - 36.9
-     - 98.7
+     - 86.7
      - 10.4
-     - 46.6
+     - 52.4
    * - ``u_stream7``
      - 30.5
-     - 112.0
+     - 109.5
      - 36.9
-     - 97.5
+     - 83.3
      - 10.4
-     - 45.9
+     - 46.7
 
 Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
 setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Hold inside an instance,
@@ -439,8 +451,12 @@ mean takes in the 27,080 registers of the partitions too. In top-7 this put
 the router port's reference 13.4 ps later than in the top's own analysis
 (396.8 ps against 383.4 ps), and ``rtr_data[44]`` to ``u_demux.r1_data[44]``
 read -3.5 ps flat against +9.9 ps in the top. No partition port is on such a
-path. In top-11 the worst path of the whole design is such a path,
-``u_demux.r1_data[61]`` at +11.9 ps, which the top's own sign-off times.
+path. In the release 1.2 run the worst path of the whole design is such a
+path, ``rtr_data[40]`` to ``u_demux.r1_data[40]`` at -4.0 ps (-2.4 ps in
+release 1.1, before the ECO added four registers to each partition's
+mean). The top's own sign-off times it at +22.8 ps against the router
+port's mean, and it is the one that judges the router inputs, since their
+440 ps budget is set against the top's own registers.
 
 Clock across the boundary
 -------------------------
@@ -468,67 +484,67 @@ the same run. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 397.8
-     - 223.2
-     - 17.6
-     - -19.1
-     - 16.9
-     - -13.6
+     - 402.2
+     - 229.9
+     - 13.8
+     - -19.4
+     - 14.2
+     - -14.9
    * - ``u_stream1``
-     - 395.2
-     - 220.3
-     - 13.2
-     - -17.4
-     - 14.0
-     - -11.1
+     - 400.9
+     - 228.4
+     - 12.4
+     - -18.1
+     - 12.3
+     - -13.6
    * - ``u_stream2``
-     - 387.1
-     - 220.6
-     - 8.1
-     - -10.4
-     - 13.3
-     - -11.8
+     - 390.9
+     - 225.3
+     - 3.5
+     - -6.1
+     - 9.3
+     - -10.6
    * - ``u_stream3``
-     - 401.2
-     - 225.8
-     - 22.2
-     - -24.8
-     - 17.3
-     - -17.0
+     - 399.7
+     - 230.5
+     - 12.2
+     - -14.8
+     - 12.9
+     - -15.8
    * - ``u_stream4``
-     - 394.0
-     - 218.3
-     - 9.8
-     - -24.8
-     - 7.8
-     - -16.2
+     - 401.8
+     - 232.7
+     - -11.9
+     - -20.0
+     - 19.8
+     - -20.0
    * - ``u_stream5``
-     - 398.9
-     - 223.2
-     - 14.7
-     - -29.6
-     - 23.5
-     - -21.4
+     - 399.8
+     - 231.1
+     - 19.8
+     - -18.0
+     - 18.6
+     - -18.4
    * - ``u_stream6``
-     - 393.7
-     - 224.2
-     - 9.7
-     - -23.8
-     - 20.3
-     - -17.8
+     - 404.2
+     - 229.7
+     - 23.7
+     - -19.3
+     - 16.1
+     - -14.6
    * - ``u_stream7``
-     - 390.6
-     - 226.2
-     - 6.9
-     - -20.6
-     - 22.3
-     - -21.6
+     - 400.7
+     - 232.1
+     - 20.3
+     - -15.9
+     - 18.9
+     - -17.0
 
 Every boundary is within the window at both corners. The assemblers' pair
-registers clock up to 30 ps before the partitions' output registers at SS
-(``u_stream5``), which costs the outputs that much of their setup budget, and
-the demux registers clock up to 24 ps before the partitions' input registers
-(``u_stream5`` at FF), which gives the inputs as much more.
+registers clock up to 20 ps before the partitions' output registers at SS
+and FF (``u_stream4``), which costs the outputs that much of their setup
+budget, and the demux registers clock up to 24 ps before the partitions'
+input registers (``u_stream6`` at SS), which gives the inputs as much more.
 
 An earlier version of this table took the launch at its late arrival and the
 capture at its early one, the pair that the setup check uses. That mixes the

@@ -11,9 +11,13 @@ and the floorplan and budgets in the *Design plan*.
 Views
 -----
 
-``make`` writes the hand-off views of each level into one folder,
-``build/dpoa_stream/views/`` and ``build/dpoa_top/views/``, all from the
-final stage of that level. The final DEF stays beside that stage's database
+``make`` writes the hand-off views of each level into one folder, all from
+the final stage of that level. Release 1.2 hands off the partition after its
+first ECO (the alarm mask), whose views are in
+``build/dpoa_stream_eco1/views/`` and which the top places eight times, and
+the top in ``build/dpoa_top/views/``. The views of the partition of release
+1.1, from which the ECO starts, stay in ``build/dpoa_stream/views/``. The
+ECO's LEF is byte for byte that of release 1.1. The final DEF stays beside that stage's database
 as ``6_final.def``. Nothing built is committed. Times are in ps and loads in
 fF, in the constraints and in the Liberty files. In the table, ``NAME`` is
 ``dpoa_stream`` or ``dpoa_top``.
@@ -70,10 +74,14 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner. On the layouts stream-13 and top-11 the
-partition's functional budgets count from
-``u_sdp_store.g_word[3].hi_half[25]`` at SS, ``u_ingress.in_data_q[9]`` at TT
-and ``u_sdp_store.g_word[6].hi_half[11]`` at FF. Sign-off times one corner a
+The register differs by corner. On the ECO partition of release 1.2
+(stream-eco1) the partition's functional budgets count from
+``u_sdp_store.g_word[10].hi_half[19]`` at SS,
+``u_sdp_store.g_word[6].hi_half[7]`` at TT and
+``u_sdp_store.g_word[15].lo_half[17]`` at FF. On stream-13 they counted from
+``u_sdp_store.g_word[3].hi_half[25]``, ``u_ingress.in_data_q[9]`` and
+``u_sdp_store.g_word[6].hi_half[11]``. The ECO's four registers moved the mean
+by less than 0.1 ps, and another register became the nearest. Sign-off times one corner a
 session and takes that corner's own register, so each file does the same, and
 a corner must be timed with its own file. We tried one register for all three
 corners: a probe of the same layouts with all three corners in one session
@@ -86,8 +94,8 @@ register.
 Checks
 ~~~~~~
 
-These checks ran on the layouts stream-13 and top-11 of the run table, which
-the release run rebuilt byte for byte and checked again. Other
+These checks ran on the layouts stream-eco1 and top-12 of the run table in
+the release 1.2 run. Other
 checks read the same files under their stage names (``6_final.gds``,
 ``6_final.v``, ``6_final.spef``), of which the views are copies.
 
@@ -145,8 +153,8 @@ SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
 parasitics, setup at SS and hold at FF, and fails where the model passes a
 port that flat timing fails. Its tables are
-``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. On the layouts of
-the layouts stream-13 and top-11 it gave, worst over the group's ports, in ps:
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. On the layouts
+stream-eco1 and top-12 it gave, worst over the group's ports, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -160,72 +168,72 @@ the layouts stream-13 and top-11 it gave, worst over the group's ports, in ps:
      - model
      - difference
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 100.0
-     - 103.2
-     - +3.2
-     - 69.3
-     - 66.5
-     - -2.8
+     - 151.8
+     - 154.8
+     - +3.0
+     - 66.9
+     - 64.4
+     - -2.5
    * - ``cfg_*``
-     - 120.8
-     - 124.1
-     - +3.3
-     - 68.7
-     - 66.0
+     - 180.7
+     - 183.7
+     - +3.0
+     - 64.2
+     - 61.5
      - -2.7
    * - ``rst_n``
-     - 180.7
-     - 184.0
-     - +3.3
-     - 85.7
-     - 83.0
-     - -2.7
+     - 193.5
+     - 196.6
+     - +3.1
+     - 74.2
+     - 71.7
+     - -2.5
    * - ``out_req``
-     - 356.4
-     - 359.4
+     - 314.7
+     - 317.7
      - +3.0
-     - 83.8
-     - 81.0
-     - -2.8
+     - 67.9
+     - 65.4
+     - -2.5
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 260.0
-     - 255.8
+     - 313.4
+     - 309.2
      - -4.2
-     - 77.2
-     - 79.3
+     - 58.3
+     - 60.4
      - +2.1
    * - ``alarm``
-     - 385.4
-     - 381.1
-     - -4.3
-     - 94.9
-     - 97.2
+     - 304.3
+     - 299.6
+     - -4.7
+     - 79.4
+     - 81.7
      - +2.3
    * - ``scan_en``, ``scan_in``
      - untimed
      - untimed
      -
-     - 88.1
-     - 69.0
-     - -19.1
+     - 71.6
+     - 58.3
+     - -13.3
    * - ``scan_out``
-     - 103.9
-     - 97.6
-     - -6.3
-     - 41.1
-     - 65.9
-     - +24.8
+     - 104.8
+     - 89.9
+     - -14.9
+     - 29.9
+     - 49.9
+     - +20.0
 
 A positive difference is optimism of the model. On the data ports the model
-is 3.0 to 3.3 ps optimistic on the inputs at SS and 2.1 to 2.3 ps on the
-outputs at FF, and pessimistic by 4.2 to 4.3 ps on the outputs at SS and 2.7
-to 2.8 ps on the inputs at FF. That is far inside the least slack of any
+is 3.0 to 3.1 ps optimistic on the inputs at SS and 2.1 to 2.3 ps on the
+outputs at FF, and pessimistic by 4.2 to 4.7 ps on the outputs at SS and 2.5
+to 2.7 ps on the inputs at FF. That is far inside the least slack of any
 group. The scan rows measure the top's own budgets more than
 the model. The partitions' scan pins reach the top's scan ports, whose budgets
 count from the register nearest the mean clock arrival. Flat timing counts
 the partitions' registers into that mean and the model cannot, so the two runs
-take different registers, which in a probe of the same layouts arrived 10 to
-18 ps apart at FF. Scan inputs take no setup check in the functional mode.
+take different registers, which in a probe of the layouts stream-13 and
+top-11 arrived 10 to 18 ps apart at FF. Scan inputs take no setup check in the functional mode.
 
 Estimates
 ~~~~~~~~~
@@ -308,8 +316,8 @@ files at the 6.87 mW that their Liberty view gives, and the block about
 284 mW in all. The specification assumes 1.5 mW per register file, which
 brings a partition to 12.9 mW and the block to 112 mW. The static
 drop is shared as 1% inside each partition and 2% at the top, and the two
-add. The figures below come from the release run (*Release 1.0 run*), and each
-says which power it assumes.
+add. The figures below come from the release 1.2 run, with the ECO
+partition in every place, and each says which power it assumes.
 
 .. list-table::
    :header-rows: 1
@@ -326,16 +334,16 @@ says which power it assumes.
      - 2.72%, 3.30% (open, see below)
    * - top, ``make checks`` (``check-ir``)
      - Liberty
-     - 1.55%, 1.36%
+     - 1.55%, 1.30%
    * - top, ``check-ir``
      - 1.5 mW per register file
-     - 1.27%, 1.26%
+     - 0.79%, 0.79%
    * - sum of both levels, ``check-ir``
      - Liberty
-     - 2.26%, 2.01%
+     - 2.26%, 1.95%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
-     - 1.54%, 1.50%
+     - 1.06%, 1.03%
 
 The partition's drop at 1.5 mW per register file is its sign-off figure
 scaled with its power, an estimate.
@@ -345,7 +353,7 @@ Clock
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
 scan shift. The block's tree gives its own registers a mean insertion delay
-of 387 ps at SS and 212 ps at FF (the release run's sign-off of the top),
+of 390 ps at SS and 220 ps at FF (the top's sign-off in the release 1.2 run),
 and feeds each partition's ``clk`` pin ahead of them by the partition's own
 insertion, so that both sides of each partition boundary see the same
 arrival. The timing models carry these
@@ -353,36 +361,36 @@ delays. The chip's tree should feed ``clk`` so that the block's registers
 line up with the router's and the PHYs'. The port budgets below count from
 the mean clock arrival at the block's registers, not from the ``clk`` pin.
 
-.. list-table:: Clock at the partition pins, from the final report of top-11 (ps)
+.. list-table:: Clock at the partition pins, from the final report of top-12 (ps)
    :header-rows: 1
 
    * - Instance
      - ``clk`` pin, SS
      - ``clk`` pin, FF
    * - ``u_stream0``
-     - 204.3
-     - 113.8
+     - 208.6
+     - 120.5
    * - ``u_stream1``
-     - 201.6
-     - 111.0
-   * - ``u_stream2``
-     - 195.0
-     - 111.4
-   * - ``u_stream3``
      - 207.2
-     - 116.2
+     - 119.0
+   * - ``u_stream2``
+     - 198.8
+     - 116.1
+   * - ``u_stream3``
+     - 206.0
+     - 121.1
    * - ``u_stream4``
-     - 200.2
-     - 108.8
+     - 208.2
+     - 123.2
    * - ``u_stream5``
-     - 204.9
-     - 113.7
+     - 207.4
+     - 121.8
    * - ``u_stream6``
-     - 200.0
-     - 114.8
+     - 210.5
+     - 120.3
    * - ``u_stream7``
-     - 198.2
-     - 116.9
+     - 208.4
+     - 122.8
 
 Inside the partition the registers' mean clock arrives 226.8 ps after its
 ``clk`` pin at SS and 122.4 ps at FF, and its register files 94 ps and 56 ps
@@ -440,7 +448,10 @@ shifted in.
    * - Chains
      - Flip-flops
      - Shifted out
-   * - 4n, 4n+1, 4n+2 (n = 0 to 7)
+   * - 4n (n = 0 to 7)
+     - 850, four of them the ECO's mask flops
+     - as shifted in
+   * - 4n+1, 4n+2 (n = 0 to 7)
      - 846
      - as shifted in
    * - 4n+3 (n = 0 to 7)
@@ -454,14 +465,17 @@ shifted in.
      - inverted
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of stream-13 and top-11. Clock gates take their
+through the final netlists of stream-eco1 and top-12 in the release 1.2 run.
+The ECO's four flops joined chain 0 of the partition behind
+``u_regs.ki[20]``. Clock gates take their
 test enable from ``scan_en``. The reset synchronizer's two stages are in no
 chain.
 
 Open items for the integrator
 -----------------------------
 
-The block is not signed off. The partition passes sign-off, and the top
+The block is not signed off. The partition after its ECO passes sign-off,
+as does the partition of release 1.1 from which it starts, and the top
 passes every check of sign-off but the static IR drop in sign-off's own
 model, which takes each partition's whole current at one node. The project's
 own check, which feeds each partition where the top's straps cross its supply

@@ -361,8 +361,10 @@ $(CHECKS)/%_placed.spef: build/%/3_3_place.odb scripts/estimate_spef.tcl | $(CHE
 	PLACED_DB=$< PLACED_SPEF=$@ $(PNR_RUN) scripts/estimate_spef.tcl > $(CHECKS)/$*_placed_spef.log 2>&1 \
 	    || (tail -20 $(CHECKS)/$*_placed_spef.log; exit 1)
 
+# An ECO of the partition starts from its routed database and has no placed stage, so the placed
+# levels are those of the frozen partition
 FLAT_PLACED = FLAT_CLOCKS=ideal FLAT_NAME=flat_placed \
-    FLAT_TOP_NETLIST=build/dpoa_top/3_3_place.v FLAT_STREAM_NETLIST=$(STREAM_RESULTS)/3_3_place.v \
+    FLAT_TOP_NETLIST=build/dpoa_top/3_3_place.v FLAT_STREAM_NETLIST=build/dpoa_stream/3_3_place.v \
     FLAT_TOP_SPEF=$(CHECKS)/dpoa_top_placed.spef FLAT_STREAM_SPEF=$(CHECKS)/dpoa_stream_placed.spef
 
 check-flat-placed: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef
