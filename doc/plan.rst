@@ -71,7 +71,7 @@ Units
        marker or stuffing
      - east region
    * - ``stream_regs``
-     - enable, fill target, loop gains and alarm flags
+     - enable, fill target, loop gains, alarm flags and, from release 1.2, the alarm mask
      - left to placement
 
 .. list-table:: Top
