@@ -164,7 +164,10 @@ worst ``alarm`` setup slack over the eight instances fell from 396.5 ps to
 against the budget's -5 ps, so the least margin of the budget table is
 8.4 ps. doc/budgets.rst gives the refreshed figures.
 
-The ``frozen`` check of the ECO's sign-off::
+The ``frozen`` table's start is the routed DEF of release 1.1
+(``build/dpoa_stream/6_final.def``), which the final stage writes from the
+same database that the ECO stage reads. Sign-off takes a layout as DEF, not
+as the router's database. The ``frozen`` check of the ECO's sign-off::
 
    ports       0 changes
    pins        0 changes
