@@ -1,0 +1,79 @@
+Release 1.2 run
+===============
+
+Release 1.2 is commit 2073bbc. We cloned it into an empty folder, linked an
+empty ``build/`` and ran ``make signoff`` once. It finished in 30 minutes
+1 second with exit 0. The run did the following, in order:
+
+* rebuilt the partition of release 1.1 to GDS and its views;
+* applied ECO 1 (the alarm mask) to the partition's routed database, then
+  built the top on the ECO partition;
+* ran the whole sign-off of the frozen partition, the ECO partition and the
+  top, each at eight cores;
+* ended with ``make checks`` and ``make checks-fail``.
+
+The GDS, DEF, netlist, SPEF and views of all three came out byte for byte
+equal to the layouts stream-13, stream-eco1 and top-12 of the run table. The
+frozen partition's GDS and the top's DEF are also byte for byte those of the
+release 1.1 run, and the ECO partition's LEF is that of release 1.1.
+
+::
+
+   SIGNOFF PASS dpoa_stream: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpoa_stream_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN dpoa_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   frozen  ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+   goals   cells_added 27 (at most 32), cells_moved 0 (at most 0), nets_rerouted 55 (at most 62)
+   levels  dpoa_stream build/signoff_full_dpoa_stream_eco1/report.json says PASS
+   scan shift: all 36 chains pass
+   flat timing met at the slow corner in all eight instances
+   flat timing met at the fast corner in all eight instances
+   signoff VDD sum: top 1.55% and partition 0.70%, 2.26% in all, within the specification's 3.0%
+   signoff VSS sum: top 1.30% and partition 0.65%, 1.95% in all, within the specification's 3.0%
+
+The lock check reads as not applicable in a clone outside the project's
+working folder. The ``record`` check compared every figure of the three runs
+with ``runs/signoff.csv`` and passed.
+
+Sign-off figures:
+
+* ECO partition: setup +22.6 ps at SS, hold +10.4 ps at FF, power 34.41 mW,
+  IR drop 0.70% on VDD and 0.65% on VSS.
+* Top: setup +22.8 ps at SS, hold +8.3 ps at FF and +24.2 ps at SS, TNS 0.
+  The top's IR drop in sign-off's model is 2.72% on VDD and 3.30% on VSS,
+  the ``tool:`` row.
+
+Every own check passed:
+
+* scan flush of 4 chains in each partition (850, 846, 846 and 847 flops in
+  the ECO partition) and 36 at the top;
+* four-state reset on the RTL and the netlists of all three;
+* outline, utilization (53.7% for the ECO partition), channels and SLVT share
+  (8.8% and 4.3%);
+* the views of all three;
+* flat timing with the ECO partition in all eight places, with every port
+  within its budget (least margin 8.4 ps, ``alarm`` earliest at SS) and the
+  boundary skew at most 23.7 ps at SS and 20.0 ps at FF;
+* the models against flat timing;
+* the IR sums above;
+* the fixed latencies 4, 12, 5 and 5 at ``u_stream0`` and ``u_stream7``, on
+  the patched RTL.
+
+``make checks-fail`` ran in this run for the first time in a release run,
+and every check failed on its bad input as it must::
+
+   the patch check fails on a patch whose context no longer matches
+   the floorplan and Vt checks fail on their bad inputs
+   the scan shift check fails on a cut chain
+   the four-state check fails on an output register without reset
+   the target check fails on its bad input
+   the views check fails on constraints that are not resolved
+   flat timing, the boundary skew and the port budgets fail on their bad inputs alone
+   the model check fails where the model passes a port that flat timing fails
+   the IR check fails on one bump a rail
+   demux_stage: only its own latency check fails
+   increment_stage: only its own latency check fails
+   read_stage: only its own latency check fails
+   phy_stage: only its own latency check fails
+
+The work behind the release is in ``runs/eco1.rst``.
