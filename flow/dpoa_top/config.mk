@@ -79,5 +79,8 @@ GDS_BLACK_BOXES = fakeregfile_128x64
 # own checks
 # Scan, four-state and flat timing read the partition's netlists, and the IR check its sign-off run
 STREAM_RESULTS   = $(PARTITION_RESULTS)
+# The ECO partition has no stage before its ECO, so every scan check of the top reads its final
+# netlist
+SCAN_STREAM_NETLIST = $(PARTITION_RESULTS)/6_final.v
 IR_STREAM_RUN    = build/signoff_full_dpoa_stream_eco1
 IR_STREAM_CONFIG = signoff/dpoa_stream_eco1.toml
