@@ -35,7 +35,9 @@ the ``alarm`` port, back to register outputs::
    new nets: 22
 
 The goals of the ECO's configuration were set from this count before the
-first layout run: 26 cells plus a quarter for buffers (32 added at most), no
+first sign-off run of the ECO. The flow's own first ECO runs had been made by
+then, and the goals were not moved after any run. They are 26 cells plus a
+quarter for buffers (32 added at most), no
 start cell moved, and 62 nets rerouted at most (the 26 new nets, the 16
 register outputs that the cones read, a clock, scan enable and scan net for
 each new flop, the chain's next link, the alarm net and the two nets of the
@@ -162,7 +164,11 @@ the partition 194.7 ps ahead of its budget. In flat timing of the top, the
 worst ``alarm`` setup slack over the eight instances fell from 396.5 ps to
 304.3 ps. The earliest ``alarm`` change seen at SS went from 3.5 ps to 3.4 ps
 against the budget's -5 ps, so the least margin of the budget table is
-8.4 ps. doc/budgets.rst gives the refreshed figures.
+8.4 ps, 0.1 ps less than in release 1.1. That figure is what the top asks
+for, counted from the partition's mean clock arrival, which the four new
+registers moved. The partition's own earliest ``alarm`` change came later
+with the new gates (hold against the budget +68.1 to +73.0 ps in the flow,
++83.1 to +79.4 ps at FF in flat timing, where the top's side moved too). doc/budgets.rst gives the refreshed figures.
 
 The ``frozen`` table's start is the routed DEF of release 1.1
 (``build/dpoa_stream/6_final.def``), which the final stage writes from the
