@@ -166,9 +166,10 @@ worst ``alarm`` setup slack over the eight instances fell from 396.5 ps to
 against the budget's -5 ps, so the least margin of the budget table is
 8.4 ps, 0.1 ps less than in release 1.1. That figure is what the top asks
 for, counted from the partition's mean clock arrival, which the four new
-registers moved. The partition's own earliest ``alarm`` change came later
-with the new gates (hold against the budget +68.1 to +73.0 ps in the flow,
-+83.1 to +79.4 ps at FF in flat timing, where the top's side moved too). doc/budgets.rst gives the refreshed figures.
+registers moved. In the partition's own timing the earliest ``alarm``
+change came later with the new gates: hold against the budget went from
++68.1 to +73.0 ps at FF in the flow. In flat timing the hold slack at FF fell
+from 83.1 to 79.4 ps, which takes in the top's side and the clock as well. doc/budgets.rst gives the refreshed figures.
 
 The ``frozen`` table's start is the routed DEF of release 1.1
 (``build/dpoa_stream/6_final.def``), which the final stage writes from the
