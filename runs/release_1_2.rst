@@ -1,9 +1,9 @@
 Release 1.2 run
 ===============
 
-Release 1.2 is commit 2073bbc. We cloned it into an empty folder, linked an
-empty ``build/`` and ran ``make signoff`` once. It finished in 30 minutes
-1 second with exit 0. The run did the following, in order:
+Release 1.2 is commit 300ca23. We cloned it into an empty folder, linked an
+empty ``build/`` and ran ``make signoff`` once. It finished in 29 minutes
+51 seconds with exit 0. The run did the following, in order:
 
 * rebuilt the partition of release 1.1 to GDS and its views;
 * applied ECO 1 (the alarm mask) to the partition's routed database, then
@@ -75,5 +75,12 @@ and every check failed on its bad input as it must::
    increment_stage: only its own latency check fails
    read_stage: only its own latency check fails
    phy_stage: only its own latency check fails
+
+An earlier candidate, commit 2073bbc, passed the same run (30 minutes, same
+results), but its ``make ci`` failed: the top's scan flush on the placed
+netlists looked for a placed netlist of the ECO partition, which has none.
+Commit 300ca23 makes the top's scan checks read the ECO partition's final
+netlist at every stage. The run was then repeated on that commit, and CI
+passed on a clean clone of it in 6 minutes.
 
 The work behind the release is in ``runs/eco1.rst``.

@@ -29,6 +29,6 @@ top-12,dpoa_top,units held to their strips by regions; hold padded only under th
 release-1.1 stream,dpoa_stream,make signoff from a clean checkout of 2fd3c72; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_1.rst
 release-1.1 top,dpoa_top,make signoff from a clean checkout of 2fd3c72; same layout as top-12,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass",release_1_1.rst
 stream-eco1,dpoa_stream,"ECO 1 (alarm mask) on the routed database of release 1.1: 27 cells added (one isolating buffer), 2 removed, none moved; 55 nets rerouted",GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19461 stock),3386,53.7,PASS (frozen and goals met; record written),eco1.rst
-release-1.2 stream,dpoa_stream,make signoff from a clean checkout of 2073bbc; same layout as stream-13 (the frozen partition),GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_2.rst
-release-1.2 stream-eco1,dpoa_stream,make signoff from a clean checkout of 2073bbc; same layout as stream-eco1,GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3386,53.7,PASS (frozen and goals met; record compared),release_1_2.rst
-release-1.2 top,dpoa_top,make signoff from a clean checkout of 2073bbc; same layout as top-12 on the ECO partition,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks and checks-fail pass",release_1_2.rst
+release-1.2 stream,dpoa_stream,make signoff from a clean checkout of 300ca23; same layout as stream-13 (the frozen partition),GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_2.rst
+release-1.2 stream-eco1,dpoa_stream,make signoff from a clean checkout of 300ca23; same layout as stream-eco1,GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3386,53.7,PASS (frozen and goals met; record compared),release_1_2.rst
+release-1.2 top,dpoa_top,make signoff from a clean checkout of 300ca23; same layout as top-12 on the ECO partition,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks and checks-fail pass",release_1_2.rst
