@@ -398,13 +398,15 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 # level counts a path that the layout does not have. The check reads the power of both levels'
 # whole sign-off runs and the partition's feed currents from its own.
 
+# The top holds the partition after its ECO, so the partition's figures are that run's.
 IR_DEF        ?= $(RESULTS)/6_final.def
 IR_TOP_RUN    ?= build/signoff_full_dpoa_top
-IR_STREAM_RUN ?= build/signoff_full_dpoa_stream
-IR_STREAM_CONFIG ?= signoff/dpoa_stream.toml
+IR_TOP_CONFIG ?= signoff/dpoa_top.toml
+IR_STREAM_RUN ?= build/signoff_full_dpoa_stream_eco1
+IR_STREAM_CONFIG ?= signoff/dpoa_stream_eco1.toml
 IR_NAME       ?= ir
 
-ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=signoff/dpoa_top.toml IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
+ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=$(IR_TOP_CONFIG) IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
     IR_STREAM_CONFIG=$(IR_STREAM_CONFIG) IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
     IR_STREAM_REPORT=$(IR_STREAM_RUN)/report.json IR_STREAM_IR=$(IR_STREAM_RUN)/ir IR_OUT=$(CHECKS)/$(IR_NAME) \
     openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_top.tcl > $(CHECKS)/$(IR_NAME).log 2>&1
@@ -419,12 +421,22 @@ check-ir: | $(CHECKS)
 	exit $$status
 
 # The bad input feeds each rail from one bump, and the drop at the specification's power, which
-# is within the share on the real bumps, must then fail, alone and summed with the partition's
+# is within the share on the real bumps, must then fail, alone and summed with the partition's.
+# Two more give the top's configuration the partition at the Liberty's power, and without one.
 check-ir-fails: | $(CHECKS)
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails CHECK_EDIT=tests/cases/ir_one_bump.tcl \
 	    > $(CHECKS)/ir_fails.out 2>&1
 	grep -E '^FAIL: dpoa_top-ir-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
 	grep -E '^FAIL: dpoa_top-ir-sum-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
-	@echo "the IR check fails on one bump a rail"
+	sed -f tests/cases/ir_liberty_power.sed $(IR_TOP_CONFIG) > $(CHECKS)/ir_liberty_power.toml
+	! cmp -s $(IR_TOP_CONFIG) $(CHECKS)/ir_liberty_power.toml
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_power \
+	    IR_TOP_CONFIG=$(CHECKS)/ir_liberty_power.toml > $(CHECKS)/ir_fails_power.out 2>&1
+	grep -E '^FAIL: macro_mw.dpoa_stream is 34.41 mW' $(CHECKS)/ir_fails_power.out
+	grep -v '^macro_mw.dpoa_stream' $(IR_TOP_CONFIG) > $(CHECKS)/ir_no_power.toml
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_no_power \
+	    IR_TOP_CONFIG=$(CHECKS)/ir_no_power.toml > $(CHECKS)/ir_fails_no_power.out 2>&1
+	grep -E '^FAIL: no macro_mw.dpoa_stream' $(CHECKS)/ir_fails_no_power.out
+	@echo "the IR check fails on one bump a rail, and on a partition power in the top's configuration that is wrong or missing"
 
 .PHONY: check-ir check-ir-fails

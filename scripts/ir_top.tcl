@@ -154,6 +154,17 @@ set stream_mw(spec) [expr {$figure(power_mw) - $figure(macro_power_mw) + $srams 
 puts [format "partition: %.2f mW in its sign-off run, %.2f mW with %d SRAMs at %.1f mW" \
     $stream_mw(signoff) $stream_mw(spec) $srams $sram_mw]
 
+# The top's sign-off takes each partition at the power that its configuration types in. That
+# figure must be the one derived here from the same build's partition run, to 0.05 mW.
+if {![regexp -line {^\s*macro_mw\.dpoa_stream\s*=\s*([-0-9.eE+]+)\s*(#.*)?$} $top_config -> configured_mw]} {
+    fail "no macro_mw.dpoa_stream in $::env(IR_TOP_CONFIG)"
+}
+if {abs($configured_mw - $stream_mw(spec)) > 0.05} {
+    fail [format "macro_mw.dpoa_stream is %.2f mW in %s, but the partition's run gives %.2f mW at the specification's SRAM power" \
+        $configured_mw $::env(IR_TOP_CONFIG) $stream_mw(spec)]
+}
+puts [format "partition power in the top's configuration: %.2f mW, within 0.05 mW of %.2f mW" $configured_mw $stream_mw(spec)]
+
 # partition's own drop
 # The two levels' drops add, so each rail's sum is held to the specification's 3%. The partition's
 # own drop is its sign-off run's. At the specification's power it is that drop scaled with the
