@@ -444,19 +444,23 @@ Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
 setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Hold inside an instance,
 10.4 ps at FF, is the partition's own figure (its sign-off reads +10.4 ps).
 
-Flat timing also reports the worst path of the whole design, but leaves the
-paths of the top alone to the top's sign-off. Their input and output delays
-count from the mean clock arrival at the registers, and in a flat run that
-mean takes in the 27,080 registers of the partitions too. In top-7 this put
-the router port's reference 13.4 ps later than in the top's own analysis
-(396.8 ps against 383.4 ps), and ``rtr_data[44]`` to ``u_demux.r1_data[44]``
-read -3.5 ps flat against +9.9 ps in the top. No partition port is on such a
-path. In the release 1.2 run the worst path of the whole design is such a
-path, ``rtr_data[40]`` to ``u_demux.r1_data[40]`` at -4.0 ps (-2.4 ps in
-release 1.1, before the ECO added four registers to each partition's
-mean). The top's own sign-off times it at +22.8 ps against the router
-port's mean, and it is the one that judges the router inputs, since their
-440 ps budget is set against the top's own registers.
+Flat timing also judges every path of the whole design, those of the top alone
+included, at both corners, and reports the worst path that ends in the top.
+Each top port's budget counts from the clock arrival that the top's own
+sign-off uses for it, the top register nearest the mean arrival at the top's
+registers, and each partition port's budget from its own instance's
+registers. We do this because the constraints' helper would otherwise take the
+mean over the whole flat design, 27,112 partition registers included, and time
+the router and PHY ports against another edge. Until release 1.2 flat timing
+did so: in top-7 it put the router port's reference 13.4 ps later than in the
+top's own analysis, and in the release 1.2 run ``rtr_data[40]`` to
+``u_demux.r1_data[40]`` read -4.0 ps flat, so the flat check left paths of the
+top alone to the top's sign-off. With the top's own reference the same path
+reads +16.7 ps at SS, the worst of the whole design. The top's sign-off
+reads +22.8 ps on it, because with the partitions' Liberty views on its
+``clk`` pins the upper levels of the top's tree come out up to 5 ps slower, and
+the capturing register's clock 9.5 ps later, than with the partitions' own
+wires in flat timing.
 
 Clock across the boundary
 -------------------------

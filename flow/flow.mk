@@ -372,7 +372,8 @@ check-flat-placed: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.s
 
 # The bad input makes the cells of one instance three times slower: on the placed levels its
 # setup must fail, and on the final levels, with the clocks propagated, its boundary skew too. A
-# second bad input lowers the slot request's latest budget below what the top gives it.
+# second slows the cells behind the router port, so that paths of the top alone fail. A third
+# lowers the slot request's latest budget below what the top gives it.
 check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.spef $(FLAT_BUDGETS)
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat $(FLAT_PLACED) FLAT_NAME=flat_fails \
 	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails.log 2>&1
@@ -382,13 +383,17 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 	    FLAT_EDIT=tests/cases/flat_slow_instance.tcl > $(CHECKS)/flat_fails_final.log 2>&1
 	grep -E '^FAIL: u_stream5 clock skew' $(CHECKS)/flat_fails_final.log
 	! grep -E '^FAIL: u_stream[0-46-7] clock skew' $(CHECKS)/flat_fails_final.log
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat FLAT_NAME=flat_fails_top \
+	    FLAT_EDIT=tests/cases/flat_slow_router_input.tcl > $(CHECKS)/flat_fails_top.log 2>&1
+	grep -E '^FAIL: top setup -[0-9.]+ ps at slow, from rtr_data' $(CHECKS)/flat_fails_top.log
+	! grep -E '^FAIL: (u_stream|.*past its|.*clock skew)' $(CHECKS)/flat_fails_top.log
 	sed -f tests/cases/flat_tight_budget.sed $(FLAT_BUDGETS) > $(CHECKS)/flat_tight_budgets.tsv
 	! cmp -s $(FLAT_BUDGETS) $(CHECKS)/flat_tight_budgets.tsv
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat FLAT_NAME=flat_fails_budget \
 	    FLAT_BUDGETS=$(CHECKS)/flat_tight_budgets.tsv > $(CHECKS)/flat_fails_budget.log 2>&1
 	grep -E '^FAIL: u_stream[0-7] out_req outside delay .* past its latest budget of 200 ps' $(CHECKS)/flat_fails_budget.log
 	! grep -E '^FAIL: .*(clock skew| setup | hold |past its earliest)' $(CHECKS)/flat_fails_budget.log
-	@echo "flat timing, the boundary skew and the port budgets fail on their bad inputs alone"
+	@echo "flat timing in an instance and in the top, the boundary skew and the port budgets fail on their bad inputs alone"
 
 .PHONY: check-flat check-flat-placed check-flat-fails
 

@@ -55,11 +55,61 @@ if {[llength $instances] != 8} {
     exit 1
 }
 
-# constraints
-# Before a clock tree the clocks stay ideal, and the port budgets count from the clock edge.
+# parasitics, the partition's once for each place
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+    read_spef -path $instance $::env(FLAT_STREAM_SPEF)
+}
+
+# top's clock reference
+# The top's port budgets count from its register nearest the mean clock arrival. In the top's own
+# sign-off the partitions are blocks, so that mean is over the top's registers alone. Here the
+# SDC's helper would take in the partitions' registers as well and time the router, PHY, reset,
+# alarm and scan ports against another edge, so we read the constraints with the reference chosen
+# over the top's registers, as the top's sign-off chooses it. Before a clock tree the clocks stay
+# ideal, and the budgets count from the clock edge.
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
-read_sdc $::env(FLAT_SDC)
+set top_reference ""
+proc top_mean_arrival {clock} {
+    if {!$::propagated} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [get_clocks $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[lindex [split [get_full_name $cell] /] 0] in $::instances} continue
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {abs($early) > 1e6 || abs($late) > 1e6} continue
+        lappend arrivals [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+    }
+    if {![llength $arrivals]} {
+        puts "FAIL: no register of the top on $clock"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }]] / [llength $arrivals]}]
+    set ranked [lsort -real -index 0 [lmap arrival $arrivals { list [expr {abs([lindex $arrival 0] - $mean)}] {*}$arrival }]]
+    lassign [lindex $ranked 0] -> time name
+    set ::top_reference [list [llength $arrivals] $mean $name $time]
+    return [list -clock $clock -reference_pin [get_pins $name]]
+}
+set file [open $::env(FLAT_SDC)]
+set sdc_text [read $file]
+close $file
+if {![regsub -all {\[at_mean_arrival (\S+)\]} $sdc_text {[top_mean_arrival \1]} sdc_text]} {
+    puts "FAIL: $::env(FLAT_SDC) takes no port budget from at_mean_arrival"
+    exit 1
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)]_top.sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $sdc_text
+close $file
+
+# constraints
+read_sdc $flat_sdc
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
@@ -71,11 +121,6 @@ if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
     source $::env(FLAT_EDIT)
 }
 
-# parasitics, the partition's once for each place
-read_spef $::env(FLAT_TOP_SPEF)
-foreach instance $instances {
-    read_spef -path $instance $::env(FLAT_STREAM_SPEF)
-}
 # Drivers without loads, and tie cells, which hold constants, need no parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
@@ -98,35 +143,45 @@ foreach line [split $annotation \n] {
 out "Flat timing at the $corner corner, clocks $::env(FLAT_CLOCKS)"
 out "  top       $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
 out "  partition $::env(FLAT_STREAM_NETLIST), $::env(FLAT_STREAM_SPEF), in [join $instances {, }]"
-out "  constraints $::env(FLAT_SDC)"
+out "  constraints $::env(FLAT_SDC), top port budgets from the top's registers ($flat_sdc)"
 out "  drivers without parasitics: $listed, partly without: $partial, of which [llength $unannotated] drive loads"
 if {[llength $unannotated]} {
     fault "[llength $unannotated] drivers of loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
 }
 
-# whole design
-# A path of the top alone is left to the top's own sign-off. Here the mean clock arrival that the
-# top's port budgets count from takes in the partitions' registers as well, so its router and PHY
-# paths are timed against a different edge than the one their budgets were set for.
+# clock reference of the top's port budgets
+if {$top_reference ne ""} {
+    lassign $top_reference count mean name time
+    out ""
+    out [format "top registers: %d, mean clock arrival %.1f ps, reference %s at %.1f ps" $count $mean $name $time]
+}
+
+# whole design and the top's own paths
+# Every path counts, those of the top alone too, at both corners. The top's paths are those that
+# end at its registers or output ports.
+set checks {setup max hold min}
 set setup_checked [expr {$corner eq "slow"}]
+set budget_checks [expr {$setup_checked ? $checks : {hold min}}]
+set top_cells [get_cells -filter "ref_name != dpoa_stream" *]
+proc path_text {path_end} {
+    if {$path_end eq ""} {
+        return "none"
+    }
+    return "[slack_text $path_end] ps, from [get_full_name [$path_end startpoint]] to [get_full_name [$path_end pin]]"
+}
 out ""
-set checks {hold min}
-if {$setup_checked} {
-    set checks {setup max hold min}
-}
-proc in_instance {pin} {
-    expr {[lindex [split [get_full_name $pin] /] 0] in $::instances}
-}
 foreach {check delay} $checks {
     set path_end [worst_path -path_delay $delay]
-    set text "worst $check slack [slack_text $path_end] ps, ending at [get_full_name [$path_end pin]]"
-    if {[$path_end slack] < 0 && ![in_instance [$path_end pin]] && ![in_instance [$path_end startpoint]]} {
-        out "$text, a path of the top alone"
-        continue
-    }
+    set text "worst $check slack [path_text $path_end]"
     out $text
-    if {[$path_end slack] < 0} {
+    if {$path_end ne "" && [$path_end slack] < 0} {
         fault "$text, at $corner"
+    }
+    set path_end [worst_path -to [concat $top_cells [all_outputs]] -path_delay $delay]
+    set text "worst $check slack of a path ending in the top [path_text $path_end]"
+    out $text
+    if {$path_end ne "" && [$path_end slack] < 0} {
+        fault "top $check [slack_text $path_end] ps at $corner, from [get_full_name [$path_end startpoint]] to [get_full_name [$path_end pin]]"
     }
 }
 
@@ -151,8 +206,9 @@ foreach instance $instances {
 }
 
 # mean clock arrival at the registers of each instance
-# The partition's budgets count from this mean, midway between the early and late arrival at each
-# register's clock pin, with clock gates and register files left out.
+# Each partition port's budget counts from its own instance's registers, as the partition's
+# sign-off counts it: from this mean, midway between the early and late arrival at each register's
+# clock pin, with clock gates and register files left out.
 set arrival_sum {}
 set arrival_count {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -235,7 +291,7 @@ foreach port [lsort -dictionary [lmap pin [get_pins [lindex $instances 0]/*] { g
     if {$port eq "clk"} continue
     set pin [get_pins [lindex $instances 0]/$port]
     set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
-    foreach {check delay} $checks {
+    foreach {check delay} $budget_checks {
         set worst ""
         set worst_instance ""
         set seen ""
@@ -279,7 +335,7 @@ set port_groups {
 out ""
 out [format "%-44s %-6s %10s %-10s %10s %-10s" group check slack instance outside instance]
 foreach {group patterns} $port_groups {
-    foreach {check delay} $checks {
+    foreach {check delay} $budget_checks {
         set worst ""
         set seen ""
         dict for {port results} $port_results {
@@ -338,7 +394,7 @@ out "port budgets at $corner, the worst port of each budget over the eight insta
 out [format "%-12s %-4s %-6s %8s %8s %-14s %-10s %8s" budget dir check budget seen port instance margin]
 foreach budget $budgets {
     lassign $budget pattern direction latest earliest
-    foreach {check delay} $checks {
+    foreach {check delay} $budget_checks {
         set worst ""
         dict for {port results} $port_results {
             if {![string match $pattern $port]} continue
