@@ -40,7 +40,7 @@ dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
 dpoa_top,hold_slack_ns,0.008258
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,283.993
+dpoa_top,power_mw,112.317
 dpoa_top,setup_slack_ns,0.022824
 dpoa_top,synth_cells,7250
 dpoa_top,timed_endpoints,12118
