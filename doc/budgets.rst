@@ -211,7 +211,7 @@ configuration, whose sdc check compares the two.
 After the rebudget
 ------------------
 
-Figures from flat timing in the release 1.2 run, with the partition of ECO 1
+Figures from flat timing in the release 1.3 run, with the partition of ECO 1
 (stream-eco1, the alarm mask on the routed partition of release 1.1) in all
 eight places of the top-12 layout. Both layouts were rebuilt byte for byte
 under the budgets below, with the partition at 53.6% utilization. The
@@ -219,9 +219,11 @@ latest and earliest delay of each budget are given for the functional mode,
 then for the shift mode. Against release 1.1 the ECO moved two rows by more
 than a picosecond. ``alarm`` setup slack fell from 396.5 to 304.3 ps and its
 hold slack at FF from 83.1 to 79.4 ps, with the new mask gates on the path
-(see the run record *ECO 1*). ``scan_out`` moved by up to 7 ps, since its
-figures count from the mean clock arrival of the whole design, which now takes
-in four more registers in each partition.
+(see the run record *ECO 1*). The scan rows moved by up to 21 ps against
+release 1.2, because their far ends are the top's ``scan_in`` and
+``scan_out`` ports, whose delays flat timing now counts from the top's own
+registers (see *Flat timing by instance*). Every other row is as in release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -296,18 +298,18 @@ in four more registers in each partition.
      - 570, -15
      - 4000, -15
      - no check
-     - 71.1 (0)
+     - 62.4 (0)
      - no check
-     - 28.3 (0)
-     - 63.6 (0)
+     - 19.1 (0)
+     - 54.1 (0)
    * - ``scan_out[3:0]``
      - 550, -20
      - 4000, 0
-     - 104.8 (6)
-     - 29.9 (1)
-     - 475.6 (6)
-     - -4.5 (2)
-     - -8.9 (5)
+     - 93.8 (6)
+     - 46.8 (6)
+     - 486.5 (6)
+     - 11.8 (6)
+     - 11.8 (5)
 
 Every port meets in every instance at both corners, and every budget covers
 what the top gives, the least margin being 8.4 ps (``alarm``, earliest at SS,
@@ -364,13 +366,13 @@ Flat timing by instance
 -----------------------
 
 Worst slack in ps of the paths that end inside each instance (from the top
-or within it) and of the paths out through its outputs, from the same run.
-The paths inside are the same in all eight places. The worst paths out are
-those from the partition's scan outputs to the top's ``scan_out`` ports, whose
-output delays count from the mean clock arrival of the whole design, so they
-move with it. Against release 1.1 the ECO's four registers in each partition
-moved them by up to 42 ps at SS, and left the paths inside and all figures at
-FF as they were.
+or within it) and of the paths out through its outputs, from the release 1.3
+run. The paths inside are the same in all eight places. The worst paths out
+are those from the partition's scan outputs to the top's ``scan_out`` ports.
+Against release 1.2 they moved by up to 33 ps at SS and 29 ps at FF, because
+the ports' output delays now count from the top's registers, not from the
+mean of the whole flat design. Setup at FF is judged too, and reads at least
+359.7 ps in and 227.7 ps out.
 
 .. list-table::
    :header-rows: 1
@@ -385,60 +387,60 @@ FF as they were.
      - Hold FF, out
    * - ``u_stream0``
      - 30.5
-     - 141.0
+     - 108.2
      - 36.9
-     - 119.4
+     - 118.3
      - 10.4
-     - 31.2
+     - 55.5
    * - ``u_stream1``
      - 30.5
-     - 125.6
+     - 106.9
      - 36.9
-     - 104.4
+     - 117.4
      - 10.4
-     - 29.9
+     - 54.2
    * - ``u_stream2``
      - 30.5
-     - 115.6
+     - 104.7
      - 36.9
-     - 96.2
+     - 116.9
      - 10.4
-     - 30.4
+     - 59.4
    * - ``u_stream3``
      - 30.5
-     - 121.1
+     - 118.1
      - 36.9
-     - 96.2
+     - 124.8
      - 10.4
-     - 32.0
+     - 56.3
    * - ``u_stream4``
      - 30.5
-     - 119.8
+     - 116.8
      - 36.9
-     - 95.8
+     - 124.4
      - 10.4
-     - 33.2
+     - 57.5
    * - ``u_stream5``
      - 30.5
-     - 107.5
+     - 96.6
      - 36.9
-     - 83.2
+     - 103.9
      - 10.4
-     - 46.2
+     - 48.4
    * - ``u_stream6``
      - 30.5
-     - 104.8
+     - 93.8
      - 36.9
-     - 86.7
+     - 107.4
      - 10.4
-     - 52.4
+     - 46.8
    * - ``u_stream7``
      - 30.5
-     - 109.5
+     - 98.5
      - 36.9
-     - 83.3
+     - 104.0
      - 10.4
-     - 46.7
+     - 48.9
 
 Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
 setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Hold inside an instance,
@@ -457,10 +459,13 @@ top's own analysis, and in the release 1.2 run ``rtr_data[40]`` to
 ``u_demux.r1_data[40]`` read -4.0 ps flat, so the flat check left paths of the
 top alone to the top's sign-off. With the top's own reference the same path
 reads +16.7 ps at SS, the worst of the whole design. The top's sign-off
-reads +22.8 ps on it, because with the partitions' Liberty views on its
-``clk`` pins the upper levels of the top's tree come out up to 5 ps slower, and
-the capturing register's clock 9.5 ps later, than with the partitions' own
-wires in flat timing.
+reads +22.8 ps on it. With the partitions' Liberty views on the ``clk`` pins,
+the upper levels of the top's tree come out up to 5 ps slower than with the
+partitions' own wires, which delays the capturing register's clock by 9.5 ps
+and the reference register's late arrival by only 4.3 ps. At FF the worst
+path of the whole design is a hold path of the top's own scan chain, from
+``u_link0.shadow_stream[99]`` to ``u_link0.shadow_stream[101]``, at +9.4 ps
+(the top's sign-off reads +8.3 ps at FF).
 
 Clock across the boundary
 -------------------------
