@@ -39,7 +39,7 @@ BAND_START, BAND_END = 7, 8
 ORDER_CHECK, ALIGN_CHECK = 9, 10
 
 # registers
-CTRL, FILL_TARGET, KP, KI, ALARM = 0, 1, 2, 3, 4
+CTRL, FILL_TARGET, KP, KI, ALARM, ALARM_MASK = 0, 1, 2, 3, 4, 5
 
 # packet types
 VIDEO_PDF, MSA_PDF, SDP_PDF, TIMESTAMP_PDF = 0, 1, 2, 3
@@ -1092,6 +1092,187 @@ def quiet_write(run, earliest, busy, address, data):
     return None
 
 
+def events_in(run, name, first, last):
+    return sum(1 for cycle in range(first, last) if run.events[cycle][name])
+
+
+def quiet_events(run, first, last):
+    return not any(any(run.events[cycle].values()) for cycle in range(first, last))
+
+
+def unmask_and_clear(run, cycle, bit):
+    """Unmasks a flag that was set while masked, masks and unmasks it once more, then masks it,
+    clears it and unmasks it again; returns the next free cycle. No event may fall in the 50
+    cycles used."""
+    run.write(cycle, ALARM_MASK, 0)
+    run.mark(cycle + 2, ALARM_HIGH)
+    run.write(cycle + 8, ALARM_MASK, 1 << bit)
+    quiet_window(run, cycle + 10, cycle + 16)
+    run.write(cycle + 14, ALARM_MASK, 0)
+    run.mark(cycle + 16, ALARM_HIGH)
+    run.write(cycle + 20, ALARM_MASK, 1 << bit)
+    run.write(cycle + 24, ALARM, 1 << bit)
+    run.write(cycle + 28, ALARM_MASK, 0)
+    quiet_window(run, cycle + 22, cycle + 50)
+    run.run_to(cycle + 50)
+    assert run.alarm(cycle + 1) == 0 and run.alarm(cycle + 15) == 0
+    assert quiet_events(run, cycle, cycle + 50)
+    assert run.model.flags == 0 and run.model.alarm_mask == 0
+    return cycle + 50
+
+
+def one_overflow(run, cycle):
+    """One stream word into a full buffer; returns the cycle of its overflow."""
+    run.packet(cycle, VIDEO_PDF, 8, align=1)
+    return run.lookahead(20, event_at("overflow", cycle))
+
+
+@scenario
+def mask():
+    run = Run("mask")
+
+    # mask write in the first cycle out of reset
+    cycle = start(run, settings=[(ALARM_MASK, 0x1), (FILL_TARGET, 64), (KP, 0), (KI, 0), (CTRL, 1)])
+
+    # overflow masked alone: no credits, so the buffer fills and then every word overflows
+    first = cycle
+    stop = feed(run, cycle, cycle + 1200, 32)
+    quiet_window(run, first, stop + 42)
+    run.run_to(stop + 40)
+    assert events_in(run, "overflow", first, stop) > 100 and run.model.flags == 0x1
+    cycle = unmask_and_clear(run, stop + 40, 0)
+
+    # mask write loaded with an overflow: the flag is set under the new mask
+    run.mark(cycle, ALARM_LOW_START)
+    event = one_overflow(run, cycle + 4)
+    run.write(event - 1, ALARM_MASK, 0x1)
+    run.write(event + 20, ALARM_MASK, 0x0)
+    run.mark(event + 22, ALARM_LOW_END)
+    run.mark(event + 22, ALARM_HIGH)
+    run.run_to(event + 30)
+    assert run.model.flags == 0x1
+
+    # and the other way round: a mask write that clears the bit raises alarm at once
+    run.write(event + 30, ALARM_MASK, 0x1)
+    run.write(event + 34, ALARM, 0x1)
+    run.mark(event + 32, ALARM_LOW_START)
+    again = one_overflow(run, event + 40)
+    run.write(again - 1, ALARM_MASK, 0x0)
+    run.mark(again + 1, ALARM_LOW_END)
+    run.mark(again + 1, ALARM_HIGH)
+    run.run_to(again + 2)
+
+    # clear of the overflow flag loaded with a secondary drop, overflow unmasked and drop masked:
+    # alarm falls in the next cycle and rises again when the drop is unmasked
+    run.write(again + 4, ALARM_MASK, 0x8)
+    sdp = again + 10
+    run.packet(sdp, SDP_PDF, 200)
+    drop = run.lookahead(20, event_at("secondary_drop", sdp))
+    run.write(drop - 1, ALARM, 0x1)
+    run.mark(drop, ALARM_HIGH)
+    quiet_window(run, drop + 1, drop + 22)
+    run.write(drop + 20, ALARM_MASK, 0x0)
+    run.mark(drop + 22, ALARM_HIGH)
+    run.run_to(drop + 30)
+    assert run.model.flags == 0x8
+    run.write(drop + 30, ALARM, 0x8)
+    cycle = drop + 40
+
+    # credit drop masked alone: the loop runs on the full buffer with no requests
+    run.write(cycle, ALARM_MASK, 0x4)
+    run.write(cycle + 1, KP, 1 << 24)
+    run.timestamp(cycle + 2, 40000)
+    first = cycle + 2
+    run.mark(first, ALARM_LOW_START)
+    run.run_to(cycle + 400)
+    assert events_in(run, "credit_drop", first, cycle + 400) > 100 and run.model.flags == 0x4
+
+    # the overflow flag, not masked, still raises alarm while the drops go on
+    event = one_overflow(run, cycle + 400)
+    run.mark(event + 1, ALARM_LOW_END)
+    run.mark(event + 1, ALARM_HIGH)
+    run.write(event + 4, ALARM, 0x1)
+
+    # requests take every credit, the drops stop, and the flag is still set
+    run.requests(event + 20, level=1)
+    quiet_window(run, event + 6, event + 202)
+    run.run_to(event + 200)
+    assert events_in(run, "credit_drop", event + 100, event + 200) == 0 and run.model.flags == 0x4
+    cycle = unmask_and_clear(run, event + 200, 2)
+
+    # underflow masked alone: a half-rate feed against a carry in nearly every cycle
+    run.write(cycle, ALARM_MASK, 0x2)
+    first = cycle + 2
+    stop = feed(run, cycle + 300, cycle + 2300, 64)
+    quiet_window(run, first, stop + 602)
+    run_with_holds(run, stop + 600)
+    assert events_in(run, "underflow", first, stop) >= 4 and run.model.flags == 0x2
+    assert events_in(run, "underflow", stop + 300, stop + 600) == 0
+    cycle = unmask_and_clear(run, stop + 600, 1)
+
+    # secondary drop masked alone: packets longer than the store
+    run.requests(cycle, level=0)
+    run.write(cycle, ALARM_MASK, 0x8)
+    first = cycle + 2
+    for count in range(4):
+        run.packet(cycle + 10 + 60 * count, SDP_PDF, 200)
+    cycle += 250
+
+    # the mask outlives a stream disable
+    run.write(cycle, CTRL, 0)
+    run.write(cycle + 10, CTRL, 1)
+    cycle += 20
+    for count in range(3):
+        run.packet(cycle + 60 * count, SDP_PDF, 200)
+    cycle += 200
+
+    # a clear loaded with the drop leaves the flag set
+    run.packet(cycle, SDP_PDF, 200)
+    drop = run.lookahead(cycle + 20 - run.cycle, event_at("secondary_drop", cycle))
+    run.write(drop - 1, ALARM, 0x8)
+    quiet_window(run, first, drop + 12)
+    run.run_to(drop + 10)
+    assert events_in(run, "secondary_drop", first, drop + 1) == 8 and run.model.flags == 0x8
+    cycle = unmask_and_clear(run, drop + 10, 3)
+
+    # reset in mid-traffic with every flag masked
+    run.write(cycle, ALARM_MASK, 0xF)
+    settings = [(FILL_TARGET, 128)] + LOOP + [(CTRL, 1)]
+    for offset, (address, data) in enumerate(settings):
+        run.write(cycle + 1 + offset, address, data)
+    lane = Lane(run, cycle + 8)
+    traffic(run, lane, cycle + 8, cycle + 1200)
+    lane.packet(SDP_PDF, 200)
+    lane.packet(MSA_PDF, 36)
+    lane.video(lane.free + 150, 64)
+    low = run.lookahead(lane.free - run.cycle + 1000, secondary_word_out(lane.free)) - 4
+    lane.packet(VIDEO_PDF, 252, at=low - 10, words=11, no_eop=1)
+    quiet_window(run, cycle + 2, low + 1)
+    run.reset(low, 0)
+
+    # a mask write in the last cycle of reset is not taken
+    run.write(low + 2, ALARM_MASK, 0xF)
+    high = low + 3
+    run.reset(high, 1)
+    run.run_to(low + 1)
+    assert run.model.sending and run.model.flags == 0x8 and run.model.alarm_mask == 0xF
+
+    # no mask write since the reset: a drop raises alarm
+    for offset, (address, data) in enumerate(settings):
+        run.write(high + offset, address, data)
+    lane.free = high + 10
+    lane.timestamp(16128)
+    lane.video(lane.free + 400, 64, secondary_every=3)
+    lane.packet(SDP_PDF, 200)
+    event = run.lookahead(1000, event_at("secondary_drop", high))
+    quiet_window(run, high + 1, event + 1)
+    run.mark(event + 1, ALARM_HIGH)
+    run.run_to(event + 10)
+    assert run.model.alarm_mask == 0 and run.model.flags == 0x8
+    run.finish(event + 40)
+    return run
+
+
 def random_run(seed, cycles=24000):
     rng = random.Random(seed)
     run = Run("random_seed%d" % seed)
@@ -1134,8 +1315,10 @@ def random_run(seed, cycles=24000):
                 run.write(when, KP, rng.randrange(1 << 20, 1 << 27) if rng.random() < 0.9 else rng.randrange(1 << 32))
             elif choice < 0.6:
                 run.write(when, KI, rng.randrange(1 << 8, 1 << 17) if rng.random() < 0.9 else rng.randrange(1 << 20))
-            elif choice < 0.8:
+            elif choice < 0.72:
                 run.write(when, ALARM, rng.randrange(1 << 32))
+            elif choice < 0.8:
+                run.write(when, ALARM_MASK, rng.randrange(1 << 32))
             else:
                 run.write(when, rng.randint(5, 63), rng.randrange(1 << 32))
 

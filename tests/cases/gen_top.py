@@ -692,8 +692,10 @@ def run_random(seed):
             return stream_entry(n, 3, rng.randint(0, 1 << 13))
         if pick < 0.42:
             return stream_entry(n, 0, int(rng.random() < 0.7))
-        if pick < 0.5:
+        if pick < 0.46:
             return stream_entry(n, 4, rng.randrange(16))
+        if pick < 0.5:
+            return stream_entry(n, 5, rng.randrange(16))
         if pick < 0.62:
             return link_entry(rng.randrange(2), rng.randrange(64), rng.randrange(8))
         if pick < 0.7:
@@ -704,13 +706,18 @@ def run_random(seed):
             return hopid_entry(rng.randrange(8), Traffic.hop(rng.randrange(8)), int(rng.random() < 0.85))
         return (rng.randrange(1 << 16), rng.randrange(1 << 32))
 
+    # The periodic mask writes draw from a generator of their own, so that each seed keeps its
+    # sequence of packets.
+    masks = random.Random(1000 + seed)
+
     setup()
     reset_done = False
     next_clear = 300
     while stim.cycle < 9000:
         if stim.cycle > next_clear:
             traffic.config([stream_entry(n, 4, 0xF) for n in range(8)]
-                           + [link_entry(link, 65, 1) for link in range(2)])
+                           + [link_entry(link, 65, 1) for link in range(2)]
+                           + [stream_entry(masks.randrange(8), 5, masks.randrange(16))])
             next_clear += 300
         if not reset_done and stim.cycle > 4500:
             stim.reset(rng.randint(16, 24))
