@@ -3,7 +3,7 @@
 
 LEVEL = $(MAKE) --no-print-directory -f flow/flow.mk
 
-all: stream-views stream-eco1-views top-views
+all: stream-views top-views
 
 # stages: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill
 # eco final gds views, the placed partition's abstract, and the checks: check-floorplan check-vt
@@ -11,14 +11,8 @@ all: stream-views stream-eco1-views top-views
 stream-%:
 	$(LEVEL) DESIGN=dpoa_stream $*
 
-# ECO 1 of the partition (the alarm mask), on the routed partition of release 1.1, from the
-# patched copy of its sources: make stream-eco1-views, and so on
-stream-eco1-%: eco1-sources
-	$(LEVEL) DESIGN=dpoa_stream views
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco1 $*
-
-# The top is laid out around the views of the partition after its ECO
-top-%: stream-eco1-views
+# The top is laid out around the views of the routed partition
+top-%: stream-views
 	$(LEVEL) DESIGN=dpoa_top $*
 
 # sign-off of constraints and taps on each placed level
@@ -35,10 +29,6 @@ signoff-function: stream-synth
 	signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_stream
 	signoff run signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_top
 
-# The bench of the partition after its ECO, on the patched copy
-signoff-function-eco1: eco1-sources
-	signoff run signoff/dpoa_stream_eco1.toml --only lock,design,bench -j 8 --out build/signoff_function_dpoa_stream_eco1
-
 # unit benches of the demux and the link assembler
 unit:
 	tests/run_unit.sh
@@ -50,38 +40,35 @@ ci-checks: stream-place top-place
 
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
-ci: eco1-patch-check eco1-patch-check-fails stream-place top-place stream-check-floorplan top-check-floorplan \
+ci: stream-place top-place stream-check-floorplan top-check-floorplan \
     stream-check-vt top-check-vt stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency \
-    signoff-function signoff-function-eco1
+    signoff-function
 
-# Both levels rebuilt to GDS, the partition's ECO included, each signed off whole, then the own
+# Both levels rebuilt to GDS, each signed off whole, then the own
 # checks on the final layouts and each check on its bad input.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
 SIGNOFF_CORES ?= 8
 
 signoff: all
 	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
-	signoff run signoff/dpoa_stream_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream_eco1
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
 	$(MAKE) checks-fail
 
-.PHONY: all early ci ci-checks unit signoff signoff-function signoff-function-eco1
+.PHONY: all early ci ci-checks unit signoff signoff-function
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:
 # make checks, and make checks-fail to see each fail on its bad input
 
-checks: eco1-sources
+checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_stream ECO=eco1 check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
-checks-fail: eco1-sources
-	$(MAKE) --no-print-directory eco1-patch-check-fails
+checks-fail:
 	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
@@ -90,7 +77,6 @@ checks-fail: eco1-sources
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:
 	$(LEVEL) DESIGN=dpoa_stream picture picture-congestion
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco1 picture
 	$(LEVEL) DESIGN=dpoa_top picture picture-congestion
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks
@@ -101,7 +87,3 @@ flat-placed:
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
-include eco/eco1.mk
-
-# The top's design list names the partition's patched copy
-check-latency check-latency-fails: eco1-sources

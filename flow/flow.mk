@@ -4,14 +4,12 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(DESIGN)/config.mk
 
-# A functional ECO of a frozen level builds in a folder of its own: ECO=eco1
-ECO ?=
-RESULTS = build/$(DESIGN)$(if $(ECO),_$(ECO))
+RESULTS = build/$(DESIGN)
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
 SDC     = constraints/$(DESIGN).func.sdc
 
-DESIGN_FILE = designs/$(DESIGN)$(if $(ECO),_$(ECO)).json
+DESIGN_FILE = designs/$(DESIGN).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 MACRO_LEFS ?= $(SRAM_LEF)
@@ -54,25 +52,7 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CO
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,flow/detailed_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_3_fill,$(RESULTS)/5_2_route.odb,flow/fill.tcl,$(CORNER_STAGE)))
-ifeq ($(ECO),)
 $(eval $(call stage,6_1_eco,$(RESULTS)/5_3_fill.odb,flow/eco.tcl,$(CORNER_STAGE)))
-else
-# The functional ECO starts from the frozen level's routed database, and takes from the patched
-# RTL's netlist the cones of the new registers and of the endpoints that the change names
-include flow/$(DESIGN)/$(ECO).mk
-FROZEN = build/$(DESIGN)
-ECO_START_DB = $(FROZEN)/6_final.odb
-ECO_CONES = $(RESULTS)/eco_cones.tcl
-ECO_PREFIX = $(ECO)_
-
-$(ECO_CONES): $(RESULTS)/1_synth.v $(FROZEN)/6_final.v scripts/eco_cones.py flow/$(DESIGN)/$(ECO).mk
-	python3 scripts/eco_cones.py --frozen $(FROZEN)/6_final.v --patched $< --lef $(SC_LEFS) $(MACRO_LEFS) \
-	    --endpoint $(ECO_ENDPOINTS) --prefix $(ECO_PREFIX) --out $@ > $(LOGS)/6_0_eco_cones.log 2>&1 \
-	    || (cat $(LOGS)/6_0_eco_cones.log; exit 1)
-	cat $(LOGS)/6_0_eco_cones.log
-
-$(eval $(call stage,6_1_eco,$(ECO_START_DB) $(ECO_CONES),flow/functional_eco.tcl,$(CORNER_STAGE) flow/$(DESIGN)/$(ECO).mk))
-endif
 $(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
 
 # The final stage writes the DEF, netlist, parasitics and constraints beside its database
@@ -202,7 +182,7 @@ equiv: $(RESULTS)/3_3_place.odb
 # Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
 # They read the netlists and layouts that are there, and build none.
 
-CHECKS = build/checks/$(DESIGN)$(if $(ECO),_$(ECO))
+CHECKS = build/checks/$(DESIGN)
 STREAM_RESULTS ?= build/dpoa_stream
 
 # stage whose netlist and layout the scan and target checks read
@@ -361,8 +341,6 @@ $(CHECKS)/%_placed.spef: build/%/3_3_place.odb scripts/estimate_spef.tcl | $(CHE
 	PLACED_DB=$< PLACED_SPEF=$@ $(PNR_RUN) scripts/estimate_spef.tcl > $(CHECKS)/$*_placed_spef.log 2>&1 \
 	    || (tail -20 $(CHECKS)/$*_placed_spef.log; exit 1)
 
-# An ECO of the partition starts from its routed database and has no placed stage, so the placed
-# levels are those of the frozen partition
 FLAT_PLACED = FLAT_CLOCKS=ideal FLAT_NAME=flat_placed \
     FLAT_TOP_NETLIST=build/dpoa_top/3_3_place.v FLAT_STREAM_NETLIST=build/dpoa_stream/3_3_place.v \
     FLAT_TOP_SPEF=$(CHECKS)/dpoa_top_placed.spef FLAT_STREAM_SPEF=$(CHECKS)/dpoa_stream_placed.spef
@@ -403,12 +381,11 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 # level counts a path that the layout does not have. The check reads the power of both levels'
 # whole sign-off runs and the partition's feed currents from its own.
 
-# The top holds the partition after its ECO, so the partition's figures are that run's.
 IR_DEF        ?= $(RESULTS)/6_final.def
 IR_TOP_RUN    ?= build/signoff_full_dpoa_top
 IR_TOP_CONFIG ?= signoff/dpoa_top.toml
-IR_STREAM_RUN ?= build/signoff_full_dpoa_stream_eco1
-IR_STREAM_CONFIG ?= signoff/dpoa_stream_eco1.toml
+IR_STREAM_RUN ?= build/signoff_full_dpoa_stream
+IR_STREAM_CONFIG ?= signoff/dpoa_stream.toml
 IR_NAME       ?= ir
 
 ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=$(IR_TOP_CONFIG) IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \

@@ -8,11 +8,7 @@ RESET_PORT = rst_n
 # The units keep their modules, so that the floorplan can hold each to its strip
 SYNTH_KEEP_MODULES = xport_demux link_assembler
 BLACKBOXES = dpoa_stream
-# The partition is the one of its first ECO (the alarm mask), made on the routed partition of
-# release 1.1. The ECO keeps every port, pin and budget, so the budget views stay those of the
-# frozen partition, and the top's layout with them. The ECO moved input pin loads by 0.007 fF at
-# most, and the final reports and sign-off time the partition by its own views after the ECO.
-PARTITION_RESULTS = build/dpoa_stream_eco1
+PARTITION_RESULTS = build/dpoa_stream
 BUDGET_PARTITION = build/dpoa_stream
 PARTITION  = $(PARTITION_RESULTS)/views/dpoa_stream
 BUDGET_VIEW = $(BUDGET_PARTITION)/budget/dpoa_stream_budget
@@ -79,8 +75,5 @@ GDS_BLACK_BOXES = fakeregfile_128x64
 # own checks
 # Scan, four-state and flat timing read the partition's netlists, and the IR check its sign-off run
 STREAM_RESULTS   = $(PARTITION_RESULTS)
-# The ECO partition has no stage before its ECO, so every scan check of the top reads its final
-# netlist
-SCAN_STREAM_NETLIST = $(PARTITION_RESULTS)/6_final.v
-IR_STREAM_RUN    = build/signoff_full_dpoa_stream_eco1
-IR_STREAM_CONFIG = signoff/dpoa_stream_eco1.toml
+IR_STREAM_RUN    = build/signoff_full_dpoa_stream
+IR_STREAM_CONFIG = signoff/dpoa_stream.toml
