@@ -41,7 +41,8 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.
 $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,flow/$(DESIGN)/floorplan.tcl))
 $(eval $(call stage,2_2_pdn,$(RESULTS)/2_1_floorplan.odb,flow/$(DESIGN)/pdn.tcl))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS)/2_2_pdn.odb,flow/scan_swap.tcl))
-$(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_scan_swap.odb,flow/global_place.tcl))
+$(eval $(call stage,2_4_spares,$(RESULTS)/2_3_scan_swap.odb,flow/spares.tcl,flow/$(DESIGN)/spare_regions.tcl))
+$(eval $(call stage,3_1_global_place,$(RESULTS)/2_4_spares.odb,flow/global_place.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_global_place.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,3_3_place,$(RESULTS)/3_2_scan_stitch.odb,flow/detailed_place.tcl))
 
@@ -62,6 +63,7 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
 scan_swap: $(RESULTS)/2_3_scan_swap.odb
+spares: $(RESULTS)/2_4_spares.odb
 global_place: $(RESULTS)/3_1_global_place.odb
 scan_stitch: $(RESULTS)/3_2_scan_stitch.odb
 place: $(RESULTS)/3_3_place.odb
@@ -72,7 +74,7 @@ fill: $(RESULTS)/5_3_fill.odb
 eco: $(RESULTS)/6_1_eco.odb
 final: $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill eco final
+.PHONY: synth floorplan pdn scan_swap spares global_place scan_stitch place cts global_route route fill eco final
 
 include flow/pictures.mk
 
@@ -161,9 +163,16 @@ ifeq ($(DESIGN),dpoa_stream)
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_utilization.log 2>&1
 	grep 'FAIL: utilization .* outside the planned band' $(LOGS)/check_fails_utilization.log
 endif
+	! CHECK_EDIT=tests/cases/spares_region_removed.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_removed.log 2>&1
+	grep -E 'FAIL: region $(word 2,$(SPARE_CLUSTERS)) holds [0-9]+ spare NAND2x1, planned' $(LOGS)/check_fails_spares_removed.log
+	! CHECK_EDIT=tests/cases/spares_in_use.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_in_use.log 2>&1
+	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_0 drives net ' $(LOGS)/check_fails_spares_in_use.log
+	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_1 is SLVT' $(LOGS)/check_fails_spares_in_use.log
 	! CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl $(PNR_RUN) scripts/check_vt_mix.tcl > $(LOGS)/check_fails_vt.log 2>&1
 	grep -q 'FAIL: the SLVT share is over' $(LOGS)/check_fails_vt.log
-	@echo "the floorplan and Vt checks fail on their bad inputs"
+	@echo "the floorplan, spare cell and Vt checks fail on their bad inputs"
 
 .PHONY: check-fails
 

@@ -1,6 +1,6 @@
 source flow/checks.tcl
 source flow/load.tcl
-read_db $::env(RESULTS)/2_3_scan_swap.odb
+read_db $::env(RESULTS)/2_4_spares.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

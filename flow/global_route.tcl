@@ -19,13 +19,20 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route_unrepaired
 
 # repair on the routes
-# Hold is repaired with the scan enable free, and setup with it held, as at the clock tree.
+# Hold is repaired with the scan enable free, and setup with it held, as at the clock tree. Inputs
+# named in HOLD_EXTRACTED_INPUTS wait for the round on extracted wires.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
+if {$::env(HOLD_EXTRACTED_INPUTS) ne ""} {
+    set_false_path -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+if {$::env(HOLD_EXTRACTED_INPUTS) ne ""} {
+    unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
+}
 set_case_analysis 0 [get_ports scan_en]
 join_unit_regions
 detailed_placement

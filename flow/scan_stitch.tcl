@@ -62,7 +62,12 @@ for {set k 0} {$k < $chains} {incr k} {
         set inst [$block findInst [lindex $flop 0]]
         [$inst findITerm SE] connect $scan_enable
         [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        # A spare flop's output stays open until its chain takes it
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block [$inst getName]_chain]
+        }
+        set previous [$output getNet]
     }
 
     # The scan output was tied low until now

@@ -107,7 +107,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 puts [format "core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}]]
-if {[info exists ::env(UTILIZATION_BAND)]} {
+# The band holds for the placed level. On the final layout the target check judges utilization.
+if {[info exists ::env(UTILIZATION_BAND)] && $::env(UTILIZATION_BAND) ne ""} {
     lassign $::env(UTILIZATION_BAND) least most
     if {$utilization < $least || $utilization > $most} {
         fault [format "utilization %.1f%% is outside the planned band of %.0f%% to %.0f%%" \
@@ -220,6 +221,117 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
         fault "scan flop [$inst getName] is in no chain"
     }
+}
+
+# spare cells
+# Each logic region holds the planned set of every cluster that the flow puts there, none of it
+# SLVT. A spare's inputs hang on a spare tie, a gate's output is open, and a flop's output goes
+# only down its chain while its clock comes from clk.
+source flow/$::env(DESIGN)/spare_regions.tcl
+set regions [spare_regions]
+set planned [dict create]
+dict for {region box} $regions {
+    dict set planned $region [dict create]
+}
+foreach {cluster region fraction_x fraction_y} $::env(SPARE_CLUSTERS) {
+    if {![dict exists $regions $region]} {
+        fault "spare cluster $cluster names no region of this level ($region)"
+        continue
+    }
+    foreach {function count} [concat $::env(SPARE_CELLS) [list tie $::env(SPARE_TIES)]] {
+        dict set planned $region $function [expr {[dict exists $planned $region $function] ?
+            [dict get $planned $region $function] + $count : $count}]
+    }
+}
+set clocked {}
+foreach sink [sinks [[$block findBTerm clk] getNet]] {
+    set pin [lindex $sink 0]
+    if {[$pin getTypeName] eq "dbITerm"} {
+        dict set clocked [[$pin getInst] getName] 1
+    }
+}
+set found [dict create]
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [[$inst getMaster] getName]
+    incr spare_count
+    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    if {[string match *_ASAP7_75t_SL $master]} {
+        fault "spare $name is SLVT ($master)"
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} function
+    if {[string match TIELO* $function]} {
+        set function tie
+    }
+    set box [$inst getBBox]
+    set home ""
+    dict for {region area} $regions {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            set home $region
+            break
+        }
+    }
+    if {$home eq ""} {
+        fault "spare $name stands in no logic region"
+    } else {
+        dict incr found $home,$function
+    }
+    if {![$inst isFixed]} {
+        fault "spare $name is not fixed in place"
+    }
+    set flop [string match SDFH* $function]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$function eq "tie" || $net eq "NULL"} continue
+            if {!$flop} {
+                fault "spare $name drives net [$net getName]"
+                continue
+            }
+            foreach sink [sinks $net] {
+                set target [lindex $sink 0]
+                if {[$target getTypeName] eq "dbBTerm" ? ![string match scan_out* [$target getName]] :
+                    [[$target getMTerm] getName] ne "SI"} {
+                    fault "spare $name drives [$target getName] off its chain"
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {$flop && $pin in {CLK SE SI}} {
+                if {$pin eq "CLK" && ![dict exists $clocked $name]} {
+                    fault "spare $name is not clocked from clk"
+                }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                fault "spare $name/$pin is not tied low"
+            }
+        }
+    }
+}
+puts [format "spare cells: %d, %.1f um2" $spare_count $spare_area]
+dict for {region functions} $planned {
+    set line {}
+    dict for {function count} $functions {
+        set have [expr {[dict exists $found $region,$function] ? [dict get $found $region,$function] : 0}]
+        lappend line "$function $have"
+        if {$have != $count} {
+            fault "region $region holds $have spare $function, planned $count"
+        }
+    }
+    puts "spares in $region: [join $line {, }]"
 }
 
 if {[llength $faults]} {

@@ -25,6 +25,23 @@ SCAN_CHAINS      = 4
 SCAN_FIRST_CHAIN = 0
 SCAN_EXCLUDE     =
 
+# spare cells
+# One cluster over each logic region, at the place in its region (fractions of width and height)
+# where release 1.3's placement put that unit's logic: the register block and the loop west of
+# the register files, the ingress and the secondary store in the band north of them, the egress
+# east. Each cluster can build a change of ECO 1's size, 22 gates and four flops.
+SPARE_CLUSTERS  = regs west-south 0.35 0.8 \
+                  loop west-north 0.65 0.4 \
+                  ingress band-west 0.3 0.4 \
+                  store band-east 0.6 0.4 \
+                  egress east 0.5 0.45
+SPARE_CELLS     = INVx1 6 BUFx2 2 NAND2x1 4 NOR2x1 4 AOI21x1 2 OAI21x1 2 AOI22x1 2 OAI22x1 2 \
+                  XOR2x1 1 XNOR2x1 1 SDFHx1 4
+SPARE_VT        = L
+SPARE_TIE       = TIELOx1_ASAP7_75t_R
+SPARE_TIES      = 2
+SPARE_ROW_WIDTH = 5.4
+
 # placement
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
@@ -40,6 +57,7 @@ SRAM_CLOCK_ADVANCE = 45
 # timing repair (ps)
 SETUP_MARGIN = 10
 HOLD_MARGIN  = 5
+HOLD_EXTRACTED_INPUTS =
 
 # routing
 # Layer and share pairs by which global routing cuts its capacity

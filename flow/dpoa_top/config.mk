@@ -44,6 +44,22 @@ SCAN_CHAINS      = 4
 SCAN_FIRST_CHAIN = 32
 SCAN_EXCLUDE     = u_demux.u_reset_sync.*
 
+# spare cells
+# Two clusters in each unit's strip, at the 30% and 70% points of the span over which release
+# 1.3's placement spread that unit's logic (fractions of the strip's width and height)
+SPARE_CLUSTERS  = demux_south u_demux 0.5 0.455 \
+                  demux_north u_demux 0.5 0.55 \
+                  link0_south u_link0 0.5 0.5 \
+                  link0_north u_link0 0.5 0.65 \
+                  link1_south u_link1 0.5 0.35 \
+                  link1_north u_link1 0.5 0.5
+SPARE_CELLS     = INVx1 6 BUFx2 2 NAND2x1 4 NOR2x1 4 AOI21x1 2 OAI21x1 2 AOI22x1 2 OAI22x1 2 \
+                  XOR2x1 1 XNOR2x1 1 SDFHx1 4
+SPARE_VT        = L
+SPARE_TIE       = TIELOx1_ASAP7_75t_R
+SPARE_TIES      = 2
+SPARE_ROW_WIDTH = 5.4
+
 # placement
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
@@ -58,6 +74,9 @@ HOLD_MARGIN  = 8
 # Ahead of extraction only ends under the margin are padded, since padding beyond it at each stage
 # added up to some 35 ps more than hold needs on the router inputs
 HOLD_EXTRA_PADDING = 0
+# Inputs whose hold is repaired on extracted wires alone, since the estimates before that pad
+# them past need
+HOLD_EXTRACTED_INPUTS = rtr_*
 # The scan enable's tree gets a slew repair on extracted wires
 SCAN_ENABLE_REPAIR = 1
 

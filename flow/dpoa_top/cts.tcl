@@ -29,6 +29,9 @@ report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
 report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_cts_latency_inside.txt
 
 # timing repair
+# The router inputs get their hold padding only on extracted wires. Placement estimates read
+# their capture registers about 10 ps later than extraction does, and padding them here left some
+# 21 ps more than need and margin to the end.
 # Hold is repaired with the scan enable free, so that the shift paths between scan flops get
 # their padding too, and setup with it held, since at this period the scan enable's paths would be
 # timed as if shift ran at speed. The hold buffers that the platform bars are the right cells for
@@ -37,7 +40,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
+set_false_path -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 set_case_analysis 0 [get_ports scan_en]
 join_unit_regions
 detailed_placement

@@ -1,0 +1,35 @@
+# Logic regions of the partition around the register file row, in database units: the west
+# region split at the core's middle, the band north of the row split at the row's middle, and
+# the east region. Each box keeps clear of the register files' keep-out.
+proc spare_regions {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+    set row_west {}
+    set row_east {}
+    set row_north {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend row_west [expr {[$box xMin] - $halo}]
+        lappend row_east [expr {[$box xMax] + $halo}]
+        lappend row_north [expr {[$box yMax] + $halo}]
+    }
+    if {![llength $row_west]} {
+        error "no register file is placed"
+    }
+    set row_west [tcl::mathfunc::min {*}$row_west]
+    set row_east [tcl::mathfunc::max {*}$row_east]
+    set row_north [tcl::mathfunc::max {*}$row_north]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set middle_x [expr {($row_west + $row_east) / 2}]
+
+    return [dict create \
+        west-south [list [$core xMin] [$core yMin] $row_west $middle_y] \
+        west-north [list [$core xMin] $middle_y $row_west [$core yMax]] \
+        band-west  [list $row_west $row_north $middle_x [$core yMax]] \
+        band-east  [list $middle_x $row_north $row_east [$core yMax]] \
+        east       [list $row_east [$core yMin] [$core xMax] [$core yMax]]]
+}
