@@ -1273,9 +1273,44 @@ def mask():
     return run
 
 
+def mask_walk(run, rng, busy, first, last, blocked):
+    """Every flag masked, then each let through alone in a random order, then a random mask,
+    and back to the mask of before; returns False where the walk finds no place."""
+    values = [0xF ^ (1 << bit) for bit in range(4)]
+    rng.shuffle(values)
+    values = [0xF] + values + [rng.randrange(16)]
+    holds = [rng.randint(4, 12) for _ in values] + [1]
+    others = {entry[0] for entry in run.player.entries if entry[1] == CFG and entry[2] == ALARM_MASK}
+    for _ in range(8):
+        cycle = rng.randrange(first, last)
+        writes = []
+        for hold in holds:
+            while cycle in busy:
+                cycle += 1
+            writes.append(cycle)
+            cycle += hold
+        span = range(writes[0] - 2, writes[-1] + 2)
+        if writes[-1] < last and not any(c in blocked or c in others for c in span):
+            break
+    else:
+        return False
+
+    # The last write puts back the mask of before, so that alarm outside the
+    # walks is the same as without them.
+    values.append(run.probe_to(writes[0]).alarm_mask)
+    for when, value in zip(writes, values):
+        busy.add(when)
+        run.write(when, ALARM_MASK, value | (rng.randrange(1 << 28) << 4))
+    return True
+
+
 def random_run(seed, cycles=24000):
     rng = random.Random(seed)
     run = Run("random_seed%d" % seed)
+
+    # The mask walks draw from their own generator, so that the traffic and the
+    # other writes stay as the main generator gives them.
+    walk_rng = random.Random(seed + 0x4D41534B)
 
     def settings():
         return [(FILL_TARGET, rng.choice((8, 32, 64, 128, 256, 384))), (KP, rng.randrange(1 << 21, 1 << 26)),
@@ -1363,6 +1398,7 @@ def random_run(seed, cycles=24000):
 
         # now and then a stream disable or a reset
         event = rng.random()
+        blocked = range(0)
         if event < 0.15:
             when = rng.randrange(segment + 50, until - 400)
             run_with_holds(run, when)
@@ -1375,9 +1411,14 @@ def random_run(seed, cycles=24000):
             length = rng.randint(1, 20)
             run.reset(when, 0)
             run.reset(when + length, 1)
+            blocked = range(when - 4, when + length + 8)
             for offset, (address, data) in enumerate(settings()):
                 busy.add(when + length + offset)
                 run.write(when + length + offset, address, data)
+
+        # mask walk against the flags that are set at the time
+        if walk_rng.random() < 0.6:
+            mask_walk(run, walk_rng, busy, max(run.cycle, segment), until - 100, blocked)
         run_with_holds(run, until)
         segment = until
 
