@@ -690,6 +690,154 @@ Clock gates are the kit's ICG behind ``clock_gate``, with the test enable on
 because no scan flop of the kit has an asynchronous reset. At the top, only
 the reset synchronizer takes the asynchronous ``rst_n``.
 
+Spare cells
+-----------
+
+A released block is most often changed late, once the base layers are made,
+and then only its metal can change. Both levels therefore carry spare cells
+from revision B on: small clusters of unused gates and scan flops, placed and
+powered, that a metal-only change can wire into the logic. Release 1.3 had
+none, so its alarm mask ECO (ECO 1) added 27 cells and needed new base
+layers.
+
+The mix of a cluster follows from ECO 1, which needed 22 gates and four flops
+beside the register block. Its gates map onto inverters, NAND2, NOR2 and the
+AOI and OAI cells (an OR2 is a NOR2 and an inverter, an AO221 an AOI221 and
+an inverter, and so on). One cluster is sized to build a change of that size
+alone, and the next cluster is always close enough to take over when a
+change needs more of one kind.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Area (um2)
+   * - INVx1
+     - 6
+     - 0.972
+     - 0.262
+   * - BUFx2
+     - 2
+     - 0.540
+     - 0.146
+   * - NAND2x1, NOR2x1
+     - 4 + 4
+     - 2.592
+     - 0.700
+   * - AOI21x1, OAI21x1
+     - 2 + 2
+     - 1.728
+     - 0.467
+   * - AOI22x1, OAI22x1
+     - 2 + 2
+     - 2.160
+     - 0.583
+   * - XOR2x1, XNOR2x1
+     - 1 + 1
+     - 1.296
+     - 0.350
+   * - SDFHx1 (scan flop)
+     - 4
+     - 5.400
+     - 1.458
+   * - TIELOx1 (tie)
+     - 2
+     - 0.324
+     - 0.087
+   * - cluster
+     - 32
+     - 15.012
+     - 4.053
+
+The gates and flops are LVT, as most of the logic is, so that a changed path
+can still meet the clock. No spare is SLVT, which keeps the level's SLVT
+share where it was. The ties are RVT, like the flow's own. The x1 gates are
+the smallest that the flow may use, since the platform bars the xp sizes.
+
+The partition has five clusters, one over each logic region. The register
+files split the core into a west region, a band north of the row and an east
+region. Release 1.3's placement put the register block in the west region
+south of the middle (near the ``cfg_`` pins), the loop in the west region
+north of it, the ingress's compaction in the west half of the band, the
+secondary store in its east half and the egress in the east region. Note
+that the loop stands west, not east as the first floorplan expected, because
+``W`` and the phase error are formed near the write side. The top has two
+clusters in each unit's strip: the demux strip and the two halves of the east
+strip. They stand at the 30% and 70% points of the span over which release
+1.3 spread that unit's logic, near the router port for the demux and near
+each PHY port for the assemblers.
+
+.. list-table:: Spare cells at each level
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Level
+     - Regions
+     - Cells
+     - Area (um2)
+     - Share of cells
+   * - partition
+     - 5 clusters, one a region
+     - 160
+     - 20.3
+     - 1.3% of 12,500
+   * - top
+     - 2 clusters in each of 3 strips
+     - 192
+     - 24.3
+     - 1.7% of 11,200
+
+Each share is taken against the placed cells of release 1.3, and lies within
+the 1 to 2% that such blocks usually keep. In the partition's fixed core of
+6,308 um2 the spares add 0.3 points of utilization, so the routed partition
+stays at about 54% (53.7% in release 1.3) and keeps its outline.
+
+The stage ``spares`` runs after the scan swap and before the timing-driven
+global placement, so that the placer works round the clusters. It finds the
+regions by query, from the register files and the core in the partition and
+from the units' placement regions at the top, and packs each cluster into
+rows of at most 5.4 um around its point. Every region box keeps clear of the
+register files' keep-out, and at the top of the channels and lanes, so no
+spare stands in a channel or a halo. The spares are placed FIRM, which
+every placement, repair and routing step leaves alone, and the gates and
+ties are marked untouchable so that no repair resizes them or splits their
+tie nets. The spare flops are not marked, because the tree builder will not
+take an untouchable sink.
+
+Each input is tied low through one of the cluster's two ties (29 pins a tie),
+and each gate output is left open. A spare flop has its data input tied, its
+clock on ``clk``, so that the tree builder hangs it on a leaf like any
+other flop, and its scan enable on ``scan_en``. The scan stitch takes it into
+the nearest chain like any other scan flop. A metal-only change that uses a
+flop therefore leaves the tree's balance and the chain as they are: the flop
+keeps its clock and its place in the chain, and only its data input moves
+from the tie to the new logic. A reset, where the change needs one, is a gate
+in front of the data input, as everywhere in this design.
+
+A change uses the spares on the routed database of the level. The new logic
+is mapped by hand onto the nearest cluster's cells, their inputs are taken
+off the tie nets and joined to the logic's nets, their outputs drive the new
+loads, and only the nets that changed are routed again. Cells, placement and
+fill stay as they are, which sign-off's ``frozen`` check holds with its
+``base_layers`` item.
+
+The spares need no sign-off setting. In the netlist they are gates whose
+outputs drive nothing, and flops that read a constant and feed only a scan
+path. Equivalence compares in the functional mode with ``scan_en`` held low,
+where no compared point sees a spare, and the placed partition's proof in CI
+and sign-off's ``equiv``, ``rtl`` and ``structure`` checks passed with them
+and no entry. The four-state check simulates the RTL and the synthesized
+netlist, which hold no spares. The scan flush check runs on the final
+netlists, where the spare flops stand in their chains and are filled and
+emptied like every other flop. The floorplan check counts the spares of each
+region against this plan on the placed and the final layout, and fails where
+a region lacks its set, a spare drives a net other than its chain, an input
+is not tied, a flop is off the clock, a spare is not fixed or a spare is
+SLVT.
+
 Port budgets
 ------------
 

@@ -38,7 +38,7 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.
 	STAGES=$(RESULTS)/1_synth_stages NETLIST=$@ $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	$(LOG_CHECK) $(LOGS)/1_synth.log
 
-$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,flow/$(DESIGN)/floorplan.tcl))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,flow/$(DESIGN)/floorplan.tcl,$(PIN_PLAN)))
 $(eval $(call stage,2_2_pdn,$(RESULTS)/2_1_floorplan.odb,flow/$(DESIGN)/pdn.tcl))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS)/2_2_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call stage,2_4_spares,$(RESULTS)/2_3_scan_swap.odb,flow/spares.tcl,flow/$(DESIGN)/spare_regions.tcl))

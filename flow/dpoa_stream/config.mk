@@ -18,6 +18,8 @@ SRAM_CHANNEL     = 8.0
 MACRO_HALO       = 1.0
 PIN_LAYERS       = M4 M6
 PIN_SPAN         = 0.33
+# Each pin where release 1.3 placed it, on PIN_LAYERS within PIN_SPAN of the middle of its edge
+PIN_PLAN         = flow/dpoa_stream/pins.txt
 TAP_DISTANCE     = 25
 
 # scan

@@ -92,17 +92,24 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 # pins
 # Tunnel data and configuration enter at the middle of the west edge and the stream leaves at
-# the middle of the east edge, so that every instance in the column sees the same wires.
-set middle [expr {$margin + $height / 2}]
-set reach [expr {$height * $::env(PIN_SPAN) / 2}]
-set span [format "%.3f-%.3f" [expr {$middle - $reach}] [expr {$middle + $reach}]]
-set west_pins [get_ports {rst_n in_* cfg_* alarm scan_*}]
-set east_pins [get_ports {out_*}]
-set_io_pin_constraint -pin_names $west_pins -region left:$span
-set_io_pin_constraint -pin_names $east_pins -region right:$span
-# clk sits on the M4 track nearest the middle, wholly inside the die
-set clock_y [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024}
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5
+# the middle of the east edge, so that every instance in the column sees the same wires. The
+# top's layout and budgets are built round the pins of release 1.3, so every build puts each
+# pin exactly there. Each comes as its layer and rectangle in thousandths of a micron.
+set tech [ord::get_db_tech]
+set scale [expr {$dbu / 1000.0}]
+set plan [open $::env(PIN_PLAN)]
+foreach line [split [read $plan] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $scale)} }]
+    $bpin setPlacementStatus PLACED
+}
+close $plan
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        error "port [$bterm getName] has no place in $::env(PIN_PLAN)"
+    }
+}
 
 write_db $::env(RESULTS)/2_1_floorplan.odb
