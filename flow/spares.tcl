@@ -86,19 +86,28 @@ proc place_cluster {insts anchor_x anchor_y box} {
 }
 
 # clusters
+# A cluster's place is given as fractions of its region's width and height. A height given as chN
+# is the middle of the channel above u_streamN instead, where the top's register stages stand.
 set total 0
-foreach {cluster region fraction_x fraction_y} $::env(SPARE_CLUSTERS) {
+foreach {cluster region fraction_x fraction_y kind} $::env(SPARE_CLUSTERS) {
     if {![dict exists $regions $region]} {
         error "no region $region for spare cluster $cluster"
     }
     lassign [dict get $regions $region] x0 y0 x1 y1
     set anchor_x [expr {round($x0 + $fraction_x * ($x1 - $x0))}]
-    set anchor_y [expr {round($y0 + $fraction_y * ($y1 - $y0))}]
+    if {[regexp {^ch([0-9])$} $fraction_y -> below]} {
+        set anchor_y [channel_middle $below]
+    } else {
+        set anchor_y [expr {round($y0 + $fraction_y * ($y1 - $y0))}]
+    }
+    set cells [dict create {*}$::env(SPARE_SET_$kind)]
+    set tie_count [dict get $cells tie]
+    dict unset cells tie
 
     # tie cells and their nets
     set lows {}
     set ties {}
-    for {set k 0} {$k < $::env(SPARE_TIES)} {incr k} {
+    for {set k 0} {$k < $tie_count} {incr k} {
         set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie$k]
         lappend ties $tie
         set low [odb::dbNet_create $block spare_${cluster}_low$k]
@@ -109,7 +118,7 @@ foreach {cluster region fraction_x fraction_y} $::env(SPARE_CLUSTERS) {
     # gates and flops, each input on the next tie net in turn
     set insts {}
     set next_low 0
-    foreach {function count} $::env(SPARE_CELLS) {
+    dict for {function count} $cells {
         set master [$db findMaster ${function}_ASAP7_75t_$::env(SPARE_VT)]
         if {$master eq "NULL"} {
             error "no cell ${function}_ASAP7_75t_$::env(SPARE_VT)"

@@ -233,12 +233,12 @@ set planned [dict create]
 dict for {region box} $regions {
     dict set planned $region [dict create]
 }
-foreach {cluster region fraction_x fraction_y} $::env(SPARE_CLUSTERS) {
+foreach {cluster region fraction_x fraction_y kind} $::env(SPARE_CLUSTERS) {
     if {![dict exists $regions $region]} {
         fault "spare cluster $cluster names no region of this level ($region)"
         continue
     }
-    foreach {function count} [concat $::env(SPARE_CELLS) [list tie $::env(SPARE_TIES)]] {
+    foreach {function count} $::env(SPARE_SET_$kind) {
         dict set planned $region $function [expr {[dict exists $planned $region $function] ?
             [dict get $planned $region $function] + $count : $count}]
     }

@@ -28,20 +28,19 @@ SCAN_FIRST_CHAIN = 0
 SCAN_EXCLUDE     =
 
 # spare cells
-# One cluster over each logic region, at the place in its region (fractions of width and height)
-# where release 1.3's placement put that unit's logic: the register block and the loop west of
-# the register files, the ingress and the secondary store in the band north of them, the egress
-# east. Each cluster can build a change of ECO 1's size, 22 gates and four flops.
-SPARE_CLUSTERS  = regs west-south 0.35 0.8 \
-                  loop west-north 0.65 0.4 \
-                  ingress band-west 0.3 0.4 \
-                  store band-east 0.6 0.4 \
-                  egress east 0.5 0.45
-SPARE_CELLS     = INVx1 6 BUFx2 2 NAND2x1 4 NOR2x1 4 AOI21x1 2 OAI21x1 2 AOI22x1 2 OAI22x1 2 \
-                  XOR2x1 1 XNOR2x1 1 SDFHx1 4
+# One cluster over each logic region, at a place in its region given as fractions of its width
+# and height: the register block north-west and the loop south-west of the register files, the
+# ingress in the band north of them, the secondary store north-east and the egress south-east.
+# Two neighbouring clusters can build a change of ECO 1's size.
+SPARE_CLUSTERS  = regs west-north 0.4 0.6 full \
+                  loop west-south 0.5 0.6 full \
+                  ingress band 0.5 0.5 full \
+                  store east-north 0.5 0.4 full \
+                  egress east-south 0.4 0.35 full
+SPARE_SET_full  = INVx1 8 BUFx2 1 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 \
+                  AOI22x1 1 OAI22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 tie 2
 SPARE_VT        = L
 SPARE_TIE       = TIELOx1_ASAP7_75t_R
-SPARE_TIES      = 2
 SPARE_ROW_WIDTH = 5.4
 
 # placement

@@ -1,6 +1,6 @@
-# Logic regions of the partition around the register file row, in database units: the west
-# region split at the core's middle, the band north of the row split at the row's middle, and
-# the east region. Each box keeps clear of the register files' keep-out.
+# Logic regions of the partition around the register file row, in database units: the west and
+# east regions, each split at the core's middle, and the band north of the row. Each box keeps
+# clear of the register files' keep-out.
 proc spare_regions {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -24,12 +24,11 @@ proc spare_regions {} {
     set row_east [tcl::mathfunc::max {*}$row_east]
     set row_north [tcl::mathfunc::max {*}$row_north]
     set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-    set middle_x [expr {($row_west + $row_east) / 2}]
 
     return [dict create \
         west-south [list [$core xMin] [$core yMin] $row_west $middle_y] \
         west-north [list [$core xMin] $middle_y $row_west [$core yMax]] \
-        band-west  [list $row_west $row_north $middle_x [$core yMax]] \
-        band-east  [list $middle_x $row_north $row_east [$core yMax]] \
-        east       [list $row_east [$core yMin] [$core xMax] [$core yMax]]]
+        band       [list $row_west $row_north $row_east [$core yMax]] \
+        east-south [list $row_east [$core yMin] [$core xMax] $middle_y] \
+        east-north [list $row_east $middle_y [$core xMax] [$core yMax]]]
 }

@@ -45,19 +45,28 @@ SCAN_FIRST_CHAIN = 32
 SCAN_EXCLUDE     = u_demux.u_reset_sync.*
 
 # spare cells
-# Two clusters in each unit's strip, at the 30% and 70% points of the span over which release
-# 1.3's placement spread that unit's logic (fractions of the strip's width and height)
-SPARE_CLUSTERS  = demux_south u_demux 0.5 0.455 \
-                  demux_north u_demux 0.5 0.55 \
-                  link0_south u_link0 0.5 0.5 \
-                  link0_north u_link0 0.5 0.65 \
-                  link1_south u_link1 0.5 0.35 \
-                  link1_north u_link1 0.5 0.5
-SPARE_CELLS     = INVx1 6 BUFx2 2 NAND2x1 4 NOR2x1 4 AOI21x1 2 OAI21x1 2 AOI22x1 2 OAI22x1 2 \
-                  XOR2x1 1 XNOR2x1 1 SDFHx1 4
+# A full cluster at the demux's R1 and R2 and two in each link assembler's half, at the 30% and
+# 70% points of the span over which release 1.3 spread its logic, near its PHY port. A small one
+# at each other register stage in the channels: the demux's R3 and R4 copies and the assemblers'
+# pair registers of the outer pairs. Heights chN are the middle of the channel above u_streamN.
+SPARE_CLUSTERS  = demux_r2 u_demux 0.5 ch3 full \
+                  demux_r3_south u_demux 0.5 ch1 small \
+                  demux_r3_north u_demux 0.5 ch5 small \
+                  demux_r4_01 u_demux 0.5 ch0 small \
+                  demux_r4_23 u_demux 0.5 ch2 small \
+                  demux_r4_45 u_demux 0.5 ch4 small \
+                  demux_r4_67 u_demux 0.5 ch6 small \
+                  link0_south u_link0 0.5 0.5 full \
+                  link0_north u_link0 0.5 0.65 full \
+                  link0_pair01 u_link0 0.5 ch0 small \
+                  link1_south u_link1 0.5 0.35 full \
+                  link1_north u_link1 0.5 0.5 full \
+                  link1_pair67 u_link1 0.5 ch6 small
+SPARE_SET_full  = INVx1 8 BUFx2 1 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 \
+                  AOI22x1 1 OAI22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 tie 2
+SPARE_SET_small = INVx1 2 NAND2x1 1 NOR2x1 1 AOI22x1 1 SDFHx1 1 tie 1
 SPARE_VT        = L
 SPARE_TIE       = TIELOx1_ASAP7_75t_R
-SPARE_TIES      = 2
 SPARE_ROW_WIDTH = 5.4
 
 # placement

@@ -14,3 +14,14 @@ proc spare_regions {} {
     }
     return $regions
 }
+
+# Middle of the channel above u_streamN, in database units
+proc channel_middle {below} {
+    set block [ord::get_db_block]
+    set south [$block findInst u_stream$below]
+    set north [$block findInst u_stream[expr {$below + 1}]]
+    if {$south eq "NULL" || $north eq "NULL"} {
+        error "no channel above u_stream$below"
+    }
+    expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}
+}

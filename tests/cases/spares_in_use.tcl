@@ -1,8 +1,8 @@
-# Bad input for the spare cell check: one spare gate of the last cluster drives the net of a
+# Bad input for the spare cell check: one spare gate of the first cluster drives the net of a
 # spare flop's clock, and another is swapped for its SLVT twin.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set cluster [lindex $::env(SPARE_CLUSTERS) end-3]
+set cluster [lindex $::env(SPARE_CLUSTERS) 0]
 set gates {}
 set clock ""
 foreach inst [$block getInsts] {
