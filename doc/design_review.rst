@@ -2,7 +2,9 @@ Design review
 =============
 
 The design was reviewed twice before its RTL, first as an architecture and
-then as a plan with its interface specification. Both reviews worked concrete
+then as a plan with its interface specification. The spare cells of revision
+B, a change to the architecture, were reviewed the same way before their
+layout was closed. Both reviews worked concrete
 cases through the design step by step and recorded only faults that a case
 could show. Every fault is now fixed in the plan and in *Ports, registers and
 behaviour*. Each row stays open until the test or run that covers it
@@ -151,4 +153,81 @@ Plan
      - ``rtr_ready`` is the reset synchronizer's output, so no word is
        accepted while the logic behind the port is in reset.
      - top ``test=reset``
+     - closed, passes
+
+Revision B
+----------
+
+The plan's section on spare cells was reviewed with only the requirements and
+the plan as input, after the first placement with spares. The review worked a
+metal-only change of ECO 1's size through the clusters, the spare flops
+through the tree and the chains, and the ties, area and checks through the
+plan's figures. The statuses come from the layouts of revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The demux had two clusters near R1 and R2 only. A gate in front of the
+       pins of ``u_stream0`` would be built at least 127 um from its R4 and
+       back (188 um in the first placement), and would add some 450 ps at SS against an input budget with 40 ps in
+       hand, so one budget would no longer fit all eight places.
+     - serious
+     - A small cluster stands beside every R3 and R4 copy and the outer pair
+       registers of each assembler, found from the partitions' places.
+     - the floorplan check's count of each strip's set on the placed and
+       final top; it does not measure distances
+     - closed
+   * - One cluster of 26 gates could not build ECO 1. Mapped onto spare
+       kinds, its 22 gates need 33, most of them inverters.
+     - moderate
+     - ECO 1 is mapped by hand in the plan. The mix gains NAND3 and NOR3 and
+       more inverters, and a change of that size takes two neighbouring
+       clusters, which hold all of it.
+     - the plan's mapping table; no layout builds the change
+     - closed
+   * - No check covers a netlist that uses spares. A spare flop has no reset,
+       so a missed reset gate leaves an output unknown in the changed layout
+       alone, while the RTL and its synthesized netlist pass.
+     - moderate
+     - A metal-only change has its own sign-off configuration with
+       equivalence against the changed RTL, and runs the four-state check on
+       its final netlist.
+     - the metal-only change, not yet made
+     - open
+   * - The ties were said to carry 29 pins each, and a cluster had 60 tied
+       pins for two ties.
+     - minor
+     - The figures follow the new mix: 29 and 28 pins on a full cluster's
+       ties, 11 on a small one's.
+     - the floorplan check, which fails on any spare input off a tie
+     - closed
+   * - ECO 1 was given as 22 gates and four flops and as 27 cells.
+     - minor
+     - The 27th cell was the buffer that isolated new loads, as the plan now
+       says.
+     - the plan
+     - closed
+   * - The plan still gave chains of 846 or 847 flops.
+     - minor
+     - 852 or 853 in revision B, with the four mask flops and 20 spare
+       flops.
+     - scan flush check on the final partition and top
+     - closed, passes
+   * - The plan placed the loop east and the spare section placed it west.
+     - minor
+     - The floorplan section gives the placement as built, with the loop
+       west beside the write side.
+     - partition sign-off (setup at SS)
+     - closed, passes
+   * - No point was given for the partition's clusters inside their regions.
+     - minor
+     - The plan lists each cluster's centre, and five regions, one cluster
+       each.
+     - the floorplan check's count by region
      - closed, passes

@@ -529,8 +529,10 @@ kit's SRAM has all its signal pins on its west side on M4, so we place them
 as two facing pairs. The west SRAM of each pair is mirrored, and the pins of
 both face an 8 um channel between them. The two pairs abut back to back,
 where the SRAMs have no pins. The row is 2 x (8.36 + 8 + 8.36) = 49.4 um
-wide. In the 112.3 um core that leaves about 31 um on each side. The ingress
-fills the west region, and the loop and the egress fill the east region. The
+wide. In the 112.3 um core that leaves about 31 um on each side. We planned
+the ingress in the west region and the loop and the egress in the east. The
+placer put the loop west too, beside the write side where ``W`` and the phase
+error are formed, and the secondary store east (see Spare cells). The
 band north of the SRAM row is 56.2 - 33.6 = 22.6 um tall. It carries ``W`` and
 the timestamp east and holds the secondary store.
 
@@ -679,8 +681,8 @@ Scan
 
 Flip-flops are swapped for scan flops after the floorplan and stitched by
 location after a first placement, at each level. The partition has four
-chains on ``scan_in`` and ``scan_out``, of 846 or 847 flip-flops in the
-routed partition. The top passes the 32 partition chains to its ``scan_in``
+chains on ``scan_in`` and ``scan_out``, of 852 or 853 flip-flops in the
+routed partition of revision B, its 20 spare flops included. The top passes the 32 partition chains to its ``scan_in``
 and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N) and has four
 chains of its own on bits 32 to 35. Shift runs at 100 MHz in the ``shift``
 mode.
@@ -697,146 +699,215 @@ A released block is most often changed late, once the base layers are made,
 and then only its metal can change. Both levels therefore carry spare cells
 from revision B on: small clusters of unused gates and scan flops, placed and
 powered, that a metal-only change can wire into the logic. Release 1.3 had
-none, so its alarm mask ECO (ECO 1) added 27 cells and needed new base
-layers.
+none, so its alarm mask ECO (ECO 1) added 27 cells (22 gates, four flops and a
+buffer) and needed new base layers.
 
-The mix of a cluster follows from ECO 1, which needed 22 gates and four flops
-beside the register block. Its gates map onto inverters, NAND2, NOR2 and the
-AOI and OAI cells (an OR2 is a NOR2 and an inverter, an AO221 an AOI221 and
-an inverter, and so on). One cluster is sized to build a change of that size
-alone, and the next cluster is always close enough to take over when a
-change needs more of one kind.
+The mix of a full cluster follows from ECO 1. Mapped by hand onto the kinds
+of cell that a cluster holds, its 22 gates become 33 spare gates (an OR2 is a
+NOR2 and an inverter, an AO221 an AOI22, an inverter and a NAND2, and so on).
 
-.. list-table:: One spare cluster
+.. list-table:: ECO 1 mapped onto spare cells
    :header-rows: 1
-   :widths: 40 12 24 24
+   :widths: 34 36 30
+
+   * - ECO 1 gates
+     - Spare cells
+     - Count
+   * - 8 INVx1, 1 BUFx2, 1 NAND2x1
+     - the same
+     - 10
+   * - 4 OAI22x1
+     - the same
+     - 4
+   * - 4 OR2x2
+     - NOR2 and INV each
+     - 8
+   * - AND3x1
+     - NAND3 and INV
+     - 2
+   * - AO221x1
+     - AOI22, INV and NAND2
+     - 3
+   * - AO32x1
+     - NAND3 and two NAND2
+     - 3
+   * - OR5x1
+     - NOR3, NOR2 and NAND2
+     - 3
+   * - 22 gates and 4 flops
+     - 14 INV, 1 BUF, 5 NAND2, 5 NOR2, 2 NAND3, 1 NOR3, 1 AOI22, 4 OAI22 and
+       4 scan flops
+     - 33 and 4
+
+A full cluster holds about half of that, so a change of ECO 1's size takes
+two neighbouring clusters. Two full clusters hold all of it, with their
+NAND3 and OAI22 used up. The register block's cluster has the loop's 28 um
+away, and the other neighbours in the partition stand 30 to 44 um apart. A cluster that runs short of a kind can often
+stand in with another: an XNOR2 with one input low is an inverter, and a
+NAND2 with both inputs joined is one too. The small cluster serves a change
+of a few gates at one register stage, such as a qualified valid.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
    * - Cell
-     - Count
+     - Full
+     - Small
      - Width (um)
      - Area (um2)
    * - INVx1
-     - 6
-     - 0.972
-     - 0.262
-   * - BUFx2
+     - 8
      - 2
-     - 0.540
-     - 0.146
+     - 1.296, 0.324
+     - 0.350, 0.087
+   * - BUFx2
+     - 1
+     -
+     - 0.270
+     - 0.073
    * - NAND2x1, NOR2x1
      - 4 + 4
-     - 2.592
-     - 0.700
+     - 1 + 1
+     - 2.592, 0.648
+     - 0.700, 0.175
+   * - NAND3x1, NOR3x1
+     - 1 + 1
+     -
+     - 1.188
+     - 0.321
    * - AOI21x1, OAI21x1
-     - 2 + 2
-     - 1.728
-     - 0.467
+     - 1 + 1
+     -
+     - 0.864
+     - 0.233
    * - AOI22x1, OAI22x1
-     - 2 + 2
-     - 2.160
-     - 0.583
+     - 1 + 2
+     - 1 + 0
+     - 1.620, 0.540
+     - 0.437, 0.146
    * - XOR2x1, XNOR2x1
      - 1 + 1
+     -
      - 1.296
      - 0.350
    * - SDFHx1 (scan flop)
      - 4
-     - 5.400
-     - 1.458
+     - 1
+     - 5.400, 1.350
+     - 1.458, 0.365
    * - TIELOx1 (tie)
      - 2
-     - 0.324
-     - 0.087
+     - 1
+     - 0.324, 0.162
+     - 0.087, 0.044
    * - cluster
      - 32
-     - 15.012
-     - 4.053
+     - 7
+     - 14.850, 3.024
+     - 4.010, 0.816
 
 The gates and flops are LVT, as most of the logic is, so that a changed path
-can still meet the clock. No spare is SLVT, which keeps the level's SLVT
+can still meet the clock. No spare is SLVT, which keeps each level's SLVT
 share where it was. The ties are RVT, like the flow's own. The x1 gates are
 the smallest that the flow may use, since the platform bars the xp sizes.
 
-The partition has five clusters, one over each logic region. The register
-files split the core into a west region, a band north of the row and an east
-region. Release 1.3's placement put the register block in the west region
-south of the middle (near the ``cfg_`` pins), the loop in the west region
-north of it, the ingress's compaction in the west half of the band, the
-secondary store in its east half and the egress in the east region. Note
-that the loop stands west, not east as the first floorplan expected, because
-``W`` and the phase error are formed near the write side. The top has two
-clusters in each unit's strip: the demux strip and the two halves of the east
-strip. They stand at the 30% and 70% points of the span over which release
-1.3 spread that unit's logic, near the router port for the demux and near
-each PHY port for the assemblers.
+The partition has one full cluster over each of its five logic regions. The
+register files split the core into the west and east regions, each cut at
+the core's middle, and the band north of the row. Revision B's placement puts
+the register block in the north-west, the loop in the south-west, the
+ingress in the band, the secondary store in the north-east and the egress in
+the south-east. Note that the loop stands west, beside the write side that
+forms ``W`` and the phase error, and not east as the first floorplan
+expected.
 
-.. list-table:: Spare cells at each level
+At the top, every register stage of the demux has a cluster beside it in the
+west strip: a full one at R1 and R2, at the middle of the column, and a small
+one at each R3 (the middle of each half) and each R4 (the channel between a
+pair). Each link assembler has two full clusters in its half of the east
+strip, at the 30% and 70% points of the span over which release 1.3 spread
+its logic, which lie beside its PHY port and the pair registers of the inner
+pair, and a small one at the pair registers of the outer pair. Without the
+small clusters a gate in front of the pins of ``u_stream0`` would be built 190
+um from R4 and back, some 450 ps at SS, far beyond the input budget.
+
+.. list-table:: Spare clusters at each level
    :header-rows: 1
-   :widths: 22 30 16 16 16
+   :widths: 20 44 12 12 12
 
    * - Level
-     - Regions
+     - Clusters (place of the cluster's centre, um)
      - Cells
      - Area (um2)
-     - Share of cells
+     - Share
    * - partition
-     - 5 clusters, one a region
+     - register block (14.3, 47.1), loop (17.4, 19.0), ingress (58.3, 47.5),
+       secondary store (99.3, 41.5), egress (96.2, 12.0), all full
      - 160
-     - 20.3
-     - 1.3% of 12,500
+     - 20.0
+     - 1.3%
    * - top
-     - 2 clusters in each of 3 strips
-     - 192
-     - 24.3
-     - 1.7% of 11,200
+     - demux R1 and R2 (7.7, 279.8) full, R3 and R4 at 67.9, 138.5, 209.2,
+       350.5, 421.2 and 491.8 small; each assembler full at 140.9 and 182.6
+       (link 0) or 377.6 and 419.6 (link 1), small at 67.9 (link 0) or
+       491.8 (link 1), all at x = 7.7 and 138.5
+     - 216
+     - 26.6
+     - 1.9%
 
-Each share is taken against the placed cells of release 1.3, and lies within
-the 1 to 2% that such blocks usually keep. In the partition's fixed core of
-6,308 um2 the spares add 0.3 points of utilization, so the routed partition
-stays at about 54% (53.7% in release 1.3) and keeps its outline.
+Each share is taken against the placed cells of release 1.3 (12,496 and
+11,185), and lies within the 1 to 2% that such blocks usually keep. In the
+partition's fixed core of 6,308 um2 the spares add 0.3 points of
+utilization, so the routed partition stays at about 54% and keeps its
+outline.
 
 The stage ``spares`` runs after the scan swap and before the timing-driven
 global placement, so that the placer works round the clusters. It finds the
 regions by query, from the register files and the core in the partition and
-from the units' placement regions at the top, and packs each cluster into
-rows of at most 5.4 um around its point. Every region box keeps clear of the
-register files' keep-out, and at the top of the channels and lanes, so no
-spare stands in a channel or a halo. The spares are placed FIRM, which
-every placement, repair and routing step leaves alone, and the gates and
-ties are marked untouchable so that no repair resizes them or splits their
-tie nets. The spare flops are not marked, because the tree builder will not
-take an untouchable sink.
+from the units' placement regions at the top, and the channels from the
+partitions' places. It packs each cluster into rows of at most 5.4 um
+around its point. Every region box keeps clear of the register files'
+keep-out, and at the top of the column and the lanes, so no spare stands in a
+channel or a halo. The spares are placed FIRM, which every placement, repair
+and routing step leaves alone, and the gates and ties are marked untouchable
+so that no repair resizes them or splits their tie nets. The spare flops are
+not marked, because the tree builder will not take an untouchable sink.
 
-Each input is tied low through one of the cluster's two ties (29 pins a tie),
-and each gate output is left open. A spare flop has its data input tied, its
-clock on ``clk``, so that the tree builder hangs it on a leaf like any
-other flop, and its scan enable on ``scan_en``. The scan stitch takes it into
-the nearest chain like any other scan flop. A metal-only change that uses a
-flop therefore leaves the tree's balance and the chain as they are: the flop
-keeps its clock and its place in the chain, and only its data input moves
-from the tie to the new logic. A reset, where the change needs one, is a gate
-in front of the data input, as everywhere in this design.
+Each input is tied low through one of the cluster's ties (29 and 28 pins on
+the two ties of a full cluster, 11 on a small one's), and each gate output is
+left open. A spare flop has its data input tied, its clock on ``clk``, so
+that the tree builder hangs it on a leaf like any other flop, and its scan
+enable on ``scan_en``. The scan stitch takes it into the nearest chain like
+any other scan flop. A metal-only change that uses a flop therefore leaves
+the tree's balance and the chain as they are: the flop keeps its clock and
+its place in the chain, and only its data input moves from the tie to the new
+logic. A reset, where the change needs one, is a gate in front of the data
+input, as everywhere in this design. A constant 1 is an inverter on a tie.
 
 A change uses the spares on the routed database of the level. The new logic
-is mapped by hand onto the nearest cluster's cells, their inputs are taken
-off the tie nets and joined to the logic's nets, their outputs drive the new
-loads, and only the nets that changed are routed again. Cells, placement and
-fill stay as they are, which sign-off's ``frozen`` check holds with its
-``base_layers`` item.
+is mapped by hand onto the nearest clusters, their inputs are taken off the
+tie nets and joined to the logic's nets, their outputs drive the new loads,
+and only the nets that changed are routed again. Cells, placement and fill
+stay as they are, which sign-off's ``frozen`` check holds with its
+``base_layers`` item. Such a change has its own sign-off configuration, whose
+equivalence compares the changed layout with the changed RTL synthesized,
+and the four-state check must then run on the changed final netlist too,
+since the spare flops have no reset of their own and a missed reset gate
+shows only there.
 
-The spares need no sign-off setting. In the netlist they are gates whose
-outputs drive nothing, and flops that read a constant and feed only a scan
-path. Equivalence compares in the functional mode with ``scan_en`` held low,
-where no compared point sees a spare, and the placed partition's proof in CI
-and sign-off's ``equiv``, ``rtl`` and ``structure`` checks passed with them
-and no entry. The four-state check simulates the RTL and the synthesized
-netlist, which hold no spares. The scan flush check runs on the final
-netlists, where the spare flops stand in their chains and are filled and
-emptied like every other flop. The floorplan check counts the spares of each
-region against this plan on the placed and the final layout, and fails where
-a region lacks its set, a spare drives a net other than its chain, an input
-is not tied, a flop is off the clock, a spare is not fixed or a spare is
-SLVT.
+In revision B the spares need no sign-off setting. In the netlist they are
+gates whose outputs drive nothing, and flops that read a constant and feed
+only a scan path. Equivalence compares in the functional mode with
+``scan_en`` held low, where no compared point sees a spare, and the placed
+partition's proof in CI and sign-off's ``equiv``, ``rtl`` and ``structure``
+checks passed with them and no entry. The four-state check simulates the RTL
+and the synthesized netlist, which hold no spares. The scan flush check runs
+on the final netlists, where the spare flops stand in their chains and are
+filled and emptied like every other flop. The floorplan check counts the
+spares of each region against this plan on the placed and the final layout,
+and fails where a region lacks its set, a spare drives a net other than its
+chain, an input is not tied, a flop is off the clock, a spare is not fixed or
+a spare is SLVT.
 
 Port budgets
 ------------
