@@ -145,31 +145,164 @@ them in the random run alone:
      - fails at cycle 278
 
 No mutant in the mask logic survived. The extra draws did leave survivors
-elsewhere, which have not yet been read against the RTL. The seed 2 draw
-misses the bar with 25 of 30 caught. Its five survivors also pass the random
-run with the old vectors, so the mask walks did not cause them.
+elsewhere, and the seed 2 draw missed the bar with 25 of 30 caught. Its five
+survivors also pass the random run with the old vectors, so the mask walks did
+not cause them. They are read in the next section.
+
+Survivors of the extra draws
+----------------------------
+
+The draws of seeds 2 to 6 left 14 survivors besides ``rd_en_q[0]`` stuck at
+1, which is read at the top of this record. We read each of them against the
+RTL. Nine can be seen at the ports and five cannot. Seven of the nine are now
+killed. The other two change reset values that the model leaves open, so the
+generator cannot yet write a run that shows them.
+
+The seven need states that no run reached: a stream reset of exactly one
+cycle while a word is in the egress pipeline, a stream reset after which
+acquisition ends at a chosen cycle, secondary lengths of 8k+1 and of 249 or
+more, idle cycles inside a secondary packet while the store pointer is at
+words 8 to 15, and a KI with bits above 23.
+The partition already has 12 bench runs, the most that sign-off allows, so
+the new stimulus is a block at the end of the ``enable`` run. It starts
+with a reset from the pins at cycle 15,518 and adds 4,254 cycles.
+``tests/cases/gen_stream.py`` writes it (``edge_cases``). The first 15,518
+cycles of the run and every other run's vectors are unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 34 56
 
    * - Draw
-     - Survivors
+     - Mutant
+     - Reading
    * - seed 2
-     - ``u_dpll.error`` reset constant bit 7 inverted, ``u_ingress.lo_ptr[3]``
-       stuck at 0 in its load, ``rst_n`` stuck at 1 in ``in_valid_q``,
-       ``u_ingress.m_stamp`` reset constant bit 8 inverted,
-       ``u_ingress.s3_size[5]`` stuck at 0 in ``need``
+     - ``u_ingress.lo_ptr[3]`` stuck at 0 in its load
+     - a held pointer is used only after an idle cycle inside a secondary
+       packet. Killed in ``enable`` at cycle 15,695 by an SDP of 60 bytes at store
+       word 8 with two idle cycles between its tunnel words.
+   * - seed 2
+     - ``u_ingress.m_stamp`` reset constant bit 8 inverted
+     - reaches the increment five cycles after a stream reset. Killed at
+       cycle 15,779. The fill target is 1 for three cycles after the reset
+       and then 0, so acquisition ends just as that increment is used. The
+       NCO phase moves by 2^25, and M = 0x3F80 then gives the first carry one
+       cycle early.
+   * - seed 2
+     - ``u_ingress.s3_size[5]`` stuck at 0 in ``need``
+     - bit 5 is set only for 32 words (length 249 to 255). Killed at cycle
+       15,531 by an SDP of 255 bytes, which must be dropped with the flag.
    * - seed 3
-     - ``srst`` stuck at 0 for ``u_ebuf.wr_en_q``, ``u_ebuf.rd_en_q`` reset
-       constant bit 2 inverted, ``u_dpll.u_mult_q.partial`` product
-       inverted, ``rd_en_q[0]`` stuck at 1 at bank 0 (as above)
+     - ``u_dpll.u_mult_q.partial`` write inverted
+     - the partial product of KI bits 31:24 is then loaded only under
+       ``srst``. Every other run keeps KI below 2^20. Killed at cycle 18,752
+       by KI = 0x01003E5B for 300 cycles.
+   * - seed 5
+     - ``!srst`` stuck at 1 in ``u_egress.take_pair0``
+     - shows only when ``srst`` lasts one cycle and a video word from bank 0
+       or 1 is at the merge. Killed at cycle 17,139 by CTRL written to 0 and
+       then 1, so that ``srst`` is high for one cycle, three cycles after
+       such a read.
+   * - seed 5
+     - ``!srst`` stuck at 1 in ``u_egress.merge_valid`` (control)
+     - the same, with a secondary word at the merge. Killed at cycle 18,033.
+   * - seed 6
+     - ``u_ingress.header_length[0]`` stuck at 0 in ``header_size``
+     - gives one word less for lengths of 8k+1, which no run sent. Killed at
+       cycle 15,585 by an MSA of 9 bytes.
+   * - seed 2
+     - ``rst_n`` stuck at 1 in ``in_valid_q``
+     - equivalent. A word taken with ``rst_n`` low reaches the parser in a
+       cycle of ``rst_q``, so of ``srst``, which clears ``in_packet`` and the
+       stage 2 valid bits. The data registers that it loads are read only
+       behind those bits.
+   * - seed 3
+     - ``srst`` stuck at 0 for ``u_ebuf.wr_en_q``
+     - equivalent. The word at stage 4 in the first ``srst`` cycle is then
+       written to the SRAM at its old address. ``W`` restarts at 0 and
+       ``Rd`` never passes it, so each address is written again before it is
+       read.
+   * - seed 3
+     - ``u_ebuf.rd_en_q`` reset constant bit 2 inverted
+     - equivalent, for the reason given for ``rd_en_q[0]``. Bank 2 reads
+       once more after ``srst``, and its data is used only after a read of
+       ``Rd`` = 4k+2, which reloads the output first.
+   * - seed 5
+     - read clock of bank 2 inverted
+     - equivalent. The bank reads with the same enable and address half a
+       cycle early, so ``pair1_data`` changes one cycle early. In that cycle
+       pair 1 would be taken only for a read two cycles before, and reads
+       step through the banks in order, so that read was of bank 1.
+   * - seed 6
+     - clock of ``u_sdp_store.g_word[16].u_hi_gate`` inverted
+     - equivalent. The upper half of store word 16 loads the same data half a
+       cycle early. A store word is read only while its packet is sent, which
+       starts three cycles after the packet is stored and ends before its
+       words are freed, so the half is never read in the cycle that it
+       changes.
+   * - seed 2
+     - ``u_dpll.error`` reset constant bit 7 inverted (``e`` resets to
+       -32,640)
+     - open. Shows when the loop runs on ``Q`` from the first cycle after a
+       stream reset, with a fill target of 0 and KI above zero.
    * - seed 4
      - ``srst`` stuck at 0 for ``u_dpll.base``
+     - open. ``base`` then keeps its value through a one-cycle stream reset,
+       and with a fill target of 0 the next increment carries it.
+
+The two open survivors depend on the reset values of ``e``, ``P``, ``Q``,
+``S`` and ``inc``. The specification gives them (Rate recovery: ``e`` is
+-32,768 and the others are zero), but the model still treats them as open,
+and the generator stops with ``ModelUndefined`` on any run in which they reach
+an output. We put the specified values into a copy of the model and wrote a
+180-cycle run with it: fill target 0, KP 0, KI 2^16, M = 0x8000, requests in
+every cycle, and later a one-cycle stream reset. It passed on the unchanged
+RTL and failed on the ``error`` mutant at cycle 20 and on the ``base``
+mutant at cycle 84 (``alarm 1, model 0``). The same copy of the model writes
+every committed vector file unchanged. Neither the copy nor that run is
+committed. Both mutants stay as survivors until the model follows the
+specification.
+
+The five equivalent readings rest on reading the RTL. No proof was run for
+them. The draws were run again on 2026-12-24 with the new vectors (command
+``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j 8``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Draw
+     - Caught before
+     - Caught after
+     - Survivors after
+   * - seed 2
+     - 25 of 30 (fail)
+     - 28 of 30
+     - ``error`` reset (open), ``rst_n`` (equivalent)
+   * - seed 3
+     - 26 of 30
+     - 27 of 30
+     - ``wr_en_q``, ``rd_en_q`` bit 2, ``rd_en_q[0]`` (equivalent)
+   * - seed 4
+     - 29 of 30
+     - 29 of 30
+     - ``base`` (open)
    * - seed 5
-     - ``!srst`` stuck at 1 in ``u_egress.take_pair0`` and in
-       ``u_egress.merge_valid`` (control), a clock inverted at the read
-       clock of bank 2
+     - 28 of 30, control 19 of 20
+     - 29 of 30, control 20 of 20
+     - bank 2 read clock (equivalent)
    * - seed 6
-     - a clock inverted at one clock gate of ``u_sdp_store``,
-       ``u_ingress.header_length[0]`` stuck at 0 in ``header_size``
+     - 28 of 30
+     - 29 of 30
+     - word 16 clock gate (equivalent)
+
+The kill cycles in the first table come from the simulator runs of the
+draws' own mutated netlists on the ``enable`` run. Sign-off names
+``enable`` as the killing run for all seven.
+
+With the new vectors, ``signoff run signoff/dpoa_stream.toml --only
+lock,design,bench,coverage,mutants -j 8`` (default draw, 2026-12-24) passed
+all five checks. All 12 bench runs pass, lines are at 100 % (353 of 353) and
+branches at 99.3 % (141 of 142, the same miss), and the mutants check catches
+29 of 30 and 20 of 20 in control logic, with ``rd_en_q[0]`` as the one
+survivor.

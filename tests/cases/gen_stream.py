@@ -816,6 +816,90 @@ def reset():
     return run
 
 
+def disable_pulse(run, srst_cycle):
+    """CTRL written to 0 and straight back to 1, so srst is high in srst_cycle alone."""
+    run.write(srst_cycle - 2, CTRL, 0)
+    run.write(srst_cycle - 1, CTRL, 1)
+
+
+def video_read(after, banks):
+    # The read count steps by one in the cycle of each video read.
+    seen = {"rd": None}
+
+    def test(cycle, outputs, model):
+        before = seen["rd"]
+        seen["rd"] = model.rd
+        return cycle >= after and before is not None and model.rd == (before + 1) & 0xFFFF \
+            and before % 4 in banks
+
+    return test
+
+
+def edge_cases(run, cycle):
+    """Store sizes, store pointers and stream resets at the states that the
+    traffic runs do not reach, after a reset from the pins; returns the last cycle."""
+    cycle = start(run, cycle, settings=[(FILL_TARGET, 64), (KP, 0), (KI, 0), (CTRL, 1)])
+    lane = Lane(run, cycle)
+    run.requests(cycle, level=1)
+
+    # Secondary sizes at the edges of the size rule. A length of 255 asks for
+    # 32 words, more than the store holds. Lengths of 8k+1 need one more word
+    # than the upper length bits give.
+    drop = lane.packet(SDP_PDF, 255)
+    run.mark(drop + 6, ALARM_HIGH)
+    run.write(drop + 40, ALARM, 0x8)
+    lane.free = drop + 45
+    for kind, length in ((MSA_PDF, 9), (SDP_PDF, 17), (SDP_PDF, 1), (SDP_PDF, 16)):
+        lane.packet(kind, length)
+        lane.free += 20
+
+    # The store's write pointer now stands at word 8. Idle cycles between the
+    # tunnel words make the lower-half pointer hold, at words 9 to 15.
+    run.run_to(lane.free)
+    assert run.model.words_reserved % run.model.sdp_words == 8
+    lane.packet(SDP_PDF, 60, gap=2)
+    lane.free += 40
+    run.run_to(lane.free)
+
+    # A stream reset that leaves the fill target at 1 for three cycles and
+    # then at 0, so that acquisition ends when the first increment that
+    # follows from the reset values is used. That increment carries M as
+    # reset into the NCO phase, and the rate of M = 0x3F80 (just under half a
+    # word a cycle) puts the first carry right behind it.
+    first = lane.free
+    run.write(first, FILL_TARGET, 1)
+    run.write(first + 2, CTRL, 0)
+    run.write(first + 8, CTRL, 1)
+    enabled = first + 10
+    run.write(enabled + 1, FILL_TARGET, 0)
+    lane.free = enabled
+    lane.packet(VIDEO_PDF, 252)
+    lane.timestamp(0x3F80)
+    lane.video(enabled + 500, 48)
+    run.run_to(enabled + 500)
+    assert run.model.flags == 0
+
+    # One-cycle stream resets while a video word of the first SRAM pair, and
+    # then a secondary word, is on its way to the output register.
+    run.write(enabled + 500, FILL_TARGET, 64)
+    for offset, (address, data) in enumerate(LOOP):
+        run.write(enabled + 501 + offset, address, data)
+    lane.video(enabled + 3000, 64, secondary_every=2, m=16128, timestamp_every=2)
+    run.run_to(enabled + 1400)
+    read = run.lookahead(600, video_read(run.cycle + 2, (0, 1)))
+    disable_pulse(run, read + 3)
+    run.run_to(enabled + 2200)
+    answer = run.lookahead(600, secondary_word_out(run.cycle + 6)) - 5
+    disable_pulse(run, answer + 3)
+
+    # The top byte of KI, which the other runs leave at zero
+    run.run_to(enabled + 3000)
+    lane.video(enabled + 4000, 64, secondary_every=4, m=16128, timestamp_every=2)
+    run.write(enabled + 3000, KI, 0x01003E5B)
+    run.write(enabled + 3300, KI, LOOP[1][1])
+    return enabled + 4040
+
+
 @scenario
 def enable():
     run = Run("enable")
@@ -861,7 +945,7 @@ def enable():
         run.run_to(write + 4000)
         check_band(run, settled, write + 4000, band(target))
 
-    run.finish(run.cycle + 40)
+    run.finish(edge_cases(run, run.cycle + 40))
     return run
 
 
