@@ -1,8 +1,10 @@
-# register files in yellow, logic cells in blue, port nets in cyan
+# register files in yellow, logic cells in blue, spare cells in red, port nets in cyan
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         gui::highlight_inst [$inst getName] 1
+    } elseif {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 4
     } elseif {[$master getType] eq "CORE"} {
         gui::highlight_inst [$inst getName] 7
     }

@@ -1,4 +1,5 @@
-# partitions in blue, demux cells in green, link assembler cells in magenta, port nets in cyan
+# partitions in blue, demux cells in green, link assembler cells in magenta, spare cells in red,
+# port nets in cyan
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         gui::highlight_inst [$inst getName] 7
@@ -6,6 +7,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 select -type Inst -name "u_demux.*" -highlight 0
 select -type Inst -name "u_link*" -highlight 3
+select -type Inst -name "spare_*" -highlight 4
 highlight_ports 2
 
 # The partitions' abstracts cover M1 to M6 with blockages and supply pins, which are left out
