@@ -321,6 +321,109 @@ less hold in hand than it did, still within the budget.
 scan inputs have no setup check there. ``out_sec`` and ``out_last`` are not
 read by the link assemblers, so no path of the top ends at them.
 
+Revision B
+----------
+
+Revision B keeps every port, pin and budget of the partition: its LEF is
+byte for byte that of release 1.3, because the floorplan places each pin from
+release 1.3's abstract. The partition inside was laid out again with ECO 1 in
+its RTL and its spare cells, and the top around it, so the figures below are
+measured once more, over the eight instances, in the release 1.4 run. The
+columns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10
+
+   * - Ports
+     - Budget, func
+     - Budget, shift
+     - Setup slack, SS
+     - Hold slack, FF
+     - Latest seen, SS
+     - Earliest seen, FF
+     - Earliest seen, SS
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 4000, 0
+     - 137.1 (0)
+     - 50.5 (1)
+     - 430.7 (0)
+     - 23.4 (1)
+     - 62.3 (4)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 4000, 0
+     - 132.4 (0)
+     - 58.0 (4)
+     - 428.5 (0)
+     - 23.6 (1)
+     - 62.0 (4)
+   * - ``rst_n``
+     - 360, 0
+     - 4000, 0
+     - 252.9 (4)
+     - 61.6 (1)
+     - 259.7 (3)
+     - 29.8 (1)
+     - 86.9 (1)
+   * - ``out_req``
+     - 320, 0
+     - 4000, 0
+     - 385.8 (3)
+     - 59.2 (5)
+     - 224.3 (3)
+     - 28.3 (5)
+     - 67.0 (5)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 4000, 0
+     - 234.9 (4)
+     - 81.0 (2)
+     - 290.1 (4)
+     - 28.1 (2)
+     - 44.4 (2)
+   * - ``alarm``
+     - 190, -5
+     - 4000, 0
+     - 334.8 (4)
+     - 79.3 (4)
+     - 103.5 (4)
+     - 8.7 (4)
+     - -1.1 (2)
+   * - ``scan_en``
+     - 570, 0
+     - 4000, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - 4000, -15
+     - no check
+     - 55.5 (6)
+     - no check
+     - 16.4 (5)
+     - 46.8 (5)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 4000, 0
+     - 130.6 (7)
+     - 44.3 (7)
+     - 455.8 (6)
+     - 8.7 (7)
+     - 10.8 (7)
+
+Every port meets in every instance at both corners, and every budget still
+covers what the top gives. The least margin is 3.9 ps, on ``alarm`` at its
+earliest at SS, where the top now needs the old value held 1.1 ps past the
+mean edge (8.4 ps in release 1.3). No budget changed: every latest figure keeps at least 81.5 ps in hand
+(``cfg_data[21]`` at ``u_stream0``), and every earliest figure lies above its
+budget.
+
 How the top holds the budgets
 -----------------------------
 
@@ -366,13 +469,13 @@ Flat timing by instance
 -----------------------
 
 Worst slack in ps of the paths that end inside each instance (from the top
-or within it) and of the paths out through its outputs, from the release 1.3
-run. The paths inside are the same in all eight places. The worst paths out
-are those from the partition's scan outputs to the top's ``scan_out`` ports.
-Against release 1.2 they moved by up to 33 ps at SS and 29 ps at FF, because
-the ports' output delays now count from the top's registers, not from the
-mean of the whole flat design. Setup at FF is judged too, and reads at least
-359.7 ps in and 227.7 ps out.
+or within it) and of the paths out through its outputs, from the release 1.4
+run (revision B). The paths inside are the same in all eight places. The
+worst paths out are those from the partition's scan outputs to the top's
+``scan_out`` ports. In release 1.3 the same columns read 30.5 ps into every
+instance and 106.9 to 108.2 ps out at SS, and 10.4 ps in and 44.4 to 55.5 ps
+out for hold at FF. Setup at FF is judged too, and reads at least 357.5 ps in
+and 245.8 ps out.
 
 .. list-table::
    :header-rows: 1
@@ -386,65 +489,66 @@ mean of the whole flat design. Setup at FF is judged too, and reads at least
      - Hold FF, in
      - Hold FF, out
    * - ``u_stream0``
-     - 30.5
-     - 108.2
-     - 36.9
-     - 118.3
+     - 23.3
+     - 134.2
+     - 28.7
+     - 108.8
      - 10.4
-     - 55.5
+     - 49.7
    * - ``u_stream1``
-     - 30.5
-     - 106.9
-     - 36.9
-     - 117.4
+     - 23.3
+     - 133.6
+     - 28.7
+     - 109.3
      - 10.4
-     - 54.2
+     - 49.9
    * - ``u_stream2``
-     - 30.5
-     - 104.7
-     - 36.9
-     - 116.9
+     - 23.3
+     - 132.7
+     - 28.7
+     - 110.3
      - 10.4
-     - 59.4
+     - 51.4
    * - ``u_stream3``
-     - 30.5
-     - 118.1
-     - 36.9
-     - 124.8
-     - 10.4
-     - 56.3
-   * - ``u_stream4``
-     - 30.5
-     - 116.8
-     - 36.9
-     - 124.4
-     - 10.4
-     - 57.5
-   * - ``u_stream5``
-     - 30.5
-     - 96.6
-     - 36.9
-     - 103.9
-     - 10.4
-     - 48.4
-   * - ``u_stream6``
-     - 30.5
-     - 93.8
-     - 36.9
+     - 23.3
+     - 136.8
+     - 28.7
      - 107.4
      - 10.4
-     - 46.8
-   * - ``u_stream7``
-     - 30.5
-     - 98.5
-     - 36.9
-     - 104.0
+     - 47.0
+   * - ``u_stream4``
+     - 23.3
+     - 136.1
+     - 28.7
+     - 107.2
      - 10.4
-     - 48.9
+     - 48.3
+   * - ``u_stream5``
+     - 23.3
+     - 130.9
+     - 28.7
+     - 98.3
+     - 10.4
+     - 44.4
+   * - ``u_stream6``
+     - 23.3
+     - 130.9
+     - 28.7
+     - 98.0
+     - 10.4
+     - 44.8
+   * - ``u_stream7``
+     - 23.3
+     - 130.6
+     - 28.7
+     - 97.4
+     - 10.4
+     - 44.3
 
 Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
-setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Hold inside an instance,
-10.4 ps at FF, is the partition's own figure (its sign-off reads +10.4 ps).
+setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Setup inside an instance,
+23.3 ps at SS, is a path of the loop's multiplier, from ``u_regs.kp`` to
+``u_dpll.u_mult_p``, which the partition's own sign-off reads at +24.8 ps.
 
 Flat timing also judges every path of the whole design, those of the top alone
 included, at both corners, and reports the worst path that ends in the top.
@@ -479,7 +583,7 @@ counted as skew. Over the 50 worst paths into and out of each instance, the
 largest skew (capture less launch) must stay within 5% of the period, 40 ps,
 the window that sign-off allows the port registers of one level. The table
 gives the mean clock arrival at each instance's registers and that skew, from
-the same run. Times are in ps.
+the release 1.4 run. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -493,67 +597,70 @@ the same run. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 402.2
-     - 229.9
-     - 13.8
-     - -19.4
-     - 14.2
-     - -14.9
+     - 399.3
+     - 226.3
+     - -16.2
+     - -25.8
+     - 24.1
+     - -19.1
    * - ``u_stream1``
-     - 400.9
-     - 228.4
-     - 12.4
-     - -18.1
-     - 12.3
-     - -13.6
-   * - ``u_stream2``
-     - 390.9
-     - 225.3
-     - 3.5
-     - -6.1
-     - 9.3
-     - -10.6
-   * - ``u_stream3``
-     - 399.7
-     - 230.5
-     - 12.2
-     - -14.8
-     - 12.9
-     - -15.8
-   * - ``u_stream4``
-     - 401.8
-     - 232.7
-     - -11.9
-     - -20.0
-     - 19.8
-     - -20.0
-   * - ``u_stream5``
-     - 399.8
-     - 231.1
-     - 19.8
-     - -18.0
-     - 18.6
-     - -18.4
-   * - ``u_stream6``
-     - 404.2
-     - 229.7
-     - 23.7
+     - 399.6
+     - 226.6
+     - -16.3
+     - -26.1
+     - 24.3
      - -19.3
-     - 16.1
-     - -14.6
+   * - ``u_stream2``
+     - 400.5
+     - 228.0
+     - -15.5
+     - -25.7
+     - 13.5
+     - -17.9
+   * - ``u_stream3``
+     - 394.0
+     - 221.6
+     - -21.8
+     - -19.2
+     - -6.2
+     - -11.4
+   * - ``u_stream4``
+     - 396.9
+     - 224.5
+     - 26.8
+     - -28.0
+     - 11.2
+     - -14.1
+   * - ``u_stream5``
+     - 384.1
+     - 221.3
+     - 9.8
+     - -15.2
+     - 12.0
+     - -10.4
+   * - ``u_stream6``
+     - 384.4
+     - 221.6
+     - 9.9
+     - -17.5
+     - 11.9
+     - -9.2
    * - ``u_stream7``
-     - 400.7
-     - 232.1
-     - 20.3
-     - -15.9
-     - 18.9
-     - -17.0
+     - 384.0
+     - 221.2
+     - 10.6
+     - -17.1
+     - 7.1
+     - -8.9
 
-Every boundary is within the window at both corners. The assemblers' pair
-registers clock up to 20 ps before the partitions' output registers at SS
-and FF (``u_stream4``), which costs the outputs that much of their setup
-budget, and the demux registers clock up to 24 ps before the partitions'
-input registers (``u_stream6`` at SS), which gives the inputs as much more.
+Every boundary is within the window at both corners, the largest skew being
+28.0 ps at SS and 24.3 ps at FF (23.7 and 20.0 ps in release 1.3). The
+assemblers' pair registers clock up to 28 ps before the partitions' output
+registers at SS (``u_stream4``), which costs the outputs that much of their
+setup budget. At the inputs the demux's R4 registers clock up to 22 ps after
+the partitions' input registers in the south half (``u_stream3``), which
+costs the inputs as much, and up to 27 ps before them in the north half
+(``u_stream4``), which gives them as much more.
 
 An earlier version of this table took the launch at its late arrival and the
 capture at its early one, the pair that the setup check uses. That mixes the

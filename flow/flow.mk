@@ -423,7 +423,7 @@ check-ir-fails: | $(CHECKS)
 	! cmp -s $(IR_TOP_CONFIG) $(CHECKS)/ir_liberty_power.toml
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_power \
 	    IR_TOP_CONFIG=$(CHECKS)/ir_liberty_power.toml > $(CHECKS)/ir_fails_power.out 2>&1
-	grep -E '^FAIL: macro_mw.dpoa_stream is 34.41 mW' $(CHECKS)/ir_fails_power.out
+	grep -E '^FAIL: macro_mw.dpoa_stream is 34.53 mW' $(CHECKS)/ir_fails_power.out
 	grep -v '^macro_mw.dpoa_stream' $(IR_TOP_CONFIG) > $(CHECKS)/ir_no_power.toml
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_no_power \
 	    IR_TOP_CONFIG=$(CHECKS)/ir_no_power.toml > $(CHECKS)/ir_fails_no_power.out 2>&1

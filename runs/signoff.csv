@@ -2,33 +2,18 @@ name,figure,value
 dpoa_stream,bench_cycles,2885
 dpoa_stream,bench_in_words_per_cycle,1
 dpoa_stream,bench_out_words_per_cycle,1
-dpoa_stream,cell_area_um2,2215.9
+dpoa_stream,cell_area_um2,2232.94
 dpoa_stream,core_area_um2,6307.89
 dpoa_stream,die_area_um2,7054.39
 dpoa_stream,excepted_endpoints,4
 dpoa_stream,exceptions,3
-dpoa_stream,hold_slack_ns,0.010387
+dpoa_stream,hold_slack_ns,0.00986
 dpoa_stream,period_ns,0.8
-dpoa_stream,power_mw,34.3994
-dpoa_stream,setup_slack_ns,0.022526
-dpoa_stream,synth_cells,10628
-dpoa_stream,timed_endpoints,14422
-dpoa_stream,wire_length_um,66918.9
-dpoa_stream_eco1,bench_cycles,2885
-dpoa_stream_eco1,bench_in_words_per_cycle,1
-dpoa_stream_eco1,bench_out_words_per_cycle,1
-dpoa_stream_eco1,cell_area_um2,2219.21
-dpoa_stream_eco1,core_area_um2,6307.89
-dpoa_stream_eco1,die_area_um2,7054.39
-dpoa_stream_eco1,excepted_endpoints,4
-dpoa_stream_eco1,exceptions,3
-dpoa_stream_eco1,hold_slack_ns,0.010387
-dpoa_stream_eco1,period_ns,0.8
-dpoa_stream_eco1,power_mw,34.4137
-dpoa_stream_eco1,setup_slack_ns,0.0226
-dpoa_stream_eco1,synth_cells,10696
-dpoa_stream_eco1,timed_endpoints,14438
-dpoa_stream_eco1,wire_length_um,67329.1
+dpoa_stream,power_mw,34.5328
+dpoa_stream,setup_slack_ns,0.024787
+dpoa_stream,synth_cells,10696
+dpoa_stream,timed_endpoints,14478
+dpoa_stream,wire_length_um,72521.6
 dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26
