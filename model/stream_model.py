@@ -21,10 +21,6 @@ START_ANSWER = (1, 1, 1, 0, START_MARKER, None)
 END_ANSWER = (1, 1, 1, 1, END_MARKER, None)
 
 
-class ModelUndefined(Exception):
-    """The outputs would depend on a reset value that the specification leaves open."""
-
-
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -196,15 +192,17 @@ class StreamModel:
         self.packets_freed_delay = [0, 0]
         self.packets_stored_delay = [0, 0]
 
-        # loop; e and the products have no stated reset value
-        self.e = None
+        # loop
+        # e starts at its floor rather than at zero, so acquisition cannot end
+        # in the first cycle after a stream reset.
+        self.e = -32768
         self.base = 0
-        self.p_stage = None
-        self.q_stage = None
-        self.p = None
-        self.q = None
-        self.s = None
-        self.inc = None
+        self.p_stage = 0
+        self.q_stage = 0
+        self.p = 0
+        self.q = 0
+        self.s = 0
+        self.inc = 0
         self.i = 0
         self.acc = HALF
         self.acquiring = 1
@@ -232,8 +230,6 @@ class StreamModel:
         # NCO carry
         carry = 0
         if not self.acquiring:
-            if self.inc is None:
-                raise ModelUndefined("loop runs on an increment from reset at cycle %d" % self.cycle)
             carry = int(self.acc + self.inc > MASK32)
         kept = int(carry and self.credits < CREDIT_MAX)
         if carry and not kept:
@@ -251,19 +247,14 @@ class StreamModel:
         difference = signed(w_east - self.r, 16)
         e_next = saturate(difference - self.fill_target, -32768, 32767)
         base_next = min(self.m_delay[1] << 17, MASK32)
-        p_stage_next = None if self.e is None else self.kp * self.e
-        q_stage_next = None if self.e is None else self.ki * self.e
-        if None in (self.p, self.i):
-            s_next = None
-        else:
-            s_next = signed(self.base + self.p + self.i, 52)
-        inc_next = None if self.s is None else saturate(self.s, 0, MASK32)
+        p_stage_next = self.kp * self.e
+        q_stage_next = self.ki * self.e
+        s_next = signed(self.base + self.p + self.i, 52)
+        inc_next = saturate(self.s, 0, MASK32)
 
         if self.acquiring:
             i_next = self.i
         else:
-            if self.s is None or self.q is None:
-                raise ModelUndefined("integrator takes a product from reset at cycle %d" % self.cycle)
             hold = (self.s > MASK32 and self.q > 0) or (self.s < 0 and self.q < 0)
             i_next = self.i if hold else signed(self.i + self.q, 50)
 
@@ -278,7 +269,7 @@ class StreamModel:
         if underflow:
             acquiring_next = 1
             self.underflow_alternative = (self.credits + kept, (self.r + kept) & MASK16)
-        elif self.acquiring and self.e is not None and self.e >= 0:
+        elif self.acquiring and self.e >= 0:
             acquiring_next = 0
         else:
             acquiring_next = self.acquiring

@@ -154,20 +154,20 @@ Survivors of the extra draws
 
 The draws of seeds 2 to 6 left 14 survivors besides ``rd_en_q[0]`` stuck at
 1, which is read at the top of this record. We read each of them against the
-RTL. Nine can be seen at the ports and five cannot. Seven of the nine are now
-killed. The other two change reset values that the model leaves open, so the
-generator cannot yet write a run that shows them.
+RTL. Nine can be seen at the ports and five cannot. All nine are now killed.
 
 The seven need states that no run reached: a stream reset of exactly one
 cycle while a word is in the egress pipeline, a stream reset after which
 acquisition ends at a chosen cycle, secondary lengths of 8k+1 and of 249 or
 more, idle cycles inside a secondary packet while the store pointer is at
 words 8 to 15, and a KI with bits above 23.
+The other two need the loop to run on its reset values.
 The partition already has 12 bench runs, the most that sign-off allows, so
-the new stimulus is a block at the end of the ``enable`` run. It starts
-with a reset from the pins at cycle 15,518 and adds 4,254 cycles.
-``tests/cases/gen_stream.py`` writes it (``edge_cases``). The first 15,518
-cycles of the run and every other run's vectors are unchanged.
+the new stimulus goes at the end of the ``enable`` run, in two blocks that
+``tests/cases/gen_stream.py`` writes (``edge_cases``). Each starts with a
+reset from the pins. The first starts at cycle 15,518 and adds 4,254 cycles,
+and the second starts at cycle 19,772 and adds 180. Neither block changed the
+cycles before it or any other run's vectors.
 
 .. list-table::
    :header-rows: 1
@@ -243,58 +243,91 @@ cycles of the run and every other run's vectors are unchanged.
    * - seed 2
      - ``u_dpll.error`` reset constant bit 7 inverted (``e`` resets to
        -32,640)
-     - open. Shows when the loop runs on ``Q`` from the first cycle after a
-       stream reset, with a fill target of 0 and KI above zero.
+     - reaches ``I`` through ``Q`` when acquisition ends in the second cycle
+       after a reset. Killed at cycle 19,792, 20 cycles into the second
+       block. With a fill target of 0, KP = 0, KI = 2^16 and M = 0x8000, the
+       larger ``I`` drains the buffer faster, and the underflow alarm rises one
+       cycle before the model's.
    * - seed 4
      - ``srst`` stuck at 0 for ``u_dpll.base``
-     - open. ``base`` then keeps its value through a one-cycle stream reset,
-       and with a fill target of 0 the next increment carries it.
+     - ``base`` then keeps its value through a one-cycle stream reset. Killed
+       at cycle 19,856 by such a reset after M = 0x8000 has saturated
+       ``base``, with a fill target of 0. The loop leaves acquisition at once
+       and the saturated increment underflows the empty buffer, so the alarm
+       rises where the model's stays low.
 
-The two open survivors depend on the reset values of ``e``, ``P``, ``Q``,
-``S`` and ``inc``. The specification gives them (Rate recovery: ``e`` is
--32,768 and the others are zero), but the model still treats them as open,
-and the generator stops with ``ModelUndefined`` on any run in which they reach
-an output. We put the specified values into a copy of the model and wrote a
-180-cycle run with it: fill target 0, KP 0, KI 2^16, M = 0x8000, requests in
-every cycle, and later a one-cycle stream reset. It passed on the unchanged
-RTL and failed on the ``error`` mutant at cycle 20 and on the ``base``
-mutant at cycle 84 (``alarm 1, model 0``). The same copy of the model writes
-every committed vector file unchanged. Neither the copy nor that run is
-committed. Both mutants stay as survivors until the model follows the
-specification.
+The last two mutants were out of reach because the model gave ``e``, ``P``,
+``Q``, ``S`` and ``inc`` no value at a stream reset, and the generator
+stopped on any run in which one of them reached an output. The
+specification does give them (Rate recovery: ``e`` is loaded with -32,768, so
+that acquisition cannot end in the first cycle after a reset, and the
+others with zero). The RTL loads the same values, and so do the multipliers'
+partial product registers, which the model holds as one stage before ``P``
+and ``Q``. The model now loads these values at every stream reset, and its
+checks for an undefined loop value are gone.
+
+With the fixed model and no stimulus change, ``gen_stream.py`` and
+``gen_top.py`` wrote every committed vector file unchanged. The top's vectors
+are still unchanged with the new block, since it lies in the partition bench
+alone. The second block in ``enable`` is the 180-cycle run that showed both
+mutants on a patched copy of the model: fill target 0, KP 0, KI 2^16,
+M = 0x8000 and requests in every cycle, then a one-cycle stream reset
+60 cycles after the first underflow.
+
+After the change, ``signoff --only lock,design,bench,coverage,mutants`` on
+the partition (default draw) passed all five checks, with 12 of 12 runs,
+lines 100 % (353 of 353), branches 141 of 142 (the miss at ``stream_dpll``
+line 61, as before) and mutants 29 of 30 caught (one proved equivalent) and
+20 of 20 in control logic. ``signoff --only lock,design,bench`` on the top
+passed, with 12 of 12 items in the bench check.
 
 The five equivalent readings rest on reading the RTL. No proof was run for
-them. The draws were run again on 2026-12-24 with the new vectors (command
-``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j 8``):
+them. The draws were run again on 2026-12-24 after each block was added
+(command ``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j
+8``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 22 22 22 22
 
    * - Draw
-     - Caught before
-     - Caught after
-     - Survivors after
+     - No new block
+     - First block
+     - Both blocks
+     - Survivors now
    * - seed 2
      - 25 of 30 (fail)
      - 28 of 30
-     - ``error`` reset (open), ``rst_n`` (equivalent)
+     - 29 of 30
+     - ``rst_n`` (equivalent)
    * - seed 3
      - 26 of 30
+     - 27 of 30
      - 27 of 30
      - ``wr_en_q``, ``rd_en_q`` bit 2, ``rd_en_q[0]`` (equivalent)
    * - seed 4
      - 29 of 30
      - 29 of 30
-     - ``base`` (open)
+     - 30 of 30
+     - none
    * - seed 5
      - 28 of 30, control 19 of 20
+     - 29 of 30, control 20 of 20
      - 29 of 30, control 20 of 20
      - bank 2 read clock (equivalent)
    * - seed 6
      - 28 of 30
      - 29 of 30
+     - 29 of 30
      - word 16 clock gate (equivalent)
+
+With both blocks every draw gave 20 of 20 in control logic. The first run of
+seed 2 with both blocks passed at 28 of 30 caught, because the proof that
+``u_sdp_store.hi_addr[3]`` stuck at 0 is equivalent (the store has no word 24)
+did not finish within its CPU limit of 20 s. The earlier runs of that draw
+took 16.3 s and 16.6 s for it, and the second run with both blocks 16.8 s.
+When the proof does not finish, the mutant counts as a survivor and the draw
+does not take ``s3_size[5]`` in its place. The table gives the second run.
 
 The kill cycles in the first table come from the simulator runs of the
 draws' own mutated netlists on the ``enable`` run. Sign-off names

@@ -897,7 +897,25 @@ def edge_cases(run, cycle):
     lane.video(enabled + 4000, 64, secondary_every=4, m=16128, timestamp_every=2)
     run.write(enabled + 3000, KI, 0x01003E5B)
     run.write(enabled + 3300, KI, LOOP[1][1])
-    return enabled + 4040
+
+    # Loop reset values
+    # With a fill target of 0 and an empty buffer, e is 0 from the second
+    # cycle after a reset, so acquisition ends at once and the loop runs on
+    # the reset values. After the reset from the pins, KI times the reset e
+    # sets I, which decides when the buffer underflows. The fill target of 1
+    # then keeps the loop in acquisition until a one-cycle stream reset, which
+    # must clear the base that M = 0x8000 has saturated.
+    cycle = start(run, enabled + 4040, settings=[(FILL_TARGET, 0), (KP, 0), (KI, 1 << 16), (CTRL, 1)])
+    run.requests(cycle, level=1)
+    run.timestamp(cycle + 1, 0x8000)
+    run.write(cycle + 2, FILL_TARGET, 1)
+    run.run_to(cycle)
+    underflow = run.lookahead(200, event_at("underflow", cycle))
+    run.write(underflow + 30, ALARM, 0x2)
+    pulse = underflow + 60
+    run.write(pulse - 3, FILL_TARGET, 0)
+    disable_pulse(run, pulse)
+    return pulse + 100
 
 
 @scenario
