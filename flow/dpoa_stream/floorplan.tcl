@@ -94,22 +94,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Tunnel data and configuration enter at the middle of the west edge and the stream leaves at
 # the middle of the east edge, so that every instance in the column sees the same wires. The
 # top's layout and budgets are built round the pins of release 1.3, so every build puts each
-# pin exactly there. Each comes as its layer and rectangle in thousandths of a micron.
-set tech [ord::get_db_tech]
-set scale [expr {$dbu / 1000.0}]
-set plan [open $::env(PIN_PLAN)]
-foreach line [split [read $plan] \n] {
-    if {$line eq "" || [string match #* $line]} continue
-    lassign $line name layer x0 y0 x1 y1
-    set bpin [odb::dbBPin_create [$block findBTerm $name]]
-    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $scale)} }]
-    $bpin setPlacementStatus PLACED
-}
-close $plan
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-        error "port [$bterm getName] has no place in $::env(PIN_PLAN)"
-    }
-}
+# pin exactly there.
+source flow/pin_plan.tcl
+place_planned_pins $::env(PIN_PLAN)
 
 write_db $::env(RESULTS)/2_1_floorplan.odb

@@ -30,6 +30,8 @@ MACRO_HALO        = 1.0
 PIN_LAYERS        = M4 M6
 ROUTER_PIN_SPAN   = 40
 PHY_PIN_SPAN      = 40
+# Each pin where release 1.3 placed it, within the spans above
+PIN_PLAN          = flow/dpoa_top/pins.txt
 TAP_DISTANCE      = 25
 # Each unit of the top and the strip that holds it
 UNIT_STRIPS       = u_demux west u_link0 east-south u_link1 east-north

@@ -105,37 +105,12 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 # pins
 # The router port and clk enter at the middle of the west edge, and each PHY port leaves at the
-# middle of its half of the east edge, beside its link assembler.
-set middle [expr {$margin + $core_height / 2}]
-set south_middle [expr {$column_y + 1.5 * $pitch + $partition_height / 2}]
-set north_middle [expr {$column_y + 5.5 * $pitch + $partition_height / 2}]
-proc span {centre reach} {
-    format "%.3f-%.3f" [expr {$centre - $reach / 2.0}] [expr {$centre + $reach / 2.0}]
-}
-set_io_pin_constraint -pin_names [get_ports {rst_n rtr_*}] -region left:[span $middle $::env(ROUTER_PIN_SPAN)]
-
-# Scan bits 4N to 4N+3 and alarm N meet partition N's west pins, so they enter beside its middle.
-# The top's own chains run through quarters of the die from the south, each with its pins at the
-# middle of its quarter.
-foreach name $partitions index {0 1 2 3 4 5 6 7} {
-    set centre [expr {$column_y + $index * $pitch + $partition_height / 2}]
-    set bits [lmap k {0 1 2 3} { expr {4 * $index + $k} }]
-    set ports [concat [lmap bit $bits { get_ports "scan_in\[$bit\]" }] \
-                      [lmap bit $bits { get_ports "scan_out\[$bit\]" }] [get_ports "irq\[$index\]"]]
-    set_io_pin_constraint -pin_names $ports -region left:[span $centre 10]
-}
-foreach k {0 1 2 3} {
-    set bit [expr {$::env(SCAN_FIRST_CHAIN) + $k}]
-    set centre [expr {$margin + ($k + 0.5) * $core_height / 4}]
-    set_io_pin_constraint -pin_names [list [get_ports "scan_in\[$bit\]"] [get_ports "scan_out\[$bit\]"]] \
-        -region left:[span $centre 10]
-}
-set_io_pin_constraint -pin_names [get_ports {scan_en irq[8] irq[9]}] -region left:[span $middle $::env(ROUTER_PIN_SPAN)]
-set_io_pin_constraint -pin_names [get_ports phy0_*] -region right:[span $south_middle $::env(PHY_PIN_SPAN)]
-set_io_pin_constraint -pin_names [get_ports phy1_*] -region right:[span $north_middle $::env(PHY_PIN_SPAN)]
-# clk sits on the M4 track nearest the middle, wholly inside the die
-set clock_y [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024}
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5
+# middle of its half of the east edge, beside its link assembler. Scan bits 4N to 4N+3 and alarm N
+# meet partition N's west pins, so they enter beside its middle, and the top's own chains have
+# their pins at the middle of their quarters of the die. Release 1.3 placed the pins so, and
+# every later build keeps each pin where that release put it, so that the chip's wiring to the
+# block stands.
+source flow/pin_plan.tcl
+place_planned_pins $::env(PIN_PLAN)
 
 write_db $::env(RESULTS)/2_1_floorplan.odb
