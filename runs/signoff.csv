@@ -18,15 +18,15 @@ dpoa_top,bench_cycles,6191
 dpoa_top,bench_phy_data_words_per_cycle,0.4975
 dpoa_top,bench_rtr_to_phy_cycles,26
 dpoa_top,bench_rtr_words_per_cycle,1
-dpoa_top,cell_area_um2,1748.17
+dpoa_top,cell_area_um2,1733.47
 dpoa_top,core_area_um2,79686.6
 dpoa_top,die_area_um2,82730.4
 dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
-dpoa_top,hold_slack_ns,0.008675
+dpoa_top,hold_slack_ns,0.005048
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,113.155
-dpoa_top,setup_slack_ns,0.075266
+dpoa_top,power_mw,113.142
+dpoa_top,setup_slack_ns,0.109548
 dpoa_top,synth_cells,7266
 dpoa_top,timed_endpoints,12174
-dpoa_top,wire_length_um,118850
+dpoa_top,wire_length_um,117856
