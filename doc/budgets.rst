@@ -346,52 +346,52 @@ columns are those of the table above.
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
      - 520, 0
      - 4000, 0
-     - 137.1 (0)
-     - 50.5 (1)
-     - 430.7 (0)
-     - 23.4 (1)
-     - 62.3 (4)
+     - 149.9 (0)
+     - 54.6 (4)
+     - 427.9 (0)
+     - 19.8 (4)
+     - 69.0 (4)
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 4000, 0
-     - 132.4 (0)
-     - 58.0 (4)
-     - 428.5 (0)
-     - 23.6 (1)
-     - 62.0 (4)
+     - 141.8 (0)
+     - 55.9 (4)
+     - 428.4 (0)
+     - 19.4 (4)
+     - 69.1 (4)
    * - ``rst_n``
      - 360, 0
      - 4000, 0
-     - 252.9 (4)
-     - 61.6 (1)
-     - 259.7 (3)
-     - 29.8 (1)
-     - 86.9 (1)
+     - 250.8 (0)
+     - 63.6 (2)
+     - 268.3 (0)
+     - 26.0 (2)
+     - 78.5 (2)
    * - ``out_req``
      - 320, 0
      - 4000, 0
-     - 385.8 (3)
-     - 59.2 (5)
-     - 224.3 (3)
-     - 28.3 (5)
-     - 67.0 (5)
+     - 383.0 (3)
+     - 50.7 (2)
+     - 227.3 (3)
+     - 18.5 (2)
+     - 51.4 (2)
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
      - 4000, 0
-     - 234.9 (4)
-     - 81.0 (2)
-     - 290.1 (4)
-     - 28.1 (2)
-     - 44.4 (2)
+     - 239.9 (4)
+     - 75.1 (5)
+     - 276.8 (4)
+     - 23.6 (5)
+     - 28.0 (5)
    * - ``alarm``
      - 190, -5
      - 4000, 0
-     - 334.8 (4)
-     - 79.3 (4)
-     - 103.5 (4)
-     - 8.7 (4)
-     - -1.1 (2)
+     - 344.4 (6)
+     - 81.2 (5)
+     - 96.1 (6)
+     - 9.8 (5)
+     - 2.2 (5)
    * - ``scan_en``
      - 570, 0
      - 4000, 0
@@ -404,25 +404,26 @@ columns are those of the table above.
      - 570, -15
      - 4000, -15
      - no check
-     - 55.5 (6)
+     - 55.8 (2)
      - no check
-     - 16.4 (5)
-     - 46.8 (5)
+     - 13.1 (2)
+     - 43.7 (2)
    * - ``scan_out[3:0]``
      - 550, -20
      - 4000, 0
-     - 130.6 (7)
-     - 44.3 (7)
-     - 455.8 (6)
-     - 8.7 (7)
-     - 10.8 (7)
+     - 121.9 (4)
+     - 45.0 (5)
+     - 464.8 (4)
+     - 9.1 (5)
+     - 15.2 (5)
 
 Every port meets in every instance at both corners, and every budget still
-covers what the top gives. The least margin is 3.9 ps, on ``alarm`` at its
-earliest at SS, where the top now needs the old value held 1.1 ps past the
-mean edge (8.4 ps in release 1.3). No budget changed: every latest figure keeps at least 81.5 ps in hand
-(``cfg_data[21]`` at ``u_stream0``), and every earliest figure lies above its
-budget.
+covers what the top gives. The least margin is 7.2 ps, on ``alarm`` at its
+earliest at SS, where the old value need only hold until 2.2 ps after the
+mean edge against a budget of -5 ps (8.4 ps in release 1.3). No budget
+changed: every latest figure keeps at least 81.6 ps in hand (the
+configuration group at ``u_stream0``), and every earliest figure lies above
+its budget.
 
 How the top holds the budgets
 -----------------------------
@@ -475,7 +476,7 @@ worst paths out are those from the partition's scan outputs to the top's
 ``scan_out`` ports. In release 1.3 the same columns read 30.5 ps into every
 instance and 106.9 to 108.2 ps out at SS, and 10.4 ps in and 44.4 to 55.5 ps
 out for hold at FF. Setup at FF is judged too, and reads at least 357.5 ps in
-and 245.8 ps out.
+and 242.3 ps out.
 
 .. list-table::
    :header-rows: 1
@@ -490,60 +491,60 @@ and 245.8 ps out.
      - Hold FF, out
    * - ``u_stream0``
      - 23.3
-     - 134.2
+     - 122.5
      - 28.7
-     - 108.8
+     - 105.2
      - 10.4
-     - 49.7
+     - 56.9
    * - ``u_stream1``
      - 23.3
-     - 133.6
+     - 124.6
      - 28.7
-     - 109.3
+     - 103.0
      - 10.4
-     - 49.9
+     - 54.7
    * - ``u_stream2``
      - 23.3
-     - 132.7
+     - 125.1
      - 28.7
-     - 110.3
+     - 103.3
      - 10.4
-     - 51.4
+     - 60.3
    * - ``u_stream3``
      - 23.3
-     - 136.8
+     - 122.4
      - 28.7
-     - 107.4
+     - 104.5
      - 10.4
-     - 47.0
+     - 54.8
    * - ``u_stream4``
      - 23.3
-     - 136.1
+     - 121.9
      - 28.7
-     - 107.2
+     - 106.6
      - 10.4
-     - 48.3
+     - 56.8
    * - ``u_stream5``
      - 23.3
-     - 130.9
+     - 155.0
      - 28.7
-     - 98.3
+     - 102.8
      - 10.4
-     - 44.4
+     - 45.0
    * - ``u_stream6``
      - 23.3
-     - 130.9
+     - 138.2
      - 28.7
-     - 98.0
+     - 105.3
      - 10.4
-     - 44.8
+     - 48.6
    * - ``u_stream7``
      - 23.3
-     - 130.6
+     - 137.5
      - 28.7
-     - 97.4
+     - 106.2
      - 10.4
-     - 44.3
+     - 49.1
 
 Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
 setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Setup inside an instance,
@@ -556,20 +557,24 @@ Each top port's budget counts from the clock arrival that the top's own
 sign-off uses for it, the top register nearest the mean arrival at the top's
 registers, and each partition port's budget from its own instance's
 registers. We do this because the constraints' helper would otherwise take the
-mean over the whole flat design, 27,112 partition registers included, and time
+mean over the whole flat design, some 27,000 partition registers included, and time
 the router and PHY ports against another edge. Until release 1.2 flat timing
 did so: in top-7 it put the router port's reference 13.4 ps later than in the
 top's own analysis, and in the release 1.2 run ``rtr_data[40]`` to
 ``u_demux.r1_data[40]`` read -4.0 ps flat, so the flat check left paths of the
 top alone to the top's sign-off. With the top's own reference the same path
-reads +16.7 ps at SS, the worst of the whole design. The top's sign-off
-reads +22.8 ps on it. With the partitions' Liberty views on the ``clk`` pins,
-the upper levels of the top's tree come out up to 5 ps slower than with the
-partitions' own wires, which delays the capturing register's clock by 9.5 ps
-and the reference register's late arrival by only 4.3 ps. At FF the worst
-path of the whole design is a hold path of the top's own scan chain, from
-``u_link0.shadow_stream[99]`` to ``u_link0.shadow_stream[101]``, at +9.4 ps
-(the top's sign-off reads +8.3 ps at FF).
+read +16.7 ps at SS in the release 1.3 run, the worst of the whole design,
+where the top's sign-off read +22.8 ps. With the partitions' Liberty views on
+the ``clk`` pins, the upper levels of the top's tree come out up to 5 ps
+slower than with the partitions' own wires, which delayed the capturing
+register's clock by 9.5 ps and the reference register's late arrival by only
+4.3 ps. Revision B pads the router inputs for hold on extracted wires only,
+and in the release 1.4 run the worst path that ends in the top reads
++92.8 ps at SS, from ``u_link1.slot[3]`` to ``u_link1.out_req[3]``. The worst
+path of the whole design at SS is the loop's multiplier path inside each
+partition, at +23.3 ps. At FF the worst is a hold path of the top's own scan
+chain, from the spare flop ``spare_link1_south_sdfhx1_2`` to
+``u_link1.mtp[4]``, at +8.3 ps (the top's sign-off reads +5.0 ps at FF).
 
 Clock across the boundary
 -------------------------
@@ -597,70 +602,69 @@ the release 1.4 run. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 399.3
-     - 226.3
-     - -16.2
-     - -25.8
-     - 24.1
-     - -19.1
+     - 389.1
+     - 222.1
+     - 9.3
+     - -28.9
+     - 19.5
+     - -19.9
    * - ``u_stream1``
-     - 399.6
-     - 226.6
-     - -16.3
-     - -26.1
-     - 24.3
-     - -19.3
-   * - ``u_stream2``
-     - 400.5
-     - 228.0
-     - -15.5
-     - -25.7
-     - 13.5
-     - -17.9
-   * - ``u_stream3``
-     - 394.0
-     - 221.6
-     - -21.8
-     - -19.2
-     - -6.2
-     - -11.4
-   * - ``u_stream4``
-     - 396.9
-     - 224.5
-     - 26.8
-     - -28.0
+     - 386.8
+     - 219.8
      - 11.2
-     - -14.1
-   * - ``u_stream5``
-     - 384.1
-     - 221.3
-     - 9.8
-     - -15.2
-     - 12.0
-     - -10.4
-   * - ``u_stream6``
-     - 384.4
-     - 221.6
-     - 9.9
-     - -17.5
-     - 11.9
-     - -9.2
-   * - ``u_stream7``
-     - 384.0
+     - -26.5
+     - 16.4
+     - -17.6
+   * - ``u_stream2``
+     - 386.5
      - 221.2
-     - 10.6
-     - -17.1
-     - 7.1
-     - -8.9
+     - -6.5
+     - -25.3
+     - 17.8
+     - -19.5
+   * - ``u_stream3``
+     - 388.3
+     - 219.6
+     - 15.3
+     - -27.1
+     - 14.0
+     - -17.2
+   * - ``u_stream4``
+     - 390.6
+     - 221.8
+     - 12.7
+     - -30.1
+     - 17.9
+     - -22.6
+   * - ``u_stream5``
+     - 371.2
+     - 214.8
+     - -18.2
+     - 14.0
+     - 8.6
+     - -15.6
+   * - ``u_stream6``
+     - 381.2
+     - 218.5
+     - -8.5
+     - -22.6
+     - 23.8
+     - -20.0
+   * - ``u_stream7``
+     - 381.9
+     - 219.2
+     - -8.5
+     - -23.4
+     - 23.9
+     - -21.2
 
 Every boundary is within the window at both corners, the largest skew being
-28.0 ps at SS and 24.3 ps at FF (23.7 and 20.0 ps in release 1.3). The
-assemblers' pair registers clock up to 28 ps before the partitions' output
+30.1 ps at SS and 23.9 ps at FF (23.7 and 20.0 ps in release 1.3). The
+assemblers' pair registers clock up to 30 ps before the partitions' output
 registers at SS (``u_stream4``), which costs the outputs that much of their
-setup budget. At the inputs the demux's R4 registers clock up to 22 ps after
-the partitions' input registers in the south half (``u_stream3``), which
-costs the inputs as much, and up to 27 ps before them in the north half
-(``u_stream4``), which gives them as much more.
+setup budget. At the inputs the demux's R4 registers clock from 18 ps after
+the partitions' input registers (``u_stream5``) to 15 ps before them
+(``u_stream3``) at SS.
 
 An earlier version of this table took the launch at its late arrival and the
 capture at its early one, the pair that the setup check uses. That mixes the

@@ -8,19 +8,22 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
+Release 1.4 is revision B of the design. The alarm mask (``ALARM_MASK``,
+partition register 5), which release 1.3 added to the routed partition as
+its first ECO, is now part of the RTL. Both levels are laid out from RTL, with
+spare cells for a later metal-only change (see *Spare cells*), and there is
+one partition layout, which the top places eight times. Release 1.3 can still
+be rebuilt from its commit, 4af7dd1.
+
 Views
 -----
 
-``make`` writes the hand-off views of each level into one folder, all from
-the final stage of that level. Release 1.3, as release 1.2 did, hands off the partition after its
-first ECO (the alarm mask), whose views are in
-``build/dpoa_stream_eco1/views/`` and which the top places eight times, and
-the top in ``build/dpoa_top/views/``. The views of the partition of release
-1.1, from which the ECO starts, stay in ``build/dpoa_stream/views/``. The
-ECO's LEF is byte for byte that of release 1.1. The final DEF stays beside that stage's database
-as ``6_final.def``. Nothing built is committed. Times are in ps and loads in
-fF, in the constraints and in the Liberty files. In the table, ``NAME`` is
-``dpoa_stream`` or ``dpoa_top``.
+``make`` writes the hand-off views of each level into one folder,
+``build/dpoa_stream/views/`` for the partition and ``build/dpoa_top/views/``
+for the top, all from the final stage of that level. The final DEF stays
+beside that stage's database as ``6_final.def``. Nothing built is committed.
+Times are in ps and loads in fF, in the constraints and in the Liberty files.
+In the table, ``NAME`` is ``dpoa_stream`` or ``dpoa_top``.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +67,12 @@ the partitions as ``dpoa_stream`` cells, so a flat netlist needs both files,
 and a flat timing run reads the partition's SPEF once for each instance
 (``read_spef -path``), as ``make checks`` does.
 
+Both levels place their pins from release 1.3's abstracts
+(``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
+``scripts/pins_from_lef.tcl``), so the LEFs of both levels are byte for byte
+those of release 1.3. Outlines, pins and budgets are as they were, and the
+chip's wiring to the block can stay as it is.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -74,30 +83,50 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner. On the ECO partition of releases 1.2 and
-1.3 (stream-eco1) the partition's functional budgets count from
-``u_sdp_store.g_word[10].hi_half[19]`` at SS,
-``u_sdp_store.g_word[6].hi_half[7]`` at TT and
-``u_sdp_store.g_word[15].lo_half[17]`` at FF. On stream-13 they counted from
-``u_sdp_store.g_word[3].hi_half[25]``, ``u_ingress.in_data_q[9]`` and
-``u_sdp_store.g_word[6].hi_half[11]``. The ECO's four registers moved the mean
-by less than 0.1 ps, and another register became the nearest. Sign-off times one corner a
-session and takes that corner's own register, so each file does the same, and
-a corner must be timed with its own file. We tried one register for all three
-corners: a probe of the same layouts with all three corners in one session
-took ``u_sdp_store.g_word[17].hi_half[22]``, within 0.1 ps of the mean at
-each corner, and yet it moved the partition's worst setup slack at SS from
-26.2 to 27.2 ps. A budget counts from the register's late or early arrival,
-not from the mean of the two, and their spread differs from register to
-register.
+The register differs by corner and by mode. In the release 1.4 run the
+files name the clock pins of these registers:
+
+.. list-table:: Reference registers of the hand-off constraints (release 1.4 run)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - partition
+     - ``func``
+     - ``u_sdp_store.g_word[7].lo_half[6]``
+     - ``u_dpll.integ[13]``
+     - ``u_sdp_store.g_word[20].hi_half[18]``
+   * - partition
+     - ``shift``
+     - ``u_dpll.u_mult_q.partial[1][11]``
+     - ``u_dpll.integ[43]``
+     - ``u_ingress.s3_data[16]``
+   * - top
+     - ``func``, ``shift``
+     - ``u_link1.g_pair[0].pair_data[1]``
+     - ``u_link0.active_owned[5]``
+     - ``u_link1.g_lane[0].u_scrambler.state[1]``
+
+Sign-off times one corner a session and takes that corner's own register, so
+each file does the same, and a corner must be timed with its own file. One
+register for all three corners does not serve. On a layout of the partition
+from before release 1.0, a probe with all three corners in one session took a
+register within 0.1 ps of the mean at each corner, and yet it moved the
+partition's worst setup slack at SS from 26.2 to 27.2 ps. A budget counts
+from the register's late or early arrival, not from the mean of the two, and
+their spread differs from register to register.
 
 Checks
 ~~~~~~
 
-These checks ran on the layouts stream-eco1 and top-12 of the run table in
-the release 1.3 run. Other
-checks read the same files under their stage names (``6_final.gds``,
-``6_final.v``, ``6_final.spef``), of which the views are copies.
+These checks ran in ``make checks`` on the layouts of the release 1.4 run
+(release-1.4 stream and release-1.4 top in the run table). Other checks read
+the same files under their stage names (``6_final.gds``, ``6_final.v``,
+``6_final.spef``), of which the views are copies.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +153,7 @@ checks read the same files under their stage names (``6_final.gds``,
        behind it feed are left untimed. Sign-off times those paths.
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
-     - at most 4.7 ps from flat timing on every port group
+     - within 5.0 ps of flat timing on every port group
    * - partition model, TT, and the top's models
      - read by nothing in this project
      - not checked
@@ -136,13 +165,12 @@ checks read the same files under their stage names (``6_final.gds``,
      - the LEF is read by every stage of the top's flow, and the GDS by the
        top's GDS merge. The partition's own sign-off judges its GDS, and the
        top's sign-off reads both and judges the merged GDS.
-     - DRC and LVS pass in both levels' whole sign-off runs, the release
-       run's among them
+     - DRC and LVS pass in both levels' whole sign-off runs
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
-     - DRC and LVS pass in the top's whole sign-off run; the LEF is not
-       checked
+     - DRC and LVS pass in the top's whole sign-off run. The LEF is not
+       checked.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,8 +181,8 @@ SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
 parasitics, setup at SS and hold at FF, and fails where the model passes a
 port that flat timing fails. Its tables are
-``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. On the layouts
-stream-eco1 and top-12 it gave, worst over the group's ports, in ps:
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release 1.4
+run it gave, worst over the group's ports, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -168,72 +196,75 @@ stream-eco1 and top-12 it gave, worst over the group's ports, in ps:
      - model
      - difference
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 151.8
-     - 154.8
-     - +3.0
-     - 66.9
-     - 64.4
-     - -2.5
+     - 149.9
+     - 153.3
+     - +3.4
+     - 54.6
+     - 52.0
+     - -2.6
    * - ``cfg_*``
-     - 180.7
-     - 183.7
-     - +3.0
-     - 64.2
-     - 61.5
-     - -2.7
-   * - ``rst_n``
-     - 193.5
-     - 196.6
-     - +3.1
-     - 74.2
-     - 71.7
+     - 141.8
+     - 145.3
+     - +3.5
+     - 55.9
+     - 53.4
      - -2.5
+   * - ``rst_n``
+     - 250.8
+     - 254.3
+     - +3.5
+     - 63.6
+     - 61.0
+     - -2.6
    * - ``out_req``
-     - 314.7
-     - 317.7
-     - +3.0
-     - 67.9
-     - 65.4
+     - 383.0
+     - 386.4
+     - +3.4
+     - 50.7
+     - 48.2
      - -2.5
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 313.4
-     - 309.2
-     - -4.2
-     - 58.3
-     - 60.4
-     - +2.1
+     - 239.9
+     - 235.1
+     - -4.8
+     - 75.1
+     - 77.1
+     - +2.0
    * - ``alarm``
-     - 304.3
-     - 299.6
-     - -4.7
-     - 79.4
-     - 81.7
-     - +2.3
+     - 344.4
+     - 339.4
+     - -5.0
+     - 81.2
+     - 83.2
+     - +2.0
    * - ``scan_en``, ``scan_in``
      - untimed
      - untimed
      -
-     - 62.4
-     - 58.3
-     - -4.1
+     - 55.8
+     - 55.6
+     - -0.2
    * - ``scan_out``
-     - 93.8
-     - 89.9
-     - -3.9
-     - 46.8
-     - 49.9
-     - +3.1
+     - 121.9
+     - 125.2
+     - +3.3
+     - 45.0
+     - 44.0
+     - -1.0
 
 A positive difference is optimism of the model. On the data ports the model
-is 3.0 to 3.1 ps optimistic on the inputs at SS and 2.1 to 2.3 ps on the
-outputs at FF, and pessimistic by 4.2 to 4.7 ps on the outputs at SS and 2.5
-to 2.7 ps on the inputs at FF. That is far inside the least slack of any
-group. The scan rows agree to 4.1 ps. The partitions' scan pins reach the
-top's scan ports, whose budgets count from the top's register nearest the mean
-clock arrival at the top's registers, in flat timing as in the model's run.
-Until release 1.2 flat timing took that mean over the partitions' registers
-too, and the scan rows differed by up to 20 ps. Scan inputs take no setup
-check in the functional mode.
+is 3.4 to 3.5 ps optimistic on the inputs at SS and 2.0 ps on the outputs at
+FF, and pessimistic by 4.8 to 5.0 ps on the outputs at SS and 2.5 to 2.6 ps
+on the inputs at FF. That is far inside the least slack of any group. The
+scan rows agree to 3.3 ps at SS and 1.0 ps at FF. On ``scan_out`` at SS the
+model finds its worst in ``u_stream7`` and flat timing in ``u_stream4``.
+These paths end at the top's ``scan_out`` ports, whose budgets count from
+the top register nearest the mean clock arrival, and the model's run and
+flat timing each choose that register in their own session (see *Clock*).
+On the first top layout of revision B, whose pins the flow had placed, the
+model gave ``scan_out`` at SS 15.0 ps less slack than flat timing. We did not
+trace that difference, and it is gone on the final layout. Scan inputs take
+no setup check in the functional mode.
 
 Estimates
 ~~~~~~~~~
@@ -256,7 +287,8 @@ Outline and pins
 The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to
 M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
-partitions stand in one column, ``u_stream0`` at the south.
+partitions stand in one column, ``u_stream0`` at the south. The places below
+are from the LEF of the release 1.4 run, which is release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -268,29 +300,34 @@ partitions stand in one column, ``u_stream0`` at the south.
      - Place
    * - ``clk``, ``rst_n``
      - 1 each
-     - M4
-     - west edge, y = 280.8 and 268.5 um
+     - M4, M6
+     - west edge, ``clk`` at y = 280.8 um on M4 and ``rst_n`` at 296.2 um
+       on M6
    * - ``rtr_valid``, ``rtr_sop``, ``rtr_eop``, ``rtr_ready``, ``rtr_data``
      - 68
      - M4, M6
-     - west edge, y = 272 to 300 um
+     - west edge, y = 266.8 to 300.7 um
    * - ``phy0_data``, ``phy0_ctrl``
      - 68
      - M4, M6
-     - east edge, y = 134 to 155 um, the middle of the south half
+     - east edge, y = 118.5 to 131.4 um, just south of the middle of the
+       south half
    * - ``phy1_data``, ``phy1_ctrl``
      - 68
      - M4, M6
-     - east edge, y = 410 to 430 um, the middle of the north half
+     - east edge, y = 421.2 to 441.1 um, just north of the middle of the
+       north half
    * - ``irq``
      - 10
      - M4, M6
      - west edge, ``irq[n]`` beside ``u_stream<n>``, the two link alarms
-       (``irq[8]``, ``irq[9]``) near the middle
+       (``irq[8]``, ``irq[9]``) near the middle, at y = 260.8 and 300.8 um
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 36, 36
      - M4, M6
-     - west edge, each chain's pins beside the partition that it passes
+     - west edge, ``scan_en`` at y = 266.7 um. The pins of chains 0 to 31
+       stand beside the partition that they pass, and those of chains 32
+       to 35 between y = 66.8 and 484.9 um.
 
 Power
 -----
@@ -311,17 +348,17 @@ points, and its own sign-off run takes its supply there
 grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
 
 Power is counted at TT with the activity of each level's own sustained bench
-run. Each partition takes 34.4 mW, of which 27.5 mW is its four register
-files at the 6.87 mW that their Liberty view gives, and the block 284.1 mW in
-all. The specification assumes 1.5 mW per register file, which brings a
-partition to 12.94 mW and the block to 112.3 mW (8.8 mW of it the top's own
-cells). The top's sign-off takes each partition at that figure
-(``power.macro_mw`` in ``signoff/dpoa_top.toml``), and ``check-ir`` fails if
-the figure there strays by more than 0.05 mW from the one derived from the
-partition's own run. The static drop is shared as 1% inside each partition
-and 2% at the top, and the two add. The figures below come from the release
-1.3 run, but for sign-off's model at the Liberty's power, which was last run
-in release 1.2. The layouts are the same in both runs.
+run. In the release 1.4 run each partition takes 34.53 mW, of which 27.48 mW
+is its four register files at the 6.87 mW that their Liberty view gives, and
+the block 285.0 mW in all, 8.74 mW of it the top's own cells. The
+specification assumes 1.5 mW per register file, which brings a partition to
+34.53 - 27.48 + 4 x 1.5 = 13.05 mW and the block to 113.14 mW (104.40 mW of
+it the eight partitions). The top's sign-off takes each partition at that
+figure (``power.macro_mw`` in ``signoff/dpoa_top.toml``), and ``check-ir``
+fails if the figure there strays by more than 0.05 mW from the one derived
+from the partition's own run. The static drop is shared as 1% inside each
+partition and 2% at the top, and the two add. The figures below come from
+the release 1.4 run.
 
 .. list-table::
    :header-rows: 1
@@ -331,96 +368,131 @@ in release 1.2. The layouts are the same in both runs.
      - Power assumed
      - Drop, VDD and VSS
    * - partition, its own sign-off
-     - Liberty, 34.4 mW
+     - Liberty, 34.53 mW
      - 0.70%, 0.65%
    * - top, its own sign-off
-     - 1.5 mW per register file, 112.3 mW
-     - 1.02%, 1.24%
-   * - top, sign-off's model (release 1.2 run)
-     - Liberty, 284.1 mW
-     - 2.72%, 3.30%
+     - 1.5 mW per register file, 113.14 mW
+     - 1.09%, 1.25%
    * - top, ``make checks`` (``check-ir``)
-     - Liberty
-     - 1.55%, 1.30%
+     - Liberty, 285.0 mW
+     - 1.62%, 1.30%
    * - top, ``check-ir``
-     - 1.5 mW per register file
-     - 0.79%, 0.79%
+     - 1.5 mW per register file, 113.2 mW
+     - 1.11%, 1.07%
    * - sum of both levels, ``check-ir``
      - Liberty
-     - 2.26%, 1.95%
+     - 2.32%, 1.94%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
-     - 1.06%, 1.03%
+     - 1.37%, 1.32%
 
 The partition's own sign-off stays at the Liberty's power, which is the more
 severe case, because ``power.macro_mw`` can only add to a memory's Liberty
-power, not lower it. The partition's drop at 1.5 mW per register file is its
-sign-off figure scaled with its power, an estimate. Sign-off's model joins
-each hardened partition's whole current at one node at its centre, while the
-layout feeds each partition at the 99 crossings a rail, so its top figures
-overstate the drop. ``check-ir`` draws each partition's current at those
-crossings and reads 1.2 and 2.0 points less (VDD and VSS) at the Liberty's
-power, and 0.2 and 0.5 points less at 1.5 mW per register file.
+power, not lower it. The partition's drop at 1.5 mW per register file (about
+0.27% and 0.24%, as the sums use it) is its sign-off figure scaled with its
+power, an estimate. Sign-off's model joins each hardened partition's whole
+current at one node at its centre, while the layout feeds each partition at
+the 99 crossings a rail, and ``check-ir`` draws each partition's current at
+those crossings. On VSS sign-off finds its worst drop at that node in
+``u_stream7``, and ``check-ir`` reads 0.18 points less. On VDD both find their
+worst at the clock buffer ``clkbuf_1_0_0_clk`` in the top's own logic, where
+``check-ir`` reads 0.02 points more. Sign-off's model has not been run at the
+Liberty's power since release 1.2, where it gave 2.72% and 3.30% on that
+release's layout, over the top's 2% share.
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. The block's tree gives its own registers a mean insertion delay
-of 390.3 ps at SS and 219.8 ps at FF (the top's sign-off in the release 1.3
-run; 390 ps and 220 ps in release 1.2), and feeds each partition's ``clk`` pin
+scan shift. In the release 1.4 run the block's tree gives its own 2,535
+registers a mean insertion delay of 371.9 ps at SS and 206.4 ps at FF (flat
+timing and the top's final report). It feeds each partition's ``clk`` pin
 ahead of them by the partition's own insertion, so that both sides of each
-partition boundary see the same arrival. The timing models carry these
+partition boundary see about the same arrival. The timing models carry these
 delays. The chip's tree should feed ``clk`` so that the block's registers
 line up with the router's and the PHYs'. The port budgets below count from
-the clock at the block's registers, not from the ``clk`` pin.
+the clock at the block's registers, not from the ``clk`` pin. The top's
+sign-off, which times the partitions on their models, reports a mean of
+378.2 ps at SS and 211.3 ps at FF over the same 2,535 clock pins.
 
-.. list-table:: Clock at the partition pins, from the final report of top-12 (ps)
+The table gives the arrival at each partition's ``clk`` pin from the top's
+final report, and the mean arrival at the partition's 3,409 registers from
+flat timing.
+
+.. list-table:: Clock arrival at each partition in the release 1.4 run (ps)
    :header-rows: 1
 
    * - Instance
      - ``clk`` pin, SS
      - ``clk`` pin, FF
+     - registers, SS
+     - registers, FF
    * - ``u_stream0``
-     - 208.6
-     - 120.5
-   * - ``u_stream1``
-     - 207.2
-     - 119.0
-   * - ``u_stream2``
-     - 198.8
-     - 116.1
-   * - ``u_stream3``
-     - 206.0
-     - 121.1
-   * - ``u_stream4``
-     - 208.2
-     - 123.2
-   * - ``u_stream5``
-     - 207.4
-     - 121.8
-   * - ``u_stream6``
-     - 210.5
-     - 120.3
-   * - ``u_stream7``
      - 208.4
-     - 122.8
+     - 117.1
+     - 389.1
+     - 222.1
+   * - ``u_stream1``
+     - 206.1
+     - 114.8
+     - 386.8
+     - 219.8
+   * - ``u_stream2``
+     - 205.9
+     - 116.1
+     - 386.5
+     - 221.2
+   * - ``u_stream3``
+     - 207.5
+     - 114.5
+     - 388.3
+     - 219.6
+   * - ``u_stream4``
+     - 209.8
+     - 116.8
+     - 390.6
+     - 221.8
+   * - ``u_stream5``
+     - 190.6
+     - 109.7
+     - 371.2
+     - 214.8
+   * - ``u_stream6``
+     - 200.4
+     - 113.4
+     - 381.2
+     - 218.5
+   * - ``u_stream7``
+     - 201.1
+     - 114.2
+     - 381.9
+     - 219.2
 
-Inside the partition the registers' mean clock arrives 226.8 ps after its
-``clk`` pin at SS and 122.4 ps at FF, and its register files 94 ps and 56 ps
-earlier than that, on an earlier branch of its tree.
+So each partition's registers clock between 0.7 ps before and 18.7 ps after
+the top's at SS, and 8.4 to 15.7 ps after them at FF. On the paths across
+each boundary, the launching and capturing registers' clocks differ by at
+most 30.1 ps at SS and 23.9 ps at FF, inside the 40 ps window that flat
+timing allows. Inside the partition the register files are clocked from an
+earlier branch of its tree, 80 to 84 ps ahead of the registers' mean at SS
+and 49 to 52 ps at FF (the partition's own final report).
 
 Every top port budget counts from one register, the top register nearest
-the mean clock arrival at the top's registers, as the top's sign-off and
-flat timing choose it. Its arrival is that of the block's ``clk`` pin plus the
-mean insertion delay. The timer takes the register's late arrival for the
-latest delay and its early arrival for the earliest, which with the 5% OCV
-derate lie about 32 ps either side of the mean at SS and 18 ps at FF. For
-example, a word on ``rtr_data`` must arrive at most 440 ps after the clock
-edge reaches the block's registers, which is 830 ps after it reaches ``clk``
-at SS by the mean insertion delay.
+the mean clock arrival at the top's registers. Its arrival is that of the
+block's ``clk`` pin plus about the mean insertion delay. The timer takes the
+register's late arrival for the latest delay and its early arrival for the
+earliest, and the 5% OCV derate spreads the two apart. For example, a word
+on ``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
+block's registers, which is 812 ps after it reaches ``clk`` at SS by the
+mean insertion delay. Sign-off counts it from the late arrival of its
+register at SS, 403.3 ps, so the word is due 843.3 ps after the edge at
+``clk``. The router inputs are padded for hold only on extracted wires. In
+the top's sign-off their least setup slack at SS is +126.0 ps
+(``rtr_data[29]`` into ``u_demux.r1_data[29]``), and their least hold slack
+at FF, +5.0 ps on ``rtr_data[50]``, is the top's worst hold. The top's worst
+setup path, +109.6 ps, runs inside ``u_link0`` (``g_pair[1].pair_select`` to
+``g_pair[1].pair_data[17]``).
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.3 run)
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.4 run, flat timing)
    :header-rows: 1
    :widths: 28 30 21 21
 
@@ -430,29 +502,32 @@ at SS by the mean insertion delay.
      - Counted from, FF
    * - ``rtr_*`` inputs
      - arrive at most 440 ps after the clock edge
-     - ``clk`` + 390.3 ps
-     - ``clk`` + 219.8 ps
+     - ``clk`` + 371.9 ps
+     - ``clk`` + 206.4 ps
    * - ``phy0_*``, ``phy1_*`` outputs
      - 320 ps left outside the block, with a 4 fF load
-     - ``clk`` + 390.3 ps
-     - ``clk`` + 219.8 ps
+     - ``clk`` + 371.9 ps
+     - ``clk`` + 206.4 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` inputs
      - arrive at most 400 ps after the clock edge
-     - ``clk`` + 390.3 ps
-     - ``clk`` + 219.8 ps
+     - ``clk`` + 371.9 ps
+     - ``clk`` + 206.4 ps
    * - ``rtr_ready``, ``irq``, ``scan_out`` outputs
      - 400 ps left outside the block
-     - ``clk`` + 390.3 ps
-     - ``clk`` + 219.8 ps
+     - ``clk`` + 371.9 ps
+     - ``clk`` + 206.4 ps
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
-     - ``clk`` + 390.3 ps
-     - ``clk`` + 219.8 ps
+     - ``clk`` + 371.9 ps
+     - ``clk`` + 206.4 ps
 
-The reference registers in the top's sign-off are
-``u_link0.shadow_stream[34]`` at SS (early 358.7 ps, late 422.0 ps) and
-``u_link0.slot_data[28]`` at FF (early 202.3 ps, late 237.4 ps). The hand-off
-constraints name each corner's own register (see *Constraints*).
+Each timer chooses the reference register in its own session, and in the
+release 1.4 run they chose different ones. Flat timing took
+``u_link1.g_pair[0].pair_data[1]`` at SS and ``u_link0.slot_data[13]`` at
+FF, at 370.4 and 206.4 ps against means of 371.9 and 206.4 ps. The top's
+sign-off took ``u_link0.cfg_entry_q[1]`` at SS and ``u_link0.slot_data[12]``
+at FF, with late arrivals of 403.3 and 225.9 ps. The hand-off constraints
+name their own (see *Constraints*).
 
 The partition's own port budgets, one set for all eight places, are in the
 *Partition port budgets* table with the worst flat slack of each port group.
@@ -480,9 +555,9 @@ flip-flops are stitched by place after a first placement. Chain k of a
 level takes the k-th quarter of its flip-flops counted from the south, runs
 east through the lower half of that band and back west through the upper
 half, in columns 3 um wide, up one column and down the next, so that it
-starts and ends beside the west scan pins. The kit's scan flip-flop has only an inverted output, so a chain
-with an odd number of flip-flops shifts out the complement of what was
-shifted in.
+starts and ends beside the west scan pins. The kit's scan flip-flop has only
+an inverted output, so a chain with an odd number of flip-flops shifts out
+the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -490,35 +565,85 @@ shifted in.
    * - Chains
      - Flip-flops
      - Shifted out
-   * - 4n (n = 0 to 7)
-     - 850, four of them the ECO's mask flops
-     - as shifted in
-   * - 4n+1, 4n+2 (n = 0 to 7)
-     - 846
+   * - 4n, 4n+1, 4n+2 (n = 0 to 7)
+     - 852
      - as shifted in
    * - 4n+3 (n = 0 to 7)
-     - 847
+     - 853
      - inverted
    * - 32, 33, 34
-     - 626
-     - as shifted in
-   * - 35
-     - 627
+     - 633
      - inverted
+   * - 35
+     - 634
+     - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of stream-eco1 and top-12 in the release 1.3 run.
-The ECO's four flops joined chain 0 of the partition behind
-``u_regs.ki[20]``. Clock gates take their
-test enable from ``scan_en``. The reset synchronizer's two stages are in no
-chain.
+through the final netlists of the release 1.4 run. The partition's chains
+hold all of its 3,409 flip-flops, the four of ``ALARM_MASK`` and its 20 spare
+flops among them, and the top's chains hold its 28 spare flops. Clock gates
+take their test enable from ``scan_en``. The reset synchronizer's two stages
+are in no chain.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change can be made in metal
+alone. They stand in clusters beside the logic that a change is most likely
+to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
+and a small one five gates, one scan flop and a tie. The cell mix and the
+places of the clusters are given in the *Design plan* (section Spare cells).
+The floorplan check of ``make checks`` counted these on the final layouts of
+the release 1.4 run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 18
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um2)
+   * - partition
+     - five full, one over each logic region (register block, loop,
+       ingress, secondary store, egress)
+     - 160
+     - 20.0
+   * - top
+     - in the west strip, a full one at the demux's R1 and R2 and a small
+       one at each R3 and R4. In each assembler's half of the east strip,
+       two full ones and a small one at the pair registers of the outer
+       pair.
+     - 216
+     - 26.6
+
+Every spare is placed FIRM, and the gates and ties are marked untouchable,
+so no step of placement, repair or routing moved or resized them. Each gate
+input and each spare flop's data input is tied low through a tie cell of its
+cluster, and each gate output is left open. A spare flop takes ``clk`` from a
+leaf of the tree and ``scan_en`` like any other flop, and sits in the chain
+that passes it (see *Scan*). No spare is SLVT.
+
+A metal-only change maps its logic by hand onto the nearest clusters of the
+level's routed database, moves the inputs that it uses from the tie nets to
+its own nets, and routes only the nets that changed. A flop that it uses
+keeps its clock and its place in the chain. The spare flops have no reset,
+so where a change needs one it puts a gate in front of the data input. The
+spares are part of each level's netlist and GDS. A chip flow that flattens
+the block must keep them, although their outputs drive nothing. Sign-off
+needs no setting for them, and its equivalence and structure checks passed
+with them in the release 1.4 run.
 
 Status and open items
 ---------------------
 
-Both levels are signed off: the partition after its ECO, the partition of
-release 1.1 from which it starts, and the top pass sign-off whole, and every
-own check passes (release 1.3 run). The top's static IR drop is judged at the
-specification's 1.5 mW per register file. The register files are black boxes
-in the GDS and rest on a typical-only timing view, as described under
-*Estimates*.
+Both levels give SIGNOFF PASS in the release 1.4 run (commit 5586f1f), a
+``make signoff`` on a clean clone. Every check of ``make checks`` passes on
+its layouts, and each of these checks fails, as it must, on its bad inputs.
+
+The top's static IR drop is judged at the specification's 1.5 mW per
+register file. The register files are black boxes in the GDS and rest on a
+typical-only timing view, as described under *Estimates*. The 15.0 ps
+difference between the model and flat timing on the partition's
+``scan_out`` at SS, seen on the first top layout of revision B, was not
+explained (see *The timing models against flat timing*).

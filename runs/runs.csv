@@ -35,5 +35,7 @@ release-1.2 top,dpoa_top,make signoff from a clean checkout of 300ca23; same lay
 release-1.3 stream,dpoa_stream,make signoff from a clean checkout of 4af7dd1; same layout as stream-13 (the frozen partition),GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_3.rst
 release-1.3 stream-eco1,dpoa_stream,make signoff from a clean checkout of 4af7dd1; same layout as stream-eco1,GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3386,53.7,PASS (frozen and goals met; record compared),release_1_3.rst
 release-1.3 top,dpoa_top,"make signoff from a clean checkout of 4af7dd1; same layout as top-12; each partition at 12.94 mW (1.5 mW per SRAM), the top 112.3 mW (284.1 mW at the Liberty's 6.87 mW)",GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"PASS: ir 1.02 % VDD and 1.24 % VSS at 112.3 mW; own checks and checks-fail pass",release_1_3.rst
-release-1.4 stream,dpoa_stream,"make signoff from a clean checkout of a206daa; revision B: ECO 1 in the RTL, 160 spare cells in five clusters, pins from release 1.3's LEF",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
-release-1.4 top,dpoa_top,"make signoff from a clean checkout of a206daa; revision B: 216 spare cells in 13 clusters, router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.2 mW",GDS and views,+81.2 (sign-off +75.3),0,+9.0 (sign-off +8.7),+28.2 (sign-off +21.6),0,0,0,58428,73.3,"PASS: ir 1.03 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_4.rst
+release-1.4a stream,dpoa_stream,"make signoff from a clean checkout of a206daa (first revision B run); revision B: ECO 1 in the RTL, 160 spare cells in five clusters, pins from release 1.3's LEF",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
+release-1.4a top,dpoa_top,"make signoff from a clean checkout of a206daa (first revision B run, top pins placed freely); revision B: 216 spare cells in 13 clusters, router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.2 mW",GDS and views,+81.2 (sign-off +75.3),0,+9.0 (sign-off +8.7),+28.2 (sign-off +21.6),0,0,0,58428,73.3,"PASS: ir 1.03 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_4.rst
+release-1.4 stream,dpoa_stream,"make signoff from a clean checkout of 5586f1f; revision B, same layout as release-1.4a stream",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
+release-1.4 top,dpoa_top,"make signoff from a clean checkout of 5586f1f; revision B with release 1.3's top pins (LEF byte-equal); 216 spare cells; router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.1 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,"PASS: ir 1.09 % VDD and 1.25 % VSS at 113.1 mW; own checks and checks-fail pass",release_1_4.rst
