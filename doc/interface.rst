@@ -212,14 +212,15 @@ from its next computation and nothing is restarted.
      - integral gain
    * - 4
      - ``ALARM``
-     - 3:0
+     - 4:0
      - 0
-     - sticky alarm flags, write 1 to clear
+     - sticky alarm flags, write 1 to clear (bit 4 from release 1.5)
    * - 5
      - ``ALARM_MASK``
-     - 3:0
+     - 4:0
      - 0
-     - flags kept out of ``alarm``, in the bit order of ``ALARM`` (from release 1.2)
+     - flags kept out of ``alarm``, in the bit order of ``ALARM`` (from release
+       1.2, bit 4 from release 1.5)
 
 .. list-table:: Alarm flags
    :header-rows: 1
@@ -239,12 +240,26 @@ from its next computation and nothing is restarted.
    * - 3
      - secondary drop
      - a secondary packet that finds no room in the store, or is longer than the store
+   * - 4
+     - truncated packet
+     - a valid word with ``in_sop`` that arrives inside a packet (see Ingress)
 
 An event sets its flag at the end of the cycle in which it is detected (given
-below for each), also in a cycle with ``srst`` asserted. If a clear and an event meet in one cycle, the flag stays
-set. ``alarm`` is the OR of the four flag registers, each taken only while
-its ``ALARM_MASK`` bit is 0, with no further delay:
-``alarm = |(flags & ~ALARM_MASK)``.
+below for each), also in a cycle with ``srst`` asserted, except bit 4. If a
+clear and an event meet in one cycle, the flag stays set. ``alarm`` is the OR
+of the five flag registers, each taken only while its ``ALARM_MASK`` bit is 0,
+with no further delay: ``alarm = |(flags & ~ALARM_MASK)``.
+
+The truncated packet flag is detected in the input register. A valid word
+with ``in_sop`` on the pins in cycle n that finds a packet open (its start
+word seen and its end word not yet seen) sets bit 4 at the end of cycle n+1,
+so ``alarm`` rises in cycle n+2 when the bit is not masked. A one-word packet
+(``in_sop`` and ``in_eop`` together) opens no packet, and neither does a
+start word while ``srst`` is asserted. Bit 4 is not set in a cycle with
+``srst`` asserted. The ingress discards every word in such a cycle and closes
+the open packet at its end, so the new start word truncates nothing that the
+stream would have used. The flag is raised once for each truncated packet,
+and the new packet goes on as usual.
 
 A masked flag is still set by its event, stays set, and is cleared by a write
 of 1 to ``ALARM``. Only its part in ``alarm`` is removed, so clearing its
@@ -272,11 +287,31 @@ all at the end of that cycle:
    * - clear of bit i, event j (j not i)
      - flag i cleared, flag j set
      - unchanged
+   * - clear of bit 4, truncated packet
+     - bit 4 set
+     - unchanged
+   * - mask write, truncated packet
+     - bit 4 set
+     - the written value, bit 4 included
+   * - clear of bit 4, event j (j below 4)
+     - bit 4 cleared, flag j set
+     - unchanged
+   * - clear of bit i (i below 4), truncated packet
+     - flag i cleared, bit 4 set
+     - unchanged
 
 ``alarm`` in the next cycle then follows the flags and mask after the edge.
 The mask is cleared by the partition's reset (``rst_q``) with the other
-registers, and not by ``srst``. In the partition of release 1.1, which has no
-``ALARM_MASK``, a write to index 5 is ignored.
+registers, and not by ``srst``. Both registers, bit 4 included, return to 0
+with ``rst_q``, and the flags are also held at 0 in every cycle in which the
+``rst_n`` pin is low, so ``alarm`` is low in the first cycle of ``rst_q``.
+
+In the partition of release 1.1, which has no ``ALARM_MASK``, a write to
+index 5 is ignored. The partition of revision B (release 1.4), like those of
+releases 1.2 and 1.3, has bits 3:0 of both registers only: bit 4 of a write
+to ``ALARM`` or ``ALARM_MASK`` is ignored, a truncated packet sets no flag,
+and ``alarm`` is the OR over bits 3:0. Release 1.5 is revision B with bit 4
+added by ECO 2, in metal alone.
 
 Stream enable
 ~~~~~~~~~~~~~
@@ -296,8 +331,8 @@ Ingress
 A packet starts with a valid word that has ``in_sop`` and ends with a valid
 word that has ``in_eop``. Valid words outside a packet are discarded. A word
 with ``in_sop`` inside a packet ends the old packet at once: a secondary
-packet that was not complete is discarded, and video bytes already taken are
-kept.
+packet that was not complete is discarded, video bytes already taken are
+kept, and the truncated packet flag is set.
 
 Each video packet's payload bytes are appended, in order, to the stream.
 Bytes left over from earlier packets (the residual, zero to seven bytes) come
