@@ -3,7 +3,7 @@
 
 LEVEL = $(MAKE) --no-print-directory -f flow/flow.mk
 
-all: stream-views top-views
+all: stream-views stream-eco2-views top-views
 
 # stages: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill
 # eco final gds views, the placed partition's abstract, and the checks: check-floorplan check-vt
@@ -11,7 +11,14 @@ all: stream-views top-views
 stream-%:
 	$(LEVEL) DESIGN=dpoa_stream $*
 
-# The top is laid out around the views of the routed partition
+# ECO 2 of the partition (the truncated packet flag), made in metal alone on revision B's routed
+# partition, from the patched copy of its sources: make stream-eco2-views, and so on
+stream-eco2-%: eco2-sources
+	$(LEVEL) DESIGN=dpoa_stream views
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 $*
+
+# The top is laid out around the views of revision B's partition, whose LEF and budgets ECO 2 keeps,
+# and takes the ECO partition's layout, views and sign-off into its GDS and checks
 top-%: stream-views
 	$(LEVEL) DESIGN=dpoa_top $*
 
@@ -29,6 +36,11 @@ signoff-function: stream-synth
 	signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_stream
 	signoff run signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_top
 
+# The bench of the partition after its ECO, on the patched copy
+signoff-function-eco2: eco2-sources
+	signoff run signoff/dpoa_stream_eco2.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff_function_dpoa_stream_eco2
+
 # unit benches of the demux and the link assembler
 unit:
 	tests/run_unit.sh
@@ -40,9 +52,9 @@ ci-checks: stream-place top-place
 
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
-ci: stream-place top-place stream-check-floorplan top-check-floorplan \
+ci: eco2-patch-check eco2-patch-check-fails stream-place top-place stream-check-floorplan top-check-floorplan \
     stream-check-vt top-check-vt stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency \
-    signoff-function
+    signoff-function signoff-function-eco2
 
 # Both levels rebuilt to GDS, each signed off whole, then the own
 # checks on the final layouts and each check on its bad input.
@@ -51,11 +63,12 @@ SIGNOFF_CORES ?= 8
 
 signoff: all
 	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
+	signoff run signoff/dpoa_stream_eco2.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream_eco2
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
 	$(MAKE) checks-fail
 
-.PHONY: all early ci ci-checks unit signoff signoff-function
+.PHONY: all early ci ci-checks unit signoff signoff-function signoff-function-eco2
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:
@@ -91,3 +104,4 @@ flat-placed:
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
+include eco/eco2.mk
