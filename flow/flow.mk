@@ -4,12 +4,14 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(DESIGN)/config.mk
 
-RESULTS = build/$(DESIGN)
+# A metal-only ECO of a frozen level builds in a folder of its own: ECO=eco2
+ECO ?=
+RESULTS = build/$(DESIGN)$(if $(ECO),_$(ECO))
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
 SDC     = constraints/$(DESIGN).func.sdc
 
-DESIGN_FILE = designs/$(DESIGN).json
+DESIGN_FILE = designs/$(DESIGN)$(if $(ECO),_$(ECO)).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 MACRO_LEFS ?= $(SRAM_LEF)
@@ -53,7 +55,32 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CO
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,flow/detailed_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_3_fill,$(RESULTS)/5_2_route.odb,flow/fill.tcl,$(CORNER_STAGE)))
+ifeq ($(ECO),)
 $(eval $(call stage,6_1_eco,$(RESULTS)/5_3_fill.odb,flow/eco.tcl,$(CORNER_STAGE)))
+else
+# The ECO starts from the frozen level's routed DEF. One session joins the spares as the mapping
+# says and routes the changed nets between the held wiring of all others, their wiring is spliced
+# into the frozen DEF, and the result is read back, checked and timed.
+include flow/$(DESIGN)/$(ECO).mk
+FROZEN        = build/$(DESIGN)
+ECO_START_DEF = $(FROZEN)/6_final.def
+ECO_NETS      = $(RESULTS)/6_1_eco_nets.txt
+ECO_EDIT_DEF  = $(RESULTS)/6_1_eco_edit.def
+ECO_ROUTE_DEF = $(RESULTS)/6_1_eco_route.def
+ECO_DEF       = $(RESULTS)/6_1_eco.def
+
+$(ECO_ROUTE_DEF): $(ECO_START_DEF) $(ECO_MAP) flow/metal_eco.tcl flow/$(DESIGN)/$(ECO).mk $(PNR_HOOKS) \
+        flow/checks.tcl | $(LOGS) $(REPORTS)
+	$(PNR_RUN) flow/metal_eco.tcl > $(LOGS)/6_1_eco_route.log 2>&1 || (tail -20 $(LOGS)/6_1_eco_route.log; exit 1)
+	$(LOG_CHECK) $(LOGS)/6_1_eco_route.log
+
+$(ECO_EDIT_DEF) $(ECO_NETS): $(ECO_ROUTE_DEF)
+
+$(ECO_DEF): $(ECO_ROUTE_DEF) flow/def_splice.py
+	python3 flow/def_splice.py $(ECO_EDIT_DEF) $(ECO_ROUTE_DEF) $(ECO_NETS) $@
+
+$(eval $(call stage,6_1_eco,$(ECO_DEF),flow/metal_eco_load.tcl,$(CORNER_STAGE) $(ECO_MAP)))
+endif
 $(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
 
 # The final stage writes the DEF, netlist, parasitics and constraints beside its database
@@ -191,7 +218,7 @@ equiv: $(RESULTS)/3_3_place.odb
 # Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
 # They read the netlists and layouts that are there, and build none.
 
-CHECKS = build/checks/$(DESIGN)
+CHECKS = build/checks/$(DESIGN)$(if $(ECO),_$(ECO))
 STREAM_RESULTS ?= build/dpoa_stream
 
 # stage whose netlist and layout the scan and target checks read

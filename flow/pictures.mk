@@ -1,6 +1,6 @@
 # Pictures of the layouts for the documents, drawn by OpenROAD's GUI offscreen from DEF
 
-PICTURE_NAME = $(DESIGN)
+PICTURE_NAME = $(DESIGN)$(if $(ECO),_$(ECO))
 PICTURES = build/pictures/$(PICTURE_NAME)
 
 # pixels across: the partition at README size, the tall top in portrait
