@@ -75,16 +75,22 @@ signoff: all
 # make checks, and make checks-fail to see each fail on its bad input. The floorplan, scan and spare
 # cell check reads the final layouts here, where the target check judges utilization.
 
-checks:
+checks: eco2-sources
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream check-floorplan CHECK_DEF=build/dpoa_stream/6_final.def UTILIZATION_BAND= || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_stream ECO=eco2 check-scan check-xstate check-targets check-views || status=1; \
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-floorplan CHECK_DEF=build/dpoa_stream_eco2/6_final.def \
+	    UTILIZATION_BAND= || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
-checks-fail:
+checks-fail: eco2-sources
+	$(MAKE) --no-print-directory eco2-patch-check-fails
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-spare-fails CHECK_DEF=build/dpoa_stream_eco2/6_final.def UTILIZATION_BAND=
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-xstate-spare-fails
 	$(LEVEL) DESIGN=dpoa_stream check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails

@@ -190,18 +190,29 @@ ifeq ($(DESIGN),dpoa_stream)
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_utilization.log 2>&1
 	grep 'FAIL: utilization .* outside the planned band' $(LOGS)/check_fails_utilization.log
 endif
+	! CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl $(PNR_RUN) scripts/check_vt_mix.tcl > $(LOGS)/check_fails_vt.log 2>&1
+	grep -q 'FAIL: the SLVT share is over' $(LOGS)/check_fails_vt.log
+	@echo "the floorplan, spare cell and Vt checks fail on their bad inputs"
+
+check-fails: check-spare-fails
+
+# The spare cell part, also on a layout after a metal-only change, whose mapping it then reads
+check-spare-fails: $(CHECK_DEF) | $(LOGS)
 	! CHECK_EDIT=tests/cases/spares_region_removed.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_removed.log 2>&1
 	grep -E 'FAIL: region $(word 2,$(SPARE_CLUSTERS)) holds [0-9]+ spare NAND2x1, planned' $(LOGS)/check_fails_spares_removed.log
 	! CHECK_EDIT=tests/cases/spares_in_use.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_in_use.log 2>&1
-	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_0 drives net ' $(LOGS)/check_fails_spares_in_use.log
-	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_1 is SLVT' $(LOGS)/check_fails_spares_in_use.log
-	! CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl $(PNR_RUN) scripts/check_vt_mix.tcl > $(LOGS)/check_fails_vt.log 2>&1
-	grep -q 'FAIL: the SLVT share is over' $(LOGS)/check_fails_vt.log
-	@echo "the floorplan, spare cell and Vt checks fail on their bad inputs"
+	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ drives net ' $(LOGS)/check_fails_spares_in_use.log
+	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ is SLVT' $(LOGS)/check_fails_spares_in_use.log
+ifneq ($(ECO_MAP),)
+	! CHECK_EDIT=tests/cases/spares_mapped_wrong.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_mapped.log 2>&1
+	grep -E 'FAIL: mapped pin spare_regs_oai21x1_0/A1 is on net ' $(LOGS)/check_fails_spares_mapped.log
+endif
+	@echo "the spare cell check fails on its bad inputs"
 
-.PHONY: check-fails
+.PHONY: check-fails check-spare-fails
 
 # equivalence: the placed netlist in functional mode against the RTL
 EQUIV_NETLIST = $(RESULTS)/3_3_place.v
@@ -274,16 +285,18 @@ check-scan-fails: | $(CHECKS)
 	grep -E 'FAIL' $(CHECKS)/scan_fails.log
 	@echo "the scan shift check fails on a cut chain"
 
-# four-state reset on the RTL and the synthesized netlist
+# four-state reset on the RTL and the synthesized netlist, or after a metal-only change on the final
+# netlist, whose spare flops have their reset in front of the data input
 XSTATE_BENCH = $(if $(filter dpoa_top,$(DESIGN)),xstate_top_tb,xstate_stream_tb)
-XSTATE_NETLISTS = $(RESULTS)/1_synth.v $(if $(filter dpoa_top,$(DESIGN)),$(STREAM_RESULTS)/1_synth.v)
+XSTATE_NETLIST ?= $(RESULTS)/1_synth.v
+XSTATE_NETLISTS = $(XSTATE_NETLIST) $(if $(filter dpoa_top,$(DESIGN)),$(STREAM_RESULTS)/1_synth.v)
 
 check-xstate: | $(CHECKS)
 	$(call need,$(XSTATE_NETLISTS))
 	$(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(RTL_FILES) $(SIM_MODELS)) \
 	    > $(CHECKS)/xstate_rtl.log 2>&1 || (tail -30 $(CHECKS)/xstate_rtl.log; exit 1)
 	grep -q '^no unknown output' $(CHECKS)/xstate_rtl.log
-	$(call rvt_copy,$(RESULTS)/1_synth.v,$(CHECKS)/xstate_netlist.v)
+	$(call rvt_copy,$(XSTATE_NETLIST),$(CHECKS)/xstate_netlist.v)
 	$(if $(filter dpoa_top,$(DESIGN)),$(call rvt_copy,$(STREAM_RESULTS)/1_synth.v,$(CHECKS)/xstate_stream_netlist.v))
 	$(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(CHECKS)/xstate_netlist.v \
 	    $(if $(filter dpoa_top,$(DESIGN)),$(CHECKS)/xstate_stream_netlist.v) $(SIM_MODELS),$(CELL_MODELS)) \
@@ -300,6 +313,19 @@ check-xstate-fails: | $(CHECKS)
 	grep -q 'out_last is' $(CHECKS)/xstate_fails.log
 	grep -E '^ERROR' $(CHECKS)/xstate_fails.log
 	@echo "the four-state check fails on an output register without reset"
+
+# The bad input after a metal-only change takes the reset term off a spare flop's data gate
+check-xstate-spare-fails: | $(CHECKS)
+	$(call need,$(XSTATE_NETLIST))
+	sed -f tests/cases/xstate_spare_unreset.sed $(XSTATE_NETLIST) > $(CHECKS)/xstate_spare_unreset.v
+	! cmp -s $(XSTATE_NETLIST) $(CHECKS)/xstate_spare_unreset.v
+	$(call rvt_copy,$(CHECKS)/xstate_spare_unreset.v,$(CHECKS)/xstate_spare_unreset_rvt.v)
+	! $(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(CHECKS)/xstate_spare_unreset_rvt.v $(SIM_MODELS),$(CELL_MODELS)) \
+	    > $(CHECKS)/xstate_spare_fails.log 2>&1
+	grep -E '^ERROR' $(CHECKS)/xstate_spare_fails.log
+	@echo "the four-state check fails on a spare flop without its reset gate"
+
+.PHONY: check-xstate-spare-fails
 
 # outline, channel and Vt targets of the layout, each miss as a pending row
 TARGETS_DEF = $(RESULTS)/$(CHECK_STAGE).def

@@ -6,3 +6,7 @@ ECO_MAP = flow/dpoa_stream/eco2_map.txt
 # The change is wired on M2 to M4 (with vias V1 to V3 and the spares' M1 pins). V4 and above keep
 # every shape of revision B.
 ECO_ROUTING_LAYERS = M2-M4
+
+# own checks
+# The four-state check simulates the final netlist, in which the spare flops hold the new bits
+XSTATE_NETLIST = $(RESULTS)/6_final.v
