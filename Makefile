@@ -19,7 +19,7 @@ stream-eco2-%: eco2-sources
 
 # The top is laid out around the views of revision B's partition, whose LEF and budgets ECO 2 keeps,
 # and takes the ECO partition's layout, views and sign-off into its GDS and checks
-top-%: stream-views
+top-%: stream-views stream-eco2-views
 	$(LEVEL) DESIGN=dpoa_top $*
 
 # sign-off of constraints and taps on each placed level
@@ -83,7 +83,7 @@ checks: eco2-sources
 	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-floorplan CHECK_DEF=build/dpoa_stream_eco2/6_final.def \
 	    UTILIZATION_BAND= || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir check-gds-eco || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
@@ -94,7 +94,8 @@ checks-fail: eco2-sources
 	$(LEVEL) DESIGN=dpoa_stream check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
-	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
+	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails \
+	    check-gds-eco-fails
 	$(MAKE) --no-print-directory check-latency-fails
 
 # pictures of both levels for the documents, drawn from the built layouts
@@ -111,3 +112,6 @@ flat-placed:
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
 include eco/eco2.mk
+
+# The top's design list names the partition's patched copy
+check-latency check-latency-fails: eco2-sources

@@ -110,15 +110,41 @@ include flow/pictures.mk
 # DEF's folder, so every path is made absolute.
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# $(call gds_merge,BLOCK_GDS,OUT,LOG)
+gds_merge = klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN) \
+    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" \
+    -rd gds="$(abspath $(CELL_GDS) $(1))" -rd empty='$(GDS_BLACK_BOXES)' -rd out=$(2) -r flow/gds_merge.py \
+    > $(3) 2>&1 || (tail -20 $(3); rm -f $(2); exit 1)
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_merge.py $(MACRO_GDS)
-	klayout -zz -rd def_file=$< -rd top=$(DESIGN) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" -rd gds="$(abspath $(CELL_GDS) $(MACRO_GDS))" \
-	    -rd empty='$(GDS_BLACK_BOXES)' -rd out=$@ -r flow/gds_merge.py > $(LOGS)/6_gds.log 2>&1 \
-	    || (tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1)
+	$(call gds_merge,$(MACRO_GDS),$@,$(LOGS)/6_gds.log)
 
 gds: $(RESULTS)/6_final.gds
 
 .PHONY: gds
+
+# The top's GDS merged once more with revision B's partition, as release 1.4 merged it, and
+# compared cell by cell with the top's GDS that holds the partition after ECO 2: only the
+# partition's cell may differ. The bad input allows no cell to differ.
+REVB_GDS = $(RESULTS)/6_final_revb.gds
+
+$(REVB_GDS): $(RESULTS)/6_final.def flow/gds_merge.py $(BUDGET_PARTITION)/6_final.gds
+	$(call gds_merge,$(BUDGET_PARTITION)/6_final.gds,$@,$(LOGS)/6_gds_revb.log)
+
+check-gds-eco: $(REVB_GDS) | $(CHECKS)
+	$(call need,$(RESULTS)/6_final.gds)
+	klayout -zz -rd before=$(REVB_GDS) -rd after=$(RESULTS)/6_final.gds -rd allowed=dpoa_stream \
+	    -r scripts/gds_compare.py > $(CHECKS)/gds_eco.log 2>&1 || { cat $(CHECKS)/gds_eco.log; exit 1; }
+	cat $(CHECKS)/gds_eco.log
+
+check-gds-eco-fails: $(REVB_GDS) | $(CHECKS)
+	$(call need,$(RESULTS)/6_final.gds)
+	! klayout -zz -rd before=$(REVB_GDS) -rd after=$(RESULTS)/6_final.gds -rd allowed= \
+	    -r scripts/gds_compare.py > $(CHECKS)/gds_eco_fails.log 2>&1
+	grep -E '^FAIL: cell dpoa_stream differs' $(CHECKS)/gds_eco_fails.log
+	@echo "the layout comparison fails where the partition's cell may not differ"
+
+.PHONY: check-gds-eco check-gds-eco-fails
 
 include flow/views.mk
 

@@ -8,13 +8,14 @@ synth = "build/dpoa_top/1_synth.v"
 def = "build/dpoa_top/6_final.def"
 gds = "build/dpoa_top/6_final.gds"
 
-# The stream partition, by the views of its routed layout and its own whole sign-off run
+# The stream partition after ECO 2, by the views of its changed layout and its own whole sign-off
+# run. Its abstract is revision B's, byte for byte, around which the top is laid out.
 [[macro]]
 name = "dpoa_stream"
-lef = "build/dpoa_stream/views/dpoa_stream.lef"
-gds = "build/dpoa_stream/6_final.gds"
-lib = { slow = "build/dpoa_stream/views/dpoa_stream_slow.lib", typical = "build/dpoa_stream/views/dpoa_stream_typical.lib", fast = "build/dpoa_stream/views/dpoa_stream_fast.lib" }
-report = "build/signoff_full_dpoa_stream/report.json"
+lef = "build/dpoa_stream_eco2/views/dpoa_stream.lef"
+gds = "build/dpoa_stream_eco2/6_final.gds"
+lib = { slow = "build/dpoa_stream_eco2/views/dpoa_stream_slow.lib", typical = "build/dpoa_stream_eco2/views/dpoa_stream_typical.lib", fast = "build/dpoa_stream_eco2/views/dpoa_stream_fast.lib" }
+report = "build/signoff_full_dpoa_stream_eco2/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
