@@ -101,6 +101,7 @@ checks-fail: eco2-sources
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:
 	$(LEVEL) DESIGN=dpoa_stream picture picture-congestion
+	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 picture
 	$(LEVEL) DESIGN=dpoa_top picture picture-congestion
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks

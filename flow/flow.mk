@@ -80,6 +80,21 @@ $(ECO_DEF): $(ECO_ROUTE_DEF) flow/def_splice.py
 	python3 flow/def_splice.py $(ECO_EDIT_DEF) $(ECO_ROUTE_DEF) $(ECO_NETS) $@
 
 $(eval $(call stage,6_1_eco,$(ECO_DEF),flow/metal_eco_load.tcl,$(CORNER_STAGE) $(ECO_MAP)))
+
+# Slack through the changed cells and nets on the final layouts before and after the change
+eco_paths = ECO_PATHS_DB=$(1)/6_final.odb ECO_PATHS_SPEF=$(1)/6_final.spef ECO_PATHS_REPORT=$(2) \
+    $(PNR_RUN) flow/eco_paths.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+
+$(REPORTS)/eco_paths_after.txt: $(RESULTS)/6_final.odb flow/eco_paths.tcl $(ECO_NETS)
+	$(call eco_paths,$(RESULTS),$@,$(LOGS)/eco_paths_after.log)
+
+$(REPORTS)/eco_paths_before.txt: $(FROZEN)/6_final.odb flow/eco_paths.tcl $(ECO_NETS)
+	$(call eco_paths,$(FROZEN),$@,$(LOGS)/eco_paths_before.log)
+
+eco-paths: $(REPORTS)/eco_paths_before.txt $(REPORTS)/eco_paths_after.txt
+	cat $^
+
+.PHONY: eco-paths
 endif
 $(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
 

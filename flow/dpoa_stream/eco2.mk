@@ -10,3 +10,6 @@ ECO_ROUTING_LAYERS = M2-M4
 # own checks
 # The four-state check simulates the final netlist, in which the spare flops hold the new bits
 XSTATE_NETLIST = $(RESULTS)/6_final.v
+
+# ports whose paths the change reaches, for the slack report before and after
+ECO_PATHS_PORTS = alarm
