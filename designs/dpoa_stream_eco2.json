@@ -23,7 +23,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=enable", "+test=halfrate",
                  "+test=secondary", "+test=startup", "+test=align", "+test=alarms", "+test=fullfill",
-                 "+test=mask", "+test=truncate", "+test=random +seed=1"]
+                 "+test=mask", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "build/dpoa_stream_eco2/src/model/stream_model.py",

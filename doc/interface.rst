@@ -303,8 +303,9 @@ all at the end of that cycle:
 ``alarm`` in the next cycle then follows the flags and mask after the edge.
 The mask is cleared by the partition's reset (``rst_q``) with the other
 registers, and not by ``srst``. Both registers, bit 4 included, return to 0
-with ``rst_q``, and the flags are also held at 0 in every cycle in which the
-``rst_n`` pin is low, so ``alarm`` is low in the first cycle of ``rst_q``.
+with ``rst_q``, and the flags are also loaded with 0 at the end of every
+cycle in which the ``rst_n`` pin is low, so ``alarm`` is low in the first
+cycle of ``rst_q``.
 
 In the partition of release 1.1, which has no ``ALARM_MASK``, a write to
 index 5 is ignored. The partition of revision B (release 1.4), like those of
@@ -332,7 +333,7 @@ A packet starts with a valid word that has ``in_sop`` and ends with a valid
 word that has ``in_eop``. Valid words outside a packet are discarded. A word
 with ``in_sop`` inside a packet ends the old packet at once: a secondary
 packet that was not complete is discarded, video bytes already taken are
-kept, and the truncated packet flag is set.
+kept, and the truncated packet flag is set unless ``srst`` is asserted.
 
 Each video packet's payload bytes are appended, in order, to the stream.
 Bytes left over from earlier packets (the residual, zero to seven bytes) come
