@@ -14,6 +14,9 @@ dpoa_stream,setup_slack_ns,0.024787
 dpoa_stream,synth_cells,10696
 dpoa_stream,timed_endpoints,14478
 dpoa_stream,wire_length_um,72521.6
+dpoa_stream_eco2,bench_cycles,2885
+dpoa_stream_eco2,bench_in_words_per_cycle,1
+dpoa_stream_eco2,bench_out_words_per_cycle,1
 dpoa_stream_eco2,cell_area_um2,2232.94
 dpoa_stream_eco2,core_area_um2,6307.89
 dpoa_stream_eco2,die_area_um2,7054.39
