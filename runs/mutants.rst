@@ -339,3 +339,326 @@ all five checks. All 12 bench runs pass, lines are at 100 % (353 of 353) and
 branches at 99.3 % (141 of 142, the same miss), and the mutants check catches
 29 of 30 and 20 of 20 in control logic, with ``rd_en_q[0]`` as the one
 survivor.
+
+ECO 2: truncated packet flag
+----------------------------
+
+ECO 2 gives ``ALARM`` and ``ALARM_MASK`` a bit 4, which is set when a valid
+start word in the partition's input register finds a packet open while
+``srst`` is low. The model and the benches change by patches in
+``eco/eco2``, and ``make eco2-sources`` writes the vectors in the ECO copy.
+The model keeps a packet state of its own at the input register, because
+the packet state of its stage 4 is three cycles late for the flag.
+
+The truncation cases are placed at the end of the ``mask`` run, in cycles
+7,617 to 8,030 (ten truncations). They were first written as a run of their
+own, but sign-off takes at most 12 bench runs and revision B already has 12,
+so they were folded into ``mask``. Its first 7,617 cycles are as in
+revision B. Each case is placed at the cycle that the specification names,
+and the generator asserts that the model sets bit 4 exactly where intended:
+
+* a packet open when a two-cycle reset falls, and start words in the first
+  two cycles after it, while ``srst`` is still high (no flag);
+* the earliest truncation after a one-cycle reset, with ``CTRL`` written in
+  the first cycle out of reset, so that ``alarm`` rises four cycles after
+  that cycle;
+* the set flag masked and unmasked, cleared by the pin (``alarm`` low in the
+  first cycle of ``rst_q``), and a bit 4 mask that ``rst_q`` clears;
+* a clear of bit 4 loaded with a truncation, a mask write loaded with a
+  truncation (setting and clearing bit 4), a clear of bit 4 loaded with a
+  secondary drop, and a clear of bit 3 loaded with a truncation;
+* a truncation in the cycle in which ``srst`` rises, once for a disable and
+  once for a one-cycle stream reset, and one a cycle before it, which sets
+  the flag;
+* the first start word after a one-cycle stream reset, a one-word packet
+  followed by a start word, and a one-word packet inside a packet, with a
+  clear loaded with the start word after it.
+
+The random run (seed 1) walks five mask bits instead of four. The packets
+that its traffic leaves without ``eop`` now give 17 truncations. Where the
+run disables the stream, the disable is moved to the nearest idle cycle
+inside an open packet, and a start word is put on the pins there, so that
+the word is in the input register in the first cycle of ``srst``. Bit 4 is
+cleared ten cycles before that word and let through alone for six cycles
+after it. In seed 1 the first of the two disables moves from cycle 9,143 to
+9,286, with the start word in cycle 9,287, and no such cycle lies near the
+second. The stream stays disabled until cycle 9,420 as before, so the data
+outputs differ from revision B's run only in cycles 9,147 to 9,286, where
+that run was already disabled. The other packets, words, resets and
+requests on the pins are as before, and 14 of the 24 segments now have a
+walk (17 before).
+
+A first version placed one-cycle stream resets on four truncations of the
+traffic instead. That changed the stream's state for the rest of the run,
+and the seed 7 draw then lost a mutant that revision B's random run kills
+at cycle 23,422 (``hi_write`` stuck at 1 in ``g_word[0].hi_load`` of the
+secondary store). With the disable moved instead, the random run kills it
+again.
+
+In the ``secondary`` run an SDP without ``eop`` is now cut by the next start
+word, so the clear that follows writes 0x18 instead of 0x8. Its expected
+outputs did not change.
+
+Wrong copies
+~~~~~~~~~~~~
+
+We ran every bench run in the simulator on copies of the patched RTL with
+one wrong term for bit 4 (2026-12-25, with the final vectors). The copies
+are not committed. The table gives the first failing cycle in the ``mask``
+and random runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Wrong copy
+     - ``mask``
+     - random, seed 1
+   * - mask bit 4 left out of ``alarm``
+     - fails at cycle 7,703
+     - fails at cycle 3,193
+   * - ``srst`` left out of ``truncate_event``
+     - fails at cycle 7,927
+     - fails at cycle 9,292
+   * - bit 4 never set
+     - fails at cycle 7,692
+     - fails at cycle 3,241
+   * - bit 4 not sticky
+     - fails at cycle 7,693
+     - fails at cycle 3,241
+   * - clear of bit 4 ignored
+     - fails at cycle 7,813
+     - fails at cycle 9,292
+   * - bit 4 stuck at 1, or inverted, in ``alarm``
+     - fails at cycle 1
+     - fails at cycle 1
+
+The other ten runs pass on the first four copies. On the copy that ignores
+the clear of bit 4, ``secondary`` also fails, at cycle 2,417, where its
+clear of 0x18 must take ``alarm`` low. The stuck and inverted copies fail
+every run in reset, where ``alarm`` is unknown until the mask is loaded, and
+from cycle 2 on with ``alarm`` high. A replay of the random run on the model
+with one mask bit ignored still differs for every bit (bit 0 at cycle 3,193,
+bit 1 at 8,604, bit 2 at 3,193, bit 3 at 3,193).
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make eco2-sources signoff-function-eco2`` (default draw, 2026-12-25, on
+commit 86318a3 with ``eco/eco2/benches.patch`` as changed for the
+``enable`` block described below) passed all five checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - lock
+     - pass, 2 of 2 items
+   * - design
+     - pass, 14 of 14 items (``bench/runs: 12 runs (at most 12)``)
+   * - bench
+     - pass, 12 of 12 runs (15 of 15 items)
+   * - coverage
+     - pass, lines 100 % (353 of 353), branches 99.3 % (141 of 142, the
+       miss at ``stream_dpll`` line 61)
+   * - mutants
+     - pass, 29 of 30 caught (one proved equivalent) and 20 of 20 in
+       control logic, with ``rd_en_q[0]`` as the one survivor
+
+The 12 runs take 0.50 s of simulation together (``rtl_simulation_s``),
+against the bench's budget of 20 s, and the bench check took 17.4 s with
+the Verilator build (16.3 s before the ``enable`` block).
+
+Coverage counts lines and branches. Bit 4 sits on lines that were counted
+before (the flag and mask registers), and ``truncate_event`` is a
+continuous assignment, which is not counted, so the figure says nothing
+about the new logic. The evidence for it is the wrong copies and the draws
+below.
+
+Extra draws
+~~~~~~~~~~~
+
+No mutant of the default draw falls in the new logic, so we drew nine more
+sets with ``--seed 2`` to ``--seed 10`` (``signoff run
+signoff/dpoa_stream_eco2.toml --only mutants --seed N -j 8``, same date, on
+the final vectors). Seeds 2 and 7 to 10 were also run before the ``enable``
+block was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 24 30
+
+   * - Draw
+     - All (before the block)
+     - Control (before the block)
+     - In the new logic
+     - Survivors
+   * - seed 2
+     - 29 of 30 (28 of 30)
+     - 20 of 20 (20 of 20)
+     - ``alarm_mask`` reset value bit 4 inverted, caught
+     - ``rst_n`` in ``in_valid_q``
+   * - seed 3
+     - 27 of 30
+     - 20 of 20
+     - none
+     - ``wr_en_q``, ``rd_en_q`` bit 2, ``rd_en_q[0]``
+   * - seed 4
+     - 30 of 30
+     - 20 of 20
+     - none
+     - none
+   * - seed 5
+     - 29 of 30
+     - 20 of 20
+     - none
+     - bank 2 read clock
+   * - seed 6
+     - 29 of 30
+     - 20 of 20
+     - none
+     - word 16 upper-half clock gate
+   * - seed 7
+     - 29 of 30 (29 of 30)
+     - 20 of 20 (20 of 20)
+     - none
+     - bank 2 read enable
+   * - seed 8
+     - 30 of 30 (28 of 30)
+     - 20 of 20 (19 of 20)
+     - none
+     - none
+   * - seed 9
+     - 29 of 30 (28 of 30)
+     - 20 of 20 (18 of 20)
+     - ``alarm_mask`` bit 4 load stuck at 0, caught
+     - word 4 upper-half clock gate
+   * - seed 10
+     - 28 of 30 (28 of 30)
+     - 20 of 20 (20 of 20)
+     - none
+     - ``wr_en_q`` reset value bit 1, word 16 lower-half clock gate
+
+The survivors of seeds 2 to 6 are the ones read for revision B above. In
+the seed 2 run before the block, the proof that ``hi_addr[3]`` stuck at 0 is
+equivalent ended without an answer, so that mutant counted as a survivor.
+In the later run the proof finished.
+
+Both mutants in the new logic are caught by ``mask``. The reset value of
+mask bit 4 fails it at cycle 7,692, where the earliest truncation after the
+one-cycle reset must raise ``alarm``. Every other run passes on it. The
+random run cannot show it, because after each of its two resets a mask
+write comes before the first truncation (cycle 201 before 915, and 8,602
+before 8,978). The stuck load fails ``mask`` at cycle 7,703 and the random
+run at cycle 3,193, as the wrong copy with mask bit 4 left out of ``alarm``
+does, and passes the other ten runs. No draw put a mutant on
+``truncate_event`` or on bit 4 of ``flags``, so for those we have only the
+wrong copies.
+
+Survivors of seeds 7 to 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 7 to 10 left ten survivors outside the new logic. The same four draws
+on revision B's own configuration leave the same ten, so ECO 2 did not
+bring them. We read each against the RTL. Six can be seen at the ports and
+are now killed, and four are equivalent.
+
+The six need states that no run reached. The tests for them are in revision
+B's logic, but revision B's bench is frozen, so they go into the ECO's
+bench. The ``enable`` run ends with a third block of edge cases
+(``more_edge_cases`` in the ECO copy of ``gen_stream.py``), from cycle
+19,952 to 21,572. No vector before cycle 19,952 changed, nor any other
+run's vectors. The block holds:
+
+* two resets from the pins with a fill target of 0, KP = 0x01010101,
+  M = 0x8000 and requests in every cycle, as in the last block of
+  ``edge_cases`` but with KP not zero, first with KI = 2^16 (cycle 19,952)
+  and then with KI = 2^29 + 2^16 (cycle 20,170);
+* after a third reset (cycle 20,388), an SDP of 16 bytes that is sent, then
+  three SDPs of 64 bytes with requests held low, so that the store is
+  exactly full and its oldest packet starts at word 2, and a video packet
+  through the ingress before requests resume at cycle 20,508;
+* a one-cycle stream reset at cycle 20,520, two cycles after the end marker
+  of that oldest packet is answered;
+* traffic with a fill target of 16 and the loop gains of the other runs,
+  and at cycle 20,889 a timestamp packet of 12 bytes with an idle cycle
+  between its two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Draw
+     - Mutant
+     - Reading
+   * - seed 8
+     - ``srst`` stuck at 0 for ``u_dpll.u_mult_p.partial``, parts 1 and 2
+       (two mutants)
+     - the partial products of P keep loading during a stream reset, where
+       e is -32,768. This shows only when KP is not zero and acquisition
+       ends in the second cycle after the reset, before the stale product
+       has left the sum. The sum is then below zero in the cycle in which I
+       takes KI times the reset e, so I holds. Both killed at cycle 19,972,
+       where the buffer underflows one cycle early.
+   * - seed 8
+     - ``lo_write`` stuck at 1 in ``u_sdp_store.g_word[2].lo_load``
+     - the lower half of word 2 then loads whenever the lower-half address
+       is 2. Between writes that address rests on a free word, or on the
+       oldest packet's first word when the store is exactly full. Killed at
+       cycle 20,515, where that packet's first word leaves with a lower
+       half that stage 3 loaded later.
+   * - seed 9
+     - ``u_regs.ki[29]`` stuck at 0
+     - every other run keeps KI below 2^25. Killed at cycle 20,191. With
+       bit 29 set, I falls so far below zero that the increment stays at 0,
+       and without it the buffer underflows as after the first reset.
+   * - seed 9
+     - ``srst`` stuck at 0 for ``u_egress.end_q``
+     - ``end_q`` then keeps shifting through a stream reset, so an end
+       marker answered just before a stream reset of one or two cycles
+       still leaves after it. The one-cycle resets of ``edge_cases`` met a video
+       word and a secondary word. Killed at cycle 20,523, where the marker
+       leaves three cycles after the reset.
+   * - seed 9
+     - ``u_ingress.packet_kind[1]`` stuck at 0 in its hold
+     - bit 1 of the packet kind clears in every cycle without a packet word.
+       A timestamp packet (kind 2) then turns into video after an idle cycle
+       inside it. An ignored packet (kind 3) turns into a secondary one,
+       which writes nothing because no store write is open. No run sent a
+       timestamp of more than one word. Killed at cycle 20,918, where the
+       timestamp's second word has gone into the stream.
+   * - seed 7
+     - ``read & (rd_count[1:0] == bank)`` stuck at 1 for bank 2 of
+       ``u_ebuf.rd_en_q``
+     - equivalent, for the reason given for ``rd_en_q[0]``. Bank 2 reads in
+       every cycle outside a stream reset, at the row of the last read
+       count. The read data register takes bank 2's data only in the cycle
+       after a requested read of ``Rd`` = 4k+2, and that read is at the same
+       row.
+   * - seed 9
+     - clock of ``u_sdp_store.g_word[4].u_hi_gate`` inverted
+     - equivalent, for the reason given for the word 16 clock gate of seed
+       6. The upper half of word 4 loads the same data half a cycle early,
+       and is never read in a cycle in which it loads.
+   * - seed 10
+     - ``u_ebuf.wr_en_q`` reset value bit 1 inverted
+     - equivalent. Bank 1 is then written in each cycle of a stream reset
+       after the first and in the first cycle after it, at the row of ``W``
+       before the reset and then at row 0, with whatever stage 4 holds.
+       ``W`` and ``Rd`` restart at 0 and ``Rd`` never passes ``W``, so each
+       address is written again before it is read, as for ``wr_en_q`` in
+       seed 3.
+   * - seed 10
+     - clock of ``u_sdp_store.g_word[16].u_lo_gate`` inverted
+     - equivalent, as the word 4 clock gate. A lower half is written for a
+       packet's first word or with a later tunnel word, both before the
+       packet can be sent.
+
+The four equivalent readings rest on reading the RTL. No proof was run for
+them. Revision B's frozen bench still leaves the six killed mutants as
+survivors of these draws, because the new block is in the ECO's bench
+alone. The kill cycles come from the draws' own mutated benches on the
+``enable`` run, and the mutants check names ``enable`` as the killing run
+for all six.

@@ -28,7 +28,85 @@
        $display("cannot open %s", path);
 --- a/tests/cases/gen_stream.py
 +++ b/tests/cases/gen_stream.py
-@@ -995,6 +995,7 @@
+@@ -918,6 +918,68 @@
+     return pulse + 100
+ 
+ 
++def more_edge_cases(run, cycle):
++    """Loop gains at a reset, the store filled exactly, a stream reset behind an end marker and
++    a timestamp with an idle cycle inside, after resets from the pins; returns the last cycle."""
++
++    # Loop gains at a reset
++    # KP is not zero here, so the reset must clear the partial products of P as well, or the sum
++    # is below zero in the cycle in which I takes KI times the reset e, and I holds. With KI bit
++    # 29 set, I ends so far below zero that the increment stays at 0 and nothing underflows.
++    for ki in (1 << 16, (1 << 29) | (1 << 16)):
++        cycle = start(run, cycle, settings=[(FILL_TARGET, 0), (KP, 0x01010101), (KI, ki), (CTRL, 1)])
++        run.requests(cycle, level=1)
++        run.timestamp(cycle + 1, 0x8000)
++        run.write(cycle + 2, FILL_TARGET, 1)
++        run.run_to(cycle)
++        if ki == 1 << 16:
++            underflow = run.lookahead(200, event_at("underflow", cycle))
++            run.mark(underflow + 2, ALARM_HIGH)
++        else:
++            quiet_window(run, cycle, cycle + 200)
++        run.run_to(cycle + 200)
++        cycle += 210
++
++    # Store filled exactly, its oldest packet at word 2
++    # Both store pointers then rest on that packet's first word while other words pass the
++    # ingress, until the packet is sent.
++    cycle = start(run, cycle, settings=[(FILL_TARGET, 64), (KP, 0), (KI, 0), (CTRL, 1)])
++    lane = Lane(run, cycle)
++    run.requests(cycle, level=1)
++    run.mark(cycle, ALARM_LOW_START)
++    lane.packet(SDP_PDF, 16)
++    lane.free += 30
++    run.requests(lane.free, level=0)
++    for count in range(3):
++        lane.packet(SDP_PDF, 64)
++    run.run_to(lane.free + 10)
++    model = run.model
++    assert model.words_reserved - model.words_freed == model.sdp_words
++    assert model.words_freed % model.sdp_words == 2
++    lane.free = run.cycle
++    lane.packet(VIDEO_PDF, 252)
++    resume = lane.free + 10
++    run.requests(resume, level=1)
++
++    # One-cycle stream reset two cycles after that packet's end marker is answered, while the
++    # marker is still in the control pipeline. It must not come out.
++    answer = run.lookahead(300, lambda cycle, outputs, model: cycle > resume and outputs["out_last"]) - 5
++    disable_pulse(run, answer + 2)
++    run.mark(answer + 40, ALARM_LOW_END)
++    run.run_to(answer + 40)
++
++    # Timestamp of two words with an idle cycle between them, in the middle of traffic
++    cycle = answer + 40
++    for offset, (address, data) in enumerate([(FILL_TARGET, 16)] + LOOP):
++        run.write(cycle + offset, address, data)
++    lane.free = cycle + 10
++    traffic(run, lane, lane.free, lane.free + 300)
++    lane.packet(TIMESTAMP_PDF, 12, gap=1, high=16128)
++    lane.video(lane.free + 600, 64, m=16128)
++    run.run_to(lane.free)
++    return lane.free + 40
++
++
+ @scenario
+ def enable():
+     run = Run("enable")
+@@ -963,7 +1025,7 @@
+         run.run_to(write + 4000)
+         check_band(run, settled, write + 4000, band(target))
+ 
+-    run.finish(edge_cases(run, run.cycle + 40))
++    run.finish(more_edge_cases(run, edge_cases(run, run.cycle + 40)))
+     return run
+ 
+ 
+@@ -995,6 +1057,7 @@
          lane.free = max(lane.free, start_cycle + (length * 64) // (8 * 14))
  
      # packets that are dropped with the flag, or discarded without it
@@ -36,7 +114,7 @@
      lane.free += 100
      drop = lane.packet(SDP_PDF, 200)
      run.mark(drop + 5, ALARM_HIGH)
-@@ -1005,7 +1006,8 @@
+@@ -1005,7 +1068,8 @@
      lane.packet(5, 20)
      lane.packet(VIDEO_PDF, 92)
      run.run_to(lane.free)
@@ -46,7 +124,7 @@
      quiet_window(run, lane.free + 22, lane.free + 700)
      for count in range(5):
          start_cycle = lane.packet(VIDEO_PDF, 244)
-@@ -1371,16 +1373,190 @@
+@@ -1371,16 +1435,190 @@
      run.mark(event + 1, ALARM_HIGH)
      run.run_to(event + 10)
      assert run.model.alarm_mask == 0 and run.model.flags == 0x8
@@ -240,7 +318,7 @@
      holds = [rng.randint(4, 12) for _ in values] + [1]
      others = {entry[0] for entry in run.player.entries if entry[1] == CFG and entry[2] == ALARM_MASK}
      for _ in range(8):
-@@ -1402,10 +1578,53 @@
+@@ -1402,10 +1640,53 @@
      values.append(run.probe_to(writes[0]).alarm_mask)
      for when, value in zip(writes, values):
          busy.add(when)
@@ -295,7 +373,7 @@
  def random_run(seed, cycles=24000):
      rng = random.Random(seed)
      run = Run("random_seed%d" % seed)
-@@ -1508,6 +1727,9 @@
+@@ -1508,6 +1789,9 @@
              if off is not None:
                  on = quiet_write(run, off + rng.randint(1, 300), busy, CTRL, 1)
                  assert on is not None
