@@ -425,6 +425,59 @@ changed: every latest figure keeps at least 81.6 ps in hand (the
 configuration group at ``u_stream0``), and every earliest figure lies above
 its budget.
 
+ECO 2
+-----
+
+ECO 2 changes the partition in metal alone and keeps its abstract and every
+budget, and the top is not laid out again. Flat timing over the eight
+instances was run once more with the ECO's netlist and parasitics in every
+place, in the release 1.5 run. The figures that moved are below, in the
+columns of the table above; every other figure is as in revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Ports
+     - Figure (ps)
+     - Budget
+     - Revision B
+     - ECO 2
+   * - ``alarm``
+     - setup slack, SS
+     - 190
+     - 344.4 (6)
+     - 243.4 (6)
+   * - ``rst_n``
+     - setup slack, SS
+     - 360
+     - 250.8 (0)
+     - 233.8 (0)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - hold slack, FF
+     - 0
+     - 55.9 (4)
+     - 56.0 (4)
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - hold slack, FF; latest seen, SS
+     - 0; 520
+     - 54.6 (4); 427.9 (0)
+     - 54.5 (4); 427.8 (0)
+   * - ``scan_out[3:0]``
+     - hold slack, FF
+     - -20
+     - 45.0 (5)
+     - 45.1 (5)
+
+``alarm`` now passes an inverter and an OAI21 in the register block's spare
+cluster, 25 um from the gate that forms it, and keeps 243.4 ps. ``rst_n``
+drives the new flag's reset term through the same gate as the other flags,
+whose net now reaches the cluster too. The configuration inputs end at their
+input registers, as before, and the few tenths of a picosecond on the input
+and scan groups come from the new loads on nets of the register block. What
+the top gives each port is unchanged, so no margin moved: the least is still
+7.2 ps, on ``alarm`` at its earliest at SS, and no budget changed.
+
 How the top holds the budgets
 -----------------------------
 

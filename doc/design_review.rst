@@ -198,8 +198,10 @@ plan's figures. The statuses come from the layouts of revision B.
      - A metal-only change has its own sign-off configuration with
        equivalence against the changed RTL, and runs the four-state check on
        its final netlist.
-     - the metal-only change, not yet made
-     - open
+     - ECO 2: sign-off's ``equiv`` and ``rtl`` on its final netlist, and the
+       four-state check on that netlist, which fails once the flag's spare
+       flop loses its reset gate
+     - closed, passes
    * - The ties were said to carry 29 pins each, and a cluster had 60 tied
        pins for two ties.
      - minor
@@ -231,3 +233,66 @@ plan's figures. The statuses come from the layouts of revision B.
        each.
      - the floorplan check's count by region
      - closed, passes
+
+ECO 2
+-----
+
+The specification change for the truncated packet flag and the plan's
+mapping onto revision B's spares were reviewed before the release run, by a
+reviewer who wrote neither, from the specification, the RTL patch, the plan
+and revision B's routed netlist and DEF. The review traced every net that the
+mapping names back to its registers, compared the flag's, the mask's and
+``alarm``'s functions with the RTL patch over their full truth tables (no
+mismatch), and checked the ties, the chain, the layers of every touched net
+and the count of 29 nets. It found no functional or layer fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The plan formed ``!srst`` again from ``enable`` and ``rst_q`` because
+       ``srst`` is wired on M5 and M6. Revision B already has ``!srst`` on a
+       NOR2 beside the register block, wired on M3 and below, so the
+       mapping used a spare NOR2 and touched two nets more than it needed.
+     - minor
+     - The flag takes revision B's ``!srst``. One spare NOR2 stays free, and
+       27 nets are routed again in place of 29.
+     - sign-off's ``frozen`` (27 nets at most) and ``equiv`` on the ECO
+     - closed, passes
+   * - The specification said that a start word "while ``srst`` is asserted"
+       opens no packet, without saying which cycle counts. With the stream
+       enabled by a write on the pins in cycle m, a start word on the pins in
+       m+1 opens a packet and one in m+2 truncates it, although ``srst`` was
+       still high in m+1.
+     - minor
+     - Every cycle of the flag is the one in which the word stands in the
+       input register, one cycle after the pins.
+     - the ``mask`` run's truncation cases, with that case and its mirror
+     - closed
+   * - The open packet was defined by its start and end words alone, but a
+       cycle with ``srst`` asserted also closes it. With ``srst`` high for one
+       cycle between two start words, the definition gives a truncation and
+       the RTL none.
+     - minor
+     - The definition says that a cycle with ``srst`` asserted closes the
+       packet, with this case as its example.
+     - the ``mask`` run's truncation cases, with that case
+     - closed
+   * - The specification said the flags are held at 0 in every cycle in
+       which the ``rst_n`` pin is low; in that cycle ``alarm`` can still be
+       high, since the flags are loaded with 0 at its end.
+     - minor
+     - The text says "loaded with 0 at the end of" that cycle.
+     - the ``mask`` run's pin reset case
+     - closed
+   * - The Ingress section said a start word inside a packet sets the flag,
+       without the ``srst`` exception.
+     - minor
+     - The exception is stated there too.
+     - the ``mask`` run's cases in the first cycle of ``srst``
+     - closed

@@ -250,16 +250,24 @@ clear and an event meet in one cycle, the flag stays set. ``alarm`` is the OR
 of the five flag registers, each taken only while its ``ALARM_MASK`` bit is 0,
 with no further delay: ``alarm = |(flags & ~ALARM_MASK)``.
 
-The truncated packet flag is detected in the input register. A valid word
-with ``in_sop`` on the pins in cycle n that finds a packet open (its start
-word seen and its end word not yet seen) sets bit 4 at the end of cycle n+1,
-so ``alarm`` rises in cycle n+2 when the bit is not masked. A one-word packet
-(``in_sop`` and ``in_eop`` together) opens no packet, and neither does a
-start word while ``srst`` is asserted. Bit 4 is not set in a cycle with
-``srst`` asserted. The ingress discards every word in such a cycle and closes
-the open packet at its end, so the new start word truncates nothing that the
-stream would have used. The flag is raised once for each truncated packet,
-and the new packet goes on as usual.
+The truncated packet flag is detected in the input register, and every
+cycle below is one in which the word stands there, one cycle after it was on
+the pins. A packet is open from the cycle after its start word until its end
+word, and a cycle with ``srst`` asserted closes it at its end. A one-word
+packet (``in_sop`` and ``in_eop`` together) opens no packet, and neither does
+a start word in a cycle with ``srst`` asserted. A valid word with ``in_sop``
+that finds a packet open, in a cycle with ``srst`` low, sets bit 4 at the end
+of that cycle. With the word on the pins in cycle n, the bit is set at the
+end of cycle n+1 and ``alarm`` rises in cycle n+2 when the bit is not masked.
+
+Bit 4 is not set in a cycle with ``srst`` asserted. The ingress discards
+every word in such a cycle and closes the open packet at its end, so the new
+start word truncates nothing that the stream would have used. For example,
+with ``CTRL.enable`` written to 0 on the pins in cycle n and to 1 in cycle
+n+1, ``srst`` is asserted in cycle n+2 alone: a start word on the pins in
+cycle n, then one in cycle n+2 (in the input register in n+3), set no flag,
+because the first packet was closed at the end of n+2. The flag is raised
+once for each truncated packet, and the new packet goes on as usual.
 
 A masked flag is still set by its event, stays set, and is cleared by a write
 of 1 to ``ALARM``. Only its part in ``alarm`` is removed, so clearing its

@@ -909,6 +909,154 @@ and fails where a region lacks its set, a spare drives a net other than its
 chain, an input is not tied, a flop is off the clock, a spare is not fixed or
 a spare is SLVT.
 
+ECO 2: truncated packet flag
+----------------------------
+
+Release 1.5 adds bit 4 to ``ALARM`` and ``ALARM_MASK`` (see Ports, registers
+and behaviour, Registers). Revision B's base layers are taken as made, so the
+change is built from its spares and wired in metal alone. In the RTL it is a
+fifth event, flag and mask bit in ``stream_regs`` and one AND in the ingress.
+In the layout each new register bit needs its reset folded into its data
+logic, because a spare flop has none:
+
+* event ``E = in_valid_q & in_sop_q & in_packet & !srst``
+* flag ``f4' = !(R) & (E | f4 & !(write_alarm & cfg_data_q[4]))``, with ``R =
+  !rst_n | rst_q`` as for bits 3:0
+* mask ``m4' = !rst_q & (write_mask ? cfg_data_q[4] : m4)``
+* ``alarm = alarm_3_0 | f4 & !m4``
+
+Most of the terms already stand as nets of revision B, since bits 3:0 and
+the input side use them: ``!(in_valid_q & in_sop_q)``, ``!srst``, ``R``,
+``!write_alarm``, ``!write_mask`` and ``rst_q | write_mask``. ``alarm``
+itself does not serve. It is wired on M5 and M6 in revision B, as is
+``srst``, and a net that gains or loses a pin is routed again whole, which
+would change those masks. Bit 4 therefore joins ``alarm`` at the third input
+of the gate that forms it, in place of the term of bits 1:0, and the flag
+takes ``!srst`` from the NOR2 that forms it beside the register block, whose
+net stays on M3 and below.
+
+A spare flop has only ``QN``, so each holds its bit and offers the
+complement, which the gates below take as it comes. The flag and mask are
+``spare_regs_sdfhx1_0`` and ``_1``, consecutive in their chain, which stays as
+it is.
+
+.. list-table:: ECO 2 mapped onto spare cells
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - Spare cell
+     - Becomes
+     - Inputs
+     - Output
+   * - ``spare_ingress_nor2x1_0``
+     - NOR2
+     - ``!(in_valid_q & in_sop_q)``, ``!in_packet``
+     - start word in an open packet
+   * - ``spare_regs_nor2x1_0``
+     - NOR2
+     - ``!write_alarm``, ``!cfg_data_q[4]``
+     - clear of bit 4
+   * - ``spare_regs_nor2x1_1``
+     - NOR2
+     - ``!f4``, clear
+     - ``f4`` kept
+   * - ``spare_regs_aoi21x1_0``
+     - AOI21
+     - start word, ``!srst`` (revision B's); ``f4`` kept
+     - ``!(E | kept)``
+   * - ``spare_regs_nor2x1_3``
+     - NOR2
+     - ``R``, ``!(E | kept)``
+     - ``f4'``
+   * - ``spare_regs_sdfhx1_0``
+     - flag bit 4
+     - ``f4'``
+     - ``!f4``
+   * - ``spare_regs_invx1_0``
+     - INV
+     - ``!cfg_data_q[4]``
+     - ``cfg_data_q[4]``
+   * - ``spare_regs_nand2x1_0``
+     - NAND2
+     - ``!rst_q``, ``cfg_data_q[4]``
+     - ``rst_q | !cfg_data_q[4]``
+   * - ``spare_regs_oai22x1_0``
+     - OAI22
+     - ``!write_mask``, the NAND2; ``rst_q | write_mask``, ``!m4``
+     - ``m4'``
+   * - ``spare_regs_sdfhx1_1``
+     - mask bit 4
+     - ``m4'``
+     - ``!m4``
+   * - ``spare_regs_invx1_1``
+     - INV
+     - ``!m4``
+     - ``m4``
+   * - ``spare_regs_invx1_2``
+     - INV
+     - term of bits 1:0
+     - its complement
+   * - ``spare_regs_oai21x1_0``
+     - OAI21
+     - ``!f4``, ``m4``; the INV
+     - term of bits 1:0 or ``f4 & !m4``
+
+The flops and all but one gate come from the register block's cluster, which
+keeps the new state and its feedback within 5 um. The start word is formed
+beside the ingress input register, 10 um from it, so that one wire, and not
+two, crosses the 47 um to the register block. The register block's cluster
+then has one NOR2, one NOR3, one NAND3, two XOR-type gates, one OAI22, one
+AOI22, five inverters, three NAND2, a buffer and two flops left, and the
+ingress cluster all but one NOR2. The exact rows, with revision B's cell and net names, are
+in ``flow/dpoa_stream/eco2_map.txt``, which the ECO stage and the floorplan
+check both read.
+
+The change is wired on M2 to M4, with V1 to V3 and landings on the spares' M1
+pins. V4, M5, V5 and M6 keep every shape of revision B, and so does every net
+that the change does not touch, on every layer. The nets routed again are the
+11 new ones, the 12 nets of revision B that gain or lose a pin (the terms
+above, the cells' old loads and the two flops' outputs, which also feed
+their chain) and the four tie nets of the two clusters, 27 in all.
+
+Wire lengths follow from the places in revision B's layout, and the expected
+slack from the paths that feed each new pin, taking about 0.17 fF/um of wire
+and about 7 ps/fF on an x1 gate at SS:
+
+.. list-table:: New paths of ECO 2, expected at SS
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Path
+     - Wire (um)
+     - Expected setup slack
+   * - input register to flag, through the start word
+     - 10 and 47
+     - about 440 ps (four gates and the long wire, about 60 ps of it)
+   * - configuration register to flag, through the clear
+     - 22
+     - about 300 ps (the write decode, then four gates)
+   * - ``rst_n`` to flag
+     - 23
+     - about 190 ps (the input budget of 360 ps, then two gates)
+   * - configuration register to mask
+     - 23
+     - about 260 ps (the write decode, then the OAI22)
+   * - flags 1:0 to ``alarm``
+     - 25 and 25
+     - about 140 ps, from 241 ps in revision B (an inverter, an OAI21 and
+       50 um more)
+
+No new path is short. The shortest is each flop's own feedback, one gate for
+the mask as in bits 3:0 of revision B, which hold them without padding, so no
+hold delay is planned. Should one be needed, it comes from the cluster's
+buffer and inverters or from wire.
+
+Equivalence compares the ECO's final netlist with the patched RTL
+synthesized, the flag and mask standing under their spare names, and the
+``rtl`` check, the four-state check and the scan flush run on that netlist
+too. The floorplan check reads the mapping file and counts its spares as in
+use, while any other spare that drives a net still fails it.
+
 Port budgets
 ------------
 

@@ -15,8 +15,8 @@ start = "build/dpoa_stream/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6"]
 
-# The plan's mapping puts 15 spares to use: 12 new nets, 13 nets of revision B that gain or lose a
-# pin and the four tie nets of the two clusters, 29 in all
+# The plan's mapping puts 13 spares to use: 11 new nets, 12 nets of revision B that gain or lose a
+# pin and the four tie nets of the two clusters, 27 in all
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 27
 
 [[macro]]
 name = "fakeregfile_128x64"
