@@ -351,7 +351,7 @@ The model keeps a packet state of its own at the input register, because
 the packet state of its stage 4 is three cycles late for the flag.
 
 The truncation cases are placed at the end of the ``mask`` run, in cycles
-7,617 to 8,030 (ten truncations). They were first written as a run of their
+7,617 to 8,094 (eleven truncations). They were first written as a run of their
 own, but sign-off takes at most 12 bench runs and revision B already has 12,
 so they were folded into ``mask``. Its first 7,617 cycles are as in
 revision B. Each case is placed at the cycle that the specification names,
@@ -372,7 +372,14 @@ and the generator asserts that the model sets bit 4 exactly where intended:
   the flag;
 * the first start word after a one-cycle stream reset, a one-word packet
   followed by a start word, and a one-word packet inside a packet, with a
-  clear loaded with the start word after it.
+  clear loaded with the start word after it;
+* from cycle 8,026, each after a clear of bit 4 with the mask at 0: a start
+  word on the pins with the write of ``CTRL.enable`` = 0, the write of 1 in
+  the next cycle and a start word in the one-cycle ``srst`` after them (no
+  flag), a start word on the pins in the cycle after a write of 1 that ends
+  a disable and another in the cycle after it (flag at cycle 8,057,
+  ``alarm`` high from 8,058), and the same pair a cycle earlier, where the
+  first word is still in the input register with ``srst`` high (no flag).
 
 The random run (seed 1) walks five mask bits instead of four. The packets
 that its traffic leaves without ``eop`` now give 17 truncations. Where the
@@ -440,6 +447,64 @@ every run in reset, where ``alarm`` is unknown until the mask is loaded, and
 from cycle 2 on with ``alarm`` high. A replay of the random run on the model
 with one mask bit ignored still differs for every bit (bit 0 at cycle 3,193,
 bit 1 at 8,604, bit 2 at 3,193, bit 3 at 3,193).
+
+For the last three cases we ran ``mask`` on seven more wrong copies of the
+patched ingress (2026-12-25, Verilator build as in sign-off, not
+committed). Every copy already fails earlier in ``mask``, so the new cases
+add failures of their own but no copy rests on them alone. The registered
+``srst`` in ``truncate_event`` differs only in the first cycle of a stream
+reset, which the new cases do not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Wrong copy
+     - one-cycle ``srst``
+     - after enable
+     - a cycle earlier
+     - first failure
+   * - ``truncate_event`` with ``srst`` registered (judged a cycle early)
+     - passes
+     - passes
+     - passes
+     - 7,927
+   * - ``truncate_event`` registered, with the next cycle's ``srst``
+     - passes
+     - 8,058
+     - passes
+     - 7,692
+   * - ``srst`` term dropped, packet state cleared by ``srst`` or a
+       registered ``srst``
+     - passes
+     - 8,058
+     - passes
+     - 1,854
+   * - packet state cleared by a registered ``srst``
+     - 8,034
+     - 8,058
+     - passes
+     - 1,854
+   * - packet state cleared by the pin reset on time and a registered
+       disable
+     - 8,034
+     - 8,058
+     - passes
+     - 1,854
+   * - packet state not cleared by ``srst``
+     - 8,034
+     - passes
+     - 8,077
+     - 7,126
+   * - a start word in a cycle of ``srst`` opens a packet
+     - passes
+     - passes
+     - 8,077
+     - 7,651
+
+With these cases in, ``make eco2-sources signoff-function-eco2`` passed all
+five checks again on 2026-12-25 (``mask`` at 8,094 cycles, 12 runs, 29 of
+30 mutants and 20 of 20 in control logic caught).
 
 Sign-off run
 ~~~~~~~~~~~~

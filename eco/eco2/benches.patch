@@ -124,7 +124,7 @@
      quiet_window(run, lane.free + 22, lane.free + 700)
      for count in range(5):
          start_cycle = lane.packet(VIDEO_PDF, 244)
-@@ -1371,16 +1435,190 @@
+@@ -1371,16 +1435,230 @@
      run.mark(event + 1, ALARM_HIGH)
      run.run_to(event + 10)
      assert run.model.alarm_mask == 0 and run.model.flags == 0x8
@@ -304,7 +304,47 @@
 +    quiet_window(run, one + 15, one + 30)
 +    run.run_to(one + 30)
 +    assert truncations_in(run, one, one + 30) == [one + 13]
-+    return one + 40
++
++    # Each case below starts from a clear of bit 4, unmasked
++    assert run.model.alarm_mask == 0
++
++    # CTRL written to 0 with a start word and to 1 in the next cycle puts srst high two cycles
++    # after the start word, in that cycle alone. It closes the packet, so the start word that
++    # is on the pins in the srst cycle opens a new one.
++    pulse = one + 40
++    run.write(pulse - 4, ALARM, 0x10)
++    run.packet(pulse, VIDEO_PDF, 12, words=1, no_eop=1)
++    disable_pulse(run, pulse + 2)
++    run.packet(pulse + 2, VIDEO_PDF, 12)
++    quiet_window(run, pulse - 2, pulse + 12)
++    run.run_to(pulse + 12)
++    assert not truncations_in(run, pulse - 4, pulse + 12)
++
++    # The enable written in cycle on keeps srst high up to on + 1. A start word on the pins in
++    # on + 1 opens a packet, and the one of on + 2 truncates it in on + 3.
++    on = pulse + 24
++    run.write(on - 10, CTRL, 0)
++    run.write(on - 6, ALARM, 0x10)
++    run.write(on, CTRL, 1)
++    run.packet(on + 1, VIDEO_PDF, 12, words=1, no_eop=1)
++    run.packet(on + 2, VIDEO_PDF, 12)
++    quiet_window(run, on - 4, on + 4)
++    run.mark(on + 4, ALARM_HIGH)
++    run.run_to(on + 6)
++    assert truncations_in(run, on - 10, on + 6) == [on + 3]
++
++    # One cycle earlier the first start word is in the input register while srst is still high
++    # and opens nothing, so the second only opens a packet
++    on += 20
++    run.write(on - 10, CTRL, 0)
++    run.write(on - 6, ALARM, 0x10)
++    run.write(on, CTRL, 1)
++    run.packet(on, VIDEO_PDF, 12, words=1, no_eop=1)
++    run.packet(on + 1, VIDEO_PDF, 12)
++    quiet_window(run, on - 4, on + 12)
++    run.run_to(on + 12)
++    assert not truncations_in(run, on - 10, on + 12)
++    return on + 20
 +
 +
  def mask_walk(run, rng, busy, first, last, blocked):
@@ -318,7 +358,7 @@
      holds = [rng.randint(4, 12) for _ in values] + [1]
      others = {entry[0] for entry in run.player.entries if entry[1] == CFG and entry[2] == ALARM_MASK}
      for _ in range(8):
-@@ -1402,10 +1640,53 @@
+@@ -1402,10 +1680,53 @@
      values.append(run.probe_to(writes[0]).alarm_mask)
      for when, value in zip(writes, values):
          busy.add(when)
@@ -373,7 +413,7 @@
  def random_run(seed, cycles=24000):
      rng = random.Random(seed)
      run = Run("random_seed%d" % seed)
-@@ -1508,6 +1789,9 @@
+@@ -1508,6 +1829,9 @@
              if off is not None:
                  on = quiet_write(run, off + rng.randint(1, 300), busy, CTRL, 1)
                  assert on is not None
