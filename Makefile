@@ -3,7 +3,7 @@
 
 LEVEL = $(MAKE) --no-print-directory -f flow/flow.mk
 
-all: stream-views stream-eco2-views top-views
+all: stream-views stream-eco2-views stream-eco2-synth top-views
 
 # stages: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill
 # eco final gds views, the placed partition's abstract, and the checks: check-floorplan check-vt
