@@ -444,15 +444,15 @@ columns of the table above; every other figure is as in revision B.
      - Revision B
      - ECO 2
    * - ``alarm``
-     - setup slack, SS
-     - 190
-     - 344.4 (6)
-     - 243.4 (6)
+     - setup slack, SS; hold slack, FF
+     - 190; -5
+     - 344.4 (6); 81.2 (5)
+     - 240.9 (6); 81.3 (5)
    * - ``rst_n``
      - setup slack, SS
      - 360
      - 250.8 (0)
-     - 233.8 (0)
+     - 235.7 (0)
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - hold slack, FF
      - 0
@@ -463,18 +463,17 @@ columns of the table above; every other figure is as in revision B.
      - 0; 520
      - 54.6 (4); 427.9 (0)
      - 54.5 (4); 427.8 (0)
-   * - ``scan_out[3:0]``
-     - hold slack, FF
-     - -20
-     - 45.0 (5)
-     - 45.1 (5)
+   * - ``out_req``
+     - earliest seen, FF
+     - 0
+     - 18.5 (2)
+     - 18.4 (2)
 
 ``alarm`` now passes an inverter and an OAI21 in the register block's spare
-cluster, 25 um from the gate that forms it, and keeps 243.4 ps. ``rst_n``
+cluster, 25 um from the gate that forms it, and keeps 240.9 ps. ``rst_n``
 drives the new flag's reset term through the same gate as the other flags,
 whose net now reaches the cluster too. The configuration inputs end at their
-input registers, as before, and the few tenths of a picosecond on the input
-and scan groups come from the new loads on nets of the register block. What
+input registers, as before, and the tenths of a picosecond on the other groups come from the new loads on nets of the register block. What
 the top gives each port is unchanged, so no margin moved: the least is still
 7.2 ps, on ``alarm`` at its earliest at SS, and no budget changed.
 

@@ -8,22 +8,47 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Release 1.4 is revision B of the design. The alarm mask (``ALARM_MASK``,
-partition register 5), which release 1.3 added to the routed partition as
-its first ECO, is now part of the RTL. Both levels are laid out from RTL, with
-spare cells for a later metal-only change (see *Spare cells*), and there is
-one partition layout, which the top places eight times. Release 1.3 can still
-be rebuilt from its commit, 4af7dd1.
+Release 1.5 is revision B with ECO 2, the truncated packet flag, which is bit
+4 of ``ALARM`` and ``ALARM_MASK`` (*Ports, registers and behaviour*, sections
+Registers and Ingress). Revision B is the design of release 1.4, which has
+the alarm mask in its RTL and spare cells in both layouts. ECO 2 was made in
+metal alone on revision B's routed partition, from its spare cells, and is
+planned in the *Design plan* (section ECO 2: truncated packet flag). No cell
+was added, removed, moved or resized. 27 nets were routed again on M2 to M4,
+and V4 and every layer above it are as in revision B. The partition's LEF is
+revision B's byte for byte, and so release 1.3's. The top was not laid out
+again: its DEF is release 1.4's byte for byte, and its GDS differs from
+release 1.4's only inside the partition's cell. There is one partition
+layout, which the top places eight times.
+
+At the block's pins the one change is on ``irq``. Bit 4 of ``ALARM_MASK``
+is 0 after reset, so ``irq[n]`` now also rises when ``u_stream<n>`` sees a
+truncated packet. Software that does not want this event sets the mask bit.
+
+Release 1.4 can still be rebuilt from its commit, 5586f1f, and release 1.3
+from 4af7dd1.
 
 Views
 -----
 
-``make`` writes the hand-off views of each level into one folder,
-``build/dpoa_stream/views/`` for the partition and ``build/dpoa_top/views/``
-for the top, all from the final stage of that level. The final DEF stays
-beside that stage's database as ``6_final.def``. Nothing built is committed.
-Times are in ps and loads in fF, in the constraints and in the Liberty files.
-In the table, ``NAME`` is ``dpoa_stream`` or ``dpoa_top``.
+``make`` builds revision B's partition in ``build/dpoa_stream``, then ECO 2
+on its routed database in ``build/dpoa_stream_eco2``, then the top in
+``build/dpoa_top``. The hand-off views of the partition are the ECO's, in
+``build/dpoa_stream_eco2/views/``. Its Liberty files, netlist, SPEF, GDS and
+constraints are written again from the ECO's layout, and its LEF comes out
+byte for byte as revision B's. The top's views are in
+``build/dpoa_top/views/``. All are written from the final stage of that
+layout, and the final DEF stays beside that stage's database as
+``6_final.def``. Nothing built is committed. Times are in ps and loads in fF,
+in the constraints and in the Liberty files. In the table, ``NAME`` is
+``dpoa_stream`` or ``dpoa_top``.
+
+Revision B's partition is still built and signed off, because it is the
+ECO's start, but its views in ``build/dpoa_stream/views/`` are not handed
+off. The top's layout is built around its abstract and budget views (see
+*Partition port budgets*), which ECO 2 leaves as they were. The top's final
+reports, its sign-off, its GDS merge and the checks below take the ECO
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +60,7 @@ In the table, ``NAME`` is ``dpoa_stream`` or ``dpoa_top``.
    * - ``NAME.gds``
      - all
      - KLayout, which merges ``6_final.def`` with the kit's cell layouts and,
-       at the top, with the partition's GDS
+       at the top, with the ECO partition's GDS
    * - ``NAME.lef``
      - all
      - the router, from ``6_final.odb`` in the session of the slow model, with
@@ -69,7 +94,8 @@ and a flat timing run reads the partition's SPEF once for each instance
 
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
-``scripts/pins_from_lef.tcl``), so the LEFs of both levels are byte for byte
+``scripts/pins_from_lef.tcl``). In the release 1.5 run the LEFs of revision
+B's partition, of the ECO partition and of the top are each byte for byte
 those of release 1.3. Outlines, pins and budgets are as they were, and the
 chip's wiring to the block can stay as it is.
 
@@ -83,10 +109,10 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner and by mode. In the release 1.4 run the
+The register differs by corner and by mode. In the release 1.5 run the
 files name the clock pins of these registers:
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.4 run)
+.. list-table:: Reference registers of the hand-off constraints (release 1.5 run)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -97,19 +123,26 @@ files name the clock pins of these registers:
      - FF
    * - partition
      - ``func``
-     - ``u_sdp_store.g_word[7].lo_half[6]``
-     - ``u_dpll.integ[13]``
-     - ``u_sdp_store.g_word[20].hi_half[18]``
+     - ``u_sdp_store.g_word[0].lo_half[19]``
+     - ``u_ebuf.wr_data_pair0[35]``
+     - ``u_dpll.integ[11]``
    * - partition
      - ``shift``
-     - ``u_dpll.u_mult_q.partial[1][11]``
-     - ``u_dpll.integ[43]``
-     - ``u_ingress.s3_data[16]``
+     - ``u_ingress.m_stamp[1]``
+     - ``u_dpll.u_mult_q.partial[0][17]``
+     - ``u_ingress.m_stamp[14]``
    * - top
      - ``func``, ``shift``
      - ``u_link1.g_pair[0].pair_data[1]``
      - ``u_link0.active_owned[5]``
      - ``u_link1.g_lane[0].u_scrambler.state[1]``
+
+The ECO kept the partition's clock tree, and its final report gives the
+clock arrivals of revision B's. Even so, each of the six partition files
+names another register than revision B's files of the same run, which name
+those of release 1.4. Among 3,409 registers the one nearest the mean can move
+with any change in the extracted wires. The top's files name the same
+registers as in release 1.4, on the same layout.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -123,10 +156,9 @@ their spread differs from register to register.
 Checks
 ~~~~~~
 
-These checks ran in ``make checks`` on the layouts of the release 1.4 run
-(release-1.4 stream and release-1.4 top in the run table). Other checks read
-the same files under their stage names (``6_final.gds``, ``6_final.v``,
-``6_final.spef``), of which the views are copies.
+These checks ran in ``make checks`` on the layouts of the release 1.5 run.
+Other checks read the same files under their stage names (``6_final.gds``,
+``6_final.v``, ``6_final.spef``), of which the views are copies.
 
 .. list-table::
    :header-rows: 1
@@ -136,24 +168,25 @@ the same files under their stage names (``6_final.gds``, ``6_final.v``,
      - Check
      - Result
    * - constraints
-     - ``make -f flow/flow.mk DESIGN=NAME check-views`` reads each file back
-       alone in a fresh OpenROAD session with ``NAME.v``, ``NAME.spef``, the
-       LEFs and the corner's Liberty. It fails on a command that is not SDC
-       (``source`` among them), a Tcl variable or substitution, a port delay
-       without a reference pin, a read error, a ``check_setup`` report other
-       than the committed constraints' own, or a worst setup or hold slack
-       more than 0.05 ps from the one that the committed constraints gave
-       when the file was written. ``check-views-fails`` sees it fail on the
-       committed constraints and on a written file without its reference
-       pins.
-     - all 12 files pass. ``check_setup`` is clean, but for the partition in
-       scan shift, where it reports 1,600 unconstrained endpoints with the
-       committed constraints as well. A clock gate whose test enable is held
-       high passes no edge in OpenSTA, so the scan inputs that the flops
-       behind it feed are left untimed. Sign-off times those paths.
+     - ``make -f flow/flow.mk DESIGN=NAME check-views`` (with ``ECO=eco2``
+       for the ECO partition) reads each file back alone in a fresh OpenROAD
+       session with ``NAME.v``, ``NAME.spef``, the LEFs and the corner's
+       Liberty. It fails on a command that is not SDC (``source`` among
+       them), a Tcl variable or substitution, a port delay without a
+       reference pin, a read error, a ``check_setup`` report other than the
+       committed constraints' own, or a worst setup or hold slack more than
+       0.05 ps from the one that the committed constraints gave when the file
+       was written. ``check-views-fails`` sees it fail on the committed
+       constraints and on a written file without its reference pins.
+     - all 12 hand-off files pass, and so do revision B's six. ``check_setup``
+       is clean, but for the partition in scan shift, where it reports 1,600
+       unconstrained endpoints with the committed constraints as well. A
+       clock gate whose test enable is held high passes no edge in OpenSTA,
+       so the scan inputs that the flops behind it feed are left untimed.
+       Sign-off times those paths.
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
-     - within 5.0 ps of flat timing on every port group
+     - within 5.3 ps of flat timing on every port group
    * - partition model, TT, and the top's models
      - read by nothing in this project
      - not checked
@@ -162,15 +195,22 @@ the same files under their stage names (``6_final.gds``, ``6_final.v``,
        fails on a driver of a loaded net without parasitics.
      - flat timing met at SS and FF in all eight instances
    * - partition LEF and GDS
-     - the LEF is read by every stage of the top's flow, and the GDS by the
-       top's GDS merge. The partition's own sign-off judges its GDS, and the
-       top's sign-off reads both and judges the merged GDS.
-     - DRC and LVS pass in both levels' whole sign-off runs
+     - the LEF of revision B's partition is read by every stage of the
+       top's flow, and the ECO's GDS by the top's GDS merge. The ECO's own
+       sign-off judges its GDS, and the top's sign-off reads the ECO's LEF
+       and GDS and judges the merged GDS.
+     - DRC and LVS pass in the whole sign-off runs of the ECO partition and
+       the top. The two LEFs are equal byte for byte.
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
-       LVS judge the GDS.
-     - DRC and LVS pass in the top's whole sign-off run. The LEF is not
-       checked.
+       LVS judge the GDS. ``make -f flow/flow.mk DESIGN=dpoa_top
+       check-gds-eco`` merges the top's DEF once more with revision B's
+       partition and compares the two GDS files cell by cell
+       (``scripts/gds_compare.py``). It fails on a difference outside the
+       partition's cell.
+     - DRC and LVS pass in the top's whole sign-off run. ``check-gds-eco`` compared 254 cells and found only ``dpoa_stream`` changed, on M2 to M4 and their vias. The LEF
+       is not checked.
+
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,9 +220,9 @@ top's final reports and its sign-off do, on the top's ``6_final.odb`` and
 SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
 parasitics, setup at SS and hold at FF, and fails where the model passes a
-port that flat timing fails. Its tables are
-``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release 1.4
-run it gave, worst over the group's ports, in ps:
+port that flat timing fails. Both read the ECO partition's files. Its tables
+are ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release
+1.5 run it gave, worst over the group's ports, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -199,19 +239,19 @@ run it gave, worst over the group's ports, in ps:
      - 149.9
      - 153.3
      - +3.4
-     - 54.6
+     - 54.5
      - 52.0
-     - -2.6
+     - -2.5
    * - ``cfg_*``
      - 141.8
-     - 145.3
-     - +3.5
-     - 55.9
+     - 145.2
+     - +3.4
+     - 56.0
      - 53.4
-     - -2.5
+     - -2.6
    * - ``rst_n``
-     - 250.8
-     - 254.3
+     - 235.7
+     - 239.2
      - +3.5
      - 63.6
      - 61.0
@@ -231,12 +271,12 @@ run it gave, worst over the group's ports, in ps:
      - 77.1
      - +2.0
    * - ``alarm``
-     - 344.4
-     - 339.4
-     - -5.0
-     - 81.2
-     - 83.2
-     - +2.0
+     - 240.9
+     - 235.6
+     - -5.3
+     - 81.3
+     - 83.4
+     - +2.1
    * - ``scan_en``, ``scan_in``
      - untimed
      - untimed
@@ -253,18 +293,23 @@ run it gave, worst over the group's ports, in ps:
      - -1.0
 
 A positive difference is optimism of the model. On the data ports the model
-is 3.4 to 3.5 ps optimistic on the inputs at SS and 2.0 ps on the outputs at
-FF, and pessimistic by 4.8 to 5.0 ps on the outputs at SS and 2.5 to 2.6 ps
-on the inputs at FF. That is far inside the least slack of any group. The
-scan rows agree to 3.3 ps at SS and 1.0 ps at FF. On ``scan_out`` at SS the
-model finds its worst in ``u_stream7`` and flat timing in ``u_stream4``.
-These paths end at the top's ``scan_out`` ports, whose budgets count from
-the top register nearest the mean clock arrival, and the model's run and
-flat timing each choose that register in their own session (see *Clock*).
-On the first top layout of revision B, whose pins the flow had placed, the
-model gave ``scan_out`` at SS 15.0 ps less slack than flat timing. We did not
-trace that difference, and it is gone on the final layout. Scan inputs take
-no setup check in the functional mode.
+is 3.4 to 3.5 ps optimistic on the inputs at SS and 2.0 to 2.1 ps on the
+outputs at FF, and pessimistic by 4.8 to 5.3 ps on the outputs at SS and 2.5
+to 2.6 ps on the inputs at FF. That is far inside the least slack of any
+group. ECO 2 moved two rows against release 1.4. ``alarm`` at SS lost 103.5
+ps in flat timing (344.4 to 240.9 ps), because it now passes an inverter and
+an OAI21 in the register block's spare cluster, and ``rst_n`` lost 15.1 ps
+(250.8 to 235.7 ps), because the reset term that it drives into the flags now
+also reaches the new flag in the cluster. The other
+rows moved by 0.1 ps at most. The scan rows agree to 3.3 ps at SS and 1.0 ps
+at FF. On ``scan_out`` at SS the model finds its worst in ``u_stream7`` and
+flat timing in ``u_stream4``. These paths end at the top's ``scan_out``
+ports, whose budgets count from the top register nearest the mean clock
+arrival, and the model's run and flat timing each choose that register in
+their own session (see *Clock*). On the first top layout of revision B, whose
+pins the flow had placed, the model gave ``scan_out`` at SS 15.0 ps less
+slack than flat timing. We did not trace that difference, and it is gone on
+the final layout. Scan inputs take no setup check in the functional mode.
 
 Estimates
 ~~~~~~~~~
@@ -277,7 +322,7 @@ rests on it is an estimate: the slack of every path that starts or ends at a
 register file, inside the partition, at every corner, and the load of their
 clock pins on the partition's clock trunk, which the insertion delay at SS
 and FF takes from the typical view too. ``check-views`` found no port path of
-the partition that reaches a register file, so the port arcs of the
+the ECO partition that reaches a register file, so the port arcs of the
 partition's models, the top's timing on them and the comparison above do not
 rest on that view.
 
@@ -288,7 +333,8 @@ The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to
 M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
 partitions stand in one column, ``u_stream0`` at the south. The places below
-are from the LEF of the release 1.4 run, which is release 1.3's.
+are from the top's LEF, which is release 1.3's in release 1.4 and in the
+release 1.5 run alike.
 
 .. list-table::
    :header-rows: 1
@@ -344,21 +390,23 @@ block more sparsely must run its own drop analysis.
 Inside the block, each partition's supply pins are M6 straps, which the top's
 M7 straps cross at 99 points a rail. Those crossings are the partition's feed
 points, and its own sign-off run takes its supply there
-(``[power] sources`` in ``signoff/dpoa_stream.toml``, generated from the top's
-grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
+(``[power] sources`` in ``signoff/dpoa_stream.toml`` and
+``signoff/dpoa_stream_eco2.toml``, generated from the top's grid by
+``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
 
 Power is counted at TT with the activity of each level's own sustained bench
-run. In the release 1.4 run each partition takes 34.53 mW, of which 27.48 mW
-is its four register files at the 6.87 mW that their Liberty view gives, and
-the block 285.0 mW in all, 8.74 mW of it the top's own cells. The
-specification assumes 1.5 mW per register file, which brings a partition to
-34.53 - 27.48 + 4 x 1.5 = 13.05 mW and the block to 113.14 mW (104.40 mW of
-it the eight partitions). The top's sign-off takes each partition at that
-figure (``power.macro_mw`` in ``signoff/dpoa_top.toml``), and ``check-ir``
-fails if the figure there strays by more than 0.05 mW from the one derived
-from the partition's own run. The static drop is shared as 1% inside each
-partition and 2% at the top, and the two add. The figures below come from
-the release 1.4 run.
+run. In the release 1.5 run the ECO partition takes 34.54 mW in its own
+sign-off (34.53 mW for revision B's in the same run), of which 27.48 mW is
+its four register files at the 6.87 mW that their Liberty view gives. At that
+power the block takes 285.0 mW in all, 8.74 mW of it the top's own cells
+(``check-ir``). The specification assumes 1.5 mW per register file, which
+brings a partition to 34.54 - 27.48 + 4 x 1.5 = 13.06 mW and the block to
+113.2 mW in the top's sign-off (104.48 mW of it the eight partitions). The
+top's sign-off takes each partition at that figure (``power.macro_mw`` in
+``signoff/dpoa_top.toml``), and ``check-ir`` fails if the figure there
+strays by more than 0.05 mW from the one derived from the ECO partition's own
+sign-off run. The static drop is shared as 1% inside each partition and 2% at
+the top, and the two add. The figures below come from the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +415,11 @@ the release 1.4 run.
    * - Result
      - Power assumed
      - Drop, VDD and VSS
-   * - partition, its own sign-off
-     - Liberty, 34.53 mW
+   * - ECO partition, its own sign-off
+     - Liberty, 34.54 mW
      - 0.70%, 0.65%
    * - top, its own sign-off
-     - 1.5 mW per register file, 113.14 mW
+     - 1.5 mW per register file, 113.2 mW
      - 1.09%, 1.25%
    * - top, ``make checks`` (``check-ir``)
      - Liberty, 285.0 mW
@@ -386,27 +434,30 @@ the release 1.4 run.
      - 1.5 mW per register file
      - 1.37%, 1.32%
 
-The partition's own sign-off stays at the Liberty's power, which is the more
-severe case, because ``power.macro_mw`` can only add to a memory's Liberty
-power, not lower it. The partition's drop at 1.5 mW per register file (about
-0.27% and 0.24%, as the sums use it) is its sign-off figure scaled with its
-power, an estimate. Sign-off's model joins each hardened partition's whole
-current at one node at its centre, while the layout feeds each partition at
-the 99 crossings a rail, and ``check-ir`` draws each partition's current at
-those crossings. On VSS sign-off finds its worst drop at that node in
-``u_stream7``, and ``check-ir`` reads 0.18 points less. On VDD both find their
-worst at the clock buffer ``clkbuf_1_0_0_clk`` in the top's own logic, where
-``check-ir`` reads 0.02 points more. Sign-off's model has not been run at the
-Liberty's power since release 1.2, where it gave 2.72% and 3.30% on that
-release's layout, over the top's 2% share.
+Every drop is that of release 1.4 to the hundredth of a percent, since ECO 2
+raises each partition's figure by 0.01 mW. The partition's own sign-off stays at the
+Liberty's power, which is the more severe case, because ``power.macro_mw``
+can only add to a memory's Liberty power, not lower it. The partition's drop
+at 1.5 mW per register file (about 0.27% and 0.24%, as the sums use it) is
+its sign-off figure scaled with its power, an estimate. Sign-off's model
+joins each hardened partition's whole current at one node at its centre,
+while the layout feeds each partition at the 99 crossings a rail, and
+``check-ir`` draws each partition's current at those crossings. On VSS
+sign-off finds its worst drop at that node in ``u_stream7``, and
+``check-ir`` reads 0.18 points less. On VDD both find their worst at the
+clock buffer ``clkbuf_1_0_0_clk`` in the top's own logic, where ``check-ir``
+reads 0.02 points more. Sign-off's model has not been run at the Liberty's
+power since release 1.2, where it gave 2.72% and 3.30% on that release's
+layout, over the top's 2% share.
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. In the release 1.4 run the block's tree gives its own 2,535
-registers a mean insertion delay of 371.9 ps at SS and 206.4 ps at FF (flat
-timing and the top's final report). It feeds each partition's ``clk`` pin
+scan shift. The top's tree is that of release 1.4, on the same layout. In
+the release 1.5 run it gives the block's own 2,535 registers a mean insertion
+delay of 371.9 ps at SS and 206.4 ps at FF (flat timing and the top's final
+report), as in release 1.4. It feeds each partition's ``clk`` pin
 ahead of them by the partition's own insertion, so that both sides of each
 partition boundary see about the same arrival. The timing models carry these
 delays. The chip's tree should feed ``clk`` so that the block's registers
@@ -417,9 +468,12 @@ sign-off, which times the partitions on their models, reports a mean of
 
 The table gives the arrival at each partition's ``clk`` pin from the top's
 final report, and the mean arrival at the partition's 3,409 registers from
-flat timing.
+flat timing on the ECO partition. The top's final report is the same file as
+in release 1.4, byte for byte. The ECO kept the partition's clock tree, and
+of the 16 means at the registers only that of ``u_stream3`` at SS moved, by
+0.1 ps.
 
-.. list-table:: Clock arrival at each partition in the release 1.4 run (ps)
+.. list-table:: Clock arrival at each partition in the release 1.5 run (ps)
    :header-rows: 1
 
    * - Instance
@@ -445,7 +499,7 @@ flat timing.
    * - ``u_stream3``
      - 207.5
      - 114.5
-     - 388.3
+     - 388.4
      - 219.6
    * - ``u_stream4``
      - 209.8
@@ -474,7 +528,8 @@ each boundary, the launching and capturing registers' clocks differ by at
 most 30.1 ps at SS and 23.9 ps at FF, inside the 40 ps window that flat
 timing allows. Inside the partition the register files are clocked from an
 earlier branch of its tree, 80 to 84 ps ahead of the registers' mean at SS
-and 49 to 52 ps at FF (the partition's own final report).
+and 49 to 52 ps at FF (the ECO partition's own final report, which equals
+revision B's).
 
 Every top port budget counts from one register, the top register nearest
 the mean clock arrival at the top's registers. Its arrival is that of the
@@ -486,13 +541,14 @@ block's registers, which is 812 ps after it reaches ``clk`` at SS by the
 mean insertion delay. Sign-off counts it from the late arrival of its
 register at SS, 403.3 ps, so the word is due 843.3 ps after the edge at
 ``clk``. The router inputs are padded for hold only on extracted wires. In
-the top's sign-off their least setup slack at SS is +126.0 ps
+the top's sign-off of the release 1.5 run their least setup slack at SS is +126.0 ps
 (``rtr_data[29]`` into ``u_demux.r1_data[29]``), and their least hold slack
 at FF, +5.0 ps on ``rtr_data[50]``, is the top's worst hold. The top's worst
 setup path, +109.6 ps, runs inside ``u_link0`` (``g_pair[1].pair_select`` to
-``g_pair[1].pair_data[17]``).
+``g_pair[1].pair_data[17]``). These are release 1.4's figures and paths,
+found again on the same layout.
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.4 run, flat timing)
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.5 run, flat timing)
    :header-rows: 1
    :widths: 28 30 21 21
 
@@ -522,7 +578,7 @@ setup path, +109.6 ps, runs inside ``u_link0`` (``g_pair[1].pair_select`` to
      - ``clk`` + 206.4 ps
 
 Each timer chooses the reference register in its own session, and in the
-release 1.4 run they chose different ones. Flat timing took
+release 1.5 run they chose different ones, the same as in release 1.4. Flat timing took
 ``u_link1.g_pair[0].pair_data[1]`` at SS and ``u_link0.slot_data[13]`` at
 FF, at 370.4 and 206.4 ps against means of 371.9 and 206.4 ps. The top's
 sign-off took ``u_link0.cfg_entry_q[1]`` at SS and ``u_link0.slot_data[12]``
@@ -531,8 +587,9 @@ name their own (see *Constraints*).
 
 The partition's own port budgets, one set for all eight places, are in the
 *Partition port budgets* table with the worst flat slack of each port group.
-The top's flow holds them, and flat timing checks every port against them at
-SS and FF.
+ECO 2 changed none of them. The top's flow holds them, and flat timing checks
+every port of the ECO partition against them at SS and FF in the release 1.5
+run.
 
 Reset
 -----
@@ -542,7 +599,10 @@ the demux it passes a two-stage synchronizer, and the reset then follows the
 data pipeline to the partitions and the link assemblers. The minimum reset is
 16 cycles of ``rst_n`` low. ``rtr_ready`` is low while any logic behind the
 router port is in reset, and the router may transfer a word only in a cycle
-in which ``rtr_valid`` and ``rtr_ready`` are both high.
+in which ``rtr_valid`` and ``rtr_ready`` are both high. The truncated packet
+flag and its mask bit, which ECO 2 built from spare flops without a reset,
+are cleared through their data inputs while the partition is in reset, as
+bits 3:0 are (*Ports, registers and behaviour*, Registers).
 
 Scan
 ----
@@ -579,9 +639,13 @@ the complement of what was shifted in.
      - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of the release 1.4 run. The partition's chains
-hold all of its 3,409 flip-flops, the four of ``ALARM_MASK`` and its 20 spare
-flops among them, and the top's chains hold its 28 spare flops. Clock gates
+through the final netlists of the release 1.5 run, the top's with the ECO
+partition's in each place, and they are those of release 1.4. The
+partition's chains hold all of its 3,409 flip-flops, bits 3:0 of
+``ALARM_MASK`` and its 20 spare flops among them. Two of the spare flops now
+hold bit 4 of ``ALARM`` and of ``ALARM_MASK`` (``spare_regs_sdfhx1_0`` and
+``spare_regs_sdfhx1_1``) and keep their places in the chain. The top's chains
+hold its 28 spare flops. Clock gates
 take their test enable from ``scan_en``. The reset synchronizer's two stages
 are in no chain.
 
@@ -594,7 +658,7 @@ to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
 and a small one five gates, one scan flop and a tie. The cell mix and the
 places of the clusters are given in the *Design plan* (section Spare cells).
 The floorplan check of ``make checks`` counted these on the final layouts of
-the release 1.4 run:
+the release 1.5 run, the ECO partition's included:
 
 .. list-table::
    :header-rows: 1
@@ -624,6 +688,37 @@ cluster, and each gate output is left open. A spare flop takes ``clk`` from a
 leaf of the tree and ``scan_en`` like any other flop, and sits in the chain
 that passes it (see *Scan*). No spare is SLVT.
 
+ECO 2 used 13 of the partition's spares, and the rest stay for later
+changes. The floorplan check read the mapping on the ECO's layout and counted
+the spares in use and unused by cluster (ties included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 10 20
+
+   * - Partition cluster
+     - In use by ECO 2
+     - Unused
+     - Gates and flops left
+   * - register block (north-west)
+     - 12: three NOR2, three INV, a NAND2, an AOI21, an OAI21, an OAI22 and
+       two flops (the flag and mask of bit 4)
+     - 20
+     - 18 (five INV, three NAND2, a BUF, NOR2, NAND3, NOR3, AOI22, OAI22,
+       XOR2, XNOR2 and two flops)
+   * - ingress (band)
+     - 1: the NOR2 that finds a start word in an open packet
+     - 31
+     - 29
+   * - loop, secondary store, egress
+     - none
+     - 32 each
+     - 30 each
+
+The top's 216 spares are all unused. The register block's cluster has no
+AOI21 or OAI21 left, so a further change there that needs one must build it
+from NAND and NOR gates or take it from the loop's cluster.
+
 A metal-only change maps its logic by hand onto the nearest clusters of the
 level's routed database, moves the inputs that it uses from the tie nets to
 its own nets, and routes only the nets that changed. A flop that it uses
@@ -632,18 +727,25 @@ so where a change needs one it puts a gate in front of the data input. The
 spares are part of each level's netlist and GDS. A chip flow that flattens
 the block must keep them, although their outputs drive nothing. Sign-off
 needs no setting for them, and its equivalence and structure checks passed
-with them in the release 1.4 run.
+with them in the release 1.5 run, at both levels and on the ECO partition,
+where equivalence finds the flag and mask under their spare names.
 
 Status and open items
 ---------------------
 
-Both levels give SIGNOFF PASS in the release 1.4 run (commit 5586f1f), a
-``make signoff`` on a clean clone. Every check of ``make checks`` passes on
-its layouts, and each of these checks fails, as it must, on its bad inputs.
+Every level gives SIGNOFF PASS in the release 1.5 run, a ``make signoff``
+from a clean checkout of commit faabeef: revision B's partition, the ECO
+partition (whose ``frozen`` check finds no cell added, removed, moved or
+resized, 27 nets routed again and V4 to M6 unchanged) and the top. Every
+check of ``make checks`` passes on its layouts, and each of these checks
+fails, as it must, on its bad inputs.
 
 The top's static IR drop is judged at the specification's 1.5 mW per
 register file. The register files are black boxes in the GDS and rest on a
 typical-only timing view, as described under *Estimates*. The 15.0 ps
 difference between the model and flat timing on the partition's
 ``scan_out`` at SS, seen on the first top layout of revision B, was not
-explained (see *The timing models against flat timing*).
+explained (see *The timing models against flat timing*). The top's
+placement and repair saw revision B's budget views, not the ECO partition.
+Its final reports, sign-off and flat timing time the ECO partition, and all
+meet.

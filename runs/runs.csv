@@ -39,3 +39,9 @@ release-1.4a stream,dpoa_stream,"make signoff from a clean checkout of a206daa (
 release-1.4a top,dpoa_top,"make signoff from a clean checkout of a206daa (first revision B run, top pins placed freely); revision B: 216 spare cells in 13 clusters, router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.2 mW",GDS and views,+81.2 (sign-off +75.3),0,+9.0 (sign-off +8.7),+28.2 (sign-off +21.6),0,0,0,58428,73.3,"PASS: ir 1.03 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_4.rst
 release-1.4 stream,dpoa_stream,"make signoff from a clean checkout of 5586f1f; revision B, same layout as release-1.4a stream",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
 release-1.4 top,dpoa_top,"make signoff from a clean checkout of 5586f1f; revision B with release 1.3's top pins (LEF byte-equal); 216 spare cells; router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.1 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,"PASS: ir 1.09 % VDD and 1.25 % VSS at 113.1 mW; own checks and checks-fail pass",release_1_4.rst
+eco2-1,dpoa_stream_eco2,"metal-only ECO 2 on revision B's routed partition, first mapping (srst and the alarm net taken as the RTL names them); 27 nets routed on M2-M4 between held wiring",ECO route and views,+23.1,0,+10.4,+28.7,0,0,not run,3400,53.9,"FAIL: frozen, V4, M5, V5 and M6 changed on two nets wired there in revision B",eco2.rst
+eco2-2,dpoa_stream_eco2,"!srst formed again from enable and rst_q, bit 4 joined at the third input of the alarm gate; 29 nets rerouted, 14 spares",ECO route and views,+23.3 (sign-off +24.5),0,+10.4 (sign-off +9.9),+28.7,0,0,0,3400,53.9,PASS (whole run; 30 passed),eco2.rst
+eco2-3,dpoa_stream_eco2,"revision B's own !srst net taken, after the independent review; 27 nets rerouted, 13 spares",ECO route and views,+23.3,0,+10.4,+28.7,0,0,not run,3400,53.9,"frozen, equiv, structure and slack pass (partial run)",eco2.rst
+release-1.5 stream,dpoa_stream,"make signoff from a clean checkout of faabeef; revision B rebuilt from rtl/, the ECO's start; DEF byte-equal to release 1.4's",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_5.rst
+release-1.5 stream-eco2,dpoa_stream_eco2,"make signoff from a clean checkout of faabeef; ECO 2 in metal alone: 13 spares in use, 27 nets rerouted on M2-M4, no cell changed, LEF byte-equal to revision B's",GDS and views,+23.3 (sign-off +27.2),0,+10.4 (sign-off +9.9),+28.7 (sign-off +26.2),0,0,0,3400,53.9,PASS (frozen 10 of 10; 27 nets),release_1_5.rst
+release-1.5 top,dpoa_top,"make signoff from a clean checkout of faabeef; top not laid out again (DEF byte-equal to release 1.4's), the ECO partition in its GDS, reports and checks; each partition at 13.06 mW, the top 113.2 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,"PASS: ir 1.09 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_5.rst
