@@ -46,9 +46,11 @@ unit:
 	tests/run_unit.sh
 
 # own checks that need no routed top: scan flush on the placed netlists, four-state reset
+# The ECO partition has no placed stage, so the placed top is checked with revision B's placed
+# partition.
 ci-checks: stream-place top-place
 	$(LEVEL) DESIGN=dpoa_stream CHECK_STAGE=3_3_place check-scan check-xstate
-	$(LEVEL) DESIGN=dpoa_top CHECK_STAGE=3_3_place check-scan check-xstate
+	$(LEVEL) DESIGN=dpoa_top CHECK_STAGE=3_3_place STREAM_RESULTS=build/dpoa_stream check-scan check-xstate
 
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
