@@ -28,7 +28,11 @@ had not synthesized the patched RTL, so the ECO's ``size``, ``equiv`` and
    SIGNOFF FAIL dpoa_stream_eco2 (not signed off): 26 passed; failed: gatesim, size, equiv, record
 
 In the working folder that netlist had been built by hand. ``make`` now
-builds it with the ECO's views (faabeef), and the second run passed.
+builds it with the ECO's views (faabeef), and the second run passed. The
+commits after faabeef change documents and CI's placed checks only: the first
+landing check found that the placed top's scan and four-state checks looked
+for a placed netlist of the ECO partition, which has none, and they now take
+revision B's (the landing check then passed in 7 minutes 51 seconds).
 
 What stayed byte for byte
 -------------------------
