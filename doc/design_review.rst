@@ -238,9 +238,9 @@ ECO 2
 -----
 
 The specification change for the truncated packet flag and the plan's
-mapping onto revision B's spares were reviewed before the release run, by a
-reviewer who wrote neither, from the specification, the RTL patch, the plan
-and revision B's routed netlist and DEF. The review traced every net that the
+mapping onto revision B's spares were reviewed before the release run,
+independently of their writing, with only the specification, the RTL patch,
+the plan and revision B's routed netlist and DEF as input. The review traced every net that the
 mapping names back to its registers, compared the flag's, the mask's and
 ``alarm``'s functions with the RTL patch over their full truth tables (no
 mismatch), and checked the ties, the chain, the layers of every touched net
