@@ -3,7 +3,7 @@
 
 LEVEL = $(MAKE) --no-print-directory -f flow/flow.mk
 
-all: stream-views stream-eco2-views stream-eco2-synth top-views
+all: stream-views top-views
 
 # stages: synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route fill
 # eco final gds views, the placed partition's abstract, and the checks: check-floorplan check-vt
@@ -11,15 +11,8 @@ all: stream-views stream-eco2-views stream-eco2-synth top-views
 stream-%:
 	$(LEVEL) DESIGN=dpoa_stream $*
 
-# ECO 2 of the partition (the truncated packet flag), made in metal alone on revision B's routed
-# partition, from the patched copy of its sources: make stream-eco2-views, and so on
-stream-eco2-%: eco2-sources
-	$(LEVEL) DESIGN=dpoa_stream views
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 $*
-
-# The top is laid out around the views of revision B's partition, whose LEF and budgets ECO 2 keeps,
-# and takes the ECO partition's layout, views and sign-off into its GDS and checks
-top-%: stream-views stream-eco2-views
+# The top is laid out around the views of the routed partition
+top-%: stream-views
 	$(LEVEL) DESIGN=dpoa_top $*
 
 # sign-off of constraints and taps on each placed level
@@ -31,79 +24,74 @@ early-dpoa_top: top-place
 early-%:
 	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/signoff_early_$*
 
+# Vectors of the held benches
+# The benches are held byte for byte as release 1.5 ran them, and they read their vectors from the
+# folder where that release's build wrote them. The vectors are kept in tests/cases and copied
+# there before any run of the benches.
+BENCH_VECTORS = build/dpoa_stream_eco2/src/tests/cases
+
+bench-vectors:
+	mkdir -p $(BENCH_VECTORS)
+	rm -f $(BENCH_VECTORS)/stream_* $(BENCH_VECTORS)/top_*
+	cp tests/cases/stream_*.hex tests/cases/top_* $(BENCH_VECTORS)/
+
 # sign-off's function checks at each level: the bench, its coverage and its mutants
-signoff-function: stream-synth
+signoff-function: stream-synth bench-vectors
 	signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_stream
 	signoff run signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_top
-
-# The bench of the partition after its ECO, on the patched copy
-signoff-function-eco2: eco2-sources
-	signoff run signoff/dpoa_stream_eco2.toml --only lock,design,bench,coverage,mutants -j 8 \
-	    --out build/signoff_function_dpoa_stream_eco2
 
 # unit benches of the demux and the link assembler
 unit:
 	tests/run_unit.sh
 
 # own checks that need no routed top: scan flush on the placed netlists, four-state reset
-# The ECO partition has no placed stage, so the placed top is checked with revision B's placed
-# partition.
 ci-checks: stream-place top-place
 	$(LEVEL) DESIGN=dpoa_stream CHECK_STAGE=3_3_place check-scan check-xstate
-	$(LEVEL) DESIGN=dpoa_top CHECK_STAGE=3_3_place STREAM_RESULTS=build/dpoa_stream check-scan check-xstate
+	$(LEVEL) DESIGN=dpoa_top CHECK_STAGE=3_3_place check-scan check-xstate
 
 # landing checks: the partition through its views, the top placed on them, the flow's own checks,
 # the equivalence of the placed partition, early sign-off of both levels, the benches
-ci: eco2-patch-check eco2-patch-check-fails stream-place top-place stream-check-floorplan top-check-floorplan \
+ci: stream-place top-place stream-check-floorplan top-check-floorplan \
     stream-check-vt top-check-vt stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency \
-    signoff-function signoff-function-eco2
+    signoff-function
 
 # Both levels rebuilt to GDS, each signed off whole, then the own
 # checks on the final layouts and each check on its bad input.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
 SIGNOFF_CORES ?= 8
 
-signoff: all
+signoff: all bench-vectors
 	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
-	signoff run signoff/dpoa_stream_eco2.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream_eco2
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
 	$(MAKE) checks-fail
 
-.PHONY: all early ci ci-checks unit signoff signoff-function signoff-function-eco2
+.PHONY: all early ci ci-checks unit signoff signoff-function bench-vectors
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:
 # make checks, and make checks-fail to see each fail on its bad input. The floorplan, scan and spare
 # cell check reads the final layouts here, where the target check judges utilization.
 
-checks: eco2-sources
+checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream check-floorplan CHECK_DEF=build/dpoa_stream/6_final.def UTILIZATION_BAND= || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_stream ECO=eco2 check-scan check-xstate check-targets check-views || status=1; \
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-floorplan CHECK_DEF=build/dpoa_stream_eco2/6_final.def \
-	    UTILIZATION_BAND= || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir check-gds-eco || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status
 
-checks-fail: eco2-sources
-	$(MAKE) --no-print-directory eco2-patch-check-fails
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-spare-fails CHECK_DEF=build/dpoa_stream_eco2/6_final.def UTILIZATION_BAND=
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 check-xstate-spare-fails
+checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
-	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails \
-	    check-gds-eco-fails
+	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:
 	$(LEVEL) DESIGN=dpoa_stream picture picture-congestion
-	$(LEVEL) DESIGN=dpoa_stream ECO=eco2 picture
 	$(LEVEL) DESIGN=dpoa_top picture picture-congestion
 
 # flat timing of the placed levels, with parasitics estimated from placement and ideal clocks
@@ -114,7 +102,3 @@ flat-placed:
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
-include eco/eco2.mk
-
-# The top's design list names the partition's patched copy
-check-latency check-latency-fails: eco2-sources

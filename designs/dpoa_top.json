@@ -1,16 +1,16 @@
 {
   "top": "dpoa_top",
   "files": [
-    "build/dpoa_stream_eco2/src/rtl/clock_gate.sv",
-    "build/dpoa_stream_eco2/src/rtl/sram_2p_128x64.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_regs.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_ingress.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_sdp_store.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_ebuf.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_mult.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_dpll.sv",
-    "build/dpoa_stream_eco2/src/rtl/stream_egress.sv",
-    "build/dpoa_stream_eco2/src/rtl/dpoa_stream.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/stream_regs.sv",
+    "rtl/stream_ingress.sv",
+    "rtl/stream_sdp_store.sv",
+    "rtl/stream_ebuf.sv",
+    "rtl/stream_mult.sv",
+    "rtl/stream_dpll.sv",
+    "rtl/stream_egress.sv",
+    "rtl/dpoa_stream.sv",
     "rtl/reset_sync.sv",
     "rtl/hec_check.sv",
     "rtl/xport_demux.sv",
@@ -35,11 +35,11 @@
     "top": "dpoa_top_tb",
     "files": [
       "sim/fakeregfile_128x64.sv",
-      "build/dpoa_stream_eco2/src/tb/dpoa_top_tb.sv"
+      "tb/dpoa_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/dpoa_stream_eco2/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 20,
     "plusargs": [
@@ -55,7 +55,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/dpoa_stream_eco2/src/model/top_model.py",
+  "model": "model/top_model.py",
   "macros": [
     "fakeregfile_128x64",
     "dpoa_stream"

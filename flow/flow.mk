@@ -4,14 +4,12 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(DESIGN)/config.mk
 
-# A metal-only ECO of a frozen level builds in a folder of its own: ECO=eco2
-ECO ?=
-RESULTS = build/$(DESIGN)$(if $(ECO),_$(ECO))
+RESULTS = build/$(DESIGN)
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
 SDC     = constraints/$(DESIGN).func.sdc
 
-DESIGN_FILE = designs/$(DESIGN)$(if $(ECO),_$(ECO)).json
+DESIGN_FILE = designs/$(DESIGN).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 MACRO_LEFS ?= $(SRAM_LEF)
@@ -55,47 +53,7 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CO
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,flow/detailed_route.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_3_fill,$(RESULTS)/5_2_route.odb,flow/fill.tcl,$(CORNER_STAGE)))
-ifeq ($(ECO),)
 $(eval $(call stage,6_1_eco,$(RESULTS)/5_3_fill.odb,flow/eco.tcl,$(CORNER_STAGE)))
-else
-# The ECO starts from the frozen level's routed DEF. One session joins the spares as the mapping
-# says and routes the changed nets between the held wiring of all others, their wiring is spliced
-# into the frozen DEF, and the result is read back, checked and timed.
-include flow/$(DESIGN)/$(ECO).mk
-FROZEN        = build/$(DESIGN)
-ECO_START_DEF = $(FROZEN)/6_final.def
-ECO_NETS      = $(RESULTS)/6_1_eco_nets.txt
-ECO_EDIT_DEF  = $(RESULTS)/6_1_eco_edit.def
-ECO_ROUTE_DEF = $(RESULTS)/6_1_eco_route.def
-ECO_DEF       = $(RESULTS)/6_1_eco.def
-
-$(ECO_ROUTE_DEF): $(ECO_START_DEF) $(ECO_MAP) flow/metal_eco.tcl flow/$(DESIGN)/$(ECO).mk $(PNR_HOOKS) \
-        flow/checks.tcl | $(LOGS) $(REPORTS)
-	$(PNR_RUN) flow/metal_eco.tcl > $(LOGS)/6_1_eco_route.log 2>&1 || (tail -20 $(LOGS)/6_1_eco_route.log; exit 1)
-	$(LOG_CHECK) $(LOGS)/6_1_eco_route.log
-
-$(ECO_EDIT_DEF) $(ECO_NETS): $(ECO_ROUTE_DEF)
-
-$(ECO_DEF): $(ECO_ROUTE_DEF) flow/def_splice.py
-	python3 flow/def_splice.py $(ECO_EDIT_DEF) $(ECO_ROUTE_DEF) $(ECO_NETS) $@
-
-$(eval $(call stage,6_1_eco,$(ECO_DEF),flow/metal_eco_load.tcl,$(CORNER_STAGE) $(ECO_MAP)))
-
-# Slack through the changed cells and nets on the final layouts before and after the change
-eco_paths = ECO_PATHS_DB=$(1)/6_final.odb ECO_PATHS_SPEF=$(1)/6_final.spef ECO_PATHS_REPORT=$(2) \
-    $(PNR_RUN) flow/eco_paths.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
-
-$(REPORTS)/eco_paths_after.txt: $(RESULTS)/6_final.odb flow/eco_paths.tcl $(ECO_NETS)
-	$(call eco_paths,$(RESULTS),$@,$(LOGS)/eco_paths_after.log)
-
-$(REPORTS)/eco_paths_before.txt: $(FROZEN)/6_final.odb flow/eco_paths.tcl $(ECO_NETS)
-	$(call eco_paths,$(FROZEN),$@,$(LOGS)/eco_paths_before.log)
-
-eco-paths: $(REPORTS)/eco_paths_before.txt $(REPORTS)/eco_paths_after.txt
-	cat $^
-
-.PHONY: eco-paths
-endif
 $(eval $(call stage,6_final,$(RESULTS)/6_1_eco.odb,flow/final.tcl,$(CORNER_STAGE)))
 
 # The final stage writes the DEF, netlist, parasitics and constraints beside its database
@@ -138,28 +96,6 @@ gds: $(RESULTS)/6_final.gds
 
 .PHONY: gds
 
-# The top's GDS merged once more with revision B's partition, as release 1.4 merged it, and
-# compared cell by cell with the top's GDS that holds the partition after ECO 2: only the
-# partition's cell may differ. The bad input allows no cell to differ.
-REVB_GDS = $(RESULTS)/6_final_revb.gds
-
-$(REVB_GDS): $(RESULTS)/6_final.def flow/gds_merge.py $(BUDGET_PARTITION)/6_final.gds
-	$(call gds_merge,$(BUDGET_PARTITION)/6_final.gds,$@,$(LOGS)/6_gds_revb.log)
-
-check-gds-eco: $(REVB_GDS) | $(CHECKS)
-	$(call need,$(RESULTS)/6_final.gds)
-	klayout -zz -rd before=$(REVB_GDS) -rd after=$(RESULTS)/6_final.gds -rd allowed=dpoa_stream \
-	    -r scripts/gds_compare.py > $(CHECKS)/gds_eco.log 2>&1 || { cat $(CHECKS)/gds_eco.log; exit 1; }
-	cat $(CHECKS)/gds_eco.log
-
-check-gds-eco-fails: $(REVB_GDS) | $(CHECKS)
-	$(call need,$(RESULTS)/6_final.gds)
-	! klayout -zz -rd before=$(REVB_GDS) -rd after=$(RESULTS)/6_final.gds -rd allowed= \
-	    -r scripts/gds_compare.py > $(CHECKS)/gds_eco_fails.log 2>&1
-	grep -E '^FAIL: cell dpoa_stream differs' $(CHECKS)/gds_eco_fails.log
-	@echo "the layout comparison fails where the partition's cell may not differ"
-
-.PHONY: check-gds-eco check-gds-eco-fails
 
 include flow/views.mk
 
@@ -237,7 +173,7 @@ endif
 
 check-fails: check-spare-fails
 
-# The spare cell part, also on a layout after a metal-only change, whose mapping it then reads
+# The spare cell part
 check-spare-fails: $(CHECK_DEF) | $(LOGS)
 	! CHECK_EDIT=tests/cases/spares_region_removed.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_removed.log 2>&1
@@ -246,11 +182,6 @@ check-spare-fails: $(CHECK_DEF) | $(LOGS)
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_in_use.log 2>&1
 	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ drives net ' $(LOGS)/check_fails_spares_in_use.log
 	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ is SLVT' $(LOGS)/check_fails_spares_in_use.log
-ifneq ($(ECO_MAP),)
-	! CHECK_EDIT=tests/cases/spares_mapped_wrong.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_mapped.log 2>&1
-	grep -E 'FAIL: mapped pin spare_regs_oai21x1_0/A1 is on net ' $(LOGS)/check_fails_spares_mapped.log
-endif
 	@echo "the spare cell check fails on its bad inputs"
 
 .PHONY: check-fails check-spare-fails
@@ -270,7 +201,7 @@ equiv: $(RESULTS)/3_3_place.odb
 # Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
 # They read the netlists and layouts that are there, and build none.
 
-CHECKS = build/checks/$(DESIGN)$(if $(ECO),_$(ECO))
+CHECKS = build/checks/$(DESIGN)
 STREAM_RESULTS ?= build/dpoa_stream
 
 # stage whose netlist and layout the scan and target checks read
@@ -326,11 +257,11 @@ check-scan-fails: | $(CHECKS)
 	grep -E 'FAIL' $(CHECKS)/scan_fails.log
 	@echo "the scan shift check fails on a cut chain"
 
-# four-state reset on the RTL and the synthesized netlist, or after a metal-only change on the final
-# netlist, whose spare flops have their reset in front of the data input
+# four-state reset on the RTL and on the netlists of the checked stage, clock gates included
 XSTATE_BENCH = $(if $(filter dpoa_top,$(DESIGN)),xstate_top_tb,xstate_stream_tb)
-XSTATE_NETLIST ?= $(RESULTS)/1_synth.v
-XSTATE_NETLISTS = $(XSTATE_NETLIST) $(if $(filter dpoa_top,$(DESIGN)),$(STREAM_RESULTS)/1_synth.v)
+XSTATE_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
+XSTATE_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(CHECK_STAGE).v
+XSTATE_NETLISTS = $(XSTATE_NETLIST) $(if $(filter dpoa_top,$(DESIGN)),$(XSTATE_STREAM_NETLIST))
 
 check-xstate: | $(CHECKS)
 	$(call need,$(XSTATE_NETLISTS))
@@ -338,7 +269,7 @@ check-xstate: | $(CHECKS)
 	    > $(CHECKS)/xstate_rtl.log 2>&1 || (tail -30 $(CHECKS)/xstate_rtl.log; exit 1)
 	grep -q '^no unknown output' $(CHECKS)/xstate_rtl.log
 	$(call rvt_copy,$(XSTATE_NETLIST),$(CHECKS)/xstate_netlist.v)
-	$(if $(filter dpoa_top,$(DESIGN)),$(call rvt_copy,$(STREAM_RESULTS)/1_synth.v,$(CHECKS)/xstate_stream_netlist.v))
+	$(if $(filter dpoa_top,$(DESIGN)),$(call rvt_copy,$(XSTATE_STREAM_NETLIST),$(CHECKS)/xstate_stream_netlist.v))
 	$(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(CHECKS)/xstate_netlist.v \
 	    $(if $(filter dpoa_top,$(DESIGN)),$(CHECKS)/xstate_stream_netlist.v) $(SIM_MODELS),$(CELL_MODELS)) \
 	    > $(CHECKS)/xstate_netlist.log 2>&1 || (tail -30 $(CHECKS)/xstate_netlist.log; exit 1)
@@ -354,19 +285,6 @@ check-xstate-fails: | $(CHECKS)
 	grep -q 'out_last is' $(CHECKS)/xstate_fails.log
 	grep -E '^ERROR' $(CHECKS)/xstate_fails.log
 	@echo "the four-state check fails on an output register without reset"
-
-# The bad input after a metal-only change takes the reset term off a spare flop's data gate
-check-xstate-spare-fails: | $(CHECKS)
-	$(call need,$(XSTATE_NETLIST))
-	sed -f tests/cases/xstate_spare_unreset.sed $(XSTATE_NETLIST) > $(CHECKS)/xstate_spare_unreset.v
-	! cmp -s $(XSTATE_NETLIST) $(CHECKS)/xstate_spare_unreset.v
-	$(call rvt_copy,$(CHECKS)/xstate_spare_unreset.v,$(CHECKS)/xstate_spare_unreset_rvt.v)
-	! $(call SIM_RUN,$(XSTATE_BENCH),tests/$(XSTATE_BENCH).sv $(CHECKS)/xstate_spare_unreset_rvt.v $(SIM_MODELS),$(CELL_MODELS)) \
-	    > $(CHECKS)/xstate_spare_fails.log 2>&1
-	grep -E '^ERROR' $(CHECKS)/xstate_spare_fails.log
-	@echo "the four-state check fails on a spare flop without its reset gate"
-
-.PHONY: check-xstate-spare-fails
 
 # outline, channel and Vt targets of the layout, each miss as a pending row
 TARGETS_DEF = $(RESULTS)/$(CHECK_STAGE).def

@@ -1,11 +1,10 @@
 # Pictures of the layouts for the documents, drawn by OpenROAD's GUI offscreen from DEF
 
-PICTURE_NAME = $(DESIGN)$(if $(ECO),_$(ECO))
+PICTURE_NAME = $(DESIGN)
 PICTURES = build/pictures/$(PICTURE_NAME)
 
 # pixels across: the partition at README size, the tall top in portrait
 PICTURE_PIXELS_dpoa_stream = 1400
-PICTURE_PIXELS_dpoa_stream_eco2 = 1400
 PICTURE_PIXELS_dpoa_top    = 700
 
 # $(call picture_run,DEF,VIEW,PNG)

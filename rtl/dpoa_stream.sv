@@ -37,6 +37,7 @@ module dpoa_stream #(
   logic        underflow;
   logic        credit_drop_event;
   logic        sec_drop_event;
+  logic        truncate_event;
 
   logic              word_valid;
   logic [63:0]       word_data;
@@ -87,6 +88,7 @@ module dpoa_stream #(
     .underflow_event   (underflow),
     .credit_drop_event (credit_drop_event),
     .sec_drop_event    (sec_drop_event),
+    .truncate_event    (truncate_event),
     .srst              (srst),
     .fill_target       (fill_target),
     .kp                (kp),
@@ -122,7 +124,8 @@ module dpoa_stream #(
     .desc_tag       (desc_tag),
     .ps_ahead       (ps_ahead),
     .m_stamp        (m_stamp),
-    .sec_drop_event (sec_drop_event)
+    .sec_drop_event (sec_drop_event),
+    .truncate_event (truncate_event)
   );
 
   stream_sdp_store #(

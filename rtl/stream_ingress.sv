@@ -35,7 +35,8 @@ module stream_ingress #(
   output logic [15:0]       desc_tag,
   output logic [2:0]        ps_ahead,
   output logic [15:0]       m_stamp,
-  output logic              sec_drop_event
+  output logic              sec_drop_event,
+  output logic              truncate_event
 );
 
   localparam logic [1:0] KIND_VIDEO = 2'd0;
@@ -93,6 +94,11 @@ module stream_ingress #(
   assign first_word = in_valid_q & in_sop_q;
   assign next_word = in_valid_q & !in_sop_q & in_packet;
   assign packet_word = first_word | next_word;
+
+  // A start word inside a packet ends that packet early. Words are dropped
+  // while srst is high, so nothing is truncated then.
+  assign truncate_event = first_word & in_packet & !srst;
+
   assign word_kind = first_word ? header_kind : packet_kind;
   assign bytes_left = first_word ? header_length : remaining;
 

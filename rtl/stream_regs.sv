@@ -10,6 +10,7 @@ module stream_regs (
   input  logic        underflow_event,
   input  logic        credit_drop_event,
   input  logic        sec_drop_event,
+  input  logic        truncate_event,
   output logic        srst,
   output logic [8:0]  fill_target,
   output logic [31:0] kp,
@@ -29,8 +30,8 @@ module stream_regs (
   logic [5:0]  cfg_addr_q;
   logic [31:0] cfg_data_q;
   logic        enable;
-  logic [3:0]  flags;
-  logic [3:0]  alarm_mask;
+  logic [4:0]  flags;
+  logic [4:0]  alarm_mask;
 
   logic        write_ctrl;
   logic        write_fill;
@@ -43,8 +44,8 @@ module stream_regs (
   logic        ki_load;
   logic        kp_clk;
   logic        ki_clk;
-  logic [3:0]  clear_bits;
-  logic [3:0]  events;
+  logic [4:0]  clear_bits;
+  logic [4:0]  events;
 
   // Input register and reset stage
   always_ff @(posedge clk) begin
@@ -114,12 +115,12 @@ module stream_regs (
   // Alarm flags
   // The flags also clear on the pin, so alarm is already low in the first
   // cycle of rst_q.
-  assign clear_bits = write_alarm ? cfg_data_q[3:0] : 4'd0;
-  assign events = {sec_drop_event, credit_drop_event, underflow_event, overflow_event};
+  assign clear_bits = write_alarm ? cfg_data_q[4:0] : 5'd0;
+  assign events = {truncate_event, sec_drop_event, credit_drop_event, underflow_event, overflow_event};
 
   always_ff @(posedge clk) begin
     if (!rst_n || rst_q) begin
-      flags <= 4'd0;
+      flags <= 5'd0;
     end else begin
       flags <= (flags & ~clear_bits) | events;
     end
@@ -128,9 +129,9 @@ module stream_regs (
   // Alarm mask
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      alarm_mask <= 4'd0;
+      alarm_mask <= 5'd0;
     end else if (write_mask) begin
-      alarm_mask <= cfg_data_q[3:0];
+      alarm_mask <= cfg_data_q[4:0];
     end
   end
 

@@ -250,40 +250,7 @@ foreach sink [sinks [[$block findBTerm clk] getNet]] {
         dict set clocked [[$pin getInst] getName] 1
     }
 }
-# Spares that a metal-only change put to use, with the net that the change gave each of their
-# pins. Their outputs may drive logic, and each mapped pin must be on its net.
-set mapped [dict create]
-if {[info exists ::env(ECO_MAP)] && $::env(ECO_MAP) ne ""} {
-    set file [open $::env(ECO_MAP)]
-    foreach line [split [read $file] \n] {
-        set line [string trim [regsub {#.*$} $line ""]]
-        if {$line eq ""} continue
-        lassign $line cell pin name
-        set inst [$block findInst $cell]
-        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-            fault "the mapping names $cell/$pin, which the layout lacks"
-            continue
-        }
-        set net [[$inst findITerm $pin] getNet]
-        if {[regexp {^(.+)/([^/]+)$} $name -> ref_cell ref_pin]} {
-            set ref [$block findInst $ref_cell]
-            set want [expr {$ref eq "NULL" || [$ref findITerm $ref_pin] eq "NULL" ? "NULL" :
-                [[$ref findITerm $ref_pin] getNet]}]
-        } else {
-            set want [$block findNet $name]
-        }
-        if {$net eq "NULL" || $want eq "NULL" || $net ne $want} {
-            fault "mapped pin $cell/$pin is on net [expr {$net eq "NULL" ? "none" : [$net getName]}], not on $name"
-        }
-        if {[string match spare_* $cell]} {
-            dict set mapped $cell $pin 1
-        }
-    }
-    close $file
-}
-
 set found [dict create]
-set used [dict create]
 set spare_count 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -312,41 +279,27 @@ foreach inst [$block getInsts] {
         fault "spare $name stands in no logic region"
     } else {
         dict incr found $home,$function
-        if {[dict exists $mapped $name]} {
-            dict lappend used $home $name
-        }
     }
     if {![$inst isFixed]} {
         fault "spare $name is not fixed in place"
     }
     set flop [string match SDFH* $function]
-    set in_use [dict exists $mapped $name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
             if {$function eq "tie" || $net eq "NULL"} continue
             if {!$flop} {
-                if {!$in_use} {
-                    fault "spare $name drives net [$net getName]"
-                }
+                fault "spare $name drives net [$net getName]"
                 continue
             }
-            set links 0
             foreach sink [sinks $net] {
                 set target [lindex $sink 0]
-                if {[$target getTypeName] eq "dbBTerm" ? [string match scan_out* [$target getName]] :
-                    [[$target getMTerm] getName] eq "SI"} {
-                    incr links
-                } elseif {!$in_use} {
+                if {[$target getTypeName] eq "dbBTerm" ? ![string match scan_out* [$target getName]] :
+                    [[$target getMTerm] getName] ne "SI"} {
                     fault "spare $name drives [$target getName] off its chain"
                 }
             }
-            if {$links != 1} {
-                fault "spare $name feeds $links scan inputs, not one"
-            }
-        } elseif {[$iterm isInputSignal] && $in_use && [dict exists $mapped $name $pin]} {
-            continue
         } elseif {[$iterm isInputSignal]} {
             if {$flop && $pin in {CLK SE SI}} {
                 if {$pin eq "CLK" && ![dict exists $clocked $name]} {
@@ -379,25 +332,6 @@ dict for {region functions} $planned {
         }
     }
     puts "spares in $region: [join $line {, }]"
-}
-if {[dict size $mapped]} {
-    dict for {region area} $regions {
-        set names [expr {[dict exists $used $region] ? [lsort [dict get $used $region]] : {}}]
-        set total 0
-        dict for {key count} $found {
-            if {[string match $region,* $key]} {
-                incr total $count
-            }
-        }
-        puts "spares of $region: [llength $names] in use, [expr {$total - [llength $names]}] unused[expr {[llength $names] ? " (in use: [join $names {, }])" : ""}]"
-    }
-    set placed 0
-    dict for {region names} $used {
-        incr placed [llength $names]
-    }
-    if {$placed != [dict size $mapped]} {
-        fault "the mapping uses [dict size $mapped] spares, [expr {[dict size $mapped] - $placed}] of them outside every region"
-    }
 }
 
 if {[llength $faults]} {

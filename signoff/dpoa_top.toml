@@ -8,14 +8,13 @@ synth = "build/dpoa_top/1_synth.v"
 def = "build/dpoa_top/6_final.def"
 gds = "build/dpoa_top/6_final.gds"
 
-# The stream partition after ECO 2, by the views of its changed layout and its own whole sign-off
-# run. Its abstract is revision B's, byte for byte, around which the top is laid out.
+# The stream partition, by the views of its routed layout and its own whole sign-off run
 [[macro]]
 name = "dpoa_stream"
-lef = "build/dpoa_stream_eco2/views/dpoa_stream.lef"
-gds = "build/dpoa_stream_eco2/6_final.gds"
-lib = { slow = "build/dpoa_stream_eco2/views/dpoa_stream_slow.lib", typical = "build/dpoa_stream_eco2/views/dpoa_stream_typical.lib", fast = "build/dpoa_stream_eco2/views/dpoa_stream_fast.lib" }
-report = "build/signoff_full_dpoa_stream_eco2/report.json"
+lef = "build/dpoa_stream/views/dpoa_stream.lef"
+gds = "build/dpoa_stream/6_final.gds"
+lib = { slow = "build/dpoa_stream/views/dpoa_stream_slow.lib", typical = "build/dpoa_stream/views/dpoa_stream_typical.lib", fast = "build/dpoa_stream/views/dpoa_stream_fast.lib" }
+report = "build/signoff_full_dpoa_stream/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -45,7 +44,7 @@ reason = "the reset request is asynchronous to clk and passes the two-stage rese
 # as three points along the M9 strap under its 16 um pad: VDD on the straps at x = 22.66, 72.66 and 122.66 um, VSS on those at
 # x = 32.16, 82.16 and 132.16 um, in rows from y = 13.5 um.
 [power]
-# Each partition at the specification's static IR figure of 1.5 mW per SRAM: the ECO partition's
+# Each partition at the specification's static IR figure of 1.5 mW per SRAM: release 1.5's partition's
 # own sign-off power of 34.54 mW less its four register files at the Liberty's 6.87 mW, plus
 # 4 x 1.5 mW
 macro_mw.dpoa_stream = 13.06

@@ -4,18 +4,15 @@
 # The partitions are boxes here. Up to the ECO they are timed by their budget views, so that
 # synthesis, placement and repair hold every port budget of the partition; the final reports
 # time them by the views of the routed partition, as sign-off does.
-# The layout is built around revision B's partition, whose abstract and budgets ECO 2 keeps, so
-# the top's own layout is that of release 1.4. The partition in the top is the one after ECO 2:
-# its views time the final reports, its GDS goes into the top's, and the own checks read it.
 RESET_PORT = rst_n
 # The units keep their modules, so that the floorplan can hold each to its strip
 SYNTH_KEEP_MODULES = xport_demux link_assembler
 BLACKBOXES = dpoa_stream
-PARTITION_RESULTS = build/dpoa_stream_eco2
+PARTITION_RESULTS = build/dpoa_stream
 BUDGET_PARTITION = build/dpoa_stream
 PARTITION  = $(PARTITION_RESULTS)/views/dpoa_stream
 BUDGET_VIEW = $(BUDGET_PARTITION)/budget/dpoa_stream_budget
-MACRO_LEFS = $(BUDGET_PARTITION)/views/dpoa_stream.lef
+MACRO_LEFS = $(PARTITION).lef
 MACRO_LIBS = $(BUDGET_VIEW)_slow.lib $(SRAM_LIB)
 MACRO_FAST_LIBS = $(BUDGET_VIEW)_fast.lib $(SRAM_LIB)
 REPORT_MACRO_LIBS = $(PARTITION)_slow.lib $(SRAM_LIB)
@@ -108,5 +105,5 @@ GDS_BLACK_BOXES = fakeregfile_128x64
 # own checks
 # Scan, four-state and flat timing read the partition's netlists, and the IR check its sign-off run
 STREAM_RESULTS   = $(PARTITION_RESULTS)
-IR_STREAM_RUN    = build/signoff_full_dpoa_stream_eco2
-IR_STREAM_CONFIG = signoff/dpoa_stream_eco2.toml
+IR_STREAM_RUN    = build/signoff_full_dpoa_stream
+IR_STREAM_CONFIG = signoff/dpoa_stream.toml

@@ -659,7 +659,7 @@ def run_secondary():
             else:
                 traffic.secondary_packet(n, length=rng.choice(lengths), pdf=rng.choice([1, 2]),
                                          gap=rng.choice([0, 0, 1]))
-        traffic.config([stream_entry(n, 4, 0xF) for n in range(8)])
+        traffic.config([stream_entry(n, 4, 0x1F) for n in range(8)])
 
         # short video packets take the residual through every length and lane
         for n in range(8):
@@ -715,9 +715,9 @@ def run_random(seed):
     next_clear = 300
     while stim.cycle < 9000:
         if stim.cycle > next_clear:
-            traffic.config([stream_entry(n, 4, 0xF) for n in range(8)]
+            traffic.config([stream_entry(n, 4, 0x1F) for n in range(8)]
                            + [link_entry(link, 65, 1) for link in range(2)]
-                           + [stream_entry(masks.randrange(8), 5, masks.randrange(16))])
+                           + [stream_entry(masks.randrange(8), 5, masks.randrange(32))])
             next_clear += 300
         if not reset_done and stim.cycle > 4500:
             stim.reset(rng.randint(16, 24))
