@@ -159,6 +159,7 @@ module dpoa_stream #(
   stream_ebuf u_ebuf (
     .clk            (clk),
     .srst           (srst),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .read           (read),

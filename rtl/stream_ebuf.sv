@@ -7,6 +7,7 @@
 module stream_ebuf (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic        read,
@@ -95,6 +96,7 @@ module stream_ebuf (
   // SRAM banks
   sram_2p_128x64 u_bank0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wr_en_q[0]),
     .wr_addr (wr_row_pair0),
     .wr_data (wr_data_pair0),
@@ -105,6 +107,7 @@ module stream_ebuf (
 
   sram_2p_128x64 u_bank1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wr_en_q[1]),
     .wr_addr (wr_row_pair0),
     .wr_data (wr_data_pair0),
@@ -115,6 +118,7 @@ module stream_ebuf (
 
   sram_2p_128x64 u_bank2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wr_en_q[2]),
     .wr_addr (wr_row_pair1),
     .wr_data (wr_data_pair1),
@@ -125,6 +129,7 @@ module stream_ebuf (
 
   sram_2p_128x64 u_bank3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wr_en_q[3]),
     .wr_addr (wr_row_pair1),
     .wr_data (wr_data_pair1),
