@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
 if {$::env(HOLD_EXTRACTED_INPUTS) ne ""} {
     set_false_path -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
@@ -33,6 +34,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 if {$::env(HOLD_EXTRACTED_INPUTS) ne ""} {
     unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 }
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 join_unit_regions
 detailed_placement

@@ -53,6 +53,7 @@ PLACE_DENSITY     = 0.62
 # by this much at the fast corner (ps).
 CTS_MAX_SKEW       = 20
 SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
+SRAM_CLOCK_GATE    = ICGx4_ASAP7_75t_L
 SRAM_CLOCK_ADVANCE = 45
 
 # timing repair (ps)

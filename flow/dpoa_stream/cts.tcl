@@ -12,8 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 # register files off the tree
-# The tree builder would put the register files on a macro tree of their own. We take their clock
-# pins off now and hang them on a branch of the trunk once the register tree stands.
+# Each register file port is clocked through its own gate. The tree builder would put those gates
+# on the register tree, or the register files on a macro tree of their own. We take the gates'
+# clock pins off now and hang them on a branch of the trunk once the register tree stands.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -21,17 +22,36 @@ foreach inst [$block getInsts] {
     }
 }
 set srams [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $srams]
-set sram_clock_pins {}
+set sram_gates [dict create]
 foreach inst $srams {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
-            lappend sram_clock_pins $iterm
-            $iterm disconnect
+        if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {wclk rclk}} continue
+        set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
         }
+        dict set sram_gates [$driver getName] [list $driver $inst]
     }
 }
-if {[llength $sram_clock_pins] != 8} {
-    error "expected eight register file clock pins, found [llength $sram_clock_pins]"
+if {[dict size $sram_gates] != 8} {
+    error "expected eight register file clock gates, found [dict size $sram_gates]"
+}
+
+# The gates are sized once for the register file's 25 fF clock pin, since their delay comes off
+# the advance that the register files need for hold.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+set gate_clock_pins {}
+dict for {name entry} $sram_gates {
+    lassign $entry gate sram
+    $gate swapMaster $gate_master
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] ne $clock_net} {
+        error "clock gate $name is not on the clock net"
+    }
+    lappend gate_clock_pins $iterm
+    $iterm disconnect
 }
 
 # register tree
@@ -49,20 +69,23 @@ if {$off_middle > 0.25 * [$core dx] / $dbu} {
 }
 
 # register files on the trunk
-# Each facing pair takes its own buffer at the north end of its pin channel, just above the row and
-# 2 um from the clock pins, fed from the trunk ahead of the root. A single buffer for all eight pins
-# (200 fF) left them 240 ps behind the registers at the slow corner. Inside the channel the buffer
-# dropped 1.5% on VSS, since the channel's short rows reach the grid only through their rails.
+# Each facing pair takes its own buffer at the north end of its pin channel, just above the row,
+# fed from the trunk ahead of the root, and the pair's four clock gates stand beside it. A single
+# buffer for all eight ports left them 240 ps behind the registers at the slow corner. Inside the
+# channel the buffer dropped 1.5% on VSS, since the channel's short rows reach the grid only
+# through their rails.
 foreach {west east} $srams pair {0 1} {
-    set pins {}
-    foreach iterm $sram_clock_pins {
-        if {[$iterm getInst] in [list $west $east]} {
-            $iterm connect $clock_net
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
     set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu}]
     set y [expr {([[$west getBBox] yMax] / double($dbu)) + $::env(MACRO_HALO) + 0.27}]
+    set pins {}
+    dict for {name entry} $sram_gates {
+        lassign $entry gate sram
+        if {$sram ni [list $west $east]} continue
+        set iterm [$gate findITerm CLK]
+        $iterm connect $clock_net
+        lappend pins [get_pins $name/CLK]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y + 0.54) * $dbu)}]
+    }
     insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
         -buffer_name sram_clock_$pair -net_name sram_clock_$pair
 }
@@ -101,14 +124,17 @@ if {[sram_advance fast] < $::env(SRAM_CLOCK_ADVANCE)} {
 
 # timing repair
 # Hold is repaired with the scan enable free, so that the shift paths between scan flops get
-# their padding too. Setup is not: at this period the scan enable's paths into the clock gates
-# would be timed as if shift ran at speed. The hold buffers that the platform bars are the right
+# their padding too. The scan enable's own setup paths are set false meanwhile, because hold repair
+# also mends setup where it took slack, and at this period it would time the enable's paths into
+# the clock gates as if shift ran at speed. The hold buffers that the platform bars are the right
 # cells for hold.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

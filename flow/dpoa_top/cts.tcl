@@ -39,10 +39,12 @@ report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_c
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
 set_false_path -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 join_unit_regions
 detailed_placement
