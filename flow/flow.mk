@@ -411,6 +411,7 @@ IR_NAME       ?= ir
 
 ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=$(IR_TOP_CONFIG) IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
     IR_STREAM_CONFIG=$(IR_STREAM_CONFIG) IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
+    IR_TOP_REPORT=$(IR_TOP_RUN)/report.json \
     IR_STREAM_REPORT=$(IR_STREAM_RUN)/report.json IR_STREAM_IR=$(IR_STREAM_RUN)/ir IR_OUT=$(CHECKS)/$(IR_NAME) \
     openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_top.tcl > $(CHECKS)/$(IR_NAME).log 2>&1
 
@@ -425,21 +426,18 @@ check-ir: | $(CHECKS)
 
 # The bad input feeds each rail from one bump, and the drop at the specification's power, which
 # is within the share on the real bumps, must then fail, alone and summed with the partition's.
-# Two more give the top's configuration the partition at the Liberty's power, and without one.
+# A second types a partition power into the top's configuration, so that its sign-off would not
+# take the partition at its own run's power.
 check-ir-fails: | $(CHECKS)
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails CHECK_EDIT=tests/cases/ir_one_bump.tcl \
 	    > $(CHECKS)/ir_fails.out 2>&1
 	grep -E '^FAIL: dpoa_top-ir-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
 	grep -E '^FAIL: dpoa_top-ir-sum-spec-V(DD|SS) ' $(CHECKS)/ir_fails.out
-	sed -f tests/cases/ir_liberty_power.sed $(IR_TOP_CONFIG) > $(CHECKS)/ir_liberty_power.toml
-	! cmp -s $(IR_TOP_CONFIG) $(CHECKS)/ir_liberty_power.toml
+	sed -f tests/cases/ir_partition_power.sed $(IR_TOP_CONFIG) > $(CHECKS)/ir_partition_power.toml
+	! cmp -s $(IR_TOP_CONFIG) $(CHECKS)/ir_partition_power.toml
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_power \
-	    IR_TOP_CONFIG=$(CHECKS)/ir_liberty_power.toml > $(CHECKS)/ir_fails_power.out 2>&1
-	grep -E '^FAIL: macro_mw.dpoa_stream is 34.53 mW' $(CHECKS)/ir_fails_power.out
-	grep -v '^macro_mw.dpoa_stream' $(IR_TOP_CONFIG) > $(CHECKS)/ir_no_power.toml
-	! $(MAKE) --no-print-directory -f flow/flow.mk check-ir IR_NAME=ir_fails_no_power \
-	    IR_TOP_CONFIG=$(CHECKS)/ir_no_power.toml > $(CHECKS)/ir_fails_no_power.out 2>&1
-	grep -E '^FAIL: no macro_mw.dpoa_stream' $(CHECKS)/ir_fails_no_power.out
-	@echo "the IR check fails on one bump a rail, and on a partition power in the top's configuration that is wrong or missing"
+	    IR_TOP_CONFIG=$(CHECKS)/ir_partition_power.toml > $(CHECKS)/ir_fails_power.out 2>&1
+	grep -E '^FAIL: macro_mw.dpoa_stream is 13.06 mW' $(CHECKS)/ir_fails_power.out
+	@echo "the IR check fails on one bump a rail, and on a partition power typed into the top's configuration"
 
 .PHONY: check-ir check-ir-fails

@@ -1,5 +1,5 @@
 # Static IR drop of the top, with each partition's current drawn where the top feeds it
-foreach name {IR_DEF IR_TOP_CONFIG IR_TOP_LIMITS IR_STREAM_CONFIG IR_TOP_POWER IR_STREAM_REPORT IR_STREAM_IR} {
+foreach name {IR_DEF IR_TOP_CONFIG IR_TOP_LIMITS IR_STREAM_CONFIG IR_TOP_POWER IR_TOP_REPORT IR_STREAM_REPORT IR_STREAM_IR} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "FAIL: $name names [expr {[info exists ::env($name)] ? $::env($name) : {nothing}}], which does not exist"
         exit 1
@@ -154,16 +154,29 @@ set stream_mw(spec) [expr {$figure(power_mw) - $figure(macro_power_mw) + $srams 
 puts [format "partition: %.2f mW in its sign-off run, %.2f mW with %d SRAMs at %.1f mW" \
     $stream_mw(signoff) $stream_mw(spec) $srams $sram_mw]
 
-# The top's sign-off takes each partition at the power that its configuration types in. That
-# figure must be the one derived here from the same build's partition run, to 0.05 mW.
-if {![regexp -line {^\s*macro_mw\.dpoa_stream\s*=\s*([-0-9.eE+]+)\s*(#.*)?$} $top_config -> configured_mw]} {
-    fail "no macro_mw.dpoa_stream in $::env(IR_TOP_CONFIG)"
+# Both levels are judged at each run's own power. The top's sign-off takes each partition at its
+# own run's figure unless its configuration types in another, which it must not, and its
+# partitions' power must then be eight times that figure.
+if {[regexp -line {^\s*macro_mw\.dpoa_stream\s*=\s*([-0-9.eE+]+)} $top_config -> configured_mw]} {
+    fail [format "macro_mw.dpoa_stream is %.2f mW in %s, so the top's sign-off does not take the partition at its own run's %.2f mW" \
+        $configured_mw $::env(IR_TOP_CONFIG) $stream_mw(signoff)]
 }
-if {abs($configured_mw - $stream_mw(spec)) > 0.05} {
-    fail [format "macro_mw.dpoa_stream is %.2f mW in %s, but the partition's run gives %.2f mW at the specification's SRAM power" \
-        $configured_mw $::env(IR_TOP_CONFIG) $stream_mw(spec)]
+set top_report [read_text $::env(IR_TOP_REPORT)]
+set partition_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpoa_stream"} {
+        incr partition_count
+    }
 }
-puts [format "partition power in the top's configuration: %.2f mW, within 0.05 mW of %.2f mW" $configured_mw $stream_mw(spec)]
+if {![regexp {"figures": \{[^\}]*"macro_power_mw": ([-0-9.eE+]+)} $top_report -> top_macro_mw]} {
+    fail "no macro_power_mw among the figures of $::env(IR_TOP_REPORT)"
+} elseif {abs($top_macro_mw - $partition_count * $stream_mw(signoff)) > 0.1} {
+    fail [format "the top's sign-off counts %.2f mW for its partitions, not %d x %.2f mW" \
+        $top_macro_mw $partition_count $stream_mw(signoff)]
+} else {
+    puts [format "partitions in the top's sign-off: %.2f mW, %d x their own run's %.2f mW" \
+        $top_macro_mw $partition_count $stream_mw(signoff)]
+}
 
 # partition's own drop
 # The two levels' drops add, so each rail's sum is held to the specification's 3%. The partition's

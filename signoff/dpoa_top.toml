@@ -43,11 +43,9 @@ reason = "the reset request is asynchronous to clk and passes the two-stage rese
 # Bumps 50 um apart on each rail, 33 a rail in eleven rows on the 561.6 um die, each modelled
 # as three points along the M9 strap under its 16 um pad: VDD on the straps at x = 22.66, 72.66 and 122.66 um, VSS on those at
 # x = 32.16, 82.16 and 132.16 um, in rows from y = 13.5 um.
+# Each partition counts at its own sign-off run's power, with its register files at their Liberty
+# figure, the basis on which the partition itself is judged.
 [power]
-# Each partition at the specification's static IR figure of 1.5 mW per SRAM: release 1.5's partition's
-# own sign-off power of 34.54 mW less its four register files at the Liberty's 6.87 mW, plus
-# 4 x 1.5 mW
-macro_mw.dpoa_stream = 13.06
 sources.VDD = [
     ["M9", 22.66, 7.5], ["M9", 22.66, 13.5], ["M9", 22.66, 19.5],
     ["M9", 72.66, 7.5], ["M9", 72.66, 13.5], ["M9", 72.66, 19.5],
