@@ -54,6 +54,7 @@ module dpoa_stream #(
   logic [15:0]       desc_tag;
   logic [2:0]        ps_ahead;
   logic [15:0]       m_stamp;
+  logic              m_stamp_new;
 
   logic [15:0] w_ahead;
   logic [15:0] w_east2;
@@ -73,9 +74,11 @@ module dpoa_stream #(
   logic [2:0]        oldest_tail;
   logic [15:0]       oldest_tag;
   logic [ADDR_W-1:0] store_read_addr;
+  logic              store_read;
   logic [63:0]       store_read_data;
   logic [5:0]        words_freed;
   logic [2:0]        packets_freed;
+  logic              freed_new;
 
   stream_regs u_regs (
     .clk               (clk),
@@ -102,6 +105,7 @@ module dpoa_stream #(
     .clk            (clk),
     .rst_n          (rst_n),
     .srst           (srst),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_sop         (in_sop),
     .in_eop         (in_eop),
@@ -109,6 +113,7 @@ module dpoa_stream #(
     .w_ahead        (w_ahead),
     .words_freed    (words_freed),
     .packets_freed  (packets_freed),
+    .freed_new      (freed_new),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .store_lo_write (store_lo_write),
@@ -124,6 +129,7 @@ module dpoa_stream #(
     .desc_tag       (desc_tag),
     .ps_ahead       (ps_ahead),
     .m_stamp        (m_stamp),
+    .m_stamp_new    (m_stamp_new),
     .sec_drop_event (sec_drop_event),
     .truncate_event (truncate_event)
   );
@@ -148,6 +154,7 @@ module dpoa_stream #(
     .ps_ahead     (ps_ahead),
     .ps_east2     (ps_east2),
     .oldest_slot  (oldest_slot),
+    .read         (store_read),
     .oldest_start (oldest_start),
     .oldest_size  (oldest_size),
     .oldest_tail  (oldest_tail),
@@ -175,9 +182,11 @@ module dpoa_stream #(
   stream_dpll u_dpll (
     .clk               (clk),
     .srst              (srst),
+    .scan_en           (scan_en),
     .w_east2           (w_east2),
     .rd_count          (rd_count),
     .m_stamp           (m_stamp),
+    .m_stamp_new       (m_stamp_new),
     .fill_target       (fill_target),
     .kp                (kp),
     .ki                (ki),
@@ -194,6 +203,7 @@ module dpoa_stream #(
     .clk           (clk),
     .rst_n         (rst_n),
     .srst          (srst),
+    .scan_en       (scan_en),
     .out_req       (out_req),
     .carry         (carry),
     .credit_held   (credit_held),
@@ -211,8 +221,10 @@ module dpoa_stream #(
     .underflow     (underflow),
     .oldest_slot   (oldest_slot),
     .store_addr    (store_read_addr),
+    .store_read    (store_read),
     .words_freed   (words_freed),
     .packets_freed (packets_freed),
+    .freed_new     (freed_new),
     .out_valid     (out_valid),
     .out_sec       (out_sec),
     .out_ctrl      (out_ctrl),

@@ -7,9 +7,11 @@
 module stream_dpll (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic [15:0] w_east2,
   input  logic [15:0] rd_count,
   input  logic [15:0] m_stamp,
+  input  logic        m_stamp_new,
   input  logic [8:0]  fill_target,
   input  logic [31:0] kp,
   input  logic [31:0] ki,
@@ -38,12 +40,57 @@ module stream_dpll (
   logic [31:0] phase;
 
   // Timestamp carried east
+  // M and the feed-forward term change only after a timestamp, so each register loads for a reset
+  // and in the cycle after the one before it took a new value (m_stamp_new, m_east1_new, m_east2_new).
+  logic m_east1_new;
+  logic m_east2_new;
+  logic m_east1_load;
+  logic m_east2_load;
+  logic base_load;
+  logic m_east1_clk;
+  logic m_east2_clk;
+  logic base_clk;
+
   always_ff @(posedge clk) begin
     if (srst) begin
+      m_east1_new <= 1'b0;
+      m_east2_new <= 1'b0;
+    end else begin
+      m_east1_new <= m_stamp_new;
+      m_east2_new <= m_east1_new;
+    end
+  end
+
+  assign m_east1_load = srst | m_stamp_new;
+  assign m_east2_load = srst | m_east1_new;
+  assign base_load = srst | m_east2_new;
+
+  clock_gate u_m_east1_gate (
+    .clk       (clk),
+    .enable    (m_east1_load),
+    .test_en   (scan_en),
+    .gated_clk (m_east1_clk)
+  );
+
+  clock_gate u_m_east2_gate (
+    .clk       (clk),
+    .enable    (m_east2_load),
+    .test_en   (scan_en),
+    .gated_clk (m_east2_clk)
+  );
+
+  always_ff @(posedge m_east1_clk) begin
+    if (srst) begin
       m_east1 <= 16'd0;
-      m_east2 <= 16'd0;
     end else begin
       m_east1 <= m_stamp;
+    end
+  end
+
+  always_ff @(posedge m_east2_clk) begin
+    if (srst) begin
+      m_east2 <= 16'd0;
+    end else begin
       m_east2 <= m_east1;
     end
   end
@@ -64,9 +111,22 @@ module stream_dpll (
   always_ff @(posedge clk) begin
     if (srst) begin
       error <= ERROR_FLOOR;
-      base <= 32'd0;
     end else begin
       error <= error_next;
+    end
+  end
+
+  clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (base_load),
+    .test_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (srst) begin
+      base <= 32'd0;
+    end else begin
       base <= base_next;
     end
   end
@@ -108,14 +168,33 @@ module stream_dpll (
   always_ff @(posedge clk) begin
     if (srst) begin
       sum <= 52'd0;
-      integ <= 50'd0;
       increment <= 32'd0;
     end else begin
       sum <= sum_next;
-      if (!integ_hold) begin
-        integ <= integ + {{2{step[47]}}, step};
-      end
       increment <= increment_next;
+    end
+  end
+
+  // Integrator
+  // Adding a zero step changes nothing, so I is clocked only for a nonzero step that is not held,
+  // which in a settled loop is a small share of cycles.
+  logic integ_load;
+  logic integ_clk;
+
+  assign integ_load = srst | ((step_up | step_down) & !integ_hold);
+
+  clock_gate u_integ_gate (
+    .clk       (clk),
+    .enable    (integ_load),
+    .test_en   (scan_en),
+    .gated_clk (integ_clk)
+  );
+
+  always_ff @(posedge integ_clk) begin
+    if (srst) begin
+      integ <= 50'd0;
+    end else begin
+      integ <= integ + {{2{step[47]}}, step};
     end
   end
 

@@ -3,7 +3,8 @@
 // bits of the write count W. The write side checks the fill against the read
 // count Rd as it was two cycles before stage 4, and W reaches the read side
 // over two registers, so a read and a write of one address never meet. Each
-// facing pair of SRAMs has its own address, data and read-data registers.
+// facing pair of SRAMs has its own write address, write data and read data
+// registers, which are clocked only for that pair's accesses.
 module stream_ebuf (
   input  logic        clk,
   input  logic        srst,
@@ -37,7 +38,15 @@ module stream_ebuf (
   logic [6:0]  rd_row_pair1;
   logic        rd_odd_q1;
   logic        rd_odd_q2;
+  logic [1:0]  rd_pair_q;
   logic [63:0] bank_data [4];
+
+  logic        write_pair0;
+  logic        write_pair1;
+  logic        write_pair0_clk;
+  logic        write_pair1_clk;
+  logic        read_pair0_clk;
+  logic        read_pair1_clk;
 
   // Write admission
   // w_ahead already counts the write that sits in the SRAM pin registers,
@@ -83,14 +92,40 @@ module stream_ebuf (
   end
 
   always_ff @(posedge clk) begin
-    wr_row_pair0 <= w_ahead[8:2];
-    wr_row_pair1 <= w_ahead[8:2];
-    wr_data_pair0 <= word_data;
-    wr_data_pair1 <= word_data;
     rd_row_pair0 <= rd_count[8:2];
     rd_row_pair1 <= rd_count[8:2];
     rd_odd_q1 <= rd_count[0];
     rd_odd_q2 <= rd_odd_q1;
+    rd_pair_q[0] <= rd_en_q[0] | rd_en_q[1];
+    rd_pair_q[1] <= rd_en_q[2] | rd_en_q[3];
+  end
+
+  // Write address and data of each pair
+  assign write_pair0 = write & !w_ahead[1];
+  assign write_pair1 = write & w_ahead[1];
+
+  clock_gate u_write_pair0_gate (
+    .clk       (clk),
+    .enable    (write_pair0),
+    .test_en   (scan_en),
+    .gated_clk (write_pair0_clk)
+  );
+
+  clock_gate u_write_pair1_gate (
+    .clk       (clk),
+    .enable    (write_pair1),
+    .test_en   (scan_en),
+    .gated_clk (write_pair1_clk)
+  );
+
+  always_ff @(posedge write_pair0_clk) begin
+    wr_row_pair0 <= w_ahead[8:2];
+    wr_data_pair0 <= word_data;
+  end
+
+  always_ff @(posedge write_pair1_clk) begin
+    wr_row_pair1 <= w_ahead[8:2];
+    wr_data_pair1 <= word_data;
   end
 
   // SRAM banks
@@ -139,8 +174,28 @@ module stream_ebuf (
   );
 
   // Read data registers
-  always_ff @(posedge clk) begin
+  // An SRAM reads at the edge after its read enable is registered, and the word is taken one edge
+  // later, so each pair's gate opens on that enable delayed by a cycle (rd_pair_q). The egress
+  // looks at a pair's register only in the cycle after such a load.
+  clock_gate u_read_pair0_gate (
+    .clk       (clk),
+    .enable    (rd_pair_q[0]),
+    .test_en   (scan_en),
+    .gated_clk (read_pair0_clk)
+  );
+
+  clock_gate u_read_pair1_gate (
+    .clk       (clk),
+    .enable    (rd_pair_q[1]),
+    .test_en   (scan_en),
+    .gated_clk (read_pair1_clk)
+  );
+
+  always_ff @(posedge read_pair0_clk) begin
     pair0_data <= rd_odd_q2 ? bank_data[1] : bank_data[0];
+  end
+
+  always_ff @(posedge read_pair1_clk) begin
     pair1_data <= rd_odd_q2 ? bank_data[3] : bank_data[2];
   end
 

@@ -12,6 +12,7 @@ module stream_egress #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              srst,
+  input  logic              scan_en,
   input  logic              out_req,
   input  logic              carry,
   input  logic              credit_held,
@@ -29,8 +30,10 @@ module stream_egress #(
   output logic              underflow,
   output logic [1:0]        oldest_slot,
   output logic [ADDR_W-1:0] store_addr,
+  output logic              store_read,
   output logic [5:0]        words_freed,
   output logic [2:0]        packets_freed,
+  output logic              freed_new,
   output logic              out_valid,
   output logic              out_sec,
   output logic              out_ctrl,
@@ -75,24 +78,57 @@ module stream_egress #(
 
   assign oldest_slot = packets_freed[1:0];
   assign store_addr = send_ptr;
+  assign store_read = answer_word;
 
   always_ff @(posedge clk) begin
     if (srst) begin
       sending <= 1'b0;
-      packets_freed <= 3'd0;
-      words_freed <= 6'd0;
-    end else begin
-      if (answer_start) begin
-        sending <= 1'b1;
-      end else if (answer_end) begin
-        sending <= 1'b0;
-        packets_freed <= packets_freed + 3'd1;
-        words_freed <= words_freed + 6'(oldest_size);
-      end
+    end else if (answer_start) begin
+      sending <= 1'b1;
+    end else if (answer_end) begin
+      sending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Freed counts
+  logic freed_load;
+  logic freed_clk;
+
+  assign freed_load = srst | answer_end;
+
+  clock_gate u_freed_gate (
+    .clk       (clk),
+    .enable    (freed_load),
+    .test_en   (scan_en),
+    .gated_clk (freed_clk)
+  );
+
+  always_ff @(posedge freed_clk) begin
+    if (srst) begin
+      packets_freed <= 3'd0;
+      words_freed <= 6'd0;
+    end else begin
+      packets_freed <= packets_freed + 3'd1;
+      words_freed <= words_freed + 6'(oldest_size);
+    end
+  end
+
+  // Packet being sent
+  // The gate opens for any request while a packet is sent or stored, which covers every start
+  // and word without waiting for the tag comparison.
+  logic send_load;
+  logic send_clk;
+
+  assign send_load = req_q & (sending | (ps_east2 != packets_freed));
+
+  clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (send_load),
+    .test_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
     if (answer_start) begin
       to_send <= oldest_size;
       send_ptr <= oldest_start;
@@ -125,8 +161,27 @@ module stream_egress #(
     end
   end
 
+  assign freed_new = end_q[0];
+
   always_ff @(posedge clk) begin
     pair_q <= {pair_q[1:0], rd_count[1]};
+  end
+
+  // The trim and tail stages are read only for a store word, so they shift only while one is on
+  // its way down the pipeline (answer_word and word_q), and hold otherwise.
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = answer_word | word_q[0] | word_q[1];
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .test_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     trim_q <= {trim_q[1:0], last_word};
     tail_q[0] <= oldest_tail;
     tail_q[1] <= tail_q[0];

@@ -13,6 +13,7 @@ module stream_ingress #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              srst,
+  input  logic              scan_en,
   input  logic              in_valid,
   input  logic              in_sop,
   input  logic              in_eop,
@@ -20,6 +21,7 @@ module stream_ingress #(
   input  logic [15:0]       w_ahead,
   input  logic [5:0]        words_freed,
   input  logic [2:0]        packets_freed,
+  input  logic              freed_new,
   output logic              word_valid,
   output logic [63:0]       word_data,
   output logic              store_lo_write,
@@ -35,6 +37,7 @@ module stream_ingress #(
   output logic [15:0]       desc_tag,
   output logic [2:0]        ps_ahead,
   output logic [15:0]       m_stamp,
+  output logic              m_stamp_new,
   output logic              sec_drop_event,
   output logic              truncate_event
 );
@@ -157,13 +160,26 @@ module stream_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    s2_align <= in_data_q[23];
     s2_bytes <= word_bytes;
     s2_last <= (bytes_after == 8'd0);
     s2_abort <= in_eop_q & (bytes_after != 8'd0);
+    s2_data <= in_data_q;
+  end
+
+  // Header fields, used only with a start word
+  logic s2_header_clk;
+
+  clock_gate u_s2_header_gate (
+    .clk       (clk),
+    .enable    (first_word),
+    .test_en   (scan_en),
+    .gated_clk (s2_header_clk)
+  );
+
+  always_ff @(posedge s2_header_clk) begin
+    s2_align <= in_data_q[23];
     s2_size <= header_size;
     s2_tail <= header_length[2:0];
-    s2_data <= in_data_q;
   end
 
   // Residual count and rotation
@@ -244,6 +260,18 @@ module stream_ingress #(
     s3_last <= s2_last;
     s3_abort <= s2_abort;
     s3_high <= s2_start | (s2_bytes > 4'd4);
+  end
+
+  logic s3_header_clk;
+
+  clock_gate u_s3_header_gate (
+    .clk       (clk),
+    .enable    (s2_start),
+    .test_en   (scan_en),
+    .gated_clk (s3_header_clk)
+  );
+
+  always_ff @(posedge s3_header_clk) begin
     s3_size <= s2_size;
     s3_tail <= s2_tail;
   end
@@ -316,31 +344,44 @@ module stream_ingress #(
 
   always_ff @(posedge clk) begin
     if (srst) begin
-      wf_west <= 6'd0;
-      pf_west <= 3'd0;
       sec_active <= 1'b0;
-      start_ptr <= '0;
-      wa_count <= 6'd0;
-      ps_ahead <= 3'd0;
       sec_drop_event <= 1'b0;
     end else begin
-      wf_west <= words_freed;
-      pf_west <= packets_freed;
       if (s3_start) begin
         sec_active <= take & !s3_last & !s3_abort;
       end else if (more & (s3_last | s3_abort)) begin
         sec_active <= 1'b0;
       end
-      if (finish) begin
-        start_ptr <= end_ptr;
-        wa_count <= wa_count + finish_size;
-        ps_ahead <= ps_ahead + 3'd1;
-      end
       sec_drop_event <= sec_drop_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Store pointers and counts, which move only on a secondary word
+  logic store_load;
+  logic store_clk;
+
+  assign store_load = srst | s3_sec;
+
+  clock_gate u_store_gate (
+    .clk       (clk),
+    .enable    (store_load),
+    .test_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (srst) begin
+      start_ptr <= '0;
+      wa_count <= 6'd0;
+      ps_ahead <= 3'd0;
+    end else if (finish) begin
+      start_ptr <= end_ptr;
+      wa_count <= wa_count + finish_size;
+      ps_ahead <= ps_ahead + 3'd1;
+    end
+  end
+
+  always_ff @(posedge store_clk) begin
     if (store_lo_write) begin
       lo_ptr <= lo_next;
       hi_ptr <= store_lo_addr;
@@ -350,17 +391,81 @@ module stream_ingress #(
     end
   end
 
+  // Freed counts from the egress
+  // The egress counts change only at the end of a packet, and freed_new is high in the cycle after,
+  // so these copies load only then.
+  logic freed_load;
+  logic freed_clk;
+
+  assign freed_load = srst | freed_new;
+
+  clock_gate u_freed_gate (
+    .clk       (clk),
+    .enable    (freed_load),
+    .test_en   (scan_en),
+    .gated_clk (freed_clk)
+  );
+
+  always_ff @(posedge freed_clk) begin
+    if (srst) begin
+      wf_west <= 6'd0;
+      pf_west <= 3'd0;
+    end else begin
+      wf_west <= words_freed;
+      pf_west <= packets_freed;
+    end
+  end
+
   // Timestamp
+  // M changes only on a timestamp packet. Each register that carries it east loads for a reset and
+  // in the cycle after the register before it took a new value, which a flag beside it marks
+  // (m_ahead_new, m_stamp_new).
   logic [15:0] m_ahead;
+  logic        m_ahead_new;
+  logic        m_ahead_load;
+  logic        m_ahead_clk;
+  logic        m_stamp_load;
+  logic        m_stamp_clk;
+
+  assign m_ahead_load = srst | s3_stamp;
+  assign m_stamp_load = srst | m_ahead_new;
 
   always_ff @(posedge clk) begin
     if (srst) begin
+      m_ahead_new <= 1'b0;
+      m_stamp_new <= 1'b0;
+    end else begin
+      m_ahead_new <= s3_stamp;
+      m_stamp_new <= m_ahead_new;
+    end
+  end
+
+  clock_gate u_m_ahead_gate (
+    .clk       (clk),
+    .enable    (m_ahead_load),
+    .test_en   (scan_en),
+    .gated_clk (m_ahead_clk)
+  );
+
+  always_ff @(posedge m_ahead_clk) begin
+    if (srst) begin
       m_ahead <= 16'd0;
+    end else begin
+      m_ahead <= s3_data[47:32];
+    end
+  end
+
+  clock_gate u_m_stamp_gate (
+    .clk       (clk),
+    .enable    (m_stamp_load),
+    .test_en   (scan_en),
+    .gated_clk (m_stamp_clk)
+  );
+
+  always_ff @(posedge m_stamp_clk) begin
+    if (srst) begin
       m_stamp <= 16'd0;
     end else begin
-      if (s3_stamp) begin
-        m_ahead <= s3_data[47:32];
-      end
       m_stamp <= m_ahead;
     end
   end

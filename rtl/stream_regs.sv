@@ -39,6 +39,8 @@ module stream_regs (
   logic        write_ki;
   logic        write_alarm;
   logic        write_mask;
+  logic        settings_load;
+  logic        settings_clk;
   logic [31:0] gain_data;
   logic        kp_load;
   logic        ki_load;
@@ -68,17 +70,30 @@ module stream_regs (
   assign write_alarm = cfg_valid_q & (cfg_addr_q == ALARM_INDEX);
   assign write_mask  = cfg_valid_q & (cfg_addr_q == MASK_INDEX);
 
-  // Enable and fill target
-  always_ff @(posedge clk) begin
+  // Enable, fill target and alarm mask
+  assign settings_load = rst_q | write_ctrl | write_fill | write_mask;
+
+  clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (settings_load),
+    .test_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst_q) begin
       enable <= 1'b0;
       fill_target <= 9'd256;
+      alarm_mask <= 5'd0;
     end else begin
       if (write_ctrl) begin
         enable <= cfg_data_q[0];
       end
       if (write_fill) begin
         fill_target <= cfg_data_q[8:0];
+      end
+      if (write_mask) begin
+        alarm_mask <= cfg_data_q[4:0];
       end
     end
   end
@@ -123,15 +138,6 @@ module stream_regs (
       flags <= 5'd0;
     end else begin
       flags <= (flags & ~clear_bits) | events;
-    end
-  end
-
-  // Alarm mask
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      alarm_mask <= 5'd0;
-    end else if (write_mask) begin
-      alarm_mask <= cfg_data_q[4:0];
     end
   end
 

@@ -2,7 +2,8 @@
 // SDP_WORDS words of flip-flops hold MSA and SDP packets, with four packet
 // descriptors. Each word is written as two halves, each behind its own clock
 // gate, because a tunnel word fills the upper half of one store word and the
-// lower half of the next. Reads take three registers, the same as the SRAMs.
+// lower half of the next. Reads take three registers, the same as the SRAMs,
+// and the last two are clocked only for a read.
 module stream_sdp_store #(
   parameter  int SDP_WORDS = 16,
   localparam int ADDR_W = $clog2(SDP_WORDS),
@@ -25,6 +26,7 @@ module stream_sdp_store #(
   input  logic [2:0]        ps_ahead,
   output logic [2:0]        ps_east2,
   input  logic [1:0]        oldest_slot,
+  input  logic              read,
   output logic [ADDR_W-1:0] oldest_start,
   output logic [SIZE_W-1:0] oldest_size,
   output logic [2:0]        oldest_tail,
@@ -96,15 +98,34 @@ module stream_sdp_store #(
   logic [2:0]        tail_table [4];
   logic [15:0]       tag_table [4];
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      if (desc_write && desc_slot == 2'(slot)) begin
-        start_table[slot] <= desc_start;
-        size_table[slot] <= desc_size;
-        tail_table[slot] <= desc_tail;
-        tag_table[slot] <= desc_tag;
-      end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic              desc_load;
+    logic              desc_clk;
+    logic [ADDR_W-1:0] start;
+    logic [SIZE_W-1:0] size;
+    logic [2:0]        tail;
+    logic [15:0]       tag;
+
+    assign desc_load = desc_write & (desc_slot == 2'(slot));
+
+    clock_gate u_desc_gate (
+      .clk       (clk),
+      .enable    (desc_load),
+      .test_en   (scan_en),
+      .gated_clk (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      start <= desc_start;
+      size <= desc_size;
+      tail <= desc_tail;
+      tag <= desc_tag;
     end
+
+    assign start_table[slot] = start;
+    assign size_table[slot] = size;
+    assign tail_table[slot] = tail;
+    assign tag_table[slot] = tag;
   end
 
   assign oldest_start = start_table[oldest_slot];
@@ -113,12 +134,30 @@ module stream_sdp_store #(
   assign oldest_tag = tag_table[oldest_slot];
 
   // Read: address, word select, data
+  // The egress uses a word only in the third cycle after its read strobe, so the select and the
+  // data register load only in the second and third, on the strobe carried along (read_q1, read_q2).
   logic [ADDR_W-1:0]    read_addr_q;
+  logic                 read_q1;
+  logic                 read_q2;
+  logic                 read_select_clk;
+  logic                 read_data_clk;
   logic [SDP_WORDS-1:0] read_select;
   logic [63:0]          read_word;
 
   always_ff @(posedge clk) begin
     read_addr_q <= read_addr;
+    read_q1 <= read;
+    read_q2 <= read_q1;
+  end
+
+  clock_gate u_read_select_gate (
+    .clk       (clk),
+    .enable    (read_q1),
+    .test_en   (scan_en),
+    .gated_clk (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
     for (int word = 0; word < SDP_WORDS; word++) begin
       read_select[word] <= (read_addr_q == ADDR_W'(word));
     end
@@ -131,7 +170,14 @@ module stream_sdp_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (read_q2),
+    .test_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= read_word;
   end
 
