@@ -102,3 +102,4 @@ flat-placed:
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
+include scripts/power.mk
