@@ -29,4 +29,9 @@ write_spef $::env(RESULTS)/6_final.spef
 extract_for_timing
 report_stage 6_final
 report_register_latency $::env(REPORTS)/6_final_latency.txt
+if {[info exists ::env(SRAM_CLOCK_ADVANCE)]} {
+    foreach scene {slow fast} {
+        puts [format "register file clocks lead their launching registers by %.1f ps at %s" [sram_advance $scene] $scene]
+    }
+}
 report_cell_usage > $::env(REPORTS)/6_final_cells.txt

@@ -79,3 +79,21 @@ proc report_register_latency {file} {
     }
     close $out
 }
+
+# The registers that launch into the register files, and the lead of the register files' clock
+# pins over the earliest of them at one corner
+proc sram_launch_cells {} {
+    set files [lmap cell [macro_cells] { get_full_name $cell }]
+    set inputs [get_pins -of_objects [macro_cells] -filter "direction == input && !is_clock"]
+    lmap cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[get_full_name $cell] in $files} continue
+        set cell
+    }
+}
+proc sram_advance {scene} {
+    set file_pins [get_pins -of_objects [macro_cells] -filter "is_clock"]
+    set launch_pins [get_pins -of_objects [sram_launch_cells] -filter "is_clock"]
+    set launch [tcl::mathfunc::min {*}[lmap pin $launch_pins { clock_arrival $pin $scene }]]
+    set capture [tcl::mathfunc::max {*}[lmap pin $file_pins { clock_arrival $pin $scene }]]
+    expr {$launch - $capture}
+}

@@ -99,21 +99,6 @@ report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
 
 # The register files' hold is 55 ps with its derate, and the advance on their clock covers most of
 # it at every corner, so we stop here if the tree has lost it.
-proc sram_launch_cells {} {
-    set files [lmap cell [macro_cells] { get_full_name $cell }]
-    set inputs [get_pins -of_objects [macro_cells] -filter "direction == input && !is_clock"]
-    lmap cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-        if {[get_full_name $cell] in $files} continue
-        set cell
-    }
-}
-proc sram_advance {scene} {
-    set file_pins [get_pins -of_objects [macro_cells] -filter "is_clock"]
-    set launch_pins [get_pins -of_objects [sram_launch_cells] -filter "is_clock"]
-    set launch [tcl::mathfunc::min {*}[lmap pin $launch_pins { clock_arrival $pin $scene }]]
-    set capture [tcl::mathfunc::max {*}[lmap pin $file_pins { clock_arrival $pin $scene }]]
-    expr {$launch - $capture}
-}
 foreach scene {slow fast} {
     set advance [sram_advance $scene]
     puts [format "register file clocks lead their launching registers by %.1f ps at %s" $advance $scene]

@@ -34,8 +34,9 @@ report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_c
 # 21 ps more than need and margin to the end.
 # Hold is repaired with the scan enable free, so that the shift paths between scan flops get
 # their padding too, and setup with it held, since at this period the scan enable's paths would be
-# timed as if shift ran at speed. The hold buffers that the platform bars are the right cells for
-# hold.
+# timed as if shift ran at speed. Its setup paths are set false while hold is repaired, because
+# hold repair also mends setup where it took slack. The hold buffers that the platform bars are
+# the right cells for hold.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
