@@ -45,6 +45,7 @@ module dpoa_top (
   xport_demux u_demux (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .rtr_valid        (rtr_valid),
     .rtr_sop          (rtr_sop),
     .rtr_eop          (rtr_eop),
@@ -248,6 +249,7 @@ module dpoa_top (
   link_assembler u_link0 (
     .clk             (clk),
     .rst_n           (link_rst_n[0]),
+    .scan_en         (scan_en),
     .cfg_slot_write  (link_slot_write[0]),
     .cfg_trigger     (link_trigger[0]),
     .cfg_alarm_clear (link_alarm_clear[0]),
@@ -265,6 +267,7 @@ module dpoa_top (
   link_assembler u_link1 (
     .clk             (clk),
     .rst_n           (link_rst_n[1]),
+    .scan_en         (scan_en),
     .cfg_slot_write  (link_slot_write[1]),
     .cfg_trigger     (link_trigger[1]),
     .cfg_alarm_clear (link_alarm_clear[1]),

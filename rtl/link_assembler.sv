@@ -7,6 +7,7 @@
 module link_assembler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cfg_slot_write,
   input  logic         cfg_trigger,
@@ -54,16 +55,31 @@ module link_assembler (
   // slot and MTP counters
   logic [5:0] slot;
   logic [8:0] mtp;
+  logic       mtp_load;
+  logic       mtp_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       slot <= 6'd0;
-      mtp <= 9'd0;
     end else begin
       slot <= slot + 6'd1;
-      if (slot == 6'd63) begin
-        mtp <= mtp + 9'd1;
-      end
+    end
+  end
+
+  assign mtp_load = !rst_q || slot == 6'd63;
+
+  clock_gate u_mtp_gate (
+    .clk       (clk),
+    .enable    (mtp_load),
+    .test_en   (scan_en),
+    .gated_clk (mtp_clk)
+  );
+
+  always_ff @(posedge mtp_clk) begin
+    if (!rst_q) begin
+      mtp <= 9'd0;
+    end else begin
+      mtp <= mtp + 9'd1;
     end
   end
 
@@ -102,10 +118,22 @@ module link_assembler (
   logic [63:1]      shadow_owned;
   logic [63:1][1:0] shadow_stream;
   logic             table_write;
+  logic             shadow_load;
+  logic             shadow_clk;
 
+  // Reset opens the table gates too, so the stream fields, which have no
+  // reset, keep their own write condition.
   assign table_write = cfg_slot_write_q && !pending;
+  assign shadow_load = !rst_q || table_write;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (shadow_load),
+    .test_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (!rst_q) begin
       shadow_owned <= '0;
     end else begin
@@ -117,7 +145,7 @@ module link_assembler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     for (int entry = 1; entry < 64; entry++) begin
       if (table_write && cfg_slot_q == 6'(entry)) begin
         shadow_stream[entry] <= cfg_entry_q[1:0];
@@ -128,16 +156,27 @@ module link_assembler (
   // active table, copied at the header slot
   logic [63:1]      active_owned;
   logic [63:1][1:0] active_stream;
+  logic             active_load;
+  logic             active_clk;
 
-  always_ff @(posedge clk) begin
+  assign active_load = !rst_q || copy;
+
+  clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (active_load),
+    .test_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (!rst_q) begin
       active_owned <= '0;
-    end else if (copy) begin
+    end else begin
       active_owned <= shadow_owned;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (copy) begin
       active_stream <= shadow_stream;
     end
@@ -198,6 +237,8 @@ module link_assembler (
   // select is registered beside the pair it drives.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic        pair_select;
+    logic        pair_load;
+    logic        pair_clk;
     logic        pair_valid;
     logic        pair_ctrl;
     logic [63:0] pair_data;
@@ -206,7 +247,18 @@ module link_assembler (
       pair_select <= delay_field[6][0];
     end
 
-    always_ff @(posedge clk) begin
+    // The slot multiplexer passes a pair's word on only for an owned slot of
+    // that pair, so the pair registers load for those slots alone.
+    assign pair_load = delay_kind[7] == SLOT_OWNED && delay_field[7][1] == 1'(pair);
+
+    clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (pair_load),
+      .test_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
       if (pair_select) begin
         pair_valid <= out_valid[2*pair+1];
         pair_ctrl <= out_ctrl[2*pair+1];

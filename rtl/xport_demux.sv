@@ -7,6 +7,7 @@
 module xport_demux (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rtr_valid,
   input  logic         rtr_sop,
@@ -182,15 +183,27 @@ module xport_demux (
   end
 
   // HopID table, written at the end of the entry's R2 cycle
-  always_ff @(posedge clk) begin
+  logic hop_load;
+  logic hop_clk;
+
+  assign hop_load = !ready || demux_write;
+
+  clock_gate u_hop_gate (
+    .clk       (clk),
+    .enable    (hop_load),
+    .test_en   (scan_en),
+    .gated_clk (hop_clk)
+  );
+
+  always_ff @(posedge hop_clk) begin
     if (!ready) begin
       hop_valid <= 8'd0;
-    end else if (demux_write) begin
+    end else begin
       hop_valid[address[2:0]] <= r2_data[31];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hop_clk) begin
     if (demux_write) begin
       hop_id[address[2:0]] <= r2_data[10:0];
     end
