@@ -24,6 +24,7 @@ module link_assembler_tb;
   link_assembler dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg_slot_write  (cfg_slot_write),
     .cfg_trigger     (cfg_trigger),
     .cfg_alarm_clear (cfg_alarm_clear),

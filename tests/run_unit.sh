@@ -11,7 +11,7 @@ run_bench() {
   top=$1
   shift
   rm -rf "$out/$top"
-  if ! verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps -y rtl \
+  if ! verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps -y rtl -y sim \
       --top-module "$top" -Mdir "$out/$top" "$@" >"$out/$top.build.log" 2>&1; then
     echo "$top: build failed, see $out/$top.build.log"
     status=1

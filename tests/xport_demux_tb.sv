@@ -32,6 +32,7 @@ module xport_demux_tb;
   xport_demux dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .rtr_valid        (rtr_valid),
     .rtr_sop          (rtr_sop),
     .rtr_eop          (rtr_eop),
