@@ -276,7 +276,8 @@ check-xstate: | $(CHECKS)
 	grep -q '^no unknown output' $(CHECKS)/xstate_netlist.log
 	@for run in rtl netlist; do sed -n -E "s/^(no unknown|[0-9]+ )/$$run: &/p" $(CHECKS)/xstate_$$run.log; done
 
-# The bad input takes the reset off the partition's out_last register
+# One bad input takes the reset off the partition's out_last register, another the reset off the
+# enable of the register block's settings gate
 check-xstate-fails: | $(CHECKS)
 	sed -f tests/cases/xstate_out_last_unreset.sed rtl/stream_egress.sv > $(CHECKS)/stream_egress_unreset.sv
 	! $(call SIM_RUN,xstate_stream_tb,tests/xstate_stream_tb.sv \
@@ -284,7 +285,13 @@ check-xstate-fails: | $(CHECKS)
 	    > $(CHECKS)/xstate_fails.log 2>&1
 	grep -q 'out_last is' $(CHECKS)/xstate_fails.log
 	grep -E '^ERROR' $(CHECKS)/xstate_fails.log
-	@echo "the four-state check fails on an output register without reset"
+	sed -f tests/cases/xstate_settings_gate_unreset.sed rtl/stream_regs.sv > $(CHECKS)/stream_regs_gate_unreset.sv
+	! cmp -s rtl/stream_regs.sv $(CHECKS)/stream_regs_gate_unreset.sv
+	! $(call SIM_RUN,xstate_stream_tb,tests/xstate_stream_tb.sv \
+	    $(patsubst rtl/stream_regs.sv,$(CHECKS)/stream_regs_gate_unreset.sv,$(RTL_FILES)) $(SIM_MODELS)) \
+	    > $(CHECKS)/xstate_gate_fails.log 2>&1
+	grep -E '^ERROR' $(CHECKS)/xstate_gate_fails.log
+	@echo "the four-state check fails on an output register without reset and on a clock gate that reset does not open"
 
 # outline, channel and Vt targets of the layout, each miss as a pending row
 TARGETS_DEF = $(RESULTS)/$(CHECK_STAGE).def

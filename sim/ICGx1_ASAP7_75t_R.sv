@@ -14,6 +14,9 @@ module ICGx1_ASAP7_75t_R (
     end
   end
 
-  assign GCLK = CLK & enable_latched;
+  // An unknown enable passes no edge. A simulator would take the step from an unknown clock to 1
+  // as an edge and load the registers behind the gate, which would hide a gate that reset does
+  // not open.
+  assign GCLK = CLK & (enable_latched === 1'b1);
 
 endmodule
