@@ -77,6 +77,7 @@ checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream check-floorplan CHECK_DEF=build/dpoa_stream/6_final.def UTILIZATION_BAND= || status=1; \
+	$(LEVEL) DESIGN=dpoa_stream sram-hold || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \

@@ -647,7 +647,14 @@ advance shrinks at FF while the SRAM's hold does not, so we specify it at
 FF, at least 45 ps there (about 80 ps at SS). The remaining 10 ps of hold,
 plus the 8 ps hold uncertainty, must come from the launching register and
 its wire. The registers that drive SRAM pins are therefore kept off SLVT,
-whose clock-to-output is the shortest.
+whose clock-to-output is the shortest. From revision C each SRAM port is
+clocked through its own gate, and both gates of an SRAM hang on that early
+branch beside its pair's buffer, so the advance is taken at the SRAM's clock
+pin, after the gate.
+
+The logic's clock gates (see Revision C) stand beside the registers that
+they drive, and the tree builder balances each gated branch with the rest of
+the register tree.
 
 At the top, ``clk`` enters beside the router port. A trunk runs north and
 south in the west strip, and reaches the east strip through the middle
@@ -912,150 +919,208 @@ a spare is SLVT.
 ECO 2: truncated packet flag
 ----------------------------
 
-Release 1.5 adds bit 4 to ``ALARM`` and ``ALARM_MASK`` (see Ports, registers
-and behaviour, Registers). Revision B's base layers are taken as made, so the
-change is built from its spares and wired in metal alone. In the RTL it is a
-fifth event, flag and mask bit in ``stream_regs`` and one AND in the ingress.
-In the layout each new register bit needs its reset folded into its data
-logic, because a spare flop has none:
+Release 1.5 added bit 4 to ``ALARM`` and ``ALARM_MASK`` (see Ports,
+registers and behaviour, Registers) as a metal-only change on revision B's
+spare cells. Revision C carries it in the RTL, the model and the benches,
+exactly as release 1.5's patched copy had them, so the spares are all free
+again. The mapping and the record of that change are in the ECO 2 run record.
 
-* event ``E = in_valid_q & in_sop_q & in_packet & !srst``
-* flag ``f4' = !(R) & (E | f4 & !(write_alarm & cfg_data_q[4]))``, with ``R =
-  !rst_n | rst_q`` as for bits 3:0
-* mask ``m4' = !rst_q & (write_mask ? cfg_data_q[4] : m4)``
-* ``alarm = alarm_3_0 | f4 & !m4``
+Revision C: power recovery
+--------------------------
 
-Most of the terms already stand as nets of revision B, since bits 3:0 and
-the input side use them: ``!(in_valid_q & in_sop_q)``, ``!srst``, ``R``,
-``!write_alarm``, ``!write_mask`` and ``rst_q | write_mask``. ``alarm``
-itself does not serve. It is wired on M5 and M6 in revision B, as is
-``srst``, and a net that gains or loses a pin is routed again whole, which
-would change those masks. Bit 4 therefore joins ``alarm`` at the third input
-of the gate that forms it, in place of the term of bits 1:0, and the flag
-takes ``!srst`` from the NOR2 that forms it beside the register block, whose
-net stays on M3 and below.
+Revision C is release 1.5 laid out again with less power. The function, the
+ports and their budgets, the clock, the outline, the floorplan, the pins, the
+spare cells and every limit stay as they are, and the benches, the register
+file model and the vectors are held at release 1.5's.
 
-A spare flop has only ``QN``, so each holds its bit and offers the
-complement, which the gates below take as it comes. The flag and mask are
-``spare_regs_sdfhx1_0`` and ``_1``, consecutive in their chain, which stays as
-it is.
+Power is sign-off's figure on the bench's workload run: functional mode,
+typical corner, 1.25 GHz, a word in and a word out every cycle, extracted
+parasitics. In release 1.5 the partition took 34.54 mW, of which 27.48 mW
+were the four register files, because the kit's view charges 1.345 pJ on
+each edge of ``rclk`` and ``wclk`` whether the port is enabled or not. The
+partition's logic took 7.05 mW and the top's own cells 8.74 mW. The split by
+unit and class is in the power record (``runs/power.rst``), and the changes
+below follow it.
 
-.. list-table:: ECO 2 mapped onto spare cells
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+``sram_2p_128x64`` clocks each port through its own ``clock_gate``, the
+write clock with ``wr_en`` and the read clock with ``rd_en``. Both enables
+are registered a cycle ahead of the access, so each gate's latch sees a flop
+output. The test enable is ``scan_en``, so every register file clocks during
+shift. Words are interleaved over the four banks, so at one word per cycle
+each port of a bank runs on a quarter of the cycles, and the four register
+files come to about 7 mW. The read data holds in the macro between reads, so
+a stopped read clock leaves a bank's output as its last read left it, which
+is all that the read data registers take.
+
+The register files' 55 ps hold is met by clocking them ahead of the registers
+that launch into them (see Clocking). Both gates of a register file therefore
+stand beside their pair's buffer on the early branch, and the advance is
+measured at the register file's pin, after the gate: at least 45 ps at FF, as
+before. The gates are sized once, as ``ICGx4`` in LVT, for the 25 fF clock
+pin. A gate's enable is launched from the ordinary tree, some 90 ps at SS
+after the gate's own clock, so its hold is easy and its setup still has about
+650 ps.
+
+Logic clock gates
+~~~~~~~~~~~~~~~~~
+
+A register group of eight or more bits that loads on fewer than about half of
+the workload's cycles and has one enable gets a ``clock_gate`` of its own. A
+group whose enable is high on most cycles keeps the plain clock, since the
+gate and its latch cost more than they save. The loop's error, products, sum
+and NCO keep the plain clock too. A gate's enable comes from a register or a
+short function of one, because the gate's latch must settle in the low phase
+before the edge. A group with a reset value has the registered reset in its
+enable, so that a reset clocks it whether or not a write comes. Every gate
+is placed beside the registers that it drives, so the gated branch carries
+most of the tree's wire.
+
+.. list-table:: Clock gates of the partition's logic, with their enable duty on the workload run
    :header-rows: 1
-   :widths: 26 16 30 28
+   :widths: 28 36 8 28
 
-   * - Spare cell
-     - Becomes
-     - Inputs
-     - Output
-   * - ``spare_ingress_nor2x1_0``
-     - NOR2
-     - ``!(in_valid_q & in_sop_q)``, ``!in_packet``
-     - start word in an open packet
-   * - ``spare_regs_nor2x1_0``
-     - NOR2
-     - ``!write_alarm``, ``!cfg_data_q[4]``
-     - clear of bit 4
-   * - ``spare_regs_nor2x1_1``
-     - NOR2
-     - ``!f4``, clear
-     - ``f4`` kept
-   * - ``spare_regs_aoi21x1_0``
-     - AOI21
-     - start word, ``!srst`` (revision B's); ``f4`` kept
-     - ``!(E | kept)``
-   * - ``spare_regs_nor2x1_3``
-     - NOR2
-     - ``R``, ``!(E | kept)``
-     - ``f4'``
-   * - ``spare_regs_sdfhx1_0``
-     - flag bit 4
-     - ``f4'``
-     - ``!f4``
-   * - ``spare_regs_invx1_0``
-     - INV
-     - ``!cfg_data_q[4]``
-     - ``cfg_data_q[4]``
-   * - ``spare_regs_nand2x1_0``
-     - NAND2
-     - ``!rst_q``, ``cfg_data_q[4]``
-     - ``rst_q | !cfg_data_q[4]``
-   * - ``spare_regs_oai22x1_0``
-     - OAI22
-     - ``!write_mask``, the NAND2; ``rst_q | write_mask``, ``!m4``
-     - ``m4'``
-   * - ``spare_regs_sdfhx1_1``
-     - mask bit 4
-     - ``m4'``
-     - ``!m4``
-   * - ``spare_regs_invx1_1``
-     - INV
-     - ``!m4``
-     - ``m4``
-   * - ``spare_regs_invx1_2``
-     - INV
-     - term of bits 1:0
-     - its complement
-   * - ``spare_regs_oai21x1_0``
-     - OAI21
-     - ``!f4``, ``m4``; the INV
-     - term of bits 1:0 or ``f4 & !m4``
+   * - Gate
+     - Registers
+     - Bits
+     - Enable (duty)
+   * - ``u_ebuf.u_write_pair0_gate``, ``_pair1_gate``
+     - write address and data of each bank pair
+     - 71 each
+     - a write to that pair (46%)
+   * - ``u_ebuf.u_read_pair0_gate``, ``_pair1_gate``
+     - read data of each pair
+     - 64 each
+     - a read of that pair, registered (38%)
+   * - ``u_sdp_store.g_slot[0..3].u_desc_gate``
+     - start, size, tail and tag of one packet slot
+     - 29 each
+     - a descriptor write to that slot (0%)
+   * - ``u_sdp_store.u_read_select_gate``, ``u_read_data_gate``
+     - word select and read data
+     - 24, 64
+     - a secondary word read, one and two cycles on (0%)
+   * - ``u_ingress.u_s2_header_gate``, ``u_s3_header_gate``
+     - alignment, size and tail of a packet's header
+     - 10, 9
+     - a packet's first word (3%)
+   * - ``u_ingress.u_store_gate``
+     - secondary store pointers and counts
+     - 29
+     - reset or a secondary word (0.2%)
+   * - ``u_ingress.u_freed_gate``, ``u_egress.u_freed_gate``
+     - freed packet and word counts on each side
+     - 9 each
+     - reset or a packet freed (0.2%)
+   * - ``u_ingress.u_m_ahead_gate``, ``u_m_stamp_gate``, ``u_dpll.u_m_east1_gate``, ``u_m_east2_gate``
+     - timestamp count on its way east
+     - 16 each
+     - reset or a new timestamp at that stage (0.2%)
+   * - ``u_dpll.u_base_gate``
+     - feed-forward term
+     - 32
+     - reset or a new timestamp (0.2%)
+   * - ``u_dpll.u_integ_gate``
+     - integrator I
+     - 50
+     - reset or a step that the integrator takes (0.3%)
+   * - ``u_egress.u_send_gate``, ``u_tail_gate``
+     - secondary packet sender and tail trim
+     - 10, 12
+     - a request with a packet waiting or being sent, a word being answered (0%)
+   * - ``u_regs.u_settings_gate``
+     - stream enable, fill target and alarm mask
+     - 15
+     - reset or a write to one of them (0.1%)
 
-The flops and all but one gate come from the register block's cluster, which
-keeps the new state and its feedback within 5 um. The start word is formed
-beside the ingress input register, 10 um from it, so that one wire, and not
-two, crosses the 47 um to the register block. The register block's cluster
-then has one NOR2, one NOR3, one NAND3, two XOR-type gates, one OAI22, one
-AOI22, five inverters, three NAND2, a buffer and two flops left, and the
-ingress cluster all but one NOR2. The exact rows, with revision B's cell and net names, are
-in ``flow/dpoa_stream/eco2_map.txt``, which the ECO stage and the floorplan
-check both read.
+The top gets the same treatment where its power table shows a gain. Its
+slot tables and its HopID table load a handful of times on a run, and each
+link assembler takes a partition pair's answer in fewer than half of the
+cycles.
 
-The change is wired on M2 to M4, with V1 to V3 and landings on the spares' M1
-pins. V4, M5, V5 and M6 keep every shape of revision B, and so does every net
-that the change does not touch, on every layer. The nets routed again are the
-11 new ones, the 12 nets of revision B that gain or lose a pin (the terms
-above, the cells' old loads and the two flops' outputs, which also feed
-their chain) and the four tie nets of the two clusters, 27 in all.
-
-Wire lengths follow from the places in revision B's layout, and the expected
-slack from the paths that feed each new pin, taking about 0.17 fF/um of wire
-and about 7 ps/fF on an x1 gate at SS:
-
-.. list-table:: New paths of ECO 2, expected at SS
+.. list-table:: Clock gates of the top's own logic, with their enable duty on the top bench's workload run
    :header-rows: 1
-   :widths: 40 16 44
+   :widths: 28 36 8 28
 
-   * - Path
-     - Wire (um)
-     - Expected setup slack
-   * - input register to flag, through the start word
-     - 10 and 47
-     - about 440 ps (four gates and the long wire, about 60 ps of it)
-   * - configuration register to flag, through the clear
-     - 22
-     - about 300 ps (the write decode, then four gates)
-   * - ``rst_n`` to flag
-     - 23
-     - about 190 ps (the input budget of 360 ps, then two gates)
-   * - configuration register to mask
-     - 23
-     - about 260 ps (the write decode, then the OAI22)
-   * - flags 1:0 to ``alarm``
-     - 25 and 25
-     - about 140 ps, from 241 ps in revision B (an inverter, an OAI21 and
-       50 um more)
+   * - Gate
+     - Registers
+     - Bits
+     - Enable (duty)
+   * - ``u_demux.u_hop_gate``
+     - HopID table, valid bits and HopIDs
+     - 96
+     - reset or a HopID write (0.1%)
+   * - ``u_linkN.u_shadow_gate``
+     - shadow slot table
+     - 189
+     - reset or a table write (1%)
+   * - ``u_linkN.u_active_gate``
+     - active slot table
+     - 189
+     - reset or the copy at an MTP boundary (0.02%)
+   * - ``u_linkN.u_mtp_gate``
+     - MTP count
+     - 9
+     - reset or the last slot of an MTP (1.6%)
+   * - ``u_linkN.g_pair[0..1].u_pair_gate``
+     - valid, control and data taken from a partition pair
+     - 66 each
+     - a slot owned by that pair, at the request's delay (46%)
 
-No new path is short. The shortest is each flop's own feedback, one gate for
-the mask as in bits 3:0 of revision B, which hold them without padding, so no
-hold delay is planned. Should one be needed, it comes from the cluster's
-buffer and inverters or from wire.
+The router's data copies for each half and each pair (R3 and R4) keep the
+plain clock. R3 loads on about half of the cycles, and gating R4 would leave
+a partition's ``in_`` pins at their last value between its words, which the
+partition ignores but the mutant check cannot prove, since it cuts the
+partitions out.
 
-Equivalence compares the ECO's final netlist with the patched RTL
-synthesized, the flag and mask standing under their spare names, and the
-``rtl`` check, the four-state check and the scan flush run on that netlist
-too. The floorplan check reads the mapping file and counts its spares as in
-use, while any other spare that drives a net still fails it.
+Release 1.5 already had a gate for each half word of the secondary store
+(48) and for each loop gain (2). The duties above are those of the partition
+bench's workload run. On other runs some are higher, for example the
+integrator's gate is open on 76% of the cycles of the secondary run, while
+the loop settles.
+
+A gate that only saves power changes no output, so a mutant of its enable
+survives every bench. The mutant check replaces such a mutant once its proof
+shows that, and one that the proof leaves undecided is read in the mutant
+record and listed, since the benches are held.
+
+Leakage is a few percent of the partition's power, so no cell changes its
+threshold voltage for power, and the SLVT share must not grow.
+
+Power targets
+~~~~~~~~~~~~~
+
+The specification's targets and what we expect of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - Release 1.5
+     - Target
+     - Expected
+   * - partition, register files at their Liberty figure
+     - 34.54 mW
+     - 15.0 mW
+     - about 13 mW
+   * - partition logic (power less the register files)
+     - 7.05 mW
+     - 6.7 mW
+     - about 6.3 mW
+   * - top's own cells (power less the partitions)
+     - 8.74 mW
+     - 8.3 mW
+     - about 7.3 mW
+
+With the register files gated, their Liberty power (about 1.6 mW each on the
+workload) lies above the 1.5 mW that the specification assumes for IR drop.
+Both levels are therefore judged on one basis, each run's own power: the
+partition at its Liberty register files, and the top with each partition at
+its own run's power. The project's IR check takes the same basis and gives
+the 1.5 mW case beside it.
 
 Port budgets
 ------------

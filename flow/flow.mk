@@ -448,3 +448,22 @@ check-ir-fails: | $(CHECKS)
 	@echo "the IR check fails on one bump a rail, and on a partition power typed into the top's configuration"
 
 .PHONY: check-ir check-ir-fails
+
+# ---------------------------------------------------------------------------------------------
+# Hold at the register files' input pins in each mode and corner, read from the per-endpoint
+# slacks of the partition's whole sign-off run, which judges them. This only prints the figures.
+SRAM_HOLD_RUN ?= build/signoff_full_dpoa_stream
+
+sram-hold:
+	@for mode in func shift; do for corner in SS FF; do \
+	    file=$(SRAM_HOLD_RUN)/timing/$$mode/$$corner/sta.tsv; \
+	    [ -f $$file ] || { echo "FAIL: $$file does not exist"; exit 1; }; \
+	    awk -F'\t' -v mode=$$mode -v corner=$$corner \
+	        '$$1 == "slack" && $$2 == "min" && $$6 ~ /u_bank[0-3][.]u_mem\// { \
+	            count++; if (count == 1 || $$5 < worst) { worst = $$5; pin = $$6 } } \
+	        END { if (!count) { print "FAIL: no register file pin in " FILENAME; exit 1 } \
+	            printf "%-5s %s: %d register file input pins, worst hold %.1f ps at %s\n", mode, corner, count, 1e3 * worst, pin }' \
+	        $$file || exit 1; \
+	done; done
+
+.PHONY: sram-hold
