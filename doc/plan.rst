@@ -197,7 +197,7 @@ Transport demux
      - R1, the router word
      - west edge, middle
    * - 2
-     - R2, HEC checked, HopID looked up, configuration decoded
+     - R2, the router word once more, with its HEC result
      - west strip, middle
    * - 3
      - R3, one copy for each half of the column
@@ -206,6 +206,11 @@ Transport demux
      - R4, one copy for each pair of partitions, driving their ``in_`` and
        ``cfg_`` pins
      - west strip, at the channel between the pair
+
+The HopID is looked up and a configuration entry decoded while the word sits
+in R2, and the result goes into R3. A HopID entry is written at the end of
+its R2 cycle, so the header of a packet right behind it is looked up in the
+new table.
 
 Link assemblers
 ~~~~~~~~~~~~~~~
@@ -950,19 +955,32 @@ write clock with ``wr_en`` and the read clock with ``rd_en``. Both enables
 are registered a cycle ahead of the access, so each gate's latch sees a flop
 output. The test enable is ``scan_en``, so every register file clocks during
 shift. Words are interleaved over the four banks, so at one word per cycle
-each port of a bank runs on a quarter of the cycles, and the four register
-files come to about 7 mW. The read data holds in the macro between reads, so
+each port of a bank runs on at most a quarter of the cycles. On the workload
+run the write ports run on 23% of the cycles and the read ports on 19%, and
+the four register files came to 6.2 mW in the first revision C layout, in
+place of 27.48 mW. The read data holds in the macro between reads, so
 a stopped read clock leaves a bank's output as its last read left it, which
 is all that the read data registers take.
+
+Each gate's enable is the register file's own enable register, the one that
+already drives its ``wen_in`` or ``ren_in``. The write enable therefore
+carries the drop test of a full buffer, made a cycle ahead as before, and the
+gate adds no function: a port that is not enabled takes no edge, where it
+took one and ignored it.
 
 The register files' 55 ps hold is met by clocking them ahead of the registers
 that launch into them (see Clocking). Both gates of a register file therefore
 stand beside their pair's buffer on the early branch, and the advance is
 measured at the register file's pin, after the gate: at least 45 ps at FF, as
-before. The gates are sized once, as ``ICGx4`` in LVT, for the 25 fF clock
-pin. A gate's enable is launched from the ordinary tree, some 90 ps at SS
-after the gate's own clock, so its hold is easy and its setup still has about
-650 ps.
+before. The gates are taken off the tree while it is built, so the tree
+builder never balances them with the registers, and hung on the pair's
+buffer afterwards. They are sized once, as ``ICGx4`` in LVT, for the 25 fF
+clock pin. A gate and its wire to the pin take about 52 ps at SS and 24 ps at
+FF, and the pair's buffer, which now drives four gate inputs in place of four
+register file pins, got faster by about as much, so the first revision C
+layout measured an advance of 114 ps at SS and 61 ps at FF. A gate's enable
+is launched from the ordinary tree, later than the gate's own clock, so its
+hold is easy and its setup still has about 650 ps.
 
 Logic clock gates
 ~~~~~~~~~~~~~~~~~
@@ -974,9 +992,15 @@ gate and its latch cost more than they save. The loop's error, products, sum
 and NCO keep the plain clock too. A gate's enable comes from a register or a
 short function of one, because the gate's latch must settle in the low phase
 before the edge. A group with a reset value has the registered reset in its
-enable, so that a reset clocks it whether or not a write comes. Every gate
-is placed beside the registers that it drives, so the gated branch carries
-most of the tree's wire.
+enable, so that a reset clocks it whether or not a write comes. In the
+partition that reset is ``srst`` (``rst_q`` or a disabled stream) for the
+groups of the data path, and ``rst_q`` alone for the register block, whose
+settings survive a disable. At the top it is the unit's own registered reset.
+A group without a reset value that is only read under a state flag (the
+secondary sender's count and pointer, read only while its ``sending`` flag is
+set) keeps that flag on the plain clock and with its reset. Every gate is
+placed beside the registers that it drives, so the gated branch carries most
+of the tree's wire.
 
 .. list-table:: Clock gates of the partition's logic, with their enable duty on the workload run
    :header-rows: 1
@@ -1069,6 +1093,11 @@ cycles.
      - 66 each
      - a slot owned by that pair, at the request's delay (46%)
 
+A pair's capture registers hold their last word in the slots that the pair
+does not own. The slot multiplexer and the framer take a slot's owner and
+whether it is owned from the request stage's delay line, never from a pair
+register, so an unowned slot still becomes stuffing.
+
 The router's data copies for each half and each pair (R3 and R4) keep the
 plain clock. R3 loads on about half of the cycles, and gating R4 would leave
 a partition's ``in_`` pins at their last value between its words, which the
@@ -1105,22 +1134,23 @@ The specification's targets and what we expect of them:
    * - partition, register files at their Liberty figure
      - 34.54 mW
      - 15.0 mW
-     - about 13 mW
+     - about 12.5 mW
    * - partition logic (power less the register files)
      - 7.05 mW
      - 6.7 mW
-     - about 6.3 mW
+     - about 6.2 mW
    * - top's own cells (power less the partitions)
      - 8.74 mW
      - 8.3 mW
      - about 7.3 mW
 
-With the register files gated, their Liberty power (about 1.6 mW each on the
-workload) lies above the 1.5 mW that the specification assumes for IR drop.
-Both levels are therefore judged on one basis, each run's own power: the
+With the register files gated, their Liberty power on the workload (about
+1.55 mW each) comes close to the 1.5 mW that the specification assumes for IR
+drop. Both levels are judged on one basis, each run's own power: the
 partition at its Liberty register files, and the top with each partition at
-its own run's power. The project's IR check takes the same basis and gives
-the 1.5 mW case beside it.
+its own run's power. The project's IR check takes the same basis and, beside
+it, the case of 1.5 mW per register file, and each case must meet both
+levels' shares and the 3% in all.
 
 Port budgets
 ------------
