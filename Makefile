@@ -81,6 +81,7 @@ checks:
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
+	$(MAKE) --no-print-directory check-gating || status=1; \
 	exit $$status
 
 checks-fail:
@@ -89,6 +90,7 @@ checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
+	$(MAKE) --no-print-directory check-gating-fails
 
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:
@@ -103,4 +105,5 @@ flat-placed:
 
 # fixed latencies of the integrated top, at both ends of the column
 include tests/latency.mk
+include tests/gating.mk
 include scripts/power.mk
