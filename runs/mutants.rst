@@ -727,3 +727,53 @@ survivors of these draws, because the new block is in the ECO's bench
 alone. The kill cycles come from the draws' own mutated benches on the
 ``enable`` run, and the mutants check names ``enable`` as the killing run
 for all six.
+
+Revision C: clock gates for power
+---------------------------------
+
+Revision C adds 43 clock gates and keeps the benches of release 1.5 byte for
+byte, so no survivor can get a new bench item. The draws come from the
+revision C RTL; the figures below are those of the release 1.6 run
+(``runs/release_1_6.rst``): partition 29 of 30 and 20 of 20 caught, top 28 of
+30 and 20 of 20. Sign-off's proof replaced two partition mutants as
+equivalent, one of them in a gate enable. It set aside two partition mutants
+in the timestamp chain's gate enables and, at the top, one on a gate's test
+pin, which shows only in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Mutant
+     - Level
+     - Reading
+   * - ``u_ebuf.rd_en_q[0]`` stuck at 1
+     - partition
+     - as in release 1.5: bank 0 is read in every cycle. The register now
+       also feeds the enable of pair 0's read data gate, so that register
+       loads in every cycle too, but the egress takes it only in the cycle
+       after a real read of pair 0. Power only; no output changes.
+   * - ``u_sdp_store.read_q2`` stuck at 1
+     - partition
+     - replaced by the proof as equivalent: the store's read data gate opens
+       in every cycle, and its register is taken only after a real read.
+   * - ``srst`` stuck at 0 in ``m_east1_load``, ``srst`` inverted in
+       ``m_east2_load``
+     - partition
+     - set aside by the check, not proved. Each stage of the timestamp chain
+       loads only behind the stage before it, whose own reset holds, so a
+       stale value cannot reach ``base``. The lockstep check against the
+       ungated RTL shows no difference for either in its 6 million cycles
+       (the probe that found this was run by hand, not in make).
+   * - ``|step[46:0]`` stuck at 1 in ``step_up``
+     - top
+     - as in release 1.5: adding a zero step leaves ``I`` as it is.
+   * - ``!rst_q`` inverted in ``shadow_load`` (link 0)
+     - top
+     - a real fault that the held benches miss. The shadow table's gate no
+       longer opens at reset, so after a reset in mid-traffic with no table
+       write the table keeps its old entries, and a later trigger copies
+       them. The benches trigger a copy only after writing the table again.
+       The proof ran out of time and left it a survivor. The lockstep check
+       (``make check-gating-fails``) catches the same fault with the reset
+       term removed: phy0 data differs 408 cycles after the second reset.

@@ -42,3 +42,12 @@ register-duty:
 	python3 scripts/register_duty.py table $(DESIGN) $(DUTY_WORK) $(DUTY_WORK)/dump.vcd $(DUTY_OUT) $(if $(DUTY_LABEL),"$(DUTY_LABEL)")
 
 .PHONY: power-table register-duty
+
+# Clock pin power behind each revision C gate, from the work folders of two power tables:
+# make gate-savings DESIGN=NAME GATE_BEFORE=DIR GATE_AFTER=DIR GATE_DUTY=FILE GATE_OUT=FILE
+gate-savings:
+	@test -n "$(GATE_BEFORE)" -a -n "$(GATE_AFTER)" -a -n "$(GATE_DUTY)" -a -n "$(GATE_OUT)" \
+	    || { echo "FAIL: gate-savings needs GATE_BEFORE, GATE_AFTER, GATE_DUTY and GATE_OUT"; exit 1; }
+	python3 scripts/gate_savings.py $(DESIGN) $(GATE_BEFORE) $(GATE_AFTER) $(GATE_DUTY) $(GATE_OUT)
+
+.PHONY: gate-savings
