@@ -35,10 +35,10 @@ proc sinks {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master -> kind]} {
+        if {[regexp {^(BUF|CKINV|INV|HB)} $master -> kind]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend found {*}[sinks [$out getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                    lappend found {*}[sinks [$out getNet] [expr {$inverted ^ ($kind in {INV CKINV})}]]
                 }
             }
         } else {
