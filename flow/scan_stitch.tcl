@@ -50,11 +50,26 @@ if {$count < 2 * $chains} {
 # band and back west through the upper half, so that it starts and ends beside the west scan pins.
 set flops [lsort -real -index 2 $flops]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set clock_net [[$block findBTerm clk] getNet]
 for {set k 0} {$k < $chains} {incr k} {
     set band [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
     set half [expr {[llength $band] / 2}]
     set order [concat [serpentine [lrange $band 0 [expr {$half - 1}]] 1] \
                       [serpentine [lrange $band $half end] 0]]
+
+    # Each chain begins and ends at a flop on the plain clock. A partition's timing model leaves a
+    # clock gate's delay out of the arcs of a scan port whose flop sits behind one, which put the
+    # model 20 ps off flat timing at FF on both scan ports of the first revision C layout.
+    set plain [lmap flop $order {
+        expr {[[[$block findInst [lindex $flop 0]] findITerm CLK] getNet] eq $clock_net ? $flop : [continue]}
+    }]
+    if {[llength $plain] < 2} {
+        error "chain $k holds fewer than two flops on the plain clock"
+    }
+    set first [lindex $plain 0]
+    set last [lindex $plain end]
+    set order [concat [list $first] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $first] $last] \
+        [list $last]]
 
     set chain [expr {$::env(SCAN_FIRST_CHAIN) + $k}]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
