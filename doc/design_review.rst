@@ -296,3 +296,154 @@ and the count of 29 nets. It found no functional or layer fault.
      - The exception is stated there too.
      - the ``mask`` run's cases in the first cycle of ``srst``
      - closed
+
+Revision C
+----------
+
+Revision C's power recovery was reviewed twice. The architecture's review of
+it found four faults (C1 to C4 below). The project's own plan for it, with
+both levels' gate tables, was then reviewed before the release layout by a
+reviewer who had not written it and read only the requirements, the *Design
+plan* and *Ports, registers and behaviour*. That review worked each gate's
+enable, resets in mid-traffic, the register files' hold, scan, the power
+figures and the verification policy through concrete cases, and reported
+nine cases. Where a case showed a gap in the plan's text and not in the
+design, the fix is the text, and the run that shows the design right is
+named.
+
+.. list-table:: Review of the revision C architecture
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1. Gated register file clocks balanced with the registers that
+       launch into them lose the 45 ps advance, and every one of the 320
+       register file inputs misses hold by about the gate's delay, in both
+       modes.
+     - high
+     - Both gates of a register file hang on the early branch beside its
+       pair's buffer and are kept out of the tree builder's balancing. The
+       advance is taken at the register file's pin, after the gate, and the
+       clock tree stage stops if it is under 45 ps at FF.
+     - clock tree and final stage reports, sign-off's hold in both modes,
+       ``make sram-hold``
+     - closed: in the release 1.6 run the advance after the gate is 119.0 ps at SS and 61.9 ps at FF, and the 320 register file inputs hold with 50.1 ps at FF and 157.3 ps at SS in both modes
+   * - C2. The register block gated by its write strobe alone is never reset,
+       so its settings stay unknown after reset or keep their old values
+       after a reset in mid-traffic.
+     - moderate
+     - Every gated group with a reset value has the registered reset in its
+       gate's enable.
+     - four-state check on the RTL and both final netlists (its gate model
+       passes no edge on an unknown enable; a bad input without that reset
+       fails it), the benches' ``reset`` and ``enable`` runs, and the
+       lockstep check against the ungated RTL
+     - closed: the four-state check passes on the RTL and both final netlists and fails on its bad input; the lockstep check passes
+   * - C3. A mutant of an enable that only saves power changes no output, so
+       no held bench can catch it.
+     - moderate
+     - None to the design. The mutant check replaces such a mutant once its
+       proof shows it harmless; the others are read in the mutant record.
+     - sign-off's mutants on revision C, the mutant record
+     - closed for the design; one survivor at the top is a real fault that the held benches miss and that the lockstep check catches (``runs/mutants.rst``)
+   * - C4. The partition's IR and the top's were judged at different register
+       file power, so the two drops could be summed on different bases.
+     - low
+     - Both levels at each run's own power; the top's sign-off takes each
+       partition at its own run's figure, and the IR check gives the 1.5 mW
+       case beside it.
+     - both levels' sign-off IR, ``make check-ir``
+     - closed: sign-off IR and ``check-ir`` pass on both bases (``runs/release_1_6.rst``)
+
+.. list-table:: Review of the project's revision C plan
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The secondary sender's gate has no reset term. A reset in the middle
+       of a packet would leave the sender on its old packet, so the first
+       request after reset would get a word of an emptied packet.
+     - high
+     - None to the design: the ``sending`` flag keeps the plain clock and its
+       reset, and the gated count and pointer are read only while it is
+       set. The plan now says so.
+     - the lockstep check (resets in mid-packet), the partition bench's
+       ``reset`` run
+     - closed, passes
+   * - The store gate opens only on a secondary word, so a secondary packet
+       truncated by a video start word would keep its reserved words
+       counted, and after a few such packets every secondary packet would be
+       dropped.
+     - high
+     - None to the design: the store count grows only when a packet's last
+       word is written, which is a secondary word, so a truncated packet is
+       never counted.
+     - the ``mask`` run's truncation cases, the lockstep check
+     - closed, passes
+   * - A pair's capture registers at the top hold their last word in slots
+       that the pair does not own, so an unowned slot could repeat a stale
+       word in place of stuffing.
+     - moderate
+     - None to the design: the multiplexer and the framer take the slot's
+       owner from the request stage's delay line. The plan now says so.
+     - the top bench's ``realloc`` and ``random`` runs, the lockstep check
+     - closed, passes
+   * - The gate's delay comes off the register files' advance, and the plan
+       neither stated it nor kept the tree builder from balancing the gates.
+     - moderate
+     - The plan states the gate's delay (about 52 ps at SS, 24 ps at FF), the
+       faster pair buffer that makes it up, and that the gates are kept out
+       of the tree while it is built.
+     - as C1
+     - closed: in the release 1.6 run the advance after the gate is 119.0 ps at SS and 61.9 ps at FF, and the 320 register file inputs hold with 50.1 ps at FF and 157.3 ps at SS in both modes
+   * - A register file write enable registered a cycle ahead could write a
+       full buffer's oldest word, if it lacked the drop test.
+     - moderate
+     - None to the design: the gate's enable is the register file's own
+       write enable register, which carries the drop test as in release 1.5.
+       The plan now says so.
+     - the partition bench's ``fullfill`` run, the lockstep check
+     - closed, passes
+   * - "Registered reset" did not say which: the data path needs ``srst``,
+       the register block ``rst_q`` alone.
+     - low
+     - The plan names the reset of each kind of group.
+     - the partition bench's ``enable`` run, the lockstep check (stream
+       disabled and enabled in mid-traffic)
+     - closed, passes
+   * - The mutant proof and the four-state check can both pass a gate that a
+       second reset does not open, and the held benches cannot gain a test.
+     - moderate
+     - A new check of the project's own runs the gated RTL of both levels in
+       lockstep with the ungated RTL and compares every output in every
+       cycle, under random traffic, register writes and resets in
+       mid-traffic. It fails on a gate enable without its reset.
+     - ``make check-gating`` and ``check-gating-fails``
+     - closed: passes, and fails on all three bad inputs
+   * - The plan's register file power figures disagreed with each other and
+       with the stated energy per edge, and judging IR at each run's own
+       power is conservative only while that stays above 1.5 mW a file.
+     - low
+     - The plan gives the measured figure (6.2 mW for four). The IR check
+       judges both cases, each run's own power and 1.5 mW a file, against
+       both levels' shares.
+     - ``make check-ir``
+     - closed: sign-off IR and ``check-ir`` pass on both bases (``runs/release_1_6.rst``)
+   * - The plan's demux table put the HopID lookup in the R1 to R2 step,
+       which contradicts the specification's rule that a packet right behind
+       a HopID write is looked up in the new table.
+     - low
+     - The plan's table was wrong, not the design: the lookup compares the
+       header while it sits in R2. The table and text are corrected.
+     - the top bench passes on every run, but no run was confirmed to put a
+       packet right behind a HopID write
+     - closed in the text, not shown by a run
+
