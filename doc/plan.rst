@@ -693,8 +693,10 @@ Scan
 
 Flip-flops are swapped for scan flops after the floorplan and stitched by
 location after a first placement, at each level. The partition has four
-chains on ``scan_in`` and ``scan_out``, of 852 or 853 flip-flops in the
-routed partition of revision B, its 20 spare flops included. The top passes the 32 partition chains to its ``scan_in``
+chains on ``scan_in`` and ``scan_out``, of 854 or 855 flip-flops in the
+routed partition of revision C, its 20 spare flops included. Each chain
+begins and ends at a flop on the plain clock, because the partition's timing
+model leaves a clock gate's delay out of a scan port's arcs. The top passes the 32 partition chains to its ``scan_in``
 and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N) and has four
 chains of its own on bits 32 to 35. Shift runs at 100 MHz in the ``shift``
 mode.
@@ -957,8 +959,8 @@ output. The test enable is ``scan_en``, so every register file clocks during
 shift. Words are interleaved over the four banks, so at one word per cycle
 each port of a bank runs on at most a quarter of the cycles. On the workload
 run the write ports run on 23% of the cycles and the read ports on 19%, and
-the four register files came to 6.2 mW in the first revision C layout, in
-place of 27.48 mW. The read data holds in the macro between reads, so
+the four register files came to 6.2 mW in the release 1.6 layout, in place
+of 27.48 mW. The read data holds in the macro between reads, so
 a stopped read clock leaves a bank's output as its last read left it, which
 is all that the read data registers take.
 
@@ -977,8 +979,8 @@ builder never balances them with the registers, and hung on the pair's
 buffer afterwards. They are sized once, as ``ICGx4`` in LVT, for the 25 fF
 clock pin. A gate and its wire to the pin take about 52 ps at SS and 24 ps at
 FF, and the pair's buffer, which now drives four gate inputs in place of four
-register file pins, got faster by about as much, so the first revision C
-layout measured an advance of 114 ps at SS and 61 ps at FF. A gate's enable
+register file pins, got faster by about as much, so the release 1.6 layout
+measured an advance of 119 ps at SS and 62 ps at FF. A gate's enable
 is launched from the ordinary tree, later than the gate's own clock, so its
 hold is easy and its setup still has about 650 ps.
 

@@ -3,9 +3,9 @@ stream-1,dpoa_stream,first route; register file pairs abutted,detailed route,+29
 stream-2,dpoa_stream,second register file pair on the 0.144 um track grid,GDS and views,+21.8 (sign-off +27.4),0,+10.4 (sign-off +10.2),+35.9 (sign-off +34.8),0,0,0 (13312 stock),3387,52.1,FAIL: ir 3.05 % VDD and 3.32 % VSS; record,stream_signoff.rst
 stream-3,dpoa_stream,M5 macro grid over the register files,GDS and views,+23.3 (sign-off +30.9),0,+7.3 (sign-off +6.6),+36.1,0,0,0 (stock markers not judged),3392,52.2,FAIL: ir 2.19 % VDD and 2.25 % VSS (record written),stream_signoff.rst
 top-1,dpoa_top,first route on the views of stream-2,GDS,+11.1,0,+13.8,+46.8,0,0,not run,60011,74,not run,
-top-2,dpoa_top,rebuilt on the views of stream-3,GDS,+11.9 (sign-off +12.7),0,+14.0 (sign-off +13.5),+44.6,0,0,3944 (M7.W.2 246; V6.S.1-2-3 3698),60018,74,"FAIL: gatesim 18 items; ir 11.37 % VDD and 11.70 % VSS; drc; levels; record",top_signoff.rst
+top-2,dpoa_top,rebuilt on the views of stream-3,GDS,+11.9 (sign-off +12.7),0,+14.0 (sign-off +13.5),+44.6,0,0,3944 (M7.W.2 246; V6.S.1-2-3 3698),60018,74,FAIL: gatesim 18 items; ir 11.37 % VDD and 11.70 % VSS; drc; levels; record,top_signoff.rst
 stream-4,dpoa_stream,register file clock buffers north of the row; fed from the top's M7 straps every 12.5 um,GDS and views,+22.5 (sign-off +28.6),0,+10.2 (sign-off +10.4),+35.3 (sign-off +33.1),0,0,0 (14230 stock),3388,52.1,PASS (ir 0.86 % VDD and 0.91 % VSS; record written),stream_signoff.rst
-top-3,dpoa_top,M7 straps every 12.5 um and a 2 um M8 and M9 mesh at 12.5 um; on the views of stream-4,GDS,+28.1 (sign-off +42.0),0,+11.2 (sign-off +4.4),+31.7 (sign-off +15.9),0,0,0 (94875 stock),60043,73.8,"FAIL: ir 3.71 % VDD and 4.37 % VSS (record written)",top_signoff.rst
+top-3,dpoa_top,M7 straps every 12.5 um and a 2 um M8 and M9 mesh at 12.5 um; on the views of stream-4,GDS,+28.1 (sign-off +42.0),0,+11.2 (sign-off +4.4),+31.7 (sign-off +15.9),0,0,0 (94875 stock),60043,73.8,FAIL: ir 3.71 % VDD and 4.37 % VSS (record written),top_signoff.rst
 stream-5,dpoa_stream,port budgets from flat timing (earliest at either corner less 20 ps); cell growth 1.118,global route (stopped),-34.5,-121.2,+1.8,+34.3,0,not run,not run,3382,54,not run,rebudget.rst
 stream-6,dpoa_stream,earliest budgets at FF less 10 ps,detailed route (extraction refused),-1.1,-1.1,+8.3,+34.0,0,1385,not run,3416,54,not run,rebudget.rst
 stream-7,dpoa_stream,register file row kept on the 0.144 um track phase,GDS and views,+10.8,0,+5.1,+35.3,0,0,not run,3429,54.6,not run,rebudget.rst
@@ -18,30 +18,36 @@ top-6,dpoa_top,rebuilt on the views of stream-10,GDS,+5.2,0,+13.3,+42.5,0,0,not 
 stream-11,dpoa_stream,register file grid halo 0.5 um,GDS and views,+11.1 (sign-off +11.3),0,+13.3 (sign-off +13.1),+37.4,0,0,0 (13421 stock),3387,53.7,FAIL: ir 1.029 % VDD (record written),rebudget.rst
 top-7,dpoa_top,rebuilt on the views of stream-11 (M8 and M9 mesh at 6.25 um from the work tree),GDS,+9.9,0,+14.8,+45.7,0,0,not run,58495,73,not run,rebudget.rst
 stream-12,dpoa_stream,core M5 straps every 2.7 um (halo back to 1 um),GDS and views,+10.6 (sign-off +15.0),0,+13.2 (sign-off +12.3),+37.9 (sign-off +37.5),0,0,0 (19396 stock),3386,53.7,PASS (ir 0.86 % VDD and 0.79 % VSS; record written),rebudget.rst
-top-8,dpoa_top,rebuilt on the views of stream-12 with the M8 and M9 mesh at 6.25 um,GDS,+55.3 (sign-off +67.2),0,+10.3 (sign-off +4.5),+42.1,0,0,0 (stock markers not judged),58462,73.4,"FAIL: ir 3.19 % VDD and 3.88 % VSS (own check-ir 1.86 % and 1.56 %; record written)",top_signoff.rst
+top-8,dpoa_top,rebuilt on the views of stream-12 with the M8 and M9 mesh at 6.25 um,GDS,+55.3 (sign-off +67.2),0,+10.3 (sign-off +4.5),+42.1,0,0,0 (stock markers not judged),58462,73.4,FAIL: ir 3.19 % VDD and 3.88 % VSS (own check-ir 1.86 % and 1.56 %; record written),top_signoff.rst
 stream-13,dpoa_stream,core fixed at 112.32 x 56.16 um; no functional setup check from scan_in; scan inputs' earliest budget -15 ps,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19451 stock),3383,53.6,PASS (ir 0.70 % VDD and 0.65 % VSS under the new limits; record written),closure.rst
 top-9,dpoa_top,rebuilt on the views of stream-13 with the scan setup exception at the top too,GDS,not recorded,not recorded,not recorded,not recorded,0,0,not run,not recorded,not recorded,"not run; flat timing met but out_req 365.2 ps over its 320 ps budget, scan_out 571.7 over 550, alarm hold -8.4 under -5",closure.rst
-top-10,dpoa_top,timed by the partition's budget views up to the ECO,GDS,+30.0 (sign-off +34.6),0,+14.0 (sign-off +13.6),+44.4 (sign-off +43.8),0,0,0 (143828 stock),not recorded,73.4,"FAIL: crossings (32 scan inputs taken as asynchronous); ir 2.72 % VDD and 3.30 % VSS open",closure.rst
+top-10,dpoa_top,timed by the partition's budget views up to the ECO,GDS,+30.0 (sign-off +34.6),0,+14.0 (sign-off +13.6),+44.4 (sign-off +43.8),0,0,0 (143828 stock),not recorded,73.4,FAIL: crossings (32 scan inputs taken as asynchronous); ir 2.72 % VDD and 3.30 % VSS open,closure.rst
 top-11,dpoa_top,scan setup exception kept inside the partition; GDS without time stamps,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (own check-ir 1.55 % and 1.36 %, 2.26 % and 2.01 % with the partition; record written)",closure.rst
 release-1.0 stream,dpoa_stream,make signoff from a clean checkout of dce1b83; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19451 stock),3383,53.6,PASS (29 passed; record compared),release_1_0.rst
 release-1.0 top,dpoa_top,make signoff from a clean checkout of dce1b83; same layout as top-11,GDS and views,+24.7 (sign-off +31.6),0,+13.8 (sign-off +13.4),+46.0 (sign-off +45.3),0,0,0 (145090 stock),58472,73.4,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass, check-ir 2.26 % and 2.01 % for both levels",release_1_0.rst
-top-12,dpoa_top,units held to their strips by regions; hold padded only under the margin (8 ps); scan enable tree repaired on extracted wires,GDS and views,+27.3 at 5 ps margin; +18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); check-ir 2.26 % and 1.95 % for both levels",unit_strips.rst
+top-12,dpoa_top,units held to their strips by regions; hold padded only under the margin (8 ps); scan enable tree repaired on extracted wires,GDS and views,+27.3 at 5 ps margin; +18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); check-ir 2.26 % and 1.95 % for both levels,unit_strips.rst
 release-1.1 stream,dpoa_stream,make signoff from a clean checkout of 2fd3c72; same layout as stream-13,GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_1.rst
-release-1.1 top,dpoa_top,make signoff from a clean checkout of 2fd3c72; same layout as top-12,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass",release_1_1.rst
+release-1.1 top,dpoa_top,make signoff from a clean checkout of 2fd3c72; same layout as top-12,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks pass,release_1_1.rst
 stream-eco1,dpoa_stream,"ECO 1 (alarm mask) on the routed database of release 1.1: 27 cells added (one isolating buffer), 2 removed, none moved; 55 nets rerouted",GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0 (19461 stock),3386,53.7,PASS (frozen and goals met; record written),eco1.rst
 release-1.2 stream,dpoa_stream,make signoff from a clean checkout of 300ca23; same layout as stream-13 (the frozen partition),GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_2.rst
 release-1.2 stream-eco1,dpoa_stream,make signoff from a clean checkout of 300ca23; same layout as stream-eco1,GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3386,53.7,PASS (frozen and goals met; record compared),release_1_2.rst
-release-1.2 top,dpoa_top,make signoff from a clean checkout of 300ca23; same layout as top-12 on the ECO partition,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks and checks-fail pass",release_1_2.rst
+release-1.2 top,dpoa_top,make signoff from a clean checkout of 300ca23; same layout as top-12 on the ECO partition,GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,OPEN: ir 2.72 % VDD and 3.30 % VSS (tool:); own checks and checks-fail pass,release_1_2.rst
 release-1.3 stream,dpoa_stream,make signoff from a clean checkout of 4af7dd1; same layout as stream-13 (the frozen partition),GDS and views,+11.9 (sign-off +22.5),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3383,53.6,PASS,release_1_3.rst
 release-1.3 stream-eco1,dpoa_stream,make signoff from a clean checkout of 4af7dd1; same layout as stream-eco1,GDS and views,+3.4 (sign-off +22.6),0,+10.4 (sign-off +10.4),+36.9 (sign-off +35.8),0,0,0,3386,53.7,PASS (frozen and goals met; record compared),release_1_3.rst
-release-1.3 top,dpoa_top,"make signoff from a clean checkout of 4af7dd1; same layout as top-12; each partition at 12.94 mW (1.5 mW per SRAM), the top 112.3 mW (284.1 mW at the Liberty's 6.87 mW)",GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,"PASS: ir 1.02 % VDD and 1.24 % VSS at 112.3 mW; own checks and checks-fail pass",release_1_3.rst
+release-1.3 top,dpoa_top,"make signoff from a clean checkout of 4af7dd1; same layout as top-12; each partition at 12.94 mW (1.5 mW per SRAM), the top 112.3 mW (284.1 mW at the Liberty's 6.87 mW)",GDS and views,+18.4 (sign-off +22.8),0,+7.9 (sign-off +8.3),+25.0 (sign-off +24.2),0,0,0,58400,73.1,PASS: ir 1.02 % VDD and 1.24 % VSS at 112.3 mW; own checks and checks-fail pass,release_1_3.rst
 release-1.4a stream,dpoa_stream,"make signoff from a clean checkout of a206daa (first revision B run); revision B: ECO 1 in the RTL, 160 spare cells in five clusters, pins from release 1.3's LEF",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
-release-1.4a top,dpoa_top,"make signoff from a clean checkout of a206daa (first revision B run, top pins placed freely); revision B: 216 spare cells in 13 clusters, router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.2 mW",GDS and views,+81.2 (sign-off +75.3),0,+9.0 (sign-off +8.7),+28.2 (sign-off +21.6),0,0,0,58428,73.3,"PASS: ir 1.03 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_4.rst
+release-1.4a top,dpoa_top,"make signoff from a clean checkout of a206daa (first revision B run, top pins placed freely); revision B: 216 spare cells in 13 clusters, router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.2 mW",GDS and views,+81.2 (sign-off +75.3),0,+9.0 (sign-off +8.7),+28.2 (sign-off +21.6),0,0,0,58428,73.3,PASS: ir 1.03 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass,release_1_4.rst
 release-1.4 stream,dpoa_stream,"make signoff from a clean checkout of 5586f1f; revision B, same layout as release-1.4a stream",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_4.rst
-release-1.4 top,dpoa_top,"make signoff from a clean checkout of 5586f1f; revision B with release 1.3's top pins (LEF byte-equal); 216 spare cells; router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.1 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,"PASS: ir 1.09 % VDD and 1.25 % VSS at 113.1 mW; own checks and checks-fail pass",release_1_4.rst
+release-1.4 top,dpoa_top,"make signoff from a clean checkout of 5586f1f; revision B with release 1.3's top pins (LEF byte-equal); 216 spare cells; router inputs padded for hold on extracted wires only; each partition at 13.05 mW, the top 113.1 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,PASS: ir 1.09 % VDD and 1.25 % VSS at 113.1 mW; own checks and checks-fail pass,release_1_4.rst
 eco2-1,dpoa_stream_eco2,"metal-only ECO 2 on revision B's routed partition, first mapping (srst and the alarm net taken as the RTL names them); 27 nets routed on M2-M4 between held wiring",ECO route and views,+23.1,0,+10.4,+28.7,0,0,not run,3400,53.9,"FAIL: frozen, V4, M5, V5 and M6 changed on two nets wired there in revision B",eco2.rst
 eco2-2,dpoa_stream_eco2,"!srst formed again from enable and rst_q, bit 4 joined at the third input of the alarm gate; 29 nets rerouted, 14 spares",ECO route and views,+23.3 (sign-off +24.5),0,+10.4 (sign-off +9.9),+28.7,0,0,0,3400,53.9,PASS (whole run; 30 passed),eco2.rst
 eco2-3,dpoa_stream_eco2,"revision B's own !srst net taken, after the independent review; 27 nets rerouted, 13 spares",ECO route and views,+23.3,0,+10.4,+28.7,0,0,not run,3400,53.9,"frozen, equiv, structure and slack pass (partial run)",eco2.rst
 release-1.5 stream,dpoa_stream,"make signoff from a clean checkout of faabeef; revision B rebuilt from rtl/, the ECO's start; DEF byte-equal to release 1.4's",GDS and views,+23.3 (sign-off +24.8),0,+10.4 (sign-off +9.9),+28.7 (sign-off +23.7),0,0,0,3400,53.9,PASS,release_1_5.rst
 release-1.5 stream-eco2,dpoa_stream_eco2,"make signoff from a clean checkout of faabeef; ECO 2 in metal alone: 13 spares in use, 27 nets rerouted on M2-M4, no cell changed, LEF byte-equal to revision B's",GDS and views,+23.3 (sign-off +27.2),0,+10.4 (sign-off +9.9),+28.7 (sign-off +26.2),0,0,0,3400,53.9,PASS (frozen 10 of 10; 27 nets),release_1_5.rst
-release-1.5 top,dpoa_top,"make signoff from a clean checkout of faabeef; top not laid out again (DEF byte-equal to release 1.4's), the ECO partition in its GDS, reports and checks; each partition at 13.06 mW, the top 113.2 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,"PASS: ir 1.09 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass",release_1_5.rst
+release-1.5 top,dpoa_top,"make signoff from a clean checkout of faabeef; top not laid out again (DEF byte-equal to release 1.4's), the ECO partition in its GDS, reports and checks; each partition at 13.06 mW, the top 113.2 mW",GDS and views,+92.8 (sign-off +109.6),0,+8.3 (sign-off +5.0),+25.1 (sign-off +20.3),0,0,0,58413,73.3,PASS: ir 1.09 % VDD and 1.25 % VSS at 113.2 mW; own checks and checks-fail pass,release_1_5.rst
+revc-stream-1,dpoa_stream,"revision C trial: register file port clocks gated (gates on the early branch, ICGx4 LVT), scan enable's setup set false during hold repair; advance 86.3 ps SS, 51.4 ps FF after the gate",GDS,+22.2,0,+7.2,+22.4,0,0,not run,3390,54,"power and ir only: 13.34 mW (logic 7.14), IR 0.39 %",power.rst
+revc-stream-2,dpoa_stream,"24 logic clock gates added; advance 114.4 ps SS, 61.1 ps FF",GDS and views,+26.7 (sign-off +33.6),0,+6.0 (sign-off +4.8),+21.2,0,0,0,3369,53.4,"FAIL: record only (12.33 mW, logic 6.13)",power.rst
+revc-top-1,dpoa_top,11 top clock gates; tree 12 levels against 9; top on revc-stream-2's views,GDS and views,+52.3,0,+8.5,+25.9,0,0,not run,not kept,not kept,"FAIL: hold at FF, 14 router and scan inputs, worst -9.8 ps; record",release_1_6.rst
+revc-top-2,dpoa_top,"20 ps more hold margin at the registers that capture the router and scan inputs, in the round on extracted wires",GDS and views,+42.1 (sign-off +62.5),0,+8.5 (sign-off +9.3),+28.1,0,0,0 (sign-off drc),not kept,not kept,FAIL: record only (own 6.89 mW),release_1_6.rst
+release-1.6 stream,dpoa_stream,scan chains begin and end on the plain clock; make signoff from a clean checkout of ff9370b,GDS and views,+20.6 (sign-off +24.5),0,+10.4 (sign-off +10.3),+31.9 (sign-off +31.7),0,0,0,3428,54.3,"PASS: 12.22 mW (logic 6.02), IR 0.34 % VDD and 0.43 % VSS",release_1_6.rst
+release-1.6 top,dpoa_top,"make signoff from a clean checkout of ff9370b; each partition at its own run's 12.22 mW, the top 104.73 mW (own 6.95)",GDS and views,+46.9 (sign-off +60.9),0,+8.4 (sign-off +8.1),+21.6 (sign-off +22.0),0,0,0,58446,73,PASS: ir 0.97 % VDD and 1.17 % VSS; own checks and checks-fail pass,release_1_6.rst
