@@ -477,6 +477,213 @@ input registers, as before, and the tenths of a picosecond on the other groups c
 the top gives each port is unchanged, so no margin moved: the least is still
 7.2 ps, on ``alarm`` at its earliest at SS, and no budget changed.
 
+Revision C
+----------
+
+Revision C (release 1.6) lays both levels out again with their clocks gated
+for power, on the same floorplan, outline and pins, so both LEFs are byte for
+byte those of release 1.5. No budget change was planned. Both levels were
+laid out once more after the scan chains were made to begin and end at a
+flip-flop on the plain clock (*Integration notes*, Scan), which moved the
+paths at the scan ports. The figures below come from flat timing of those
+layouts, with the partition's own netlist and parasitics in all eight
+places, in the release 1.6 run. Each slack is the worst over the eight
+instances, with the instance that sets it in brackets (``u_streamN``). The
+margin is the least distance between what the top gives the group and its
+budget, at the latest delay at SS or at the earliest delay at SS or FF,
+whichever is smaller. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 22
+
+   * - Ports
+     - Budget, func
+     - Setup slack SS, release 1.5
+     - Setup slack SS, revision C
+     - Hold slack FF, release 1.5
+     - Hold slack FF, revision C
+     - Least margin, revision C
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 149.9 (0)
+     - 142.1 (0)
+     - 54.5 (4)
+     - 58.5 (4)
+     - 26.7 earliest at FF (``in_data[11]``, 4), 83.8 latest
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 141.8 (0)
+     - 109.9 (0)
+     - 56.0 (4)
+     - 62.3 (4)
+     - 24.4 earliest at FF (``cfg_valid``, 4), 45.1 latest
+   * - ``rst_n``
+     - 360, 0
+     - 235.7 (0)
+     - 214.4 (0)
+     - 63.6 (2)
+     - 72.9 (5)
+     - 35.4 earliest at FF (5), 95.2 latest
+   * - ``out_req``
+     - 320, 0
+     - 383.0 (3)
+     - 278.8 (7)
+     - 50.7 (2)
+     - 80.3 (2)
+     - 24.8 earliest at FF (2), 63.3 latest
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 239.9 (4)
+     - 170.7 (7)
+     - 75.1 (5)
+     - 79.2 (1)
+     - 24.7 earliest at FF (``out_data[5]``, 1), 100.9 latest
+   * - ``alarm``
+     - 190, -5
+     - 240.9 (6)
+     - 311.8 (6)
+     - 81.3 (5)
+     - 86.5 (2)
+     - 16.2 earliest at FF (2), 88.5 latest
+   * - ``scan_en``
+     - 570, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     -
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - no check
+     - no check
+     - 55.8 (2)
+     - 51.6 (6)
+     - 27.9 earliest at FF (6)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 121.9 (4)
+     - 88.9 (2)
+     - 45.0 (5)
+     - 44.0 (1)
+     - 25.2 earliest at FF (5), 37.2 latest
+
+Every port meets in every instance at both corners, and every budget covers
+what the top gives, so flat timing calls for no change and no budget changed.
+The least margin is 16.2 ps, on ``alarm`` at its earliest at FF, where the
+old value need only hold until 11.2 ps after the mean edge at ``u_stream2``
+against a budget of -5 ps (7.2 ps in release 1.5, on the same port at SS).
+The scan outputs come nearest their latest budget: the top needs 512.8 ps
+after the pin at ``u_stream3``, where release 1.5 needed 464.8 ps, and
+37.2 ps of the 550 ps are left. We did not trace that rise.
+
+The inputs lost up to 36.5 ps of their latest margin. The configuration
+group keeps 45.1 ps, on ``cfg_data[10]`` at ``u_stream0``, where release 1.5
+kept at least 81.6 ps. We timed that path through the pin in a flat timing
+session on the layouts of both releases. The wire from the demux's R4
+register of pair 0 to ``u_stream0``, the far end of its pair, now passes
+seven buffers where release 1.5's passed five, and takes 440 ps at SS from
+the register's clock pin to the partition's pin, against 382 ps. The clock
+does not explain it, because the R4 registers launch before the partitions'
+input registers at every instance (below).
+
+Paths inside each instance keep 21.2 ps of setup at SS (the partition's own
+final report gives the same figure on the same path, the loop's multiplier
+into ``u_dpll.integ[15]``), 10.4 ps of hold at FF and 31.9 ps at SS, in all
+eight places. Paths out of the instances keep 88.9 to 114.5 ps of setup at
+SS and 44.0 to 53.4 ps of hold at FF. Setup at FF keeps at least 359.8 ps in
+and 230.1 ps out.
+
+The top's clock tree is deeper than in release 1.5 (12 levels in place of 9),
+because the partitions' own insertion grew by 40 ps behind their clock gates
+(256.8 ps mean at SS and 135.8 ps at FF in the partition's final report, 217.0
+and 118.6 ps in release 1.5). The partitions' ``clk`` pins are still clocked
+at 207.4 to 212.7 ps at SS, close to release 1.5's 190.6 to 209.8 ps, so in
+the top's final report each pin is fed 209.7 to 215.0 ps ahead of the mean at
+the top's registers, where release 1.5 had 162.2 to 181.4 ps. The boundaries
+still line up within the window. The table gives the mean clock arrival at
+each instance's registers and the largest skew over its 50 worst paths in and
+out, computed as in *Clock across the boundary*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Instance
+     - Mean clock, SS
+     - Mean clock, FF
+     - Into, SS
+     - Out of, SS
+     - Into, FF
+     - Out of, FF
+   * - ``u_stream0``
+     - 431.4
+     - 240.5
+     - 9.2
+     - -12.2
+     - 6.2
+     - -14.9
+   * - ``u_stream1``
+     - 433.4
+     - 240.9
+     - 10.5
+     - -14.1
+     - 6.6
+     - -15.3
+   * - ``u_stream2``
+     - 430.8
+     - 238.5
+     - 5.6
+     - -15.9
+     - -6.7
+     - -9.3
+   * - ``u_stream3``
+     - 433.7
+     - 242.2
+     - 7.3
+     - -18.9
+     - 5.7
+     - -13.7
+   * - ``u_stream4``
+     - 433.6
+     - 242.2
+     - 19.7
+     - 5.7
+     - 8.2
+     - 16.9
+   * - ``u_stream5``
+     - 435.9
+     - 240.9
+     - 17.4
+     - 3.5
+     - 7.4
+     - 18.3
+   * - ``u_stream6``
+     - 429.2
+     - 242.6
+     - 22.7
+     - -12.7
+     - 9.7
+     - -8.7
+   * - ``u_stream7``
+     - 433.2
+     - 246.7
+     - 26.4
+     - -10.9
+     - 13.8
+     - -12.9
+
+The largest skew is 26.4 ps at SS (into ``u_stream7``) and 18.3 ps at FF
+(out of ``u_stream5``), within the 40 ps window (30.1 and 23.9 ps in release
+1.5). The top's registers have a mean arrival of 422.4 ps at SS and 237.7 ps
+at FF. At the inputs the demux's R4 registers now clock from 5.6 ps
+(``u_stream2``) to 26.4 ps (``u_stream7``) before the partitions' input
+registers at SS, and an early launch gives the inputs that much more of their
+setup budget. At the outputs the assemblers' pair registers clock from
+18.9 ps before the partitions' output registers (``u_stream3``) to 5.7 ps
+after them (``u_stream4``) at SS.
+
 How the top holds the budgets
 -----------------------------
 
@@ -489,8 +696,9 @@ them, although every flat slack was positive. The top's flow therefore times
 the partition by budget views up to its ECO. A budget view is the routed
 partition's own view with every port arc set from the budgets in the
 partition's functional constraints, counted from the mean clock arrival at its
-registers (226.8 ps behind ``clk`` at SS, 122.4 ps at FF), so that the top sees
-a partition that uses all of its budgets. The final reports, sign-off and flat
+registers (256.8 ps behind ``clk`` at SS and 135.8 ps at FF for the revision
+C partition of the release 1.6 run), so that the top sees a partition that
+uses all of its budgets. The final reports, sign-off and flat
 timing use the partition's own views.
 
 .. list-table::

@@ -8,47 +8,50 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Release 1.5 is revision B with ECO 2, the truncated packet flag, which is bit
-4 of ``ALARM`` and ``ALARM_MASK`` (*Ports, registers and behaviour*, sections
-Registers and Ingress). Revision B is the design of release 1.4, which has
-the alarm mask in its RTL and spare cells in both layouts. ECO 2 was made in
-metal alone on revision B's routed partition, from its spare cells, and is
-planned in the *Design plan* (section ECO 2: truncated packet flag). No cell
-was added, removed, moved or resized. 27 nets were routed again on M2 to M4,
-and V4 and every layer above it are as in revision B. The partition's LEF is
-revision B's byte for byte, and so release 1.3's. The top was not laid out
-again: its DEF is release 1.4's byte for byte, and its GDS differs from
-release 1.4's only inside the partition's cell. There is one partition
-layout, which the top places eight times.
+Release 1.6 is revision C, which is release 1.5 built again for less power
+(*Design plan*, section Revision C: power recovery). The truncated packet
+flag of ECO 2, bit 4 of ``ALARM`` and ``ALARM_MASK`` (*Ports, registers and
+behaviour*, sections Registers and Ingress), now stands in the RTL, where
+release 1.5 made it in metal on revision B's partition. Each port of each
+register file is clocked through its own clock gate, enabled by the port's
+own enable, and register groups that seldom load sit behind 24 logic clock
+gates in the partition and 11 at the top. Both levels were laid out again on
+release 1.5's floorplan, outline, pins and spare clusters, so both LEFs are
+byte for byte those of release 1.5, and so of release 1.3. There is one
+partition layout, which the top places eight times.
 
-At the block's pins the one change is on ``irq``. Bit 4 of ``ALARM_MASK``
-is 0 after reset, so ``irq[n]`` now also rises when ``u_stream<n>`` sees a
-truncated packet. Software that does not want this event sets the mask bit.
+Nothing that is seen at the block's pins changes against release 1.5. Bit 4
+of ``ALARM_MASK`` is 0 after reset, so ``irq[n]`` also rises when
+``u_stream<n>`` sees a truncated packet, as in release 1.5. The chip's wiring
+to the block can stay as it is. The block draws less: 104.7 mW in the top's
+sign-off of the release 1.6 run, where release 1.5 took 113.2 mW with each
+partition at the specification's 1.5 mW per register file (see *Power*).
 
-Release 1.4 can still be rebuilt from its commit, 5586f1f, and release 1.3
-from 4af7dd1.
+Release 1.5 can still be rebuilt from its commit, faabeef, release 1.4 from
+5586f1f and release 1.3 from 4af7dd1.
 
 Views
 -----
 
-``make`` builds revision B's partition in ``build/dpoa_stream``, then ECO 2
-on its routed database in ``build/dpoa_stream_eco2``, then the top in
-``build/dpoa_top``. The hand-off views of the partition are the ECO's, in
-``build/dpoa_stream_eco2/views/``. Its Liberty files, netlist, SPEF, GDS and
-constraints are written again from the ECO's layout, and its LEF comes out
-byte for byte as revision B's. The top's views are in
-``build/dpoa_top/views/``. All are written from the final stage of that
+``make`` builds the partition in ``build/dpoa_stream`` and then the top in
+``build/dpoa_top``. The hand-off views are in ``build/dpoa_stream/views/``
+and ``build/dpoa_top/views/``. All are written from the final stage of that
 layout, and the final DEF stays beside that stage's database as
 ``6_final.def``. Nothing built is committed. Times are in ps and loads in fF,
 in the constraints and in the Liberty files. In the table, ``NAME`` is
 ``dpoa_stream`` or ``dpoa_top``.
 
-Revision B's partition is still built and signed off, because it is the
-ECO's start, but its views in ``build/dpoa_stream/views/`` are not handed
-off. The top's layout is built around its abstract and budget views (see
-*Partition port budgets*), which ECO 2 leaves as they were. The top's final
-reports, its sign-off, its GDS merge and the checks below take the ECO
-partition.
+The benches are held byte for byte as release 1.5 ran them, and they read
+their vectors from ``build/dpoa_stream_eco2/src/tests/cases``, where that
+release's build wrote them. ``make bench-vectors`` copies the vectors from
+``tests/cases`` to that folder, and ``make signoff`` and
+``make signoff-function`` (part of ``make ci``) run it before the benches.
+Nothing else is built there.
+
+The top's layout is built around the partition's budget views (see
+*Partition port budgets*), made from the routed partition of the same build.
+The top's final reports, its sign-off, its GDS merge and the checks below
+take the partition's own views.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +63,7 @@ partition.
    * - ``NAME.gds``
      - all
      - KLayout, which merges ``6_final.def`` with the kit's cell layouts and,
-       at the top, with the ECO partition's GDS
+       at the top, with the partition's GDS
    * - ``NAME.lef``
      - all
      - the router, from ``6_final.odb`` in the session of the slow model, with
@@ -94,10 +97,10 @@ and a flat timing run reads the partition's SPEF once for each instance
 
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
-``scripts/pins_from_lef.tcl``). In the release 1.5 run the LEFs of revision
-B's partition, of the ECO partition and of the top are each byte for byte
-those of release 1.3. Outlines, pins and budgets are as they were, and the
-chip's wiring to the block can stay as it is.
+``scripts/pins_from_lef.tcl``). The LEFs of the partition and the top in the
+release 1.6 run are each byte for byte those of the release 1.5 run (compared
+with ``cmp``), and so those of release 1.3. Outlines, pins and budgets are as
+they were.
 
 Constraints
 ~~~~~~~~~~~
@@ -109,10 +112,10 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner and by mode. In the release 1.5 run the
+The register differs by corner and by mode. In the release 1.6 run the
 files name the clock pins of these registers:
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.5 run)
+.. list-table:: Reference registers of the hand-off constraints (release 1.6 run)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -123,26 +126,32 @@ files name the clock pins of these registers:
      - FF
    * - partition
      - ``func``
-     - ``u_sdp_store.g_word[0].lo_half[19]``
-     - ``u_ebuf.wr_data_pair0[35]``
-     - ``u_dpll.integ[11]``
+     - ``u_ebuf.wr_row_pair1[0]``
+     - ``u_ebuf.pair1_data[17]``
+     - ``u_sdp_store.g_word[23].hi_half[26]``
    * - partition
      - ``shift``
-     - ``u_ingress.m_stamp[1]``
-     - ``u_dpll.u_mult_q.partial[0][17]``
-     - ``u_ingress.m_stamp[14]``
+     - ``u_ingress.s2_data[52]``
+     - ``u_ingress.m_stamp_new``
+     - ``u_dpll.u_mult_p.partial[3][10]``
    * - top
-     - ``func``, ``shift``
-     - ``u_link1.g_pair[0].pair_data[1]``
-     - ``u_link0.active_owned[5]``
-     - ``u_link1.g_lane[0].u_scrambler.state[1]``
+     - ``func``
+     - ``u_link1.active_stream[67]``
+     - ``u_link1.frame_data[50]``
+     - ``u_demux.r1_data[9]``
+   * - top
+     - ``shift``
+     - ``u_link1.g_lane[2].u_scrambler.lane_out[3]``
+     - ``u_link1.g_lane[3].u_scrambler.state[4]``
+     - ``u_demux.g_pair[0].r4_rst_n``
 
-The ECO kept the partition's clock tree, and its final report gives the
-clock arrivals of revision B's. Even so, each of the six partition files
-names another register than revision B's files of the same run, which name
-those of release 1.4. Among 3,409 registers the one nearest the mean can move
-with any change in the extracted wires. The top's files name the same
-registers as in release 1.4, on the same layout.
+Every file names another register than in release 1.5, since both layouts
+are new. Among 3,419 registers of the partition the one nearest the mean can
+move with any change in the extracted wires. The top's files now name one
+register for each mode, as the partition's always have. In scan shift the
+timer passes no edge through a clock gate whose test enable is held high (see
+*Checks*), so the registers behind the top's new gates drop out of the mean
+in that mode.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -156,7 +165,7 @@ their spread differs from register to register.
 Checks
 ~~~~~~
 
-These checks ran in ``make checks`` on the layouts of the release 1.5 run.
+These checks ran in ``make checks`` on the layouts of the release 1.6 run.
 Other checks read the same files under their stage names (``6_final.gds``,
 ``6_final.v``, ``6_final.spef``), of which the views are copies.
 
@@ -168,25 +177,28 @@ Other checks read the same files under their stage names (``6_final.gds``,
      - Check
      - Result
    * - constraints
-     - ``make -f flow/flow.mk DESIGN=NAME check-views`` (with ``ECO=eco2``
-       for the ECO partition) reads each file back alone in a fresh OpenROAD
-       session with ``NAME.v``, ``NAME.spef``, the LEFs and the corner's
-       Liberty. It fails on a command that is not SDC (``source`` among
-       them), a Tcl variable or substitution, a port delay without a
-       reference pin, a read error, a ``check_setup`` report other than the
-       committed constraints' own, or a worst setup or hold slack more than
-       0.05 ps from the one that the committed constraints gave when the file
-       was written. ``check-views-fails`` sees it fail on the committed
-       constraints and on a written file without its reference pins.
-     - all 12 hand-off files pass, and so do revision B's six. ``check_setup``
-       is clean, but for the partition in scan shift, where it reports 1,600
-       unconstrained endpoints with the committed constraints as well. A
-       clock gate whose test enable is held high passes no edge in OpenSTA,
-       so the scan inputs that the flops behind it feed are left untimed.
-       Sign-off times those paths.
+     - ``make -f flow/flow.mk DESIGN=NAME check-views`` reads each file back
+       alone in a fresh OpenROAD session with ``NAME.v``, ``NAME.spef``, the
+       LEFs and the corner's Liberty. It fails on a command that is not SDC
+       (``source`` among them), a Tcl variable or substitution, a port delay
+       without a reference pin, a read error, a ``check_setup`` report other
+       than the committed constraints' own, or a worst setup or hold slack
+       more than 0.05 ps from the one that the committed constraints gave
+       when the file was written. ``check-views-fails`` sees it fail on the
+       committed constraints and on a written file without its reference
+       pins.
+     - all 12 hand-off files pass. ``check_setup`` is clean in the
+       functional mode. In scan shift it reports 2,749 unconstrained
+       endpoints in the partition and 1,134 in the top, with the committed
+       constraints as well (1,600 and none in release 1.5). A clock gate
+       whose test enable is held high passes no edge in OpenSTA, so the scan
+       inputs of the flops behind it are left untimed, and revision C has
+       more such flops. Sign-off times those paths.
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
-     - within 5.3 ps of flat timing on every port group
+     - within 4.1 ps of flat timing on every data port group, and within
+       5.5 ps on the scan ports at FF. On ``scan_out`` at SS the model is
+       11.1 ps optimistic.
    * - partition model, TT, and the top's models
      - read by nothing in this project
      - not checked
@@ -195,22 +207,16 @@ Other checks read the same files under their stage names (``6_final.gds``,
        fails on a driver of a loaded net without parasitics.
      - flat timing met at SS and FF in all eight instances
    * - partition LEF and GDS
-     - the LEF of revision B's partition is read by every stage of the
-       top's flow, and the ECO's GDS by the top's GDS merge. The ECO's own
-       sign-off judges its GDS, and the top's sign-off reads the ECO's LEF
-       and GDS and judges the merged GDS.
-     - DRC and LVS pass in the whole sign-off runs of the ECO partition and
-       the top. The two LEFs are equal byte for byte.
+     - the LEF is read by every stage of the top's flow, and the GDS by the
+       top's GDS merge. The partition's own sign-off judges its GDS, and the
+       top's sign-off reads its LEF and GDS and judges the merged GDS.
+     - DRC and LVS pass in the whole sign-off runs of both levels. The LEF
+       equals release 1.5's byte for byte.
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
-       LVS judge the GDS. ``make -f flow/flow.mk DESIGN=dpoa_top
-       check-gds-eco`` merges the top's DEF once more with revision B's
-       partition and compares the two GDS files cell by cell
-       (``scripts/gds_compare.py``). It fails on a difference outside the
-       partition's cell.
-     - DRC and LVS pass in the top's whole sign-off run. ``check-gds-eco`` compared 254 cells and found only ``dpoa_stream`` changed, on M2 to M4 and their vias. The LEF
-       is not checked.
-
+       LVS judge the GDS.
+     - DRC and LVS pass in the top's whole sign-off run. The LEF equals
+       release 1.5's byte for byte and is not checked otherwise.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +226,9 @@ top's final reports and its sign-off do, on the top's ``6_final.odb`` and
 SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
 parasitics, setup at SS and hold at FF, and fails where the model passes a
-port that flat timing fails. Both read the ECO partition's files. Its tables
-are ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release
-1.5 run it gave, worst over the group's ports, in ps:
+port that flat timing fails. Its tables are
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release 1.6
+run it gave, worst over the group's ports, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -236,80 +242,91 @@ are ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release
      - model
      - difference
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 149.9
-     - 153.3
-     - +3.4
-     - 54.5
-     - 52.0
-     - -2.5
+     - 142.1
+     - 144.8
+     - +2.7
+     - 58.5
+     - 56.4
+     - -2.1
    * - ``cfg_*``
-     - 141.8
-     - 145.2
-     - +3.4
-     - 56.0
-     - 53.4
-     - -2.6
+     - 109.9
+     - 112.7
+     - +2.8
+     - 62.3
+     - 60.2
+     - -2.1
    * - ``rst_n``
-     - 235.7
-     - 239.2
-     - +3.5
-     - 63.6
-     - 61.0
-     - -2.6
+     - 214.4
+     - 217.1
+     - +2.7
+     - 72.9
+     - 68.9
+     - -4.0
    * - ``out_req``
-     - 383.0
-     - 386.4
-     - +3.4
-     - 50.7
-     - 48.2
+     - 278.8
+     - 281.6
+     - +2.8
+     - 80.3
+     - 77.8
      - -2.5
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 239.9
-     - 235.1
-     - -4.8
-     - 75.1
-     - 77.1
-     - +2.0
+     - 170.7
+     - 166.7
+     - -4.0
+     - 79.2
+     - 81.1
+     - +1.9
    * - ``alarm``
-     - 240.9
-     - 235.6
-     - -5.3
-     - 81.3
-     - 83.4
-     - +2.1
+     - 311.8
+     - 307.7
+     - -4.1
+     - 86.5
+     - 88.5
+     - +2.0
    * - ``scan_en``, ``scan_in``
      - untimed
      - untimed
      -
-     - 55.8
-     - 55.6
-     - -0.2
+     - 51.6
+     - 46.1
+     - -5.5
    * - ``scan_out``
-     - 121.9
-     - 125.2
-     - +3.3
-     - 45.0
+     - 88.9
+     - 100.0
+     - +11.1
      - 44.0
-     - -1.0
+     - 47.6
+     - +3.6
 
 A positive difference is optimism of the model. On the data ports the model
-is 3.4 to 3.5 ps optimistic on the inputs at SS and 2.0 to 2.1 ps on the
-outputs at FF, and pessimistic by 4.8 to 5.3 ps on the outputs at SS and 2.5
-to 2.6 ps on the inputs at FF. That is far inside the least slack of any
-group. ECO 2 moved two rows against release 1.4. ``alarm`` at SS lost 103.5
-ps in flat timing (344.4 to 240.9 ps), because it now passes an inverter and
-an OAI21 in the register block's spare cluster, and ``rst_n`` lost 15.1 ps
-(250.8 to 235.7 ps), because the reset term that it drives into the flags now
-also reaches the new flag in the cluster. The other
-rows moved by 0.1 ps at most. The scan rows agree to 3.3 ps at SS and 1.0 ps
-at FF. On ``scan_out`` at SS the model finds its worst in ``u_stream7`` and
-flat timing in ``u_stream4``. These paths end at the top's ``scan_out``
-ports, whose budgets count from the top register nearest the mean clock
-arrival, and the model's run and flat timing each choose that register in
-their own session (see *Clock*). On the first top layout of revision B, whose
-pins the flow had placed, the model gave ``scan_out`` at SS 15.0 ps less
-slack than flat timing. We did not trace that difference, and it is gone on
-the final layout. Scan inputs take no setup check in the functional mode.
+is 2.7 to 2.8 ps optimistic on the inputs at SS and 1.9 to 2.0 ps on the
+outputs at FF, and pessimistic by 4.0 to 4.1 ps on the outputs at SS and 2.1
+to 4.0 ps on the inputs at FF, as in release 1.5 to within 1.5 ps. That is
+far inside the least slack of any group.
+
+The scan ports need care, because a partition's timing model leaves a clock
+gate's delay out of the arcs of a scan port whose first or last flip-flop
+sits behind a gate. On the first revision C layouts the stitch by place took
+no account of the gates, and the model was 19.5 ps optimistic on the hold of
+``scan_in`` and 23.4 ps pessimistic on that of ``scan_out`` at FF, the same
+on all four chains. In release 1.5 it agreed with flat timing there to
+1.0 ps. Every chain now begins and ends at a flip-flop on the plain clock
+(see *Scan*), both levels were laid out again, and in the release 1.6 run the
+model is within 5.5 ps of flat timing on both scan ports at FF. It is now
+5.5 ps pessimistic on ``scan_in`` (46.1 against 51.6 ps, both at ``u_stream6``)
+and 3.6 ps optimistic on ``scan_out`` (47.6 ps at ``u_stream4`` against
+44.0 ps at ``u_stream1``). Scan inputs take no setup check in the functional
+mode.
+
+On ``scan_out`` at SS the model is 11.1 ps optimistic (100.0 against
+88.9 ps, both at ``u_stream2``), and by 11.1 to 13.1 ps on each of the four
+bits, where release 1.5 read 3.3 ps. We did not trace this. The top's final
+reports and its sign-off time these paths on the model, so they see about
+11 ps more setup on ``scan_out`` than there is. Flat timing, which checks
+every instance with both netlists, still finds 88.9 ps. These paths end at
+the top's ``scan_out`` ports, whose budgets count from the top register
+nearest the mean clock arrival, and the model's run and flat timing each
+choose that register in their own session (see *Clock*).
 
 Estimates
 ~~~~~~~~~
@@ -320,11 +337,12 @@ macro's layout in their place before DRC and LVS of the chip. Their timing is
 the kit's typical view, derated by 10% at every corner, so each figure that
 rests on it is an estimate: the slack of every path that starts or ends at a
 register file, inside the partition, at every corner, and the load of their
-clock pins on the partition's clock trunk, which the insertion delay at SS
-and FF takes from the typical view too. ``check-views`` found no port path of
-the ECO partition that reaches a register file, so the port arcs of the
-partition's models, the top's timing on them and the comparison above do not
-rest on that view.
+clock pins on the port clock gates, which the insertion delay at SS and FF
+takes from the typical view too. Their power is the view's too, so every
+power and IR figure is an estimate. ``check-views`` found no port path of the
+partition that reaches a register file, so the port arcs of the partition's
+models, the top's timing on them and the comparison above do not rest on
+that view.
 
 Outline and pins
 ----------------
@@ -333,8 +351,8 @@ The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to
 M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
 partitions stand in one column, ``u_stream0`` at the south. The places below
-are from the top's LEF, which is release 1.3's in release 1.4 and in the
-release 1.5 run alike.
+are from the top's LEF, which is release 1.3's in releases 1.4 and 1.5 and
+in the release 1.6 run alike.
 
 .. list-table::
    :header-rows: 1
@@ -390,23 +408,25 @@ block more sparsely must run its own drop analysis.
 Inside the block, each partition's supply pins are M6 straps, which the top's
 M7 straps cross at 99 points a rail. Those crossings are the partition's feed
 points, and its own sign-off run takes its supply there
-(``[power] sources`` in ``signoff/dpoa_stream.toml`` and
-``signoff/dpoa_stream_eco2.toml``, generated from the top's grid by
-``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
+(``[power] sources`` in ``signoff/dpoa_stream.toml``, generated from the
+top's grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
 
 Power is counted at TT with the activity of each level's own sustained bench
-run. In the release 1.5 run the ECO partition takes 34.54 mW in its own
-sign-off (34.53 mW for revision B's in the same run), of which 27.48 mW is
-its four register files at the 6.87 mW that their Liberty view gives. At that
-power the block takes 285.0 mW in all, 8.74 mW of it the top's own cells
-(``check-ir``). The specification assumes 1.5 mW per register file, which
-brings a partition to 34.54 - 27.48 + 4 x 1.5 = 13.06 mW and the block to
-113.2 mW in the top's sign-off (104.48 mW of it the eight partitions). The
-top's sign-off takes each partition at that figure (``power.macro_mw`` in
-``signoff/dpoa_top.toml``), and ``check-ir`` fails if the figure there
-strays by more than 0.05 mW from the one derived from the ECO partition's own
-sign-off run. The static drop is shared as 1% inside each partition and 2% at
-the top, and the two add. The figures below come from the release 1.5 run.
+run, and both levels are judged on one basis, each run's own power. In the
+release 1.6 run the partition takes 12.22 mW in its own sign-off, of which
+6.02 mW is its logic and 6.20 mW its four register files at their Liberty
+figure. A register file port now takes a clock edge only when it is enabled,
+so each register file draws about 1.55 mW on the workload, where release 1.5
+drew 6.87 mW. The top's sign-off takes each partition at its own run's
+12.22 mW, read from the partition's sign-off run, and no partition power is
+typed into ``signoff/dpoa_top.toml``. So the block takes 104.7 mW, of which
+6.95 mW is the top's own cells and 97.78 mW the eight partitions.
+``check-ir`` fails if the top's run counts other than eight times the
+partition's own power, or if a partition power is typed into the top's
+configuration. Beside that basis it gives the case of the specification's
+1.5 mW per register file, 12.02 mW a partition and 103.1 mW for the block.
+The static drop is shared as 1% inside each partition and 2% at the top, and
+the two add. The figures below come from the release 1.6 run.
 
 .. list-table::
    :header-rows: 1
@@ -415,65 +435,77 @@ the top, and the two add. The figures below come from the release 1.5 run.
    * - Result
      - Power assumed
      - Drop, VDD and VSS
-   * - ECO partition, its own sign-off
-     - Liberty, 34.54 mW
-     - 0.70%, 0.65%
+   * - partition, its own sign-off
+     - its own run, 12.22 mW
+     - 0.34%, 0.43%
    * - top, its own sign-off
-     - 1.5 mW per register file, 113.2 mW
-     - 1.09%, 1.25%
+     - each partition at its own run's power, 104.7 mW
+     - 0.97%, 1.17%
    * - top, ``make checks`` (``check-ir``)
-     - Liberty, 285.0 mW
-     - 1.62%, 1.30%
+     - each partition at its own run's power, 104.7 mW
+     - 1.01%, 1.03%
    * - top, ``check-ir``
-     - 1.5 mW per register file, 113.2 mW
-     - 1.11%, 1.07%
+     - 1.5 mW per register file, 103.1 mW
+     - 1.01%, 1.03%
    * - sum of both levels, ``check-ir``
-     - Liberty
-     - 2.32%, 1.94%
+     - each level's own run
+     - 1.35%, 1.46%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
-     - 1.37%, 1.32%
+     - 1.34%, 1.45%
 
-Every drop is that of release 1.4 to the hundredth of a percent, since ECO 2
-raises each partition's figure by 0.01 mW. The partition's own sign-off stays at the
-Liberty's power, which is the more severe case, because ``power.macro_mw``
-can only add to a memory's Liberty power, not lower it. The partition's drop
-at 1.5 mW per register file (about 0.27% and 0.24%, as the sums use it) is
-its sign-off figure scaled with its power, an estimate. Sign-off's model
-joins each hardened partition's whole current at one node at its centre,
-while the layout feeds each partition at the 99 crossings a rail, and
-``check-ir`` draws each partition's current at those crossings. On VSS
-sign-off finds its worst drop at that node in ``u_stream7``, and
-``check-ir`` reads 0.18 points less. On VDD both find their worst at the
-clock buffer ``clkbuf_1_0_0_clk`` in the top's own logic, where ``check-ir``
-reads 0.02 points more. Sign-off's model has not been run at the Liberty's
-power since release 1.2, where it gave 2.72% and 3.30% on that release's
-layout, over the top's 2% share.
+Each partition now draws about a third of its former power, and every drop
+is below release 1.5's but one. In the release 1.5 run the partition's
+sign-off read 0.70% and 0.65% at 34.54 mW, the top's 1.09% and 1.25% with
+each partition at a typed-in 13.06 mW, and ``check-ir`` summed both levels to
+1.37% and 1.32% at 1.5 mW per register file and to 2.32% and 1.94% at the
+Liberty's power. The exception is the sum on VSS at 1.5 mW per register
+file, 1.45% against 1.32%. The top's part fell from 1.07% to 1.03%, but the
+partition's part rose from 0.25% to 0.43%, its sign-off drop on VSS, which
+now lies at the clock buffer ``clkbuf_leaf_5_clk`` and exceeds its 0.34% on
+VDD. We did not trace that rise. The sum stays well inside the 3% limit.
+With the ports gated, the register files' Liberty power on the workload
+comes close to the specification's 1.5 mW, so the two cases now differ by
+0.01 points. The partition's drop at 1.5 mW per register file
+(about 0.33% and 0.43%, as the sums use it) is its sign-off figure scaled
+with its power, an estimate.
+
+Sign-off's model joins each hardened partition's whole current at one node at
+its centre, while the layout feeds each partition at the 99 crossings a rail,
+and ``check-ir`` draws each partition's current at those crossings. Sign-off
+finds its worst VDD drop at the clock buffer ``clkbuf_1_0_0_clk`` in the
+top's west strip and its worst VSS drop at the node of ``u_stream7``.
+``check-ir`` finds its worst on both rails in the west strip beside that
+buffer (x = 12.4 um, y = 177.4 um), 0.04 points above sign-off on VDD and
+0.14 points below it on VSS.
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. The top's tree is that of release 1.4, on the same layout. In
-the release 1.5 run it gives the block's own 2,535 registers a mean insertion
-delay of 371.9 ps at SS and 206.4 ps at FF (flat timing and the top's final
-report), as in release 1.4. It feeds each partition's ``clk`` pin
-ahead of them by the partition's own insertion, so that both sides of each
-partition boundary see about the same arrival. The timing models carry these
-delays. The chip's tree should feed ``clk`` so that the block's registers
-line up with the router's and the PHYs'. The port budgets below count from
-the clock at the block's registers, not from the ``clk`` pin. The top's
-sign-off, which times the partitions on their models, reports a mean of
-378.2 ps at SS and 211.3 ps at FF over the same 2,535 clock pins.
+scan shift. The top's tree was built again for revision C. It is deeper than
+release 1.5's, 12 levels in place of 9, and its registers clock about 50 ps
+later at SS. The partitions' own insertion delay grew by 40 ps behind their
+clock gates (256.8 ps mean at SS in the partition's final report, against
+217.0 ps), while the partitions' ``clk`` pins are still fed at about 209 ps,
+as in release 1.5, so the top's own registers moved later by about that
+delay (*Power of revision C*, Top). In the release 1.6 run the tree gives the
+block's own 2,535 registers a mean insertion delay of 422.4 ps at SS and
+237.7 ps at FF (flat timing and the top's final report agree), where release
+1.5 had 371.9 and 206.4 ps. It feeds
+each partition's ``clk`` pin ahead of them by the partition's own insertion,
+so that both sides of each partition boundary see about the same arrival.
+The timing models carry these delays. The chip's tree should feed ``clk`` so
+that the block's registers line up with the router's and the PHYs'. The port
+budgets below count from the clock at the block's registers, not from the
+``clk`` pin. The top's sign-off, which times the partitions on their models,
+reports a mean clock arrival of 430.6 ps at SS and 244.0 ps at FF.
 
 The table gives the arrival at each partition's ``clk`` pin from the top's
-final report, and the mean arrival at the partition's 3,409 registers from
-flat timing on the ECO partition. The top's final report is the same file as
-in release 1.4, byte for byte. The ECO kept the partition's clock tree, and
-of the 16 means at the registers only that of ``u_stream3`` at SS moved, by
-0.1 ps.
+final report, and the mean arrival at the partition's 3,419 registers from
+flat timing.
 
-.. list-table:: Clock arrival at each partition in the release 1.5 run (ps)
+.. list-table:: Clock arrival at each partition in the release 1.6 run (ps)
    :header-rows: 1
 
    * - Instance
@@ -482,54 +514,69 @@ of the 16 means at the registers only that of ``u_stream3`` at SS moved, by
      - registers, SS
      - registers, FF
    * - ``u_stream0``
-     - 208.4
-     - 117.1
-     - 389.1
-     - 222.1
+     - 209.4
+     - 116.5
+     - 431.4
+     - 240.5
    * - ``u_stream1``
-     - 206.1
-     - 114.8
-     - 386.8
-     - 219.8
+     - 210.0
+     - 117.1
+     - 433.4
+     - 240.9
    * - ``u_stream2``
-     - 205.9
-     - 116.1
-     - 386.5
-     - 221.2
+     - 207.9
+     - 115.1
+     - 430.8
+     - 238.5
    * - ``u_stream3``
-     - 207.5
-     - 114.5
-     - 388.4
-     - 219.6
+     - 211.7
+     - 118.0
+     - 433.7
+     - 242.2
    * - ``u_stream4``
-     - 209.8
-     - 116.8
-     - 390.6
-     - 221.8
+     - 212.7
+     - 119.3
+     - 433.6
+     - 242.2
    * - ``u_stream5``
-     - 190.6
-     - 109.7
-     - 371.2
-     - 214.8
+     - 211.5
+     - 118.6
+     - 435.9
+     - 240.9
    * - ``u_stream6``
-     - 200.4
-     - 113.4
-     - 381.2
-     - 218.5
+     - 207.4
+     - 118.7
+     - 429.2
+     - 242.6
    * - ``u_stream7``
-     - 201.1
-     - 114.2
-     - 381.9
-     - 219.2
+     - 211.2
+     - 122.7
+     - 433.2
+     - 246.7
 
-So each partition's registers clock between 0.7 ps before and 18.7 ps after
-the top's at SS, and 8.4 to 15.7 ps after them at FF. On the paths across
-each boundary, the launching and capturing registers' clocks differ by at
-most 30.1 ps at SS and 23.9 ps at FF, inside the 40 ps window that flat
-timing allows. Inside the partition the register files are clocked from an
-earlier branch of its tree, 80 to 84 ps ahead of the registers' mean at SS
-and 49 to 52 ps at FF (the ECO partition's own final report, which equals
-revision B's).
+So each partition's registers clock between 6.8 and 13.5 ps after the top's
+at SS, and between 0.8 and 9.0 ps after them at FF. On the paths across each
+boundary, the launching and capturing registers' clocks differ by at most
+26.4 ps at SS and 18.3 ps at FF, inside the 40 ps
+window that flat timing allows (*Partition port budgets*, Revision C).
+
+Inside the partition the register files are clocked from an earlier branch of
+its tree. Each port of a register file has its own clock gate, and both gates
+of a register file stand on that branch beside its pair's buffer, so the
+advance is taken at the register file's clock pin, after the gate. In the
+partition's final report of the release 1.6 run those pins lead the
+registers that launch into them by 119.0 ps at SS and 61.9 ps at FF, and the
+registers' mean by 126.1 to 129.2 ps at SS and 67.9 to 70.6 ps at FF (80 to
+84 ps and 49 to 52 ps in release 1.5). The least hold slack at the 320
+register file input pins in the partition's sign-off is 157.3 ps at SS and
+50.1 ps at FF, in both modes (``make -f flow/flow.mk DESIGN=dpoa_stream
+sram-hold``). Read from release 1.5's sign-off run in the same way, it was
+115.9 and 36.1 ps.
+
+The logic's clock gates, 24 in the partition and 11 at the top, stand beside
+the registers that they drive, and the tree builder balances each gated branch
+with the rest of the register tree, so a gated register clocks like any other.
+Every gate takes its test enable from ``scan_en`` (see *Scan*).
 
 Every top port budget counts from one register, the top register nearest
 the mean clock arrival at the top's registers. Its arrival is that of the
@@ -537,18 +584,26 @@ block's ``clk`` pin plus about the mean insertion delay. The timer takes the
 register's late arrival for the latest delay and its early arrival for the
 earliest, and the 5% OCV derate spreads the two apart. For example, a word
 on ``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
-block's registers, which is 812 ps after it reaches ``clk`` at SS by the
+block's registers, which is 862.4 ps after it reaches ``clk`` at SS by the
 mean insertion delay. Sign-off counts it from the late arrival of its
-register at SS, 403.3 ps, so the word is due 843.3 ps after the edge at
-``clk``. The router inputs are padded for hold only on extracted wires. In
-the top's sign-off of the release 1.5 run their least setup slack at SS is +126.0 ps
-(``rtr_data[29]`` into ``u_demux.r1_data[29]``), and their least hold slack
-at FF, +5.0 ps on ``rtr_data[50]``, is the top's worst hold. The top's worst
-setup path, +109.6 ps, runs inside ``u_link0`` (``g_pair[1].pair_select`` to
-``g_pair[1].pair_data[17]``). These are release 1.4's figures and paths,
-found again on the same layout.
+register at SS, 462.3 ps, so the word is due 902.3 ps after the edge at
+``clk``.
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.5 run, flat timing)
+The router inputs are padded for hold only on extracted wires. In that round
+the 70 registers that capture the router and scan inputs get 20 ps more hold
+margin than the rest (``HOLD_INPUT_MARGIN`` in ``flow/dpoa_top/config.mk``),
+because sign-off counts those inputs from another register than the flow's
+timer and read their hold about 22 ps worse on the first revision C top. In
+the top's sign-off of the release 1.6 run the router inputs' least setup
+slack at SS is +60.9 ps (``rtr_data[1]`` into ``u_demux.r1_data[1]``),
+which is also the top's worst setup, and their least hold slack at FF is
++17.1 ps (``rtr_data[12]``). That setup path passes two hold buffers, about
+164 ps at SS. In release 1.5 the router inputs kept +126.0 ps of setup and the
+top's worst setup path, inside ``u_link0``, +109.6 ps. The top's worst hold,
++8.1 ps at FF, is a scan path from ``u_link1.shadow_owned[6]`` to the scan
+input of ``u_link1.mtp[7]`` (+5.0 ps on ``rtr_data[50]`` in release 1.5).
+
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.6 run, flat timing)
    :header-rows: 1
    :widths: 28 30 21 21
 
@@ -558,38 +613,43 @@ found again on the same layout.
      - Counted from, FF
    * - ``rtr_*`` inputs
      - arrive at most 440 ps after the clock edge
-     - ``clk`` + 371.9 ps
-     - ``clk`` + 206.4 ps
+     - ``clk`` + 422.4 ps
+     - ``clk`` + 237.7 ps
    * - ``phy0_*``, ``phy1_*`` outputs
      - 320 ps left outside the block, with a 4 fF load
-     - ``clk`` + 371.9 ps
-     - ``clk`` + 206.4 ps
+     - ``clk`` + 422.4 ps
+     - ``clk`` + 237.7 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` inputs
      - arrive at most 400 ps after the clock edge
-     - ``clk`` + 371.9 ps
-     - ``clk`` + 206.4 ps
+     - ``clk`` + 422.4 ps
+     - ``clk`` + 237.7 ps
    * - ``rtr_ready``, ``irq``, ``scan_out`` outputs
      - 400 ps left outside the block
-     - ``clk`` + 371.9 ps
-     - ``clk`` + 206.4 ps
+     - ``clk`` + 422.4 ps
+     - ``clk`` + 237.7 ps
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
-     - ``clk`` + 371.9 ps
-     - ``clk`` + 206.4 ps
+     - ``clk`` + 422.4 ps
+     - ``clk`` + 237.7 ps
 
 Each timer chooses the reference register in its own session, and in the
-release 1.5 run they chose different ones, the same as in release 1.4. Flat timing took
-``u_link1.g_pair[0].pair_data[1]`` at SS and ``u_link0.slot_data[13]`` at
-FF, at 370.4 and 206.4 ps against means of 371.9 and 206.4 ps. The top's
-sign-off took ``u_link0.cfg_entry_q[1]`` at SS and ``u_link0.slot_data[12]``
-at FF, with late arrivals of 403.3 and 225.9 ps. The hand-off constraints
-name their own (see *Constraints*).
+release 1.6 run they chose different ones. Flat timing took
+``u_link1.shadow_owned[37]`` at SS and ``u_demux.r1_data[9]`` at FF, at
+422.4 and 237.8 ps against means of 422.4 and 237.7 ps. The top's sign-off
+took ``u_link1.active_stream[26]`` at SS, with a late arrival of 462.3 ps,
+and ``u_demux.g_pair[1].r4_data[2]`` at FF. The hand-off constraints name
+their own (see *Constraints*). The choice shows most on the top's outputs.
+The path from ``u_demux.irq[4]`` to ``irq[4]`` keeps +56.9 ps at SS in flat
+timing, the least setup slack of a path that ends in the top there, +66.0 ps
+in the top's final report and +112.6 ps in sign-off. Each counts the 400 ps
+outside the block from its own register. We did not trace the difference
+further. Every figure meets.
 
 The partition's own port budgets, one set for all eight places, are in the
 *Partition port budgets* table with the worst flat slack of each port group.
-ECO 2 changed none of them. The top's flow holds them, and flat timing checks
-every port of the ECO partition against them at SS and FF in the release 1.5
-run.
+Revision C changed none of them. The top's flow holds them, and flat timing
+checks every port of every instance against them at SS and FF in the release
+1.6 run.
 
 Reset
 -----
@@ -599,10 +659,11 @@ the demux it passes a two-stage synchronizer, and the reset then follows the
 data pipeline to the partitions and the link assemblers. The minimum reset is
 16 cycles of ``rst_n`` low. ``rtr_ready`` is low while any logic behind the
 router port is in reset, and the router may transfer a word only in a cycle
-in which ``rtr_valid`` and ``rtr_ready`` are both high. The truncated packet
-flag and its mask bit, which ECO 2 built from spare flops without a reset,
-are cleared through their data inputs while the partition is in reset, as
-bits 3:0 are (*Ports, registers and behaviour*, Registers).
+in which ``rtr_valid`` and ``rtr_ready`` are both high. Bit 4 of ``ALARM``
+and ``ALARM_MASK`` is reset like bits 3:0 (*Ports, registers and behaviour*,
+Registers). A gated register group that has a reset value has the registered
+reset in its gate's enable, so a reset clocks it whether or not a write
+comes, and the minimum reset is the same as before.
 
 Scan
 ----
@@ -615,9 +676,14 @@ flip-flops are stitched by place after a first placement. Chain k of a
 level takes the k-th quarter of its flip-flops counted from the south, runs
 east through the lower half of that band and back west through the upper
 half, in columns 3 um wide, up one column and down the next, so that it
-starts and ends beside the west scan pins. The kit's scan flip-flop has only
-an inverted output, so a chain with an odd number of flip-flops shifts out
-the complement of what was shifted in.
+starts and ends beside the west scan pins. Each chain then takes the first
+and the last of its flip-flops on the plain clock, behind no clock gate, as
+its head and tail. A partition's timing model leaves a clock gate's delay
+out of the arcs of a scan port whose flip-flop sits behind one, and on the
+first revision C layouts that put the model about 20 ps off flat timing on
+both scan ports (see *The timing models against flat timing*). The kit's
+scan flip-flop has only an inverted output, so a chain with an odd number of
+flip-flops shifts out the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +691,11 @@ the complement of what was shifted in.
    * - Chains
      - Flip-flops
      - Shifted out
-   * - 4n, 4n+1, 4n+2 (n = 0 to 7)
-     - 852
+   * - 4n (n = 0 to 7)
+     - 854
      - as shifted in
-   * - 4n+3 (n = 0 to 7)
-     - 853
+   * - 4n+1, 4n+2, 4n+3 (n = 0 to 7)
+     - 855
      - inverted
    * - 32, 33, 34
      - 633
@@ -639,15 +705,14 @@ the complement of what was shifted in.
      - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of the release 1.5 run, the top's with the ECO
-partition's in each place, and they are those of release 1.4. The
-partition's chains hold all of its 3,409 flip-flops, bits 3:0 of
-``ALARM_MASK`` and its 20 spare flops among them. Two of the spare flops now
-hold bit 4 of ``ALARM`` and of ``ALARM_MASK`` (``spare_regs_sdfhx1_0`` and
-``spare_regs_sdfhx1_1``) and keep their places in the chain. The top's chains
-hold its 28 spare flops. Clock gates
-take their test enable from ``scan_en``. The reset synchronizer's two stages
-are in no chain.
+through the final netlists of the release 1.6 run, the top's with the
+partition's in each place. The partition's chains hold all of its 3,419
+flip-flops, its 20 spare flops among them (3,409 in release 1.5, whose
+chains held 852 or 853). The top's chains are as in release 1.5 and hold its
+28 spare flops. Every clock gate, the register files' port gates
+included, takes its test enable from ``scan_en``, so every register and
+every register file port clocks during shift. The reset synchronizer's two
+stages are in no chain.
 
 Spare cells
 -----------
@@ -658,7 +723,7 @@ to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
 and a small one five gates, one scan flop and a tie. The cell mix and the
 places of the clusters are given in the *Design plan* (section Spare cells).
 The floorplan check of ``make checks`` counted these on the final layouts of
-the release 1.5 run, the ECO partition's included:
+the release 1.6 run:
 
 .. list-table::
    :header-rows: 1
@@ -688,64 +753,40 @@ cluster, and each gate output is left open. A spare flop takes ``clk`` from a
 leaf of the tree and ``scan_en`` like any other flop, and sits in the chain
 that passes it (see *Scan*). No spare is SLVT.
 
-ECO 2 used 13 of the partition's spares, and the rest stay for later
-changes. The floorplan check read the mapping on the ECO's layout and counted
-the spares in use and unused by cluster (ties included):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 10 20
-
-   * - Partition cluster
-     - In use by ECO 2
-     - Unused
-     - Gates and flops left
-   * - register block (north-west)
-     - 12: three NOR2, three INV, a NAND2, an AOI21, an OAI21, an OAI22 and
-       two flops (the flag and mask of bit 4)
-     - 20
-     - 18 (five INV, three NAND2, a BUF, NOR2, NAND3, NOR3, AOI22, OAI22,
-       XOR2, XNOR2 and two flops)
-   * - ingress (band)
-     - 1: the NOR2 that finds a start word in an open packet
-     - 31
-     - 29
-   * - loop, secondary store, egress
-     - none
-     - 32 each
-     - 30 each
-
-The top's 216 spares are all unused. The register block's cluster has no
-AOI21 or OAI21 left, so a further change there that needs one must build it
-from NAND and NOR gates or take it from the loop's cluster.
-
-A metal-only change maps its logic by hand onto the nearest clusters of the
+Revision C carries ECO 2 in its RTL, so the 13 spares that release 1.5 used
+for it are free again, and every spare of both levels is unused. A
+metal-only change maps its logic by hand onto the nearest clusters of the
 level's routed database, moves the inputs that it uses from the tie nets to
 its own nets, and routes only the nets that changed. A flop that it uses
 keeps its clock and its place in the chain. The spare flops have no reset,
 so where a change needs one it puts a gate in front of the data input. The
+run record *ECO 2: truncated packet flag in metal alone* shows such a change
+on the partition of release 1.5. The
 spares are part of each level's netlist and GDS. A chip flow that flattens
 the block must keep them, although their outputs drive nothing. Sign-off
 needs no setting for them, and its equivalence and structure checks passed
-with them in the release 1.5 run, at both levels and on the ECO partition,
-where equivalence finds the flag and mask under their spare names.
+with them at both levels in the release 1.6 run.
 
 Status and open items
 ---------------------
 
-Every level gives SIGNOFF PASS in the release 1.5 run, a ``make signoff``
-from a clean checkout of commit faabeef: revision B's partition, the ECO
-partition (whose ``frozen`` check finds no cell added, removed, moved or
-resized, 27 nets routed again and V4 to M6 unchanged) and the top. Every
-check of ``make checks`` passes on its layouts, and each of these checks
-fails, as it must, on its bad inputs.
+Both levels give SIGNOFF PASS in the release 1.6 run. Every check of
+``make checks`` passes on its layouts, and each of these checks fails, as it
+must, on its bad inputs. Two checks failed on the first revision C layouts.
+The top's floorplan check reported the 28 spare flops of the top as not
+clocked from ``clk``, because it did not follow the tree through inverting
+clock cells, which that layout's tree used. It was corrected and passed on
+the same layout. The model check passed, but showed the partition's model
+about 20 ps off flat timing on both scan ports at FF, so the chains were
+stitched again to begin and end on the plain clock and both levels were laid
+out again (see *Scan*). The run record *Release 1.6 run* lists what failed
+along the way.
 
-The top's static IR drop is judged at the specification's 1.5 mW per
-register file. The register files are black boxes in the GDS and rest on a
-typical-only timing view, as described under *Estimates*. The 15.0 ps
-difference between the model and flat timing on the partition's
-``scan_out`` at SS, seen on the first top layout of revision B, was not
-explained (see *The timing models against flat timing*). The top's
-placement and repair saw revision B's budget views, not the ECO partition.
-Its final reports, sign-off and flat timing time the ECO partition, and all
-meet.
+The static IR drop of both levels is judged at each run's own power and, in
+``check-ir``, also at the specification's 1.5 mW per register file. The
+register files are black boxes in the GDS and rest on a typical-only timing
+and power view, as described under *Estimates*. The partition's timing model
+is 11.1 ps optimistic on the scan outputs' setup at SS, which we did not
+explain (see *The timing models against flat timing*). The top's own output
+``irq[4]`` keeps 56.9 ps of setup at SS in flat timing and 112.6 ps in
+sign-off, each counted from its own reference register (see *Clock*).

@@ -320,7 +320,8 @@ index 5 is ignored. The partition of revision B (release 1.4), like those of
 releases 1.2 and 1.3, has bits 3:0 of both registers only: bit 4 of a write
 to ``ALARM`` or ``ALARM_MASK`` is ignored, a truncated packet sets no flag,
 and ``alarm`` is the OR over bits 3:0. Release 1.5 is revision B with bit 4
-added by ECO 2, in metal alone.
+added by ECO 2, in metal alone. Revision C (release 1.6) carries bit 4 in its
+RTL, and nothing that is seen at a port changes against release 1.5.
 
 Stream enable
 ~~~~~~~~~~~~~

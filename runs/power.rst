@@ -32,64 +32,64 @@ Partition
      - Register files
      - Total
    * - ``u_ebuf``
-     - 0.389 / 0.257
-     - 0.534 / 0.323
+     - 0.389 / 0.277
+     - 0.534 / 0.322
      - 0.341 / 0.237
-     - 0.458 / 0.333
+     - 0.458 / 0.356
      - 27.478 / 6.200
-     - 29.200 / 7.351
+     - 29.200 / 7.392
    * - ``u_ingress``
-     - 0.223 / 0.261
-     - 0.547 / 0.421
-     - 0.349 / 0.324
-     - 0.277 / 0.228
+     - 0.223 / 0.233
+     - 0.547 / 0.420
+     - 0.349 / 0.323
+     - 0.277 / 0.235
      -
-     - 1.396 / 1.234
+     - 1.396 / 1.210
    * - ``u_dpll``
-     - 0.370 / 0.490
-     - 0.827 / 0.666
+     - 0.370 / 0.363
+     - 0.827 / 0.660
      - 0.014 / 0.016
-     - 0.053 / 0.047
+     - 0.053 / 0.048
      -
-     - 1.264 / 1.218
+     - 1.264 / 1.087
    * - ``u_sdp_store``
-     - 0.523 / 0.594
+     - 0.523 / 0.595
      - 0.330 / 0.024
      - 0.485 / 0.490
-     - 0.258 / 0.257
+     - 0.258 / 0.262
      -
-     - 1.596 / 1.365
+     - 1.596 / 1.371
    * - ``u_egress``
-     - 0.061 / 0.127
-     - 0.261 / 0.215
+     - 0.061 / 0.145
+     - 0.261 / 0.214
      - 0.114 / 0.137
-     - 0.069 / 0.073
+     - 0.069 / 0.077
      -
-     - 0.505 / 0.552
+     - 0.505 / 0.572
    * - ``u_regs``
-     - 0.055 / 0.036
+     - 0.055 / 0.055
      - 0.086 / 0.063
      - 0.070 / 0.068
-     - 0.073 / 0.128
+     - 0.073 / 0.132
      -
-     - 0.284 / 0.295
+     - 0.284 / 0.318
    * - shared, ports, spares
-     - 0.152 / 0.126
+     - 0.152 / 0.077
      - 0.028 / 0.031
      - 0 / 0
-     - 0.109 / 0.159
+     - 0.109 / 0.164
      -
-     - 0.289 / 0.316
+     - 0.289 / 0.272
    * - total
-     - 1.774 / 1.890
-     - 2.613 / 1.745
-     - 1.373 / 1.272
-     - 1.297 / 1.225
+     - 1.774 / 1.744
+     - 2.613 / 1.735
+     - 1.373 / 1.269
+     - 1.297 / 1.273
      - 27.478 / 6.200
-     - 34.535 / 12.333
+     - 34.535 / 12.222
 
-The partition comes down from 34.54 to 12.33 mW, and its logic (all but the
-register files) from 7.06 to 6.13 mW. The register files are 21.28 mW of the
+The partition comes down from 34.54 to 12.22 mW, and its logic (all but the
+register files) from 7.06 to 6.02 mW. The register files are 21.28 mW of the
 gain. Their write ports run on 23% of the workload's cycles and their read
 ports on 19%, so each register file takes 1.55 mW where it took 6.87 mW.
 This saving is measured on the kit's view of the register file, which
@@ -97,9 +97,9 @@ charges 1.345 pJ on every edge of each port clock whatever the enable. A
 compiled SRAM that gates its own clock inside would draw less than 6.87 mW
 ungated, so it would show a smaller saving.
 
-Register clock pins lose 0.87 mW. The clock tree class grows by 0.12 mW,
-since it holds the gates themselves and the buffers below them: 58 gates in
-the secondary store's unit and the loop alone, where release 1.5 had 50.
+Register clock pins lose 0.88 mW. The clock tree class loses only 0.03 mW,
+since it holds the gates themselves as well as the buffers: the secondary
+store's unit alone holds 54 gates and draws 0.07 mW more in this class.
 The secondary store's 1,536 word bits still draw 0.49 mW without a clock
 edge, from their data pins on the busy write bus, which gating cannot
 recover.
@@ -119,31 +119,31 @@ recover.
      - 46.0%
      - 0.098 each
      - 0.045 each
-     - 0.046 each
+     - 0.045, 0.047
    * - ``u_ebuf.u_read_pair0_gate``, ``_pair1_gate``
      - 64 each
      - 37.7%
      - 0.089 each
      - 0.033, 0.034
-     - 0.051 each
+     - 0.049 each
    * - ``u_sdp_store.g_slot[0..3].u_desc_gate``
      - 29 each
      - 0%
      - 0.044 each
      - 0
-     - 0.042 each
+     - 0.043 each
    * - ``u_sdp_store.u_read_select_gate``, ``u_read_data_gate``
      - 24, 64
      - 0%
      - 0.037, 0.097
      - 0
-     - 0.036, 0.096
+     - 0.035, 0.095
    * - ``u_ingress.u_s2_header_gate``, ``u_s3_header_gate``
      - 10, 9
      - 3.2%
      - 0.014, 0.012
      - 0
-     - 0.013, 0.011
+     - 0.012, 0.011
    * - ``u_ingress.u_store_gate``
      - 29
      - 0.2%
@@ -161,7 +161,7 @@ recover.
      - 0.2%
      - 0.024 each
      - 0
-     - 0.024 each
+     - 0.023 each
    * - ``u_dpll.u_base_gate``
      - 32
      - 0.2%
@@ -179,19 +179,19 @@ recover.
      - 0%
      - 0.015, 0.018
      - 0
-     - 0.015, 0.017
+     - 0.014, 0.017
    * - ``u_regs.u_settings_gate``
      - 15
      - 0.1%
      - 0.023
      - 0
-     - 0.022
+     - 0.021
    * - 24 gates
      -
      -
      - 1.055
      - 0.159
-     - 0.858
+     - 0.846
 
 The eight register file gates are each enabled by their port's own enable,
 at 23% (write) and 19% (read) of the cycles.
@@ -210,45 +210,45 @@ Top
      - Combinational
      - Total
    * - ``u_demux``
-     - 0.636 / 0.608
-     - 0.987 / 0.844
-     - 0.292 / 0.292
-     - 0.463 / 0.477
-     - 2.378 / 2.221
+     - 0.636 / 0.643
+     - 0.987 / 0.843
+     - 0.292 / 0.291
+     - 0.463 / 0.476
+     - 2.378 / 2.253
    * - ``u_link0``
-     - 0.714 / 0.564
-     - 1.332 / 0.651
-     - 0.235 / 0.227
-     - 0.440 / 0.442
-     - 2.721 / 1.883
+     - 0.714 / 0.538
+     - 1.332 / 0.650
+     - 0.235 / 0.229
+     - 0.440 / 0.432
+     - 2.721 / 1.848
    * - ``u_link1``
-     - 0.743 / 0.565
+     - 0.743 / 0.555
      - 1.331 / 0.649
-     - 0.234 / 0.230
-     - 0.429 / 0.427
-     - 2.737 / 1.871
+     - 0.234 / 0.228
+     - 0.429 / 0.451
+     - 2.737 / 1.883
    * - buffers at the partitions' pins
-     - 0.136 / 0.114
+     - 0.136 / 0.134
      - 0 / 0
      - 0 / 0
-     - 0.303 / 0.287
-     - 0.439 / 0.401
+     - 0.303 / 0.310
+     - 0.439 / 0.444
    * - shared, ports, spares
-     - 0.060 / 0.040
+     - 0.060 / 0.059
      - 0.044 / 0.044
      - 0 / 0
-     - 0.362 / 0.434
-     - 0.466 / 0.518
+     - 0.362 / 0.420
+     - 0.466 / 0.523
    * - own cells
-     - 2.287 / 1.891
-     - 3.694 / 2.187
-     - 0.762 / 0.749
-     - 1.998 / 2.065
-     - 8.742 / 6.893
+     - 2.287 / 1.927
+     - 3.694 / 2.186
+     - 0.762 / 0.748
+     - 1.998 / 2.090
+     - 8.742 / 6.950
 
-The top's own cells come down from 8.74 to 6.89 mW. Release 1.5's top
+The top's own cells come down from 8.74 to 6.95 mW. Release 1.5's top
 counted each partition at a typed-in 13.06 mW, revision C at its own run's
-12.33 mW. The 11 gates save 1.49 mW of register clock pins, nearly all of it
+12.22 mW. The 11 gates save 1.48 mW of register clock pins, nearly all of it
 in the slot tables (189 bits each, loaded on 1% of the cycles) and the HopID
 table.
 
@@ -267,13 +267,13 @@ table.
      - 0.2%
      - 0.145
      - 0.001
-     - 0.143
+     - 0.144
    * - ``u_linkN.u_shadow_gate``
      - 189 each
      - 1.1%
      - 0.285, 0.284
      - 0.004 each
-     - 0.279 each
+     - 0.279, 0.278
    * - ``u_linkN.u_active_gate``
      - 189 each
      - 0.1%
@@ -291,22 +291,23 @@ table.
      - 45 to 46%
      - 0.099 each
      - 0.045 to 0.046
-     - 0.049 to 0.051
+     - 0.047 to 0.050
    * - 11 gates
      -
      -
      - 1.705
      - 0.195
-     - 1.487
+     - 1.481
 
-The top's clock tree came out about 100 ps deeper at SS than in release 1.5
-(12 levels in place of 9, registers at 475 ps mean latency), because the
-partitions' own insertion delay grew by 28 ps behind their gates and the tree
-builder took one or two more levels on the trunk to the partitions' pins.
-The tree still draws 0.40 mW less, and setup at the top has 62.5 ps, but the
-deeper tree took 185 hold buffers in the final round on extracted wires
-where release 1.5 took 67. A tree that keeps release 1.5's depth was not
-tried.
+The top's clock tree came out about 50 ps deeper at SS than in release 1.5
+(12 levels in place of 9, registers at 422 ps mean latency against 372),
+because the partitions' own insertion delay grew by 40 ps behind their gates
+(257 ps mean at SS against 217), and the top feeds each partition's pin
+ahead of its registers by that delay. The partitions' pins are clocked at
+209 ps, as in release 1.5. The tree still draws 0.36 mW less, and setup at
+the top has 60.9 ps, but the later registers took 193 hold buffers in the
+final round on extracted wires where release 1.5 took 67. A partition tree
+with less insertion delay behind its gates was not tried.
 
 Groups left on the plain clock
 ------------------------------
