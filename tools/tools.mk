@@ -28,6 +28,8 @@ LOG_CHECK = tools/check_log.sh
 
 # equivalence of the last netlist with the RTL
 EQUIV_RUN = tools/equiv.sh
+# $(call EQUIV_REFUTED,LOG): true if the check's log shows a difference, not a failure to decide
+EQUIV_REFUTED = grep -E 'Verdict: NOT-EQUIVALENT' $(1)
 EQUIV_BUDGET ?= 1800
 
 # four-state simulation: $(call SIM_RUN,BENCH,SOURCES,CELL_MODELS,PLUSARGS)
