@@ -78,6 +78,7 @@ checks:
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream check-floorplan CHECK_DEF=build/dpoa_stream/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream sram-hold || status=1; \
+	$(LEVEL) DESIGN=dpoa_stream equiv-final || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
@@ -87,7 +88,7 @@ checks:
 checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
-	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails
+	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails equiv-final-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 	$(MAKE) --no-print-directory check-gating-fails

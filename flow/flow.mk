@@ -201,7 +201,22 @@ equiv: $(RESULTS)/3_3_place.odb
 	$(EQUIV_RUN) > $(LOGS)/5_equiv.log 2>&1 || (tail -30 $(LOGS)/5_equiv.log; exit 1)
 	tail -5 $(LOGS)/5_equiv.log
 
-.PHONY: equiv
+# The same on the final netlist, and on a copy of it in which one AND2 has become an OR2, which
+# must fail
+equiv-final:
+	$(call need,$(RESULTS)/6_final.v)
+	EQUIV_NETLIST=$(RESULTS)/6_final.v $(EQUIV_RUN) > $(LOGS)/6_equiv.log 2>&1 || (tail -30 $(LOGS)/6_equiv.log; exit 1)
+	tail -1 $(LOGS)/6_equiv.log
+
+equiv-final-fails: | $(CHECKS)
+	$(call need,$(RESULTS)/6_final.v)
+	sed -f tests/cases/equiv_and_to_or.sed $(RESULTS)/6_final.v > $(CHECKS)/equiv_bad.v
+	! cmp -s $(RESULTS)/6_final.v $(CHECKS)/equiv_bad.v
+	! EQUIV_NETLIST=$(CHECKS)/equiv_bad.v $(EQUIV_RUN) > $(CHECKS)/equiv_fails.log 2>&1
+	$(call EQUIV_REFUTED,$(CHECKS)/equiv_fails.log)
+	@echo "the equivalence check fails on a netlist with one gate changed"
+
+.PHONY: equiv equiv-final equiv-final-fails
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off: scan shift, four-state reset, flat timing and the layout targets.
