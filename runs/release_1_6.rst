@@ -34,6 +34,13 @@ run's power::
 
 The layouts are release-1.6 stream and top of the run table.
 
+After the run, ``make checks`` gained the equivalence of the partition's
+final netlist with its RTL (``equiv-final``) and ``make checks-fail`` its bad
+input, a netlist with one AND2 turned into an OR2. Both were run by hand on
+the working build, whose layouts are byte for byte the release run's: the
+final netlist is equivalent, and the bad input is found different. The top's
+final netlist is proved equal to its RTL by sign-off's ``equiv`` alone.
+
 What changed, and what stayed
 -----------------------------
 
