@@ -24,19 +24,8 @@ early-dpoa_top: top-place
 early-%:
 	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/signoff_early_$*
 
-# Vectors of the held benches
-# The benches are held byte for byte as release 1.5 ran them, and they read their vectors from the
-# folder where that release's build wrote them. The vectors are kept in tests/cases and copied
-# there before any run of the benches.
-BENCH_VECTORS = build/dpoa_stream_eco2/src/tests/cases
-
-bench-vectors:
-	mkdir -p $(BENCH_VECTORS)
-	rm -f $(BENCH_VECTORS)/stream_* $(BENCH_VECTORS)/top_*
-	cp tests/cases/stream_*.hex tests/cases/top_* $(BENCH_VECTORS)/
-
 # sign-off's function checks at each level: the bench, its coverage and its mutants
-signoff-function: stream-synth bench-vectors
+signoff-function: stream-synth
 	signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_stream
 	signoff run signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function_dpoa_top
 
@@ -60,13 +49,13 @@ ci: stream-place top-place stream-check-floorplan top-check-floorplan \
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
 SIGNOFF_CORES ?= 8
 
-signoff: all bench-vectors
+signoff: all
 	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
 	$(MAKE) checks
 	$(MAKE) checks-fail
 
-.PHONY: all early ci ci-checks unit signoff signoff-function bench-vectors
+.PHONY: all early ci ci-checks unit signoff signoff-function
 
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:

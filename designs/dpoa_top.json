@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reset",
+      "+test=table_reset",
       "+test=realloc",
       "+test=scrambler",
       "+test=config",

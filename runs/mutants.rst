@@ -777,3 +777,127 @@ pin, which shows only in shift.
        The proof ran out of time and left it a survivor. The lockstep check
        (``make check-gating-fails``) catches the same fault with the reset
        term removed: phy0 data differs 408 cycles after the second reset.
+
+Revision D: the shadow table across a reset
+-------------------------------------------
+
+Both benches now read their vectors from ``tests/cases`` in the checkout,
+and the top bench has a new run, ``table_reset``, written for the one real
+survivor of revision C. The run first writes both slot tables with every
+slot from 1 to 63 owned, triggers and copies them, and lets all eight
+streams send their words in them. A reset of 16 cycles then comes in the
+middle of a video packet. After it we set up the HopID table and the streams
+again, send video and secondary packets, and trigger both links with no
+table write in between. The copy must then take the reset shadow table, so
+the first MTP with ``act`` after the reset is a header and 63 stuffing words
+on both links. In a design whose shadow table keeps its entries through the
+reset, that MTP carries the streams' buffered words instead. The run ends
+with the tables written again and the streams back in their slots (3,559
+cycles in all).
+
+``gen_top.py`` writes the vectors from the top model, as it does for the
+other runs. Its check for this run also simulates the model with a link
+assembler whose shadow table survives a reset, and it fails unless that MTP
+differs on each link. On the real vectors 63 of its 63 slots differ on link
+0 and 46 on link 1, so the table written before the reset differs from the
+reset table in the slots that the MTP uses. In a scratch copy of the
+generator with both tables left at their reset values before the reset, the
+check stopped with "link 0: a shadow table kept through the reset changes
+nothing", and the vectors that this copy wrote without the check passed on
+the mutant below.
+
+The bench also counts the judged slots of that MTP and fails the run unless
+all 63 are judged on both links. With those 63 slots of link 0 marked
+unjudged in a copy of the vectors, the run failed with "link 0: the MTP
+after the copy was not judged whole".
+
+We applied the mutant by hand in a scratch copy of the RTL
+(``assign shadow_load = rst_q || table_write;`` in ``u_link0`` alone) and ran
+the top bench on it in the simulator. ``table_reset`` failed at the first
+slot of that MTP, and the other nine runs passed, as before::
+
+   MISMATCH cycle 1852: phy0 0/1aa11b77fcd20829, expected f/00f700f700f700f7 (F)
+   MISMATCH cycle 1852: link 0 slot 1: data word in a slot nobody owns
+   ...
+   2814 mismatches
+   BENCH FAIL
+
+On the real RTL the run passes. With the mutant in both links, phy1 fails
+from the same cycle too.
+
+Sign-off run
+~~~~~~~~~~~~
+
+On 2026-12-25, on commit 789301c with the new benches and vectors, we ran
+``signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage``
+and the same for ``dpoa_top``, then both again with
+``--only lock,design,bench,coverage,mutants -j 4``. Every check passed. The
+top's design file did not list the new run yet, so sign-off ran the top's
+nine older runs, and the survivor stayed. We then ran the top's mutants
+once more with a copy of the design file that adds ``+test=table_reset``
+after ``+test=reset``, which is the run list that ``designs/dpoa_top.json``
+needs. The draws were the same in both runs.
+
+::
+
+   PASS  bench        13 of 13 items passed, 49 s
+   PASS  coverage     3 of 3 items passed, 49 s
+   PASS  mutants      2 of 2 items passed, 244 s
+   5,all,caught,test=table_reset,"rtl/link_assembler.sv:127: '!rst_q' inverted in '!rst_q || table_write', in the logic of u_link0.shadow_load"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Before (nine top runs)
+     - After (with ``table_reset``)
+   * - top mutants, all
+     - 28 of 30 (93.3 %), 1 set aside
+     - 29 of 30 (96.7 %), 1 set aside
+   * - top mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - top lines, branches
+     - 100 % (628 of 628), 99.55 % (221 of 222)
+     - 100 % (628 of 628), 99.55 % (221 of 222)
+   * - partition mutants, all and control logic
+     - 29 of 30 (1 proved equivalent), 20 of 20 (1 proved equivalent, 2 set aside)
+     - unchanged, since the partition bench has no new run
+   * - partition lines, branches
+     - 100 % (391 of 391), 99.34 % (150 of 151)
+     - unchanged
+
+The one branch that is not covered at either level is the same as before,
+at ``stream_dpll`` line 108. The top's ten runs take 3.9 s of simulation
+together (``rtl_simulation_s``).
+
+Remaining survivors
+~~~~~~~~~~~~~~~~~~~
+
+Two survivors remain, one at each level, and both are the ones that revision C
+left. We read both against the RTL again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Mutant
+     - Level
+     - Reading
+   * - ``|step[46:0]`` stuck at 1 in ``step_up`` (``u_stream2``)
+     - top
+     - ``step_up`` feeds only ``integ_hold`` and ``integ_load``. With a zero
+       step the mutant may clock ``I``, but it loads ``I`` plus zero, so
+       no output changes.
+   * - ``u_ebuf.rd_en_q[0]`` stuck at 1
+     - partition
+     - bank 0 is read in every cycle at the row of the current read count,
+       and pair 0's read data register loads in every cycle. The egress takes
+       that register only in the cycle after a real read, whose row and data
+       are the same, so only power changes.
+
+Both readings rest on the RTL alone, and no proof was run for them. The
+mutants set aside by sign-off are as in revision C: at the top a gate's test
+pin stuck at 1, which shows only in shift, and in the partition the
+``srst`` terms of the two timestamp chain gate enables.

@@ -23,15 +23,14 @@ power-table:
 
 # DUTY_SOURCE is the checkout whose RTL is measured
 DUTY_SOURCE   ?= .
-BENCH_VECTORS ?= build/dpoa_stream_eco2/src/tests/cases
 DUTY_WORK   ?= build/power/duty_$(DESIGN)
 DUTY_BENCH   = $(patsubst dpoa_%,%,$(DESIGN))_dump_tb
 
 register-duty:
 	@test "$(DESIGN)" = dpoa_stream -o "$(DESIGN)" = dpoa_top || { echo "FAIL: DESIGN must be dpoa_stream or dpoa_top"; exit 1; }
 	@test -n "$(DUTY_OUT)" || { echo "FAIL: register-duty needs DUTY_OUT"; exit 1; }
-	@ls $(BENCH_VECTORS)/$(patsubst dpoa_%,%,$(DESIGN))_workload.* > /dev/null 2>&1 \
-	    || { echo "FAIL: the bench's vectors are missing (make bench-vectors)"; exit 1; }
+	@ls tests/cases/$(patsubst dpoa_%,%,$(DESIGN))_workload.* > /dev/null 2>&1 \
+	    || { echo "FAIL: the bench's workload vectors are missing from tests/cases"; exit 1; }
 	rm -rf $(DUTY_WORK)
 	rm -f $(DUTY_OUT)
 	mkdir -p $(DUTY_WORK)

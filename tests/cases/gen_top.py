@@ -495,6 +495,37 @@ def run_reset():
     return stim
 
 
+def run_table_reset():
+    stim, traffic = start("table_reset")
+    rate = rate_of(31.5 / (8 * 32 + 2.5))
+    tables = [owners_from([(1, 16, 0), (17, 32, 1), (33, 48, 2), (49, 63, 3)]),
+              owners_from([(1, 16, 3), (17, 32, 2), (33, 48, 1), (49, 63, 0)])]
+    bring_up(traffic, range(8), tables, fill=48, rates=[rate] * 8)
+    stim.sink(2)
+    round_robin(traffic, 4)
+
+    # reset in mid-packet while both tables are active and every slot is owned
+    traffic.video_packet(6, count=5, eop=0, advance=False)
+    stim.reset(16)
+    stim.idle(18)
+    traffic.after_reset()
+
+    # The streams are set up again but neither table is written, so the
+    # trigger copies the reset shadow table and the next MTP is all stuffing.
+    # A shadow table that kept its entries through the reset would send the
+    # buffered words of all eight streams there.
+    bring_up(traffic, range(8), [None, None], fill=48, rates=[rate] * 8)
+    round_robin(traffic, 2)
+    traffic.config([link_entry(0, 64, 1), link_entry(1, 64, 1)])
+    round_robin(traffic, 1)
+
+    # tables written again, and the buffered words leave in their slots
+    traffic.configs(table_entries(0, tables[0]) + table_entries(1, tables[1]))
+    round_robin(traffic, 4)
+    stim.idle(300)
+    return stim
+
+
 def run_realloc():
     stim, traffic = start("realloc")
     rate = rate_of(0.1)
@@ -1001,6 +1032,42 @@ def check_reset(stim, phy, status):
         assert stim.words[rise][0] == 1, "no router word in cycle %d, the first with rtr_ready" % rise
 
 
+class StaleShadowLink(LinkModel):
+    """A link assembler whose shadow table keeps its entries through a reset."""
+
+    def clear(self):
+        shadow = getattr(self, "shadow", [0] * 64)
+        super().clear()
+        self.shadow = shadow
+
+
+def phy_words(stim, link_class):
+    top = TopModel()
+    top.links = [link_class(), link_class()]
+    words = []
+    for pins in stim.pins():
+        out = top.step(pins)
+        words.append([(out["phy%d_ctrl" % link], out["phy%d_data" % link]) for link in range(2)])
+    return words
+
+
+def check_table_reset(stim, phy, status):
+    """The first MTP with act after the last reset is judged whole, is all stuffing, and differs
+    on each link when the shadow table survives the reset."""
+    good = phy_words(stim, LinkModel)
+    stale = phy_words(stim, StaleShadowLink)
+    last_reset = stim.resets[-1][0]
+    for link in range(2):
+        header = next(c for c in range(last_reset, stim.cycle)
+                      if phy[link][c][0] == "H" and phy[link][c][2])
+        slots = range(header + 1, header + 64)
+        assert all(phy[link][c] == ("F",) for c in slots), "link %d: MTP after the copy is not all stuffing" % link
+        differ = [c for c in slots if good[c][link] != stale[c][link]]
+        assert differ, "link %d: a shadow table kept through the reset changes nothing" % link
+        print("table_reset link %d: copy header at cycle %d, %d of 63 slots differ with a kept shadow table" % (
+            link, header, len(differ)))
+
+
 def check_alarm(name, status, bit):
     assert any(irq is not None and irq >> bit & 1 for _, irq in status), (
         "%s: irq bit %d never rises" % (name, bit))
@@ -1010,6 +1077,7 @@ RUNS = {
     "workload": (run_workload, None),
     "latency": (run_latency, check_latency),
     "reset": (run_reset, check_reset),
+    "table_reset": (run_table_reset, check_table_reset),
     "realloc": (run_realloc, None),
     "scrambler": (run_scrambler, check_scrambler),
     "config": (run_config, None),
