@@ -2,8 +2,6 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
 read_db $::env(RESULTS)/5_1_global_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -34,5 +32,7 @@ puts "wiring faults: $faults"
 write_db $::env(RESULTS)/5_2_route.odb
 
 extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 report_stage 5_2_route
 report_register_latency $::env(REPORTS)/5_2_route_latency.txt

@@ -2,15 +2,19 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
 read_db $::env(RESULTS)/5_3_fill.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The database is written ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS)/6_1_eco.odb
 
+# The constraints are read on extracted wires, because the port budgets count from the register
+# nearest the mean clock arrival as the timer sees it while the SDC is read. Read on bare wires,
+# they took a register that clocks 16 ps after the mean at FF once extracted, and the router and
+# scan inputs' hold read that much better than in sign-off.
 extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 report_stage 6_1_eco_before
 
 # last repairs on extracted wires
@@ -32,29 +36,8 @@ if {$::env(SCAN_ENABLE_REPAIR)} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Inputs captured at this level's registers
-# Sign-off counts these inputs' delays from another register than this timer takes as the mean,
-# and on the top of revision C it read their hold some 22 ps worse. Their capture registers get
-# HOLD_INPUT_MARGIN more hold uncertainty in this round, and the clock's own afterwards.
-set input_clock_pins {}
-if {$::env(HOLD_INPUT_MARGIN) > 0} {
-    set blocks [lmap cell [macro_cells] { get_full_name $cell }]
-    set input_cells {}
-    foreach cell [get_fanout -from [get_ports $::env(HOLD_INPUT_PORTS)] -endpoints_only -only_cells] {
-        if {[get_full_name $cell] ni $blocks} {
-            lappend input_cells $cell
-        }
-    }
-    set input_clock_pins [get_pins -of_objects $input_cells -filter "is_clock && direction == input"]
-    set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(HOLD_INPUT_MARGIN)}] $input_clock_pins
-    puts "[llength $input_clock_pins] registers capture $::env(HOLD_INPUT_PORTS) with $::env(HOLD_INPUT_MARGIN) ps more hold margin"
-}
-
 unset_dont_use $::env(HOLD_CELLS)
 repair_extracted_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
-if {[llength $input_clock_pins]} {
-    set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) $input_clock_pins
-}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

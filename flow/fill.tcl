@@ -2,8 +2,6 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
 read_db $::env(RESULTS)/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -19,4 +17,6 @@ router_markers $::env(REPORTS)/5_3_fill_drc.rpt
 write_db $::env(RESULTS)/5_3_fill.odb
 
 extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 report_stage 5_3_fill

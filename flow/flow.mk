@@ -19,12 +19,6 @@ MACRO_FAST_LIBS ?= $(MACRO_LIBS)
 # 1 repairs the scan enable's tree on extracted wires, with the enable free
 SCAN_ENABLE_REPAIR ?= 0
 
-# Extra hold margin on extracted wires at the registers that capture HOLD_INPUT_PORTS (ps), over the
-# constraints' own hold uncertainty
-HOLD_INPUT_MARGIN ?= 0
-HOLD_INPUT_PORTS  ?=
-HOLD_UNCERTAINTY  ?= 8
-
 # The stage scripts take their settings from the environment
 .EXPORT_ALL_VARIABLES:
 

@@ -3,8 +3,6 @@ source flow/reports.tcl
 source flow/load_corners.tcl
 source flow/regions.tcl
 read_db $::env(RESULTS)/4_1_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -16,6 +14,10 @@ foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
 
 global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints are read on the global routes, so that the port budgets count from the register
+# nearest the mean clock arrival on them.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 report_stage 5_1_global_route_unrepaired
 
 # repair on the routes

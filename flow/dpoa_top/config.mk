@@ -88,11 +88,6 @@ HOLD_EXTRA_PADDING = 0
 # Inputs whose hold is repaired on extracted wires alone, since the estimates before that pad
 # them past need
 HOLD_EXTRACTED_INPUTS = rtr_*
-# Sign-off read the router and scan inputs' hold about 22 ps worse than the flow on revision C's
-# top, since it counts their delays from another register, so their capture registers are padded
-# to this much more in the round on extracted wires
-HOLD_INPUT_MARGIN = 20
-HOLD_INPUT_PORTS  = rtr_* scan_in*
 # The scan enable's tree gets a slew repair on extracted wires
 SCAN_ENABLE_REPAIR = 1
 

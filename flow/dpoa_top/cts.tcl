@@ -22,9 +22,12 @@ join_unit_regions
 detailed_placement
 
 # port budgets against the built tree
+# The budgets count from the register nearest the mean clock arrival, which at_mean_arrival picks as
+# the constraints are read, so the wires are estimated first. Without them it took a register that
+# clocks last at FF once they are in, and hold repair padded the scan outputs against it.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
 report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_cts_latency_inside.txt
 
