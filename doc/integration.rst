@@ -225,108 +225,105 @@ The timing models against flat timing
 top's final reports and its sign-off do, on the top's ``6_final.odb`` and
 SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
-parasitics, setup at SS and hold at FF, and fails where the model passes a
-port that flat timing fails. Its tables are
-``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``. In the release 1.6
-run it gave, worst over the group's ports, in ps:
+parasitics, in every check that flat timing makes: setup and hold at SS, and
+hold at FF. Flat timing makes no setup check at FF, so neither does this
+one. The top's port budgets count from the register that flat timing chose
+at the same corner (the reference named in ``flat_slow.txt`` and
+``flat_fast.txt``), so that the scan ports, whose paths start or end at the
+top's own scan ports, differ by the model alone.
 
-.. list-table::
+The model must agree with flat timing on every port group at SS and FF
+within 5 ps on the optimistic side and 10 ps on the pessimistic side, where
+the model is optimistic when its slack is the higher. ``check-model`` fails
+on a group beyond either limit, and where the model passes a port that flat
+timing fails. It reads both limits from the sentence above. Its tables are
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``.
+
+On the layouts of the release 1.6 run it gives, worst over the group's ports,
+in ps:
+
+.. list-table:: Flat timing, the model and their difference, worst over the eight instances
    :header-rows: 1
-   :widths: 34 11 11 11 11 11 11
+   :widths: 34 22 22 22
 
    * - Port group
-     - SS setup, flat
-     - model
-     - difference
-     - FF hold, flat
-     - model
-     - difference
+     - SS setup
+     - SS hold
+     - FF hold
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 142.1
-     - 144.8
-     - +2.7
-     - 58.5
-     - 56.4
-     - -2.1
+     - 142.1, 144.8, +2.7
+     - 138.9, 135.2, -3.7
+     - 58.5, 56.4, -2.1
    * - ``cfg_*``
-     - 109.9
-     - 112.7
-     - +2.8
-     - 62.3
-     - 60.2
-     - -2.1
+     - 109.9, 112.7, +2.8
+     - 139.0, 135.3, -3.7
+     - 62.3, 60.2, -2.1
    * - ``rst_n``
-     - 214.4
-     - 217.1
-     - +2.7
-     - 72.9
-     - 68.9
-     - -4.0
+     - 214.4, 217.1, +2.7
+     - 154.6, 149.7, -4.9
+     - 72.9, 68.9, -4.0
    * - ``out_req``
-     - 278.8
-     - 281.6
-     - +2.8
-     - 80.3
-     - 77.8
-     - -2.5
+     - 278.8, 281.6, +2.8
+     - 183.7, 179.9, -3.8
+     - 80.3, 77.8, -2.5
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 170.7
-     - 166.7
-     - -4.0
-     - 79.2
-     - 81.1
-     - +1.9
+     - 170.7, 166.7, -4.0
+     - 156.1, 158.8, +2.7
+     - 79.2, 81.1, +1.9
    * - ``alarm``
-     - 311.8
-     - 307.7
-     - -4.1
-     - 86.5
-     - 88.5
-     - +2.0
+     - 311.8, 307.7, -4.1
+     - 187.4, 190.2, +2.8
+     - 86.5, 88.5, +2.0
    * - ``scan_en``, ``scan_in``
      - untimed
-     - untimed
-     -
-     - 51.6
-     - 46.1
-     - -5.5
+     - 141.1, 137.6, -3.5
+     - 51.6, 49.9, -1.7
    * - ``scan_out``
-     - 88.9
-     - 100.0
-     - +11.1
-     - 44.0
-     - 47.6
-     - +3.6
+     - 88.9, 84.4, -4.5
+     - 91.2, 94.0, +2.8
+     - 44.0, 45.6, +1.6
 
-A positive difference is optimism of the model. On the data ports the model
-is 2.7 to 2.8 ps optimistic on the inputs at SS and 1.9 to 2.0 ps on the
-outputs at FF, and pessimistic by 4.0 to 4.1 ps on the outputs at SS and 2.1
-to 4.0 ps on the inputs at FF, as in release 1.5 to within 1.5 ps. That is
-far inside the least slack of any group.
+A positive difference is optimism of the model. The model is at most 2.8 ps
+optimistic and at most 4.9 ps pessimistic (``rst_n`` hold at SS). That is far
+inside the least slack of any group. Scan inputs take no setup check in the
+functional mode.
 
 The scan ports need care, because a partition's timing model leaves a clock
 gate's delay out of the arcs of a scan port whose first or last flip-flop
 sits behind a gate. On the first revision C layouts the stitch by place took
 no account of the gates, and the model was 19.5 ps optimistic on the hold of
 ``scan_in`` and 23.4 ps pessimistic on that of ``scan_out`` at FF, the same
-on all four chains. In release 1.5 it agreed with flat timing there to
-1.0 ps. Every chain now begins and ends at a flip-flop on the plain clock
-(see *Scan*), both levels were laid out again, and in the release 1.6 run the
-model is within 5.5 ps of flat timing on both scan ports at FF. It is now
-5.5 ps pessimistic on ``scan_in`` (46.1 against 51.6 ps, both at ``u_stream6``)
-and 3.6 ps optimistic on ``scan_out`` (47.6 ps at ``u_stream4`` against
-44.0 ps at ``u_stream1``). Scan inputs take no setup check in the functional
-mode.
+on all four chains. Every chain now begins and ends at a flip-flop on the
+plain clock (see *Scan*), and both levels were laid out again. On those
+layouts the model is 1.7 ps pessimistic on the hold of ``scan_in`` and 1.6 ps
+optimistic on that of ``scan_out`` at FF.
 
-On ``scan_out`` at SS the model is 11.1 ps optimistic (100.0 against
-88.9 ps, both at ``u_stream2``), and by 11.1 to 13.1 ps on each of the four
-bits, where release 1.5 read 3.3 ps. We did not trace this. The top's final
-reports and its sign-off time these paths on the model, so they see about
-11 ps more setup on ``scan_out`` than there is. Flat timing, which checks
-every instance with both netlists, still finds 88.9 ps. These paths end at
-the top's ``scan_out`` ports, whose budgets count from the top register
-nearest the mean clock arrival, and the model's run and flat timing each
-choose that register in their own session (see *Clock*).
+In the release 1.6 run the check read the model 11.1 ps optimistic on the
+setup of ``scan_out`` at SS (100.0 against 88.9 ps, both at ``u_stream2``),
+and 5.5 and 3.6 ps off on the scan ports' hold at FF. The model was not the
+cause. The check read the top's constraints before its SPEF, so the top's
+reference register was chosen on clock arrivals without wires. At SS it was
+the spare flop ``spare_demux_r3_south_sdfhx1_0``, whose early clock arrival on
+the extracted wires is 399.4 ps, where flat timing counts from
+``u_link1.shadow_owned[37]`` at 391.1 ps. The spare's clock also shares the
+top's tree with ``u_stream2`` down to ``clkbuf_1_0_0_clk``, so the path got
+14.7 ps of reconvergence credit where flat timing gives 7.4 ps. Every
+``scan_out`` path thus had 15.6 ps more required time in the model's run. The
+model's own arc is 4.5 ps pessimistic on that path, 3.1 ps of it at the top's
+clock buffer ahead of ``u_stream2/clk``, which drives the model's pin
+capacitance in place of the partition's clock net. Even with the SPEF read
+first, the check's own session picks another register than flat timing
+(``u_link1.shadow_owned[48]`` for ``[37]``), so the check now takes flat
+timing's. The release 1.5 layouts read -4.7 ps there in the same check, where
+that release's record gave +3.3 ps.
+
+The model needs no change. Written again from the partition of the release
+1.6 run, the slow model equals the release's byte for byte, and it stays the
+same when the SPEF is read ahead of the constraints or the scan outputs'
+latest budget is changed, since the model carries no port delay and no
+reference register. The top's final reports and its sign-off still count the
+top's budgets from registers of their own, so their slack on ``scan_out`` and
+``irq`` differs from flat timing's by that register's clock (see *Clock*).
 
 Estimates
 ~~~~~~~~~

@@ -107,25 +107,30 @@ check-views-fails:
 
 # The top timed on the partition's Liberty models, as its own flow and sign-off time it, against
 # flat timing of the same layouts: the worst slack at each partition port over the eight places,
-# setup at the slow corner and hold at the fast one. The flat figures come from check-flat, which
-# must have run on the same final netlists and parasitics.
+# for every check that flat timing made at the corner (setup and hold at the slow one, hold at the
+# fast one), with the top's port budgets counted from flat timing's reference register. The flat
+# figures come from check-flat, which must have run on the same final netlists and parasitics.
+# The model's limits stand in the integration notes alone, and the check reads them there.
 MODEL_FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF)
 MODEL_NAME ?= model
+MODEL_LIMITS_DOC = doc/integration.rst
 
 model_corner = MODEL_CORNER=$(1) MODEL_LIBS="$(call view_libs,$(1))" MODEL_DB=$(RESULTS)/6_final.odb \
-    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.func.sdc \
-    MODEL_FLAT=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv MODEL_PORTS=$(CHECKS)/$(MODEL_NAME)_ports_$(1).tsv \
+    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.func.sdc MODEL_LIMITS_DOC=$(MODEL_LIMITS_DOC) \
+    MODEL_FLAT=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv MODEL_FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
+    MODEL_TOP_SDC=$(CHECKS)/$(MODEL_NAME)_$(1)_top.sdc MODEL_PORTS=$(CHECKS)/$(MODEL_NAME)_ports_$(1).tsv \
     MODEL_TABLE=$(CHECKS)/$(MODEL_NAME)_vs_flat_$(1).tsv \
     $(PNR_RUN) scripts/check_model.tcl > $(CHECKS)/$(MODEL_NAME)_$(1).log 2>&1
 
 check-model:
 	$(if $(filter dpoa_top,$(DESIGN)),,$(error the model runs at the top: make -f flow/flow.mk DESIGN=dpoa_top check-model))
 	$(call need,$(RESULTS)/6_final.odb $(MODEL_FLAT_INPUTS) $(foreach corner,slow fast,$(call view_macro_libs,$(corner))))
-	$(call need,$(foreach corner,slow fast,$(CHECKS)/$(FLAT_NAME)_ports_$(corner).tsv))
+	$(call need,$(foreach corner,slow fast,$(CHECKS)/$(FLAT_NAME)_ports_$(corner).tsv $(CHECKS)/$(FLAT_NAME)_$(corner).txt))
 	@for corner in slow fast; do \
 	    for input in $(MODEL_FLAT_INPUTS); do \
-	        [ $(CHECKS)/$(FLAT_NAME)_ports_$$corner.tsv -nt $$input ] \
-	            || { echo "FAIL: $(FLAT_NAME)_ports_$$corner.tsv is older than $$input: run check-flat first"; exit 1; }; \
+	        for flat in $(FLAT_NAME)_ports_$$corner.tsv $(FLAT_NAME)_$$corner.txt; do \
+	            [ $(CHECKS)/$$flat -nt $$input ] || { echo "FAIL: $$flat is older than $$input: run check-flat first"; exit 1; }; \
+	        done; \
 	    done; \
 	done
 	@status=0; \
@@ -139,16 +144,42 @@ check-model:
 	done; \
 	exit $$status
 
-# The bad input is a flat table in which the partition's tunnel data misses setup by 50 ps, which
-# the model passes
+# The bad inputs are flat tables. In the first the partition's tunnel data misses setup by 50 ps,
+# which the model passes. In the second the slot request's setup at SS lies 7 ps below the
+# model's and the alarm's hold at FF 12 ps above it, and nothing else changes. The second is made
+# from check-model's own port tables.
+model_shift = awk -F'\t' 'BEGIN { OFS = "\t" } \
+    NR == FNR { if ($$1 == "$(1)" && $$3 == "$(2)") shifted = sprintf("%.1f", $$5 + $(3)); next } \
+    $$1 == "$(1)" && $$3 == "$(2)" { $$5 = shifted } { print }' \
+    $(CHECKS)/$(MODEL_NAME)_ports_$(4).tsv $(CHECKS)/$(FLAT_NAME)_ports_$(4).tsv > $(CHECKS)/model_limit_ports_$(4).tsv
+
 check-model-fails:
-	$(call need,$(CHECKS)/$(FLAT_NAME)_ports_slow.tsv $(CHECKS)/$(FLAT_NAME)_ports_fast.tsv)
+	$(call need,$(foreach corner,slow fast,$(CHECKS)/$(FLAT_NAME)_ports_$(corner).tsv $(CHECKS)/$(FLAT_NAME)_$(corner).txt))
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "in_data[5]" && $$3 == "setup" { $$5 = "-50.0" } { print }' \
 	    $(CHECKS)/$(FLAT_NAME)_ports_slow.tsv > $(CHECKS)/model_fails_ports_slow.tsv
 	cp $(CHECKS)/$(FLAT_NAME)_ports_fast.tsv $(CHECKS)/model_fails_ports_fast.tsv
+	for corner in slow fast; do cp $(CHECKS)/$(FLAT_NAME)_$$corner.txt $(CHECKS)/model_fails_$$corner.txt; done
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-model FLAT_NAME=model_fails MODEL_NAME=model_fails_run \
 	    > $(CHECKS)/model_fails.log 2>&1
-	grep -E '^FAIL: .*in_data.* setup at slow' $(CHECKS)/model_fails.log
-	@echo "the model check fails where the model passes a port that flat timing fails"
+	grep -E '^FAIL: .*in_data.* setup at slow: the model passes what flat timing fails' $(CHECKS)/model_fails.log
+	$(call need,$(foreach corner,slow fast,$(CHECKS)/$(MODEL_NAME)_ports_$(corner).tsv))
+	for corner in slow fast; do \
+	    [ $(CHECKS)/$(MODEL_NAME)_ports_$$corner.tsv -nt $(CHECKS)/$(FLAT_NAME)_ports_$$corner.tsv ] \
+	        || { echo "FAIL: $(MODEL_NAME)_ports_$$corner.tsv is older than flat timing: run check-model first"; exit 1; }; \
+	done
+	$(call model_shift,out_req,setup,-7,slow)
+	$(call model_shift,alarm,hold,12,fast)
+	for corner in slow fast; do \
+	    ! cmp -s $(CHECKS)/$(FLAT_NAME)_ports_$$corner.tsv $(CHECKS)/model_limit_ports_$$corner.tsv || exit 1; \
+	    cp $(CHECKS)/$(FLAT_NAME)_$$corner.txt $(CHECKS)/model_limit_$$corner.txt; \
+	done
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-model FLAT_NAME=model_limit MODEL_NAME=model_limit_run \
+	    > $(CHECKS)/model_limit.log 2>&1
+	grep -E '^FAIL: out_req setup at slow: the model is 7.0 ps optimistic \(model [0-9.]+ ps, flat [0-9.]+ ps\)' \
+	    $(CHECKS)/model_limit.log
+	grep -E '^FAIL: alarm hold at fast: the model is 12.0 ps pessimistic \(model [0-9.]+ ps, flat [0-9.]+ ps\)' \
+	    $(CHECKS)/model_limit.log
+	[ $$(grep -c '^FAIL' $(CHECKS)/model_limit.log) -eq 2 ]
+	@echo "the model check fails where the model passes a port that flat timing fails, and beyond its limits"
 
 .PHONY: check-model check-model-fails
