@@ -97,3 +97,4 @@ flat-placed:
 include tests/latency.mk
 include tests/gating.mk
 include scripts/power.mk
+include scripts/clock_tree.mk

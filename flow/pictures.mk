@@ -55,3 +55,19 @@ picture: doc/images/$(PICTURE_NAME).png
 picture-congestion: doc/images/$(DESIGN)_congestion.png
 
 .PHONY: picture picture-congestion
+
+# The partition's clock tree, from a final layout given as CLOCK_TREE_DEF
+CLOCK_TREE_DEF     ?= $(RESULTS)/6_final.def
+CLOCK_TREE_PICTURE ?= doc/images/$(DESIGN)_clock_tree.png
+
+picture-clock-tree: flow/picture.tcl flow/picture_clock_tree.tcl | $(PICTURES)
+	$(call need,$(CLOCK_TREE_DEF))
+	rm -f $(PICTURES)/clock_tree.png
+	$(call picture_run,$(CLOCK_TREE_DEF),flow/picture_clock_tree.tcl,$(PICTURES)/clock_tree.png) > $(PICTURES)/clock_tree.log 2>&1 \
+	    || (tail -20 $(PICTURES)/clock_tree.log; exit 1)
+	$(call picture_check,$(PICTURES)/clock_tree.log,$(PICTURES)/clock_tree.png)
+	grep '^clock tree:' $(PICTURES)/clock_tree.log
+	mkdir -p $(dir $(CLOCK_TREE_PICTURE))
+	cp $(PICTURES)/clock_tree.png $(CLOCK_TREE_PICTURE)
+
+.PHONY: picture-clock-tree
