@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 straps are the partition's supply pins. M5 straps every 2.7 um put at least two pairs into
 # each of the register files' pin channels, whose rows are 6 um long between the halos. At 5.4 um
 # one channel kept a single pair at its east end, and inverters at its west end dropped 1.03% on
-# VDD.
+# VDD. At an offset of 0.3 um the VSS strap of the west pair in the channel between banks 0 and 1
+# stood too close to bank 0's halo and was left out, so the VSS rails at that end were fed from
+# 2.7 um away. At 0.45 um that channel holds three whole pairs.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.45
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
