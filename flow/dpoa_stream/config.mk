@@ -49,12 +49,16 @@ MAX_ROUTING_LAYER = M6
 PLACE_DENSITY     = 0.62
 
 # clock tree
-# The register files hang on the trunk ahead of the tree, and must lead their launching registers
-# by this much at the fast corner (ps).
+# The register files hang on the entry net beside the tree, and must lead their launching
+# registers by this band at the fast corner (ps): the low end is their hold, the high end keeps
+# the registers' insertion down.
 CTS_MAX_SKEW       = 20
+CLOCK_ENTRY_BUFFER = BUFx12f_ASAP7_75t_R
 SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
-SRAM_CLOCK_GATE    = ICGx4_ASAP7_75t_L
-SRAM_CLOCK_ADVANCE = 45
+SRAM_CLOCK_GATE    = ICGx8DC_ASAP7_75t_L
+SRAM_CLOCK_ADVANCE = 45 55
+# Logic clock gates by the number of registers they drive: up to 16, up to 32, and more
+CLOCK_GATE_SIZES   = 16 ICGx4_ASAP7_75t_L 32 ICGx6p67DC_ASAP7_75t_L 1000 ICGx8DC_ASAP7_75t_L
 
 # timing repair (ps)
 SETUP_MARGIN = 10

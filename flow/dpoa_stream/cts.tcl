@@ -42,7 +42,6 @@ if {[dict size $sram_gates] != 8} {
 # The gates are sized once for the register file's 25 fF clock pin, since their delay comes off
 # the advance that the register files need for hold.
 set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
-set gate_clock_pins {}
 dict for {name entry} $sram_gates {
     lassign $entry gate sram
     $gate swapMaster $gate_master
@@ -50,15 +49,56 @@ dict for {name entry} $sram_gates {
     if {[$iterm getNet] ne $clock_net} {
         error "clock gate $name is not on the clock net"
     }
-    lappend gate_clock_pins $iterm
     $iterm disconnect
 }
 
-# register tree
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+# logic gates as leaf drivers
+# Each logic gate drives its registers without a buffer behind it, so that a gated register sees as
+# many stages as an ungated one. The gate stands at its registers' centroid and is sized by their
+# count. The tree builder then feeds it a level early by its own delay, which it balances.
+set logic_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_gates [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach {most size} $::env(CLOCK_GATE_SIZES) {
+        if {[llength $xs] <= $most} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lappend logic_gates [$inst getName]
+}
+detailed_placement
+# Timing repair would size them again for their enables, which moves their registers off the tree's
+# balance.
+set_dont_touch [get_cells $logic_gates]
+puts "[llength $logic_gates] logic clock gates drive their registers directly"
 
-# The root buffer is the one cell that the clock pin drives, and should stand near the middle
-set root [lindex [lmap iterm [$clock_net getITerms] { $iterm getInst }] 0]
+# entry buffer
+# The clk pin is at the west edge, 56 um from the root. One buffer beside the pin drives that
+# trunk and the register files' branches, so the port's own drive sees a short net.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry_x [expr {[$pin_box xMax] / double($dbu) + 1.0}]
+set entry_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set entry [insert_buffer -buffer_cell $::env(CLOCK_ENTRY_BUFFER) -net [get_nets clk] \
+    -location [list $entry_x $entry_y] -buffer_name clk_entry -net_name clk_entry]
+set clock_net [[$block findInst [get_full_name $entry]] findITerm Y]
+set clock_net [$clock_net getNet]
+detailed_placement
+
+# register tree
+# Only the entry net is listed, so the nets behind the logic gates keep their single driver.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clk_nets [$clock_net getName]
+
+# The root buffer is the one cell that the entry buffer drives, and should stand near the middle
+set root [lindex [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 set core [$block getCoreArea]
 lassign [$root getLocation] root_x root_y
 set off_middle [expr {hypot($root_x - ([$core xMin] + [$core xMax]) / 2.0, $root_y - ([$core yMin] + [$core yMax]) / 2.0) / $dbu}]
@@ -68,33 +108,36 @@ if {$off_middle > 0.25 * [$core dx] / $dbu} {
     error "the root of the tree stands [format %.1f $off_middle] um from the middle"
 }
 
-# register files on the trunk
-# Each facing pair takes its own buffer at the north end of its pin channel, just above the row,
-# fed from the trunk ahead of the root, and the pair's four clock gates stand beside it. A single
-# buffer for all eight ports left them 240 ps behind the registers at the slow corner. Inside the
-# channel the buffer dropped 1.5% on VSS, since the channel's short rows reach the grid only
-# through their rails.
-foreach {west east} $srams pair {0 1} {
+# register files on the entry net
+# Each register file takes its own buffer at the north end of its pair's pin channel, just above
+# the row, fed from the entry net beside the root, and its two clock gates stand beside it. The
+# branch is joined after the tree is built, because the tree builder would balance it with the
+# registers. Inside the channel a buffer dropped 1.5% on VSS, since the channel's short rows reach
+# the grid only through their rails.
+foreach {west east} $srams {
     set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu}]
     set y [expr {([[$west getBBox] yMax] / double($dbu)) + $::env(MACRO_HALO) + 0.27}]
-    set pins {}
-    dict for {name entry} $sram_gates {
-        lassign $entry gate sram
-        if {$sram ni [list $west $east]} continue
-        set iterm [$gate findITerm CLK]
-        $iterm connect $clock_net
-        lappend pins [get_pins $name/CLK]
-        $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y + 0.54) * $dbu)}]
+    foreach sram [list $west $east] side {-1 1} {
+        set pins {}
+        dict for {name entry} $sram_gates {
+            lassign $entry gate gated
+            if {$gated ne $sram} continue
+            [$gate findITerm CLK] connect $clock_net
+            lappend pins [get_pins $name/CLK]
+            $gate setLocation [expr {round(($x + $side * 1.5) * $dbu)}] [expr {round(($y + 0.54) * $dbu)}]
+        }
+        insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list [expr {$x + $side * 1.5}] $y] \
+            -buffer_name sram_clock_[$sram getName] -net_name sram_clock_[$sram getName]
     }
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
-        -buffer_name sram_clock_$pair -net_name sram_clock_$pair
 }
 detailed_placement
 
 # port budgets against the built tree
+# The wires are estimated first, so that the budgets count from the register nearest the mean
+# clock arrival on them.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
 
 # The register files' hold is 55 ps with its derate, and the advance on their clock covers most of
@@ -103,8 +146,9 @@ foreach scene {slow fast} {
     set advance [sram_advance $scene]
     puts [format "register file clocks lead their launching registers by %.1f ps at %s" $advance $scene]
 }
-if {[sram_advance fast] < $::env(SRAM_CLOCK_ADVANCE)} {
-    error "the register files' clock leads by less than $::env(SRAM_CLOCK_ADVANCE) ps at the fast corner"
+lassign $::env(SRAM_CLOCK_ADVANCE) least most
+if {[sram_advance fast] < $least || [sram_advance fast] > $most} {
+    error "the register files' clock leads by [format %.1f [sram_advance fast]] ps at the fast corner, outside $least to $most ps"
 }
 
 # timing repair
