@@ -51,14 +51,19 @@ PLACE_DENSITY     = 0.62
 # clock tree
 # The register files hang on the entry net beside the tree, and must lead their launching
 # registers by this band at the fast corner (ps): the low end is their hold, the high end keeps
-# the registers' insertion down.
+# the registers' insertion down. Their buffers are tried from the fastest size on.
 CTS_MAX_SKEW       = 20
 CLOCK_ENTRY_BUFFER = BUFx12f_ASAP7_75t_R
-SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
+SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 SRAM_CLOCK_GATE    = ICGx8DC_ASAP7_75t_L
 SRAM_CLOCK_ADVANCE = 45 55
-# Logic clock gates by the number of registers they drive: up to 16, up to 32, and more
-CLOCK_GATE_SIZES   = 16 ICGx4_ASAP7_75t_L 32 ICGx6p67DC_ASAP7_75t_L 1000 ICGx8DC_ASAP7_75t_L
+# Logic clock gates from the smallest size on, and the clock slew at SS that their registers may see
+# on estimated wires (ps); sign-off allows 60 ps at TT, about 75 ps at SS, and routing adds to the
+# estimate. A group above the split slew with the largest gate is driven through two buffers.
+CLOCK_GATE_SIZES        = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+CLOCK_GATE_SLEW         = 50
+CLOCK_GATE_SPLIT_SLEW   = 75
+CLOCK_GATE_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
 
 # timing repair (ps)
 SETUP_MARGIN = 10

@@ -54,32 +54,77 @@ dict for {name entry} $sram_gates {
 
 # logic gates as leaf drivers
 # Each logic gate drives its registers without a buffer behind it, so that a gated register sees as
-# many stages as an ungated one. The gate stands at its registers' centroid and is sized by their
-# count. The tree builder then feeds it a level early by its own delay, which it balances.
+# many stages as an ungated one. The gate stands at its registers' centroid and takes the smallest
+# size whose registers see a clock slew of at most CLOCK_GATE_SLEW at SS on estimated wires, timed
+# with its clock pin off the tree so that its own load alone sets the slew. A group that the
+# largest gate leaves above CLOCK_GATE_SPLIT_SLEW is halved along its longer side, each half gets a
+# buffer at its centroid, and the smallest gate drives the two. The tree builder then feeds each
+# gate early by the time behind it, which it balances.
+proc group_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    return $pins
+}
+proc worst_slew {pins} {
+    set worst 0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [lindex $pin 2] slew_max])}]
+    }
+    return $worst
+}
+proc centroid {pins} {
+    set count [llength $pins]
+    list [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double($count)}] \
+        [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double($count)}]
+}
+
 set logic_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_gates [$inst getName]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+    lassign [centroid [group_pins [[$inst findITerm GCLK] getNet]]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    [$inst findITerm CLK] disconnect
+    lappend logic_gates $inst
+}
+detailed_placement
+
+set split 0
+foreach inst $logic_gates {
+    set name [$inst getName]
+    set pins [group_pins [[$inst findITerm GCLK] getNet]]
+    foreach size $::env(CLOCK_GATE_SIZES) {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set slew [worst_slew $pins]
+        if {$slew <= $::env(CLOCK_GATE_SLEW)} break
     }
-    foreach {most size} $::env(CLOCK_GATE_SIZES) {
-        if {[llength $xs] <= $most} break
+    if {$slew > $::env(CLOCK_GATE_SPLIT_SLEW)} {
+        set xs [lmap pin $pins { lindex $pin 0 }]
+        set ys [lmap pin $pins { lindex $pin 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set pins [lsort -real -index $axis $pins]
+        set half [expr {[llength $pins] / 2}]
+        foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+            lassign [centroid $part] part_x part_y
+            insert_buffer -buffer_cell $::env(CLOCK_GATE_SPLIT_BUFFER) -load_pins [lmap pin $part { lindex $pin 2 }] \
+                -location [list [expr {$part_x / $dbu}] [expr {$part_y / $dbu}]] -buffer_name clock_half -net_name clock_half
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_GATE_SIZES) 0]]
+        incr split
+        puts [format "%s: clock slew %.1f ps at SS with %s, group split in two" $name $slew $size]
     }
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    lappend logic_gates [$inst getName]
+    [$inst findITerm CLK] connect $clock_net
 }
 detailed_placement
 # Timing repair would size them again for their enables, which moves their registers off the tree's
 # balance.
+set logic_gates [lmap inst $logic_gates { $inst getName }]
 set_dont_touch [get_cells $logic_gates]
-puts "[llength $logic_gates] logic clock gates drive their registers directly"
+puts "[llength $logic_gates] logic clock gates, [expr {[llength $logic_gates] - $split}] drive their registers directly"
 
 # entry buffer
 # The clk pin is at the west edge, 56 um from the root. One buffer beside the pin drives that
@@ -97,15 +142,16 @@ detailed_placement
 # Only the entry net is listed, so the nets behind the logic gates keep their single driver.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clk_nets [$clock_net getName]
 
-# The root buffer is the one cell that the entry buffer drives, and should stand near the middle
-set root [lindex [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+# The tree's first branches, the cells that the entry buffer drives, should stand about the middle
 set core [$block getCoreArea]
-lassign [$root getLocation] root_x root_y
-set off_middle [expr {hypot($root_x - ([$core xMin] + [$core xMax]) / 2.0, $root_y - ([$core yMin] + [$core yMax]) / 2.0) / $dbu}]
-puts [format "root %s at %.1f %.1f um, %.1f um from the middle of the core" [$root getName] \
-    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $off_middle]
+set firsts [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+set first_x [expr {[tcl::mathop::+ {*}[lmap inst $firsts { lindex [$inst getLocation] 0 }]] / double([llength $firsts])}]
+set first_y [expr {[tcl::mathop::+ {*}[lmap inst $firsts { lindex [$inst getLocation] 1 }]] / double([llength $firsts])}]
+set off_middle [expr {hypot($first_x - ([$core xMin] + [$core xMax]) / 2.0, $first_y - ([$core yMin] + [$core yMax]) / 2.0) / $dbu}]
+puts [format "%d first branches about %.1f %.1f um, %.1f um from the middle of the core" [llength $firsts] \
+    [expr {$first_x / $dbu}] [expr {$first_y / $dbu}] $off_middle]
 if {$off_middle > 0.25 * [$core dx] / $dbu} {
-    error "the root of the tree stands [format %.1f $off_middle] um from the middle"
+    error "the tree's first branches stand [format %.1f $off_middle] um from the middle"
 }
 
 # register files on the entry net
@@ -114,6 +160,7 @@ if {$off_middle > 0.25 * [$core dx] / $dbu} {
 # branch is joined after the tree is built, because the tree builder would balance it with the
 # registers. Inside the channel a buffer dropped 1.5% on VSS, since the channel's short rows reach
 # the grid only through their rails.
+set sram_buffers {}
 foreach {west east} $srams {
     set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu}]
     set y [expr {([[$west getBBox] yMax] / double($dbu)) + $::env(MACRO_HALO) + 0.27}]
@@ -126,8 +173,8 @@ foreach {west east} $srams {
             lappend pins [get_pins $name/CLK]
             $gate setLocation [expr {round(($x + $side * 1.5) * $dbu)}] [expr {round(($y + 0.54) * $dbu)}]
         }
-        insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list [expr {$x + $side * 1.5}] $y] \
-            -buffer_name sram_clock_[$sram getName] -net_name sram_clock_[$sram getName]
+        lappend sram_buffers [insert_buffer -buffer_cell [lindex $::env(SRAM_CLOCK_BUFFERS) 0] -load_pins $pins -location [list [expr {$x + $side * 1.5}] $y] \
+            -buffer_name sram_clock_[$sram getName] -net_name sram_clock_[$sram getName]]
     }
 }
 detailed_placement
@@ -140,16 +187,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_register_latency $::env(REPORTS)/4_1_cts_latency_tree.txt
 
+# register file advance
 # The register files' hold is 55 ps with its derate, and the advance on their clock covers most of
-# it at every corner, so we stop here if the tree has lost it.
-foreach scene {slow fast} {
-    set advance [sram_advance $scene]
-    puts [format "register file clocks lead their launching registers by %.1f ps at %s" $advance $scene]
-}
+# it at every corner. Each register file's buffer takes the first size of SRAM_CLOCK_BUFFERS, from
+# the fastest on, that brings the advance at FF within SRAM_CLOCK_ADVANCE, since an advance beyond
+# its band only adds to the registers' insertion.
 lassign $::env(SRAM_CLOCK_ADVANCE) least most
+foreach size $::env(SRAM_CLOCK_BUFFERS) {
+    foreach buffer $sram_buffers {
+        [[ord::get_db_block] findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    if {[sram_advance fast] <= $most} break
+}
+foreach scene {slow fast} {
+    puts [format "register file clocks lead their launching registers by %.1f ps at %s, through %s" [sram_advance $scene] $scene $size]
+}
 if {[sram_advance fast] < $least || [sram_advance fast] > $most} {
     error "the register files' clock leads by [format %.1f [sram_advance fast]] ps at the fast corner, outside $least to $most ps"
 }
+detailed_placement
 
 # timing repair
 # Hold is repaired with the scan enable free, so that the shift paths between scan flops get
