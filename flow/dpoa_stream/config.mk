@@ -69,6 +69,10 @@ CLOCK_GATE_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
 SETUP_MARGIN = 10
 HOLD_MARGIN  = 5
 HOLD_EXTRACTED_INPUTS =
+# The scan enable's tree gets a slew repair on extracted wires. Revision D's first layout left one
+# INVx1 of it driving nine inverters at 348 ps at SS in sign-off, which the functional timing,
+# with the enable held, does not see.
+SCAN_ENABLE_REPAIR = 1
 
 # routing
 # Layer and share pairs by which global routing cuts its capacity
