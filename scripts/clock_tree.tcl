@@ -603,6 +603,10 @@ if {[info exists ::env(TREE_BEFORE_LIST)] && $::env(TREE_BEFORE_LIST) ne ""} {
             return [dict get $::capture $name]
         }
         set inst [sta::sta_to_db_inst $cell]
+        # A top port reached as the top instance's pin
+        if {$inst eq "NULL"} {
+            return "output ports"
+        }
         if {[is_block $inst]} {
             return "[master_name $inst] inputs"
         }
