@@ -41,12 +41,8 @@ layout, and the final DEF stays beside that stage's database as
 in the constraints and in the Liberty files. In the table, ``NAME`` is
 ``dpoa_stream`` or ``dpoa_top``.
 
-The benches are held byte for byte as release 1.5 ran them, and they read
-their vectors from ``build/dpoa_stream_eco2/src/tests/cases``, where that
-release's build wrote them. ``make bench-vectors`` copies the vectors from
-``tests/cases`` to that folder, and ``make signoff`` and
-``make signoff-function`` (part of ``make ci``) run it before the benches.
-Nothing else is built there.
+The benches read their vectors from ``tests/cases``, relative to the
+repository's root, where sign-off runs them. Nothing is copied before a run.
 
 The top's layout is built around the partition's budget views (see
 *Partition port budgets*), made from the routed partition of the same build.

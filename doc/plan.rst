@@ -1296,6 +1296,11 @@ Each run below is selected with ``+test=NAME``.
    * - ``reset``
      - ``rst_n`` at any time and at its minimum length, ``rtr_ready``, and
        a router word in the first cycle after reset
+   * - ``table_reset``
+     - both slot tables written with values other than their reset values
+       and made active, a reset in mid-traffic, then a trigger with no table
+       write. The next MTP must be all stuffing, and every slot of it is
+       judged.
    * - ``realloc``
      - live streams moved between slot ranges and a stream added, a table
        write between a trigger and its copy, and ``act`` in the header

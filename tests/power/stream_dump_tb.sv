@@ -1,4 +1,4 @@
-// Workload run of the held partition bench, dumping the probes that scripts/register_duty.py generates
+// Workload run of the partition bench, dumping the probes that scripts/register_duty.py generates
 `timescale 1ns/1ps
 
 module stream_dump_tb;

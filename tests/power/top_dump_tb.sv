@@ -1,4 +1,4 @@
-// Workload run of the held top bench, dumping the probes that scripts/register_duty.py generates
+// Workload run of the top bench, dumping the probes that scripts/register_duty.py generates
 `timescale 1ns/1ps
 
 module top_dump_tb;
