@@ -1,6 +1,6 @@
 # Clock tree from the clk port: register files in yellow, tree buffers and clock nets in cyan, the
-# logic's clock gates in magenta, and the register files' gates and pair buffers with their nets in
-# green. The root and the pair buffers are named.
+# logic's clock gates in magenta, and the register files' gates and buffers with their nets in
+# green. The entry buffer and the register files' buffers are named.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -43,10 +43,13 @@ proc walk {net} {
 walk $clock_net
 
 proc label_cell {inst color} {
+    # short names: the register file a buffer serves, or the name less the router's number
+    set text [regsub {[0-9]+$} [$inst getName] ""]
+    regexp {u_bank[0-9]} [$inst getName] text
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [$box xMax]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    add_label -position [list [expr {$x + 0.5}] $y] -anchor "left center" -color $color -size 12 [$inst getName]
+    add_label -position [list [expr {$x + 0.5}] $y] -anchor "left center" -color $color -size 12 $text
 }
 
 set counts [dict create 0 0 2 0 3 0]
