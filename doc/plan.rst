@@ -639,27 +639,42 @@ middle of their edges as the floorplan needs.
 Clocking
 --------
 
-Inside the partition the clock pin is at the middle of the west edge, and the
-tree is rooted near the middle of the partition. It is balanced to about
-30 ps at every corner, so that the port registers stay within the skew that
-sign-off allows them.
+Inside the partition the clock pin is at the middle of the west edge. A
+``BUFx12f`` beside the pin drives the trunk to the tree near the middle of
+the partition, and the register files' branches. The pin's own net is then a
+few microns long, so the driver that the constraints put on every input
+(``BUFx4``) sees no long wire. The tree is built on the entry buffer's net
+alone. Every register, gated or not, sits five cells from the pin, and the
+registers' mean insertion is about 212 ps at SS and 120 ps at FF.
 
 The SRAM clock pins are taken from an earlier branch, ahead of the registers
 that drive the SRAM inputs. The SRAM's hold time is 50 ps, and 55 ps with the
 10% derate that its typical-only view needs. Without the advance, each of the
 576 SRAM inputs of a partition would need about five hold buffers. The
 advance shrinks at FF while the SRAM's hold does not, so we specify it at
-FF, at least 45 ps there (about 80 ps at SS). The remaining 10 ps of hold,
-plus the 8 ps hold uncertainty, must come from the launching register and
-its wire. The registers that drive SRAM pins are therefore kept off SLVT,
-whose clock-to-output is the shortest. From revision C each SRAM port is
-clocked through its own gate, and both gates of an SRAM hang on that early
-branch beside its pair's buffer, so the advance is taken at the SRAM's clock
-pin, after the gate.
+FF, between 45 and 55 ps (about 85 ps at SS). The low end is the SRAM's hold,
+and every picosecond above the high end is added to the registers' insertion
+for nothing. The remaining 10 ps of hold, plus the 8 ps hold uncertainty,
+must come from the launching register and its wire. The registers that drive
+SRAM pins are therefore kept off SLVT, whose clock-to-output is the
+shortest. Each SRAM port is clocked through its own gate (an ``ICGx8DC``,
+about 31 ps at SS on the 25 fF pin), and the two gates of an SRAM stand with
+that SRAM's own buffer at the north end of its pin channel. The four buffers
+hang on the entry buffer's net beside the tree, and are joined after the
+tree is built, since the tree builder would otherwise balance them with the
+registers. Each takes the fastest size that keeps the advance within the
+band. The SRAM pins are reached at about 117 ps at SS, through three cells.
 
-The logic's clock gates (see Revision C) stand beside the registers that
-they drive, and the tree builder balances each gated branch with the rest of
-the register tree.
+The logic's clock gates (see Revision C) are the leaf drivers of their
+groups. Each stands at its registers' centroid, takes the smallest size
+whose registers see a clock slew of at most 50 ps at SS on estimated wires,
+and drives them with no buffer behind it, so a gated register sees as many
+cells as an ungated one. The tree builder feeds each gate early by the time
+behind it. A group that even an ``ICGx8DC`` leaves above 75 ps (the two
+write pair groups and the store's read data, 64 to 71 registers) is halved
+along its longer side, and its gate drives two buffers, one at each half's
+centroid. That gate is then fed a level earlier, and no ungated register is
+padded to match it.
 
 At the top, ``clk`` enters beside the router port. A trunk runs north and
 south in the west strip, and reaches the east strip through the middle

@@ -41,16 +41,16 @@ sees it fail::
 
    slow: 3419 registers with a mean of 256.8 ps here, 3419 with 257.8 ps in .../reports/6_final_latency.txt
 
-Release 1.6's tables were made from the release layouts that the build
-machine keeps in ``/var/cache/buru-dpoa/rel16_build``, with the tree power
-taken from the whole sign-off run of each level::
+Release 1.6's tables were made from the layouts of its release run (commit
+ff9370b, built in a folder ``REL``), with the tree power taken from the whole
+sign-off run of each level::
 
    make -f scripts/clock_tree.mk clock-tree DESIGN=dpoa_stream \
-       TREE_RESULTS=/var/cache/buru-dpoa/rel16_build/dpoa_stream \
-       TREE_POWER=/var/cache/buru-dpoa/rel16_build/signoff_full_dpoa_stream/power/instances.tsv TREE_OUT=FILE
+       TREE_RESULTS=REL/dpoa_stream \
+       TREE_POWER=REL/signoff_full_dpoa_stream/power/instances.tsv TREE_OUT=FILE
    make -f scripts/clock_tree.mk clock-tree DESIGN=dpoa_top \
-       TREE_RESULTS=/var/cache/buru-dpoa/rel16_build/dpoa_top \
-       TREE_POWER=/var/cache/buru-dpoa/rel16_build/signoff_full_dpoa_top/power/instances.tsv TREE_OUT=FILE
+       TREE_RESULTS=REL/dpoa_top \
+       TREE_POWER=REL/signoff_full_dpoa_top/power/instances.tsv TREE_OUT=FILE
 
 Each read ``6_final.odb``, ``6_1_eco.odb``, ``5_3_fill.odb`` and
 ``reports/6_final_latency.txt`` of its level, and the top also read the
@@ -229,12 +229,306 @@ clock gates magenta, and the register files' gates and pair buffers green,
 with the root and the pair buffers named.
 
 The picture is drawn from a final DEF by ``make -f flow/flow.mk
-DESIGN=dpoa_stream picture-clock-tree CLOCK_TREE_DEF=DEF``. Release 1.6's
-was drawn from ``/var/cache/buru-dpoa/rel16_build/dpoa_stream/6_final.def``
-into a scratch folder, and ``doc/images`` does not hold it yet.
+DESIGN=dpoa_stream picture-clock-tree CLOCK_TREE_DEF=DEF``. The one in
+``doc/images`` is revision D's, from commit 2487487's final DEF. The entry
+buffer beside the pin and the four register file buffers are named.
 
 Revision D
 ----------
+
+Revision D builds both trees again on the same placed netlists. The tables
+below come from ``make clock-tree`` on the layouts of commit 2487487 (the
+partition) and of the top built on its views, with the tree power from the
+sign-off runs made with ``--record`` on the same layouts. The release run
+rebuilds them byte for byte (``runs/release_1_7.rst``).
+
+The partition
+~~~~~~~~~~~~~
+
+A ``BUFx12f`` now stands beside the ``clk`` pin and drives the trunk to the
+tree and the register files' branches, so the pin's net is a few microns
+long. The tree is built on that buffer's net alone, with each logic gate as
+the leaf driver of its group: 71 gates drive their registers directly, and
+the three widest groups (both write pairs and the store's read data) drive
+two ``BUFx8`` each. All 3,419 registers sit at level 5, where release 1.6 had
+1,096 at level 5 and 2,323 at level 6.
+
+.. list-table:: Partition clock tree, release 1.6 and revision D (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.6 SS
+     - 1.6 FF
+     - D SS
+     - D FF
+   * - ``clk`` pin to the first cell's input
+     - 29.2
+     - 14.9
+     - 4.8
+     - 2.6
+   * - first cell's output (1.6 root ``BUFx8``, D entry ``BUFx12f``)
+     - 90.2
+     - 43.6
+     - 34.0
+     - 16.0
+   * - register file buffers' outputs (1.6 two pair buffers, D one a
+       register file)
+     - 70.1 to 71.9
+     - 35.3 to 37.1
+     - 79.9 to 82.6
+     - 46.4 to 49.2
+   * - register file gates, CLK to GCLK (1.6 ``ICGx4``, D ``ICGx8DC``)
+     - 51.6 to 52.4
+     - 23.6 to 24.8
+     - 30.3 to 31.2
+     - 13.6 to 14.8
+   * - register file gates, slew at GCLK
+     - 85.5 to 87.9
+     - 41.0 to 42.3
+     - 44.5 to 47.3
+     - 21.6 to 22.8
+   * - register file clock pins
+     - 127.6 to 130.7
+     - 65.2 to 67.9
+     - 115.6 to 119.8
+     - 65.7 to 69.4
+   * - advance, each pin (the flow's single figure)
+     - 119.1 to 122.4 (119.0)
+     - 62.7 to 65.5 (61.9)
+     - 88.0 to 90.2 (85.3)
+     - 46.5 to 49.2 (45.5)
+   * - logic gates, CLK to GCLK
+     - 15.5 to 23.5
+     - 8.9 to 13.4
+     - 16.1 to 31.7
+     - 8.3 to 16.1
+   * - mean of the ungated registers
+     - 253.6
+     - 133.2
+     - 211.5
+     - 119.0
+   * - all 3,419 registers, mean (min to max)
+     - 256.8 (248.8 to 263.9)
+     - 135.8 (129.2 to 141.2)
+     - 211.9 (203.2 to 221.1)
+     - 120.4 (112.3 to 130.2)
+   * - skew
+     - 15.0
+     - 12.0
+     - 17.9
+     - 17.9
+
+.. list-table:: Partition tree cells, release 1.6 and revision D
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cells
+     - 1.6 count
+     - 1.6 power (mW)
+     - D count
+     - D power (mW)
+   * - shared (entry, root and the tree above the gates)
+     - 52
+     - 0.811
+     - 33
+     - 0.738
+   * - serving ungated registers alone
+     - 91
+     - 0.681
+     - 92
+     - 0.683
+   * - logic gates
+     - 74
+     - 0.118
+     - 74
+     - 0.085
+   * - buffers behind logic gates
+     - 202
+     - 0.072
+     - 6
+     - 0.034
+   * - register file branch
+     - 10
+     - 0.062
+     - 12
+     - 0.104
+   * - all
+     - 429
+     - 1.744
+     - 217
+     - 1.643
+
+The logic gates are now 9 ``ICGx2``, 6 ``ICGx4``, 12 ``ICGx6p67DC`` and 47
+``ICGx8DC``, all LVT, and the flow's repair may not resize them. The final
+repair round added 257 hold buffers (318 in release 1.6), 180 of them in
+front of ``u_sdp_store``'s registers. Sign-off's hold at the 320 register
+file inputs is 34.3 ps at FF and 129.1 ps at SS in both modes (``make
+sram-hold``), against 50.1 and 157.3 ps, since the advance came down from
+61.9 to 45.5 ps at FF.
+
+Three targets of revision D are met: the registers' mean insertion at SS is
+211.9 ps (at most 217), the advance at FF is 45.5 ps (45 to 55), and every
+register file input holds in both modes. Two are missed. The register file
+pins are reached at up to 119.8 ps at SS, where at most 110 ps was asked, and
+the skew among the registers is 17.9 ps at both corners, where release 1.6
+had 15.0 and 12.0. Both stand in ``signoff/pending``.
+
+The top
+~~~~~~~
+
+The top's flow is unchanged apart from reading its constraints on wires
+(``flow/eco.tcl`` and the other stages). The tree builder fed the
+partitions' pins at 162.2 to 170.8 ps at SS, earlier than release 1.5's 190.6
+to 209.8 ps, and the top's registers follow 196.7 to 205.3 ps later.
+
+.. list-table:: Top clock tree, release 1.6 and revision D (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.6 SS
+     - 1.6 FF
+     - D SS
+     - D FF
+   * - root buffer's output
+     - 48.2
+     - 23.1
+     - 38.7
+     - 18.8
+   * - partitions' ``clk`` pins (level 4)
+     - 207.4 to 212.7
+     - 115.1 to 122.7
+     - 162.2 to 170.8
+     - 94.7 to 103.5
+   * - the same pins ahead of the top's register mean
+     - 209.7 to 215.0
+     - 115.0 to 122.6
+     - 196.7 to 205.3
+     - 104.7 to 113.5
+   * - all 2,535 registers, mean (min to max)
+     - 422.4 (410.1 to 438.7)
+     - 237.7 (226.7 to 257.4)
+     - 367.5 (355.7 to 392.5)
+     - 208.2 (196.3 to 215.5)
+   * - skew
+     - 28.6
+     - 30.7
+     - 36.8
+     - 19.2
+   * - levels of the registers, min / mean / max
+     - 10 / 10.27 / 12
+     - 
+     - 9 / 9.25 / 10
+     - 
+   * - hold buffers of the final round
+     - 193
+     - 
+     - 141
+     - 
+
+The top's tree has 175 cells and draws 1.720 mW (172 and 1.927 mW). Of the
+141 hold buffers of the final round, 132 stand in front of the registers that
+capture the router inputs, 7 in front of partition inputs, 1 at a
+``scan_in`` capture register and 1 in the demux. The 20 ps extra hold margin
+on the router and scan inputs is gone (``flow/eco.tcl``), so these figures
+are the flow's own need.
+
+The boundary skew and the budget margins are in ``runs/release_1_7.rst`` and
+*Partition port budgets*.
+
+Attempts
+~~~~~~~~
+
+Each attempt ran the partition's flow from its placed database to the final
+stage in a scratch folder, about 20 s a run, and was judged on the final
+latency report, the flow's advance figure and the final summary. Numbers
+are ps at SS unless marked FF.
+
+.. list-table:: Partition tree attempts
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Attempt
+     - Result
+   * - logic gates as ``ICGx8DC`` leaf drivers at their centroid, tree built
+       on the pin's net alone, register files as in release 1.6
+     - 245.9 mean at the tree stage (282.4 in 1.6 there), 128 tree buffers
+       in place of 345; the root ``BUFx12`` takes 96 ps behind the pin's
+       82 ps slew
+   * - an entry buffer beside the pin (``BUFx24``, ``BUFx16f``, ``BUFx12f``)
+     - 204.6 to 212.0 final; the register files, joined to its net after
+       the tree, reach their pins at 120 to 124 ps with 42 to 44 ps of
+       advance at FF
+   * - a second buffer for the tree after the entry, at the pin or at the
+       middle
+     - one more level, 237 to 244 at the tree stage
+   * - register file gates on the entry net with no buffer of their own
+     - their 46 fF of clock pins delay the whole tree by 17 to 40 ps
+   * - one buffer at the pin for all register files, or the pair buffers at
+       the pin
+     - the east pair, 83 um from the pin, clocks 20 ps after the west one,
+       and the advance falls to 17 to 22 ps at FF
+   * - pair buffers on the pin's net, behind the entry buffer's tap
+     - the pin's net slows again, 260 mean
+   * - one buffer a register file (kept), ``BUFx12f``, ``BUFx16f``, ``BUFx8``
+     - register file pins at 116.4 to 122.7, the best reached
+   * - register file latency set on the pins and built as skew by the tree
+       builder
+     - the registers were delayed instead (136 to 239 spread)
+   * - gates sized by register count (16: ``ICGx4``, 32: ``ICGx6p67DC``,
+       more: ``ICGx8DC``, commit debab11)
+     - 212.8 mean, 17.3 / 18.1 skew; sign-off's clock slew check failed at
+       62.9 ps against 60 at TT on 11 registers of ``u_sdp_store.g_word[7]``
+   * - gates sized by slew on estimated wires, widest groups split (kept)
+     - 211.9 mean, 17.9 / 17.9 skew, clock slew at most 56.9 ps at TT (own
+       probe)
+   * - for the skew: tree builder's skew limit 10 ps
+     - the tree comes 13 ps later, advance 61 ps at FF, out of its band
+   * - for the skew: ``repair_clock_tree`` after global routing
+     - 30.6 / 17.6, it also evens out the register files' intended advance
+   * - for the skew: clock nets or gated nets kept to M3 to M5 or M4 to M5
+     - 31 to 38 at SS
+   * - for the skew: double width and spacing on the gated nets, or on all
+       clock nets
+     - 17.0 / 16.4 and 15.8 / 16.9
+   * - for the skew: every group wider than 10 um split in two
+     - 18.6 / 16.7
+   * - no entry buffer, register files' buffers on the pin's net
+     - 228.4 mean in the partition's own run, but its timing model's
+       latest register comes 195.3 ps after the pin against 218.8 with the
+       entry buffer, since the top drives the pin without the constraints'
+       ``BUFx4``. The entry buffer was kept, for the partition's own target.
+
+The skew that remains comes from routing, not from the tree. At the tree
+stage the skew is 14.6 ps at SS and 15.2 ps at FF; the routes then move the
+groups by 8 to 19 ps against their estimates. The latest registers sit in the
+upper half of ``u_sdp_store.g_word[7]``, whose 70 um net is routed as long M3
+spines in the crowded west region and spreads its 32 registers by 17 ps at FF.
+``set_wire_rc -clock`` in the tree stage has no effect on this router's
+estimates (M2 to M5 gave the same layout).
+
+.. list-table:: Top tree attempts
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Attempt
+     - Result
+   * - tree builder's skew limit 10, 15 or 30 ps (on the partitions of
+       debab11 and 2487487)
+     - the same layout as 20 ps
+   * - clock gates kept from resizing after the tree (partition of debab11)
+     - top skew 43.9 / 32.8
+   * - latency of -15 ps set on the partitions' pins and built as skew
+       (partition of 2487487, as all below)
+     - the pins lead the top's mean by 226 to 230 ps, boundary skew 37.2 /
+       20.5, earliest margins at FF above release 1.6's on every group but
+       ``alarm`` (7.9), ``rst_n`` (34.1) and ``scan_in`` (21.4)
+   * - the same with +15, -20 and -25 ps
+     - boundary skew 31.8 to 50.2 at SS
+   * - the tree stage reading its constraints before the wires are
+       estimated, as in release 1.6 (partition of debab11)
+     - top skew 41.2 / 31.1, the same pins
 
 What failed or went unchecked
 -----------------------------
