@@ -684,6 +684,239 @@ setup budget. At the outputs the assemblers' pair registers clock from
 18.9 ps before the partitions' output registers (``u_stream3``) to 5.7 ps
 after them (``u_stream4``) at SS.
 
+Revision D
+----------
+
+Revision D (release 1.7) builds both clock trees again for less insertion
+delay, on the same floorplan, outline and pins, so both LEFs are byte for
+byte those of release 1.6. Every stage of the flow from the clock tree on
+now reads the constraints after the wires are estimated or extracted. No
+budget change was planned. The figures below come from flat timing of the
+release 1.7 layouts, with the partition's own netlist and parasitics in all
+eight places, and those of revision C from the table above. Each slack is
+the worst over the eight instances, with the instance that sets it in
+brackets (``u_streamN``). The margin is counted as in revision C. Times are
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 22
+
+   * - Ports
+     - Budget, func
+     - Setup slack SS, revision C
+     - Setup slack SS, revision D
+     - Hold slack FF, revision C
+     - Hold slack FF, revision D
+     - Least margin, revision D
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 142.1 (0)
+     - 136.1 (7)
+     - 58.5 (4)
+     - 57.1 (3)
+     - 18.8 earliest at FF (``in_data[17]``, 3), 83.1 latest
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 109.9 (0)
+     - 168.0 (7)
+     - 62.3 (4)
+     - 54.5 (3)
+     - 16.7 earliest at FF (``cfg_valid``, 3), 94.3 latest
+   * - ``rst_n``
+     - 360, 0
+     - 214.4 (0)
+     - 207.0 (7)
+     - 72.9 (5)
+     - 55.8 (2)
+     - 21.9 earliest at FF (2), 71.1 latest
+   * - ``out_req``
+     - 320, 0
+     - 278.8 (7)
+     - 354.5 (7)
+     - 80.3 (2)
+     - 58.8 (2)
+     - 12.7 earliest at FF (2), 114.8 latest
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 170.7 (7)
+     - 143.4 (4)
+     - 79.2 (1)
+     - 92.9 (6)
+     - 41.0 earliest at FF (``out_data[60]``, 6), 86.1 latest
+   * - ``alarm``
+     - 190, -5
+     - 311.8 (6)
+     - 269.9 (0)
+     - 86.5 (2)
+     - 109.5 (2)
+     - 43.0 earliest at FF (2), 47.4 latest
+   * - ``scan_en``
+     - 570, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     -
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - no check
+     - no check
+     - 51.6 (6)
+     - 45.7 (4)
+     - 16.3 earliest at FF (``scan_in[1]``, 6)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 88.9 (2)
+     - 80.3 (4)
+     - 44.0 (1)
+     - 50.4 (0)
+     - 35.7 earliest at SS (``scan_out[3]``, 1), 50.1 latest
+
+Every port meets in every instance at both corners, and every budget covers
+what the top gives, so flat timing calls for no change and no budget
+changed. The least margin is 12.7 ps, on ``out_req`` at its earliest at FF,
+where the request reaches ``u_stream2`` 12.7 ps after the mean clock edge of
+that instance's registers against an earliest budget of 0 ps (16.2 ps in
+revision C, on ``alarm``). The scan outputs' latest figure came down from
+512.8 to 499.9 ps (``scan_out[0]`` at ``u_stream6``), which leaves 50.1 ps
+of the 550 ps. Their rise in revision C came from hold padding that the
+top's tree stage put between the partitions' ``scan_out`` pins and the
+top's ``scan_out`` ports against a reference register chosen on bare wires.
+The tree stage now reads the constraints on estimated wires, although one
+hold buffer still stands on the path that sets the figure (*Integration
+notes*, Clock).
+
+Five groups lost earliest margin at FF against revision C. Each still lies
+within its budget, and together they stand in ``signoff/pending`` as
+``top_earliest_margins``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Earliest margin at FF, revision C
+     - Earliest margin at FF, revision D
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 26.7 (4)
+     - 18.8 (3)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 24.4 (4)
+     - 16.7 (3)
+   * - ``rst_n``
+     - 35.4 (5)
+     - 21.9 (2)
+   * - ``out_req``
+     - 24.8 (2)
+     - 12.7 (2)
+   * - ``scan_in[3:0]``
+     - 27.9 (6)
+     - 16.3 (6)
+
+The cause is the top's new tree. At FF it clocks the top's registers well
+ahead of the partitions' registers, so a value that the top launches reaches
+the partition pin earlier against the partition's clock, and the earliest
+figure is counted against that clock. Over the 50 worst paths into each
+instance the launch leads the capture by 16.6 to 26.0 ps at ``u_stream0`` to
+``u_stream3``, ``u_stream6`` and ``u_stream7``, and by about 10 ps at
+``u_stream4`` and ``u_stream5``, where revision C had a lead of at most
+13.8 ps (table below). The partitions' registers themselves clock 7.0 to
+16.0 ps after the mean of the top's registers at FF, against 0.8 to 9.0 ps
+in revision C. Building a latency on the partitions' ``clk`` pins as skew,
+from -25 to +15 ps, traded these margins for ``alarm``'s, for ``scan_in``'s
+or for the 40 ps boundary window (run record *Clock trees by branch*,
+Attempts).
+
+The table gives the mean clock arrival at each instance's registers and the
+largest skew over its 50 worst paths in and out, computed as in *Clock across
+the boundary*, for the release 1.7 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Instance
+     - Mean clock, SS
+     - Mean clock, FF
+     - Into, SS
+     - Out of, SS
+     - Into, FF
+     - Out of, FF
+   * - ``u_stream0``
+     - 382.2
+     - 221.5
+     - 24.2
+     - -26.4
+     - 25.5
+     - -19.1
+   * - ``u_stream1``
+     - 381.1
+     - 220.4
+     - 23.1
+     - -25.3
+     - 24.4
+     - -20.2
+   * - ``u_stream2``
+     - 380.6
+     - 219.7
+     - 21.5
+     - -25.0
+     - 16.6
+     - -16.7
+   * - ``u_stream3``
+     - 381.4
+     - 220.5
+     - 21.4
+     - -24.4
+     - 20.5
+     - -17.6
+   * - ``u_stream4``
+     - 375.8
+     - 216.6
+     - -20.2
+     - -6.7
+     - 9.7
+     - 4.0
+   * - ``u_stream5``
+     - 374.4
+     - 215.2
+     - -19.2
+     - 16.4
+     - 9.5
+     - 5.4
+   * - ``u_stream6``
+     - 383.1
+     - 224.0
+     - -11.4
+     - -24.9
+     - 25.9
+     - -22.1
+   * - ``u_stream7``
+     - 383.3
+     - 224.2
+     - -12.5
+     - -23.0
+     - 26.0
+     - -21.7
+
+The largest skew is 26.4 ps at SS (out of ``u_stream0``) and 26.0 ps at FF
+(into ``u_stream7``), within the 40 ps window (26.4 and 18.3 ps in revision
+C). The top's registers have a mean arrival of 367.5 ps at SS and 208.2 ps
+at FF. At SS the top's launching registers clock 21 to 24 ps before the
+input registers of the four south partitions and 11 to 20 ps after those of
+the four north ones, and the top's capturing registers clock up to 26.4 ps
+before the partitions' output registers (``u_stream0``).
+
+Paths inside each instance keep 20.6 to 21.1 ps of setup at SS (the worst,
+at ``u_stream1`` and ``u_stream3``, in the loop's multiplier from
+``u_dpll.u_mult_q.partial[2][14]`` to ``u_dpll.u_mult_q.product[47]``),
+11.4 ps of hold at FF and 35.1 ps at SS in all eight places.
+Paths out of the instances keep 80.3 to 99.0 ps of setup at SS and 50.4 to
+59.1 ps of hold at FF. Setup at FF keeps at least 366.4 ps in and 213.0 ps
+out.
+
 How the top holds the budgets
 -----------------------------
 
@@ -696,8 +929,8 @@ them, although every flat slack was positive. The top's flow therefore times
 the partition by budget views up to its ECO. A budget view is the routed
 partition's own view with every port arc set from the budgets in the
 partition's functional constraints, counted from the mean clock arrival at its
-registers (256.8 ps behind ``clk`` at SS and 135.8 ps at FF for the revision
-C partition of the release 1.6 run), so that the top sees a partition that
+registers (211.9 ps behind ``clk`` at SS and 120.4 ps at FF for the revision
+D partition of the release 1.7 run), so that the top sees a partition that
 uses all of its budgets. The final reports, sign-off and flat
 timing use the partition's own views.
 

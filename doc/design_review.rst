@@ -447,3 +447,71 @@ named.
        packet right behind a HopID write
      - closed in the text, not shown by a run
 
+
+Revision D
+----------
+
+Revision D's clock insertion was reviewed once, before any layout, by a
+reviewer who had not written the plan and read the requirements, the whole
+plan and release 1.6's records. It found five faults, all taken into the
+plan. The runs named below are release 1.7's (``runs/release_1_7.rst``), and
+the tree figures are in *Clock trees by branch* (``runs/clock_tree.rst``).
+
+.. list-table:: Review of the revision D architecture
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1. The register file pins arrive at 129 ps at SS through the tap,
+       the pair buffer and an ``ICGx4``. With 55 ps of advance at FF the
+       registers' mean at SS comes to 230 to 245 ps, above the 217 ps
+       target.
+     - high
+     - The branch to the register file pins is cut to at most 110 ps at SS
+       and the advance is held between 45 and 55 ps at FF. The design took
+       an entry buffer beside the pin, a ``BUFx12f`` for each register file
+       and ``ICGx8DC`` gates; the buffers are sized to the band, and the
+       clock tree stage stops outside it.
+     - the clock tree table (``make clock-tree``), the final latency report
+       and ``make sram-hold``
+     - open: registers' mean 211.9 ps at SS, advance 45.5 ps at FF and every register file input holding (34.3 ps at FF) are met, but the pins arrive at 115.6 to 119.8 ps at SS, over the 110 ps; in ``signoff/pending`` after the attempts in the tree record
+   * - D2. A fixed target of 372 ps for the top's mean contradicts the
+       partitions' pin arrival, and holding it would open the boundary skew
+       to about 56 ps and take the earliest input margins to zero.
+     - high
+     - No fixed figure for the top. Its mean follows the pins plus the
+       partition's model insertion, judged by the boundary skew and the
+       budget table's earliest margins at both corners.
+     - ``make check-flat`` (boundary skew and budget table), the clock tree
+       table of the top
+     - open: the pins arrive at 162.2 to 170.8 ps and the top's mean is 367.5 ps at SS (422.4 in release 1.6), 9.25 levels and 141 final-round hold buffers (10.27 and 193); the boundary skew is at most 26.4 ps at SS and 26.0 ps at FF, within the 40 ps window, but five groups' earliest margins at FF fell below release 1.6's; in ``signoff/pending``
+   * - D3. Splitting a gated group by padding the ungated registers brings
+       back release 1.6's regression.
+     - moderate
+     - Leaf gates up to ``ICGx8DC``; a group that must split drives two
+       buffers and its gate is fed a level earlier, never padding the
+       ungated registers.
+     - the clock tree table (gate delays and slews, cells on ungated
+       branches), sign-off's clock slew check
+     - closed: every register sits at level 5; three groups are split; 92 cells serve ungated registers alone against 91; clock slew at most 56.9 ps at TT against sign-off's 60 ps
+   * - D4. The bench item for release 1.6's survivor could pass with the
+       fault in place, if the table already held its reset values before the
+       reset.
+     - moderate
+     - The item writes both slot tables with values other than their reset
+       values and makes them active, resets in mid-traffic and triggers with
+       no write, and the next MTP is checked against the model.
+     - the top bench's ``table_reset`` run, sign-off's mutants
+     - closed: the run passes on the design and kills the survivor (top mutants 29 of 30, ``runs/mutants.rst``)
+   * - D5. The model's agreement with flat timing had no tolerance, so
+       nothing flagged the 11.1 ps ``scan_out`` offset.
+     - low
+     - Per port group at SS and FF, at most 5 ps optimistic and 10 ps
+       pessimistic; ``check-model`` fails beyond that, with the limit stated
+       once in the integration notes.
+     - ``make check-model`` and ``check-model-fails``
+     - closed: within the limits at both corners, and the check fails on its bad input; the 11.1 ps was the check's own reference register, not the model

@@ -8,27 +8,33 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Release 1.6 is revision C, which is release 1.5 built again for less power
-(*Design plan*, section Revision C: power recovery). The truncated packet
-flag of ECO 2, bit 4 of ``ALARM`` and ``ALARM_MASK`` (*Ports, registers and
-behaviour*, sections Registers and Ingress), now stands in the RTL, where
-release 1.5 made it in metal on revision B's partition. Each port of each
-register file is clocked through its own clock gate, enabled by the port's
-own enable, and register groups that seldom load sit behind 24 logic clock
-gates in the partition and 11 at the top. Both levels were laid out again on
-release 1.5's floorplan, outline, pins and spare clusters, so both LEFs are
-byte for byte those of release 1.5, and so of release 1.3. There is one
+Release 1.7 is revision D, which is release 1.6 with both clock trees built
+again for less insertion delay (*Design plan*, section Clocking). In the
+partition a buffer beside the ``clk`` pin now drives the trunk, each logic
+clock gate drives its registers with no buffer behind it, and each register
+file takes its own buffer. The registers' mean insertion at SS fell from
+256.8 to 211.9 ps, and the top's tree, built again around that partition,
+clocks the top's registers at 367.5 ps in place of 422.4 ps. The flow now
+reads its constraints after the wires are estimated or extracted, at every
+stage from the clock tree on, as sign-off does. The partition's M5 core
+straps moved to a 0.45 um offset, the benches read their vectors from
+``tests/cases``, and the model check holds the partition's timing model to
+flat timing within a stated tolerance. Both levels were laid out again on
+release 1.6's floorplan, outline, pins and spare clusters. There is one
 partition layout, which the top places eight times.
 
-Nothing that is seen at the block's pins changes against release 1.5. Bit 4
-of ``ALARM_MASK`` is 0 after reset, so ``irq[n]`` also rises when
-``u_stream<n>`` sees a truncated packet, as in release 1.5. The chip's wiring
-to the block can stay as it is. The block draws less: 104.7 mW in the top's
-sign-off of the release 1.6 run, where release 1.5 took 113.2 mW with each
-partition at the specification's 1.5 mW per register file (see *Power*).
+Nothing that is seen at the block's pins changes against release 1.6. Both
+LEFs are byte for byte those of release 1.6, and so of release 1.3, and the
+constraints and the partition's port budgets are as they were. The chip's
+wiring to the block can stay as it is. The clock inside does change. The
+block's registers now clock about 55 ps sooner after ``clk`` at SS and
+30 ps sooner at FF, so a chip tree that was balanced for release 1.6 must be
+balanced again (see *Clock*). The block draws 103.6 mW in the top's
+sign-off of the release 1.7 run, against 104.7 mW in release 1.6 (see
+*Power*).
 
-Release 1.5 can still be rebuilt from its commit, faabeef, release 1.4 from
-5586f1f and release 1.3 from 4af7dd1.
+Release 1.6 can still be rebuilt from its commit, ff9370b, release 1.5 from
+faabeef, release 1.4 from 5586f1f and release 1.3 from 4af7dd1.
 
 Views
 -----
@@ -94,7 +100,7 @@ and a flat timing run reads the partition's SPEF once for each instance
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
 ``scripts/pins_from_lef.tcl``). The LEFs of the partition and the top in the
-release 1.6 run are each byte for byte those of the release 1.5 run (compared
+release 1.7 run are each byte for byte those of the release 1.6 run (compared
 with ``cmp``), and so those of release 1.3. Outlines, pins and budgets are as
 they were.
 
@@ -108,10 +114,10 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner and by mode. In the release 1.6 run the
+The register differs by corner and by mode. In the release 1.7 run the
 files name the clock pins of these registers:
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.6 run)
+.. list-table:: Reference registers of the hand-off constraints (release 1.7 run)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -122,32 +128,33 @@ files name the clock pins of these registers:
      - FF
    * - partition
      - ``func``
-     - ``u_ebuf.wr_row_pair1[0]``
-     - ``u_ebuf.pair1_data[17]``
-     - ``u_sdp_store.g_word[23].hi_half[26]``
+     - ``u_dpll.u_mult_q.product[5]``
+     - ``u_sdp_store.g_word[11].hi_half[28]``
+     - ``u_ebuf.w_ahead[14]``
    * - partition
      - ``shift``
-     - ``u_ingress.s2_data[52]``
-     - ``u_ingress.m_stamp_new``
-     - ``u_dpll.u_mult_p.partial[3][10]``
+     - ``u_egress.merge_data[52]``
+     - ``u_dpll.u_mult_p.product[37]``
+     - ``u_dpll.sum[2]``
    * - top
      - ``func``
-     - ``u_link1.active_stream[67]``
-     - ``u_link1.frame_data[50]``
-     - ``u_demux.r1_data[9]``
+     - ``spare_link1_pair67_sdfhx1_0``
+     - ``u_link1.phy_data[26]``
+     - ``u_link1.slot_data[39]``
    * - top
      - ``shift``
-     - ``u_link1.g_lane[2].u_scrambler.lane_out[3]``
-     - ``u_link1.g_lane[3].u_scrambler.state[4]``
-     - ``u_demux.g_pair[0].r4_rst_n``
+     - ``spare_link1_pair67_sdfhx1_0``
+     - ``u_link1.delay_field[1]``
+     - ``u_link0.g_lane[2].u_scrambler.lane_out[11]``
 
-Every file names another register than in release 1.5, since both layouts
+Every file names another register than in release 1.6, since both layouts
 are new. Among 3,419 registers of the partition the one nearest the mean can
-move with any change in the extracted wires. The top's files now name one
-register for each mode, as the partition's always have. In scan shift the
-timer passes no edge through a clock gate whose test enable is held high (see
-*Checks*), so the registers behind the top's new gates drop out of the mean
-in that mode.
+move with any change in the extracted wires. Each file names one register
+for all of its budgets. At SS the top's reference is a spare flop of the
+east strip, which is clocked from the tree like any other flop (see *Spare
+cells*). In scan shift the timer passes no edge through a clock gate whose
+test enable is held high (see *Checks*), so the registers behind the top's
+gates drop out of the mean in that mode.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -161,7 +168,7 @@ their spread differs from register to register.
 Checks
 ~~~~~~
 
-These checks ran in ``make checks`` on the layouts of the release 1.6 run.
+These checks ran in ``make checks`` on the layouts of the release 1.7 run.
 Other checks read the same files under their stage names (``6_final.gds``,
 ``6_final.v``, ``6_final.spef``), of which the views are copies.
 
@@ -186,15 +193,15 @@ Other checks read the same files under their stage names (``6_final.gds``,
      - all 12 hand-off files pass. ``check_setup`` is clean in the
        functional mode. In scan shift it reports 2,749 unconstrained
        endpoints in the partition and 1,134 in the top, with the committed
-       constraints as well (1,600 and none in release 1.5). A clock gate
-       whose test enable is held high passes no edge in OpenSTA, so the scan
-       inputs of the flops behind it are left untimed, and revision C has
-       more such flops. Sign-off times those paths.
+       constraints as well, as in release 1.6 (1,600 and none in release
+       1.5). A clock gate whose test enable is held high passes no edge in
+       OpenSTA, so the scan inputs of the flops behind it are left untimed,
+       and revisions C and D have more such flops. Sign-off times those
+       paths.
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
-     - within 4.1 ps of flat timing on every data port group, and within
-       5.5 ps on the scan ports at FF. On ``scan_out`` at SS the model is
-       11.1 ps optimistic.
+     - within 0.8 ps of flat timing on every port group at SS and FF, and
+       nowhere optimistic
    * - partition model, TT, and the top's models
      - read by nothing in this project
      - not checked
@@ -207,12 +214,12 @@ Other checks read the same files under their stage names (``6_final.gds``,
        top's GDS merge. The partition's own sign-off judges its GDS, and the
        top's sign-off reads its LEF and GDS and judges the merged GDS.
      - DRC and LVS pass in the whole sign-off runs of both levels. The LEF
-       equals release 1.5's byte for byte.
+       equals release 1.6's byte for byte.
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
      - DRC and LVS pass in the top's whole sign-off run. The LEF equals
-       release 1.5's byte for byte and is not checked otherwise.
+       release 1.6's byte for byte and is not checked otherwise.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,10 +242,10 @@ on a group beyond either limit, and where the model passes a port that flat
 timing fails. It reads both limits from the sentence above. Its tables are
 ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``.
 
-On the layouts of the release 1.6 run it gives, worst over the group's ports,
+On the layouts of the release 1.7 run it gives, worst over the group's ports,
 in ps:
 
-.. list-table:: Flat timing, the model and their difference, worst over the eight instances
+.. list-table:: Flat timing, the model and their difference, worst over the eight instances (release 1.7 run)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -247,41 +254,46 @@ in ps:
      - SS hold
      - FF hold
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 142.1, 144.8, +2.7
-     - 138.9, 135.2, -3.7
-     - 58.5, 56.4, -2.1
+     - 136.1, 136.1, +0.0
+     - 139.3, 139.3, +0.0
+     - 57.1, 57.1, +0.0
    * - ``cfg_*``
-     - 109.9, 112.7, +2.8
-     - 139.0, 135.3, -3.7
-     - 62.3, 60.2, -2.1
+     - 168.0, 168.0, +0.0
+     - 131.2, 131.2, +0.0
+     - 54.5, 54.5, +0.0
    * - ``rst_n``
-     - 214.4, 217.1, +2.7
-     - 154.6, 149.7, -4.9
-     - 72.9, 68.9, -4.0
+     - 207.0, 207.0, +0.0
+     - 134.9, 134.9, +0.0
+     - 55.8, 55.8, +0.0
    * - ``out_req``
-     - 278.8, 281.6, +2.8
-     - 183.7, 179.9, -3.8
-     - 80.3, 77.8, -2.5
+     - 354.5, 354.5, +0.0
+     - 151.3, 151.3, +0.0
+     - 58.8, 58.8, +0.0
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 170.7, 166.7, -4.0
-     - 156.1, 158.8, +2.7
-     - 79.2, 81.1, +1.9
+     - 143.4, 142.9, -0.5
+     - 211.8, 211.6, -0.2
+     - 92.9, 92.8, -0.1
    * - ``alarm``
-     - 311.8, 307.7, -4.1
-     - 187.4, 190.2, +2.8
-     - 86.5, 88.5, +2.0
+     - 269.9, 269.1, -0.8
+     - 223.3, 223.1, -0.2
+     - 109.5, 109.4, -0.1
    * - ``scan_en``, ``scan_in``
      - untimed
-     - 141.1, 137.6, -3.5
-     - 51.6, 49.9, -1.7
+     - 139.3, 139.3, +0.0
+     - 45.7, 45.6, -0.1
    * - ``scan_out``
-     - 88.9, 84.4, -4.5
-     - 91.2, 94.0, +2.8
-     - 44.0, 45.6, +1.6
+     - 80.3, 79.8, -0.5
+     - 87.8, 87.7, -0.1
+     - 50.4, 50.3, -0.1
 
-A positive difference is optimism of the model. The model is at most 2.8 ps
-optimistic and at most 4.9 ps pessimistic (``rst_n`` hold at SS). That is far
-inside the least slack of any group. Scan inputs take no setup check in the
+A positive difference is optimism of the model. The model is nowhere
+optimistic and at most 0.8 ps pessimistic (``alarm`` setup at SS), where the
+release 1.6 layouts read up to 2.8 ps optimistic and 4.9 ps pessimistic in
+the same check. In every group the model and flat timing find the worst
+port at the same instance. A likely reason for the closer agreement, which
+we did not check, is that the partition's ``clk`` pin now drives only a few
+microns of wire to the entry buffer, so the model's pin capacitance stands
+in for almost none of the clock net. Scan inputs take no setup check in the
 functional mode.
 
 The scan ports need care, because a partition's timing model leaves a clock
@@ -290,36 +302,19 @@ sits behind a gate. On the first revision C layouts the stitch by place took
 no account of the gates, and the model was 19.5 ps optimistic on the hold of
 ``scan_in`` and 23.4 ps pessimistic on that of ``scan_out`` at FF, the same
 on all four chains. Every chain now begins and ends at a flip-flop on the
-plain clock (see *Scan*), and both levels were laid out again. On those
-layouts the model is 1.7 ps pessimistic on the hold of ``scan_in`` and 1.6 ps
-optimistic on that of ``scan_out`` at FF.
+plain clock (see *Scan*).
 
 In the release 1.6 run the check read the model 11.1 ps optimistic on the
-setup of ``scan_out`` at SS (100.0 against 88.9 ps, both at ``u_stream2``),
-and 5.5 and 3.6 ps off on the scan ports' hold at FF. The model was not the
-cause. The check read the top's constraints before its SPEF, so the top's
-reference register was chosen on clock arrivals without wires. At SS it was
-the spare flop ``spare_demux_r3_south_sdfhx1_0``, whose early clock arrival on
-the extracted wires is 399.4 ps, where flat timing counts from
-``u_link1.shadow_owned[37]`` at 391.1 ps. The spare's clock also shares the
-top's tree with ``u_stream2`` down to ``clkbuf_1_0_0_clk``, so the path got
-14.7 ps of reconvergence credit where flat timing gives 7.4 ps. Every
-``scan_out`` path thus had 15.6 ps more required time in the model's run. The
-model's own arc is 4.5 ps pessimistic on that path, 3.1 ps of it at the top's
-clock buffer ahead of ``u_stream2/clk``, which drives the model's pin
-capacitance in place of the partition's clock net. Even with the SPEF read
-first, the check's own session picks another register than flat timing
-(``u_link1.shadow_owned[48]`` for ``[37]``), so the check now takes flat
-timing's. The release 1.5 layouts read -4.7 ps there in the same check, where
-that release's record gave +3.3 ps.
-
-The model needs no change. Written again from the partition of the release
-1.6 run, the slow model equals the release's byte for byte, and it stays the
-same when the SPEF is read ahead of the constraints or the scan outputs'
-latest budget is changed, since the model carries no port delay and no
-reference register. The top's final reports and its sign-off still count the
-top's budgets from registers of their own, so their slack on ``scan_out`` and
-``irq`` differs from flat timing's by that register's clock (see *Clock*).
+setup of ``scan_out`` at SS. That offset was the check's own and not the
+model's. The check read the top's constraints before its SPEF, so it chose
+the top's reference register on clock arrivals without wires, a spare flop
+that clocks 8.3 ps later than flat timing's reference once the wires are
+extracted and that shares more of the top's tree with ``u_stream2``, which
+doubled the path's reconvergence credit. The check now counts the top's
+budgets from flat timing's reference, and on the release 1.6 layouts the
+model then agreed within +2.8 and -4.9 ps. The model carries no port delay
+and no reference register, so neither the check's reading order nor its
+reference changes the model.
 
 Estimates
 ~~~~~~~~~
@@ -344,8 +339,8 @@ The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to
 M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
 partitions stand in one column, ``u_stream0`` at the south. The places below
-are from the top's LEF, which is release 1.3's in releases 1.4 and 1.5 and
-in the release 1.6 run alike.
+are from the top's LEF, which is release 1.3's in every release since, the
+release 1.7 run included.
 
 .. list-table::
    :header-rows: 1
@@ -406,20 +401,23 @@ top's grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
 
 Power is counted at TT with the activity of each level's own sustained bench
 run, and both levels are judged on one basis, each run's own power. In the
-release 1.6 run the partition takes 12.22 mW in its own sign-off, of which
-6.02 mW is its logic and 6.20 mW its four register files at their Liberty
-figure. A register file port now takes a clock edge only when it is enabled,
-so each register file draws about 1.55 mW on the workload, where release 1.5
-drew 6.87 mW. The top's sign-off takes each partition at its own run's
-12.22 mW, read from the partition's sign-off run, and no partition power is
-typed into ``signoff/dpoa_top.toml``. So the block takes 104.7 mW, of which
-6.95 mW is the top's own cells and 97.78 mW the eight partitions.
-``check-ir`` fails if the top's run counts other than eight times the
-partition's own power, or if a partition power is typed into the top's
-configuration. Beside that basis it gives the case of the specification's
-1.5 mW per register file, 12.02 mW a partition and 103.1 mW for the block.
-The static drop is shared as 1% inside each partition and 2% at the top, and
-the two add. The figures below come from the release 1.6 run.
+release 1.7 run the partition takes 12.11 mW in its own sign-off, of which
+5.91 mW is its logic and 6.20 mW its four register files at their Liberty
+figure. A register file port takes a clock edge only when it is enabled, so
+each register file draws about 1.55 mW on the workload. The top's sign-off
+takes each partition at its own run's 12.11 mW, read from the partition's
+sign-off run, and no partition power is typed into ``signoff/dpoa_top.toml``.
+So the block takes 103.6 mW, of which 6.74 mW is the top's own cells and
+96.87 mW the eight partitions (104.7, 6.95 and 97.78 mW in release 1.6).
+Most of the saving is in the shallower trees. The partition's tree draws
+1.643 mW in place of 1.744 mW, and the top's 1.720 mW in place of 1.927 mW
+(*Clock trees by branch*). ``check-ir`` fails if the top's run counts other
+than eight times the partition's own power, or if a partition power is typed
+into the top's configuration. Beside that basis it gives the case of the
+specification's 1.5 mW per register file, 11.91 mW a partition and 102.0 mW
+for the block. The static drop is shared as 1% inside each partition and 2%
+at the top, and the two add. The figures below come from the release 1.7
+run.
 
 .. list-table::
    :header-rows: 1
@@ -429,76 +427,129 @@ the two add. The figures below come from the release 1.6 run.
      - Power assumed
      - Drop, VDD and VSS
    * - partition, its own sign-off
-     - its own run, 12.22 mW
-     - 0.34%, 0.43%
+     - its own run, 12.11 mW
+     - 0.32%, 0.26%
    * - top, its own sign-off
-     - each partition at its own run's power, 104.7 mW
-     - 0.97%, 1.17%
+     - each partition at its own run's power, 103.6 mW
+     - 0.96%, 1.16%
    * - top, ``make checks`` (``check-ir``)
-     - each partition at its own run's power, 104.7 mW
-     - 1.01%, 1.03%
+     - each partition at its own run's power, 103.6 mW
+     - 0.78%, 0.77%
    * - top, ``check-ir``
-     - 1.5 mW per register file, 103.1 mW
-     - 1.01%, 1.03%
+     - 1.5 mW per register file, 102.0 mW
+     - 0.77%, 0.77%
    * - sum of both levels, ``check-ir``
      - each level's own run
-     - 1.35%, 1.46%
+     - 1.09%, 1.03%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
-     - 1.34%, 1.45%
+     - 1.09%, 1.02%
 
-Each partition now draws about a third of its former power, and every drop
-is below release 1.5's but one. In the release 1.5 run the partition's
-sign-off read 0.70% and 0.65% at 34.54 mW, the top's 1.09% and 1.25% with
-each partition at a typed-in 13.06 mW, and ``check-ir`` summed both levels to
-1.37% and 1.32% at 1.5 mW per register file and to 2.32% and 1.94% at the
-Liberty's power. The exception is the sum on VSS at 1.5 mW per register
-file, 1.45% against 1.32%. The top's part fell from 1.07% to 1.03%, but the
-partition's part rose from 0.25% to 0.43%, its sign-off drop on VSS, which
-now lies at the clock buffer ``clkbuf_leaf_5_clk`` and exceeds its 0.34% on
-VDD. We did not trace that rise. The sum stays well inside the 3% limit.
-With the ports gated, the register files' Liberty power on the workload
-comes close to the specification's 1.5 mW, so the two cases now differ by
-0.01 points. The partition's drop at 1.5 mW per register file
-(about 0.33% and 0.43%, as the sums use it) is its sign-off figure scaled
-with its power, an estimate.
+Every drop is below release 1.6's. There the partition's sign-off read
+0.34% and 0.43%, the top's 0.97% and 1.17%, and ``check-ir`` gave 1.01% and
+1.03% at the top and summed both levels to 1.35% and 1.46% at each run's
+power and to 1.34% and 1.45% at 1.5 mW per register file. The partition's
+drop at 1.5 mW per register file (about 0.31% and 0.25%, as the sums use it)
+is its sign-off figure scaled with its power, an estimate.
+
+In release 1.6 the partition's VSS drop lay above its VDD drop. At the M5
+core straps' offset of 0.3 um the grid generator dropped the first VSS strap
+of the pin channel between banks 0 and 1, beside bank 0's halo, and kept its
+VDD partner, so the cells at the west end of that channel were fed from
+2.7 um away. At 0.45 um the channel keeps three whole pairs of straps, and
+the partition's sign-off now reads 0.32% on VDD and 0.26% on VSS. Its worst
+VDD drop is at ``_13240_`` (x = 32.2 um, y = 18.1 um) and its worst VSS drop
+at the clock buffer ``clkbuf_leaf_1_clk_entry1512`` (x = 68.6 um,
+y = 32.9 um). The abstract is unchanged.
+
+The top's own part in ``check-ir`` fell from 1.01% and 1.03% to 0.78% and
+0.77%, more than its power explains. Its worst point moved from the clock
+buffer ``clkbuf_1_0_0_clk`` in the west strip (y = 177.4 um) to
+``rebuffer2168`` and ``load_slew4405``, also in the west strip
+(x = 11.5 um, y = 222.2 um). We did not trace that change further, since
+the top's tree and its buffers were all placed again.
 
 Sign-off's model joins each hardened partition's whole current at one node at
 its centre, while the layout feeds each partition at the 99 crossings a rail,
 and ``check-ir`` draws each partition's current at those crossings. Sign-off
-finds its worst VDD drop at the clock buffer ``clkbuf_1_0_0_clk`` in the
-top's west strip and its worst VSS drop at the node of ``u_stream7``.
-``check-ir`` finds its worst on both rails in the west strip beside that
-buffer (x = 12.4 um, y = 177.4 um), 0.04 points above sign-off on VDD and
-0.14 points below it on VSS.
+finds its worst drop on both rails at the node of ``u_stream7``.
+``check-ir`` finds its worst on both rails at the cells above in the west
+strip, 0.18 points below sign-off on VDD and 0.39 points below it on VSS.
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. The top's tree was built again for revision C. It is deeper than
-release 1.5's, 12 levels in place of 9, and its registers clock about 50 ps
-later at SS. The partitions' own insertion delay grew by 40 ps behind their
-clock gates (256.8 ps mean at SS in the partition's final report, against
-217.0 ps), while the partitions' ``clk`` pins are still fed at about 209 ps,
-as in release 1.5, so the top's own registers moved later by about that
-delay (*Power of revision C*, Top). In the release 1.6 run the tree gives the
-block's own 2,535 registers a mean insertion delay of 422.4 ps at SS and
-237.7 ps at FF (flat timing and the top's final report agree), where release
-1.5 had 371.9 and 206.4 ps. It feeds
-each partition's ``clk`` pin ahead of them by the partition's own insertion,
-so that both sides of each partition boundary see about the same arrival.
-The timing models carry these delays. The chip's tree should feed ``clk`` so
-that the block's registers line up with the router's and the PHYs'. The port
-budgets below count from the clock at the block's registers, not from the
-``clk`` pin. The top's sign-off, which times the partitions on their models,
-reports a mean clock arrival of 430.6 ps at SS and 244.0 ps at FF.
+scan shift. Revision D built both trees again for less insertion delay, on
+the same placed netlists (*Design plan*, section Clocking). The figures of
+both trees, before and after, and the attempts that led to them are in the
+run record *Clock trees by branch*.
+
+In the partition a ``BUFx12f`` beside the ``clk`` pin drives the trunk to the
+tree and the register files' branches, so the pin's own net is a few
+microns long. Each of the 74 logic clock gates stands at the centroid of its
+registers and drives them with no buffer behind it, except the three widest
+groups, whose gates drive two ``BUFx8`` each. Every register sits five cells
+from the pin. In the partition's final report of the release 1.7 run the
+registers' mean insertion delay is 211.9 ps at SS and 120.4 ps at FF
+(256.8 and 135.8 ps in release 1.6), and their skew is 17.9 ps at both
+corners (15.0 and 12.0 ps).
+
+At the top the tree was built again around that partition. It feeds the
+partitions' ``clk`` pins at 162.2 to 170.8 ps at SS, and the block's own
+2,535 registers, 9 or 10 cells from the pin (10 to 12 in release 1.6), at a
+mean of 367.5 ps at SS and 208.2 ps at FF. Flat timing and the top's final
+report agree on both figures, where release 1.6 had 422.4 and 237.7 ps. The
+tree feeds each partition's ``clk`` pin ahead of the top's registers by about
+the partition's own insertion, so that both sides of each partition boundary
+see about the same arrival. The chip's tree should feed ``clk`` so that the
+block's registers line up with the router's and the PHYs'. The port budgets
+below count from the clock at the block's registers, not from the ``clk``
+pin. The top's sign-off, which times the partitions on their models, reports
+a mean clock arrival of 375.1 ps at SS and 213.9 ps at FF (430.6 and
+244.0 ps in release 1.6).
+
+The partition's timing models carry its insertion as the arcs
+``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. At the
+smallest input slew of their tables they read:
+
+.. list-table:: Clock insertion in the partition's timing models, rising edge (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Latest, release 1.6
+     - Latest, release 1.7
+     - Earliest, release 1.6
+     - Earliest, release 1.7
+   * - SS
+     - 227.75
+     - 218.82
+     - 86.19
+     - 99.95
+   * - TT
+     - 164.77
+     - 161.46
+     - 63.40
+     - 72.85
+   * - FF
+     - 129.54
+     - 130.75
+     - 50.28
+     - 58.03
+
+The latest insertion in place fell by much less than the mean in the
+partition's own report. That report drives the ``clk`` pin from the
+``BUFx4`` that the partition's constraints put on every input, which on
+release 1.6's long pin net took 29.2 ps at SS before the root buffer, and
+now takes 4.8 ps before the entry buffer. The model is written without that
+driver, since the top drives the pin from its own tree.
 
 The table gives the arrival at each partition's ``clk`` pin from the top's
 final report, and the mean arrival at the partition's 3,419 registers from
 flat timing.
 
-.. list-table:: Clock arrival at each partition in the release 1.6 run (ps)
+.. list-table:: Clock arrival at each partition in the release 1.7 run (ps)
    :header-rows: 1
 
    * - Instance
@@ -507,69 +558,74 @@ flat timing.
      - registers, SS
      - registers, FF
    * - ``u_stream0``
-     - 209.4
-     - 116.5
-     - 431.4
-     - 240.5
+     - 169.6
+     - 100.7
+     - 382.2
+     - 221.5
    * - ``u_stream1``
-     - 210.0
-     - 117.1
-     - 433.4
-     - 240.9
+     - 168.8
+     - 99.9
+     - 381.1
+     - 220.4
    * - ``u_stream2``
-     - 207.9
-     - 115.1
-     - 430.8
-     - 238.5
+     - 168.1
+     - 99.1
+     - 380.6
+     - 219.7
    * - ``u_stream3``
-     - 211.7
-     - 118.0
-     - 433.7
-     - 242.2
+     - 168.7
+     - 99.6
+     - 381.4
+     - 220.5
    * - ``u_stream4``
-     - 212.7
-     - 119.3
-     - 433.6
-     - 242.2
+     - 163.3
+     - 95.7
+     - 375.8
+     - 216.6
    * - ``u_stream5``
-     - 211.5
-     - 118.6
-     - 435.9
-     - 240.9
+     - 162.2
+     - 94.7
+     - 374.4
+     - 215.2
    * - ``u_stream6``
-     - 207.4
-     - 118.7
-     - 429.2
-     - 242.6
+     - 170.7
+     - 103.4
+     - 383.1
+     - 224.0
    * - ``u_stream7``
-     - 211.2
-     - 122.7
-     - 433.2
-     - 246.7
+     - 170.8
+     - 103.5
+     - 383.3
+     - 224.2
 
-So each partition's registers clock between 6.8 and 13.5 ps after the top's
-at SS, and between 0.8 and 9.0 ps after them at FF. On the paths across each
+So each partition's registers clock between 6.9 and 15.8 ps after the top's
+at SS, and between 7.0 and 16.0 ps after them at FF. On the paths across each
 boundary, the launching and capturing registers' clocks differ by at most
-26.4 ps at SS and 18.3 ps at FF, inside the 40 ps
-window that flat timing allows (*Partition port budgets*, Revision C).
+26.4 ps at SS and 26.0 ps at FF, inside the 40 ps window that flat timing
+allows (*Partition port budgets*, Revision D).
 
 Inside the partition the register files are clocked from an earlier branch of
-its tree. Each port of a register file has its own clock gate, and both gates
-of a register file stand on that branch beside its pair's buffer, so the
-advance is taken at the register file's clock pin, after the gate. In the
-partition's final report of the release 1.6 run those pins lead the
-registers that launch into them by 119.0 ps at SS and 61.9 ps at FF, and the
-registers' mean by 126.1 to 129.2 ps at SS and 67.9 to 70.6 ps at FF (80 to
-84 ps and 49 to 52 ps in release 1.5). The least hold slack at the 320
-register file input pins in the partition's sign-off is 157.3 ps at SS and
-50.1 ps at FF, in both modes (``make -f flow/flow.mk DESIGN=dpoa_stream
-sram-hold``). Read from release 1.5's sign-off run in the same way, it was
-115.9 and 36.1 ps.
+its tree. Each register file has its own ``BUFx12f`` at the north end of its
+pin channel, joined to the entry buffer's net after the tree is built, and
+both of its port gates (``ICGx8DC``) stand beside that buffer, so the advance
+is taken at the register file's clock pin, after the gate. In the
+partition's final report of the release 1.7 run those pins are reached at
+115.6 to 119.8 ps at SS. They lead the registers that launch into them by
+85.3 ps at SS and 45.5 ps at FF, and the registers' mean by 92.1 to 96.3 ps
+at SS and 51.0 to 54.7 ps at FF (126.1 to 129.2 ps and 67.9 to 70.6 ps in
+release 1.6). The least hold slack at the 320 register file input pins in
+the partition's sign-off is 129.1 ps at SS and 34.3 ps at FF, in both modes
+(``make -f flow/flow.mk DESIGN=dpoa_stream sram-hold``), against 157.3 and
+50.1 ps in release 1.6, since the advance at FF came down into its band of
+45 to 55 ps.
 
-The logic's clock gates, 24 in the partition and 11 at the top, stand beside
-the registers that they drive, and the tree builder balances each gated branch
-with the rest of the register tree, so a gated register clocks like any other.
-Every gate takes its test enable from ``scan_en`` (see *Scan*).
+The logic's clock gates, 74 in the partition and 11 at the top, stand beside
+the registers that they drive. In the partition each gate is the leaf driver
+of its group, sized so that its registers see at most 50 ps of clock slew at
+SS on estimated wires, and the tree builder feeds it early by the time
+behind it. At the top the tree builder balances each gated branch with the
+rest of the register tree. Either way a gated register clocks like any
+other. Every gate takes its test enable from ``scan_en`` (see *Scan*).
 
 Every top port budget counts from one register, the top register nearest
 the mean clock arrival at the top's registers. Its arrival is that of the
@@ -577,26 +633,45 @@ block's ``clk`` pin plus about the mean insertion delay. The timer takes the
 register's late arrival for the latest delay and its early arrival for the
 earliest, and the 5% OCV derate spreads the two apart. For example, a word
 on ``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
-block's registers, which is 862.4 ps after it reaches ``clk`` at SS by the
+block's registers, which is 807.5 ps after it reaches ``clk`` at SS by the
 mean insertion delay. Sign-off counts it from the late arrival of its
-register at SS, 462.3 ps, so the word is due 902.3 ps after the edge at
-``clk``.
+register at SS (``u_demux.irq[0]``, 404.6 ps), so the word is due 844.6 ps
+after the edge at ``clk``.
 
-The router inputs are padded for hold only on extracted wires. In that round
-the 70 registers that capture the router and scan inputs get 20 ps more hold
-margin than the rest (``HOLD_INPUT_MARGIN`` in ``flow/dpoa_top/config.mk``),
-because sign-off counts those inputs from another register than the flow's
-timer and read their hold about 22 ps worse on the first revision C top. In
-the top's sign-off of the release 1.6 run the router inputs' least setup
-slack at SS is +60.9 ps (``rtr_data[1]`` into ``u_demux.r1_data[1]``),
-which is also the top's worst setup, and their least hold slack at FF is
-+17.1 ps (``rtr_data[12]``). That setup path passes two hold buffers, about
-164 ps at SS. In release 1.5 the router inputs kept +126.0 ps of setup and the
-top's worst setup path, inside ``u_link0``, +109.6 ps. The top's worst hold,
-+8.1 ps at FF, is a scan path from ``u_link1.shadow_owned[6]`` to the scan
-input of ``u_link1.mtp[7]`` (+5.0 ps on ``rtr_data[50]`` in release 1.5).
+The flow's timer chooses that register as it reads the constraints. Up to
+release 1.6 every stage from the clock tree on read them on wires that were
+not yet estimated or extracted. On release 1.6's top that chose
+``u_link1.mtp[0]``, which clocks 16 ps after the mean at FF once the wires
+are extracted, so the flow read the hold of the router and scan inputs 11 to
+17 ps better than sign-off. Release 1.6 made up for it with 20 ps of extra
+hold margin on the registers that capture those inputs. Every stage from the
+tree on now reads the constraints after it has estimated or extracted the
+wires, and the extra margin is gone. On release 1.6's top the flow and
+sign-off then differed by 1.5 to 3.8 ps on those inputs at FF, which comes
+from the two extractions.
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.6 run, flat timing)
+The same reading explains the scan outputs' latest figure in the budget
+table, 464.8 ps in release 1.5 and 512.8 ps in release 1.6 against a budget
+of 550 ps. The top's tree stage padded the paths from the partitions'
+``scan_out`` pins to the top's ``scan_out`` ports for hold against a
+reference register chosen on bare wires, and the padding delays those paths
+at SS too. In the release 1.7 run the figure is 499.9 ps (``scan_out[0]`` at
+``u_stream6``), 50.1 ps inside the budget. That path, to the top's
+``scan_out[24]``, still passes one hold buffer (``hold3779``, 33.6 ps at SS),
+and the path to ``irq[4]`` passes another (``hold5150``, 77.9 ps), although
+sign-off finds 91.8 and 84.7 ps of hold at FF on these ports. We did not
+trace which round added them.
+
+In the top's sign-off of the release 1.7 run the router inputs keep at least
++98.8 ps of setup at SS (``rtr_valid`` into ``u_demux.r1_valid``, through
+one hold buffer) and +9.9 ps of hold at FF (``rtr_data[49]``), where release
+1.6 kept +60.9 and +17.1 ps. The top's worst setup, +48.7 ps at SS, is now
+a path inside the demux, from ``u_demux.r2_data[15]`` to
+``u_demux.g_half[0].r3_in_valid[1]``. Its worst hold, +8.0 ps at FF, is a
+scan path from ``u_link0.g_pair[0].pair_data[5]`` to the scan input of
+``u_link0.slot_data[4]`` (+8.1 ps in release 1.6).
+
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.7 run, flat timing)
    :header-rows: 1
    :widths: 28 30 21 21
 
@@ -606,43 +681,78 @@ input of ``u_link1.mtp[7]`` (+5.0 ps on ``rtr_data[50]`` in release 1.5).
      - Counted from, FF
    * - ``rtr_*`` inputs
      - arrive at most 440 ps after the clock edge
-     - ``clk`` + 422.4 ps
-     - ``clk`` + 237.7 ps
+     - ``clk`` + 367.5 ps
+     - ``clk`` + 208.2 ps
    * - ``phy0_*``, ``phy1_*`` outputs
      - 320 ps left outside the block, with a 4 fF load
-     - ``clk`` + 422.4 ps
-     - ``clk`` + 237.7 ps
+     - ``clk`` + 367.5 ps
+     - ``clk`` + 208.2 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` inputs
      - arrive at most 400 ps after the clock edge
-     - ``clk`` + 422.4 ps
-     - ``clk`` + 237.7 ps
+     - ``clk`` + 367.5 ps
+     - ``clk`` + 208.2 ps
    * - ``rtr_ready``, ``irq``, ``scan_out`` outputs
      - 400 ps left outside the block
-     - ``clk`` + 422.4 ps
-     - ``clk`` + 237.7 ps
+     - ``clk`` + 367.5 ps
+     - ``clk`` + 208.2 ps
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
-     - ``clk`` + 422.4 ps
-     - ``clk`` + 237.7 ps
+     - ``clk`` + 367.5 ps
+     - ``clk`` + 208.2 ps
 
-Each timer chooses the reference register in its own session, and in the
-release 1.6 run they chose different ones. Flat timing took
-``u_link1.shadow_owned[37]`` at SS and ``u_demux.r1_data[9]`` at FF, at
-422.4 and 237.8 ps against means of 422.4 and 237.7 ps. The top's sign-off
-took ``u_link1.active_stream[26]`` at SS, with a late arrival of 462.3 ps,
-and ``u_demux.g_pair[1].r4_data[2]`` at FF. The hand-off constraints name
-their own (see *Constraints*). The choice shows most on the top's outputs.
-The path from ``u_demux.irq[4]`` to ``irq[4]`` keeps +56.9 ps at SS in flat
-timing, the least setup slack of a path that ends in the top there, +66.0 ps
-in the top's final report and +112.6 ps in sign-off. Each counts the 400 ps
-outside the block from its own register. We did not trace the difference
-further. Every figure meets.
+Each timer chooses the reference register in its own session. In the
+release 1.7 run flat timing took ``spare_link1_pair67_sdfhx1_0`` at SS and
+``u_link0.g_lane[2].u_scrambler.state[12]`` at FF, each within 0.1 ps of the
+mean. The top's final report took ``u_link1.pending`` at SS. The top's
+sign-off took ``u_demux.irq[0]`` at SS and
+``u_link1.g_lane[2].u_scrambler.state[13]`` at FF. The hand-off constraints
+name their own (see *Constraints*).
+
+The choice shows most on the top's outputs. The path from ``u_demux.irq[4]``
+to ``irq[4]`` has the least setup slack of the ``irq`` outputs at SS in all
+three timers.
+
+.. list-table:: Setup slack of ``irq[4]`` at SS
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - Timer
+     - Counted from
+     - Release 1.6
+     - Release 1.7
+   * - flat timing
+     - early arrival of its reference plus reconvergence credit,
+       338.1 + 20.5 ps
+     - +56.9 ps
+     - +79.0 ps
+   * - the top's final report
+     - the same, from ``u_link1.pending``, 337.4 + 20.5 ps
+     - +66.0 ps
+     - +78.3 ps
+   * - sign-off
+     - late arrival of ``u_demux.irq[0]``, 404.6 ps, no credit
+     - +112.6 ps
+     - +117.7 ps
+
+Flat timing counts the 400 ps outside the block from the early arrival of
+its reference, and gives back the pessimism of the clock path that the
+reference shares with the launching register. In release 1.6 the top's final
+report read its constraints before the extraction and so counted from
+another register. It now reads them after, and lands within 1 ps of flat
+timing. Sign-off's timer counts from the late arrival of its reference and
+gives no credit, which puts its required time 46 ps after flat timing's. Its
+own extraction takes about 7 ps of that back, so the path keeps 38.7 ps more
+in sign-off than in flat timing (55.7 ps more in release 1.6). Every figure
+meets. The report of ``make checks`` gives no flat figure for ``irq[4]``, so
+it was read from a session of ``scripts/flat_timing.tcl`` on the same files
+with one ``report_checks`` added, whose report otherwise equals the one of
+``make checks``.
 
 The partition's own port budgets, one set for all eight places, are in the
 *Partition port budgets* table with the worst flat slack of each port group.
-Revision C changed none of them. The top's flow holds them, and flat timing
-checks every port of every instance against them at SS and FF in the release
-1.6 run.
+Revisions C and D changed none of them. The top's flow holds them, and flat
+timing checks every port of every instance against them at SS and FF in the
+release 1.7 run.
 
 Reset
 -----
@@ -698,7 +808,7 @@ flip-flops shifts out the complement of what was shifted in.
      - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of the release 1.6 run, the top's with the
+through the final netlists of the release 1.7 run, the top's with the
 partition's in each place. The partition's chains hold all of its 3,419
 flip-flops, its 20 spare flops among them (3,409 in release 1.5, whose
 chains held 852 or 853). The top's chains are as in release 1.5 and hold its
@@ -716,7 +826,7 @@ to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
 and a small one five gates, one scan flop and a tie. The cell mix and the
 places of the clusters are given in the *Design plan* (section Spare cells).
 The floorplan check of ``make checks`` counted these on the final layouts of
-the release 1.6 run:
+the release 1.7 run:
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +856,8 @@ cluster, and each gate output is left open. A spare flop takes ``clk`` from a
 leaf of the tree and ``scan_en`` like any other flop, and sits in the chain
 that passes it (see *Scan*). No spare is SLVT.
 
-Revision C carries ECO 2 in its RTL, so the 13 spares that release 1.5 used
-for it are free again, and every spare of both levels is unused. A
+Revisions C and D carry ECO 2 in their RTL, so the 13 spares that release
+1.5 used for it are free again, and every spare of both levels is unused. A
 metal-only change maps its logic by hand onto the nearest clusters of the
 level's routed database, moves the inputs that it uses from the tie nets to
 its own nets, and routes only the nets that changed. A flop that it uses
@@ -758,28 +868,64 @@ on the partition of release 1.5. The
 spares are part of each level's netlist and GDS. A chip flow that flattens
 the block must keep them, although their outputs drive nothing. Sign-off
 needs no setting for them, and its equivalence and structure checks passed
-with them at both levels in the release 1.6 run.
+with them at both levels in the release 1.7 run.
 
 Status and open items
 ---------------------
 
-Both levels give SIGNOFF PASS in the release 1.6 run. Every check of
-``make checks`` passes on its layouts, and each of these checks fails, as it
-must, on its bad inputs. Two checks failed on the first revision C layouts.
-The top's floorplan check reported the 28 spare flops of the top as not
-clocked from ``clk``, because it did not follow the tree through inverting
-clock cells, which that layout's tree used. It was corrected and passed on
-the same layout. The model check passed, but showed the partition's model
-about 20 ps off flat timing on both scan ports at FF, so the chains were
-stitched again to begin and end on the plain clock and both levels were laid
-out again (see *Scan*). The run record *Release 1.6 run* lists what failed
-along the way.
+Both levels give SIGNOFF PASS on the layouts of the release 1.7 run, the
+partition with 28 checks passed and the top with 29. Every check of
+``make checks`` passes on those layouts, and each fails, as it must, on its
+bad inputs (``make checks-fail``). The one real mutant survivor of release 1.6,
+the top's shadow table gate enable with its reset term inverted, is now
+killed by the top bench's ``table_reset`` run (*Mutant survivors*, Revision
+D). The 20 ps of extra hold margin on the router and scan inputs is gone
+(see *Clock*), and the model's 11.1 ps offset on ``scan_out`` in release 1.6
+was the model check's own (see *The timing models against flat timing*).
 
-The static IR drop of both levels is judged at each run's own power and, in
-``check-ir``, also at the specification's 1.5 mW per register file. The
-register files are black boxes in the GDS and rest on a typical-only timing
-and power view, as described under *Estimates*. The partition's timing model
-is 11.1 ps optimistic on the scan outputs' setup at SS, which we did not
-explain (see *The timing models against flat timing*). The top's own output
-``irq[4]`` keeps 56.9 ps of setup at SS in flat timing and 112.6 ps in
-sign-off, each counted from its own reference register (see *Clock*).
+Three targets of revision D are missed. Each stands in ``signoff/pending``
+with its figure, and none keeps sign-off from passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Item
+     - Release 1.7
+     - Target
+   * - ``partition_sram_clock_pins``
+     - register file clock pins reached at 115.6 to 119.8 ps at SS
+     - at most 110 ps
+   * - ``partition_register_skew``
+     - skew among the partition's registers 17.9 ps at SS and at FF
+     - no more than release 1.6's 15.0 and 12.0 ps
+   * - ``top_earliest_margins``
+     - earliest budget margins at FF of 18.8 ps (``in_*``), 16.7 ps
+       (``cfg_*``), 21.9 ps (``rst_n``), 12.7 ps (``out_req``) and 16.3 ps
+       (``scan_in``)
+     - no less than release 1.6's 26.7, 24.4, 35.4, 24.8 and 27.9 ps
+
+Every port is still within its budget at both corners (*Partition port
+budgets*, Revision D). The attempts on each item are in *Clock trees by
+branch*.
+
+These weaknesses still hold:
+
+* The register files are black boxes in the GDS and rest on a typical-only
+  timing and power view, so every power and IR figure, and every path that
+  starts or ends at a register file, is an estimate (see *Estimates*).
+* The static IR drop of both levels is judged at each run's own power and,
+  in ``check-ir``, also at the specification's 1.5 mW per register file. The
+  partition's drop at that power is its sign-off figure scaled, an
+  estimate.
+* In scan shift ``check_setup`` leaves 2,749 endpoints of the partition and
+  1,134 of the top untimed behind gated clocks. Sign-off times them.
+* Two mutant survivors remain, one at each level. Both were read against the
+  RTL as changing no output, and no proof was run for them (*Mutant
+  survivors*, Revision D).
+* The top's outputs keep different setup slack in each timer, since each
+  counts from its own reference register (+79.0 ps on ``irq[4]`` in flat
+  timing and +117.7 ps in sign-off, see *Clock*). Every figure meets.
+* The paths to the top's ``scan_out[24]`` and ``irq[4]`` pass hold buffers
+  that their hold slack does not need (see *Clock*). We did not trace which
+  round added them.

@@ -51,3 +51,9 @@ revc-top-1,dpoa_top,11 top clock gates; tree 12 levels against 9; top on revc-st
 revc-top-2,dpoa_top,"20 ps more hold margin at the registers that capture the router and scan inputs, in the round on extracted wires",GDS and views,+42.1 (sign-off +62.5),0,+8.5 (sign-off +9.3),+28.1,0,0,0 (sign-off drc),not kept,not kept,FAIL: record only (own 6.89 mW),release_1_6.rst
 release-1.6 stream,dpoa_stream,scan chains begin and end on the plain clock; make signoff from a clean checkout of ff9370b,GDS and views,+20.6 (sign-off +24.5),0,+10.4 (sign-off +10.3),+31.9 (sign-off +31.7),0,0,0,3428,54.3,"PASS: 12.22 mW (logic 6.02), IR 0.34 % VDD and 0.43 % VSS",release_1_6.rst
 release-1.6 top,dpoa_top,"make signoff from a clean checkout of ff9370b; each partition at its own run's 12.22 mW, the top 104.73 mW (own 6.95)",GDS and views,+46.9 (sign-off +60.9),0,+8.4 (sign-off +8.1),+21.6 (sign-off +22.0),0,0,0,58446,73,PASS: ir 0.97 % VDD and 1.17 % VSS; own checks and checks-fail pass,release_1_6.rst
+revd-stream-1,dpoa_stream,"revision D tree: entry buffer beside the clk pin, 74 logic gates as leaf drivers sized by register count, one BUFx12f and two ICGx8DC a register file (commit debab11)",GDS and views,+22.3,0,+5.2,+17.0,0,0,0,not kept,not kept,"FAIL: clocks, slew 62.9 ps at TT against 60 on 11 registers of u_sdp_store.g_word[7]; record",clock_tree.rst
+revd-stream-2,dpoa_stream,"logic gates sized by their registers' clock slew (50 ps at SS), three widest groups split, register file buffers sized to the advance band (commit 8c44326)",GDS and views,+18.0,0,+11.4,+35.1,0,0,0,not kept,not kept,"FAIL: electrical, an INVx1 of the scan enable's tree at 348 ps at SS; record",clock_tree.rst
+revd-stream-3,dpoa_stream,"scan enable's tree repaired for slew on extracted wires (commit 2487487)",GDS and views,+18.0 (sign-off +21.6),0,+11.4 (sign-off +11.4),+35.1,0,0,0,3397,54,"PASS with --record: 12.11 mW (logic 5.91), IR 0.32 % VDD and 0.26 % VSS",release_1_7.rst
+revd-top-1,dpoa_top,"top on revd-stream-3's views; constraints read on wires, no extra hold margin on the router and scan inputs",GDS and views,+42.0 (sign-off +48.7),0,+8.3 (sign-off +8.0),+26.4,0,0,0,58437,73,"PASS with --record: 103.61 mW (own 6.74), IR 0.78 % VDD and 0.77 % VSS",release_1_7.rst
+release-1.7 stream,dpoa_stream,make signoff from a clean checkout of 771426d; revision D tree,GDS and views,+18.0 (sign-off +21.6),0,+11.4 (sign-off +11.4),+35.1,0,0,0,3397,53.9,"PASS: 12.11 mW (logic 5.91), IR 0.32 % VDD and 0.26 % VSS",release_1_7.rst
+release-1.7 top,dpoa_top,"make signoff from a clean checkout of 771426d; each partition at its own run's 12.11 mW, the top 103.61 mW (own 6.74)",GDS and views,+42.0 (sign-off +48.7),0,+8.3 (sign-off +8.0),+26.4,0,0,0,58437,73,PASS: ir 0.96 % VDD and 1.16 % VSS; own checks and checks-fail pass,release_1_7.rst
