@@ -311,14 +311,17 @@ check-xstate-fails: | $(CHECKS)
 # outline, channel and Vt targets of the layout, each miss as a pending row
 TARGETS_DEF = $(RESULTS)/$(CHECK_STAGE).def
 
+# The bad inputs' runs write logs of their own and leave the real ones
+TARGETS_NAME ?= targets
+
 check-targets: | $(CHECKS)
 	$(call need,$(TARGETS_DEF))
 	@status=0; \
-	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_targets.tcl > $(CHECKS)/targets.log 2>&1 || status=1; \
-	grep -E '^(FAIL|utilization|outline|channel)' $(CHECKS)/targets.log || { tail -20 $(CHECKS)/targets.log; status=1; }; \
-	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; vt=$$?; \
-	share=$$(grep '^SLVT' $(CHECKS)/vt_mix.log); \
-	if [ -z "$$share" ]; then tail -20 $(CHECKS)/vt_mix.log; status=1; \
+	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_targets.tcl > $(CHECKS)/$(TARGETS_NAME).log 2>&1 || status=1; \
+	grep -E '^(FAIL|utilization|outline|channel)' $(CHECKS)/$(TARGETS_NAME).log || { tail -20 $(CHECKS)/$(TARGETS_NAME).log; status=1; }; \
+	CHECK_DEF=$(TARGETS_DEF) $(PNR_RUN) scripts/check_vt_mix.tcl > $(CHECKS)/$(TARGETS_NAME)_vt_mix.log 2>&1; vt=$$?; \
+	share=$$(grep '^SLVT' $(CHECKS)/$(TARGETS_NAME)_vt_mix.log); \
+	if [ -z "$$share" ]; then tail -20 $(CHECKS)/$(TARGETS_NAME)_vt_mix.log; status=1; \
 	elif [ $$vt -ne 0 ]; then echo "FAIL: $(DESIGN)-slvt  $$share, over the specification's 35%"; status=1; \
 	else echo "$$share"; fi; \
 	exit $$status
@@ -327,11 +330,11 @@ check-targets: | $(CHECKS)
 check-targets-fails: | $(CHECKS)
 	$(call need,$(TARGETS_DEF))
 ifeq ($(DESIGN),dpoa_top)
-	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets CHECK_EDIT=tests/cases/targets_wide_channel.tcl \
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets TARGETS_NAME=targets_bad CHECK_EDIT=tests/cases/targets_wide_channel.tcl \
 	    > $(CHECKS)/targets_fails.log 2>&1
 	grep -E '^FAIL: dpoa_top-channels ' $(CHECKS)/targets_fails.log
 else
-	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl \
+	! $(MAKE) --no-print-directory -f flow/flow.mk check-targets TARGETS_NAME=targets_bad CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl \
 	    > $(CHECKS)/targets_fails.log 2>&1
 	grep -E '^FAIL: dpoa_stream-slvt ' $(CHECKS)/targets_fails.log
 endif
