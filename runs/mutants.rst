@@ -836,7 +836,13 @@ top's design file did not list the new run yet, so sign-off ran the top's
 nine older runs, and the survivor stayed. We then ran the top's mutants
 once more with a copy of the design file that adds ``+test=table_reset``
 after ``+test=reset``, which is the run list that ``designs/dpoa_top.json``
-needs. The draws were the same in both runs.
+needs. The draws were the same in both runs. ``designs/dpoa_top.json`` has
+listed the run since, and the release 1.7 run's mutant check, with every
+run, left only the two survivors below at the two levels
+(``runs/release_1_7.rst``)::
+
+   note: survivor 27 (all): rtl/stream_ebuf.sv:82: u_ebuf.rd_en_q[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 4)
+   note: survivor 1 (all): rtl/stream_dpll.sv:163: '|step[46:0]' stuck at 1, in the logic of u_stream2.u_dpll.step_up
 
 ::
 
