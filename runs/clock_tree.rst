@@ -526,6 +526,14 @@ estimates (M2 to M5 gave the same layout).
        ``alarm`` (7.9), ``rst_n`` (34.1) and ``scan_in`` (21.4)
    * - the same with +15, -20 and -25 ps
      - boundary skew 31.8 to 50.2 at SS
+   * - the same with -4, -6, -8 and -11 ps (on 7af143b's identical
+       partition)
+     - the top's mean moves between 401.8 and 502.0 ps with no order in the
+       setting. The best, -4 ps, gives boundary skew 30.6 / 12.5 and raises
+       every group's earliest margin at FF to release 1.6's but ``rst_n``
+       (27.3) and ``scan_in`` (24.5), at a top mean of 401.8 ps; it was not
+       taken, since the builder's answer to the setting is not one that a
+       later change could rely on
    * - the tree stage reading its constraints before the wires are
        estimated, as in release 1.6 (partition of debab11)
      - top skew 41.2 / 31.1, the same pins
