@@ -681,6 +681,12 @@ south in the west strip, and reaches the east strip through the middle
 channel. Each partition's ``clk`` pin is fed ahead of the top's registers by
 the partition's own insertion delay, taken from its timing model, so that
 the registers on both sides of every boundary see the same clock arrival.
+The top's mean has no fixed figure of its own: it follows the partitions'
+pins plus their model insertion, and is judged by the boundary skew, within
+the 40 ps port window, and by the earliest port budget margins at both
+corners. With revision D's partition the pins are fed at about 165 ps at SS
+and the top's registers clock at about 368 ps, nine or ten cells from
+``clk``.
 
 Power
 -----
