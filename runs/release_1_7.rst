@@ -32,6 +32,12 @@ The three rows of ``signoff/pending`` are the project's own (keys without a
 colon), so sign-off reads none of them. The layouts are release-1.7 stream
 and top of the run table.
 
+After the run, the commits up to the release's landing changed documents
+and records only, and one check: the target check's bad inputs now write
+logs of their own, since they overwrote the real check's log. Run by hand on
+the working build, whose layouts are the release run's, the target check
+passes at both levels and fails on both bad inputs as before.
+
 Targets against release 1.6
 ---------------------------
 
