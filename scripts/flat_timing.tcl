@@ -185,6 +185,36 @@ foreach {check delay} $checks {
     }
 }
 
+# setup endpoints below a slack, when asked for, each with the hold buffers on its worst path
+# Hold buffers are the cells that hold repair names hold<N>. A buffer's delay is the latest
+# arrival at its output less that at its input, which is its delay on the worst path through it.
+# Pin arrivals and the slack limit are in the libraries' unit, which is the picosecond here.
+proc latest_arrival {pin} {
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+if {$setup_checked && [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+    set table [open $::env(FLAT_ENDPOINTS) w]
+    puts $table "endpoint\tstartpoint\tslack_ps\thold_buffers\thold_buffer_delay_ps"
+    set path_ends [find_timing_paths -path_delay max -slack_max $::env(FLAT_ENDPOINT_SLACK) -group_path_count 1000000 \
+                       -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $path_ends {
+        set buffers 0
+        set buffer_delay 0.0
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" ||
+                [catch {get_full_name [get_cells -of_objects $pin]} cell_name] ||
+                ![regexp {(^|/)hold[0-9]+$} $cell_name]} continue
+            set input [get_pins -of_objects [get_cells $cell_name] -filter "direction == input"]
+            incr buffers
+            set buffer_delay [expr {$buffer_delay + [latest_arrival $pin] - [latest_arrival $input]}]
+        }
+        puts $table [join [list [get_full_name [$path_end pin]] [get_full_name [$path_end startpoint]] \
+                               [ps [$path_end slack]] $buffers [format %.1f $buffer_delay]] \t]
+    }
+    close $table
+    out "[llength $path_ends] setup endpoints below $::env(FLAT_ENDPOINT_SLACK) ps written to $::env(FLAT_ENDPOINTS)"
+}
+
 # each instance
 # Paths that end inside an instance include those that enter it from the top, and the paths out
 # of it are those through its outputs.
