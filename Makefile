@@ -15,14 +15,14 @@ stream-%:
 top-%: stream-views
 	$(LEVEL) DESIGN=dpoa_top $*
 
-# sign-off of constraints and taps on each placed level
-early: early-dpoa_stream early-dpoa_top
+# sign-off of constraints and taps on each placed level, at both grades
+early: early-dpoa_stream early-dpoa_top early-dpoa_stream_fast early-dpoa_top_fast
 
-early-dpoa_stream: stream-place
-early-dpoa_top: top-place
+early-dpoa_stream early-dpoa_stream_fast: stream-place
+early-dpoa_top early-dpoa_top_fast: top-place
 
 early-%:
-	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/signoff_early_$*
+	signoff run signoff/$*.toml --early build/$(patsubst %_fast,%,$*)/3_3_place.def --out build/signoff_early_$*
 
 # sign-off's function checks at each level: the bench, its coverage and its mutants
 signoff-function: stream-synth
@@ -44,14 +44,16 @@ ci: stream-place top-place stream-check-floorplan top-check-floorplan \
     stream-check-vt top-check-vt stream-check-fails top-check-fails stream-equiv ci-checks early unit check-latency \
     signoff-function
 
-# Both levels rebuilt to GDS, each signed off whole, then the own
-# checks on the final layouts and each check on its bad input.
+# Both levels rebuilt to GDS, each signed off whole at the nominal and the fast grade, then the
+# own checks on the final layouts and each check on its bad input.
 # A miss listed in signoff/pending leaves a run OPEN, which does not stop make.
 SIGNOFF_CORES ?= 8
 
 signoff: all
 	signoff run signoff/dpoa_stream.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream
+	signoff run signoff/dpoa_stream_fast.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_stream_fast
 	signoff run signoff/dpoa_top.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top
+	signoff run signoff/dpoa_top_fast.toml -j $(SIGNOFF_CORES) --out build/signoff_full_dpoa_top_fast
 	$(MAKE) checks
 	$(MAKE) checks-fail
 
@@ -60,16 +62,25 @@ signoff: all
 # ---------------------------------------------------------------------------------------------
 # Own checks beyond sign-off, at both levels, on the netlists and layouts that are built:
 # make checks, and make checks-fail to see each fail on its bad input. The floorplan, scan and spare
-# cell check reads the final layouts here, where the target check judges utilization.
+# cell check reads the final layouts here, where the target check judges utilization. Flat timing,
+# the timing model, IR drop and the register files' hold run at both grades, each on its own
+# sign-off runs.
+FAST_IR = IR_NAME=ir_fast IR_TOP_RUN=build/signoff_full_dpoa_top_fast IR_TOP_CONFIG=signoff/dpoa_top_fast.toml \
+    IR_TOP_LIMITS=signoff/dpoa_top_fast.limits.toml IR_STREAM_RUN=build/signoff_full_dpoa_stream_fast \
+    IR_STREAM_CONFIG=signoff/dpoa_stream_fast.toml
 
 checks:
 	@status=0; \
 	$(LEVEL) -k DESIGN=dpoa_stream check-scan check-xstate check-targets check-views || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream check-floorplan CHECK_DEF=build/dpoa_stream/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream sram-hold || status=1; \
+	$(LEVEL) DESIGN=dpoa_stream sram-hold SRAM_HOLD_RUN=build/signoff_full_dpoa_stream_fast || status=1; \
+	$(LEVEL) DESIGN=dpoa_stream check-budgets || status=1; \
 	$(LEVEL) DESIGN=dpoa_stream equiv-final || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-flat check-model FLAT_MODE=func_fast || status=1; \
+	$(LEVEL) DESIGN=dpoa_top check-ir $(FAST_IR) || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	$(MAKE) --no-print-directory check-gating || status=1; \
 	exit $$status
@@ -77,7 +88,8 @@ checks:
 checks-fail:
 	$(LEVEL) DESIGN=dpoa_stream check-fails
 	$(LEVEL) DESIGN=dpoa_top check-fails
-	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails equiv-final-fails
+	$(LEVEL) DESIGN=dpoa_stream check-scan-fails check-xstate-fails check-targets-fails check-views-fails equiv-final-fails \
+	    check-budgets-fails
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 	$(MAKE) --no-print-directory check-gating-fails

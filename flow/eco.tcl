@@ -21,6 +21,8 @@ report_stage 6_1_eco_before
 # The fill comes out for the repair and goes back in after it. This round times the functional
 # mode alone, so the shift paths keep the hold padding of the earlier stages.
 remove_fillers
+set tree_nets [built_clock_nets]
+set_dont_touch $tree_nets
 
 # scan enable tree
 # Held at 0 in the functional constraints, the scan enable's nets carry no slew in the timer, so
@@ -38,6 +40,7 @@ if {$::env(SCAN_ENABLE_REPAIR)} {
 
 unset_dont_use $::env(HOLD_CELLS)
 repair_extracted_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+unset_dont_touch $tree_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect

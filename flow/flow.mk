@@ -7,7 +7,9 @@ include flow/$(DESIGN)/config.mk
 RESULTS = build/$(DESIGN)
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
-SDC     = constraints/$(DESIGN).func.sdc
+# The flow closes at the fast grade's functional constraints, which also close the nominal grade's
+FLOW_MODE = func_fast
+SDC       = constraints/$(DESIGN).$(FLOW_MODE).sdc
 
 DESIGN_FILE = designs/$(DESIGN).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -24,7 +26,7 @@ SCAN_ENABLE_REPAIR ?= 0
 
 # Each stage reads the checkpoint of the stage before it and writes its own
 define stage
-$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/$(DESIGN)/config.mk $(PNR_HOOKS) flow/checks.tcl flow/load.tcl flow/regions.tcl constraints/$(DESIGN).func.sdc | $(LOGS) $(REPORTS)
+$(RESULTS)/$(1).odb: $(2) $(3) $(4) flow/$(DESIGN)/config.mk $(PNR_HOOKS) flow/checks.tcl flow/load.tcl flow/regions.tcl $(SDC) | $(LOGS) $(REPORTS)
 	$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 	$(LOG_CHECK) $(LOGS)/$(1).log
 endef
@@ -123,22 +125,45 @@ abstract: $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_typical.lib $(RESUL
 
 # Budget views of the routed partition, by which the top's flow times it up to its ECO, so that the
 # top's repair holds every port budget of the partition. Each is the partition's own view with
-# every port arc set from the budgets in its functional constraints, counted from the mean clock
-# arrival at its registers.
+# every port arc set from the budgets in its functional constraints at the flow's grade, counted
+# from the mean clock arrival at its registers.
 BUDGET_PARTITION ?= build/dpoa_stream
 BUDGET_DIR = $(BUDGET_PARTITION)/budget
 
-$(BUDGET_DIR)/budgets.tsv: constraints/dpoa_stream.func.sdc scripts/sdc_budgets.tcl
+# the partition's budgets of each functional mode: budgets_func.tsv and budgets_func_fast.tsv
+$(BUDGET_DIR)/budgets_%.tsv: constraints/dpoa_stream.%.sdc scripts/sdc_budgets.tcl
 	mkdir -p $(BUDGET_DIR)
 	tclsh scripts/sdc_budgets.tcl $< $@
 
-$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/views/dpoa_stream_slow.lib $(BUDGET_DIR)/budgets.tsv \
-        $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
-	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(BUDGET_PARTITION)/reports/6_final_latency.txt setup $@
+FLOW_BUDGETS = $(BUDGET_DIR)/budgets_$(FLOW_MODE).tsv
 
-$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/views/dpoa_stream_fast.lib $(BUDGET_DIR)/budgets.tsv \
+$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/views/dpoa_stream_slow.lib $(FLOW_BUDGETS) \
         $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
-	python3 scripts/budget_view.py $< $(BUDGET_DIR)/budgets.tsv $(BUDGET_PARTITION)/reports/6_final_latency.txt hold $@
+	python3 scripts/budget_view.py $< $(FLOW_BUDGETS) $(BUDGET_PARTITION)/reports/6_final_latency.txt setup $@
+
+$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/views/dpoa_stream_fast.lib $(FLOW_BUDGETS) \
+        $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
+	python3 scripts/budget_view.py $< $(FLOW_BUDGETS) $(BUDGET_PARTITION)/reports/6_final_latency.txt hold $@
+
+# The fast grade's partition budgets against the nominal ones: each latest delay within 50 ps
+# below the nominal one, and each earliest delay the same. The bad input gives the slot request a
+# fast latest delay 60 ps below its nominal one.
+check-budgets: $(BUDGET_DIR)/budgets_func.tsv $(BUDGET_DIR)/budgets_func_fast.tsv
+	mkdir -p $(CHECKS)
+	python3 scripts/budget_window.py $^ > $(CHECKS)/budget_window.log 2>&1 || { cat $(CHECKS)/budget_window.log; exit 1; }
+	tail -1 $(CHECKS)/budget_window.log
+
+check-budgets-fails: $(BUDGET_DIR)/budgets_func.tsv
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/budget_fast_out_req_wide.sed constraints/dpoa_stream.func_fast.sdc > $(CHECKS)/budget_wide.sdc
+	! cmp -s constraints/dpoa_stream.func_fast.sdc $(CHECKS)/budget_wide.sdc
+	tclsh scripts/sdc_budgets.tcl $(CHECKS)/budget_wide.sdc $(CHECKS)/budget_wide.tsv
+	! python3 scripts/budget_window.py $< $(CHECKS)/budget_wide.tsv > $(CHECKS)/budget_window_fails.log 2>&1
+	grep -E '^FAIL: out_req latest delay 260 ps at the fast grade lies outside 270 to 320 ps' $(CHECKS)/budget_window_fails.log
+	[ $$(grep -c '^FAIL' $(CHECKS)/budget_window_fails.log) -eq 1 ]
+	@echo "the budget window check fails on a fast budget 60 ps below the nominal one"
+
+.PHONY: check-budgets check-budgets-fails
 
 # checks of the placed level against its targets
 CHECK_DEF ?= $(RESULTS)/3_3_place.def
@@ -354,19 +379,24 @@ supply-points: | $(CHECKS)
 
 .PHONY: supply-points
 
-# flat timing of both levels, from the top: setup at the slow corner, hold at both
+# flat timing of both levels, from the top: setup at the slow corner, hold at both, at the grade
+# of FLAT_MODE (func at 800 ps, func_fast at 750 ps)
+FLAT_MODE           ?= func
 FLAT_STAGE          ?= 6_final
 FLAT_TOP_NETLIST    ?= build/dpoa_top/$(FLAT_STAGE).v
 FLAT_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF       ?= build/dpoa_top/$(FLAT_STAGE).spef
 FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/$(FLAT_STAGE).spef
 FLAT_CLOCKS         ?= propagated
-FLAT_NAME           ?= flat
-FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets.tsv
+FLAT_NAME           ?= $(if $(filter func,$(FLAT_MODE)),flat,flat_fast)
+FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets_$(FLAT_MODE).tsv
+# setup endpoints below this slack (ps) at the slow corner, with the hold buffers on their paths
+FLAT_ENDPOINT_SLACK ?= 0
 
 flat_corner = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(CORNER_KIT_$(1))) $(SRAM_LIB)" \
-    FLAT_SDC=constraints/dpoa_top.func.sdc FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
+    FLAT_SDC=constraints/dpoa_top.$(FLAT_MODE).sdc FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
     FLAT_PORTS=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv FLAT_BUDGETS=$(FLAT_BUDGETS) \
+    FLAT_ENDPOINTS=$(CHECKS)/$(FLAT_NAME)_endpoints.tsv FLAT_ENDPOINT_SLACK=$(FLAT_ENDPOINT_SLACK) \
     $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(FLAT_NAME)_$(1).log 2>&1
 
 check-flat: $(FLAT_BUDGETS) | $(CHECKS)
@@ -430,11 +460,12 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 IR_DEF        ?= $(RESULTS)/6_final.def
 IR_TOP_RUN    ?= build/signoff_full_dpoa_top
 IR_TOP_CONFIG ?= signoff/dpoa_top.toml
+IR_TOP_LIMITS ?= signoff/dpoa_top.limits.toml
 IR_STREAM_RUN ?= build/signoff_full_dpoa_stream
 IR_STREAM_CONFIG ?= signoff/dpoa_stream.toml
 IR_NAME       ?= ir
 
-ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=$(IR_TOP_CONFIG) IR_TOP_LIMITS=signoff/dpoa_top.limits.toml \
+ir_top = IR_DEF=$(IR_DEF) IR_TOP_CONFIG=$(IR_TOP_CONFIG) IR_TOP_LIMITS=$(IR_TOP_LIMITS) \
     IR_STREAM_CONFIG=$(IR_STREAM_CONFIG) IR_TOP_POWER=$(IR_TOP_RUN)/power/instances.tsv \
     IR_TOP_REPORT=$(IR_TOP_RUN)/report.json \
     IR_STREAM_REPORT=$(IR_STREAM_RUN)/report.json IR_STREAM_IR=$(IR_STREAM_RUN)/ir IR_OUT=$(CHECKS)/$(IR_NAME) \

@@ -24,6 +24,11 @@ report_stage 5_1_global_route_unrepaired
 # Hold is repaired with the scan enable free, and setup with it held, as at the clock tree. Inputs
 # named in HOLD_EXTRACTED_INPUTS wait for the round on extracted wires.
 global_route -start_incremental
+# The tree's nets are kept from repair. Here setup repair once buffered a 22 um leaf wire of the
+# top twice, which took u_demux.irq[0] two levels deeper and 40 ps behind the registers' mean,
+# beyond sign-off's port skew window.
+set tree_nets [built_clock_nets]
+set_dont_touch $tree_nets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -38,6 +43,7 @@ if {$::env(HOLD_EXTRACTED_INPUTS) ne ""} {
 }
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $tree_nets
 join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt

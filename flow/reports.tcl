@@ -97,3 +97,10 @@ proc sram_advance {scene} {
     set capture [tcl::mathfunc::max {*}[lmap pin $file_pins { clock_arrival $pin $scene }]]
     expr {$launch - $capture}
 }
+
+# Nets of the built clock tree. Timing repair is kept off them with set_dont_touch, because its
+# last setup steps move clock arrivals with buffers of their own.
+proc built_clock_nets {} {
+    set names [lmap net [[ord::get_db_block] getNets] { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
+    get_nets $names
+}

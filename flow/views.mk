@@ -4,7 +4,7 @@
 # its LEF, one Liberty model a corner, and the constraints of each mode as the timer resolved them
 VIEWS        = $(RESULTS)/views
 VIEW_CORNERS = slow typical fast
-VIEW_MODES   = func shift
+VIEW_MODES   = func func_fast shift
 VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
                $(addprefix $(VIEWS)/$(DESIGN).,lef gds v spef) $(VIEW_SDCS)
@@ -112,11 +112,11 @@ check-views-fails:
 # figures come from check-flat, which must have run on the same final netlists and parasitics.
 # The model's limits stand in the integration notes alone, and the check reads them there.
 MODEL_FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF)
-MODEL_NAME ?= model
+MODEL_NAME ?= $(if $(filter func,$(FLAT_MODE)),model,model_fast)
 MODEL_LIMITS_DOC = doc/integration.rst
 
 model_corner = MODEL_CORNER=$(1) MODEL_LIBS="$(call view_libs,$(1))" MODEL_DB=$(RESULTS)/6_final.odb \
-    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.func.sdc MODEL_LIMITS_DOC=$(MODEL_LIMITS_DOC) \
+    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.$(FLAT_MODE).sdc MODEL_LIMITS_DOC=$(MODEL_LIMITS_DOC) \
     MODEL_FLAT=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv MODEL_FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
     MODEL_TOP_SDC=$(CHECKS)/$(MODEL_NAME)_$(1)_top.sdc MODEL_PORTS=$(CHECKS)/$(MODEL_NAME)_ports_$(1).tsv \
     MODEL_TABLE=$(CHECKS)/$(MODEL_NAME)_vs_flat_$(1).tsv \

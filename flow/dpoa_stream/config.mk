@@ -53,6 +53,10 @@ PLACE_DENSITY     = 0.62
 # registers by this band at the fast corner (ps): the low end is their hold, the high end keeps
 # the registers' insertion down. Their buffers are tried from the fastest size on.
 CTS_MAX_SKEW       = 20
+# Registers a leaf buffer of the tree. Left to the tree builder, the netlist synthesized at 750 ps
+# got leaves of about 40 registers and a mean insertion of 221 ps at SS, above the 217 ps target;
+# at 28, about what release 1.7's leaves held, it came to 206 ps.
+CTS_CLUSTER_SIZE   = 28
 CLOCK_ENTRY_BUFFER = BUFx12f_ASAP7_75t_R
 SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 SRAM_CLOCK_GATE    = ICGx8DC_ASAP7_75t_L
@@ -64,6 +68,11 @@ CLOCK_GATE_SIZES        = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx6p67DC_ASAP7_7
 CLOCK_GATE_SLEW         = 50
 CLOCK_GATE_SPLIT_SLEW   = 75
 CLOCK_GATE_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
+# The write pair groups launch into the register files, whose advance is taken from the earliest of
+# them, so they are split whatever their slew. Driven by its gate alone when its slew fell just
+# under the split slew, one group clocked 5 ps earlier and the advance at FF came to 43 ps with the
+# fastest register file buffer.
+CLOCK_GATE_SPLIT_GROUPS = u_ebuf.u_write_pair0_gate.u_icg u_ebuf.u_write_pair1_gate.u_icg
 
 # timing repair (ps)
 SETUP_MARGIN = 10

@@ -57,8 +57,9 @@ dict for {name entry} $sram_gates {
 # many stages as an ungated one. The gate stands at its registers' centroid and takes the smallest
 # size whose registers see a clock slew of at most CLOCK_GATE_SLEW at SS on estimated wires, timed
 # with its clock pin off the tree so that its own load alone sets the slew. A group that the
-# largest gate leaves above CLOCK_GATE_SPLIT_SLEW is halved along its longer side, each half gets a
-# buffer at its centroid, and the smallest gate drives the two. The tree builder then feeds each
+# largest gate leaves above CLOCK_GATE_SPLIT_SLEW, or that CLOCK_GATE_SPLIT_GROUPS names, is halved
+# along its longer side, each half gets a buffer at its centroid, and the smallest gate drives the
+# two. The tree builder then feeds each
 # gate early by the time behind it, which it balances.
 proc group_pins {net} {
     set pins {}
@@ -102,7 +103,7 @@ foreach inst $logic_gates {
         set slew [worst_slew $pins]
         if {$slew <= $::env(CLOCK_GATE_SLEW)} break
     }
-    if {$slew > $::env(CLOCK_GATE_SPLIT_SLEW)} {
+    if {$slew > $::env(CLOCK_GATE_SPLIT_SLEW) || $name in $::env(CLOCK_GATE_SPLIT_GROUPS)} {
         set xs [lmap pin $pins { lindex $pin 0 }]
         set ys [lmap pin $pins { lindex $pin 1 }]
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -140,7 +141,11 @@ detailed_placement
 
 # register tree
 # Only the entry net is listed, so the nets behind the logic gates keep their single driver.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clk_nets [$clock_net getName]
+set cluster_args {}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+    set cluster_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clk_nets [$clock_net getName] {*}$cluster_args
 
 # The tree's first branches, the cells that the entry buffer drives, should stand about the middle
 set core [$block getCoreArea]
@@ -213,7 +218,9 @@ detailed_placement
 # their padding too. The scan enable's own setup paths are set false meanwhile, because hold repair
 # also mends setup where it took slack, and at this period it would time the enable's paths into
 # the clock gates as if shift ran at speed. The hold buffers that the platform bars are the right
-# cells for hold.
+# cells for hold. The tree's nets are kept from repair.
+set tree_nets [built_clock_nets]
+set_dont_touch $tree_nets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -222,6 +229,7 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $tree_nets
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -78,6 +78,9 @@ PLACE_DENSITY     = 0.60
 
 # clock tree
 CTS_MAX_SKEW = 20
+# The root drives the trunk along the west strip, 280 um each way. Left to its own pick, the tree
+# builder once took a BUFx8 there and fed the partitions' pins a level deeper and 60 ps later.
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 
 # timing repair (ps)
 SETUP_MARGIN = 10

@@ -16,7 +16,7 @@ set_wire_rc -clock -layer M5
 # 7 ps without them), so the regions are lifted while it runs. The buffers that serve one unit
 # alone then join its region.
 set regions [lift_unit_regions]
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER)
 restore_unit_regions $regions
 join_unit_regions
 detailed_placement
@@ -39,7 +39,9 @@ report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_c
 # their padding too, and setup with it held, since at this period the scan enable's paths would be
 # timed as if shift ran at speed. Its setup paths are set false while hold is repaired, because
 # hold repair also mends setup where it took slack. The hold buffers that the platform bars are
-# the right cells for hold.
+# the right cells for hold. The tree's nets are kept from repair.
+set tree_nets [built_clock_nets]
+set_dont_touch $tree_nets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -50,6 +52,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $tree_nets
 join_unit_regions
 detailed_placement
 check_placement -verbose
