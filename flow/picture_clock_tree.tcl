@@ -42,14 +42,103 @@ proc walk {net} {
 }
 walk $clock_net
 
+# Labels
+# Every label goes through place_label, which keeps the box of each label placed so far and moves
+# a new label south by one line until it covers none of them. The GUI draws a label at a fixed
+# point size whatever the zoom, so its box in microns is estimated from the picture's scale, at
+# 0.65 em a character and 1.3 em a line at 96 dpi, which is a little wider than the font draws.
+set picture_area [picture_area 4]
+set microns_per_pixel [expr {([lindex $picture_area 2] - [lindex $picture_area 0]) / double($::env(PICTURE_WIDTH))}]
+set label_boxes {}
+set labels_moved 0
+
+proc place_label {x y anchor color size text} {
+    set em [expr {$size * 4.0 / 3.0 * $::microns_per_pixel}]
+    set width [expr {0.65 * $em * [string length $text]}]
+    set height [expr {1.3 * $em}]
+    switch $anchor {
+        "left center"  { set left $x }
+        "right center" { set left [expr {$x - $width}] }
+        "center"       { set left [expr {$x - $width / 2}] }
+    }
+    set right [expr {$left + $width}]
+    set start $y
+    while 1 {
+        set bottom [expr {$y - $height / 2}]
+        set top [expr {$y + $height / 2}]
+        set clear 1
+        foreach box $::label_boxes {
+            lassign $box box_left box_bottom box_right box_top
+            if {$left < $box_right && $box_left < $right && $bottom < $box_top && $box_bottom < $top} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} break
+        set y [expr {$y - $height}]
+    }
+    if {$y != $start} {
+        incr ::labels_moved
+    }
+    lappend ::label_boxes [list $left $bottom $right $top]
+    add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
+}
+
+proc center_x {inst} {
+    set box [$inst getBBox]
+    ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# the register files below a tree cell
+proc blocks_below {net} {
+    set blocks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        } elseif {[is_tree_cell $inst]} {
+            lappend blocks {*}[blocks_below [output_net $inst]]
+        }
+    }
+    return [lsort -unique $blocks]
+}
+
+# Register files are named at their centres, with the level above the block (u_bank0 for
+# u_ebuf.u_bank0.u_mem). At 16 pt the name stays inside the block's width at 1400 pixels.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set levels [split [$inst getName] .]
+        set name [lindex $levels [expr {max([llength $levels] - 2, 0)}]]
+        place_label [center_x $inst] $y "center" black 16 $name
+    }
+}
+
+# Tree cells get short names: the register file a buffer serves, or the name less the router's
+# number. A register file's buffer is named on the side that faces its register file, so that the
+# buffers of two neighbouring register files, which sit in the channel between them, are named
+# apart.
 proc label_cell {inst color} {
-    # short names: the register file a buffer serves, or the name less the router's number
     set text [regsub {[0-9]+$} [$inst getName] ""]
     regexp {u_bank[0-9]} [$inst getName] text
     set box [$inst getBBox]
-    set x [ord::dbu_to_microns [$box xMax]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    add_label -position [list [expr {$x + 0.5}] $y] -anchor "left center" -color $color -size 12 $text
+    set east 1
+    set blocks [blocks_below [output_net $inst]]
+    if {[llength $blocks] > 0} {
+        set sum 0.0
+        foreach served $blocks {
+            set sum [expr {$sum + [center_x $served]}]
+        }
+        set east [expr {$sum / [llength $blocks] > [center_x $inst]}]
+    }
+    if {$east} {
+        place_label [expr {[ord::dbu_to_microns [$box xMax]] + 0.5}] $y "left center" $color 18 $text
+    } else {
+        place_label [expr {[ord::dbu_to_microns [$box xMin]] - 0.5}] $y "right center" $color 18 $text
+    }
 }
 
 set counts [dict create 0 0 2 0 3 0]
@@ -90,5 +179,5 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     }
 }
 
-label_blocks black 13
-save_image -area [picture_area 4] -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+puts "labels: [llength $label_boxes] placed, $labels_moved moved south to clear another"
+save_image -area $picture_area -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -71,3 +71,22 @@ picture-clock-tree: flow/picture.tcl flow/picture_clock_tree.tcl | $(PICTURES)
 	cp $(PICTURES)/clock_tree.png $(CLOCK_TREE_PICTURE)
 
 .PHONY: picture-clock-tree
+
+# The assembled top at README size, from a routed top given as OVERVIEW_DEF
+OVERVIEW_DEF     ?= $(RESULTS)/6_final.def
+OVERVIEW_PICTURE ?= doc/images/$(DESIGN)_overview.png
+# pixels on the long side
+OVERVIEW_PIXELS  ?= 800
+
+picture-overview: flow/picture.tcl flow/picture_overview.tcl | $(PICTURES)
+	$(call need,$(OVERVIEW_DEF) $(MACRO_LEFS))
+	rm -f $(PICTURES)/overview.png
+	OVERVIEW_PIXELS=$(OVERVIEW_PIXELS) \
+	    $(call picture_run,$(OVERVIEW_DEF),flow/picture_overview.tcl,$(PICTURES)/overview.png) > $(PICTURES)/overview.log 2>&1 \
+	    || (tail -20 $(PICTURES)/overview.log; exit 1)
+	$(call picture_check,$(PICTURES)/overview.log,$(PICTURES)/overview.png)
+	grep '^overview:' $(PICTURES)/overview.log
+	mkdir -p $(dir $(OVERVIEW_PICTURE))
+	cp $(PICTURES)/overview.png $(OVERVIEW_PICTURE)
+
+.PHONY: picture-overview
