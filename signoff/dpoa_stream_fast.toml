@@ -96,6 +96,8 @@ load_ff = 4.0
 # make top-supply-points writes them from the top's grid with scripts/partition_supply_points.tcl,
 # and they are pasted here whenever the partition's outline or either grid changes.
 [power]
+# The workload runs at the fast grade's period, as sign-off times its power
+workload = "test=workload +period_ns=0.75"
 sources.VDD = [
     ["M6", 6.596, 3.057], ["M6", 19.096, 3.057], ["M6", 31.596, 3.057], ["M6", 44.096, 3.057], ["M6", 56.596, 3.057], ["M6", 69.096, 3.057], ["M6", 81.596, 3.057], ["M6", 94.096, 3.057], ["M6", 106.596, 3.057],
     ["M6", 6.596, 8.457], ["M6", 19.096, 8.457], ["M6", 31.596, 8.457], ["M6", 44.096, 8.457], ["M6", 56.596, 8.457], ["M6", 69.096, 8.457], ["M6", 81.596, 8.457], ["M6", 94.096, 8.457], ["M6", 106.596, 8.457],

@@ -46,6 +46,8 @@ reason = "the reset request is asynchronous to clk and passes the two-stage rese
 # Each partition counts at its own sign-off run's power, with its register files at their Liberty
 # figure, the basis on which the partition itself is judged.
 [power]
+# The workload runs at the fast grade's period, as sign-off times its power
+workload = "test=workload +period_ns=0.75"
 sources.VDD = [
     ["M9", 22.66, 7.5], ["M9", 22.66, 13.5], ["M9", 22.66, 19.5],
     ["M9", 72.66, 7.5], ["M9", 72.66, 13.5], ["M9", 72.66, 19.5],
