@@ -79,7 +79,7 @@ checks:
 	$(LEVEL) DESIGN=dpoa_stream equiv-final || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-floorplan CHECK_DEF=build/dpoa_top/6_final.def UTILIZATION_BAND= || status=1; \
 	$(LEVEL) -k DESIGN=dpoa_top check-scan check-xstate check-targets check-views check-flat check-model check-ir || status=1; \
-	$(LEVEL) -k DESIGN=dpoa_top check-flat check-model FLAT_MODE=func_fast || status=1; \
+	$(LEVEL) -k DESIGN=dpoa_top check-flat check-model FLAT_GRADE=fast || status=1; \
 	$(LEVEL) DESIGN=dpoa_top check-ir $(FAST_IR) || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	$(MAKE) --no-print-directory check-gating || status=1; \

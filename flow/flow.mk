@@ -7,9 +7,12 @@ include flow/$(DESIGN)/config.mk
 RESULTS = build/$(DESIGN)
 LOGS    = $(RESULTS)/logs
 REPORTS = $(RESULTS)/reports
+# Functional constraints of a level at a grade: $(call grade_sdc,LEVEL,nominal|fast)
+grade_sdc = constraints/$(1)$(if $(filter fast,$(2)),_fast).func.sdc
+
 # The flow closes at the fast grade's functional constraints, which also close the nominal grade's
-FLOW_MODE = func_fast
-SDC       = constraints/$(DESIGN).$(FLOW_MODE).sdc
+FLOW_GRADE = fast
+SDC        = $(call grade_sdc,$(DESIGN),$(FLOW_GRADE))
 
 DESIGN_FILE = designs/$(DESIGN).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -130,12 +133,14 @@ abstract: $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_typical.lib $(RESUL
 BUDGET_PARTITION ?= build/dpoa_stream
 BUDGET_DIR = $(BUDGET_PARTITION)/budget
 
-# the partition's budgets of each functional mode: budgets_func.tsv and budgets_func_fast.tsv
-$(BUDGET_DIR)/budgets_%.tsv: constraints/dpoa_stream.%.sdc scripts/sdc_budgets.tcl
+# the partition's budgets at each grade: budgets_nominal.tsv and budgets_fast.tsv
+$(BUDGET_DIR)/budgets_nominal.tsv: $(call grade_sdc,dpoa_stream,nominal) scripts/sdc_budgets.tcl
+$(BUDGET_DIR)/budgets_fast.tsv: $(call grade_sdc,dpoa_stream,fast) scripts/sdc_budgets.tcl
+$(BUDGET_DIR)/budgets_nominal.tsv $(BUDGET_DIR)/budgets_fast.tsv:
 	mkdir -p $(BUDGET_DIR)
 	tclsh scripts/sdc_budgets.tcl $< $@
 
-FLOW_BUDGETS = $(BUDGET_DIR)/budgets_$(FLOW_MODE).tsv
+FLOW_BUDGETS = $(BUDGET_DIR)/budgets_$(FLOW_GRADE).tsv
 
 $(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/views/dpoa_stream_slow.lib $(FLOW_BUDGETS) \
         $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
@@ -148,15 +153,15 @@ $(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/views/dpoa_stream
 # The fast grade's partition budgets against the nominal ones: each latest delay within 50 ps
 # below the nominal one, and each earliest delay the same. The bad input gives the slot request a
 # fast latest delay 60 ps below its nominal one.
-check-budgets: $(BUDGET_DIR)/budgets_func.tsv $(BUDGET_DIR)/budgets_func_fast.tsv
+check-budgets: $(BUDGET_DIR)/budgets_nominal.tsv $(BUDGET_DIR)/budgets_fast.tsv
 	mkdir -p $(CHECKS)
 	python3 scripts/budget_window.py $^ > $(CHECKS)/budget_window.log 2>&1 || { cat $(CHECKS)/budget_window.log; exit 1; }
 	tail -1 $(CHECKS)/budget_window.log
 
-check-budgets-fails: $(BUDGET_DIR)/budgets_func.tsv
+check-budgets-fails: $(BUDGET_DIR)/budgets_nominal.tsv
 	mkdir -p $(CHECKS)
-	sed -f tests/cases/budget_fast_out_req_wide.sed constraints/dpoa_stream.func_fast.sdc > $(CHECKS)/budget_wide.sdc
-	! cmp -s constraints/dpoa_stream.func_fast.sdc $(CHECKS)/budget_wide.sdc
+	sed -f tests/cases/budget_fast_out_req_wide.sed $(call grade_sdc,dpoa_stream,fast) > $(CHECKS)/budget_wide.sdc
+	! cmp -s $(call grade_sdc,dpoa_stream,fast) $(CHECKS)/budget_wide.sdc
 	tclsh scripts/sdc_budgets.tcl $(CHECKS)/budget_wide.sdc $(CHECKS)/budget_wide.tsv
 	! python3 scripts/budget_window.py $< $(CHECKS)/budget_wide.tsv > $(CHECKS)/budget_window_fails.log 2>&1
 	grep -E '^FAIL: out_req latest delay 260 ps at the fast grade lies outside 270 to 320 ps' $(CHECKS)/budget_window_fails.log
@@ -176,6 +181,17 @@ check-vt: $(CHECK_DEF)
 	$(PNR_RUN) scripts/check_vt_mix.tcl
 
 .PHONY: check-floorplan check-vt
+
+# leakage at TT and SLVT share of a placed or routed level, for the Vt steps of the power record
+LEAKAGE_DEF ?= $(RESULTS)/6_final.def
+
+leakage:
+	$(call need,$(LEAKAGE_DEF))
+	@LEAKAGE_DEF=$(LEAKAGE_DEF) LEAKAGE_LIBS="$(call corner_libs,TT) $(SRAM_LIB) $(if $(filter dpoa_top,$(DESIGN)),$(PARTITION)_typical.lib)" \
+	    $(PNR_RUN) scripts/leakage.tcl > $(RESULTS)/leakage.log 2>&1 || { tail -20 $(RESULTS)/leakage.log; exit 1; }
+	@grep -E '^(FAIL|leakage)' $(RESULTS)/leakage.log
+
+.PHONY: leakage
 
 # Each check must fail on its bad input, with the reason that the input was made for
 check-fails:
@@ -380,21 +396,21 @@ supply-points: | $(CHECKS)
 .PHONY: supply-points
 
 # flat timing of both levels, from the top: setup at the slow corner, hold at both, at the grade
-# of FLAT_MODE (func at 800 ps, func_fast at 750 ps)
-FLAT_MODE           ?= func
+# FLAT_GRADE (nominal at 800 ps, fast at 750 ps)
+FLAT_GRADE          ?= nominal
 FLAT_STAGE          ?= 6_final
 FLAT_TOP_NETLIST    ?= build/dpoa_top/$(FLAT_STAGE).v
 FLAT_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF       ?= build/dpoa_top/$(FLAT_STAGE).spef
 FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/$(FLAT_STAGE).spef
 FLAT_CLOCKS         ?= propagated
-FLAT_NAME           ?= $(if $(filter func,$(FLAT_MODE)),flat,flat_fast)
-FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets_$(FLAT_MODE).tsv
+FLAT_NAME           ?= $(if $(filter fast,$(FLAT_GRADE)),flat750,flat)
+FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets_$(FLAT_GRADE).tsv
 # setup endpoints below this slack (ps) at the slow corner, with the hold buffers on their paths
 FLAT_ENDPOINT_SLACK ?= 0
 
 flat_corner = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(CORNER_KIT_$(1))) $(SRAM_LIB)" \
-    FLAT_SDC=constraints/dpoa_top.$(FLAT_MODE).sdc FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
+    FLAT_SDC=$(call grade_sdc,dpoa_top,$(FLAT_GRADE)) FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
     FLAT_PORTS=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv FLAT_BUDGETS=$(FLAT_BUDGETS) \
     FLAT_ENDPOINTS=$(CHECKS)/$(FLAT_NAME)_endpoints.tsv FLAT_ENDPOINT_SLACK=$(FLAT_ENDPOINT_SLACK) \
     $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(FLAT_NAME)_$(1).log 2>&1

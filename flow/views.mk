@@ -4,7 +4,7 @@
 # its LEF, one Liberty model a corner, and the constraints of each mode as the timer resolved them
 VIEWS        = $(RESULTS)/views
 VIEW_CORNERS = slow typical fast
-VIEW_MODES   = func func_fast shift
+VIEW_MODES   = func fast_func shift
 VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
                $(addprefix $(VIEWS)/$(DESIGN).,lef gds v spef) $(VIEW_SDCS)
@@ -50,7 +50,11 @@ write_view_sdc = ($(call view_session,$(2)) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$< \
     && $(LOG_CHECK) $(call view_sdc_log,$(1),$(2)) \
     || { tail -20 $(call view_sdc_log,$(1),$(2)); rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc; exit 1; }) &
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_%_$(corner).sdc): constraints/$(DESIGN).%.sdc $(VIEW_SDC_INPUTS) \
+# Each mode's committed constraints; fast_func is the functional mode at the fast grade
+view_mode_sdc = $(if $(filter fast_func,$(1)),$(call grade_sdc,$(DESIGN),fast),constraints/$(DESIGN).$(1).sdc)
+
+.SECONDEXPANSION:
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_%_$(corner).sdc): $$(call view_mode_sdc,$$*) $(VIEW_SDC_INPUTS) \
         | $(LOGS) $(REPORTS)
 	mkdir -p $(VIEWS)
 	status=0; \
@@ -112,11 +116,11 @@ check-views-fails:
 # figures come from check-flat, which must have run on the same final netlists and parasitics.
 # The model's limits stand in the integration notes alone, and the check reads them there.
 MODEL_FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_STREAM_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STREAM_SPEF)
-MODEL_NAME ?= $(if $(filter func,$(FLAT_MODE)),model,model_fast)
+MODEL_NAME ?= $(if $(filter fast,$(FLAT_GRADE)),model750,model)
 MODEL_LIMITS_DOC = doc/integration.rst
 
 model_corner = MODEL_CORNER=$(1) MODEL_LIBS="$(call view_libs,$(1))" MODEL_DB=$(RESULTS)/6_final.odb \
-    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=constraints/dpoa_top.$(FLAT_MODE).sdc MODEL_LIMITS_DOC=$(MODEL_LIMITS_DOC) \
+    MODEL_SPEF=$(FLAT_TOP_SPEF) MODEL_SDC=$(call grade_sdc,dpoa_top,$(FLAT_GRADE)) MODEL_LIMITS_DOC=$(MODEL_LIMITS_DOC) \
     MODEL_FLAT=$(CHECKS)/$(FLAT_NAME)_ports_$(1).tsv MODEL_FLAT_REPORT=$(CHECKS)/$(FLAT_NAME)_$(1).txt \
     MODEL_TOP_SDC=$(CHECKS)/$(MODEL_NAME)_$(1)_top.sdc MODEL_PORTS=$(CHECKS)/$(MODEL_NAME)_ports_$(1).tsv \
     MODEL_TABLE=$(CHECKS)/$(MODEL_NAME)_vs_flat_$(1).tsv \

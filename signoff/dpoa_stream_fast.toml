@@ -12,7 +12,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dpoa_stream.func_fast.sdc"]
+sdc = ["constraints/dpoa_stream_fast.func.sdc"]
 
 [[mode]]
 name = "shift"

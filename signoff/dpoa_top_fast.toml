@@ -22,7 +22,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dpoa_top.func_fast.sdc"]
+sdc = ["constraints/dpoa_top_fast.func.sdc"]
 
 [[mode]]
 name = "shift"
