@@ -917,6 +917,195 @@ Paths out of the instances keep 80.3 to 99.0 ps of setup at SS and 50.4 to
 59.1 ps of hold at FF. Setup at FF keeps at least 366.4 ps in and 213.0 ps
 out.
 
+Revision E
+----------
+
+Revision E (release 1.8) signs the same layouts off at the nominal grade,
+800 ps, and at a fast grade, 750 ps. The nominal budgets do not change. The
+fast grade has a budget set of its own in its functional constraints, one
+set for all eight places, derived from the first flat timing at 750 ps
+across both levels, which timed release 1.7's layouts. The rule is the one
+of the rebudget, held in a window: each group's fast latest delay is the
+latest seen at SS plus 40 ps, rounded up to 10 ps, and it must lie between
+the nominal budget less 50 ps and the nominal budget. A fast budget above
+the nominal one would let the top's side grow past its nominal budget, and
+one more than 50 ps below it would let the partition use more than its
+nominal inside time, so closing the fast set also closes the nominal one.
+The earliest delays do not depend on the period and stay.
+``make check-budgets`` holds the window.
+
+Input arrivals and output needs measured against the mean clock do not
+depend on the period either, so the latest seen at 750 ps is what the top
+gives at 800 ps too. Times are in ps, and the instance that sets a figure
+is in brackets (``u_streamN``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 46
+
+   * - Ports
+     - Nominal budget
+     - Latest seen, 750 ps, release 1.7
+     - Fast budget
+     - Reason
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 436.9 (7)
+     - 480, 0
+     - 436.9 plus 40. The 40 ps come off the outside, which leaves the
+       input registers 270 ps inside where they had 230 ps at 520.
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 415.7 (7)
+     - 460, 0
+     - 415.7 plus 40 is 460, the bottom of the window. The inside keeps
+       the 290 ps that it has at 800 ps.
+   * - ``rst_n``
+     - 360, 0
+     - 288.9 (7)
+     - 330, 0
+     - 288.9 plus 40.
+   * - ``out_req``
+     - 320, 0
+     - 205.2 (7)
+     - 270, 0
+     - 205.2 plus 40 is 250, below the window, so the bottom of the
+       window.
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 323.9 (4)
+     - 370, 0
+     - 323.9 plus 40.
+   * - ``alarm``
+     - 190, -5
+     - 142.6 (0)
+     - 190, -5
+     - 142.6 plus 40 is 190, the nominal budget.
+   * - ``scan_en``
+     - 570, 0
+     - no path
+     - 570, 0
+     - no path in the functional mode, where it is held low; kept.
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - no check
+     - 570, -15
+     - no setup check in the functional mode; kept.
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 474.9 (6)
+     - 520, -20
+     - 474.9 plus 40. The top's ``scan_out`` ports have 375 ps outside at
+       this grade against 400 ps.
+
+The release 1.8 layouts were laid out at the fast budgets. Their flat
+timing, with the partition's netlist and parasitics in all eight places,
+gives each group's worst slack over the eight instances at both grades. Hold
+is the same at both, since neither the earliest budgets nor the clocks
+depend on the period. The least margin is the smaller of latest budget less
+latest seen and earliest seen less earliest budget, at the fast grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 11 11 11 11 18
+
+   * - Ports
+     - Nominal budget
+     - Fast budget
+     - Setup slack SS, 800 ps
+     - Setup slack SS, 750 ps
+     - Hold slack FF
+     - Latest seen, 750 ps
+     - Least margin, fast grade
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 480, 0
+     - 203.5 (0)
+     - 153.5 (0)
+     - 52.0 (4)
+     - 371.8 (7)
+     - 27.4 earliest at FF (``in_data``, 3)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 460, 0
+     - 180.9 (7)
+     - 130.9 (7)
+     - 64.7 (4)
+     - 360.5 (2)
+     - 26.9 earliest at FF (4)
+   * - ``rst_n``
+     - 360, 0
+     - 330, 0
+     - 193.1 (0)
+     - 143.1 (0)
+     - 94.3 (5)
+     - 213.2 (0)
+     - 34.3 earliest at FF (4)
+   * - ``out_req``
+     - 320, 0
+     - 270, 0
+     - 277.4 (0)
+     - 227.4 (0)
+     - 92.2 (5)
+     - 207.3 (0)
+     - 25.5 earliest at FF (5)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 370, 0
+     - 165.5 (4)
+     - 115.5 (4)
+     - 84.7 (1)
+     - 307.7 (4)
+     - 34.2 earliest at FF (2)
+   * - ``alarm``
+     - 190, -5
+     - 190, -5
+     - 294.2 (2)
+     - 244.2 (2)
+     - 94.4 (4)
+     - 132.0 (2)
+     - 20.0 earliest at FF (4)
+   * - ``scan_en``
+     - 570, 0
+     - 570, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     -
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - 570, -15
+     - no check
+     - no check
+     - 42.1 (4)
+     - no check
+     - 19.7 earliest at FF (5)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 520, -20
+     - 89.5 (4)
+     - 64.5 (4)
+     - 41.1 (7)
+     - 478.4 (6)
+     - 37.8 earliest at FF (6), 41.6 latest
+
+Every port meets in every instance at both corners and both grades, and
+every budget of both sets covers what the top gives. The boundary skew is
+at most 17.1 ps at SS (into ``u_stream5``) and 18.7 ps at FF (out of
+``u_stream0``), within the 40 ps window at both grades (26.4 and 26.0 ps in
+release 1.7). Inside the instances the worst setup path keeps 13.0 ps at
+750 ps and 63.0 ps at 800 ps (the loop's first multiplier stage, from
+``u_regs.kp[26]`` into ``u_dpll.u_mult_p.partial[3][16]``).
+
+Against release 1.6, the earliest margins at FF of ``rst_n`` (34.3 ps
+against 35.4) and ``scan_in`` (19.7 ps against 27.9) are still lower, while
+the other three groups of the pending row are back above release 1.6's
+(``in_data`` 27.4 against 26.7, ``cfg_valid`` 26.9 against 24.4,
+``out_req`` 25.5 against 24.8).
+
 How the top holds the budgets
 -----------------------------
 

@@ -515,3 +515,73 @@ the tree figures are in *Clock trees by branch* (``runs/clock_tree.rst``).
        once in the integration notes.
      - ``make check-model`` and ``check-model-fails``
      - closed: within the limits at both corners, and the check fails on its bad input; the 11.1 ps was the check's own reference register, not the model
+
+Revision E
+----------
+
+The fast grade of revision E was reviewed once, before any layout, by a
+reviewer who had not written the plan and read the requirements, the whole
+plan and release 1.7's records. It found five faults, all taken into the
+plan. The runs named below are the revision E runs of the fast grade record
+(``runs/fast_grade.rst``) and release 1.8's run (``runs/release_1_8.rst``).
+
+.. list-table:: Review of the revision E architecture
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1. A partition input with 320 ps outside at 800 ps leaves 455 ps
+       inside. A fast set that gives it 260 ps outside lets the partition
+       use 465 ps, close there and fail the nominal check by 10 ps.
+     - moderate
+     - Each fast latest delay lies between the nominal one less 50 ps and
+       the nominal one, and the budget check fails outside that window.
+       Earliest delays stay.
+     - the budget table's fast column (*Partition port budgets*, Revision
+       E), ``make check-budgets`` and ``check-budgets-fails``
+     - closed: every fast budget lies in its window, the check fails on a
+       slot request budget 60 ps below its nominal one, and flat timing
+       meets both sets in every instance
+   * - E2. The top's own run shows +48.7 ps and flat timing +41.9 ps on the
+       same paths, so a top closed to zero in its own run at 750 ps leaves a
+       path near -6.8 ps flat.
+     - moderate
+     - Flat timing at 750 ps judges the closure, the offset is traced, and
+       the top is closed with a margin that covers it.
+     - flat timing at 750 ps at SS and FF (``make check-flat
+       FLAT_GRADE=fast``), the trace in the fast grade record
+     - closed: 6.3 of the 6.8 ps is the flow's extraction against
+       sign-off's, the rest the partitions' clock pins; the flow closes the
+       top on its own extraction with a 10 ps margin, and flat timing gives
+       +21.4 ps on the top's paths at 750 ps
+   * - E3. The fast power goals asked for less energy a word than the
+       nominal ones, so a partition at its nominal logic goal would miss
+       7.1 mW at 750 ps.
+     - low
+     - The fast goals are 16/15 of the nominal ones, rounded up: 16.0,
+       7.15 and 8.86 mW.
+     - power in the sign-off runs of all four configurations
+     - closed: see the release record for both grades' power
+   * - E4. A fast-grade miss would take signed-off status from the grade
+       that the product needs.
+     - moderate
+     - The grade is margin. The nominal configurations pass in full at
+       every landing, release 1.8 is cut only when all four pass, and a
+       fast miss stands pending under the fast configuration's name.
+     - the verdicts of the release run
+     - closed: see the release record
+   * - E5. Revision E's first means, SLVT on the critical cones, broke
+       revision C's rule that the SLVT share must not grow, and the nominal
+       goals rested on no Vt swap.
+     - moderate
+     - The requirement's 35% cap replaces the rule for revision E, cones
+       are swapped in steps with leakage at TT measured after each, and
+       swapping stops before a nominal goal would be exceeded.
+     - the SLVT share and leakage at TT of each step (``make leakage``),
+       in the fast grade record
+     - closed: SLVT 4.3% to 7.1% in the partition and 5.6% to 5.8% at the
+       top, 0.003 mW more leakage at TT at each level

@@ -644,8 +644,18 @@ Inside the partition the clock pin is at the middle of the west edge. A
 the partition, and the register files' branches. The pin's own net is then a
 few microns long, so the driver that the constraints put on every input
 (``BUFx4``) sees no long wire. The tree is built on the entry buffer's net
-alone. Every register, gated or not, sits five cells from the pin, and the
-registers' mean insertion is about 212 ps at SS and 120 ps at FF.
+alone, with leaves of about 28 registers. Every register, gated or not,
+sits five cells from the pin, and the registers' mean insertion is about
+206 ps at SS and 117 ps at FF.
+
+.. image:: images/dpoa_stream_clock_tree.png
+   :width: 700
+   :alt: the partition's clock tree: register files in yellow, clock nets and tree buffers in cyan, logic clock gates in magenta, the register files' gates and buffers in green, the entry buffer beside the clk pin
+
+The picture shows the partition's tree from the release layout (``make -f
+flow/flow.mk DESIGN=dpoa_stream picture-clock-tree``), north up. Each
+register file's buffer and gates stand at the north end of its pin channel,
+with the buffer's name on the side of the register file that it clocks.
 
 The SRAM clock pins are taken from an earlier branch, ahead of the registers
 that drive the SRAM inputs. The SRAM's hold time is 50 ps, and 55 ps with the
@@ -663,18 +673,20 @@ that SRAM's own buffer at the north end of its pin channel. The four buffers
 hang on the entry buffer's net beside the tree, and are joined after the
 tree is built, since the tree builder would otherwise balance them with the
 registers. Each takes the fastest size that keeps the advance within the
-band. The SRAM pins are reached at about 117 ps at SS, through three cells.
+band. The SRAM pins are reached at about 121 ps at SS, through three cells.
 
 The logic's clock gates (see Revision C) are the leaf drivers of their
 groups. Each stands at its registers' centroid, takes the smallest size
 whose registers see a clock slew of at most 50 ps at SS on estimated wires,
 and drives them with no buffer behind it, so a gated register sees as many
 cells as an ungated one. The tree builder feeds each gate early by the time
-behind it. A group that even an ``ICGx8DC`` leaves above 75 ps (the two
-write pair groups and the store's read data, 64 to 71 registers) is halved
-along its longer side, and its gate drives two buffers, one at each half's
-centroid. That gate is then fed a level earlier, and no ungated register is
-padded to match it.
+behind it. A group that even an ``ICGx8DC`` leaves above 75 ps (the store's
+read data and a write pair group, 64 to 71 registers) is halved along its
+longer side, and its gate drives two buffers, one at each half's centroid.
+The two write pair groups, which launch into the register files, are always
+halved, so that the register file advance is measured against one structure
+whatever their slew. A halved group's gate is fed a level earlier, and no
+ungated register is padded to match it.
 
 At the top, ``clk`` enters beside the router port. A trunk runs north and
 south in the west strip, and reaches the east strip through the middle
@@ -684,9 +696,15 @@ the registers on both sides of every boundary see the same clock arrival.
 The top's mean has no fixed figure of its own: it follows the partitions'
 pins plus their model insertion, and is judged by the boundary skew, within
 the 40 ps port window, and by the earliest port budget margins at both
-corners. With revision D's partition the pins are fed at about 165 ps at SS
-and the top's registers clock at about 368 ps, nine or ten cells from
-``clk``.
+corners. The root is a ``BUFx16f``, since the trunk runs 280 um each way
+along the west strip. The pins are fed at about 185 ps at SS and the top's
+registers clock at about 389 ps.
+
+The trees serve both speed grades (see *Port budgets*, Speed grades). The
+clock uncertainty, derates and skew windows are the same at 750 and 800 ps,
+and the trees are built once, in the flow at the fast grade's constraints.
+Timing repair is kept off the trees' nets, because its last setup steps
+otherwise buffer a leaf wire and move a register's clock.
 
 Power
 -----
@@ -1215,6 +1233,53 @@ flop keeps setup and hold arcs on SI that do not depend on SE, so holding
 SI is never selected, and the partition takes no setup check from
 ``scan_in``. Its hold check stays, and the shift mode times the whole path.
 Both benches assert that ``scan_en`` stays low in every functional run.
+
+Speed grades
+~~~~~~~~~~~~
+
+The design is signed off at two grades on one layout of each level. The
+nominal grade is the product's 1.25 GHz (800 ps). The fast grade is 750 ps
+(1.333 GHz), which is no DisplayPort rate: it is margin that sign-off holds,
+so that at 1.25 GHz the silicon keeps about 50 ps more setup slack at SS
+for supply droop, ageing or a slow process split. Both grades use the clock
+``clk``, the modes ``func`` and ``shift`` (10 ns), 25 ps setup and 8 ps hold
+uncertainty and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Grade
+     - Period
+     - Sign-off configurations
+     - Functional constraints
+   * - nominal
+     - 800 ps
+     - ``dpoa_stream``, ``dpoa_top``
+     - ``constraints/dpoa_stream.func.sdc``, ``constraints/dpoa_top.func.sdc``
+   * - fast
+     - 750 ps
+     - ``dpoa_stream_fast``, ``dpoa_top_fast``
+     - ``constraints/dpoa_stream_fast.func.sdc``,
+       ``constraints/dpoa_top_fast.func.sdc``
+
+The flow closes at the fast grade's constraints, and the nominal
+configurations judge the same DEF, GDS and views. The router input delay
+stays 440 ps and the PHY output delay 320 ps at both grades, since one is
+wire flight across the die and the other the PHY's setup. At 750 ps that
+leaves R1 750 - 440 - 25 = 285 ps. The reset, alarm and scan ports take
+half the period, 375 ps. The partition's fast budgets lie within 50 ps
+below the nominal ones, so that closing the fast set also closes the
+nominal one, and its earliest budgets are the nominal ones (*Partition port
+budgets*, Revision E). The fixed latencies stay 4, 12, 5 and 5 cycles at both
+grades, and no register stage was added.
+
+The fast grade's power goals are the nominal ones at the same energy a word,
+16/15 of them rounded up: 16.0 mW for the partition, 7.15 mW for its logic
+and 8.86 mW for the top's own cells. Leakage does not scale with the clock,
+so a layout that meets the nominal goals meets these. The SLVT share may
+grow up to the specification's 35% for the fast grade. The registers that
+launch into the register files stay off SLVT.
 
 Reset
 -----
