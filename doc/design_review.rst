@@ -565,7 +565,9 @@ plan. The runs named below are the revision E runs of the fast grade record
      - The fast goals are 16/15 of the nominal ones, rounded up: 16.0,
        7.15 and 8.86 mW.
      - power in the sign-off runs of all four configurations
-     - closed: see the release record for both grades' power
+     - closed: at 750 ps the partition takes 12.83 mW (logic 6.25 mW) and
+       the top's own cells 7.31 mW, within 16.0, 7.15 and 8.86 mW; at
+       800 ps 12.06, 5.86 and 6.85 mW, within 15.0, 6.7 and 8.3 mW
    * - E4. A fast-grade miss would take signed-off status from the grade
        that the product needs.
      - moderate
@@ -573,7 +575,8 @@ plan. The runs named below are the revision E runs of the fast grade record
        every landing, release 1.8 is cut only when all four pass, and a
        fast miss stands pending under the fast configuration's name.
      - the verdicts of the release run
-     - closed: see the release record
+     - closed: SIGNOFF PASS for all four configurations in the release 1.8
+       run, and no fast-grade row in ``signoff/pending``
    * - E5. Revision E's first means, SLVT on the critical cones, broke
        revision C's rule that the SLVT share must not grow, and the nominal
        goals rested on no Vt swap.

@@ -8,44 +8,49 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Release 1.7 is revision D, which is release 1.6 with both clock trees built
-again for less insertion delay (*Design plan*, section Clocking). In the
-partition a buffer beside the ``clk`` pin now drives the trunk, each logic
-clock gate drives its registers with no buffer behind it, and each register
-file takes its own buffer. The registers' mean insertion at SS fell from
-256.8 to 211.9 ps, and the top's tree, built again around that partition,
-clocks the top's registers at 367.5 ps in place of 422.4 ps. The flow now
-reads its constraints after the wires are estimated or extracted, at every
-stage from the clock tree on, as sign-off does. The partition's M5 core
-straps moved to a 0.45 um offset, the benches read their vectors from
-``tests/cases``, and the model check holds the partition's timing model to
-flat timing within a stated tolerance. Both levels were laid out again on
-release 1.6's floorplan, outline, pins and spare clusters. There is one
-partition layout, which the top places eight times.
+Release 1.8 is revision E. It signs the same layout of each level off at two
+speed grades, the nominal 800 ps (1.25 GHz) and a fast grade of 750 ps
+(1.333 GHz), which is margin rather than a new rate (see *Speed grades*). The
+flow now closes both levels at the fast grade's constraints, and sign-off
+judges the same DEF, GDS and views at both grades. Synthesis and timing
+repair, working against the shorter period, closed the 50 ps by sizing and
+buffering the critical cones and swapping some of their cells to SLVT, with
+no RTL change and no register stage added. The fast grade has its own
+partition port budgets, each within 50 ps below its nominal one (*Partition
+port budgets*, Revision E). The clock trees keep revision D's structure with
+three changes from the run record *Fast grade: closing 750 ps*. Both write
+pair groups in front of the register files are always split, the
+partition's tree is built with leaves of 28 registers, and timing repair
+leaves the trees' nets alone.
+The top's root stays a ``BUFx16f``. There is still one partition layout,
+which the top places eight times.
 
-Nothing that is seen at the block's pins changes against release 1.6. Both
-LEFs are byte for byte those of release 1.6, and so of release 1.3, and the
-constraints and the partition's port budgets are as they were. The chip's
-wiring to the block can stay as it is. The clock inside does change. The
-block's registers now clock about 55 ps sooner after ``clk`` at SS and
-30 ps sooner at FF, so a chip tree that was balanced for release 1.6 must be
-balanced again (see *Clock*). The block draws 103.6 mW in the top's
-sign-off of the release 1.7 run, against 104.7 mW in release 1.6 (see
+Nothing that is seen at the block's pins changes against release 1.7. Both
+LEFs are byte for byte those of release 1.7 (compared with ``cmp``), and so
+of release 1.3, and the nominal constraints and the partition's nominal port
+budgets are as they were. The chip's wiring to the block can stay as it is.
+The clock inside does change. In the release 1.8 run the block's registers
+clock at a mean of 389.3 ps after ``clk`` at SS and 219.7 ps at FF, which is
+21.8 ps and 11.5 ps later than release 1.7's 367.5 and 208.2 ps, so a chip
+tree that was balanced for release 1.7 must be balanced again (see *Clock*).
+The block draws 103.4 mW at 1.25 GHz in the top's sign-off of the release 1.8
+run, against 103.6 mW in release 1.7, and 110.0 mW at the fast grade (see
 *Power*).
 
-Release 1.6 can still be rebuilt from its commit, ff9370b, release 1.5 from
-faabeef, release 1.4 from 5586f1f and release 1.3 from 4af7dd1.
+Release 1.7 can still be rebuilt from its commit, 771426d, release 1.6 from
+ff9370b, release 1.5 from faabeef, release 1.4 from 5586f1f and release 1.3
+from 4af7dd1.
 
 Views
 -----
 
 ``make`` builds the partition in ``build/dpoa_stream`` and then the top in
-``build/dpoa_top``. The hand-off views are in ``build/dpoa_stream/views/``
-and ``build/dpoa_top/views/``. All are written from the final stage of that
-layout, and the final DEF stays beside that stage's database as
-``6_final.def``. Nothing built is committed. Times are in ps and loads in fF,
-in the constraints and in the Liberty files. In the table, ``NAME`` is
-``dpoa_stream`` or ``dpoa_top``.
+``build/dpoa_top``, both at the fast grade's constraints. The hand-off views
+are in ``build/dpoa_stream/views/`` and ``build/dpoa_top/views/``. All are
+written from the final stage of that layout, and the final DEF stays beside
+that stage's database as ``6_final.def``. Nothing built is committed. Times
+are in ps and loads in fF, in the constraints and in the Liberty files. In
+the table, ``NAME`` is ``dpoa_stream`` or ``dpoa_top``.
 
 The benches read their vectors from ``tests/cases``, relative to the
 repository's root, where sign-off runs them. Nothing is copied before a run.
@@ -73,8 +78,9 @@ take the partition's own views.
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - SS, TT, FF
      - the router's ``write_timing_model``, one session a corner on
-       ``6_final.odb`` and ``6_final.spef``, from the functional constraints
-       less ``set_driving_cell``
+       ``6_final.odb`` and ``6_final.spef``, from the fast grade's
+       functional constraints less ``set_driving_cell``. They serve both
+       grades.
    * - ``NAME.v``
      - all
      - the final stage, which leaves out tap and fill cells
@@ -83,8 +89,9 @@ take the partition's own views.
      - the final stage's extraction. The kit has one set of RC rules, so one
        file serves every corner.
    * - ``NAME_func_slow.sdc``, ``NAME_func_typical.sdc``,
-       ``NAME_func_fast.sdc``, and the same three for ``shift``
-     - one mode at one corner
+       ``NAME_func_fast.sdc``, the same three for ``fast_func`` and for
+       ``shift``
+     - one mode of one grade at one corner
      - OpenROAD (``flow/views_sdc.tcl``), which reads ``NAME.v`` and
        ``NAME.spef`` with that corner's Liberty, then the mode's committed
        constraints, and writes them back with ``write_sdc``
@@ -100,9 +107,113 @@ and a flat timing run reads the partition's SPEF once for each instance
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
 ``scripts/pins_from_lef.tcl``). The LEFs of the partition and the top in the
-release 1.7 run are each byte for byte those of the release 1.6 run (compared
-with ``cmp``), and so those of release 1.3. Outlines, pins and budgets are as
-they were.
+release 1.8 run are each byte for byte those of the release 1.7 run (compared
+with ``cmp``), and so those of release 1.3. Outlines, pins and nominal
+budgets are as they were.
+
+Speed grades
+~~~~~~~~~~~~
+
+The product runs ``clk`` at 1.25 GHz, the nominal grade. The fast grade,
+750 ps (1.333 GHz), is no DisplayPort rate, since 1.333 GHz on the PHY port
+matches no line rate, and the product clock stays 1.25 GHz. It is margin
+that sign-off holds. A block that closes 750 ps keeps about 50 ps more setup
+slack at SS when it runs at 1.25 GHz, which the chip can spend on supply
+droop, ageing or a slow process split. Both grades use 25 ps setup and 8 ps
+hold uncertainty, 5% OCV, and 10 ns in scan shift. The router input delay
+stays 440 ps and the PHY output delay 320 ps at both grades. The top's other
+ports have half the period outside, 400 ps at 800 ps and 375 ps at 750 ps.
+
+Each grade has its own functional constraints, and scan shift has one set
+for both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 30 24
+
+   * - Grade
+     - Period
+     - Sign-off configurations
+     - Committed constraints
+     - Hand-off constraints
+   * - nominal
+     - 800 ps
+     - ``dpoa_stream``, ``dpoa_top``
+     - ``constraints/dpoa_stream.func.sdc``,
+       ``constraints/dpoa_top.func.sdc``
+     - ``NAME_func_{slow,typical,fast}.sdc``
+   * - fast
+     - 750 ps
+     - ``dpoa_stream_fast``, ``dpoa_top_fast``
+     - ``constraints/dpoa_stream_fast.func.sdc``,
+       ``constraints/dpoa_top_fast.func.sdc``
+     - ``NAME_fast_func_{slow,typical,fast}.sdc``
+   * - both, scan shift
+     - 10 ns
+     - all four
+     - ``constraints/dpoa_stream.shift.sdc``,
+       ``constraints/dpoa_top.shift.sdc``
+     - ``NAME_shift_{slow,typical,fast}.sdc``
+
+The Liberty models and the LEF serve both grades. A model defines no clock
+and no period. Its arcs are the block's own delays from ``clk`` to each
+output, the setup and hold at each input and the clock insertion, so the
+chip picks the grade by the constraints that it times the model with: the
+clock period and port delays of that grade's hand-off constraints. Each model
+also carries a ``minimum_period`` arc on ``clk``. In the partition's slow
+model it reads 737.0 ps, below both periods, which matches the 13.0 ps that
+flat timing leaves on the partition's worst inside path at 750 ps. The top's
+models read 745.5, 757.9 and 772.1 ps at SS, TT and FF (see *Status and open
+items*).
+
+Both grades pass sign-off on the layouts of the release 1.8 run. Setup is
+worst at SS and hold at FF in every run.
+
+.. list-table:: Sign-off of the release 1.8 run at both grades
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``dpoa_stream``, 800 ps
+     - ``dpoa_stream_fast``, 750 ps
+     - ``dpoa_top``, 800 ps
+     - ``dpoa_top_fast``, 750 ps
+   * - verdict, checks passed
+     - PASS, 28
+     - PASS, 28
+     - PASS, 29
+     - PASS, 29
+   * - worst setup slack
+     - +6.9 ps
+     - +6.9 ps
+     - +80.6 ps
+     - +30.6 ps
+   * - worst hold slack
+     - +10.5 ps
+     - +10.5 ps
+     - +9.4 ps
+     - +9.4 ps
+   * - power
+     - 12.06 mW
+     - 12.83 mW
+     - 103.36 mW
+     - 109.97 mW
+   * - of which logic (partition) or own cells (top)
+     - 5.86 mW
+     - 6.25 mW
+     - 6.85 mW
+     - 7.31 mW
+   * - static IR drop, VDD and VSS
+     - 0.30%, 0.28%
+     - 0.31%, 0.29%
+     - 0.95%, 1.16%
+     - 1.01%, 1.23%
+
+The partition's worst setup path is the same at both grades, ``cfg_data[1]``
+into ``u_regs.cfg_data_q[1]``, because its fast budget of 460 ps leaves the
+inside the same 290 ps at 750 ps that the nominal 510 ps leaves at 800 ps.
+The top's worst path, from ``u_link1.slot[5]`` to ``u_link1.out_req[2]``,
+loses exactly the 50 ps. Hold does not depend on the period.
 
 Constraints
 ~~~~~~~~~~~
@@ -114,10 +225,10 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner and by mode. In the release 1.7 run the
+The register differs by corner and by mode. In the release 1.8 run the
 files name the clock pins of these registers:
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.7 run)
+.. list-table:: Reference registers of the hand-off constraints (release 1.8 run)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -128,33 +239,43 @@ files name the clock pins of these registers:
      - FF
    * - partition
      - ``func``
-     - ``u_dpll.u_mult_q.product[5]``
-     - ``u_sdp_store.g_word[11].hi_half[28]``
-     - ``u_ebuf.w_ahead[14]``
+     - ``u_sdp_store.g_word[3].hi_half[0]``
+     - ``u_ingress.res_count[0]``
+     - ``u_ingress.s2_data[19]``
+   * - partition
+     - ``fast_func``
+     - ``u_sdp_store.g_word[3].hi_half[0]``
+     - ``u_ingress.res_count[0]``
+     - ``u_ingress.s2_data[19]``
    * - partition
      - ``shift``
-     - ``u_egress.merge_data[52]``
-     - ``u_dpll.u_mult_p.product[37]``
-     - ``u_dpll.sum[2]``
+     - ``u_dpll.sum[15]``
+     - ``u_dpll.u_mult_q.product[11]``
+     - ``u_dpll.u_mult_q.product[11]``
    * - top
      - ``func``
-     - ``spare_link1_pair67_sdfhx1_0``
-     - ``u_link1.phy_data[26]``
-     - ``u_link1.slot_data[39]``
+     - ``u_demux.r2_data[1]``
+     - ``u_link1.g_lane[3].u_scrambler.state[0]``
+     - ``u_link0.shadow_stream[27]``
+   * - top
+     - ``fast_func``
+     - ``u_demux.r2_data[1]``
+     - ``u_link1.g_lane[3].u_scrambler.state[0]``
+     - ``u_link0.shadow_stream[27]``
    * - top
      - ``shift``
-     - ``spare_link1_pair67_sdfhx1_0``
-     - ``u_link1.delay_field[1]``
-     - ``u_link0.g_lane[2].u_scrambler.lane_out[11]``
+     - ``u_demux.g_pair[1].r4_data[60]``
+     - ``u_demux.g_pair[1].r4_data[32]``
+     - ``u_link1.g_lane[1].u_scrambler.state[12]``
 
-Every file names another register than in release 1.6, since both layouts
+Every file names another register than in release 1.7, since both layouts
 are new. Among 3,419 registers of the partition the one nearest the mean can
-move with any change in the extracted wires. Each file names one register
-for all of its budgets. At SS the top's reference is a spare flop of the
-east strip, which is clocked from the tree like any other flop (see *Spare
-cells*). In scan shift the timer passes no edge through a clock gate whose
-test enable is held high (see *Checks*), so the registers behind the top's
-gates drop out of the mean in that mode.
+move with any change in the extracted wires. The two functional grades name
+the same register at each corner, because the clock arrivals do not depend
+on the period. Each file names one register for all of its budgets. In scan
+shift the timer passes no edge through a clock gate whose test enable is held
+high (see *Checks*), so the registers behind the gates drop out of the mean
+in that mode.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -168,7 +289,7 @@ their spread differs from register to register.
 Checks
 ~~~~~~
 
-These checks ran in ``make checks`` on the layouts of the release 1.7 run.
+These checks ran in ``make checks`` on the layouts of the release 1.8 run.
 Other checks read the same files under their stage names (``6_final.gds``,
 ``6_final.v``, ``6_final.spef``), of which the views are copies.
 
@@ -190,36 +311,36 @@ Other checks read the same files under their stage names (``6_final.gds``,
        when the file was written. ``check-views-fails`` sees it fail on the
        committed constraints and on a written file without its reference
        pins.
-     - all 12 hand-off files pass. ``check_setup`` is clean in the
-       functional mode. In scan shift it reports 2,749 unconstrained
-       endpoints in the partition and 1,134 in the top, with the committed
-       constraints as well, as in release 1.6 (1,600 and none in release
-       1.5). A clock gate whose test enable is held high passes no edge in
-       OpenSTA, so the scan inputs of the flops behind it are left untimed,
-       and revisions C and D have more such flops. Sign-off times those
+     - all 18 hand-off files pass, nine at each level. ``check_setup`` is
+       clean in both functional modes. In scan shift it reports 2,749
+       unconstrained endpoints in the partition and 1,134 in the top, with
+       the committed constraints as well, as in release 1.7. A clock gate
+       whose test enable is held high passes no edge in OpenSTA, so the scan
+       inputs of the flops behind it are left untimed. Sign-off times those
        paths.
    * - partition models, SS and FF
-     - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, below
-     - within 0.8 ps of flat timing on every port group at SS and FF, and
-       nowhere optimistic
+     - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, with
+       ``FLAT_GRADE=fast`` for the fast grade, below
+     - within 0.6 ps of flat timing on every port group at SS and FF at both
+       grades, and at most 0.4 ps optimistic
    * - partition model, TT, and the top's models
      - read by nothing in this project
      - not checked
    * - netlists and SPEF
      - ``check-views`` reads them. ``check-flat`` reads the same files and
        fails on a driver of a loaded net without parasitics.
-     - flat timing met at SS and FF in all eight instances
+     - flat timing met at SS and FF in all eight instances at both grades
    * - partition LEF and GDS
      - the LEF is read by every stage of the top's flow, and the GDS by the
        top's GDS merge. The partition's own sign-off judges its GDS, and the
        top's sign-off reads its LEF and GDS and judges the merged GDS.
-     - DRC and LVS pass in the whole sign-off runs of both levels. The LEF
-       equals release 1.6's byte for byte.
+     - DRC and LVS pass in all four whole sign-off runs. The LEF equals
+       release 1.7's byte for byte.
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
-     - DRC and LVS pass in the top's whole sign-off run. The LEF equals
-       release 1.6's byte for byte and is not checked otherwise.
+     - DRC and LVS pass in the top's whole sign-off runs at both grades. The
+       LEF equals release 1.7's byte for byte and is not checked otherwise.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,67 +354,78 @@ hold at FF. Flat timing makes no setup check at FF, so neither does this
 one. The top's port budgets count from the register that flat timing chose
 at the same corner (the reference named in ``flat_slow.txt`` and
 ``flat_fast.txt``), so that the scan ports, whose paths start or end at the
-top's own scan ports, differ by the model alone.
+top's own scan ports, differ by the model alone. The same models are checked
+at both grades, with each grade's constraints for the top.
 
 The model must agree with flat timing on every port group at SS and FF
 within 5 ps on the optimistic side and 10 ps on the pessimistic side, where
 the model is optimistic when its slack is the higher. ``check-model`` fails
 on a group beyond either limit, and where the model passes a port that flat
 timing fails. It reads both limits from the sentence above. Its tables are
-``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv``.
+``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv`` for the nominal
+grade and ``model750_vs_flat_{slow,fast}.tsv`` for the fast grade.
 
-On the layouts of the release 1.7 run it gives, worst over the group's ports,
+On the layouts of the release 1.8 run it gives, worst over the group's ports,
 in ps:
 
-.. list-table:: Flat timing, the model and their difference, worst over the eight instances (release 1.7 run)
+.. list-table:: Flat timing, the model and their difference, worst over the eight instances (release 1.8 run)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Port group
-     - SS setup
+     - SS setup, 800 ps
+     - SS setup, 750 ps
      - SS hold
      - FF hold
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 136.1, 136.1, +0.0
-     - 139.3, 139.3, +0.0
-     - 57.1, 57.1, +0.0
+     - 203.5, 203.5, +0.0
+     - 153.5, 153.5, +0.0
+     - 119.5, 119.6, +0.1
+     - 52.0, 52.1, +0.1
    * - ``cfg_*``
-     - 168.0, 168.0, +0.0
-     - 131.2, 131.2, +0.0
-     - 54.5, 54.5, +0.0
+     - 180.9, 180.4, -0.5
+     - 130.9, 130.4, -0.5
+     - 152.3, 152.3, +0.0
+     - 64.7, 65.1, +0.4
    * - ``rst_n``
-     - 207.0, 207.0, +0.0
-     - 134.9, 134.9, +0.0
-     - 55.8, 55.8, +0.0
+     - 193.1, 193.1, +0.0
+     - 143.1, 143.1, +0.0
+     - 208.7, 208.6, -0.1
+     - 94.3, 94.3, +0.0
    * - ``out_req``
-     - 354.5, 354.5, +0.0
-     - 151.3, 151.3, +0.0
-     - 58.8, 58.8, +0.0
+     - 277.4, 277.4, +0.0
+     - 227.4, 227.4, +0.0
+     - 222.2, 222.1, -0.1
+     - 92.2, 92.2, +0.0
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 143.4, 142.9, -0.5
-     - 211.8, 211.6, -0.2
-     - 92.9, 92.8, -0.1
+     - 165.5, 165.1, -0.4
+     - 115.5, 115.1, -0.4
+     - 177.6, 177.7, +0.1
+     - 84.7, 84.6, -0.1
    * - ``alarm``
-     - 269.9, 269.1, -0.8
-     - 223.3, 223.1, -0.2
-     - 109.5, 109.4, -0.1
+     - 294.2, 293.6, -0.6
+     - 244.2, 243.6, -0.6
+     - 183.7, 183.5, -0.2
+     - 94.4, 94.3, -0.1
    * - ``scan_en``, ``scan_in``
      - untimed
-     - 139.3, 139.3, +0.0
-     - 45.7, 45.6, -0.1
+     - untimed
+     - 109.9, 109.9, +0.0
+     - 42.1, 42.1, +0.0
    * - ``scan_out``
-     - 80.3, 79.8, -0.5
-     - 87.8, 87.7, -0.1
-     - 50.4, 50.3, -0.1
+     - 89.5, 89.0, -0.5
+     - 64.5, 64.0, -0.5
+     - 98.1, 98.5, +0.4
+     - 41.1, 41.3, +0.2
 
-A positive difference is optimism of the model. The model is nowhere
-optimistic and at most 0.8 ps pessimistic (``alarm`` setup at SS), where the
-release 1.6 layouts read up to 2.8 ps optimistic and 4.9 ps pessimistic in
-the same check. In every group the model and flat timing find the worst
-port at the same instance. A likely reason for the closer agreement, which
-we did not check, is that the partition's ``clk`` pin now drives only a few
-microns of wire to the entry buffer, so the model's pin capacitance stands
-in for almost none of the clock net. Scan inputs take no setup check in the
+A positive difference is optimism of the model. The model is at most 0.4 ps
+optimistic (``cfg_*`` hold at FF and ``scan_out`` hold at SS) and at most
+0.6 ps pessimistic (``alarm`` setup at SS). In release 1.7 it was nowhere
+optimistic and at most 0.8 ps pessimistic. In every group the model and flat
+timing find the worst port at the same instance. Every setup figure at
+750 ps is its 800 ps figure less 50.0 ps, and the hold figures are the same
+at both grades, because these paths run from register to register across the
+boundary and only the period changes. Scan inputs take no setup check in the
 functional mode.
 
 The scan ports need care, because a partition's timing model leaves a clock
@@ -304,17 +436,12 @@ no account of the gates, and the model was 19.5 ps optimistic on the hold of
 on all four chains. Every chain now begins and ends at a flip-flop on the
 plain clock (see *Scan*).
 
-In the release 1.6 run the check read the model 11.1 ps optimistic on the
-setup of ``scan_out`` at SS. That offset was the check's own and not the
-model's. The check read the top's constraints before its SPEF, so it chose
-the top's reference register on clock arrivals without wires, a spare flop
-that clocks 8.3 ps later than flat timing's reference once the wires are
-extracted and that shares more of the top's tree with ``u_stream2``, which
-doubled the path's reconvergence credit. The check now counts the top's
-budgets from flat timing's reference, and on the release 1.6 layouts the
-model then agreed within +2.8 and -4.9 ps. The model carries no port delay
-and no reference register, so neither the check's reading order nor its
-reference changes the model.
+The check counts the top's budgets from flat timing's reference register.
+In the release 1.6 run it still chose its own, on clock arrivals without
+wires, and read the model 11.1 ps optimistic on the setup of ``scan_out`` at
+SS. That offset was the check's own and not the model's. The model carries no
+port delay and no reference register, so neither the check's reading order
+nor its reference changes the model.
 
 Estimates
 ~~~~~~~~~
@@ -340,7 +467,7 @@ M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
 partitions stand in one column, ``u_stream0`` at the south. The places below
 are from the top's LEF, which is release 1.3's in every release since, the
-release 1.7 run included.
+release 1.8 run included.
 
 .. list-table::
    :header-rows: 1
@@ -386,128 +513,177 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9: straps 2 um wide, one pair every
 6.25 um across the whole die, running north to south. The block expects
-bumps about 50 um apart on each rail. The sign-off configuration
-(``signoff/dpoa_top.toml``) models 33 bumps a rail in eleven rows, 50 um
-apart from y = 13.5 um, with VDD on the straps at x = 22.66, 72.66 and
-122.66 um and VSS at x = 32.16, 82.16 and 132.16 um. Each bump is taken as
-three points along the strap under its 16 um pad. A chip that feeds the
-block more sparsely must run its own drop analysis.
+bumps about 50 um apart on each rail. The sign-off configurations of both
+grades (``signoff/dpoa_top.toml`` and ``signoff/dpoa_top_fast.toml``) model
+33 bumps a rail in eleven rows, 50 um apart from y = 13.5 um, with VDD on
+the straps at x = 22.66, 72.66 and 122.66 um and VSS at x = 32.16, 82.16 and
+132.16 um. Each bump is taken as three points along the strap under its
+16 um pad. A chip that feeds the block more sparsely must run its own drop
+analysis.
 
 Inside the block, each partition's supply pins are M6 straps, which the top's
 M7 straps cross at 99 points a rail. Those crossings are the partition's feed
 points, and its own sign-off run takes its supply there
-(``[power] sources`` in ``signoff/dpoa_stream.toml``, generated from the
-top's grid by ``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
+(``[power] sources`` in ``signoff/dpoa_stream.toml`` and
+``signoff/dpoa_stream_fast.toml``, generated from the top's grid by
+``make -f flow/flow.mk DESIGN=dpoa_top supply-points``).
 
 Power is counted at TT with the activity of each level's own sustained bench
-run, and both levels are judged on one basis, each run's own power. In the
-release 1.7 run the partition takes 12.11 mW in its own sign-off, of which
-5.91 mW is its logic and 6.20 mW its four register files at their Liberty
-figure. A register file port takes a clock edge only when it is enabled, so
-each register file draws about 1.55 mW on the workload. The top's sign-off
-takes each partition at its own run's 12.11 mW, read from the partition's
-sign-off run, and no partition power is typed into ``signoff/dpoa_top.toml``.
-So the block takes 103.6 mW, of which 6.74 mW is the top's own cells and
-96.87 mW the eight partitions (104.7, 6.95 and 97.78 mW in release 1.6).
-Most of the saving is in the shallower trees. The partition's tree draws
-1.643 mW in place of 1.744 mW, and the top's 1.720 mW in place of 1.927 mW
-(*Clock trees by branch*). ``check-ir`` fails if the top's run counts other
-than eight times the partition's own power, or if a partition power is typed
-into the top's configuration. Beside that basis it gives the case of the
-specification's 1.5 mW per register file, 11.91 mW a partition and 102.0 mW
-for the block. The static drop is shared as 1% inside each partition and 2%
-at the top, and the two add. The figures below come from the release 1.7
-run.
+run, and both levels are judged on one basis, each run's own power. The fast
+configurations run the same workload at 750 ps. In the release 1.8 run the
+partition takes 12.06 mW at 800 ps in its own sign-off, of which 5.86 mW is
+its logic and 6.20 mW its four register files at their Liberty figure, and
+12.83 mW at 750 ps, of which 6.25 mW is logic and 6.58 mW the register files.
+A register file port takes a clock edge only when it is enabled, so each
+register file draws about 1.55 mW on the workload at 800 ps. The top's
+sign-off takes each partition at its own run's power of the same grade, read
+from the partition's sign-off run, and no partition power is typed into
+``signoff/dpoa_top.toml`` or ``signoff/dpoa_top_fast.toml``.
+
+.. list-table:: Power in sign-off, release 1.7 and the release 1.8 run (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.7, 800 ps
+     - Release 1.8, 800 ps
+     - Release 1.8, 750 ps
+   * - partition
+     - 12.11
+     - 12.06
+     - 12.83
+   * - partition logic
+     - 5.91
+     - 5.86
+     - 6.25
+   * - the top's own cells
+     - 6.74
+     - 6.85
+     - 7.31
+   * - eight partitions in the top's run
+     - 96.87
+     - 96.51
+     - 102.67
+   * - block
+     - 103.61
+     - 103.36
+     - 109.97
+
+Power at 750 ps is about 16/15 of that at 800 ps, because the workload spends
+the same energy on each word (27.83 nJ for the partition's run at 800 ps and
+27.76 nJ at 750 ps) in a shorter cycle. Leakage, about 0.53 mW in a partition
+and most of it the register files', does not scale with the clock. Every
+figure meets its grade's goals (*Design plan*, Power targets and Speed
+grades). The partition's tree draws 1.587 mW at 800 ps in place of
+1.643 mW, and the top's 1.773 mW in place of 1.720 mW (sign-off's clock
+power). The record *Power of revision C* gives the figures by unit and its
+section Revision E the leakage and SLVT share.
+
+``check-ir`` fails if the top's run counts other than eight times the
+partition's own power, or if a partition power is typed into the top's
+configuration. Beside that basis it gives the case of the specification's
+1.5 mW per register file, which is 11.86 mW a partition and 101.8 mW for the
+block at 800 ps, and 12.25 and 105.3 mW at 750 ps. The static drop is shared
+as 1% inside each partition and 2% at the top, and the two add. The figures
+below come from the release 1.8 run, ``check-ir`` for the nominal grade in
+``build/checks/dpoa_top/ir.log`` and for the fast grade in ``ir_fast.log``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 30 20 20
 
    * - Result
-     - Power assumed
-     - Drop, VDD and VSS
+     - Power assumed, 800 and 750 ps
+     - Drop at 800 ps, VDD and VSS
+     - Drop at 750 ps, VDD and VSS
    * - partition, its own sign-off
-     - its own run, 12.11 mW
-     - 0.32%, 0.26%
+     - its own run, 12.06 and 12.83 mW
+     - 0.30%, 0.28%
+     - 0.31%, 0.29%
    * - top, its own sign-off
-     - each partition at its own run's power, 103.6 mW
-     - 0.96%, 1.16%
-   * - top, ``make checks`` (``check-ir``)
-     - each partition at its own run's power, 103.6 mW
-     - 0.78%, 0.77%
+     - each partition at its own run's power, 103.4 and 110.0 mW
+     - 0.95%, 1.16%
+     - 1.01%, 1.23%
    * - top, ``check-ir``
-     - 1.5 mW per register file, 102.0 mW
-     - 0.77%, 0.77%
+     - each partition at its own run's power, 103.4 and 110.0 mW
+     - 0.82%, 0.82%
+     - 0.88%, 0.87%
+   * - top, ``check-ir``
+     - 1.5 mW per register file, 101.8 and 105.3 mW
+     - 0.82%, 0.82%
+     - 0.87%, 0.87%
    * - sum of both levels, ``check-ir``
      - each level's own run
-     - 1.09%, 1.03%
+     - 1.12%, 1.09%
+     - 1.19%, 1.17%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
-     - 1.09%, 1.02%
+     - 1.11%, 1.09%
+     - 1.17%, 1.15%
 
-Every drop is below release 1.6's. There the partition's sign-off read
-0.34% and 0.43%, the top's 0.97% and 1.17%, and ``check-ir`` gave 1.01% and
-1.03% at the top and summed both levels to 1.35% and 1.46% at each run's
-power and to 1.34% and 1.45% at 1.5 mW per register file. The partition's
-drop at 1.5 mW per register file (about 0.31% and 0.25%, as the sums use it)
-is its sign-off figure scaled with its power, an estimate.
+Every drop is within its level's share and the sum within 3% at both
+grades. In release 1.7 the partition's sign-off read 0.32% and 0.26%, the
+top's 0.96% and 1.16%, and ``check-ir`` gave 0.78% and 0.77% at the top and
+summed both levels to 1.09% and 1.03%. The partition's drop at 1.5 mW per
+register file (about 0.29% and 0.27% at 800 ps, as the sums use it) is its
+sign-off figure scaled with its power, an estimate.
 
-In release 1.6 the partition's VSS drop lay above its VDD drop. At the M5
-core straps' offset of 0.3 um the grid generator dropped the first VSS strap
-of the pin channel between banks 0 and 1, beside bank 0's halo, and kept its
-VDD partner, so the cells at the west end of that channel were fed from
-2.7 um away. At 0.45 um the channel keeps three whole pairs of straps, and
-the partition's sign-off now reads 0.32% on VDD and 0.26% on VSS. Its worst
-VDD drop is at ``_13240_`` (x = 32.2 um, y = 18.1 um) and its worst VSS drop
-at the clock buffer ``clkbuf_leaf_1_clk_entry1512`` (x = 68.6 um,
-y = 32.9 um). The abstract is unchanged.
-
-The top's own part in ``check-ir`` fell from 1.01% and 1.03% to 0.78% and
-0.77%, more than its power explains. Its worst point moved from the clock
-buffer ``clkbuf_1_0_0_clk`` in the west strip (y = 177.4 um) to
-``rebuffer2168`` and ``load_slew4405``, also in the west strip
-(x = 11.5 um, y = 222.2 um). We did not trace that change further, since
-the top's tree and its buffers were all placed again.
+The partition's worst drop on both rails is now at the leaf clock buffer
+``clkbuf_leaf_75_clk_entry1544`` (x = 84.7 um, y = 20.8 um), 2.07 mV on VDD
+and 1.93 mV on VSS at 800 ps. The top's own part in ``check-ir`` rose from
+0.78% and 0.77% to 0.82% on both rails at 800 ps, while the top's own cells
+went from 6.74 to 6.85 mW. Its worst points are still in the west strip, at
+``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um) and at the clock buffer
+``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9 um). We did not trace
+the rise further, since the top's cells were all placed again.
 
 Sign-off's model joins each hardened partition's whole current at one node at
 its centre, while the layout feeds each partition at the 99 crossings a rail,
 and ``check-ir`` draws each partition's current at those crossings. Sign-off
 finds its worst drop on both rails at the node of ``u_stream7``.
 ``check-ir`` finds its worst on both rails at the cells above in the west
-strip, 0.18 points below sign-off on VDD and 0.39 points below it on VSS.
+strip, 0.13 points below sign-off on VDD and 0.34 points below it on VSS at
+800 ps.
 
 Clock
 -----
 
-``clk`` is the only clock, 1.25 GHz in the functional mode and 100 MHz in
-scan shift. Revision D built both trees again for less insertion delay, on
-the same placed netlists (*Design plan*, section Clocking). The figures of
-both trees, before and after, and the attempts that led to them are in the
-run record *Clock trees by branch*.
+``clk`` is the only clock, 1.25 GHz in the functional mode (750 ps at the
+fast grade) and 100 MHz in scan shift. Revision E keeps revision D's trees
+(*Design plan*, section Clocking), built in the flow at the fast grade's
+constraints, with the three changes named at the top of this note. The runs
+that led to them are in the run record *Fast grade: closing 750 ps*, and the
+earlier trees and their attempts in *Clock trees by branch*. The same trees
+serve both grades, since the uncertainty and derates do not change with the
+period. The skew windows of 5% of the period do, to 37.5 ps at 750 ps, and
+the trees meet the tighter one.
 
 In the partition a ``BUFx12f`` beside the ``clk`` pin drives the trunk to the
 tree and the register files' branches, so the pin's own net is a few
 microns long. Each of the 74 logic clock gates stands at the centroid of its
-registers and drives them with no buffer behind it, except the three widest
-groups, whose gates drive two ``BUFx8`` each. Every register sits five cells
-from the pin. In the partition's final report of the release 1.7 run the
-registers' mean insertion delay is 211.9 ps at SS and 120.4 ps at FF
-(256.8 and 135.8 ps in release 1.6), and their skew is 17.9 ps at both
-corners (15.0 and 12.0 ps).
+registers and drives them with no buffer behind it, except the two write
+pair groups and the secondary store's read data group, whose gates drive two
+buffers each. The tree's leaves hold about 28 registers, and every register
+sits five cells from the pin. In the partition's final report of the release
+1.8 run the registers' mean insertion delay is 206.3 ps at SS and 116.6 ps
+at FF (211.9 and 120.4 ps in release 1.7), and their skew is 19.5 ps at SS
+and 20.1 ps at FF (17.9 ps at both). The clock tree table of the same layout
+counts 183 tree cells, against 217 in release 1.7.
 
-At the top the tree was built again around that partition. It feeds the
-partitions' ``clk`` pins at 162.2 to 170.8 ps at SS, and the block's own
-2,535 registers, 9 or 10 cells from the pin (10 to 12 in release 1.6), at a
-mean of 367.5 ps at SS and 208.2 ps at FF. Flat timing and the top's final
-report agree on both figures, where release 1.6 had 422.4 and 237.7 ps. The
-tree feeds each partition's ``clk`` pin ahead of the top's registers by about
-the partition's own insertion, so that both sides of each partition boundary
-see about the same arrival. The chip's tree should feed ``clk`` so that the
-block's registers line up with the router's and the PHYs'. The port budgets
-below count from the clock at the block's registers, not from the ``clk``
-pin. The top's sign-off, which times the partitions on their models, reports
-a mean clock arrival of 375.1 ps at SS and 213.9 ps at FF (430.6 and
-244.0 ps in release 1.6).
+At the top the tree was built again around that partition, with a
+``BUFx16f`` at the root. It feeds the partitions' ``clk`` pins at 182.8 to
+192.2 ps at SS and 105.4 to 109.9 ps at FF (162.2 to 170.8 and 94.7 to
+103.5 ps in release 1.7), and the block's own 2,535 registers at a mean of
+389.3 ps at SS and 219.7 ps at FF, with a skew of 20.1 and 18.1 ps (367.5 and
+208.2 ps, skew 36.8 and 19.2 ps). Flat timing and the top's final report
+agree on both means. The tree feeds each partition's ``clk`` pin ahead of the
+top's registers by about the partition's own insertion, so that both sides
+of each partition boundary see about the same arrival. The chip's tree should
+feed ``clk`` so that the block's registers line up with the router's and the
+PHYs'. The port budgets below count from the clock at the block's registers,
+not from the ``clk`` pin. The top's sign-off, which times the partitions on
+their models, reports a mean clock arrival of 389.5 ps at SS and 220.3 ps at
+FF (375.1 and 213.9 ps in release 1.7).
 
 The partition's timing models carry its insertion as the arcs
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. At the
@@ -518,38 +694,35 @@ smallest input slew of their tables they read:
    :widths: 16 21 21 21 21
 
    * - Corner
-     - Latest, release 1.6
      - Latest, release 1.7
-     - Earliest, release 1.6
+     - Latest, release 1.8
      - Earliest, release 1.7
+     - Earliest, release 1.8
    * - SS
-     - 227.75
      - 218.82
-     - 86.19
+     - 213.45
      - 99.95
+     - 104.31
    * - TT
-     - 164.77
      - 161.46
-     - 63.40
+     - 157.64
      - 72.85
+     - 76.88
    * - FF
-     - 129.54
      - 130.75
-     - 50.28
+     - 126.32
      - 58.03
+     - 61.62
 
-The latest insertion in place fell by much less than the mean in the
-partition's own report. That report drives the ``clk`` pin from the
-``BUFx4`` that the partition's constraints put on every input, which on
-release 1.6's long pin net took 29.2 ps at SS before the root buffer, and
-now takes 4.8 ps before the entry buffer. The model is written without that
-driver, since the top drives the pin from its own tree.
+The models are written without the ``BUFx4`` that the partition's
+constraints put on every input, ``clk`` included, since the top drives the
+pin from its own tree.
 
 The table gives the arrival at each partition's ``clk`` pin from the top's
 final report, and the mean arrival at the partition's 3,419 registers from
 flat timing.
 
-.. list-table:: Clock arrival at each partition in the release 1.7 run (ps)
+.. list-table:: Clock arrival at each partition in the release 1.8 run (ps)
    :header-rows: 1
 
    * - Instance
@@ -558,66 +731,70 @@ flat timing.
      - registers, SS
      - registers, FF
    * - ``u_stream0``
-     - 169.6
-     - 100.7
-     - 382.2
-     - 221.5
+     - 184.2
+     - 106.9
+     - 389.7
+     - 223.6
    * - ``u_stream1``
-     - 168.8
-     - 99.9
-     - 381.1
-     - 220.4
+     - 183.4
+     - 106.1
+     - 388.6
+     - 222.4
    * - ``u_stream2``
-     - 168.1
-     - 99.1
-     - 380.6
-     - 219.7
+     - 182.8
+     - 105.4
+     - 388.3
+     - 221.8
    * - ``u_stream3``
-     - 168.7
-     - 99.6
-     - 381.4
-     - 220.5
+     - 183.5
+     - 106.0
+     - 389.1
+     - 222.6
    * - ``u_stream4``
-     - 163.3
-     - 95.7
-     - 375.8
-     - 216.6
+     - 192.2
+     - 109.8
+     - 399.3
+     - 226.7
    * - ``u_stream5``
-     - 162.2
-     - 94.7
-     - 374.4
-     - 215.2
+     - 192.2
+     - 109.9
+     - 399.3
+     - 226.8
    * - ``u_stream6``
-     - 170.7
-     - 103.4
-     - 383.1
-     - 224.0
+     - 184.5
+     - 106.5
+     - 389.7
+     - 222.8
    * - ``u_stream7``
-     - 170.8
-     - 103.5
-     - 383.3
-     - 224.2
+     - 185.1
+     - 107.0
+     - 390.5
+     - 223.5
 
-So each partition's registers clock between 6.9 and 15.8 ps after the top's
-at SS, and between 7.0 and 16.0 ps after them at FF. On the paths across each
+So each partition's registers clock between 1.0 ps before and 10.0 ps after
+the top's at SS, and between 2.1 and 7.1 ps after them at FF, where release
+1.7 had 6.9 to 15.8 ps and 7.0 to 16.0 ps. On the paths across each
 boundary, the launching and capturing registers' clocks differ by at most
-26.4 ps at SS and 26.0 ps at FF, inside the 40 ps window that flat timing
-allows (*Partition port budgets*, Revision D).
+17.1 ps at SS (into ``u_stream5``) and 18.7 ps at FF (out of ``u_stream0``),
+against 26.4 and 26.0 ps in release 1.7. Flat timing allows 5% of the
+period, 40 ps at 800 ps and 37.5 ps at 750 ps (*Partition port budgets*,
+Revision E).
 
 Inside the partition the register files are clocked from an earlier branch of
 its tree. Each register file has its own ``BUFx12f`` at the north end of its
 pin channel, joined to the entry buffer's net after the tree is built, and
 both of its port gates (``ICGx8DC``) stand beside that buffer, so the advance
 is taken at the register file's clock pin, after the gate. In the
-partition's final report of the release 1.7 run those pins are reached at
-115.6 to 119.8 ps at SS. They lead the registers that launch into them by
-85.3 ps at SS and 45.5 ps at FF, and the registers' mean by 92.1 to 96.3 ps
-at SS and 51.0 to 54.7 ps at FF (126.1 to 129.2 ps and 67.9 to 70.6 ps in
-release 1.6). The least hold slack at the 320 register file input pins in
-the partition's sign-off is 129.1 ps at SS and 34.3 ps at FF, in both modes
-(``make -f flow/flow.mk DESIGN=dpoa_stream sram-hold``), against 157.3 and
-50.1 ps in release 1.6, since the advance at FF came down into its band of
-45 to 55 ps.
+partition's final report of the release 1.8 run those pins are reached at
+119.5 to 123.8 ps at SS (115.6 to 119.8 ps in release 1.7). The earliest
+register that launches into them clocks 81.7 ps after the latest of them at
+SS and 45.6 ps at FF (85.3 and 45.5 ps), and the registers' mean follows
+them by 82.5 to 86.7 ps at SS and 44.0 to 47.8 ps at FF. The least hold
+slack at the 320 register file input pins is 122.5 ps at SS and 35.0 ps at
+FF, in both modes and at both grades, at ``u_ebuf.u_bank3.u_mem/wen_in``
+(129.1 and 34.3 ps in release 1.7). These come from the endpoint tables of
+the partition's two sign-off runs, as ``make -f flow/flow.mk
+DESIGN=dpoa_stream sram-hold`` reads them.
 
 The logic's clock gates, 74 in the partition and 11 at the top, stand beside
 the registers that they drive. In the partition each gate is the leaf driver
@@ -633,10 +810,10 @@ block's ``clk`` pin plus about the mean insertion delay. The timer takes the
 register's late arrival for the latest delay and its early arrival for the
 earliest, and the 5% OCV derate spreads the two apart. For example, a word
 on ``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
-block's registers, which is 807.5 ps after it reaches ``clk`` at SS by the
-mean insertion delay. Sign-off counts it from the late arrival of its
-register at SS (``u_demux.irq[0]``, 404.6 ps), so the word is due 844.6 ps
-after the edge at ``clk``.
+block's registers, at either grade, which is 829.3 ps after it reaches
+``clk`` at SS by the mean insertion delay. Sign-off counts it from the late
+arrival of its register at SS (``u_link1.active_stream[123]``, 418.3 ps), so
+the word is due 858.3 ps after the edge at ``clk``.
 
 The flow's timer chooses that register as it reads the constraints. Up to
 release 1.6 every stage from the clock tree on read them on wires that were
@@ -655,104 +832,114 @@ table, 464.8 ps in release 1.5 and 512.8 ps in release 1.6 against a budget
 of 550 ps. The top's tree stage padded the paths from the partitions'
 ``scan_out`` pins to the top's ``scan_out`` ports for hold against a
 reference register chosen on bare wires, and the padding delays those paths
-at SS too. In the release 1.7 run the figure is 499.9 ps (``scan_out[0]`` at
-``u_stream6``), 50.1 ps inside the budget. That path, to the top's
-``scan_out[24]``, still passes one hold buffer (``hold3779``, 33.6 ps at SS),
-and the path to ``irq[4]`` passes another (``hold5150``, 77.9 ps), although
-sign-off finds 91.8 and 84.7 ps of hold at FF on these ports. We did not
-trace which round added them.
+at SS too. In the release 1.8 run the figure is 503.4 ps at 800 ps
+(``scan_out[0]`` at ``u_stream6``), 46.6 ps inside the budget, and 478.4 ps
+at 750 ps against the fast budget of 520 ps. That path, to the top's
+``scan_out[24]``, still passes a hold buffer (``hold2933``, a ``BUFx4``
+behind ``load_slew3568``), although sign-off finds 77.4 ps of hold at FF on
+that port. The path to ``irq[4]`` now passes none, only its register, an
+inverter and the output buffer, and keeps 54.0 ps of hold at FF. In release
+1.7 it passed ``hold5150`` (77.9 ps at SS). We did not trace which round
+added ``hold2933``.
 
-In the top's sign-off of the release 1.7 run the router inputs keep at least
-+98.8 ps of setup at SS (``rtr_valid`` into ``u_demux.r1_valid``, through
-one hold buffer) and +9.9 ps of hold at FF (``rtr_data[49]``), where release
-1.6 kept +60.9 and +17.1 ps. The top's worst setup, +48.7 ps at SS, is now
-a path inside the demux, from ``u_demux.r2_data[15]`` to
-``u_demux.g_half[0].r3_in_valid[1]``. Its worst hold, +8.0 ps at FF, is a
-scan path from ``u_link0.g_pair[0].pair_data[5]`` to the scan input of
-``u_link0.slot_data[4]`` (+8.1 ps in release 1.6).
+In the top's sign-off of the release 1.8 run the router inputs keep at least
++90.5 ps of setup at SS at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]``
+into ``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold
+at FF (``rtr_data[39]``), where release 1.7 kept +98.8 and +9.9 ps. The top's
+worst setup, +80.6 ps at SS at 800 ps and +30.6 ps at 750 ps, is the path
+from ``u_link1.slot[5]`` to ``u_link1.out_req[2]`` in the second assembler.
+The demux path that was worst in release 1.7 (+48.7 ps) now keeps more than
+40 ps at 750 ps (*Fast grade: closing 750 ps*). The top's worst hold, +9.4 ps
+at FF at both grades, is a scan path from the spare flop
+``spare_link0_south_sdfhx1_2`` to the scan input of
+``u_link0.g_lane[0].u_scrambler.lane_out[14]`` (+8.0 ps in release 1.7).
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.7 run, flat timing)
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.8 run, flat timing)
    :header-rows: 1
-   :widths: 28 30 21 21
+   :widths: 24 24 16 18 18
 
    * - Ports
-     - Budget, functional mode
+     - Budget at 800 ps
+     - Budget at 750 ps
      - Counted from, SS
      - Counted from, FF
    * - ``rtr_*`` inputs
      - arrive at most 440 ps after the clock edge
-     - ``clk`` + 367.5 ps
-     - ``clk`` + 208.2 ps
+     - 440 ps
+     - ``clk`` + 389.3 ps
+     - ``clk`` + 219.7 ps
    * - ``phy0_*``, ``phy1_*`` outputs
      - 320 ps left outside the block, with a 4 fF load
-     - ``clk`` + 367.5 ps
-     - ``clk`` + 208.2 ps
+     - 320 ps
+     - ``clk`` + 389.3 ps
+     - ``clk`` + 219.7 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` inputs
      - arrive at most 400 ps after the clock edge
-     - ``clk`` + 367.5 ps
-     - ``clk`` + 208.2 ps
+     - 375 ps
+     - ``clk`` + 389.3 ps
+     - ``clk`` + 219.7 ps
    * - ``rtr_ready``, ``irq``, ``scan_out`` outputs
      - 400 ps left outside the block
-     - ``clk`` + 367.5 ps
-     - ``clk`` + 208.2 ps
+     - 375 ps
+     - ``clk`` + 389.3 ps
+     - ``clk`` + 219.7 ps
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
-     - ``clk`` + 367.5 ps
-     - ``clk`` + 208.2 ps
+     - 4 ns
+     - ``clk`` + 389.3 ps
+     - ``clk`` + 219.7 ps
 
 Each timer chooses the reference register in its own session. In the
-release 1.7 run flat timing took ``spare_link1_pair67_sdfhx1_0`` at SS and
-``u_link0.g_lane[2].u_scrambler.state[12]`` at FF, each within 0.1 ps of the
-mean. The top's final report took ``u_link1.pending`` at SS. The top's
-sign-off took ``u_demux.irq[0]`` at SS and
-``u_link1.g_lane[2].u_scrambler.state[13]`` at FF. The hand-off constraints
-name their own (see *Constraints*).
+release 1.8 run flat timing took
+``u_link0.g_lane[1].u_scrambler.state[11]`` at SS and
+``u_link0.shadow_stream[27]`` at FF, each at the mean. The top's sign-off
+took ``u_link1.active_stream[123]`` at SS and ``u_demux.hop_id[75]`` at FF.
+The hand-off constraints name their own (see *Constraints*).
 
-The choice shows most on the top's outputs. The path from ``u_demux.irq[4]``
-to ``irq[4]`` has the least setup slack of the ``irq`` outputs at SS in all
-three timers.
+The choice shows most on the top's outputs. In release 1.7 the path from
+``u_demux.irq[4]`` to ``irq[4]`` had the least setup slack of the ``irq``
+outputs at SS in all three timers.
 
-.. list-table:: Setup slack of ``irq[4]`` at SS
+.. list-table:: Setup slack of ``irq[4]`` at SS, 800 ps
    :header-rows: 1
    :widths: 28 32 20 20
 
    * - Timer
-     - Counted from
-     - Release 1.6
+     - Counted from, release 1.7
      - Release 1.7
+     - Release 1.8
    * - flat timing
      - early arrival of its reference plus reconvergence credit,
        338.1 + 20.5 ps
-     - +56.9 ps
      - +79.0 ps
+     - not measured
    * - the top's final report
      - the same, from ``u_link1.pending``, 337.4 + 20.5 ps
-     - +66.0 ps
      - +78.3 ps
+     - not measured
    * - sign-off
      - late arrival of ``u_demux.irq[0]``, 404.6 ps, no credit
-     - +112.6 ps
      - +117.7 ps
+     - +214.4 ps
 
 Flat timing counts the 400 ps outside the block from the early arrival of
 its reference, and gives back the pessimism of the clock path that the
-reference shares with the launching register. In release 1.6 the top's final
-report read its constraints before the extraction and so counted from
-another register. It now reads them after, and lands within 1 ps of flat
-timing. Sign-off's timer counts from the late arrival of its reference and
-gives no credit, which puts its required time 46 ps after flat timing's. Its
-own extraction takes about 7 ps of that back, so the path keeps 38.7 ps more
-in sign-off than in flat timing (55.7 ps more in release 1.6). Every figure
-meets. The report of ``make checks`` gives no flat figure for ``irq[4]``, so
-it was read from a session of ``scripts/flat_timing.tcl`` on the same files
-with one ``report_checks`` added, whose report otherwise equals the one of
-``make checks``.
+reference shares with the launching register. Sign-off's timer counts from
+the late arrival of its reference and gives no credit, which in release 1.7
+put its required time 46 ps after flat timing's. In the release 1.8 run
+sign-off counts from ``u_link1.active_stream[123]`` at 418.3 ps, and the path
+has lost its hold buffer, so it keeps +214.4 ps at 800 ps and +189.4 ps at
+750 ps. Its least ``irq`` slack is now on ``irq[0]`` (+189.7 ps at 800 ps).
+The top's final report of the release 1.8 run times 750 ps and lists only
+its worst endpoints, and no flat session was run for ``irq[4]``, so those two
+figures were not measured again. Every figure meets.
 
-The partition's own port budgets, one set for all eight places, are in the
-*Partition port budgets* table with the worst flat slack of each port group.
-Revisions C and D changed none of them. The top's flow holds them, and flat
-timing checks every port of every instance against them at SS and FF in the
-release 1.7 run.
+The partition's own port budgets, one set for all eight places at each grade,
+are in the *Partition port budgets* tables with the worst flat slack of each
+port group. Revision E left the nominal set as it was and added the fast
+set. The top's flow holds the fast set, and flat timing checks every port of
+every instance against the set of each grade at SS and FF in the release 1.8
+run.
 
 Reset
 -----
@@ -808,7 +995,7 @@ flip-flops shifts out the complement of what was shifted in.
      - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of the release 1.7 run, the top's with the
+through the final netlists of the release 1.8 run, the top's with the
 partition's in each place. The partition's chains hold all of its 3,419
 flip-flops, its 20 spare flops among them (3,409 in release 1.5, whose
 chains held 852 or 853). The top's chains are as in release 1.5 and hold its
@@ -825,8 +1012,8 @@ alone. They stand in clusters beside the logic that a change is most likely
 to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
 and a small one five gates, one scan flop and a tie. The cell mix and the
 places of the clusters are given in the *Design plan* (section Spare cells).
-The floorplan check of ``make checks`` counted these on the final layouts of
-the release 1.7 run:
+The final layouts of the release 1.8 run hold these. The counts are the
+spare stage's, and the areas those of the cells in the final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +1043,7 @@ cluster, and each gate output is left open. A spare flop takes ``clk`` from a
 leaf of the tree and ``scan_en`` like any other flop, and sits in the chain
 that passes it (see *Scan*). No spare is SLVT.
 
-Revisions C and D carry ECO 2 in their RTL, so the 13 spares that release
+Revisions C, D and E carry ECO 2 in their RTL, so the 13 spares that release
 1.5 used for it are free again, and every spare of both levels is unused. A
 metal-only change maps its logic by hand onto the nearest clusters of the
 level's routed database, moves the inputs that it uses from the tie nets to
@@ -868,64 +1055,81 @@ on the partition of release 1.5. The
 spares are part of each level's netlist and GDS. A chip flow that flattens
 the block must keep them, although their outputs drive nothing. Sign-off
 needs no setting for them, and its equivalence and structure checks passed
-with them at both levels in the release 1.7 run.
+with them in all four sign-off runs of the release 1.8 run.
 
 Status and open items
 ---------------------
 
-Both levels give SIGNOFF PASS on the layouts of the release 1.7 run, the
-partition with 28 checks passed and the top with 29. Every check of
-``make checks`` passes on those layouts, and each fails, as it must, on its
-bad inputs (``make checks-fail``). The one real mutant survivor of release 1.6,
-the top's shadow table gate enable with its reset term inverted, is now
-killed by the top bench's ``table_reset`` run (*Mutant survivors*, Revision
-D). The 20 ps of extra hold margin on the router and scan inputs is gone
-(see *Clock*), and the model's 11.1 ps offset on ``scan_out`` in release 1.6
-was the model check's own (see *The timing models against flat timing*).
+All four configurations give SIGNOFF PASS on the layouts of the release 1.8
+run, ``dpoa_stream`` and ``dpoa_stream_fast`` with 28 checks passed each and
+``dpoa_top`` and ``dpoa_top_fast`` with 29. The block is signed off at
+1.25 GHz and at the fast grade. The logs of ``make checks`` on those layouts
+that this note quotes all pass: the hand-off constraints, flat timing and
+the model check at both grades, ``check-ir`` at both grades, the scan flush,
+the four-state runs, the fast budget window, the register file hold, the
+fixed latencies and the lockstep gating check. No
+fast-grade target is missed, so ``signoff/pending`` holds nothing under the
+fast configurations' names.
 
-Three targets of revision D are missed. Each stands in ``signoff/pending``
-with its figure, and none keeps sign-off from passing:
+Three targets of revision D are still missed. Each stands in
+``signoff/pending``, and none keeps sign-off from passing. The figures below
+are those of the release 1.8 run, at both grades, since the trees and hold do
+not depend on the period:
 
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
 
    * - Item
-     - Release 1.7
+     - Release 1.8
      - Target
    * - ``partition_sram_clock_pins``
-     - register file clock pins reached at 115.6 to 119.8 ps at SS
+     - register file clock pins reached at 119.5 to 123.8 ps at SS (115.6
+       to 119.8 ps in release 1.7)
      - at most 110 ps
    * - ``partition_register_skew``
-     - skew among the partition's registers 17.9 ps at SS and at FF
+     - skew among the partition's registers 19.5 ps at SS and 20.1 ps at FF
+       (17.9 ps at both in release 1.7)
      - no more than release 1.6's 15.0 and 12.0 ps
    * - ``top_earliest_margins``
-     - earliest budget margins at FF of 18.8 ps (``in_*``), 16.7 ps
-       (``cfg_*``), 21.9 ps (``rst_n``), 12.7 ps (``out_req``) and 16.3 ps
+     - earliest budget margins at FF of 27.4 ps (``in_*``), 26.9 ps
+       (``cfg_*``), 34.3 ps (``rst_n``), 25.5 ps (``out_req``) and 19.7 ps
        (``scan_in``)
      - no less than release 1.6's 26.7, 24.4, 35.4, 24.8 and 27.9 ps
 
-Every port is still within its budget at both corners (*Partition port
-budgets*, Revision D). The attempts on each item are in *Clock trees by
-branch*.
+Of the earliest margins, ``in_*``, ``cfg_*`` and ``out_req`` are now above
+release 1.6's figures, and ``rst_n`` and ``scan_in`` are still below them.
+Every port is within its budget at both corners and both grades
+(*Partition port budgets*, Revision E). The attempts on each item up to
+release 1.7 are in *Clock trees by branch*. Revision E made no attempt on
+them, and both figures of the partition's tree moved further from their
+targets.
 
 These weaknesses still hold:
 
 * The register files are black boxes in the GDS and rest on a typical-only
   timing and power view, so every power and IR figure, and every path that
-  starts or ends at a register file, is an estimate (see *Estimates*).
+  starts or ends at a register file, is an estimate at both grades (see
+  *Estimates*).
 * The static IR drop of both levels is judged at each run's own power and,
   in ``check-ir``, also at the specification's 1.5 mW per register file. The
   partition's drop at that power is its sign-off figure scaled, an
   estimate.
 * In scan shift ``check_setup`` leaves 2,749 endpoints of the partition and
   1,134 of the top untimed behind gated clocks. Sign-off times them.
-* Two mutant survivors remain, one at each level. Both were read against the
-  RTL as changing no output, and no proof was run for them (*Mutant
-  survivors*, Revision D).
+* Two mutant survivors remain, one at each level, the same as in release
+  1.7. Both were read against the RTL as changing no output, and no proof
+  was run for them (*Mutant survivors*, Revision D).
+* The top's Liberty models carry a ``minimum_period`` arc on ``clk`` of
+  745.5, 757.9 and 772.1 ps at SS, TT and FF, which rises from the slow to
+  the fast corner and lies above 750 ps at TT and FF, while the top meets
+  750 ps at every corner in sign-off. Release 1.7's read 811.9 to 839.6 ps
+  against 800 ps. We did not trace where the timer takes the figure from,
+  and nothing in this project reads the top's models, so a chip timer that
+  checks the arc may flag the block at both grades.
 * The top's outputs keep different setup slack in each timer, since each
-  counts from its own reference register (+79.0 ps on ``irq[4]`` in flat
-  timing and +117.7 ps in sign-off, see *Clock*). Every figure meets.
-* The paths to the top's ``scan_out[24]`` and ``irq[4]`` pass hold buffers
-  that their hold slack does not need (see *Clock*). We did not trace which
-  round added them.
+  counts from its own reference register (see *Clock*). Every figure meets.
+  The flat and final report figures of ``irq[4]`` were not measured again
+  for the release 1.8 run.
+* The path to the top's ``scan_out[24]`` passes a hold buffer that its hold
+  slack does not need (see *Clock*). We did not trace which round added it.

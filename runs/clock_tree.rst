@@ -556,3 +556,20 @@ What failed or went unchecked
   the registers of one level only.
 * The tree is measured in the functional mode alone. The shift mode runs the
   same tree at 100 MHz.
+
+Revision E
+----------
+
+Revision E keeps these trees and builds them in the flow at the fast
+grade's constraints. On the netlist synthesized at 750 ps three settings
+had to be fixed, each recorded with its run in *Fast grade: closing 750 ps*
+(``runs/fast_grade.rst``): the two write pair groups are always split, the
+partition's leaves hold 28 registers (the tree builder's own clusters gave
+221.4 ps of mean insertion), and the top's root is a ``BUFx16f``. Timing
+repair is kept off the trees' nets. On the release 1.8 layouts the
+partition's registers clock at 206.3 ps at SS and 116.6 ps at FF with a
+skew of 19.5 and 20.1 ps, its register file pins at 119.5 to 123.8 ps with
+45.6 ps of advance at FF, and its tree has 183 cells drawing 1.587 mW. The
+top feeds the partitions' pins at 182.8 to 192.2 ps and clocks its
+registers at 389.3 ps (skew 20.1 ps, levels 9 / 10.15 / 11, 192 cells,
+1.773 mW, 134 final-round hold buffers).

@@ -368,6 +368,12 @@ Clock trees, reported again
    * - top registers' mean at SS, skew
      - 367.5, 36.8
      - 389.3, 20.1
+   * - top levels min / mean / max, tree cells and power
+     - 9 / 9.25 / 10, 175, 1.720 mW
+     - 9 / 10.15 / 11, 192, 1.773 mW
+   * - top's final-round hold buffers
+     - 141
+     - 134
 
 What was not done
 -----------------

@@ -907,3 +907,13 @@ Both readings rest on the RTL alone, and no proof was run for them. The
 mutants set aside by sign-off are as in revision C: at the top a gate's test
 pin stuck at 1, which shows only in shift, and in the partition the
 ``srst`` terms of the two timestamp chain gate enables.
+
+Revision E: the fast grade
+--------------------------
+
+Revision E changes no RTL and no bench, so the draw is the same. In the
+release 1.8 run both levels catch 29 of 30 mutants at both grades, with
+every control mutant caught, and the two survivors are the two read above
+(``u_ebuf.rd_en_q[0]`` stuck at 1 in the partition, ``step_up`` at the
+top). Line coverage is 100% at both levels, and branch coverage misses only
+``rtl/stream_dpll.sv`` line 108, as before.

@@ -321,3 +321,97 @@ every cycle of a run with a word in every cycle. The register block's
 and are read only on a write, but their only early strobe is the
 ``cfg_valid`` pin, so they keep the plain clock. No cell changed its
 threshold voltage for power.
+
+Revision E
+----------
+
+Revision E signs the same layouts off at 800 ps and at 750 ps, so each level
+has one layout and two power figures. The fast configurations run the same
+workload at 750 ps, and sign-off counts their power at TT like the nominal
+ones. The figures come from the sign-off of the release 1.8 run
+(``report.json`` of all four configurations) and, for the leakage of the
+cells, from ``make -f flow/flow.mk DESIGN=dpoa_stream leakage`` and
+``DESIGN=dpoa_top``, which sum the library leakage at TT of every cell of
+``6_final.def`` without the register files or partitions. Release 1.7's
+power is that of the record *Release 1.7 run*, its sign-off leakage comes from the same sign-off runs, and its cell leakage
+and SLVT share are those of the record *Fast grade: closing 750 ps*.
+
+.. list-table:: Power and leakage at TT in mW, release 1.7 and the release 1.8 run
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Partition (logic)
+     - Top's own cells
+     - Top in all
+   * - power at 800 ps, release 1.7
+     - 12.11 (5.91)
+     - 6.74
+     - 103.61
+   * - power at 800 ps, release 1.8
+     - 12.06 (5.86)
+     - 6.85
+     - 103.36
+   * - goal at 800 ps
+     - 15.0 (6.7)
+     - 8.3
+     - none
+   * - power at 750 ps, release 1.8
+     - 12.83 (6.25)
+     - 7.31
+     - 109.97
+   * - goal at 750 ps
+     - 16.0 (7.15)
+     - 8.86
+     - none
+   * - sign-off leakage, release 1.7
+     - 0.527
+     - 0.0170
+     - 4.235
+   * - sign-off leakage, release 1.8
+     - 0.531
+     - 0.0185
+     - 4.269
+   * - cell leakage, release 1.7
+     - 0.0083
+     - 0.0151
+     - 0.0815
+   * - cell leakage, release 1.8
+     - 0.0115 (SLVT cells 0.0072)
+     - 0.0169 (SLVT cells 0.0148)
+     - 0.1089
+   * - SLVT share, release 1.7
+     - 4.3% (610 cells)
+     - 5.6% (1,113 cells)
+     -
+   * - SLVT share, release 1.8
+     - 7.1% (999 of 14,057 cells)
+     - 5.8% (1,158 of 20,076 cells)
+     -
+
+Sign-off's leakage of the partition holds its four register files, which
+``make leakage`` puts at 0.516 mW of the 0.531 mW, and that of the top its
+own cells alone, since the partitions enter the top's run at their own run's
+power. The top in all is eight partitions and the top's own cells. Leakage
+is the same at both grades. The SLVT share is that of the one layout of each
+level and serves both grades.
+
+The fast grade draws more because the workload spends the same energy on
+each word in a shorter cycle. The partition's run takes 27.83 nJ at 800 ps
+and 27.76 nJ at 750 ps, and the top's 511.95 and 510.63 nJ, so the power
+rises by the ratio of the clocks, 16/15. The partition's logic and the top's
+own cells rise by 6.6%, the register files by 6.1%, and the partition as a
+whole by 6.4%, a little less than 16/15 because its leakage does not scale.
+Each figure meets its grade's goal, the partition at 12.83 mW against 16.0,
+its logic at 6.25 against 7.15 and the top's own cells at 7.31 against 8.86.
+
+Leakage is tiny at TT. The cells leak 0.0115 mW in the partition and
+0.0169 mW at the top, about 0.1% of the partition's power and 0.25% of the
+top's own at 800 ps. The SLVT cells that timing repair added to close 750 ps
+cost 0.003 mW at the partition and 0.002 mW at the top against release 1.7,
+so they were no reason to stop swapping before timing closed. Most of the
+partition's leakage is its register files' view.
+
+Leakage was read at TT only, as sign-off counts power. The slow and fast
+corners' leakage was not measured, and ``make power-table`` was not run on
+the release 1.8 layouts, so there is no split by unit or class for them.

@@ -57,3 +57,14 @@ revd-stream-3,dpoa_stream,"scan enable's tree repaired for slew on extracted wir
 revd-top-1,dpoa_top,"top on revd-stream-3's views; constraints read on wires, no extra hold margin on the router and scan inputs",GDS and views,+42.0 (sign-off +48.7),0,+8.3 (sign-off +8.0),+26.4,0,0,0,58437,73,"PASS with --record: 103.61 mW (own 6.74), IR 0.78 % VDD and 0.77 % VSS",release_1_7.rst
 release-1.7 stream,dpoa_stream,make signoff from a clean checkout of 771426d; revision D tree,GDS and views,+18.0 (sign-off +21.6),0,+11.4 (sign-off +11.4),+35.1,0,0,0,3397,53.9,"PASS: 12.11 mW (logic 5.91), IR 0.32 % VDD and 0.26 % VSS",release_1_7.rst
 release-1.7 top,dpoa_top,"make signoff from a clean checkout of 771426d; each partition at its own run's 12.11 mW, the top 103.61 mW (own 6.74)",GDS and views,+42.0 (sign-off +48.7),0,+8.3 (sign-off +8.0),+26.4,0,0,0,58437,73,PASS: ir 0.96 % VDD and 1.16 % VSS; own checks and checks-fail pass,release_1_7.rst
+reve-1 stream,dpoa_stream,"synthesis and layout at the fast grade's constraints (750 ps) with the fast budgets",clock tree (stopped),not reached,,,,,,,not kept,,"not run: the register file advance 43.0 ps at FF with the fastest buffer, below 45 ps",fast_grade.rst
+reve-2 stream,dpoa_stream,"write pair groups always split (CLOCK_GATE_SPLIT_GROUPS)",GDS and views,+16.5,0,+10.3,+32.1,0,0,not run,3395,54,"timing passes at both grades; mean insertion 221.4 ps, above 217",fast_grade.rst
+reve-2 top,dpoa_top,"top on reve-2's views at 750 ps",GDS and views,+20.3,0,+8.1,+28.1,0,0,not run,58436,73,"FAIL: clocks, port skew 40.6 ps on u_demux.irq[0] (limit 40 and 37.5 ps)",fast_grade.rst
+reve-3 top,dpoa_top,"tree nets kept from timing repair",GDS and views,+14.9,0,+8.3,+27.8,0,0,not run,not kept,,"register furthest from the mean 19.6 ps at SS (flow)",fast_grade.rst
+reve-4 stream,dpoa_stream,"tree leaves of 28 registers (CTS_CLUSTER_SIZE)",GDS and views,+10.7,0,+11.8,+28.4,0,0,not run,not kept,,"mean insertion 206.3 ps, skew 19.5 / 20.1 ps",fast_grade.rst
+reve-4 top,dpoa_top,"top on reve-4's views",GDS and views,+19.7,0,+7.9,+7.4,0,0,not run,not kept,,"BUFx8 root: pins at 227 to 239 ps, top mean 446.4 ps",fast_grade.rst
+reve-5 top,dpoa_top,"root a BUFx16f (CTS_ROOT_BUFFER)",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS with --record at both grades: 103.36 and 109.97 mW (own 6.85 and 7.31)",release_1_8.rst
+reve-5 stream,dpoa_stream,"the reve-4 partition, as built with reve-5",GDS and views,+10.7 (sign-off +6.9 at both grades),0,+11.8 (sign-off +10.5),+28.4,0,0,0,3394,53.8,"PASS with --record at both grades: 12.06 and 12.83 mW (logic 5.86 and 6.25)",release_1_8.rst
+reve-noslvt stream,dpoa_stream,"attempt: SLVT barred in synthesis and repair",GDS,+13.7,0,+11.0,+33.6,0,0,not run,3503,56,"not run: 15,060 cells, 56% utilization, outside the planned band",fast_grade.rst
+release-1.8 stream,dpoa_stream,make signoff from a clean checkout of 8bb39fc; revision E at both grades,GDS and views,+10.7 (sign-off +6.9 at 800 and at 750 ps),0,+11.8 (sign-off +10.5),+28.4,0,0,0,3394,53.8,"PASS at both grades: 12.06 and 12.83 mW (logic 5.86 and 6.25), IR 0.30 / 0.28 % and 0.31 / 0.29 %",release_1_8.rst
+release-1.8 top,dpoa_top,"make signoff from a clean checkout of 8bb39fc; each partition at its own run's power at each grade",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.31), IR 0.95 / 1.16 % and 1.01 / 1.23 %; own checks and checks-fail pass",release_1_8.rst
