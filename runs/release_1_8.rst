@@ -34,7 +34,10 @@ The figures of the four runs::
    figures: bench_cycles=6191 bench_rtr_words_per_cycle=1 bench_phy_data_words_per_cycle=0.4975 bench_rtr_to_phy_cycles=26 synth_cells=7240 die_area_um2=82730 core_area_um2=79687 cell_area_um2=1767.4 wire_length_um=1.2048e+05 power_mw=109.97 period_ns=0.75 setup_slack_ns=0.030567 hold_slack_ns=0.009416 timed_endpoints=12196 exceptions=2 excepted_endpoints=0 own_power_mw=7.3054
 
 The three rows of ``signoff/pending`` are the project's own (keys without a
-colon), so sign-off reads none of them. ``tb/pending`` is absent, since no
+colon), so sign-off reads none of them. The commits after 8bb39fc changed
+documents and records only: the tools record, the README, the integration
+notes, the power, clock tree and mutant records, this record, the run table
+and the pending rows' figures. ``tb/pending`` is absent, since no
 bench item fails. The layouts are release-1.8 stream and top of the run
 table.
 
