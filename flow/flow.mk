@@ -117,6 +117,7 @@ CORNER_KIT_fast    = FF
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/3_3_place.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
 	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
 	    ABSTRACT_DB=$(RESULTS)/3_3_place.odb ABSTRACT_SPEF= ABSTRACT_OUT=$(RESULTS) \
+	    ABSTRACT_LEF=$(if $(filter slow,$*),$(RESULTS)/$(DESIGN).lef) \
 	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/4_abstract_$*.log 2>&1 || (tail -20 $(LOGS)/4_abstract_$*.log; exit 1)
 	$(LOG_CHECK) $(LOGS)/4_abstract_$*.log
 
@@ -142,11 +143,11 @@ $(BUDGET_DIR)/budgets_nominal.tsv $(BUDGET_DIR)/budgets_fast.tsv:
 
 FLOW_BUDGETS = $(BUDGET_DIR)/budgets_$(FLOW_GRADE).tsv
 
-$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/views/dpoa_stream_slow.lib $(FLOW_BUDGETS) \
+$(BUDGET_DIR)/dpoa_stream_budget_slow.lib: $(BUDGET_PARTITION)/layout_models/dpoa_stream_slow.lib $(FLOW_BUDGETS) \
         $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
 	python3 scripts/budget_view.py $< $(FLOW_BUDGETS) $(BUDGET_PARTITION)/reports/6_final_latency.txt setup $@
 
-$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/views/dpoa_stream_fast.lib $(FLOW_BUDGETS) \
+$(BUDGET_DIR)/dpoa_stream_budget_fast.lib: $(BUDGET_PARTITION)/layout_models/dpoa_stream_fast.lib $(FLOW_BUDGETS) \
         $(BUDGET_PARTITION)/reports/6_final_latency.txt scripts/budget_view.py
 	python3 scripts/budget_view.py $< $(FLOW_BUDGETS) $(BUDGET_PARTITION)/reports/6_final_latency.txt hold $@
 
@@ -398,11 +399,11 @@ supply-points: | $(CHECKS)
 # flat timing of both levels, from the top: setup at the slow corner, hold at both, at the grade
 # FLAT_GRADE (nominal at 800 ps, fast at 750 ps)
 FLAT_GRADE          ?= nominal
-FLAT_STAGE          ?= 6_final
-FLAT_TOP_NETLIST    ?= build/dpoa_top/$(FLAT_STAGE).v
-FLAT_STREAM_NETLIST ?= $(STREAM_RESULTS)/$(FLAT_STAGE).v
-FLAT_TOP_SPEF       ?= build/dpoa_top/$(FLAT_STAGE).spef
-FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/$(FLAT_STAGE).spef
+# The routed levels are read from their hand-off views: the final netlists and sign-off's extraction
+FLAT_TOP_NETLIST    ?= build/dpoa_top/views/dpoa_top.v
+FLAT_STREAM_NETLIST ?= $(STREAM_RESULTS)/views/dpoa_stream.v
+FLAT_TOP_SPEF       ?= build/dpoa_top/views/dpoa_top.spef
+FLAT_STREAM_SPEF    ?= $(STREAM_RESULTS)/views/dpoa_stream.spef
 FLAT_CLOCKS         ?= propagated
 FLAT_NAME           ?= $(if $(filter fast,$(FLAT_GRADE)),flat750,flat)
 FLAT_BUDGETS        ?= $(BUDGET_DIR)/budgets_$(FLAT_GRADE).tsv

@@ -1,7 +1,7 @@
 # Hand-off views of each level
 
-# Every view of the routed level goes into one folder: the GDS, netlist and SPEF of the final stage,
-# its LEF, one Liberty model a corner, and the constraints of each mode as the timer resolved them
+# Every view of the routed level goes into one folder: the GDS and netlist of the final stage, its
+# SPEF, LEF, one Liberty model a corner, and the constraints of each mode as the timer resolved them
 VIEWS        = $(RESULTS)/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES   = func fast_func shift
@@ -21,18 +21,50 @@ view_libs = $(call corner_libs,$(CORNER_KIT_$(1))) $(call view_macro_libs,$(1))
 
 view_session = VIEWS_CORNER=$(1) VIEWS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" VIEWS_LIBS="$(call view_libs,$(1))"
 
-# Liberty and LEF, each corner in a session with that corner alone
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/abstract.sdc flow/abstract.tcl
+# Parasitics of the views
+# The router's own extraction reads about 9% more capacitance than sign-off's from the same rules
+# and via resistances, so the views take sign-off's extraction, made by OpenROAD from the final DEF.
+# The kit has one set of RC rules, and one file serves every corner. The flow's own stages, the
+# level above and flat timing keep the router's extraction, 6_final.spef.
+$(VIEWS)/$(DESIGN).spef: $(RESULTS)/6_final.def flow/extract.tcl $(MACRO_LEFS)
 	mkdir -p $(VIEWS)
-	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" ABSTRACT_SDC=$(RESULTS)/abstract.sdc \
-	    ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_OUT=$(VIEWS) \
+	EXTRACT_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	    $(VIEW_STA) flow/extract.tcl > $(LOGS)/6_views_spef.log 2>&1 || (tail -20 $(LOGS)/6_views_spef.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(LOGS)/6_views_spef.log
+
+# Liberty and LEF, each corner in a session with that corner alone, on the views' parasitics. A
+# level with blocks times them by their own models at the same corner, as sign-off does.
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).spef $(RESULTS)/abstract.sdc flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" MACRO_LIBS="$(call view_macro_libs,$*)" \
+	    ABSTRACT_SDC=$(RESULTS)/abstract.sdc ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(VIEWS)/$(DESIGN).spef \
+	    ABSTRACT_OUT=$(VIEWS) ABSTRACT_LEF=$(if $(filter slow,$*),$(VIEWS)/$(DESIGN).lef) \
 	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
 	$(LOG_CHECK) $(LOGS)/6_views_$*.log
+	grep '^minimum period' $(LOGS)/6_views_$*.log
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/$(DESIGN)_$(corner).lib: $(call view_macro_libs,$(corner))))
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
-# layout, netlist and parasitics of the final stage
-$(addprefix $(VIEWS)/$(DESIGN).,gds v spef): $(VIEWS)/$(DESIGN).%: $(RESULTS)/6_final.%
+# Models of a block on the router's own extraction, from which the level above makes the budget
+# views that it is laid out and repaired against. They are not handed off. They stay apart from the
+# hand-off models because the level above is sensitive to the smallest change in them: budget views
+# made from the hand-off models, which differ by 0.25 ps in clock insertion and 0.007 fF on clk, put
+# the top's global route 38 ps short.
+LAYOUT_MODELS = $(RESULTS)/layout_models
+LAYOUT_MODEL_FILES = $(foreach corner,$(LAYOUT_MODEL_CORNERS),$(LAYOUT_MODELS)/$(DESIGN)_$(corner).lib)
+
+$(LAYOUT_MODELS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/abstract.sdc flow/abstract.tcl
+	mkdir -p $(LAYOUT_MODELS)
+	CORNER=$* CORNER_LIBS="$(call corner_libs,$(CORNER_KIT_$*))" MACRO_LIBS="$(call view_macro_libs,$*)" \
+	    ABSTRACT_SDC=$(RESULTS)/abstract.sdc ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(RESULTS)/6_final.spef \
+	    ABSTRACT_OUT=$(LAYOUT_MODELS) ABSTRACT_LEF= \
+	    $(PNR_RUN) flow/abstract.tcl > $(LOGS)/6_layout_model_$*.log 2>&1 || (tail -20 $(LOGS)/6_layout_model_$*.log; exit 1)
+	$(LOG_CHECK) $(LOGS)/6_layout_model_$*.log
+
+# layout and netlist of the final stage
+$(addprefix $(VIEWS)/$(DESIGN).,gds v): $(VIEWS)/$(DESIGN).%: $(RESULTS)/6_final.%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -63,7 +95,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_%_$(corner).sdc): $$(call vi
 	for job in $$jobs; do wait $$job || status=1; done; \
 	exit $$status
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(LAYOUT_MODEL_FILES)
 
 .PHONY: views
 

@@ -93,3 +93,7 @@ ROUTE_SETUP_LIMIT   = 16
 # The register files have no layout in the kit and stay black boxes
 GDS_BLACK_BOXES = fakeregfile_128x64
 
+
+# views
+# The top's budget views are made from the partition's models at these corners
+LAYOUT_MODEL_CORNERS = slow fast
