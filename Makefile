@@ -83,6 +83,7 @@ checks:
 	$(LEVEL) DESIGN=dpoa_top check-ir $(FAST_IR) || status=1; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
 	$(MAKE) --no-print-directory check-gating || status=1; \
+	$(MAKE) --no-print-directory check-min-period || status=1; \
 	exit $$status
 
 checks-fail:
@@ -93,6 +94,36 @@ checks-fail:
 	$(LEVEL) DESIGN=dpoa_top check-targets-fails check-views-fails check-flat-fails check-model-fails check-ir-fails
 	$(MAKE) --no-print-directory check-latency-fails
 	$(MAKE) --no-print-directory check-gating-fails
+	$(MAKE) --no-print-directory check-min-period-fails
+
+# Each hand-off timing model's minimum_period on clk against the period of every grade that the
+# integration notes hand it off for. The bad inputs are copies of a model with the figure at 760 ps
+# and with the arc taken out.
+MIN_PERIOD_CHECK = python3 scripts/check_min_period.py doc/integration.rst \
+    nominal=constraints/dpoa_top.func.sdc nominal=constraints/dpoa_stream.func.sdc \
+    fast=constraints/dpoa_top_fast.func.sdc fast=constraints/dpoa_stream_fast.func.sdc \
+    -- dpoa_stream=build/dpoa_stream/views dpoa_top=build/dpoa_top/views
+MIN_PERIOD_FAILS = build/checks/min_period
+
+check-min-period:
+	$(MIN_PERIOD_CHECK)
+
+check-min-period-fails:
+	mkdir -p $(MIN_PERIOD_FAILS)
+	sed -f tests/cases/model_min_period_760.sed build/dpoa_top/views/dpoa_top_fast.lib > $(MIN_PERIOD_FAILS)/dpoa_top_fast.lib
+	! cmp -s build/dpoa_top/views/dpoa_top_fast.lib $(MIN_PERIOD_FAILS)/dpoa_top_fast.lib
+	! $(MIN_PERIOD_CHECK) -- dpoa_top_fast.lib=$(MIN_PERIOD_FAILS)/dpoa_top_fast.lib > $(MIN_PERIOD_FAILS)/raised.log
+	grep -E "^FAIL: dpoa_top_fast.lib: minimum_period 760.00 ps on clk exceeds the fast grade's period of 750 ps" \
+	    $(MIN_PERIOD_FAILS)/raised.log
+	[ $$(grep -c '^FAIL' $(MIN_PERIOD_FAILS)/raised.log) -eq 1 ]
+	sed -f tests/cases/model_min_period_missing.sed build/dpoa_stream/views/dpoa_stream_slow.lib \
+	    > $(MIN_PERIOD_FAILS)/dpoa_stream_slow.lib
+	! $(MIN_PERIOD_CHECK) -- dpoa_stream_slow.lib=$(MIN_PERIOD_FAILS)/dpoa_stream_slow.lib > $(MIN_PERIOD_FAILS)/missing.log
+	grep -E '^FAIL: dpoa_stream_slow.lib: clock pin clk has no minimum_period' $(MIN_PERIOD_FAILS)/missing.log
+	[ $$(grep -c '^FAIL' $(MIN_PERIOD_FAILS)/missing.log) -eq 1 ]
+	@echo "the minimum period check fails on a model above the fast grade's period and on one without the arc"
+
+.PHONY: check-min-period check-min-period-fails
 
 # pictures of both levels for the documents, drawn from the built layouts
 pictures:

@@ -57,8 +57,10 @@ repository's root, where sign-off runs them. Nothing is copied before a run.
 
 The top's layout is built around the partition's budget views (see
 *Partition port budgets*), made from the routed partition of the same build.
-The top's final reports, its sign-off, its GDS merge and the checks below
-take the partition's own views.
+Their base is not the hand-off model but a model of the partition timed on
+the router's own extraction, ``build/dpoa_stream/layout_models/``, which is
+not handed off. The top's final reports, its sign-off, its GDS merge and the
+checks below take the partition's hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +80,18 @@ take the partition's own views.
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - SS, TT, FF
      - the router's ``write_timing_model``, one session a corner on
-       ``6_final.odb`` and ``6_final.spef``, from the fast grade's
-       functional constraints less ``set_driving_cell``. They serve both
-       grades.
+       ``6_final.odb`` and ``NAME.spef``, from the fast grade's functional
+       constraints less ``set_driving_cell``. At the top the partitions are
+       timed by their own models at the same corner. They serve both grades
+       (see *Hand-off timing models*).
    * - ``NAME.v``
      - all
      - the final stage, which leaves out tap and fill cells
    * - ``NAME.spef``
      - all
-     - the final stage's extraction. The kit has one set of RC rules, so one
-       file serves every corner.
+     - OpenROAD's extraction of ``6_final.def`` with the kit's RC rules and
+       via resistances, which is sign-off's extraction (``flow/extract.tcl``).
+       The kit has one set of RC rules, so one file serves every corner.
    * - ``NAME_func_slow.sdc``, ``NAME_func_typical.sdc``,
        ``NAME_func_fast.sdc``, the same three for ``fast_func`` and for
        ``shift``
@@ -103,6 +107,82 @@ which the timer would otherwise count into every arc. The top's netlist names
 the partitions as ``dpoa_stream`` cells, so a flat netlist needs both files,
 and a flat timing run reads the partition's SPEF once for each instance
 (``read_spef -path``), as ``make checks`` does.
+
+Hand-off timing models
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is timed as sign-off times its level. The session loads one
+corner's cell libraries and the register file's view, reads the final
+database with sign-off's extraction (``NAME.spef``) behind the built clock
+tree, and takes the fast grade's functional constraints less
+``set_driving_cell``. At the top the eight partitions are timed by the
+partition's hand-off model at the same corner, as the top's sign-off times
+them. Written from the nominal grade's constraints instead, every model is
+the same but for its library name, so one set serves both grades, and the
+chip picks the grade by the hand-off constraints that it times the model
+with.
+
+The ``minimum_period`` on ``clk`` is the clock period less the worst setup
+slack between two registers or macro pins of the level. Paths from and to
+ports are left out, and the 25 ps setup uncertainty is counted. ``make
+checks`` holds each model's figure at or below the period of every grade
+that the table gives (``scripts/check_min_period.py``), and fails on a
+missing model, a clock pin without the attribute, or a level and corner
+that the table leaves out. No absence is allowed. The sign-off column is
+the same figure from sign-off's own timing at the fast grade: 750 ps less
+its worst setup slack between two registers.
+
+.. list-table:: Hand-off timing models
+   :header-rows: 1
+   :widths: 24 8 30 12 12 14
+
+   * - Model
+     - Corner
+     - Blocks timed by
+     - ``minimum_period`` (ps)
+     - Sign-off (ps)
+     - Grades
+   * - ``dpoa_stream_slow.lib``
+     - SS
+     - register files' view
+     - 732.6
+     - 731.6
+     - nominal, fast
+   * - ``dpoa_stream_typical.lib``
+     - TT
+     - register files' view
+     - 530.9
+     - 527.6
+     - nominal, fast
+   * - ``dpoa_stream_fast.lib``
+     - FF
+     - register files' view
+     - 422.7
+     - 419.8
+     - nominal, fast
+   * - ``dpoa_top_slow.lib``
+     - SS
+     - ``dpoa_stream_slow.lib``
+     - 720.5
+     - 719.4
+     - nominal, fast
+   * - ``dpoa_top_typical.lib``
+     - TT
+     - ``dpoa_stream_typical.lib``
+     - 513.8
+     - 513.2
+     - nominal, fast
+   * - ``dpoa_top_fast.lib``
+     - FF
+     - ``dpoa_stream_fast.lib``
+     - 400.6
+     - 400.1
+     - nominal, fast
+
+Every model reads 0.5 to 3.3 ps above sign-off's figure, on the pessimistic
+side. That rest is the two timers' delay calculation and not an input, since
+reading sign-off's own constraints and cell libraries into the model's
+session leaves the figure unchanged to 0.01 ps (*Release 1.8.1* run record).
 
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
