@@ -654,8 +654,9 @@ sits five cells from the pin, and the registers' mean insertion is about
 
 The picture shows the partition's tree from the release layout (``make -f
 flow/flow.mk DESIGN=dpoa_stream picture-clock-tree``), north up. Each
-register file's buffer and gates stand at the north end of its pin channel,
-with the buffer's name on the side of the register file that it clocks.
+register file's buffer and gates stand at the north end of its pin channel.
+The register files are named at their centres, and the buffers are left
+unnamed so that no label touches another.
 
 The SRAM clock pins are taken from an earlier branch, ahead of the registers
 that drive the SRAM inputs. The SRAM's hold time is 50 ps, and 55 ps with the

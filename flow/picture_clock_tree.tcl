@@ -1,6 +1,7 @@
 # Clock tree from the clk port: register files in yellow, tree buffers and clock nets in cyan, the
 # logic's clock gates in magenta, and the register files' gates and buffers with their nets in
-# green. The entry buffer and the register files' buffers are named.
+# green. The register files and the entry buffer are named. The register files' buffers are not,
+# because their names repeated the register files' in a row of labels that touched.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -44,9 +45,10 @@ walk $clock_net
 
 # Labels
 # Every label goes through place_label, which keeps the box of each label placed so far and moves
-# a new label south by one line until it covers none of them. The GUI draws a label at a fixed
-# point size whatever the zoom, so its box in microns is estimated from the picture's scale, at
-# 0.65 em a character and 1.3 em a line at 96 dpi, which is a little wider than the font draws.
+# a new label south by one line until it keeps a gap of half an em from all of them. The GUI draws
+# a label at a fixed point size whatever the zoom, so its box in microns is estimated from the
+# picture's scale, at 0.65 em a character and 1.3 em a line at 96 dpi, which is a little wider
+# than the font draws.
 set picture_area [picture_area 4]
 set microns_per_pixel [expr {([lindex $picture_area 2] - [lindex $picture_area 0]) / double($::env(PICTURE_WIDTH))}]
 set label_boxes {}
@@ -62,6 +64,7 @@ proc place_label {x y anchor color size text} {
         "center"       { set left [expr {$x - $width / 2}] }
     }
     set right [expr {$left + $width}]
+    set gap [expr {0.5 * $em}]
     set start $y
     while 1 {
         set bottom [expr {$y - $height / 2}]
@@ -69,7 +72,7 @@ proc place_label {x y anchor color size text} {
         set clear 1
         foreach box $::label_boxes {
             lassign $box box_left box_bottom box_right box_top
-            if {$left < $box_right && $box_left < $right && $bottom < $box_top && $box_bottom < $top} {
+            if {$left < $box_right + $gap && $box_left - $gap < $right && $bottom < $box_top + $gap && $box_bottom - $gap < $top} {
                 set clear 0
                 break
             }
@@ -89,21 +92,6 @@ proc center_x {inst} {
     ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# the register files below a tree cell
-proc blocks_below {net} {
-    set blocks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            lappend blocks $inst
-        } elseif {[is_tree_cell $inst]} {
-            lappend blocks {*}[blocks_below [output_net $inst]]
-        }
-    }
-    return [lsort -unique $blocks]
-}
-
 # Register files are named at their centres, with the level above the block (u_bank0 for
 # u_ebuf.u_bank0.u_mem). At 16 pt the name stays inside the block's width at 1400 pixels.
 foreach inst [$block getInsts] {
@@ -116,29 +104,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Tree cells get short names: the register file a buffer serves, or the name less the router's
-# number. A register file's buffer is named on the side that faces its register file, so that the
-# buffers of two neighbouring register files, which sit in the channel between them, are named
-# apart.
+# The entry buffer is named on its east side, by its name less the router's number
 proc label_cell {inst color} {
     set text [regsub {[0-9]+$} [$inst getName] ""]
-    regexp {u_bank[0-9]} [$inst getName] text
     set box [$inst getBBox]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set east 1
-    set blocks [blocks_below [output_net $inst]]
-    if {[llength $blocks] > 0} {
-        set sum 0.0
-        foreach served $blocks {
-            set sum [expr {$sum + [center_x $served]}]
-        }
-        set east [expr {$sum / [llength $blocks] > [center_x $inst]}]
-    }
-    if {$east} {
-        place_label [expr {[ord::dbu_to_microns [$box xMax]] + 0.5}] $y "left center" $color 18 $text
-    } else {
-        place_label [expr {[ord::dbu_to_microns [$box xMin]] - 0.5}] $y "right center" $color 18 $text
-    }
+    place_label [expr {[ord::dbu_to_microns [$box xMax]] + 0.5}] $y "left center" $color 18 $text
 }
 
 set counts [dict create 0 0 2 0 3 0]
@@ -153,9 +124,7 @@ foreach entry $cells {
     }
     gui::highlight_inst [$inst getName] $group
     dict incr counts $group
-    if {$blocks_only && ![is_gate $inst]} {
-        label_cell $inst green
-    } elseif {[[$inst getFirstInput] getNet] eq $clock_net} {
+    if {[[$inst getFirstInput] getNet] eq $clock_net} {
         label_cell $inst white
     }
 }

@@ -226,7 +226,9 @@ The partition's clock tree
 
 Register files are yellow, clock nets and tree buffers cyan, the 74 logic
 clock gates magenta, and the register files' gates and pair buffers green,
-with the root and the pair buffers named.
+with the root and the register files named. Since release 1.8.1 the pair
+buffers carry no name, since their labels repeated the register files' names
+and touched each other.
 
 The picture is drawn from a final DEF by ``make -f flow/flow.mk
 DESIGN=dpoa_stream picture-clock-tree CLOCK_TREE_DEF=DEF``. The one in
