@@ -50,7 +50,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # Models of a block on the router's own extraction, from which the level above makes the budget
 # views that it is laid out and repaired against. They are not handed off. They stay apart from the
 # hand-off models because the level above is sensitive to the smallest change in them: budget views
-# made from the hand-off models, which differ by 0.25 ps in clock insertion and 0.007 fF on clk, put
+# made from the hand-off models, which differ by at most 0.6 ps on an arc and 0.007 fF on a pin, put
 # the top's global route 38 ps short.
 LAYOUT_MODELS = $(RESULTS)/layout_models
 LAYOUT_MODEL_FILES = $(foreach corner,$(LAYOUT_MODEL_CORNERS),$(LAYOUT_MODELS)/$(DESIGN)_$(corner).lib)
