@@ -1106,6 +1106,111 @@ the other three groups of the pending row are back above release 1.6's
 (``in_data`` 27.4 against 26.7, ``cfg_valid`` 26.9 against 24.4,
 ``out_req`` 25.5 against 24.8).
 
+Release 1.8.1: flat timing on sign-off's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.8.1 flat timing reads the hand-off views of both levels,
+whose SPEF is sign-off's extraction, where the table above read the router's
+own. The layouts are the same. The release 1.8.1 run gives, in the same
+form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 11 11 11 11 18
+
+   * - Ports
+     - Nominal budget
+     - Fast budget
+     - Setup slack SS, 800 ps
+     - Setup slack SS, 750 ps
+     - Hold slack FF
+     - Latest seen, 750 ps
+     - Least margin, fast grade
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 480, 0
+     - 218.3 (0)
+     - 168.3 (0)
+     - 47.0 (4)
+     - 365.3 (7)
+     - 23.0 earliest at FF (``in_data[50]``, 5)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 460, 0
+     - 184.6 (7)
+     - 134.6 (7)
+     - 57.4 (4)
+     - 355.6 (2)
+     - 22.4 earliest at FF (4)
+   * - ``rst_n``
+     - 360, 0
+     - 330, 0
+     - 203.3 (0)
+     - 153.3 (0)
+     - 87.0 (5)
+     - 206.1 (0)
+     - 29.3 earliest at FF (4)
+   * - ``out_req``
+     - 320, 0
+     - 270, 0
+     - 289.8 (0)
+     - 239.8 (0)
+     - 84.7 (5)
+     - 200.7 (0)
+     - 21.2 earliest at FF (5)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 370, 0
+     - 157.2 (4)
+     - 107.2 (4)
+     - 87.7 (1)
+     - 311.0 (4)
+     - 34.9 earliest at FF (2)
+   * - ``alarm``
+     - 190, -5
+     - 190, -5
+     - 291.5 (2)
+     - 241.5 (2)
+     - 98.6 (4)
+     - 135.6 (6)
+     - 23.8 earliest at FF (4)
+   * - ``scan_en``
+     - 570, 0
+     - 570, 0
+     - no path
+     - no path
+     - no path
+     - no path
+     -
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - 570, -15
+     - no check
+     - no check
+     - 36.7 (5)
+     - no check
+     - 14.9 earliest at FF (5)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 520, -20
+     - 84.9 (4)
+     - 59.9 (4)
+     - 42.9 (7)
+     - 482.9 (6)
+     - 37.1 latest (6), 40.0 earliest at FF
+
+On sign-off's extraction the partitions' registers clock 2.4 to 7.0 ps later
+at SS and 1.9 to 4.6 ps later at FF than on the router's, while the top's
+registers keep their mean. The inputs therefore gain 4 to 15 ps of setup and
+lose 5 to 8 ps of hold at FF, and the outputs lose 3 to 8 ps of setup and
+gain 2 to 4 ps of hold. Every port still meets and every budget of both sets
+still covers what the top gives, so no budget changes. The boundary skew is
+at most 24.5 ps at SS (into ``u_stream5``) and 22.5 ps at FF, within the
+window. Release 1.6's margins were measured on the router's extraction, so
+the pending row keeps its comparison there and gives these figures beside
+it.
+
 How the top holds the budgets
 -----------------------------
 

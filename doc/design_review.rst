@@ -557,7 +557,8 @@ plan. The runs named below are the revision E runs of the fast grade record
      - closed: 6.3 of the 6.8 ps is the flow's extraction against
        sign-off's, the rest the partitions' clock pins; the flow closes the
        top on its own extraction with a 10 ps margin, and flat timing gives
-       +21.4 ps on the top's paths at 750 ps
+       +21.4 ps on the top's paths at 750 ps (+29.5 ps from release 1.8.1,
+       where flat timing reads sign-off's extraction)
    * - E3. The fast power goals asked for less energy a word than the
        nominal ones, so a partition at its nominal logic goal would miss
        7.1 mW at 750 ps.

@@ -8,6 +8,20 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
+Release 1.8.1 hands off release 1.8's layouts with new timing views. The
+DEF, GDS and LEF of both levels are byte for byte release 1.8's. The Liberty
+models, the SPEFs and the hand-off constraints of both levels are now timed
+on sign-off's extraction, and the top's on the partition's own model at each
+corner (*Hand-off timing models*). Release 1.8's top models had been timed
+with a slow view of the partitions at every corner. Their
+``minimum_period`` on ``clk`` read 745.5, 757.9 and 772.1 ps at SS, TT and
+FF, and the fast model gave ``scan_out`` 558.1 ps after ``clk`` where the
+block gives 333.2 ps, and a clock insertion of 326.3 ps where it has
+243.0 ps, which would hide hold misses at the chip. A chip that took release
+1.8's or 1.7's views must replace every Liberty model, SPEF and hand-off
+constraint file. The rest of this note describes release 1.8, whose design
+release 1.8.1 keeps.
+
 Release 1.8 is revision E. It signs the same layout of each level off at two
 speed grades, the nominal 800 ps (1.25 GHz) and a fast grade of 750 ps
 (1.333 GHz), which is margin rather than a new rate (see *Speed grades*). The
@@ -37,9 +51,9 @@ The block draws 103.4 mW at 1.25 GHz in the top's sign-off of the release 1.8
 run, against 103.6 mW in release 1.7, and 110.0 mW at the fast grade (see
 *Power*).
 
-Release 1.7 can still be rebuilt from its commit, 771426d, release 1.6 from
-ff9370b, release 1.5 from faabeef, release 1.4 from 5586f1f and release 1.3
-from 4af7dd1.
+Release 1.8 can still be rebuilt from its commit, 8bb39fc, release 1.7 from
+771426d, release 1.6 from ff9370b, release 1.5 from faabeef, release 1.4
+from 5586f1f and release 1.3 from 4af7dd1.
 
 Views
 -----
@@ -130,7 +144,8 @@ that the table gives (``scripts/check_min_period.py``), and fails on a
 missing model, a clock pin without the attribute, or a level and corner
 that the table leaves out. No absence is allowed. The sign-off column is
 the same figure from sign-off's own timing at the fast grade: 750 ps less
-its worst setup slack between two registers.
+the worst setup slack of an endpoint whose worst path starts at a register,
+in the release 1.8.1 run.
 
 .. list-table:: Hand-off timing models
    :header-rows: 1
@@ -182,7 +197,7 @@ its worst setup slack between two registers.
 Every model reads 0.5 to 3.3 ps above sign-off's figure, on the pessimistic
 side. That rest is the two timers' delay calculation and not an input, since
 reading sign-off's own constraints and cell libraries into the model's
-session leaves the figure unchanged to 0.01 ps (*Release 1.8.1* run record).
+session leaves the figure unchanged to 0.01 ps (run record *Release 1.8.1 run*).
 
 Both levels place their pins from release 1.3's abstracts
 (``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
@@ -240,16 +255,16 @@ and no period. Its arcs are the block's own delays from ``clk`` to each
 output, the setup and hold at each input and the clock insertion, so the
 chip picks the grade by the constraints that it times the model with: the
 clock period and port delays of that grade's hand-off constraints. Each model
-also carries a ``minimum_period`` arc on ``clk``. In the partition's slow
-model it reads 737.0 ps, below both periods, which matches the 13.0 ps that
-flat timing leaves on the partition's worst inside path at 750 ps. The top's
-models read 745.5, 757.9 and 772.1 ps at SS, TT and FF (see *Status and open
-items*).
+also carries a ``minimum_period`` arc on ``clk``, which lies below both
+periods in every model of both levels (*Hand-off timing models*).
 
-Both grades pass sign-off on the layouts of the release 1.8 run. Setup is
-worst at SS and hold at FF in every run.
+Both grades pass sign-off on the layouts of release 1.8 in the release 1.8.1
+run. Setup is worst at SS and hold at FF in every run. Every figure is the
+release 1.8 run's but the top's power, which reads the partition's new
+models: its own cells take 6.846 mW at 800 ps and 7.301 mW at 750 ps,
+against 6.850 and 7.305 mW.
 
-.. list-table:: Sign-off of the release 1.8 run at both grades
+.. list-table:: Sign-off of the release 1.8.1 run at both grades
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -259,10 +274,10 @@ worst at SS and hold at FF in every run.
      - ``dpoa_top``, 800 ps
      - ``dpoa_top_fast``, 750 ps
    * - verdict, checks passed
-     - PASS, 28
-     - PASS, 28
      - PASS, 29
      - PASS, 29
+     - PASS, 30
+     - PASS, 30
    * - worst setup slack
      - +6.9 ps
      - +6.9 ps
@@ -282,7 +297,7 @@ worst at SS and hold at FF in every run.
      - 5.86 mW
      - 6.25 mW
      - 6.85 mW
-     - 7.31 mW
+     - 7.30 mW
    * - static IR drop, VDD and VSS
      - 0.30%, 0.28%
      - 0.31%, 0.29%
@@ -305,10 +320,10 @@ the budgets as numbers, each with that register's clock pin as
 ``-reference_pin``, and source nothing, so any timer reads them with the
 views alone. The head of each file names its register.
 
-The register differs by corner and by mode. In the release 1.8 run the
+The register differs by corner and by mode. In the release 1.8.1 run the
 files name the clock pins of these registers:
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.8 run)
+.. list-table:: Reference registers of the hand-off constraints (release 1.8.1 run)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -318,44 +333,38 @@ files name the clock pins of these registers:
      - TT
      - FF
    * - partition
-     - ``func``
-     - ``u_sdp_store.g_word[3].hi_half[0]``
-     - ``u_ingress.res_count[0]``
-     - ``u_ingress.s2_data[19]``
-   * - partition
-     - ``fast_func``
-     - ``u_sdp_store.g_word[3].hi_half[0]``
-     - ``u_ingress.res_count[0]``
-     - ``u_ingress.s2_data[19]``
+     - ``func``, ``fast_func``
+     - ``u_sdp_store.g_word[1].hi_half[11]``
+     - ``u_ingress.s2_sec``
+     - ``u_sdp_store.g_word[10].lo_half[24]``
    * - partition
      - ``shift``
-     - ``u_dpll.sum[15]``
+     - ``u_dpll.sum[25]``
      - ``u_dpll.u_mult_q.product[11]``
      - ``u_dpll.u_mult_q.product[11]``
    * - top
-     - ``func``
-     - ``u_demux.r2_data[1]``
-     - ``u_link1.g_lane[3].u_scrambler.state[0]``
-     - ``u_link0.shadow_stream[27]``
-   * - top
-     - ``fast_func``
-     - ``u_demux.r2_data[1]``
-     - ``u_link1.g_lane[3].u_scrambler.state[0]``
-     - ``u_link0.shadow_stream[27]``
+     - ``func``, ``fast_func``
+     - ``u_link1.active_stream[123]``
+     - ``u_link0.shadow_owned[36]``
+     - ``u_demux.hop_id[75]``
    * - top
      - ``shift``
-     - ``u_demux.g_pair[1].r4_data[60]``
-     - ``u_demux.g_pair[1].r4_data[32]``
-     - ``u_link1.g_lane[1].u_scrambler.state[12]``
+     - ``u_link0.frame_data[10]``
+     - ``u_demux.g_pair[1].r4_data[57]``
+     - ``u_demux.g_pair[1].r4_data[34]``
 
-Every file names another register than in release 1.7, since both layouts
-are new. Among 3,419 registers of the partition the one nearest the mean can
-move with any change in the extracted wires. The two functional grades name
-the same register at each corner, because the clock arrivals do not depend
-on the period. Each file names one register for all of its budgets. In scan
-shift the timer passes no edge through a clock gate whose test enable is held
-high (see *Checks*), so the registers behind the gates drop out of the mean
-in that mode.
+In the functional modes these are the registers that sign-off itself takes
+at each corner (the reference line of its endpoint tables in the release
+1.8 and 1.8.1 runs). Release 1.8's files, timed on the router's extraction,
+named another register in every functional file
+(``u_sdp_store.g_word[3].hi_half[0]`` at the partition's SS, for example),
+since among 3,419 registers of the
+partition the one nearest the mean moves with any change in the extracted
+wires. The two functional grades name the same register at each corner,
+because the clock arrivals do not depend on the period. Each file names one
+register for all of its budgets. In scan shift the timer passes no edge
+through a clock gate whose test enable is held high (see *Checks*), so the
+registers behind the gates drop out of the mean in that mode.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -369,9 +378,11 @@ their spread differs from register to register.
 Checks
 ~~~~~~
 
-These checks ran in ``make checks`` on the layouts of the release 1.8 run.
-Other checks read the same files under their stage names (``6_final.gds``,
-``6_final.v``, ``6_final.spef``), of which the views are copies.
+These checks ran in ``make checks`` in the release 1.8.1 run. Other checks
+read the GDS and netlist under their stage names (``6_final.gds``,
+``6_final.v``), of which the views are copies. The final stage's
+``6_final.spef`` is the router's extraction, which the views do not hand
+off.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +412,13 @@ Other checks read the same files under their stage names (``6_final.gds``,
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, with
        ``FLAT_GRADE=fast`` for the fast grade, below
-     - within 0.6 ps of flat timing on every port group at SS and FF at both
+     - within 0.5 ps of flat timing on every port group at SS and FF at both
        grades, and at most 0.4 ps optimistic
-   * - partition model, TT, and the top's models
-     - read by nothing in this project
-     - not checked
+   * - every model's ``minimum_period``
+     - ``make check-min-period``, in ``make checks``, against the period of
+       each grade in *Hand-off timing models*
+     - every model below both periods. The other arcs of the partition's TT
+       model and of the top's models are read by nothing in this project.
    * - netlists and SPEF
      - ``check-views`` reads them. ``check-flat`` reads the same files and
        fails on a driver of a loaded net without parasitics.
@@ -415,19 +428,20 @@ Other checks read the same files under their stage names (``6_final.gds``,
        top's GDS merge. The partition's own sign-off judges its GDS, and the
        top's sign-off reads its LEF and GDS and judges the merged GDS.
      - DRC and LVS pass in all four whole sign-off runs. The LEF equals
-       release 1.7's byte for byte.
+       release 1.8's and 1.7's byte for byte.
    * - top LEF and GDS
      - the top's LEF is read by nothing in this project. Sign-off's DRC and
        LVS judge the GDS.
      - DRC and LVS pass in the top's whole sign-off runs at both grades. The
-       LEF equals release 1.7's byte for byte and is not checked otherwise.
+       LEF equals release 1.8's and 1.7's byte for byte and is not checked
+       otherwise.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``check-model`` times the top on the partition's slow and fast models, as the
 top's final reports and its sign-off do, on the top's ``6_final.odb`` and
-SPEF. It compares the worst slack at each partition port over the eight
+the views' SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
 parasitics, in every check that flat timing makes: setup and hold at SS, and
 hold at FF. Flat timing makes no setup check at FF, so neither does this
@@ -445,10 +459,10 @@ timing fails. It reads both limits from the sentence above. Its tables are
 ``build/checks/dpoa_top/model_vs_flat_{slow,fast}.tsv`` for the nominal
 grade and ``model750_vs_flat_{slow,fast}.tsv`` for the fast grade.
 
-On the layouts of the release 1.8 run it gives, worst over the group's ports,
-in ps:
+On the views of the release 1.8.1 run it gives, worst over the group's
+ports, in ps:
 
-.. list-table:: Flat timing, the model and their difference, worst over the eight instances (release 1.8 run)
+.. list-table:: Flat timing, the model and their difference, worst over the eight instances (release 1.8.1 run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -458,50 +472,54 @@ in ps:
      - SS hold
      - FF hold
    * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - 203.5, 203.5, +0.0
-     - 153.5, 153.5, +0.0
-     - 119.5, 119.6, +0.1
-     - 52.0, 52.1, +0.1
+     - 218.3, 218.3, +0.0
+     - 168.3, 168.3, +0.0
+     - 109.1, 109.2, +0.1
+     - 47.0, 47.0, +0.0
    * - ``cfg_*``
-     - 180.9, 180.4, -0.5
-     - 130.9, 130.4, -0.5
-     - 152.3, 152.3, +0.0
-     - 64.7, 65.1, +0.4
+     - 184.6, 184.1, -0.5
+     - 134.6, 134.1, -0.5
+     - 146.3, 146.3, +0.0
+     - 57.4, 57.8, +0.4
    * - ``rst_n``
-     - 193.1, 193.1, +0.0
-     - 143.1, 143.1, +0.0
-     - 208.7, 208.6, -0.1
-     - 94.3, 94.3, +0.0
+     - 203.3, 203.3, +0.0
+     - 153.3, 153.3, +0.0
+     - 195.9, 195.8, -0.1
+     - 87.0, 87.0, +0.0
    * - ``out_req``
-     - 277.4, 277.4, +0.0
-     - 227.4, 227.4, +0.0
-     - 222.2, 222.1, -0.1
-     - 92.2, 92.2, +0.0
+     - 289.8, 289.9, +0.1
+     - 239.8, 239.9, +0.1
+     - 211.3, 211.2, -0.1
+     - 84.7, 84.7, +0.0
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``, ``out_data``
-     - 165.5, 165.1, -0.4
-     - 115.5, 115.1, -0.4
-     - 177.6, 177.7, +0.1
-     - 84.7, 84.6, -0.1
+     - 157.2, 156.8, -0.4
+     - 107.2, 106.8, -0.4
+     - 177.4, 177.5, +0.1
+     - 87.7, 87.6, -0.1
    * - ``alarm``
-     - 294.2, 293.6, -0.6
-     - 244.2, 243.6, -0.6
-     - 183.7, 183.5, -0.2
-     - 94.4, 94.3, -0.1
+     - 291.5, 291.0, -0.5
+     - 241.5, 241.0, -0.5
+     - 190.9, 190.7, -0.2
+     - 98.6, 98.5, -0.1
    * - ``scan_en``, ``scan_in``
      - untimed
      - untimed
-     - 109.9, 109.9, +0.0
-     - 42.1, 42.1, +0.0
+     - 98.1, 98.0, -0.1
+     - 36.7, 36.7, +0.0
    * - ``scan_out``
-     - 89.5, 89.0, -0.5
-     - 64.5, 64.0, -0.5
-     - 98.1, 98.5, +0.4
-     - 41.1, 41.3, +0.2
+     - 84.9, 84.4, -0.5
+     - 59.9, 59.4, -0.5
+     - 100.0, 100.4, +0.4
+     - 42.9, 43.1, +0.2
 
 A positive difference is optimism of the model. The model is at most 0.4 ps
 optimistic (``cfg_*`` hold at FF and ``scan_out`` hold at SS) and at most
-0.6 ps pessimistic (``alarm`` setup at SS). In release 1.7 it was nowhere
-optimistic and at most 0.8 ps pessimistic. In every group the model and flat
+0.5 ps pessimistic (setup at SS of ``cfg_*``, ``alarm`` and ``scan_out``),
+both sides on sign-off's extraction. Release 1.8's model, on the router's
+extraction, read 0.4 ps and 0.6 ps. With the release 1.8.1 models against
+flat timing on the router's extraction the check failed, 5.1 ps optimistic
+on ``rst_n`` and 5.9 ps on ``out_req`` setup at SS, because the two sides
+were then extracted apart. In every group the model and flat
 timing find the worst port at the same instance. Every setup figure at
 750 ps is its 800 ps figure less 50.0 ps, and the hold figures are the same
 at both grades, because these paths run from register to register across the
@@ -1200,13 +1218,11 @@ These weaknesses still hold:
 * Two mutant survivors remain, one at each level, the same as in release
   1.7. Both were read against the RTL as changing no output, and no proof
   was run for them (*Mutant survivors*, Revision D).
-* The top's Liberty models carry a ``minimum_period`` arc on ``clk`` of
-  745.5, 757.9 and 772.1 ps at SS, TT and FF, which rises from the slow to
-  the fast corner and lies above 750 ps at TT and FF, while the top meets
-  750 ps at every corner in sign-off. Release 1.7's read 811.9 to 839.6 ps
-  against 800 ps. We did not trace where the timer takes the figure from,
-  and nothing in this project reads the top's models, so a chip timer that
-  checks the arc may flag the block at both grades.
+* Each timing model's ``minimum_period`` lies 0.5 to 3.3 ps above
+  sign-off's figure, because the router's timer and sign-off's differ in a
+  few cells' delays (*Hand-off timing models*). Release 1.8's and 1.7's top
+  models, whose figures rose above the period toward the fast corner, must
+  not be used (run record *Release 1.8.1 run*).
 * The top's outputs keep different setup slack in each timer, since each
   counts from its own reference register (see *Clock*). Every figure meets.
   The flat and final report figures of ``irq[4]`` were not measured again

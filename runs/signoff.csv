@@ -41,9 +41,9 @@ dpoa_top,die_area_um2,82730.4
 dpoa_top,excepted_endpoints,0
 dpoa_top,exceptions,2
 dpoa_top,hold_slack_ns,0.009416
-dpoa_top,own_power_mw,6.84999
+dpoa_top,own_power_mw,6.84618
 dpoa_top,period_ns,0.8
-dpoa_top,power_mw,103.364
+dpoa_top,power_mw,103.361
 dpoa_top,setup_slack_ns,0.080567
 dpoa_top,synth_cells,7240
 dpoa_top,timed_endpoints,12196
@@ -58,9 +58,9 @@ dpoa_top_fast,die_area_um2,82730.4
 dpoa_top_fast,excepted_endpoints,0
 dpoa_top_fast,exceptions,2
 dpoa_top_fast,hold_slack_ns,0.009416
-dpoa_top_fast,own_power_mw,7.30542
+dpoa_top_fast,own_power_mw,7.30135
 dpoa_top_fast,period_ns,0.75
-dpoa_top_fast,power_mw,109.971
+dpoa_top_fast,power_mw,109.967
 dpoa_top_fast,setup_slack_ns,0.030567
 dpoa_top_fast,synth_cells,7240
 dpoa_top_fast,timed_endpoints,12196
