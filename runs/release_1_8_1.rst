@@ -370,7 +370,9 @@ with an empty ``build/`` (49 min 54 s of wall time). It built the partition
 and then the top with their views, signed off ``dpoa_stream``,
 ``dpoa_stream_fast``, ``dpoa_top`` and ``dpoa_top_fast`` whole, one after
 another, ran ``make checks`` and ``make checks-fail``, and ended without an
-error. The verdicts::
+error. The commits after e4a6b81 change documents and records only: this
+record, the README, the integration notes, the budgets, the review table,
+the run tables and the pending row's figures. The verdicts::
 
    SIGNOFF PASS dpoa_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpoa_stream_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
