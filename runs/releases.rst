@@ -1,0 +1,76 @@
+Releases
+========
+
+Each release was made by one ``make signoff`` on a clean checkout of the
+commit below, and ``make signoff`` at that commit rebuilds it. Sign-off's lock
+check of an older commit compares it with today's lock, which has since
+gained the fast grade's limits files. The run record of each release gives
+its verdicts and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 46 20
+
+   * - Release
+     - Revision
+     - Commit
+     - Change
+     - Run record
+   * - 1.0
+     - first plan
+     - dce1b83
+     - first release of both levels; the top open on IR drop
+     - *Release 1.0 run*
+   * - 1.1
+     - first plan
+     - 2fd3c72
+     - the top's units held to their strips, router inputs padded to the
+       hold margin; the top open on IR drop
+     - *Release 1.1 run*
+   * - 1.2
+     - first plan
+     - 300ca23
+     - ECO 1 (alarm mask) in a partition ECO stage; the top open on IR drop
+     - *Release 1.2 run*
+   * - 1.3
+     - first plan
+     - 4af7dd1
+     - the top judged at 1.5 mW a register file, flat timing on the top's own
+       registers; both levels signed off
+     - *Release 1.3 run*
+   * - 1.4
+     - B
+     - 5586f1f
+     - ECO 1 in the RTL, spare cells in both layouts
+     - *Release 1.4 run*
+   * - 1.5
+     - B
+     - faabeef
+     - ECO 2 (truncated packet flag) in metal alone, with its ECO stage
+     - *Release 1.5 run*
+   * - 1.6
+     - C
+     - ff9370b
+     - power recovery: register file port gates and logic clock gates
+     - *Release 1.6 run*
+   * - 1.7
+     - D
+     - 771426d
+     - both clock trees built again for less insertion
+     - *Release 1.7 run*
+   * - 1.8
+     - E
+     - 8bb39fc
+     - a 750 ps speed grade signed off on the same layouts
+     - *Release 1.8 run*
+   * - 1.8.1
+     - E
+     - e4a6b81
+     - hand-off timing views timed as sign-off times them, on release 1.8's
+       layouts
+     - *Release 1.8.1 run*
+   * - 1.8.2
+     - E
+     - the commit that this file lands in
+     - documents only; figures from the release 1.8.1 run
+     - none, since nothing built changed
