@@ -8,52 +8,30 @@ the chip needs to place the block, power it, clock it, reset it and test it.
 Ports and their behaviour are specified in *Ports, registers and behaviour*,
 and the floorplan and budgets in the *Design plan*.
 
-Release 1.8.1 hands off release 1.8's layouts with new timing views. The
-DEF, GDS and LEF of both levels are byte for byte release 1.8's. The Liberty
-models, the SPEFs and the hand-off constraints of both levels are now timed
-on sign-off's extraction, and the top's on the partition's own model at each
-corner (*Hand-off timing models*). Release 1.8's top models had been timed
-with a slow view of the partitions at every corner. Their
-``minimum_period`` on ``clk`` read 745.5, 757.9 and 772.1 ps at SS, TT and
-FF, and the fast model gave ``scan_out`` 558.1 ps after ``clk`` where the
-block gives 333.2 ps, and a clock insertion of 326.3 ps where it has
-243.0 ps, which would hide hold misses at the chip. A chip that took release
-1.8's or 1.7's views must replace every Liberty model, SPEF and hand-off
-constraint file. The rest of this note describes release 1.8, whose design
-release 1.8.1 keeps.
+The block is signed off at two speed grades on one layout of each level:
+the nominal 800 ps (1.25 GHz), which is the product clock, and a fast grade
+of 750 ps (1.333 GHz), which is margin that sign-off holds (see *Speed
+grades*). This is release 1.8.2. It changes documents only and hands off the
+views of release 1.8.1 (commit e4a6b81), and every figure in this note is
+from the release 1.8.1 run (one ``make signoff`` on a clean checkout of that
+commit) unless it names another run. The layouts are release 1.8's, byte for
+byte, and the release 1.8.1 run repeats every figure of the release 1.8 run
+from the layouts and sign-off, but for the top's power by 0.004 mW. The
+top's final report, which times the partitions on their new models, moved by
+0.1 ps at most, and flat timing moved because it now reads sign-off's
+extraction (see *Clock*).
 
-Release 1.8 is revision E. It signs the same layout of each level off at two
-speed grades, the nominal 800 ps (1.25 GHz) and a fast grade of 750 ps
-(1.333 GHz), which is margin rather than a new rate (see *Speed grades*). The
-flow now closes both levels at the fast grade's constraints, and sign-off
-judges the same DEF, GDS and views at both grades. Synthesis and timing
-repair, working against the shorter period, closed the 50 ps by sizing and
-buffering the critical cones and swapping some of their cells to SLVT, with
-no RTL change and no register stage added. The fast grade has its own
-partition port budgets, each within 50 ps below its nominal one (*Partition
-port budgets*, Revision E). The clock trees keep revision D's structure with
-three changes from the run record *Fast grade: closing 750 ps*. Both write
-pair groups in front of the register files are always split, the
-partition's tree is built with leaves of 28 registers, and timing repair
-leaves the trees' nets alone.
-The top's root stays a ``BUFx16f``. There is still one partition layout,
-which the top places eight times.
-
-Nothing that is seen at the block's pins changes against release 1.7. Both
-LEFs are byte for byte those of release 1.7 (compared with ``cmp``), and so
-of release 1.3, and the nominal constraints and the partition's nominal port
-budgets are as they were. The chip's wiring to the block can stay as it is.
-The clock inside does change. In the release 1.8 run the block's registers
-clock at a mean of 389.3 ps after ``clk`` at SS and 219.7 ps at FF, which is
-21.8 ps and 11.5 ps later than release 1.7's 367.5 and 208.2 ps, so a chip
-tree that was balanced for release 1.7 must be balanced again (see *Clock*).
-The block draws 103.4 mW at 1.25 GHz in the top's sign-off of the release 1.8
-run, against 103.6 mW in release 1.7, and 110.0 mW at the fast grade (see
-*Power*).
-
-Release 1.8 can still be rebuilt from its commit, 8bb39fc, release 1.7 from
-771426d, release 1.6 from ff9370b, release 1.5 from faabeef, release 1.4
-from 5586f1f and release 1.3 from 4af7dd1.
+A chip that took the views of release 1.8 or 1.7 must replace every Liberty
+model, SPEF and hand-off constraint file. Release 1.8's top models had been
+timed with a slow view of the partitions at every corner, which put their
+``minimum_period`` on ``clk`` above 750 ps at TT and FF and gave the fast
+model a ``scan_out`` delay and a clock insertion about 225 ps and 83 ps too
+long, enough to hide hold misses at the chip (run record *Release 1.8.1
+run*). The LEF and GDS of both levels did not change (see *Outline and
+pins*), so the chip's wiring to the block can stay as it is. The clock
+inside did change in release 1.8: the block's registers clock 21.8 ps later
+at SS and 11.5 ps later at FF than in release 1.7, so a chip tree that was
+balanced for release 1.7 must be balanced again (see *Clock*).
 
 Views
 -----
@@ -94,10 +72,8 @@ checks below take the partition's hand-off views.
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - SS, TT, FF
      - the router's ``write_timing_model``, one session a corner on
-       ``6_final.odb`` and ``NAME.spef``, from the fast grade's functional
-       constraints less ``set_driving_cell``. At the top the partitions are
-       timed by their own models at the same corner. They serve both grades
-       (see *Hand-off timing models*).
+       ``6_final.odb`` and ``NAME.spef``. They serve both grades (see
+       *Hand-off timing models*).
    * - ``NAME.v``
      - all
      - the final stage, which leaves out tap and fill cells
@@ -114,27 +90,24 @@ checks below take the partition's hand-off views.
        ``NAME.spef`` with that corner's Liberty, then the mode's committed
        constraints, and writes them back with ``write_sdc``
 
-Each timing model is written in a session with its own corner alone, because
-with several corners loaded the timer gives the fast model the slow
-clock-to-output. The constraints behind it leave out ``set_driving_cell``,
-which the timer would otherwise count into every arc. The top's netlist names
-the partitions as ``dpoa_stream`` cells, so a flat netlist needs both files,
-and a flat timing run reads the partition's SPEF once for each instance
-(``read_spef -path``), as ``make checks`` does.
+The top's netlist names the partitions as ``dpoa_stream`` cells, so a flat
+netlist needs both files, and a flat timing run reads the partition's SPEF
+once for each instance (``read_spef -path``), as ``make checks`` does.
 
 Hand-off timing models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each model is timed as sign-off times its level. The session loads one
-corner's cell libraries and the register file's view, reads the final
-database with sign-off's extraction (``NAME.spef``) behind the built clock
-tree, and takes the fast grade's functional constraints less
-``set_driving_cell``. At the top the eight partitions are timed by the
-partition's hand-off model at the same corner, as the top's sign-off times
-them. Written from the nominal grade's constraints instead, every model is
-the same but for its library name, so one set serves both grades, and the
-chip picks the grade by the hand-off constraints that it times the model
-with.
+Each model is timed as sign-off times its level, in a session with its own
+corner alone, because with several corners loaded the timer gives the fast
+model the slow clock-to-output. The session loads that corner's cell
+libraries and the register file's view, reads the final database with
+sign-off's extraction (``NAME.spef``) behind the built clock tree, and takes
+the fast grade's functional constraints less ``set_driving_cell``, which the
+timer would otherwise count into every arc. At the top the eight partitions
+are timed by the partition's hand-off model at the same corner, as the top's
+sign-off times them. Written from the nominal grade's constraints instead,
+every model is the same but for its library name, so one set serves both
+grades (see *Speed grades*).
 
 The ``minimum_period`` on ``clk`` is the clock period less the worst setup
 slack between two registers or macro pins of the level. Paths from and to
@@ -199,13 +172,6 @@ side. That rest is the two timers' delay calculation and not an input, since
 reading sign-off's own constraints and cell libraries into the model's
 session leaves the figure unchanged to 0.01 ps (run record *Release 1.8.1 run*).
 
-Both levels place their pins from release 1.3's abstracts
-(``flow/dpoa_stream/pins.txt`` and ``flow/dpoa_top/pins.txt``, written by
-``scripts/pins_from_lef.tcl``). The LEFs of the partition and the top in the
-release 1.8 run are each byte for byte those of the release 1.7 run (compared
-with ``cmp``), and so those of release 1.3. Outlines, pins and nominal
-budgets are as they were.
-
 Speed grades
 ~~~~~~~~~~~~
 
@@ -258,11 +224,8 @@ clock period and port delays of that grade's hand-off constraints. Each model
 also carries a ``minimum_period`` arc on ``clk``, which lies below both
 periods in every model of both levels (*Hand-off timing models*).
 
-Both grades pass sign-off on the layouts of release 1.8 in the release 1.8.1
-run. Setup is worst at SS and hold at FF in every run. Every figure is the
-release 1.8 run's but the top's power, which reads the partition's new
-models: its own cells take 6.846 mW at 800 ps and 7.301 mW at 750 ps,
-against 6.850 and 7.305 mW.
+Both grades pass sign-off in the release 1.8.1 run. Setup is worst at SS and
+hold at FF in every run.
 
 .. list-table:: Sign-off of the release 1.8.1 run at both grades
    :header-rows: 1
@@ -563,9 +526,12 @@ Outline and pins
 The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to
 M7 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across it. The stream
-partitions stand in one column, ``u_stream0`` at the south. The places below
-are from the top's LEF, which is release 1.3's in every release since, the
-release 1.8 run included.
+partitions stand in one column, ``u_stream0`` at the south. Both levels
+place their pins from release 1.3's abstracts (``flow/dpoa_stream/pins.txt``
+and ``flow/dpoa_top/pins.txt``, written by ``scripts/pins_from_lef.tcl``),
+and the LEFs of both levels in the release 1.8.1 run are byte for byte those
+of release 1.7, 1.8 and so of release 1.3 (compared with ``cmp``). The places
+below are from the top's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +594,7 @@ points, and its own sign-off run takes its supply there
 
 Power is counted at TT with the activity of each level's own sustained bench
 run, and both levels are judged on one basis, each run's own power. The fast
-configurations run the same workload at 750 ps. In the release 1.8 run the
-partition takes 12.06 mW at 800 ps in its own sign-off, of which 5.86 mW is
+configurations run the same workload at 750 ps. The partition takes 12.06 mW at 800 ps in its own sign-off, of which 5.86 mW is
 its logic and 6.20 mW its four register files at their Liberty figure, and
 12.83 mW at 750 ps, of which 6.25 mW is logic and 6.58 mW the register files.
 A register file port takes a clock edge only when it is enabled, so each
@@ -638,14 +603,14 @@ sign-off takes each partition at its own run's power of the same grade, read
 from the partition's sign-off run, and no partition power is typed into
 ``signoff/dpoa_top.toml`` or ``signoff/dpoa_top_fast.toml``.
 
-.. list-table:: Power in sign-off, release 1.7 and the release 1.8 run (mW)
+.. list-table:: Power in sign-off, release 1.7 and the release 1.8.1 run (mW)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Part
      - Release 1.7, 800 ps
-     - Release 1.8, 800 ps
-     - Release 1.8, 750 ps
+     - Release 1.8.1, 800 ps
+     - Release 1.8.1, 750 ps
    * - partition
      - 12.11
      - 12.06
@@ -657,7 +622,7 @@ from the partition's sign-off run, and no partition power is typed into
    * - the top's own cells
      - 6.74
      - 6.85
-     - 7.31
+     - 7.30
    * - eight partitions in the top's run
      - 96.87
      - 96.51
@@ -672,8 +637,12 @@ the same energy on each word (27.83 nJ for the partition's run at 800 ps and
 27.76 nJ at 750 ps) in a shorter cycle. Leakage, about 0.53 mW in a partition
 and most of it the register files', does not scale with the clock. Every
 figure meets its grade's goals (*Design plan*, Power targets and Speed
-grades). The partition's tree draws 1.587 mW at 800 ps in place of
-1.643 mW, and the top's 1.773 mW in place of 1.720 mW (sign-off's clock
+grades). The release 1.8 run gave the same figures but the top's own cells,
+6.850 and 7.305 mW against 6.846 and 7.301 mW, because the top's sign-off
+reads the partitions' pin capacitance from their models, which release 1.8.1
+renewed. In the release 1.8 run the
+partition's tree drew 1.587 mW at 800 ps where release 1.7's drew 1.643 mW,
+and the top's 1.773 mW where release 1.7's drew 1.720 mW (sign-off's clock
 power). The record *Power of revision C* gives the figures by unit and its
 section Revision E the leakage and SLVT share.
 
@@ -682,8 +651,8 @@ partition's own power, or if a partition power is typed into the top's
 configuration. Beside that basis it gives the case of the specification's
 1.5 mW per register file, which is 11.86 mW a partition and 101.8 mW for the
 block at 800 ps, and 12.25 and 105.3 mW at 750 ps. The static drop is shared
-as 1% inside each partition and 2% at the top, and the two add. The figures
-below come from the release 1.8 run, ``check-ir`` for the nominal grade in
+as 1% inside each partition and 2% at the top, and the two add. The
+``check-ir`` figures below are in, for the nominal grade,
 ``build/checks/dpoa_top/ir.log`` and for the fast grade in ``ir_fast.log``.
 
 .. list-table::
@@ -713,7 +682,7 @@ below come from the release 1.8 run, ``check-ir`` for the nominal grade in
    * - sum of both levels, ``check-ir``
      - each level's own run
      - 1.12%, 1.09%
-     - 1.19%, 1.17%
+     - 1.19%, 1.16%
    * - sum of both levels, ``check-ir``
      - 1.5 mW per register file
      - 1.11%, 1.09%
@@ -732,8 +701,10 @@ and 1.93 mV on VSS at 800 ps. The top's own part in ``check-ir`` rose from
 0.78% and 0.77% to 0.82% on both rails at 800 ps, while the top's own cells
 went from 6.74 to 6.85 mW. Its worst points are still in the west strip, at
 ``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um) and at the clock buffer
-``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9 um). We did not trace
-the rise further, since the top's cells were all placed again.
+``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9 um), at 800 ps. At
+750 ps the release 1.8.1 run finds the same 6.1 mV on VDD at the filler
+beside that buffer, ``FILLER_808_191``. We did not trace the rise further,
+since the top's cells were all placed again.
 
 Sign-off's model joins each hardened partition's whole current at one node at
 its centre, while the layout feeds each partition at the 99 crossings a rail,
@@ -749,7 +720,7 @@ Clock
 ``clk`` is the only clock, 1.25 GHz in the functional mode (750 ps at the
 fast grade) and 100 MHz in scan shift. Revision E keeps revision D's trees
 (*Design plan*, section Clocking), built in the flow at the fast grade's
-constraints, with the three changes named at the top of this note. The runs
+constraints. The runs
 that led to them are in the run record *Fast grade: closing 750 ps*, and the
 earlier trees and their attempts in *Clock trees by branch*. The same trees
 serve both grades, since the uncertainty and derates do not change with the
@@ -762,19 +733,19 @@ microns long. Each of the 74 logic clock gates stands at the centroid of its
 registers and drives them with no buffer behind it, except the two write
 pair groups and the secondary store's read data group, whose gates drive two
 buffers each. The tree's leaves hold about 28 registers, and every register
-sits five cells from the pin. In the partition's final report of the release
-1.8 run the registers' mean insertion delay is 206.3 ps at SS and 116.6 ps
+sits five cells from the pin. In the partition's final report the
+registers' mean insertion delay is 206.3 ps at SS and 116.6 ps
 at FF (211.9 and 120.4 ps in release 1.7), and their skew is 19.5 ps at SS
-and 20.1 ps at FF (17.9 ps at both). The clock tree table of the same layout
-counts 183 tree cells, against 217 in release 1.7.
+and 20.1 ps at FF (17.9 ps at both). The clock tree table of the release 1.8
+run counts 183 tree cells, against 217 in release 1.7.
 
 At the top the tree was built again around that partition, with a
 ``BUFx16f`` at the root. It feeds the partitions' ``clk`` pins at 182.8 to
 192.2 ps at SS and 105.4 to 109.9 ps at FF (162.2 to 170.8 and 94.7 to
 103.5 ps in release 1.7), and the block's own 2,535 registers at a mean of
 389.3 ps at SS and 219.7 ps at FF, with a skew of 20.1 and 18.1 ps (367.5 and
-208.2 ps, skew 36.8 and 19.2 ps). Flat timing and the top's final report
-agree on both means. The tree feeds each partition's ``clk`` pin ahead of the
+208.2 ps, skew 36.8 and 19.2 ps), as the top's final report gives them.
+Flat timing gives 389.4 and 220.3 ps. The tree feeds each partition's ``clk`` pin ahead of the
 top's registers by about the partition's own insertion, so that both sides
 of each partition boundary see about the same arrival. The chip's tree should
 feed ``clk`` so that the block's registers line up with the router's and the
@@ -793,24 +764,24 @@ smallest input slew of their tables they read:
 
    * - Corner
      - Latest, release 1.7
-     - Latest, release 1.8
+     - Latest, release 1.8.1
      - Earliest, release 1.7
-     - Earliest, release 1.8
+     - Earliest, release 1.8.1
    * - SS
      - 218.82
-     - 213.45
+     - 213.16
      - 99.95
-     - 104.31
+     - 104.54
    * - TT
      - 161.46
-     - 157.64
+     - 157.69
      - 72.85
-     - 76.88
+     - 77.10
    * - FF
      - 130.75
-     - 126.32
+     - 126.45
      - 58.03
-     - 61.62
+     - 61.83
 
 The models are written without the ``BUFx4`` that the partition's
 constraints put on every input, ``clk`` included, since the top drives the
@@ -820,7 +791,7 @@ The table gives the arrival at each partition's ``clk`` pin from the top's
 final report, and the mean arrival at the partition's 3,419 registers from
 flat timing.
 
-.. list-table:: Clock arrival at each partition in the release 1.8 run (ps)
+.. list-table:: Clock arrival at each partition in the release 1.8.1 run (ps)
    :header-rows: 1
 
    * - Instance
@@ -831,59 +802,65 @@ flat timing.
    * - ``u_stream0``
      - 184.2
      - 106.9
-     - 389.7
-     - 223.6
+     - 394.5
+     - 227.5
    * - ``u_stream1``
-     - 183.4
+     - 183.3
      - 106.1
-     - 388.6
-     - 222.4
+     - 392.8
+     - 225.8
    * - ``u_stream2``
      - 182.8
      - 105.4
-     - 388.3
-     - 221.8
+     - 390.7
+     - 223.7
    * - ``u_stream3``
      - 183.5
      - 106.0
-     - 389.1
-     - 222.6
+     - 392.0
+     - 224.9
    * - ``u_stream4``
      - 192.2
      - 109.8
-     - 399.3
-     - 226.7
+     - 405.8
+     - 231.0
    * - ``u_stream5``
      - 192.2
      - 109.9
-     - 399.3
-     - 226.8
+     - 406.3
+     - 231.4
    * - ``u_stream6``
      - 184.5
      - 106.5
-     - 389.7
-     - 222.8
+     - 393.9
+     - 225.8
    * - ``u_stream7``
      - 185.1
      - 107.0
-     - 390.5
-     - 223.5
+     - 395.1
+     - 227.0
 
-So each partition's registers clock between 1.0 ps before and 10.0 ps after
-the top's at SS, and between 2.1 and 7.1 ps after them at FF, where release
-1.7 had 6.9 to 15.8 ps and 7.0 to 16.0 ps. On the paths across each
-boundary, the launching and capturing registers' clocks differ by at most
-17.1 ps at SS (into ``u_stream5``) and 18.7 ps at FF (out of ``u_stream0``),
-against 26.4 and 26.0 ps in release 1.7. Flat timing allows 5% of the
-period, 40 ps at 800 ps and 37.5 ps at 750 ps (*Partition port budgets*,
-Revision E).
+So each partition's registers clock between 1.3 and 16.9 ps after the top's
+at SS, and between 3.4 and 11.1 ps after them at FF. On the router's
+extraction, which flat timing read up to the release 1.8 run, the same
+layouts gave 1.0 ps before to 10.0 ps after and 2.1 to 7.1 ps after. On
+sign-off's extraction the partitions' registers clock 2.4 to 7.0 ps later at
+SS, while the top's keep their mean, and we did not trace which nets make
+that difference (run record *Release 1.8.1 run*).
+
+On the paths across each boundary, the launching and capturing registers'
+clocks differ by at most 24.5 ps at SS (into ``u_stream5``) and 22.5 ps at
+FF (into ``u_stream5`` and out of ``u_stream0``). The same layouts gave 17.1
+and 18.7 ps on the router's extraction, and release 1.7 gave 26.4 and
+26.0 ps. Flat timing allows 5% of the period, 40 ps at 800 ps and 37.5 ps at
+750 ps (*Partition port budgets*, Clock across the boundary).
 
 Inside the partition the register files are clocked from an earlier branch of
 its tree. Each register file has its own ``BUFx12f`` at the north end of its
 pin channel, joined to the entry buffer's net after the tree is built, and
 both of its port gates (``ICGx8DC``) stand beside that buffer, so the advance
 is taken at the register file's clock pin, after the gate. In the
-partition's final report of the release 1.8 run those pins are reached at
+partition's final report those pins are reached at
 119.5 to 123.8 ps at SS (115.6 to 119.8 ps in release 1.7). The earliest
 register that launches into them clocks 81.7 ps after the latest of them at
 SS and 45.6 ps at FF (85.3 and 45.5 ps), and the registers' mean follows
@@ -930,9 +907,10 @@ table, 464.8 ps in release 1.5 and 512.8 ps in release 1.6 against a budget
 of 550 ps. The top's tree stage padded the paths from the partitions'
 ``scan_out`` pins to the top's ``scan_out`` ports for hold against a
 reference register chosen on bare wires, and the padding delays those paths
-at SS too. In the release 1.8 run the figure is 503.4 ps at 800 ps
-(``scan_out[0]`` at ``u_stream6``), 46.6 ps inside the budget, and 478.4 ps
-at 750 ps against the fast budget of 520 ps. That path, to the top's
+at SS too. Flat timing now gives 507.9 ps at 800 ps (``scan_out[0]`` at
+``u_stream6``), 42.1 ps inside the budget, and 482.9 ps at 750 ps against
+the fast budget of 520 ps (503.4 and 478.4 ps on the router's extraction in
+the release 1.8 run). That path, to the top's
 ``scan_out[24]``, still passes a hold buffer (``hold2933``, a ``BUFx4``
 behind ``load_slew3568``), although sign-off finds 77.4 ps of hold at FF on
 that port. The path to ``irq[4]`` now passes none, only its register, an
@@ -940,7 +918,7 @@ inverter and the output buffer, and keeps 54.0 ps of hold at FF. In release
 1.7 it passed ``hold5150`` (77.9 ps at SS). We did not trace which round
 added ``hold2933``.
 
-In the top's sign-off of the release 1.8 run the router inputs keep at least
+In the top's sign-off the router inputs keep at least
 +90.5 ps of setup at SS at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]``
 into ``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold
 at FF (``rtr_data[39]``), where release 1.7 kept +98.8 and +9.9 ps. The top's
@@ -952,7 +930,7 @@ at FF at both grades, is a scan path from the spare flop
 ``spare_link0_south_sdfhx1_2`` to the scan input of
 ``u_link0.g_lane[0].u_scrambler.lane_out[14]`` (+8.0 ps in release 1.7).
 
-.. list-table:: Port budgets of the block, and the clock they count from (release 1.8 run, flat timing)
+.. list-table:: Port budgets of the block, and the clock they count from (release 1.8.1 run, flat timing)
    :header-rows: 1
    :widths: 24 24 16 18 18
 
@@ -964,33 +942,32 @@ at FF at both grades, is a scan path from the spare flop
    * - ``rtr_*`` inputs
      - arrive at most 440 ps after the clock edge
      - 440 ps
-     - ``clk`` + 389.3 ps
-     - ``clk`` + 219.7 ps
+     - ``clk`` + 389.4 ps
+     - ``clk`` + 220.3 ps
    * - ``phy0_*``, ``phy1_*`` outputs
      - 320 ps left outside the block, with a 4 fF load
      - 320 ps
-     - ``clk`` + 389.3 ps
-     - ``clk`` + 219.7 ps
+     - ``clk`` + 389.4 ps
+     - ``clk`` + 220.3 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` inputs
      - arrive at most 400 ps after the clock edge
      - 375 ps
-     - ``clk`` + 389.3 ps
-     - ``clk`` + 219.7 ps
+     - ``clk`` + 389.4 ps
+     - ``clk`` + 220.3 ps
    * - ``rtr_ready``, ``irq``, ``scan_out`` outputs
      - 400 ps left outside the block
      - 375 ps
-     - ``clk`` + 389.3 ps
-     - ``clk`` + 219.7 ps
+     - ``clk`` + 389.4 ps
+     - ``clk`` + 220.3 ps
    * - every port in scan shift
      - 4 ns, inputs and outputs alike
      - 4 ns
-     - ``clk`` + 389.3 ps
-     - ``clk`` + 219.7 ps
+     - ``clk`` + 389.4 ps
+     - ``clk`` + 220.3 ps
 
-Each timer chooses the reference register in its own session. In the
-release 1.8 run flat timing took
-``u_link0.g_lane[1].u_scrambler.state[11]`` at SS and
-``u_link0.shadow_stream[27]`` at FF, each at the mean. The top's sign-off
+Each timer chooses the reference register in its own session. Flat timing
+took ``u_link0.shadow_stream[66]`` at SS and ``u_link0.shadow_stream[1]`` at
+FF, each at the mean. The top's sign-off
 took ``u_link1.active_stream[123]`` at SS and ``u_demux.hop_id[75]`` at FF.
 The hand-off constraints name their own (see *Constraints*).
 
@@ -1005,7 +982,7 @@ outputs at SS in all three timers.
    * - Timer
      - Counted from, release 1.7
      - Release 1.7
-     - Release 1.8
+     - Release 1.8 and 1.8.1
    * - flat timing
      - early arrival of its reference plus reconvergence credit,
        338.1 + 20.5 ps
@@ -1024,20 +1001,19 @@ Flat timing counts the 400 ps outside the block from the early arrival of
 its reference, and gives back the pessimism of the clock path that the
 reference shares with the launching register. Sign-off's timer counts from
 the late arrival of its reference and gives no credit, which in release 1.7
-put its required time 46 ps after flat timing's. In the release 1.8 run
+put its required time 46 ps after flat timing's. Since release 1.8
 sign-off counts from ``u_link1.active_stream[123]`` at 418.3 ps, and the path
 has lost its hold buffer, so it keeps +214.4 ps at 800 ps and +189.4 ps at
 750 ps. Its least ``irq`` slack is now on ``irq[0]`` (+189.7 ps at 800 ps).
-The top's final report of the release 1.8 run times 750 ps and lists only
-its worst endpoints, and no flat session was run for ``irq[4]``, so those two
+Since release 1.8 the top's final report times 750 ps and lists only its
+worst endpoints, and no flat session was run for ``irq[4]``, so those two
 figures were not measured again. Every figure meets.
 
 The partition's own port budgets, one set for all eight places at each grade,
 are in the *Partition port budgets* tables with the worst flat slack of each
 port group. Revision E left the nominal set as it was and added the fast
 set. The top's flow holds the fast set, and flat timing checks every port of
-every instance against the set of each grade at SS and FF in the release 1.8
-run.
+every instance against the set of each grade at SS and FF.
 
 Reset
 -----
@@ -1093,7 +1069,7 @@ flip-flops shifts out the complement of what was shifted in.
      - as shifted in
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists of the release 1.8 run, the top's with the
+through the final netlists of the release 1.8.1 run, the top's with the
 partition's in each place. The partition's chains hold all of its 3,419
 flip-flops, its 20 spare flops among them (3,409 in release 1.5, whose
 chains held 852 or 853). The top's chains are as in release 1.5 and hold its
@@ -1110,7 +1086,7 @@ alone. They stand in clusters beside the logic that a change is most likely
 to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
 and a small one five gates, one scan flop and a tie. The cell mix and the
 places of the clusters are given in the *Design plan* (section Spare cells).
-The final layouts of the release 1.8 run hold these. The counts are the
+The final layouts hold these. The counts are the
 spare stage's, and the areas those of the cells in the final DEF:
 
 .. list-table::
@@ -1153,79 +1129,112 @@ on the partition of release 1.5. The
 spares are part of each level's netlist and GDS. A chip flow that flattens
 the block must keep them, although their outputs drive nothing. Sign-off
 needs no setting for them, and its equivalence and structure checks passed
-with them in all four sign-off runs of the release 1.8 run.
+with them in all four sign-off runs of the release 1.8.1 run.
 
 Status and open items
 ---------------------
 
-All four configurations give SIGNOFF PASS on the layouts of the release 1.8
-run, ``dpoa_stream`` and ``dpoa_stream_fast`` with 28 checks passed each and
-``dpoa_top`` and ``dpoa_top_fast`` with 29. The block is signed off at
-1.25 GHz and at the fast grade. The logs of ``make checks`` on those layouts
-that this note quotes all pass: the hand-off constraints, flat timing and
-the model check at both grades, ``check-ir`` at both grades, the scan flush,
-the four-state runs, the fast budget window, the register file hold, the
-fixed latencies and the lockstep gating check. No
-fast-grade target is missed, so ``signoff/pending`` holds nothing under the
-fast configurations' names.
+In the release 1.8.1 run all four configurations give SIGNOFF PASS,
+``dpoa_stream`` and ``dpoa_stream_fast`` with 29 checks passed each and
+``dpoa_top`` and ``dpoa_top_fast`` with 30. The block is signed off at
+1.25 GHz and at the fast grade. In the same run ``make checks`` passed
+(the hand-off constraints read back, flat timing and the model check at both
+grades, the models' minimum period, ``check-ir`` at both grades, the scan
+flush, the four-state runs, floorplan and targets, the fast budget window,
+the register file hold, equivalence of the final partition netlist, the
+fixed latencies and the lockstep gating check), and ``make checks-fail`` saw
+each of them fail on its bad input. No fast-grade target is missed, so
+``signoff/pending`` holds nothing under the fast configurations' names.
 
 Three targets of revision D are still missed. Each stands in
-``signoff/pending``, and none keeps sign-off from passing. The figures below
-are those of the release 1.8 run, at both grades, since the trees and hold do
-not depend on the period:
+``signoff/pending``, and none keeps sign-off from passing. The trees and hold
+do not depend on the period, so each figure holds at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 24 46 30
 
    * - Item
-     - Release 1.8
+     - Release 1.8.1 run
      - Target
    * - ``partition_sram_clock_pins``
-     - register file clock pins reached at 119.5 to 123.8 ps at SS (115.6
-       to 119.8 ps in release 1.7)
+     - register file clock pins reached at 119.5 to 123.8 ps at SS
+       (115.6 to 119.8 ps in release 1.7)
      - at most 110 ps
    * - ``partition_register_skew``
      - skew among the partition's registers 19.5 ps at SS and 20.1 ps at FF
        (17.9 ps at both in release 1.7)
      - no more than release 1.6's 15.0 and 12.0 ps
    * - ``top_earliest_margins``
-     - earliest budget margins at FF of 27.4 ps (``in_*``), 26.9 ps
-       (``cfg_*``), 34.3 ps (``rst_n``), 25.5 ps (``out_req``) and 19.7 ps
-       (``scan_in``)
+     - earliest budget margins at FF on the router's extraction, as release
+       1.6 was measured: 27.4 ps (``in_*``), 26.9 ps (``cfg_*``), 34.3 ps
+       (``rst_n``), 25.5 ps (``out_req``) and 19.7 ps (``scan_in``). On
+       sign-off's extraction, which flat timing now reads: 23.0, 22.4, 29.3,
+       21.2 and 14.9 ps.
      - no less than release 1.6's 26.7, 24.4, 35.4, 24.8 and 27.9 ps
 
-Of the earliest margins, ``in_*``, ``cfg_*`` and ``out_req`` are now above
-release 1.6's figures, and ``rst_n`` and ``scan_in`` are still below them.
-Every port is within its budget at both corners and both grades
-(*Partition port budgets*, Revision E). The attempts on each item up to
-release 1.7 are in *Clock trees by branch*. Revision E made no attempt on
-them, and both figures of the partition's tree moved further from their
-targets.
+On the router's extraction ``rst_n`` and ``scan_in`` stay below release
+1.6's margins and the other three groups are above them. Release 1.6 has no
+figure on sign-off's extraction. Every port is within its budget at both
+corners and both grades (*Partition port budgets*, Release 1.8.1). The
+attempts on each item are in *Clock trees by branch* and *Fast grade:
+closing 750 ps*. Revision E made no attempt on them, and both figures of the
+partition's tree moved further from their targets.
 
-These weaknesses still hold:
+These weaknesses are known:
 
-* The register files are black boxes in the GDS and rest on a typical-only
-  timing and power view, so every power and IR figure, and every path that
-  starts or ends at a register file, is an estimate at both grades (see
-  *Estimates*).
-* The static IR drop of both levels is judged at each run's own power and,
-  in ``check-ir``, also at the specification's 1.5 mW per register file. The
-  partition's drop at that power is its sign-off figure scaled, an
-  estimate.
-* In scan shift ``check_setup`` leaves 2,749 endpoints of the partition and
-  1,134 of the top untimed behind gated clocks. Sign-off times them.
-* Two mutant survivors remain, one at each level, the same as in release
-  1.7. Both were read against the RTL as changing no output, and no proof
-  was run for them (*Mutant survivors*, Revision D).
-* Each timing model's ``minimum_period`` lies 0.5 to 3.3 ps above
-  sign-off's figure, because the router's timer and sign-off's differ in a
-  few cells' delays (*Hand-off timing models*). Release 1.8's and 1.7's top
-  models, whose figures rose above the period toward the fast corner, must
-  not be used (run record *Release 1.8.1 run*).
-* The top's outputs keep different setup slack in each timer, since each
-  counts from its own reference register (see *Clock*). Every figure meets.
-  The flat and final report figures of ``irq[4]`` were not measured again
-  for the release 1.8 run.
-* The path to the top's ``scan_out[24]`` passes a hold buffer that its hold
-  slack does not need (see *Clock*). We did not trace which round added it.
+* **Register files.** They are black boxes in the GDS, with a typical-only
+  timing and power view that charges a clock edge whether or not the port
+  is enabled, so every power and IR figure and every path that starts or
+  ends at a register file is an estimate (see *Estimates*).
+* **The flow's extraction.** The flow's stages and the top's budget views
+  time on the router's own extraction, which reads 9.4% more capacitance
+  than sign-off's. Setup reads worse there and hold across the partition
+  boundaries 4 to 5 ps better, so the flow closed hold on figures that
+  sign-off's extraction lowers. Flat timing on sign-off's extraction still
+  meets every hold (+9.4 ps at FF). We did not trace which nets make the
+  partitions' registers clock 2.4 to 7.0 ps later on sign-off's extraction.
+* **The top's flow is sensitive to its inputs.** Budget views made from the
+  corrected partition models, which differ by at most 0.6 ps on an arc, took
+  the top's global route to -38.3 ps, so the budget views keep a partition
+  model on the router's extraction as their base (see *Views*). The top's
+  tree builder also changed its root and depth with small changes in the
+  partition's model, so the root is fixed in the settings, as is the
+  partition's leaf size.
+* **Timing models.** Each model's ``minimum_period`` lies 0.5 to 3.3 ps
+  above sign-off's figure, because the router's timer and sign-off's differ
+  in a few cells' delays, and the two pick different worst paths inside the
+  partition (*Hand-off timing models*). The arcs of the partition's TT
+  model, and those of the top's models other than ``minimum_period``, are
+  checked by nothing in this project.
+* **The partition's worst setup path is a port path.** It is ``cfg_data[1]``
+  into its input register at +6.9 ps at both grades, since the fast budget
+  leaves the same time inside as the nominal one (see *Speed grades*). The
+  margin that the fast grade buys at 1.25 GHz is on the partition's inside
+  paths and on the top's.
+* **Entry buffer.** The partition's entry buffer costs the top about 23 ps
+  of clock insertion. It was kept for the partition's own insertion target
+  (*Clock trees by branch*, Attempts).
+* **IR model.** Sign-off joins each partition's whole current at one node,
+  while ``check-ir`` draws it at the 99 crossings a rail (see *Power*). The
+  partition's drop at 1.5 mW per register file is its sign-off figure
+  scaled, an estimate.
+* **Scan shift in the flow's timer.** ``check_setup`` leaves 2,749 endpoints
+  of the partition and 1,134 of the top untimed behind gated clocks in shift.
+  Sign-off times them.
+* **Mutant survivors.** One survivor remains at each level, the same two as
+  in release 1.7. Both were read against the RTL as changing no output, and
+  no proof was run for them (*Mutant survivors*, Revision D).
+* **Limits of the project's own checks.** The lockstep check of the clock
+  gating compares with ``scan_en`` low and random stimulus on fixed seeds,
+  needs the repository's history and runs in ``make checks``, not in CI. The
+  workload run is 2,885 cycles from reset, so its read-side duty includes
+  the loop's start. The floorplan check counts the spare cells of each
+  region and does not measure their distance to the logic.
+* **Top outputs.** Each timer counts the outputs from its own reference
+  register, so their setup slack differs by timer (see *Clock*). Every
+  figure meets. The flat and final report figures of ``irq[4]`` were not
+  measured again after release 1.7.
+* **Hold buffer on ``scan_out[24]``.** The path to that port passes a hold
+  buffer that its hold slack does not need (see *Clock*). We did not trace
+  which round added it.
