@@ -24,11 +24,17 @@ seen there, counted the way the budget counts it:
 
 A budget covers the top when its latest delay is at least the latest seen and
 its earliest delay is at most the earliest seen. Flat timing checks this for
-every port at both corners and fails on any port outside its budget. The flat
-figures use the flow's own extraction of both levels. The shift mode is not
-part of flat timing. Its budgets are 4 ns latest and 0 ns earliest on every
-port (40% of the 10 ns period), except the scan inputs, whose earliest delay
-follows the functional one.
+every port at both corners and fails on any port outside its budget.
+
+Up to release 1.8 flat timing read the router's own extraction of each
+level's final layout (``6_final.spef``). From release 1.8.1 it reads the
+hand-off views of both levels, whose SPEF is sign-off's extraction (OpenROAD's
+extraction of the final DEF), with the same netlists. Every section below
+names the run that its figures come from, and that run fixes the extraction.
+
+The shift mode is not part of flat timing. Its budgets are 4 ns latest and
+0 ns earliest on every port (40% of the 10 ns period), except the scan
+inputs, whose earliest delay follows the functional one.
 
 Before the rebudget
 -------------------
@@ -1000,11 +1006,12 @@ is in brackets (``u_streamN``).
        this grade against 400 ps.
 
 The release 1.8 layouts were laid out at the fast budgets. Their flat
-timing, with the partition's netlist and parasitics in all eight places,
-gives each group's worst slack over the eight instances at both grades. Hold
-is the same at both, since neither the earliest budgets nor the clocks
-depend on the period. The least margin is the smaller of latest budget less
-latest seen and earliest seen less earliest budget, at the fast grade.
+timing in the release 1.8 run, with the partition's netlist and the router's
+extraction in all eight places, gives each group's worst slack over the
+eight instances at both grades. Hold is the same at both, since neither the
+earliest budgets nor the clocks depend on the period. The least margin is the
+smaller of latest budget less latest seen and earliest seen less earliest
+budget, at the fast grade.
 
 .. list-table::
    :header-rows: 1
@@ -1095,23 +1102,23 @@ latest seen and earliest seen less earliest budget, at the fast grade.
 Every port meets in every instance at both corners and both grades, and
 every budget of both sets covers what the top gives. The boundary skew is
 at most 17.1 ps at SS (into ``u_stream5``) and 18.7 ps at FF (out of
-``u_stream0``), within the 40 ps window at both grades (26.4 and 26.0 ps in
-release 1.7). Inside the instances the worst setup path keeps 13.0 ps at
-750 ps and 63.0 ps at 800 ps (the loop's first multiplier stage, from
-``u_regs.kp[26]`` into ``u_dpll.u_mult_p.partial[3][16]``).
+``u_stream0``), within the window of both grades, 40 ps at 800 ps and
+37.5 ps at 750 ps (26.4 and 26.0 ps in release 1.7). Inside the instances
+the worst setup path keeps 13.0 ps at 750 ps and 63.0 ps at 800 ps (the
+loop's first multiplier stage, from ``u_regs.kp[26]`` into
+``u_dpll.u_mult_p.partial[3][16]``).
 
-Against release 1.6, the earliest margins at FF of ``rst_n`` (34.3 ps
-against 35.4) and ``scan_in`` (19.7 ps against 27.9) are still lower, while
-the other three groups of the pending row are back above release 1.6's
-(``in_data`` 27.4 against 26.7, ``cfg_valid`` 26.9 against 24.4,
-``out_req`` 25.5 against 24.8).
+Against release 1.6 (the revision C table), both on the router's extraction,
+the earliest margins at FF of ``rst_n`` and ``scan_in`` are still lower,
+while those of the other three groups of the pending row (``in_*``,
+``cfg_*`` and ``out_req``) are back above release 1.6's.
 
 Release 1.8.1: flat timing on sign-off's extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.8.1 flat timing reads the hand-off views of both levels,
 whose SPEF is sign-off's extraction, where the table above read the router's
-own. The layouts are the same. The release 1.8.1 run gives, in the same
+own. The layouts are release 1.8's. The release 1.8.1 run gives, in the same
 form:
 
 .. list-table::
@@ -1202,14 +1209,17 @@ form:
 
 On sign-off's extraction the partitions' registers clock 2.4 to 7.0 ps later
 at SS and 1.9 to 4.6 ps later at FF than on the router's, while the top's
-registers keep their mean. The inputs therefore gain 4 to 15 ps of setup and
-lose 5 to 8 ps of hold at FF, and the outputs lose 3 to 8 ps of setup and
-gain 2 to 4 ps of hold. Every port still meets and every budget of both sets
-still covers what the top gives, so no budget changes. The boundary skew is
-at most 24.5 ps at SS (into ``u_stream5``) and 22.5 ps at FF, within the
-window. Release 1.6's margins were measured on the router's extraction, so
-the pending row keeps its comparison there and gives these figures beside
-it.
+registers keep their mean within 0.6 ps. The inputs therefore gain 4 to
+15 ps of setup and lose 5 to 8 ps of hold at FF, and the outputs lose 3 to
+8 ps of setup and gain 2 to 4 ps of hold. Every port still meets and every
+budget of both sets still covers what the top gives, so no budget changes.
+The registers of ``u_stream4`` and ``u_stream5`` moved most, 6.5 and 7.0 ps
+at SS, and that raised the largest boundary skew (*Clock across the
+boundary*). We did not trace which nets of the two extractions make the
+difference. Release 1.6 has no figure on sign-off's extraction, so the
+pending row ``top_earliest_margins`` keeps its comparison with release 1.6
+on the router's extraction, from the release 1.8 run, and gives the least
+margins of this table beside it.
 
 How the top holds the budgets
 -----------------------------
@@ -1220,13 +1230,20 @@ short, so the top's placement and repair saw slack at every partition port
 and had no reason to stay within the budgets. In top-9, built on the
 partition's own views after the scan input change, three groups moved outside
 them, although every flat slack was positive. The top's flow therefore times
-the partition by budget views up to its ECO. A budget view is the routed
-partition's own view with every port arc set from the budgets in the
-partition's functional constraints, counted from the mean clock arrival at its
-registers (211.9 ps behind ``clk`` at SS and 120.4 ps at FF for the revision
-D partition of the release 1.7 run), so that the top sees a partition that
-uses all of its budgets. The final reports, sign-off and flat
-timing use the partition's own views.
+the partition by budget views up to its ECO, so that the top sees a partition
+that uses all of its budgets. A budget view is a model of the routed
+partition with every port arc set from the budgets of the flow's grade (the
+fast grade's since release 1.8), counted from the mean clock arrival at its
+registers. In the release 1.8.1 run that mean is 206.3 ps behind ``clk`` at
+SS and 116.6 ps at FF. Since release 1.8.1 the model under a budget view is
+timed on the router's own extraction, as release 1.8's hand-off model was,
+and is not handed off (``build/dpoa_stream/layout_models/``). The hand-off
+models are timed on sign-off's extraction. Budget views made from them differ
+by fractions of a picosecond and still put the top's global route short of
+setup, so the top's flow keeps the router's extraction under its budget
+views (*Release 1.8.1 run*, The fix). The top's final reports and sign-off
+time the partition by its hand-off model of each corner, and flat timing by
+its netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1256,14 +1273,10 @@ timing use the partition's own views.
 Flat timing by instance
 -----------------------
 
-Worst slack in ps of the paths that end inside each instance (from the top
-or within it) and of the paths out through its outputs, from the release 1.4
-run (revision B). The paths inside are the same in all eight places. The
-worst paths out are those from the partition's scan outputs to the top's
-``scan_out`` ports. In release 1.3 the same columns read 30.5 ps into every
-instance and 106.9 to 108.2 ps out at SS, and 10.4 ps in and 44.4 to 55.5 ps
-out for hold at FF. Setup at FF is judged too, and reads at least 357.5 ps in
-and 242.3 ps out.
+For each instance flat timing gives the worst slack of the paths that end
+inside it (from the top or within it) and of the paths out through its
+outputs. The table gives them from the release 1.8.1 run at 800 ps, on
+sign-off's extraction. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1277,91 +1290,91 @@ and 242.3 ps out.
      - Hold FF, in
      - Hold FF, out
    * - ``u_stream0``
-     - 23.3
-     - 122.5
-     - 28.7
-     - 105.2
-     - 10.4
-     - 56.9
+     - 67.4
+     - 94.3
+     - 32.1
+     - 112.7
+     - 10.5
+     - 52.4
    * - ``u_stream1``
-     - 23.3
-     - 124.6
-     - 28.7
-     - 103.0
-     - 10.4
-     - 54.7
+     - 67.4
+     - 94.5
+     - 32.1
+     - 112.2
+     - 10.5
+     - 51.4
    * - ``u_stream2``
-     - 23.3
-     - 125.1
-     - 28.7
-     - 103.3
-     - 10.4
-     - 60.3
+     - 67.4
+     - 96.7
+     - 32.1
+     - 109.9
+     - 10.5
+     - 49.2
    * - ``u_stream3``
-     - 23.3
-     - 122.4
-     - 28.7
-     - 104.5
-     - 10.4
-     - 54.8
+     - 67.4
+     - 97.6
+     - 32.1
+     - 118.4
+     - 10.5
+     - 53.1
    * - ``u_stream4``
-     - 23.3
-     - 121.9
-     - 28.7
-     - 106.6
-     - 10.4
-     - 56.8
+     - 67.4
+     - 84.9
+     - 32.1
+     - 108.0
+     - 10.5
+     - 46.4
    * - ``u_stream5``
-     - 23.3
-     - 155.0
-     - 28.7
-     - 102.8
-     - 10.4
-     - 45.0
+     - 67.4
+     - 86.0
+     - 32.1
+     - 107.6
+     - 10.5
+     - 46.3
    * - ``u_stream6``
-     - 23.3
-     - 138.2
-     - 28.7
-     - 105.3
-     - 10.4
-     - 48.6
+     - 67.4
+     - 93.1
+     - 32.2
+     - 110.5
+     - 10.5
+     - 47.3
    * - ``u_stream7``
-     - 23.3
-     - 137.5
-     - 28.7
-     - 106.2
-     - 10.4
-     - 49.1
+     - 67.4
+     - 91.6
+     - 32.2
+     - 100.0
+     - 10.5
+     - 42.9
 
-Before the rebudget the same columns read 22.5 and 70.4 to 120.4 ps for
-setup, and 10.2 and 42.4 to 64.3 ps for hold at FF. Setup inside an instance,
-23.3 ps at SS, is a path of the loop's multiplier, from ``u_regs.kp`` to
-``u_dpll.u_mult_p``, which the partition's own sign-off reads at +24.8 ps.
+The paths inside are the same in all eight places. Setup inside each
+instance, 67.4 ps at SS, is the loop's first multiplier stage, from
+``u_regs.kp[26]`` to ``u_dpll.u_mult_p.partial[3][17]``, where the
+partition's own sign-off in the same run reads +72.3 ps. The worst paths out
+are those from the partition's scan outputs to the top's ``scan_out`` ports.
+``u_stream4`` has the least setup out (``scan_out[2]``), and ``u_stream7``
+the least hold out at FF. Setup at FF is judged too, and keeps 377.3 ps into
+every instance and at least 221.8 ps out (``u_stream5``). At 750 ps every
+setup figure into an instance is 50 ps lower and every setup figure out of
+one 25 ps lower, since the top's ``scan_out`` ports have 375 ps outside at
+that grade against 400 ps. The hold figures are the same at both grades.
 
 Flat timing also judges every path of the whole design, those of the top alone
 included, at both corners, and reports the worst path that ends in the top.
-Each top port's budget counts from the clock arrival that the top's own
-sign-off uses for it, the top register nearest the mean arrival at the top's
-registers, and each partition port's budget from its own instance's
-registers. We do this because the constraints' helper would otherwise take the
-mean over the whole flat design, some 27,000 partition registers included, and time
-the router and PHY ports against another edge. Until release 1.2 flat timing
-did so: in top-7 it put the router port's reference 13.4 ps later than in the
-top's own analysis, and in the release 1.2 run ``rtr_data[40]`` to
-``u_demux.r1_data[40]`` read -4.0 ps flat, so the flat check left paths of the
-top alone to the top's sign-off. With the top's own reference the same path
-read +16.7 ps at SS in the release 1.3 run, the worst of the whole design,
-where the top's sign-off read +22.8 ps. With the partitions' Liberty views on
-the ``clk`` pins, the upper levels of the top's tree come out up to 5 ps
-slower than with the partitions' own wires, which delayed the capturing
-register's clock by 9.5 ps and the reference register's late arrival by only
-4.3 ps. Revision B pads the router inputs for hold on extracted wires only,
-and in the release 1.4 run the worst path that ends in the top reads
-+92.8 ps at SS, from ``u_link1.slot[3]`` to ``u_link1.out_req[3]``. The worst
-path of the whole design at SS is the loop's multiplier path inside each
-partition, at +23.3 ps. At FF the worst is a hold path of the top's own scan
-chain, from the spare flop ``spare_link1_south_sdfhx1_2`` to
-``u_link1.mtp[4]``, at +8.3 ps (the top's sign-off reads +5.0 ps at FF).
+Each top port's budget counts from the top register nearest the mean clock
+arrival at the top's 2,535 registers, as in the top's own sign-off, and each
+partition port's budget from its own instance's registers. We do this because
+the constraints' helper would otherwise take the mean over the whole flat
+design, some 27,000 partition registers included, and time the router and
+PHY ports against another edge. In the release 1.8.1 run the top's mean is
+389.4 ps at SS and 220.3 ps at FF, and flat timing takes
+``u_link0.shadow_stream[66]`` at SS and ``u_link0.shadow_stream[1]`` at FF
+as the reference, each at the mean. The worst path that ends in the top reads
++79.5 ps at SS, from ``u_link1.slot[5]`` to ``u_link1.out_req[2]``, where the
+top's sign-off reads +80.6 ps on the same path. The worst path of the whole
+design at SS is the multiplier path above. At FF the worst is a hold path of
+the top's own scan chain, from the spare flop ``spare_link0_south_sdfhx1_2``
+to ``u_link0.g_lane[0].u_scrambler.lane_out[14]``, at +9.4 ps, the figure
+and path of the top's sign-off.
 
 Clock across the boundary
 -------------------------
@@ -1372,10 +1385,14 @@ boundary see the same clock. Flat timing measures how well that lines up. Each
 register's arrival is taken midway between its early and late arrival, so that
 the 5% OCV derate, which moves launch and capture apart on every path, is not
 counted as skew. Over the 50 worst paths into and out of each instance, the
-largest skew (capture less launch) must stay within 5% of the period, 40 ps,
-the window that sign-off allows the port registers of one level. The table
-gives the mean clock arrival at each instance's registers and that skew, from
-the release 1.4 run. Times are in ps.
+largest skew (capture less launch) must stay within 5% of the period, the
+window that sign-off allows the port registers of one level: 40 ps at 800 ps
+and 37.5 ps at 750 ps. The check was seen to fail on a partition instance
+made three times slower (``make checks-fail``).
+
+The table gives the mean clock arrival at each instance's registers and that
+skew, from the release 1.8.1 run at 800 ps, on sign-off's extraction. At
+750 ps every figure is the same. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1389,73 +1406,73 @@ the release 1.4 run. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 389.1
-     - 222.1
-     - 9.3
-     - -28.9
-     - 19.5
-     - -19.9
+     - 394.5
+     - 227.5
+     - 17.1
+     - -18.5
+     - 20.8
+     - -22.5
    * - ``u_stream1``
-     - 386.8
-     - 219.8
-     - 11.2
-     - -26.5
-     - 16.4
-     - -17.6
-   * - ``u_stream2``
-     - 386.5
-     - 221.2
-     - -6.5
-     - -25.3
-     - 17.8
-     - -19.5
-   * - ``u_stream3``
-     - 388.3
-     - 219.6
+     - 392.8
+     - 225.8
      - 15.3
-     - -27.1
-     - 14.0
-     - -17.2
-   * - ``u_stream4``
-     - 390.6
-     - 221.8
-     - 12.7
-     - -30.1
-     - 17.9
-     - -22.6
-   * - ``u_stream5``
-     - 371.2
-     - 214.8
      - -18.2
-     - 14.0
-     - 8.6
-     - -15.6
+     - 19.1
+     - -11.1
+   * - ``u_stream2``
+     - 390.7
+     - 223.7
+     - -7.7
+     - -10.3
+     - 15.2
+     - 8.8
+   * - ``u_stream3``
+     - 392.0
+     - 224.9
+     - 11.8
+     - 9.2
+     - 15.2
+     - -15.9
+   * - ``u_stream4``
+     - 405.8
+     - 231.0
+     - 24.0
+     - -21.6
+     - 21.5
+     - -20.3
+   * - ``u_stream5``
+     - 406.3
+     - 231.4
+     - 24.5
+     - -22.1
+     - 22.5
+     - -21.4
    * - ``u_stream6``
-     - 381.2
-     - 218.5
-     - -8.5
-     - -22.6
-     - 23.8
-     - -20.0
+     - 393.9
+     - 225.8
+     - 10.4
+     - 7.4
+     - 16.5
+     - -16.4
    * - ``u_stream7``
-     - 381.9
-     - 219.2
-     - -8.5
-     - -23.4
-     - 23.9
-     - -21.2
+     - 395.1
+     - 227.0
+     - 11.6
+     - -8.6
+     - 17.2
+     - -17.6
 
-Every boundary is within the window at both corners, the largest skew being
-30.1 ps at SS and 23.9 ps at FF (23.7 and 20.0 ps in release 1.3). The
-assemblers' pair registers clock up to 30 ps before the partitions' output
-registers at SS (``u_stream4``), which costs the outputs that much of their
-setup budget. At the inputs the demux's R4 registers clock from 18 ps after
-the partitions' input registers (``u_stream5``) to 15 ps before them
-(``u_stream3``) at SS.
-
-An earlier version of this table took the launch at its late arrival and the
-capture at its early one, the pair that the setup check uses. That mixes the
-OCV derate into the skew, and read 34 to 81 ps, which looked like a tree that
-missed the partitions by that much. The check now judges the skew and was
-seen to fail on a partition instance made three times slower (``make
-checks-fail``).
+Every boundary is within the window at both corners and both grades. Every
+partition's registers clock after the mean of the top's registers (given
+above) at both corners, those of ``u_stream4`` and ``u_stream5`` the latest.
+At SS the top's launching registers clock from 24.5 ps before the
+partitions' input registers (``u_stream5``, the largest skew at SS) to
+7.7 ps after them (``u_stream2``). An early launch gives the inputs that
+much more of their setup budget and takes as much of their hold. The top's
+capturing registers clock from 22.1 ps before the partitions' output
+registers (``u_stream5``) to 9.2 ps after them (``u_stream3``), and an early
+capture costs the outputs that much of their setup budget. At FF the largest
+skew is 22.5 ps, into ``u_stream5`` and out of ``u_stream0``. The largest
+skew at SS is higher than in the release 1.8 run on the router's extraction
+(Revision E), for the reason given in *Release 1.8.1: flat timing on
+sign-off's extraction*.

@@ -646,7 +646,8 @@ few microns long, so the driver that the constraints put on every input
 (``BUFx4``) sees no long wire. The tree is built on the entry buffer's net
 alone, with leaves of about 28 registers. Every register, gated or not,
 sits five cells from the pin, and the registers' mean insertion is about
-206 ps at SS and 117 ps at FF.
+206 ps at SS and 117 ps at FF (the partition's final report, release 1.8.1
+run).
 
 .. image:: images/dpoa_stream_clock_tree.png
    :width: 700
@@ -674,7 +675,8 @@ that SRAM's own buffer at the north end of its pin channel. The four buffers
 hang on the entry buffer's net beside the tree, and are joined after the
 tree is built, since the tree builder would otherwise balance them with the
 registers. Each takes the fastest size that keeps the advance within the
-band. The SRAM pins are reached at about 121 ps at SS, through three cells.
+band. The SRAM pins are reached through three cells, at about 121 ps at SS
+in that report.
 
 The logic's clock gates (see Revision C) are the leaf drivers of their
 groups. Each stands at its registers' centroid, takes the smallest size
@@ -696,14 +698,16 @@ the partition's own insertion delay, taken from its timing model, so that
 the registers on both sides of every boundary see the same clock arrival.
 The top's mean has no fixed figure of its own: it follows the partitions'
 pins plus their model insertion, and is judged by the boundary skew, within
-the 40 ps port window, and by the earliest port budget margins at both
-corners. The root is a ``BUFx16f``, since the trunk runs 280 um each way
-along the west strip. The pins are fed at about 185 ps at SS and the top's
-registers clock at about 389 ps.
+the port window of 5% of the period, and by the earliest port budget margins
+at both corners. The root is a ``BUFx16f``, since the trunk runs 280 um each
+way along the west strip. In the release 1.8.1 run the pins are fed at 183
+to 192 ps at SS (the top's final report), and the top's registers clock at
+about 389 ps (389.4 ps in flat timing).
 
 The trees serve both speed grades (see *Port budgets*, Speed grades). The
-clock uncertainty, derates and skew windows are the same at 750 and 800 ps,
-and the trees are built once, in the flow at the fast grade's constraints.
+clock uncertainty and derates are the same at 750 and 800 ps, the skew
+windows are 5% of each grade's period (37.5 and 40 ps), and the trees are
+built once, in the flow at the fast grade's constraints.
 Timing repair is kept off the trees' nets, because its last setup steps
 otherwise buffer a leaf wire and move a register's clock.
 
@@ -1224,9 +1228,12 @@ with the reason for each change.
 The top is laid out after the partition, so it must be built to the
 partition's budgets rather than to its real port paths, which are short and
 would let the top spend more than the budget. Up to its ECO the top's flow
-times each partition by a budget view, the partition's own Liberty view with
-every port arc set from these budgets. Flat timing then checks every port of
-every instance against its budget at both corners.
+times each partition by a budget view, a Liberty model of the routed
+partition timed on the router's own extraction, with every port arc set from
+these budgets. That model is not handed off. The hand-off models are timed on
+sign-off's extraction (*Partition port budgets*, How the top holds the
+budgets). Flat timing then checks every port of every instance against its
+budget at both corners.
 
 The scan inputs are the one exception to a full timing check. The kit's scan
 flop keeps setup and hold arcs on SI that do not depend on SE, so holding
