@@ -577,7 +577,7 @@ plan. The runs named below are the revision E runs of the fast grade record
        fast miss stands pending under the fast configuration's name.
      - the verdicts of the release run
      - closed: SIGNOFF PASS for all four configurations in the release 1.8
-       run, and no fast-grade row in ``signoff/pending``
+       and 1.8.1 runs, and no fast-grade row in ``signoff/pending``
    * - E5. Revision E's first means, SLVT on the critical cones, broke
        revision C's rule that the SLVT share must not grow, and the nominal
        goals rested on no Vt swap.
