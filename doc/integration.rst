@@ -3,35 +3,39 @@ Integration notes
 
 ``dpoa_top`` is handed to chip integration as a hard block with its own
 power mesh up to M9. Inside it, the eight copies of ``dpoa_stream`` are hard
-blocks too, each with its own abstract and timing views. This note gives what
-the chip needs to place the block, power it, clock it, reset it and test it.
-Ports and their behaviour are specified in *Ports, registers and behaviour*,
-and the floorplan and budgets in the *Design plan*.
+blocks too, each with its own abstract and timing views. Each partition holds
+four SRAMs, the kit's two-port register file ``fakeregfile_128x64``, which
+this note calls register files. This note gives what the chip needs to place
+the block, power it, clock it, reset it and test it. Ports and their
+behaviour are specified in *Ports, registers and behaviour*, and the
+floorplan and budgets in the *Design plan*.
 
-The block is signed off at two speed grades on one layout of each level:
-the nominal 800 ps (1.25 GHz), which is the product clock, and a fast grade
-of 750 ps (1.333 GHz), which is margin that sign-off holds (see *Speed
-grades*). This is release 1.8.2. It changes documents only and hands off the
-views of release 1.8.1 (commit e4a6b81), and every figure in this note is
-from the release 1.8.1 run (one ``make signoff`` on a clean checkout of that
+The block is signed off at two speed grades on one layout of each level: the
+nominal 800 ps (1.25 GHz), which is the product clock, and a fast grade of 750
+ps (1.333 GHz), which is margin that sign-off holds (see *Speed grades*). This
+is release 1.8.2. It changes documents and records only and hands off the
+views of release 1.8.1 (commit e4a6b81), and every figure in this note is from
+the release 1.8.1 run (one ``make signoff`` on a clean checkout of that
 commit) unless it names another run. The layouts are release 1.8's, byte for
-byte, and the release 1.8.1 run repeats every figure of the release 1.8 run
-from the layouts and sign-off, but for the top's power by 0.004 mW. The
-top's final report, which times the partitions on their new models, moved by
-0.1 ps at most, and flat timing moved because it now reads sign-off's
-extraction (see *Clock*).
+byte, and the release 1.8.1 run repeats every summary figure of the release
+1.8 run's sign-off but the top's power, by 0.004 mW. The top's sign-off and
+final report time the partitions on their models, which release 1.8.1 renewed,
+so the top's endpoints on paths through a partition's pins moved by up to 11.2
+ps (about 2,100 of its 12,228 endpoints) while no worst slack moved. Flat
+timing moved because it now reads sign-off's extraction (see *Clock*).
 
-A chip that took the views of release 1.8 or 1.7 must replace every Liberty
-model, SPEF and hand-off constraint file. Release 1.8's top models had been
-timed with a slow view of the partitions at every corner, which put their
+A chip that took the views of any release before 1.8.1 must replace every
+Liberty model, SPEF and hand-off constraint file. Release 1.8's top models had
+been timed with a slow view of the partitions at every corner, which put their
 ``minimum_period`` on ``clk`` above 750 ps at TT and FF and gave the fast
 model a ``scan_out`` delay and a clock insertion about 225 ps and 83 ps too
-long, enough to hide hold misses at the chip (run record *Release 1.8.1
-run*). The LEF and GDS of both levels did not change (see *Outline and
-pins*), so the chip's wiring to the block can stay as it is. The clock
-inside did change in release 1.8: the block's registers clock 21.8 ps later
-at SS and 11.5 ps later at FF than in release 1.7, so a chip tree that was
-balanced for release 1.7 must be balanced again (see *Clock*).
+long, enough to hide hold misses at the chip (run record *Release 1.8.1 run*).
+The LEF of both levels is the same as in every release since 1.3 (see
+*Outline and pins*), so the chip's wiring to the block can stay as it is. The
+GDS changed in release 1.8 and not since. The clock inside changed in release
+1.8 too, and the block's registers clock 21.8 ps later at SS and 11.5 ps later
+at FF than in release 1.7, so a chip tree that was balanced for release 1.7
+must be balanced again (see *Clock*).
 
 Views
 -----
@@ -41,11 +45,17 @@ Views
 are in ``build/dpoa_stream/views/`` and ``build/dpoa_top/views/``. All are
 written from the final stage of that layout, and the final DEF stays beside
 that stage's database as ``6_final.def``. Nothing built is committed. Times
-are in ps and loads in fF, in the constraints and in the Liberty files. In
-the table, ``NAME`` is ``dpoa_stream`` or ``dpoa_top``.
+are in ps and loads in fF, in the constraints and in the Liberty files. The
+corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C), and IR drop is given as a share of 0.70 V. In the table, ``NAME`` is
+``dpoa_stream`` or ``dpoa_top``.
 
 The benches read their vectors from ``tests/cases``, relative to the
 repository's root, where sign-off runs them. Nothing is copied before a run.
+
+The router named in this note and in the flow is the place-and-route tool,
+whose timer and extraction the flow's stages use. The USB4 router appears
+only as the block's router port (``rtr_``).
 
 The top's layout is built around the partition's budget views (see
 *Partition port budgets*), made from the routed partition of the same build.
@@ -106,8 +116,9 @@ the fast grade's functional constraints less ``set_driving_cell``, which the
 timer would otherwise count into every arc. At the top the eight partitions
 are timed by the partition's hand-off model at the same corner, as the top's
 sign-off times them. Written from the nominal grade's constraints instead,
-every model is the same but for its library name, so one set serves both
-grades (see *Speed grades*).
+the SS and FF models of both levels differed from these in their library
+name alone (compared with ``diff``, the TT models were not compared), so one
+set serves both grades (see *Speed grades*).
 
 The ``minimum_period`` on ``clk`` is the clock period less the worst setup
 slack between two registers or macro pins of the level. Paths from and to
@@ -119,6 +130,8 @@ that the table leaves out. No absence is allowed. The sign-off column is
 the same figure from sign-off's own timing at the fast grade: 750 ps less
 the worst setup slack of an endpoint whose worst path starts at a register,
 in the release 1.8.1 run.
+
+.. The minimum period check reads the grades of each model from this table.
 
 .. list-table:: Hand-off timing models
    :header-rows: 1
@@ -177,10 +190,12 @@ Speed grades
 
 The product runs ``clk`` at 1.25 GHz, the nominal grade. The fast grade,
 750 ps (1.333 GHz), is no DisplayPort rate, since 1.333 GHz on the PHY port
-matches no line rate, and the product clock stays 1.25 GHz. It is margin
-that sign-off holds. A block that closes 750 ps keeps about 50 ps more setup
-slack at SS when it runs at 1.25 GHz, which the chip can spend on supply
-droop, ageing or a slow process split. Both grades use 25 ps setup and 8 ps
+matches no line rate, and the product clock stays 1.25 GHz. The grade is
+margin that sign-off holds. Run at 1.25 GHz, the paths inside the partition
+and the top's own paths keep about 50 ps more setup slack at SS, which the
+chip can spend on supply droop, ageing or a slow process split. The
+partition's port paths do not, since each is judged against its budget at
+each grade (see below). Both grades use 25 ps setup and 8 ps
 hold uncertainty, 5% OCV, and 10 ns in scan shift. The router input delay
 stays 440 ps and the PHY output delay 320 ps at both grades. The top's other
 ports have half the period outside, 400 ps at 800 ps and 375 ps at 750 ps.
@@ -251,27 +266,16 @@ hold at FF in every run.
      - +10.5 ps
      - +9.4 ps
      - +9.4 ps
-   * - power
-     - 12.06 mW
-     - 12.83 mW
-     - 103.36 mW
-     - 109.97 mW
-   * - of which logic (partition) or own cells (top)
-     - 5.86 mW
-     - 6.25 mW
-     - 6.85 mW
-     - 7.30 mW
-   * - static IR drop, VDD and VSS
-     - 0.30%, 0.28%
-     - 0.31%, 0.29%
-     - 0.95%, 1.16%
-     - 1.01%, 1.23%
+
+Power and IR drop of each configuration are given under *Power*.
 
 The partition's worst setup path is the same at both grades, ``cfg_data[1]``
 into ``u_regs.cfg_data_q[1]``, because its fast budget of 460 ps leaves the
 inside the same 290 ps at 750 ps that the nominal 510 ps leaves at 800 ps.
 The top's worst path, from ``u_link1.slot[5]`` to ``u_link1.out_req[2]``,
-loses exactly the 50 ps. Hold does not depend on the period.
+loses exactly the 50 ps. Hold does not depend on the period. Flat timing,
+which times the port paths across the boundary, gives ``cfg_*`` 184.6 ps of
+setup at 800 ps and 134.6 ps at 750 ps.
 
 Constraints
 ~~~~~~~~~~~
@@ -316,18 +320,21 @@ files name the clock pins of these registers:
      - ``u_demux.g_pair[1].r4_data[57]``
      - ``u_demux.g_pair[1].r4_data[34]``
 
-In the functional modes these are the registers that sign-off itself takes
-at each corner (the reference line of its endpoint tables in the release
-1.8 and 1.8.1 runs). Release 1.8's files, timed on the router's extraction,
-named another register in every functional file
+In the functional modes these are the registers that sign-off itself takes at
+each corner (the reference line of its endpoint tables in the release 1.8 and
+1.8.1 runs). Release 1.8's files, timed on the router's extraction, named
+another register in every functional file
 (``u_sdp_store.g_word[3].hi_half[0]`` at the partition's SS, for example),
-since among 3,419 registers of the
-partition the one nearest the mean moves with any change in the extracted
-wires. The two functional grades name the same register at each corner,
-because the clock arrivals do not depend on the period. Each file names one
-register for all of its budgets. In scan shift the timer passes no edge
-through a clock gate whose test enable is held high (see *Checks*), so the
-registers behind the gates drop out of the mean in that mode.
+since among 3,419 registers of the partition the one nearest the mean moves
+with any change in the extracted wires. The two functional grades name the
+same register at each corner, because the clock arrivals do not depend on the
+period. Each file names one register for all of its budgets. In scan shift the
+timer passes no edge through a clock gate whose test enable is held high (see
+*Checks*), so the registers behind the gates drop out of the mean in that
+mode. Sign-off's shift runs take the register of its functional runs at each
+corner, since its timer passes the edges through the gates, so in scan shift
+the hand-off files and sign-off count from different registers. With 4 ns
+budgets in a 10 ns period we did not measure that difference.
 
 Sign-off times one corner a session and takes that corner's own register, so
 each file does the same, and a corner must be timed with its own file. One
@@ -369,9 +376,10 @@ off.
        clean in both functional modes. In scan shift it reports 2,749
        unconstrained endpoints in the partition and 1,134 in the top, with
        the committed constraints as well, as in release 1.7. A clock gate
-       whose test enable is held high passes no edge in OpenSTA, so the scan
-       inputs of the flops behind it are left untimed. Sign-off times those
-       paths.
+       whose test enable is held high passes no edge in OpenSTA, so the
+       flops behind it launch and capture nothing in that mode, and the scan
+       inputs that they feed are left untimed, those of some flops on the
+       plain clock too. Sign-off times those paths.
    * - partition models, SS and FF
      - ``make -f flow/flow.mk DESIGN=dpoa_top check-model``, with
        ``FLAT_GRADE=fast`` for the fast grade, below
@@ -403,16 +411,19 @@ The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``check-model`` times the top on the partition's slow and fast models, as the
-top's final reports and its sign-off do, on the top's ``6_final.odb`` and
-the views' SPEF. It compares the worst slack at each partition port over the eight
+top's final reports and its sign-off do, on the top's ``6_final.odb`` and the
+views' SPEF. It compares the worst slack at each partition port over the eight
 instances with what ``check-flat`` found there with both netlists and their
-parasitics, in every check that flat timing makes: setup and hold at SS, and
-hold at FF. Flat timing makes no setup check at FF, so neither does this
-one. The top's port budgets count from the register that flat timing chose
-at the same corner (the reference named in ``flat_slow.txt`` and
-``flat_fast.txt``), so that the scan ports, whose paths start or end at the
-top's own scan ports, differ by the model alone. The same models are checked
-at both grades, with each grade's constraints for the top.
+parasitics, in the checks that judge the budgets: setup and hold at SS, and
+hold at FF. Flat timing also reports setup at FF, which the budgets and this
+check leave out, since it holds with over 200 ps. The top's port budgets count
+from the register that flat timing chose at the same corner (the reference
+named in ``flat_slow.txt`` and ``flat_fast.txt``), so that the scan ports,
+whose paths start or end at the top's own scan ports, differ by the model
+alone. The same models are checked at both grades, with each grade's
+constraints for the top.
+
+.. The model check reads both limits from the next sentence.
 
 The model must agree with flat timing on every port group at SS and FF
 within 5 ps on the optimistic side and 10 ps on the pessimistic side, where
@@ -479,15 +490,16 @@ A positive difference is optimism of the model. The model is at most 0.4 ps
 optimistic (``cfg_*`` hold at FF and ``scan_out`` hold at SS) and at most
 0.5 ps pessimistic (setup at SS of ``cfg_*``, ``alarm`` and ``scan_out``),
 both sides on sign-off's extraction. Release 1.8's model, on the router's
-extraction, read 0.4 ps and 0.6 ps. With the release 1.8.1 models against
-flat timing on the router's extraction the check failed, 5.1 ps optimistic
-on ``rst_n`` and 5.9 ps on ``out_req`` setup at SS, because the two sides
-were then extracted apart. In every group the model and flat
-timing find the worst port at the same instance. Every setup figure at
-750 ps is its 800 ps figure less 50.0 ps, and the hold figures are the same
-at both grades, because these paths run from register to register across the
-boundary and only the period changes. Scan inputs take no setup check in the
-functional mode.
+extraction, was at most 0.4 ps optimistic and 0.6 ps pessimistic. Checked
+against flat timing on the router's extraction, the release 1.8.1 models
+failed, 5.1 ps optimistic on ``rst_n`` and 5.9 ps on ``out_req`` setup at
+SS, because the two sides were then extracted apart. In every group the
+model and flat timing find the worst port at the same instance. Every setup
+figure at 750 ps is its 800 ps figure less 50.0 ps, but ``scan_out``'s,
+which is 25.0 ps less, since the top's ``scan_out`` ports have 375 ps
+outside at the fast grade against 400 ps. The hold figures are the same at
+both grades, because only the period changes. Scan inputs take no setup
+check in the functional mode.
 
 The scan ports need care, because a partition's timing model leaves a clock
 gate's delay out of the arcs of a scan port whose first or last flip-flop
@@ -640,11 +652,10 @@ figure meets its grade's goals (*Design plan*, Power targets and Speed
 grades). The release 1.8 run gave the same figures but the top's own cells,
 6.850 and 7.305 mW against 6.846 and 7.301 mW, because the top's sign-off
 reads the partitions' pin capacitance from their models, which release 1.8.1
-renewed. In the release 1.8 run the
-partition's tree drew 1.587 mW at 800 ps where release 1.7's drew 1.643 mW,
-and the top's 1.773 mW where release 1.7's drew 1.720 mW (sign-off's clock
-power). The record *Power of revision C* gives the figures by unit and its
-section Revision E the leakage and SLVT share.
+renewed. In the release 1.8 run the partition's tree drew 1.587 mW at 800 ps
+where release 1.7's drew 1.643 mW, and the top's 1.773 mW where release 1.7's
+drew 1.720 mW (sign-off's clock power). The record *Power of revision C* gives
+the figures by unit and its section Revision E the leakage and SLVT share.
 
 ``check-ir`` fails if the top's run counts other than eight times the
 partition's own power, or if a partition power is typed into the top's
@@ -702,9 +713,9 @@ and 1.93 mV on VSS at 800 ps. The top's own part in ``check-ir`` rose from
 went from 6.74 to 6.85 mW. Its worst points are still in the west strip, at
 ``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um) and at the clock buffer
 ``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9 um), at 800 ps. At
-750 ps the release 1.8.1 run finds the same 6.1 mV on VDD at the filler
-beside that buffer, ``FILLER_808_191``. We did not trace the rise further,
-since the top's cells were all placed again.
+750 ps the worst VDD point, 6.1 mV, is the filler ``FILLER_808_191`` beside
+``load_slew3699``. We did not trace the rise further, since the top's cells
+were all placed again.
 
 Sign-off's model joins each hardened partition's whole current at one node at
 its centre, while the layout feeds each partition at the 99 crossings a rail,
@@ -717,15 +728,17 @@ strip, 0.13 points below sign-off on VDD and 0.34 points below it on VSS at
 Clock
 -----
 
-``clk`` is the only clock, 1.25 GHz in the functional mode (750 ps at the
-fast grade) and 100 MHz in scan shift. Revision E keeps revision D's trees
-(*Design plan*, section Clocking), built in the flow at the fast grade's
-constraints. The runs
-that led to them are in the run record *Fast grade: closing 750 ps*, and the
-earlier trees and their attempts in *Clock trees by branch*. The same trees
-serve both grades, since the uncertainty and derates do not change with the
-period. The skew windows of 5% of the period do, to 37.5 ps at 750 ps, and
-the trees meet the tighter one.
+``clk`` is the only clock, 1.25 GHz in the functional mode (750 ps at the fast
+grade) and 100 MHz in scan shift. The trees keep revision D's structure
+(*Design plan*, section Clocking) with the changes of revision E: both write
+pair groups always split, leaves of 28 registers in the partition, a
+``BUFx16f`` root at the top, and timing repair kept off the trees' nets. They
+are built in the flow at the fast grade's constraints. The runs that led to
+them are in the run record *Fast grade: closing 750 ps*, and the earlier trees
+and their attempts in *Clock trees by branch*. The same trees serve both
+grades, since the uncertainty and derates do not change with the period. The
+skew windows of 5% of the period do, to 37.5 ps at 750 ps, and the trees meet
+the tighter one.
 
 In the partition a ``BUFx12f`` beside the ``clk`` pin drives the trunk to the
 tree and the register files' branches, so the pin's own net is a few
@@ -739,20 +752,20 @@ at FF (211.9 and 120.4 ps in release 1.7), and their skew is 19.5 ps at SS
 and 20.1 ps at FF (17.9 ps at both). The clock tree table of the release 1.8
 run counts 183 tree cells, against 217 in release 1.7.
 
-At the top the tree was built again around that partition, with a
-``BUFx16f`` at the root. It feeds the partitions' ``clk`` pins at 182.8 to
-192.2 ps at SS and 105.4 to 109.9 ps at FF (162.2 to 170.8 and 94.7 to
-103.5 ps in release 1.7), and the block's own 2,535 registers at a mean of
-389.3 ps at SS and 219.7 ps at FF, with a skew of 20.1 and 18.1 ps (367.5 and
-208.2 ps, skew 36.8 and 19.2 ps), as the top's final report gives them.
-Flat timing gives 389.4 and 220.3 ps. The tree feeds each partition's ``clk`` pin ahead of the
-top's registers by about the partition's own insertion, so that both sides
-of each partition boundary see about the same arrival. The chip's tree should
-feed ``clk`` so that the block's registers line up with the router's and the
-PHYs'. The port budgets below count from the clock at the block's registers,
-not from the ``clk`` pin. The top's sign-off, which times the partitions on
-their models, reports a mean clock arrival of 389.5 ps at SS and 220.3 ps at
-FF (375.1 and 213.9 ps in release 1.7).
+At the top the tree was built again around that partition, with a ``BUFx16f``
+at the root. It feeds the partitions' ``clk`` pins at 182.8 to 192.2 ps at SS
+and 105.4 to 109.9 ps at FF (162.2 to 170.8 and 94.7 to 103.5 ps in release
+1.7), and the block's own 2,535 registers at a mean of 389.3 ps at SS and
+219.7 ps at FF, with a skew of 20.1 and 18.1 ps (367.5 and 208.2 ps, skew 36.8
+and 19.2 ps), as the top's final report gives them. Flat timing gives 389.4
+and 220.3 ps. The tree feeds each partition's ``clk`` pin ahead of the top's
+registers by about the partition's own insertion, so that both sides of each
+partition boundary see about the same arrival. The chip's tree should feed
+``clk`` so that the block's registers line up with the router's and the PHYs'.
+The port budgets below count from the clock at the block's registers, not from
+the ``clk`` pin. The top's sign-off, which times the partitions on their
+models, reports a mean clock arrival of 389.5 ps at SS and 220.3 ps at FF
+(375.1 and 213.9 ps in release 1.7).
 
 The partition's timing models carry its insertion as the arcs
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. At the
@@ -859,17 +872,16 @@ Inside the partition the register files are clocked from an earlier branch of
 its tree. Each register file has its own ``BUFx12f`` at the north end of its
 pin channel, joined to the entry buffer's net after the tree is built, and
 both of its port gates (``ICGx8DC``) stand beside that buffer, so the advance
-is taken at the register file's clock pin, after the gate. In the
-partition's final report those pins are reached at
-119.5 to 123.8 ps at SS (115.6 to 119.8 ps in release 1.7). The earliest
-register that launches into them clocks 81.7 ps after the latest of them at
-SS and 45.6 ps at FF (85.3 and 45.5 ps), and the registers' mean follows
-them by 82.5 to 86.7 ps at SS and 44.0 to 47.8 ps at FF. The least hold
-slack at the 320 register file input pins is 122.5 ps at SS and 35.0 ps at
-FF, in both modes and at both grades, at ``u_ebuf.u_bank3.u_mem/wen_in``
-(129.1 and 34.3 ps in release 1.7). These come from the endpoint tables of
-the partition's two sign-off runs, as ``make -f flow/flow.mk
-DESIGN=dpoa_stream sram-hold`` reads them.
+is taken at the register file's clock pin, after the gate. In the partition's
+final report those pins are reached at 119.5 to 123.8 ps at SS (115.6 to 119.8
+ps in release 1.7). The earliest register that launches into them clocks 81.7
+ps after the latest of them at SS and 45.6 ps at FF (85.3 and 45.5 ps), and
+the registers' mean follows them by 82.5 to 86.7 ps at SS and 44.0 to 47.8 ps
+at FF. The least hold slack at the 320 register file input pins is 122.5 ps at
+SS and 35.0 ps at FF, in both modes and at both grades, at
+``u_ebuf.u_bank3.u_mem/wen_in`` (129.1 and 34.3 ps in release 1.7). These come
+from the endpoint tables of the partition's two sign-off runs, as
+``make -f flow/flow.mk DESIGN=dpoa_stream sram-hold`` reads them.
 
 The logic's clock gates, 74 in the partition and 11 at the top, stand beside
 the registers that they drive. In the partition each gate is the leaf driver
@@ -879,16 +891,17 @@ behind it. At the top the tree builder balances each gated branch with the
 rest of the register tree. Either way a gated register clocks like any
 other. Every gate takes its test enable from ``scan_en`` (see *Scan*).
 
-Every top port budget counts from one register, the top register nearest
-the mean clock arrival at the top's registers. Its arrival is that of the
-block's ``clk`` pin plus about the mean insertion delay. The timer takes the
+Every top port budget counts from one register, the top register nearest the
+mean clock arrival at the top's registers. Its arrival is that of the block's
+``clk`` pin plus about the mean insertion delay. The timer takes the
 register's late arrival for the latest delay and its early arrival for the
-earliest, and the 5% OCV derate spreads the two apart. For example, a word
-on ``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
-block's registers, at either grade, which is 829.3 ps after it reaches
-``clk`` at SS by the mean insertion delay. Sign-off counts it from the late
-arrival of its register at SS (``u_link1.active_stream[123]``, 418.3 ps), so
-the word is due 858.3 ps after the edge at ``clk``.
+earliest, and the 5% OCV derate spreads the two apart. For example, a word on
+``rtr_data`` must arrive at most 440 ps after the clock edge reaches the
+block's registers, at either grade, which is 829.3 ps after it reaches ``clk``
+at SS by the mean insertion delay of the top's final report (389.3 ps).
+Sign-off counts it from the late arrival of its register at SS
+(``u_link1.active_stream[123]``, 418.3 ps), so the word is due 858.3 ps after
+the edge at ``clk``.
 
 The flow's timer chooses that register as it reads the constraints. Up to
 release 1.6 every stage from the clock tree on read them on wires that were
@@ -902,31 +915,30 @@ wires, and the extra margin is gone. On release 1.6's top the flow and
 sign-off then differed by 1.5 to 3.8 ps on those inputs at FF, which comes
 from the two extractions.
 
-The same reading explains the scan outputs' latest figure in the budget
-table, 464.8 ps in release 1.5 and 512.8 ps in release 1.6 against a budget
-of 550 ps. The top's tree stage padded the paths from the partitions'
-``scan_out`` pins to the top's ``scan_out`` ports for hold against a
-reference register chosen on bare wires, and the padding delays those paths
-at SS too. Flat timing now gives 507.9 ps at 800 ps (``scan_out[0]`` at
-``u_stream6``), 42.1 ps inside the budget, and 482.9 ps at 750 ps against
-the fast budget of 520 ps (503.4 and 478.4 ps on the router's extraction in
-the release 1.8 run). That path, to the top's
-``scan_out[24]``, still passes a hold buffer (``hold2933``, a ``BUFx4``
-behind ``load_slew3568``), although sign-off finds 77.4 ps of hold at FF on
-that port. The path to ``irq[4]`` now passes none, only its register, an
-inverter and the output buffer, and keeps 54.0 ps of hold at FF. In release
-1.7 it passed ``hold5150`` (77.9 ps at SS). We did not trace which round
-added ``hold2933``.
+The same reading explains the scan outputs' latest figure in the budget table,
+464.8 ps in release 1.5 and 512.8 ps in release 1.6 against a budget of 550
+ps. The top's tree stage padded the paths from the partitions' ``scan_out``
+pins to the top's ``scan_out`` ports for hold against a reference register
+chosen on bare wires, and the padding delays those paths at SS too. Flat
+timing now gives 507.9 ps at 800 ps (``scan_out[0]`` at ``u_stream6``), 42.1
+ps inside the budget, and 482.9 ps at 750 ps against the fast budget of 520 ps
+(503.4 and 478.4 ps on the router's extraction in the release 1.8 run). That
+path, to the top's ``scan_out[24]``, still passes a hold buffer (``hold2933``,
+a ``BUFx4`` behind ``load_slew3568``), although sign-off finds 76.6 ps of hold
+at FF on that port (77.4 ps in the release 1.8 run). The path to ``irq[4]``
+now passes none, only its register, an inverter and the output buffer, and
+keeps 54.0 ps of hold at FF. In release 1.7 it passed ``hold5150`` (77.9 ps at
+SS). We did not trace which round added ``hold2933``.
 
-In the top's sign-off the router inputs keep at least
-+90.5 ps of setup at SS at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]``
-into ``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold
-at FF (``rtr_data[39]``), where release 1.7 kept +98.8 and +9.9 ps. The top's
-worst setup, +80.6 ps at SS at 800 ps and +30.6 ps at 750 ps, is the path
-from ``u_link1.slot[5]`` to ``u_link1.out_req[2]`` in the second assembler.
-The demux path that was worst in release 1.7 (+48.7 ps) now keeps more than
-40 ps at 750 ps (*Fast grade: closing 750 ps*). The top's worst hold, +9.4 ps
-at FF at both grades, is a scan path from the spare flop
+In the top's sign-off the router inputs keep at least +90.5 ps of setup at SS
+at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]`` into
+``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold at FF
+(``rtr_data[39]``), where release 1.7 kept +98.8 and +9.9 ps. The top's worst
+setup, +80.6 ps at SS at 800 ps and +30.6 ps at 750 ps, is the path from
+``u_link1.slot[5]`` to ``u_link1.out_req[2]`` in the second assembler. The
+demux path that was worst in release 1.7 (+48.7 ps) now keeps more than 40 ps
+at 750 ps (*Fast grade: closing 750 ps*). The top's worst hold, +9.4 ps at FF
+at both grades, is a scan path from the spare flop
 ``spare_link0_south_sdfhx1_2`` to the scan input of
 ``u_link0.g_lane[0].u_scrambler.lane_out[14]`` (+8.0 ps in release 1.7).
 
@@ -945,7 +957,7 @@ at FF at both grades, is a scan path from the spare flop
      - ``clk`` + 389.4 ps
      - ``clk`` + 220.3 ps
    * - ``phy0_*``, ``phy1_*`` outputs
-     - 320 ps left outside the block, with a 4 fF load
+     - 320 ps left outside the block
      - 320 ps
      - ``clk`` + 389.4 ps
      - ``clk`` + 220.3 ps
@@ -965,11 +977,15 @@ at FF at both grades, is a scan path from the spare flop
      - ``clk`` + 389.4 ps
      - ``clk`` + 220.3 ps
 
-Each timer chooses the reference register in its own session. Flat timing
-took ``u_link0.shadow_stream[66]`` at SS and ``u_link0.shadow_stream[1]`` at
-FF, each at the mean. The top's sign-off
-took ``u_link1.active_stream[123]`` at SS and ``u_demux.hop_id[75]`` at FF.
-The hand-off constraints name their own (see *Constraints*).
+Every input and output also has an earliest delay of 0 ps from the same
+register, which sets the hold side of each budget. The constraints
+drive every input from a ``BUFx4`` and load every output with 4 fF.
+
+Each timer chooses the reference register in its own session. Flat timing took
+``u_link0.shadow_stream[66]`` at SS and ``u_link0.shadow_stream[1]`` at FF,
+each at the mean. The top's sign-off took ``u_link1.active_stream[123]`` at SS
+and ``u_demux.hop_id[75]`` at FF. The hand-off constraints name their own (see
+*Constraints*).
 
 The choice shows most on the top's outputs. In release 1.7 the path from
 ``u_demux.irq[4]`` to ``irq[4]`` had the least setup slack of the ``irq``
@@ -1082,12 +1098,12 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a late change can be made in metal
-alone. They stand in clusters beside the logic that a change is most likely
-to touch. A full cluster holds 26 gates, four scan flops and two tie cells,
-and a small one five gates, one scan flop and a tie. The cell mix and the
-places of the clusters are given in the *Design plan* (section Spare cells).
-The final layouts hold these. The counts are the
-spare stage's, and the areas those of the cells in the final DEF:
+alone. They stand in clusters beside the logic that a change is most likely to
+touch. A full cluster holds 26 gates, four scan flops and two tie cells, and a
+small one five gates, one scan flop and a tie. The cell mix and the places of
+the clusters are given in the *Design plan* (section Spare cells). The final
+layouts hold these. The counts are the spare stage's, and the areas those of
+the cells in the final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -1121,15 +1137,15 @@ Revisions C, D and E carry ECO 2 in their RTL, so the 13 spares that release
 1.5 used for it are free again, and every spare of both levels is unused. A
 metal-only change maps its logic by hand onto the nearest clusters of the
 level's routed database, moves the inputs that it uses from the tie nets to
-its own nets, and routes only the nets that changed. A flop that it uses
-keeps its clock and its place in the chain. The spare flops have no reset,
-so where a change needs one it puts a gate in front of the data input. The
-run record *ECO 2: truncated packet flag in metal alone* shows such a change
-on the partition of release 1.5. The
-spares are part of each level's netlist and GDS. A chip flow that flattens
-the block must keep them, although their outputs drive nothing. Sign-off
-needs no setting for them, and its equivalence and structure checks passed
-with them in all four sign-off runs of the release 1.8.1 run.
+its own nets, and routes only the nets that changed. A flop that it uses keeps
+its clock and its place in the chain. The spare flops have no reset, so where
+a change needs one it puts a gate in front of the data input. The run record
+*ECO 2: truncated packet flag in metal alone* shows such a change on the
+partition of release 1.5. The spares are part of each level's netlist and GDS.
+A chip flow that flattens the block must keep them, although their outputs
+drive nothing. Sign-off needs no setting for them, and its equivalence and
+structure checks passed with them in all four sign-off runs of the release
+1.8.1 run.
 
 Status and open items
 ---------------------
@@ -1178,50 +1194,45 @@ On the router's extraction ``rst_n`` and ``scan_in`` stay below release
 figure on sign-off's extraction. Every port is within its budget at both
 corners and both grades (*Partition port budgets*, Release 1.8.1). The
 attempts on each item are in *Clock trees by branch* and *Fast grade:
-closing 750 ps*. Revision E made no attempt on them, and both figures of the
-partition's tree moved further from their targets.
+closing 750 ps*. Revision E made no attempt on them. Its partition tree, with
+leaves of 28 registers, took the registers' mean insertion from 221.4 to
+206.3 ps at SS and their skew from 12.1 and 15.8 ps at SS and FF to 19.5
+and 20.1 ps (layouts reve-2 and reve-4 of the fast grade record).
 
 These weaknesses are known:
 
 * **Register files.** They are black boxes in the GDS, with a typical-only
-  timing and power view that charges a clock edge whether or not the port
-  is enabled, so every power and IR figure and every path that starts or
-  ends at a register file is an estimate (see *Estimates*).
+  timing and power view. The view charges every clock edge that reaches a
+  port's pin, and the port gates stop the edges of idle ports, so the power
+  follows the enables. Every power and IR figure and every path that starts
+  or ends at a register file is an estimate (see *Estimates*).
 * **The flow's extraction.** The flow's stages and the top's budget views
   time on the router's own extraction, which reads 9.4% more capacitance
-  than sign-off's. Setup reads worse there and hold across the partition
-  boundaries 4 to 5 ps better, so the flow closed hold on figures that
-  sign-off's extraction lowers. Flat timing on sign-off's extraction still
-  meets every hold (+9.4 ps at FF). We did not trace which nets make the
-  partitions' registers clock 2.4 to 7.0 ps later on sign-off's extraction.
+  than sign-off's. There the earliest margins of the partition inputs
+  read 4 to 5 ps higher and the input hold slack 5 to 8 ps higher, so the
+  flow closed hold on figures that sign-off's extraction lowers. Flat timing
+  on sign-off's extraction still meets every hold (+9.4 ps at FF), and which
+  nets make the difference was not traced (see *Clock*).
 * **The top's flow is sensitive to its inputs.** Budget views made from the
-  corrected partition models, which differ by at most 0.6 ps on an arc, took
-  the top's global route to -38.3 ps, so the budget views keep a partition
-  model on the router's extraction as their base (see *Views*). The top's
-  tree builder also changed its root and depth with small changes in the
+  hand-off models, which differ by at most 0.6 ps on an arc, took the top's
+  global route to -38.3 ps, hence the separate base (see *Views*). The top's
+  tree builder changed its root and depth with small changes in the
   partition's model, so the root is fixed in the settings, as is the
   partition's leaf size.
-* **Timing models.** Each model's ``minimum_period`` lies 0.5 to 3.3 ps
-  above sign-off's figure, because the router's timer and sign-off's differ
-  in a few cells' delays, and the two pick different worst paths inside the
-  partition (*Hand-off timing models*). The arcs of the partition's TT
-  model, and those of the top's models other than ``minimum_period``, are
+* **Timing models.** Each ``minimum_period`` lies 0.5 to 3.3 ps above
+  sign-off's figure (*Hand-off timing models*). The arcs of the partition's
+  TT model, and those of the top's models other than ``minimum_period``, are
   checked by nothing in this project.
-* **The partition's worst setup path is a port path.** It is ``cfg_data[1]``
-  into its input register at +6.9 ps at both grades, since the fast budget
-  leaves the same time inside as the nominal one (see *Speed grades*). The
-  margin that the fast grade buys at 1.25 GHz is on the partition's inside
-  paths and on the top's.
+* **The partition's worst setup path is a port path,** ``cfg_data[1]`` at
+  +6.9 ps at both grades (see *Speed grades*).
 * **Entry buffer.** The partition's entry buffer costs the top about 23 ps
   of clock insertion. It was kept for the partition's own insertion target
   (*Clock trees by branch*, Attempts).
 * **IR model.** Sign-off joins each partition's whole current at one node,
-  while ``check-ir`` draws it at the 99 crossings a rail (see *Power*). The
-  partition's drop at 1.5 mW per register file is its sign-off figure
-  scaled, an estimate.
-* **Scan shift in the flow's timer.** ``check_setup`` leaves 2,749 endpoints
-  of the partition and 1,134 of the top untimed behind gated clocks in shift.
-  Sign-off times them.
+  and the partition's drop at 1.5 mW per register file is its sign-off
+  figure scaled, an estimate (see *Power*).
+* **Scan shift in the flow's timer.** Endpoints behind gated clocks are left
+  untimed there (see *Checks*). Sign-off times them.
 * **Mutant survivors.** One survivor remains at each level, the same two as
   in release 1.7. Both were read against the RTL as changing no output, and
   no proof was run for them (*Mutant survivors*, Revision D).
@@ -1232,9 +1243,38 @@ These weaknesses are known:
   the loop's start. The floorplan check counts the spare cells of each
   region and does not measure their distance to the logic.
 * **Top outputs.** Each timer counts the outputs from its own reference
-  register, so their setup slack differs by timer (see *Clock*). Every
-  figure meets. The flat and final report figures of ``irq[4]`` were not
-  measured again after release 1.7.
+  register, so their setup slack differs by timer, and every figure meets.
+  The flat and final report figures of ``irq[4]`` were not measured again
+  after release 1.7 (see *Clock*).
 * **Hold buffer on ``scan_out[24]``.** The path to that port passes a hold
   buffer that its hold slack does not need (see *Clock*). We did not trace
   which round added it.
+
+Sign-off's pass has limits of its own, which its reports state and which the
+chip must cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What sign-off's report of the release 1.8.1 run leaves out
+   * - DRC
+     - The deck ran on a sample of windows, 36 of the partition's 84 and
+       171 of the top's 855. Markers in the rules that stock blocks break
+       too (18,880 in the partition, 139,167 at the top) are not judged. The
+       register files are taken as their LEF pins.
+   * - LVS
+     - The kit has no LVS deck. The GDS's metal and vias are traced to the
+       cells' pins and no device is extracted, and at the top the partitions
+       are traced to their pins and not checked inside.
+   * - antenna
+     - not checked, since the kit has no antenna rules
+   * - equivalence
+     - compared with ``scan_en`` low only, and the ``scan_out`` outputs are
+       not compared. In the partition 227 of 10,868 compare points rest on
+       20,000 random cycles, not on a proof.
+   * - power and IR drop
+     - static IR drop with ideal supplies at the given feed points, no
+       dynamic drop and no electromigration. The activity comes from a run
+       without cell delays, so glitch power is left out.
