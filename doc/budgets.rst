@@ -3,8 +3,9 @@ Partition port budgets
 
 The stream partition is hardened once and placed eight times, so one set of
 port budgets in its functional constraints must hold in all eight places of
-the column. Each budget is an input or output delay counted from the mean
-clock arrival at the partition's registers, as sign-off counts it. The plan
+the column. Each budget is an input or output delay counted from the
+partition register nearest the mean clock arrival at its registers, as
+sign-off counts it. The plan
 started every port at 40% of the period outside (320 ps, with 0 ps as the
 earliest arrival), and after the first flat timing of both levels we set each
 group of ports once more from what the top actually gives it.
@@ -1226,24 +1227,24 @@ How the top holds the budgets
 
 The top is laid out after the partition, and its flow times the partition by a
 Liberty view. The partition's own view shows its real port paths, which are
-short, so the top's placement and repair saw slack at every partition port
-and had no reason to stay within the budgets. In top-9, built on the
-partition's own views after the scan input change, three groups moved outside
-them, although every flat slack was positive. The top's flow therefore times
-the partition by budget views up to its ECO, so that the top sees a partition
-that uses all of its budgets. A budget view is a model of the routed
-partition with every port arc set from the budgets of the flow's grade (the
-fast grade's since release 1.8), counted from the mean clock arrival at its
-registers. In the release 1.8.1 run that mean is 206.3 ps behind ``clk`` at
-SS and 116.6 ps at FF. Since release 1.8.1 the model under a budget view is
-timed on the router's own extraction, as release 1.8's hand-off model was,
-and is not handed off (``build/dpoa_stream/layout_models/``). The hand-off
-models are timed on sign-off's extraction. Budget views made from them differ
-by fractions of a picosecond and still put the top's global route short of
-setup, so the top's flow keeps the router's extraction under its budget
-views (*Release 1.8.1 run*, The fix). The top's final reports and sign-off
-time the partition by its hand-off model of each corner, and flat timing by
-its netlist and extraction.
+short, so the top's placement and repair saw slack at every partition port and
+had no reason to stay within the budgets. In top-9, built on the partition's
+own views after the scan input change, three groups moved outside them,
+although every flat slack was positive. The top's flow therefore times the
+partition by budget views up to its ECO, so that the top sees a partition that
+uses all of its budgets. A budget view is a model of the routed partition with
+every port arc set from the budgets of the flow's grade (the fast grade's
+since release 1.8), counted from the mean clock arrival at its registers. In
+the release 1.8.1 run that mean is 206.3 ps behind ``clk`` at SS and 116.6 ps
+at FF. The model under a budget view is still timed on the router's own
+extraction, as release 1.8's hand-off model was, and since release 1.8.1 it is
+kept apart from the hand-off models, which are timed on sign-off's extraction,
+and not handed off (``build/dpoa_stream/layout_models/``). Budget views made
+from the hand-off models differ by fractions of a picosecond and still put the
+top's global route short of setup, so the top's flow keeps the router's
+extraction under its budget views (*Release 1.8.1 run*, The fix). The top's
+final reports and sign-off time the partition by its hand-off model of each
+corner, and flat timing by its netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1253,7 +1254,7 @@ its netlist and extraction.
      - Budget
      - top-9, own views
      - top-11, budget views
-     - Run
+     - Measured by
    * - ``out_req`` latest seen, SS
      - 320
      - 365.2

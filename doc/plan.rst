@@ -694,7 +694,8 @@ ungated register is padded to match it.
 At the top, ``clk`` enters beside the router port. A trunk runs north and
 south in the west strip, and reaches the east strip through the middle
 channel. Each partition's ``clk`` pin is fed ahead of the top's registers by
-the partition's own insertion delay, taken from its timing model, so that
+the partition's own insertion delay, taken from its timing model (in the
+top's flow, the model under the budget views), so that
 the registers on both sides of every boundary see the same clock arrival.
 The top's mean has no fixed figure of its own: it follows the partitions'
 pins plus their model insertion, and is judged by the boundary skew, within
@@ -1275,8 +1276,8 @@ The flow closes at the fast grade's constraints, and the nominal
 configurations judge the same DEF, GDS and views. The router input delay
 stays 440 ps and the PHY output delay 320 ps at both grades, since one is
 wire flight across the die and the other the PHY's setup. At 750 ps that
-leaves R1 750 - 440 - 25 = 285 ps. The reset, alarm and scan ports take
-half the period, 375 ps. The partition's fast budgets lie within 50 ps
+leaves R1 750 - 440 - 25 = 285 ps. The top's other ports (``rst_n``,
+``rtr_ready``, ``irq`` and the scan ports) take half the period, 375 ps. The partition's fast budgets lie within 50 ps
 below the nominal ones, so that closing the fast set also closes the
 nominal one, and its earliest budgets are the nominal ones (*Partition port
 budgets*, Revision E). The fixed latencies stay 4, 12, 5 and 5 cycles at both
