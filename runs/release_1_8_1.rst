@@ -69,8 +69,8 @@ the demux's alarm register, which sign-off and flat timing give ample room
 Sign-off's figures are its endpoint table (``timing/func/CORNER/sta.tsv``)
 of the release 1.8 runs of ``dpoa_top_fast`` and ``dpoa_stream_fast``; for
 ``irq[7]`` it names the reset synchronizer as the worst start, so the alarm
-path has at least that slack. Flat timing times setup at SS alone. Its
-figures are from flat timing at 750 ps on the views' extraction, with the
+path has at least that slack. The flat timing figures are at SS. They
+are from flat timing at 750 ps on the views' extraction, with the
 router's own extraction, which release 1.8's flat timing read, in brackets.
 
 What the model's session read against sign-off
@@ -234,8 +234,8 @@ The views' sessions now read what sign-off reads for each corner.
 After the fix each model reads 0.5 to 3.3 ps above sign-off's figure. The
 rest is the timers: the router's and sign-off's differ in a few cells' delay.
 On the partition's multiplier path at TT the router gives an ``OA332x1``
-28.5 ps where OpenROAD, reading the same files, gives 25.5 ps, and the two
-timers then pick different worst paths (sign-off's is
+28.5 ps where OpenROAD, reading the same files, gives 25.5 ps. At SS and
+750 ps the two timers then pick different worst paths (sign-off's is
 ``u_dpll.u_mult_q.partial[1][23]`` at +18.4 ps, the model's
 ``u_mult_p.partial[3][17]`` at +17.4 ps, which sign-off gives +22.3 ps).
 Every remaining difference is on the pessimistic side.
@@ -286,7 +286,7 @@ Minimum period before and after
 Times are in ps, slack at 750 ps in the model's session. Sign-off's column is
 750 ps less the worst slack among the endpoints whose worst path starts at a
 register or macro pin, from the endpoint tables of the release 1.8.1 run's
-fast-grade sign-off, which equal the release 1.8 run's.
+fast-grade sign-off, whose worst slacks equal the release 1.8 run's.
 
 The check
 ---------
@@ -393,8 +393,12 @@ build recorded above (``cmp``). Each level's views SPEF equals the
 name map on. The partition's two sign-off runs repeat every figure of
 release 1.8's but the simulator's run time. The top's repeat them except
 its power, 103.361 mW against 103.364 and 109.967 against 109.971 mW (own
-cells 6.846 and 7.301 mW against 6.850 and 7.305), because the partition's new models give its pins slightly
-different capacitance. The record check passed in all four runs against the
+cells 6.846 and 7.301 mW against 6.850 and 7.305), because the partition's
+new models give its pins slightly different capacitance. The new models also
+moved the top's endpoints on paths through a partition's pins, about 2,100
+of 12,228 at each corner, by up to 11.2 ps at SS and 8.9 ps at FF, while no
+worst slack of the top moved (compared after the release from the two runs'
+endpoint tables). The record check passed in all four runs against the
 release 1.8 figures. We then renewed the top's two power figures in
 ``runs/signoff.csv`` with ``signoff run ... --only power,goals --record`` on
 the release build. Those partial runs end FAIL in ``goals``, only because

@@ -61,7 +61,8 @@ its verdicts and figures.
    * - 1.8
      - E
      - 8bb39fc
-     - a 750 ps speed grade signed off on the same layouts
+     - a 750 ps speed grade, signed off with the nominal grade on one
+       layout of each level
      - *Release 1.8 run*
    * - 1.8.1
      - E
@@ -72,5 +73,6 @@ its verdicts and figures.
    * - 1.8.2
      - E
      - the commit that this file lands in
-     - documents only; figures from the release 1.8.1 run
+     - documents and records only (no RTL, flow, bench, limit or layout
+       change); figures from the release 1.8.1 run
      - none, since nothing built changed

@@ -69,4 +69,4 @@ reve-noslvt stream,dpoa_stream,"attempt: SLVT barred in synthesis and repair",GD
 release-1.8 stream,dpoa_stream,make signoff from a clean checkout of 8bb39fc; revision E at both grades,GDS and views,+10.7 (sign-off +6.9 at 800 and at 750 ps),0,+11.8 (sign-off +10.5),+28.4,0,0,0,3394,53.8,"PASS at both grades: 12.06 and 12.83 mW (logic 5.86 and 6.25), IR 0.30 / 0.28 % and 0.31 / 0.29 %",release_1_8.rst
 release-1.8 top,dpoa_top,"make signoff from a clean checkout of 8bb39fc; each partition at its own run's power at each grade",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.31), IR 0.95 / 1.16 % and 1.01 / 1.23 %; own checks and checks-fail pass",release_1_8.rst
 release-1.8.1 stream,dpoa_stream,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction",GDS and views,+10.7 (sign-off +6.9 at 800 and at 750 ps),0,+11.8 (sign-off +10.5),+28.4,0,0,0,3394,53.8,"PASS at both grades, as release 1.8; models' minimum_period 732.6, 530.9, 422.7 ps at SS, TT, FF",release_1_8_1.rst
-release-1.8.1 top,dpoa_top,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction with the partition's model at each corner",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.31); models' minimum_period 720.5, 513.8, 400.6 ps (745.5, 757.9, 772.1); own checks and checks-fail pass",release_1_8_1.rst
+release-1.8.1 top,dpoa_top,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction with the partition's model at each corner",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.30); models' minimum_period 720.5, 513.8, 400.6 ps (745.5, 757.9, 772.1); own checks and checks-fail pass",release_1_8_1.rst
