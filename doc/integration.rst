@@ -181,9 +181,10 @@ in the release 1.8.1 run.
      - nominal, fast
 
 Every model reads 0.5 to 3.3 ps above sign-off's figure, on the pessimistic
-side. That rest is the two timers' delay calculation and not an input, since
-reading sign-off's own constraints and cell libraries into the model's
-session leaves the figure unchanged to 0.01 ps (run record *Release 1.8.1 run*).
+side. The remainder comes from the two timers' delay calculation and not an
+input, since reading sign-off's own constraints and cell libraries into the
+model's session leaves the figure unchanged to 0.01 ps (run record
+*Release 1.8.1 run*).
 
 Speed grades
 ~~~~~~~~~~~~
@@ -503,7 +504,7 @@ check in the functional mode.
 
 The scan ports need care, because a partition's timing model leaves a clock
 gate's delay out of the arcs of a scan port whose first or last flip-flop
-sits behind a gate. On the first revision C layouts the stitch by place took
+sits behind a gate. On the first revision C layouts the stitch by location took
 no account of the gates, and the model was 19.5 ps optimistic on the hold of
 ``scan_in`` and 23.4 ps pessimistic on that of ``scan_out`` at FF, the same
 on all four chains. Every chain now begins and ends at a flip-flop on the
@@ -877,8 +878,9 @@ final report those pins are reached at 119.5 to 123.8 ps at SS (115.6 to 119.8
 ps in release 1.7). The earliest register that launches into them clocks 81.7
 ps after the latest of them at SS and 45.6 ps at FF (85.3 and 45.5 ps), and
 the registers' mean follows them by 82.5 to 86.7 ps at SS and 44.0 to 47.8 ps
-at FF. The least hold slack at the 320 register file input pins is 122.5 ps at
-SS and 35.0 ps at FF, in both modes and at both grades, at
+at FF. The least hold slack at the 320 timed register file input pins (80 of
+each one's 144, since the wrapper ties the 64 write mask pins high) is 122.5
+ps at SS and 35.0 ps at FF, in both modes and at both grades, at
 ``u_ebuf.u_bank3.u_mem/wen_in`` (129.1 and 34.3 ps in release 1.7). These come
 from the endpoint tables of the partition's two sign-off runs, as
 ``make -f flow/flow.mk DESIGN=dpoa_stream sram-hold`` reads them.
@@ -1052,7 +1054,7 @@ The block has 36 scan chains, shifted with ``scan_en`` high at 100 MHz, and
 ``scan_en`` must be low in functional operation. Chains 4n to 4n+3 pass
 through ``u_stream<n>``, from ``scan_in`` to ``scan_out`` of the same index,
 and chains 32 to 35 hold the top's own flip-flops. Within each level the
-flip-flops are stitched by place after a first placement. Chain k of a
+flip-flops are stitched by location after a first placement. Chain k of a
 level takes the k-th quarter of its flip-flops counted from the south, runs
 east through the lower half of that band and back west through the upper
 half, in columns 3 um wide, up one column and down the next, so that it
