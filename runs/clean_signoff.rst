@@ -1,16 +1,16 @@
 Sign-off from a clean checkout
 ==============================
 
-This is the first ``make signoff`` run as one command. It started from a
-fresh clone of commit 22c6f34 with an empty ``build/``, rebuilt both levels to
-GDS, ran the whole sign-off of the partition and then of the top, at eight
-cores each, and ended with ``make checks``. It took 22 minutes 41 seconds and
-ended without an error.
+This is the first run of ``make signoff`` as one command. It started from a
+fresh clone of commit 22c6f34 with an empty ``build/`` and rebuilt both levels
+to GDS. It then ran the whole sign-off of the partition and then of the top,
+at eight cores each, and ended with ``make checks``. It took 22 minutes 41
+seconds and ended without an error.
 
 The synthesized netlists, the final DEFs, the partition's LEF and its three
-Liberty views came out byte for byte equal to those of the layouts stream-12
-and top-8 in the run table. The GDS files differ only in the time stamps of
-their library and structure records. Every other record is equal.
+Liberty views are byte for byte those of the layouts stream-12 and top-8 in
+the run table. The GDS files differ only in the time stamps of their library
+and structure records, and all other records are equal.
 
 .. list-table::
    :header-rows: 1
@@ -34,19 +34,19 @@ their library and structure records. Every other record is equal.
      - 3.19% VDD, 3.88% VSS
      - about 15 minutes
 
-The top's IR drop was tried again with the same sign-off version (1.6d) and
+We ran the top's IR check again with the same sign-off version (1.6d), and it
 read the same as before::
 
    fail drop/VDD: 3.1933 % (at most 2), 22.4 mV at u_stream7 (72.528, 526.953) [open: tool: ...]
    fail drop/VSS: 3.88 % (at most 2), 27.2 mV at u_stream7 (72.528, 526.569) [open: tool: ...]
    SIGNOFF OPEN dpoa_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-In the solver's own output every partition is a single node at its centre
-(``u_stream7,VDD,M1,72.5280,526.9530,0.677647``), and the current leaves
-that node along the M6 straps to the nearest M7 column, 1.7 um west. The top's
-own cells in the same solution drop 7.6 mV (1.09%) on VDD, at a clock buffer
-in the channel at (72.9, 142.3), and 6.3 mV (0.90%) on VSS. So the figure
-that fails is the path into the single node, which the layout does not have.
+In the solver's output each partition is a single node at its centre
+(``u_stream7,VDD,M1,72.5280,526.9530,0.677647``), and the current leaves that
+node along the M6 straps to the nearest M7 column, 1.7 um west. In the same
+solution the top's own cells drop 7.6 mV (1.09%) on VDD, at a clock buffer in
+the channel at (72.9, 142.3), and 6.3 mV (0.90%) on VSS. The failing figure
+thus comes from the path into the single node, which the layout does not have.
 The row stays under ``tool:`` in ``signoff/pending``.
 
 ``make checks`` passed on the same build::
@@ -64,5 +64,6 @@ The row stays under ``tool:`` in ``signoff/pending``.
 
 The flat timing of this run still reported the clock skew across the
 boundaries without judging it. The check that judges it came in the next
-commit, and it passed on the same layouts, within 25 ps at SS and 19 ps at FF
-against a window of 40 ps (``doc/budgets.rst``).
+commit. It passed on the same layouts, within 25 ps at SS and 19 ps at FF,
+against a window of 40 ps (*Partition port budgets*, Clock across the
+boundary).

@@ -1,43 +1,43 @@
 Clock trees by branch
 =====================
 
-The partition's clock enters at ``clk`` in the middle of the west edge. The
-port's net feeds the root buffer, ``clkbuf_0_clk``, near the middle of the
-core, and two pair buffers on the same net, one at the north end of each pin
-channel between a facing pair of register files. Each pair buffer drives the
-four ``ICGx4`` gates of its pair, and their outputs are the register files'
-``wclk`` and ``rclk``. Everything behind the root is the tree builder's
-register tree. It holds the 74 logic clock gates (the 48 half-word gates of
-the secondary store and 26 others), each with a subtree of its own, and the
-builder balances each gated branch with the rest of the register tree.
+In release 1.6 the partition's clock enters at ``clk`` in the middle of the
+west edge. The pin's net feeds the root buffer, ``clkbuf_0_clk``, near the
+middle of the core. It also feeds two pair buffers, one at the north end of
+each pin channel between a facing pair of register files. Each pair buffer
+drives the four ``ICGx4`` gates of its pair, and their outputs are the
+register files' ``wclk`` and ``rclk``. Everything behind the root is the tree
+builder's register tree. It holds the 74 logic clock gates (the 48 half-word
+gates of the secondary store and 26 others), each with its own subtree, and
+the builder balances each gated branch against the rest of the register tree.
 
 At the top, ``clk`` enters beside the router port. The trunk feeds the eight
 partitions' ``clk`` pins early, by the insertion that the partition's model
-carries, and the top's own registers later, 1,134 of them behind 11 logic
-gates. The last repair round on extracted wires adds hold buffers, which the
-timer names ``hold<N>``. Those of that round are the ``hold<N>`` cells of the
-repair round's database that the fill stage's database lacks.
-
-We are rebuilding both trees for less insertion. This record keeps the
-trees as release 1.6 built them and leaves room for revision D's figures.
+carries, and the top's registers later. Of the top's registers, 1,134 sit
+behind 11 logic gates. The last repair round, on extracted wires, adds hold
+buffers that the timer names ``hold<N>``. The buffers of that round are the
+``hold<N>`` cells that the repair round's database holds and the fill stage's
+database lacks.
 
 How the trees are measured
 --------------------------
 
-``make clock-tree`` (``scripts/clock_tree.mk``) runs ``scripts/clock_tree.tcl``
-in the router on a level's final database, timed as the final stage times it
-(both corners, extracted wires, the functional constraints, and at the top
-the partition's own views). It walks the tree from ``clk`` through buffers,
-inverters and clock gates and writes one plain-text table. An arrival is the
-rising clock edge midway between its early and late edge, as in the final
-latency report, and a level is a tree cell between the port and a pin. The
-script stops with an error where the tree misses a register, reaches a pin
-that is no register's clock, leaves a group empty, or where its register
-count or mean insertion differs from the level's final latency report by
-more than 0.5 ps. It also stops where a cell added in the final round is a
-hold buffer cell without the ``hold<N>`` name. ``make clock-tree-fails`` runs
-it on a copy of the latency report with the slow mean raised by 1 ps, and
-sees it fail::
+``make clock-tree`` (``scripts/clock_tree.mk``) runs
+``scripts/clock_tree.tcl`` in the router on a level's final database. The
+script times the design as the final stage does, at both corners on extracted
+wires with the functional constraints, and at the top with the partition's
+views. It walks the tree from ``clk`` through buffers, inverters and clock
+gates and writes one plain-text table. An arrival is the rising clock edge
+midway between its early and late edge, as in the final latency report. A
+level is one tree cell between the port and a pin.
+
+The script stops with an error if the tree misses a register, reaches a pin
+that is not a register's clock or leaves a group empty. It also stops if its
+register count or mean insertion differs from the level's final latency
+report by more than 0.5 ps, or if a cell added in the final round is a hold
+buffer cell without a ``hold<N>`` name. ``make clock-tree-fails`` runs it on a
+copy of the latency report with the slow mean raised by 1 ps, where it
+fails::
 
    slow: 3419 registers with a mean of 256.8 ps here, 3419 with 257.8 ps in .../reports/6_final_latency.txt
 
@@ -52,25 +52,25 @@ sign-off run of each level::
        TREE_RESULTS=REL/dpoa_top \
        TREE_POWER=REL/signoff_full_dpoa_top/power/instances.tsv TREE_OUT=FILE
 
-Each read ``6_final.odb``, ``6_1_eco.odb``, ``5_3_fill.odb`` and
-``reports/6_final_latency.txt`` of its level, and the top also read the
+Each run read ``6_final.odb``, ``6_1_eco.odb``, ``5_3_fill.odb`` and
+``reports/6_final_latency.txt`` of its level, and the top's run also read the
 partition's views in ``dpoa_stream/views``. Both runs took about two
-seconds. The mean insertion of both levels equals the final latency report
-to 0.1 ps at both corners, so the written SPEF was not tried in place of the
-extraction.
+seconds. The mean insertion of both levels agrees with the final latency
+report to 0.1 ps at both corners. For that reason the written SPEF was not
+tried in place of the extraction.
 
 Release 1.6: the partition
 --------------------------
 
-Of the partition's 256.8 ps of mean insertion at SS, 29.2 ps pass before
-the root buffer's input, on the pin's net (which the constraints drive from a
-``BUFx4``, like every input), and 61.0 ps in the root buffer, a ``BUFx8``.
-Four more levels take the ungated registers to 253.6 ps. Every ungated
-register sits at level 5 and every gated one at level 6, since a gate counts
-as a level. Of the 74 logic gates, 19 drive their registers directly from
-level 6, 54 stand at level 5 with one buffer behind them, and
-``u_ebuf.u_write_pair1_gate`` stands at level 4 with two. The means of the
-registers behind each gate lie within 8.1 ps of one another.
+The partition's registers have a mean insertion of 256.8 ps at SS. Of this,
+29.2 ps is spent on the pin's net before the root buffer's input, and 61.0 ps
+in the root buffer, a ``BUFx8``. The constraints drive the pin from a
+``BUFx4``, as they drive all inputs. Four more levels take the ungated
+registers to 253.6 ps. All ungated registers sit at level 5 and all gated ones
+at level 6, because a gate counts as a level. Of the 74 logic gates, 19 drive
+their registers directly from level 6 and 54 stand at level 5 with one buffer
+behind them. ``u_ebuf.u_write_pair1_gate`` stands at level 4 with two. The
+means of the registers behind each gate lie within 8.1 ps of one another.
 
 .. list-table:: Partition clock tree, release 1.6 (ps)
    :header-rows: 1
@@ -164,12 +164,12 @@ two spare flops. The layout holds 1,119 cells named ``hold<N>``.
 Release 1.6: the top
 --------------------
 
-The top's root buffer, a ``BUFx16f``, is 9.8 ps from the pin and gives
-48.2 ps at SS. The partitions' ``clk`` pins hang at level 4, at 207.4 to
-212.7 ps, and the top's registers at levels 10 to 12 (1,922, 547 and 66
-registers), with a mean of 422.4 ps. Each partition pin is fed 209.7 to
-215.0 ps ahead of that mean at SS, while the partition's own registers clock
-256.8 ps after its pin (above).
+At SS the top's root buffer, a ``BUFx16f``, is reached 9.8 ps after the pin
+and switches its output at 48.2 ps. The partitions' ``clk`` pins are at level
+4, at 207.4 to 212.7 ps. The top's registers are at levels 10 to 12 (1,922,
+547 and 66 registers), with a mean of 422.4 ps. Each partition pin is fed
+209.7 to 215.0 ps ahead of that mean at SS, and the partition's registers
+clock 256.8 ps after its pin (above).
 
 .. list-table:: Top clock tree, release 1.6 (ps)
    :header-rows: 1
@@ -210,8 +210,8 @@ The top's tree has 172 cells, 44.6 um2, and draws 1.927 mW of the top's own
 6.95 mW. The 82 cells that serve ungated registers alone take 1.195 mW of it,
 and the 10 that feed only the partitions' pins 0.154 mW.
 
-The final repair round added 193 hold buffers. 191 of them stand in front of
-the registers that capture the router inputs (``rtr_*``), at their data or
+The final repair round added 193 hold buffers. Of these, 191 stand in front
+of the registers that capture the router inputs (``rtr_*``), at their data or
 scan inputs, and 2 in front of registers that capture ``scan_in``. None feeds
 a partition input or a register of a link assembler. The layout holds 964
 cells named ``hold<N>`` and 764 hold buffer cells (HB). Of the former, 203
@@ -222,38 +222,38 @@ The partition's clock tree
 
 .. image:: ../doc/images/dpoa_stream_clock_tree.png
    :width: 700
-   :alt: partition clock tree: register files in yellow, clock nets and tree buffers in cyan, logic clock gates in magenta, register file gates and pair buffers in green
+   :alt: partition clock tree: register files in yellow, clock nets and tree
+      buffers in cyan, logic clock gates in magenta, register file gates and
+      buffers in green
 
 Register files are yellow, clock nets and tree buffers cyan, the 74 logic
-clock gates magenta, and the register files' gates and pair buffers green,
-with the root and the register files named. Since release 1.8.1 the pair
-buffers carry no name, since their labels repeated the register files' names
-and touched each other.
-
-The picture is drawn from a final DEF by ``make -f flow/flow.mk
-DESIGN=dpoa_stream picture-clock-tree CLOCK_TREE_DEF=DEF``. The one in
-``doc/images`` is revision D's, from commit 2487487's final DEF. The entry
-buffer beside the pin and the four register file buffers are named.
+clock gates magenta, and the register files' gates and buffers green. The
+register files and the entry buffer beside the pin are named. Release 1.8.1
+dropped the labels of the four register file buffers, because they repeated
+the register files' names and touched each other. The picture is drawn from a
+final DEF by ``make -f flow/flow.mk DESIGN=dpoa_stream picture-clock-tree
+CLOCK_TREE_DEF=DEF``. The one in ``doc/images`` is revision D's, from commit
+2487487's final DEF.
 
 Revision D
 ----------
 
-Revision D builds both trees again on the same placed netlists. The tables
-below come from ``make clock-tree`` on the layouts of commit 2487487 (the
-partition) and of the top built on its views, with the tree power from the
-sign-off runs made with ``--record`` on the same layouts. The release run
-rebuilds them byte for byte (``runs/release_1_7.rst``).
+Revision D builds both trees again for less insertion, on the same placed
+netlists. The tables below come from ``make clock-tree`` on the partition's
+layout of commit 2487487 and on the top built on its views. The tree power
+comes from the sign-off runs made with ``--record`` on the same layouts. The
+release run rebuilds these layouts byte for byte (*Release 1.7 run*).
 
 The partition
 ~~~~~~~~~~~~~
 
 A ``BUFx12f`` now stands beside the ``clk`` pin and drives the trunk to the
-tree and the register files' branches, so the pin's net is a few microns
-long. The tree is built on that buffer's net alone, with each logic gate as
-the leaf driver of its group: 71 gates drive their registers directly, and
-the three widest groups (both write pairs and the store's read data) drive
-two ``BUFx8`` each. All 3,419 registers sit at level 5, where release 1.6 had
-1,096 at level 5 and 2,323 at level 6.
+tree and to the register files' branches. The pin's net is therefore only a
+few microns long. The tree is built on that buffer's net alone, and each logic
+gate is the leaf driver of its group. The three widest groups (both write
+pairs and the store's read data) drive two ``BUFx8`` each, and the other 71
+gates drive their registers directly. All 3,419 registers sit at level 5,
+where release 1.6 had 1,096 at level 5 and 2,323 at level 6.
 
 .. list-table:: Partition clock tree, release 1.6 and revision D (ps)
    :header-rows: 1
@@ -364,17 +364,17 @@ two ``BUFx8`` each. All 3,419 registers sit at level 5, where release 1.6 had
 The logic gates are now 9 ``ICGx2``, 6 ``ICGx4``, 12 ``ICGx6p67DC`` and 47
 ``ICGx8DC``, all LVT, and the flow's repair may not resize them. The final
 repair round added 257 hold buffers (318 in release 1.6), 180 of them in
-front of ``u_sdp_store``'s registers. Sign-off's hold at the 320 register
+front of registers of ``u_sdp_store``. Sign-off's hold at the 320 register
 file inputs is 34.3 ps at FF and 129.1 ps at SS in both modes (``make
-sram-hold``), against 50.1 and 157.3 ps, since the advance came down from
-61.9 to 45.5 ps at FF.
+sram-hold``), against 50.1 and 157.3 ps before. It came down with the
+advance, which fell from 61.9 to 45.5 ps at FF.
 
-Three targets of revision D are met: the registers' mean insertion at SS is
-211.9 ps (at most 217), the advance at FF is 45.5 ps (45 to 55), and every
-register file input holds in both modes. Two are missed. The register file
-pins are reached at up to 119.8 ps at SS, where at most 110 ps was asked, and
-the skew among the registers is 17.9 ps at both corners, where release 1.6
-had 15.0 and 12.0. Both stand in ``signoff/pending``.
+Three targets of revision D are met. The registers' mean insertion at SS is
+211.9 ps (at most 217), the advance at FF is 45.5 ps (45 to 55), and all
+register file inputs hold in both modes. Two targets are missed. The register
+file pins are reached at up to 119.8 ps at SS against at most 110 ps, and the
+skew among the registers is 17.9 ps at both corners, where release 1.6 had
+15.0 and 12.0. Both misses stand in ``signoff/pending``.
 
 The top
 ~~~~~~~
@@ -429,21 +429,21 @@ to 209.8 ps, and the top's registers follow 196.7 to 205.3 ps later.
      - 141
      - 
 
-The top's tree has 175 cells and draws 1.720 mW (172 and 1.927 mW). Of the
-141 hold buffers of the final round, 132 stand in front of the registers that
-capture the router inputs, 7 in front of partition inputs, 1 at a
-``scan_in`` capture register and 1 in the demux. The 20 ps extra hold margin
-on the router and scan inputs is gone (``flow/eco.tcl``), so these figures
-are the flow's own need.
+The top's tree has 175 cells and draws 1.720 mW, against 172 cells and 1.927
+mW before. Of the 141 hold buffers of the final round, 132 stand in front of
+the registers that capture the router inputs, 7 in front of partition inputs,
+1 at a ``scan_in`` capture register and 1 in the demux. The extra 20 ps of
+hold margin on the router and scan inputs has been dropped (``flow/eco.tcl``),
+and these buffers are what the flow itself needs.
 
-The boundary skew and the budget margins are in ``runs/release_1_7.rst`` and
-*Partition port budgets*.
+The boundary skew and the budget margins by port group are in *Release 1.7
+run*.
 
 Attempts
 ~~~~~~~~
 
 Each attempt ran the partition's flow from its placed database to the final
-stage in a scratch folder, about 20 s a run, and was judged on the final
+stage in a scratch folder, which took about 20 s. It was judged on the final
 latency report, the flow's advance figure and the final summary. Numbers
 are ps at SS unless marked FF.
 
@@ -455,11 +455,11 @@ are ps at SS unless marked FF.
      - Result
    * - logic gates as ``ICGx8DC`` leaf drivers at their centroid, tree built
        on the pin's net alone, register files as in release 1.6
-     - 245.9 mean at the tree stage (282.4 in 1.6 there), 128 tree buffers
-       in place of 345; the root ``BUFx12`` takes 96 ps behind the pin's
-       82 ps slew
+     - 245.9 mean at the tree stage (282.4 there in 1.6) and 128 tree
+       buffers in place of 345. The root ``BUFx12`` takes 96 ps behind the
+       pin's 82 ps slew
    * - an entry buffer beside the pin (``BUFx24``, ``BUFx16f``, ``BUFx12f``)
-     - 204.6 to 212.0 final; the register files, joined to its net after
+     - 204.6 to 212.0 final. The register files, joined to its net after
        the tree, reach their pins at 120 to 124 ps with 42 to 44 ps of
        advance at FF
    * - a second buffer for the tree after the entry, at the pin or at the
@@ -488,7 +488,8 @@ are ps at SS unless marked FF.
    * - for the skew: tree builder's skew limit 10 ps
      - the tree comes 13 ps later, advance 61 ps at FF, out of its band
    * - for the skew: ``repair_clock_tree`` after global routing
-     - 30.6 / 17.6, it also evens out the register files' intended advance
+     - 30.6 / 17.6, and it also evens out the register files' intended
+       advance
    * - for the skew: clock nets or gated nets kept to M3 to M5 or M4 to M5
      - 31 to 38 at SS
    * - for the skew: double width and spacing on the gated nets, or on all
@@ -497,15 +498,16 @@ are ps at SS unless marked FF.
    * - for the skew: every group wider than 10 um split in two
      - 18.6 / 16.7
    * - no entry buffer, register files' buffers on the pin's net
-     - 228.4 mean in the partition's own run, but its timing model's
-       latest register comes 195.3 ps after the pin against 218.8 with the
-       entry buffer, since the top drives the pin without the constraints'
-       ``BUFx4``. The entry buffer was kept, for the partition's own target.
+     - 228.4 mean in the partition's run. Its timing model's latest
+       register, however, comes 195.3 ps after the pin against 218.8 with
+       the entry buffer, because the top drives the pin without the
+       constraints' ``BUFx4``. The entry buffer was kept for the
+       partition's own target.
 
-The skew that remains comes from routing, not from the tree. At the tree
-stage the skew is 14.6 ps at SS and 15.2 ps at FF; the routes then move the
+The skew that remains comes from routing, not from the tree. At the tree stage
+the skew is 14.6 ps at SS and 15.2 ps at FF, and the routes then move the
 groups by 8 to 19 ps against their estimates. The latest registers sit in the
-upper half of ``u_sdp_store.g_word[7]``, whose 70 um net is routed as long M3
+upper half of ``u_sdp_store.g_word[7]``. Its 70 um net is routed as long M3
 spines in the crowded west region and spreads its 32 registers by 17 ps at FF.
 ``set_wire_rc -clock`` in the tree stage has no effect on this router's
 estimates (M2 to M5 gave the same layout).
@@ -530,12 +532,12 @@ estimates (M2 to M5 gave the same layout).
      - boundary skew 31.8 to 50.2 at SS
    * - the same with -4, -6, -8 and -11 ps (on 7af143b's identical
        partition)
-     - the top's mean moves between 401.8 and 502.0 ps with no order in the
-       setting. The best, -4 ps, gives boundary skew 30.6 / 12.5 and raises
-       every group's earliest margin at FF to release 1.6's but ``rst_n``
-       (27.3) and ``scan_in`` (24.5), at a top mean of 401.8 ps; it was not
-       taken, since the builder's answer to the setting is not one that a
-       later change could rely on
+     - the top's mean moves between 401.8 and 502.0 ps, in no order with
+       the setting. The best, -4 ps, gives boundary skew 30.6 / 12.5 at a
+       top mean of 401.8 ps. It raises the earliest margin at FF of all
+       groups but ``rst_n`` (27.3) and ``scan_in`` (24.5) to release 1.6's.
+       It was not taken, because a later change could not rely on the
+       builder answering the setting in the same way
    * - the tree stage reading its constraints before the wires are
        estimated, as in release 1.6 (partition of debab11)
      - top skew 41.2 / 31.1, the same pins
@@ -543,35 +545,36 @@ estimates (M2 to M5 gave the same layout).
 What failed or went unchecked
 -----------------------------
 
-* The advance of a register file pin counts every register that launches
-  into its register file, on both ports. The flow's own figure takes the
-  earliest launch into any register file against the latest pin, so it is
-  the smaller one.
+* The advance of a register file pin counts all registers that launch into
+  its register file, on both ports. The flow's figure takes the earliest
+  launch into any register file against the latest pin and is therefore the
+  smaller one.
 * Hold buffers are recognised by the timer's ``hold<N>`` names. A hold buffer
-  that a later repair resized into a plain buffer still counts by its name,
-  and one inserted under another name would stop the script if it is an HB
-  cell, but would be missed if it is not.
+  that a later repair resized into a plain buffer still counts by its name.
+  One inserted under another name would stop the script if it is an HB cell,
+  and would be missed if it is not.
 * The tree power is sign-off's figure for each cell on the workload run at
-  the typical corner. It was not compared with the power table of the
-  *Power record*.
-* Sign-off's own latency figures were not compared, since its latency counts
-  the registers of one level only.
+  the typical corner. It was not compared with the power table of
+  *Power of revision C*.
+* Sign-off's latency figures were not compared, because they count the
+  registers of one level only.
 * The tree is measured in the functional mode alone. The shift mode runs the
   same tree at 100 MHz.
 
 Revision E
 ----------
 
-Revision E keeps these trees and builds them in the flow at the fast
-grade's constraints. On the netlist synthesized at 750 ps three settings
-had to be fixed, each recorded with its run in *Fast grade: closing 750 ps*
-(``runs/fast_grade.rst``): the two write pair groups are always split, the
-partition's leaves hold 28 registers (the tree builder's own clusters gave
-221.4 ps of mean insertion), and the top's root is a ``BUFx16f``. Timing
-repair is kept off the trees' nets. On the release 1.8 layouts the
-partition's registers clock at 206.3 ps at SS and 116.6 ps at FF with a
-skew of 19.5 and 20.1 ps, its register file pins at 119.5 to 123.8 ps with
-45.6 ps of advance at FF, and its tree has 183 cells drawing 1.587 mW. The
-top feeds the partitions' pins at 182.8 to 192.2 ps and clocks its
-registers at 389.3 ps (skew 20.1 ps, levels 9 / 10.15 / 11, 192 cells,
-1.773 mW, 134 final-round hold buffers).
+Revision E keeps these trees and builds them in the flow at the fast grade's
+constraints. Three settings had to be fixed on the netlist synthesized at 750
+ps, each recorded with its run in *Fast grade: closing 750 ps*. The two write
+pair groups are always split, the partition's leaves hold 28 registers (the
+tree builder's own clusters gave 221.4 ps of mean insertion), and the top's
+root is a ``BUFx16f``. Timing repair is kept off the trees' nets.
+
+On the release 1.8 layouts the partition's registers clock at 206.3 ps at SS
+and 116.6 ps at FF, with a skew of 19.5 and 20.1 ps. Its register file pins
+are reached at 119.5 to 123.8 ps, with 45.6 ps of advance at FF, and its tree
+has 183 cells drawing 1.587 mW. The top feeds the partitions' pins at 182.8
+to 192.2 ps and clocks its registers at 389.3 ps with a skew of 20.1 ps. Its
+tree has 192 cells at levels 9 / 10.15 / 11 and draws 1.773 mW, and the
+final round added 134 hold buffers.

@@ -3,26 +3,26 @@ ECO 1: alarm mask on the routed partition
 
 System software asked for a way to keep a flag out of ``alarm`` while it
 stays visible and clearable. The specification now has ``ALARM_MASK`` at
-partition register 5 (doc/interface.rst, *Registers*), and the change was
-made as a functional ECO on the routed partition of release 1.1 (stream-13),
-with the frozen RTL, scripts and database left as they are. ``make`` rebuilds
-release 1.1 first and then applies the ECO to its database; the layout is
-``stream-eco1`` in the run table and is signed off under
-``signoff/dpoa_stream_eco1.toml``.
+partition register 5 (*Ports, registers and behaviour*, Registers). The
+change was made as a functional ECO on the routed partition of release 1.1
+(stream-13), with the frozen RTL, scripts and database left as they are.
+``make`` rebuilds release 1.1 first and then applies the ECO to its
+database. The layout is ``stream-eco1`` in the run table and is signed off
+under ``signoff/dpoa_stream_eco1.toml``.
 
 The patch
 ---------
 
-``eco/eco1/stream_regs.patch`` adds four flops to ``stream_regs``, loaded
-from ``cfg_data_q[3:0]`` when index 5 is written and cleared by ``rst_q``, and
-changes ``alarm = |flags`` to ``alarm = |(flags & ~alarm_mask)``. The model
-and both benches have patches of their own (``model.patch``,
-``benches.patch``), and ``make eco1-sources`` applies all three to a copy in
-``build/dpoa_stream_eco1/src`` without fuzz, so a patch whose context has
-moved stops the build. The partition bench has one more run, ``mask``, and
-the random runs of both benches now write index 5.
+``eco/eco1/stream_regs.patch`` adds four flops to ``stream_regs``. They are
+loaded from ``cfg_data_q[3:0]`` when index 5 is written and cleared by
+``rst_q``. The patch also changes ``alarm = |flags`` to
+``alarm = |(flags & ~alarm_mask)``. The model and both benches have their own
+patches (``model.patch``, ``benches.patch``). ``make eco1-sources`` applies
+all three to a copy in ``build/dpoa_stream_eco1/src`` without fuzz, and a
+patch whose context has moved stops the build. The partition bench has one
+more run, ``mask``, and the random runs of both benches now write index 5.
 
-Synthesized with the flow's own script, the patched RTL has 10,696 cells
+Synthesized with the flow's script, the patched RTL has 10,696 cells
 against 10,628. ``scripts/eco_cones.py`` takes from that netlist the fan-in
 cones of the new registers and of the one endpoint that the change names,
 the ``alarm`` port, back to register outputs::
@@ -34,15 +34,15 @@ the ``alarm`` port, back to register outputs::
    cone gates: 22
    new nets: 22
 
-The goals of the ECO's configuration were set from this count before the
-first sign-off run of the ECO. The flow's own first ECO runs had been made by
-then, and the goals were not moved after any run. They are 26 cells plus a
-quarter for buffers (32 added at most), no
-start cell moved, and 62 nets rerouted at most (the 26 new nets, the 16
-register outputs that the cones read, a clock, scan enable and scan net for
-each new flop, the chain's next link, the alarm net and the two nets of the
-old alarm gates). Equivalence of the final netlist with the patched netlist,
-in the ECO's sign-off, shows that no other endpoint changed.
+The goals in the ECO's sign-off configuration were set from this count
+before the ECO's first sign-off run. The first runs of the ECO stage had been
+made by then, and the goals were not moved after any run. They allow 26 cells
+plus a quarter for buffers (32 added at most) and no moved start cell. They
+also allow 62 rerouted nets at most: the 26 new nets, the 16 register outputs
+that the cones read, a clock, scan enable and scan net for each new flop, the
+chain's next link, the alarm net and the two nets of the old alarm gates. In
+the ECO's sign-off, equivalence of the final netlist with the patched netlist
+shows that no other endpoint changed.
 
 The layout stage
 ----------------
@@ -55,7 +55,7 @@ The layout stage
   cone, and removes the two old gates that were left without loads
   (``_11532_`` and ``_11533_``).
 * It places each new cell at the centre of the cells that it connects to.
-  The detailed placer then gives it free sites, with every start cell
+  The detailed placer then gives it free sites, with all start cells
   locked.
 
 The new flops take the clock leaf net and scan enable net of the nearest
@@ -81,22 +81,23 @@ the ECO cells and their nets in green.
 Three runs came before this one:
 
 * **Clock of the new flops.** In the first run they took the clock of their
-  nearest flop, which was a ``KI`` register behind its clock gate. We read
-  that in the database before any sign-off. The stage now traces each
+  nearest flop, which was a ``KI`` register behind its clock gate. We found
+  this in the database before any sign-off. The stage now traces each
   candidate's clock to its root and takes only flops on the free-running
   clock, as the synthesized flops are.
 * **Load on ``cfg_addr_q[0]``.** This register also ends chain 1 and drives
-  ``scan_out[1]``. With two new gates on its output the flow read that port
-  at -1.6 ps (11.9 ps before). New loads of a register output with less than
-  30 ps of setup slack now hang on one buffer beside the register. This gave
-  +3.4 ps in the flow and +38.0 ps in sign-off (46.3 ps before).
+  ``scan_out[1]``. With two new gates on its output, the flow timed that
+  port at -1.6 ps (11.9 ps before). New loads of a register output with less
+  than 30 ps of setup slack are now driven through one buffer beside the
+  register. This gave +3.4 ps in the flow and +38.0 ps in sign-off (46.3 ps
+  before).
 * **Names of the new flops.** The first sign-off found 14 nets without
-  parasitics, and power and IR could not map the parasitics. The new flops had
-  been created with bare brackets in their names, which DEF and SPEF read as
-  bus bits. They are now named with escaped brackets, as the netlist reader
-  names the other registers. In the same run the partition's random bench run
-  failed on 3,110 ``alarm`` mismatches, because the bench patch was not
-  complete yet. The finished patch passes.
+  parasitics, and power and IR could not map the parasitics. The new flops
+  had been created with bare brackets in their names, which DEF and SPEF
+  read as bus bits. They are now named with escaped brackets, as the
+  netlist reader names the other registers. In the same run the partition's
+  random bench run failed on 3,110 ``alarm`` mismatches, because the bench
+  patch was not complete yet. The finished patch passes.
 
 Before and after
 ----------------
@@ -158,18 +159,21 @@ On the ``alarm`` path the new logic sits between the flag registers and the
 output buffer, where the two OR gates were. It is an inverter on each flag's
 output, then ``AO32`` and ``AO221`` (flag and not mask, ORed), and then the
 existing output buffer ``output113``. The mask flops feed the AND terms
-directly. The path gained about 92 ps at SS, mostly the two AO gates and the
-wire from the flags at x = 27 um to the gates at x = 12.5 um. It still leaves
-the partition 194.7 ps ahead of its budget. In flat timing of the top, the
-worst ``alarm`` setup slack over the eight instances fell from 396.5 ps to
-304.3 ps. The earliest ``alarm`` change seen at SS went from 3.5 ps to 3.4 ps
-against the budget's -5 ps, so the least margin of the budget table is
-8.4 ps, 0.1 ps less than in release 1.1. That figure is what the top asks
-for, counted from the partition's mean clock arrival, which the four new
-registers moved. In the partition's own timing the earliest ``alarm``
-change came later with the new gates: hold against the budget went from
-+68.1 to +73.0 ps at FF in the flow. In flat timing the hold slack at FF fell
-from 83.1 to 79.4 ps, which takes in the top's side and the clock as well. doc/budgets.rst gives the refreshed figures.
+directly. The path became about 92 ps slower at SS, mostly in the two AO
+gates and the wire from the flags at x = 27 um to the gates at x = 12.5 um.
+It still leaves the partition 194.7 ps ahead of its budget. In flat timing of
+the top, the worst ``alarm`` setup slack over the eight instances fell from
+396.5 ps to 304.3 ps.
+
+The earliest ``alarm`` change seen at SS went from 3.5 ps to 3.4 ps against
+the budget's -5 ps. The least margin of the budget table is therefore 8.4 ps,
+0.1 ps less than in release 1.1. That is the figure the top asks for, and it
+is counted from the partition's mean clock arrival, which the four new
+registers moved. In the partition's own timing the earliest ``alarm`` change
+came later with the new gates, and hold against the budget went from +68.1 to
++73.0 ps at FF in the flow. In flat timing the hold slack at FF fell from
+83.1 to 79.4 ps, a figure that takes in the top's side and the clock as well.
+*Partition port budgets* (The rebudget) gives the refreshed figures.
 
 The ``frozen`` table's start is the routed DEF of release 1.1
 (``build/dpoa_stream/6_final.def``), which the final stage writes from the
@@ -187,25 +191,27 @@ as the router's database. The ``frozen`` check of the ECO's sign-off::
 
 The exceptions are the two removed alarm gates and the four mask flops, which
 are new sinks of leaf nets ``clknet_leaf_29_clk`` and ``clknet_leaf_30_clk``.
-The first try listed the fill as an exception too. The check reported that
-this entry matched no change, so it was taken out.
+The first try also listed the fill as an exception. The check reported that
+this entry matched no change, and it was taken out.
 
 Function
 --------
 
 The ECO's whole sign-off ran the patched benches on the patched RTL and on
-both netlists. Results:
+both netlists, with these results:
 
-* bench: 12 of 12 runs pass, ``mask`` included;
-* gatesim: every run passes on both netlists from four start states;
-* coverage: lines 100 % (353 of 353), branches 99.3 % (141 of 142);
-* mutants: 29 of 30 caught (one proved equivalent), and 20 of 20 in control
-  logic.
+* The bench passes 12 of 12 runs, ``mask`` included.
+* All runs pass at gate level (``gatesim``) on both netlists from four start
+  states.
+* Coverage is 100 % of lines (353 of 353) and 99.3 % of branches (141 of
+  142).
+* Of the mutants, 29 of 30 are caught (one proved equivalent), and 20 of 20
+  in control logic.
 
-No mutant of that draw fell in the new mask logic, so the ``mask`` run was
-also tried against ten hand-made wrong copies of ``stream_regs``. Those copies
-are not committed. They were: no mask, mask not reset, mask cleared by a
-stream disable, two mask bits swapped, bit 3 stuck, the mask loaded a cycle
+No mutant of that draw fell in the new mask logic. The ``mask`` run was
+therefore also tried against ten hand-made wrong copies of ``stream_regs``,
+which are not committed. They were: no mask, mask not reset, mask cleared by
+a stream disable, two mask bits swapped, bit 3 stuck, the mask loaded a cycle
 early or a cycle late, the register at index 7, and a mask write that also
 clears flags. The run failed on all ten. The last copy passed until the bench
 masked a set flag and unmasked it again. At the top, the random configuration
@@ -215,19 +221,18 @@ change no output, because the flags there are almost always all set. The
 ``mask`` run is the partition's real test.
 
 The scan flush check expected each chain to hold an equal share of the flops.
-It now lets each chain of a partition have any length, and checks that the
-pattern passes every chain intact and that the chains together hold every
-scan flop of the netlist. On the ECO's netlist the four chains hold 850, 846,
-846 and 847 flops. The cut-chain bad input still fails the check, on both
-counts.
+It now accepts chains of any length in a partition. It checks that the pattern
+passes through each chain intact and that the chains together hold all scan
+flops of the netlist. On the ECO's netlist the four chains hold 850, 846, 846
+and 847 flops. The cut-chain bad input still fails the check, on both counts.
 
 The top on the ECO partition
 ----------------------------
 
-The top of release 1.2 takes the ECO partition in all eight places: its LEF,
-its GDS, its Liberty views for the final reports and sign-off, its patched
-RTL and bench in the top's design list, and its whole sign-off run as the
-partition's report.
+The top of release 1.2 takes the ECO partition in all eight places. It reads
+the partition's LEF, GDS and Liberty views (for the final reports and
+sign-off), takes its patched RTL and bench into the top's design list, and
+uses its whole sign-off run as the partition's report.
 
 The top's layout did not change. Its flow times the partitions by budget
 views up to its own ECO stage, and the ECO changes no port, pin, outline or
@@ -241,8 +246,8 @@ The top's GDS differs only in the partition layout that it merges.
 The top's whole sign-off on the ECO partition ends SIGNOFF OPEN on the IR
 drop alone, as in release 1.1. The drop is 2.72% on VDD and 3.30% on VSS in
 sign-off's single-node model, and the ``tool:`` row in ``signoff/pending``
-covers it. Setup is +22.8 ps at SS, hold +8.3 ps at FF and +24.2 ps at SS,
-and the ``levels`` check reads the ECO partition's whole run. The project's
+covers it. Setup is +22.8 ps at SS, and hold is +8.3 ps at FF and +24.2 ps
+at SS. The ``levels`` check reads the ECO partition's whole run. The project's
 ``check-ir`` reads 1.55% and 1.30% for the top, and 2.26% and 1.95% with the
 partition's own drop. Flat timing with the ECO netlist and parasitics in all
 eight places meets at SS and FF, and the fixed latencies are 4, 12, 5 and 5
@@ -250,9 +255,9 @@ cycles at both ends of the column on the patched RTL.
 
 We first built the budget views from the ECO partition's own views, as the
 flow did before. Those views have a second ``alarm`` arc on other table
-indices and differ slightly in many tables, and the top's repair then took
+indices and differ slightly in many tables. With them the top's repair took
 another course. It padded the ``alarm`` to ``irq`` paths with hold buffers
 and missed setup by 37.6 ps at global routing on ``u_stream5/alarm`` to
 ``u_demux.irq[5]``. The flow stops there, because detailed routing may only
-start within 16 ps. No budget or port had changed, so we kept the budget views
-of the frozen partition.
+start within 16 ps. Because no budget or port had changed, we kept the
+budget views of the frozen partition.

@@ -2,10 +2,10 @@ Fast grade: closing 750 ps
 ==========================
 
 Revision E signs the same layouts off at 800 ps and at 750 ps (1.333 GHz).
-The fast grade is margin: at 1.25 GHz the silicon keeps about 50 ps more
-setup slack at SS than release 1.7 had. This record starts from release
-1.7's layouts timed at 750 ps, then follows the runs that closed the grade,
-class by class. Times are in ps at SS unless marked FF.
+The fast grade is margin. At 1.25 GHz the silicon keeps about 50 ps more
+setup slack at SS than release 1.7 had. We started from release 1.7's layouts
+timed at 750 ps and closed the grade class by class. Times are in ps at SS
+unless marked FF.
 
 Release 1.7 at 750 ps
 ---------------------
@@ -13,7 +13,7 @@ Release 1.7 at 750 ps
 We timed release 1.7's layouts (commit 771426d, rebuilt byte for byte) with
 the fast configurations and 750 ps functional constraints, before any layout
 change. The partition's run used the nominal port budgets, since the fast
-ones did not exist yet. Flat timing used the flow's own extraction, as
+ones did not exist yet. Flat timing used the flow's extraction, as
 ``make check-flat`` does. The endpoints were summed by class with
 ``scripts/endpoint_classes.py`` from sign-off's timing tables and from flat
 timing's endpoint table (``FLAT_ENDPOINT_SLACK``).
@@ -56,7 +56,8 @@ timing's endpoint table (``FLAT_ENDPOINT_SLACK``).
      - -5.9
      - -5.9
      - 1
-     - ``u_ingress.wa_count[0]`` to ``u_sdp_store.g_word[23].u_lo_gate`` ``ENA``
+     - ``u_ingress.wa_count[0]`` to
+       ``u_sdp_store.g_word[23].u_lo_gate`` ``ENA``
    * - partition alone: register file read data
      - none
      -
@@ -103,29 +104,29 @@ timing's endpoint table (``FLAT_ENDPOINT_SLACK``).
      - 8
      - ``u_egress.packets_freed[0]`` to ``u_egress.send_ptr[2]``
 
-Hold does not depend on the period, and both levels kept their release 1.7
-hold at 750 ps: +11.4 ps in the partition and +8.0 ps at the top at FF, and
-flat timing met hold at FF in every instance.
+Both levels kept their release 1.7 hold at 750 ps, +11.4 ps in the partition
+and +8.0 ps at the top at FF, and flat timing met hold at FF in all
+instances.
 
 The partition inputs failed on a hold buffer. ``in_data[52]`` reaches
 ``u_ingress.in_data_q[52]`` through ``input87``, an ``HB1xp67`` that drives
-9.8 fF of wire to a register near the north edge, with a 226 ps slew and
-119 ps of delay, and the slow edge raises the register's setup to 70 ps.
-At 750 ps with the nominal 520 ps budget the register has 230 ps.
+9.8 fF of wire to a register near the north edge. The buffer has 119 ps of
+delay and a 226 ps slew, and the slow edge raises the register's setup time
+to 70 ps. At 750 ps the nominal 520 ps budget leaves the register 230 ps.
 
-Hold buffers on setup-critical paths, from flat timing's endpoint table with
-every endpoint under 50 ps of setup slack:
+Flat timing's endpoint table shows these hold buffers on endpoints with less
+than 50 ps of setup slack:
 
-* the worst top path, ``u_demux.r2_data[15]`` to
+* The worst top path, ``u_demux.r2_data[15]`` to
   ``u_demux.g_half[0].r3_in_valid[1]``, ends in ``hold5145`` (``HB3xp67``,
   70.4 ps). The buffer serves a short path into the same register from
   ``u_demux.packet_stream[0]``, whose clock arrives 39 ps before the capture
   register's at SS. Two more demux endpoints within 50 ps carry 103 ps of
-  hold buffers on average;
-* five router input endpoints within 50 ps (the least +47.1 ps) carry two
-  hold buffers each, 134 ps on average, which hold the 0 ps earliest budget
-  against the demux's late capture clock;
-* no partition path within 50 ps carries a hold buffer.
+  hold buffers on average.
+* Five router input endpoints within 50 ps (the least +47.1 ps) carry two
+  hold buffers each, 134 ps on average. They hold the 0 ps earliest budget
+  against the demux's late capture clock.
+* No partition path within 50 ps carries a hold buffer.
 
 The top's own paths: sign-off and flat timing
 ---------------------------------------------
@@ -133,7 +134,8 @@ The top's own paths: sign-off and flat timing
 The top's sign-off gave +48.7 ps at 800 ps and flat timing +41.9 ps on the
 same paths. At 750 ps the worst path is the same in both,
 ``u_demux.r2_data[15]`` to ``u_demux.g_half[0].r3_in_valid[1]``, at -1.3 ps
-in sign-off and -8.1 ps flat. Both reports of that path, cell by cell::
+in sign-off and -8.1 ps flat. The two reports of that path compare as
+follows::
 
                                    sign-off    flat (flow SPEF)
    launch clock at r2_data[15]      424.6        415.6
@@ -143,40 +145,40 @@ in sign-off and -8.1 ps flat. Both reports of that path, cell by cell::
    library setup                     34.4         33.9
    slack                             -1.3         -8.1
 
-Every one of the path's 16 cells is 0.3 to 1.1 ps slower in flat timing,
-and the nets carry 2 to 3% more capacitance (``rebuffer1775`` drives 4.40 fF
-there against 4.29 fF in sign-off). The clock arrives about 9 ps earlier at
-both ends, which nearly cancels. The difference is the extraction: flat
-timing reads the flow's SPEF, and sign-off extracts afresh with its own via
-resistances. With sign-off's own parasitics of both levels read into the
-same flat run, the path gives -1.8 ps, and the worst path into the
-instances -22.8 ps where the flow's SPEF gives -29.4 ps. So 6.3 ps of the
-6.8 ps is extraction, and the 0.5 ps left is the partitions' clock pins,
-which flat timing loads with the partition's real entry buffer and sign-off
-with the model's pin capacitance.
+Each of the path's 16 cells is 0.3 to 1.1 ps slower in flat timing, and the
+nets carry 2 to 3% more capacitance (``rebuffer1775`` drives 4.40 fF there
+against 4.29 fF in sign-off). The clock arrives about 9 ps earlier at both
+ends, which nearly cancels. The difference lies in the extraction. Flat timing
+reads the flow's SPEF, while sign-off extracts afresh with its own via
+resistances. With sign-off's parasitics of both levels read into the same
+flat run, the path gives -1.8 ps, and the worst path into the instances
+gives -22.8 ps where the flow's SPEF gives -29.4 ps. Of the 6.8 ps, 6.3 ps
+is therefore extraction. The 0.5 ps left comes from the partitions' clock
+pins, which flat timing loads with the partition's real entry buffer and
+sign-off with the model's pin capacitance.
 
-Flat timing keeps the flow's SPEF, the more pessimistic of the two. The top
-is closed by its flow on that same extraction with a 10 ps setup margin
-(``SETUP_MARGIN``), which covers the offset, and flat timing at 750 ps
-judges the result.
+Flat timing keeps the flow's SPEF, which is the more pessimistic of the two.
+The top's flow closes on the same extraction with a 10 ps setup margin
+(``SETUP_MARGIN``) that covers the offset, and flat timing at 750 ps judges
+the result.
 
 Budgets
 -------
 
 The fast grade's partition budgets come from that first flat timing at
-750 ps (*Partition port budgets*, Revision E). Each latest delay is the
+750 ps (*Partition port budgets*, Fast grade). Each latest delay is the
 latest outside delay seen over the eight instances plus 40 ps, rounded up to
 10 ps and held between the nominal budget less 50 ps and the nominal budget.
-The earliest delays stay. ``make check-budgets`` holds the window and fails
-on a slot request budget 60 ps below its nominal one::
+The earliest delays are unchanged. ``make check-budgets`` checks this window,
+and it fails on a slot request budget 60 ps below its nominal one::
 
    FAIL: out_req latest delay 260 ps at the fast grade lies outside 270 to 320 ps
 
 Runs
 ----
 
-Every run took the whole flow at the fast grade's constraints, synthesis
-included, about 2.5 minutes for both levels, and was judged on the flow's
+Each run took the whole flow at the fast grade's constraints, synthesis
+included, in about 2.5 minutes for both levels. It was judged on the flow's
 reports, ``make clock-tree`` and ``signoff --only timing`` of all four
 configurations.
 
@@ -191,8 +193,9 @@ configurations.
      - synthesis and layout at 750 ps with the fast budgets
      - The partition's tree stage stopped: the register file advance was
        43.0 ps at FF with the fastest buffer, below the 45 ps band. One write
-       pair group's slew fell to 65 ps at SS, under the split slew, so its
-       gate drove the registers alone and they clocked about 5 ps earlier.
+       pair group's slew fell to 65 ps at SS, under the split slew. Its
+       gate then drove the registers alone, and they clocked about 5 ps
+       earlier.
    * - reve-2
      - both write pair groups always split (``CLOCK_GATE_SPLIT_GROUPS``)
      - Advance 46.6 ps at FF. Both levels closed 750 ps (flat +16.5 ps into
@@ -205,8 +208,8 @@ configurations.
      - Setup repair's last steps had buffered the 22 um leaf wire to
        ``u_demux.irq[0]`` twice (two ``BUFx5``/``BUFx24`` cells, found by
        stepping through the global route stage). With ``set_dont_touch`` on
-       the tree's nets during repair the register sits 19.6 ps from the mean
-       at most. The partition was unchanged.
+       the tree's nets during repair, the register sits 19.6 ps from the
+       mean at most. The partition was unchanged.
    * - reve-4
      - partition leaves of 28 registers (``CTS_CLUSTER_SIZE``)
      - The tree builder's own clusters held about 40 registers a leaf on the
@@ -216,15 +219,15 @@ configurations.
        deeper at 227 to 239 ps, so the top's registers came to 446.4 ps.
    * - reve-5
      - the top's root a ``BUFx16f`` (``CTS_ROOT_BUFFER``), as in release 1.7
-     - Pins at 182.8 to 192.2 ps, top mean 389.3 ps, skew 20.1 ps. Every
-       timing check of the four configurations passes. This is the release
+     - Pins at 182.8 to 192.2 ps, top mean 389.3 ps, skew 20.1 ps. All
+       timing checks of the four configurations pass. This is the release
        layout.
 
 Closure by class
 ----------------
 
-No class needed an RTL change, and no register stage moved. Run reve-5
-against release 1.7 at 750 ps:
+No class needed an RTL change, and no register stage moved. The table
+compares run reve-5 with release 1.7 at 750 ps.
 
 .. list-table:: Worst setup slack by class at 750 ps
    :header-rows: 1
@@ -271,22 +274,22 @@ against release 1.7 at 750 ps:
      - above +40
      - +38.4
 
-The cure was the flow's own repair once it timed 750 ps, with the fast
-budgets on the partition's inputs: synthesis, placement and repair worked
-against the shorter period, sizing and buffering the failing cones and
-swapping cells on them to SLVT (below). The input registers stand where they
-stood, and the input paths now meet with the 40 ps that the fast budget
-takes off the outside. The partition's worst path is now
-``cfg_data[1]`` into its input register, +6.9 ps at both grades, because
-the fast budget of 460 ps leaves the same 290 ps inside as the nominal
-510 ps at 800 ps. The window of 50 ps allows no more.
+Repair closed every class once the flow timed 750 ps, with the fast budgets on
+the partition's inputs. Synthesis, placement and repair worked against the
+shorter period. They sized and buffered the failing cones and swapped cells on
+them to SLVT (below). The input registers have not moved, and the input paths
+now meet with the 40 ps that the fast budget takes off the outside. The
+partition's worst path is now ``cfg_data[1]`` into its input register, at +6.9
+ps at both grades, because the fast budget of 460 ps leaves the same 290 ps
+inside the partition as the nominal 510 ps at 800 ps. The window of 50 ps
+allows no more.
 
-Hold buffers on setup-critical paths, with every endpoint under 50 ps in
-flat timing at 750 ps: none on the multipliers, the sum or the demux paths.
-Eleven router input endpoints (least +38.4 ps) carry two hold buffers each
-(136 ps on average), one assembler path (``u_link1.rst_q`` to
-``u_link1.alarm_flag``, +32.3 ps) two, and the secondary store's gate
-enables (+37.2 ps) three. All keep more than 30 ps.
+Among the endpoints under 50 ps in flat timing at 750 ps, the multipliers,
+the sum and the demux paths carry no hold buffers. Eleven router input
+endpoints (least +38.4 ps) carry two hold buffers each (136 ps on average),
+one assembler path (``u_link1.rst_q`` to ``u_link1.alarm_flag``, +32.3 ps)
+carries two, and the secondary store's gate enables (+37.2 ps) three. All
+keep more than 30 ps.
 
 SLVT and leakage
 ----------------
@@ -324,18 +327,19 @@ without the register files or partitions. Each step is a whole flow run.
      -
      -
 
-Timing repair takes SLVT only on cells of failing or near paths, so each
-run's swaps are the critical cones' own. The SLVT cells draw 0.0072 mW of
-the partition's 0.0115 mW at TT, and the step from release 1.7 costs
-0.003 mW at each level, under 0.1% of any power goal, so swapping stopped
-where timing closed and no goal came near. The registers that launch into
-the register files stay off SLVT (the tree stage swaps them back, and flops
-are barred from SLVT in the platform settings).
+Timing repair swaps to SLVT only on cells of failing or nearly failing
+paths, and the swaps of each run lie in its critical cones. The SLVT cells
+draw 0.0072 mW of the partition's 0.0115 mW at TT. The step from release 1.7
+costs 0.003 mW at each level, under 0.1% of any power goal. Swapping
+therefore stopped where timing closed, and no goal came near. The registers
+that launch into the register files stay off SLVT (the tree stage swaps them
+back, and flops are barred from SLVT in the platform settings).
 
 The partition with SLVT barred in synthesis and repair also closed 750 ps
-(+13.7 ps on the flow's extraction), with 1,003 more cells and 3,503 um2 of
-cell area against 3,394 um2, 56% utilization after routing. That is outside
-the partition's planned band around 54%, so SLVT stays the cheaper means.
+(+13.7 ps on the flow's extraction). It had 1,003 more cells, 3,503 um2 of
+cell area against 3,394 um2 and 56% utilization after routing. That is
+outside the partition's planned band around 54%, and SLVT remains the cheaper
+means.
 
 Clock trees, reported again
 ---------------------------
@@ -378,8 +382,9 @@ Clock trees, reported again
 What was not done
 -----------------
 
-No RTL change was tried, since no path needed one. The placement of the
-multiplier cone was left to the placer: at 750 ps its registers stand beside
-the loop in the east region and the cone closes with 13 ps flat. The
-partition's tree is reported against revision D's targets in the release
-record; its pins and register skew stay open as before.
+No RTL change was tried, because no path needed one. The placement of the
+multiplier cone was left to the placer. At 750 ps its registers stand beside
+the loop in the east region, and the cone closes with 13 ps in flat timing.
+The partition's tree is reported against revision D's targets in the record
+*Release 1.8 run*. Its register file pins and register skew stay open as
+before.

@@ -2,9 +2,9 @@ Mutant survivors
 ================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level. The figures below come from ``make ci`` on commit 1014dc1's RTL
-(partition 29 of 30 and 20 of 20 caught, top 26 of 30 and 19 of 20), and
-each survivor was read against the RTL.
+each level. The figures below come from ``make ci`` on the RTL of commit
+1014dc1, where the partition caught 29 of 30 and 20 of 20 and the top 26 of
+30 and 19 of 20. We read each survivor against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -15,34 +15,34 @@ each survivor was read against the RTL.
      - Reading
    * - ``u_ebuf.rd_en_q[0]`` stuck at 1
      - partition
-     - bank 0 is read in every cycle. The read data register takes a bank's
-       data only in the cycle after that bank's own read, so the extra reads
-       reach no output. No test can show it.
+     - bank 0 is read in every cycle. The read data register takes the data of
+       a bank only in the cycle after a requested read of that bank, and the
+       extra reads reach no output. No test can show it.
    * - ``|step[46:0]`` stuck at 1 in ``step_up``
      - top
      - the integrator is held when the sum is over its limit and ``Q`` is
-       zero. Adding a zero ``Q`` leaves ``I`` as it is, so no output can
+       zero. Adding a zero ``Q`` leaves ``I`` as it is, and no output can
        change.
    * - ``in_eop_q`` stuck at 0 (three copies)
      - top
-     - the ingress then never ends a packet at ``eop``; the next ``sop``
-       ends it instead. The demux forwards no valid word outside a packet, so
+     - the ingress then ends a packet at the next ``sop`` instead of at
+       ``eop``. The demux forwards no valid word outside a packet, so
        at the top nothing can tell the two apart. The partition bench kills
        this mutant.
    * - ``u_stream0`` bank 1 read enable inverted
      - top
-     - bank 1 then reads in every cycle but the one it is asked to. The
-       cycle before a requested read of word 4k+1 has the read row at k
-       already, from the read count of word 4k or 4k+1, so the macro has
+     - bank 1 then reads in every cycle except the one in which it is asked
+       to. In the cycle before a requested read of word 4k+1 the read row is
+       already at k, from the read count of word 4k or 4k+1. The macro has
        latched row k of bank 1 one edge early and holds it. The write side
-       cannot reach that row before the real read, so the word is the same.
+       cannot reach that row before the real read, and the word is the same.
        No test can show it.
 
-The reading of the bank 1 read enable was first listed as a weakness of the
-top bench, on the belief that the partition bench kills it. It does not. The
+The bank 1 read enable mutant was first listed as a weakness of the top
+bench, in the belief that the partition bench kills it. It does not. The
 mutant was applied by hand to ``rtl/stream_ebuf.sv`` (``.rd_en
-(~rd_en_q[1])`` on ``u_bank1``), and every run of both benches passed on it
-in the simulator: the partition's 11 runs and the top's 9. The same check on
+(~rd_en_q[1])`` on ``u_bank1``), and all runs of both benches passed on it in
+the simulator (the partition's 11 runs and the top's 9). The same check on
 ``in_eop_q`` stuck at 0 failed the partition's random run at cycle 13,601
 (``MISMATCH ... out_valid/sec/ctrl/last 1000, model 0000``), as the table
 says.
@@ -52,25 +52,25 @@ Alarm mask in the random run
 
 The partition's random run writes ``ALARM_MASK`` a few times with random
 values. In seed 1, whenever a mask bit hid a set flag, another flag was set
-and unmasked, so those writes changed ``alarm`` in no checked cycle and a mask
-bit that was ignored went through the run unseen. The record of ECO 1 says
-this, though not for the reason it gives: the four flags were never all set
-at once in that run.
+and unmasked. Those writes therefore changed ``alarm`` in no checked cycle,
+and a mask bit that was ignored went through the run unseen. The record of
+ECO 1 notes this, but its reason is wrong, because the four flags were never
+all set at once in that run.
 
-The run now also walks the mask, in 17 of its 24 segments of 1,000 cycles.
-A walk masks every flag, lets each flag through alone in a random order,
-writes one random mask and then puts back the mask that was there before.
-Each value is held for 4 to 12 cycles and carries random bits above bit 3.
-The walks meet whatever flags the traffic has set at the time (0x4, 0xD, 0x5,
-0x2 and 0xA in seed 1), so each set flag is seen with its mask bit both set
-and clear while the other set flags are masked. The walks draw from their own
-generator, so the traffic, the other register writes and every expected
-output but ``alarm`` are as before. ``alarm`` differs only inside the walks,
-in 516 of the 24,000 cycles, and the run keeps its length.
+The run now also walks the mask in 17 of its 24 segments of 1,000 cycles. A
+walk masks all flags, lets each flag through alone in a random order, writes
+one random mask and then restores the mask that was there before. Each value
+is held for 4 to 12 cycles and carries random bits above bit 3. The walks meet
+whatever flags the traffic has set at the time (0x4, 0xD, 0x5, 0x2 and 0xA in
+seed 1). Each set flag is seen with its mask bit both set and clear while the
+other set flags are masked. The walks draw from a separate generator, so the
+traffic, the other register writes and all expected outputs except ``alarm``
+are as before. ``alarm`` differs only inside the walks, in 516 of the 24,000
+cycles, and the run keeps its length.
 
-We tried the random run alone (seed 1) in the simulator on copies of
-``stream_regs`` with one wrong term in the ``alarm`` assignment, with the old
-vectors and the new. The copies are not committed.
+We ran the random run alone (seed 1) in the simulator on uncommitted copies of
+``stream_regs``, each with one wrong term in the ``alarm`` assignment, with
+the old vectors and the new.
 
 .. list-table::
    :header-rows: 1
@@ -101,23 +101,23 @@ vectors and the new. The copies are not committed.
      - fails at cycle 4,822
      - fails at cycle 372
 
-The run ``signoff --only lock,design,bench,coverage,mutants`` with the new
-vectors (default draw, 2026-12-24) passed all five checks:
+With the new vectors, ``signoff --only lock,design,bench,coverage,mutants``
+(default draw, 2026-12-24) passed all five checks:
 
-* bench: 12 of 12 runs pass;
+* bench: 12 of 12 runs pass
 * coverage: lines 100 % (353 of 353), branches 99.3 % (141 of 142, the miss
-  at ``stream_dpll`` line 61);
+  at ``stream_dpll`` line 61)
 * mutants: 29 of 30 caught (one proved equivalent), and 20 of 20 in control
   logic. The survivor is ``u_ebuf.rd_en_q[0]`` stuck at 1, read above.
 
-Every line and branch of the mask logic is reached, but the coverage check
-counts all runs together and does not say which run reaches them. No mutant
-of the default draw falls in the mask logic (``alarm_mask``, ``write_mask``
-and the ``alarm`` output). Its four mutants in ``stream_regs`` are elsewhere
-and are caught. We therefore drew five more sets with ``--seed 2`` to
-``--seed 6`` (mutants check only, same date). Four of their mutants fall in
-the mask logic and all four are caught by the full bench. We then ran each of
-them in the random run alone:
+All lines and branches of the mask logic are reached, but the coverage check
+counts all runs together and does not say which run reaches them. No mutant of
+the default draw falls in the mask logic (``alarm_mask``, ``write_mask`` and
+the ``alarm`` output). The draw's four mutants in ``stream_regs`` are
+elsewhere, and all are caught. We therefore drew five more sets with
+``--seed 2`` to ``--seed 6`` (mutants check only, same date). Four of their
+mutants fall in the mask logic, and the full bench catches all four. We then
+ran each of them in the random run alone:
 
 .. list-table::
    :header-rows: 1
@@ -147,27 +147,26 @@ them in the random run alone:
 No mutant in the mask logic survived. The extra draws did leave survivors
 elsewhere, and the seed 2 draw missed the bar with 25 of 30 caught. Its five
 survivors also pass the random run with the old vectors, so the mask walks did
-not cause them. They are read in the next section.
+not cause them.
 
 Survivors of the extra draws
 ----------------------------
 
-The draws of seeds 2 to 6 left 14 survivors besides ``rd_en_q[0]`` stuck at
-1, which is read at the top of this record. We read each of them against the
-RTL. Nine can be seen at the ports and five cannot. All nine are now killed.
+The draws of seeds 2 to 6 left 14 survivors besides ``rd_en_q[0]`` stuck at 1,
+which is read at the top of this record. We read each against the RTL. Nine
+can be seen at the ports and are now killed, and five cannot.
 
-The seven need states that no run reached: a stream reset of exactly one
-cycle while a word is in the egress pipeline, a stream reset after which
-acquisition ends at a chosen cycle, secondary lengths of 8k+1 and of 249 or
-more, idle cycles inside a secondary packet while the store pointer is at
-words 8 to 15, and a KI with bits above 23.
-The other two need the loop to run on its reset values.
-The partition already has 12 bench runs, the most that sign-off allows, so
-the new stimulus goes at the end of the ``enable`` run, in two blocks that
-``tests/cases/gen_stream.py`` writes (``edge_cases``). Each starts with a
-reset from the pins. The first starts at cycle 15,518 and adds 4,254 cycles,
-and the second starts at cycle 19,772 and adds 180. Neither block changed the
-cycles before it or any other run's vectors.
+Seven of the nine need states that no run reached: a one-cycle stream reset
+while a word is in the egress pipeline, a stream reset after which acquisition
+ends at a chosen cycle, secondary lengths of 8k+1 and of 249 or more, idle
+cycles inside a secondary packet while the store pointer is at words 8 to 15,
+and a KI with bits above 23. The other two need the loop to run on its reset
+values. The partition already has 12 bench runs, the most that sign-off
+allows. The new stimulus therefore goes at the end of the ``enable`` run, in
+two blocks that ``tests/cases/gen_stream.py`` writes (``edge_cases``). Each
+block starts with a reset from the pins. The first starts at cycle 15,518 and
+adds 4,254 cycles, and the second starts at cycle 19,772 and adds 180. Neither
+block changed the cycles before it or the vectors of any other run.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +178,8 @@ cycles before it or any other run's vectors.
    * - seed 2
      - ``u_ingress.lo_ptr[3]`` stuck at 0 in its load
      - a held pointer is used only after an idle cycle inside a secondary
-       packet. Killed in ``enable`` at cycle 15,695 by an SDP of 60 bytes at store
-       word 8 with two idle cycles between its tunnel words.
+       packet. Killed in ``enable`` at cycle 15,695 by an SDP of 60 bytes at
+       store word 8 with two idle cycles between its tunnel words.
    * - seed 2
      - ``u_ingress.m_stamp`` reset constant bit 8 inverted
      - reaches the increment five cycles after a stream reset. Killed at
@@ -195,7 +194,7 @@ cycles before it or any other run's vectors.
    * - seed 3
      - ``u_dpll.u_mult_q.partial`` write inverted
      - the partial product of KI bits 31:24 is then loaded only under
-       ``srst``. Every other run keeps KI below 2^20. Killed at cycle 18,752
+       ``srst``. All other runs keep KI below 2^20. Killed at cycle 18,752
        by KI = 0x01003E5B for 300 cycles.
    * - seed 5
      - ``!srst`` stuck at 1 in ``u_egress.take_pair0``
@@ -213,9 +212,9 @@ cycles before it or any other run's vectors.
    * - seed 2
      - ``rst_n`` stuck at 1 in ``in_valid_q``
      - equivalent. A word taken with ``rst_n`` low reaches the parser in a
-       cycle of ``rst_q``, so of ``srst``, which clears ``in_packet`` and the
-       stage 2 valid bits. The data registers that it loads are read only
-       behind those bits.
+       cycle of ``rst_q``, and therefore of ``srst``, which clears
+       ``in_packet`` and the stage 2 valid bits. The data registers that it
+       loads are read only behind those bits.
    * - seed 3
      - ``srst`` stuck at 0 for ``u_ebuf.wr_en_q``
      - equivalent. The word at stage 4 in the first ``srst`` cycle is then
@@ -230,15 +229,15 @@ cycles before it or any other run's vectors.
    * - seed 5
      - read clock of bank 2 inverted
      - equivalent. The bank reads with the same enable and address half a
-       cycle early, so ``pair1_data`` changes one cycle early. In that cycle
-       pair 1 would be taken only for a read two cycles before, and reads
-       step through the banks in order, so that read was of bank 1.
+       cycle early, and ``pair1_data`` changes one cycle early. In that cycle
+       pair 1 would be taken only for a read two cycles before. Reads step
+       through the banks in order, so that read was of bank 1.
    * - seed 6
      - clock of ``u_sdp_store.g_word[16].u_hi_gate`` inverted
      - equivalent. The upper half of store word 16 loads the same data half a
-       cycle early. A store word is read only while its packet is sent, which
-       starts three cycles after the packet is stored and ends before its
-       words are freed, so the half is never read in the cycle that it
+       cycle early. A store word is read only while its packet is sent.
+       Sending starts three cycles after the packet is stored and ends before
+       its words are freed, so the half is not read in the cycle in which it
        changes.
    * - seed 2
      - ``u_dpll.error`` reset constant bit 7 inverted (``e`` resets to
@@ -246,8 +245,8 @@ cycles before it or any other run's vectors.
      - reaches ``I`` through ``Q`` when acquisition ends in the second cycle
        after a reset. Killed at cycle 19,792, 20 cycles into the second
        block. With a fill target of 0, KP = 0, KI = 2^16 and M = 0x8000, the
-       larger ``I`` drains the buffer faster, and the underflow alarm rises one
-       cycle before the model's.
+       larger ``I`` drains the buffer faster, and the underflow alarm rises
+       one cycle before the model's.
    * - seed 4
      - ``srst`` stuck at 0 for ``u_dpll.base``
      - ``base`` then keeps its value through a one-cycle stream reset. Killed
@@ -257,34 +256,33 @@ cycles before it or any other run's vectors.
        rises where the model's stays low.
 
 The last two mutants were out of reach because the model gave ``e``, ``P``,
-``Q``, ``S`` and ``inc`` no value at a stream reset, and the generator
-stopped on any run in which one of them reached an output. The
-specification does give them (Rate recovery: ``e`` is loaded with -32,768, so
-that acquisition cannot end in the first cycle after a reset, and the
-others with zero). The RTL loads the same values, and so do the multipliers'
-partial product registers, which the model holds as one stage before ``P``
-and ``Q``. The model now loads these values at every stream reset, and its
-checks for an undefined loop value are gone.
+``Q``, ``S`` and ``inc`` no value at a stream reset, and the generator stopped
+on any run in which one of them reached an output. The specification does give
+them (*Ports, registers and behaviour*, Rate recovery). ``e`` is loaded with
+-32,768, so that acquisition cannot end in the first cycle after a reset, and
+the others with zero. The RTL loads the same values, and so do the partial
+product registers of the multipliers, which the model holds as one stage
+before ``P`` and ``Q``. The model now loads these values at each stream reset,
+and its checks for an undefined loop value are gone.
 
 With the fixed model and no stimulus change, ``gen_stream.py`` and
-``gen_top.py`` wrote every committed vector file unchanged. The top's vectors
-are still unchanged with the new block, since it lies in the partition bench
-alone. The second block in ``enable`` is the 180-cycle run that showed both
-mutants on a patched copy of the model: fill target 0, KP 0, KI 2^16,
-M = 0x8000 and requests in every cycle, then a one-cycle stream reset
-60 cycles after the first underflow.
+``gen_top.py`` wrote all committed vector files unchanged. The new block lies
+in the partition bench alone, and the top's vectors are still unchanged with
+it. The second block in ``enable`` is the 180-cycle run that showed both
+mutants on a patched copy of the model. It has a fill target of 0, KP 0, KI
+2^16, M = 0x8000 and requests in every cycle, then a one-cycle stream reset 60
+cycles after the first underflow.
 
 After the change, ``signoff --only lock,design,bench,coverage,mutants`` on
-the partition (default draw) passed all five checks, with 12 of 12 runs,
-lines 100 % (353 of 353), branches 141 of 142 (the miss at ``stream_dpll``
-line 61, as before) and mutants 29 of 30 caught (one proved equivalent) and
-20 of 20 in control logic. ``signoff --only lock,design,bench`` on the top
-passed, with 12 of 12 items in the bench check.
+the partition (default draw) passed all five checks with 12 of 12 runs, lines
+at 100 % (353 of 353), branches at 141 of 142 (the miss at ``stream_dpll``
+line 61, as before), 29 of 30 mutants caught (one proved equivalent) and
+20 of 20 in control logic. On the top, ``signoff --only lock,design,bench``
+passed with 12 of 12 items in the bench check.
 
-The five equivalent readings rest on reading the RTL. No proof was run for
-them. The draws were run again on 2026-12-24 after each block was added
-(command ``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j
-8``):
+The five equivalent readings rest on reading the RTL, and no proof was run
+for them. The draws were run again on 2026-12-24 after each block was added
+(``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j 8``):
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +319,7 @@ them. The draws were run again on 2026-12-24 after each block was added
      - 29 of 30
      - word 16 clock gate (equivalent)
 
-With both blocks every draw gave 20 of 20 in control logic. The first run of
+With both blocks, every draw gave 20 of 20 in control logic. The first run of
 seed 2 with both blocks passed at 28 of 30 caught, because the proof that
 ``u_sdp_store.hi_addr[3]`` stuck at 0 is equivalent (the store has no word 24)
 did not finish within its CPU limit of 20 s. The earlier runs of that draw
@@ -329,14 +327,14 @@ took 16.3 s and 16.6 s for it, and the second run with both blocks 16.8 s.
 When the proof does not finish, the mutant counts as a survivor and the draw
 does not take ``s3_size[5]`` in its place. The table gives the second run.
 
-The kill cycles in the first table come from the simulator runs of the
-draws' own mutated netlists on the ``enable`` run. Sign-off names
-``enable`` as the killing run for all seven.
+The kill cycles in the table of readings come from simulator runs of the
+draws' mutated netlists on the ``enable`` run. Sign-off names ``enable`` as
+the killing run for all seven.
 
 With the new vectors, ``signoff run signoff/dpoa_stream.toml --only
 lock,design,bench,coverage,mutants -j 8`` (default draw, 2026-12-24) passed
 all five checks. All 12 bench runs pass, lines are at 100 % (353 of 353) and
-branches at 99.3 % (141 of 142, the same miss), and the mutants check catches
+branches at 99.3 % (141 of 142, the same miss). The mutants check catches
 29 of 30 and 20 of 20 in control logic, with ``rd_en_q[0]`` as the one
 survivor.
 
@@ -347,39 +345,40 @@ ECO 2 gives ``ALARM`` and ``ALARM_MASK`` a bit 4, which is set when a valid
 start word in the partition's input register finds a packet open while
 ``srst`` is low. The model and the benches change by patches in
 ``eco/eco2``, and ``make eco2-sources`` writes the vectors in the ECO copy.
-The model keeps a packet state of its own at the input register, because
-the packet state of its stage 4 is three cycles late for the flag.
+The model keeps a separate packet state at the input register, because its
+stage 4 packet state is three cycles late for the flag.
 
 The truncation cases are placed at the end of the ``mask`` run, in cycles
-7,617 to 8,094 (eleven truncations). They were first written as a run of their
-own, but sign-off takes at most 12 bench runs and revision B already has 12,
+7,617 to 8,094 (eleven truncations). They were first written as a separate
+run, but sign-off takes at most 12 bench runs and revision B already has 12,
 so they were folded into ``mask``. Its first 7,617 cycles are as in
 revision B. Each case is placed at the cycle that the specification names,
-and the generator asserts that the model sets bit 4 exactly where intended:
+and the generator asserts that the model sets bit 4 in the intended cycle:
 
 * a packet open when a two-cycle reset falls, and start words in the first
-  two cycles after it, while ``srst`` is still high (no flag);
+  two cycles after it, while ``srst`` is still high (no flag)
 * the earliest truncation after a one-cycle reset, with ``CTRL`` written in
   the first cycle out of reset, so that ``alarm`` rises four cycles after
-  that cycle;
+  that cycle
 * the set flag masked and unmasked, cleared by the pin (``alarm`` low in the
-  first cycle of ``rst_q``), and a bit 4 mask that ``rst_q`` clears;
+  first cycle of ``rst_q``), and a bit 4 mask that ``rst_q`` clears
 * a clear of bit 4 loaded with a truncation, a mask write loaded with a
   truncation (setting and clearing bit 4), a clear of bit 4 loaded with a
-  secondary drop, and a clear of bit 3 loaded with a truncation;
+  secondary drop, and a clear of bit 3 loaded with a truncation
 * a truncation in the cycle in which ``srst`` rises, once for a disable and
   once for a one-cycle stream reset, and one a cycle before it, which sets
-  the flag;
+  the flag
 * the first start word after a one-cycle stream reset, a one-word packet
   followed by a start word, and a one-word packet inside a packet, with a
-  clear loaded with the start word after it;
-* from cycle 8,026, each after a clear of bit 4 with the mask at 0: a start
-  word on the pins with the write of ``CTRL.enable`` = 0, the write of 1 in
-  the next cycle and a start word in the one-cycle ``srst`` after them (no
-  flag), a start word on the pins in the cycle after a write of 1 that ends
-  a disable and another in the cycle after it (flag at cycle 8,057,
-  ``alarm`` high from 8,058), and the same pair a cycle earlier, where the
-  first word is still in the input register with ``srst`` high (no flag).
+  clear loaded with the start word after it
+* three cases from cycle 8,026, each after a clear of bit 4 with the mask at
+  0. The first is a start word on the pins with the write of 0 to
+  ``CTRL.enable``, the write of 1 in the next cycle and a start word in the
+  one-cycle ``srst`` after them (no flag). The second is a start word on the
+  pins in the cycle after a write of 1 that ends a disable and another in the
+  cycle after it (flag at cycle 8,057, ``alarm`` high from 8,058). The third
+  is the same pair a cycle earlier, where the first word is still in the input
+  register with ``srst`` high (no flag).
 
 The random run (seed 1) walks five mask bits instead of four. The packets
 that its traffic leaves without ``eop`` now give 17 truncations. Where the
@@ -388,16 +387,16 @@ inside an open packet, and a start word is put on the pins there, so that
 the word is in the input register in the first cycle of ``srst``. Bit 4 is
 cleared ten cycles before that word and let through alone for six cycles
 after it. In seed 1 the first of the two disables moves from cycle 9,143 to
-9,286, with the start word in cycle 9,287, and no such cycle lies near the
-second. The stream stays disabled until cycle 9,420 as before, so the data
+9,286, with the start word in cycle 9,287. No such cycle lies near the
+second. The stream stays disabled until cycle 9,420 as before, and the data
 outputs differ from revision B's run only in cycles 9,147 to 9,286, where
 that run was already disabled. The other packets, words, resets and
 requests on the pins are as before, and 14 of the 24 segments now have a
 walk (17 before).
 
 A first version placed one-cycle stream resets on four truncations of the
-traffic instead. That changed the stream's state for the rest of the run,
-and the seed 7 draw then lost a mutant that revision B's random run kills
+traffic instead. That changed the state of the stream for the rest of the
+run, and the seed 7 draw then lost a mutant that revision B's random run kills
 at cycle 23,422 (``hi_write`` stuck at 1 in ``g_word[0].hi_load`` of the
 secondary store). With the disable moved instead, the random run kills it
 again.
@@ -409,10 +408,9 @@ outputs did not change.
 Wrong copies
 ~~~~~~~~~~~~
 
-We ran every bench run in the simulator on copies of the patched RTL with
-one wrong term for bit 4 (2026-12-25, with the final vectors). The copies
-are not committed. The table gives the first failing cycle in the ``mask``
-and random runs.
+We ran all bench runs in the simulator on uncommitted copies of the patched
+RTL, each with one wrong term for bit 4 (2026-12-25, with the final vectors).
+The table gives the first failing cycle in the ``mask`` and random runs.
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +441,17 @@ and random runs.
 The other ten runs pass on the first four copies. On the copy that ignores
 the clear of bit 4, ``secondary`` also fails, at cycle 2,417, where its
 clear of 0x18 must take ``alarm`` low. The stuck and inverted copies fail
-every run in reset, where ``alarm`` is unknown until the mask is loaded, and
+all runs in reset, where ``alarm`` is unknown until the mask is loaded, and
 from cycle 2 on with ``alarm`` high. A replay of the random run on the model
-with one mask bit ignored still differs for every bit (bit 0 at cycle 3,193,
+with one mask bit ignored still differs for each bit (bit 0 at cycle 3,193,
 bit 1 at 8,604, bit 2 at 3,193, bit 3 at 3,193).
 
-For the last three cases we ran ``mask`` on seven more wrong copies of the
-patched ingress (2026-12-25, Verilator build as in sign-off, not
-committed). Every copy already fails earlier in ``mask``, so the new cases
-add failures of their own but no copy rests on them alone. The registered
-``srst`` in ``truncate_event`` differs only in the first cycle of a stream
-reset, which the new cases do not reach.
+For the last three cases we ran ``mask`` on seven more uncommitted wrong
+copies of the patched ingress (2026-12-25, Verilator build as in sign-off).
+Each copy already fails earlier in ``mask``. The new cases add failures, but
+no copy rests on them alone. The registered ``srst`` in ``truncate_event``
+differs only in the first cycle of a stream reset, which the new cases do not
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -532,14 +530,14 @@ commit 86318a3 with ``eco/eco2/benches.patch`` as changed for the
      - pass, 29 of 30 caught (one proved equivalent) and 20 of 20 in
        control logic, with ``rd_en_q[0]`` as the one survivor
 
-The 12 runs take 0.50 s of simulation together (``rtl_simulation_s``),
-against the bench's budget of 20 s, and the bench check took 17.4 s with
-the Verilator build (16.3 s before the ``enable`` block).
+The 12 runs take 0.50 s of simulation together (``rtl_simulation_s``)
+against the bench's budget of 20 s. The bench check took 17.4 s with the
+Verilator build (16.3 s before the ``enable`` block).
 
 Coverage counts lines and branches. Bit 4 sits on lines that were counted
-before (the flag and mask registers), and ``truncate_event`` is a
-continuous assignment, which is not counted, so the figure says nothing
-about the new logic. The evidence for it is the wrong copies and the draws
+before (the flag and mask registers), and ``truncate_event`` is a continuous
+assignment, which is not counted. The coverage figure therefore says nothing
+about the new logic, and the evidence for it is the wrong copies and the draws
 below.
 
 Extra draws
@@ -606,47 +604,46 @@ block was added.
      - none
      - ``wr_en_q`` reset value bit 1, word 16 lower-half clock gate
 
-The survivors of seeds 2 to 6 are the ones read for revision B above. In
-the seed 2 run before the block, the proof that ``hi_addr[3]`` stuck at 0 is
-equivalent ended without an answer, so that mutant counted as a survivor.
-In the later run the proof finished.
+The survivors of seeds 2 to 6 are the ones read for revision B above. In the
+seed 2 run before the block, the proof for ``hi_addr[3]`` stuck at 0 ended
+without an answer, and that mutant counted as a survivor. In the later run the
+proof finished.
 
-Both mutants in the new logic are caught by ``mask``. The reset value of
-mask bit 4 fails it at cycle 7,692, where the earliest truncation after the
-one-cycle reset must raise ``alarm``. Every other run passes on it. The
+``mask`` catches both mutants in the new logic. The reset value of mask
+bit 4 fails it at cycle 7,692, where the earliest truncation after the
+one-cycle reset must raise ``alarm``. All other runs pass on it. The
 random run cannot show it, because after each of its two resets a mask
 write comes before the first truncation (cycle 201 before 915, and 8,602
 before 8,978). The stuck load fails ``mask`` at cycle 7,703 and the random
 run at cycle 3,193, as the wrong copy with mask bit 4 left out of ``alarm``
 does, and passes the other ten runs. No draw put a mutant on
-``truncate_event`` or on bit 4 of ``flags``, so for those we have only the
+``truncate_event`` or on bit 4 of ``flags``, and for those we have only the
 wrong copies.
 
 Survivors of seeds 7 to 10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Seeds 7 to 10 left ten survivors outside the new logic. The same four draws
-on revision B's own configuration leave the same ten, so ECO 2 did not
+on the configuration of revision B leave the same ten, so ECO 2 did not
 bring them. We read each against the RTL. Six can be seen at the ports and
 are now killed, and four are equivalent.
 
-The six need states that no run reached. The tests for them are in revision
-B's logic, but revision B's bench is frozen, so they go into the ECO's
-bench. The ``enable`` run ends with a third block of edge cases
-(``more_edge_cases`` in the ECO copy of ``gen_stream.py``), from cycle
-19,952 to 21,572. No vector before cycle 19,952 changed, nor any other
-run's vectors. The block holds:
+The six need states that no run reached. They test revision B's logic, but its
+bench is frozen, so the tests go into the ECO's bench. The ``enable`` run ends
+with a third block of edge cases (``more_edge_cases`` in the ECO copy of
+``gen_stream.py``), from cycle 19,952 to 21,572. No vector before cycle 19,952
+changed, and no vector of any other run. The block holds:
 
 * two resets from the pins with a fill target of 0, KP = 0x01010101,
   M = 0x8000 and requests in every cycle, as in the last block of
   ``edge_cases`` but with KP not zero, first with KI = 2^16 (cycle 19,952)
-  and then with KI = 2^29 + 2^16 (cycle 20,170);
+  and then with KI = 2^29 + 2^16 (cycle 20,170)
 * after a third reset (cycle 20,388), an SDP of 16 bytes that is sent, then
   three SDPs of 64 bytes with requests held low, so that the store is
   exactly full and its oldest packet starts at word 2, and a video packet
-  through the ingress before requests resume at cycle 20,508;
+  through the ingress before requests resume at cycle 20,508
 * a one-cycle stream reset at cycle 20,520, two cycles after the end marker
-  of that oldest packet is answered;
+  of that oldest packet is answered
 * traffic with a fill target of 16 and the loop gains of the other runs,
   and at cycle 20,889 a timestamp packet of 12 bytes with an idle cycle
   between its two words.
@@ -676,16 +673,16 @@ run's vectors. The block holds:
        half that stage 3 loaded later.
    * - seed 9
      - ``u_regs.ki[29]`` stuck at 0
-     - every other run keeps KI below 2^25. Killed at cycle 20,191. With
+     - all other runs keep KI below 2^25. Killed at cycle 20,191. With
        bit 29 set, I falls so far below zero that the increment stays at 0,
        and without it the buffer underflows as after the first reset.
    * - seed 9
      - ``srst`` stuck at 0 for ``u_egress.end_q``
      - ``end_q`` then keeps shifting through a stream reset, so an end
        marker answered just before a stream reset of one or two cycles
-       still leaves after it. The one-cycle resets of ``edge_cases`` met a video
-       word and a secondary word. Killed at cycle 20,523, where the marker
-       leaves three cycles after the reset.
+       still leaves after it. The one-cycle resets of ``edge_cases`` met a
+       video word and a secondary word. Killed at cycle 20,523, where the
+       marker leaves three cycles after the reset.
    * - seed 9
      - ``u_ingress.packet_kind[1]`` stuck at 0 in its hold
      - bit 1 of the packet kind clears in every cycle without a packet word.
@@ -721,24 +718,23 @@ run's vectors. The block holds:
        packet's first word or with a later tunnel word, both before the
        packet can be sent.
 
-The four equivalent readings rest on reading the RTL. No proof was run for
+The four equivalent readings rest on reading the RTL, and no proof was run for
 them. Revision B's frozen bench still leaves the six killed mutants as
-survivors of these draws, because the new block is in the ECO's bench
-alone. The kill cycles come from the draws' own mutated benches on the
-``enable`` run, and the mutants check names ``enable`` as the killing run
-for all six.
+survivors of these draws, because the new block is in the ECO's bench alone.
+The kill cycles come from the draws' mutated benches on the ``enable`` run,
+and the mutants check names ``enable`` as the killing run for all six.
 
 Revision C: clock gates for power
 ---------------------------------
 
 Revision C adds 43 clock gates and keeps the benches of release 1.5 byte for
 byte, so no survivor can get a new bench item. The draws come from the
-revision C RTL; the figures below are those of the release 1.6 run
-(``runs/release_1_6.rst``): partition 29 of 30 and 20 of 20 caught, top 28 of
-30 and 20 of 20. Sign-off's proof replaced two partition mutants as
-equivalent, one of them in a gate enable. It set aside two partition mutants
-in the timestamp chain's gate enables and, at the top, one on a gate's test
-pin, which shows only in shift.
+revision C RTL, and the figures below are those of the *Release 1.6 run*. The
+partition caught 29 of 30 and 20 of 20, and the top 28 of 30 and 20 of 20.
+Sign-off's proof replaced two partition mutants as equivalent, one of them in
+a gate enable. It set aside two partition mutants in the gate enables of the
+timestamp chain, and one at the top on the test pin of a gate, which shows
+only in shift.
 
 .. list-table::
    :header-rows: 1
@@ -749,62 +745,62 @@ pin, which shows only in shift.
      - Reading
    * - ``u_ebuf.rd_en_q[0]`` stuck at 1
      - partition
-     - as in release 1.5: bank 0 is read in every cycle. The register now
-       also feeds the enable of pair 0's read data gate, so that register
-       loads in every cycle too, but the egress takes it only in the cycle
-       after a real read of pair 0. Power only; no output changes.
+     - as in release 1.5, bank 0 is read in every cycle. The register now also
+       feeds the enable of the read data gate of pair 0, so the register
+       behind that gate loads in every cycle too. The egress takes it only in
+       the cycle after a real read of pair 0, and only power changes.
    * - ``u_sdp_store.read_q2`` stuck at 1
      - partition
-     - replaced by the proof as equivalent: the store's read data gate opens
-       in every cycle, and its register is taken only after a real read.
+     - replaced by the proof as equivalent. The read data gate of the store
+       opens in every cycle, and its register is taken only after a real read.
    * - ``srst`` stuck at 0 in ``m_east1_load``, ``srst`` inverted in
        ``m_east2_load``
      - partition
      - set aside by the check, not proved. Each stage of the timestamp chain
-       loads only behind the stage before it, whose own reset holds, so a
+       loads only behind the stage before it, whose reset holds, and a
        stale value cannot reach ``base``. The lockstep check against the
        ungated RTL shows no difference for either in its 6 million cycles
        (the probe that found this was run by hand, not in make).
    * - ``|step[46:0]`` stuck at 1 in ``step_up``
      - top
-     - as in release 1.5: adding a zero step leaves ``I`` as it is.
+     - as in release 1.5, adding a zero step leaves ``I`` as it is.
    * - ``!rst_q`` inverted in ``shadow_load`` (link 0)
      - top
-     - a real fault that the held benches miss. The shadow table's gate no
-       longer opens at reset, so after a reset in mid-traffic with no table
-       write the table keeps its old entries, and a later trigger copies
-       them. The benches trigger a copy only after writing the table again.
-       The proof ran out of time and left it a survivor. The lockstep check
+     - a real fault that the held benches miss. The gate of the shadow table
+       no longer opens at reset. After a reset in mid-traffic with no table
+       write, the table keeps its old entries and a later trigger copies them.
+       The benches trigger a copy only after writing the table again. The
+       proof ran out of time and left it a survivor. The lockstep check
        (``make check-gating-fails``) catches the same fault with the reset
-       term removed: phy0 data differs 408 cycles after the second reset.
+       term removed, where phy0 data differs 408 cycles after the second
+       reset.
 
 Revision D: the shadow table across a reset
 -------------------------------------------
 
 Both benches now read their vectors from ``tests/cases`` in the checkout,
 and the top bench has a new run, ``table_reset``, written for the one real
-survivor of revision C. The run first writes both slot tables with every
-slot from 1 to 63 owned, triggers and copies them, and lets all eight
+survivor of revision C. The run first writes both slot tables with all
+slots from 1 to 63 owned, triggers and copies them, and lets all eight
 streams send their words in them. A reset of 16 cycles then comes in the
 middle of a video packet. After it we set up the HopID table and the streams
 again, send video and secondary packets, and trigger both links with no
-table write in between. The copy must then take the reset shadow table, so
+table write in between. The copy must then take the reset shadow table, and
 the first MTP with ``act`` after the reset is a header and 63 stuffing words
-on both links. In a design whose shadow table keeps its entries through the
-reset, that MTP carries the streams' buffered words instead. The run ends
+on both links. If the shadow table kept its entries through the reset, that
+MTP would carry the buffered words of the streams instead. The run ends
 with the tables written again and the streams back in their slots (3,559
 cycles in all).
 
-``gen_top.py`` writes the vectors from the top model, as it does for the
-other runs. Its check for this run also simulates the model with a link
-assembler whose shadow table survives a reset, and it fails unless that MTP
-differs on each link. On the real vectors 63 of its 63 slots differ on link
-0 and 46 on link 1, so the table written before the reset differs from the
-reset table in the slots that the MTP uses. In a scratch copy of the
-generator with both tables left at their reset values before the reset, the
-check stopped with "link 0: a shadow table kept through the reset changes
-nothing", and the vectors that this copy wrote without the check passed on
-the mutant below.
+``gen_top.py`` writes the vectors from the top model, as for the other runs.
+For this run it also simulates the model with a link assembler whose shadow
+table survives a reset, and it fails unless that MTP differs on each link. On
+the real vectors 63 of the 63 slots differ on link 0 and 46 on link 1. The
+table written before the reset thus differs from the reset table in the slots
+that the MTP uses. In a scratch copy of the generator with both tables left at
+their reset values before the reset, the check stopped with "link 0: a shadow
+table kept through the reset changes nothing". The vectors that this copy
+wrote without the check passed on the mutant below.
 
 The bench also counts the judged slots of that MTP and fails the run unless
 all 63 are judged on both links. With those 63 slots of link 0 marked
@@ -831,15 +827,14 @@ Sign-off run
 On 2026-12-25, on commit 789301c with the new benches and vectors, we ran
 ``signoff run signoff/dpoa_stream.toml --only lock,design,bench,coverage``
 and the same for ``dpoa_top``, then both again with
-``--only lock,design,bench,coverage,mutants -j 4``. Every check passed. The
-top's design file did not list the new run yet, so sign-off ran the top's
-nine older runs, and the survivor stayed. We then ran the top's mutants
+``--only lock,design,bench,coverage,mutants -j 4``. All checks passed. The
+top's design file did not list the new run yet, so sign-off ran the nine
+older runs of the top and the survivor stayed. We then ran the top's mutants
 once more with a copy of the design file that adds ``+test=table_reset``
 after ``+test=reset``, which is the run list that ``designs/dpoa_top.json``
 needs. The draws were the same in both runs. ``designs/dpoa_top.json`` has
-listed the run since, and the release 1.7 run's mutant check, with every
-run, left only the two survivors below at the two levels
-(``runs/release_1_7.rst``)::
+listed the run since. The mutant check of the *Release 1.7 run*, with all
+runs, left only the two survivors below, one at each level::
 
    note: survivor 27 (all): rtl/stream_ebuf.sv:82: u_ebuf.rd_en_q[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 4)
    note: survivor 1 (all): rtl/stream_dpll.sv:163: '|step[46:0]' stuck at 1, in the logic of u_stream2.u_dpll.step_up
@@ -868,7 +863,8 @@ run, left only the two survivors below at the two levels
      - 100 % (628 of 628), 99.55 % (221 of 222)
      - 100 % (628 of 628), 99.55 % (221 of 222)
    * - partition mutants, all and control logic
-     - 29 of 30 (1 proved equivalent), 20 of 20 (1 proved equivalent, 2 set aside)
+     - 29 of 30 (1 proved equivalent), 20 of 20 (1 proved equivalent, 2 set
+       aside)
      - unchanged, since the partition bench has no new run
    * - partition lines, branches
      - 100 % (391 of 391), 99.34 % (150 of 151)
@@ -881,8 +877,8 @@ together (``rtl_simulation_s``).
 Remaining survivors
 ~~~~~~~~~~~~~~~~~~~
 
-Two survivors remain, one at each level, and both are the ones that revision C
-left. We read both against the RTL again.
+Two survivors remain, one at each level, and both are the ones that
+revision C left. We read both against the RTL again.
 
 .. list-table::
    :header-rows: 1
@@ -899,9 +895,9 @@ left. We read both against the RTL again.
    * - ``u_ebuf.rd_en_q[0]`` stuck at 1
      - partition
      - bank 0 is read in every cycle at the row of the current read count,
-       and pair 0's read data register loads in every cycle. The egress takes
-       that register only in the cycle after a real read, whose row and data
-       are the same, so only power changes.
+       and the read data register of pair 0 loads in every cycle. The egress
+       takes that register only in the cycle after a real read, whose row and
+       data are the same, so only power changes.
 
 Both readings rest on the RTL alone, and no proof was run for them. The
 mutants set aside by sign-off are as in revision C: at the top a gate's test
@@ -912,8 +908,8 @@ Revision E: the fast grade
 --------------------------
 
 Revision E changes no RTL and no bench, so the draw is the same. In the
-release 1.8 run both levels catch 29 of 30 mutants at both grades, with
-every control mutant caught, and the two survivors are the two read above
+release 1.8 run both levels catch 29 of 30 mutants at both grades, with all
+control mutants caught. The two survivors are the two read above
 (``u_ebuf.rd_en_q[0]`` stuck at 1 in the partition, ``step_up`` at the
 top). Line coverage is 100% at both levels, and branch coverage misses only
 ``rtl/stream_dpll.sv`` line 108, as before.

@@ -1,21 +1,22 @@
 Power of revision C
 ===================
 
-Power is sign-off's figure on the bench's workload run at each level:
-functional mode, typical corner, 1.25 GHz, a word in and out in every cycle,
-extracted parasitics, and the activity of the final netlist's simulation.
-Release 1.5 and release 1.6 (revision C) ran the same held benches and the
-same workload, so the two columns below differ by the design alone.
+Power is sign-off's figure on the bench's workload run at each level. The
+run is in the functional mode at the typical corner and 1.25 GHz, with a word
+in and out in every cycle, extracted parasitics and the activity of the final
+netlist's simulation. Release 1.5 and release 1.6 (revision C) ran the same
+held benches and the same workload, and the two figures in each cell below
+differ by the design alone.
 
-The tables come from ``make power-table``, which sums sign-off's
-per-instance power (``power/instances.tsv``) by unit and by class and splits
-each register's clock pin off by timing it again at half its clock's
-activity. The full outputs stand in ``runs/power/``: ``release_1_5_*.txt``
-from release 1.5's sign-off runs, ``release_1_6_*.txt`` from the release 1.6
-run (``runs/release_1_6.rst``). ``make register-duty`` gives the load duty of
-every register group of eight bits or more and the enable duty of every
-clock gate on the workload run, and ``make gate-savings`` the clock pin power
-behind each gate of revision C.
+The tables come from ``make power-table``, which sums sign-off's per-instance
+power (``power/instances.tsv``) by unit and by class. It splits off each
+register's clock pin by timing it again at half its clock's activity. The full
+outputs are in ``runs/power/``. The ``release_1_5_*.txt`` files come from
+release 1.5's sign-off runs, and the ``release_1_6_*.txt`` files from the run
+recorded in *Release 1.6 run*. On the workload run,
+``make register-duty`` gives the load duty of each register group of eight
+bits or more and the enable duty of each clock gate. ``make gate-savings``
+gives the clock pin power behind each gate of revision C.
 
 Partition
 ---------
@@ -91,20 +92,20 @@ Partition
 The partition comes down from 34.54 to 12.22 mW, and its logic (all but the
 register files) from 7.06 to 6.02 mW. The register files are 21.28 mW of the
 gain. Their write ports run on 23% of the workload's cycles and their read
-ports on 19%, so each register file takes 1.55 mW where it took 6.87 mW.
+ports on 19%, and each register file takes 1.55 mW where it took 6.87 mW.
 This saving is measured on the kit's view of the register file, which
-charges 1.345 pJ on every edge of each port clock whatever the enable. A
-compiled SRAM that gates its own clock inside would draw less than 6.87 mW
-ungated, so it would show a smaller saving.
+charges 1.345 pJ on each edge of each port clock regardless of the enable. A
+compiled SRAM that gates its clock internally would draw less than 6.87 mW
+ungated and would show a smaller saving.
 
-Register clock pins lose 0.88 mW. The clock tree class loses only 0.03 mW,
-since it holds the gates themselves as well as the buffers: the secondary
-store's unit alone holds 54 gates and draws 0.07 mW more in this class.
-The secondary store's 1,536 word bits still draw 0.49 mW without a clock
-edge, from their data pins on the busy write bus, which gating cannot
-recover.
+Register clock pins draw 0.88 mW less. The clock tree class draws only
+0.03 mW less, because it holds the gates themselves as well as the buffers.
+The secondary store alone holds 54 gates and draws 0.07 mW more in this
+class. Its 1,536 word bits still draw 0.49 mW without a clock edge, from
+their data pins on the busy write bus, and gating cannot recover that.
 
-.. list-table:: Register clock pins behind each gate of the partition (``runs/power/release_1_6_gates_dpoa_stream.txt``)
+.. list-table:: Register clock pins behind each gate of the partition
+   (``runs/power/release_1_6_gates_dpoa_stream.txt``)
    :header-rows: 1
    :widths: 40 8 10 14 14 14
 
@@ -156,7 +157,8 @@ recover.
      - 0.014 each
      - 0
      - 0.013 each
-   * - ``u_ingress.u_m_ahead_gate``, ``u_m_stamp_gate``, ``u_dpll.u_m_east1_gate``, ``u_m_east2_gate``
+   * - ``u_ingress.u_m_ahead_gate``, ``u_m_stamp_gate``,
+       ``u_dpll.u_m_east1_gate``, ``u_m_east2_gate``
      - 16 each
      - 0.2%
      - 0.024 each
@@ -193,8 +195,13 @@ recover.
      - 0.159
      - 0.846
 
-The eight register file gates are each enabled by their port's own enable,
-at 23% (write) and 19% (read) of the cycles.
+Each of the eight register file gates is enabled by its port's enable, on
+23% (write) and 19% (read) of the cycles.
+
+The duties are those of the workload run, and some are higher on other runs.
+The plan of revision C gave the integrator's gate as open on 76% of the
+cycles of the partition bench's secondary run, while the loop settles. It
+did not say which release's RTL that figure comes from.
 
 Top
 ---
@@ -246,13 +253,14 @@ Top
      - 1.998 / 2.090
      - 8.742 / 6.950
 
-The top's own cells come down from 8.74 to 6.95 mW. Release 1.5's top
-counted each partition at a typed-in 13.06 mW, revision C at its own run's
-12.22 mW. The 11 gates save 1.48 mW of register clock pins, nearly all of it
-in the slot tables (189 bits each, loaded on 1% of the cycles) and the HopID
-table.
+The top's own cells come down from 8.74 to 6.95 mW. Release 1.5's top counted
+each partition at a typed-in 13.06 mW, and revision C counts it at the
+12.22 mW of the partition's run. The 11 gates save 1.48 mW of register
+clock pins, nearly all of it in the slot tables (189 bits each, loaded on 1%
+of the cycles) and the HopID table.
 
-.. list-table:: Register clock pins behind each gate of the top (``runs/power/release_1_6_gates_dpoa_top.txt``)
+.. list-table:: Register clock pins behind each gate of the top
+   (``runs/power/release_1_6_gates_dpoa_top.txt``)
    :header-rows: 1
    :widths: 40 8 10 14 14 14
 
@@ -299,44 +307,52 @@ table.
      - 0.195
      - 1.481
 
-The top's clock tree came out about 50 ps deeper at SS than in release 1.5
-(12 levels in place of 9, registers at 422 ps mean latency against 372),
-because the partitions' own insertion delay grew by 40 ps behind their gates
-(257 ps mean at SS against 217), and the top feeds each partition's pin
-ahead of its registers by that delay. The partitions' pins are clocked at
-209 ps, as in release 1.5. The tree still draws 0.36 mW less, and setup at
-the top has 60.9 ps, but the later registers took 193 hold buffers in the
-final round on extracted wires where release 1.5 took 67. A partition tree
-with less insertion delay behind its gates was not tried.
+The plan of revision C had given these gates' enable duties on the top
+bench's workload run as 0.1% for ``u_demux.u_hop_gate``, 1% for the shadow
+table gates, 0.02% for the active table gates, 1.6% for the MTP count gates
+and 46% for the pair gates, without naming the release they came from. The
+table gives those of the release 1.6 run.
+
+The top's clock tree came out about 50 ps deeper at SS than in release 1.5,
+with 12 levels in place of 9 and registers at 422 ps mean latency against 372.
+The cause is the partitions' insertion delay, which grew by 40 ps behind their
+gates (257 ps mean at SS against 217). The top feeds each partition's pin
+ahead of its registers by that delay. The partitions' pins are clocked at 209
+ps, as in release 1.5. The tree still draws 0.36 mW less, and setup at the top
+has 60.9 ps. The later registers, however, took 193 hold buffers in the final
+round on extracted wires, where release 1.5 took 67. A partition tree with
+less insertion delay behind its gates was not tried.
 
 Groups left on the plain clock
 ------------------------------
 
 The loop's error, products and sum change on about 17% of the workload's
-cycles and its NCO on every one, and the plan keeps them on the plain clock.
+cycles and its NCO on every cycle. The plan keeps them on the plain clock.
 Each partition's input and stage registers (``in_data_q``, ``s2_data``,
 ``s3_data``, the residual) and the demux's R1 to R4 copies load on nearly
 every cycle of a run with a word in every cycle. The register block's
 ``cfg_addr_q`` and ``cfg_data_q`` (38 bits) follow the pins in every cycle
-and are read only on a write, but their only early strobe is the
-``cfg_valid`` pin, so they keep the plain clock. No cell changed its
-threshold voltage for power.
+and are read only on a write. They keep the plain clock because their only
+early strobe is the ``cfg_valid`` pin. No cell changed its threshold voltage
+for power.
 
 Revision E
 ----------
 
-Revision E signs the same layouts off at 800 ps and at 750 ps, so each level
-has one layout and two power figures. The fast configurations run the same
-workload at 750 ps, and sign-off counts their power at TT like the nominal
-ones. The figures come from the sign-off of the release 1.8 run
-(``report.json`` of all four configurations) and, for the leakage of the
-cells, from ``make -f flow/flow.mk DESIGN=dpoa_stream leakage`` and
-``DESIGN=dpoa_top``, which sum the library leakage at TT of every cell of
+Revision E signs the same layouts off at 800 ps and at 750 ps, and each
+level has one layout with two power figures. The fast configurations run the
+same workload at 750 ps, and sign-off counts their power at TT like the
+nominal ones. The figures come from the sign-off of the release 1.8 run
+(``report.json`` of all four configurations). The cell leakage comes from
+``make -f flow/flow.mk DESIGN=dpoa_stream leakage`` and the same target with
+``DESIGN=dpoa_top``, which sum the library leakage at TT of each cell of
 ``6_final.def`` without the register files or partitions. Release 1.7's
-power is that of the record *Release 1.7 run*, its sign-off leakage comes from the same sign-off runs, and its cell leakage
-and SLVT share are those of the record *Fast grade: closing 750 ps*.
+power is that of the record *Release 1.7 run*, and its sign-off leakage
+comes from the same sign-off runs. Its cell leakage and SLVT share are those
+of the record *Fast grade: closing 750 ps*.
 
-.. list-table:: Power and leakage at TT in mW, release 1.7 and the release 1.8 run
+.. list-table:: Power and leakage at TT in mW, release 1.7 and the release
+   1.8 run
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -389,28 +405,29 @@ and SLVT share are those of the record *Fast grade: closing 750 ps*.
      - 5.8% (1,158 of 20,076 cells)
      -
 
-Sign-off's leakage of the partition holds its four register files, which
-``make leakage`` puts at 0.516 mW of the 0.531 mW, and that of the top its
-own cells alone, since the partitions enter the top's run at their own run's
-power. The top in all is eight partitions and the top's own cells. Leakage
+Sign-off's leakage of the partition includes its four register files, which
+``make leakage`` puts at 0.516 mW of the 0.531 mW. That of the top covers its
+own cells alone, because the partitions enter the top's run at the power of
+the partition's run. The top in all is eight partitions and the top's own
+cells. Leakage
 is the same at both grades. The SLVT share is that of the one layout of each
 level and serves both grades.
 
-The fast grade draws more because the workload spends the same energy on
-each word in a shorter cycle. The partition's run takes 27.83 nJ at 800 ps
-and 27.76 nJ at 750 ps, and the top's 511.95 and 510.63 nJ, so the power
+The fast grade draws more because the workload spends the same energy on each
+word in a shorter cycle. The partition's run takes 27.83 nJ at 800 ps and
+27.76 nJ at 750 ps, and the top's 511.95 and 510.63 nJ. The power therefore
 rises by the ratio of the clocks, 16/15. The partition's logic and the top's
 own cells rise by 6.6%, the register files by 6.1%, and the partition as a
 whole by 6.4%, a little less than 16/15 because its leakage does not scale.
 Each figure meets its grade's goal, the partition at 12.83 mW against 16.0,
 its logic at 6.25 against 7.15 and the top's own cells at 7.31 against 8.86.
 
-Leakage is tiny at TT. The cells leak 0.0115 mW in the partition and
+Leakage is small at TT. The cells leak 0.0115 mW in the partition and
 0.0169 mW at the top, about 0.1% of the partition's power and 0.25% of the
 top's own at 800 ps. The SLVT cells that timing repair added to close 750 ps
-cost 0.003 mW at the partition and 0.002 mW at the top against release 1.7,
-so they were no reason to stop swapping before timing closed. Most of the
-partition's leakage is its register files' view.
+cost 0.003 mW at the partition and 0.002 mW at the top against release 1.7.
+They were therefore no reason to stop swapping before timing closed. Most of
+the partition's leakage comes from the register files' view.
 
 Leakage was read at TT only, as sign-off counts power. The slow and fast
 corners' leakage was not measured, and ``make power-table`` was not run on

@@ -2,15 +2,14 @@ Release 1.0 run
 ===============
 
 Release 1.0 is commit dce1b83. We cloned it into an empty folder, linked an
-empty ``build/`` and ran ``make signoff`` once, as one command, on the build
-machine. It rebuilt both levels to GDS and every hand-off view, ran the whole
-sign-off of the partition and then of the top at eight cores each, and ended
-with ``make checks``. It took 24 minutes 27 seconds and exited 0.
+empty ``build/`` and ran ``make signoff`` once on the build machine. The run
+rebuilt both levels to GDS with all hand-off views, ran the whole sign-off of
+the partition and then of the top at eight cores each, and ended with
+``make checks``. It took 24 minutes 27 seconds and exited 0.
 
 The synthesized netlists, final DEFs, GDS files and timing views of both
-levels came out byte for byte equal to those of the layouts stream-13 and
-top-11 in the run table, so every figure of those layouts in the documents is
-this run's too.
+levels are byte for byte those of the layouts stream-13 and top-11 in the run
+table. Figures of those layouts in the documents belong to this run as well.
 
 Verdicts
 --------
@@ -35,7 +34,7 @@ Verdicts
      - +13.4 ps, +45.3 ps
      - sign-off 13.9 min, own checks 3.9 min
 
-Setup TNS is 0 at both levels, since no path misses. From the reports::
+Setup TNS is 0 at both levels. From the reports::
 
    SIGNOFF PASS dpoa_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    OPEN  ir           0 of 2 items passed, 236 s
@@ -45,11 +44,11 @@ Setup TNS is 0 at both levels, since no path misses. From the reports::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN dpoa_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-Both runs' record checks compared their figures with ``runs/signoff.csv`` and
-passed. DRC found no error at either level. The decks' markers in the rules
-that stock blocks also break, which sign-off does not judge, were 19,451 in
-the partition and 145,090 at the top, where the deck ran on 171 of 855
-windows.
+The record check of both levels compared its figures with
+``runs/signoff.csv`` and passed. DRC found no error at either level.
+Sign-off does not judge the rules that stock blocks also break. The decks
+found 19,451 markers in those rules in the partition and 145,090 at the top,
+where the deck ran on 171 of 855 windows.
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +103,19 @@ The project's own checks
    FIGURE latency_read_to_east_stream0 5
    FIGURE latency_out_to_phy_stream7 5
 
-All twelve hand-off constraint files read back with the committed
-constraints' own slack, flat timing held every port budget at both corners
-(least margin 23.0 ps) with the boundary skew at most 29.6 ps at SS and
-23.5 ps at FF, and the partition's models came within 4.3 ps of flat timing
-on every data port group. ``make checks-fail``, which sees each of these
-checks fail on its bad input, was run on the development build of the same
-layouts, not in this run.
+All twelve hand-off constraint files read back with the same slack as the
+committed constraints. Each names the reference register of its own corner.
+On a layout of the partition from before this release, a probe with all
+three corners in one session took a register within 0.1 ps of the mean at
+each corner, and yet it moved the partition's worst setup slack at SS from
+26.2 to 27.2 ps, because a budget counts from the register's late or early
+arrival and their spread differs from register to register. Flat timing
+held all port budgets at both corners, with a least margin of 23.0 ps (on
+``scan_out`` at FF), and the boundary skew was at most 29.6 ps at SS and
+23.5 ps at FF. The partition's models came within 4.3 ps of flat
+timing on all data port groups. ``make checks-fail``, which sees each of these
+checks fail on its bad input, ran on the development build of the same
+layouts and not in this run.
 
 Pictures
 --------
@@ -121,10 +126,10 @@ Pictures
    :width: 240
    :alt: routed top: eight partitions, demux cells in green, link assembler cells in magenta
 
-The top, with the partitions in blue, the demux cells in green in the west
-strip and channels, the link assembler cells in magenta in the east strip and
-channels (and, for their slot tables' write side, beside the demux), and the
-port nets in cyan. Supplies are not drawn.
+The picture shows the partitions in blue, the demux cells in green in the
+west strip and channels, and the link assembler cells in magenta in the east
+strip and channels. The write side of the assemblers' slot tables also stands
+beside the demux. Port nets are cyan, and supplies are not drawn.
 
 .. image:: ../doc/images/dpoa_stream_congestion.png
    :width: 480
@@ -134,18 +139,18 @@ port nets in cyan. Supplies are not drawn.
    :width: 240
    :alt: global-route congestion of the top
 
-Global-route congestion of each level: OpenROAD's global router on the
-clock-tree stage, with the flow's layers, as routed demand against the
-tracks that macros and straps leave free, blue at 0% and red at 100%. The
-partition's hottest gcells lie in a row over the last register file, and the
-top's in a column just west of the partitions, where the demux's wires turn
-into the west pins. Neither level overflows.
+The maps give the congestion of each level from OpenROAD's global router on
+the clock-tree stage, with the flow's layers. Colour shows routed demand
+against the tracks that macros and straps leave free, blue at 0% and red at
+100%. The partition's hottest gcells lie in a row over the last register
+file. The top's lie in a column just west of the partitions, where the
+demux's wires turn into the west pins. Neither level overflows.
 
 What is open
 ------------
 
-The design is not signed off. The one row in ``signoff/pending`` is the top's
-IR drop in sign-off's model, which takes each partition's whole current at
-one node (``tool:``, see *Closure: new limits, fixed outline, scan inputs
-and port budgets*). ``signoff run --release`` was not run, because nothing
-may be open for it.
+The design is not signed off. The only row in ``signoff/pending`` is the
+top's IR drop in sign-off's model, which takes the whole current of each
+partition at one node. The row is marked ``tool:`` (see *Closure: new limits,
+fixed outline, scan inputs and port budgets*). ``signoff run --release`` was
+not run, because it needs a design with nothing open.

@@ -2,15 +2,15 @@ Release 1.3 run
 ===============
 
 Release 1.3 is commit 4af7dd1. It changes no RTL, layout script, constraint
-or locked limit. The top's sign-off now takes each partition at the
-specification's 1.5 mW per SRAM, and flat timing counts each top port's
-budget from the top's own registers and judges the top's own paths too.
+or locked limit. The top's sign-off now counts each partition at the
+specification's 1.5 mW per SRAM. Flat timing counts the top port budgets from
+the top's registers and now judges the top's paths too.
 
 We cloned the commit into an empty folder, linked an empty ``build/`` and ran
 ``make signoff`` once. It finished in 31 minutes 24 seconds with exit 0. The
 GDS, DEF, netlist, SPEF and views of the frozen partition, the ECO partition
-and the top came out byte for byte equal to those of the release 1.2 run, so
-the layouts are still stream-13, stream-eco1 and top-12 of the run table.
+and the top are byte for byte those of the release 1.2 run, and the layouts
+are still stream-13, stream-eco1 and top-12 of the run table.
 
 ::
 
@@ -18,30 +18,30 @@ the layouts are still stream-13, stream-eco1 and top-12 of the run table.
    SIGNOFF PASS dpoa_stream_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dpoa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-This time the lock check ran and passed in all three, since the clone sat
-beside the project's working folder.
+This time the clone sat beside the project's working folder, and the lock
+check ran and passed in all three.
 
 The top's IR drop
 -----------------
 
 In release 1.2 the top was SIGNOFF OPEN on ``ir`` alone, at 2.72% on VDD and
-3.30% on VSS against the top's 2% share. Two causes added up there. Sign-off
-joins each hardened partition's current at one node, and it counted each
-partition at its own run's 34.41 mW, of which 27.48 mW is the four register
-files at the kit's typical-only 6.87 mW. The specification states the static
-IR target at 1.5 mW per SRAM. ``signoff/dpoa_top.toml`` now sets
-``power.macro_mw.dpoa_stream`` to 34.41 - 27.48 + 4 x 1.5 = 12.94 mW, from
-the ECO partition's sign-off report. ``check-ir`` derives the figure again
-from that report and fails on a configured figure more than 0.05 mW off, or
-on none::
+3.30% on VSS against its 2% share. Two causes added up. Sign-off joins the
+current of each hardened partition at one node, and it counted each partition
+at the 34.41 mW of the partition's run. Of that, 27.48 mW is the four
+register files at the kit's typical-only 6.87 mW each, while the
+specification sets the static IR target at 1.5 mW per SRAM.
+``signoff/dpoa_top.toml`` now sets ``power.macro_mw.dpoa_stream`` to
+34.41 - 27.48 + 4 x 1.5 = 12.94 mW, from the ECO partition's sign-off report.
+``check-ir`` derives the figure again from that report and fails if the
+configured one is more than 0.05 mW off or missing::
 
    partition: 34.41 mW in its sign-off run, 12.94 mW with 4 SRAMs at 1.5 mW
    partition power in the top's configuration: 12.94 mW, within 0.05 mW of 12.94 mW
 
-The top's report shows that the command took the figure as each partition's
-power and did not add it to the partition's run. The top's ``power_mw`` is
-112.32 mW, of which ``macro_power_mw`` is 103.52 mW (8 x 12.94) and 8.80 mW
-the top's own cells, as in release 1.2. With the figure added it would have
+The top's report shows that the command took the figure as the partition's
+power instead of adding it to the partition's run. Of the top's 112.32 mW
+(``power_mw``), 103.52 mW is ``macro_power_mw`` (8 x 12.94) and 8.80 mW the
+top's own cells, as in release 1.2. Had it been added, the total would have
 read about 388 mW::
 
    PASS  power   total      112.3 mW on the run test=workload, mode func, corner TT
@@ -49,11 +49,11 @@ read about 388 mW::
    PASS  ir      drop/VDD   1.0231 % (at most 2), 7.16 mV at u_stream7 (72.528, 526.953)
    PASS  ir      drop/VSS   1.2419 % (at most 2), 8.69 mV at u_stream7 (72.528, 526.569)
 
-So ``ir`` passed, and the ``tool:`` row was removed from ``signoff/pending``,
-which is now gone. The worst drop is still at the node where the command joins
-``u_stream7``'s current, so these figures still overstate the drop. The
-project's own check, which draws each partition's current at the 99
-crossings a rail where the top feeds it, gives, in the same run:
+``ir`` passed, and with its ``tool:`` row removed ``signoff/pending`` is
+gone. The worst drop is still at the node where the command joins the current
+of ``u_stream7``, so these figures still overstate the drop. ``check-ir``
+draws each partition's current at the 99 crossings a rail where the top feeds
+it, and gave these figures in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -87,23 +87,23 @@ crossings a rail where the top feeds it, gives, in the same run:
      - 1.06%
      - 1.03%
 
-The partition's own sign-off stays at the Liberty's power (0.70% and 0.65%),
-the more severe case, because ``power.macro_mw`` only adds to a memory's
-Liberty power. ``check-ir`` now reads the ECO partition's run, which the top
-holds, in place of the frozen partition's. Its figures did not change.
+The partition's own sign-off stays at the Liberty power (0.70% and 0.65%),
+the more severe case, because ``power.macro_mw`` can only add to a memory's
+Liberty power. ``check-ir`` now reads the run of the ECO partition, which the
+top holds, in place of the frozen partition's. Its figures did not change.
 
 Flat timing
 -----------
 
-The top's constraints take every port budget from the register nearest the
-mean clock arrival. In the top's sign-off the partitions are blocks, and that
+The top's constraints count each port budget from the register nearest the
+mean clock arrival. In the top's sign-off the partitions are blocks, and the
 mean is over the 2,507 top registers. In flat timing the constraints' helper
-took in the 27,112 partition registers as well, and ``rtr_data[40]`` to
-``u_demux.r1_data[40]`` read -4.0 ps, so the check had left the top's own
-paths to the top's sign-off. ``scripts/flat_timing.tcl`` now reads the
-constraints with the reference chosen over the top's registers, after the
-parasitics, and fails on any negative slack of any path at SS and FF, setup
-and hold, the top's paths included::
+took in the 27,112 partition registers as well. ``rtr_data[40]`` to
+``u_demux.r1_data[40]`` then read -4.0 ps, which is why the check had left
+the top's paths to the top's sign-off. ``scripts/flat_timing.tcl`` now reads
+the constraints after the parasitics, with the reference chosen over the
+top's registers. It fails on any negative setup or hold slack at SS and FF,
+on the top's paths as well::
 
    top registers: 2507, mean clock arrival 386.4 ps, reference u_demux.g_half[1].r3_data[46]$_DFF_P_/CLK at 386.3 ps
    worst setup slack of a path ending in the top 16.7 ps, from rtr_data[40] to u_demux.r1_data[40]$_DFF_P_/D
@@ -137,23 +137,57 @@ and hold, the top's paths included::
      - 23.7, 20.0
      - 23.7, 20.0
 
-The top's sign-off reads +22.8 ps on ``rtr_data[40]``. Flat timing reads 6.1
-ps less because the top's tree, loaded by the partitions' own wires in place
-of their Liberty pins, reaches the capturing register 9.5 ps earlier and the
-reference register 4.3 ps earlier. Only the scan rows of the partition port
-table moved, since their far ends are the top's scan ports: ``scan_out``
-earliest at SS from -8.9 to +11.8 ps, within its -20 ps budget. The model
-check's scan rows now agree with flat timing to 4.1 ps (13.3 to 20.0 ps
-before). A new bad input, the cells behind ``rtr_data`` three times slower,
-fails a path of the top alone (-44.1 ps) and nothing else.
+The top's sign-off reads +22.8 ps on ``rtr_data[40]``, and flat timing reads
+6.1 ps less, because the top's tree, loaded by the partitions' wires in
+place of their Liberty pins, reaches the capturing register 9.5 ps earlier
+and the reference register 4.3 ps earlier. Only the scan rows of the partition port
+table moved, because their far ends are the top's scan ports. ``scan_out``
+earliest at SS went from -8.9 to +11.8 ps, within its -20 ps budget. The
+model check's scan rows now agree with flat timing to 4.1 ps (13.3 to
+20.0 ps before). A new bad input makes the cells behind ``rtr_data`` three
+times slower, and it fails a path of the top alone (-44.1 ps) and nothing
+else.
+
+*Partition port budgets* (The rebudget) gives this run's flat slack and
+outside delays by port group, with the partition of ECO 1 in all eight
+places of top-12, on the router's extraction of both levels. The earliest
+delays seen at SS, which it leaves out, were these (ps, with the instance
+``u_streamN`` in brackets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - Earliest seen, SS
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 62.1 (3)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 58.6 (3)
+   * - ``rst_n``
+     - 71.5 (1)
+   * - ``out_req``
+     - 68.9 (2)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 38.7 (5)
+   * - ``alarm``
+     - 3.4 (7)
+   * - ``scan_in[3:0]``
+     - 54.1 (0)
+   * - ``scan_out[3:0]``
+     - 11.8 (5)
+
+Each lies above its group's earliest budget. ``alarm`` comes nearest and
+sets the least margin, 8.4 ps above its budget of -5 ps.
 
 Own checks
 ----------
 
-``make checks`` passed: scan flush (4 chains in each partition, 36 at the
+``make checks`` passed on scan flush (4 chains in each partition, 36 at the
 top), four-state reset, outline, utilization, channels and SLVT share, the
 views of all three, flat timing, the models against flat timing, the IR check
-above and the fixed latencies 4, 12, 5 and 5. ``make checks-fail`` saw every
+above and the fixed latencies 4, 12, 5 and 5. ``make checks-fail`` saw each
 check fail on its bad input::
 
    the patch check fails on a patch whose context no longer matches
@@ -170,7 +204,7 @@ check fail on its bad input::
    read_stage: only its own latency check fails
    phy_stage: only its own latency check fails
 
-The mutant survivors are those of release 1.2, each read in ``runs/mutants.rst``.
-Sign-off figures besides IR and power are as in release 1.2: the ECO
-partition at setup +22.6 ps and hold +10.4 ps at FF, the top at setup +22.8
-ps, hold +8.3 ps at FF and +24.2 ps at SS.
+The mutant survivors are those of release 1.2, each read in *Mutant
+survivors*. Apart from IR and power, the sign-off figures are those of
+release 1.2. The ECO partition has setup +22.6 ps and hold +10.4 ps at FF,
+and the top setup +22.8 ps and hold +8.3 ps at FF and +24.2 ps at SS.

@@ -2,8 +2,8 @@ Release 1.4 run
 ===============
 
 Release 1.4 is revision B, built at commit 5586f1f. It is the design
-of release 1.3 with the alarm mask (ECO 1) in its RTL and with spare cells in
-both layouts, and both levels were laid out again from RTL.
+of release 1.3 with the alarm mask (ECO 1) in its RTL and spare cells in both
+layouts. Both levels were laid out again from RTL.
 
 We cloned the commit into an empty folder beside the project's working
 folder, linked an empty ``build/`` and ran ``make signoff`` once. It finished
@@ -14,9 +14,8 @@ in 26 minutes 20 seconds with exit 0::
 
 The layouts are release-1.4 stream and release-1.4 top of the run table.
 Their GDS, DEF, netlists, SPEF and views are byte for byte those of the last
-trial build in the working folder, from which the figures of the documents
-were first read, and the LEFs of both levels are byte for byte release
-1.3's.
+trial build in the working folder, from which the documents' figures were
+first read. The LEFs of both levels are byte for byte those of release 1.3.
 
 ECO 1 in the RTL
 ----------------
@@ -24,55 +23,56 @@ ECO 1 in the RTL
 The patches of ``eco/eco1`` (``stream_regs``, the stream model and the
 benches) were applied to ``rtl/``, ``model/`` and the benches in one commit
 (8c68be4), and the generators wrote the vectors again. ``diff -r`` of
-``rtl/``, ``tb/``, ``model/``, ``sim/`` and ``tests/`` against release 1.3's
-patched copy (``build/dpoa_stream_eco1/src`` of the release 1.3 run) was
-empty. The next commit removed the patches, the ECO's make fragment, its
-stage scripts (``flow/functional_eco.tcl``, ``scripts/eco_cones.py``), its
-sign-off configuration, the lock copy of its limits and its picture, and
-pointed the benches back at ``tests/cases``. ``runs/eco1.rst`` stays as the
-record of ECO 1.
+``rtl/``, ``tb/``, ``model/``, ``sim/`` and ``tests/`` against the patched
+copy of release 1.3 (``build/dpoa_stream_eco1/src`` of the release 1.3 run)
+was empty. The next commit removed the patches and the ECO's make fragment,
+stage scripts (``flow/functional_eco.tcl``, ``scripts/eco_cones.py``),
+sign-off configuration, lock copy of limits and picture. It also pointed the
+benches back at ``tests/cases``. The run record *ECO 1: alarm mask on the
+routed partition* stays.
 
 The partition's random run now walks ``ALARM_MASK`` while only some alarm
-flags are set, so a wrong mask bit changes ``alarm``. Copies of
-``stream_regs`` with one mask bit ignored all fail it, and so do the four
+flags are set, and a wrong mask bit then changes ``alarm``. Copies of
+``stream_regs`` that ignore one mask bit all fail it, and so do the four
 mutants of five extra draws that fall in the mask logic. The extra draws left
 other survivors. Seven of them now fall to a block at the end of the enable
-run, two more to that block once the stream model loads the loop registers'
-specified reset values, and five read as equivalent (``runs/mutants.rst``).
+run, and two more to that block once the stream model loads the specified
+reset values of the loop registers. Five read as equivalent (*Mutant
+survivors*).
 
 Pins and the LEF
 ----------------
 
 With the netlist changed, the pin placer put the partition's pins elsewhere
-in the first builds: their LEF differed from release 1.3's in 490 lines,
-nearly all of them pin rectangles. The floorplan now places each pin from
-``flow/dpoa_stream/pins.txt``, which ``scripts/pins_from_lef.tcl`` wrote
-from release 1.3's LEF, and revision B's LEF is byte for byte release 1.3's.
-The top's budgets therefore stand as they were. The top's pin placer had
-moved most of its own 289 pins within their spans too (556 lines of its LEF
-differed), which would have changed the chip's wiring to the block. The
-top's floorplan now places its pins the same way, from
-``flow/dpoa_top/pins.txt``, and its LEF is byte for byte release 1.3's as
-well. A first release run, at commit a206daa before that change, passed
-whole in 30 minutes 54 seconds with the top's pins moved. The price of the
-partition's fixed pins is some wire: with
-the first spare plan, the partition routed 67,798 um with its pins placed
-freely and 72,711 um with release 1.3's pins, with setup slack at SS of
-+29.8 ps and +15.9 ps in sign-off.
+in the first builds. Their LEF differed from that of release 1.3 in 490
+lines, nearly all of them pin rectangles. The floorplan now places each pin
+from ``flow/dpoa_stream/pins.txt``, which ``scripts/pins_from_lef.tcl`` wrote
+from the LEF of release 1.3. Revision B's LEF is byte for byte release 1.3's,
+and the top's budgets stand as they were. The top's pin placer had also moved
+most of the top's 289 pins within their spans (556 lines of its LEF
+differed), which would have changed the chip's wiring to the block. The top's
+floorplan now places its pins the same way, from ``flow/dpoa_top/pins.txt``,
+and its LEF is also byte for byte release 1.3's. A first release run at
+commit a206daa, before that change, passed whole in 30 minutes 54 seconds
+with the top's pins moved.
+
+The fixed pins cost the partition some wire. With the first spare plan it
+routed 67,798 um with its pins placed freely and 72,711 um with the pins of
+release 1.3, and sign-off gave setup slack at SS of +29.8 ps and +15.9 ps.
 
 Spare cells
 -----------
 
 The spare stage runs after the scan swap and before the timing-driven global
-placement. The first plan put the top's demux clusters near R1 and R2 only
-and used a mix of 26 gates a cluster. An independent review of the plan
-(``doc/design_review.rst``) showed that a gate in front of ``u_stream0``'s
-pins would then be built 188 um from its R4, and that ECO 1 needs 33 spare
-gates, most of them inverters. The clusters were planned again: seven-cell
-clusters at every R3 and R4 and at the assemblers' outer pair registers, and
-NAND3, NOR3 and more inverters in the full cluster. The partition's clusters
-moved over the units as revision B places them. The floorplan check reports
-them, on the placed and the final layouts::
+placement. The first plan put the top's demux clusters near R1 and R2 only,
+with a mix of 26 gates a cluster. The independent review of the plan
+(*Design review*) showed that a gate in front of the pins of ``u_stream0``
+would then be built 188 um from its R4, and that ECO 1 needs 33 spare gates,
+most of them inverters. In the new plan, seven-cell clusters stand at each R3
+and R4 and at the assemblers' outer pair registers, and the full cluster gains
+NAND3, NOR3 and more inverters. The partition's clusters moved over the units
+as revision B places them. The floorplan check reports them on the placed and
+the final layouts::
 
    spare cells: 160, 20.0 um2
    spares in west-south: INVx1 8, BUFx2 1, NAND2x1 4, NOR2x1 4, NAND3x1 1, NOR3x1 1, AOI21x1 1, OAI21x1 1, AOI22x1 1, OAI22x1 2, XOR2x1 1, XNOR2x1 1, SDFHx1 4, tie 2
@@ -121,21 +121,23 @@ them, on the placed and the final layouts::
      - 8.84
 
 Sign-off needed no setting for them. ``structure``, ``equiv`` and ``rtl``
-passed at both levels, and so did the placed partition's proof in CI. The
-spare gates and ties kept their masters and stayed fixed in their regions
-through every repair and the router, which the final floorplan check shows, and the 20 spare flops of
-the partition and the 28 of the top were flushed with their chains.
+passed at both levels, and so did the proof of the placed partition in CI.
+The final floorplan check shows that the spare gates and ties kept their
+masters and stayed fixed in their regions through all repairs and the router.
+The 20 spare flops of the partition and the 28 of the top were flushed with
+their chains.
 
 The router inputs' hold padding
 -------------------------------
 
 Release 1.3 carried about 21 ps of hold padding on the router inputs beyond
-need and margin, put in at the clock tree stage, where placement estimates
-read the demux's capture registers about 10 ps later than extraction does
-(``runs/unit_strips.rst``). The top now leaves the router inputs out of hold
-repair at the clock tree and global route stages, by a false hold path that
-stands only while those repairs run (``HOLD_EXTRACTED_INPUTS``), and pads them
-in the round on extracted wires alone. On the top's final layout, at FF:
+need and margin (*Top: units held to their strips, hold padded to the
+margin*). It went in at the clock tree stage, where placement estimates read
+the demux's capture registers about 10 ps later than extraction does. The
+top now leaves the router inputs out of hold repair at the clock tree and
+global route stages, by a false hold path that stands only while those
+repairs run (``HOLD_EXTRACTED_INPUTS``). They are padded only in the round on
+extracted wires. On the top's final layout, at FF:
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +155,17 @@ in the round on extracted wires alone. On the top's final layout, at FF:
      - 527
      - 343
 
-The flow's margin is 8 ps, so the mean now stands about 12 ps above it,
-against 21 ps in release 1.3. We did not trace the rest further. The flat check's bad input that slows
-the cells behind the router port had to slow them five times, not three, to
-fail a path of the top alone (-44.9 ps).
+With the flow's margin at 8 ps, the mean now stands about 12 ps above it,
+against 21 ps in release 1.3. We did not trace the rest further. The flat
+check's bad input, which slows the cells behind the router port, now has to
+slow them five times rather than three to fail a path of the top alone
+(-44.9 ps).
 
 Before and after
 ----------------
 
-Release 1.3 figures are those of its release run, the partition being the one
-after ECO 1.
+The release 1.3 figures are from its release run, with the partition after
+ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -223,21 +226,108 @@ after ECO 1.
      - 6.5%, 4.6%
 
 The top's own IR drop in ``check-ir`` rose from 0.79% to 1.11% on VDD at
-1.5 mW per SRAM. Its worst point is now at ``clkbuf_1_0_0_clk``
-(12.3, 179.6 um), the first buffer of the top's clock tree in the west
-strip, at 7.8 mV, while the partitions' feeds drop 4.3 mV at most. Sign-off
-finds its VDD worst at the same buffer (1.09%). We did not trace the rise
-further, since it stays within the top's 2% share with 0.9 points in hand.
+1.5 mW per SRAM. Its worst point, 7.8 mV, is now at ``clkbuf_1_0_0_clk``
+(12.3, 179.6 um), the first buffer of the top's clock tree in the west strip.
+The partitions' feeds drop 4.3 mV at most. Sign-off finds its worst VDD drop
+at the same buffer (1.09%). We did not trace the rise further, because it
+stays within the top's 2% share with 0.9 points in hand.
+
+Budgets by port group
+---------------------
+
+No budget changed, and every pin of the partition stands where release 1.3
+put it. Flat timing of the release 1.4 layouts, on the router's extraction
+of both levels, gives each port group's worst slack over the eight instances
+and the outside delay seen there, with the instance ``u_streamN`` that sets
+each figure in brackets. The budget is the functional one (latest,
+earliest). Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 11
+
+   * - Ports
+     - Budget
+     - Setup slack, SS
+     - Hold slack, FF
+     - Latest seen, SS
+     - Earliest seen, FF
+     - Earliest seen, SS
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 149.9 (0)
+     - 54.6 (4)
+     - 427.9 (0)
+     - 19.8 (4)
+     - 69.0 (4)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 141.8 (0)
+     - 55.9 (4)
+     - 428.4 (0)
+     - 19.4 (4)
+     - 69.1 (4)
+   * - ``rst_n``
+     - 360, 0
+     - 250.8 (0)
+     - 63.6 (2)
+     - 268.3 (0)
+     - 26.0 (2)
+     - 78.5 (2)
+   * - ``out_req``
+     - 320, 0
+     - 383.0 (3)
+     - 50.7 (2)
+     - 227.3 (3)
+     - 18.5 (2)
+     - 51.4 (2)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 239.9 (4)
+     - 75.1 (5)
+     - 276.8 (4)
+     - 23.6 (5)
+     - 28.0 (5)
+   * - ``alarm``
+     - 190, -5
+     - 344.4 (6)
+     - 81.2 (5)
+     - 96.1 (6)
+     - 9.8 (5)
+     - 2.2 (5)
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - no check
+     - 55.8 (2)
+     - no check
+     - 13.1 (2)
+     - 43.7 (2)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 121.9 (4)
+     - 45.0 (5)
+     - 464.8 (4)
+     - 9.1 (5)
+     - 15.2 (5)
+
+Every port meets in every instance at both corners, and every budget still
+covers what the top gives. The least margin is 7.2 ps, on ``alarm`` at its
+earliest at SS, where the old value need only hold until 2.2 ps after the
+mean edge against a budget of -5 ps (8.4 ps in release 1.3). Every latest
+figure keeps at least 81.6 ps in hand (the configuration group at
+``u_stream0``), and every earliest figure lies above its budget. ``scan_en``
+has no path in the functional mode, where it is held low.
 
 Own checks
 ----------
 
-``make checks`` passed: the floorplan and spare cell check on the final
+``make checks`` passed on the floorplan and spare cell check of the final
 layouts, scan flush (4 chains in the partition, 36 at the top), four-state
 reset, outline, utilization, channels and SLVT share, the views of both
 levels, flat timing with the port budgets and the boundary skew, the models
 against flat timing, the IR check and the fixed latencies 4, 12, 5 and 5 at
-``u_stream0`` and ``u_stream7``. ``make checks-fail`` saw every check fail on
+``u_stream0`` and ``u_stream7``. ``make checks-fail`` saw each check fail on
 its bad input::
 
    the floorplan, spare cell and Vt checks fail on their bad inputs   (partition)
@@ -254,19 +344,20 @@ its bad input::
    read_stage: only its own latency check fails
    phy_stage: only its own latency check fails
 
-The spare cell check failed on both levels' new bad inputs: one cluster's
-spares removed (``FAIL: region west-north holds 0 spare NAND2x1, planned 4``
-in the partition), and one spare gate driving ``clk`` with another swapped
-to SLVT.
+The spare cell check failed on the new bad inputs of both levels. One bad
+input removes a cluster's spares, and in the partition the check reports
+``FAIL: region west-north holds 0 spare NAND2x1, planned 4``. The other makes
+one spare gate drive ``clk`` and swaps another to SLVT.
 
 Failed or not checked
 ---------------------
 
 * No layout builds a change from the spares yet. ECO 1 is mapped onto them
   by hand in the plan only.
-* The floorplan check counts each region's spares; it does not measure their
-  distance to the logic that they serve.
-* The survivors of the extra mutant draws read as equivalent rest on reading
-  the RTL, not on a proof.
-* The register files' timing and power remain the kit's typical-only view and
-  an assumed figure, so timing at their pins, power and IR are estimates.
+* The floorplan check counts the spares of each region but does not measure
+  their distance to the logic that they serve.
+* The survivors of the extra mutant draws that read as equivalent were judged
+  by reading the RTL, not by a proof.
+* The register files' timing and power still come from the kit's
+  typical-only view and an assumed figure. Timing at their pins, power and IR
+  are therefore estimates.

@@ -1,44 +1,45 @@
 Release 1.5 run
 ===============
 
-Release 1.5 is revision B with ECO 2, built at commit faabeef. ECO 2 adds bit
-4 of ``ALARM`` and ``ALARM_MASK``, the truncated packet flag, in metal alone on
-revision B's routed partition (``runs/eco2.rst``). The top is not laid out
-again.
+Release 1.5 is revision B with ECO 2, built at commit faabeef. The ECO adds
+bit 4 of ``ALARM`` and ``ALARM_MASK``, the truncated packet flag, in metal
+alone on revision B's routed partition (*ECO 2: truncated packet flag in
+metal alone*). The top is not laid out again.
 
-We cloned the commit into an empty folder beside the project's working
-folder, linked an empty ``build/`` and ran ``make signoff`` once. It rebuilt
-revision B's partition from ``rtl/``, made the ECO on its DEF, built the top,
-signed all three off whole and ran ``make checks`` and ``make checks-fail``.
-It finished in 42 minutes 42 seconds with exit 0, at a peak of 6.3 GB::
+We cloned the commit into an empty folder beside the working folder, linked
+an empty ``build/`` and ran ``make signoff`` once. It rebuilt revision B's
+partition from ``rtl/``, made the ECO on its DEF, built the top, signed all
+three off whole, and ran ``make checks`` and ``make checks-fail``. It finished
+in 42 minutes 42 seconds with exit 0, at a peak memory use of 6.3 GB::
 
    SIGNOFF PASS dpoa_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpoa_stream_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dpoa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The layouts are release-1.5 stream, stream-eco2 and top of the run table. The
-ECO partition's DEF is byte for byte that of the last trial build in the
+In the run table these layouts are release-1.5 stream, stream-eco2 and top.
+The ECO partition's DEF is byte for byte that of the last trial build in the
 working folder, from which the ECO's figures were first read.
 
-A first release run, at commit 75d4c07, stopped after 11 minutes: ``make``
+A first release run, at commit 75d4c07, stopped after 11 minutes. ``make``
 had not synthesized the patched RTL, so the ECO's ``size``, ``equiv`` and
-``gatesim`` found no ``files.synth`` and its record lacked ``synth_cells``::
+``gatesim`` checks found no ``files.synth``, and its record lacked
+``synth_cells``::
 
    error run: files.synth: there is no file build/dpoa_stream_eco2/1_synth.v
    SIGNOFF FAIL dpoa_stream_eco2 (not signed off): 26 passed; failed: gatesim, size, equiv, record
 
 In the working folder that netlist had been built by hand. ``make`` now
 builds it with the ECO's views (faabeef), and the second run passed. The
-commits after faabeef change documents and CI's placed checks only: the first
+commits after faabeef change only documents and CI's placed checks. The first
 landing check found that the placed top's scan and four-state checks looked
-for a placed netlist of the ECO partition, which has none, and they now take
-revision B's (the landing check then passed in 7 minutes 51 seconds).
+for a placed netlist of the ECO partition, which has none. They now take
+revision B's, and the landing check then passed in 7 minutes 51 seconds.
 
 What stayed byte for byte
 -------------------------
 
-``cmp`` against the release 1.4 run (commit 5586f1f), and the layout
-comparison of ``make checks``:
+Compared with ``cmp`` against the release 1.4 run (commit 5586f1f), and with
+the layout comparison of ``make checks``:
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ Before and after
    * - partition setup slack at SS (sign-off)
      - +24.8 ps
      - +27.2 ps (the same input path, counted from another reference
-       register; ``runs/eco2.rst``)
+       register, as the ECO's record explains)
    * - partition hold slack at FF and SS (sign-off)
      - +9.9 ps, +23.7 ps
      - +9.9 ps, +26.2 ps
@@ -124,6 +125,53 @@ Before and after
      - 12 runs; 100% lines, 141 of 142 branches; 29/30, 20/20
      - 12 runs (ECO bench); the same figures
 
+Budgets by port group
+---------------------
+
+The ECO keeps the partition's abstract and every budget, and what the top
+gives each port is unchanged. Flat timing over the eight instances was run
+again with the ECO's netlist and parasitics in every place, on the router's
+extraction of both levels. The figures that moved are below, with the
+instance ``u_streamN`` in brackets, and every other figure of the port
+groups is as in *Release 1.4 run*. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Ports
+     - Figure
+     - Release 1.4
+     - Release 1.5
+   * - ``alarm``
+     - setup slack, SS; hold slack, FF
+     - 344.4 (6); 81.2 (5)
+     - 240.9 (6); 81.3 (5)
+   * - ``rst_n``
+     - setup slack, SS
+     - 250.8 (0)
+     - 235.7 (0)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - hold slack, FF
+     - 55.9 (4)
+     - 56.0 (4)
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - hold slack, FF; latest seen, SS
+     - 54.6 (4); 427.9 (0)
+     - 54.5 (4); 427.8 (0)
+   * - ``out_req``
+     - earliest seen, FF
+     - 18.5 (2)
+     - 18.4 (2)
+
+``alarm`` now passes an inverter and an OAI21 in the register block's spare
+cluster, 25 um from the gate that forms it. ``rst_n`` drives the new flag's
+reset term through the same gate as the other flags, whose net now reaches
+the cluster too. The configuration inputs end at their input registers, as
+before, and the tenths of a picosecond on the other groups come from the new
+loads on nets of the register block. No margin moved, so the least is still
+7.2 ps, on ``alarm`` at its earliest at SS.
+
 Spares left
 -----------
 
@@ -143,14 +191,15 @@ all 216 spares of the top are unused.
 What failed or went unchecked
 -----------------------------
 
-* The first release run, above.
+* The first release run, which stopped for want of the ECO's synthesized
+  netlist (above).
 * The top's DEF and the revision B partition were compared with the release
   1.4 run's files kept on the build machine, which a fresh machine does not
   have. ``make checks`` itself compares the top's GDS with the one merged
-  from revision B's partition of the same run, which equals release 1.4's
-  GDS here.
+  from revision B's partition of the same run, which here equals release
+  1.4's GDS.
 * Coverage does not see bit 4, and no mutant draw put a mutant on the event
-  or on bit 4 of the flags; the wrong copies of ``runs/mutants.rst`` stand
+  or on bit 4 of the flags. The wrong copies in *Mutant survivors* stand in
   for them.
 * The IR figures rest on the assumed SRAM power and the typical-only
   register file views, as in every release.

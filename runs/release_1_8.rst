@@ -1,25 +1,24 @@
 Release 1.8 run
 ===============
 
-Release 1.8 is revision E, built at commit 8bb39fc. It signs the same
-layouts off at the nominal grade, 800 ps, and at a fast grade, 750 ps
+Release 1.8 is revision E, built at commit 8bb39fc. It signs one layout of
+each level off at the nominal grade, 800 ps, and at a fast grade, 750 ps
 (*Design plan*, Speed grades). The RTL, the benches, the register file model
 and the vectors are release 1.7's and are held in the lock. The flow now
-closes at the fast grade's constraints, the partition has a fast budget set
-within 50 ps below the nominal one, and the clock trees keep revision D's
-structure with the changes of the fast grade record (``runs/fast_grade.rst``):
-the write pair groups always split, leaves of 28 registers in the partition,
-a ``BUFx16f`` root at the top and timing repair kept off the trees' nets.
+closes at the fast grade's constraints, and the partition has a fast budget
+set within 50 ps below the nominal one. The clock trees keep revision D's
+structure with the changes of *Fast grade: closing 750 ps*: the write pair
+groups always split, leaves of 28 registers in the partition, a ``BUFx16f``
+root at the top, and timing repair kept off the trees' nets.
 
 The release run is one ``make signoff`` on a clean clone of commit 8bb39fc,
-with an empty ``build/`` (54 min of wall time, against 24 min 30 s for
-release 1.7's two configurations). It built the partition and then the top,
-signed off ``dpoa_stream``, ``dpoa_stream_fast``, ``dpoa_top`` and
-``dpoa_top_fast`` whole, one after another, ran ``make checks`` and ``make
-checks-fail``, and ended with status 0. Its DEFs, GDS files and both LEFs
-are byte for byte those of the working build from which ``runs/signoff.csv``
-was recorded, and both LEFs those of release 1.7 (``cmp``). The
-verdicts::
+with an empty ``build/`` (54 min of wall time, against 24 min 30 s for release
+1.7's two configurations). It built the partition and then the top, signed off
+the four configurations whole, one after another, ran ``make checks`` and
+``make checks-fail``, and ended with status 0. Its DEFs, GDS files and both
+LEFs are byte for byte those of the working build from which
+``runs/signoff.csv`` was recorded, and both LEFs are also those of release 1.7
+(``cmp``). The verdicts::
 
    SIGNOFF PASS dpoa_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpoa_stream_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -33,13 +32,12 @@ The figures of the four runs::
    figures: bench_cycles=6191 bench_rtr_words_per_cycle=1 bench_phy_data_words_per_cycle=0.4975 bench_rtr_to_phy_cycles=26 synth_cells=7240 die_area_um2=82730 core_area_um2=79687 cell_area_um2=1767.4 wire_length_um=1.2048e+05 power_mw=103.36 period_ns=0.8 setup_slack_ns=0.080567 hold_slack_ns=0.009416 timed_endpoints=12196 exceptions=2 excepted_endpoints=0 own_power_mw=6.85
    figures: bench_cycles=6191 bench_rtr_words_per_cycle=1 bench_phy_data_words_per_cycle=0.4975 bench_rtr_to_phy_cycles=26 synth_cells=7240 die_area_um2=82730 core_area_um2=79687 cell_area_um2=1767.4 wire_length_um=1.2048e+05 power_mw=109.97 period_ns=0.75 setup_slack_ns=0.030567 hold_slack_ns=0.009416 timed_endpoints=12196 exceptions=2 excepted_endpoints=0 own_power_mw=7.3054
 
-The three rows of ``signoff/pending`` are the project's own (keys without a
-colon), so sign-off reads none of them. The commits after 8bb39fc changed
-documents and records only: the tools record, the README, the integration
-notes, the power, clock tree and mutant records, this record, the run table
-and the pending rows' figures. ``tb/pending`` is absent, since no
-bench item fails. The layouts are release-1.8 stream and top of the run
-table.
+Sign-off reads none of the three rows of ``signoff/pending``, because they are
+the project's own (keys without a colon). ``tb/pending`` is absent, since no
+bench item fails. In the run table these layouts are release-1.8 stream and
+top. The commits after 8bb39fc changed documents and records only (the tools
+record, the README, the integration notes, the power, clock tree and mutant
+records, this record, the run table and the pending rows' figures).
 
 Targets against release 1.7
 ---------------------------
@@ -98,7 +96,8 @@ Targets against release 1.7
      - 0.30 / 0.28%, 0.95 / 1.16%
      - 0.31 / 0.29%, 1.01 / 1.23%
      - 1% and 2%: met
-   * - ``check-ir``, both levels summed (VDD, VSS), own power and 1.5 mW per SRAM
+   * - ``check-ir``, both levels summed (VDD, VSS), own power and 1.5 mW
+       per SRAM
      - 1.09 / 1.03%, 1.09 / 1.02%
      - 1.12 / 1.09%, 1.11 / 1.09%
      - 1.19 / 1.17% on own power
@@ -162,17 +161,130 @@ Targets against release 1.7
 
 All times are in ps. The partition's worst setup path moved from the loop's
 multiplier (+21.6 ps at 800 ps) to an input register, ``cfg_data[1]`` into
-``u_regs.cfg_data_q[1]``: its fast budget is 460 ps, which leaves the same
-290 ps inside at 750 ps as the nominal 510 ps does at 800 ps, and the flow
-closed it to +6.9 ps on sign-off's extraction. The window of 50 ps allows
-no larger fast budget, and the top gives the port 99.5 ps of room at 750 ps.
+``u_regs.cfg_data_q[1]``. Its fast budget is 460 ps, which leaves the same
+290 ps inside the partition at 750 ps as the nominal 510 ps does at 800 ps.
+The flow closed that path to +6.9 ps on sign-off's extraction. The 50 ps
+window allows no larger fast budget, and the top gives the port 99.5 ps of
+room at the fast grade.
+
+In the partition's final report the registers' mean follows the register
+file clock pins by 82.5 to 86.7 ps at SS and 44.0 to 47.8 ps at FF.
 
 The partitions' clock pins are fed at the same level of the trunk as in
-release 1.7 but about 20 ps later, and the top's registers, which follow
-them by the partition's model insertion, take about one level more. The final round's hold
-buffers stand 110 in front of the router inputs' capture registers and 24 at
-partition inputs.
+release 1.7, but about 20 ps later. The top's registers follow them by the
+partition's model insertion and take about one level more. Of the final
+round's hold buffers, 110 stand in front of the router inputs' capture
+registers and 24 at partition inputs. The path from ``u_demux.irq[4]`` to
+``irq[4]``, which passed ``hold5150`` in release 1.7 (77.9 ps at SS), now
+passes none, only its register, an inverter and the output buffer, and keeps
+54.0 ps of hold at FF.
 
-What was not run: the power-by-unit table of ``make power-table`` on the
-release layouts. Both clock tree tables (``make clock-tree``) were made on
-the working build, whose layouts the release run repeated.
+Budgets by port group
+---------------------
+
+The nominal budgets did not change, and the fast set was added (*Fast
+grade: closing 750 ps*). Flat timing of the release 1.8 layouts, with the
+partition's netlist and the router's extraction in all eight places, gives
+each group's worst slack over the eight instances at both grades, with the
+instance ``u_streamN`` that sets it in brackets. Hold is the same at both
+grades, since neither the earliest budgets nor the clocks depend on the
+period. The least margin is the smaller of latest budget less latest seen
+and earliest seen less earliest budget, at the fast grade. *Release 1.8.1
+run* gives the same layouts on sign-off's extraction. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 11 11 11 11 18
+
+   * - Ports
+     - Nominal budget
+     - Fast budget
+     - Setup slack SS, 800 ps
+     - Setup slack SS, 750 ps
+     - Hold slack FF
+     - Latest seen, 750 ps
+     - Least margin, fast grade
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 520, 0
+     - 480, 0
+     - 203.5 (0)
+     - 153.5 (0)
+     - 52.0 (4)
+     - 371.8 (7)
+     - 27.4 earliest at FF (``in_data``, 3)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 510, 0
+     - 460, 0
+     - 180.9 (7)
+     - 130.9 (7)
+     - 64.7 (4)
+     - 360.5 (2)
+     - 26.9 earliest at FF (4)
+   * - ``rst_n``
+     - 360, 0
+     - 330, 0
+     - 193.1 (0)
+     - 143.1 (0)
+     - 94.3 (5)
+     - 213.2 (0)
+     - 34.3 earliest at FF (4)
+   * - ``out_req``
+     - 320, 0
+     - 270, 0
+     - 277.4 (0)
+     - 227.4 (0)
+     - 92.2 (5)
+     - 207.3 (0)
+     - 25.5 earliest at FF (5)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 410, 0
+     - 370, 0
+     - 165.5 (4)
+     - 115.5 (4)
+     - 84.7 (1)
+     - 307.7 (4)
+     - 34.2 earliest at FF (2)
+   * - ``alarm``
+     - 190, -5
+     - 190, -5
+     - 294.2 (2)
+     - 244.2 (2)
+     - 94.4 (4)
+     - 132.0 (2)
+     - 20.0 earliest at FF (4)
+   * - ``scan_in[3:0]``
+     - 570, -15
+     - 570, -15
+     - no check
+     - no check
+     - 42.1 (4)
+     - no check
+     - 19.7 earliest at FF (5)
+   * - ``scan_out[3:0]``
+     - 550, -20
+     - 520, -20
+     - 89.5 (4)
+     - 64.5 (4)
+     - 41.1 (7)
+     - 478.4 (6)
+     - 37.8 earliest at FF (6), 41.6 latest
+
+Every port meets in every instance at both corners and both grades, and
+every budget of both sets covers what the top gives. The boundary skew is at
+most 17.1 ps at SS (into ``u_stream5``) and 18.7 ps at FF (out of
+``u_stream0``), within the window of both grades, 40 ps at 800 ps and
+37.5 ps at 750 ps. Inside the instances the worst setup path keeps 13.0 ps
+at 750 ps and 63.0 ps at 800 ps, in the loop's first multiplier stage from
+``u_regs.kp[26]`` into ``u_dpll.u_mult_p.partial[3][16]``. Against release
+1.6, both on the router's extraction, the earliest margins at FF of
+``rst_n`` and ``scan_in`` are still lower, while those of the other three
+groups of the pending row (``in_*``, ``cfg_*`` and ``out_req``) are back
+above release 1.6's.
+
+What was not run
+----------------
+
+The power-by-unit table (``make power-table``) was not made on the release
+layouts. Both clock tree tables (``make clock-tree``) were made on the
+working build, whose layouts the release run repeated.

@@ -1,10 +1,11 @@
 Partition clock tree: the register file branch
 ==============================================
 
-The plan hangs the register files' clock pins on an earlier branch than the registers that
-launch into them, at least 45 ps ahead at FF. We took the eight pins off the clock net before the
-tree was built and hung them back on the trunk once it stood, and tried where the branch should
-start and how it is buffered (placed partition, estimated wires, both corners).
+The plan hangs the register files' clock pins on an earlier branch than the
+registers that launch into them, at least 45 ps ahead at FF. We took the eight
+pins off the clock net before the tree was built and hung them back on the
+trunk afterwards. We then tried where the branch should start and how it is
+buffered, on the placed partition with estimated wires at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -35,19 +36,22 @@ start and how it is buffered (placed partition, estimated wires, both corners).
      - 71 to 76
      - 131
 
-A single buffer cannot drive eight 25 fF clock pins spread over the 50 um row: the wire alone
-took 137 ps and the slew at the pins was 327 ps. One buffer a pair, placed in the pair's pin
-channel beside the clock pins, fixes that. Behind the root the lead at FF was only 37 ps, so the
-flow takes the branch off the trunk at the partition's clock pin, ahead of the root. In the
-final layout (``build/dpoa_stream/reports/6_final_latency.txt``) the register files lead the
-register mean by about 93 ps at SS and 55 ps at FF, and the tree stage stops if the lead over
-the launching registers falls under 45 ps at FF::
+A single buffer cannot drive eight 25 fF clock pins spread over the 50 um row.
+The wire alone took 137 ps, and the slew at the pins was 327 ps. One buffer a
+pair, placed in the pair's pin channel beside the clock pins, fixes that.
+Because the lead at FF behind the root was only 37 ps, the flow takes the
+branch off the trunk at the partition's clock pin, ahead of the root. In the
+final layout (``build/dpoa_stream/reports/6_final_latency.txt``) the register
+files lead the register mean by about 93 ps at SS and 55 ps at FF. The tree
+stage stops if the lead over the launching registers falls under 45 ps at FF::
 
    register file clocks lead their launching registers by 88.5 ps at slow
    register file clocks lead their launching registers by 53.3 ps at fast
 
-A first repair with the scan enable free for setup as well as hold went wrong: at 800 ps the
-scan enable's paths into the 50 clock gates were timed as if shift ran at speed, and setup repair
-ended at -25.7 ps after chasing them. Setup is now repaired with the scan enable held low, as in
-the functional mode, and only hold with it free, so the shift paths between scan flops still get
-their hold buffers. Sign-off times the shift mode at 10 ns and found no miss there.
+A first repair with the scan enable free for setup as well as hold went wrong.
+At 800 ps the scan enable's paths into the 50 clock gates were timed as if
+shift ran at speed, and setup repair ended at -25.7 ps after chasing them.
+Setup is now repaired with the scan enable held low, as in the functional
+mode. Only hold is repaired with the enable free, so that the shift paths between
+scan flops still get their hold buffers. Sign-off times the shift mode at
+10 ns and found no miss there.

@@ -1,8 +1,9 @@
 Partition detailed route: two register file pins
 ================================================
 
-The first detailed route of the partition ended with six markers that five more passes and the
-router's own clean-up could not remove, all at two input pins of ``u_ebuf.u_bank3.u_mem``::
+The first detailed route of the partition ended with six markers, all at two
+input pins of ``u_ebuf.u_bank3.u_mem``. Five more passes and the router's own
+clean-up could not remove them::
 
    violation type: Lef58SpacingEndOfLine
        srcs: net:_03804_ inst:u_ebuf.u_bank3.u_mem
@@ -11,17 +12,18 @@ router's own clean-up could not remove, all at two input pins of ``u_ebuf.u_bank
        srcs: net:_03804_ net:VSS
        bbox = (74.2840, 13.6560) - (74.3200, 13.6800) on Layer M4
 
-The register file's signal pins are 24 nm squares on its edge, one M4 track from its own M4
-supply stripes. The wire into each of the two pins ran 60 nm past the pin into the macro, to
-the next vertical track, and met the VSS stripe there. Rerouting the two nets with other seeds
-and via-in-pin settings left the same markers. The same pins on ``u_bank1`` routed clean, and
-the only difference is the x offset: the pairs abutted at 24.72 um, which is no multiple of the
-M3 (0.036 um) or M5 (0.048 um) pitch, so the second pair met the vertical tracks differently
-from the first.
+The register file's signal pins are 24 nm squares on its edge, one M4 track
+from its M4 supply stripes. The wire into each of the two pins ran 60 nm past
+the pin into the macro, to the next vertical track, and met the VSS stripe
+there. Rerouting the two nets with other seeds and via-in-pin settings left
+the same markers. The same pins on ``u_bank1`` routed clean, and the only
+difference is the x offset. The pairs abutted at 24.72 um, which is not a
+multiple of the M3 (0.036 um) or M5 (0.048 um) pitch, and the second pair met
+the vertical tracks differently from the first.
 
-The floorplan now steps the second pair 24.768 um east of the first, a multiple of 0.144 um
-where both pitches repeat, leaving a 48 nm gap between the pairs' backs. The pin channels stay
-8.0 um.
+The floorplan now steps the second pair 24.768 um east of the first. This is a
+multiple of 0.144 um, where both pitches repeat, and it leaves a 48 nm gap
+between the backs of the pairs. The pin channels stay 8.0 um.
 
 .. list-table::
    :header-rows: 1
@@ -39,5 +41,6 @@ where both pitches repeat, leaving a 48 nm gap between the pairs' backs. The pin
      - +22.0
      - +10.4
 
-The slack figures are the flow's own, on extracted wires after detailed route. The change in
-setup slack comes from a new placement after the floorplan change, not from the pins.
+The slack figures come from the flow's timing on extracted wires after
+detailed route. The change in setup slack comes from a new placement after the
+floorplan change, not from the pins.
