@@ -4,7 +4,7 @@ Ports, registers and behaviour
 This document says what is seen at the ports and registers of both levels,
 cycle by cycle, so that a bench or a model can be written from it alone.
 Everything runs on the rising edge of ``clk``. "Cycle n" is the clock period
-in which a value is on a pin or in a register; a register that is loaded at
+in which a value is on a pin or in a register. A register that is loaded at
 the end of cycle n holds the new value in cycle n+1. All counters wrap at
 their width unless saturation is stated.
 
@@ -29,7 +29,7 @@ may have gaps between them. The header is bytes 0 to 3 of the first word.
      - payload bytes, 0 to 252
    * - 18:8
      - ``hopid``
-     - path identifier; 0 is the configuration path
+     - path identifier (0 is the configuration path)
    * - 22:19
      - ``pdf``
      - payload type: 0 video, 1 MSA, 2 SDP, 3 timestamp, others are discarded
@@ -40,12 +40,12 @@ may have gaps between them. The header is bytes 0 to 3 of the first word.
      - ``hec``
      - CRC-8 of bits 23:0
 
-The payload is bytes 4 to 7 of the first word, then bytes 0 to 7 of each
-later word, of which the first ``length`` bytes count. Bytes after them are
-fill. The HEC uses the polynomial x^8 + x^2 + x + 1 with an initial value of
-zero: for each header bit from bit 23 down to bit 0, ``fb = crc[7] ^ bit``,
-``crc = (crc << 1) & 0xff``, and ``crc ^= 0x07`` when ``fb`` is 1. The header
-is good when ``crc`` equals bits 31:24.
+The payload is bytes 4 to 7 of the first word, then bytes 0 to 7 of each later
+word, of which the first ``length`` bytes count. Bytes after them are fill.
+The HEC uses the polynomial x^8 + x^2 + x + 1 with an initial value of zero.
+For each header bit, from bit 23 down to bit 0, the update is
+``fb = crc[7] ^ bit``, then ``crc = (crc << 1) & 0xff``, and ``crc ^= 0x07``
+when ``fb`` is 1. The header is good when ``crc`` equals bits 31:24.
 
 A timestamp packet carries ``M``, the source's count of stream words over the
 last 32,768 link cycles, in payload bytes 0 and 1 (bits 47:32 of its first
@@ -80,7 +80,8 @@ first word, up to and including ``eop``. The first word's payload bytes and
      - demux register 0 to 15
 
 Other addresses, and unlisted registers within a target, are ignored.
-Registers are write-only; state is seen through ``irq`` and the data ports.
+Registers are write-only, and state is seen through ``irq`` and the data
+ports.
 
 Stream partition ``dpoa_stream``
 --------------------------------
@@ -150,11 +151,11 @@ Ports
    * - ``out_data``
      - out
      - 64
-     - stream word; zero whenever ``out_valid`` is low
+     - stream word, zero whenever ``out_valid`` is low
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
@@ -164,23 +165,23 @@ Reset
 ~~~~~
 
 ``rst_n`` is sampled on every edge. The three input strobes are registered
-with ``rst_n`` itself, so ``in_``, ``cfg_`` and ``out_req`` transfers are
-accepted in every cycle in which ``rst_n`` is high, the first one after reset
-included, and in no cycle in which it is low. The rest of the partition is
-reset by ``rst_n`` registered once (``rst_q``), so it leaves reset one cycle
-after the pin, which is exactly when the first accepted word reaches it.
-While ``rst_q`` is asserted every output is low and ``out_data`` is zero.
+with ``rst_n`` itself. Transfers on ``in_``, ``cfg_`` and ``out_req`` are
+therefore accepted in each cycle in which ``rst_n`` is high, including the
+first one after reset, and in no cycle in which it is low. The rest of the
+partition is reset by ``rst_n`` registered once (``rst_q``). It leaves reset
+one cycle after the pin, which is when the first accepted word reaches it.
+While ``rst_q`` is asserted, all outputs are low and ``out_data`` is zero.
 Reset returns every register below to its reset value. The minimum length is
-one cycle at this level; the top holds it for at least 16 (see the top's
-reset).
+one cycle at this level, and the top holds reset for at least 16 (see Reset
+under the top).
 
 Registers
 ~~~~~~~~~
 
 A write on the ``cfg_`` pins in cycle n changes the register at the end of
-cycle n+1, so the new value is used from cycle n+2. A value in use by the
-loop simply changes in that cycle; the loop applies the new gain or target
-from its next computation and nothing is restarted.
+cycle n+1, and the new value is used from cycle n+2. A value in use by the
+loop simply changes in that cycle. The loop applies the new gain or target
+from its next computation, and nothing is restarted.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +220,8 @@ from its next computation and nothing is restarted.
      - ``ALARM_MASK``
      - 4:0
      - 0
-     - flags kept out of ``alarm``, in the bit order of ``ALARM`` (from release
-       1.2, bit 4 from release 1.5)
+     - flags kept out of ``alarm``, in the bit order of ``ALARM`` (from
+       release 1.2, bit 4 from release 1.5)
 
 .. list-table:: Alarm flags
    :header-rows: 1
@@ -239,46 +240,48 @@ from its next computation and nothing is restarted.
      - an NCO carry that finds the credit counter at 63
    * - 3
      - secondary drop
-     - a secondary packet that finds no room in the store, or is longer than the store
+     - a secondary packet that finds no room in the store, or is longer than
+       the store
    * - 4
      - truncated packet
      - a valid word with ``in_sop`` that arrives inside a packet (see Ingress)
 
 An event sets its flag at the end of the cycle in which it is detected (given
-below for each), also in a cycle with ``srst`` asserted, except bit 4. If a
-clear and an event meet in one cycle, the flag stays set. ``alarm`` is the OR
-of the five flag registers, each taken only while its ``ALARM_MASK`` bit is 0,
-with no further delay: ``alarm = |(flags & ~ALARM_MASK)``.
+below for each). This holds in a cycle with ``srst`` asserted too, except for
+bit 4. If a clear and an event meet in one cycle, the flag stays set.
+``alarm`` is the OR of the five flag registers, each taken only while its
+``ALARM_MASK`` bit is 0, with no further delay
+(``alarm = |(flags & ~ALARM_MASK)``).
 
-The truncated packet flag is detected in the input register, and every
-cycle below is one in which the word stands there, one cycle after it was on
+The truncated packet flag is detected in the input register. Each cycle in the
+rules below is one in which the word stands there, one cycle after it was on
 the pins. A packet is open from the cycle after its start word until its end
 word, and a cycle with ``srst`` asserted closes it at its end. A one-word
 packet (``in_sop`` and ``in_eop`` together) opens no packet, and neither does
 a start word in a cycle with ``srst`` asserted. A valid word with ``in_sop``
 that finds a packet open, in a cycle with ``srst`` low, sets bit 4 at the end
-of that cycle. With the word on the pins in cycle n, the bit is set at the
-end of cycle n+1 and ``alarm`` rises in cycle n+2 when the bit is not masked.
+of that cycle. With the word on the pins in cycle n, the bit is set at the end
+of cycle n+1 and ``alarm`` rises in cycle n+2 when the bit is not masked.
 
-Bit 4 is not set in a cycle with ``srst`` asserted. The ingress discards
-every word in such a cycle and closes the open packet at its end, so the new
-start word truncates nothing that the stream would have used. For example,
-with ``CTRL.enable`` written to 0 on the pins in cycle n and to 1 in cycle
-n+1, ``srst`` is asserted in cycle n+2 alone: a start word on the pins in
-cycle n, then one in cycle n+2 (in the input register in n+3), set no flag,
-because the first packet was closed at the end of n+2. The flag is raised
-once for each truncated packet, and the new packet goes on as usual.
+Bit 4 is not set in a cycle with ``srst`` asserted. The ingress discards every
+word in such a cycle and closes the open packet at its end, and the new start
+word truncates nothing that the stream would have used. For example, with
+``CTRL.enable`` written to 0 on the pins in cycle n and to 1 in cycle n+1,
+``srst`` is asserted in cycle n+2 alone. A start word on the pins in cycle n
+and another in cycle n+2 (in the input register in n+3) set no flag, because
+the first packet was closed at the end of n+2. The flag is raised once for
+each truncated packet, and the new packet goes on as usual.
 
 A masked flag is still set by its event, stays set, and is cleared by a write
-of 1 to ``ALARM``. Only its part in ``alarm`` is removed, so clearing its
+of 1 to ``ALARM``. Only its part in ``alarm`` is removed, and clearing its
 mask bit while it is set raises ``alarm`` again. ``ALARM_MASK`` is loaded like
-every other register, so a mask write and an ``ALARM`` clear written in the
-same position of the configuration stream take effect together: with the
+the other registers. A mask write and an ``ALARM`` clear written in the same
+position of the configuration stream therefore take effect together. With the
 write on the pins in cycle n, both registers change at the end of cycle n+1
-and ``alarm`` shows the result in cycle n+2. Since the ``cfg_`` pins carry
-one write a cycle, a mask write and a clear never meet in one cycle. An event
-in the cycle in which a mask write or a clear is loaded is taken as follows,
-all at the end of that cycle:
+and ``alarm`` shows the result in cycle n+2. The ``cfg_`` pins carry one write
+a cycle, so a mask write and a clear never meet in one cycle. An event in the
+cycle in which a mask write or a clear is loaded is taken as follows, all at
+the end of that cycle:
 
 .. list-table::
    :header-rows: 1
@@ -309,45 +312,45 @@ all at the end of that cycle:
      - unchanged
 
 ``alarm`` in the next cycle then follows the flags and mask after the edge.
-The mask is cleared by the partition's reset (``rst_q``) with the other
-registers, and not by ``srst``. Both registers, bit 4 included, return to 0
-with ``rst_q``, and the flags are also loaded with 0 at the end of every
-cycle in which the ``rst_n`` pin is low, so ``alarm`` is low in the first
-cycle of ``rst_q``.
+Both registers, bit 4 included, return to 0 with the partition's reset
+(``rst_q``), like the other registers, and ``srst`` does not clear the mask.
+The flags are also loaded with 0 at the end of each cycle in which the
+``rst_n`` pin is low, so ``alarm`` is low in the first cycle of ``rst_q``.
 
-In the partition of release 1.1, which has no ``ALARM_MASK``, a write to
-index 5 is ignored. The partition of revision B (release 1.4), like those of
-releases 1.2 and 1.3, has bits 3:0 of both registers only: bit 4 of a write
-to ``ALARM`` or ``ALARM_MASK`` is ignored, a truncated packet sets no flag,
-and ``alarm`` is the OR over bits 3:0. Release 1.5 is revision B with bit 4
-added by ECO 2, in metal alone. Revision C (release 1.6) carries bit 4 in its
-RTL, and nothing that is seen at a port changes against release 1.5.
+In the partition of release 1.1, which has no ``ALARM_MASK``, a write to index
+5 is ignored. The partition of revision B (release 1.4), like those of
+releases 1.2 and 1.3, has bits 3:0 of both registers only. In these, bit 4 of
+a write to ``ALARM`` or ``ALARM_MASK`` is ignored, a truncated packet sets no
+flag, and ``alarm`` is the OR over bits 3:0. Release 1.5 is revision B with
+bit 4 added by ECO 2, in metal alone. Revision C (release 1.6) carries bit 4
+in its RTL, and nothing that is seen at a port changes against release 1.5.
 
 Stream enable
 ~~~~~~~~~~~~~
 
 The stream reset is ``srst = rst_q | !CTRL.enable``, taken in each cycle. In a
-cycle with ``srst`` asserted every register behind the input register, except
-the registers above and their alarm flags, is loaded with its reset value at
-the end of the cycle: the packet parser, the residual bytes, the elastic
-buffer's counts, the secondary store, the loop and the egress. A disabled
-stream therefore discards its input, answers every request with stuffing, and
-starts in acquisition with an empty buffer when it is enabled again. A word
-that is still in the input register when ``srst`` is asserted is lost.
+cycle with ``srst`` asserted, each register behind the input register is
+loaded with its reset value at the end of the cycle, except the registers
+above and their alarm flags. This covers the packet parser, the residual
+bytes, the counts of the elastic buffer, the secondary store, the loop and the
+egress. A disabled stream therefore discards its input, answers every request
+with stuffing, and starts in acquisition with an empty buffer when it is
+enabled again. A word that is still in the input register when ``srst`` is
+asserted is lost.
 
 Ingress
 ~~~~~~~
 
 A packet starts with a valid word that has ``in_sop`` and ends with a valid
 word that has ``in_eop``. Valid words outside a packet are discarded. A word
-with ``in_sop`` inside a packet ends the old packet at once: a secondary
-packet that was not complete is discarded, video bytes already taken are
-kept, and the truncated packet flag is set unless ``srst`` is asserted.
+with ``in_sop`` inside a packet ends the old packet at once. An incomplete
+secondary packet is discarded, video bytes already taken are kept, and the
+truncated packet flag is set unless ``srst`` is asserted.
 
-Each video packet's payload bytes are appended, in order, to the stream.
+The payload bytes of each video packet are appended to the stream in order.
 Bytes left over from earlier packets (the residual, zero to seven bytes) come
-first, at the low byte lanes, and every eight bytes make one stream word. A
-video packet with ``align`` set discards the residual before its own bytes.
+first, at the low byte lanes, and each eight bytes make one stream word. A
+video packet with ``align`` set discards the residual before its bytes.
 
 Each MSA or SDP packet is stored whole in the secondary store. Its payload is
 packed into ``k = ceil(length/8)`` words of its own (payload byte ``8j+i`` in
@@ -356,7 +359,7 @@ byte ``i`` of word ``j``, unused bytes of the last word zero). A packet with
 
 A timestamp packet sets ``M`` from bits 47:32 of its first word, whatever its
 ``length``. Packets of other types are discarded. The partition does not
-check the HEC or the HopID, which the demux has done, and ``align`` discards
+check the HEC or the HopID, because the demux has done so. ``align`` discards
 the residual even in a packet of ``length`` 0.
 
 With a tunnel word on the pins in cycle n, its effects are taken at the end of
@@ -366,12 +369,12 @@ cycle n+4 ("stage 4"):
   ``W - Rd_w < 512``, where ``W`` is the write count in cycle n+4 and ``Rd_w``
   is the read count ``Rd`` as it was in cycle n+2. Otherwise it is dropped
   and the overflow flag is set. ``W`` counts written words only.
-* a secondary packet's first word reserves ``k`` words: the packet is taken
-  if ``k <= SDP_WORDS - used_w`` and ``pkts_w < 4``, where ``used_w`` is the
-  number of store words held by stored packets and by a packet being written,
-  and ``pkts_w`` the number of stored packets, each as seen with frees taken
-  from cycle n+2. Otherwise it is dropped and the secondary drop flag is set.
-  The packet's tag is ``W`` in cycle n+4.
+* the first word of a secondary packet reserves ``k`` words. The packet is
+  taken if ``k <= SDP_WORDS - used_w`` and ``pkts_w < 4``, where ``used_w`` is
+  the number of store words held by stored packets and by a packet being
+  written, and ``pkts_w`` the number of stored packets, each as seen with
+  frees taken from cycle n+2. Otherwise it is dropped and the secondary drop
+  flag is set. The packet's tag is ``W`` in cycle n+4.
 * a secondary packet whose last payload byte arrives is stored, and becomes
   the youngest stored packet. One whose ``eop`` or a new ``sop`` arrives
   first is discarded and frees its words.
@@ -381,17 +384,17 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 Video words are kept in write order in four 128-word SRAMs, 512 words in all.
-``W`` and ``Rd`` are 16-bit counts of words written and read; the fill is
-``W - Rd``. A word written at the end of cycle t can be read from cycle t+3,
-because the read side sees ``W`` only through two registers: the east copy
-is ``W_e(t) = W(t-2)``, and the buffer is empty for the read side when
-``W_e = Rd``. The same holds for stored secondary packets: a packet stored at
+``W`` and ``Rd`` are 16-bit counts of words written and read, and the fill
+is ``W - Rd``. A word written at the end of cycle t can be read from cycle
+t+3, because the read side sees ``W`` only through two registers. The east
+copy is ``W_e(t) = W(t-2)``, and the buffer is empty for the read side when
+``W_e = Rd``. The same holds for stored secondary packets. A packet stored at
 the end of cycle t is seen by the egress from cycle t+3.
 
-The store's bookkeeping, which decides when a packet is dropped, uses four
-counts: ``WA``, words reserved by packets taken (less those of packets
-discarded), ``WF``, words freed by end markers, ``PS``, packets stored, and
-``PF``, packets freed. At the first word's stage 4 in cycle t,
+The bookkeeping of the store, which decides when a packet is dropped, uses
+four counts: ``WA`` (words reserved by packets taken, less those of packets
+discarded), ``WF`` (words freed by end markers), ``PS`` (packets stored) and
+``PF`` (packets freed). At the first word's stage 4 in cycle t,
 ``used_w = WA(t) - WF(t-2)`` and ``pkts_w = PS(t) - PF(t-2)``, after a packet
 that this word discards has returned its words. A packet's ``k`` words are
 freed, and ``PF`` advances, at the end of the cycle in which its end marker
@@ -409,36 +412,40 @@ from the values of that cycle:
    * - Register
      - Next value
    * - ``e`` (16 bits, signed)
-     - ``W_e - R - FILL_TARGET``, where ``W_e - R`` is taken modulo 2^16 as a signed 16-bit value (it lies between -63 and 512), and the result is saturated to -32768 and 32767
+     - ``W_e - R - FILL_TARGET``, where ``W_e - R`` is taken modulo 2^16 as a
+       signed 16-bit value (it lies between -63 and 512), and the result is
+       saturated to -32768 and 32767
    * - ``base`` (32 bits)
      - ``min(M_e << 17, 2^32 - 1)``, with ``M_e(t) = M(t-2)``
    * - ``P``, ``Q`` (48 bits, signed)
-     - ``KP * e`` and ``KI * e``, two cycles after ``e`` and the gains that they use
+     - ``KP * e`` and ``KI * e``, two cycles after ``e`` and the gains that
+       they use
    * - ``S`` (52 bits, signed)
      - ``base + P + I``
    * - ``inc`` (32 bits)
      - ``S`` saturated to 0 and 2^32 - 1
    * - ``I`` (50 bits, signed)
-     - ``I + Q``, held when the loop is in acquisition, or when ``S > 2^32 - 1`` and ``Q > 0``, or when ``S < 0`` and ``Q < 0``
+     - ``I + Q``, held when the loop is in acquisition, or when
+       ``S > 2^32 - 1`` and ``Q > 0``, or when ``S < 0`` and ``Q < 0``
    * - ``acc`` (32 bits)
      - ``acc + inc`` modulo 2^32; 2^31 in acquisition
 
 The NCO carry is ``carry = (acc + inc >= 2^32)`` and is zero in acquisition.
 Gains are unsigned. The stream reset loads ``e`` with -32768, so that
-acquisition cannot end in the first cycle after it, and ``base``, ``P``,
-``Q``, ``S``, ``inc`` and ``I`` with zero. ``I`` cannot leave its range, because it moves only
-towards bringing ``S`` back within range once ``S`` is out of it.
+acquisition cannot end in the first cycle after it, and loads ``base``, ``P``,
+``Q``, ``S``, ``inc`` and ``I`` with zero. ``I`` cannot leave its range,
+because once ``S`` is out of range ``I`` moves only towards bringing it back.
 
-``R`` is the 16-bit count of credits made: a carry is kept, counted in ``R``
-and added to the credit counter ``C`` (6 bits) when ``C`` is below 63, and is
-otherwise dropped with the credit drop flag.
+``R`` is the 16-bit count of credits made. A carry is kept, counted in ``R``
+and added to the credit counter ``C`` (6 bits) when ``C`` is below 63.
+Otherwise it is dropped and sets the credit drop flag.
 
-Acquisition starts at reset, at enable and after an underflow. At the end
-of the underflow cycle (or of a cycle with ``srst``) the loop sets ``C`` to 0
-and ``R`` to ``Rd``. In acquisition it holds ``C``, ``R`` and ``I``, keeps
-``acc`` at 2^31 and makes no carry. It ends at the end of a cycle in which ``e >= 0`` (the register),
-so the loop runs from the next cycle. ``P``, ``Q``, ``S``, ``base`` and
-``inc`` keep running during acquisition.
+Acquisition starts at reset, at enable and after an underflow. At the end of
+the underflow cycle (or of a cycle with ``srst``) the loop sets ``C`` to 0 and
+``R`` to ``Rd``. In acquisition it holds ``C``, ``R`` and ``I``, keeps ``acc``
+at 2^31 and makes no carry. Acquisition ends at the end of a cycle in which
+``e >= 0`` (the register), and the loop runs from the next cycle. ``P``,
+``Q``, ``S``, ``base`` and ``inc`` keep running during acquisition.
 
 Egress
 ~~~~~~
@@ -452,17 +459,17 @@ chosen in cycle t, in this order:
 2. The oldest stored packet, if its tag equals ``Rd``: its start marker, and
    the packet is being sent from the next request on.
 3. ``C > 0`` or a carry in this cycle: a video word if the buffer is not
-   empty (``Rd`` advances and ``C`` loses the credit); otherwise an underflow:
-   stuffing, the underflow flag is set and acquisition starts in the next
-   cycle.
+   empty (``Rd`` advances and ``C`` loses the credit). Otherwise this is an
+   underflow. The answer is stuffing, the underflow flag is set and
+   acquisition starts in the next cycle.
 4. Stuffing.
 
 A packet of ``k`` words thus takes ``k + 2`` consecutive requests of the
 stream, and video credits wait in ``C``. It is freed when its end marker is
-chosen, and the ingress sees the freed words from the third cycle after that one.
-The tag rule keeps every secondary packet after the video words that came
-before it at the input; video bytes still in the residual when it arrived
-follow it.
+chosen, and the ingress sees the freed words from the third cycle after that
+one. The tag rule keeps each secondary packet after the video words that came
+before it at the input. Video bytes that were still in the residual when it
+arrived follow it.
 
 .. list-table:: Answers on the ``out_`` pins
    :header-rows: 1
@@ -541,7 +548,8 @@ word (cycle 1) completes stream word 1.
    * - 7
      - ``W_e`` = 1
    * - 8
-     - ``e`` = 0, acquisition ends; the loop runs from cycle 9 with ``acc`` = 2^31
+     - ``e`` = 0 and acquisition ends, and the loop runs from cycle 9 with
+       ``acc`` = 2^31
    * - 9
      - ``e`` = 1 from stream word 1 (tunnel word on the pins in cycle 1)
    * - 11
@@ -549,14 +557,15 @@ word (cycle 1) completes stream word 1.
    * - 12
      - ``S`` = 2^31, and ``out_req`` on the pins
    * - 13
-     - ``inc`` = 2^31: the first carry, 12 cycles after the tunnel word of
-       cycle 1. The request meets the carry, so stream word 0 is read (read
+     - ``inc`` = 2^31, the first carry, 12 cycles after the tunnel word of
+       cycle 1. The request meets the carry, and stream word 0 is read (read
        enable)
    * - 18
-     - stream word 0 on ``out_data`` with ``out_valid``, five cycles after the read enable
+     - stream word 0 on ``out_data`` with ``out_valid``, five cycles after the
+       read enable
 
-Until cycle 13 ``inc`` is zero, because ``e`` is -1 or 0, so ``acc`` stays at
-2^31 and no carry comes earlier.
+Until cycle 13 ``inc`` is zero, because ``e`` is -1 or 0. ``acc`` therefore
+stays at 2^31 and no carry comes earlier.
 
 Top ``dpoa_top``
 ----------------
@@ -602,15 +611,17 @@ Ports
    * - ``irq``
      - out
      - 10
-     - bits 0 to 7: alarm of partition 0 to 7; bits 8, 9: link 0 and 1 alarm
+     - bits 0 to 7 carry the alarm of partition 0 to 7, and bits 8 and 9 the
+       alarm of link 0 and 1
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36 each
-     - chains 0 to 31 pass through the partitions (4N to 4N+3 in partition N), 32 to 35 are the top's own
+     - chains 0 to 31 pass through the partitions (4N to 4N+3 in partition N),
+       and 32 to 35 belong to the top
 
 A word is transferred in a cycle in which ``rtr_valid`` and ``rtr_ready`` are
 both high. The router port has no other flow control.
@@ -619,21 +630,23 @@ Reset
 ~~~~~
 
 ``rst_n`` may change at any time. It passes through a two-stage synchronizer
-(``rs1``, ``rs2``), whose output resets the demux in every cycle in which
-``rs2`` is low. ``rtr_ready`` is ``rs2``. The reset then follows the data:
-the partitions' ``rst_n`` pins and the link assemblers' reset are two
-registers behind ``rs2``, so the router's first accepted word reaches a
-partition after it is out of reset. With ``rtr_ready`` falling in cycle t,
-``irq`` is low from cycle t+1, and the PHY ports send zeros with ``ctrl``
-low from cycle t+3, when the link assemblers' reset has reached their output
-registers. Both stay so until the reset ends. Out of reset the HopID table
-and both slot tables, shadow and active, have every entry invalid.
+(``rs1``, ``rs2``), whose output resets the demux in each cycle in which
+``rs2`` is low. ``rtr_ready`` is ``rs2``. The reset then follows the data.
+The ``rst_n`` pins of the partitions and the reset of the link assemblers are
+two registers behind ``rs2``, so the first word accepted from the router
+reaches a partition after the partition is out of reset. With ``rtr_ready``
+falling in cycle t, ``irq`` is low from cycle t+1, and the PHY ports send
+zeros with ``ctrl`` low from cycle t+3, when the reset of the link assemblers
+has reached their output registers. Both stay that way until the reset ends.
+Out of reset, the HopID table and both slot tables (shadow and active) have
+all entries invalid.
 
 The minimum reset is 16 cycles of ``rst_n`` low. Two edges are needed to
 pass the synchronizer, one more can be lost to metastability, and each stage
 of the reset pipeline (two in the top, one in each partition) must see the
-reset while the stage before it is still held. This gives six; the rest is
-margin so that a glitch on the pin is not taken as a reset request.
+reset while the stage before it is still held. This gives six cycles, and
+the rest is margin, so that a glitch on the pin is not taken as a reset
+request.
 
 Transport demux
 ~~~~~~~~~~~~~~~
@@ -643,8 +656,8 @@ header and decodes configuration in R2 (cycle 2), copies the word for each
 half of the column in R3 (cycle 3), and for each pair of partitions in R4,
 whose outputs are the partitions' ``in_`` and ``cfg_`` pins (cycle 4).
 
-At a word with ``sop``, R2 takes the header: a bad HEC drops the packet; a
-``hopid`` of 0 makes it a configuration packet; otherwise the HopID table
+At a word with ``sop``, R2 takes the header. A bad HEC drops the packet, and
+a ``hopid`` of 0 makes it a configuration packet. Otherwise the HopID table
 names the stream (the lowest valid entry that matches), and a packet with no
 match is dropped. Words of a kept packet, from ``sop`` to ``eop``, go to
 their partition with ``in_valid`` high only there. ``in_sop``, ``in_eop``
@@ -671,14 +684,14 @@ new table. A link assembler register write takes effect at the end of cycle 4.
      - 0
      - HopID of stream 0 to 7
 
-``irq`` bit N is the alarm of partition N registered once; bits 8 and 9 are
-the link alarm flags registered once.
+``irq`` bit N is the alarm of partition N registered once, and bits 8 and 9
+are the link alarm flags registered once.
 
 Link assemblers
 ~~~~~~~~~~~~~~~
 
-Link L carries streams 4L to 4L+3, numbered 0 to 3 locally. It sends a
-64-slot MTP, one 64-bit word per cycle, slot 0 being the MTP header.
+Link L carries streams 4L to 4L+3, numbered 0 to 3 locally. It sends MTPs of
+64 slots, one 64-bit word per cycle, and slot 0 is the MTP header.
 
 .. list-table:: Link assembler registers
    :header-rows: 1
@@ -706,18 +719,18 @@ Link L carries streams 4L to 4L+3, numbered 0 to 3 locally. It sends a
 
 The request stage counts slots ``q`` from 0 to 63, from 0 in its first cycle
 out of reset, and MTPs ``m`` (9 bits), which advances after slot 63. In the
-cycle of slot q it reads the active table; for an owned slot it raises that
-stream's ``out_req`` in the next cycle. At slot 0, a pending trigger copies
-the whole shadow table into the active table at the end of that cycle (slot
-1 uses the new table), clears the trigger, and marks the MTP's header with
-``act``. A table write while a trigger is pending is dropped and sets the
-link alarm, and this holds for every entry, ``SLOT0`` included. A trigger
-while one is pending changes nothing, also in the very cycle of the copy, in
-which the copy clears the pending trigger and the new one is lost.
+cycle of slot q it reads the active table, and for an owned slot it raises the
+``out_req`` of that stream in the next cycle. At slot 0, a pending trigger
+copies the whole shadow table into the active table at the end of that cycle
+(slot 1 uses the new table), clears the trigger, and marks the MTP's header
+with ``act``. A table write while a trigger is pending is dropped and sets the
+link alarm, for every entry including ``SLOT0``. A trigger while one is
+pending changes nothing. This also holds in the cycle of the copy, in which
+the copy clears the pending trigger and the new one is lost.
 
 The slot that the request stage handles in cycle t is on the PHY port in
-cycle t+12: the request reaches the partition in t+1, its answer is on the
-partition's pins in t+7, and from there the pair register, the slot
+cycle t+12. The request reaches the partition in t+1 and its answer is on
+the partition's pins in t+7. From there the pair register, the slot
 multiplexer, framing, the scrambler and the output register take five
 cycles. The stream number travels with the slot, so each answer is taken
 from the stream that was asked.
@@ -744,13 +757,13 @@ from the stream that was asked.
      - 0000
      - 0
 
-Each lane has a 16-bit scrambler with the polynomial x^16 + x^5 + x^4 + x^3
-+ 1. In every cycle it makes 16 bits, bit k from k = 0 to 15:
-``out[k] = s[15]``, then ``s = {s[14:0], s[15]^s[12]^s[11]^s[10]}``. It
+Each lane has a 16-bit scrambler with the polynomial x^16 + x^5 + x^4 +
+x^3 + 1. In each cycle it makes 16 bits. For bit k, from k = 0 to 15,
+``out[k] = s[15]`` and then ``s = {s[14:0], s[15]^s[12]^s[11]^s[10]}``. It
 advances in every cycle, whatever the word. In the cycle in which a header
 with ``sr`` set is in the scrambler stage, the state is loaded with the seed
-instead, so slot 1 of that MTP is scrambled from the seed. Lane n's seed is
-``0xFFFF - 0x1111 * n``, which is also the state out of reset. A sink locks
+instead, so slot 1 of that MTP is scrambled from the seed. The seed of lane n
+is ``0xFFFF - 0x1111 * n``, which is also the state out of reset. A sink locks
 to the first header with ``sr`` (one in every 512 MTPs) and learns of an
 allocation change from ``act``, in the MTP that first uses the new table.
 
@@ -770,10 +783,10 @@ Latency at the top
      - 5
      - pair register, slot multiplexer, framing, scrambler, output
 
-These are upper bounds without contention, together with the partition's own
-12 cycles from ``in_`` to the NCO increment and 5 from read enable to
-``out_``. A directed bench of the integrated top (``make check-latency``)
-measures all four at ``u_stream0`` on link 0 and ``u_stream7`` on link 1. It
-looks at the partition pins and the increment register inside the design,
-which a sign-off bench may not do, so it runs as one of the project's own
-checks, and it fails when any of the eight figures is over its bound.
+These are upper bounds without contention, and so are the partition's 12
+cycles from ``in_`` to the NCO increment and 5 from read enable to ``out_``. A
+directed bench of the integrated top (``make check-latency``) measures all
+four at ``u_stream0`` on link 0 and ``u_stream7`` on link 1. It looks at the
+partition pins and at the increment register inside the design, which a
+sign-off bench may not do, and it therefore runs as a project check. It fails
+when any of the eight figures is over its bound.
