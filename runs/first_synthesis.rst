@@ -28,7 +28,7 @@ We set ``SDP_WORDS`` to 24, the value in the accepted range nearest 22,000.
 The flow's synthesis of that RTL gives 10,619 cells, the figure that sign-off
 records as ``synth_cells``. The top's own logic came to 7,272 cells against
 the planned 14,000, with the eight partitions as boxes. Neither level was
-padded. The plan now gives about 11,000 cells for a partition and 7,300 for
+padded. The plan then gave about 11,000 cells for a partition and 7,300 for
 the top, 92,174 cells in all once placed.
 
 Area against the plan
