@@ -1,11 +1,13 @@
 Releases
 ========
 
-Each release was made by one ``make signoff`` on a clean checkout of the
-commit below, and ``make signoff`` at that commit rebuilds it. Sign-off's lock
-check of an older commit compares it with today's lock, which has since
-gained the fast grade's limits files. The run record of each release gives
-its verdicts and figures.
+Releases 1.0 to 1.8.1 were each made by one ``make signoff`` on a clean
+checkout of the commit below, and ``make signoff`` at that commit rebuilds
+it. Releases 1.8.2 and 1.8.3 change documents and records only, and hand off
+the views of release 1.8.1. Note that
+sign-off's lock check of an older commit compares it with today's lock, which
+has since gained the fast grade's limits files. The run record of each release
+gives its verdicts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -19,24 +21,25 @@ its verdicts and figures.
    * - 1.0
      - first plan
      - dce1b83
-     - first release of both levels; the top open on IR drop
+     - first release of both levels, with the top open on IR drop
      - *Release 1.0 run*
    * - 1.1
      - first plan
      - 2fd3c72
-     - the top's units held to their strips, router inputs padded to the
-       hold margin; the top open on IR drop
+     - the top's units held to their strips and router inputs padded to the
+       hold margin, with the top still open on IR drop
      - *Release 1.1 run*
    * - 1.2
      - first plan
      - 300ca23
-     - ECO 1 (alarm mask) in a partition ECO stage; the top open on IR drop
+     - ECO 1 (alarm mask) in a partition ECO stage, with the top still open
+       on IR drop
      - *Release 1.2 run*
    * - 1.3
      - first plan
      - 4af7dd1
-     - the top judged at 1.5 mW a register file, flat timing on the top's own
-       registers; both levels signed off
+     - the top judged at 1.5 mW a register file and flat timing on the top's
+       own registers, with both levels signed off
      - *Release 1.3 run*
    * - 1.4
      - B
@@ -72,7 +75,14 @@ its verdicts and figures.
      - *Release 1.8.1 run*
    * - 1.8.2
      - E
-     - the commit that this file lands in
+     - 2d2fb81
      - documents and records only (no RTL, flow, bench, limit or layout
-       change); figures from the release 1.8.1 run
+       change), with figures from the release 1.8.1 run
+     - none, since nothing built changed
+   * - 1.8.3
+     - E
+     - the commit that this file lands in
+     - documents and records only, with figures from the release 1.8.1
+       run. The plan, the port budgets and the integration notes describe
+       the block as it stands, and their history moved to the run records.
      - none, since nothing built changed
