@@ -14,11 +14,12 @@ one stream. It is hardened once and placed eight times, ``u_stream0`` to
 holds the transport demux on the west side of the column and the two link
 assemblers on the east side. Streams 0 to 3 go to link 0 and sit in the south
 half of the column, and streams 4 to 7 go to link 1 in the north half. In the
-release 1.8.1 run a partition synthesizes to 10,548 cells and the top's own
-logic to 7,240, about 92,000 cells in all with 32 SRAMs. That is about half
-the specification's estimate of 22,000 and 14,000, because the data path is
-mostly wide registers and multiplexers rather than random logic
-(*First synthesis and SDP_WORDS*). No logic was added to reach the estimate.
+release 1.8.1 run a partition synthesizes to 10,548 cells and the top logic
+outside the partitions to 7,240, about 92,000 cells in all with 32 SRAMs. That
+is about half the estimate in the specification, 22,000 and 14,000, because
+the data path is mostly wide registers and multiplexers rather than random
+logic (*First synthesis and SDP_WORDS*). No logic was added to reach the
+estimate.
 
 Data crosses the die from west to east. A tunnel word enters at the router
 port in the middle of the west edge. The demux checks its header, maps its
@@ -26,13 +27,13 @@ HopID to a stream and sends it down the column with a valid for that stream
 only, and decodes configuration packets into register writes. In the
 partition, video payload is packed into 64-bit stream words in the elastic
 buffer, and MSA and SDP packets wait whole in the secondary store. Rate
-recovery steers an NCO so that reads follow the source's stream rate. The link
-assembler asks each partition for a word in each MTP slot that its stream
-owns, frames the MTP, scrambles each lane and drives a PHY port of four 16-bit
-lanes on the east edge.
+recovery steers an NCO that paces the reads at the stream rate of the source.
+The link assembler asks a partition for one word in each MTP slot that its
+stream owns, frames the MTP, scrambles the lanes and drives a PHY port of four
+16-bit lanes on the east edge.
 
 Each partition accepts one 64-bit word per cycle, with no back-pressure, and
-can send one word per cycle (80 Gbps each way). What is seen at the ports and
+can send one word per cycle (80 Gbps each way). The behaviour at the ports and
 registers of both levels, cycle by cycle, is specified in
 *Ports, registers and behaviour*, and this plan does not repeat it.
 
@@ -57,22 +58,24 @@ Units
    ====================  ====================================================
 
 At the top, ``xport_demux`` checks the HEC (``hec_check``), maps HopIDs to
-streams and decodes configuration, and it holds the reset synchronizer
-``reset_sync``. Each ``link_assembler`` (``u_link0`` and ``u_link1``) holds
-the slot tables, the slot requests, the MTP framing and the four lane
-scramblers (``lane_scrambler``) of one link.
+streams, decodes configuration and holds the reset synchronizer. Each
+``link_assembler`` (``u_link0`` and ``u_link1``) holds the slot tables, the
+slot requests, the MTP framing and the four lane scramblers
+(``lane_scrambler``) of one link.
 
 SRAMs, clock gates and the reset synchronizer sit behind the wrappers
-``sram_2p_128x64``, ``clock_gate`` and ``reset_sync``. The SRAM is the kit's
-two-port register file ``fakeregfile_128x64`` with both ports on ``clk``.
+``sram_2p_128x64``, ``clock_gate`` and ``reset_sync``. The SRAM is the
+two-port register file of the kit, ``fakeregfile_128x64``, with both ports on
+``clk``.
 
 Pipelines
 ---------
 
 The pipelines are laid out along the data flow, and each stage is given with
-the place where it stands. Cycle 0 is the cycle in which a word is on the
-input pins of the path (on the read side, the cycle of the read enable), and
-cycle n is the cycle in which the named result is held in its register.
+the place where it stands on the die. Cycle 0 is the cycle in which a word is
+on the input pins of the path (on the read side, the cycle of the read
+enable), and cycle n is the cycle in which the named result is held in its
+register.
 
 Stream partition
 ~~~~~~~~~~~~~~~~
@@ -98,7 +101,7 @@ Stream partition
 
 The read side starts from the read enable, which is decided in the east region
 in the same cycle as the NCO carry. The secondary store is read with the same
-latency, so each answer lands in its slot.
+latency, which puts its answers in their slots.
 
 .. table:: Partition read side
 
@@ -116,8 +119,8 @@ latency, so each answer lands in its slot.
 Top
 ~~~
 
-The demux spaces its four stages along the west strip, so that each partition
-sees the same wire from the last one. R1 takes the router word at the middle
+The demux spaces its four stages along the west strip so that each partition
+sees the same wire from the last stage. R1 takes the router word at the middle
 of the west edge (cycle 1), and R2 holds it once more beside R1 with its HEC
 result, while the HopID is looked up and a configuration entry decoded (cycle
 2). R3 makes one copy for each half of the column at its middle, about 145 um
@@ -126,48 +129,48 @@ channel between them, about 73 um from R3 and 36 um (half a partition and half
 a channel) from the ``in_`` and ``cfg_`` pins of both (cycle 4).
 
 In each link assembler the request stage reads the active slot table and
-raises the slot owner's ``out_req`` ahead of the output by the partition's
-fixed response time. The answer then passes five stages in the east strip: the
-pair register, which takes the words of both partitions of a pair at the
+raises ``out_req`` of the slot owner ahead of the output by the fixed response
+time of the partition. The answer then passes five stages in the east strip:
+the pair register, which takes the words of both partitions of a pair at the
 channel between them, the slot multiplexer, framing, the scrambler and the
 output register, the last four at the middle of the half beside the PHY port.
 
 Fixed latencies
 ---------------
 
-The specification's four fixed latencies, upper bounds without contention,
-follow from these stages. The router port reaches the partition input in 4
-cycles (R1 to R4), the partition input reaches the NCO increment that it
-affects in 12, the read enable reaches the east edge in 5, and the partition
-output reaches the PHY port in 5. The NCO accumulates in one cycle on top of
-the 12. The unit benches of the demux and the assembler show the two top
-paths. The partition's internal points are not visible at its pins, so its
-``latency`` run shows the middle two through their effect on ``out_``, along
-the trace in *Ports, registers and behaviour* (Latency trace), and an extra
-stage on either path moves the word and fails the run.
+The four fixed latencies of the specification, upper bounds without
+contention, follow from these stages. The router port reaches the partition
+input in 4 cycles (R1 to R4), the partition input reaches the NCO increment
+that it affects in 12, the read enable reaches the east edge in 5, and the
+partition output reaches the PHY port in 5. The NCO accumulates in one cycle
+on top of the 12. The unit benches of the demux and the assembler show the two
+top paths. Because the internal points of the partition are not visible at its
+pins, its ``latency`` run shows the middle two through their effect on
+``out_``, along the trace in *Ports, registers and behaviour* (Latency trace),
+and an extra stage on either path moves the word and fails the run.
 
 Rate recovery
 -------------
 
-Rate recovery is a digital PLL. The NCO adds its 32-bit increment every cycle,
-and each carry out is one credit, a word owed to the link. The increment is a
-feed-forward term from the source's timestamp plus the output of a PI filter
-on the buffer's phase error. The registers and their update rules are in
-*Ports, registers and behaviour* (Rate recovery).
+Rate recovery is a digital PLL. The NCO adds its 32-bit increment in every
+cycle, and each carry out is one credit, a word owed to the link. The
+increment is a feed-forward term from the timestamp of the source plus the
+output of a PI filter on the phase error of the buffer. The registers and
+their update rules are in *Ports, registers and behaviour* (Rate recovery).
 
 Feed-forward
 ~~~~~~~~~~~~
 
-A timestamp packet carries ``M``, the source's count of stream words over the
-last 2^15 link cycles (as Mvid does for Nvid = 32768). A rate of r = M / 2^15
-words per cycle needs an increment of r x 2^32, and the feed-forward term is
-therefore M x 2^17 (``M << 17``). For example, a 4K stream at 60 Hz with 24
+A timestamp packet carries ``M``, the count of stream words at the source over
+the last 2^15 link cycles (as Mvid does for Nvid = 32768). A rate of r = M /
+2^15 words per cycle needs an increment of r x 2^32, and the feed-forward term
+is therefore M x 2^17 (``M << 17``). For example, a 4K stream at 60 Hz with 24
 bits per pixel (594 MHz pixel clock) makes 222.75 million words per second.
-That is 0.178 words per link cycle, so M is about 5,839 and ``base`` about
-7.65 x 10^8. At full rate M = 2^15, whose term of 2^32 is one more than the
-register holds, so ``base`` saturates at 2^32 - 1. Because M is a whole
-number, the term can be off by up to 2^-15 words per cycle, and the PI loop
-removes that.
+That is 0.178 words per link cycle, which makes M about 5,839 and ``base``
+about 7.65 x 10^8. At full rate, M = 2^15 gives a term of 2^32, which is one
+more than the register holds, so ``base`` saturates at 2^32 - 1. Because M is
+a whole number, the term can be off by up to 2^-15 words per cycle, and the PI
+loop removes that.
 
 PI loop
 ~~~~~~~
@@ -225,29 +228,28 @@ The credit counter ``C`` has 6 bits and holds up to 63 credits. DP MST gives a
 stream one contiguous run of n slots in the 64-slot MTP. At a rate near n/64
 words per cycle, the stream earns up to n(64 - n)/64 credits in the gap
 between its runs, which is largest at n = 32, with 16 credits. A secondary
-packet of k words takes k + 2 of the stream's requests (its words and two
+packet of k words takes k + 2 requests of the stream (its words and two
 markers) while video credits wait. The store holds at most four packets, which
 can leave back to back and add up to ``SDP_WORDS`` + 8. At the largest
 accepted ``SDP_WORDS`` of 24 the worst case is 16 + 24 + 8 = 48 credits (42
 with a single packet), below 63 across the whole accepted range.
 
-Waiting credits drain only in slots that the stream's video does not need, so
-the allocation must give a stream slightly more than its video rate. A stream
-at 0.49 words per cycle on 32 slots, for example, has 0.64 spare slots in each
-MTP. A carry that finds ``C`` full is dropped and is not counted in ``R``,
-because counting it would hide the missing read from the loop while the fill
-grows.
+Waiting credits drain only in slots that the video of the stream does not
+need. The allocation must therefore give a stream slightly more than its video
+rate. A stream at 0.49 words per cycle on 32 slots, for example, has 0.64
+spare slots in each MTP. A carry that finds ``C`` full is dropped and is not
+counted in ``R``, because counting it would hide the missing read from the
+loop while the fill grows.
 
 Secondary data
 ~~~~~~~~~~~~~~
 
-Each MSA or SDP packet is stored whole with the video write count as its tag,
+An MSA or SDP packet is stored whole with the video write count as its tag,
 and it is sent between start and end markers once the reads reach its tag,
-because a DP sink takes each packet whole and after the video that came
-before it.
-The assembler passes the markers on ``phyN_ctrl`` unscrambled.
+because a DP sink takes a packet whole and after the video that came before
+it. The assembler passes the markers on ``phyN_ctrl`` unscrambled.
 
-``SDP_WORDS``, the number of 64-bit words in the store, moves the partition's
+``SDP_WORDS``, the number of 64-bit words in the store, moves the partition
 size more than any other choice, and the specification accepts 8 to 24. Each
 word is 64 flip-flops with its share of the read multiplexer. The design uses
 24 words (1,536 flip-flops), the value that came nearest the cell estimate
@@ -260,7 +262,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's core was derived at RTL freeze from the frozen netlist and the
+The partition core was derived at RTL freeze from the frozen netlist and the
 growth that the routed layouts had shown. The floorplan stage takes it as
 fixed dimensions, because the top, its channels and its supply crossings are
 built around it.
@@ -282,62 +284,63 @@ built around it.
 The growth covers the clock tree, the repair and hold buffers and the tap
 cells. It is the mean of the routed layouts stream-4, stream-7 and stream-8,
 whose cells and taps came to 1.11 to 1.14 times the synthesized and swapped
-area (*Port rebudget and partition utilization*). At the specification's 2:1
-aspect the core would be 112.1 x 56.1 um. The height is rounded up to 26 rows
-of 2.16 um, which keeps the SRAM pins on their track grid, and the width to
-260 groups of eight sites, which gives a core of 112.32 x 56.16 um (6,308
-um2). With a 2.16 um margin on each side the die is 116.64 x 60.48 um, 7,054
-um2, and its long side runs east to west.
+area (*Port rebudget and partition utilization*). At the 2:1 aspect of the
+specification the core would be 112.1 x 56.1 um. The height is rounded up to
+26 rows of 2.16 um, which keeps the SRAM pins on their track grid, and the
+width to 260 groups of eight sites, which gives a core of 112.32 x 56.16 um
+(6,308 um2). With a 2.16 um margin on each side the die is 116.64 x 60.48 um,
+7,054 um2, and its long side runs east to west.
 
 The routed core must stay within a point of 54%. In layout stream-12 the cells
-grew from 51.8% after placement to 53.7% after routing, by a factor of 1.037,
-so a partition placed at 51% to 53% lands at 53% to 55% after routing. The
-floorplan check holds the placed partition to the first band and the routed
-one to the second. A netlist that leaves the band, for example after
-``SDP_WORDS`` is changed, needs a new outline and a new top.
+grew from 51.8% after placement to 53.7% after routing, by a factor of 1.037.
+At that factor a partition placed at 51% to 53% lands at 53% to 55% after
+routing. The floorplan check holds the placed partition to the first band and
+the routed one to the second. A netlist that leaves the band, for example
+after ``SDP_WORDS`` is changed, needs a new outline and a new top.
 
 The four SRAMs stand in one row, centred and flush with the south edge. The
-kit's SRAM has all its signal pins on its west side on M4, so we place them as
-two facing pairs, the west one of each pair mirrored, with an 8 um pin channel
-between them. The pairs abut back to back. The row is 2 x (8.36 + 8 + 8.36) =
-49.4 um wide, which leaves a west and an east region of about 31 um in the
-112.3 um core. The band north of the row is 56.2 - 33.6 = 22.6 um tall and
-carries ``W`` and the timestamp east. The placer is free inside the partition,
-and in the revision E layouts it puts the loop in the east region
-(*Fast grade: closing 750 ps*).
+SRAM of the kit has all its signal pins on its west side on M4. We therefore
+place the four as two facing pairs, the west one of each pair mirrored, with
+an 8 um pin channel between them. The pairs abut back to back. The row is
+2 x (8.36 + 8 + 8.36) = 49.4 um wide, which leaves a west and an east region
+of about 31 um in the 112.3 um core. The band north of the row is
+56.2 - 33.6 = 22.6 um tall and carries ``W`` and the timestamp east. The
+placer is free inside the partition, and in the revision E layouts it puts the
+loop in the east region (*Fast grade: closing 750 ps*).
 
 Top
 ~~~
 
 The eight partitions stack north to south in one column, none flipped, with
 ``u_stream0`` at the south. We give the channels 10 um and round the pitch up
-so that each partition stands where the M4 and M6 track grids meet, which
-keeps its pins on the top's tracks. In the release 1.8.1 run the pitch is then
+until the partitions stand where the M4 and M6 track grids meet, which keeps
+their pins on the top-level tracks. In the release 1.8.1 run the pitch is then
 70.7 um and each channel 10.2 um, within the specification's 12 um, and the
 floorplan stage gives a core of 143.0 x 557.3 um. The demux takes a west strip
 of about 12 um and the assemblers an east strip of about 14 um. The strips are
-sized by the buses they carry, not by cell area. The top's own logic as first
+sized by the buses they carry, not by cell area. The top logic as first
 synthesized (7,300 cells, 1,172 um2 of standard cells) takes about 1,550 um2
 once placed with its scan swap, and the two strips offer about 15,000 um2.
 
 The router port and ``clk`` enter at the middle of the west edge, and each PHY
 port leaves at the middle of its half on the east edge. The demux stages and
-the assemblers' pair registers stand along the strips as given under
-Pipelines, so one input budget fits all eight places. The partition routes on
-M1 to M6 and the top on M1 to M7, and the top's signals may cross the
-partitions on M7.
+the pair registers of the assemblers stand along the strips as given under
+Pipelines, which lets one input budget fit all eight places. The partition
+routes on M1 to M6 and the top on M1 to M7, and top-level signals may cross
+the partitions on M7.
 
 Each unit is held to its strip by a placement region, the demux to the west
 strip, ``u_link0`` to the south half of the east strip and ``u_link1`` to the
 north half, split at the row nearest the middle of the channel between
 ``u_stream3`` and ``u_stream4``. Without the regions the placer draws the slot
-tables towards the demux, because a table's write side has more nets than its
-read side, and the request stage's table read then crosses the column and back
-in each cycle (*Top: units held to their strips, hold padded to the margin*).
-Each region leaves a 1.5 um lane free along both long sides of its strip for
-the port buffers, the clock trunk and buffers on nets towards the partitions'
-pins. A buffer that the flow adds inside a region, or one that connects only
-the cells of one unit, joins that unit's region. The channels then carry only
+tables towards the demux, because the write side of a table has more nets than
+its read side, and the table read of the request stage then crosses the column
+and back in each cycle
+(*Top: units held to their strips, hold padded to the margin*). Each region
+leaves a 1.5 um lane free along both long sides of its strip for the port
+buffers, the clock trunk and buffers on nets towards the partition pins. A
+buffer that the flow adds inside a region, or one that connects only the cells
+of one unit, joins the region of that unit. The channels then carry only
 buffers on nets that cross the column, such as the clock and the scan enable.
 
 The configuration write from the demux is the only assembler path that crosses
@@ -347,10 +350,10 @@ with 300 ps of setup slack at SS in layout top-12.
 Pins
 ~~~~
 
-The partition's ``in_`` and ``cfg_`` pins sit at the middle of its west edge
-and its ``out_`` pins at the middle of its east edge. Pins are placed on every
-second track of M4 (0.096 um) and M6 (0.128 um), half on each layer, on the
-west and east edges of the built dies.
+The ``in_`` and ``cfg_`` pins of the partition sit at the middle of its west
+edge and its ``out_`` pins at the middle of its east edge. Pins are placed on
+every second track of M4 (0.096 um) and M6 (0.128 um), half on each layer, on
+the west and east edges of the built dies.
 
 .. table:: Pins against edge lengths
 
@@ -377,99 +380,98 @@ Clocking
 Partition
 ~~~~~~~~~
 
-The partition's clock pin is at the middle of the west edge. A ``BUFx12f``
+The partition clock pin is at the middle of the west edge. A ``BUFx12f``
 beside the pin, the entry buffer, drives the trunk to the tree near the middle
-of the partition and the register files' branches. The pin's net is then
-short, so the driver that the constraints put on each input (``BUFx4``) sees
-no long wire. The tree is built on the entry buffer's net alone, with leaves
-of about 28 registers, and each register, gated or not, sits five cells from
-the pin. In the release 1.8.1 run the registers' mean insertion is about
-206 ps at SS and 117 ps at FF (the partition's final report), and
-*Clock trees by branch* shows the tree. Timing repair is kept off the trees'
-nets of both levels, because its last setup steps otherwise buffer a leaf wire
-and move a register's clock.
+of the partition and the branches of the register files. Because the pin net
+is then short, the driver that the constraints put on each input (``BUFx4``)
+sees no long wire. The tree is built on the net of the entry buffer alone,
+with leaves of about 28 registers, and each register, gated or not, sits five
+cells from the pin. In the release 1.8.1 run the mean insertion of the
+registers is about 206 ps at SS and 117 ps at FF (the final report of the
+partition), and *Clock trees by branch* shows the tree. Timing repair is kept
+off the clock tree nets of both levels, because its last setup steps otherwise
+buffer a leaf wire and move the clock of a register.
 
 The register file clock pins are taken from an early branch, ahead of the
-registers that drive the register file inputs. The register file's hold time
-is 50 ps, and 55 ps with the 10% derate that its typical-only view needs.
-Without the advance, each of the 576 register file inputs of a partition would
-need about five hold buffers. The advance shrinks at FF while the register
-file's hold does not, so we specify it at FF, between 45 and 55 ps (about
-85 ps at SS). The low end is the register file's hold, and each picosecond
-above the high end is added to the registers' insertion for nothing. The
-remaining 10 ps of hold, plus the 8 ps hold uncertainty, must come from the
-launching register and its wire, so the registers that drive register file
-pins are kept off SLVT, whose clock-to-output is the shortest.
+registers that drive the register file inputs. The register file hold time is
+50 ps, and 55 ps with the 10% derate that its typical-only view needs. Without
+the advance, each of the 576 register file inputs of a partition would need
+about five hold buffers. The advance shrinks at FF while the register file
+hold does not, so we specify it at FF, between 45 and 55 ps (about 85 ps at
+SS). The low end is the register file hold, and each picosecond above the high
+end is added to the register insertion for nothing. The remaining 10 ps of
+hold, plus the 8 ps hold uncertainty, must come from the launching register
+and its wire. To keep that hold, the registers that drive register file pins
+are kept off SLVT, whose clock-to-output is the shortest.
 
-Each register file has its own buffer on the entry buffer's net, at the north
-end of its pin channel, and each of its ports is clocked through a gate beside
-that buffer (an ``ICGx8DC``, about 31 ps at SS on the 25 fF pin in release
-1.7, *Clock trees by branch*). The buffers are joined after the tree is built,
-because the tree builder would otherwise balance them with the registers, and
-each takes the fastest size that keeps the advance within the band. The
-register file pins are reached through three cells, at about 121 ps at SS in
-the release 1.8.1 run. A gate's enable is launched from the ordinary tree,
-later than the gate's clock, which makes its hold easy.
+Each register file is fed by a separate buffer on the entry buffer net, at the
+north end of its pin channel, and each of its two ports is clocked through a
+gate beside that buffer (an ``ICGx8DC``, about 31 ps at SS on the 25 fF pin in
+release 1.7, *Clock trees by branch*). The buffers are joined after the tree
+is built, because the tree builder would otherwise balance them with the
+registers, and they take the fastest sizes that keep the advance within the
+band. The register file pins are reached through three cells, at about 121 ps
+at SS in the release 1.8.1 run. The enable of each gate is launched from the
+ordinary tree, later than its clock, which makes its hold easy.
 
-The tree has four targets at the partition level. The registers' mean
-insertion must be at most 217 ps at SS (release 1.5's figure), the register
+The tree has four targets at the partition level. The mean insertion of the
+registers must be at most 217 ps at SS (the release 1.5 figure), the register
 file clock pins must be reached within 110 ps at SS, and the advance must stay
-between 45 and 55 ps at FF with no negative hold at the register file
-inputs. The tree is balanced to about 30 ps among the registers at every
-corner, so that the port registers stay within the skew that sign-off allows
-them (5% of the period), and the skew target is release 1.6's 15.0 ps at SS
-and 12.0 ps at FF. The
-release 1.8.1 run misses the pin and skew targets (*Integration notes*, Status
-and open items).
+between 45 and 55 ps at FF with no negative hold at the register file inputs.
+The tree is balanced to about 30 ps among the registers at all corners to keep
+the port registers within the skew that sign-off allows them (5% of the
+period). The skew target is the release 1.6 skew, 15.0 ps at SS and 12.0 ps at
+FF. The release 1.8.1 run misses the pin and skew targets
+(*Integration notes*, Status and open items).
 
-The logic's clock gates (see Power, Clock gating) are the leaf drivers of
-their groups. Each stands at its registers' centroid, takes the smallest size
-whose registers see a clock slew of at most 50 ps at SS on estimated wires,
-and drives them with no buffer behind it, so a gated register sees as many
-cells as an ungated one. The tree builder feeds each gate early by the time
-behind it. A group that even an ``ICGx8DC`` leaves above 75 ps (the store's
-read data and a write pair group, 64 to 71 registers) is halved along its
-longer side, and its gate, fed a level earlier, drives a buffer at each half's
-centroid. No ungated register is padded to match. The two write pair groups
-are always halved, so that the register file advance is measured against one
-structure whatever their slew.
+The clock gates of the logic (see Power, Clock gating) are the leaf drivers of
+their groups. Each stands at the centroid of its registers, takes the smallest
+size whose registers see a clock slew of at most 50 ps at SS on estimated
+wires, and drives them with no buffer behind it. A gated register then sees as
+many cells as an ungated one. The tree builder feeds a gate early by the time
+behind it. A group that even an ``ICGx8DC`` leaves above 75 ps (the store read
+data and a write pair group, 64 to 71 registers) is halved along its longer
+side, and its gate, fed a level earlier, drives a buffer at the centroid of
+each half. No ungated register is padded to match. The two write pair groups
+are always halved, whatever their slew, so that the register file advance is
+measured against one structure.
 
 Top
 ~~~
 
 At the top, ``clk`` enters beside the router port. A trunk from a ``BUFx16f``
 root runs 280 um north and south in the west strip and reaches the east strip
-through the middle channel. Each partition's ``clk`` pin is fed ahead of the
-top's registers by the partition's insertion delay, taken from its timing
-model, so that the registers on both sides of each boundary see the same clock
-arrival. The top's insertion therefore has no fixed figure, and it is judged
-by the boundary skew, within 5% of the period, and by the earliest port budget
-margins at both corners. In the release 1.8.1 run the pins are fed at 183 to
-192 ps at SS (the top's final report), and the top's registers clock at about
-389 ps.
+through the middle channel. Each partition ``clk`` pin is fed earlier than the
+top registers by the partition insertion delay, which is taken from the
+partition timing model. The registers on both sides of a boundary then see the
+same clock arrival. The top insertion therefore has no fixed figure, and it is
+judged by the boundary skew, within 5% of the period, and by the earliest port
+budget margins at both corners. In the release 1.8.1 run the pins are fed at
+183 to 192 ps at SS (the final report of the top), and the top registers clock
+at about 389 ps.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's port budgets are the specification's. Router inputs arrive 440 ps
-into the cycle, because the router core sits across the die, which leaves
+The top port budgets are the specification's. Router inputs arrive 440 ps into
+the cycle, because the router core sits across the die. That leaves
 800 - 440 - 25 = 335 ps from the pin to R1 after the setup uncertainty. PHY
 outputs must leave 320 ps for the PHYs that abut the east edge, and the output
 register has the other 455 ps. The other top ports are ours, and take half the
 period outside in the ``func`` mode (400 ps) and 4 ns in the ``shift`` mode.
 
-The partition's budgets are ours, and one constraint set must hold in all
-eight placed contexts. The first set gave each partition port 40% of the
-period outside, 320 ps, which leaves 455 ps inside after the 25 ps setup
-uncertainty. That is far more than the partition needs, because each port
-meets a register at the pin or passes a single gate on the way (the ``alarm``
-OR of the flags, and the reset gating of the input strobes). After the first
-flat timing with extracted parasitics of both levels, each group of ports was
-set once more from the outside delay that it actually sees, worst over the
-eight instances. *Partition port budgets* gives the rule, each group's budget
-and its worst flat slack before and after with the reason for each change, and
-how the top's flow is held to the budgets. Flat timing checks each port of
-each instance against its budget at both corners.
+The partition budgets are ours, and one constraint set must hold in all eight
+placed contexts. The first set gave all partition ports 40% of the period
+outside, 320 ps, which leaves 455 ps inside after the 25 ps setup uncertainty.
+That is far more than the partition needs, because each port meets a register
+at the pin or passes a single gate on the way (the ``alarm`` OR of the flags,
+and the reset gating of the input strobes). After the first flat timing with
+extracted parasitics of both levels, the port groups were set once more from
+the outside delay that they actually see, worst over the eight instances.
+*Partition port budgets* gives the rule, the budget of each group and its
+worst flat slack before and after with the reason for each change, and how the
+top flow is held to the budgets. Flat timing checks each port in all eight
+instances against its budget at both corners.
 
 Power
 -----
@@ -479,28 +481,28 @@ Grid and IR drop
 
 The partition grid has rails on M1 and M2, M5 straps 0.12 um wide every 2.7 um
 (every 1.08 um over the SRAMs, whose M4 supply pins they cross), and M6 straps
-0.288 um wide every 5.4 um, eleven a rail, which are the partition's supply
-pins. The top has the same rails and M5 and M6 straps over its own rows. Over
-the whole die, M7 straps 0.544 um wide, a pair every 12.5 um, cross the
-partitions' M6 pins and the top's M6 straps and join them with V6 arrays at a
-0.078 um cut pitch, and each partition is fed at 99 crossings a rail. Above
-them, M8 and M9 straps 2 um wide, a pair every 6.25 um, form the mesh, and the
-M9 straps are the top's supply pins.
+0.288 um wide every 5.4 um, eleven a rail, which are the supply pins of the
+partition. The top logic has the same rails and M5 and M6 straps over its
+rows. Over the whole die, M7 straps 0.544 um wide, a pair every 12.5 um, cross
+the M6 pins of the partitions and the M6 straps of the top and join them with
+V6 arrays at a 0.078 um cut pitch, and each partition is fed at 99 crossings a
+rail. Above them, M8 and M9 straps 2 um wide, a pair every 6.25 um, form the
+mesh, and the M9 straps are the supply pins of the top.
 
-The grid is fed from bumps 50 um apart on each rail, 33 on each rail in eleven
-rows over the 561.6 um die. We model each bump as three points along the M9
-strap under its 16 um pad. Static IR drop is limited to 3% per rail. Because
-the drops of the two levels add, the limit is shared out as 1% inside the
+The grid is fed from bumps 50 um apart on each rail, 33 a rail in eleven rows
+over the 561.6 um die. We model each bump as three points along the M9 strap
+under its 16 um pad. Static IR drop is limited to 3% per rail. Because the
+drops of the two levels add, the limit is shared out as 1% inside the
 partition and 2% at the top, which carries the current of all eight
-partitions. The specification assumes 1.5 mW per SRAM, 6 mW for a partition's
-four.
+partitions. The specification assumes 1.5 mW per SRAM, 6 mW for the four in a
+partition.
 
 Power targets
 ~~~~~~~~~~~~~
 
-Power is sign-off's figure on the bench's workload run, in the functional mode
-at the typical corner with extracted parasitics, at the grade's clock and with
-a word in and a word out in every cycle.
+Power is the sign-off figure for the workload run of the testbench, in the
+functional mode at the typical corner with extracted parasitics, at the clock
+of the grade and with a word in and a word out in every cycle.
 
 .. table::
 
@@ -509,87 +511,87 @@ a word in and a word out in every cycle.
    ===============================  ========  ========
    partition                        15.0 mW   16.0 mW
    partition logic                  6.7 mW    7.15 mW
-   top's own cells                  8.3 mW    8.86 mW
+   top logic                        8.3 mW    8.86 mW
    ===============================  ========  ========
 
 The partition is counted with its register files at their Liberty figure,
-which is an estimate because the kit's view has no layout and a typical-only
-timing view, and its logic is the partition less the register files. The top's
-own cells are the top less its partitions, which enter the top's run at their
-own run's power. The fast goals are the nominal ones at the same energy per
-word, 16/15 of them rounded up. Leakage does not scale with the clock, so a
-layout that meets the nominal goals meets these too. No cell changes its
-threshold voltage for power, because leakage is a few percent of the
-partition's power. The project's IR check judges both levels at each run's own
-power and, beside it, at 1.5 mW per register file, and each case must meet
-both levels' shares and the 3% in all.
+which is an estimate because the register file view of the kit has no layout
+and a typical-only timing view. Partition logic is the partition less the
+register files. Top logic is the top less its partitions, which enter the top
+run at the power of the partition run. The fast goals are the nominal ones at
+the same energy per word, 16/15 of them rounded up. Because leakage does not
+scale with the clock, a layout that meets the nominal goals meets these too.
+No cell changes its threshold voltage for power, because leakage is a few
+percent of the partition power. Our IR check judges both levels at the power
+from their runs and, beside it, at 1.5 mW per register file. Both cases must
+meet the shares of the two levels and the 3% in all.
 
 Clock gating
 ~~~~~~~~~~~~
 
-The kit's register file view charges 1.345 pJ on each edge of each port clock
-whether the port is enabled or not, so an ungated register file drew 6.87 mW
-on the workload run in release 1.5 and a gated one 1.55 mW in release 1.6
-(*Power of revision C*).
-``sram_2p_128x64`` therefore clocks each port through a ``clock_gate``,
-enabled by the register that drives the port's ``wen_in`` or ``ren_in``, so
-each gate's latch sees a flop output and the gate adds no function. With words
-interleaved over the four banks, each port of a bank runs on at most a quarter
-of the cycles at one word per cycle. The read data holds in the macro between
-reads, which is all that the read data registers take. In the release 1.8.1
-run the four register files draw about 6.2 mW (the partition's 12.06 mW less
-its logic's 5.86 mW), close to the 1.5 mW each that the specification assumes
-for IR drop.
+The register file view of the kit charges 1.345 pJ on each edge of a port
+clock whether the port is enabled or not. An ungated register file drew 6.87
+mW on the workload run in release 1.5, and a gated one 1.55 mW in release 1.6
+(*Power of revision C*). ``sram_2p_128x64`` therefore clocks each port through
+a ``clock_gate``, enabled by the register that drives ``wen_in`` or ``ren_in``
+of the port, so the latch of the gate sees a flop output and the gate adds no
+function. With words interleaved over the four banks, a port of a bank runs on
+at most a quarter of the cycles at one word per cycle. The read data holds in
+the macro between reads, which is all that the read data registers take. In
+the release 1.8.1 run the four register files draw about 6.2 mW (12.06 mW for
+the partition less 5.86 mW for its logic), close to the 1.5 mW each that the
+specification assumes for IR drop.
 
 In the logic, a register group of eight or more bits that loads on fewer than
-about half of the workload's cycles and has one enable gets a ``clock_gate``.
-Busier groups keep the plain clock, since the gate and its latch cost more
-than they save, and so do the loop's error, products, sum and NCO. A gate's
-enable comes from a register or a short function of one, because the gate's
-latch must settle in the low phase before the edge. A group with a reset value
-has the registered reset in its enable, so that a reset clocks it whether or
-not a write comes. That reset is ``srst`` (``rst_q`` or a disabled stream) on
-the partition's data path, ``rst_q`` alone for its register block, whose
-settings survive a disable, and the unit's registered reset at the top. A
-group without a reset value that is only read under a state flag (the
-secondary sender's count and pointer, read only while its ``sending`` flag is
-set) keeps that flag on the plain clock and with its reset.
+about half of the workload cycles and has one enable gets a ``clock_gate``.
+Busier groups keep the plain clock, because the gate and its latch cost more
+than they save, and so do the error, products, sum and NCO of the loop. The
+enable of a gate comes from a register or a short function of one, because the
+gate latch must settle in the low phase before the edge. A group with a reset
+value has the registered reset in its enable, and a reset then clocks it
+whether or not a write comes. That reset is ``srst`` (``rst_q`` or a disabled
+stream) on the partition data path, ``rst_q`` alone for the partition register
+block, whose settings survive a disable, and the registered reset of the unit
+at the top. A group without a reset value that is only read under a state flag
+(the count and pointer of the secondary sender, read only while its
+``sending`` flag is set) keeps that flag on the plain clock and with its
+reset.
 
-The partition's logic has 74 gates (24 on its data path and register block, 48
+The partition logic has 74 gates (24 on its data path and register block, 48
 on the half words of the secondary store and 2 on the loop gains), and the top
 has 11 on its HopID table, slot tables, MTP counts and pair capture registers.
-*Power of revision C* lists each gate with its registers, duty and saving.
+*Power of revision C* lists the gates with their registers, duty and saving.
 
-A pair's capture registers load only in the slots that the pair owns and hold
-their last word in the others. The slot multiplexer and the framer therefore
-take a slot's owner, and whether it is owned, from the request stage's delay
-line and not from a pair register, so an unowned slot still becomes stuffing.
-The demux's R3 and R4 keep the plain clock. R3 loads on about half of the
-cycles, and a gated R4 would hold a partition's ``in_`` pins at their last
-value between its words, which the partition ignores but the mutant check,
-which cuts the partitions out, cannot prove.
+The capture registers of a pair load only in the slots that the pair owns and
+hold their last word in the others. The slot multiplexer and the framer
+therefore take the owner of a slot, and whether it is owned, from the delay
+line of the request stage and not from a pair register. An unowned slot then
+still becomes stuffing. R3 and R4 of the demux keep the plain clock. R3 loads
+on about half of the cycles, and a gated R4 would hold the ``in_`` pins of a
+partition at their last value between its words, which the partition ignores
+but the mutant check, which cuts the partitions out, cannot prove.
 
 Scan
 ----
 
 Flip-flops are swapped for scan flops after the floorplan and stitched by
-location after a first placement, at each level. The partition has four chains
-on ``scan_in`` and ``scan_out``, of 854 or 855 flip-flops in the release 1.8.1
-run, its 20 spare flops included. Each chain begins and ends at a flop on the
-plain clock, because the partition's timing model leaves a clock gate's delay
-out of a scan port's arcs. The top passes the 32 partition chains to its
-``scan_in`` and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N) and has
-four chains of its own on bits 32 to 35. Shift runs at 100 MHz in the
-``shift`` mode. Clock gates are the kit's ICG behind ``clock_gate``, and their
-test enable on ``scan_en`` runs all gated clocks, the register files'
-included, during shift.
+location after a first placement, at both levels. The partition has four
+chains on ``scan_in`` and ``scan_out``, of 854 or 855 flip-flops in the
+release 1.8.1 run, its 20 spare flops included. Each chain begins and ends at
+a flop on the plain clock, because the partition timing model leaves clock
+gate delay out of the scan port arcs. The top passes the 32 partition chains
+to its ``scan_in`` and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N)
+and has four chains for the top logic on bits 32 to 35. Shift runs at 100 MHz
+in the ``shift`` mode. Clock gates are ICG cells of the kit behind
+``clock_gate``. Their test enable on ``scan_en`` runs all gated clocks during
+shift, the register file clocks included.
 
-The scan inputs are the one exception to a full timing check. The kit's scan
-flop keeps setup and hold arcs on SI that do not depend on SE, so holding
-``scan_en`` low by case analysis does not remove them. In the functional mode
-SI is never selected, and the partition takes no setup check from ``scan_in``.
-Its hold check stays, and the shift mode times the whole path. Both benches
-assert that ``scan_en`` stays low in each functional run.
+The scan inputs are the one exception to a full timing check. Because the scan
+flop of the kit keeps setup and hold arcs on SI that do not depend on SE,
+holding ``scan_en`` low by case analysis does not remove them. In the
+functional mode SI is never selected, and the partition takes no setup check
+from ``scan_in``. Its hold check stays, and the shift mode times the whole
+path. Both benches assert that ``scan_en`` stays low in all functional runs.
 
 Reset
 -----
@@ -597,9 +599,9 @@ Reset
 At the top, ``rst_n`` may change at any time and passes a two-stage
 synchronizer in the demux, whose output is also ``rtr_ready``. The reset then
 follows the data through the R3 and R4 copies to the partitions and the
-assemblers, so the router's first accepted word reaches a partition after the
-partition is out of reset. In the partition, ``rst_n`` gates the input strobes
-directly, and the rest of the logic is reset from it registered once.
+assemblers. The first accepted router word therefore reaches a partition after
+the partition is out of reset. In the partition, ``rst_n`` gates the input
+strobes directly, and the rest of the logic is reset from it registered once.
 Disabling a stream resets the data path behind the input register but not the
 configuration registers and alarm flags, and the stream starts again empty and
 in acquisition. Resets behind the synchronizer are synchronous, because no
@@ -659,24 +661,24 @@ the platform allows.
    ==================  =====  =====  ==============  ============
 
 The partition has one full cluster over each of its five logic regions, the
-west and east regions, each cut at the core's middle, and the band north of
-the SRAM row. Each cluster is named for the unit that stood in its region when
+west and east regions, each cut at the middle of the core, and the band north
+of the SRAM row. A cluster is named for the unit that stood in its region when
 the clusters were placed. The placer has moved units since, and a change draws
 on the clusters nearest the logic that it touches, whatever their names.
 
-At the top, each register stage of the demux has a cluster beside it in the
-west strip, a full one at R1 and R2 and a small one at each R3 and each R4.
-Each link assembler has two full clusters in its half of the east strip,
-beside its PHY port and the pair registers of the inner pair, at the 30% and
-70% points of the span over which release 1.3 spread its logic. A small one
-stands at the pair registers of the outer pair. Without the small clusters a
-gate in front of the pins of ``u_stream0`` would be built 190 um from R4 and
-back, some 450 ps at SS, far beyond the input budget.
+At the top, the demux has a full cluster beside R1 and R2 in the west strip
+and a small one beside each copy of R3 and R4. Each link assembler has two
+full clusters in its half of the east strip, beside its PHY port and the pair
+registers of the inner pair, at the 30% and 70% points of the span over which
+release 1.3 spread its logic. A small one stands at the pair registers of the
+outer pair. Without the small clusters a gate in front of the pins of
+``u_stream0`` would be built 190 um from R4 and back, some 450 ps at SS, far
+beyond the input budget.
 
 .. table:: Spare clusters at each level
 
    =========  ============================================  =====  ====  =====
-   Level      Clusters (place of the cluster's centre, um)  Cells  um2   Share
+   Level      Clusters (centre of the cluster, um)          Cells  um2   Share
    =========  ============================================  =====  ====  =====
    partition  register block (14.3, 47.1), loop (17.4,      160    20.0  1.3%
               19.0), ingress (58.3, 47.5), secondary store
@@ -689,30 +691,31 @@ back, some 450 ps at SS, far beyond the input budget.
               1), all at x = 7.7 and 138.5
    =========  ============================================  =====  ====  =====
 
-Each share is taken against the placed cells of release 1.3 (12,496 and
-11,185, *Release 1.4 run*), and lies within the 1 to 2% that such blocks
-usually keep. In the partition's fixed core of 6,308 um2 the spares add 0.3
+The shares are taken against the placed cells of release 1.3 (12,496 and
+11,185, *Release 1.4 run*), and lie within the 1 to 2% that such blocks
+usually keep. In the fixed partition core of 6,308 um2 the spares add 0.3
 points of utilization, and the routed partition stays at about 54% and keeps
 its outline.
 
 The stage ``spares`` runs after the scan swap and before the timing-driven
-global placement, so that the placer works round the clusters. It packs each
+global placement, to let the placer work round the clusters. It packs a
 cluster into rows of at most 5.4 um around its point, clear of keep-outs,
 channels and lanes, and places the spares FIRM. The gates and ties are also
-marked untouchable, so that no repair resizes them or splits their tie nets,
-but the flops are not, because the tree builder will not take an untouchable
+marked untouchable to keep repair from resizing them or splitting their tie
+nets. The flops are not, because the tree builder will not take an untouchable
 sink.
 
-Each input is tied low through one of the cluster's ties (29 and 28 pins on
-the two ties of a full cluster, 11 on a small one's), and each gate output is
-left open. A spare flop has its data input tied, its clock on ``clk`` and its
-scan enable on ``scan_en``, so it hangs on a tree leaf and sits in the nearest
-scan chain. A change is mapped by hand onto the nearest clusters of the routed
-database, and only the nets that changed are routed again (sign-off's
-``frozen`` check with its ``base_layers`` item). It has a separate sign-off
-configuration, whose equivalence compares the changed layout with the changed
-RTL synthesized. Because the spare flops have no reset, the four-state check
-must also run on the changed final netlist.
+Each spare input is tied low by a tie cell in its cluster. A full cluster has
+two ties, with 29 and 28 pins, and a small one has one tie with 11. The gate
+outputs are left open. A spare flop has its data input tied, its clock on
+``clk`` and its scan enable on ``scan_en``. It therefore hangs on a tree leaf
+and sits in the nearest scan chain. A change is mapped by hand onto the
+nearest clusters of the routed database, and only the nets that changed are
+routed again (the ``frozen`` check of sign-off with its ``base_layers`` item).
+The change has a separate sign-off configuration, whose equivalence compares
+the changed layout with the changed RTL synthesized. Because the spare flops
+have no reset, the four-state check must also run on the changed final
+netlist.
 
 The floorplan check counts the spares of each region against this plan on the
 placed and the final layout, and fails where a region lacks its set, a spare
@@ -723,32 +726,32 @@ Speed grades
 ------------
 
 The design is signed off at two grades on one layout of each level. The
-nominal grade is the product clock of 1.25 GHz (800 ps). The fast grade of
-750 ps (1.333 GHz) is no DisplayPort rate but margin that sign-off holds, so
-that at 1.25 GHz the silicon keeps about 50 ps more setup slack at SS for
+nominal grade is the product clock of 1.25 GHz (800 ps). The fast grade of 750
+ps (1.333 GHz) is no DisplayPort rate. It is margin that sign-off holds, so
+that the silicon keeps about 50 ps more setup slack at SS at 1.25 GHz for
 supply droop, ageing or a slow process split. The sign-off configurations
 ``dpoa_stream`` and ``dpoa_top`` judge the nominal grade and
 ``dpoa_stream_fast`` and ``dpoa_top_fast`` the fast one. Both grades use the
 same clock, modes, uncertainties and 5% OCV.
 
-The flow closes at the fast grade's constraints, clock trees included. The
-skew windows are 5% of each grade's period (37.5 and 40 ps). The router input
-delay stays 440 ps and the PHY output delay 320 ps at both grades, since one
-is wire flight across the die and the other the PHY's setup. At 750 ps that
-leaves R1 750 - 440 - 25 = 285 ps. The top's other ports (``rst_n``,
-``rtr_ready``, ``irq`` and the scan ports) take half the period, 375 ps. The
-partition's fast budgets lie within 50 ps below the nominal ones, so that
-closing the fast set also closes the nominal one, and its earliest budgets are
-the nominal ones (*Partition port budgets*, Fast grade). Both grades have the
-same register stages and the same fixed latencies of 4, 12, 5 and 5 cycles.
-The SLVT share may grow up to the specification's 35% for the fast grade,
-except in the registers that launch into the register files.
+The flow closes at the constraints of the fast grade, clock trees included.
+The skew windows are 5% of the period at the two grades (37.5 and 40 ps). The
+router input delay stays 440 ps and the PHY output delay 320 ps at both
+grades, because one is wire flight across the die and the other the setup of
+the PHY. At 750 ps that leaves R1 750 - 440 - 25 = 285 ps. The other top ports
+(``rst_n``, ``rtr_ready``, ``irq`` and the scan ports) take half the period,
+375 ps. Because the fast partition budgets lie within 50 ps below the nominal
+ones, closing the fast set also closes the nominal one. The earliest budgets
+of the fast set are the nominal ones (*Partition port budgets*, Fast grade).
+Both grades have the same register stages and the same fixed latencies of 4,
+12, 5 and 5 cycles. The SLVT share may grow up to the specification's 35% for
+the fast grade, except in the registers that launch into the register files.
 
 Verification
 ------------
 
 The testbench of each level checks it against its reference model. The
-partition testbench drives the partition's ports, and the top testbench drives
+partition testbench drives the partition ports, and the top testbench drives
 the router port and checks both PHY ports. A run is selected with
 ``+test=NAME``.
 
@@ -789,23 +792,23 @@ the router port and checks both PHY ports. A run is selected with
    ===============  ==========================================================
    ``workload``     a router word in every cycle, with
                     ``rtr_words_per_cycle`` at least 1.0
-   ``latency``      the partition's latency trace from the router port
+   ``latency``      the partition latency trace from the router port
    ``reset``        ``rst_n`` at any time and at its minimum length,
                     ``rtr_ready``, and a router word in the first cycle after
    ``table_reset``  a reset in mid-traffic with both slot tables in use,
-                    then a trigger with no table write, after which every
-                    slot of the next MTP must be stuffing
+                    then a trigger with no table write, after which all
+                    slots of the next MTP must be stuffing
    ``realloc``      live streams moved between slot ranges, a stream added,
                     a table write between a trigger and its copy, and ``act``
                     in the header
    ``scrambler``    lane seeds, reseeding by ``sr`` every 512 MTPs and the
                     scrambler advancing in every cycle
-   ``config``       configuration packets to every target, the HopID table
+   ``config``       configuration packets to all targets, the HopID table
                     and the order of configuration and data
    ``secondary``    secondary packets on all eight streams, a full store,
                     and packets cut short by their end or by a new start
-   ``random``       random traffic against the model, with every control
-                    word on the PHY ports
+   ``random``       random traffic against the model, with all control
+                    words on the PHY ports
    ===============  ==========================================================
 
 A clock gate that only saves power changes no output, so a mutant of its
