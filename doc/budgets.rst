@@ -1,55 +1,55 @@
 Partition port budgets
 ======================
 
-The stream partition is hardened once and placed eight times in the column,
-so one set of port budgets in its functional constraints must hold in all
-eight places. A budget is the delay that the top may take outside the
-partition at a port, written as an input or output delay. Its latest value
-is used by the setup check and its earliest value by the hold check. Both
-are counted from the partition register nearest the mean clock arrival at
-the partition's registers, as sign-off counts them. The fast grade has a
-separate set, and the shift mode a third.
+The stream partition is hardened once and placed eight times in the column, so
+one set of port budgets in its functional constraints must hold in all eight
+places. A budget is the delay that the top may take outside the partition at a
+port, written as an input or output delay. Its latest value is used by the
+setup check and its earliest value by the hold check. Both are counted from
+the partition register nearest the mean clock arrival at the registers of that
+partition, which is how sign-off counts them. The fast grade has a separate
+set, and the shift mode a third.
 
 Flat timing checks the budgets on the final layouts. It reads the final
 netlists and parasitics of both levels, links the partition into all eight
-places and times the top's functional constraints with propagated clocks,
-setup at SS and hold at SS and FF. For each partition port it reports the
-worst slack over the eight instances and the outside delay seen there,
+places and times the top functional constraints with propagated clocks. Setup
+is checked at SS, and hold at SS and FF. For each partition port it reports
+the worst slack over the eight instances and the outside delay seen there,
 counted as the budget counts it:
 
 * For an input, it is the arrival at the partition pin less the mean clock
-  arrival at that instance's registers, the latest at SS and the earliest at
-  FF.
-* For an output, it is the part of the cycle that the top's capturing
+  arrival at the registers of that instance, the latest at SS and the
+  earliest at FF.
+* For an output, it is the part of the cycle that the capturing top
   registers need after the pin, less the uncertainty, against the same mean.
   A negative earliest figure means that the top needs the old value held
   past the mean edge.
 
-A budget covers the top when its latest delay is at least the latest seen
-and its earliest delay is at most the earliest seen, and the margin is the
-distance between the two. Flat timing fails on any port outside its budget
-at either corner. For example, in the release 1.8.1 run the top gives
-``in_data[39]`` at ``u_stream7`` 365.3 ps at SS, which leaves 154.7 ps of
-the nominal budget of 520 ps and 114.7 ps of the fast budget of 480 ps. The
-shift mode is not part of flat timing.
+A budget covers the top when its latest delay is at least the latest seen and
+its earliest delay is at most the earliest seen. The margin is the distance
+between the two. Flat timing fails on any port outside its budget at either
+corner. For example, in the release 1.8.1 run the top gives ``in_data[39]`` at
+``u_stream7`` 365.3 ps at SS, which leaves 154.7 ps of the nominal budget of
+520 ps and 114.7 ps of the fast budget of 480 ps. The shift mode is not part
+of flat timing.
 
 Budgets in force
 ----------------
 
-The table gives each port group's budget, as latest and earliest delay, at
-the nominal grade (800 ps), at the fast grade (750 ps) and in the shift
+The table gives the budget of each port group, as latest and earliest delay,
+at the nominal grade (800 ps), at the fast grade (750 ps) and in the shift
 mode. Beside it are the worst flat slack over the eight instances, with the
-instance ``u_streamN`` that sets it in brackets, the latest outside delay
-seen and the least margin. The figures are from flat timing in the release
-1.8.1 run, which reads the hand-off views of both levels, so the parasitics
-are sign-off's extraction of the release 1.8 layouts.
+instance ``u_streamN`` that sets it in brackets, the latest outside delay seen
+and the least margin. The figures are from flat timing in the release 1.8.1
+run. In that run flat timing reads the hand-off views of both levels, whose
+parasitics are the sign-off extraction of the release 1.8 layouts.
 
 Hold slack at FF is the same at both grades, because neither the earliest
 budgets nor the clocks depend on the period. The latest seen is the same at
-both grades too, except at the scan outputs, whose far end is the top's
-``scan_out`` port with 400 ps outside at 800 ps and 375 ps at 750 ps. The
-least margin is taken over both corners and both grades. In this run it falls
-at the fast grade or ties with the nominal one. Times are in ps.
+both grades too, except at the scan outputs, whose far end is a ``scan_out``
+port of the top with 400 ps outside at 800 ps and 375 ps at 750 ps. The least
+margin is taken over both corners and both grades. In this run it falls at the
+fast grade or ties with the nominal one. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -149,35 +149,38 @@ at the fast grade or ties with the nominal one. Times are in ps.
 
 All ports meet in all eight instances at both corners and both grades, and
 both budget sets cover what the top gives. The least margin of all is 14.9 ps
-at ``scan_in[3]`` of ``u_stream5``, where the top's scan input arrives 0.1 ps
-before the mean edge at FF against an earliest budget of -15 ps. The
-partition's sign-off reads the same constraint files.
+at ``scan_in[3]`` of ``u_stream5``, where the scan input from the top arrives
+0.1 ps before the mean edge at FF, against an earliest budget of -15 ps. The
+partition sign-off reads the same constraint files.
 
-``scan_en`` is held low in the functional mode and has no path there. The
-kit's scan flop keeps its SI arcs whatever SE is, and the case analysis leaves
-them timed. SI is never selected in this mode, so the scan inputs take no
-setup check and keep their hold check. Both benches assert ``scan_en`` low in
-every functional run to cover that exception. ``out_sec`` and ``out_last`` are
-not read by the link assemblers, so no path of the top ends at them.
+``scan_en`` is held low in the functional mode and has no path there. The scan
+flop of the kit keeps its SI arcs whatever the value of SE, and the case
+analysis leaves them timed. Because SI is not selected in this mode, the scan
+inputs take no setup check but keep their hold check. Both benches assert
+``scan_en`` low in all functional runs to cover that exception. Because the
+link assemblers do not read ``out_sec`` and ``out_last``, no top path ends at
+them.
 
-In the shift mode each port has 4 ns as its latest delay (40% of the 10 ns
-period) and 0 as its earliest, except the scan inputs. Their earliest delay
-is the functional -15 ps, since the top drives them over the same wires.
+In the shift mode the ports have 4 ns as their latest delay (40% of the 10 ns
+period) and 0 as their earliest. The one exception is the earliest delay of
+the scan inputs, which is the functional -15 ps because the top drives them
+over the same wires.
 
 Fast grade
 ~~~~~~~~~~
 
-The fast grade's budgets were derived from the first flat timing at 750 ps
-across both levels, which timed release 1.7's layouts on the router's
-extraction (run record *Fast grade: closing 750 ps*). The rule is the one
-of the rebudget, held in a window. Each fast latest delay is the latest seen
-at SS plus 40 ps, rounded up to 10 ps, and it must lie between the nominal
-budget less 50 ps and the nominal budget. A fast budget above the nominal
-one would let the top's side grow past its nominal budget, and one more
-than 50 ps below it would let the partition use more than its nominal
-inside time, so closing the fast set also closes the nominal one. The
-earliest delays are the same at both grades, because they do not depend on
-the period. ``make check-budgets`` holds the window and fails outside it.
+The fast budgets were derived from the first flat timing at 750 ps across both
+levels, which timed the release 1.7 layouts on the parasitics extracted by the
+layout tool (run record *Fast grade: closing 750 ps*). The rule is that of the
+rebudget, held in a window. The fast latest delay of a group is the latest
+seen at SS plus 40 ps, rounded up to 10 ps, and it must lie between the
+nominal budget less 50 ps and the nominal budget. A fast budget above the
+nominal one would let the top side grow past its nominal budget. A fast budget
+more than 50 ps below the nominal one would let the partition use more than
+its nominal inside time. Because of the window, closing the fast set also
+closes the nominal one. The earliest delays are the same at both grades,
+because they do not depend on the period. ``make check-budgets`` fails on a
+fast budget outside the window.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +213,8 @@ the period. ``make check-budgets`` holds the window and fails outside it.
      - 320, 0
      - 205.2 (7)
      - 270, 0
-     - 205.2 plus 40 is 250, below the window, so the bottom of the
-       window.
+     - 205.2 plus 40 is 250, below the window, so the budget is the
+       bottom of the window.
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
@@ -237,35 +240,35 @@ the period. ``make check-budgets`` holds the window and fails outside it.
      - 550, -20
      - 474.9 (6)
      - 520, -20
-     - 474.9 plus 40. The top's ``scan_out`` ports have 375 ps outside at
-       this grade against 400 ps.
+     - 474.9 plus 40. The ``scan_out`` ports of the top have 375 ps outside
+       at this grade, against 400 ps at the nominal grade.
 
 The rebudget
 ------------
 
-The plan started each port at 40% of the period outside, 320 ps as the
+The plan started all ports at 40% of the period outside, with 320 ps as the
 latest delay and 0 ps as the earliest. After the first flat timing of both
-levels, on the layouts stream-4 and top-3, we set each group once more from
-what the top gives it (run record *Port rebudget and partition
-utilization*). Each latest delay is the latest seen at SS plus 40 ps,
-rounded up to 10 ps. Each earliest delay is the earliest seen at FF less
-10 ps, rounded down to 5 ps and kept at or below 0, since no partition path
-needs a hold budget above 0. The 40 ps cover the top being rebuilt around a
-resized partition, and the 10 ps its hold paths. In all groups but the
-scan inputs the earliest figure at SS lies above the new earliest budget,
-so FF binds.
+levels, on the layouts stream-4 and top-3, we set the budget of each group
+once more from what the top gives it (run record
+*Port rebudget and partition utilization*). The latest delay is the latest
+seen at SS plus 40 ps, rounded up to 10 ps. The earliest delay is the earliest
+seen at FF less 10 ps, rounded down to 5 ps and kept at or below 0, because no
+partition path needs a hold budget above 0. The 40 ps cover the top being
+rebuilt around a resized partition, and the 10 ps cover its hold paths. In all
+groups but the scan inputs, the earliest figure at SS lies above the new
+earliest budget, so FF binds.
 
-The table gives each group's functional budget (latest, earliest) before and
-after the rebudget, with the worst flat slack over the eight instances (setup
-at SS, then hold at FF) and the outside delay seen (latest at SS, then
+The table gives the functional budget of each group (latest, earliest) before
+and after the rebudget, with the worst flat slack over the eight instances
+(setup at SS, then hold at FF) and the outside delay seen (latest at SS, then
 earliest at FF), each with its instance in brackets. The figures before are
 from flat timing of stream-4 and top-3. Those after are from flat timing in
 the release 1.3 run, with the partition of ECO 1 (stream-eco1, the alarm mask
-on the routed partition of release 1.1) in all eight places of top-12, so the
-``alarm`` row after carries the mask gates (run record
-*ECO 1: alarm mask on the routed partition*). Both runs read the router's
-extraction of each level (``6_final.spef``), which was the basis then. Times
-are in ps.
+on the routed partition of release 1.1) in all eight places of top-12. The
+``alarm`` row after therefore carries the mask gates (run record
+*ECO 1: alarm mask on the routed partition*). Both runs read the extraction of
+the layout tool of each level (``6_final.spef``), which was the basis then.
+Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +289,10 @@ are in ps.
      - 520, 0
      - 151.8 (0), 66.9 (2)
      - 435.8 (7), 22.2 (3)
-     - The demux's pair registers clock about 45 ps after the partition's
-       registers at SS, and their wires to the far partition of each pair
-       take the rest of the 470 ps. The rule would put the earliest
-       delay above 0, so it stays at 0.
+     - The demux pair registers clock about 45 ps after the partition
+       registers at SS, and their wires to the far partition of a pair
+       take the rest of the 470 ps. The earliest delay stays at 0, because
+       the rule would put it above 0.
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 320, 0
      - 111.4 (7), 56.9 (4)
@@ -324,9 +327,9 @@ are in ps.
      - 410, 0
      - 313.4 (7), 58.3 (5)
      - 276.4 (7), 29.3 (5)
-     - The assembler's pair registers clock about 85 ps before the
-       partition's registers at SS and stand across the east strip, so the
-       top needs 361 ps after the pin.
+     - Because the assembler pair registers clock about 85 ps before the
+       partition registers at SS and stand across the east strip, the top
+       needs 361 ps after the pin.
    * - ``alarm``
      - 320, 0
      - 391.1 (7), 74.9 (5)
@@ -344,7 +347,7 @@ are in ps.
      - 570, 0
      - no path
      - no path
-     - Takes the scan inputs' latest delay. It is held low in the
+     - Takes the latest delay of the scan inputs. It is held low in the
        functional mode.
    * - ``scan_in[3:0]``
      - 320, 0
@@ -353,7 +356,7 @@ are in ps.
      - 570, -15
      - no setup check, 62.4 (0)
      - no setup check, 19.1 (0)
-     - The top's sign-off limits give its scan pins at least 400 ps
+     - The sign-off limits of the top give its scan pins at least 400 ps
        outside in the functional mode, and the feedthrough to the
        partition adds about 125 ps. The earliest delay first stayed at 0,
        because under a setup check at 570 ps the chain heads had no window
@@ -370,31 +373,30 @@ are in ps.
      - 550, -20
      - 93.8 (6), 46.8 (6)
      - 486.5 (6), 11.8 (6)
-     - The 400 ps outside the top's scan outputs and the feedthrough add
-       up to 510 ps, and at FF the top needs the last bit held 6.7 ps past
+     - The 400 ps outside the scan outputs of the top and the feedthrough
+       add up to 510 ps. At FF the top needs the last bit held 6.7 ps past
        the mean edge.
 
-Each flat slack was positive in all eight instances at both corners before
+All flat slacks were positive in all eight instances at both corners before
 and after the rebudget. Before it, five groups arrived or were needed later
-than 320 ps, and the partition met them only because its port paths are
-short. In the release 1.3 run the least margin was 8.4 ps, on the earliest
-``alarm`` figure at SS (3.4 ps at ``u_stream7`` against the budget of
--5 ps).
+than 320 ps, and the partition met them only because its port paths are short.
+In the release 1.3 run the least margin was 8.4 ps, on the earliest ``alarm``
+figure at SS (3.4 ps at ``u_stream7`` against the budget of -5 ps).
 
-The first set we tried took the earliest arrival at either corner less
-20 ps, which gave the scan inputs -30 ps. With 570 ps as their latest
-delay, hold padding for FF cost more at SS than the window left, and the
-partition could not close the path from ``scan_in`` to the first flop of
-each chain. The run record *Port rebudget and partition utilization*
-follows that and the other builds that led to the set above.
+The first set that we tried took the earliest arrival at either corner less
+20 ps, which gave the scan inputs -30 ps. With 570 ps as their latest delay,
+hold padding for FF cost more at SS than the window left, and the partition
+could not close the path from ``scan_in`` to the first flop of each chain. The
+run record *Port rebudget and partition utilization* follows that and the
+other builds that led to the set above.
 
 Later changes
 -------------
 
-After release 1.0 the nominal budgets stayed as they are, and revision E
-added the fast set. Each later revision measured flat timing again over the
-eight instances, and its run record follows the change. Up to release 1.8
-flat timing read the router's extraction of each level.
+After release 1.0 the nominal budgets stayed as they are, and revision E added
+the fast set. Later revisions measured flat timing again over the eight
+instances, and the run record of each follows the change. Up to release 1.8,
+flat timing read the parasitics that the layout tool extracted for each level.
 
 .. list-table::
    :header-rows: 1
@@ -408,10 +410,10 @@ flat timing read the router's extraction of each level.
    * - B (release 1.4)
      - all
      - none
-     - The pins are placed from release 1.3's abstract, so the LEF is
-       unchanged. Both levels were laid out again with ECO 1 in the RTL
-       and spare cells. The least margin was 7.2 ps (``alarm``, earliest
-       at SS).
+     - The pins are placed from the abstract of release 1.3, which leaves
+       the LEF unchanged. Both levels were laid out again with ECO 1 in the
+       RTL and spare cells. The least margin was 7.2 ps (``alarm``,
+       earliest at SS).
      - *Release 1.4 run*
    * - ECO 2 (release 1.5)
      - all
@@ -425,16 +427,16 @@ flat timing read the router's extraction of each level.
      - all
      - none
      - Both levels were laid out again with clock gating on the same pins.
-       The configuration inputs' latest margin fell from 81.6 to 45.1 ps,
-       because the top's wire from the demux's R4 register of pair 0 to
+       The latest margin of the configuration inputs fell from 81.6 to
+       45.1 ps, because the top wire from the demux R4 register of pair 0 to
        ``u_stream0`` took about 58 ps longer. The least margin was 16.2 ps
        (``alarm``, earliest at FF).
      - *Release 1.6 run*
    * - D (release 1.7)
      - all
      - none
-     - Both clock trees were built again. At FF the top's new tree clocks
-       its registers ahead of the partitions' registers, so five groups
+     - Both clock trees were built again. At FF the new top tree clocks the
+       top registers ahead of the partition registers. Five groups therefore
        lost earliest margin, each still within its budget. The least margin
        was 12.7 ps (``out_req``, earliest at FF).
      - *Release 1.7 run*, *Clock trees by branch*
@@ -448,22 +450,22 @@ flat timing read the router's extraction of each level.
    * - release 1.8.1
      - all
      - none
-     - Flat timing reads sign-off's extraction. The partitions' registers
+     - Flat timing reads the sign-off extraction. The partition registers
        clock 2.4 to 7.0 ps later at SS and 1.9 to 4.6 ps later at FF than
-       on the router's extraction. The inputs therefore gained 4 to 15 ps
-       of setup and lost 5 to 8 ps of hold at FF, and the outputs lost 3 to
-       8 ps of setup and gained 2 to 4 ps of hold. The largest boundary skew
-       at SS rose from 17.1 ps (release 1.8 run, router's extraction) to
-       24.5 ps.
+       on the extraction of the layout tool. The inputs therefore gained 4
+       to 15 ps of setup and lost 5 to 8 ps of hold at FF, and the outputs
+       lost 3 to 8 ps of setup and gained 2 to 4 ps of hold. The largest
+       boundary skew at SS rose from 17.1 ps (release 1.8 run, extraction of
+       the layout tool) to 24.5 ps.
      - *Release 1.8.1 run*
 
 Revision D lowered the earliest margins at FF of five groups below those of
-release 1.6, with each port still within its budget. On the router's
-extraction, on which release 1.6 was measured, ``rst_n`` and ``scan_in`` stay
-below them in release 1.8, at 34.3 and 19.7 ps against 35.4 and 27.9 ps. That
-target stands in ``signoff/pending`` as ``top_earliest_margins``, and the run
-record *Release 1.8.1 run* compares the margins by group on both extractions.
-Building a latency on the partitions' ``clk`` pins as skew traded these
+release 1.6. On the extraction of the layout tool, which release 1.6 was
+measured on, ``rst_n`` and ``scan_in`` stay below them in release 1.8, at 34.3
+and 19.7 ps against 35.4 and 27.9 ps. That target stands in
+``signoff/pending`` as ``top_earliest_margins``, and the run record
+*Release 1.8.1 run* compares the margins by group on both extractions.
+Building a latency on the ``clk`` pins of the partitions as skew traded these
 margins for others or for the boundary window (run record
 *Clock trees by branch*, Attempts).
 
@@ -472,41 +474,42 @@ How the top holds the budgets
 
 The top is laid out after the partition, and its flow times the partition by a
 Liberty model. A model of the partition as built shows its real port paths,
-which are short, so a top timed on it sees slack at each partition port and
-has no reason to stay within the budgets. In top-9, built that way, three
-groups moved outside their budgets although no flat slack was negative (run
-record *Closure: new limits, fixed outline, scan inputs and port budgets*).
+which are short. Because of that, a top timed on it sees slack at all
+partition ports and has no reason to stay within the budgets. In top-9, built
+that way, three groups moved outside their budgets although no flat slack was
+negative (run record
+*Closure: new limits, fixed outline, scan inputs and port budgets*).
 
-The top's flow therefore times the partition by budget views up to its ECO
-stage. A budget view is a model of the routed partition with each port arc set
-from the budgets of the flow's grade (the fast grade's since release 1.8),
-counted from the mean clock arrival at the partition's registers. In the
+The top flow therefore times the partition by budget views up to its ECO
+stage. A budget view is a model of the routed partition with its port arcs set
+from the budgets of the grade that the flow uses (the fast grade since release
+1.8), counted from the mean clock arrival at the partition registers. In the
 release 1.8.1 run that mean is 206.3 ps behind ``clk`` at SS and 116.6 ps at
-FF. The model under the budget views is timed on the router's extraction, as
-release 1.8's hand-off model was. It is kept in
+FF. The model under the budget views is timed on the extraction of the layout
+tool, as the release 1.8 hand-off model was. It is kept in
 ``build/dpoa_stream/layout_models/`` and is not handed off. Budget views made
-from the hand-off models, which carry sign-off's extraction, differ by
-fractions of a picosecond and still put the top's global route short of setup,
-so the top's flow keeps the router's extraction there (*Release 1.8.1 run*,
-The fix). The top's final reports and sign-off time the partition by its
-hand-off model of each corner, and flat timing by its netlist and extraction.
+from the hand-off models, which carry the sign-off extraction, differ by
+fractions of a picosecond and still leave the global route of the top short of
+setup. For that reason the top flow keeps the extraction of the layout tool
+there (*Release 1.8.1 run*, The fix). The final reports and sign-off of the
+top time the partition by its hand-off model of each corner, and flat timing
+times it by its netlist and extraction.
 
 Flat timing by instance
 -----------------------
 
 For each instance flat timing gives the worst slack of the paths that end
 inside it, from the top or from within, and of the paths out through its
-outputs. The figures below are from the release 1.8.1 run at 800 ps, on
-sign-off's extraction.
+outputs. The figures below are from the release 1.8.1 run at 800 ps, on the
+sign-off extraction.
 
-The worst paths that end inside each instance are the partition's internal
-paths, the same in all eight places. Each keeps
-67.4 ps of setup at SS, 32.1 ps of hold at SS (32.2 ps at ``u_stream6`` and
-``u_stream7``) and 10.5 ps of hold at FF. The setup figure is the loop's
-first multiplier stage, from ``u_regs.kp[26]`` to
-``u_dpll.u_mult_p.partial[3][17]``, where the partition's sign-off in
-the same run reads +72.3 ps. The paths out differ by instance. Times are in
-ps.
+The worst paths that end inside an instance are internal partition paths and
+are the same in all eight places. They keep 67.4 ps of setup at SS, 32.1 ps of
+hold at SS (32.2 ps at ``u_stream6`` and ``u_stream7``) and 10.5 ps of hold at
+FF. The setup figure is on the first multiplier stage of the loop, from
+``u_regs.kp[26]`` to ``u_dpll.u_mult_p.partial[3][17]``, where the partition
+sign-off in the same run reads +72.3 ps. The paths out differ by instance.
+Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -549,49 +552,47 @@ ps.
      - 100.0
      - 42.9
 
-The worst paths out are those from the partition's scan outputs to the
-top's ``scan_out`` ports. ``u_stream4`` has the least setup out
+The worst paths out are those from the scan outputs of the partition to the
+``scan_out`` ports of the top. ``u_stream4`` has the least setup out
 (``scan_out[2]``), and ``u_stream7`` the least hold out at FF. Setup at FF
-keeps 377.3 ps into each instance and at least 221.8 ps out
-(``u_stream5``). At 750 ps each setup figure into an instance is 50 ps
-lower and each setup figure out of one 25 ps lower, since the top's
-``scan_out`` ports have 375 ps outside at that grade against 400 ps. The
-hold figures are the same at both grades.
+keeps 377.3 ps into each instance and at least 221.8 ps out (``u_stream5``).
+At 750 ps the setup figures into an instance are 50 ps lower and those out of
+it 25 ps lower, because the ``scan_out`` ports of the top have 375 ps outside
+at that grade against 400 ps. The hold figures are the same at both grades.
 
-Flat timing judges each path of the whole design at both corners, those of
-the top included, and the worst at SS is the multiplier path above. Each
-top port's budget counts from the top register nearest the mean clock
-arrival at the top's 2,535 registers, as in the top's sign-off, and
-each partition port's budget from its instance's registers. Otherwise the
-constraints' helper would take the mean over the whole flat design, some
-27,000 partition registers included, and time the router and PHY ports
-against another edge. In the release 1.8.1 run the top's mean is 389.4 ps
-at SS and 220.3 ps at FF, and flat timing takes
-``u_link0.shadow_stream[66]`` at SS and ``u_link0.shadow_stream[1]`` at FF
-as the reference, each at the mean. The worst path that ends in the top
-reads +79.5 ps at SS, from ``u_link1.slot[5]`` to ``u_link1.out_req[2]``,
-where the top's sign-off reads +80.6 ps on the same path. At FF the worst
-path of the whole design is a hold path of the top's scan chain, from the
-spare flop ``spare_link0_south_sdfhx1_2`` to
-``u_link0.g_lane[0].u_scrambler.lane_out[14]``, at +9.4 ps, which is also
-the figure and path of the top's sign-off.
+Flat timing judges all paths of the whole design at both corners, top paths
+included, and the worst at SS is the multiplier path above. A top port budget
+counts from the top register nearest the mean clock arrival at the 2,535 top
+registers, as the top sign-off does. A partition port budget counts from the
+registers of its instance. Otherwise the helper in the constraints would take
+the mean over the whole flat design, some 27,000 partition registers included,
+and would time the router and PHY ports against another edge. In the release
+1.8.1 run the mean clock arrival at the top registers is 389.4 ps at SS and
+220.3 ps at FF. Flat timing takes ``u_link0.shadow_stream[66]`` at SS and
+``u_link0.shadow_stream[1]`` at FF as the reference, each at the mean. The
+worst path that ends in the top reads +79.5 ps at SS, from ``u_link1.slot[5]``
+to ``u_link1.out_req[2]``, where the top sign-off reads +80.6 ps on the same
+path. At FF the worst path of the whole design is a hold path of a top scan
+chain, from the spare flop ``spare_link0_south_sdfhx1_2`` to
+``u_link0.g_lane[0].u_scrambler.lane_out[14]``, at +9.4 ps. The top sign-off
+reports the same path and figure.
 
 Clock across the boundary
 -------------------------
 
-The top's tree feeds each partition's ``clk`` pin ahead of the top's registers
-by the partition's insertion delay, so that the registers on both sides of a
-boundary see the same clock. Flat timing measures how well that lines up. Each
-register's arrival is taken midway between its early and late arrival, so that
-the 5% OCV derate, which moves launch and capture apart on every path, is not
-counted as skew. Over the 50 worst paths into and out of each instance, the
-largest skew (capture less launch) must stay within 5% of the period, the
-window that sign-off allows the port registers of one level, which is 40 ps at
-800 ps and 37.5 ps at 750 ps. The check was seen to fail on a partition
-instance made three times slower (``make checks-fail``).
+The top clock tree feeds the ``clk`` pin of each partition ahead of the top
+registers by the insertion delay of the partition. The registers on both sides
+of a boundary then see the same clock. Flat timing measures how well that
+lines up. The arrival of a register is taken midway between its early and late
+arrival, to avoid counting as skew the 5% OCV derate, which moves launch and
+capture apart on all paths. Over the 50 worst paths into and out of each
+instance, the largest skew (capture less launch) must stay within 5% of the
+period. This is the window that sign-off allows the port registers of one
+level, 40 ps at 800 ps and 37.5 ps at 750 ps. The check was seen to fail on a
+partition instance made three times slower (``make checks-fail``).
 
-The table gives the mean clock arrival at each instance's registers and
-that skew, from the release 1.8.1 run on sign-off's extraction. The figures
+The table gives the mean clock arrival at the registers of each instance and
+that skew, from the release 1.8.1 run on the sign-off extraction. The figures
 are the same at both grades. Times are in ps.
 
 .. list-table::
@@ -664,13 +665,12 @@ are the same at both grades. Times are in ps.
 
 All boundaries are within the window at both corners and both grades. The
 largest skew is 24.5 ps at SS, into ``u_stream5``, and 22.5 ps at FF, into
-``u_stream5`` and out of ``u_stream0``. Each partition's registers clock
-after the mean of the top's registers at both corners, and those of
-``u_stream4`` and ``u_stream5`` clock the latest. At SS the top's launching
-registers clock from 24.5 ps before the partitions' input registers
+``u_stream5`` and out of ``u_stream0``. At both corners the partition
+registers of all instances clock after the mean of the top registers, and
+those of ``u_stream4`` and ``u_stream5`` clock the latest. At SS the launching
+top registers clock from 24.5 ps before the partition input registers
 (``u_stream5``) to 7.7 ps after them (``u_stream2``). An early launch gives
 the inputs that much more of their setup budget and takes as much of their
-hold. The top's capturing registers clock from 22.1 ps before the
-partitions' output registers (``u_stream5``) to 9.2 ps after them
-(``u_stream3``), and an early capture costs the outputs that much of their
-setup budget.
+hold. The capturing top registers clock from 22.1 ps before the partition
+output registers (``u_stream5``) to 9.2 ps after them (``u_stream3``). An
+early capture costs the outputs that much of their setup budget.
