@@ -5,29 +5,30 @@ Integration notes
 up to M9. It contains eight placed copies of the stream partition
 ``dpoa_stream``, itself a hard block with abstract and timing views, in one
 column between the transport demux on the west side and the two link
-assemblers on the east side. Each partition holds four SRAMs, the kit's
-two-port register file ``fakeregfile_128x64``, which these notes call register
-files. To integrate the block, the chip places it from its LEF, feeds its M9
-supply straps from bumps, drives ``clk`` from the chip's clock tree, resets it
-with ``rst_n`` and shifts its 36 scan chains at 100 MHz. The ports and their
-behaviour are specified in *Ports, registers and behaviour*, and the
-floorplan, clocking and budgets are derived in the *Design plan*.
+assemblers on the east side. Each partition holds four SRAMs, which are the
+two-port register file ``fakeregfile_128x64`` of the kit and are called
+register files in these notes. To integrate the block, the chip places it from
+its LEF, feeds its M9 supply straps from bumps, drives ``clk`` from the chip
+clock tree, resets it with ``rst_n`` and shifts its 36 scan chains at 100 MHz.
+The ports and their behaviour are specified in
+*Ports, registers and behaviour*, and the floorplan, clocking and budgets are
+derived in the *Design plan*.
 
 The block is signed off at the nominal grade of 800 ps (1.25 GHz) and at a
 fast grade of 750 ps, on one layout of each level (see *Speed grades* and
-*Status and open items*). The views handed off, and the figures in these notes
-unless another run is named, are those of the release 1.8.1 run, one
+*Status and open items*). The handed-off views, and the figures in these notes
+unless another run is named, come from the release 1.8.1 run, which was one
 ``make signoff`` on a clean checkout of commit e4a6b81 (run record
 *Release 1.8.1 run*).
 
 A chip that took the views of an earlier release must replace its Liberty
-models, SPEF and hand-off constraints. Release 1.8 timed the top's models with
-a slow view of the partitions at all corners, which could hide hold misses,
-and release 1.8.1 moved the SPEF and the constraints to sign-off's extraction
+models, SPEF and hand-off constraints. Release 1.8 timed the top models with a
+slow view of the partitions at all corners, which could hide hold misses.
+Release 1.8.1 moved the SPEF and the constraints to the sign-off extraction
 (run record *Release 1.8.1 run*). The LEF of both levels is that of release
 1.3. The GDS and the clock inside the block changed in release 1.8, when the
-block's registers came to clock 21.8 ps later at SS and 11.5 ps later at FF
-than in release 1.7. A chip tree that was balanced for release 1.7 must
+registers of the block came to clock 21.8 ps later at SS and 11.5 ps later at
+FF than in release 1.7. A chip tree that was balanced for release 1.7 must
 therefore be balanced again (see *Clock*).
 
 Outline and pins
@@ -36,8 +37,8 @@ Outline and pins
 The block is 147.312 x 561.6 um, class BLOCK, with signal routing on M1 to M7
 and the supply mesh on M8 and M9. Its abstract obstructs M1 to M9 over the
 whole outline, and the chip routes nothing across it. The stream partitions
-stand in one column, ``u_stream0`` at the south. The signal pins are on M4 and
-M6, and their places below are from the top's LEF.
+stand in one column, with ``u_stream0`` at the south. The signal pins are on
+M4 and M6, and the places below are taken from the LEF of the top.
 
 .. table:: Pins of the block (y in um)
 
@@ -52,13 +53,13 @@ M6, and their places below are from the top's LEF.
    ``phy1_*``                 68      east edge, y = 421.2 to 441.1, just
                                       north of the middle of the north half
    ``irq``                    10      west edge, ``irq[n]`` beside
-                                      ``u_stream<n>``, the two link alarms
-                                      (``irq[8]``, ``irq[9]``) near the
-                                      middle, at y = 260.8 and 300.8
+                                      ``u_stream<n>``, and the two link
+                                      alarms (``irq[8]``, ``irq[9]``) near
+                                      the middle, at y = 260.8 and 300.8
    ``scan_en``                1       west edge, y = 266.7
    ``scan_in``, ``scan_out``  36, 36  west edge, chains 0 to 31 beside the
-                                      partition that they pass, chains 32 to
-                                      35 between y = 66.8 and 484.9
+                                      partition that they pass, and chains
+                                      32 to 35 between y = 66.8 and 484.9
    =========================  ======  ========================================
 
 Power
@@ -66,21 +67,22 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are M9 straps 2 um wide, one pair every
 6.25 um across the whole die, running north to south. The block expects bumps
-about 50 um apart on each rail. The top's sign-off configurations of both
-grades model 33 bumps a rail in eleven rows, 50 um apart from y = 13.5 um,
-with VDD on the straps at x = 22.66, 72.66 and 122.66 um and VSS at x = 32.16,
-82.16 and 132.16 um. A chip that feeds the block more sparsely must run its
-drop analysis again. Inside the block the top's M7 straps cross the M6 supply
+about 50 um apart on each rail. The top sign-off configurations of both grades
+model 33 bumps a rail in eleven rows, 50 um apart from y = 13.5 um, with VDD
+on the straps at x = 22.66, 72.66 and 122.66 um and VSS at x = 32.16, 82.16
+and 132.16 um. A chip that feeds the block more sparsely must run its drop
+analysis again. Inside the block the M7 straps of the top cross the M6 supply
 pins of each partition at 99 points a rail (*Design plan*, Power).
 
 Power is counted at TT with the activity of the sustained bench run of each
 level, at 800 ps and with the same workload at 750 ps. The goals are in the
 *Design plan* (Power), and the split by unit, the leakage and the SLVT share
-in the record *Power of revision C*. The four register files of a partition
-take 6.20 mW of its power at 800 ps and 6.58 mW at 750 ps, at their Liberty
-figure. Leakage, about 0.53 mW a partition and most of it in the register
-files, does not scale with the clock. The top's sign-off takes each partition
-at the power of the partition's sign-off run of the same grade.
+are in the record *Power of revision C*. The four register files of a
+partition take 6.20 mW of its power at 800 ps and 6.58 mW at 750 ps, at their
+Liberty figure. Leakage, about 0.53 mW a partition and most of it in the
+register files, does not scale with the clock. The top sign-off takes each
+partition at the power that the partition sign-off run of the same grade
+found.
 
 .. table:: Power in sign-off (mW)
 
@@ -89,19 +91,19 @@ at the power of the partition's sign-off run of the same grade.
    ====================================  ======  ======
    partition                             12.06   12.83
    partition logic                       5.86    6.25
-   the top's cells, less the partitions  6.85    7.30
-   eight partitions in the top's run     96.51   102.67
+   top cells, less the partitions        6.85    7.30
+   eight partitions in the top run       96.51   102.67
    block                                 103.36  109.97
    ====================================  ======  ======
 
-Each figure meets its grade's goal (*Design plan*, Power targets).
+Each figure meets the goal of its grade (*Design plan*, Power targets).
 
 Static IR drop is limited to 3% a rail, shared as 1% inside each partition and
 2% at the top, because the drops of the two levels add. Sign-off joins the
-whole current of each partition at one node at its centre, while the project's
-``check-ir`` draws it at the 99 crossings a rail and sums the two levels. The
-rows at 1.5 mW take the specification's 1.5 mW per register file in place of
-the Liberty figure.
+whole current of a partition at one node at its centre, while our ``check-ir``
+draws it at the 99 crossings a rail and sums the two levels. The rows at 1.5
+mW take the 1.5 mW per register file of the specification in place of the
+Liberty figure.
 
 .. table:: Static IR drop, VDD and VSS
 
@@ -116,40 +118,41 @@ the Liberty figure.
    both levels, ``check-ir`` at 1.5 mW        1.11%, 1.09%  1.17%, 1.15%
    =========================================  ============  ============
 
-The partition's drop at 1.5 mW per register file (about 0.29% and 0.27% at
-800 ps, as the sums use it) is its sign-off figure scaled with its power, an
-estimate. Sign-off finds the top's worst drop on both rails at the node of
-``u_stream7``. At 800 ps ``check-ir`` finds it in the west strip, at
-``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um) and at the clock buffer
-``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9 um). At 750 ps the VDD
-point is the filler beside ``load_slew3699`` (*Release 1.8.1 run*). Each drop
-is within its level's share, and the sum within 3%, at both grades.
+The partition drop at 1.5 mW per register file (about 0.29% and 0.27% at 800
+ps, as the sums use it) is the drop from the partition sign-off, scaled with
+the partition power, and is an estimate. Sign-off finds the worst drop of the
+top on both rails at the node of ``u_stream7``. At 800 ps ``check-ir`` finds
+it in the west strip, at ``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um)
+and at the clock buffer ``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9
+um). At 750 ps the VDD point is the filler beside ``load_slew3699``
+(*Release 1.8.1 run*). At both grades the drop of each level is within its
+share, and the sum is within 3%.
 
 Clock
 -----
 
-``clk`` is the only clock, 1.25 GHz in the functional mode (750 ps at the fast
-grade) and 100 MHz in scan shift, and one set of clock trees serves both
-grades (*Design plan*, Clocking). In the partition an entry buffer beside the
-``clk`` pin drives the tree and the early branches of the register files. The
-top's tree, with a ``BUFx16f`` at its root, feeds the ``clk`` pin of each
-partition ahead of the top's registers by about the partition's insertion, so
-that both sides of each boundary see about the same arrival.
+``clk`` is the only clock. It runs at 1.25 GHz in the functional mode (750 ps
+at the fast grade) and at 100 MHz in scan shift, and one set of clock trees
+serves both grades (*Design plan*, Clocking). In the partition an entry buffer
+beside the ``clk`` pin drives the tree and the early branches of the register
+files. The top tree has a ``BUFx16f`` at its root and feeds the ``clk`` pins
+of the partitions ahead of the top registers by about the partition insertion.
+Both sides of a boundary then see about the same arrival.
 
-The chip's tree should feed ``clk`` so that the block's registers line up with
-those of the USB4 router and the PHYs, because the port budgets count from the
-clock at the block's registers, not from the ``clk`` pin. The top's final
-report puts the mean arrival at the top's 2,535 registers 389.3 ps after
-``clk`` at SS and 219.7 ps at FF, with a skew of 20.1 and 18.1 ps. Flat timing
-gives 389.4 and 220.3 ps, and the top's sign-off, which times the partitions
-on their models, 389.5 and 220.3 ps.
+The chip tree should feed ``clk`` so that the registers of the block line up
+with those of the USB4 router and the PHYs. This matters because the port
+budgets count from the clock at the registers of the block, not from the
+``clk`` pin. The final report of the top puts the mean arrival at its 2,535
+registers 389.3 ps after ``clk`` at SS and 219.7 ps at FF, with a skew of 20.1
+and 18.1 ps. Flat timing gives 389.4 and 220.3 ps, and the top sign-off, which
+times the partitions on their models, gives 389.5 and 220.3 ps.
 
-The table gives the arrival at the ``clk`` pin of each partition from the
-top's final report, and the mean arrival at the 3,419 registers of each
-partition from flat timing. Across each boundary the clocks of the launching
-and capturing registers differ by at most 24.5 ps at SS and 22.5 ps at FF,
-within the 5% of the period that flat timing allows (*Partition port budgets*,
-Clock across the boundary).
+The table gives the arrival at the ``clk`` pin of each partition, from the
+final report of the top, and the mean arrival at the 3,419 registers of each
+partition, from flat timing. Across a boundary the clocks of the launching and
+capturing registers differ by at most 24.5 ps at SS and 22.5 ps at FF, within
+the 5% of the period that flat timing allows (*Partition port budgets*, Clock
+across the boundary).
 
 .. table:: Clock arrival at each partition in the release 1.8.1 run (ps)
 
@@ -166,32 +169,32 @@ Clock across the boundary).
    ``u_stream7``  185.1        107.0        395.1          227.0
    =============  ===========  ===========  =============  =============
 
-The partition's timing models carry its insertion as the arcs
+The timing models of the partition carry its insertion as the arcs
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. At the
 smallest input slew of their tables, for the rising edge, the latest insertion
-is 213.16, 157.69 and 126.45 ps at SS, TT and FF, and the earliest 104.54,
+is 213.16, 157.69 and 126.45 ps at SS, TT and FF, and the earliest is 104.54,
 77.10 and 61.83 ps. The models are written without the ``BUFx4`` that the
-partition's constraints put on each input, ``clk`` included, since the top
+partition constraints put on each input (``clk`` included), because the top
 drives the pin from its tree.
 
 The register files are clocked from an earlier branch, and the advance is
 taken at their clock pins, after the port gates. The earliest register that
 launches into them clocks 81.7 ps after the latest of those pins at SS and
 45.6 ps at FF. The least hold slack at the 320 timed register file inputs (80
-of the 144 of each, since the wrapper ties the 64 write mask pins high) is
-122.5 ps at SS and 35.0 ps at FF at ``u_ebuf.u_bank3.u_mem/wen_in``, in both
-modes and at both grades, on the register file's typical-only view (see
-*Estimates*).
+of the 144 on each, because the wrapper ties the 64 write mask pins high) is
+122.5 ps at SS and 35.0 ps at FF at ``u_ebuf.u_bank3.u_mem/wen_in``. This
+holds in both modes and at both grades, on the typical-only view of the
+register file (see *Estimates*).
 
 Port budgets of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's port budgets count from the top register nearest the mean clock
-arrival at the top's registers, from its late arrival for the latest delay and
-from its early arrival for the earliest, which the 5% OCV derate spreads
-apart. Each input and output also has an earliest delay of 0 ps, which sets
-the hold side of its budget. The constraints drive each input from a ``BUFx4``
-and load each output with 4 fF.
+The port budgets of the top count from the top register nearest the mean clock
+arrival at the top registers. The latest delay counts from the late arrival of
+that register and the earliest from its early arrival, which the 5% OCV derate
+spreads apart. Inputs and outputs also have an earliest delay of 0 ps, which
+sets the hold side of the budget. The constraints drive the inputs from a
+``BUFx4`` and load the outputs with 4 fF.
 
 .. table:: Port budgets of the block
 
@@ -206,12 +209,13 @@ and load each output with 4 fF.
    =====================================  ==============  =======  =======
 
 For example, a word on ``rtr_data`` must arrive at most 440 ps after the clock
-edge reaches the block's registers, at either grade. Sign-off counts it from
-the late arrival of its register at SS (``u_link1.active_stream[123]``,
-418.3 ps), and there the word is due 858.3 ps after the edge at ``clk``. In
-the top's sign-off the router inputs keep at least +90.5 ps of setup at SS at
-800 ps and +40.5 ps at 750 ps (``rtr_data[19]`` into ``u_demux.r1_data[19]``,
-through two hold buffers), and +12.7 ps of hold at FF (``rtr_data[39]``).
+edge reaches the registers of the block, at either grade. Sign-off counts it
+from the late arrival of the reference register at SS
+(``u_link1.active_stream[123]``, 418.3 ps), which makes the word due 858.3 ps
+after the edge at ``clk``. In the top sign-off the router inputs keep at least
++90.5 ps of setup at SS at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]``
+into ``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold
+at FF (``rtr_data[39]``).
 
 Reset
 -----
@@ -221,8 +225,8 @@ the demux it passes a two-stage synchronizer, and the reset then follows the
 data pipeline to the partitions and the link assemblers. The minimum reset is
 16 cycles of ``rst_n`` low. ``rtr_ready`` is low while any logic behind the
 router port is in reset, and the router may transfer a word only in a cycle in
-which ``rtr_valid`` and ``rtr_ready`` are both high. The behaviour of each
-level in reset is specified in *Ports, registers and behaviour* (Reset).
+which ``rtr_valid`` and ``rtr_ready`` are both high. The behaviour of both
+levels in reset is specified in *Ports, registers and behaviour* (Reset).
 
 Scan
 ----
@@ -232,10 +236,10 @@ The block has 36 scan chains, shifted with ``scan_en`` high at 100 MHz, and
 through ``u_stream<n>``, from ``scan_in`` to ``scan_out`` of the same index,
 and chains 32 to 35 hold the flip-flops of the top. Each level stitches its
 flip-flops by location after a first placement. Chain k takes the k-th quarter
-of them counted from the south and runs east and back west in columns 3 um
-wide, so that it starts and ends beside the west scan pins. The kit's scan
-flip-flop has only an inverted output, and a chain with an odd number of
-flip-flops shifts out the complement of its input.
+of them counted from the south. It runs east and back west in columns 3 um
+wide, to start and end beside the west scan pins. The scan flip-flop of the
+kit has only an inverted output, and a chain with an odd number of flip-flops
+shifts out the complement of its input.
 
 .. table:: Scan chains
 
@@ -249,20 +253,21 @@ flip-flops shifts out the complement of its input.
    ===============================  ==========  =============
 
 The chain lengths and inversions are those that ``make checks`` flushed
-through the final netlists, the top's with the partition's in each place. The
-partition's chains hold all 3,419 of its flip-flops, its 20 spare flops
-included, and the top's chains its 28 spare flops. All clock gates, the
-register files' port gates included, take their test enable from ``scan_en``,
-so that all registers and register file ports clock during shift. The two
-stages of the reset synchronizer are in no chain.
+through the final netlists, with the partition netlist in each place of the
+top netlist. The partition chains hold all 3,419 flip-flops of the partition,
+its 20 spare flops included, and the top chains include the 28 spare flops of
+the top. All clock gates, including the port gates of the register files, take
+their test enable from ``scan_en``. All registers and register file ports
+therefore clock during shift. The two stages of the reset synchronizer are in
+no chain.
 
 Spare cells
 -----------
 
-Both levels carry spare cells in clusters beside the logic that a change was
-expected to touch, so that a late change can be made in metal alone. A full
-cluster holds 26 gates, four scan flops and two tie cells, and a small one
-five gates, one scan flop and a tie. The mix and the places are derived in the
+Both levels carry spare cells for a late change in metal alone. They stand in
+clusters beside the logic that a change was expected to touch. A full cluster
+holds 26 gates, four scan flops and two tie cells, and a small one holds five
+gates, one scan flop and a tie. The mix and the places are derived in the
 *Design plan* (Spare cells).
 
 .. table:: Spare cells
@@ -274,38 +279,40 @@ five gates, one scan flop and a tie. The mix and the places are derived in the
                                  named for the units that stood there when
                                  they were placed (register block, loop,
                                  ingress, secondary store, egress)
-   top        216    26.6        a full one at the demux's R1 and R2 and a
-                                 small one at each R3 and R4 in the west
-                                 strip, and two full and one small in each
-                                 assembler's half of the east strip
+   top        216    26.6        in the west strip, a full one at R1 and
+                                 R2 of the demux and a small one at each
+                                 copy of R3 and R4, and in the east strip,
+                                 two full and one small in the half of
+                                 each assembler
    =========  =====  ==========  ===========================================
 
-The spares are placed FIRM, and the gates and ties are marked untouchable, so
-no step of placement, repair or routing moved or resized them. Each gate input
-and each spare flop's data input is tied low through a tie cell of its
-cluster, and each gate output is left open. A spare flop is clocked from a
-leaf of the tree, takes ``scan_en`` and sits in the chain that passes it. A
-change that uses one moves only its data input from the tie, which leaves the
-tree and the chain as they are. The spare flops have no reset, so a change
-that needs one puts a gate in front of the data input. No spare is SLVT, and
-all are unused. A chip flow that flattens the block must keep them, although
-their outputs drive nothing. A metal-only change maps its logic by hand onto
-the nearest clusters of the routed database and routes only the nets that
-changed, as the run record *ECO 2: truncated packet flag in metal alone* shows
-on the partition of release 1.5.
+The spares are placed FIRM and the gates and ties are marked untouchable,
+which kept placement, repair and routing from moving or resizing them. The
+gate inputs and the data inputs of the spare flops are tied low through a tie
+cell of their cluster, and the gate outputs are left open. A spare flop is
+clocked from a leaf of the tree, takes ``scan_en`` and sits in the chain that
+passes it. A change that uses one moves only its data input from the tie,
+which leaves the tree and the chain as they are. Because the spare flops have
+no reset, a change that needs one puts a gate in front of the data input. No
+spare is SLVT, and all are unused. A chip flow that flattens the block must
+keep them, although their outputs drive nothing. A metal-only change maps its
+logic by hand onto the nearest clusters of the routed database and routes only
+the nets that changed, as the run record
+*ECO 2: truncated packet flag in metal alone* shows on the partition of
+release 1.5.
 
 Views
 -----
 
 ``make`` builds the partition in ``build/dpoa_stream`` and then the top in
-``build/dpoa_top``, both at the fast grade's constraints, and writes the
-hand-off views to ``views/`` in each from the final stage of the layout. Times
-are in ps and loads in fF. The corners are the kit's SS (0.63 V, 100 C),
-TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and IR drop is given as a share of
-0.70 V. From here on the router is the place-and-route tool, whose timer and
-extraction the flow's stages use. In the table ``NAME`` is ``dpoa_stream`` or
-``dpoa_top``, ``CORNER`` is ``slow``, ``typical`` or ``fast`` and ``MODE`` is
-``func``, ``fast_func`` or ``shift``.
+``build/dpoa_top``, both with the constraints of the fast grade. It writes the
+hand-off views of each level to its ``views/`` from the final stage of the
+layout. Times are in ps and loads in fF. The corners are SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C) of the kit, and IR drop is given as a
+share of 0.70 V. From here on, the router is the place-and-route tool, whose
+timer and extraction the flow stages use. In the table ``NAME`` is
+``dpoa_stream`` or ``dpoa_top``, ``CORNER`` is ``slow``, ``typical`` or
+``fast`` and ``MODE`` is ``func``, ``fast_func`` or ``shift``.
 
 .. table:: Hand-off views
 
@@ -313,51 +320,52 @@ extraction the flow's stages use. In the table ``NAME`` is ``dpoa_stream`` or
    File                      Made by
    ========================  =================================================
    ``NAME.gds``              KLayout, which merges ``6_final.def`` with the
-                             kit's cell layouts and, at the top, with the
-                             partition's GDS
+                             cell layouts of the kit and, at the top, with
+                             the partition GDS
    ``NAME.lef``              the router, from ``6_final.odb`` in the session
                              of the slow model, with each layer that the
                              block occupies obstructed
-   ``NAME_CORNER.lib``       the router's ``write_timing_model`` on
+   ``NAME_CORNER.lib``       ``write_timing_model`` in the router, on
                              ``6_final.odb`` and ``NAME.spef``
    ``NAME.v``                the final stage, without tap and fill cells
-   ``NAME.spef``             OpenROAD's extraction of ``6_final.def`` with the
-                             kit's RC rules and via resistances
+   ``NAME.spef``             the OpenROAD extraction of ``6_final.def`` with
+                             the RC rules and via resistances of the kit
                              (``flow/extract.tcl``), as sign-off extracts,
                              one file for all corners
    ``NAME_MODE_CORNER.sdc``  OpenROAD (``flow/views_sdc.tcl``), which reads
-                             ``NAME.v`` and ``NAME.spef`` with that corner's
-                             Liberty, then the mode's committed constraints,
-                             and writes them back with ``write_sdc``
+                             ``NAME.v`` and ``NAME.spef`` with the Liberty of
+                             that corner, then the committed constraints of
+                             the mode, and writes them back with
+                             ``write_sdc``
    ========================  =================================================
 
-The top's netlist names the partitions as ``dpoa_stream`` cells, so a flat
-netlist needs both files, and a flat timing run reads the partition's SPEF
-once for each instance (``read_spef -path``), as ``make checks`` does. The
-top's layout is built around budget views of the partition that are not handed
-off (*Partition port budgets*, How the top holds the budgets).
+The top netlist names the partitions as ``dpoa_stream`` cells, so a flat
+netlist needs both files. A flat timing run reads the partition SPEF once for
+each instance (``read_spef -path``), as ``make checks`` does. The top layout
+is built around budget views of the partition that are not handed off
+(*Partition port budgets*, How the top holds the budgets).
 
 Hand-off timing models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each model is timed as sign-off times its level, on the final database with
-``NAME.spef`` behind the built clock tree, that corner's cell libraries and
-the register file view, and at the top with the partition's hand-off model of
-the same corner. Each corner has a session to itself, because with several
-corners loaded the timer gives the fast model the slow clock-to-output. The
-session takes the fast grade's functional constraints less
-``set_driving_cell``, which the timer would otherwise count into each arc.
-Models written from the nominal grade's constraints differed at SS and FF in
-their library name alone (``diff``, with TT not compared), so one set serves
-both grades.
+A model is timed as sign-off times its level. Its session reads the final
+database with ``NAME.spef`` behind the built clock tree, the cell libraries of
+its corner and the register file view, and at the top the hand-off model of
+the partition at the same corner. Each corner has a session to itself, because
+with several corners loaded the timer gives the fast model the slow
+clock-to-output. The session takes the functional constraints of the fast
+grade less ``set_driving_cell``, which the timer would otherwise count into
+each arc. Models written from the constraints of the nominal grade differed at
+SS and FF in their library name alone (``diff``, with TT not compared). One
+set of models therefore serves both grades.
 
 The ``minimum_period`` on ``clk`` is the clock period less the worst setup
 slack between two registers or macro pins of the level, with the 25 ps setup
-uncertainty counted and port paths left out. ``make check-min-period``, part
-of ``make checks``, holds the figure of each model at or below the period of
-each grade that the table gives it. The sign-off column is 750 ps less the
-worst setup slack, in sign-off's timing at the fast grade, of an endpoint
-whose worst path starts at a register.
+uncertainty counted and port paths left out. ``make check-min-period``, which
+is part of ``make checks``, holds the figure of a model at or below the period
+of each grade that the table gives it. The sign-off column is 750 ps less the
+worst setup slack in the sign-off timing at the fast grade, taken over the
+endpoints whose worst path starts at a register.
 
 .. The minimum period check reads the grades of each model from this table.
 
@@ -409,8 +417,8 @@ whose worst path starts at a register.
      - nominal, fast
 
 The models read 0.5 to 3.3 ps above sign-off, on the pessimistic side, because
-the two timers calculate delays differently. Reading sign-off's constraints
-and cell libraries into the model's session left the figure unchanged at SS
+the two timers calculate delays differently. Reading the sign-off constraints
+and cell libraries into the model session left the figure unchanged at SS
 (*Release 1.8.1 run*, What the model's session read against sign-off).
 
 Speed grades
@@ -435,18 +443,18 @@ that it times the model with.
 The committed constraints are ``constraints/NAME.func.sdc``,
 ``constraints/NAME_fast.func.sdc`` and ``constraints/NAME.shift.sdc``. The
 margin of the fast grade lies in the paths inside the partition and in the
-top's paths. The partition's port paths keep none, because each is judged
-against its budget at each grade (*Partition port budgets*).
+paths of the top. The port paths of the partition keep none, because they are
+judged against their budgets at each grade (*Partition port budgets*).
 
 Constraints
 ~~~~~~~~~~~
 
-The committed constraints source sign-off's helper and count each port budget
-from the register nearest the mean clock arrival (``at_mean_arrival``), which
-only a timer that sees the built tree can find. The hand-off files hold the
-budgets as numbers, each with that register's clock pin as ``-reference_pin``,
-and source nothing, so any timer can read them with the views alone. The head
-of each file names its register.
+The committed constraints source the sign-off helper and count each port
+budget from the register nearest the mean clock arrival (``at_mean_arrival``).
+Only a timer that sees the built tree can find that register. The hand-off
+files hold the budgets as numbers, with the clock pin of that register as
+``-reference_pin``, and source nothing. Any timer can therefore read them with
+the views alone. The head of each file names its register.
 
 .. table:: Reference registers of the hand-off constraints (release 1.8.1 run)
 
@@ -470,8 +478,8 @@ The functional rows hold for ``func`` and ``fast_func``, since the clock
 arrivals do not depend on the period, and name the registers that sign-off
 takes. The register nearest the mean moves with any change in the extracted
 wires, and the names hold for these views only. A corner must be timed with
-its file, because a budget counts from the register's late or early arrival,
-whose spread differs from register to register.
+its file, because a budget counts from the late or early arrival of the
+register, and the spread between the two differs from register to register.
 
 In scan shift sign-off takes the register of its functional runs, and the
 shift rows differ from it (see *Status and open items*).
@@ -480,20 +488,20 @@ Checks
 ~~~~~~
 
 The table gives the checks of the views in the release 1.8.1 run. The first
-four are part of ``make checks``. The project's other checks
-read the GDS and netlist under their stage names (``6_final.gds``,
-``6_final.v``), of which the views are copies. The final stage's
-``6_final.spef`` is the router's extraction and is not handed off.
+four are part of ``make checks``. Our other checks read the GDS and netlist
+under their stage names (``6_final.gds``, ``6_final.v``), of which the views
+are copies. The ``6_final.spef`` of the final stage is the extraction of the
+layout tool and is not handed off.
 
 ``check-views`` (``make -f flow/flow.mk DESIGN=NAME check-views``) reads each
 hand-off constraint file back alone in a fresh OpenROAD session with the views
-and the corner's Liberty. It fails on a command that is not SDC (``source``
-among them), a Tcl variable, a port delay without a reference pin, a read
-error, or a ``check_setup`` report or worst slack (by 0.05 ps) other than the
-committed constraints give. ``check-flat`` times the flat design on the same
-netlists and SPEF and fails on a driver of a loaded net without parasitics.
-The top's flow reads the partition's LEF at each stage and its GDS in the
-merge, and nothing in this project reads the top's LEF.
+and the Liberty of the corner. It fails on a command that is not SDC
+(``source`` among them), a Tcl variable, a port delay without a reference pin,
+a read error, or a ``check_setup`` report or worst slack (by 0.05 ps) other
+than the committed constraints give. ``check-flat`` times the flat design on
+the same netlists and SPEF and fails on a driver of a loaded net without
+parasitics. The top flow reads the partition LEF at each stage and the
+partition GDS in the merge, and nothing in this project reads the top LEF.
 
 .. table:: Checks of the views
 
@@ -509,8 +517,9 @@ merge, and nothing in this project reads the top's LEF.
                             at SS and FF at both grades, and at most 0.4 ps
                             optimistic
    ``check-min-period``     all models below both periods
-   sign-off's DRC and LVS   pass in all four sign-off runs
-   ``cmp`` of the LEFs      both equal release 1.8's and 1.7's byte for byte
+   sign-off DRC and LVS     pass in all four sign-off runs
+   ``cmp`` of the LEFs      both equal those of releases 1.8 and 1.7 byte
+                            for byte
    =======================  ==================================================
 
 The other checks of ``make checks`` are ``check-ir`` at both grades, the scan
@@ -518,25 +527,25 @@ flush through the final netlists, the four-state reset runs, the floorplan and
 target checks, the window of the fast budgets, the hold at the register file
 inputs, equivalence of the final partition netlist, the fixed latencies and
 the lockstep check of the clock gating. ``make checks-fail`` runs each check
-on a bad input, which it must fail.
+on a bad input of its own, which the check must fail.
 
 The timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``check-model`` (``DESIGN=dpoa_top``, with ``FLAT_GRADE=fast`` for the fast
-grade) times the top on the partition's slow and fast models, as the top's
-final reports and sign-off do, and compares the worst slack at each partition
-port over the eight instances with that of flat timing, both on the views'
-extraction. It compares setup and hold at SS and hold at FF, which judge the
-budgets, and leaves out setup at FF, which keeps at least 196.8 ps at 750 ps
-(221.8 ps at 800 ps). The top's
-port budgets count from the register that flat timing chose at the same
-corner, so that the scan ports differ by the model alone.
+grade) times the top on the slow and fast models of the partition, as sign-off
+and the final reports of the top do. It compares the worst slack at each
+partition port over the eight instances with that of flat timing, both on the
+extraction of the views. The comparison covers setup and hold at SS and hold
+at FF, which judge the budgets. It leaves out setup at FF, which keeps at
+least 196.8 ps at 750 ps (221.8 ps at 800 ps). The top port budgets count from
+the register that flat timing chose at the same corner, so the scan ports
+differ by the model alone.
 
 .. The model check reads both limits from the next sentence.
 
-The model must agree with flat timing on each port group at SS and FF within
-5 ps on the optimistic side and 10 ps on the pessimistic side, where the model
+The model must agree with flat timing on each port group at SS and FF within 5
+ps on the optimistic side and 10 ps on the pessimistic side, where the model
 is optimistic when its slack is the higher. ``check-model`` fails on a group
 beyond either limit, and where the model passes a port that flat timing fails.
 
@@ -559,40 +568,41 @@ beyond either limit, and where the model passes a port that flat timing fails.
 
 ``in_*`` stands for ``in_valid``, ``in_sop``, ``in_eop`` and ``in_data``,
 and ``out_*`` for ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last`` and
-``out_data``. The model
-is at most 0.4 ps optimistic and 0.5 ps pessimistic, and in each group both
-find the worst port at the same instance. Setup at 750 ps is 50.0 ps lower,
-and 25.0 ps lower at ``scan_out``, whose top ports have 375 ps outside at the
-fast grade against 400 ps. ``scan_en`` is held low by case analysis in the
-functional mode and is not timed, and the scan inputs take no setup check.
+``out_data``. The model is at most 0.4 ps optimistic and 0.5 ps pessimistic,
+and in each group both find the worst port at the same instance. Setup at
+750 ps is 50.0 ps lower, and 25.0 ps lower at ``scan_out``, whose top ports
+have 375 ps outside at the fast grade against 400 ps. ``scan_en`` is held low
+by case analysis in the functional mode and is not timed, and the scan inputs
+take no setup check.
 
-Both sides must be extracted alike. Against flat timing on the router's
-extraction the same models failed the check, 5.1 ps optimistic on ``rst_n``
-and 5.9 ps on ``out_req`` setup at SS (run record *Release 1.8.1 run*).
+Both sides must be extracted alike. Against flat timing on the extraction of
+the layout tool the same models failed the check. They were 5.1 ps optimistic
+on ``rst_n`` and 5.9 ps on ``out_req`` setup at SS (run record
+*Release 1.8.1 run*).
 
 Estimates
 ~~~~~~~~~
 
 The 32 register files have no layout in the kit. They are empty cells in both
-GDS files, and the chip must put the real macro's layout in their place before
-its DRC and LVS. Their timing is the kit's typical view, derated by 10% at all
-corners, and each figure that rests on it is an estimate. That covers the
-paths that start or end at a register file and, through the load of their
-clock pins on the port gates, the insertion at SS and FF. Their power comes
-from the same view, and all power and IR figures are estimates.
-``check-views`` found no port path of the partition that reaches a register
-file, so the models' port arcs, the top's timing on them and the comparison
-above do not rest on that view.
+GDS files, and the chip must put the layout of the real macro in their place
+before its DRC and LVS. Their timing is the typical view of the kit, derated
+by 10% at all corners, and any figure that rests on it is an estimate. That
+covers the paths that start or end at a register file and, through the load of
+their clock pins on the port gates, the insertion at SS and FF. Their power
+comes from the same view, and all power and IR figures are estimates.
+``check-views`` found no partition port path that reaches a register file. The
+port arcs of the models, the top timing on them and the comparison above
+therefore do not rest on that view.
 
 Status and open items
 ---------------------
 
-In the release 1.8.1 run all four configurations give SIGNOFF PASS, and the
+In the release 1.8.1 run all four configurations gave SIGNOFF PASS, and the
 block is signed off at 1.25 GHz and at the fast grade. Setup is worst at SS
-and hold at FF in each run. The top's worst paths are named in
-*Partition port budgets* (Flat timing by instance), and the partition's worst
-setup path among the weaknesses below. ``make checks`` passed,
-and ``make checks-fail`` saw each check fail on its bad input.
+and hold at FF in each run. The worst paths of the top are named in
+*Partition port budgets* (Flat timing by instance), and the worst setup path
+of the partition is among the weaknesses below. ``make checks`` passed, and
+``make checks-fail`` saw each check fail on its bad input.
 
 .. table:: Sign-off of the release 1.8.1 run
 
@@ -606,11 +616,11 @@ and ``make checks-fail`` saw each check fail on its bad input.
    ``dpoa_top_fast``, 750 ps     PASS     30      +30.6       +9.4
    ============================  =======  ======  ==========  ==========
 
-Three targets of revision D are still missed, and no target of the fast grade.
-Each stands in ``signoff/pending`` with its figure, and none keeps sign-off
-from passing. All ports are within their budgets. The trees and hold do not
-depend on the period, so each figure holds at both grades. Revision E made no
-attempt on these targets.
+Three targets of revision D are still missed, and no target of the fast grade
+is missed. Each stands in ``signoff/pending`` with its figure, and none keeps
+sign-off from passing. All ports are within their budgets. Because the trees
+and hold do not depend on the period, these figures hold at both grades.
+Revision E made no attempt on these targets.
 
 .. list-table::
    :header-rows: 1
@@ -627,75 +637,75 @@ attempt on these targets.
      - 19.5 ps at SS and 20.1 ps at FF, since leaves of 28 registers took
        the mean insertion at SS from 221.4 to 206.3 ps
        (*Fast grade: closing 750 ps*, reve-2 and reve-4)
-     - at most release 1.6's 15.0 and 12.0 ps
+     - at most the 15.0 and 12.0 ps of release 1.6
    * - ``top_earliest_margins``
-     - at FF, ``rst_n`` 29.3 ps and ``scan_in`` 14.9 ps on sign-off's
-       extraction. On the router's extraction, on which release 1.6 was
-       measured, the release 1.8 run gave 34.3 and 19.7 ps
+     - at FF, ``rst_n`` 29.3 ps and ``scan_in`` 14.9 ps on the sign-off
+       extraction. On the extraction of the layout tool, on which release
+       1.6 was measured, the release 1.8 run gave 34.3 and 19.7 ps
        (*Release 1.8.1 run*).
-     - at least release 1.6's 35.4 and 27.9 ps
+     - at least the 35.4 and 27.9 ps of release 1.6
 
 These weaknesses are known:
 
-* **Register files.** They are black boxes in the GDS with a typical-only
-  timing and power view, and all power and IR figures and all paths that
-  start or end at a register file are estimates (see *Estimates*).
-* **The flow's extraction.** The flow's stages and the top's budget views
-  time on the router's extraction, which reads 9.4% more capacitance than
-  sign-off's. There the earliest margins of the partition inputs read 4 to
-  5 ps higher and their hold slack 5 to 8 ps higher, while flat timing on
-  sign-off's extraction still meets hold (*Release 1.8.1 run*, The fix and
-  Flat timing on sign-off's extraction).
-* **The top's flow is sensitive to its inputs.** Budget views made from the
-  hand-off models, which differ by at most 0.6 ps on an arc, took the top's
-  global route to -38.3 ps (*Release 1.8.1 run*, The fix). The top's tree
-  builder changed its root and depth with small changes in the partition's
-  model, and the root and the partition's leaf size are fixed in the
-  settings (*Fast grade: closing 750 ps*).
-* **Timing models.** Each ``minimum_period`` lies 0.5 to 3.3 ps above
-  sign-off's figure (*Release 1.8.1 run*, The fix). Apart from
+* **Register files.** They are black boxes in the GDS, with a typical-only
+  timing and power view, so all power and IR figures and all paths that start
+  or end at a register file are estimates (see *Estimates*).
+* **Extraction in the flow.** The flow stages and the budget views of the top
+  are timed on the extraction of the layout tool, which reads 9.4% more
+  capacitance than the sign-off extraction. On it the earliest margins of the
+  partition inputs read 4 to 5 ps higher and their hold slack 5 to 8 ps
+  higher, while flat timing on the sign-off extraction still meets hold
+  (*Release 1.8.1 run*, The fix and Flat timing on sign-off's extraction).
+* **The top flow is sensitive to its inputs.** Budget views made from the
+  hand-off models, which differ by at most 0.6 ps on an arc, took the
+  global route of the top to -38.3 ps (*Release 1.8.1 run*, The fix). The
+  tree builder changed the root and depth of the top tree with small
+  changes in the partition model, and the root and the partition leaf size
+  are fixed in the settings (*Fast grade: closing 750 ps*).
+* **Timing models.** Each ``minimum_period`` lies 0.5 to 3.3 ps above the
+  sign-off figure (*Release 1.8.1 run*, The fix). Apart from
   ``minimum_period``, nothing in this project checks the arcs of the
-  partition's TT model or of the top's models.
-* **The partition's worst setup path is a port path,** ``cfg_data[1]`` into
-  ``u_regs.cfg_data_q[1]`` at +6.9 ps at both grades, at its budget. The
-  fast budget of 460 ps leaves the same 290 ps inside at 750 ps as the
-  nominal 510 ps leaves at 800 ps (*Release 1.8 run*).
-* **Entry buffer.** The partition's entry buffer costs the top about 23 ps
-  of clock insertion. It was kept for the partition's insertion target
-  (*Clock trees by branch*, Attempts).
-* **IR model.** Sign-off joins the whole current of each partition at one
-  node (*Top sign-off*), and the partition's drop at 1.5 mW per register
-  file is its sign-off figure scaled, an estimate (see *Power*).
-* **Scan shift in the flow's timer.** The timer passes no edge through a
+  partition TT model or of the top models.
+* **The worst setup path of the partition is a port path,**
+  ``cfg_data[1]`` into ``u_regs.cfg_data_q[1]`` at +6.9 ps at both grades,
+  at its budget. The fast budget of 460 ps leaves the same 290 ps inside at
+  750 ps as the nominal 510 ps leaves at 800 ps (*Release 1.8 run*).
+* **Entry buffer.** The entry buffer of the partition costs the top about
+  23 ps of clock insertion. It was kept for the insertion target of the
+  partition (*Clock trees by branch*, Attempts).
+* **IR model.** Sign-off joins the whole current of a partition at one node
+  (*Top sign-off*), and the partition drop at 1.5 mW per register file is the
+  partition sign-off drop scaled with its power, an estimate (see *Power*).
+* **Scan shift in the flow timer.** The timer passes no edge through a
   clock gate whose test enable is held high. In scan shift ``check_setup``
   then reports 2,749 unconstrained endpoints in the partition and 1,134 in
-  the top, which sign-off times, and the registers behind the gates drop
-  out of the mean, so the hand-off files count shift budgets from other
-  registers than sign-off. With 4 ns budgets in a 10 ns period we did not
-  measure that difference.
+  the top, which sign-off times. The registers behind the gates also drop
+  out of the mean, and the hand-off files therefore count shift budgets
+  from other registers than sign-off does. With 4 ns budgets in a 10 ns
+  period we did not measure that difference.
 * **Mutant survivors.** One survivor remains at each level. Both were read
   against the RTL as changing no output, and no proof was run for them
   (*Mutant survivors*, Remaining survivors).
-* **Limits of the project's checks.** The lockstep check of the clock
-  gating compares with ``scan_en`` low and random stimulus on fixed seeds,
-  needs the repository's history and runs in ``make checks``, not in CI.
-  The workload run is 2,885 cycles from reset, and its read-side duty
-  includes the start of the loop. The floorplan check counts the spare
-  cells of each region and does not measure their distance to the logic.
-* **Spare clusters.** The partition's clusters are named for the units that
+* **Limits of our checks.** The lockstep check of the clock gating compares
+  with ``scan_en`` low and random stimulus on fixed seeds. It needs the
+  history of the repository and runs in ``make checks``, not in CI. The
+  workload run is 2,885 cycles from reset, and its read-side duty includes
+  the start of the loop. The floorplan check counts the spare cells of each
+  region and does not measure their distance to the logic.
+* **Spare clusters.** The partition clusters are named for the units that
   stood in their regions when the clusters were placed, and the release
   1.8.1 layout places those units differently (*Design plan*, Spare cells).
   A metal-only change must draw on the clusters nearest the logic that it
   touches, which may stand farther apart than the plan intended.
 * **Top outputs.** Their setup slack differs by timer, because flat timing
   counts from the early arrival of its reference register
-  (``u_link0.shadow_stream[66]`` at SS, ``[1]`` at FF) and credits the
-  clock path that it shares with the launching register, while sign-off
-  counts from the late arrival with no credit (*Release 1.7 run*, The top's
-  ports). In the top's sign-off the least ``irq`` setup slack is +189.7 ps
-  at 800 ps (``irq[0]``), and ``irq[4]`` keeps +214.4 and +189.4 ps at 800
-  and 750 ps. No flat session was run for that port after release 1.7, and
-  the top's final report lists only its worst endpoints.
+  (``u_link0.shadow_stream[66]`` at SS, ``[1]`` at FF) and credits the clock
+  path that it shares with the launching register, while sign-off counts from
+  the late arrival with no credit (*Release 1.7 run*, The top's ports). In the
+  top sign-off the least ``irq`` setup slack is +189.7 ps at 800 ps
+  (``irq[0]``), and ``irq[4]`` keeps +214.4 and +189.4 ps at 800 and 750 ps.
+  No flat session was run for that port after release 1.7, and the final
+  report of the top lists only its worst endpoints.
 * **Hold buffer on** ``scan_out[24]``. The path from ``u_stream6`` to that
   port passes a hold buffer (``hold2933``, a ``BUFx4`` behind
   ``load_slew3568``), although sign-off finds 76.6 ps of hold at FF on the
@@ -703,23 +713,23 @@ These weaknesses are known:
   507.9 ps outside the partition at 800 ps against the latest budget of
   550 ps. We did not trace which round added it.
 
-Sign-off's pass has limits, which its reports state and which the chip must
+The sign-off pass has limits, which its reports state and which the chip must
 cover:
 
-.. table:: What sign-off's report of the release 1.8.1 run leaves out
+.. table:: What the sign-off report of the release 1.8.1 run leaves out
 
    ===========  ==============================================================
    Check        Left out
    ===========  ==============================================================
-   DRC          The deck ran on a sample of windows, 36 of the partition's 84
-                and 171 of the top's 855. Markers in the rules that stock
-                blocks break too (18,880 in the partition, 139,167 at the
-                top) are not judged. The register files are taken as their
-                LEF pins.
-   LVS          The kit has no LVS deck. The GDS's metal and vias are traced
-                to the cells' pins and no device is extracted, and at the top
-                the partitions are traced to their pins and not checked
-                inside.
+   DRC          The deck ran on a sample of windows, 36 of 84 in the
+                partition and 171 of 855 at the top. Markers in the rules
+                that stock blocks break too (18,880 in the partition,
+                139,167 at the top) are not judged. The register files are
+                taken as their LEF pins.
+   LVS          The kit has no LVS deck. The metal and vias of the GDS are
+                traced to the cell pins and no device is extracted, and at
+                the top the partitions are traced to their pins and not
+                checked inside.
    antenna      not checked, since the kit has no antenna rules
    equivalence  compared with ``scan_en`` low only, and the ``scan_out``
                 outputs are not compared. In the partition 227 of 10,868

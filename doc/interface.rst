@@ -1,12 +1,13 @@
 Ports, registers and behaviour
 ==============================
 
-This document says what is seen at the ports and registers of both levels,
-cycle by cycle, so that a bench or a model can be written from it alone.
-Everything runs on the rising edge of ``clk``. "Cycle n" is the clock period
-in which a value is on a pin or in a register. A register that is loaded at
-the end of cycle n holds the new value in cycle n+1. All counters wrap at
-their width unless saturation is stated.
+Both levels, the stream partition ``dpoa_stream`` and the top ``dpoa_top``,
+run on the rising edge of ``clk``. "Cycle n" is the clock period in which a
+value is on a pin or in a register. A register that is loaded at the end of
+cycle n holds the new value in cycle n+1. All counters wrap at their width
+unless saturation is stated. The behaviour at the ports and registers of
+both levels is given below cycle by cycle, fully enough for a testbench or a
+model to be written from it alone.
 
 Byte ``i`` of a 64-bit word is bits ``8i+7`` to ``8i``. Lane ``n`` of a PHY
 word is bits ``16n+15`` to ``16n``.
