@@ -34,15 +34,18 @@ the ``alarm`` port, back to register outputs::
    cone gates: 22
    new nets: 22
 
-The goals in the ECO's sign-off configuration were set from this count
-before the ECO's first sign-off run. The first runs of the ECO stage had been
-made by then, and the goals were not moved after any run. They allow 26 cells
-plus a quarter for buffers (32 added at most) and no moved start cell. They
-also allow 62 rerouted nets at most: the 26 new nets, the 16 register outputs
-that the cones read, a clock, scan enable and scan net for each new flop, the
-chain's next link, the alarm net and the two nets of the old alarm gates. In
-the ECO's sign-off, equivalence of the final netlist with the patched netlist
-shows that no other endpoint changed.
+The goals in the ECO's sign-off configuration were set from this count before
+the ECO's first sign-off run. The first runs of the ECO stage had been made by
+then, and the goals were not moved after any run. They allow 26 cells plus a
+quarter for buffers (32 added at most) and no moved start cell. They also
+allow 62 rerouted nets at most. The count behind that figure is the 26 new
+nets, the 16 register outputs that the cones read, a clock, scan enable and
+scan net for each new flop, the chain's next link, the alarm net and the two
+nets of the old alarm gates, 58 in all. The comment in the ECO's configuration
+lists the same nets, gives their sum as 57, which is a slip, and leaves "a
+few" for buffers that isolate new loads. The goal therefore left four nets for
+such buffers. In the ECO's sign-off, equivalence of the final netlist with the
+patched netlist shows that no other endpoint changed.
 
 The layout stage
 ----------------
