@@ -9,20 +9,60 @@ the plan's 22,000. We synthesized it at three values of ``SDP_WORDS``:
    :header-rows: 1
 
    * - ``SDP_WORDS``
-     - Partition cells
+     - Partition cells, first synthesis
+     - Partition cells, rerun at 29c12ef
    * - 8
      - 8,712
+     - 8,908
    * - 16 (planned)
      - 9,847
+     - 9,824
    * - 24
      - 10,830
+     - 10,619
 
-The loop's two 16x32 multipliers (3,666 cells) and the secondary store (2,328
-cells, 1,229 flip-flops at 16 words) make up over half of it. The rest is the
-ingress (1,479), the loop's adders and counters (1,455), the elastic buffer's
-pointers and pin registers (875), the egress (605) and the registers (271).
-The data path is mostly wide registers and multiplexers, which the estimate of
-0.12 um2 a cell, based on random logic, did not foresee.
+The first synthesis ran from a set-up that was never committed, and no kept
+output holds its three figures. The flow's synthesis script of commit 29c12ef
+does not reproduce them on the same RTL. The rerun column gives that script's
+flat synthesis, cells without the four SRAMs. At 24 words its netlist is byte
+for byte the flow's own.
+
+We counted the units in one synthesis of commit 29c12ef at 16 words, run with
+the flow's synthesis script but with every module kept. Logic was still
+optimized across the module borders, and each cell was then counted in the
+module that holds it, so the run has the same count of every cell type as the
+flow's flat synthesis of the same RTL. It gives 9,824 cells besides the four
+SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - the loop's two 16x32 multipliers
+     - 3,404
+   * - secondary store (1,229 flip-flops, 32 clock gates)
+     - 2,104
+   * - the loop's adders and counters
+     - 1,276
+   * - ingress
+     - 936
+   * - elastic buffer (pointers and pin registers)
+     - 892
+   * - egress
+     - 517
+   * - configuration registers
+     - 203
+   * - between the units, at the partition level
+     - 492
+   * - total
+     - 9,824
+
+The loop's adders and counters are its cells other than the multipliers. The
+cells between the units are mostly inverters (292). The multipliers and the
+store make up over half of the partition. The data path is mostly wide
+registers and multiplexers, which the estimate of 0.12 um2 a cell, based on
+random logic, did not foresee.
 
 We set ``SDP_WORDS`` to 24, the value in the accepted range nearest 22,000.
 The flow's synthesis of that RTL gives 10,619 cells, the figure that sign-off
