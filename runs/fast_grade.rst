@@ -198,11 +198,13 @@ configurations.
        earlier.
    * - reve-2
      - both write pair groups always split (``CLOCK_GATE_SPLIT_GROUPS``)
-     - Advance 46.6 ps at FF. Both levels closed 750 ps (flat +16.5 ps into
-       the instances, +20.3 ps on the top's paths), but the top failed
+     - Advance 46.6 ps at FF. Both levels closed 750 ps in their flows
+       (+16.5 ps in the partition, +20.3 ps in the top), but the top failed
        sign-off's port skew at both grades: ``u_demux.irq[0]`` clocked
        40.6 ps after the mean, beyond 40 and 37.5 ps. The partition's mean
-       insertion came to 221.4 ps, above revision D's 217 ps.
+       insertion came to 221.4 ps, above revision D's 217 ps, and the skew
+       among its registers to 12.1 ps at SS and 15.8 ps at FF (rerun of
+       reve-2, below).
    * - reve-3
      - the tree's nets kept from timing repair
      - Setup repair's last steps had buffered the 22 um leaf wire to
@@ -222,6 +224,29 @@ configurations.
      - Pins at 182.8 to 192.2 ps, top mean 389.3 ps, skew 20.1 ps. All
        timing checks of the four configurations pass. This is the release
        layout.
+
+The reports of reve-2 were not kept, and its skew was read later on a rerun.
+Commit 997dcae brought in ``CLOCK_GATE_SPLIT_GROUPS`` together with the leaf
+size of reve-4, so it was built again with the leaf size left to the tree
+builder, at 4 threads::
+
+   make THREADS=4 CTS_CLUSTER_SIZE= stream-final
+
+The rerun took 32 seconds, synthesis included, and it reproduced reve-2. Its
+final stage gave setup +16.5 ps at SS, hold +10.3 ps at FF and +32.1 ps at
+SS, 3395 um2 of cells and a mean insertion of 221.4 ps, as in the run table.
+``make clock-tree`` on its final layout gave the advance of 46.6 ps at FF and
+the skew::
+
+                                                        SS         FF
+   mean insertion                                    221.4      122.2
+     the final latency report's mean                 221.4      122.2
+   min insertion                                     214.8      113.4
+   max insertion                                     226.9      129.2
+   skew                                               12.1       15.8
+
+The commit also keeps the tree's nets from timing repair (reve-3's change),
+and the rerun still matched reve-2's figures.
 
 Closure by class
 ----------------

@@ -1,6 +1,6 @@
 run,level,change,stage reached,setup WNS SS (ps),setup TNS (ps),hold WNS FF (ps),hold WNS SS (ps),global route overflow,router markers,sign-off DRC markers,cell area incl. macros (um2),utilization (%),sign-off,record
 stream-1,dpoa_stream,first route; register file pairs abutted,detailed route,+29.6,0,+8.2,+31.3,0,6,not run,3382,52,not run,stream_route_sram_pins.rst
-stream-2,dpoa_stream,second register file pair on the 0.144 um track grid,GDS and views,+21.8 (sign-off +27.4),0,+10.4 (sign-off +10.2),+35.9 (sign-off +34.8),0,0,0 (13312 stock),3387,52.1,FAIL: ir 3.05 % VDD and 3.32 % VSS; record,stream_signoff.rst
+stream-2,dpoa_stream,second register file pair on the 0.144 um track grid,GDS and views,+21.8 (no report kept; sign-off +27.4),0,+10.4 (sign-off +10.2),+35.9 (sign-off +34.8),0,0,0 (13312 stock),3387,52.1,FAIL: ir 3.05 % VDD and 3.32 % VSS; record,stream_signoff.rst
 stream-3,dpoa_stream,M5 macro grid over the register files,GDS and views,+23.3 (sign-off +30.9),0,+7.3 (sign-off +6.6),+36.1,0,0,0 (stock markers not judged),3392,52.2,FAIL: ir 2.19 % VDD and 2.25 % VSS (record written),stream_signoff.rst
 top-1,dpoa_top,first route on the views of stream-2,GDS,+11.1,0,+13.8,+46.8,0,0,not run,60011,74,not run,
 top-2,dpoa_top,rebuilt on the views of stream-3,GDS,+11.9 (sign-off +12.7),0,+14.0 (sign-off +13.5),+44.6,0,0,3944 (M7.W.2 246; V6.S.1-2-3 3698),60018,74,FAIL: gatesim 18 items; ir 11.37 % VDD and 11.70 % VSS; drc; levels; record,top_signoff.rst
@@ -58,7 +58,7 @@ revd-top-1,dpoa_top,"top on revd-stream-3's views; constraints read on wires, no
 release-1.7 stream,dpoa_stream,make signoff from a clean checkout of 771426d; revision D tree,GDS and views,+18.0 (sign-off +21.6),0,+11.4 (sign-off +11.4),+35.1,0,0,0,3397,53.9,"PASS: 12.11 mW (logic 5.91), IR 0.32 % VDD and 0.26 % VSS",release_1_7.rst
 release-1.7 top,dpoa_top,"make signoff from a clean checkout of 771426d; each partition at its own run's 12.11 mW, the top 103.61 mW (own 6.74)",GDS and views,+42.0 (sign-off +48.7),0,+8.3 (sign-off +8.0),+26.4,0,0,0,58437,73,PASS: ir 0.96 % VDD and 1.16 % VSS; own checks and checks-fail pass,release_1_7.rst
 reve-1 stream,dpoa_stream,"synthesis and layout at the fast grade's constraints (750 ps) with the fast budgets",clock tree (stopped),not reached,,,,,,,not kept,,"not run: the register file advance 43.0 ps at FF with the fastest buffer, below 45 ps",fast_grade.rst
-reve-2 stream,dpoa_stream,"write pair groups always split (CLOCK_GATE_SPLIT_GROUPS)",GDS and views,+16.5,0,+10.3,+32.1,0,0,not run,3395,54,"timing passes at both grades; mean insertion 221.4 ps, above 217",fast_grade.rst
+reve-2 stream,dpoa_stream,"write pair groups always split (CLOCK_GATE_SPLIT_GROUPS)",GDS and views,+16.5,0,+10.3,+32.1,0,0,not run,3395,54,"timing passes at both grades; mean insertion 221.4 ps, above 217; skew 12.1 / 15.8 ps (read on a rerun)",fast_grade.rst
 reve-2 top,dpoa_top,"top on reve-2's views at 750 ps",GDS and views,+20.3,0,+8.1,+28.1,0,0,not run,58436,73,"FAIL: clocks, port skew 40.6 ps on u_demux.irq[0] (limit 40 and 37.5 ps)",fast_grade.rst
 reve-3 top,dpoa_top,"tree nets kept from timing repair",GDS and views,+14.9,0,+8.3,+27.8,0,0,not run,not kept,,"register furthest from the mean 19.6 ps at SS (flow)",fast_grade.rst
 reve-4 stream,dpoa_stream,"tree leaves of 28 registers (CTS_CLUSTER_SIZE)",GDS and views,+10.7,0,+11.8,+28.4,0,0,not run,not kept,,"mean insertion 206.3 ps, skew 19.5 / 20.1 ps",fast_grade.rst
