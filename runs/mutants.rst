@@ -328,8 +328,13 @@ When the proof does not finish, the mutant counts as a survivor and the draw
 does not take ``s3_size[5]`` in its place. The table gives the second run.
 
 The kill cycles in the table of readings come from simulator runs of the
-draws' mutated netlists on the ``enable`` run. Sign-off names ``enable`` as
-the killing run for all seven.
+draws' mutated netlists on the ``enable`` run. On 2026-12-25 we ran the five
+draws again at commit 84d4a0b, which added the second block
+(``signoff run signoff/dpoa_stream.toml --only mutants --seed N -j 6``). Each
+draw caught as many mutants as the table above gives with both blocks and left
+the same survivors. Sign-off names ``enable`` as the killing run for all nine
+mutants that the table of readings gives as killed, and its logs of those runs
+fail at the cycles given there.
 
 With the new vectors, ``signoff run signoff/dpoa_stream.toml --only
 lock,design,bench,coverage,mutants -j 8`` (default draw, 2026-12-24) passed
