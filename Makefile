@@ -141,3 +141,4 @@ include tests/latency.mk
 include tests/gating.mk
 include scripts/power.mk
 include scripts/clock_tree.mk
+include scripts/unit_places.mk

@@ -1,0 +1,117 @@
+# Demux stages and partition input pins along the column of the final top
+read_db $::env(PLACES_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set report [open $::env(PLACES_REPORT) w]
+
+proc um {value} {
+    format %.2f [expr {$value / $::dbu}]
+}
+
+# partition outlines and pitch
+set previous {}
+for {set i 0} {$i < 8} {incr i} {
+    set box [[$block findInst u_stream$i] getBBox]
+    set line "u_stream$i x [um [$box xMin]] to [um [$box xMax]], y [um [$box yMin]] to [um [$box yMax]],\
+        height [um [expr {[$box yMax] - [$box yMin]}]]"
+    if {$previous ne ""} {
+        append line ", pitch [um [expr {[$box yMin] - [$previous yMin]}]],\
+            channel below [um [expr {[$box yMin] - [$previous yMax]}]]"
+    }
+    puts $report $line
+    set previous $box
+}
+
+# in_ and cfg_ pins of each partition
+for {set i 0} {$i < 8} {incr i} {
+    set lows {}
+    set highs {}
+    set lefts {}
+    foreach iterm [[$block findInst u_stream$i] getITerms] {
+        if {![regexp {^(in_|cfg_)} [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend lows [$box yMin]
+        lappend highs [$box yMax]
+        lappend lefts [$box xMin]
+    }
+    set low [tcl::mathfunc::min {*}$lows]
+    set high [tcl::mathfunc::max {*}$highs]
+    set pins_x($i) [tcl::mathfunc::min {*}$lefts]
+    set pins_y($i) [expr {($low + $high) / 2.0}]
+    puts $report "u_stream$i in_/cfg_ pins: [llength $lows] at x [um $pins_x($i)], y [um $low] to [um $high],\
+        middle [um $pins_y($i)]"
+}
+
+# Registers of each stage copy, as data (the 64-bit word), valid (the word's valid strobes) and all
+set patterns {
+    R1        {^u_demux\.r1_}
+    R2        {^u_demux\.r2_}
+    R3_half0  {^u_demux\.g_half\[0\]\.r3_}
+    R3_half1  {^u_demux\.g_half\[1\]\.r3_}
+    R4_pair0  {^u_demux\.g_pair\[0\]\.r4_}
+    R4_pair1  {^u_demux\.g_pair\[1\]\.r4_}
+    R4_pair2  {^u_demux\.g_pair\[2\]\.r4_}
+    R4_pair3  {^u_demux\.g_pair\[3\]\.r4_}
+}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {stage pattern} $patterns {
+        if {![regexp $pattern $name]} continue
+        set box [$inst getBBox]
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        lappend cells($stage,all) $centre
+        if {[regexp {r[1-4]_data\[} $name]} {
+            lappend cells($stage,data) $centre
+        }
+        if {[regexp {r[12]_valid\$|r[34]_in_valid\[} $name]} {
+            lappend cells($stage,valid) $centre
+        }
+    }
+}
+
+foreach {stage pattern} $patterns {
+    foreach kind {data valid all} {
+        if {![info exists cells($stage,$kind)]} {
+            error "no $kind registers of $stage in $::env(PLACES_DB)"
+        }
+        set xs {}
+        set ys {}
+        foreach centre $cells($stage,$kind) {
+            lappend xs [lindex $centre 0]
+            lappend ys [lindex $centre 1]
+        }
+        set count [llength $xs]
+        set mean_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+        set mean_y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+        set centre_of($stage,$kind) [list $mean_x $mean_y]
+        puts $report "$stage $kind: $count registers, mean centre ([um $mean_x], [um $mean_y]),\
+            x [um [tcl::mathfunc::min {*}$xs]] to [um [tcl::mathfunc::max {*}$xs]],\
+            y [um [tcl::mathfunc::min {*}$ys]] to [um [tcl::mathfunc::max {*}$ys]]"
+    }
+}
+
+# distances between mean centres, and from R4 to the pins of its two partitions
+proc distance {label from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    puts $::report "$label: dx [um $dx], dy [um $dy], Manhattan [um [expr {$dx + $dy}]],\
+        straight [um [expr {hypot($dx, $dy)}]]"
+}
+
+foreach kind {data valid all} {
+    distance "R1 to R2 ($kind)" $centre_of(R1,$kind) $centre_of(R2,$kind)
+    for {set half 0} {$half < 2} {incr half} {
+        distance "R2 to R3_half$half ($kind)" $centre_of(R2,$kind) $centre_of(R3_half$half,$kind)
+    }
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set half [expr {$pair / 2}]
+        distance "R3_half$half to R4_pair$pair ($kind)" $centre_of(R3_half$half,$kind) $centre_of(R4_pair$pair,$kind)
+        foreach stream [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            distance "R4_pair$pair ($kind) to u_stream$stream pins" $centre_of(R4_pair$pair,$kind) \
+                [list $pins_x($stream) $pins_y($stream)]
+        }
+    }
+}
+close $report
