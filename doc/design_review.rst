@@ -179,9 +179,12 @@ the figures of the plan. The statuses come from the layouts of revision B.
        SS against an input budget with 40 ps in hand, and one budget would no
        longer fit all eight places.
      - serious
-     - A small cluster stands beside each R3 and R4 copy and beside the outer
-       pair registers of each assembler, found from the positions of the
-       partitions.
+     - A small cluster stands at the planned place of each R3 and R4 copy
+       and of the outer pair registers of each assembler, found from the
+       positions of the partitions. The placer has since kept R3 and R4
+       nearer the middle of the column, and in the release 1.8.1 layout the
+       clusters for R3 and for R4 of the outer pairs stand 43.4 to 80.9 um
+       from their registers (*Integration notes*, Spare cells).
      - the floorplan check, which counts the set of each strip on the placed
        and final top but does not measure distances
      - closed

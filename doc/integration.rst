@@ -281,9 +281,10 @@ gates, one scan flop and a tie. The mix and the places are derived in the
                                  ingress, secondary store, egress)
    top        216    26.6        in the west strip, a full one at R1 and
                                  R2 of the demux and a small one at each
-                                 copy of R3 and R4, and in the east strip,
-                                 two full and one small in the half of
-                                 each assembler
+                                 of the six places planned for the copies
+                                 of R3 and R4, and in the east strip, two
+                                 full and one small in the half of each
+                                 assembler
    =========  =====  ==========  ===========================================
 
 The spares are placed FIRM and the gates and ties are marked untouchable,
@@ -300,6 +301,82 @@ logic by hand onto the nearest clusters of the routed database and routes only
 the nets that changed, as the run record
 *ECO 2: truncated packet flag in metal alone* shows on the partition of
 release 1.5.
+
+The table below places the partition clusters against the units in the
+routed partition of the release 1.8.1 run, to help pick the clusters for such
+a change. ``make unit-places`` reads it from the database, and the figures
+are not checked. A unit's cells are its registers and clock gates, because
+only these keep the unit's name in the flat netlist of the partition.
+Combinational gates, the buffers and tree that the flow adds, fill, taps,
+ties, register files and the spares are left out. A distance is Manhattan,
+from the centre of the box around the cluster to the centre of a cell. The
+centre is given from the south-west corner of the partition and lies within
+0.3 um of the place that the *Design plan* gives (Spare cells). The nearest
+unit is the one with the most cells within 10 um of the centre, and for all
+five clusters it also holds the nearest cell.
+
+.. list-table:: Partition spare clusters in the release 1.8.1 layout
+   :header-rows: 1
+   :widths: 22 14 14 8 14 14 8
+
+   * - Cluster, centre (um)
+     - Named for
+     - Nearest, farthest cell (um)
+     - Cells within 10 um
+     - Nearest unit
+     - Nearest, farthest cell (um)
+     - Cells within 10 um
+   * - register block (14.1, 47.0)
+     - ``u_regs``
+     - 63.8, 104.7
+     - 0
+     - ``u_sdp_store``
+     - 0.4, 62.4
+     - 128
+   * - loop (17.1, 18.9)
+     - ``u_dpll``
+     - 62.2, 126.8
+     - 0
+     - ``u_sdp_store``
+     - 0.7, 83.1
+     - 256
+   * - ingress (58.1, 47.5)
+     - ``u_ingress``
+     - 1.8, 62.0
+     - 66
+     - ``u_sdp_store``
+     - 1.2, 79.0
+     - 113
+   * - secondary store (99.1, 41.6)
+     - ``u_sdp_store``
+     - 29.8, 114.0
+     - 0
+     - ``u_regs``
+     - 2.4, 38.8
+     - 39
+   * - egress (96.0, 11.9)
+     - ``u_egress``
+     - 29.8, 78.3
+     - 0
+     - ``u_dpll``
+     - 2.0, 57.9
+     - 58
+
+For example, a change in the loop should draw on the egress and secondary
+store clusters, which stand 2.0 and 4.5 um from the nearest ``u_dpll``
+register, and not on the loop cluster, 62.2 um away. Only the ingress cluster
+still has registers of its own unit within 10 um.
+
+Measured the same way at the top, the register nearest each cluster belongs to
+the unit that the cluster is named for. Against the registers of the stage
+that each demux cluster was placed for, the full cluster stands 0.8 um from
+the nearest register of R1 and R2, and the small clusters for R4 of
+``u_stream2`` to ``u_stream5`` stand 3.6 and 3.9 um from the nearest register
+of their copy. The clusters for both copies of R3 and for R4 of the outer
+pairs stand 43.4 to 80.9 um from theirs, because the placer keeps those copies
+near the middle of the column (*Design plan*, Top). The small clusters at the
+outer pair registers of the assemblers stand 25.8 um (``u_link0``) and 37.0 um
+(``u_link1``) from the nearest register of that pair.
 
 Views
 -----
@@ -601,8 +678,11 @@ In the release 1.8.1 run all four configurations gave SIGNOFF PASS, and the
 block is signed off at 1.25 GHz and at the fast grade. Setup is worst at SS
 and hold at FF in each run. The worst paths of the top are named in
 *Partition port budgets* (Flat timing by instance), and the worst setup path
-of the partition is among the weaknesses below. ``make checks`` passed, and
-``make checks-fail`` saw each check fail on its bad input.
+of the partition is among the weaknesses below. The worst hold path of the
+partition is a scan path, from the output of ``u_egress.merge_data[7]`` to the
+scan input of ``u_ebuf.pair0_data[37]``, at +10.5 ps at FF in both modes and
+at both grades. ``make checks`` passed, and ``make checks-fail`` saw each
+check fail on its bad input.
 
 .. table:: Sign-off of the release 1.8.1 run
 
@@ -670,6 +750,11 @@ These weaknesses are known:
   ``cfg_data[1]`` into ``u_regs.cfg_data_q[1]`` at +6.9 ps at both grades,
   at its budget. The fast budget of 460 ps leaves the same 290 ps inside at
   750 ps as the nominal 510 ps leaves at 800 ps (*Release 1.8 run*).
+* **Port registers of the partition.** The flow holds them to no place. In
+  the release 1.8.1 layout the input registers stand 23.0 to 56.2 um from
+  the west edge, the configuration registers 76.3 to 113.7 um, and the
+  output registers 43.7 to 91.6 um from the east edge (*Design plan*,
+  Pipelines). The budgets hold with these wires.
 * **Entry buffer.** The entry buffer of the partition costs the top about
   23 ps of clock insertion. It was kept for the insertion target of the
   partition (*Clock trees by branch*, Attempts).
@@ -694,9 +779,18 @@ These weaknesses are known:
   region and does not measure their distance to the logic.
 * **Spare clusters.** The partition clusters are named for the units that
   stood in their regions when the clusters were placed, and the release
-  1.8.1 layout places those units differently (*Design plan*, Spare cells).
-  A metal-only change must draw on the clusters nearest the logic that it
-  touches, which may stand farther apart than the plan intended.
+  1.8.1 layout places those units differently. Four of the five clusters
+  have no register of their own unit within 10 um (Spare cells). At the top
+  the clusters for R3 and for R4 of the outer pairs stand 43.4 to 80.9 um
+  from their registers. A metal-only change must draw on the clusters
+  nearest the logic that it touches, which may stand farther apart than the
+  plan intended.
+* **Demux stages.** The flow holds the demux to its strip but not R3 and R4
+  to their planned places. In the release 1.8.1 layout R4 of the outer
+  pairs stands 175.2 to 180.6 um from the pins of ``u_stream0`` and
+  ``u_stream7`` (*Design plan*, Pipelines). Flat timing meets in all eight
+  places with one set of budgets, but the wire from R4 differs by instance,
+  unlike the plan.
 * **Top outputs.** Their setup slack differs by timer, because flat timing
   counts from the early arrival of its reference register
   (``u_link0.shadow_stream[66]`` at SS, ``[1]`` at FF) and credits the clock

@@ -116,17 +116,33 @@ latency, which puts its answers in their slots.
    5       output register, on the ``out_`` pins at the east edge
    ======  ==================================================================
 
+These places are the plan. Inside the partition the flow holds no register to
+its place, and in the release 1.8.1 layout the input registers stand 23.0 to
+56.2 um from the west edge, the configuration registers 76.3 to 113.7 um, and
+the output registers 43.7 to 91.6 um from the east edge
+(``make unit-places``). The port budgets hold with these wires, and the worst
+setup path of the partition is ``cfg_data[1]`` into its register
+(*Integration notes*, Status and open items).
+
 Top
 ~~~
 
-The demux spaces its four stages along the west strip so that each partition
-sees the same wire from the last stage. R1 takes the router word at the middle
-of the west edge (cycle 1), and R2 holds it once more beside R1 with its HEC
-result, while the HopID is looked up and a configuration entry decoded (cycle
-2). R3 makes one copy for each half of the column at its middle, about 145 um
-from R2 (cycle 3). R4 makes one copy for each pair of partitions at the
-channel between them, about 73 um from R3 and 36 um (half a partition and half
-a channel) from the ``in_`` and ``cfg_`` pins of both (cycle 4).
+The demux has four stages in the west strip. R1 takes the router word at the
+middle of the west edge (cycle 1), and R2 holds it once more beside R1 with
+its HEC result, while the HopID is looked up and a configuration entry decoded
+(cycle 2). R3 makes one copy for each half of the column (cycle 3), and R4 one
+copy for each pair of partitions, which drives the ``in_`` and ``cfg_`` pins
+of both (cycle 4). We planned R3 at the middle of its half and R4 at the
+channel between its pair, so that every partition would see the same wire from
+R4. At the built pitch of 70.7 um those places lie 141.3 um from the middle of
+the column and 70.7 um from each other, and 35.3 um from the middle of the
+pins. The flow does not hold the stages there, and the placer keeps R3 and R4
+near the middle of the column (release 1.8.1 layout, ``make unit-places``).
+Measured along the column between the mean centres of the 64 data registers of
+each copy, R3 stands 39.3 and 45.5 um from R2, and R4 20.6 to 28.3 um from its
+R3. The middle of the pins lies 24.4 to 46.3 um from R4 at ``u_stream2`` to
+``u_stream5``, 109.9 and 104.5 um at ``u_stream1`` and ``u_stream6``, and
+180.6 and 175.2 um at ``u_stream0`` and ``u_stream7``.
 
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
@@ -323,11 +339,13 @@ synthesized (7,300 cells, 1,172 um2 of standard cells) takes about 1,550 um2
 once placed with its scan swap, and the two strips offer about 15,000 um2.
 
 The router port and ``clk`` enter at the middle of the west edge, and each PHY
-port leaves at the middle of its half on the east edge. The demux stages and
-the pair registers of the assemblers stand along the strips as given under
-Pipelines, which lets one input budget fit all eight places. The partition
-routes on M1 to M6 and the top on M1 to M7, and top-level signals may cross
-the partitions on M7.
+port leaves at the middle of its half on the east edge. The flow holds each
+unit to its strip (below) but not its register stages to the places given
+under Pipelines. In the release 1.8.1 layout the copies of R3 and R4 stand
+nearer the middle of the column than planned (Pipelines, Top), and one set of
+input budgets still holds in all eight places (*Partition port budgets*). The
+partition routes on M1 to M6 and the top on M1 to M7, and top-level signals
+may cross the partitions on M7.
 
 Each unit is held to its strip by a placement region, the demux to the west
 strip, ``u_link0`` to the south half of the east strip and ``u_link1`` to the
@@ -667,13 +685,16 @@ the clusters were placed. The placer has moved units since, and a change draws
 on the clusters nearest the logic that it touches, whatever their names.
 
 At the top, the demux has a full cluster beside R1 and R2 in the west strip
-and a small one beside each copy of R3 and R4. Each link assembler has two
-full clusters in its half of the east strip, beside its PHY port and the pair
-registers of the inner pair, at the 30% and 70% points of the span over which
-release 1.3 spread its logic. A small one stands at the pair registers of the
-outer pair. Without the small clusters a gate in front of the pins of
-``u_stream0`` would be built 190 um from R4 and back, some 450 ps at SS, far
-beyond the input budget.
+and a small one at each of the six places planned for the copies of R3 and R4.
+Each link assembler has two full clusters in its half of the east strip,
+beside its PHY port and the pair registers of the inner pair, at the 30% and
+70% points of the span over which release 1.3 spread its logic. A small one
+stands where the pair registers of the outer pair were planned. The small
+clusters serve a change in front of the partition pins. With R4 at its planned
+place and no small cluster, a gate in front of the pins of ``u_stream0`` would
+have been built 190 um from R4 and back, some 450 ps at SS, far beyond the
+input budget. The *Integration notes* (Spare cells) give how far the clusters
+stand from their registers in the release 1.8.1 layout.
 
 .. table:: Spare clusters at each level
 
