@@ -181,10 +181,11 @@ the figures of the plan. The statuses come from the layouts of revision B.
      - serious
      - A small cluster stands at the planned place of each R3 and R4 copy
        and of the outer pair registers of each assembler, found from the
-       positions of the partitions. The placer has since kept R3 and R4
-       nearer the middle of the column, and in the release 1.8.1 layout the
-       clusters for R3 and for R4 of the outer pairs stand 43.4 to 80.9 um
-       from their registers (*Integration notes*, Spare cells).
+       positions of the partitions. The flow does not hold R3 and R4 to
+       those places, and the placer keeps them nearer the middle of the
+       column. In the release 1.8.1 layout the clusters for R3 and for R4 of
+       the outer pairs stand 43.4 to 80.9 um from their registers
+       (*Integration notes*, Spare cells).
      - the floorplan check, which counts the set of each strip on the placed
        and final top but does not measure distances
      - closed

@@ -265,10 +265,10 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a late change in metal alone. They stand in
-clusters beside the logic that a change was expected to touch. A full cluster
-holds 26 gates, four scan flops and two tie cells, and a small one holds five
-gates, one scan flop and a tie. The mix and the places are derived in the
-*Design plan* (Spare cells).
+clusters where the plan expected the logic that a change would touch. A full
+cluster holds 26 gates, four scan flops and two tie cells, and a small one
+holds five gates, one scan flop and a tie. The mix and the places are derived
+in the *Design plan* (Spare cells).
 
 .. table:: Spare cells
 
@@ -302,18 +302,18 @@ the nets that changed, as the run record
 *ECO 2: truncated packet flag in metal alone* shows on the partition of
 release 1.5.
 
-The table below places the partition clusters against the units in the
-routed partition of the release 1.8.1 run, to help pick the clusters for such
-a change. ``make unit-places`` reads it from the database, and the figures
-are not checked. A unit's cells are its registers and clock gates, because
-only these keep the unit's name in the flat netlist of the partition.
-Combinational gates, the buffers and tree that the flow adds, fill, taps,
-ties, register files and the spares are left out. A distance is Manhattan,
-from the centre of the box around the cluster to the centre of a cell. The
-centre is given from the south-west corner of the partition and lies within
-0.3 um of the place that the *Design plan* gives (Spare cells). The nearest
-unit is the one with the most cells within 10 um of the centre, and for all
-five clusters it also holds the nearest cell.
+The table below places the partition clusters against the units in the routed
+partition of the release 1.8.1 run, to help pick the clusters for such a
+change. ``make unit-places`` reads the figures from the database, and no check
+compares them. A unit's cells are its registers and clock gates. Its
+combinational gates carry no unit name in the flat netlist of the partition,
+and the buffers and tree that the flow adds, fill, taps, ties, register files
+and the spares are left out. A distance is Manhattan, from the centre of the
+box around the cluster to the centre of a cell. The centre is given from the
+south-west corner of the partition and lies within 0.3 um in each coordinate
+of the point that the *Design plan* gives (Spare cells). The nearest unit is
+the one with the most cells within 10 um of the centre, and for all five
+clusters it also holds the nearest cell.
 
 .. list-table:: Partition spare clusters in the release 1.8.1 layout
    :header-rows: 1
@@ -374,9 +374,9 @@ the nearest register of R1 and R2, and the small clusters for R4 of
 ``u_stream2`` to ``u_stream5`` stand 3.6 and 3.9 um from the nearest register
 of their copy. The clusters for both copies of R3 and for R4 of the outer
 pairs stand 43.4 to 80.9 um from theirs, because the placer keeps those copies
-near the middle of the column (*Design plan*, Top). The small clusters at the
-outer pair registers of the assemblers stand 25.8 um (``u_link0``) and 37.0 um
-(``u_link1``) from the nearest register of that pair.
+near the middle of the column (*Design plan*, Pipelines). The small clusters
+for the outer pair registers of the assemblers stand 25.8 um (``u_link0``) and
+37.0 um (``u_link1``) from the nearest register of that pair.
 
 Views
 -----

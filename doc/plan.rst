@@ -147,9 +147,11 @@ R3. The middle of the pins lies 24.4 to 46.3 um from R4 at ``u_stream2`` to
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
 time of the partition. The answer then passes five stages in the east strip:
-the pair register, which takes the words of both partitions of a pair at the
-channel between them, the slot multiplexer, framing, the scrambler and the
-output register, the last four at the middle of the half beside the PHY port.
+the pair register, which takes the words of both partitions of a pair, planned
+at the channel between them, the slot multiplexer, framing, the scrambler and
+the output register, the last four planned at the middle of the half beside
+the PHY port. As for the demux, the flow holds the assemblers to their strips
+only.
 
 Fixed latencies
 ---------------
@@ -482,14 +484,15 @@ The partition budgets are ours, and one constraint set must hold in all eight
 placed contexts. The first set gave all partition ports 40% of the period
 outside, 320 ps, which leaves 455 ps inside after the 25 ps setup uncertainty.
 That is far more than the partition needs, because each port meets a register
-at the pin or passes a single gate on the way (the ``alarm`` OR of the flags,
-and the reset gating of the input strobes). After the first flat timing with
-extracted parasitics of both levels, the port groups were set once more from
-the outside delay that they actually see, worst over the eight instances.
-*Partition port budgets* gives the rule, the budget of each group and its
-worst flat slack before and after with the reason for each change, and how the
-top flow is held to the budgets. Flat timing checks each port in all eight
-instances against its budget at both corners.
+with at most a single gate on the way (the ``alarm`` OR of the flags, and the
+reset gating of the input strobes), and the registers were planned at the
+pins. After the first flat timing with extracted parasitics of both levels,
+the port groups were set once more from the outside delay that they actually
+see, worst over the eight instances. *Partition port budgets* gives the rule,
+the budget of each group and its worst flat slack before and after with the
+reason for each change, and how the top flow is held to the budgets. Flat
+timing checks each port in all eight instances against its budget at both
+corners.
 
 Power
 -----
@@ -690,16 +693,16 @@ Each link assembler has two full clusters in its half of the east strip,
 beside its PHY port and the pair registers of the inner pair, at the 30% and
 70% points of the span over which release 1.3 spread its logic. A small one
 stands where the pair registers of the outer pair were planned. The small
-clusters serve a change in front of the partition pins. With R4 at its planned
-place and no small cluster, a gate in front of the pins of ``u_stream0`` would
-have been built 190 um from R4 and back, some 450 ps at SS, far beyond the
-input budget. The *Integration notes* (Spare cells) give how far the clusters
-stand from their registers in the release 1.8.1 layout.
+clusters serve a change in front of the partition pins. In the first placement
+of the top, without them, a gate in front of the pins of ``u_stream0`` would
+have been built about 190 um from R4 and back, some 450 ps at SS, far beyond
+the input budget (*Design review*). The *Integration notes* (Spare cells) give
+how far the clusters stand from their registers in the release 1.8.1 layout.
 
 .. table:: Spare clusters at each level
 
    =========  ============================================  =====  ====  =====
-   Level      Clusters (centre of the cluster, um)          Cells  um2   Share
+   Level      Clusters (point packed around, um)            Cells  um2   Share
    =========  ============================================  =====  ====  =====
    partition  register block (14.3, 47.1), loop (17.4,      160    20.0  1.3%
               19.0), ingress (58.3, 47.5), secondary store

@@ -38,14 +38,16 @@ The goals in the ECO's sign-off configuration were set from this count before
 the ECO's first sign-off run. The first runs of the ECO stage had been made by
 then, and the goals were not moved after any run. They allow 26 cells plus a
 quarter for buffers (32 added at most) and no moved start cell. They also
-allow 62 rerouted nets at most. The count behind that figure is the 26 new
-nets, the 16 register outputs that the cones read, a clock, scan enable and
-scan net for each new flop, the chain's next link, the alarm net and the two
-nets of the old alarm gates, 58 in all. The comment in the ECO's configuration
-lists the same nets, gives their sum as 57, which is a slip, and leaves "a
-few" for buffers that isolate new loads. The goal therefore left four nets for
-such buffers. In the ECO's sign-off, equivalence of the final netlist with the
-patched netlist shows that no other endpoint changed.
+allow 62 rerouted nets at most. The comment in the ECO's configuration lists
+the nets behind that figure as the 26 new nets, the 16 register outputs that
+the cones read, a clock, scan enable and scan net for each new flop, the
+chain's next link, the alarm net and the two nets of the old alarm gates, "57
+in all", and "a few" for buffers that isolate new loads. Counted with three
+nets for each of the four flops, that list comes to 58, and the comment does
+not show how it reached 57. The four new flops sit on two leaf nets of the
+tree (below), so the list counts more clock nets than the change touches. In
+the ECO's sign-off, equivalence of the final netlist with the patched netlist
+shows that no other endpoint changed.
 
 The layout stage
 ----------------

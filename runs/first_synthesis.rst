@@ -59,7 +59,7 @@ SRAMs:
      - 9,824
 
 The loop's adders and counters are its cells other than the multipliers. The
-cells between the units are mostly inverters (292). The multipliers and the
+cells between the units are mostly inverters (296). The multipliers and the
 store make up over half of the partition. The data path is mostly wide
 registers and multiplexers, which the estimate of 0.12 um2 a cell, based on
 random logic, did not foresee.

@@ -68,11 +68,12 @@ placement. The first plan put the top's demux clusters near R1 and R2 only,
 with a mix of 26 gates a cluster. The independent review of the plan
 (*Design review*) showed that a gate in front of the pins of ``u_stream0``
 would then be built 188 um from its R4, and that ECO 1 needs 33 spare gates,
-most of them inverters. In the new plan, seven-cell clusters stand at each R3
-and R4 and at the assemblers' outer pair registers, and the full cluster gains
-NAND3, NOR3 and more inverters. The partition's clusters moved over the units
-as revision B places them. The floorplan check reports them on the placed and
-the final layouts::
+most of them inverters. In the new plan, seven-cell clusters stand where each
+R3 and R4 copy and the outer pair registers of the assemblers were planned,
+and the full cluster gains NAND3, NOR3 and more inverters. The flow does not
+hold those registers to their planned places (*Design plan*, Pipelines). The
+partition's clusters moved over the units as revision B places them. The
+floorplan check reports them on the placed and the final layouts::
 
    spare cells: 160, 20.0 um2
    spares in west-south: INVx1 8, BUFx2 1, NAND2x1 4, NOR2x1 4, NAND3x1 1, NOR3x1 1, AOI21x1 1, OAI21x1 1, AOI22x1 1, OAI22x1 2, XOR2x1 1, XNOR2x1 1, SDFHx1 4, tie 2

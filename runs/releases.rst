@@ -2,12 +2,11 @@ Releases
 ========
 
 Releases 1.0 to 1.8.1 were each made by one ``make signoff`` on a clean
-checkout of the commit below, and ``make signoff`` at that commit rebuilds
-it. Releases 1.8.2 and 1.8.3 change documents and records only, and hand off
-the views of release 1.8.1. Note that
-sign-off's lock check of an older commit compares it with today's lock, which
-has since gained the fast grade's limits files. The run record of each release
-gives its verdicts and figures.
+checkout of the commit below, and ``make signoff`` at that commit rebuilds it.
+Releases 1.8.2 to 1.8.4 change nothing that the flow builds, and hand off the
+views of release 1.8.1. Note that sign-off's lock check of an older commit
+compares it with today's lock, which has since gained the fast grade's limits
+files. The run record of each release gives its verdicts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +80,18 @@ gives its verdicts and figures.
      - none, since nothing built changed
    * - 1.8.3
      - E
-     - the commit that this file lands in
+     - 12a9e6e
      - documents and records only, with figures from the release 1.8.1
        run. The plan, the port budgets and the integration notes describe
        the block as it stands, and their history moved to the run records.
+     - none, since nothing built changed
+   * - 1.8.4
+     - E
+     - the commit that this file lands in
+     - documents and records, with figures from the release 1.8.1 run, and
+       a read-only report of the placement (``make unit-places``). Errata
+       in the run records, the plan and the integration notes, each
+       resolved against a kept output or a rerun of the same step or marked
+       as held by no kept output, and the spare clusters, demux stages and
+       partition port registers measured on the release 1.8.1 layout
      - none, since nothing built changed

@@ -1,6 +1,6 @@
 run,level,change,stage reached,setup WNS SS (ps),setup TNS (ps),hold WNS FF (ps),hold WNS SS (ps),global route overflow,router markers,sign-off DRC markers,cell area incl. macros (um2),utilization (%),sign-off,record
-stream-1,dpoa_stream,first route; register file pairs abutted,detailed route,+29.6,0,+8.2,+31.3,0,6,not run,3382,52,not run,stream_route_sram_pins.rst
-stream-2,dpoa_stream,second register file pair on the 0.144 um track grid,GDS and views,+21.8 (no report kept; sign-off +27.4),0,+10.4 (sign-off +10.2),+35.9 (sign-off +34.8),0,0,0 (13312 stock),3387,52.1,FAIL: ir 3.05 % VDD and 3.32 % VSS; record,stream_signoff.rst
+stream-1,dpoa_stream,first route; register file pairs abutted,detailed route,+29.6 (no report kept),0,+8.2 (no report kept),+31.3 (no report kept),0,6,not run,3382,52,not run,stream_route_sram_pins.rst
+stream-2,dpoa_stream,second register file pair on the 0.144 um track grid,GDS and views,+21.8 (no report kept; sign-off +27.4),0,+10.4 (no report kept; sign-off +10.2),+35.9 (no report kept; sign-off +34.8),0,0,0 (13312 stock),3387,52.1,FAIL: ir 3.05 % VDD and 3.32 % VSS; record,stream_signoff.rst
 stream-3,dpoa_stream,M5 macro grid over the register files,GDS and views,+23.3 (sign-off +30.9),0,+7.3 (sign-off +6.6),+36.1,0,0,0 (stock markers not judged),3392,52.2,FAIL: ir 2.19 % VDD and 2.25 % VSS (record written),stream_signoff.rst
 top-1,dpoa_top,first route on the views of stream-2,GDS,+11.1,0,+13.8,+46.8,0,0,not run,60011,74,not run,
 top-2,dpoa_top,rebuilt on the views of stream-3,GDS,+11.9 (sign-off +12.7),0,+14.0 (sign-off +13.5),+44.6,0,0,3944 (M7.W.2 246; V6.S.1-2-3 3698),60018,74,FAIL: gatesim 18 items; ir 11.37 % VDD and 11.70 % VSS; drc; levels; record,top_signoff.rst

@@ -38,20 +38,20 @@ between the backs of the pairs. The pin channels stay 8.0 um.
      - +8.2
    * - second pair on the 0.144 um grid
      - 0
-     - +22.0 (no report kept)
+     - +22.0
      - +10.4
 
 The slack figures come from the flow's timing on extracted wires after
 detailed route (``reports/5_2_route_summary.txt``). The change in setup slack
 comes from a new placement after the floorplan change, not from the pins.
 
-The second route's +22.0 ps is held by no kept output, and neither is the
-+21.8 ps that the run table gives for the same run (stream-2). Its reports
-were not kept, and no commit holds its layout. Commit 3a03b13, the first to
-step the pairs at 24.768 um, also holds the M5 grid over the register files
-and the moved register file clock buffers of the next two runs. Rebuilt at 4
-threads on 2026-12-25, it gives layout stream-4 and that row of the run
-table::
+No report of either route was kept, and no commit holds either layout. The
+figures of both routes are therefore held by no kept output, and so are the
+run table's figures for them (stream-1 and stream-2, where the setup of the
+second route reads +21.8 ps). Commit 3a03b13, the first to step the pairs at
+24.768 um, also holds the M5 grid over the register files and the moved
+register file clock buffers of the next two runs. Rebuilt at 4 threads on
+2026-12-25, it gives layout stream-4 and that row of the run table::
 
    5_2_route_summary.txt:setup_wns_slow               22.6
    5_2_route_summary.txt:hold_wns_fast                10.2
@@ -59,5 +59,5 @@ table::
    6_final_summary.txt:hold_wns_fast                10.2
 
 For stream-4 the run table gives the final stage's figure, not the one after
-detailed route. The two figures of stream-2 may therefore come from the two
-stages, but no kept report shows it, and both stand as written.
+detailed route. The two setup figures of stream-2 may therefore come from the
+two stages, but no kept report shows it, and both stand as written.

@@ -8,8 +8,8 @@ proc um {value} {
     format %.1f [expr {$value / $::dbu}]
 }
 
-# A unit is represented by its registers and clock gates, the only cells that keep its name in the
-# flat netlist. Distances are Manhattan, from the middle of a cluster's box to each cell centre.
+# A unit is represented by its registers and clock gates, since its gates lose the unit name in
+# the flat netlist. Distances are Manhattan, from the middle of a cluster's box to each cell centre.
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
