@@ -147,11 +147,11 @@ R3. The middle of the pins lies 24.4 to 46.3 um from R4 at ``u_stream2`` to
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
 time of the partition. The answer then passes five stages in the east strip:
-the pair register, which takes the words of both partitions of a pair, planned
-at the channel between them, the slot multiplexer, framing, the scrambler and
-the output register, the last four planned at the middle of the half beside
-the PHY port. As for the demux, the flow holds the assemblers to their strips
-only.
+the pair register, which takes the words of both partitions of a pair, the
+slot multiplexer, framing, the scrambler and the output register. We planned
+the pair register at the channel between its partitions and the last four
+stages at the middle of the half beside the PHY port. As for the demux, the
+flow holds the assemblers to their strips only.
 
 Fixed latencies
 ---------------
@@ -694,10 +694,12 @@ beside its PHY port and the pair registers of the inner pair, at the 30% and
 70% points of the span over which release 1.3 spread its logic. A small one
 stands where the pair registers of the outer pair were planned. The small
 clusters serve a change in front of the partition pins. In the first placement
-of the top, without them, a gate in front of the pins of ``u_stream0`` would
-have been built about 190 um from R4 and back, some 450 ps at SS, far beyond
-the input budget (*Design review*). The *Integration notes* (Spare cells) give
-how far the clusters stand from their registers in the release 1.8.1 layout.
+with spares, when the demux had clusters only beside R1 and R2, a gate in
+front of the pins of ``u_stream0`` would have been built 188 um from R4 and
+back, some 450 ps at SS, far beyond the input budget (*Design review*,
+Revision B). No kept layout holds that placement. The *Integration notes*
+(Spare cells) give how far the clusters stand from their registers in the
+release 1.8.1 layout.
 
 .. table:: Spare clusters at each level
 

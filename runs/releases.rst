@@ -90,8 +90,9 @@ files. The run record of each release gives its verdicts and figures.
      - the commit that this file lands in
      - documents and records, with figures from the release 1.8.1 run, and
        a read-only report of the placement (``make unit-places``). Errata
-       in the run records, the plan and the integration notes, each
-       resolved against a kept output or a rerun of the same step or marked
-       as held by no kept output, and the spare clusters, demux stages and
-       partition port registers measured on the release 1.8.1 layout
+       in the run records, the plan, the integration notes, the design
+       review and the README, each resolved against a kept output or a
+       rerun of the same step or marked as held by no kept output, and the
+       spare clusters, demux stages and partition port registers measured
+       on the release 1.8.1 layout
      - none, since nothing built changed

@@ -47,11 +47,11 @@ comes from a new placement after the floorplan change, not from the pins.
 
 No report of either route was kept, and no commit holds either layout. The
 figures of both routes are therefore held by no kept output, and so are the
-run table's figures for them (stream-1 and stream-2, where the setup of the
-second route reads +21.8 ps). Commit 3a03b13, the first to step the pairs at
-24.768 um, also holds the M5 grid over the register files and the moved
-register file clock buffers of the next two runs. Rebuilt at 4 threads on
-2026-12-25, it gives layout stream-4 and that row of the run table::
+slack figures of the run table for them (stream-1 and stream-2, where the
+setup of the second route reads +21.8 ps). Commit 3a03b13, the first to step
+the pairs at 24.768 um, also holds the M5 grid over the register files and the
+moved register file clock buffers of the next two runs. Rebuilt at 4 threads
+on 2026-12-25, it gives layout stream-4 and that row of the run table::
 
    5_2_route_summary.txt:setup_wns_slow               22.6
    5_2_route_summary.txt:hold_wns_fast                10.2
