@@ -52,10 +52,17 @@ proc join_unit_regions {} {
     }
 
     set parent {}
+    # Each name on the way is pointed at the root, which keeps the chains short in a flat netlist,
+    # where nearly every free cell joins one chain
     proc root {name} {
         upvar parent parent
+        set path {}
         while {[dict get $parent $name] ne $name} {
+            lappend path $name
             set name [dict get $parent $name]
+        }
+        foreach step $path {
+            dict set parent $step $name
         }
         return $name
     }
