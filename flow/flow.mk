@@ -46,8 +46,8 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.
 $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,flow/$(DESIGN)/floorplan.tcl,$(PIN_PLAN)))
 $(eval $(call stage,2_2_pdn,$(RESULTS)/2_1_floorplan.odb,flow/$(DESIGN)/pdn.tcl))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS)/2_2_pdn.odb,flow/scan_swap.tcl))
-$(eval $(call stage,2_4_spares,$(RESULTS)/2_3_scan_swap.odb,flow/spares.tcl,flow/$(DESIGN)/spare_regions.tcl))
-$(eval $(call stage,3_1_global_place,$(RESULTS)/2_4_spares.odb,flow/global_place.tcl))
+$(eval $(call stage,2_4_spares,$(RESULTS)/2_3_scan_swap.odb,flow/spares.tcl,flow/$(DESIGN)/spare_regions.tcl flow/spare_cells.tcl))
+$(eval $(call stage,3_1_global_place,$(RESULTS)/2_4_spares.odb,flow/global_place.tcl,flow/$(DESIGN)/spare_regions.tcl flow/spare_cells.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_global_place.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,3_3_place,$(RESULTS)/3_2_scan_stitch.odb,flow/detailed_place.tcl))
 
@@ -200,6 +200,11 @@ ifeq ($(DESIGN),dpoa_top)
 	! CHECK_EDIT=tests/cases/floorplan_unit_in_channel.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_unit_strip.log 2>&1
 	grep -q 'FAIL: 1 cells of u_link0 stand outside its strip' $(LOGS)/check_fails_unit_strip.log
+	! CHECK_EDIT=tests/cases/floorplan_stage_off_channel.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_stage_place.log 2>&1
+	grep -E 'FAIL: u_demux.g_pair.0..r4_data.0.* stands [0-9.]+ um along the column from the middle of the channel above u_stream0' \
+	    $(LOGS)/check_fails_stage_place.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_stage_place.log) -eq 1 ]
 endif
 ifeq ($(DESIGN),dpoa_stream)
 	! CHECK_EDIT=tests/cases/floorplan_unmirrored_sram.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
@@ -208,6 +213,11 @@ ifeq ($(DESIGN),dpoa_stream)
 	! CHECK_EDIT=tests/cases/floorplan_grown_netlist.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_utilization.log 2>&1
 	grep 'FAIL: utilization .* outside the planned band' $(LOGS)/check_fails_utilization.log
+	! CHECK_EDIT=tests/cases/floorplan_port_register_inward.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_port_register.log 2>&1
+	grep -E 'FAIL: configuration register u_regs.cfg_data_q.1.* stands [0-9.]+ um from the west edge' \
+	    $(LOGS)/check_fails_port_register.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_port_register.log) -eq 1 ]
 endif
 	! CHECK_EDIT=tests/cases/vt_mix_all_slvt.tcl $(PNR_RUN) scripts/check_vt_mix.tcl > $(LOGS)/check_fails_vt.log 2>&1
 	grep -q 'FAIL: the SLVT share is over' $(LOGS)/check_fails_vt.log
@@ -219,11 +229,16 @@ check-fails: check-spare-fails
 check-spare-fails: $(CHECK_DEF) | $(LOGS)
 	! CHECK_EDIT=tests/cases/spares_region_removed.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_removed.log 2>&1
-	grep -E 'FAIL: region $(word 2,$(SPARE_CLUSTERS)) holds [0-9]+ spare NAND2x1, planned' $(LOGS)/check_fails_spares_removed.log
+	grep -E 'FAIL: cluster $(word 1,$(SPARE_CLUSTERS)) holds 0 spare NAND2x1, planned' $(LOGS)/check_fails_spares_removed.log
 	! CHECK_EDIT=tests/cases/spares_in_use.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_in_use.log 2>&1
 	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ drives net ' $(LOGS)/check_fails_spares_in_use.log
 	grep -E 'FAIL: spare spare_[a-z0-9_]+_nand2x1_[0-9]+ is SLVT' $(LOGS)/check_fails_spares_in_use.log
+	! CHECK_EDIT=tests/cases/spares_cluster_moved.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_spares_moved.log 2>&1
+	grep -E 'FAIL: spare cluster $(word 1,$(SPARE_CLUSTERS)) has 0 registers of .* within 10 um of its centre' \
+	    $(LOGS)/check_fails_spares_moved.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_spares_moved.log) -eq 1 ]
 	@echo "the spare cell check fails on its bad inputs"
 
 .PHONY: check-fails check-spare-fails

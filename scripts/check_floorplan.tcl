@@ -224,24 +224,25 @@ foreach inst [$block getInsts] {
 }
 
 # spare cells
-# Each logic region holds the planned set of every cluster that the flow puts there, none of it
-# SLVT. A spare's inputs hang on a spare tie, a gate's output is open, and a flop's output goes
-# only down its chain while its clock comes from clk.
+# Each cluster holds its planned set inside its logic region, none of it SLVT, and registers of the
+# unit or stage that it serves stand within 10 um of its centre (Manhattan, from the middle of the
+# cluster's box). A spare's inputs hang on a spare tie, a gate's output is open, and a flop's output
+# goes only down its chain while its clock comes from clk.
 source flow/$::env(DESIGN)/spare_regions.tcl
 set regions [spare_regions]
+set spare_reach 10.0
+set spare_near 4
 set planned [dict create]
-dict for {region box} $regions {
-    dict set planned $region [dict create]
-}
-foreach {cluster region fraction_x fraction_y kind} $::env(SPARE_CLUSTERS) {
+set cluster_region [dict create]
+set cluster_registers [dict create]
+foreach {cluster region place kind registers} $::env(SPARE_CLUSTERS) {
     if {![dict exists $regions $region]} {
         fault "spare cluster $cluster names no region of this level ($region)"
         continue
     }
-    foreach {function count} $::env(SPARE_SET_$kind) {
-        dict set planned $region $function [expr {[dict exists $planned $region $function] ?
-            [dict get $planned $region $function] + $count : $count}]
-    }
+    dict set cluster_region $cluster $region
+    dict set cluster_registers $cluster $registers
+    dict set planned $cluster [dict create {*}$::env(SPARE_SET_$kind)]
 }
 set clocked {}
 foreach sink [sinks [[$block findBTerm clk] getNet]] {
@@ -251,6 +252,7 @@ foreach sink [sinks [[$block findBTerm clk] getNet]] {
     }
 }
 set found [dict create]
+set cluster_boxes [dict create]
 set spare_count 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -267,18 +269,16 @@ foreach inst [$block getInsts] {
         set function tie
     }
     set box [$inst getBBox]
-    set home ""
-    dict for {region area} $regions {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-            set home $region
-            break
-        }
-    }
-    if {$home eq ""} {
-        fault "spare $name stands in no logic region"
+    if {![regexp {^spare_(.+)_(tie[0-9]+|[a-z0-9]+_[0-9]+)$} $name -> cluster] ||
+        ![dict exists $cluster_region $cluster]} {
+        fault "spare $name belongs to no planned cluster"
     } else {
-        dict incr found $home,$function
+        dict incr found $cluster,$function
+        dict lappend cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign [dict get $regions [dict get $cluster_region $cluster]] x0 y0 x1 y1
+        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+            fault "spare $name stands outside its logic region [dict get $cluster_region $cluster]"
+        }
     }
     if {![$inst isFixed]} {
         fault "spare $name is not fixed in place"
@@ -322,16 +322,50 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "spare cells: %d, %.1f um2" $spare_count $spare_area]
-dict for {region functions} $planned {
+
+# registers and clock gates by name, for the clusters' reach
+set register_centres {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|DHL|ICG)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend register_centres [list [string map {\\ {}} [$inst getName]] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+dict for {cluster functions} $planned {
     set line {}
     dict for {function count} $functions {
-        set have [expr {[dict exists $found $region,$function] ? [dict get $found $region,$function] : 0}]
+        set have [expr {[dict exists $found $cluster,$function] ? [dict get $found $cluster,$function] : 0}]
         lappend line "$function $have"
         if {$have != $count} {
-            fault "region $region holds $have spare $function, planned $count"
+            fault "cluster $cluster holds $have spare $function, planned $count"
         }
     }
-    puts "spares in $region: [join $line {, }]"
+    if {![dict exists $cluster_boxes $cluster]} {
+        puts "spares of $cluster: [join $line {, }]"
+        continue
+    }
+    set boxes [dict get $cluster_boxes $cluster]
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] +
+        [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] +
+        [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]) / 2.0}]
+    set near 0
+    foreach entry $register_centres {
+        lassign $entry name register_x register_y
+        if {abs($register_x - $x) + abs($register_y - $y) > $spare_reach * $dbu} continue
+        foreach prefix [split [dict get $cluster_registers $cluster] ,] {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                incr near
+                break
+            }
+        }
+    }
+    puts [format "spares of %s at (%.1f, %.1f) um: %s; %d registers of %s within %.0f um" $cluster [um $x] [um $y] \
+        [join $line {, }] $near [dict get $cluster_registers $cluster] $spare_reach]
+    if {$near < $spare_near} {
+        fault [format "spare cluster %s has %d registers of %s within %.0f um of its centre, fewer than %d" \
+            $cluster $near [dict get $cluster_registers $cluster] $spare_reach $spare_near]
+    }
 }
 
 if {[llength $faults]} {

@@ -109,3 +109,43 @@ puts "channels: [expr {[dict size $channel_cells] ? $channel_cells : {empty}}]"
 if {[dict exists $channel_cells other]} {
     fault "[dict get $channel_cells other] cells in the channels are neither buffers nor inverters"
 }
+
+# register stages
+# The demux's R3 copies stand at the middle of their half of the column, and its R4 copies and the
+# assemblers' pair registers at the channel between their pair. Every register of a stage lies
+# within 10 um of that channel's middle along the column.
+set stage_places {
+    {^u_demux\.g_half\[0\]\.}  1
+    {^u_demux\.g_half\[1\]\.}  5
+    {^u_demux\.g_pair\[0\]\.}  0
+    {^u_demux\.g_pair\[1\]\.}  2
+    {^u_demux\.g_pair\[2\]\.}  4
+    {^u_demux\.g_pair\[3\]\.}  6
+    {^u_link0\.g_pair\[0\]\.}  0
+    {^u_link0\.g_pair\[1\]\.}  2
+    {^u_link1\.g_pair\[0\]\.}  4
+    {^u_link1\.g_pair\[1\]\.}  6
+}
+foreach {pattern below} $stage_places {
+    set channel_middle [expr {([[[lindex $partitions $below 1] getBBox] yMax] + \
+        [[[lindex $partitions [expr {$below + 1}] 1] getBBox] yMin]) / 2.0}]
+    set count 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $pattern $name] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        incr count
+        set box [$inst getBBox]
+        set off [um [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $channel_middle)}]]
+        set farthest [expr {max($farthest, $off)}]
+        if {$off > 10.0} {
+            fault [format "%s stands %.1f um along the column from the middle of the channel above u_stream%d" \
+                $name $off $below]
+        }
+    }
+    if {!$count} {
+        fault "no register matches $pattern"
+    }
+    puts [format "stage %s: %d registers, at most %.1f um from the channel above u_stream%d" $pattern $count \
+        $farthest $below]
+}

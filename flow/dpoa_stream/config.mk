@@ -21,6 +21,15 @@ PIN_SPAN         = 0.33
 # Each pin where release 1.3 placed it, on PIN_LAYERS within PIN_SPAN of the middle of its edge
 PIN_PLAN         = flow/dpoa_stream/pins.txt
 TAP_DISTANCE     = 25
+# Port registers held beside the span of the pins that they serve, widened by PORT_SPAN_MARGIN, up
+# to PORT_DEPTH in from the die edge, with a lane of PORT_LANE at the core edge for the port
+# buffers (um). A region is named with its edge, its pins and the registers' name prefixes.
+PORT_DEPTH       = 9.0
+PORT_LANE        = 1.5
+PORT_SPAN_MARGIN = 1.0
+PORT_REGIONS     = ports_west west in_*,cfg_* \
+                       u_ingress.in_data_q,u_ingress.in_valid_q,u_ingress.in_sop_q,u_ingress.in_eop_q,u_regs.cfg_ \
+                   ports_east east out_* u_egress.out_
 
 # scan
 SCAN_CHAINS      = 4
@@ -28,15 +37,15 @@ SCAN_FIRST_CHAIN = 0
 SCAN_EXCLUDE     =
 
 # spare cells
-# One cluster over each logic region, at a place in its region given as fractions of its width
-# and height: the register block north-west and the loop south-west of the register files, the
-# ingress in the band north of them, the secondary store north-east and the egress south-east.
-# Two neighbouring clusters can build a change of ECO 1's size.
-SPARE_CLUSTERS  = regs west-north 0.4 0.6 full \
-                  loop west-south 0.5 0.6 full \
-                  ingress band 0.5 0.5 full \
-                  store east-north 0.5 0.4 full \
-                  egress east-south 0.4 0.35 full
+# One cluster for each unit, placed after global placement where the most registers of the unit
+# stand within SPARE_ANCHOR_REACH (um), so that a metal-only change finds its gates beside the
+# logic it changes. The port registers held at the edges are left out of that count.
+SPARE_CLUSTERS  = regs core registers full u_regs. \
+                  loop core registers full u_dpll. \
+                  ingress core registers full u_ingress. \
+                  store core registers full u_sdp_store. \
+                  egress core registers full u_egress.
+SPARE_ANCHOR_REACH = 5
 SPARE_SET_full  = INVx1 8 BUFx2 1 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 \
                   AOI22x1 1 OAI22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 tie 2
 SPARE_VT        = L

@@ -98,4 +98,59 @@ tapcell -distance $::env(TAP_DISTANCE) \
 source flow/pin_plan.tcl
 place_planned_pins $::env(PIN_PLAN)
 
+# port registers
+# The registers on the partition's ports are held in a region beside the pins that they serve, so
+# that each port's wire inside the partition is the same short one in every build, and the input
+# and output budgets are spent outside. A lane between each region and the core edge stays free for
+# the ports' buffers.
+set die [$block getDieArea]
+set row_height 0.27
+set site_width 0.054
+foreach {name edge pins prefixes} $::env(PORT_REGIONS) {
+    set lows {}
+    set highs {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern [split $pins ,] {
+            if {![string match $pattern [$bterm getName]]} continue
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend lows [$box yMin]
+                    lappend highs [$box yMax]
+                }
+            }
+        }
+    }
+    if {![llength $lows]} {
+        error "no pin matches $pins"
+    }
+    set y0 [expr {$margin + floor(([tcl::mathfunc::min {*}$lows] / double($dbu) - $::env(PORT_SPAN_MARGIN) - $margin) / $row_height) * $row_height}]
+    set y1 [expr {$margin + ceil(([tcl::mathfunc::max {*}$highs] / double($dbu) + $::env(PORT_SPAN_MARGIN) - $margin) / $row_height) * $row_height}]
+    if {$edge eq "west"} {
+        set x0 [expr {ceil(($margin + $::env(PORT_LANE)) / $site_width) * $site_width}]
+        set x1 [expr {floor(([$die xMin] / double($dbu) + $::env(PORT_DEPTH)) / $site_width) * $site_width}]
+    } else {
+        set x0 [expr {ceil(([$die xMax] / double($dbu) - $::env(PORT_DEPTH)) / $site_width) * $site_width}]
+        set x1 [expr {floor(($margin + $width - $::env(PORT_LANE)) / $site_width) * $site_width}]
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach prefix [split $prefixes ,] {
+            if {[string equal -length [string length $prefix] $prefix $inst_name]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} {
+        error "no register of $prefixes"
+    }
+    puts [format "%s: %d registers at x %.3f to %.3f um, y %.3f to %.3f um" $name $members $x0 $x1 $y0 $y1]
+}
+
 write_db $::env(RESULTS)/2_1_floorplan.odb

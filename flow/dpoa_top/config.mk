@@ -37,6 +37,21 @@ TAP_DISTANCE      = 25
 UNIT_STRIPS       = u_demux west u_link0 east-south u_link1 east-north
 # Free lane along each long side of a unit's region, for cells of nets that leave the unit (um)
 UNIT_LANE         = 1.5
+# Register stages held at their channel, within STAGE_REACH along the column (um): the demux's R3
+# copies at the middle of their half, its R4 copies and the assemblers' pair registers at the
+# channel between their pair. Each is named with its unit, its channel chN (the one above
+# u_streamN) and the name prefix of its cells.
+STAGE_REACH       = 8
+STAGE_REGIONS     = demux_r3_south u_demux ch1 u_demux.g_half[0]. \
+                    demux_r3_north u_demux ch5 u_demux.g_half[1]. \
+                    demux_r4_01 u_demux ch0 u_demux.g_pair[0]. \
+                    demux_r4_23 u_demux ch2 u_demux.g_pair[1]. \
+                    demux_r4_45 u_demux ch4 u_demux.g_pair[2]. \
+                    demux_r4_67 u_demux ch6 u_demux.g_pair[3]. \
+                    link0_pair01 u_link0 ch0 u_link0.g_pair[0]. \
+                    link0_pair23 u_link0 ch2 u_link0.g_pair[1]. \
+                    link1_pair45 u_link1 ch4 u_link1.g_pair[0]. \
+                    link1_pair67 u_link1 ch6 u_link1.g_pair[1].
 
 # scan
 # Chains 0 to 31 pass through the partitions, and the top's own flops make chains 32 to 35.
@@ -50,20 +65,22 @@ SCAN_EXCLUDE     = u_demux.u_reset_sync.*
 # A full cluster at the demux's R1 and R2 and two in each link assembler's half, at the 30% and
 # 70% points of the span over which release 1.3 spread its logic, near its PHY port. A small one
 # at each other register stage in the channels: the demux's R3 and R4 copies and the assemblers'
-# pair registers of the outer pairs. Heights chN are the middle of the channel above u_streamN.
-SPARE_CLUSTERS  = demux_r2 u_demux 0.5 ch3 full \
-                  demux_r3_south u_demux 0.5 ch1 small \
-                  demux_r3_north u_demux 0.5 ch5 small \
-                  demux_r4_01 u_demux 0.5 ch0 small \
-                  demux_r4_23 u_demux 0.5 ch2 small \
-                  demux_r4_45 u_demux 0.5 ch4 small \
-                  demux_r4_67 u_demux 0.5 ch6 small \
-                  link0_south u_link0 0.5 0.5 full \
-                  link0_north u_link0 0.5 0.65 full \
-                  link0_pair01 u_link0 0.5 ch0 small \
-                  link1_south u_link1 0.5 0.35 full \
-                  link1_north u_link1 0.5 0.5 full \
-                  link1_pair67 u_link1 0.5 ch6 small
+# pair registers of the outer pairs. A place is given as fractions of the strip's width and
+# height, where a height chN is the middle of the channel above u_streamN, and each cluster ends
+# with the name prefixes of the registers that it serves.
+SPARE_CLUSTERS  = demux_r2 u_demux 0.5,ch3 full u_demux.r1_,u_demux.r2_ \
+                  demux_r3_south u_demux 0.5,ch1 small u_demux.g_half[0]. \
+                  demux_r3_north u_demux 0.5,ch5 small u_demux.g_half[1]. \
+                  demux_r4_01 u_demux 0.5,ch0 small u_demux.g_pair[0]. \
+                  demux_r4_23 u_demux 0.5,ch2 small u_demux.g_pair[1]. \
+                  demux_r4_45 u_demux 0.5,ch4 small u_demux.g_pair[2]. \
+                  demux_r4_67 u_demux 0.5,ch6 small u_demux.g_pair[3]. \
+                  link0_south u_link0 0.5,0.5 full u_link0. \
+                  link0_north u_link0 0.5,0.65 full u_link0. \
+                  link0_pair01 u_link0 0.5,ch0 small u_link0.g_pair[0]. \
+                  link1_south u_link1 0.5,0.35 full u_link1. \
+                  link1_north u_link1 0.5,0.5 full u_link1. \
+                  link1_pair67 u_link1 0.5,ch6 small u_link1.g_pair[1].
 SPARE_SET_full  = INVx1 8 BUFx2 1 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 \
                   AOI22x1 1 OAI22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 tie 2
 SPARE_SET_small = INVx1 2 NAND2x1 1 NOR2x1 1 AOI22x1 1 SDFHx1 1 tie 1

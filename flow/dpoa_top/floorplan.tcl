@@ -80,22 +80,84 @@ set strips [dict create \
     west       [list $west_from $margin $west_to $core_north] \
     east-south [list $east_from $margin $east_to $split] \
     east-north [list $east_from $split $east_to $core_north]]
-foreach {unit strip} $::env(UNIT_STRIPS) {
-    set region [odb::dbRegion_create $block $unit]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value [dict get $strips $strip] { expr {round($value * $dbu)} }]
-    set group [odb::dbGroup_create $region $unit]
+
+# register stages held at their channels
+# The demux's R3 copies stand at the middle of their half, and its R4 copies and the assemblers'
+# pair registers at the channel between their pair, each within STAGE_REACH along the column. A
+# stage's box spans its unit's strip and is cut out of the unit's region.
+set stages {}
+foreach {name unit channel prefix} $::env(STAGE_REGIONS) {
+    if {![regexp {^ch([0-6])$} $channel -> below]} {
+        error "stage $name names no channel ($channel)"
+    }
+    set middle [expr {$column_y + $below * $pitch + $partition_height + ($pitch - $partition_height) / 2}]
+    set strip [dict get $strips [dict get $::env(UNIT_STRIPS) $unit]]
+    set y0 [expr {$margin + floor(($middle - $::env(STAGE_REACH) - $margin) / $row_height) * $row_height}]
+    set y1 [expr {$margin + ceil(($middle + $::env(STAGE_REACH) - $margin) / $row_height) * $row_height}]
+    lappend stages [list $name $unit $prefix [list [lindex $strip 0] $y0 [lindex $strip 2] $y1]]
+}
+
+# Regions of a strip less the boxes of its stages, as boxes from south to north
+proc strip_boxes {strip cuts} {
+    lassign $strip x0 y0 x1 y1
+    set boxes {}
+    foreach cut [lsort -real -index 1 $cuts] {
+        if {[lindex $cut 1] > $y0} {
+            lappend boxes [list $x0 $y0 $x1 [lindex $cut 1]]
+        }
+        set y0 [lindex $cut 3]
+    }
+    if {$y1 > $y0} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return $boxes
+}
+
+# Cells of one region's group: every cell whose name begins with prefix and that no stage has taken
+proc fill_group {group prefix} {
     set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "$unit.*" [$inst getName]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string equal -length [string length $prefix] $prefix $name]} {
             $group addInst $inst
             incr members
         }
     }
+    return $members
+}
+
+foreach stage $stages {
+    lassign $stage name unit prefix box
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    set members [fill_group $group $prefix]
+    if {!$members} {
+        error "no cell of $prefix"
+    }
+    puts [format "%s: %d cells at y %.3f to %.3f um" $name $members [lindex $box 1] [lindex $box 3]]
+}
+foreach {unit strip} $::env(UNIT_STRIPS) {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    set cuts {}
+    foreach stage $stages {
+        if {[lindex $stage 1] eq $unit} {
+            lappend cuts [lindex $stage 3]
+        }
+    }
+    foreach box [strip_boxes [dict get $strips $strip] $cuts] {
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set members [fill_group $group $unit.]
     if {!$members} {
         error "no cell belongs to $unit"
     }
-    puts [format "%s: %d cells in the %s strip, %s um" $unit $members $strip [dict get $strips $strip]]
+    puts [format "%s: %d cells in the %s strip, %s um, less %d stages" $unit $members $strip \
+        [dict get $strips $strip] [llength $cuts]]
 }
 
 # rows and taps

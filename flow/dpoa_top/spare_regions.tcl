@@ -1,13 +1,18 @@
-# Logic regions of the top, in database units: the strip of each unit, as its placement region
-# gives it, which already keeps clear of the channels, the partitions' keep-out and the lanes.
+# Logic regions of the top, in database units: the strip of each unit, as the boxes of its placement
+# region span it with those of its held register stages, which already keeps clear of the channels,
+# the partitions' keep-out and the lanes.
 proc spare_regions {} {
     set block [ord::get_db_block]
     set regions [dict create]
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
-        set box [lindex [$region getBoundaries] 0]
-        dict set regions [$group getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set boxes [$region getBoundaries]
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        dict set regions [$group getName] [list $x0 $y0 $x1 $y1]
     }
     if {![dict size $regions]} {
         error "no unit region in the floorplan"
