@@ -114,4 +114,39 @@ foreach kind {data valid all} {
         }
     }
 }
+# each held stage along the column from the middle of its planned channel: the R3 copies at the
+# middle of their half, the R4 copies and the assemblers' pair registers at the channel of their pair
+proc channel_middle {below} {
+    set south [[$::block findInst u_stream$below] getBBox]
+    set north [[$::block findInst u_stream[expr {$below + 1}]] getBBox]
+    expr {([$south yMax] + [$north yMin]) / 2.0}
+}
+foreach {label pattern below} {
+    R3_half0       {^u_demux\.g_half\[0\]\.}  1
+    R3_half1       {^u_demux\.g_half\[1\]\.}  5
+    R4_pair0       {^u_demux\.g_pair\[0\]\.}  0
+    R4_pair1       {^u_demux\.g_pair\[1\]\.}  2
+    R4_pair2       {^u_demux\.g_pair\[2\]\.}  4
+    R4_pair3       {^u_demux\.g_pair\[3\]\.}  6
+    u_link0_pair0  {^u_link0\.g_pair\[0\]\.}  0
+    u_link0_pair1  {^u_link0\.g_pair\[1\]\.}  2
+    u_link1_pair0  {^u_link1\.g_pair\[0\]\.}  4
+    u_link1_pair1  {^u_link1\.g_pair\[1\]\.}  6
+} {
+    set middle [channel_middle $below]
+    set offsets {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $pattern $name] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend offsets [expr {([$box yMin] + [$box yMax]) / 2.0 - $middle}]
+    }
+    if {![llength $offsets]} {
+        error "no registers of $label in $::env(PLACES_DB)"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set farthest [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    puts $report "$label along the column from the channel above u_stream$below (y [um $middle]):\
+        [llength $offsets] registers, mean [um $mean], farthest [um $farthest]"
+}
 close $report
