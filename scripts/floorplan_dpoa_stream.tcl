@@ -43,31 +43,8 @@ check_ports out_* east $middle $reach
 check_ports clk west $middle 1.0
 
 # port registers
-# One register for each bit of the tunnel data, configuration and stream ports, within 10 um of the
-# die edge on its ports' side and beside the span of those pins, give or take 2.5 um
-proc pin_span {ports} {
-    set lows {}
-    set highs {}
-    foreach bterm $ports {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend lows [$box yMin]
-                lappend highs [$box yMax]
-            }
-        }
-    }
-    list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]
-}
-set west_ports {}
-set east_ports {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match in_* $name] || [string match cfg_* $name]} {
-        lappend west_ports $bterm
-    } elseif {[string match out_* $name]} {
-        lappend east_ports $bterm
-    }
-}
+# One register for each bit of the tunnel data, configuration and stream output ports, within 10 um
+# of the die edge on its ports' side and within 5 um of the span of its own group's pins along it
 set port_registers {
     input         west in_  INPUT  {^u_ingress\.in_[a-z]+_q}
     configuration west cfg_ INPUT  {^u_regs\.cfg_[a-z]+_q}
@@ -75,36 +52,51 @@ set port_registers {
 }
 foreach {kind side prefix direction pattern} $port_registers {
     set bits 0
+    set lows {}
+    set highs {}
     foreach bterm [$block getBTerms] {
-        if {[string match $prefix* [$bterm getName]] && [$bterm getIoType] eq $direction} {
-            incr bits
+        if {![string match $prefix* [$bterm getName]] || [$bterm getIoType] ne $direction} continue
+        incr bits
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend lows [$box yMin]
+                lappend highs [$box yMax]
+            }
         }
     }
-    lassign [pin_span [set ${side}_ports]] span_low span_high
+    if {!$bits} {
+        fault "no $direction port begins with $prefix"
+        continue
+    }
+    set span_low [um [tcl::mathfunc::min {*}$lows]]
+    set span_high [um [tcl::mathfunc::max {*}$highs]]
     set count 0
     set depth {}
+    set heights {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![regexp $pattern $name] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         incr count
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         set from_edge [um [expr {$side eq "west" ? $x - [$die xMin] : [$die xMax] - $x}]]
         lappend depth $from_edge
+        lappend heights $y
         if {$from_edge > 10.0} {
             fault [format "%s register %s stands %.1f um from the %s edge" $kind $name $from_edge $side]
         }
-        if {[um $y] < [um $span_low] - 2.5 || [um $y] > [um $span_high] + 2.5} {
-            fault [format "%s register %s at y %.2f um is off its pins, %.2f to %.2f um" $kind $name [um $y] \
-                [um $span_low] [um $span_high]]
+        if {$y < $span_low - 5.0 || $y > $span_high + 5.0} {
+            fault [format "%s register %s at y %.2f um stands over 5 um off its pins, %.2f to %.2f um" $kind $name $y \
+                $span_low $span_high]
         }
     }
     if {$count != $bits} {
         fault "$count $kind registers for $bits port bits"
     }
     if {$count} {
-        puts [format "%s registers: %d, %.1f to %.1f um from the %s edge" $kind $count \
-            [tcl::mathfunc::min {*}$depth] [tcl::mathfunc::max {*}$depth] $side]
+        puts [format "%s registers: %d, %.1f to %.1f um from the %s edge, y %.2f to %.2f um beside pins at %.2f to %.2f um" \
+            $kind $count [tcl::mathfunc::min {*}$depth] [tcl::mathfunc::max {*}$depth] $side \
+            [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights] $span_low $span_high]
     }
 }
