@@ -181,14 +181,16 @@ the figures of the plan. The statuses come from the layouts of revision B.
      - serious
      - A small cluster stands at the planned place of each R3 and R4 copy
        and of the outer pair registers of each assembler, found from the
-       positions of the partitions. The flow does not hold R3 and R4 to
-       those places, and the placer keeps them nearer the middle of the
-       column. In the release 1.8.1 layout the clusters for R3 and for R4 of
-       the outer pairs stand 43.4 to 80.9 um from their registers
-       (*Integration notes*, Spare cells).
-     - the floorplan check, which counts the set of each strip on the placed
-       and final top but does not measure distances
-     - closed
+       positions of the partitions. Up to release 1.8.4 the flow did not
+       hold R3 and R4 to those places, and the clusters for R3 and for R4
+       of the outer pairs stood 43.4 to 80.9 um from their registers.
+       Revision F holds every copy there (Revision F, below).
+     - the floorplan check, which since revision F fails a cluster with
+       fewer than four registers of its stage within 10 um, on the placed
+       and final top
+     - closed: 59 to 68 registers of its copy within 10 um of each R3 and
+       R4 cluster in the release 1.9 layout (*Integration notes*, Spare
+       cells)
    * - One cluster of 26 gates could not build ECO 1. Mapped onto spare
        kinds, its 22 gates need 33, most of them inverters.
      - moderate
@@ -231,15 +233,17 @@ the figures of the plan. The statuses come from the layouts of revision B.
      - minor
      - The floorplan section gave the placement as built in revision B,
        with the loop west beside the write side. In revision E the
-       placer puts the loop in the east region (*Fast grade: closing
-       750 ps*).
+       placer put the loop in the east region (*Fast grade: closing
+       750 ps*), and in revision F west of the SRAM row again. Since
+       revision F the partition's clusters follow their units.
      - partition sign-off (setup at SS)
      - closed, passes
    * - No point was given for the partition's clusters inside their regions.
      - minor
-     - The plan lists the centre of each cluster, and five regions with one
-       cluster each.
-     - the floorplan check's count by region
+     - The plan listed the centre of each cluster, and five regions with one
+       cluster each. Since revision F each cluster is placed where its unit's
+       registers stand, and the plan lists where it landed.
+     - the floorplan check's count by cluster and its distance to the unit
      - closed, passes
 
 ECO 2
@@ -625,3 +629,92 @@ plan. The runs named below are the revision E runs of
        in *Fast grade: closing 750 ps*
      - closed: SLVT 4.3% to 7.1% in the partition and 5.6% to 5.8% at the
        top, 0.003 mW more leakage at TT at each level
+
+Revision F
+----------
+
+Revision F holds the placement to the data flow of the plan: the port
+registers of the partition at its edges, the copies of R3 and R4 and the pair
+registers of the assemblers at their channels, and the spare clusters among
+the registers that they serve. It changes no RTL, outline, pin, budget or
+limit. The section was reviewed once by a reviewer who had not written it and
+who read the requirements and the whole plan. The review came after the first
+layouts of revision F were built, not before, and it found seven faults. All
+are taken into the plan or listed. The runs named below are those of the
+*Release 1.9 run*.
+
+.. list-table:: Review of the revision F plan
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1. The port region was given as the pin span widened by 1 um, which
+       from the pin table's 7.6 um span would be 9.7 um tall, yet its height
+       was given as 20.5 um. "Beside their pins" gave the check no figure.
+     - moderate
+     - The plan gives the pins' real spans (``in_`` 35.5 to 39.5 um,
+       ``cfg_`` 21.0 to 34.8 um, outputs 21.0 to 25.0 um and ``out_req``
+       39.5 um) and
+       derives the 20.5 um region from them. The check holds each register
+       within 5 um of the span of its own group's pins.
+     - ``make check-floorplan`` on the placed and final partition, and its
+       bad input with a configuration register 20 um inward
+     - closed: inputs at y 32.5 to 40.4 um, configuration 20.1 to 33.9 um,
+       outputs 20.1 to 27.9 um
+   * - F2. The register of ``out_req`` and the alarm register are port
+       registers too, and no region holds them.
+     - moderate
+     - none in this revision, which holds the registers of the tunnel data,
+       configuration and stream output ports that it names. The plan states
+       where ``req_q`` stands (63 um from the east edge).
+     - the budget table, in which ``out_req`` and ``alarm`` keep their own
+       budgets
+     - listed (*Integration notes*, Status and open items)
+   * - F3. The pipeline tables put the loop in the east region, and the
+       release 1.9 layout has it west of the SRAM row. The NCO carry must
+       then reach the read enable across the partition.
+     - moderate
+     - The plan states where the placer puts the loop and gives the slack of
+       the carry to the read enable.
+     - the partition sign-off at SS
+     - closed: ``u_dpll.phase[3]`` to ``u_ebuf.rd_en_q[3]`` at +165.3 ps at
+       800 ps
+   * - F4. The full assembler clusters were said to stand beside the pair
+       registers of the inner pair, and they stand about 19 um beyond that
+       box.
+     - low
+     - The plan says where they stand. The check counts the assembler's own
+       registers for them.
+     - ``make check-floorplan`` on the final top
+     - closed: 77 to 84 registers of the assembler within 10 um of each
+   * - F5. The small clusters of the top stand in the stage boxes, which are
+       cut out of their unit's region, so a check of "its logic region"
+       would fail them.
+     - low
+     - A cluster's logic region is the unit's whole strip, stage boxes
+       included, as the check already takes it. The plan says so.
+     - ``make check-floorplan`` on the placed and final top
+     - closed
+   * - F6. A stage box was said to be as wide as the unit's strip and its
+       fill was given as 25%, which neither width gives.
+     - low
+     - The box is as wide as the unit's region, 8.0 um in the west strip and
+       10.3 um in the east strip, and the fill is measured with the cells in
+       it.
+     - the final top database
+     - closed: 24 to 27% in the west strip and 20 to 26% in the east strip
+   * - F7. The check's 10 um could be read from the channel's edge, and the
+       spare check counts port registers, which the cluster's placement rule
+       leaves out, so output registers alone could pass the egress cluster.
+     - low
+     - The check measures from the middle of the channel, as the plan now
+       says. The spare check keeps counting every register of the unit, and
+       the plan gives how many of the egress cluster's are not port
+       registers.
+     - ``make check-floorplan`` on the final partition
+     - closed: 33 of the 65 registers within 10 um of the egress cluster
+       are not output registers

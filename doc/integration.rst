@@ -265,26 +265,26 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a late change in metal alone. They stand in
-clusters where the plan expected the logic that a change would touch. A full
-cluster holds 26 gates, four scan flops and two tie cells, and a small one
-holds five gates, one scan flop and a tie. The mix and the places are derived
-in the *Design plan* (Spare cells).
+clusters among the registers of the unit or stage that a change would touch. A
+full cluster holds 26 gates, four scan flops and two tie cells, and a small
+one holds five gates, one scan flop and a tie. The mix and the places are
+derived in the *Design plan* (Spare cells).
 
 .. table:: Spare cells
 
    =========  =====  ==========  ===========================================
    Level      Cells  Area (um2)  Clusters
    =========  =====  ==========  ===========================================
-   partition  160    20.0        five full, one over each logic region,
-                                 named for the units that stood there when
-                                 they were placed (register block, loop,
-                                 ingress, secondary store, egress)
+   partition  160    20.0        five full, one for each unit (register
+                                 block, loop, ingress, secondary store,
+                                 egress), placed where its registers stand
+                                 after global placement
    top        216    26.6        in the west strip, a full one at R1 and
                                  R2 of the demux and a small one at each
-                                 of the six places planned for the copies
-                                 of R3 and R4, and in the east strip, two
-                                 full and one small in the half of each
-                                 assembler
+                                 copy of R3 and R4, and in the east strip,
+                                 two full and one small in the half of each
+                                 assembler, the small one at the pair
+                                 registers of the outer pair
    =========  =====  ==========  ===========================================
 
 The spares are placed FIRM and the gates and ties are marked untouchable,
@@ -303,80 +303,80 @@ the nets that changed, as the run record
 release 1.5.
 
 The table below places the partition clusters against the units in the routed
-partition of the release 1.8.1 run, to help pick the clusters for such a
-change. ``make unit-places`` reads the figures from the database, and no check
-compares them. A unit's cells are its registers and clock gates. Its
-combinational gates carry no unit name in the flat netlist of the partition,
-and the buffers and tree that the flow adds, fill, taps, ties, register files
-and the spares are left out. A distance is Manhattan, from the centre of the
-box around the cluster to the centre of a cell. The centre is given from the
-south-west corner of the partition and lies within 0.3 um in each coordinate
-of the point that the *Design plan* gives (Spare cells). The nearest unit is
-the one with the most cells within 10 um of the centre, and for all five
-clusters it also holds the nearest cell.
+partition of the release 1.9 run, to help pick the clusters for such a change.
+``make unit-places`` reads the figures from the placed and the final
+databases. A unit's cells are its registers and clock gates. Its combinational
+gates carry no unit name in the flat netlist of the partition, and the buffers
+and tree that the flow adds, fill, taps, ties, register files and the spares
+are left out. A distance is Manhattan, from the centre of the box around the
+cluster to the centre of a cell, and the centre is given from the south-west
+corner of the partition. The floorplan check fails a cluster with fewer than
+four registers of its own unit within 10 um, on the placed and the final
+layout.
 
-.. list-table:: Partition spare clusters in the release 1.8.1 layout
+.. list-table:: Partition spare clusters in the release 1.9 layout
    :header-rows: 1
    :widths: 22 14 14 8 14 14 8
 
    * - Cluster, centre (um)
-     - Named for
+     - Serves
      - Nearest, farthest cell (um)
      - Cells within 10 um
-     - Nearest unit
+     - Other unit with most cells within 10 um
      - Nearest, farthest cell (um)
      - Cells within 10 um
-   * - register block (14.1, 47.0)
+   * - register block (26.5, 29.7)
      - ``u_regs``
-     - 63.8, 104.7
-     - 0
-     - ``u_sdp_store``
-     - 0.4, 62.4
-     - 128
-   * - loop (17.1, 18.9)
+     - 1.3, 31.7
+     - 40
      - ``u_dpll``
-     - 62.2, 126.8
-     - 0
-     - ``u_sdp_store``
-     - 0.7, 83.1
-     - 256
-   * - ingress (58.1, 47.5)
+     - 1.0, 41.3
+     - 19
+   * - loop (22.7, 46.7)
+     - ``u_dpll``
+     - 0.8, 47.5
+     - 184
      - ``u_ingress``
-     - 1.8, 62.0
-     - 66
-     - ``u_sdp_store``
-     - 1.2, 79.0
-     - 113
-   * - secondary store (99.1, 41.6)
-     - ``u_sdp_store``
-     - 29.8, 114.0
+     - 10.7, 71.5
      - 0
-     - ``u_regs``
-     - 2.4, 38.8
-     - 39
-   * - egress (96.0, 11.9)
-     - ``u_egress``
-     - 29.8, 78.3
-     - 0
+   * - ingress (39.8, 42.4)
+     - ``u_ingress``
+     - 0.6, 50.0
+     - 103
      - ``u_dpll``
-     - 2.0, 57.9
-     - 58
+     - 3.6, 60.3
+     - 30
+   * - secondary store (71.4, 47.5)
+     - ``u_sdp_store``
+     - 0.7, 65.1
+     - 259
+     - ``u_ingress``
+     - 8.5, 81.7
+     - 6
+   * - egress (105.7, 18.1)
+     - ``u_egress``
+     - 0.4, 87.9
+     - 65
+     - ``u_sdp_store``
+     - 0.7, 90.6
+     - 104
 
-For example, a change in the loop should draw on the egress and secondary
-store clusters, which stand 2.0 and 4.5 um from the nearest ``u_dpll``
-register, and not on the loop cluster, 62.2 um away. Only the ingress cluster
-still has registers of its own unit within 10 um.
+Every cluster stands among registers of its own unit. The egress cluster also
+has 104 registers of the secondary store within 10 um, because the store's
+east end meets the egress at the east edge. In release 1.8, where the clusters
+stood at fixed points, four of the five had no register of their own unit
+within 10 um.
 
-Measured the same way at the top, the register nearest each cluster belongs to
-the unit that the cluster is named for. Against the registers of the stage
-that each demux cluster was placed for, the full cluster stands 0.8 um from
-the nearest register of R1 and R2, and the small clusters for R4 of
-``u_stream2`` to ``u_stream5`` stand 3.6 and 3.9 um from the nearest register
-of their copy. The clusters for both copies of R3 and for R4 of the outer
-pairs stand 43.4 to 80.9 um from theirs, because the placer keeps those copies
-near the middle of the column (*Design plan*, Pipelines). The small clusters
-for the outer pair registers of the assemblers stand 25.8 um (``u_link0``) and
-37.0 um (``u_link1``) from the nearest register of that pair.
+At the top each small cluster stands at the held stage that it serves
+(*Design plan*, Floorplan). Against the registers of that stage, the clusters
+for R3 and R4 of the demux stand 2.7 to 4.2 um from the nearest register and
+have 59 to 68 of their copy's 71 or 78 registers within 10 um. Those for the
+outer pair registers of the assemblers stand 3.0 um (``u_link0``) and 2.7 um
+(``u_link1``) from the nearest and have 58 and 57 of the 67 within 10 um. The
+full cluster at R1 and R2 has 46 of their 136 registers within 10 um, and each
+full assembler cluster 77 to 84 registers of its assembler. In release 1.8 the
+clusters for both copies of R3 and for R4 of the outer pairs stood 43.4 to
+80.9 um from their stages.
 
 Views
 -----

@@ -116,13 +116,13 @@ latency, which puts its answers in their slots.
    5       output register, on the ``out_`` pins at the east edge
    ======  ==================================================================
 
-These places are the plan. Inside the partition the flow holds no register to
-its place, and in the release 1.8.1 layout the input registers stand 23.0 to
-56.2 um from the west edge, the configuration registers 76.3 to 113.7 um, and
-the output registers 43.7 to 91.6 um from the east edge
-(``make unit-places``). The port budgets hold with these wires, and the worst
-setup path of the partition is ``cfg_data[1]`` into its register
-(*Integration notes*, Status and open items).
+The port registers are held to these places. The flow keeps the input and
+configuration registers in a region at the west edge and the output registers
+in one at the east edge, each beside the span of the pins that they serve
+(Floorplan, Partition). In the release 1.9 layout every one of them stands 4.3
+to 8.3 um from its edge. Release 1.8 left them to the placer, which put the
+configuration registers 76 to 114 um from their pins, and the partition's worst
+setup path was then ``cfg_data[1]`` into its register.
 
 Top
 ~~~
@@ -132,26 +132,27 @@ middle of the west edge (cycle 1), and R2 holds it once more beside R1 with
 its HEC result, while the HopID is looked up and a configuration entry decoded
 (cycle 2). R3 makes one copy for each half of the column (cycle 3), and R4 one
 copy for each pair of partitions, which drives the ``in_`` and ``cfg_`` pins
-of both (cycle 4). We planned R3 at the middle of its half and R4 at the
-channel between its pair, so that every partition would see the same wire from
-R4. At the built pitch of 70.7 um those places lie 141.3 um from the middle of
-the column and 70.7 um from each other, and 35.3 um from the middle of the
-pins. The flow does not hold the stages there, and the placer keeps R3 and R4
-near the middle of the column (release 1.8.1 layout, ``make unit-places``).
-Measured along the column between the mean centres of the 64 data registers of
-each copy, R3 stands 39.3 and 45.5 um from R2, and R4 20.6 to 28.3 um from its
-R3. The middle of the pins lies 24.4 to 46.3 um from R4 at ``u_stream2`` to
-``u_stream5``, 109.9 and 104.5 um at ``u_stream1`` and ``u_stream6``, and
-180.6 and 175.2 um at ``u_stream0`` and ``u_stream7``.
+of both (cycle 4). R3 stands at the middle of its half and R4 at the channel
+between its pair, so that every partition sees about the same wire from R4.
+At the built pitch of 70.7 um those places lie 141.3 um from the middle of the
+column and 70.7 um from each other, and 35.3 um from the middle of the pins.
+The flow holds each copy within 8 um of its place along the column
+(Floorplan, Top). In the release 1.9 layout the 64 data registers of each copy
+lean towards the stage that drives them, so their mean centre lies 4.7 to
+5.3 um from the middle of the channel. Measured from that centre, R4 stands 30
+um from the middle of the pins of its inner partition and 41 um from those of
+its outer one (``make unit-places``). In release 1.8 the placer had R3 and R4
+near the middle of the column, 175 and 181 um from the pins of ``u_stream0``
+and ``u_stream7``, and the end instances set the input budgets of all eight.
 
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
 time of the partition. The answer then passes five stages in the east strip:
 the pair register, which takes the words of both partitions of a pair, the
-slot multiplexer, framing, the scrambler and the output register. We planned
-the pair register at the channel between its partitions and the last four
-stages at the middle of the half beside the PHY port. As for the demux, the
-flow holds the assemblers to their strips only.
+slot multiplexer, framing, the scrambler and the output register. The pair
+register is held within 8 um of the channel between its partitions, like R4.
+The last four stages are planned at the middle of the half beside the PHY
+port, and the flow holds them to the assembler's strip only.
 
 Fixed latencies
 ---------------
@@ -322,9 +323,44 @@ place the four as two facing pairs, the west one of each pair mirrored, with
 an 8 um pin channel between them. The pairs abut back to back. The row is
 2 x (8.36 + 8 + 8.36) = 49.4 um wide, which leaves a west and an east region
 of about 31 um in the 112.3 um core. The band north of the row is
-56.2 - 33.6 = 22.6 um tall and carries ``W`` and the timestamp east. The
-placer is free inside the partition, and in the revision E layouts it puts the
-loop in the east region (*Fast grade: closing 750 ps*).
+56.2 - 33.6 = 22.6 um tall and carries ``W`` and the timestamp east.
+
+The port registers stand in two placement regions. The west region holds the
+67 input and 39 configuration registers and the east region the 68 output
+registers. Each reaches 9 um in from the die edge and spans all the data pins
+of its edge, widened by 1 um each way and rounded out to whole rows, which
+gives y 19.98 to 40.50 um on both edges. A lane of 1.5 um between a region and
+the core edge stays free for the port buffers, which sit between the pin and
+the register. The ``in_`` pins lie at y 35.5 to 39.5 um and the ``cfg_`` pins
+at 21.0 to 34.8 um, so one region serves both groups. On the east edge the
+outputs lie at 21.0 to 25.0 um and ``out_req`` at 39.5 um. A region only as
+tall as one group's pins would hardly hold it. The 67 input registers take
+24.4 um2 as SDFHx1, and beside their 4 um of pins, widened by 1 um each way,
+the region would be 5.3 x 6.0 um and 77% full before any buffer joined it.
+Inside the region the placer puts each group beside its own pins. In the
+release 1.9 layout the input registers stand at y 32.5 to 40.4 um, the
+configuration registers at 20.1 to 33.9 um and the output registers at 20.1 to
+27.9 um. The west region of 5.3 x 20.5 um is then 50% full with its registers
+and the buffers that joined it, and the east one 23%.
+
+The regions hold the registers of the tunnel data, configuration and stream
+output ports, as revision F asks. The register behind ``out_req``
+(``u_egress.req_q``) and the alarm register are not held. In the release 1.9
+layout ``req_q`` stands 63 um from the east edge, beside the loop, and its
+input keeps its own budget (*Partition port budgets*).
+
+Outside the port regions the placer is free, and it moves whole units from
+one layout to the next. In the revision E layouts it put the loop in the east
+region (*Fast grade: closing 750 ps*). In the release 1.9 layout it puts the
+loop and the register block west of the SRAM row, the secondary store over
+the east half of the row and the egress at the east edge
+(``make unit-places``). The pipeline tables above put the loop in the east
+region, and in this layout it stands west of the row instead. The NCO carry
+then reaches the read enable (``u_ebuf.rd_en_q``) with 165.3 ps of setup slack
+at SS at 800 ps in the partition sign-off of the release 1.9 run. We hold no
+unit to a region, since the loop's multiplier cones close at 750 ps on the
+placer's own choice, and a region that does not match its data flow would cost
+slack that no run has measured.
 
 Top
 ~~~
@@ -342,12 +378,9 @@ once placed with its scan swap, and the two strips offer about 15,000 um2.
 
 The router port and ``clk`` enter at the middle of the west edge, and each PHY
 port leaves at the middle of its half on the east edge. The flow holds each
-unit to its strip (below) but not its register stages to the places given
-under Pipelines. In the release 1.8.1 layout the copies of R3 and R4 stand
-nearer the middle of the column than planned (Pipelines, Top), and one set of
-input budgets still holds in all eight places (*Partition port budgets*). The
-partition routes on M1 to M6 and the top on M1 to M7, and top-level signals
-may cross the partitions on M7.
+unit to its strip and the copies of R3 and R4 and the pair registers to their
+channels (below). The partition routes on M1 to M6 and the top on M1 to M7,
+and top-level signals may cross the partitions on M7.
 
 Each unit is held to its strip by a placement region, the demux to the west
 strip, ``u_link0`` to the south half of the east strip and ``u_link1`` to the
@@ -362,6 +395,17 @@ buffers, the clock trunk and buffers on nets towards the partition pins. A
 buffer that the flow adds inside a region, or one that connects only the cells
 of one unit, joins the region of that unit. The channels then carry only
 buffers on nets that cross the column, such as the clock and the scan enable.
+
+Each copy of R3 and R4 and each pair register has a region of its own, as
+wide as its unit's region (8.0 um in the west strip and 10.3 um in the east
+strip, the strip less its lanes) and 16.2 to 16.5 um tall, from 8 um south to
+8 um north of its place rounded out to whole rows. The unit's region is the
+strip less these boxes. R3 of the south half sits at the channel above
+``u_stream1`` and that of the north half at the channel above ``u_stream5``.
+R4 of each pair and the pair registers of the same partitions sit at the
+channel between the two. In the release 1.9 layout the boxes are 24 to 27%
+full in the west strip and 20 to 26% in the east strip, with their registers
+and the buffers that joined them.
 
 The configuration write from the demux is the only assembler path that crosses
 the column. It leaves R3 and is registered in the assembler in the next cycle,
@@ -681,34 +725,44 @@ the platform allows.
    cluster             32     7      14.850, 3.024   4.010, 0.816
    ==================  =====  =====  ==============  ============
 
-The partition has one full cluster over each of its five logic regions, the
-west and east regions, each cut at the middle of the core, and the band north
-of the SRAM row. A cluster is named for the unit that stood in its region when
-the clusters were placed. The placer has moved units since, and a change draws
-on the clusters nearest the logic that it touches, whatever their names.
+The partition has one full cluster for each of its five units: the register
+block, the loop, the ingress, the secondary store and the egress. The placer
+moves units between layouts (Floorplan, Partition), so a cluster at a fixed
+point ends up far from the unit that it is named for. In release 1.8 four of
+the five had no register of their unit within 10 um, and the loop's cluster
+stood 62 um from the nearest loop register. The clusters therefore follow
+their units. Global placement runs first, and each cluster then goes to the
+register of its unit that has the most other registers of the unit within
+5 um, not counting the port registers held at the edges. The legalizer moves
+the cells under the cluster aside. We chose this over holding each unit to a
+region of the plan, which would take the placer's freedom on the loop's
+timing (Floorplan, Partition).
 
 At the top, the demux has a full cluster beside R1 and R2 in the west strip
-and a small one at each of the six places planned for the copies of R3 and R4.
-Each link assembler has two full clusters in its half of the east strip,
-beside its PHY port and the pair registers of the inner pair, at the 30% and
-70% points of the span over which release 1.3 spread its logic. A small one
-stands where the pair registers of the outer pair were planned. The small
-clusters serve a change in front of the partition pins. In the first placement
+and a small one at each of the six held copies of R3 and R4. Each link
+assembler has two full clusters in its half of the east strip, near its PHY
+port, at the 30% and 70% points of the span over which release 1.3 spread its
+logic. They stand among the assembler's own registers, about 19 um beyond the
+box of the inner pair registers. A small one stands at the pair registers of
+the outer pair. These places are where the flow holds the stages, so each
+small cluster stands among the registers that it serves. The small clusters
+serve a change in front of the partition pins. In the first placement
 with spares, when the demux had clusters only beside R1 and R2, a gate in
 front of the pins of ``u_stream0`` would have been built 188 um from R4 and
 back, some 450 ps at SS, far beyond the input budget (*Design review*,
 Revision B). No kept layout holds that placement. The *Integration notes*
 (Spare cells) give how far the clusters stand from their registers in the
-release 1.8.1 layout.
+release 1.9 layout.
 
 .. table:: Spare clusters at each level
 
    =========  ============================================  =====  ====  =====
    Level      Clusters (point packed around, um)            Cells  um2   Share
    =========  ============================================  =====  ====  =====
-   partition  register block (14.3, 47.1), loop (17.4,      160    20.0  1.3%
-              19.0), ingress (58.3, 47.5), secondary store
-              (99.3, 41.5), egress (96.2, 12.0), all full
+   partition  register block (26.7, 29.7), loop (22.8,      160    20.0  1.3%
+              46.6), ingress (40.0, 42.4), secondary store
+              (71.6, 47.6), egress (105.9, 18.0), all
+              full, as placed in release 1.9
    top        demux R1 and R2 (7.7, 279.8) full, R3 and R4  216    26.6  1.9%
               at 67.9, 138.5, 209.2, 350.5, 421.2 and
               491.8 small, each assembler full at 140.9
@@ -724,9 +778,11 @@ points of utilization, and the routed partition stays at about 54% and keeps
 its outline.
 
 The stage ``spares`` runs after the scan swap and before the timing-driven
-global placement, to let the placer work round the clusters. It packs a
-cluster into rows of at most 5.4 um around its point, clear of keep-outs,
-channels and lanes, and places the spares FIRM. The gates and ties are also
+global placement. It makes every cluster and places those of the top, so that
+the placer works round them. It packs a cluster into rows of at most 5.4 um
+around its point, clear of keep-outs, channels and lanes, and places the
+spares FIRM. The partition's clusters are packed in the same way at the end of
+global placement, where their units stand, clear of the port regions too. The gates and ties are also
 marked untouchable to keep repair from resizing them or splitting their tie
 nets. The flops are not, because the tree builder will not take an untouchable
 sink.
@@ -743,10 +799,19 @@ the changed layout with the changed RTL synthesized. Because the spare flops
 have no reset, the four-state check must also run on the changed final
 netlist.
 
-The floorplan check counts the spares of each region against this plan on the
-placed and the final layout, and fails where a region lacks its set, a spare
+The floorplan check counts the spares of each cluster against this plan on
+the placed and the final layout, and fails where a cluster lacks its set or
+stands outside its logic region, where fewer than four registers of the unit
+or stage that it serves lie within 10 um of its centre, or where a spare
 drives a net other than its chain, an input is not tied, a flop is off the
-clock, a spare is not fixed or a spare is SLVT.
+clock, a spare is not fixed or a spare is SLVT. A cluster's logic region is
+its unit's whole strip at the top, stage boxes included, and the core in the
+partition. The registers counted are every register and clock gate of the
+unit, port registers included. Of the 65 that stand within 10 um of the egress
+cluster, 33 are not output registers. The same check holds each port register
+of the partition within 10 um of its edge and within 5 um of the span of its
+own group's pins along the edge, and each register of a held top stage within
+10 um along the column of the middle of its channel.
 
 Speed grades
 ------------
