@@ -8,8 +8,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A held register stage takes the colour of its unit
 foreach group [$block getGroups] {
-    set color [expr {[string match u_demux* [$group getName]] ? 0 : 3}]
+    set color [expr {[regexp {^(u_demux|demux_)} [$group getName]] ? 0 : 3}]
     foreach inst [$group getInsts] {
         gui::highlight_inst [$inst getName] $color
     }
@@ -45,14 +46,17 @@ set area [picture_area $margin]
 set width [expr {round(([lindex $area 2] - [lindex $area 0]) / $microns_per_pixel)}]
 
 # Labels
-# Partitions are named at their centres. Each unit is named just outside the die edge on the side
-# of its region, level with the middle of the region, so that the west strip's unit and the east
-# strip's two halves each get a place of their own.
+# Partitions are named at their centres. Each unit and held stage is named just outside the die
+# edge on the side of its region, level with the middle of all its boxes, so that the west strip's
+# unit, the east strip's two halves and each stage get a place of their own.
 label_blocks white $label_size
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set boxes [$region getBoundaries]
+    set low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set box [lindex $boxes 0]
+    set y [ord::dbu_to_microns [expr {($low + $high) / 2}]]
     if {([$box xMin] + [$box xMax]) / 2 < $die_middle} {
         set position [list [expr {[ord::dbu_to_microns [$die xMin]] - 1.0}] $y]
         add_label -position $position -anchor "right center" -color white -size $label_size [$region getName]
