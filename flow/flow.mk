@@ -477,7 +477,7 @@ check-flat-fails: $(CHECKS)/dpoa_top_placed.spef $(CHECKS)/dpoa_stream_placed.sp
 	! cmp -s $(FLAT_BUDGETS) $(CHECKS)/flat_tight_budgets.tsv
 	! $(MAKE) --no-print-directory -f flow/flow.mk check-flat FLAT_NAME=flat_fails_budget \
 	    FLAT_BUDGETS=$(CHECKS)/flat_tight_budgets.tsv > $(CHECKS)/flat_fails_budget.log 2>&1
-	grep -E '^FAIL: u_stream[0-7] out_req outside delay .* past its latest budget of 200 ps' $(CHECKS)/flat_fails_budget.log
+	grep -E '^FAIL: u_stream[0-7] out_req outside delay .* past its latest budget of 150 ps' $(CHECKS)/flat_fails_budget.log
 	! grep -E '^FAIL: .*(clock skew| setup | hold |past its earliest)' $(CHECKS)/flat_fails_budget.log
 	@echo "flat timing in an instance and in the top, the boundary skew and the port budgets fail on their bad inputs alone"
 
