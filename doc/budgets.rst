@@ -28,10 +28,10 @@ counted as the budget counts it:
 A budget covers the top when its latest delay is at least the latest seen and
 its earliest delay is at most the earliest seen. The margin is the distance
 between the two. Flat timing fails on any port outside its budget at either
-corner. For example, in the release 1.8.1 run the top gives ``in_data[39]`` at
-``u_stream7`` 365.3 ps at SS, which leaves 154.7 ps of the nominal budget of
-520 ps and 114.7 ps of the fast budget of 480 ps. The shift mode is not part
-of flat timing.
+corner. For example, in the release 1.9 run the top gives ``in_data[58]`` at
+``u_stream4`` 314.4 ps at SS, the latest of the tunnel data inputs, which
+leaves 205.6 ps of the nominal budget of 520 ps and 165.6 ps of the fast
+budget of 480 ps. The shift mode is not part of flat timing.
 
 Budgets in force
 ----------------
@@ -40,9 +40,9 @@ The table gives the budget of each port group, as latest and earliest delay,
 at the nominal grade (800 ps), at the fast grade (750 ps) and in the shift
 mode. Beside it are the worst flat slack over the eight instances, with the
 instance ``u_streamN`` that sets it in brackets, the latest outside delay seen
-and the least margin. The figures are from flat timing in the release 1.8.1
+and the least margin. The figures are from flat timing in the release 1.9
 run. In that run flat timing reads the hand-off views of both levels, whose
-parasitics are the sign-off extraction of the release 1.8 layouts.
+parasitics are the sign-off extraction of the release 1.9 layouts.
 
 Hold slack at FF is the same at both grades, because neither the earliest
 budgets nor the clocks depend on the period. The latest seen is the same at
@@ -68,57 +68,57 @@ fast grade or ties with the nominal one. Times are in ps.
      - 520, 0
      - 480, 0
      - 4000, 0
-     - 218.3 (0)
-     - 168.3 (0)
-     - 47.0 (4)
-     - 365.3 (7)
-     - 23.0 earliest at FF (``in_data[50]``, 5)
+     - 280.4 (4)
+     - 230.4 (4)
+     - 57.9 (1)
+     - 314.4 (4)
+     - 21.3 earliest at FF (``in_data[43]``, 1)
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 460, 0
      - 4000, 0
-     - 184.6 (7)
-     - 134.6 (7)
-     - 57.4 (4)
-     - 355.6 (2)
-     - 22.4 earliest at FF (4)
+     - 295.4 (4)
+     - 245.4 (4)
+     - 57.9 (0)
+     - 305.6 (3)
+     - 25.6 earliest at FF (0)
    * - ``rst_n``
      - 360, 0
      - 330, 0
      - 4000, 0
-     - 203.3 (0)
-     - 153.3 (0)
-     - 87.0 (5)
-     - 206.1 (0)
-     - 29.3 earliest at FF (4)
+     - 305.5 (4)
+     - 255.5 (4)
+     - 55.3 (0)
+     - 211.6 (4)
+     - 23.6 earliest at FF (0)
    * - ``out_req``
      - 320, 0
      - 270, 0
      - 4000, 0
-     - 289.8 (0)
-     - 239.8 (0)
-     - 84.7 (5)
-     - 200.7 (0)
-     - 21.2 earliest at FF (5)
+     - 394.9 (0)
+     - 344.9 (0)
+     - 60.1 (5)
+     - 191.0 (0)
+     - 14.8 earliest at FF (6)
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
      - 370, 0
      - 4000, 0
-     - 157.2 (4)
-     - 107.2 (4)
-     - 87.7 (1)
-     - 311.0 (4)
-     - 34.9 earliest at FF (``out_data[36]``, 2)
+     - 267.5 (0)
+     - 217.5 (0)
+     - 73.5 (7)
+     - 318.0 (0)
+     - 36.0 earliest at FF (``out_data[17]``, 7)
    * - ``alarm``
      - 190, -5
      - 190, -5
      - 4000, 0
-     - 291.5 (2)
-     - 241.5 (2)
-     - 98.6 (4)
-     - 135.6 (6)
-     - 23.8 earliest at FF (4)
+     - 295.4 (3)
+     - 245.4 (3)
+     - 76.2 (4)
+     - 140.2 (3)
+     - 21.1 earliest at FF (4)
    * - ``scan_en``
      - 570, 0
      - 570, 0
@@ -134,23 +134,23 @@ fast grade or ties with the nominal one. Times are in ps.
      - 4000, -15
      - no check
      - no check
-     - 36.7 (5)
+     - 42.9 (7)
      - no check
-     - 14.9 earliest at FF (``scan_in[3]``, 5)
+     - 11.6 earliest at FF (``scan_in[2]``, 7)
    * - ``scan_out[3:0]``
      - 550, -20
      - 520, -20
      - 4000, 0
-     - 84.9 (4)
-     - 59.9 (4)
-     - 42.9 (7)
-     - 507.9 (6) at 800 ps, 482.9 (6) at 750 ps
-     - 37.1 latest at 750 ps (6), 40.0 earliest at FF (6)
+     - 96.4 (1)
+     - 71.4 (1)
+     - 53.0 (4)
+     - 505.1 (1) at 800 ps, 480.1 (1) at 750 ps
+     - 39.9 latest at 750 ps (1), 47.2 earliest at FF (5)
 
 All ports meet in all eight instances at both corners and both grades, and
-both budget sets cover what the top gives. The least margin of all is 14.9 ps
-at ``scan_in[3]`` of ``u_stream5``, where the scan input from the top arrives
-0.1 ps before the mean edge at FF, against an earliest budget of -15 ps. The
+both budget sets cover what the top gives. The least margin of all is 11.6 ps
+at ``scan_in[2]`` of ``u_stream7``, where the scan input from the top arrives
+3.4 ps before the mean edge at FF, against an earliest budget of -15 ps. The
 partition sign-off reads the same constraint files.
 
 ``scan_en`` is held low in the functional mode and has no path there. The scan
@@ -165,6 +165,151 @@ In the shift mode the ports have 4 ns as their latest delay (40% of the 10 ns
 period) and 0 as their earliest. The one exception is the earliest delay of
 the scan inputs, which is the functional -15 ps because the top drives them
 over the same wires.
+
+Revision F against release 1.8.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision F laid out both levels again and kept every budget. The table
+compares flat timing in the release 1.8.1 run, on the release 1.8 layouts,
+with flat timing in the release 1.9 run, each figure with its instance in
+brackets. The least margin is the earliest one at FF in every group but the
+scan outputs, where it is the latest at 750 ps. The latest seen of the scan
+outputs is that at 800 ps. ``scan_en`` has no path in either run. Times are
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 11 10 10 11 11 10 10
+
+   * - Ports
+     - Setup SS, 800 ps, release 1.8.1
+     - Setup SS, 800 ps, release 1.9
+     - Setup SS, 750 ps, release 1.8.1
+     - Setup SS, 750 ps, release 1.9
+     - Latest seen SS, release 1.8.1
+     - Latest seen SS, release 1.9
+     - Least margin, release 1.8.1
+     - Least margin, release 1.9
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[63:0]``
+     - 218.3 (0)
+     - 280.4 (4)
+     - 168.3 (0)
+     - 230.4 (4)
+     - 365.3 (7)
+     - 314.4 (4)
+     - 23.0 (5)
+     - 21.3 (1)
+   * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
+     - 184.6 (7)
+     - 295.4 (4)
+     - 134.6 (7)
+     - 245.4 (4)
+     - 355.6 (2)
+     - 305.6 (3)
+     - 22.4 (4)
+     - 25.6 (0)
+   * - ``rst_n``
+     - 203.3 (0)
+     - 305.5 (4)
+     - 153.3 (0)
+     - 255.5 (4)
+     - 206.1 (0)
+     - 211.6 (4)
+     - 29.3 (4)
+     - 23.6 (0)
+   * - ``out_req``
+     - 289.8 (0)
+     - 394.9 (0)
+     - 239.8 (0)
+     - 344.9 (0)
+     - 200.7 (0)
+     - 191.0 (0)
+     - 21.2 (5)
+     - 14.8 (6)
+   * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
+       ``out_data[63:0]``
+     - 157.2 (4)
+     - 267.5 (0)
+     - 107.2 (4)
+     - 217.5 (0)
+     - 311.0 (4)
+     - 318.0 (0)
+     - 34.9 (2)
+     - 36.0 (7)
+   * - ``alarm``
+     - 291.5 (2)
+     - 295.4 (3)
+     - 241.5 (2)
+     - 245.4 (3)
+     - 135.6 (6)
+     - 140.2 (3)
+     - 23.8 (4)
+     - 21.1 (4)
+   * - ``scan_in[3:0]``
+     - no check
+     - no check
+     - no check
+     - no check
+     - no check
+     - no check
+     - 14.9 (5)
+     - 11.6 (7)
+   * - ``scan_out[3:0]``
+     - 84.9 (4)
+     - 96.4 (1)
+     - 59.9 (4)
+     - 71.4 (1)
+     - 507.9 (6)
+     - 505.1 (1)
+     - 37.1 (6)
+     - 39.9 (1)
+
+Revision F holds the demux R4 copies at their channels. The outer R4 of a pair
+stood 181 and 175 um along the column from the pins of ``u_stream0`` and
+``u_stream7`` in the release 1.8 layout and stands 40.5 um from them in the
+release 1.9 layout (the demux stage report of ``make unit-places``, run on
+each layout), and the top now gives the tunnel data and configuration inputs
+about 50 ps less. Revision F also holds the input, configuration and output
+registers of the partition within 10 um of their edge. The setup slack of the
+configuration, reset and stream output groups rose by 102 to 111 ps, far more
+than their outside delays changed, so most of that gain lies on the partition
+side of the pins. The tunnel data gained 62 ps. The tunnel data, configuration
+and reset inputs are now worst at ``u_stream4``, not at the end instances.
+Revision F did not aim at the least margins. They moved by 1.1 to 6.4 ps
+either way, and the least of all fell from 14.9 to 11.6 ps, at the scan
+inputs.
+
+The per-instance table of flat timing gives the worst setup slack of all paths
+that end in each instance. For the end instances it reads as follows at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Instance
+     - 800 ps, release 1.8.1
+     - 800 ps, release 1.9
+     - 750 ps, release 1.8.1
+     - 750 ps, release 1.9
+   * - ``u_stream0``
+     - 67.4
+     - 73.4
+     - 17.4
+     - 23.4
+   * - ``u_stream7``
+     - 67.4
+     - 73.4
+     - 17.4
+     - 23.4
+
+These figures are set by internal partition paths, the same in all eight
+places, and say nothing about the ports. The per-port tables name only the
+instance where each port is worst, so they bound the worst input slack of an
+end instance but do not give it. In the release 1.8.1 run the worst input of
+all was ``cfg_data[28]`` at ``u_stream7``, with 184.6 ps at 800 ps and
+134.6 ps at 750 ps. In the release 1.9 run it is ``in_data[58]`` at
+``u_stream4``, with 280.4 and 230.4 ps, so every input of ``u_stream0`` and
+``u_stream7`` keeps at least that.
 
 Fast grade
 ~~~~~~~~~~
