@@ -1,12 +1,13 @@
 Releases
 ========
 
-Releases 1.0 to 1.8.1 were each made by one ``make signoff`` on a clean
-checkout of the commit below, and ``make signoff`` at that commit rebuilds it.
-Releases 1.8.2 to 1.8.4 change nothing that the flow builds, and hand off the
-views of release 1.8.1. Note that sign-off's lock check of an older commit
-compares it with today's lock, which has since gained the fast grade's limits
-files. The run record of each release gives its verdicts and figures.
+Releases 1.0 to 1.8.1 and 1.9 were each made by one ``make signoff`` on a
+clean checkout of the commit below, and ``make signoff`` at that commit
+rebuilds it. Releases 1.8.2 to 1.8.4 change nothing that the flow builds, and
+hand off the views of release 1.8.1. Note that sign-off's lock check of an
+older commit compares it with today's lock, which has since gained the fast
+grade's limits files. The run record of each release gives its verdicts and
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ files. The run record of each release gives its verdicts and figures.
      - none, since nothing built changed
    * - 1.8.4
      - E
-     - the commit that this file lands in
+     - 08e58a8
      - documents and records, with figures from the release 1.8.1 run, and
        a read-only report of the placement (``make unit-places``). Errata
        in the run records, the plan, the integration notes, the design
@@ -96,3 +97,14 @@ files. The run record of each release gives its verdicts and figures.
        spare clusters, demux stages and partition port registers measured
        on the release 1.8.1 layout
      - none, since nothing built changed
+   * - 1.9
+     - F
+     - 1908841
+     - the placement held to the plan's data flow: the partition's port
+       registers at its edges, the demux's R3 and R4 copies and the
+       assemblers' pair registers at their channels, and the partition's
+       spare clusters where their units stand, with the floorplan check
+       holding all three. The documents with the release's figures came in
+       the commits after 1908841, which change nothing that the flow
+       builds.
+     - *Release 1.9 run*

@@ -70,3 +70,5 @@ release-1.8 stream,dpoa_stream,make signoff from a clean checkout of 8bb39fc; re
 release-1.8 top,dpoa_top,"make signoff from a clean checkout of 8bb39fc; each partition at its own run's power at each grade",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.31), IR 0.95 / 1.16 % and 1.01 / 1.23 %; own checks and checks-fail pass",release_1_8.rst
 release-1.8.1 stream,dpoa_stream,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction",GDS and views,+10.7 (sign-off +6.9 at 800 and at 750 ps),0,+11.8 (sign-off +10.5),+28.4,0,0,0,3394,53.8,"PASS at both grades, as release 1.8; models' minimum_period 732.6, 530.9, 422.7 ps at SS, TT, FF",release_1_8_1.rst
 release-1.8.1 top,dpoa_top,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction with the partition's model at each corner",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.30); models' minimum_period 720.5, 513.8, 400.6 ps (745.5, 757.9, 772.1); own checks and checks-fail pass",release_1_8_1.rst
+release-1.9 stream,dpoa_stream,"make signoff from a clean checkout of 1908841; revision F: port registers held within 9 um of their edges, spare clusters placed where their units' registers stand",GDS and views,+18.5 (sign-off +46.2 at 800 ps and +23.9 at 750 ps),0,+7.8 (sign-off +7.6),+26.4,0,0,0,3392,53.8,"PASS at both grades: 11.85 and 12.61 mW (logic 5.65 and 6.03), IR 0.34 / 0.35 % and 0.36 / 0.38 %",release_1_9.rst
+release-1.9 top,dpoa_top,"make signoff from a clean checkout of 1908841; revision F: demux R3 and R4 copies and the pair registers held within 8 um of their channels",GDS and views,+30.1 (sign-off +81.8 at 800 ps and +31.8 at 750 ps),0,+8.0 (sign-off +5.0),+25.7,0,0,0,58487,73,"PASS at both grades: 101.75 and 108.25 mW (own 6.94 and 7.40), IR 0.94 / 1.14 % and 1.00 / 1.21 %; models' minimum_period 718.5, 487.9, 384.4 ps; own checks and checks-fail pass",release_1_9.rst
