@@ -603,6 +603,17 @@ flat timing read the parasitics that the layout tool extracted for each level.
        boundary skew at SS rose from 17.1 ps (release 1.8 run, extraction of
        the layout tool) to 24.5 ps.
      - *Release 1.8.1 run*
+   * - F (release 1.9)
+     - all
+     - none
+     - Both levels were laid out again with the port registers of the
+       partition held at its west and east edges, and the demux R3 and R4
+       copies and the pair registers of the link assemblers held at their
+       channels. The latest outside delay seen at the tunnel data inputs
+       fell from 365.3 ps at ``u_stream7`` in release 1.8.1 to 314.4 ps at
+       ``u_stream4``. The least margin was 11.6 ps (``scan_in[2]`` of
+       ``u_stream7``, earliest at FF).
+     - *Release 1.9 run*
 
 Revision D lowered the earliest margins at FF of five groups below those of
 release 1.6. On the extraction of the layout tool, which release 1.6 was
@@ -612,7 +623,9 @@ and 19.7 ps against 35.4 and 27.9 ps. That target stands in
 *Release 1.8.1 run* compares the margins by group on both extractions.
 Building a latency on the ``clk`` pins of the partitions as skew traded these
 margins for others or for the boundary window (run record
-*Clock trees by branch*, Attempts).
+*Clock trees by branch*, Attempts). Flat timing in the release 1.9 run reads
+only the sign-off extraction, where ``rst_n`` and ``scan_in`` keep 23.6 and
+11.6 ps at FF, against 29.3 and 14.9 ps in the release 1.8.1 run.
 
 How the top holds the budgets
 -----------------------------
@@ -629,32 +642,31 @@ The top flow therefore times the partition by budget views up to its ECO
 stage. A budget view is a model of the routed partition with its port arcs set
 from the budgets of the grade that the flow uses (the fast grade since release
 1.8), counted from the mean clock arrival at the partition registers. In the
-release 1.8.1 run that mean is 206.3 ps behind ``clk`` at SS and 116.6 ps at
-FF. The model under the budget views is timed on the extraction of the layout
+release 1.9 run that mean is 214.7 ps behind ``clk`` at SS and 124.5 ps at FF.
+The model under the budget views is timed on the extraction of the layout
 tool, as the release 1.8 hand-off model was. It is kept in
-``build/dpoa_stream/layout_models/`` and is not handed off. Budget views made
-from the hand-off models, which carry the sign-off extraction, differ by
-fractions of a picosecond and still leave the global route of the top short of
-setup. For that reason the top flow keeps the extraction of the layout tool
-there (*Release 1.8.1 run*, The fix). The final reports and sign-off of the
-top time the partition by its hand-off model of each corner, and flat timing
-times it by its netlist and extraction.
+``build/dpoa_stream/layout_models/`` and is not handed off. In the release
+1.8.1 run, budget views made from the hand-off models, which carry the
+sign-off extraction, differed by fractions of a picosecond and still left the
+global route of the top short of setup. For that reason the top flow keeps the
+extraction of the layout tool there (*Release 1.8.1 run*, The fix). The final
+reports and sign-off of the top time the partition by its hand-off model of
+each corner, and flat timing times it by its netlist and extraction.
 
 Flat timing by instance
 -----------------------
 
 For each instance flat timing gives the worst slack of the paths that end
 inside it, from the top or from within, and of the paths out through its
-outputs. The figures below are from the release 1.8.1 run at 800 ps, on the
+outputs. The figures below are from the release 1.9 run at 800 ps, on the
 sign-off extraction.
 
 The worst paths that end inside an instance are internal partition paths and
-are the same in all eight places. They keep 67.4 ps of setup at SS, 32.1 ps of
-hold at SS (32.2 ps at ``u_stream6`` and ``u_stream7``) and 10.5 ps of hold at
-FF. The setup figure is on the first multiplier stage of the loop, from
-``u_regs.kp[26]`` to ``u_dpll.u_mult_p.partial[3][17]``, where the partition
-sign-off in the same run reads +72.3 ps. The paths out differ by instance.
-Times are in ps.
+are the same in all eight places. They keep 73.4 ps of setup at SS, 26.1 ps of
+hold at SS and 7.6 ps of hold at FF. The setup figure is on the read count of
+the loop, from ``u_dpll.r_count[1]`` to ``u_dpll.r_count[15]``, where the
+partition sign-off in the same run reads +73.9 ps. The paths out differ by
+instance. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -665,62 +677,63 @@ Times are in ps.
      - Hold out, SS
      - Hold out, FF
    * - ``u_stream0``
-     - 94.3
-     - 112.7
-     - 52.4
+     - 111.4
+     - 116.5
+     - 64.5
    * - ``u_stream1``
-     - 94.5
-     - 112.2
-     - 51.4
+     - 96.4
+     - 123.5
+     - 66.2
    * - ``u_stream2``
-     - 96.7
-     - 109.9
-     - 49.2
+     - 103.0
+     - 123.2
+     - 62.6
    * - ``u_stream3``
-     - 97.6
-     - 118.4
-     - 53.1
+     - 103.0
+     - 123.7
+     - 63.0
    * - ``u_stream4``
-     - 84.9
-     - 108.0
-     - 46.4
+     - 107.5
+     - 107.4
+     - 53.0
    * - ``u_stream5``
-     - 86.0
      - 107.6
-     - 46.3
+     - 113.4
+     - 54.7
    * - ``u_stream6``
-     - 93.1
-     - 110.5
-     - 47.3
+     - 103.7
+     - 110.2
+     - 56.8
    * - ``u_stream7``
-     - 91.6
-     - 100.0
-     - 42.9
+     - 102.2
+     - 110.5
+     - 57.5
 
 The worst paths out are those from the scan outputs of the partition to the
-``scan_out`` ports of the top. ``u_stream4`` has the least setup out
-(``scan_out[2]``), and ``u_stream7`` the least hold out at FF. Setup at FF
-keeps 377.3 ps into each instance and at least 221.8 ps out (``u_stream5``).
+``scan_out`` ports of the top. ``u_stream1`` has the least setup out
+(``scan_out[2]``), and ``u_stream4`` the least hold out at FF. Setup at FF
+keeps 386.9 ps into each instance and at least 223.9 ps out (``u_stream1``).
 At 750 ps the setup figures into an instance are 50 ps lower and those out of
 it 25 ps lower, because the ``scan_out`` ports of the top have 375 ps outside
 at that grade against 400 ps. The hold figures are the same at both grades.
 
 Flat timing judges all paths of the whole design at both corners, top paths
-included, and the worst at SS is the multiplier path above. A top port budget
+included, and the worst at SS is the read count path above. A top port budget
 counts from the top register nearest the mean clock arrival at the 2,535 top
 registers, as the top sign-off does. A partition port budget counts from the
 registers of its instance. Otherwise the helper in the constraints would take
 the mean over the whole flat design, some 27,000 partition registers included,
 and would time the router and PHY ports against another edge. In the release
-1.8.1 run the mean clock arrival at the top registers is 389.4 ps at SS and
-220.3 ps at FF. Flat timing takes ``u_link0.shadow_stream[66]`` at SS and
-``u_link0.shadow_stream[1]`` at FF as the reference, each at the mean. The
-worst path that ends in the top reads +79.5 ps at SS, from ``u_link1.slot[5]``
-to ``u_link1.out_req[2]``, where the top sign-off reads +80.6 ps on the same
-path. At FF the worst path of the whole design is a hold path of a top scan
-chain, from the spare flop ``spare_link0_south_sdfhx1_2`` to
-``u_link0.g_lane[0].u_scrambler.lane_out[14]``, at +9.4 ps. The top sign-off
-reports the same path and figure.
+1.9 run the mean clock arrival at the top registers is 393.4 ps at SS and
+219.8 ps at FF. Flat timing takes ``u_link0.shadow_stream[39]`` at SS, at the
+mean, and ``u_demux.g_pair[0].r4_data[9]`` at FF, 1.0 ps ahead of it, as the
+reference. The worst path that ends in the top reads +81.5 ps at SS, from
+``u_link0.g_pair[0].pair_select`` to ``u_link0.g_pair[0].pair_data[27]``,
+where the top sign-off reads +81.8 ps on the same path. At FF the worst path
+of the whole design is a hold path of a top scan chain inside the R4 copy of
+pair 0, from ``u_demux.g_pair[0].r4_data[7]`` to
+``u_demux.g_pair[0].r4_data[5]``, at +5.1 ps. The top sign-off reports the
+same path at +5.0 ps.
 
 Clock across the boundary
 -------------------------
@@ -737,7 +750,7 @@ level, 40 ps at 800 ps and 37.5 ps at 750 ps. The check was seen to fail on a
 partition instance made three times slower (``make checks-fail``).
 
 The table gives the mean clock arrival at the registers of each instance and
-that skew, from the release 1.8.1 run on the sign-off extraction. The figures
+that skew, from the release 1.9 run on the sign-off extraction. The figures
 are the same at both grades. Times are in ps.
 
 .. list-table::
@@ -752,70 +765,70 @@ are the same at both grades. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 394.5
-     - 227.5
-     - 17.1
-     - -18.5
-     - 20.8
-     - -22.5
+     - 405.6
+     - 238.7
+     - 23.4
+     - -19.6
+     - 22.7
+     - -19.0
    * - ``u_stream1``
-     - 392.8
-     - 225.8
-     - 15.3
-     - -18.2
-     - 19.1
-     - -11.1
+     - 404.8
+     - 237.9
+     - 16.7
+     - -17.9
+     - 21.7
+     - -16.6
    * - ``u_stream2``
-     - 390.7
-     - 223.7
-     - -7.7
-     - -10.3
-     - 15.2
-     - 8.8
+     - 399.8
+     - 228.4
+     - -8.2
+     - -5.5
+     - 4.6
+     - -7.9
    * - ``u_stream3``
-     - 392.0
-     - 224.9
-     - 11.8
-     - 9.2
-     - 15.2
-     - -15.9
+     - 400.1
+     - 228.6
+     - -8.0
+     - -5.9
+     - 4.8
+     - -8.1
    * - ``u_stream4``
-     - 405.8
-     - 231.0
-     - 24.0
-     - -21.6
-     - 21.5
-     - -20.3
-   * - ``u_stream5``
-     - 406.3
-     - 231.4
-     - 24.5
-     - -22.1
-     - 22.5
-     - -21.4
-   * - ``u_stream6``
-     - 393.9
-     - 225.8
-     - 10.4
-     - 7.4
-     - 16.5
-     - -16.4
-   * - ``u_stream7``
-     - 395.1
-     - 227.0
-     - 11.6
-     - -8.6
-     - 17.2
+     - 401.6
+     - 230.5
+     - -12.0
+     - -18.3
+     - 19.3
      - -17.6
+   * - ``u_stream5``
+     - 401.2
+     - 230.1
+     - -12.3
+     - -17.9
+     - 18.8
+     - -16.9
+   * - ``u_stream6``
+     - 397.6
+     - 232.4
+     - -6.2
+     - -18.5
+     - 24.0
+     - -23.9
+   * - ``u_stream7``
+     - 399.0
+     - 233.7
+     - -4.8
+     - -19.6
+     - 23.9
+     - -25.2
 
 All boundaries are within the window at both corners and both grades. The
-largest skew is 24.5 ps at SS, into ``u_stream5``, and 22.5 ps at FF, into
-``u_stream5`` and out of ``u_stream0``. At both corners the partition
-registers of all instances clock after the mean of the top registers, and
-those of ``u_stream4`` and ``u_stream5`` clock the latest. At SS the launching
-top registers clock from 24.5 ps before the partition input registers
-(``u_stream5``) to 7.7 ps after them (``u_stream2``). An early launch gives
-the inputs that much more of their setup budget and takes as much of their
-hold. The capturing top registers clock from 22.1 ps before the partition
-output registers (``u_stream5``) to 9.2 ps after them (``u_stream3``). An
-early capture costs the outputs that much of their setup budget.
+largest skew is 23.4 ps at SS, into ``u_stream0``, and 25.2 ps at FF, out of
+``u_stream7``. At both corners the partition registers of all instances clock
+after the mean of the top registers, and those of ``u_stream0`` and
+``u_stream1`` clock the latest. At SS the launching top registers clock from
+23.4 ps before the partition input registers (``u_stream0``) to 12.3 ps after
+them (``u_stream5``). An early launch gives the inputs that much more of their
+setup budget and takes as much of their hold. The capturing top registers
+clock before the partition output registers in every instance, by 5.5 ps
+(``u_stream2``) to 19.6 ps (``u_stream0`` and ``u_stream7``). An early capture
+costs the outputs that much of their setup budget.

@@ -17,19 +17,21 @@ derived in the *Design plan*.
 The block is signed off at the nominal grade of 800 ps (1.25 GHz) and at a
 fast grade of 750 ps, on one layout of each level (see *Speed grades* and
 *Status and open items*). The handed-off views, and the figures in these notes
-unless another run is named, come from the release 1.8.1 run, which was one
-``make signoff`` on a clean checkout of commit e4a6b81 (run record
-*Release 1.8.1 run*).
+unless another run is named, come from the release 1.9 run, which was one
+``make signoff`` on a clean checkout of the commit that *Releases* gives for
+release 1.9 (run record *Release 1.9 run*).
 
-A chip that took the views of an earlier release must replace its Liberty
-models, SPEF and hand-off constraints. Release 1.8 timed the top models with a
-slow view of the partitions at all corners, which could hide hold misses.
-Release 1.8.1 moved the SPEF and the constraints to the sign-off extraction
-(run record *Release 1.8.1 run*). The LEF of both levels is that of release
-1.3. The GDS and the clock inside the block changed in release 1.8, when the
-registers of the block came to clock 21.8 ps later at SS and 11.5 ps later at
-FF than in release 1.7. A chip tree that was balanced for release 1.7 must
-therefore be balanced again (see *Clock*).
+A chip that took the views of an earlier release must replace all of them but
+the LEF. Release 1.9 has new layouts of both levels, so its GDS, netlists,
+SPEF, Liberty models and hand-off constraints all differ from those of release
+1.8.1. The LEF of both levels is still that of release 1.3, byte for byte.
+Release 1.8 timed the top models with a slow view of the partitions at all
+corners, which could hide hold misses, and release 1.8.1 moved the SPEF and
+the constraints to the sign-off extraction (run record *Release 1.8.1 run*).
+Against release 1.8.1, the registers of the block clock 1.5 ps earlier at SS
+and 4.4 ps earlier at FF in the final report of the top, but 4.0 ps later at
+SS and 0.5 ps earlier at FF in flat timing. A chip tree that was balanced for
+release 1.8.1 must therefore be balanced again (see *Clock*).
 
 Outline and pins
 ----------------
@@ -79,7 +81,7 @@ level, at 800 ps and with the same workload at 750 ps. The goals are in the
 *Design plan* (Power), and the split by unit, the leakage and the SLVT share
 are in the record *Power of revision C*. The four register files of a
 partition take 6.20 mW of its power at 800 ps and 6.58 mW at 750 ps, at their
-Liberty figure. Leakage, about 0.53 mW a partition and most of it in the
+Liberty figure. Leakage, about 0.54 mW a partition and most of it in the
 register files, does not scale with the clock. The top sign-off takes each
 partition at the power that the partition sign-off run of the same grade
 found.
@@ -89,11 +91,11 @@ found.
    ====================================  ======  ======
    Part                                  800 ps  750 ps
    ====================================  ======  ======
-   partition                             12.06   12.83
-   partition logic                       5.86    6.25
-   top cells, less the partitions        6.85    7.30
-   eight partitions in the top run       96.51   102.67
-   block                                 103.36  109.97
+   partition                             11.85   12.61
+   partition logic                       5.65    6.03
+   top cells, less the partitions        6.94    7.40
+   eight partitions in the top run       94.81   100.85
+   block                                 101.75  108.25
    ====================================  ======  ======
 
 Each figure meets the goal of its grade (*Design plan*, Power targets).
@@ -110,23 +112,21 @@ Liberty figure.
    =========================================  ============  ============
    Result                                     800 ps        750 ps
    =========================================  ============  ============
-   partition, sign-off                        0.30%, 0.28%  0.31%, 0.29%
-   top, sign-off                              0.95%, 1.16%  1.01%, 1.23%
-   top, ``check-ir``                          0.82%, 0.82%  0.88%, 0.87%
-   top, ``check-ir`` at 1.5 mW                0.82%, 0.82%  0.87%, 0.87%
-   both levels, ``check-ir``                  1.12%, 1.09%  1.19%, 1.16%
-   both levels, ``check-ir`` at 1.5 mW        1.11%, 1.09%  1.17%, 1.15%
+   partition, sign-off                        0.34%, 0.35%  0.36%, 0.38%
+   top, sign-off                              0.94%, 1.14%  1.00%, 1.21%
+   top, ``check-ir``                          0.85%, 0.87%  0.91%, 0.93%
+   top, ``check-ir`` at 1.5 mW                0.85%, 0.87%  0.90%, 0.93%
+   both levels, ``check-ir``                  1.19%, 1.23%  1.27%, 1.31%
+   both levels, ``check-ir`` at 1.5 mW        1.18%, 1.22%  1.25%, 1.29%
    =========================================  ============  ============
 
-The partition drop at 1.5 mW per register file (about 0.29% and 0.27% at 800
+The partition drop at 1.5 mW per register file (about 0.33% and 0.35% at 800
 ps, as the sums use it) is the drop from the partition sign-off, scaled with
 the partition power, and is an estimate. Sign-off finds the worst drop of the
-top on both rails at the node of ``u_stream7``. At 800 ps ``check-ir`` finds
-it in the west strip, at ``load_slew3699`` on VDD (x = 12.3 um, y = 220.6 um)
-and at the clock buffer ``clkbuf_5_5__f_clk`` on VSS (x = 10.9 um, y = 220.9
-um). At 750 ps the VDD point is the filler beside ``load_slew3699``
-(*Release 1.8.1 run*). At both grades the drop of each level is within its
-share, and the sum is within 3%.
+top on both rails at the node of ``u_stream7``. At both grades ``check-ir``
+finds it in the west strip, at the clock buffer ``clkbuf_2_0__f_clk`` on both
+rails (x = 12.3 um, y = 404.2 um on VDD and 404.5 um on VSS). At both grades
+the drop of each level is within its share, and the sum is within 3%.
 
 Clock
 -----
@@ -142,47 +142,49 @@ Both sides of a boundary then see about the same arrival.
 The chip tree should feed ``clk`` so that the registers of the block line up
 with those of the USB4 router and the PHYs. This matters because the port
 budgets count from the clock at the registers of the block, not from the
-``clk`` pin. The final report of the top puts the mean arrival at its 2,535
-registers 389.3 ps after ``clk`` at SS and 219.7 ps at FF, with a skew of 20.1
-and 18.1 ps. Flat timing gives 389.4 and 220.3 ps, and the top sign-off, which
-times the partitions on their models, gives 389.5 and 220.3 ps.
+``clk`` pin. Flat timing puts the mean arrival at the 2,535 registers of the
+top 393.4 ps after ``clk`` at SS and 219.8 ps at FF, and the top sign-off,
+which times the partitions on their models, gives 393.4 and 219.7 ps. The
+final report of the top, which times on the extraction of the layout tool,
+gives 387.8 and 215.3 ps, with a skew of 27.9 and 21.9 ps. The first two read
+the handed-off SPEF, and the chip should balance against them.
 
 The table gives the arrival at the ``clk`` pin of each partition, from the
 final report of the top, and the mean arrival at the 3,419 registers of each
 partition, from flat timing. Across a boundary the clocks of the launching and
-capturing registers differ by at most 24.5 ps at SS and 22.5 ps at FF, within
+capturing registers differ by at most 23.4 ps at SS and 25.2 ps at FF, within
 the 5% of the period that flat timing allows (*Partition port budgets*, Clock
 across the boundary).
 
-.. table:: Clock arrival at each partition in the release 1.8.1 run (ps)
+.. table:: Clock arrival at each partition in the release 1.9 run (ps)
 
    =============  ===========  ===========  =============  =============
    Instance       ``clk``, SS  ``clk``, FF  registers, SS  registers, FF
    =============  ===========  ===========  =============  =============
-   ``u_stream0``  184.2        106.9        394.5          227.5
-   ``u_stream1``  183.3        106.1        392.8          225.8
-   ``u_stream2``  182.8        105.4        390.7          223.7
-   ``u_stream3``  183.5        106.0        392.0          224.9
-   ``u_stream4``  192.2        109.8        405.8          231.0
-   ``u_stream5``  192.2        109.9        406.3          231.4
-   ``u_stream6``  184.5        106.5        393.9          225.8
-   ``u_stream7``  185.1        107.0        395.1          227.0
+   ``u_stream0``  180.7        106.2        405.6          238.7
+   ``u_stream1``  179.9        105.4        404.8          237.9
+   ``u_stream2``  176.2        97.9         399.8          228.4
+   ``u_stream3``  176.2        97.8         400.1          228.6
+   ``u_stream4``  176.9        99.4         401.6          230.5
+   ``u_stream5``  176.6        99.1         401.2          230.1
+   ``u_stream6``  175.2        102.0        397.6          232.4
+   ``u_stream7``  175.9        102.5        399.0          233.7
    =============  ===========  ===========  =============  =============
 
 The timing models of the partition carry its insertion as the arcs
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. At the
 smallest input slew of their tables, for the rising edge, the latest insertion
-is 213.16, 157.69 and 126.45 ps at SS, TT and FF, and the earliest is 104.54,
-77.10 and 61.83 ps. The models are written without the ``BUFx4`` that the
+is 219.99, 165.45 and 135.84 ps at SS, TT and FF, and the earliest is 107.56,
+78.35 and 62.05 ps. The models are written without the ``BUFx4`` that the
 partition constraints put on each input (``clk`` included), because the top
 drives the pin from its tree.
 
 The register files are clocked from an earlier branch, and the advance is
 taken at their clock pins, after the port gates. The earliest register that
-launches into them clocks 81.7 ps after the latest of those pins at SS and
-45.6 ps at FF. The least hold slack at the 320 timed register file inputs (80
+launches into them clocks 86.9 ps after the latest of those pins at SS and
+47.2 ps at FF. The least hold slack at the 320 timed register file inputs (80
 of the 144 on each, because the wrapper ties the 64 write mask pins high) is
-122.5 ps at SS and 35.0 ps at FF at ``u_ebuf.u_bank3.u_mem/wen_in``. This
+129.7 ps at SS and 39.5 ps at FF at ``u_ebuf.u_bank2.u_mem/ren_in``. This
 holds in both modes and at both grades, on the typical-only view of the
 register file (see *Estimates*).
 
@@ -211,11 +213,11 @@ sets the hold side of the budget. The constraints drive the inputs from a
 For example, a word on ``rtr_data`` must arrive at most 440 ps after the clock
 edge reaches the registers of the block, at either grade. Sign-off counts it
 from the late arrival of the reference register at SS
-(``u_link1.active_stream[123]``, 418.3 ps), which makes the word due 858.3 ps
+(``u_link0.shadow_stream[39]``, 423.0 ps), which makes the word due 863.0 ps
 after the edge at ``clk``. In the top sign-off the router inputs keep at least
-+90.5 ps of setup at SS at 800 ps and +40.5 ps at 750 ps (``rtr_data[19]``
-into ``u_demux.r1_data[19]``, through two hold buffers), and +12.7 ps of hold
-at FF (``rtr_data[39]``).
++87.8 ps of setup at SS at 800 ps and +37.8 ps at 750 ps (``rtr_data[3]``
+into ``u_demux.r1_data[3]``, through two hold buffers), and +7.0 ps of hold
+at FF (``rtr_data[8]``).
 
 Reset
 -----
@@ -432,9 +434,9 @@ the partition at the same corner. Each corner has a session to itself, because
 with several corners loaded the timer gives the fast model the slow
 clock-to-output. The session takes the functional constraints of the fast
 grade less ``set_driving_cell``, which the timer would otherwise count into
-each arc. Models written from the constraints of the nominal grade differed at
-SS and FF in their library name alone (``diff``, with TT not compared). One
-set of models therefore serves both grades.
+each arc. In the release 1.8.1 run, models written from the constraints of the
+nominal grade differed at SS and FF in their library name alone (``diff``,
+with TT not compared). One set of models therefore serves both grades.
 
 The ``minimum_period`` on ``clk`` is the clock period less the worst setup
 slack between two registers or macro pins of the level, with the 25 ps setup
@@ -459,44 +461,45 @@ endpoints whose worst path starts at a register.
    * - ``dpoa_stream_slow.lib``
      - SS
      - register files' view
-     - 732.6
-     - 731.6
+     - 726.6
+     - 726.1
      - nominal, fast
    * - ``dpoa_stream_typical.lib``
      - TT
      - register files' view
-     - 530.9
-     - 527.6
+     - 516.3
+     - 515.5
      - nominal, fast
    * - ``dpoa_stream_fast.lib``
      - FF
      - register files' view
-     - 422.7
-     - 419.8
+     - 413.1
+     - 413.0
      - nominal, fast
    * - ``dpoa_top_slow.lib``
      - SS
      - ``dpoa_stream_slow.lib``
-     - 720.5
-     - 719.4
+     - 718.5
+     - 718.2
      - nominal, fast
    * - ``dpoa_top_typical.lib``
      - TT
      - ``dpoa_stream_typical.lib``
-     - 513.8
-     - 513.2
+     - 487.9
+     - 487.6
      - nominal, fast
    * - ``dpoa_top_fast.lib``
      - FF
      - ``dpoa_stream_fast.lib``
-     - 400.6
-     - 400.1
+     - 384.4
+     - 384.1
      - nominal, fast
 
-The models read 0.5 to 3.3 ps above sign-off, on the pessimistic side, because
-the two timers calculate delays differently. Reading the sign-off constraints
-and cell libraries into the model session left the figure unchanged at SS
-(*Release 1.8.1 run*, What the model's session read against sign-off).
+The models read 0.1 to 0.8 ps above sign-off, on the pessimistic side, because
+the two timers calculate delays differently. In the release 1.8.1 run, reading
+the sign-off constraints and cell libraries into the model session left the
+figure unchanged at SS (*Release 1.8.1 run*, What the model's session read
+against sign-off).
 
 Speed grades
 ~~~~~~~~~~~~
@@ -533,23 +536,24 @@ files hold the budgets as numbers, with the clock pin of that register as
 ``-reference_pin``, and source nothing. Any timer can therefore read them with
 the views alone. The head of each file names its register.
 
-.. table:: Reference registers of the hand-off constraints (release 1.8.1 run)
+.. table:: Reference registers of the hand-off constraints (release 1.9 run)
 
-   =========  ==========  ======  =====================================
-   Level      Mode        Corner  Register
-   =========  ==========  ======  =====================================
-   partition  functional  SS      ``u_sdp_store.g_word[1].hi_half[11]``
-   partition  functional  TT      ``u_ingress.s2_sec``
-   partition  functional  FF      ``u_sdp_store.g_word[10].lo_half[24]``
-   partition  shift       SS      ``u_dpll.sum[25]``
-   partition  shift       TT, FF  ``u_dpll.u_mult_q.product[11]``
-   top        functional  SS      ``u_link1.active_stream[123]``
-   top        functional  TT      ``u_link0.shadow_owned[36]``
-   top        functional  FF      ``u_demux.hop_id[75]``
-   top        shift       SS      ``u_link0.frame_data[10]``
-   top        shift       TT      ``u_demux.g_pair[1].r4_data[57]``
-   top        shift       FF      ``u_demux.g_pair[1].r4_data[34]``
-   =========  ==========  ======  =====================================
+   =========  ==========  ====== =============================================
+   Level      Mode        Corner Register
+   =========  ==========  ====== =============================================
+   partition  functional  SS     ``u_ingress.ps_ahead[2]``
+   partition  functional  TT     ``u_ebuf.pair1_data[13]``
+   partition  functional  FF     ``u_sdp_store.g_word[17].lo_half[30]``
+   partition  shift       SS     ``u_ingress.s3_data[21]``
+   partition  shift       TT     ``u_ingress.residual[42]``
+   partition  shift       FF     ``u_egress.out_data[14]``
+   top        functional  SS     ``u_link0.shadow_stream[39]``
+   top        functional  TT     ``u_link0.g_lane[2].u_scrambler.lane_out[2]``
+   top        functional  FF     ``u_link0.shadow_stream[118]``
+   top        shift       SS     ``u_link0.delay_kind[5]``
+   top        shift       TT     ``u_link0.phy_data[50]``
+   top        shift       FF     ``u_demux.g_pair[0].r4_data[9]``
+   =========  ==========  ====== =============================================
 
 The functional rows hold for ``func`` and ``fast_func``, since the clock
 arrivals do not depend on the period, and name the registers that sign-off
@@ -564,7 +568,7 @@ shift rows differ from it (see *Status and open items*).
 Checks
 ~~~~~~
 
-The table gives the checks of the views in the release 1.8.1 run. The first
+The table gives the checks of the views in the release 1.9 run. The first
 four are part of ``make checks``. Our other checks read the GDS and netlist
 under their stage names (``6_final.gds``, ``6_final.v``), of which the views
 are copies. The ``6_final.spef`` of the final stage is the extraction of the
@@ -590,12 +594,12 @@ partition GDS in the merge, and nothing in this project reads the top LEF.
                             modes (scan shift in *Status and open items*)
    ``check-flat``           met at SS and FF in all eight instances at both
                             grades
-   ``check-model``          within 0.5 ps of flat timing on all port groups
-                            at SS and FF at both grades, and at most 0.4 ps
+   ``check-model``          within 0.6 ps of flat timing on all port groups
+                            at SS and FF at both grades, and at most 0.1 ps
                             optimistic
    ``check-min-period``     all models below both periods
    sign-off DRC and LVS     pass in all four sign-off runs
-   ``cmp`` of the LEFs      both equal those of releases 1.8 and 1.7 byte
+   ``cmp`` of the LEFs      both equal those of releases 1.8.1 and 1.7 byte
                             for byte
    =======================  ==================================================
 
@@ -615,7 +619,7 @@ and the final reports of the top do. It compares the worst slack at each
 partition port over the eight instances with that of flat timing, both on the
 extraction of the views. The comparison covers setup and hold at SS and hold
 at FF, which judge the budgets. It leaves out setup at FF, which keeps at
-least 196.8 ps at 750 ps (221.8 ps at 800 ps). The top port budgets count from
+least 198.9 ps at 750 ps (223.9 ps at 800 ps). The top port budgets count from
 the register that flat timing chose at the same corner, so the scan ports
 differ by the model alone.
 
@@ -627,35 +631,35 @@ is optimistic when its slack is the higher. ``check-model`` fails on a group
 beyond either limit, and where the model passes a port that flat timing fails.
 
 .. table:: Worst slack over the ports of each group and the eight instances,
-   flat timing / model (release 1.8.1 run, ps)
+   flat timing / model (release 1.9 run, ps)
 
    =============  =============  =============  =============  ===========
    Port group     SS setup,      SS setup,      SS hold        FF hold
                   800 ps         750 ps
    =============  =============  =============  =============  ===========
-   ``in_*``       218.3 / 218.3  168.3 / 168.3  109.1 / 109.2  47.0 / 47.0
-   ``cfg_*``      184.6 / 184.1  134.6 / 134.1  146.3 / 146.3  57.4 / 57.8
-   ``rst_n``      203.3 / 203.3  153.3 / 153.3  195.9 / 195.8  87.0 / 87.0
-   ``out_req``    289.8 / 289.9  239.8 / 239.9  211.3 / 211.2  84.7 / 84.7
-   ``out_*``      157.2 / 156.8  107.2 / 106.8  177.4 / 177.5  87.7 / 87.6
-   ``alarm``      291.5 / 291.0  241.5 / 241.0  190.9 / 190.7  98.6 / 98.5
-   ``scan_in``    untimed        untimed        98.1 / 98.0    36.7 / 36.7
-   ``scan_out``   84.9 / 84.4    59.9 / 59.4    100.0 / 100.4  42.9 / 43.1
+   ``in_*``       280.4 / 280.4  230.4 / 230.4  164.3 / 164.3  57.9 / 57.9
+   ``cfg_*``      295.4 / 295.4  245.4 / 245.4  165.7 / 165.7  57.9 / 57.8
+   ``rst_n``      305.5 / 305.5  255.5 / 255.5  144.5 / 144.5  55.3 / 55.2
+   ``out_req``    394.9 / 394.9  344.9 / 344.9  156.2 / 156.2  60.1 / 60.1
+   ``out_*``      267.5 / 267.0  217.5 / 217.0  143.3 / 143.4  73.5 / 73.5
+   ``alarm``      295.4 / 294.8  245.4 / 244.8  184.6 / 184.5  76.2 / 76.2
+   ``scan_in``    untimed        untimed        140.8 / 140.7  42.9 / 42.9
+   ``scan_out``   96.4 / 96.1    71.4 / 71.1    107.4 / 107.2  53.0 / 52.9
    =============  =============  =============  =============  ===========
 
 ``in_*`` stands for ``in_valid``, ``in_sop``, ``in_eop`` and ``in_data``,
 and ``out_*`` for ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last`` and
-``out_data``. The model is at most 0.4 ps optimistic and 0.5 ps pessimistic,
+``out_data``. The model is at most 0.1 ps optimistic and 0.6 ps pessimistic,
 and in each group both find the worst port at the same instance. Setup at
 750 ps is 50.0 ps lower, and 25.0 ps lower at ``scan_out``, whose top ports
 have 375 ps outside at the fast grade against 400 ps. ``scan_en`` is held low
 by case analysis in the functional mode and is not timed, and the scan inputs
 take no setup check.
 
-Both sides must be extracted alike. Against flat timing on the extraction of
-the layout tool the same models failed the check. They were 5.1 ps optimistic
-on ``rst_n`` and 5.9 ps on ``out_req`` setup at SS (run record
-*Release 1.8.1 run*).
+Both sides must be extracted alike. In the release 1.8.1 run, against flat
+timing on the extraction of the layout tool, the models of that release failed
+the check. They were 5.1 ps optimistic on ``rst_n`` and 5.9 ps on ``out_req``
+setup at SS (run record *Release 1.8.1 run*).
 
 Estimates
 ~~~~~~~~~
@@ -674,55 +678,64 @@ therefore do not rest on that view.
 Status and open items
 ---------------------
 
-In the release 1.8.1 run all four configurations gave SIGNOFF PASS, and the
+In the release 1.9 run all four configurations gave SIGNOFF PASS, and the
 block is signed off at 1.25 GHz and at the fast grade. Setup is worst at SS
-and hold at FF in each run. The worst paths of the top are named in
-*Partition port budgets* (Flat timing by instance), and the worst setup path
-of the partition is among the weaknesses below. The worst hold path of the
-partition is a scan path, from the output of ``u_egress.merge_data[7]`` to the
-scan input of ``u_ebuf.pair0_data[37]``, at +10.5 ps at FF in both modes and
-at both grades. ``make checks`` passed, and ``make checks-fail`` saw each
-check fail on its bad input.
+and hold at FF in each run. In the partition the worst setup path at 800 ps is
+the port path from ``in_data[13]`` into ``u_ingress.in_data_q[13]`` (see the
+weaknesses below), and at 750 ps the path of the loop from
+``u_dpll.r_count[1]`` to ``u_dpll.r_count[15]``. At the top it runs from
+``u_link0.g_pair[0].pair_select`` to ``u_link0.g_pair[0].pair_data[27]`` at
+both grades. The worst hold paths are scan paths, the same in both modes and
+at both grades. The one in the partition joins two spare flops of the egress
+cluster, from the output of ``spare_egress_sdfhx1_1`` to the scan input of
+``spare_egress_sdfhx1_2``. The one at the top runs from the output of
+``u_demux.g_pair[0].r4_data[7]`` to the scan input of
+``u_demux.g_pair[0].r4_data[5]``.
 
-.. table:: Sign-off of the release 1.8.1 run
+``make checks`` passed, and ``make checks-fail`` saw each check fail on its
+bad input. The bad input of the flat budget check was tightened for these
+layouts. It used to lower the latest budget of ``out_req`` to 200 ps, which no
+longer fails because the top now reaches that port within 191.0 ps in every
+place, and it now lowers the budget to 150 ps.
+
+.. table:: Sign-off of the release 1.9 run
 
    ============================  =======  ======  ==========  ==========
    Configuration                 Verdict  Checks  Worst       Worst
                                           passed  setup (ps)  hold (ps)
    ============================  =======  ======  ==========  ==========
-   ``dpoa_stream``, 800 ps       PASS     29      +6.9        +10.5
-   ``dpoa_stream_fast``, 750 ps  PASS     29      +6.9        +10.5
-   ``dpoa_top``, 800 ps          PASS     30      +80.6       +9.4
-   ``dpoa_top_fast``, 750 ps     PASS     30      +30.6       +9.4
+   ``dpoa_stream``, 800 ps       PASS     29      +46.2       +7.6
+   ``dpoa_stream_fast``, 750 ps  PASS     29      +23.9       +7.6
+   ``dpoa_top``, 800 ps          PASS     30      +81.8       +5.0
+   ``dpoa_top_fast``, 750 ps     PASS     30      +31.8       +5.0
    ============================  =======  ======  ==========  ==========
 
 Three targets of revision D are still missed, and no target of the fast grade
 is missed. Each stands in ``signoff/pending`` with its figure, and none keeps
 sign-off from passing. All ports are within their budgets. Because the trees
 and hold do not depend on the period, these figures hold at both grades.
-Revision E made no attempt on these targets.
+Revisions E and F made no attempt on these targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 50 26
 
    * - Item
-     - Release 1.8.1 run
+     - Release 1.9 run
      - Target
    * - ``partition_sram_clock_pins``
-     - register file clock pins at 119.5 to 123.8 ps at SS
-       (*Clock trees by branch*)
+     - register file clock pins at 121.0 to 123.7 ps at SS
+       (``make clock-tree``)
      - at most 110 ps
    * - ``partition_register_skew``
-     - 19.5 ps at SS and 20.1 ps at FF, since leaves of 28 registers took
-       the mean insertion at SS from 221.4 to 206.3 ps
-       (*Fast grade: closing 750 ps*, reve-2 and reve-4)
+     - 16.9 ps at SS and 16.3 ps at FF (``make clock-tree``), against 19.5
+       and 20.1 ps in release 1.8.1
      - at most the 15.0 and 12.0 ps of release 1.6
    * - ``top_earliest_margins``
-     - at FF, ``rst_n`` 29.3 ps and ``scan_in`` 14.9 ps on the sign-off
-       extraction. On the extraction of the layout tool, on which release
-       1.6 was measured, the release 1.8 run gave 34.3 and 19.7 ps
-       (*Release 1.8.1 run*).
+     - at FF, ``rst_n`` 23.6 ps and ``scan_in`` 11.6 ps on the sign-off
+       extraction, against 29.3 and 14.9 ps in release 1.8.1. On the
+       extraction of the layout tool, on which release 1.6 was measured,
+       the release 1.8 run gave 34.3 and 19.7 ps (*Release 1.8.1 run*).
      - at least the 35.4 and 27.9 ps of release 1.6
 
 These weaknesses are known:
@@ -731,30 +744,66 @@ These weaknesses are known:
   timing and power view, so all power and IR figures and all paths that start
   or end at a register file are estimates (see *Estimates*).
 * **Extraction in the flow.** The flow stages and the budget views of the top
-  are timed on the extraction of the layout tool, which reads 9.4% more
-  capacitance than the sign-off extraction. On it the earliest margins of the
-  partition inputs read 4 to 5 ps higher and their hold slack 5 to 8 ps
-  higher, while flat timing on the sign-off extraction still meets hold
-  (*Release 1.8.1 run*, The fix and Flat timing on sign-off's extraction).
-* **The top flow is sensitive to its inputs.** Budget views made from the
-  hand-off models, which differ by at most 0.6 ps on an arc, took the
-  global route of the top to -38.3 ps (*Release 1.8.1 run*, The fix). The
-  tree builder changed the root and depth of the top tree with small
-  changes in the partition model, and the root and the partition leaf size
-  are fixed in the settings (*Fast grade: closing 750 ps*).
-* **Timing models.** Each ``minimum_period`` lies 0.5 to 3.3 ps above the
-  sign-off figure (*Release 1.8.1 run*, The fix). Apart from
-  ``minimum_period``, nothing in this project checks the arcs of the
-  partition TT model or of the top models.
-* **The worst setup path of the partition is a port path,**
-  ``cfg_data[1]`` into ``u_regs.cfg_data_q[1]`` at +6.9 ps at both grades,
-  at its budget. The fast budget of 460 ps leaves the same 290 ps inside at
-  750 ps as the nominal 510 ps leaves at 800 ps (*Release 1.8 run*).
-* **Port registers of the partition.** The flow holds them to no place. In
-  the release 1.8.1 layout the input registers stand 23.0 to 56.2 um from
-  the west edge, the configuration registers 76.3 to 113.7 um, and the
-  output registers 43.7 to 91.6 um from the east edge (*Design plan*,
-  Pipelines). The budgets hold with these wires.
+  are timed on the extraction of the layout tool. Over the signal nets of
+  the release 1.9 partition it reads 11.028 pF against the 9.955 pF of the
+  sign-off extraction, 10.8% more. In the release 1.8.1 run, on that
+  extraction the earliest margins of the partition inputs read 4 to 5 ps
+  higher and their hold slack 5 to 8 ps higher, while flat timing on the
+  sign-off extraction still met hold (*Release 1.8.1 run*, The fix and Flat
+  timing on sign-off's extraction).
+* **The top flow is sensitive to its inputs.** In the release 1.8.1 run,
+  budget views made from the hand-off models, which differ by at most 0.6 ps
+  on an arc, took the global route of the top to -38.3 ps
+  (*Release 1.8.1 run*, The fix). The tree builder changed the root and
+  depth of the top tree with small changes in the partition model, and the
+  root and the partition leaf size are fixed in the settings
+  (*Fast grade: closing 750 ps*).
+* **Timing models.** Each ``minimum_period`` lies 0.1 to 0.8 ps above the
+  sign-off figure (*Hand-off timing models*). Apart from ``minimum_period``,
+  nothing in this project checks the arcs of the partition TT model or of
+  the top models.
+* **The worst setup path of the partition at 800 ps is a port path,**
+  ``in_data[13]`` into ``u_ingress.in_data_q[13]`` at +46.2 ps, at its
+  budget of 520 ps. At 750 ps the path of the loop from ``u_dpll.r_count[1]``
+  to ``u_dpll.r_count[15]`` is worst at +23.9 ps, and the port path keeps
+  +36.2 ps, because the fast budget of 480 ps leaves 10 ps less inside the
+  partition.
+* **Registers outside the port regions.** The regions hold the registers of
+  the tunnel data, configuration and stream output ports. The register
+  behind ``out_req`` (``u_egress.req_q``) is not held to the east edge, nor
+  the alarm register to the west edge. In the release 1.9 layout ``req_q``
+  stands 63 um from the east edge, beside the loop (*Design plan*,
+  Floorplan). Both ports keep their own budgets, which flat timing meets
+  (*Partition port budgets*).
+* **The loop stands west of the SRAM row.** The pipeline tables of the
+  *Design plan* put the loop in the east region, but the placer puts it west
+  of the row in the release 1.9 layout, and no region holds it. The NCO carry
+  reaches the read enable (``u_ebuf.rd_en_q[3]``) with +165.3 ps of setup
+  slack at SS at 800 ps, against +201.9 ps in release 1.8.1, where the loop
+  stood in the east region.
+* **Partition insertion.** The mean insertion of the partition registers at
+  SS rose from 206.3 ps in release 1.8.1 to 214.7 ps, which is still within
+  the 217 ps target (``make clock-tree``).
+* **Hold buffers at the top.** The final hold repair of the top, in the ECO
+  stage, added 152 buffers against 134 in release 1.8.1. Of these, 128 sit
+  at the capture registers of the router inputs (110 before), 16 at
+  partition inputs (24 before), six at other demux registers and two at
+  ``u_link0`` registers (``make clock-tree``).
+* **Lower hold margins.** Against release 1.8.1 the worst hold slack at FF
+  fell from +10.5 to +7.6 ps in the partition and from +9.4 to +5.0 ps at
+  the top, both on scan paths between registers that now stand packed in a
+  held region or cluster. The earliest budget margins at FF fell for
+  ``rst_n``, ``scan_in`` and ``out_req`` (*Partition port budgets*,
+  Revision F against release 1.8.1). All are within their targets, and no
+  attempt was made to win them back.
+* **Held copies lean.** Inside its box each copy of R3 and R4 stands about
+  5 um from the middle of its channel, towards the stage that drives it, so
+  R4 reaches the pins of one partition of its pair over about 31 um and the
+  other over 41 um, not 35.3 um for both (*Design plan*, Pipelines).
+* **Flow and sign-off on the top's clock.** The final latency report of the
+  top's flow puts the mean clock of its registers 5.6 ps earlier at SS than
+  flat timing and sign-off do, where in release 1.8.1 the three agreed
+  within 0.2 ps. We did not trace it.
 * **Entry buffer.** The entry buffer of the partition costs the top about
   23 ps of clock insertion. It was kept for the insertion target of the
   partition (*Clock trees by branch*, Attempts).
@@ -775,58 +824,54 @@ These weaknesses are known:
   with ``scan_en`` low and random stimulus on fixed seeds. It needs the
   history of the repository and runs in ``make checks``, not in CI. The
   workload run is 2,885 cycles from reset, and its read-side duty includes
-  the start of the loop. The floorplan check counts the spare cells of each
-  region and does not measure their distance to the logic.
-* **Spare clusters.** The partition clusters are named for the units that
-  stood in their regions when the clusters were placed, and the release
-  1.8.1 layout places those units differently. Four of the five clusters
-  have no register of their own unit within 10 um (Spare cells). At the top
-  the clusters for R3 and for R4 of the outer pairs stand 43.4 to 80.9 um
-  from their registers. A metal-only change must draw on the clusters
-  nearest the logic that it touches, which may stand farther apart than the
-  plan intended.
-* **Demux stages.** The flow holds the demux to its strip but not R3 and R4
-  to their planned places. In the release 1.8.1 layout R4 of the outer
-  pairs stands 175.2 to 180.6 um from the pins of ``u_stream0`` and
-  ``u_stream7`` (*Design plan*, Pipelines). Flat timing meets in all eight
-  places with one set of budgets, but the wire from R4 differs by instance,
-  unlike the plan.
+  the start of the loop. The floorplan check counts the set of each spare
+  cluster and fails a cluster with fewer than four registers of its unit or
+  stage within 10 um. It counts registers only, because the combinational
+  gates of a unit carry no unit name in the flat netlist.
 * **Top outputs.** Their setup slack differs by timer, because flat timing
   counts from the early arrival of its reference register
-  (``u_link0.shadow_stream[66]`` at SS, ``[1]`` at FF) and credits the clock
-  path that it shares with the launching register, while sign-off counts from
-  the late arrival with no credit (*Release 1.7 run*, The top's ports). In the
-  top sign-off the least ``irq`` setup slack is +189.7 ps at 800 ps
-  (``irq[0]``), and ``irq[4]`` keeps +214.4 and +189.4 ps at 800 and 750 ps.
-  No flat session was run for that port after release 1.7, and the final
-  report of the top lists only its worst endpoints.
-* **Hold buffer on** ``scan_out[24]``. The path from ``u_stream6`` to that
-  port passes a hold buffer (``hold2933``, a ``BUFx4`` behind
-  ``load_slew3568``), although sign-off finds 76.6 ps of hold at FF on the
-  port. The buffer delays the path at SS too, where flat timing sees
-  507.9 ps outside the partition at 800 ps against the latest budget of
-  550 ps. We did not trace which round added it.
+  (``u_link0.shadow_stream[39]`` at SS, ``u_demux.g_pair[0].r4_data[9]`` at
+  FF) and credits the clock path that it shares with the launching register,
+  while sign-off counts from the late arrival with no credit
+  (*Release 1.7 run*, The top's ports). In the top sign-off the least ``irq``
+  setup slack is +153.3 ps at 800 ps (``irq[9]``), and ``irq[4]`` keeps
+  +211.8 and +186.8 ps at 800 and 750 ps. No flat session was run for that
+  port after release 1.7, and the final report of the top lists only its
+  worst endpoints.
+* **Hold cells on the scan outputs.** Each of the 32 paths from a partition
+  scan output to its top port passes a hold cell (an ``HB1xp67`` or
+  ``HB2xp67`` in front of the output buffer), and those of ``u_stream2`` and
+  ``u_stream3`` pass two. The top sign-off still finds at least 78.7 ps of
+  hold at FF on these ports. The path to ``scan_out[24]`` now passes
+  ``hold4628`` like its neighbours, where release 1.8.1 had a ``BUFx4``
+  behind a slew buffer. The cells delay the paths at SS too, where flat
+  timing sees at most 505.1 ps outside the partition at 800 ps
+  (``scan_out[2]`` of ``u_stream1``) against the latest budget of 550 ps.
+  None is in the placed netlist, and we did not trace which later round
+  added them.
 
 The sign-off pass has limits, which its reports state and which the chip must
 cover:
 
-.. table:: What the sign-off report of the release 1.8.1 run leaves out
+.. table:: What the sign-off report of the release 1.9 run leaves out
 
    ===========  ==============================================================
    Check        Left out
    ===========  ==============================================================
    DRC          The deck ran on a sample of windows, 36 of 84 in the
                 partition and 171 of 855 at the top. Markers in the rules
-                that stock blocks break too (18,880 in the partition,
-                139,167 at the top) are not judged. The register files are
-                taken as their LEF pins.
+                that stock blocks break too (18,762 in the partition,
+                141,876 at the top) are not judged. Two of the top's are of
+                the via spacing rule V1.S.4, near the router pins, which
+                release 1.8.1 did not trip. The register files are taken as
+                their LEF pins.
    LVS          The kit has no LVS deck. The metal and vias of the GDS are
                 traced to the cell pins and no device is extracted, and at
                 the top the partitions are traced to their pins and not
                 checked inside.
    antenna      not checked, since the kit has no antenna rules
    equivalence  compared with ``scan_en`` low only, and the ``scan_out``
-                outputs are not compared. In the partition 227 of 10,868
+                outputs are not compared. In the partition 238 of 10,872
                 compare points rest on 20,000 random cycles, not on a proof.
    power, IR    static IR drop with ideal supplies at the given feed points,
                 no dynamic drop and no electromigration. The activity comes

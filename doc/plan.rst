@@ -14,8 +14,8 @@ one stream. It is hardened once and placed eight times, ``u_stream0`` to
 holds the transport demux on the west side of the column and the two link
 assemblers on the east side. Streams 0 to 3 go to link 0 and sit in the south
 half of the column, and streams 4 to 7 go to link 1 in the north half. In the
-release 1.8.1 run a partition synthesizes to 10,548 cells and the top logic
-outside the partitions to 7,240, about 92,000 cells in all with 32 SRAMs. That
+release 1.9 run a partition synthesizes to 10,548 cells and the top logic
+outside the partitions to 7,263, about 92,000 cells in all with 32 SRAMs. That
 is about half the estimate in the specification, 22,000 and 14,000, because
 the data path is mostly wide registers and multiplexers rather than random
 logic (*First synthesis and SDP_WORDS*). No logic was added to reach the
@@ -121,8 +121,8 @@ configuration registers in a region at the west edge and the output registers
 in one at the east edge, each beside the span of the pins that they serve
 (Floorplan, Partition). In the release 1.9 layout every one of them stands 4.3
 to 8.3 um from its edge. Release 1.8 left them to the placer, which put the
-configuration registers 76 to 114 um from their pins, and the partition's worst
-setup path was then ``cfg_data[1]`` into its register.
+configuration registers 76 to 114 um from their pins, and the partition's
+worst setup path was then ``cfg_data[1]`` into its register.
 
 Top
 ~~~
@@ -138,12 +138,13 @@ At the built pitch of 70.7 um those places lie 141.3 um from the middle of the
 column and 70.7 um from each other, and 35.3 um from the middle of the pins.
 The flow holds each copy within 8 um of its place along the column
 (Floorplan, Top). In the release 1.9 layout the 64 data registers of each copy
-lean towards the stage that drives them, so their mean centre lies 4.7 to
-5.3 um from the middle of the channel. Measured from that centre, R4 stands 30
-um from the middle of the pins of its inner partition and 41 um from those of
-its outer one (``make unit-places``). In release 1.8 the placer had R3 and R4
-near the middle of the column, 175 and 181 um from the pins of ``u_stream0``
-and ``u_stream7``, and the end instances set the input budgets of all eight.
+lean towards the stage that drives them, so their mean centre lies 5.1 to
+5.4 um from the middle of the channel. Measured from that centre, R4 stands
+about 31 um from the middle of the pins of the partition on the side of its R3
+and 41 um from those of the other (``make unit-places``). In release 1.8 the
+placer had R3 and R4 near the middle of the column, 181 and 175 um from the
+pins of ``u_stream0`` and ``u_stream7``, and the end instances set the input
+budgets of all eight.
 
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
@@ -352,8 +353,9 @@ input keeps its own budget (*Partition port budgets*).
 Outside the port regions the placer is free, and it moves whole units from
 one layout to the next. In the revision E layouts it put the loop in the east
 region (*Fast grade: closing 750 ps*). In the release 1.9 layout it puts the
-loop and the register block west of the SRAM row, the secondary store over
-the east half of the row and the egress at the east edge
+loop and the register block west of the SRAM row, the secondary store north
+of the east half of the row and past its east end, and the egress at the east
+edge
 (``make unit-places``). The pipeline tables above put the loop in the east
 region, and in this layout it stands west of the row instead. The NCO carry
 then reaches the read enable (``u_ebuf.rd_en_q``) with 165.3 ps of setup slack
@@ -368,7 +370,7 @@ Top
 The eight partitions stack north to south in one column, none flipped, with
 ``u_stream0`` at the south. We give the channels 10 um and round the pitch up
 until the partitions stand where the M4 and M6 track grids meet, which keeps
-their pins on the top-level tracks. In the release 1.8.1 run the pitch is then
+their pins on the top-level tracks. In the release 1.9 run the pitch is then
 70.7 um and each channel 10.2 um, within the specification's 12 um, and the
 floorplan stage gives a core of 143.0 x 557.3 um. The demux takes a west strip
 of about 12 um and the assemblers an east strip of about 14 um. The strips are
@@ -449,9 +451,10 @@ beside the pin, the entry buffer, drives the trunk to the tree near the middle
 of the partition and the branches of the register files. Because the pin net
 is then short, the driver that the constraints put on each input (``BUFx4``)
 sees no long wire. The tree is built on the net of the entry buffer alone,
-with leaves of about 28 registers, and each register, gated or not, sits five
-cells from the pin. In the release 1.8.1 run the mean insertion of the
-registers is about 206 ps at SS and 117 ps at FF (the final report of the
+with leaves of about 28 registers, and a register, gated or not, sits five
+cells from the pin. In the release 1.9 run that holds for 3,311 of the 3,419
+registers, and 108 ungated registers sit one cell deeper. The mean insertion
+of the registers is 214.7 ps at SS and 124.5 ps at FF (the final report of the
 partition), and *Clock trees by branch* shows the tree. Timing repair is kept
 off the clock tree nets of both levels, because its last setup steps otherwise
 buffer a leaf wire and move the clock of a register.
@@ -470,13 +473,13 @@ are kept off SLVT, whose clock-to-output is the shortest.
 
 Each register file is fed by a separate buffer on the entry buffer net, at the
 north end of its pin channel, and each of its two ports is clocked through a
-gate beside that buffer (an ``ICGx8DC``, about 31 ps at SS on the 25 fF pin in
-release 1.7, *Clock trees by branch*). The buffers are joined after the tree
-is built, because the tree builder would otherwise balance them with the
-registers, and they take the fastest sizes that keep the advance within the
-band. The register file pins are reached through three cells, at about 121 ps
-at SS in the release 1.8.1 run. The enable of each gate is launched from the
-ordinary tree, later than its clock, which makes its hold easy.
+gate beside that buffer (an ``ICGx8DC``, about 32 ps at SS on the 25 fF pin in
+the release 1.9 run). The buffers are joined after the tree is built, because
+the tree builder would otherwise balance them with the registers, and they
+take the fastest sizes that keep the advance within the band. The register
+file pins are reached through three cells, at 121.0 to 123.7 ps at SS in the
+release 1.9 run. The enable of each gate is launched from the ordinary tree,
+later than its clock, which makes its hold easy.
 
 The tree has four targets at the partition level. The mean insertion of the
 registers must be at most 217 ps at SS (the release 1.5 figure), the register
@@ -485,7 +488,7 @@ between 45 and 55 ps at FF with no negative hold at the register file inputs.
 The tree is balanced to about 30 ps among the registers at all corners to keep
 the port registers within the skew that sign-off allows them (5% of the
 period). The skew target is the release 1.6 skew, 15.0 ps at SS and 12.0 ps at
-FF. The release 1.8.1 run misses the pin and skew targets
+FF. The release 1.9 run misses the pin and skew targets
 (*Integration notes*, Status and open items).
 
 The clock gates of the logic (see Power, Clock gating) are the leaf drivers of
@@ -510,9 +513,9 @@ top registers by the partition insertion delay, which is taken from the
 partition timing model. The registers on both sides of a boundary then see the
 same clock arrival. The top insertion therefore has no fixed figure, and it is
 judged by the boundary skew, within 5% of the period, and by the earliest port
-budget margins at both corners. In the release 1.8.1 run the pins are fed at
-183 to 192 ps at SS (the final report of the top), and the top registers clock
-at about 389 ps.
+budget margins at both corners. In the release 1.9 run the pins are fed at
+175 to 181 ps at SS (the final report of the top), and the top registers clock
+at about 388 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -603,8 +606,8 @@ of the port, so the latch of the gate sees a flop output and the gate adds no
 function. With words interleaved over the four banks, a port of a bank runs on
 at most a quarter of the cycles at one word per cycle. The read data holds in
 the macro between reads, which is all that the read data registers take. In
-the release 1.8.1 run the four register files draw about 6.2 mW (12.06 mW for
-the partition less 5.86 mW for its logic), close to the 1.5 mW each that the
+the release 1.9 run the four register files draw about 6.2 mW (11.85 mW for
+the partition less 5.65 mW for its logic), close to the 1.5 mW each that the
 specification assumes for IR drop.
 
 In the logic, a register group of eight or more bits that loads on fewer than
@@ -642,7 +645,7 @@ Scan
 Flip-flops are swapped for scan flops after the floorplan and stitched by
 location after a first placement, at both levels. The partition has four
 chains on ``scan_in`` and ``scan_out``, of 854 or 855 flip-flops in the
-release 1.8.1 run, its 20 spare flops included. Each chain begins and ends at
+release 1.9 run, its 20 spare flops included. Each chain begins and ends at
 a flop on the plain clock, because the partition timing model leaves clock
 gate delay out of the scan port arcs. The top passes the 32 partition chains
 to its ``scan_in`` and ``scan_out`` bits 0 to 31 (4N to 4N+3 for partition N)
@@ -782,10 +785,10 @@ global placement. It makes every cluster and places those of the top, so that
 the placer works round them. It packs a cluster into rows of at most 5.4 um
 around its point, clear of keep-outs, channels and lanes, and places the
 spares FIRM. The partition's clusters are packed in the same way at the end of
-global placement, where their units stand, clear of the port regions too. The gates and ties are also
-marked untouchable to keep repair from resizing them or splitting their tie
-nets. The flops are not, because the tree builder will not take an untouchable
-sink.
+global placement, where their units stand, clear of the port regions too. The
+gates and ties are also marked untouchable to keep repair from resizing them
+or splitting their tie nets. The flops are not, because the tree builder will
+not take an untouchable sink.
 
 Each spare input is tied low by a tie cell in its cluster. A full cluster has
 two ties, with 29 and 28 pins, and a small one has one tie with 11. The gate
