@@ -90,3 +90,23 @@ picture-overview: flow/picture.tcl flow/picture_overview.tcl | $(PICTURES)
 	cp $(PICTURES)/overview.png $(OVERVIEW_PICTURE)
 
 .PHONY: picture-overview
+
+# DRC markers of one rule in a window of the final GDS, from a whole sign-off run's DRC folder
+DRC_WINDOW_RUN     ?= build/signoff_full_$(DESIGN)
+DRC_WINDOW_RULE    ?= V1.S.4
+DRC_WINDOW_BOX     ?= 3.5 296.9 5.7 297.6
+DRC_WINDOW_PICTURE ?= doc/images/$(DESIGN)_drc_window.png
+
+picture-drc-window: flow/picture_drc_window.py | $(PICTURES)
+	$(call need,$(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(DRC_WINDOW_RUN)/drc/violations.txt)
+	rm -f $(PICTURES)/drc_window.png
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd def_file=$(RESULTS)/6_final.def \
+	    -rd markers=$(DRC_WINDOW_RUN)/drc/violations.txt -rd rule=$(DRC_WINDOW_RULE) -rd box="$(DRC_WINDOW_BOX)" \
+	    -rd out=$(PICTURES)/drc_window.png -rd width=1400 -r flow/picture_drc_window.py > $(PICTURES)/drc_window.log 2>&1 \
+	    || (tail -20 $(PICTURES)/drc_window.log; exit 1)
+	test -s $(PICTURES)/drc_window.png
+	grep -e ' marker at ' -e '^window picture:' $(PICTURES)/drc_window.log
+	mkdir -p $(dir $(DRC_WINDOW_PICTURE))
+	cp $(PICTURES)/drc_window.png $(DRC_WINDOW_PICTURE)
+
+.PHONY: picture-drc-window
