@@ -22,10 +22,12 @@ view_libs = $(call corner_libs,$(CORNER_KIT_$(1))) $(call view_macro_libs,$(1))
 view_session = VIEWS_CORNER=$(1) VIEWS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" VIEWS_LIBS="$(call view_libs,$(1))"
 
 # Parasitics of the views
-# The router's own extraction reads about 9% more capacitance than sign-off's from the same rules
-# and via resistances, so the views take sign-off's extraction, made by OpenROAD from the final DEF.
-# The kit has one set of RC rules, and one file serves every corner. The flow's own stages, the
-# level above and flat timing keep the router's extraction, 6_final.spef.
+# The router's own extraction differs from sign-off's from the same rules and via resistances. It
+# reads 7% (top) to 11% (partition) more capacitance in all, but up to 10% less on long M7 wires
+# with neighbours beside them, such as the top's clock trunk. The views therefore take sign-off's
+# extraction, made by OpenROAD from the final DEF, and so do flat timing and the level above. The
+# kit has one set of RC rules, and one file serves every corner. The flow's own stages and the
+# layout models keep the router's extraction, 6_final.spef.
 $(VIEWS)/$(DESIGN).spef: $(RESULTS)/6_final.def flow/extract.tcl $(MACRO_LEFS)
 	mkdir -p $(VIEWS)
 	EXTRACT_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
@@ -95,7 +97,14 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_%_$(corner).sdc): $$(call vi
 	for job in $$jobs; do wait $$job || status=1; done; \
 	exit $$status
 
-views: $(VIEW_FILES) $(LAYOUT_MODEL_FILES)
+# Register latency on sign-off's extraction, beside the final stage's report on the router's
+$(REPORTS)/6_final_latency_signoff.txt: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/latency_signoff.tcl \
+        flow/reports.tcl $(CORNER_STAGE) $(REPORT_MACRO_LIBS) $(REPORT_MACRO_FAST_LIBS)
+	LATENCY_SPEF=$(VIEWS)/$(DESIGN).spef LATENCY_REPORT=$@ $(PNR_RUN) flow/latency_signoff.tcl \
+	    > $(LOGS)/6_latency_signoff.log 2>&1 || (tail -20 $(LOGS)/6_latency_signoff.log; rm -f $@; exit 1)
+	$(LOG_CHECK) $(LOGS)/6_latency_signoff.log
+
+views: $(VIEW_FILES) $(LAYOUT_MODEL_FILES) $(REPORTS)/6_final_latency_signoff.txt
 
 .PHONY: views
 
