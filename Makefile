@@ -142,3 +142,4 @@ include tests/gating.mk
 include scripts/power.mk
 include scripts/clock_tree.mk
 include scripts/unit_places.mk
+include scripts/wire_groups.mk

@@ -54,3 +54,22 @@ clock-tree-fails:
 	@echo "the clock tree table fails on a latency report that it does not match"
 
 .PHONY: clock-tree clock-tree-table clock-tree-fails
+
+# Every register's level and chain of tree cells, and the tree cells, of one database:
+# make register-levels DESIGN=NAME LEVELS_DB=DB [LEVELS_WIRES=placement|global_route|extracted]
+LEVELS_WIRES ?= extracted
+LEVELS_OUT   ?= build/clock_tree/$(DESIGN)/register_levels_$(basename $(notdir $(LEVELS_DB)))
+
+register-levels:
+	@test -n "$(DESIGN)" -a -f "$(LEVELS_DB)" || { echo "FAIL: register-levels needs DESIGN and an existing LEVELS_DB"; exit 1; }
+	mkdir -p $(dir $(LEVELS_OUT))
+	$(MAKE) --no-print-directory -f flow/flow.mk -f scripts/clock_tree.mk DESIGN=$(DESIGN) register-levels-run
+
+register-levels-run:
+	LEVELS_DB=$(LEVELS_DB) LEVELS_WIRES=$(LEVELS_WIRES) LEVELS_REGISTERS=$(LEVELS_OUT)_registers.tsv \
+	    LEVELS_CELLS=$(LEVELS_OUT)_cells.tsv $(PNR_RUN) scripts/register_levels.tcl > $(LEVELS_OUT).log 2>&1 \
+	    || (tail -20 $(LEVELS_OUT).log; exit 1)
+	$(LOG_CHECK) $(LEVELS_OUT).log
+	grep -e '^level ' -e '^wrote ' $(LEVELS_OUT).log
+
+.PHONY: register-levels register-levels-run
