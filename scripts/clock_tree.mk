@@ -56,7 +56,7 @@ clock-tree-fails:
 .PHONY: clock-tree clock-tree-table clock-tree-fails
 
 # Every register's level and chain of tree cells, and the tree cells, of one database:
-# make register-levels DESIGN=NAME LEVELS_DB=DB [LEVELS_WIRES=placement|global_route|extracted]
+# make register-levels DESIGN=NAME LEVELS_DB=DB [LEVELS_WIRES=placement|global_route|extracted|FILE.spef]
 LEVELS_WIRES ?= extracted
 LEVELS_OUT   ?= build/clock_tree/$(DESIGN)/register_levels_$(basename $(notdir $(LEVELS_DB)))
 

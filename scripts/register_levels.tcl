@@ -2,15 +2,22 @@
 
 source flow/checks.tcl
 source flow/reports.tcl
+if {[info exists ::env(REPORT_MACRO_LIBS)]} {
+    set ::env(MACRO_LIBS) $::env(REPORT_MACRO_LIBS)
+    set ::env(MACRO_FAST_LIBS) $::env(REPORT_MACRO_FAST_LIBS)
+}
 source flow/load_corners.tcl
 read_db $::env(LEVELS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Routed databases are extracted as the final stage and make clock-tree do. Earlier ones are
-# estimated from placement with the clock wires on M5, as the clock tree stage reports them.
-if {$::env(LEVELS_WIRES) eq "extracted"} {
+# Routed databases are extracted as the final stage and make clock-tree do, or read from a SPEF
+# such as the views' sign-off extraction. Earlier ones are estimated from placement with the clock
+# wires on M5, as the clock tree stage reports them.
+if {[string match *.spef $::env(LEVELS_WIRES)]} {
+    read_spef $::env(LEVELS_WIRES)
+} elseif {$::env(LEVELS_WIRES) eq "extracted"} {
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     extract_for_timing
 } elseif {$::env(LEVELS_WIRES) eq "global_route"} {
