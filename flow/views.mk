@@ -23,7 +23,7 @@ view_session = VIEWS_CORNER=$(1) VIEWS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS
 
 # Parasitics of the views
 # The router's own extraction differs from sign-off's from the same rules and via resistances. It
-# reads 7% (top) to 11% (partition) more capacitance in all, but up to 10% less on long M7 wires
+# reads 7% (top) to 11% (partition) more capacitance in all, but 10% to 15% less on long M7 wires
 # with neighbours beside them, such as the top's clock trunk. The views therefore take sign-off's
 # extraction, made by OpenROAD from the final DEF, and so do flat timing and the level above. The
 # kit has one set of RC rules, and one file serves every corner. The flow's own stages and the
