@@ -1,8 +1,8 @@
 Releases
 ========
 
-Releases 1.0 to 1.8.1 and 1.9 were each made by one ``make signoff`` on a
-clean checkout of the commit below, and ``make signoff`` at that commit
+Releases 1.0 to 1.8.1, 1.9 and 1.9.1 were each made by one ``make signoff``
+on a clean checkout of the commit below, and ``make signoff`` at that commit
 rebuilds it. Releases 1.8.2 to 1.8.4 change nothing that the flow builds, and
 hand off the views of release 1.8.1. Note that sign-off's lock check of an
 older commit compares it with today's lock, which has since gained the fast
@@ -108,3 +108,12 @@ figures.
        the commits after 1908841, which change nothing that the flow
        builds.
      - *Release 1.9 run*
+   * - 1.9.1
+     - F
+     - e9a0549
+     - the four changes that release 1.9 left untraced, each traced to its
+       cause, with the same layouts as release 1.9. The flow adds a register
+       latency report on sign-off's extraction, and the project two layout
+       reports (``make wire-groups``, ``make register-levels``) and a DRC
+       window picture. The documents came in the commits after e9a0549.
+     - *Release 1.9.1 run*

@@ -72,3 +72,10 @@ release-1.8.1 stream,dpoa_stream,"make signoff from a clean checkout of e4a6b81;
 release-1.8.1 top,dpoa_top,"make signoff from a clean checkout of e4a6b81; release 1.8's layout, views on sign-off's extraction with the partition's model at each corner",GDS and views,+21.4 (sign-off +80.6 at 800 ps and +30.6 at 750 ps),0,+9.5 (sign-off +9.4),+30.3,0,0,0,58436,73,"PASS at both grades: 103.36 and 109.97 mW (own 6.85 and 7.30); models' minimum_period 720.5, 513.8, 400.6 ps (745.5, 757.9, 772.1); own checks and checks-fail pass",release_1_8_1.rst
 release-1.9 stream,dpoa_stream,"make signoff from a clean checkout of 1908841; revision F: port registers held within 9 um of their edges, spare clusters placed where their units' registers stand",GDS and views,+18.5 (sign-off +46.2 at 800 ps and +23.9 at 750 ps),0,+7.8 (sign-off +7.6),+26.4,0,0,0,3392,53.8,"PASS at both grades: 11.85 and 12.61 mW (logic 5.65 and 6.03), IR 0.34 / 0.35 % and 0.36 / 0.38 %",release_1_9.rst
 release-1.9 top,dpoa_top,"make signoff from a clean checkout of 1908841; revision F: demux R3 and R4 copies and the pair registers held within 8 um of their channels",GDS and views,+30.1 (sign-off +81.8 at 800 ps and +31.8 at 750 ps),0,+8.0 (sign-off +5.0),+25.7,0,0,0,58487,73,"PASS at both grades: 101.75 and 108.25 mW (own 6.94 and 7.40), IR 0.94 / 1.14 % and 1.00 / 1.21 %; models' minimum_period 718.5, 487.9, 384.4 ps; own checks and checks-fail pass",release_1_9.rst
+trace-1.9.1 top-1,dpoa_top,"trial on release 1.9's synthesis: R3 and pair boxes 1.62 um towards their data flow, with each held stage's own output inverters and input logic inside its box",global route (stopped by the stage),-117.2 (750 ps in the flow),-19978.8,-85.2,+33.7,917 tracks on 682 edges in the first routes,not run,not run,58673,74,not run,release_1_9_1.rst
+trace-1.9.1 top-2,dpoa_top,"trial on release 1.9's synthesis: R3 and pair boxes 1.62 um towards their data flow",final,+61.5 (750 ps in the flow),0,+8.4,+10.3,0 (299 tracks in the first routes),0,not run,58583,74,"not run; wire 168,125 um, 1,105 hold cells",release_1_9_1.rst
+trace-1.9.1 top-3,dpoa_top,"trial on release 1.9's synthesis: R3 boxes alone 1.62 um towards R2",global route (stopped by the stage),-196.5 (750 ps in the flow),-11993.9,-38.7,-48.2,"1,203 tracks on 625 edges in the first routes",not run,not run,58584,74,not run,release_1_9_1.rst
+trace-1.9.1 top-4,dpoa_top,"trial on release 1.9's synthesis: pair boxes alone 1.62 um towards their slot multiplexer",global route (stopped by the stage),-134.1 (750 ps in the flow),-4027.4,-23.4,-38.0,455 tracks on 370 edges in the first routes,not run,not run,58627,74,not run,release_1_9_1.rst
+trace-1.9.1 stream-1,dpoa_stream,"copy of release 1.9's placed partition with the tree's skew limit at 52 ps: every register at level five, register skew 33.0 / 36.3 ps at SS / FF on global routes (25.8 / 26.6)",global route,+23.8 (750 ps in the flow),not kept,+7.1,not kept,not kept,not run,not run,not kept,not kept,not run,release_1_9_1.rst
+release-1.9.1 stream,dpoa_stream,"make signoff from a clean checkout of e9a0549; release 1.9's layout byte for byte, with the register latency on the views' SPEF (mean 216.2 ps at SS)",GDS and views,+18.5 (sign-off +46.2 at 800 ps and +23.9 at 750 ps),0,+7.8 (sign-off +7.6),+26.4,0,0,0,3392,53.8,"PASS at both grades, as release 1.9: 11.85 and 12.61 mW (logic 5.65 and 6.03)",release_1_9_1.rst
+release-1.9.1 top,dpoa_top,"make signoff from a clean checkout of e9a0549; release 1.9's layout byte for byte, with the register latency on the views' SPEF (mean 393.4 ps at SS, 387.8 ps in the flow's report)",GDS and views,+30.1 (sign-off +81.8 at 800 ps and +31.8 at 750 ps),0,+8.0 (sign-off +5.0),+25.7,0,0,0 (2 V1.S.4 among the stock rules' markers),58487,73,"PASS at both grades, as release 1.9: 101.75 and 108.25 mW (own 6.94 and 7.40); own checks and checks-fail pass",release_1_9_1.rst
