@@ -17,21 +17,24 @@ derived in the *Design plan*.
 The block is signed off at the nominal grade of 800 ps (1.25 GHz) and at a
 fast grade of 750 ps, on one layout of each level (see *Speed grades* and
 *Status and open items*). The handed-off views, and the figures in these notes
-unless another run is named, come from the release 1.9 run, which was one
+unless another run is named, come from the release 1.9.1 run, which was one
 ``make signoff`` on a clean checkout of the commit that *Releases* gives for
-release 1.9 (run record *Release 1.9 run*).
+release 1.9.1 (run record *Release 1.9.1 run*). Its layouts and views are
+those of release 1.9 byte for byte, so every figure of the release 1.9 run
+holds for it.
 
-A chip that took the views of an earlier release must replace all of them but
-the LEF. Release 1.9 has new layouts of both levels, so its GDS, netlists,
-SPEF, Liberty models and hand-off constraints all differ from those of release
-1.8.1. The LEF of both levels is still that of release 1.3, byte for byte.
-Release 1.8 timed the top models with a slow view of the partitions at all
-corners, which could hide hold misses, and release 1.8.1 moved the SPEF and
-the constraints to the sign-off extraction (run record *Release 1.8.1 run*).
-Against release 1.8.1, the registers of the block clock 1.5 ps earlier at SS
-and 4.4 ps earlier at FF in the final report of the top, but 4.0 ps later at
-SS and 0.5 ps earlier at FF in flat timing. A chip tree that was balanced for
-release 1.8.1 must therefore be balanced again (see *Clock*).
+A chip that took the views of release 1.9 needs no change. A chip that took
+the views of an earlier release must replace all of them but the LEF. Release
+1.9 has new layouts of both levels, so its GDS, netlists, SPEF, Liberty models
+and hand-off constraints all differ from those of release 1.8.1. The LEF of
+both levels is still that of release 1.3, byte for byte. Release 1.8 timed the
+top models with a slow view of the partitions at all corners, which could hide
+hold misses, and release 1.8.1 moved the SPEF and the constraints to the
+sign-off extraction (run record *Release 1.8.1 run*). Against release 1.8.1,
+the registers of the block clock 1.5 ps earlier at SS and 4.4 ps earlier at FF
+in the final report of the top, but 4.0 ps later at SS and 0.5 ps earlier at
+FF in flat timing. A chip tree that was balanced for release 1.8.1 must
+therefore be balanced again (see *Clock*).
 
 Outline and pins
 ----------------
@@ -144,31 +147,35 @@ with those of the USB4 router and the PHYs. This matters because the port
 budgets count from the clock at the registers of the block, not from the
 ``clk`` pin. Flat timing puts the mean arrival at the 2,535 registers of the
 top 393.4 ps after ``clk`` at SS and 219.8 ps at FF, and the top sign-off,
-which times the partitions on their models, gives 393.4 and 219.7 ps. The
-final report of the top, which times on the extraction of the layout tool,
-gives 387.8 and 215.3 ps, with a skew of 27.9 and 21.9 ps. The first two read
-the handed-off SPEF, and the chip should balance against them.
+which times the partitions on their models, gives 393.4 and 219.7 ps. Both
+read the handed-off SPEF, and so does the latency report of the views
+(``reports/6_final_latency_signoff.txt``), which gives 393.4 and 219.8 ps with
+a skew of 35.0 and 27.0 ps. The chip should balance against these. The final
+report of the top's flow times on the extraction of the layout tool, which
+reads less capacitance on the long M7 wires of the top's clock trunk, and
+gives 387.8 and 215.3 ps with a skew of 27.9 and 21.9 ps (run record
+*Release 1.9.1 run*, The top flow's clock report).
 
 The table gives the arrival at the ``clk`` pin of each partition, from the
-final report of the top, and the mean arrival at the 3,419 registers of each
-partition, from flat timing. Across a boundary the clocks of the launching and
-capturing registers differ by at most 23.4 ps at SS and 25.2 ps at FF, within
-the 5% of the period that flat timing allows (*Partition port budgets*, Clock
-across the boundary).
+latency report of the views, and the mean arrival at the 3,419 registers of
+each partition, from flat timing. Both read the handed-off SPEF. Across a
+boundary the clocks of the launching and capturing registers differ by at most
+23.4 ps at SS and 25.2 ps at FF, within the 5% of the period that flat timing
+allows (*Partition port budgets*, Clock across the boundary).
 
-.. table:: Clock arrival at each partition in the release 1.9 run (ps)
+.. table:: Clock arrival at each partition in the release 1.9.1 run (ps)
 
    =============  ===========  ===========  =============  =============
    Instance       ``clk``, SS  ``clk``, FF  registers, SS  registers, FF
    =============  ===========  ===========  =============  =============
-   ``u_stream0``  180.7        106.2        405.6          238.7
-   ``u_stream1``  179.9        105.4        404.8          237.9
-   ``u_stream2``  176.2        97.9         399.8          228.4
-   ``u_stream3``  176.2        97.8         400.1          228.6
-   ``u_stream4``  176.9        99.4         401.6          230.5
-   ``u_stream5``  176.6        99.1         401.2          230.1
-   ``u_stream6``  175.2        102.0        397.6          232.4
-   ``u_stream7``  175.9        102.5        399.0          233.7
+   ``u_stream0``  189.3        112.4        405.6          238.7
+   ``u_stream1``  188.6        111.8        404.8          237.9
+   ``u_stream2``  181.7        101.8        399.8          228.4
+   ``u_stream3``  181.8        102.0        400.1          228.6
+   ``u_stream4``  183.2        103.7        401.6          230.5
+   ``u_stream5``  182.9        103.5        401.2          230.1
+   ``u_stream6``  181.3        106.3        397.6          232.4
+   ``u_stream7``  182.3        107.2        399.0          233.7
    =============  ===========  ===========  =============  =============
 
 The timing models of the partition carry its insertion as the arcs
@@ -678,7 +685,7 @@ therefore do not rest on that view.
 Status and open items
 ---------------------
 
-In the release 1.9 run all four configurations gave SIGNOFF PASS, and the
+In the release 1.9.1 run all four configurations gave SIGNOFF PASS, and the
 block is signed off at 1.25 GHz and at the fast grade. Setup is worst at SS
 and hold at FF in each run. In the partition the worst setup path at 800 ps is
 the port path from ``in_data[13]`` into ``u_ingress.in_data_q[13]`` (see the
@@ -698,7 +705,7 @@ layouts. It used to lower the latest budget of ``out_req`` to 200 ps, which no
 longer fails because the top now reaches that port within 191.0 ps in every
 place, and it now lowers the budget to 150 ps.
 
-.. table:: Sign-off of the release 1.9 run
+.. table:: Sign-off of the release 1.9.1 run
 
    ============================  =======  ======  ==========  ==========
    Configuration                 Verdict  Checks  Worst       Worst
@@ -721,7 +728,7 @@ Revisions E and F made no attempt on these targets.
    :widths: 24 50 26
 
    * - Item
-     - Release 1.9 run
+     - Release 1.9.1 run
      - Target
    * - ``partition_sram_clock_pins``
      - register file clock pins at 121.0 to 123.7 ps at SS
@@ -750,14 +757,24 @@ These weaknesses are known:
   extraction the earliest margins of the partition inputs read 4 to 5 ps
   higher and their hold slack 5 to 8 ps higher, while flat timing on the
   sign-off extraction still met hold (*Release 1.8.1 run*, The fix and Flat
-  timing on sign-off's extraction).
+  timing on sign-off's extraction). At the top it reads 6.5% more in all,
+  but 10% to 15% less on long M7 wires with neighbours. The top's clock root
+  runs 160.8 um on M7 beside the demux's repeater chains, so the final report
+  of the top puts the mean clock of its registers 5.6 ps earlier at SS than
+  flat timing and sign-off do. The views' latency report gives sign-off's
+  figures (*Release 1.9.1 run*, The top flow's clock report).
 * **The top flow is sensitive to its inputs.** In the release 1.8.1 run,
   budget views made from the hand-off models, which differ by at most 0.6 ps
   on an arc, took the global route of the top to -38.3 ps
   (*Release 1.8.1 run*, The fix). The tree builder changed the root and
   depth of the top tree with small changes in the partition model, and the
   root and the partition leaf size are fixed in the settings
-  (*Fast grade: closing 750 ps*).
+  (*Fast grade: closing 750 ps*). In the release 1.9.1 trials, the held R3
+  and pair boxes shifted 1.62 um along the column stopped the global route
+  stage with setup misses of 117 to 197 ps in three builds of four, where
+  the tree's spread at that stage rose to 269 to 372 ps. The fourth finished
+  with 13% more wire and 451 more hold cells (*Release 1.9.1 run*, The top's
+  wire by net group).
 * **Timing models.** Each ``minimum_period`` lies 0.1 to 0.8 ps above the
   sign-off figure (*Hand-off timing models*). Apart from ``minimum_period``,
   nothing in this project checks the arcs of the partition TT model or of
@@ -783,7 +800,20 @@ These weaknesses are known:
   stood in the east region.
 * **Partition insertion.** The mean insertion of the partition registers at
   SS rose from 206.3 ps in release 1.8.1 to 214.7 ps, which is still within
-  the 217 ps target (``make clock-tree``).
+  the 217 ps target (``make clock-tree``), and to 216.2 ps on the sign-off
+  extraction. The rise comes from the root buffer, which now drives eight
+  branches 25 to 53 um away. Besides, 108 registers near the root hang one
+  level deeper, behind two buffers that pad their branch to the tree's
+  balance, which adds 0.2 ps to the mean (*Release 1.9.1 run*, Partition
+  registers a level deeper).
+* **Top wire.** The top's routed wire grew from 120,480 um in release 1.8.1
+  to 148,760 um. Each R3 copy stands about 61 um past the R4 copy of the
+  inner pair of its half, which its bits feed next, and each pair box stands
+  23 to 39 um beyond the nearer partition's outputs, as seen from its slot
+  multiplexer, so those buses run out and back. Moving the boxes within
+  their 10 um reach would save about 1,300 um by geometry, less than the
+  spread of the top's flow between builds (*Release 1.9.1 run*, The top's
+  wire by net group).
 * **Hold buffers at the top.** The final hold repair of the top, in the ECO
   stage, added 152 buffers against 134 in release 1.8.1. Of these, 128 sit
   at the capture registers of the router inputs (110 before), 16 at
@@ -800,10 +830,6 @@ These weaknesses are known:
   5 um from the middle of its channel, towards the stage that drives it, so
   R4 reaches the pins of one partition of its pair over about 31 um and the
   other over 41 um, not 35.3 um for both (*Design plan*, Pipelines).
-* **Flow and sign-off on the top's clock.** The final latency report of the
-  top's flow puts the mean clock of its registers 5.6 ps earlier at SS than
-  flat timing and sign-off do, where in release 1.8.1 the three agreed
-  within 0.2 ps. We did not trace it.
 * **Entry buffer.** The entry buffer of the partition costs the top about
   23 ps of clock insertion. It was kept for the insertion target of the
   partition (*Clock trees by branch*, Attempts).
@@ -853,7 +879,7 @@ These weaknesses are known:
 The sign-off pass has limits, which its reports state and which the chip must
 cover:
 
-.. table:: What the sign-off report of the release 1.9 run leaves out
+.. table:: What the sign-off report of the release 1.9.1 run leaves out
 
    ===========  ==============================================================
    Check        Left out
@@ -862,9 +888,12 @@ cover:
                 partition and 171 of 855 at the top. Markers in the rules
                 that stock blocks break too (18,762 in the partition,
                 141,876 at the top) are not judged. Two of the top's are of
-                the via spacing rule V1.S.4, near the router pins, which
-                release 1.8.1 did not trip. The register files are taken as
-                their LEF pins.
+                the via spacing rule V1.S.4, inside the kit's ``DFFHQNx1``
+                cells of the demux's reset synchronizer beside the router
+                pins. The kit's layout of that cell breaks the rule wherever
+                it stands, and no window of release 1.8.1's sample held the
+                two cells (*Release 1.9.1 run*). The register files are
+                taken as their LEF pins.
    LVS          The kit has no LVS deck. The metal and vias of the GDS are
                 traced to the cell pins and no device is extracted, and at
                 the top the partitions are traced to their pins and not

@@ -19,7 +19,9 @@ outside the partitions to 7,263, about 92,000 cells in all with 32 SRAMs. That
 is about half the estimate in the specification, 22,000 and 14,000, because
 the data path is mostly wide registers and multiplexers rather than random
 logic (*First synthesis and SDP_WORDS*). No logic was added to reach the
-estimate.
+estimate. Layout figures in this plan come from the release 1.9 run, and the
+release 1.9.1 run at the commit that *Releases* gives rebuilt the same layouts
+byte for byte.
 
 Data crosses the die from west to east. A tunnel word enters at the router
 port in the middle of the west edge. The demux checks its header, maps its
@@ -146,6 +148,14 @@ placer had R3 and R4 near the middle of the column, 181 and 175 um from the
 pins of ``u_stream0`` and ``u_stream7``, and the end instances set the input
 budgets of all eight.
 
+These places cost wire. Each R3 stands about 61 um past the R4 of the inner
+pair of its half, so the bits for that pair run from R2 past their R4 to R3
+and back. From R2 to the R4 pins a bit now runs about 818 um, against 636 um
+when the placer chose the places, and the demux's buses carry 17,700 um of
+the top's 28,300 um of extra wire against release 1.8.1 (*Release 1.9.1 run*,
+The top's wire by net group). Only places beyond the 10 um reach, R3 level
+with the R4 of the inner pair, would take that back.
+
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
 time of the partition. The answer then passes five stages in the east strip:
@@ -153,7 +163,10 @@ the pair register, which takes the words of both partitions of a pair, the
 slot multiplexer, framing, the scrambler and the output register. The pair
 register is held within 8 um of the channel between its partitions, like R4.
 The last four stages are planned at the middle of the half beside the PHY
-port, and the flow holds them to the assembler's strip only.
+port, and the flow holds them to the assembler's strip only. Seen from the
+slot multiplexer, each pair register stands 23 to 39 um past the outputs of
+the nearer partition of its pair, so that partition's words run out and back,
+about 124 um a bit, 11,600 um of the top's wire in all.
 
 Fixed latencies
 ---------------
@@ -453,9 +466,12 @@ is then short, the driver that the constraints put on each input (``BUFx4``)
 sees no long wire. The tree is built on the net of the entry buffer alone,
 with leaves of about 28 registers, and a register, gated or not, sits five
 cells from the pin. In the release 1.9 run that holds for 3,311 of the 3,419
-registers, and 108 ungated registers sit one cell deeper. The mean insertion
-of the registers is 214.7 ps at SS and 124.5 ps at FF (the final report of the
-partition), and *Clock trees by branch* shows the tree. Timing repair is kept
+registers. The other 108, ungated registers that stand near the root, sit one
+cell deeper, behind two buffers that the tree builder added to balance their
+short branch. The mean insertion of the registers is 214.7 ps at SS and
+124.5 ps at FF (the final report of the partition), and 216.2 and 125.8 ps on
+the sign-off extraction. *Clock trees by branch* shows the tree, and the run
+record *Release 1.9.1 run* traces the deeper branch. Timing repair is kept
 off the clock tree nets of both levels, because its last setup steps otherwise
 buffer a leaf wire and move the clock of a register.
 
@@ -513,9 +529,12 @@ top registers by the partition insertion delay, which is taken from the
 partition timing model. The registers on both sides of a boundary then see the
 same clock arrival. The top insertion therefore has no fixed figure, and it is
 judged by the boundary skew, within 5% of the period, and by the earliest port
-budget margins at both corners. In the release 1.9 run the pins are fed at
-175 to 181 ps at SS (the final report of the top), and the top registers clock
-at about 388 ps.
+budget margins at both corners. In the release 1.9.1 run the pins are fed at
+181 to 189 ps at SS and the top registers clock at 393.4 ps on average, on the
+sign-off extraction (the latency report of the views). The final report of the
+top's flow, on the router's own extraction, gives 175 to 181 ps and 387.8 ps,
+because that extraction reads less capacitance on the trunk's long M7 wires
+(*Release 1.9.1 run*).
 
 Port budgets
 ~~~~~~~~~~~~
