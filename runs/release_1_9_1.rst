@@ -65,7 +65,8 @@ them ends exactly 5 nm past the cut, which the deck's end-cap test does not
 count, so the pair falls under ``V1.S.4``. Run alone, with the deck's three V1
 lines, the kit's ``DFFHQNx1`` gives the same marker, as do ``DFFHQNx2``,
 ``DFFHQNx3``, ``DFFHQx4`` and ``DFFASRHQNx1``. The scan flops, latches and
-clock gates give none. The partition uses no cell of that family. Around
+clock gates give none (read on the RVT cells, and on the LVT ``DFFHQNx1`` of
+stage2). The partition uses no cell of that family. Around
 stage2, the nearest routed wires are the V1 of ``clknet_leaf_9_clk`` at
 (4.941, 297.189) um, 90 nm west of the marker, and the M2 of
 ``u_demux._1362_`` at y 297.216 to 297.234 um. Around stage1 only M3 wires of
