@@ -20,7 +20,8 @@ set tie_master [$db findMaster $::env(SPARE_TIE)]
 
 # clusters
 # A cluster's place is given as fractions of its region's width and height. A height given as chN
-# is the middle of the channel above u_streamN instead, where the top's register stages stand.
+# is the middle of the channel above u_streamN instead, and one given as box:NAME the middle of
+# the held box of register stage NAME, where the top's register stages stand.
 set total 0
 foreach {cluster region place kind registers} $::env(SPARE_CLUSTERS) {
     if {![dict exists $regions $region]} {
@@ -91,6 +92,12 @@ foreach {cluster region place kind registers} $::env(SPARE_CLUSTERS) {
     set anchor_x [expr {round($x0 + $fraction_x * ($x1 - $x0))}]
     if {[regexp {^ch([0-9])$} $fraction_y -> below]} {
         set anchor_y [channel_middle $below]
+    } elseif {[regexp {^box:(\S+)$} $fraction_y -> stage]} {
+        if {![dict exists $regions $stage]} {
+            error "spare cluster $cluster names no held box $stage"
+        }
+        lassign [dict get $regions $stage] - stage_y0 - stage_y1
+        set anchor_y [expr {($stage_y0 + $stage_y1) / 2}]
     } else {
         set anchor_y [expr {round($y0 + $fraction_y * ($y1 - $y0))}]
     }

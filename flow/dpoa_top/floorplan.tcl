@@ -81,20 +81,84 @@ set strips [dict create \
     east-south [list $east_from $margin $east_to $split] \
     east-north [list $east_from $split $east_to $core_north]]
 
-# register stages held at their channels
-# The demux's R3 copies stand at the middle of their half, and its R4 copies and the assemblers'
-# pair registers at the channel between their pair, each within STAGE_REACH along the column. A
-# stage's box spans its unit's strip and is cut out of the unit's region.
-set stages {}
-foreach {name unit channel prefix} $::env(STAGE_REGIONS) {
-    if {![regexp {^ch([0-6])$} $channel -> below]} {
-        error "stage $name names no channel ($channel)"
+# register stages held at their places
+# Each stage's box spans its unit's strip, STAGE_REACH each way from its place along the column
+# rounded out to rows, or the reach that STAGE_REACHES gives the stage, and is cut out of the
+# unit's region. A place is the middle of the channel above u_streamN (chN), the middle of the
+# out_ pins of u_streamN (out:u_streamN), either with an offset in um (ch1+1.62), or the side of
+# an earlier stage's box that the box abuts (south:NAME, north:NAME). A box abuts the box that
+# STAGE_REACH would give the other stage, which stays the place of the plan where that stage is
+# held closer.
+proc out_pins_middle {partition} {
+    set inst [[ord::get_db_block] findInst $partition]
+    if {$inst eq "NULL"} {
+        error "no partition $partition"
     }
-    set middle [expr {$column_y + $below * $pitch + $partition_height + ($pitch - $partition_height) / 2}]
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![string match out_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $ys]} {
+        error "$partition has no out_ pins"
+    }
+    expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+set stages {}
+set stage_boxes [dict create]
+set reaches [dict create]
+if {[info exists ::env(STAGE_REACHES)]} {
+    set reaches [dict create {*}$::env(STAGE_REACHES)]
+}
+proc stage_span {middle reach} {
+    upvar margin margin row_height row_height
+    list [expr {$margin + floor(($middle - $reach - $margin) / $row_height) * $row_height}] \
+        [expr {$margin + ceil(($middle + $reach - $margin) / $row_height) * $row_height}]
+}
+foreach {name unit place prefix} $::env(STAGE_REGIONS) {
     set strip [dict get $strips [dict get $::env(UNIT_STRIPS) $unit]]
-    set y0 [expr {$margin + floor(($middle - $::env(STAGE_REACH) - $margin) / $row_height) * $row_height}]
-    set y1 [expr {$margin + ceil(($middle + $::env(STAGE_REACH) - $margin) / $row_height) * $row_height}]
-    lappend stages [list $name $unit $prefix [list [lindex $strip 0] $y0 [lindex $strip 2] $y1]]
+    set reach [expr {[dict exists $reaches $name] ? [dict get $reaches $name] : $::env(STAGE_REACH)}]
+    if {[regexp {^(south|north):(\S+)$} $place -> side other]} {
+        if {![dict exists $stage_boxes $other]} {
+            error "stage $name abuts $other, which no earlier stage names"
+        }
+        lassign [dict get $stage_boxes $other] other_y0 other_y1
+        set height [expr {$other_y1 - $other_y0}]
+        if {$side eq "south"} {
+            set middle [expr {$other_y0 - $height / 2}]
+        } else {
+            set middle [expr {$other_y1 + $height / 2}]
+        }
+    } else {
+        if {[regexp {^ch([0-6])([-+][0-9.]+)?$} $place -> below offset]} {
+            set middle [expr {$column_y + $below * $pitch + $partition_height + ($pitch - $partition_height) / 2}]
+        } elseif {[regexp {^out:(u_stream[0-7])([-+][0-9.]+)?$} $place -> partition offset]} {
+            set middle [out_pins_middle $partition]
+        } else {
+            error "stage $name has no place that the floorplan knows ($place)"
+        }
+        if {$offset ne ""} {
+            set middle [expr {$middle + $offset}]
+        }
+    }
+    # the box at STAGE_REACH, which a later stage may abut, and the stage's own
+    dict set stage_boxes $name [stage_span $middle $::env(STAGE_REACH)]
+    lassign [stage_span $middle $reach] y0 y1
+    if {[string match south:* $place] || [string match north:* $place]} {
+        # an abutting box keeps its edge on the other box's row boundary
+        lassign [dict get $stage_boxes $other] other_y0 other_y1
+        if {$side eq "south"} {
+            set y1 $other_y0
+            set y0 [expr {$other_y0 - ($other_y1 - $other_y0)}]
+        } else {
+            set y0 $other_y1
+            set y1 [expr {$other_y1 + ($other_y1 - $other_y0)}]
+        }
+        dict set stage_boxes $name [list $y0 $y1]
+    }
+    set box [list [lindex $strip 0] $y0 [lindex $strip 2] $y1]
+    lappend stages [list $name $unit $prefix $box]
 }
 
 # Regions of a strip less the boxes of its stages, as boxes from south to north
