@@ -143,3 +143,4 @@ include scripts/power.mk
 include scripts/clock_tree.mk
 include scripts/unit_places.mk
 include scripts/wire_groups.mk
+include scripts/trials.mk

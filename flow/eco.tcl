@@ -1,6 +1,7 @@
 source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
+source flow/regions.tcl
 read_db $::env(RESULTS)/5_3_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -23,6 +24,10 @@ report_stage 6_1_eco_before
 remove_fillers
 set tree_nets [built_clock_nets]
 set_dont_touch $tree_nets
+set tree_cells {}
+if {$::env(TREE_CELLS_HELD)} {
+    set tree_cells [hold_tree_cells]
+}
 
 # scan enable tree
 # Held at 0 in the functional constraints, the scan enable's nets carry no slew in the timer, so
@@ -41,6 +46,7 @@ if {$::env(SCAN_ENABLE_REPAIR)} {
 unset_dont_use $::env(HOLD_CELLS)
 repair_extracted_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 unset_dont_touch $tree_nets
+free_tree_cells $tree_cells
 
 filler_placement $::env(FILL_CELLS)
 global_connect

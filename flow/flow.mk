@@ -23,6 +23,12 @@ MACRO_FAST_LIBS ?= $(MACRO_LIBS)
 
 # 1 repairs the scan enable's tree on extracted wires, with the enable free
 SCAN_ENABLE_REPAIR ?= 0
+# Clock settings that a level may set: layers for the tree's trunk at global route, 1 to hold the
+# tree's cells in place while the stages repair, and 1 for the clock network's tables at the clock
+# tree and global route stages
+CLOCK_ROUTING_LAYERS ?=
+TREE_CELLS_HELD ?= 0
+CLOCK_ROUTE_REPORT ?= 0
 
 # The stage scripts take their settings from the environment
 .EXPORT_ALL_VARIABLES:
@@ -52,7 +58,7 @@ $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_global_place.odb,flow/scan_st
 $(eval $(call stage,3_3_place,$(RESULTS)/3_2_scan_stitch.odb,flow/detailed_place.tcl))
 
 # From the clock tree on, both corners are loaded
-CORNER_STAGE = flow/load_corners.tcl flow/reports.tcl $(MACRO_FAST_LIBS)
+CORNER_STAGE = flow/load_corners.tcl flow/reports.tcl flow/clock_routes.tcl $(MACRO_FAST_LIBS)
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_place.odb,flow/$(DESIGN)/cts.tcl,$(CORNER_STAGE)))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb,flow/global_route.tcl,$(CORNER_STAGE)))

@@ -160,3 +160,30 @@ proc restore_unit_regions {saved} {
         }
     }
 }
+
+# Cells that drive the built clock tree's nets: its buffers, inverters and clock gates. Repair
+# on a crowded die places cells again from where they stand, and on the top that once took 24
+# of them up to 145 um across the column while their nets were kept from repair, which put
+# the top's registers 269 ps apart at global route. hold_tree_cells fixes those that stand
+# placed and returns them, and free_tree_cells gives them back to the legalizer.
+proc hold_tree_cells {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+    puts "held [llength $held] cells of the clock tree in place"
+    return $held
+}
+proc free_tree_cells {held} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -98,6 +98,12 @@ CTS_MAX_SKEW = 20
 # The root drives the trunk along the west strip, 280 um each way. Left to its own pick, the tree
 # builder once took a BUFx8 there and fed the partitions' pins a level deeper and 60 ps later.
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+# The tree is estimated on M5, and its trunk is routed on M5 to M7 to match. Its cells stay where
+# the tree builder put them while the stages repair. Without both, two trials of release 1.9.1
+# that moved boxes by 1.62 um reached global route with their registers 269 and 372 ps apart.
+CLOCK_ROUTING_LAYERS = M5-M7
+TREE_CELLS_HELD      = 1
+CLOCK_ROUTE_REPORT   = 1
 
 # timing repair (ps)
 SETUP_MARGIN = 10

@@ -2,6 +2,7 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/load_corners.tcl
 source flow/regions.tcl
+source flow/clock_routes.tcl
 read_db $::env(RESULTS)/3_3_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,7 +17,11 @@ set_wire_rc -clock -layer M5
 # 7 ps without them), so the regions are lifted while it runs. The buffers that serve one unit
 # alone then join its region.
 set regions [lift_unit_regions]
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER)
+set cluster_args {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+    set cluster_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) {*}$cluster_args
 restore_unit_regions $regions
 join_unit_regions
 detailed_placement
@@ -39,9 +44,14 @@ report_clock_latency -include_internal_latency -digits 1 > $::env(REPORTS)/4_1_c
 # their padding too, and setup with it held, since at this period the scan enable's paths would be
 # timed as if shift ran at speed. Its setup paths are set false while hold is repaired, because
 # hold repair also mends setup where it took slack. The hold buffers that the platform bars are
-# the right cells for hold. The tree's nets are kept from repair.
+# the right cells for hold. The tree's nets are kept from repair, and its cells are held where the
+# tree builder put them (TREE_CELLS_HELD).
 set tree_nets [built_clock_nets]
 set_dont_touch $tree_nets
+set tree_cells {}
+if {$::env(TREE_CELLS_HELD)} {
+    set tree_cells [hold_tree_cells]
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -53,6 +63,7 @@ unset_path_exceptions -hold -from [get_ports $::env(HOLD_EXTRACTED_INPUTS)]
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_touch $tree_nets
+free_tree_cells $tree_cells
 join_unit_regions
 detailed_placement
 check_placement -verbose
@@ -62,5 +73,10 @@ check_supplies
 estimate_parasitics -placement
 report_stage 4_1_cts
 report_register_latency $::env(REPORTS)/4_1_cts_latency.txt
+# The tree's nets as this stage leaves them, which the global route stage compares with its own
+if {$::env(CLOCK_ROUTE_REPORT)} {
+    clock_route_record cts
+    clock_route_write $::env(REPORTS)/4_1_cts_clock_nets.tsv
+}
 
 write_db $::env(RESULTS)/4_1_cts.odb
