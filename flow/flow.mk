@@ -208,9 +208,24 @@ ifeq ($(DESIGN),dpoa_top)
 	grep -q 'FAIL: 1 cells of u_link0 stand outside its strip' $(LOGS)/check_fails_unit_strip.log
 	! CHECK_EDIT=tests/cases/floorplan_stage_off_channel.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_stage_place.log 2>&1
-	grep -E 'FAIL: u_demux.g_pair.0..r4_data.0.* stands [0-9.]+ um along the column from the middle of the channel above u_stream0' \
+	grep -E 'FAIL: u_demux.g_pair.0..r4_data.0.* stands [0-9.]+ um along the column from its place at y [0-9.]+, the middle of the channel above u_stream0' \
 	    $(LOGS)/check_fails_stage_place.log
 	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_stage_place.log) -eq 1 ]
+	! CHECK_EDIT=tests/cases/floorplan_r3_off_place.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_r3_place.log 2>&1
+	grep -E 'FAIL: u_demux.g_half.0..r3_data.0.* stands [0-9.]+ um along the column from its place at y [0-9.]+, one held box south of the middle of the channel above u_stream2' \
+	    $(LOGS)/check_fails_r3_place.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_r3_place.log) -eq 1 ]
+	! CHECK_EDIT=tests/cases/floorplan_pair_off_place.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_pair_place.log 2>&1
+	grep -E "FAIL: u_link0.g_pair.1..pair_data.* stands [0-9.]+ um along the column from its place at y [0-9.]+, the middle of u_stream2's out_ pins" \
+	    $(LOGS)/check_fails_pair_place.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_pair_place.log) -eq 1 ]
+	! CHECK_EDIT=tests/cases/floorplan_r4_mean_off.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_fails_r4_mean.log 2>&1
+	grep -E 'FAIL: the data registers of u_demux.g_pair.1. have their mean centre [0-9.]+ um from the middle of the channel above u_stream2' \
+	    $(LOGS)/check_fails_r4_mean.log
+	[ $$(grep -c '^FAIL' $(LOGS)/check_fails_r4_mean.log) -eq 1 ]
 endif
 ifeq ($(DESIGN),dpoa_stream)
 	! CHECK_EDIT=tests/cases/floorplan_unmirrored_sram.tcl CHECK_LEVEL=scripts/floorplan_$(DESIGN).tcl \

@@ -110,42 +110,95 @@ if {[dict exists $channel_cells other]} {
     fault "[dict get $channel_cells other] cells in the channels are neither buffers nor inverters"
 }
 
-# register stages
-# The demux's R3 copies stand at the middle of their half of the column, and its R4 copies and the
-# assemblers' pair registers at the channel between their pair. Every register of a stage lies
-# within 10 um of that channel's middle along the column.
-set stage_places {
-    {^u_demux\.g_half\[0\]\.}  1
-    {^u_demux\.g_half\[1\]\.}  5
-    {^u_demux\.g_pair\[0\]\.}  0
-    {^u_demux\.g_pair\[1\]\.}  2
-    {^u_demux\.g_pair\[2\]\.}  4
-    {^u_demux\.g_pair\[3\]\.}  6
-    {^u_link0\.g_pair\[0\]\.}  0
-    {^u_link0\.g_pair\[1\]\.}  2
-    {^u_link1\.g_pair\[0\]\.}  4
-    {^u_link1\.g_pair\[1\]\.}  6
+# register stages, revision G of the plan
+# Each place is read from the floorplan: the middle of the channel between two partitions from
+# their boxes, the middle of a partition's out_ pins from its pins, and the place of an R3 copy
+# one held box (its own box's height) beyond the middle of the inner R4 copy's channel on the side
+# away from R2, where a box abutting a full box of that R4 copy is centred. Every register of a
+# stage lies within 10 um of its place along the column, and the data registers of each R4 copy
+# have their mean centre within 4 um of the middle of their channel.
+proc channel_place {below} {
+    set south [[lindex $::partitions $below 1] getBBox]
+    set north [[lindex $::partitions [expr {$below + 1}] 1] getBBox]
+    list [expr {([$south yMax] + [$north yMin]) / 2.0}] "the middle of the channel above u_stream$below"
 }
-foreach {pattern below} $stage_places {
-    set channel_middle [expr {([[[lindex $partitions $below 1] getBBox] yMax] + \
-        [[[lindex $partitions [expr {$below + 1}] 1] getBBox] yMin]) / 2.0}]
+proc out_place {partition} {
+    set ys {}
+    foreach iterm [[$::block findInst $partition] getITerms] {
+        if {![string match out_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $ys]} {
+        fault "$partition has no out_ pins"
+        return {}
+    }
+    list [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}] "the middle of ${partition}'s out_ pins"
+}
+proc beside_place {side below stage} {
+    set group [$::block findGroup $stage]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+        fault "the floorplan has no held box $stage"
+        return {}
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set height [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] - \
+        [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]}]
+    set middle [lindex [channel_place $below] 0]
+    list [expr {$side eq "south" ? $middle - $height : $middle + $height}] \
+        "one held box $side of the middle of the channel above u_stream$below"
+}
+set stage_places {
+    {^u_demux\.g_pair\[0\]\.}  {channel_place 0}
+    {^u_demux\.g_pair\[1\]\.}  {channel_place 2}
+    {^u_demux\.g_pair\[2\]\.}  {channel_place 4}
+    {^u_demux\.g_pair\[3\]\.}  {channel_place 6}
+    {^u_demux\.g_half\[0\]\.}  {beside_place south 2 demux_r3_south}
+    {^u_demux\.g_half\[1\]\.}  {beside_place north 4 demux_r3_north}
+    {^u_link0\.g_pair\[0\]\.}  {out_place u_stream1}
+    {^u_link0\.g_pair\[1\]\.}  {out_place u_stream2}
+    {^u_link1\.g_pair\[0\]\.}  {out_place u_stream5}
+    {^u_link1\.g_pair\[1\]\.}  {out_place u_stream6}
+}
+foreach {pattern query} $stage_places {
+    set place [{*}$query]
+    if {![llength $place]} continue
+    lassign $place middle description
     set count 0
     set farthest 0.0
+    set data {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![regexp $pattern $name] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
         incr count
         set box [$inst getBBox]
-        set off [um [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $channel_middle)}]]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set off [um [expr {abs($centre - $middle)}]]
         set farthest [expr {max($farthest, $off)}]
         if {$off > 10.0} {
-            fault [format "%s stands %.1f um along the column from the middle of the channel above u_stream%d" \
-                $name $off $below]
+            fault [format "%s stands %.1f um along the column from its place at y %.2f, %s" \
+                $name $off [um $middle] $description]
+        }
+        if {[regexp {\.r4_data\[} $name]} {
+            lappend data [expr {$centre - $middle}]
         }
     }
     if {!$count} {
         fault "no register matches $pattern"
+        continue
     }
-    puts [format "stage %s: %d registers, at most %.1f um from the channel above u_stream%d" $pattern $count \
-        $farthest $below]
+    puts [format "stage %s: %d registers, at most %.1f um from its place at y %.2f, %s" $pattern $count \
+        $farthest [um $middle] $description]
+    if {[string match channel_place* $query]} {
+        if {![llength $data]} {
+            fault "no R4 data register matches $pattern"
+            continue
+        }
+        set mean [um [expr {[tcl::mathop::+ {*}$data] / [llength $data]}]]
+        puts [format "stage %s: %d data registers, mean centre %+.2f um from %s" $pattern [llength $data] $mean $description]
+        if {abs($mean) > 4.0} {
+            fault [format "the data registers of %s have their mean centre %.1f um from %s" \
+                [string map {^ {} \\ {}} [string trimright $pattern .]] [expr {abs($mean)}] $description]
+        }
+    }
 }

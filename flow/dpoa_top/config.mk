@@ -37,21 +37,27 @@ TAP_DISTANCE      = 25
 UNIT_STRIPS       = u_demux west u_link0 east-south u_link1 east-north
 # Free lane along each long side of a unit's region, for cells of nets that leave the unit (um)
 UNIT_LANE         = 1.5
-# Register stages held at their channel, within STAGE_REACH along the column (um): the demux's R3
-# copies at the middle of their half, its R4 copies and the assemblers' pair registers at the
-# channel between their pair. Each is named with its unit, its channel chN (the one above
-# u_streamN) and the name prefix of its cells.
+# Register stages held at their places, within STAGE_REACH along the column (um), revision G of
+# the plan: the demux's R4 copies at the channel between their pair, each R3 copy in a box that
+# abuts the box of the inner pair's R4 on the side away from R2, and the assemblers' pair
+# registers at the middle of the out_ pins of the partition of their pair that is nearer to the
+# slot multiplexer. Each is named with its unit, its place (see the floorplan stage) and the name
+# prefix of its cells. A box that abuts another comes after it.
 STAGE_REACH       = 8
-STAGE_REGIONS     = demux_r3_south u_demux ch1 u_demux.g_half[0]. \
-                    demux_r3_north u_demux ch5 u_demux.g_half[1]. \
-                    demux_r4_01 u_demux ch0 u_demux.g_pair[0]. \
+# The R4 copies are held within 3.5 um, so that the mean centre of their data registers stays
+# within the plan's 4 um of the channel middle. In boxes of 8 um the placer drew it 5.1 to 5.5 um
+# towards R3, as it had done in release 1.9.1 (5.1 to 5.4 um).
+STAGE_REACHES     = demux_r4_01 3.5 demux_r4_23 3.5 demux_r4_45 3.5 demux_r4_67 3.5
+STAGE_REGIONS     = demux_r4_01 u_demux ch0 u_demux.g_pair[0]. \
                     demux_r4_23 u_demux ch2 u_demux.g_pair[1]. \
                     demux_r4_45 u_demux ch4 u_demux.g_pair[2]. \
                     demux_r4_67 u_demux ch6 u_demux.g_pair[3]. \
-                    link0_pair01 u_link0 ch0 u_link0.g_pair[0]. \
-                    link0_pair23 u_link0 ch2 u_link0.g_pair[1]. \
-                    link1_pair45 u_link1 ch4 u_link1.g_pair[0]. \
-                    link1_pair67 u_link1 ch6 u_link1.g_pair[1].
+                    demux_r3_south u_demux south:demux_r4_23 u_demux.g_half[0]. \
+                    demux_r3_north u_demux north:demux_r4_45 u_demux.g_half[1]. \
+                    link0_pair01 u_link0 out:u_stream1 u_link0.g_pair[0]. \
+                    link0_pair23 u_link0 out:u_stream2 u_link0.g_pair[1]. \
+                    link1_pair45 u_link1 out:u_stream5 u_link1.g_pair[0]. \
+                    link1_pair67 u_link1 out:u_stream6 u_link1.g_pair[1].
 
 # scan
 # Chains 0 to 31 pass through the partitions, and the top's own flops make chains 32 to 35.
@@ -64,23 +70,24 @@ SCAN_EXCLUDE     = u_demux.u_reset_sync.*
 # spare cells
 # A full cluster at the demux's R1 and R2 and two in each link assembler's half, at the 30% and
 # 70% points of the span over which release 1.3 spread its logic, near its PHY port. A small one
-# at each other register stage in the channels: the demux's R3 and R4 copies and the assemblers'
-# pair registers of the outer pairs. A place is given as fractions of the strip's width and
-# height, where a height chN is the middle of the channel above u_streamN, and each cluster ends
-# with the name prefixes of the registers that it serves.
+# at each other held register stage: the demux's R3 and R4 copies and the assemblers' pair
+# registers of the outer pairs. A place is given as fractions of the strip's width and height,
+# where a height chN is the middle of the channel above u_streamN and box:NAME the middle of held
+# stage NAME's box, so that a cluster moves with its stage, and each cluster ends with the name
+# prefixes of the registers that it serves.
 SPARE_CLUSTERS  = demux_r2 u_demux 0.5,ch3 full u_demux.r1_,u_demux.r2_ \
-                  demux_r3_south u_demux 0.5,ch1 small u_demux.g_half[0]. \
-                  demux_r3_north u_demux 0.5,ch5 small u_demux.g_half[1]. \
+                  demux_r3_south u_demux 0.5,box:demux_r3_south small u_demux.g_half[0]. \
+                  demux_r3_north u_demux 0.5,box:demux_r3_north small u_demux.g_half[1]. \
                   demux_r4_01 u_demux 0.5,ch0 small u_demux.g_pair[0]. \
                   demux_r4_23 u_demux 0.5,ch2 small u_demux.g_pair[1]. \
                   demux_r4_45 u_demux 0.5,ch4 small u_demux.g_pair[2]. \
                   demux_r4_67 u_demux 0.5,ch6 small u_demux.g_pair[3]. \
                   link0_south u_link0 0.5,0.5 full u_link0. \
                   link0_north u_link0 0.5,0.65 full u_link0. \
-                  link0_pair01 u_link0 0.5,ch0 small u_link0.g_pair[0]. \
+                  link0_pair01 u_link0 0.5,box:link0_pair01 small u_link0.g_pair[0]. \
                   link1_south u_link1 0.5,0.35 full u_link1. \
                   link1_north u_link1 0.5,0.5 full u_link1. \
-                  link1_pair67 u_link1 0.5,ch6 small u_link1.g_pair[1].
+                  link1_pair67 u_link1 0.5,box:link1_pair67 small u_link1.g_pair[1].
 SPARE_SET_full  = INVx1 8 BUFx2 1 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 \
                   AOI22x1 1 OAI22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 tie 2
 SPARE_SET_small = INVx1 2 NAND2x1 1 NOR2x1 1 AOI22x1 1 SDFHx1 1 tie 1
