@@ -61,3 +61,28 @@ trial:
 	grep '^setup_wns_slow' $(TRIAL_RESULTS)/reports/5_1_global_route_summary.txt
 
 .PHONY: trial
+
+# Slack of the register-stage paths of revision G on a final top (sign-off's extraction), at both
+# grades: make stage-paths [PATHS_RESULTS=FOLDER] [PATHS_OUT=FOLDER]
+PATHS_RESULTS ?= build/dpoa_top
+PATHS_OUT     ?= build/stage_paths
+
+stage-paths:
+	@for name in 6_final.odb views/dpoa_top.spef; do \
+	    test -f $(PATHS_RESULTS)/$$name || { echo "FAIL: $(PATHS_RESULTS)/$$name is missing"; exit 1; }; \
+	done
+	mkdir -p $(PATHS_OUT)
+	$(MAKE) --no-print-directory -f flow/flow.mk -f scripts/trials.mk DESIGN=dpoa_top \
+	    PARTITION_RESULTS=$(dir $(patsubst %/,%,$(PATHS_RESULTS)))dpoa_stream stage-paths-run
+
+stage-paths-run:
+	@for grade in nominal fast; do \
+	    PATHS_DB=$(PATHS_RESULTS)/6_final.odb PATHS_SPEF=$(PATHS_RESULTS)/views/dpoa_top.spef \
+	    PATHS_SDC=$$(test $$grade = fast && echo constraints/dpoa_top_fast.func.sdc || echo constraints/dpoa_top.func.sdc) \
+	    PATHS_REPORT=$(PATHS_OUT)/stage_paths_$$grade.tsv $(PNR_RUN) scripts/stage_paths.tcl \
+	        > $(PATHS_OUT)/stage_paths_$$grade.log 2>&1 || { tail -20 $(PATHS_OUT)/stage_paths_$$grade.log; exit 1; }; \
+	    $(LOG_CHECK) $(PATHS_OUT)/stage_paths_$$grade.log || exit 1; \
+	    echo "$$grade grade:"; column -t -s '	' $(PATHS_OUT)/stage_paths_$$grade.tsv; \
+	done
+
+.PHONY: stage-paths stage-paths-run
