@@ -114,26 +114,44 @@ foreach kind {data valid all} {
         }
     }
 }
-# each held stage along the column from the middle of its planned channel: the R3 copies at the
-# middle of their half, the R4 copies and the assemblers' pair registers at the channel of their pair
+# each held stage along the column from its place in revision G of the plan: the R4 copies at the
+# channel of their pair, each R3 copy one held box beyond the middle of its inner R4's channel
+# on the side away from R2, and the assemblers' pair registers at the middle of the out_ pins of
+# the nearer partition of their pair
 proc channel_middle {below} {
     set south [[$::block findInst u_stream$below] getBBox]
     set north [[$::block findInst u_stream[expr {$below + 1}]] getBBox]
     expr {([$south yMax] + [$north yMin]) / 2.0}
 }
-foreach {label pattern below} {
-    R3_half0       {^u_demux\.g_half\[0\]\.}  1
-    R3_half1       {^u_demux\.g_half\[1\]\.}  5
-    R4_pair0       {^u_demux\.g_pair\[0\]\.}  0
-    R4_pair1       {^u_demux\.g_pair\[1\]\.}  2
-    R4_pair2       {^u_demux\.g_pair\[2\]\.}  4
-    R4_pair3       {^u_demux\.g_pair\[3\]\.}  6
-    u_link0_pair0  {^u_link0\.g_pair\[0\]\.}  0
-    u_link0_pair1  {^u_link0\.g_pair\[1\]\.}  2
-    u_link1_pair0  {^u_link1\.g_pair\[0\]\.}  4
-    u_link1_pair1  {^u_link1\.g_pair\[1\]\.}  6
+proc out_middle {partition} {
+    set ys {}
+    foreach iterm [[$::block findInst $partition] getITerms] {
+        if {![string match out_* [[$iterm getMTerm] getName]]} continue
+        lappend ys [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+    }
+    expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}
+}
+proc box_height {stage} {
+    set group [$::block findGroup $stage]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+        error "no held box $stage in $::env(PLACES_DB)"
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]}
+}
+foreach {label pattern place description} {
+    R3_half0       {^u_demux\.g_half\[0\]\.}  {[channel_middle 2] - [box_height demux_r3_south]} "one box south of the channel above u_stream2"
+    R3_half1       {^u_demux\.g_half\[1\]\.}  {[channel_middle 4] + [box_height demux_r3_north]} "one box north of the channel above u_stream4"
+    R4_pair0       {^u_demux\.g_pair\[0\]\.}  {[channel_middle 0]}  "the channel above u_stream0"
+    R4_pair1       {^u_demux\.g_pair\[1\]\.}  {[channel_middle 2]}  "the channel above u_stream2"
+    R4_pair2       {^u_demux\.g_pair\[2\]\.}  {[channel_middle 4]}  "the channel above u_stream4"
+    R4_pair3       {^u_demux\.g_pair\[3\]\.}  {[channel_middle 6]}  "the channel above u_stream6"
+    u_link0_pair0  {^u_link0\.g_pair\[0\]\.}  {[out_middle u_stream1]} "u_stream1's out_ pins"
+    u_link0_pair1  {^u_link0\.g_pair\[1\]\.}  {[out_middle u_stream2]} "u_stream2's out_ pins"
+    u_link1_pair0  {^u_link1\.g_pair\[0\]\.}  {[out_middle u_stream5]} "u_stream5's out_ pins"
+    u_link1_pair1  {^u_link1\.g_pair\[1\]\.}  {[out_middle u_stream6]} "u_stream6's out_ pins"
 } {
-    set middle [channel_middle $below]
+    set middle [expr $place]
     set offsets {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
@@ -146,7 +164,7 @@ foreach {label pattern below} {
     }
     set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     set farthest [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
-    puts $report "$label along the column from the channel above u_stream$below (y [um $middle]):\
+    puts $report "$label along the column from $description (y [um $middle]):\
         [llength $offsets] registers, mean [um $mean], farthest [um $farthest]"
 }
 close $report
