@@ -17,11 +17,7 @@ set_wire_rc -clock -layer M5
 # 7 ps without them), so the regions are lifted while it runs. The buffers that serve one unit
 # alone then join its region.
 set regions [lift_unit_regions]
-set cluster_args {}
-if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
-    set cluster_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
-}
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER) {*}$cluster_args
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf $::env(CTS_ROOT_BUFFER)
 restore_unit_regions $regions
 join_unit_regions
 detailed_placement
