@@ -28,9 +28,9 @@ counted as the budget counts it:
 A budget covers the top when its latest delay is at least the latest seen and
 its earliest delay is at most the earliest seen. The margin is the distance
 between the two. Flat timing fails on any port outside its budget at either
-corner. For example, in the release 1.9 run the top gives ``in_data[58]`` at
-``u_stream4`` 314.4 ps at SS, the latest of the tunnel data inputs, which
-leaves 205.6 ps of the nominal budget of 520 ps and 165.6 ps of the fast
+corner. For example, in the release 1.10 run the top gives ``in_data[62]`` at
+``u_stream0`` 299.3 ps at SS, the latest of the tunnel data inputs, which
+leaves 220.7 ps of the nominal budget of 520 ps and 180.7 ps of the fast
 budget of 480 ps. The shift mode is not part of flat timing.
 
 Budgets in force
@@ -40,9 +40,10 @@ The table gives the budget of each port group, as latest and earliest delay,
 at the nominal grade (800 ps), at the fast grade (750 ps) and in the shift
 mode. Beside it are the worst flat slack over the eight instances, with the
 instance ``u_streamN`` that sets it in brackets, the latest outside delay seen
-and the least margin. The figures are from flat timing in the release 1.9
-run. In that run flat timing reads the hand-off views of both levels, whose
-parasitics are the sign-off extraction of the release 1.9 layouts.
+and the least margin. The figures are from flat timing in the release 1.10
+run (commit 7d2f1c0). In that run flat timing reads the hand-off views of both
+levels, whose parasitics are the sign-off extraction of the release 1.10
+layouts.
 
 Hold slack at FF is the same at both grades, because neither the earliest
 budgets nor the clocks depend on the period. The latest seen is the same at
@@ -68,57 +69,57 @@ fast grade or ties with the nominal one. Times are in ps.
      - 520, 0
      - 480, 0
      - 4000, 0
-     - 280.4 (4)
-     - 230.4 (4)
-     - 57.9 (1)
-     - 314.4 (4)
-     - 21.3 earliest at FF (``in_data[43]``, 1)
+     - 297.4 (0)
+     - 247.4 (0)
+     - 50.7 (6)
+     - 299.3 (0)
+     - 13.9 earliest at FF (``in_data[41]``, 6)
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[31:0]``
      - 510, 0
      - 460, 0
      - 4000, 0
-     - 295.4 (4)
-     - 245.4 (4)
-     - 57.9 (0)
-     - 305.6 (3)
-     - 25.6 earliest at FF (0)
+     - 300.6 (4)
+     - 250.6 (4)
+     - 54.4 (6)
+     - 295.7 (4)
+     - 19.3 earliest at FF (``cfg_valid``, 6)
    * - ``rst_n``
      - 360, 0
      - 330, 0
      - 4000, 0
-     - 305.5 (4)
-     - 255.5 (4)
-     - 55.3 (0)
-     - 211.6 (4)
-     - 23.6 earliest at FF (0)
+     - 315.4 (1)
+     - 265.4 (1)
+     - 60.3 (7)
+     - 212.3 (1)
+     - 22.9 earliest at FF (6)
    * - ``out_req``
      - 320, 0
      - 270, 0
      - 4000, 0
-     - 394.9 (0)
-     - 344.9 (0)
-     - 60.1 (5)
-     - 191.0 (0)
-     - 14.8 earliest at FF (6)
+     - 407.4 (7)
+     - 357.4 (7)
+     - 51.0 (2)
+     - 176.8 (7)
+     - 11.1 earliest at FF (2)
    * - ``out_valid``, ``out_sec``, ``out_ctrl``, ``out_last``,
        ``out_data[63:0]``
      - 410, 0
      - 370, 0
      - 4000, 0
-     - 267.5 (0)
-     - 217.5 (0)
-     - 73.5 (7)
-     - 318.0 (0)
-     - 36.0 earliest at FF (``out_data[17]``, 7)
+     - 291.0 (4)
+     - 241.0 (4)
+     - 69.8 (6)
+     - 298.2 (4)
+     - 36.2 earliest at FF (``out_data[32]``, 6)
    * - ``alarm``
      - 190, -5
      - 190, -5
      - 4000, 0
-     - 295.4 (3)
-     - 245.4 (3)
-     - 76.2 (4)
-     - 140.2 (3)
-     - 21.1 earliest at FF (4)
+     - 294.9 (5)
+     - 244.9 (5)
+     - 86.0 (4)
+     - 142.2 (5)
+     - 30.3 earliest at FF (4)
    * - ``scan_en``
      - 570, 0
      - 570, 0
@@ -134,23 +135,23 @@ fast grade or ties with the nominal one. Times are in ps.
      - 4000, -15
      - no check
      - no check
-     - 42.9 (7)
+     - 44.3 (6)
      - no check
-     - 11.6 earliest at FF (``scan_in[2]``, 7)
+     - 10.5 earliest at FF (``scan_in[1]``, 6)
    * - ``scan_out[3:0]``
      - 550, -20
      - 520, -20
      - 4000, 0
-     - 96.4 (1)
-     - 71.4 (1)
-     - 53.0 (4)
-     - 505.1 (1) at 800 ps, 480.1 (1) at 750 ps
-     - 39.9 latest at 750 ps (1), 47.2 earliest at FF (5)
+     - 102.1 (5)
+     - 77.1 (5)
+     - 45.3 (7)
+     - 499.8 (5) at 800 ps, 474.8 (5) at 750 ps
+     - 39.7 earliest at FF (7), 45.2 latest at 750 ps (5)
 
 All ports meet in all eight instances at both corners and both grades, and
-both budget sets cover what the top gives. The least margin of all is 11.6 ps
-at ``scan_in[2]`` of ``u_stream7``, where the scan input from the top arrives
-3.4 ps before the mean edge at FF, against an earliest budget of -15 ps. The
+both budget sets cover what the top gives. The least margin of all is 10.5 ps
+at ``scan_in[1]`` of ``u_stream6``, where the scan input from the top arrives
+4.5 ps before the mean edge at FF, against an earliest budget of -15 ps. The
 partition sign-off reads the same constraint files.
 
 ``scan_en`` is held low in the functional mode and has no path there. The scan
@@ -165,6 +166,23 @@ In the shift mode the ports have 4 ns as their latest delay (40% of the 10 ns
 period) and 0 as their earliest. The one exception is the earliest delay of
 the scan inputs, which is the functional -15 ps because the top drives them
 over the same wires.
+
+Revision G against release 1.9.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision G moved the top's R3 copies and pair registers and held the R4 copies
+closer to their channels, and kept every budget. Each group's latest seen
+delay at SS and its earliest at FF in both release runs are in the run record
+*Release 1.10 run*, Before and after. The latest seen fell or stayed within
+2 ps in every group; the data outputs fell by 19.8 ps and ``out_ctrl`` by
+56.3 ps. The earliest at FF fell in the input groups and at ``out_req``:
+``in_data`` from 21.3 to 13.9 ps, ``cfg_*`` from 25.6 to 19.3 ps, ``out_req``
+from 14.8 to 11.1 ps and ``scan_in`` from -3.4 to -4.5 ps, each within its
+budget. The R4 copies now hold their registers within 3.5 um of the channel
+middle, so the shortest wires to the pins are shorter, and the flow pads hold
+only up to its margin. Flat timing passes in all eight instances at both
+corners and both grades with the budgets unchanged, which is what revision G
+asks of a place.
 
 Revision F against release 1.8.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -718,3 +718,61 @@ are taken into the plan or listed. The runs named below are those of the
      - ``make check-floorplan`` on the final partition
      - closed: 33 of the 65 registers within 10 um of the egress cluster
        are not output registers
+
+Revision G
+----------
+
+Revision G moves the top's held stages onto their data's way: each R3 copy
+into a box that abuts the box of the inner R4 copy of its half on the side
+away from R2, and each pair register of the assemblers to the middle of the
+``out_`` pins of the partition of its pair that is nearer to the slot
+multiplexer. It changes no RTL, outline, pin, budget, limit or partition
+layout. The section was reviewed once by a reviewer who read the requirements
+and the whole plan and worked the section with the built specification for
+its figures. The review found two faults, both taken into the plan, and
+worked latencies, channel widths, box fill, routing tracks along the column,
+hold on the short R3 to R4 paths and scan shift without finding a fault. The
+runs named below are those of the *Release 1.10 run*.
+
+.. list-table:: Review of the revision G plan
+   :header-rows: 1
+   :widths: 30 10 28 24 8
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1. R3 beside the inner R4 on R2's side would lengthen the longest
+       demux wire from 141.4 to 157.6 um (20 to 25 ps at SS), and the
+       configuration write to the assemblers would leave R3 beside a
+       partition. The plan's text and its table gave the check two places
+       for R3.
+     - moderate
+     - R3's box abuts the inner R4's box on the side away from R2 (places
+       190.8 and 364.6 um), so R2 to R3 is about 87 um and R3 to the outer
+       R4 about 125 um. The place in the table is the one that the check
+       holds. The configuration write's slack is read at both grades.
+     - ``make stage-paths`` on the release layout, and ``make
+       check-floorplan`` on the new places with its bad inputs
+     - closed: at 750 ps at SS, R2 to R3 +179.0 and +140.0 ps, R3 to the
+       outer R4 +230.6 and +162.1 ps, configuration write +182.5 and
+       +165.3 ps (south and north)
+   * - G2. With the pair register at its nearer partition's pins, the
+       farther partition's ``out_`` wire grows to 71 to 79 um and the nearer
+       one's falls under 8 um, which moves the earliest side at FF; an inner
+       R4 that no longer ends the R3 net could stand 27 to 43 um from either
+       partition's pins. The plan said that every partition context stays as
+       revision F built it.
+     - moderate
+     - A place is accepted only when the flat budget check passes on all
+       eight instances, latest at SS and earliest at FF, at both grades,
+       with the budgets unchanged. The data registers' mean centre of each
+       R4 copy is held within 4 um of its channel middle. Hold cells of the
+       short paths are counted in box fill and power.
+     - ``make check-flat`` at both grades on the release layouts, with each
+       port group's latest seen delay and least margin before and after in
+       the record
+     - closed: flat timing met in all eight instances at both corners and
+       both grades; R4 data registers' means 0.81 to 0.93 um from their
+       channel middles

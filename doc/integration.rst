@@ -17,13 +17,17 @@ derived in the *Design plan*.
 The block is signed off at the nominal grade of 800 ps (1.25 GHz) and at a
 fast grade of 750 ps, on one layout of each level (see *Speed grades* and
 *Status and open items*). The handed-off views, and the figures in these notes
-unless another run is named, come from the release 1.9.1 run, which was one
-``make signoff`` on a clean checkout of the commit that *Releases* gives for
-release 1.9.1 (run record *Release 1.9.1 run*). Its layouts and views are
-those of release 1.9 byte for byte, so every figure of the release 1.9 run
-holds for it.
+unless another run is named, come from the release 1.10 run, which was one
+``make signoff`` on a clean checkout of commit 7d2f1c0, the commit that
+*Releases* gives for release 1.10 (run record *Release 1.10 run*). Its
+partition layout and views are those of releases 1.9 and 1.9.1 byte for byte,
+so every partition figure of those runs holds for it. The top is laid out
+anew on revision G's places.
 
-A chip that took the views of release 1.9 needs no change. A chip that took
+A chip that took the views of release 1.9 or 1.9.1 keeps those of the
+partition and takes the top's GDS, netlist, SPEF, Liberty models and hand-off
+constraints of release 1.10; the top's LEF is that of release 1.9.1 byte for
+byte. A chip that took
 the views of an earlier release must replace all of them but the LEF. Release
 1.9 has new layouts of both levels, so its GDS, netlists, SPEF, Liberty models
 and hand-off constraints all differ from those of release 1.8.1. The LEF of
@@ -117,19 +121,22 @@ Liberty figure.
    =========================================  ============  ============
    partition, sign-off                        0.34%, 0.35%  0.36%, 0.38%
    top, sign-off                              0.94%, 1.14%  1.00%, 1.21%
-   top, ``check-ir``                          0.85%, 0.87%  0.91%, 0.93%
-   top, ``check-ir`` at 1.5 mW                0.85%, 0.87%  0.90%, 0.93%
-   both levels, ``check-ir``                  1.19%, 1.23%  1.27%, 1.31%
-   both levels, ``check-ir`` at 1.5 mW        1.18%, 1.22%  1.25%, 1.29%
+   top, ``check-ir``                          0.58%, 0.60%  0.61%, 0.64%
+   top, ``check-ir`` at 1.5 mW                0.57%, 0.60%  0.61%, 0.63%
+   both levels, ``check-ir``                  0.92%, 0.95%  0.98%, 1.01%
+   both levels, ``check-ir`` at 1.5 mW        0.91%, 0.94%  0.96%, 0.99%
    =========================================  ============  ============
 
 The partition drop at 1.5 mW per register file (about 0.33% and 0.35% at 800
 ps, as the sums use it) is the drop from the partition sign-off, scaled with
 the partition power, and is an estimate. Sign-off finds the worst drop of the
 top on both rails at the node of ``u_stream7``. At both grades ``check-ir``
-finds it in the west strip, at the clock buffer ``clkbuf_2_0__f_clk`` on both
-rails (x = 12.3 um, y = 404.2 um on VDD and 404.5 um on VSS). At both grades
-the drop of each level is within its share, and the sum is within 3%.
+finds it on VDD at the clock buffer ``clkbuf_leaf_50_clk`` in the east strip
+(x = 141.5 um, y = 440.4 um) and on VSS in the west strip (x = 12.3 um,
+y = 143.1 um). In release 1.9.1 it stood at the clock buffer
+``clkbuf_2_0__f_clk`` in the west strip, 0.27% higher on both rails. At both
+grades the drop of each level is within its share, and the sum is within
+3%.
 
 Clock
 -----
@@ -146,36 +153,39 @@ The chip tree should feed ``clk`` so that the registers of the block line up
 with those of the USB4 router and the PHYs. This matters because the port
 budgets count from the clock at the registers of the block, not from the
 ``clk`` pin. Flat timing puts the mean arrival at the 2,535 registers of the
-top 393.4 ps after ``clk`` at SS and 219.8 ps at FF, and the top sign-off,
-which times the partitions on their models, gives 393.4 and 219.7 ps. Both
-read the handed-off SPEF, and so does the latency report of the views
-(``reports/6_final_latency_signoff.txt``), which gives 393.4 and 219.8 ps with
-a skew of 35.0 and 27.0 ps. The chip should balance against these. The final
-report of the top's flow times on the extraction of the layout tool, which
-reads less capacitance on the long M7 wires of the top's clock trunk, and
-gives 387.8 and 215.3 ps with a skew of 27.9 and 21.9 ps (run record
-*Release 1.9.1 run*, The top flow's clock report).
+top 385.0 ps after ``clk`` at SS and 212.5 ps at FF, and the top sign-off,
+which times the partitions on their models, gives 385.2 ps at SS in its clocks
+check. Both read the handed-off SPEF, and so does the latency report of the
+views (``reports/6_final_latency_signoff.txt``), which gives 385.0 and
+212.5 ps with a skew of 18.6 and 19.4 ps. The chip should balance against
+these. The final report of the top's flow times on the extraction of the
+layout tool, which reads less capacitance on the long M7 wires of the top's
+clock trunk, and gives 381.7 and 209.7 ps with a skew of 19.5 and 18.7 ps (run
+record *Release 1.9.1 run*, The top flow's clock report). In release 1.9.1 the
+registers clocked at 393.4 ps at SS with a skew of 35.0 ps; the top's trunk
+now routes on M5 to M7, where the tree builder estimated it (*Release 1.10
+run*, The top's clock at global route).
 
 The table gives the arrival at the ``clk`` pin of each partition, from the
 latency report of the views, and the mean arrival at the 3,419 registers of
 each partition, from flat timing. Both read the handed-off SPEF. Across a
 boundary the clocks of the launching and capturing registers differ by at most
-23.4 ps at SS and 25.2 ps at FF, within the 5% of the period that flat timing
+24.2 ps at SS and 27.3 ps at FF, within the 5% of the period that flat timing
 allows (*Partition port budgets*, Clock across the boundary).
 
-.. table:: Clock arrival at each partition in the release 1.9.1 run (ps)
+.. table:: Clock arrival at each partition in the release 1.10 run (ps)
 
    =============  ===========  ===========  =============  =============
    Instance       ``clk``, SS  ``clk``, FF  registers, SS  registers, FF
    =============  ===========  ===========  =============  =============
-   ``u_stream0``  189.3        112.4        405.6          238.7
-   ``u_stream1``  188.6        111.8        404.8          237.9
-   ``u_stream2``  181.7        101.8        399.8          228.4
-   ``u_stream3``  181.8        102.0        400.1          228.6
-   ``u_stream4``  183.2        103.7        401.6          230.5
-   ``u_stream5``  182.9        103.5        401.2          230.1
-   ``u_stream6``  181.3        106.3        397.6          232.4
-   ``u_stream7``  182.3        107.2        399.0          233.7
+   ``u_stream0``  182.4        104.6        398.8          230.9
+   ``u_stream1``  182.0        104.1        398.1          230.2
+   ``u_stream2``  179.2        102.3        396.1          229.0
+   ``u_stream3``  178.3        101.4        394.8          227.6
+   ``u_stream4``  184.5        95.3         403.2          222.2
+   ``u_stream5``  183.7        94.6         402.3          221.3
+   ``u_stream6``  177.3        102.6        394.0          229.2
+   ``u_stream7``  177.2        102.6        393.9          229.2
    =============  ===========  ===========  =============  =============
 
 The timing models of the partition carry its insertion as the arcs
@@ -377,13 +387,15 @@ stood at fixed points, four of the five had no register of their own unit
 within 10 um.
 
 At the top each small cluster stands at the held stage that it serves
-(*Design plan*, Floorplan). Against the registers of that stage, the clusters
-for R3 and R4 of the demux stand 2.7 to 4.2 um from the nearest register and
-have 59 to 68 of their copy's 71 or 78 registers within 10 um. Those for the
-outer pair registers of the assemblers stand 3.0 um (``u_link0``) and 2.7 um
-(``u_link1``) from the nearest and have 58 and 57 of the 67 within 10 um. The
-full cluster at R1 and R2 has 46 of their 136 registers within 10 um, and each
-full assembler cluster 77 to 84 registers of its assembler. In release 1.8 the
+(*Design plan*, Floorplan), and in release 1.10 those of R3 and of the outer
+pair registers stand at the middle of their stage's box. Against the
+registers of that stage, the clusters for R3 and R4 of the demux stand 0.3 to
+2.3 um from the nearest register and have 67 to 71 of their copy's 71 or 78
+registers within 10 um. Those for the outer pair registers of the assemblers
+stand 2.2 um (``u_link0``) and 3.5 um (``u_link1``) from the nearest and have
+58 and 61 of the 67 within 10 um. The full cluster at R1 and R2 has 16 of
+their 136 registers within 10 um (46 in release 1.9.1), and each full
+assembler cluster 68 to 92 registers of its assembler. In release 1.8 the
 clusters for both copies of R3 and for R4 of the outer pairs stood 43.4 to
 80.9 um from their stages.
 
@@ -486,24 +498,28 @@ endpoints whose worst path starts at a register.
    * - ``dpoa_top_slow.lib``
      - SS
      - ``dpoa_stream_slow.lib``
-     - 718.5
-     - 718.2
+     - 664.9
+     - 657.5
      - nominal, fast
    * - ``dpoa_top_typical.lib``
      - TT
      - ``dpoa_stream_typical.lib``
-     - 487.9
-     - 487.6
+     - 475.5
+     - 470.5
      - nominal, fast
    * - ``dpoa_top_fast.lib``
      - FF
      - ``dpoa_stream_fast.lib``
-     - 384.4
-     - 384.1
+     - 373.1
+     - 368.9
      - nominal, fast
 
-The models read 0.1 to 0.8 ps above sign-off, on the pessimistic side, because
-the two timers calculate delays differently. In the release 1.8.1 run, reading
+The partition's models read 0.1 to 0.8 ps above sign-off, on the pessimistic
+side, because the two timers calculate delays differently. The top's models
+of release 1.10 read 4.2 to 7.4 ps above sign-off, on the path from
+``u_link1.slot[2]`` to ``u_link1.out_req[0]`` that both timers find worst
+(0.3 ps in release 1.9.1, on another path); the difference on that path was
+not traced. In the release 1.8.1 run, reading
 the sign-off constraints and cell libraries into the model session left the
 figure unchanged at SS (*Release 1.8.1 run*, What the model's session read
 against sign-off).
@@ -543,7 +559,8 @@ files hold the budgets as numbers, with the clock pin of that register as
 ``-reference_pin``, and source nothing. Any timer can therefore read them with
 the views alone. The head of each file names its register.
 
-.. table:: Reference registers of the hand-off constraints (release 1.9 run)
+.. table:: Reference registers of the hand-off constraints (release 1.10 run;
+   the partition's are those of release 1.9)
 
    =========  ==========  ====== =============================================
    Level      Mode        Corner Register
@@ -554,12 +571,12 @@ the views alone. The head of each file names its register.
    partition  shift       SS     ``u_ingress.s3_data[21]``
    partition  shift       TT     ``u_ingress.residual[42]``
    partition  shift       FF     ``u_egress.out_data[14]``
-   top        functional  SS     ``u_link0.shadow_stream[39]``
-   top        functional  TT     ``u_link0.g_lane[2].u_scrambler.lane_out[2]``
-   top        functional  FF     ``u_link0.shadow_stream[118]``
-   top        shift       SS     ``u_link0.delay_kind[5]``
-   top        shift       TT     ``u_link0.phy_data[50]``
-   top        shift       FF     ``u_demux.g_pair[0].r4_data[9]``
+   top        functional  SS     ``u_link0.g_pair[0].pair_data[33]``
+   top        functional  TT     ``u_link0.shadow_stream[108]``
+   top        functional  FF     ``u_demux.g_half[1].r3_cfg_valid[3]``
+   top        shift       SS     ``u_link0.frame_data[40]``
+   top        shift       TT     ``u_demux.g_pair[2].r4_data[4]``
+   top        shift       FF     ``u_demux.g_pair[2].r4_data[43]``
    =========  ==========  ====== =============================================
 
 The functional rows hold for ``func`` and ``fast_func``, since the clock
@@ -575,7 +592,7 @@ shift rows differ from it (see *Status and open items*).
 Checks
 ~~~~~~
 
-The table gives the checks of the views in the release 1.9 run. The first
+The table gives the checks of the views in the release 1.10 run. The first
 four are part of ``make checks``. Our other checks read the GDS and netlist
 under their stage names (``6_final.gds``, ``6_final.v``), of which the views
 are copies. The ``6_final.spef`` of the final stage is the extraction of the
@@ -606,8 +623,8 @@ partition GDS in the merge, and nothing in this project reads the top LEF.
                             optimistic
    ``check-min-period``     all models below both periods
    sign-off DRC and LVS     pass in all four sign-off runs
-   ``cmp`` of the LEFs      both equal those of releases 1.8.1 and 1.7 byte
-                            for byte
+   ``cmp`` of the LEFs      both equal those of releases 1.9.1, 1.8.1 and
+                            1.7 byte for byte
    =======================  ==================================================
 
 The other checks of ``make checks`` are ``check-ir`` at both grades, the scan
@@ -626,7 +643,7 @@ and the final reports of the top do. It compares the worst slack at each
 partition port over the eight instances with that of flat timing, both on the
 extraction of the views. The comparison covers setup and hold at SS and hold
 at FF, which judge the budgets. It leaves out setup at FF, which keeps at
-least 198.9 ps at 750 ps (223.9 ps at 800 ps). The top port budgets count from
+least 210.4 ps at 750 ps (235.4 ps at 800 ps). The top port budgets count from
 the register that flat timing chose at the same corner, so the scan ports
 differ by the model alone.
 
@@ -638,20 +655,20 @@ is optimistic when its slack is the higher. ``check-model`` fails on a group
 beyond either limit, and where the model passes a port that flat timing fails.
 
 .. table:: Worst slack over the ports of each group and the eight instances,
-   flat timing / model (release 1.9 run, ps)
+   flat timing / model (release 1.10 run, ps)
 
    =============  =============  =============  =============  ===========
    Port group     SS setup,      SS setup,      SS hold        FF hold
                   800 ps         750 ps
    =============  =============  =============  =============  ===========
-   ``in_*``       280.4 / 280.4  230.4 / 230.4  164.3 / 164.3  57.9 / 57.9
-   ``cfg_*``      295.4 / 295.4  245.4 / 245.4  165.7 / 165.7  57.9 / 57.8
-   ``rst_n``      305.5 / 305.5  255.5 / 255.5  144.5 / 144.5  55.3 / 55.2
-   ``out_req``    394.9 / 394.9  344.9 / 344.9  156.2 / 156.2  60.1 / 60.1
-   ``out_*``      267.5 / 267.0  217.5 / 217.0  143.3 / 143.4  73.5 / 73.5
-   ``alarm``      295.4 / 294.8  245.4 / 244.8  184.6 / 184.5  76.2 / 76.2
-   ``scan_in``    untimed        untimed        140.8 / 140.7  42.9 / 42.9
-   ``scan_out``   96.4 / 96.1    71.4 / 71.1    107.4 / 107.2  53.0 / 52.9
+   ``in_*``       297.4 / 297.4  247.4 / 247.4  155.4 / 155.4  50.7 / 50.7
+   ``cfg_*``      300.6 / 300.6  250.6 / 250.6  166.4 / 166.4  54.4 / 54.4
+   ``rst_n``      315.4 / 315.4  265.4 / 265.4  157.3 / 157.2  60.3 / 60.3
+   ``out_req``    407.4 / 407.4  357.4 / 357.4  136.1 / 136.1  51.0 / 51.0
+   ``out_*``      291.0 / 290.4  241.0 / 240.4  138.8 / 138.9  69.8 / 69.8
+   ``alarm``      294.9 / 294.3  244.9 / 244.3  189.3 / 189.1  86.0 / 85.9
+   ``scan_in``    untimed        untimed        127.6 / 127.6  44.3 / 44.3
+   ``scan_out``   102.1 / 101.8  77.1 / 76.8    81.3 / 81.1    45.3 / 45.2
    =============  =============  =============  =============  ===========
 
 ``in_*`` stands for ``in_valid``, ``in_sop``, ``in_eop`` and ``in_data``,
@@ -685,19 +702,19 @@ therefore do not rest on that view.
 Status and open items
 ---------------------
 
-In the release 1.9.1 run all four configurations gave SIGNOFF PASS, and the
+In the release 1.10 run all four configurations gave SIGNOFF PASS, and the
 block is signed off at 1.25 GHz and at the fast grade. Setup is worst at SS
 and hold at FF in each run. In the partition the worst setup path at 800 ps is
 the port path from ``in_data[13]`` into ``u_ingress.in_data_q[13]`` (see the
 weaknesses below), and at 750 ps the path of the loop from
 ``u_dpll.r_count[1]`` to ``u_dpll.r_count[15]``. At the top it runs from
-``u_link0.g_pair[0].pair_select`` to ``u_link0.g_pair[0].pair_data[27]`` at
-both grades. The worst hold paths are scan paths, the same in both modes and
+the router input ``rtr_data[33]`` into ``u_demux.r1_data[33]`` at both
+grades. The worst hold paths are scan paths, the same in both modes and
 at both grades. The one in the partition joins two spare flops of the egress
 cluster, from the output of ``spare_egress_sdfhx1_1`` to the scan input of
-``spare_egress_sdfhx1_2``. The one at the top runs from the output of
-``u_demux.g_pair[0].r4_data[7]`` to the scan input of
-``u_demux.g_pair[0].r4_data[5]``.
+``spare_egress_sdfhx1_2``. The one at the top runs from the output of the
+spare flop ``spare_link1_north_sdfhx1_2`` to the scan input of
+``u_link1.mtp[5]``.
 
 ``make checks`` passed, and ``make checks-fail`` saw each check fail on its
 bad input. The bad input of the flat budget check was tightened for these
@@ -705,7 +722,7 @@ layouts. It used to lower the latest budget of ``out_req`` to 200 ps, which no
 longer fails because the top now reaches that port within 191.0 ps in every
 place, and it now lowers the budget to 150 ps.
 
-.. table:: Sign-off of the release 1.9.1 run
+.. table:: Sign-off of the release 1.10 run
 
    ============================  =======  ======  ==========  ==========
    Configuration                 Verdict  Checks  Worst       Worst
@@ -713,22 +730,22 @@ place, and it now lowers the budget to 150 ps.
    ============================  =======  ======  ==========  ==========
    ``dpoa_stream``, 800 ps       PASS     29      +46.2       +7.6
    ``dpoa_stream_fast``, 750 ps  PASS     29      +23.9       +7.6
-   ``dpoa_top``, 800 ps          PASS     30      +81.8       +5.0
-   ``dpoa_top_fast``, 750 ps     PASS     30      +31.8       +5.0
+   ``dpoa_top``, 800 ps          PASS     30      +82.7       +8.7
+   ``dpoa_top_fast``, 750 ps     PASS     30      +32.7       +8.7
    ============================  =======  ======  ==========  ==========
 
 Three targets of revision D are still missed, and no target of the fast grade
 is missed. Each stands in ``signoff/pending`` with its figure, and none keeps
 sign-off from passing. All ports are within their budgets. Because the trees
 and hold do not depend on the period, these figures hold at both grades.
-Revisions E and F made no attempt on these targets.
+Revisions E, F and G made no attempt on these targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 50 26
 
    * - Item
-     - Release 1.9.1 run
+     - Release 1.10 run
      - Target
    * - ``partition_sram_clock_pins``
      - register file clock pins at 121.0 to 123.7 ps at SS
@@ -739,11 +756,13 @@ Revisions E and F made no attempt on these targets.
        and 20.1 ps in release 1.8.1
      - at most the 15.0 and 12.0 ps of release 1.6
    * - ``top_earliest_margins``
-     - at FF, ``rst_n`` 23.6 ps and ``scan_in`` 11.6 ps on the sign-off
-       extraction, against 29.3 and 14.9 ps in release 1.8.1. On the
+     - at FF on the sign-off extraction, ``in_data`` 13.9, ``cfg_*`` 19.3,
+       ``rst_n`` 22.9, ``out_req`` 11.1 and ``scan_in`` 10.5 ps, against
+       21.3, 25.6, 23.6, 14.8 and 11.6 ps in release 1.9.1. On the
        extraction of the layout tool, on which release 1.6 was measured,
-       the release 1.8 run gave 34.3 and 19.7 ps (*Release 1.8.1 run*).
-     - at least the 35.4 and 27.9 ps of release 1.6
+       the release 1.8 run gave ``rst_n`` 34.3 and ``scan_in`` 19.7 ps
+       (*Release 1.8.1 run*).
+     - at least release 1.6's 26.7, 24.4, 35.4, 24.8 and 27.9 ps
 
 These weaknesses are known:
 
@@ -772,11 +791,18 @@ These weaknesses are known:
   (*Fast grade: closing 750 ps*). In the release 1.9.1 trials, the held R3
   and pair boxes shifted 1.62 um along the column stopped the global route
   stage with setup misses of 117 to 197 ps in three builds of four, where
-  the tree's spread at that stage rose to 269 to 372 ps. The fourth finished
-  with 13% more wire and 451 more hold cells (*Release 1.9.1 run*, The top's
-  wire by net group).
-* **Timing models.** Each ``minimum_period`` lies 0.1 to 0.8 ps above the
-  sign-off figure (*Hand-off timing models*). Apart from ``minimum_period``,
+  the tree's spread at that stage rose to 269 to 372 ps. That swing came from
+  the stage's repair, which placed the tree's cells again up to 138 um away,
+  and from the trunk routed on M3; release 1.10 holds the tree's cells and
+  routes the trunk on M5 to M7, and the rebuilt trials then spread 41.6 and
+  46.5 ps at global route. The tree builder still answers such a move with a
+  different tree, 194 and 196 cells against 158, and a mean 53 to 65 ps later
+  at the clock tree stage, and one of the two trials still stops at global
+  route, at -44.1 ps on an alarm path with three hold buffers (*Release 1.10
+  run*, The top's clock at global route).
+* **Timing models.** Each ``minimum_period`` lies above the sign-off
+  figure, 0.1 to 0.8 ps for the partition and 4.2 to 7.4 ps for the top in
+  release 1.10 (*Hand-off timing models*). Apart from ``minimum_period``,
   nothing in this project checks the arcs of the partition TT model or of
   the top models.
 * **The worst setup path of the partition at 800 ps is a port path,**
@@ -806,30 +832,39 @@ These weaknesses are known:
   level deeper, behind two buffers that pad their branch to the tree's
   balance, which adds 0.2 ps to the mean (*Release 1.9.1 run*, Partition
   registers a level deeper).
-* **Top wire.** The top's routed wire grew from 120,480 um in release 1.8.1
-  to 148,760 um. Each R3 copy stands about 61 um past the R4 copy of the
-  inner pair of its half, which its bits feed next, and each pair box stands
-  23 to 39 um beyond the nearer partition's outputs, as seen from its slot
-  multiplexer, so those buses run out and back. Moving the boxes within
-  their 10 um reach would save about 1,300 um by geometry, less than the
-  spread of the top's flow between builds (*Release 1.9.1 run*, The top's
-  wire by net group).
+* **Top wire and power.** The top's routed wire grew from 120,480 um in
+  release 1.8.1 to 148,760 um in release 1.9, when revision F held R3 at the
+  middle of its half and the pair registers at their channels, so that those
+  buses ran out and back. Revision G put them on their data's way and the
+  wire fell to 137,195 um: the demux's R2 to R3 buses and the pair registers
+  to the slot multiplexers carry 16,661 um less, and the assemblers' own
+  logic and the stages after the slot multiplexer spread over 3,816 um more
+  (*Release 1.10 run*, The top's wire by net group). The top's own power
+  fell by only 0.002 and 0.003 mW at the two grades, because the tree
+  builder made a tree of 200 cells where release 1.9.1 had 158, which puts
+  back 0.093 mW of the 0.140 mW that the saved repeaters took off
+  (*Release 1.10 run*, Power).
 * **Hold buffers at the top.** The final hold repair of the top, in the ECO
-  stage, added 152 buffers against 134 in release 1.8.1. Of these, 128 sit
-  at the capture registers of the router inputs (110 before), 16 at
-  partition inputs (24 before), six at other demux registers and two at
-  ``u_link0`` registers (``make clock-tree``).
+  stage, added 90 buffers against 152 in release 1.9.1. Of these, 88 sit at
+  the capture registers of the router inputs (128 before), one at a
+  partition input (16 before) and one at a ``u_link0`` register
+  (``make clock-tree``). The top holds 459 hold buffers in all, against 654.
 * **Lower hold margins.** Against release 1.8.1 the worst hold slack at FF
   fell from +10.5 to +7.6 ps in the partition and from +9.4 to +5.0 ps at
-  the top, both on scan paths between registers that now stand packed in a
-  held region or cluster. The earliest budget margins at FF fell for
-  ``rst_n``, ``scan_in`` and ``out_req`` (*Partition port budgets*,
-  Revision F against release 1.8.1). All are within their targets, and no
-  attempt was made to win them back.
-* **Held copies lean.** Inside its box each copy of R3 and R4 stands about
-  5 um from the middle of its channel, towards the stage that drives it, so
-  R4 reaches the pins of one partition of its pair over about 31 um and the
-  other over 41 um, not 35.3 um for both (*Design plan*, Pipelines).
+  the top in release 1.9, both on scan paths between registers that stand
+  packed in a held region or cluster; the top's is +8.7 ps in release 1.10.
+  The earliest budget margins at FF fell for ``rst_n``, ``scan_in`` and
+  ``out_req`` in release 1.9, and for ``in_data`` (21.3 to 13.9 ps),
+  ``cfg_*`` (25.6 to 19.3 ps), ``out_req`` (14.8 to 11.1 ps) and
+  ``scan_in`` (11.6 to 10.5 ps) in release 1.10, where the R4 copies are
+  held closer to their channels (*Partition port budgets*, Revision G
+  against release 1.9.1). All are within their budgets, and no attempt was
+  made to win them back.
+* **Held copies lean.** Inside its box each R3 copy stands about 5 um from
+  its place, towards R2 and its inner R4, and the pair registers of link 0
+  2.2 and 2.8 um towards the slot multiplexer. The R4 copies are held
+  within 3.5 um, and their data registers' mean lies 0.8 to 0.9 um from the
+  channel middle (*Design plan*, Floorplan).
 * **Entry buffer.** The entry buffer of the partition costs the top about
   23 ps of clock insertion. It was kept for the insertion target of the
   partition (*Clock trees by branch*, Attempts).
@@ -879,7 +914,7 @@ These weaknesses are known:
 The sign-off pass has limits, which its reports state and which the chip must
 cover:
 
-.. table:: What the sign-off report of the release 1.9.1 run leaves out
+.. table:: What the sign-off report of the release 1.10 run leaves out
 
    ===========  ==============================================================
    Check        Left out
@@ -887,10 +922,11 @@ cover:
    DRC          The deck ran on a sample of windows, 36 of 84 in the
                 partition and 171 of 855 at the top. Markers in the rules
                 that stock blocks break too (18,762 in the partition,
-                141,876 at the top) are not judged. Two of the top's are of
+                144,120 at the top) are not judged. Two of the top's are of
                 the via spacing rule V1.S.4, inside the kit's ``DFFHQNx1``
                 cells of the demux's reset synchronizer beside the router
-                pins. The kit's layout of that cell breaks the rule wherever
+                pins, at (3.83, 301.48) and (4.64, 301.68) um in release
+                1.10. The kit's layout of that cell breaks the rule wherever
                 it stands, and no window of release 1.8.1's sample held the
                 two cells (*Release 1.9.1 run*). The register files are
                 taken as their LEF pins.

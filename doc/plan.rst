@@ -134,39 +134,50 @@ middle of the west edge (cycle 1), and R2 holds it once more beside R1 with
 its HEC result, while the HopID is looked up and a configuration entry decoded
 (cycle 2). R3 makes one copy for each half of the column (cycle 3), and R4 one
 copy for each pair of partitions, which drives the ``in_`` and ``cfg_`` pins
-of both (cycle 4). R3 stands at the middle of its half and R4 at the channel
-between its pair, so that every partition sees about the same wire from R4.
-At the built pitch of 70.7 um those places lie 141.3 um from the middle of the
-column and 70.7 um from each other, and 35.3 um from the middle of the pins.
-The flow holds each copy within 8 um of its place along the column
-(Floorplan, Top). In the release 1.9 layout the 64 data registers of each copy
-lean towards the stage that drives them, so their mean centre lies 5.1 to
-5.4 um from the middle of the channel. Measured from that centre, R4 stands
-about 31 um from the middle of the pins of the partition on the side of its R3
-and 41 um from those of the other (``make unit-places``). In release 1.8 the
-placer had R3 and R4 near the middle of the column, 181 and 175 um from the
-pins of ``u_stream0`` and ``u_stream7``, and the end instances set the input
-budgets of all eight.
+of both (cycle 4). R4 stands at the channel between its pair, so that every
+partition sees about the same wire from R4. Each R3 stands just past the R4 of
+the inner pair of its half on the way to the outer one: its held box abuts the
+box of that R4 on the side away from R2 (revision G). Positions run north from
+the south edge of ``u_stream0``, where partition k has its pins at
+30.2 + 70.7k um and the channel above it its middle at 65.6 + 70.7k um. R2
+stands at the middle channel (277.7 um), the R4 copies at 65.6, 207.0, 348.4
+and 489.8 um, and the R3 copies at 190.8 and 364.6 um, one held box of
+16.2 um from the middle of the inner R4's channel. R2 to R3 is then about
+87 um, R3 to the inner R4 about 16 um and R3 to the outer R4 about 125 um,
+the longest demux wire of a cycle, against 141 um from R2 to R3 when R3 stood
+at the middle of its half (revision F, release 1.9.1). The flow holds each
+R3 within 8 um of its place and each R4 within 3.5 um, so that the mean
+centre of its 64 data registers stays within 4 um of the channel middle and
+both of its pin wires stay between about 31 and 40 um. In boxes of 8 um the
+placer drew those means 5.1 to 5.5 um towards R3, as it had in release 1.9.1.
+In release 1.8 the placer had R3 and R4 near the middle of the column, 181
+and 175 um from the pins of ``u_stream0`` and ``u_stream7``, and the end
+instances set the input budgets of all eight.
 
-These places cost wire. Each R3 stands about 61 um past the R4 of the inner
-pair of its half, so the bits for that pair run from R2 past their R4 to R3
-and back. From R2 to the R4 pins a bit now runs about 818 um, against 636 um
-when the placer chose the places, and the demux's buses carry 17,700 um of
-the top's 28,300 um of extra wire against release 1.8.1 (*Release 1.9.1 run*,
-The top's wire by net group). Only places beyond the 10 um reach, R3 level
-with the R4 of the inner pair, would take that back.
+In revision F each R3 stood about 61 um past the R4 of the inner pair of its
+half, and the bits for that pair ran from R2 past their R4 to R3 and back:
+the demux's R2 to R3 buses carried 23,118 um. At the revision G places they
+carry 13,897 um (*Release 1.10 run*, The top's wire by net group). R3 now
+stands beside a partition and not in a channel, so the configuration write to
+the assemblers crosses the column in the inner pair's channel and runs back
+along the east strip (Floorplan, Top).
 
 In each link assembler the request stage reads the active slot table and
 raises ``out_req`` of the slot owner ahead of the output by the fixed response
 time of the partition. The answer then passes five stages in the east strip:
 the pair register, which takes the words of both partitions of a pair, the
 slot multiplexer, framing, the scrambler and the output register. The pair
-register is held within 8 um of the channel between its partitions, like R4.
-The last four stages are planned at the middle of the half beside the PHY
-port, and the flow holds them to the assembler's strip only. Seen from the
-slot multiplexer, each pair register stands 23 to 39 um past the outputs of
-the nearer partition of its pair, so that partition's words run out and back,
-about 124 um a bit, 11,600 um of the top's wire in all.
+register stands at the middle of the ``out_`` pins of the partition of its
+pair that is nearer to the link's slot multiplexer (``u_stream1``,
+``u_stream2``, ``u_stream5`` and ``u_stream6``, at 100.9, 171.6, 383.7 and
+454.4 um), held within 8 um, so that it takes that partition's words over a
+few um and the farther partition's over about 71 to 79 um, and then has a
+short way to the slot multiplexer. In revision F it stood at the channel
+between its pair, 23 to 39 um past the nearer partition's outputs, and the
+pair registers to the slot multiplexers carried 18,467 um; at the revision G
+places they carry 11,027 um. The last four stages are planned at the middle
+of the half beside the PHY port, and the flow holds them to the assembler's
+strip only.
 
 Fixed latencies
 ---------------
@@ -413,18 +424,31 @@ buffers on nets that cross the column, such as the clock and the scan enable.
 
 Each copy of R3 and R4 and each pair register has a region of its own, as
 wide as its unit's region (8.0 um in the west strip and 10.3 um in the east
-strip, the strip less its lanes) and 16.2 to 16.5 um tall, from 8 um south to
-8 um north of its place rounded out to whole rows. The unit's region is the
-strip less these boxes. R3 of the south half sits at the channel above
-``u_stream1`` and that of the north half at the channel above ``u_stream5``.
-R4 of each pair and the pair registers of the same partitions sit at the
-channel between the two. In the release 1.9 layout the boxes are 24 to 27%
-full in the west strip and 20 to 26% in the east strip, with their registers
-and the buffers that joined them.
+strip, the strip less its lanes). A box spans 8 um south to 8 um north of its
+place rounded out to whole rows, 16.2 to 16.5 um tall, except those of the R4
+copies, which span 3.5 um each way (7.3 um). A box that abuts another, as each
+R3 box abuts its inner R4's, takes the edge that an 8 um box of that R4 would
+have, so the R3 boxes span 182.7 to 198.9 um and 356.3 to 372.5 um from the
+south edge of ``u_stream0``. The unit's region is the strip less these boxes.
+The settings give each place as the channel above a partition (``chN``), the
+middle of a partition's ``out_`` pins (``out:u_streamN``) or the side of an
+earlier box (``south:NAME``, ``north:NAME``), so that the floorplan reads the
+places from the partitions and their pins.
+
+The floorplan check reads each place from the floorplan as well: a channel's
+middle from the partitions' boxes, the middle of a partition's ``out_`` pins
+from its pins, and an R3 copy's place one held box beyond the middle of its
+inner R4's channel. It holds every register of a stage within 10 um of its
+place along the column and the mean centre of each R4 copy's data registers
+within 4 um of its channel middle, and it fails on a bad input of each kind:
+an R3, an R4 and a pair register off their places, and the data registers of
+an R4 copy 5 um off their channel middle.
 
 The configuration write from the demux is the only assembler path that crosses
-the column. It leaves R3 and is registered in the assembler in the next cycle,
-with 300 ps of setup slack at SS in layout top-12.
+the column. It leaves R3 and is registered in the assembler in the next cycle.
+With R3 beside a partition it has 182.5 and 165.3 ps of setup slack at SS at
+750 ps in the release 1.10 layout, south and north (300 ps at 800 ps in layout
+top-12, with R3 in a channel).
 
 Pins
 ~~~~
@@ -529,12 +553,23 @@ top registers by the partition insertion delay, which is taken from the
 partition timing model. The registers on both sides of a boundary then see the
 same clock arrival. The top insertion therefore has no fixed figure, and it is
 judged by the boundary skew, within 5% of the period, and by the earliest port
-budget margins at both corners. In the release 1.9.1 run the pins are fed at
-181 to 189 ps at SS and the top registers clock at 393.4 ps on average, on the
+budget margins at both corners. In the release 1.10 run the pins are fed at
+177 to 185 ps at SS and the top registers clock at 385.0 ps on average, on the
 sign-off extraction (the latency report of the views). The final report of the
-top's flow, on the router's own extraction, gives 175 to 181 ps and 387.8 ps,
+top's flow, on the router's own extraction, gives 172 to 179 ps and 381.7 ps,
 because that extraction reads less capacitance on the trunk's long M7 wires
 (*Release 1.9.1 run*).
+
+The tree is estimated on M5 from the clock tree stage on, and its trunk, the
+nets of the tree that reach no register's or macro's clock pin, is routed on
+M5 to M7 to match. The tree's cells are held in place while the clock tree,
+global route and ECO stages repair, and the legalizer gets them back after
+each repair. Without both, the router put the trunk on M3 and the first repair
+at global route placed tree cells again up to 138 um away, and two layouts
+whose boxes differed by 1.62 um clocked their registers 269 and 372 ps apart
+at global route (*Release 1.10 run*, The top's clock at global route). The
+clock tree and global route stages write the tree by net, and the global route
+stage the register clock spread of both stages side by side.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -764,10 +799,12 @@ At the top, the demux has a full cluster beside R1 and R2 in the west strip
 and a small one at each of the six held copies of R3 and R4. Each link
 assembler has two full clusters in its half of the east strip, near its PHY
 port, at the 30% and 70% points of the span over which release 1.3 spread its
-logic. They stand among the assembler's own registers, about 19 um beyond the
-box of the inner pair registers. A small one stands at the pair registers of
-the outer pair. These places are where the flow holds the stages, so each
-small cluster stands among the registers that it serves. The small clusters
+logic. They stand among the assembler's own registers, and the one nearer the
+middle of the column stands at the edge of the box of the inner pair register
+(0.5 um beyond it in ``u_link0`` and at it in ``u_link1``). A small one stands
+at the pair registers of the outer pair. The small clusters of R3 and of the
+outer pair registers are placed at the middle of their stage's box and move
+with it, so each small cluster stands among the registers that it serves. The small clusters
 serve a change in front of the partition pins. In the first placement
 with spares, when the demux had clusters only beside R1 and R2, a gate in
 front of the pins of ``u_stream0`` would have been built 188 um from R4 and

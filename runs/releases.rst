@@ -1,7 +1,7 @@
 Releases
 ========
 
-Releases 1.0 to 1.8.1, 1.9 and 1.9.1 were each made by one ``make signoff``
+Releases 1.0 to 1.8.1, 1.9, 1.9.1 and 1.10 were each made by one ``make signoff``
 on a clean checkout of the commit below, and ``make signoff`` at that commit
 rebuilds it. Releases 1.8.2 to 1.8.4 change nothing that the flow builds, and
 hand off the views of release 1.8.1. Note that sign-off's lock check of an
@@ -117,3 +117,15 @@ figures.
        reports (``make wire-groups``, ``make register-levels``) and a DRC
        window picture. The documents came in the commits after e9a0549.
      - *Release 1.9.1 run*
+   * - 1.10
+     - G
+     - 7d2f1c0
+     - the top's held stages on their data's way: each R3 copy abutting the
+       inner R4 copy's box on the side away from R2, the pair registers at
+       the nearer partition's ``out_`` pins and the R4 copies held within
+       3.5 um; the top's clock trunk routed on M5 to M7 and the tree's cells
+       held in the repairs, with the clock network reported at the clock
+       tree and global route stages. The partition's layout is release
+       1.9.1's byte for byte. The documents came in the commits after
+       7d2f1c0.
+     - *Release 1.10 run*
