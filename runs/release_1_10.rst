@@ -307,6 +307,13 @@ timing is ``make check-flat`` at both grades on sign-off's extraction.
    * - flat hold across the instances' edges, worst at FF
      - 53.0 ps (``u_stream4``)
      - 45.3 ps (``u_stream7``)
+   * - fill of the held boxes, with the hold buffers in them (``make
+       unit-places``, demux stage report)
+     - R3 26.2 and 26.8%, R4 24.1 to 26.5% (14 hold buffers), pair registers
+       19.8 to 25.7% (313 hold buffers, 1.0 to 6.1% of a box)
+     - R3 25.3 and 23.9% (1 hold buffer), R4 48.8 to 51.0% in 3.5 um boxes
+       (2), pair registers 20.3 to 21.8% (260 hold buffers, 2.5 to 3.5% of a
+       box)
    * - SLVT share of the top's cells
      - 2.2% (451 of 20,523)
      - 3.9% (778 of 20,050)

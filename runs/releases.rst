@@ -126,6 +126,6 @@ figures.
        3.5 um; the top's clock trunk routed on M5 to M7 and the tree's cells
        held in the repairs, with the clock network reported at the clock
        tree and global route stages. The partition's layout is release
-       1.9.1's byte for byte. The documents came in the commits after
-       7d2f1c0.
+       1.9.1's byte for byte. The documents, and the box fill in the demux
+       stage report, came in the commits after 7d2f1c0.
      - *Release 1.10 run*

@@ -167,4 +167,34 @@ foreach {label pattern place description} {
     puts $report "$label along the column from $description (y [um $middle]):\
         [llength $offsets] registers, mean [um $mean], farthest [um $farthest]"
 }
+# fill of each held box: the area of the cells that stand in it, hold buffers (hold<N>) among
+# them, against the box's area
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || ![regexp {^(demux_r[34]|link[01]_pair)} [$group getName]]} continue
+    foreach box [$region getBoundaries] {
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        set area 0.0
+        set hold_area 0.0
+        set box_cells 0
+        set holds 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+            set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+            set area [expr {$area + $cell_area}]
+            incr box_cells
+            if {[string match hold* [$inst getName]]} {
+                set hold_area [expr {$hold_area + $cell_area}]
+                incr holds
+            }
+        }
+        puts $report [format "box %s: y %s to %s, %d cells with %d hold buffers, fill %.1f%% (hold buffers %.1f%%)" \
+            [$group getName] [um $y0] [um $y1] $box_cells $holds [expr {100.0 * $area / $box_area}] \
+            [expr {100.0 * $hold_area / $box_area}]]
+    }
+}
 close $report
