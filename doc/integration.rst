@@ -777,10 +777,11 @@ These weaknesses are known:
   higher and their hold slack 5 to 8 ps higher, while flat timing on the
   sign-off extraction still met hold (*Release 1.8.1 run*, The fix and Flat
   timing on sign-off's extraction). At the top it reads 6.5% more in all,
-  but 10% to 15% less on long M7 wires with neighbours. The top's clock root
-  runs 160.8 um on M7 beside the demux's repeater chains, so the final report
-  of the top puts the mean clock of its registers 5.6 ps earlier at SS than
-  flat timing and sign-off do. The views' latency report gives sign-off's
+  but 10% to 15% less on long M7 wires with neighbours. In release 1.9.1 the
+  top's clock root ran 160.8 um on M7 beside the demux's repeater chains, and
+  the final report of the top put the mean clock of its registers 5.6 ps
+  earlier at SS than flat timing and sign-off do; in release 1.10 it is
+  3.3 ps earlier (381.7 against 385.0 ps). The views' latency report gives sign-off's
   figures (*Release 1.9.1 run*, The top flow's clock report).
 * **The top flow is sensitive to its inputs.** In the release 1.8.1 run,
   budget views made from the hand-off models, which differ by at most 0.6 ps
