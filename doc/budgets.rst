@@ -643,7 +643,10 @@ Building a latency on the ``clk`` pins of the partitions as skew traded these
 margins for others or for the boundary window (run record
 *Clock trees by branch*, Attempts). Flat timing in the release 1.9 run reads
 only the sign-off extraction, where ``rst_n`` and ``scan_in`` keep 23.6 and
-11.6 ps at FF, against 29.3 and 14.9 ps in the release 1.8.1 run.
+11.6 ps at FF, against 29.3 and 14.9 ps in the release 1.8.1 run. In the
+release 1.10 run they keep 22.9 and 10.5 ps, and ``in_data``, ``cfg_*`` and
+``out_req`` fell to 13.9, 19.3 and 11.1 ps (Revision G against release
+1.9.1 above).
 
 How the top holds the budgets
 -----------------------------
@@ -660,7 +663,8 @@ The top flow therefore times the partition by budget views up to its ECO
 stage. A budget view is a model of the routed partition with its port arcs set
 from the budgets of the grade that the flow uses (the fast grade since release
 1.8), counted from the mean clock arrival at the partition registers. In the
-release 1.9 run that mean is 214.7 ps behind ``clk`` at SS and 124.5 ps at FF.
+release 1.9 and 1.10 runs, on the same partition layout, that mean is 214.7 ps
+behind ``clk`` at SS and 124.5 ps at FF.
 The model under the budget views is timed on the extraction of the layout
 tool, as the release 1.8 hand-off model was. It is kept in
 ``build/dpoa_stream/layout_models/`` and is not handed off. In the release
@@ -676,7 +680,7 @@ Flat timing by instance
 
 For each instance flat timing gives the worst slack of the paths that end
 inside it, from the top or from within, and of the paths out through its
-outputs. The figures below are from the release 1.9 run at 800 ps, on the
+outputs. The figures below are from the release 1.10 run at 800 ps, on the
 sign-off extraction.
 
 The worst paths that end inside an instance are internal partition paths and
@@ -695,42 +699,42 @@ instance. Times are in ps.
      - Hold out, SS
      - Hold out, FF
    * - ``u_stream0``
-     - 111.4
-     - 116.5
-     - 64.5
+     - 148.2
+     - 99.8
+     - 50.6
    * - ``u_stream1``
-     - 96.4
-     - 123.5
-     - 66.2
+     - 148.6
+     - 99.4
+     - 50.0
    * - ``u_stream2``
-     - 103.0
-     - 123.2
-     - 62.6
+     - 145.0
+     - 91.7
+     - 52.5
    * - ``u_stream3``
-     - 103.0
-     - 123.7
-     - 63.0
+     - 157.9
+     - 81.3
+     - 48.0
    * - ``u_stream4``
-     - 107.5
-     - 107.4
-     - 53.0
-   * - ``u_stream5``
-     - 107.6
-     - 113.4
-     - 54.7
-   * - ``u_stream6``
-     - 103.7
-     - 110.2
-     - 56.8
-   * - ``u_stream7``
-     - 102.2
+     - 107.1
      - 110.5
-     - 57.5
+     - 49.0
+   * - ``u_stream5``
+     - 102.1
+     - 109.6
+     - 48.1
+   * - ``u_stream6``
+     - 141.0
+     - 83.8
+     - 45.7
+   * - ``u_stream7``
+     - 140.9
+     - 83.1
+     - 45.3
 
 The worst paths out are those from the scan outputs of the partition to the
-``scan_out`` ports of the top. ``u_stream1`` has the least setup out
-(``scan_out[2]``), and ``u_stream4`` the least hold out at FF. Setup at FF
-keeps 386.9 ps into each instance and at least 223.9 ps out (``u_stream1``).
+``scan_out`` ports of the top. ``u_stream5`` has the least setup out
+(``scan_out[2]``), and ``u_stream7`` the least hold out at FF. Setup at FF
+keeps 386.9 ps into each instance and at least 235.4 ps out (``u_stream5``).
 At 750 ps the setup figures into an instance are 50 ps lower and those out of
 it 25 ps lower, because the ``scan_out`` ports of the top have 375 ps outside
 at that grade against 400 ps. The hold figures are the same at both grades.
@@ -742,16 +746,16 @@ registers, as the top sign-off does. A partition port budget counts from the
 registers of its instance. Otherwise the helper in the constraints would take
 the mean over the whole flat design, some 27,000 partition registers included,
 and would time the router and PHY ports against another edge. In the release
-1.9 run the mean clock arrival at the top registers is 393.4 ps at SS and
-219.8 ps at FF. Flat timing takes ``u_link0.shadow_stream[39]`` at SS, at the
-mean, and ``u_demux.g_pair[0].r4_data[9]`` at FF, 1.0 ps ahead of it, as the
-reference. The worst path that ends in the top reads +81.5 ps at SS, from
-``u_link0.g_pair[0].pair_select`` to ``u_link0.g_pair[0].pair_data[27]``,
-where the top sign-off reads +81.8 ps on the same path. At FF the worst path
-of the whole design is a hold path of a top scan chain inside the R4 copy of
-pair 0, from ``u_demux.g_pair[0].r4_data[7]`` to
-``u_demux.g_pair[0].r4_data[5]``, at +5.1 ps. The top sign-off reports the
-same path at +5.0 ps.
+1.10 run the mean clock arrival at the top registers is 385.0 ps at SS and
+212.5 ps at FF. Flat timing takes ``u_link0.g_pair[0].pair_data[26]`` at SS
+and ``u_demux.g_pair[2].r4_data[13]`` at FF, each at the mean, as the
+reference. The worst path that ends in the top reads +82.9 ps at SS, from the
+router input ``rtr_data[33]`` into ``u_demux.r1_data[33]``, where the top
+sign-off reads +82.7 ps on the same path. At FF the worst path of the whole
+design is the partition's own scan hold path between two spare flops of its
+egress cluster, at +7.6 ps, and the worst that ends in the top a scan hold
+path from the spare flop ``spare_link1_north_sdfhx1_2`` into
+``u_link1.mtp[5]``, at +8.7 ps, as in the top sign-off.
 
 Clock across the boundary
 -------------------------
@@ -768,7 +772,7 @@ level, 40 ps at 800 ps and 37.5 ps at 750 ps. The check was seen to fail on a
 partition instance made three times slower (``make checks-fail``).
 
 The table gives the mean clock arrival at the registers of each instance and
-that skew, from the release 1.9 run on the sign-off extraction. The figures
+that skew, from the release 1.10 run on the sign-off extraction. The figures
 are the same at both grades. Times are in ps.
 
 .. list-table::
@@ -783,70 +787,70 @@ are the same at both grades. Times are in ps.
      - Into, FF
      - Out of, FF
    * - ``u_stream0``
-     - 405.6
-     - 238.7
-     - 23.4
-     - -19.6
-     - 22.7
-     - -19.0
+     - 398.8
+     - 230.9
+     - 11.9
+     - -14.5
+     - 24.5
+     - -21.5
    * - ``u_stream1``
-     - 404.8
-     - 237.9
-     - 16.7
-     - -17.9
-     - 21.7
-     - -16.6
+     - 398.1
+     - 230.2
+     - 11.0
+     - -13.8
+     - 23.9
+     - -17.8
    * - ``u_stream2``
-     - 399.8
-     - 228.4
-     - -8.2
-     - -5.5
-     - 4.6
-     - -7.9
+     - 396.1
+     - 229.0
+     - 11.1
+     - -15.7
+     - 19.6
+     - -18.5
    * - ``u_stream3``
-     - 400.1
-     - 228.6
-     - -8.0
-     - -5.9
-     - 4.8
-     - -8.1
+     - 394.8
+     - 227.6
+     - 9.7
+     - -14.3
+     - 16.0
+     - -17.2
    * - ``u_stream4``
-     - 401.6
-     - 230.5
-     - -12.0
-     - -18.3
-     - 19.3
+     - 403.2
+     - 222.2
+     - 23.8
+     - -24.2
+     - 15.8
      - -17.6
    * - ``u_stream5``
-     - 401.2
-     - 230.1
-     - -12.3
-     - -17.9
-     - 18.8
-     - -16.9
+     - 402.3
+     - 221.3
+     - 23.8
+     - -23.3
+     - 13.7
+     - -16.7
    * - ``u_stream6``
-     - 397.6
-     - 232.4
-     - -6.2
-     - -18.5
-     - 24.0
-     - -23.9
+     - 394.0
+     - 229.2
+     - 18.5
+     - -15.1
+     - 27.2
+     - -14.1
    * - ``u_stream7``
-     - 399.0
-     - 233.7
-     - -4.8
-     - -19.6
-     - 23.9
-     - -25.2
+     - 393.9
+     - 229.2
+     - 18.6
+     - -16.0
+     - 27.3
+     - -24.8
 
 All boundaries are within the window at both corners and both grades. The
-largest skew is 23.4 ps at SS, into ``u_stream0``, and 25.2 ps at FF, out of
-``u_stream7``. At both corners the partition registers of all instances clock
-after the mean of the top registers, and those of ``u_stream0`` and
-``u_stream1`` clock the latest. At SS the launching top registers clock from
-23.4 ps before the partition input registers (``u_stream0``) to 12.3 ps after
-them (``u_stream5``). An early launch gives the inputs that much more of their
-setup budget and takes as much of their hold. The capturing top registers
-clock before the partition output registers in every instance, by 5.5 ps
-(``u_stream2``) to 19.6 ps (``u_stream0`` and ``u_stream7``). An early capture
-costs the outputs that much of their setup budget.
+largest skew is 24.2 ps at SS, out of ``u_stream4``, and 27.3 ps at FF, into
+``u_stream7`` (23.4 and 25.2 ps in release 1.9.1). At both corners the
+partition registers of all instances clock after the mean of the top
+registers. At SS the launching top registers clock 9.7 ps (``u_stream3``) to
+23.8 ps (``u_stream4`` and ``u_stream5``) before the partition input
+registers. An early launch gives the inputs that much more of their setup
+budget and takes as much of their hold. The capturing top registers clock
+before the partition output registers in every instance, by 13.8 ps
+(``u_stream1``) to 24.2 ps (``u_stream4``). An early capture costs the
+outputs that much of their setup budget.
