@@ -19,9 +19,11 @@ outside the partitions to 7,263, about 92,000 cells in all with 32 SRAMs. That
 is about half the estimate in the specification, 22,000 and 14,000, because
 the data path is mostly wide registers and multiplexers rather than random
 logic (*First synthesis and SDP_WORDS*). No logic was added to reach the
-estimate. Layout figures in this plan come from the release 1.9 run, and the
-release 1.9.1 run at the commit that *Releases* gives rebuilt the same layouts
-byte for byte.
+estimate. Layout figures of the partition in this plan come from the release
+1.9 run, whose partition layout the release 1.9.1 and 1.10 runs rebuilt byte
+for byte. The top's held places, clock and wire are those of the release 1.10
+run (revision G); other figures of the top that the plan names from the
+release 1.9 run describe that earlier layout.
 
 Data crosses the die from west to east. A tunnel word enters at the router
 port in the middle of the west edge. The demux checks its header, maps its
