@@ -439,7 +439,7 @@ places from the partitions and their pins. In the release 1.10 layout the R3
 boxes are 24 to 25% full, the R4 boxes 49 to 51% and the pair register boxes
 20 to 22%, counting the cells that stand in them; the pair boxes hold 63 to
 66 hold buffers each, on the nearer partition's short ``out_`` paths, and the
-R3 and R4 boxes two in all (``make unit-places``).
+R3 and R4 boxes three in all (``make unit-places``).
 
 The floorplan check reads each place from the floorplan as well: a channel's
 middle from the partitions' boxes, the middle of a partition's ``out_`` pins
