@@ -249,7 +249,8 @@ from its next computation, and nothing is restarted.
 
 An event sets its flag at the end of the cycle in which it is detected (given
 below for each). This holds in a cycle with ``srst`` asserted too, except for
-bit 4. If a clear and an event meet in one cycle, the flag stays set.
+bit 4, and except in a cycle with ``rst_q`` asserted, whose end clears every
+flag. If a clear and an event meet in one cycle, the flag stays set.
 ``alarm`` is the OR of the five flag registers, each taken only while its
 ``ALARM_MASK`` bit is 0, with no further delay
 (``alarm = |(flags & ~ALARM_MASK)``).
@@ -334,10 +335,13 @@ cycle with ``srst`` asserted, each register behind the input register is
 loaded with its reset value at the end of the cycle, except the registers
 above and their alarm flags. This covers the packet parser, the residual
 bytes, the counts of the elastic buffer, the secondary store, the loop and the
-egress. A disabled stream therefore discards its input, answers every request
-with stuffing, and starts in acquisition with an empty buffer when it is
-enabled again. A word that is still in the input register when ``srst`` is
-asserted is lost.
+egress. Their counts and registers, ``M`` and the delayed copies (``W_e``,
+``Rd_w``, ``M_e``) included, load 0, except ``e`` (-32768) and ``acc`` (2^31).
+The first stage of both multipliers is cleared too, so ``P`` and ``Q`` are 0
+in both cycles after ``srst``. A disabled stream therefore discards its input,
+answers every request with stuffing, and starts in acquisition with an empty
+buffer when it is enabled again. A word that is still in the input register
+when ``srst`` is asserted is lost.
 
 Ingress
 ~~~~~~~
@@ -442,11 +446,12 @@ and added to the credit counter ``C`` (6 bits) when ``C`` is below 63.
 Otherwise it is dropped and sets the credit drop flag.
 
 Acquisition starts at reset, at enable and after an underflow. At the end of
-the underflow cycle (or of a cycle with ``srst``) the loop sets ``C`` to 0 and
-``R`` to ``Rd``. In acquisition it holds ``C``, ``R`` and ``I``, keeps ``acc``
-at 2^31 and makes no carry. Acquisition ends at the end of a cycle in which
-``e >= 0`` (the register), and the loop runs from the next cycle. ``P``,
-``Q``, ``S``, ``base`` and ``inc`` keep running during acquisition.
+an underflow cycle the loop sets ``C`` to 0 and ``R`` to ``Rd``, and a cycle
+with ``srst`` sets both to 0. In acquisition it holds ``C``, ``R`` and ``I``,
+keeps ``acc`` at 2^31 and makes no carry. Acquisition ends at the end of a
+cycle in which ``e >= 0`` (the register), and the loop runs from the next
+cycle. ``P``, ``Q``, ``S``, ``base`` and ``inc`` keep running during
+acquisition.
 
 Egress
 ~~~~~~
@@ -719,15 +724,15 @@ Link L carries streams 4L to 4L+3, numbered 0 to 3 locally. It sends MTPs of
      - link alarm flag, write 1 to clear
 
 The request stage counts slots ``q`` from 0 to 63, from 0 in its first cycle
-out of reset, and MTPs ``m`` (9 bits), which advances after slot 63. In the
-cycle of slot q it reads the active table, and for an owned slot it raises the
-``out_req`` of that stream in the next cycle. At slot 0, a pending trigger
-copies the whole shadow table into the active table at the end of that cycle
-(slot 1 uses the new table), clears the trigger, and marks the MTP's header
-with ``act``. A table write while a trigger is pending is dropped and sets the
-link alarm, for every entry including ``SLOT0``. A trigger while one is
-pending changes nothing. This also holds in the cycle of the copy, in which
-the copy clears the pending trigger and the new one is lost.
+out of reset, and MTPs ``m`` (9 bits, 0 out of reset), which advances after
+slot 63. In the cycle of slot q it reads the active table, and for an owned
+slot it raises the ``out_req`` of that stream in the next cycle. At slot 0, a
+pending trigger copies the whole shadow table into the active table at the end
+of that cycle (slot 1 uses the new table), clears the trigger, and marks the
+MTP's header with ``act``. A table write while a trigger is pending is dropped
+and sets the link alarm, for every entry including ``SLOT0``. A trigger while
+one is pending changes nothing. This also holds in the cycle of the copy, in
+which the copy clears the pending trigger and the new one is lost.
 
 The slot that the request stage handles in cycle t is on the PHY port in
 cycle t+12. The request reaches the partition in t+1 and its answer is on
